@@ -49,3 +49,7 @@ define equivalence_recipe
 		status=$$?; tail -1 run.log > verdict.txt; \
 		if [ $$status -ne 0 ]; then tail -20 run.log; rm verdict.txt; exit 1; fi
 endef
+
+# options of the layout tool that the flow's scripts take through hooks
+TOOL_HOOKS = tools/hooks.tcl
+TOOL_ENV = FLOW_HOOKS=$(TOOL_HOOKS)
