@@ -22,3 +22,14 @@ set_output_delay {*}$scan_edge -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0.0 [get_ports {scan_out[*]}]
 
 source [file join [file dirname [info script]] crossings.tcl]
+
+# lock-up latches feed only scan data inputs between two trees, which scan_clk alone clocks together;
+# functional clocks through them meet only on a scan_en that shift alone raises
+set lockups [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__dlxtn_*"]
+if {[llength $lockups]} {
+    set_false_path -from [get_clocks {clk_e1 clk_t1 clk_host clk_bp}] \
+        -through [get_pins -of_objects $lockups -filter "direction == output"]
+}
+
+# every sign-off mode holds test_mode by case analysis, so its reset and clock-select paths are never timed there
+set_false_path -from [get_ports test_mode]

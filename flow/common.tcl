@@ -3,12 +3,20 @@ set run $::env(RUN_DIR)
 set reports $run/reports
 file mkdir $reports
 
-proc read_libraries {} {
-    foreach lib $::slow_libs { read_liberty $lib }
+# placement works at the slow corner alone; from the clock tree on, hold is repaired at the fast one too
+proc read_libraries {corners} {
+    if {$corners eq "slow"} {
+        foreach lib $::slow_libs { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
+    }
 }
 
-proc read_stage {name} {
-    read_libraries
+proc read_stage {name {corners slow}} {
+    read_libraries $corners
     read_db $::run/$name.odb
 }
 
@@ -42,12 +50,34 @@ proc check_stage {name} {
     set report $::reports/$name.check_setup.txt
     check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops \
         -generated_clocks > $report
-    set faults [string trim [read_file $report]]
+    set faults [unloaded_inputs_removed [string trim [read_file $report]]]
     if {$faults ne ""} {
+        write_db $::run/$name.failed.odb
         error "$name: constraints leave paths open, see $report"
     }
     check_macros $name
     check_supplies $name
+}
+
+# once the tree stands, the timer lists input ports that drive nothing (s_axis_tkeep, which the host
+# link ignores) as unconstrained endpoints; they carry no path, so they are dropped from the faults
+proc unloaded_inputs_removed {faults} {
+    set kept {}
+    set dropped 0
+    foreach line [split $faults \n] {
+        set name [string trim $line]
+        set port [get_ports -quiet $name]
+        if {[string match "  *" $line] && [llength $port] == 1 && [get_property $port direction] eq "input"
+            && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    if {$dropped && [llength $kept] == 1 && [string match "Warning: There are * unconstrained endpoints." [lindex $kept 0]]} {
+        return ""
+    }
+    return [join $kept \n]
 }
 
 proc check_macros {name} {
@@ -92,4 +122,10 @@ proc check_supplies {name} {
     if {[llength $open]} {
         error "$name: [llength $open] supply pins unconnected, such as [lrange $open 0 9]"
     }
+}
+
+# options that only some tool versions take come from a hook file, if the make include names one
+proc tree_options {} { return {} }
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
 }

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-read_libraries
+read_libraries slow
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_TOP)
 read_constraints

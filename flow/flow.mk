@@ -12,6 +12,7 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_LIBS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
@@ -21,9 +22,10 @@ SYNTH_DONT_USE = *probe* *lpflow* *sdf* *sedf* *edf*
 FLOW_SDC = constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/,clocks.tcl clock_mux.tcl ports.tcl crossings.tcl)
 MODE_SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl $(FLOW_SDC_FILES)
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) SLOW_LIB=$(SLOW_LIB) FLOW_THREADS=$(FLOW_THREADS) \
-	RUN_DIR=$(RUN_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(RUN_DIR)/1_synth.v DESIGN_TOP=$(DESIGN_TOP) THREADS=$(FLOW_THREADS)
+FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(TOOL_HOOKS)
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) FLOW_THREADS=$(FLOW_THREADS) \
+	RUN_DIR=$(RUN_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(RUN_DIR)/1_synth.v DESIGN_TOP=$(DESIGN_TOP) THREADS=$(FLOW_THREADS) \
+	$(TOOL_ENV)
 
 comma := ,
 empty :=
@@ -53,9 +55,12 @@ endef
 FORCE:
 
 .PHONY: flow-readme-picture
-.PHONY: FORCE flow flow-ci flow-check flow-equivalence flow-early flow-congestion flow-picture flow-clean
+.PHONY: FORCE flow layout flow-ci flow-check flow-equivalence flow-early flow-congestion flow-picture flow-clean
 
 flow: $(RUN_DIR)/reports/timing_func_e1.txt $(RUN_DIR)/reports/timing_func_t1.txt
+
+# the whole layout, to GDS
+layout: $(RUN_DIR)/final.gds
 
 flow-ci: flow flow-check flow-equivalence flow-early
 
@@ -97,6 +102,34 @@ $(RUN_DIR)/6_scan_stitch.odb: $(RUN_DIR)/stamps/6_scan_stitch.sha
 $(eval $(call content_stamp,7_place_detail,$(RUN_DIR)/6_scan_stitch.odb flow/place_detail.tcl $(FLOW_SCRIPTS)))
 $(RUN_DIR)/7_place_detail.odb $(RUN_DIR)/7_place_detail.def $(RUN_DIR)/7_place_detail.v &: $(RUN_DIR)/stamps/7_place_detail.sha
 	$(call stage,7_place_detail,$(FLOW_ENV) $(LAYOUT) flow/place_detail.tcl)
+
+$(eval $(call content_stamp,8_cts,$(RUN_DIR)/7_place_detail.odb flow/cts.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/8_cts.odb $(RUN_DIR)/8_cts.def &: $(RUN_DIR)/stamps/8_cts.sha
+	$(call stage,8_cts,$(FLOW_ENV) $(LAYOUT) flow/cts.tcl)
+
+$(eval $(call content_stamp,9_route_global,$(RUN_DIR)/8_cts.odb flow/route_global.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/9_route_global.odb $(RUN_DIR)/9_route_global.guide &: $(RUN_DIR)/stamps/9_route_global.sha
+	$(call stage,9_route_global,$(FLOW_ENV) $(LAYOUT) flow/route_global.tcl)
+
+$(eval $(call content_stamp,10_route_detail,$(RUN_DIR)/9_route_global.odb $(RUN_DIR)/9_route_global.guide flow/route_detail.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/10_route_detail.odb: $(RUN_DIR)/stamps/10_route_detail.sha
+	$(call stage,10_route_detail,$(FLOW_ENV) $(LAYOUT) flow/route_detail.tcl)
+
+# repairs on extracted wires, routed incrementally
+$(eval $(call content_stamp,11_eco,$(RUN_DIR)/10_route_detail.odb flow/eco.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/11_eco.odb: $(RUN_DIR)/stamps/11_eco.sha
+	$(call stage,11_eco,$(FLOW_ENV) $(LAYOUT) flow/eco.tcl)
+
+$(eval $(call content_stamp,12_finish,$(RUN_DIR)/11_eco.odb flow/finish.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/12_finish.sha
+	$(call stage,12_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
+
+# the layout with the kit's cell and macro layouts, streamed by KLayout
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+$(RUN_DIR)/final.gds: $(RUN_DIR)/final.def scripts/def_to_gds.py
+	$(call stage,gds,python3 scripts/def_to_gds.py $(PLATFORM_DIR)/sky130hd.lyt $@ $< \
+		$(abspath $(TECH_LEF) $(CELL_LEF) $(KIT_LEFS)) -- $(CELL_GDS) $(SRAM_GDS))
 
 $(RUN_DIR)/reports/timing_%.txt: $(RUN_DIR)/7_place_detail.odb flow/report_timing.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)
 	$(call stage,report_$*,$(FLOW_ENV) FLOW_SDC=constraints/$*.sdc $(LAYOUT) flow/report_timing.tcl)

@@ -5,6 +5,7 @@ set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set macro_lefs [glob $kit/sky130_sram_*.lef]
 set slow_libs [list $::env(SLOW_LIB) {*}[glob $kit/sky130_sram_*_TT_*.lib]]
+set fast_libs [list $::env(FAST_LIB) {*}[glob $kit/sky130_sram_*_TT_*.lib]]
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set dont_use {*probe* *lpflow* *sedf* *edf*}
@@ -34,6 +35,14 @@ set met5_pitch 54.4
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+set route_adjustments {}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set antenna_rounds 3
+
+# fill
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # scan
 set scan_chains 8
@@ -46,3 +55,9 @@ set scan_out_gate sky130_fd_sc_hd__and2_2
 # placement
 set place_density 0.55
 set place_seed 1
+
+# clock trees and the repair behind them
+set tree_root sky130_fd_sc_hd__clkbuf_16
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set setup_margin 0.05
+set hold_margin 0.1
