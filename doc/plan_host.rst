@@ -131,7 +131,7 @@ A scan reads one row a cycle into a holding register. A row with flags waits the
 Clock mux
 ^^^^^^^^^
 
-``core_clk`` is the OR of two gated clocks. Each source has a latch clock gate (``sky130_fd_sc_hd__dlclkp_2``) enabled by the second stage of a synchronizer of ``rate_sel`` in that source's clock. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. The gated clocks are inverted (``clkinv_2``) and combined by a ``nand2_2``, which gives the OR with closer rise and fall delays than an OR cell.
+``core_clk`` is the OR of two gated clocks. Each source has a latch clock gate (``sky130_fd_sc_hd__dlclkp_4``) enabled by the second stage of a synchronizer of ``rate_sel`` in that source's clock. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. The gated clocks are inverted (``clkinv_4``) and combined by a ``nand2_4``, which gives the OR with closer rise and fall delays than an OR cell. The cells are sized for the tree's insertion delay, since the whole core tree hangs on them, and the layout keeps them at these sizes and places them beside the clock pins at the north end of the channel.
 
 .. list-table::
    :header-rows: 1
@@ -141,16 +141,16 @@ Clock mux
      - cell
      - function
    * - ``u_core_clock_mux.u_gate_e1``, ``u_gate_t1``
-     - ``dlclkp_2``
+     - ``dlclkp_4``
      - gates, enabled by ``e1_stage2_noscan`` and ``t1_stage2_noscan``
    * - ``u_core_clock_mux.u_invert_e1``, ``u_invert_t1``
-     - ``clkinv_2``
+     - ``clkinv_4``
      - inverse of each gated clock
    * - ``u_core_clock_mux.u_combine``
-     - ``nand2_2``
+     - ``nand2_4``
      - mux output
    * - ``u_core_test_mux.u_cell``, ``u_host_test_mux.u_cell``, ``u_bp_test_mux.u_cell``
-     - ``mux2_2``
+     - ``mux2_8``
      - ``scan_clk`` when ``test_mode`` is 1
    * - ``e1_stage1_noscan``, ``e1_stage2_noscan``, ``t1_stage1_noscan``, ``t1_stage2_noscan``
      - flops

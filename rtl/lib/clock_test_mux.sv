@@ -5,7 +5,7 @@ module clock_test_mux (
   output logic clk
 );
 
-  sky130_fd_sc_hd__mux2_2 u_cell (
+  sky130_fd_sc_hd__mux2_8 u_cell (
     .A0(functional_clk),
     .A1(test_clk),
     .S (test_mode),
