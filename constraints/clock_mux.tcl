@@ -7,7 +7,10 @@ proc clock_loads {port} {
         foreach pin [get_pins -of_objects $net -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
             if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-                lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                # the cell's nets other than this one; antenna repair leaves buffers with an open output
+                foreach other [get_nets -of_objects $cell] {
+                    if {[get_full_name $other] ne [get_full_name $net]} { lappend nets $other }
+                }
             } else {
                 lappend loads $pin
             }
