@@ -151,7 +151,9 @@ The plan's first budget of about 34,000 cells assumed 10,500 flip-flops. The fir
 Floorplan
 ---------
 
-Utilization is the area of the standard cells (taps included, fill and decap excluded) and the macros over the core area, and the target is 45%. After scan swap and placement repair, run ``d16`` holds 0.99 mm2 of cells and taps beside the 1.90 mm2 of macros, so the core needs (1.90 + 0.99) / 0.45 = 6.43 mm2, which as a 3:2 rectangle is 3,106 x 2,071 um. The core is set at 3,120 x 2,080 um inside a 10 um margin (die 3,140 x 2,100 um). It gave 44.5% placed in run ``d16`` and gives 45.3% with the larger netlist of run ``blk``. The outline is frozen from the routed area of the first full pass.
+Utilization is the area of the standard cells (taps included, fill and decap excluded) and the macros over the core area, and the target is 45%. After scan swap and placement repair, run ``d16`` holds 0.99 mm2 of cells and taps beside the 1.90 mm2 of macros, so the core needs (1.90 + 0.99) / 0.45 = 6.43 mm2, which as a 3:2 rectangle is 3,106 x 2,071 um. The core is set at 3,120 x 2,080 um inside a 10 um margin (die 3,140 x 2,100 um). It gave 44.5% placed in run ``d16`` and 45.3% with the larger netlist of run ``blk``.
+
+The outline is frozen from the routed area of the first full pass. Routed and repaired in every mode, before fill, run ``fp2`` holds 1.010 mm2 of standard cells and 0.076 mm2 of taps beside the 1.904 mm2 of macros (46.1% of the 3,120 x 2,080 um core). Taps keep their density of 1.17% of the core, so the core needs (1.904 + 1.010) / (0.45 - 0.0117) = 6.649 mm2, which as a 3:2 rectangle is 3,158 x 2,105 um. In whole sites (0.46 um) and rows (2.72 um) the frozen core is 3,158.36 x 2,105.28 um (6,866 sites by 774 rows) inside the 10 um margin, and the die is 3,178.36 x 2,125.28 um.
 
 .. list-table::
    :header-rows: 1

@@ -65,6 +65,9 @@ proc unloaded_inputs_removed {faults} {
     set kept {}
     set dropped 0
     foreach line [split $faults \n] {
+        # test_mode selects the tree behind the scan_clk reference pin of its own input delay; the flow
+        # constraints false-path it, since every mode holds it constant
+        if {[string match {\[WARNING STA-7710\] test_mode *} $line]} continue
         set name [string trim $line]
         set port [get_ports -quiet $name]
         if {[string match "  *" $line] && [llength $port] == 1 && [get_property $port direction] eq "input"
@@ -74,6 +77,7 @@ proc unloaded_inputs_removed {faults} {
         }
         lappend kept $line
     }
+    if {[llength $kept] == 0} { return "" }
     if {$dropped && [llength $kept] == 1 && [string match "Warning: There are * unconstrained endpoints." [lindex $kept 0]]} {
         return ""
     }
@@ -122,6 +126,21 @@ proc check_supplies {name} {
     if {[llength $open]} {
         error "$name: [llength $open] supply pins unconnected, such as [lrange $open 0 9]"
     }
+}
+
+# parasitics at the slow and fast corners with the kit's rules and via resistances, as sign-off reads them;
+# the extraction drops the router's patches, so a stage saves its database first and the next one reads these
+proc extract_corners {name} {
+    foreach {corner rules} {slow max fast min} {
+        foreach {layer ohms} $::via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+        extract_parasitics -ext_model_file $::extraction_rules/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::run/${name}_$corner.spef
+    }
+    read_corners $name
+}
+
+proc read_corners {name} {
+    foreach corner {slow fast} { read_spef -corner $corner $::run/${name}_$corner.spef }
 }
 
 # options that only some tool versions take come from a hook file, if the make include names one

@@ -1,50 +1,59 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 10_route_detail {slow fast}
+# one round a sign-off mode, each on the mode's own constraints: func_e1 and func_t1 for setup and hold,
+# scan_shift for hold, at the slow and fast corners, on wires extracted with the kit's rules
+set mode $::env(ECO_MODE)
+set stage $::env(ECO_STAGE)
+read_stage $::env(ECO_FROM) {slow fast}
 set ::clock_tree_built 1
+set ::env(FLOW_SDC) constraints/$mode.sdc
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# what routing left, on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set report $reports/eco.txt
-set channel [open $report w]
-puts $channel "before"
-close $channel
-report_worst_slack -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+proc report_slack {title} {
+    set report $::reports/$::stage.txt
+    set channel [open $report a]
+    puts $channel $title
+    close $channel
+    report_worst_slack -max -digits 3 >> $report
+    report_worst_slack -min -digits 3 >> $report
+    report_tns -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -violators >> $report
+}
 
-# repairs, with only the nets that they touch routed again
+file delete $reports/$stage.txt
+read_corners $::env(ECO_FROM)
+report_slack "before, $mode"
+
+# repairs, with only the nets that they touch routed again; setup repair resizes widely even where
+# every path meets, so it runs only on a miss
+remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$mode ne "scan_shift" && [sta::worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $reports/eco_drc.rpt -verbose 1
+    -output_drc $reports/${stage}_drc.rpt -verbose 1
 
 for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {[check_antennas -report_file $reports/eco_antenna_$round.rpt] == 0} break
+    if {[check_antennas -report_file $reports/${stage}_antenna_$round.rpt] == 0} break
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     check_placement
     detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
         -top_routing_layer [lindex [split $signal_layers -] 1] \
-        -output_drc $reports/eco_drc.rpt -verbose 1
+        -output_drc $reports/${stage}_drc.rpt -verbose 1
 }
 global_connect
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set channel [open $report a]
-puts $channel "after"
-close $channel
-report_worst_slack -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-check_stage eco
-save_stage 11_eco
+# saved before the extraction, which drops the router's patches
+check_stage $stage
+save_stage $stage
+extract_corners $stage
+report_slack "after, $mode"

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 11_eco {slow fast}
+read_stage 13_eco_scan_shift {slow fast}
 set ::clock_tree_built 1
 read_constraints
 
@@ -8,9 +8,13 @@ read_constraints
 filler_placement $fill_cells
 global_connect
 check_placement
+check_stage finish
+save_stage 14_finish
+file copy -force $run/14_finish.def $run/final.def
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $run/final.v
 
-# timing on the extracted wires, as a first reading before sign-off's own extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# timing on wires extracted at the slow and fast corners, as a first reading before sign-off's own
+extract_corners 14_finish
 set report $reports/finish.txt
 report_worst_slack -max -digits 3 > $report
 report_worst_slack -min -digits 3 >> $report
@@ -24,8 +28,3 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 3 -digits 3 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
-
-check_stage finish
-save_stage 12_finish
-file copy -force $run/12_finish.def $run/final.def
-write_verilog -remove_cells [concat $tap_cell $fill_cells] $run/final.v

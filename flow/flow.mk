@@ -115,14 +115,22 @@ $(eval $(call content_stamp,10_route_detail,$(RUN_DIR)/9_route_global.odb $(RUN_
 $(RUN_DIR)/10_route_detail.odb: $(RUN_DIR)/stamps/10_route_detail.sha
 	$(call stage,10_route_detail,$(FLOW_ENV) $(LAYOUT) flow/route_detail.tcl)
 
-# repairs on extracted wires, routed incrementally
-$(eval $(call content_stamp,11_eco,$(RUN_DIR)/10_route_detail.odb flow/eco.tcl $(FLOW_SCRIPTS)))
-$(RUN_DIR)/11_eco.odb: $(RUN_DIR)/stamps/11_eco.sha
-	$(call stage,11_eco,$(FLOW_ENV) $(LAYOUT) flow/eco.tcl)
+# repairs on extracted wires, one round a sign-off mode, each routed incrementally
+$(eval $(call content_stamp,11_eco_func_e1,$(RUN_DIR)/10_route_detail.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/11_eco_func_e1.odb: $(RUN_DIR)/stamps/11_eco_func_e1.sha
+	$(call stage,11_eco_func_e1,$(FLOW_ENV) ECO_MODE=func_e1 ECO_FROM=10_route_detail ECO_STAGE=11_eco_func_e1 $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,12_finish,$(RUN_DIR)/11_eco.odb flow/finish.tcl $(FLOW_SCRIPTS)))
-$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/12_finish.sha
-	$(call stage,12_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
+$(eval $(call content_stamp,12_eco_func_t1,$(RUN_DIR)/11_eco_func_e1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/12_eco_func_t1.odb: $(RUN_DIR)/stamps/12_eco_func_t1.sha
+	$(call stage,12_eco_func_t1,$(FLOW_ENV) ECO_MODE=func_t1 ECO_FROM=11_eco_func_e1 ECO_STAGE=12_eco_func_t1 $(LAYOUT) flow/eco.tcl)
+
+$(eval $(call content_stamp,13_eco_scan_shift,$(RUN_DIR)/12_eco_func_t1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/13_eco_scan_shift.odb: $(RUN_DIR)/stamps/13_eco_scan_shift.sha
+	$(call stage,13_eco_scan_shift,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=12_eco_func_t1 ECO_STAGE=13_eco_scan_shift $(LAYOUT) flow/eco.tcl)
+
+$(eval $(call content_stamp,14_finish,$(RUN_DIR)/13_eco_scan_shift.odb flow/finish.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/14_finish.sha
+	$(call stage,14_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
 
 # the layout with the kit's cell and macro layouts, streamed by KLayout
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

@@ -11,5 +11,18 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
 
+# the core clock mux and its test mux go beside the clock pins at the north end of the channel, so that
+# the tree starts there; placed freely, the test mux went to the south band near scan_clk, and the clock
+# ran 1.5 mm south and back. detailed placement legalizes them.
+set block [ord::get_db_block]
+set pins_box [[$block findBTerm clk_e1] getBBox]
+set x [expr {([$pins_box xMin] + [[[$block findBTerm clk_t1] getBBox] xMin]) / 2}]
+set y [expr {[[$block getCoreArea] yMax] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach cell [get_cells {u_clk_rst.u_core_clock_mux.* u_clk_rst.u_core_test_mux.*}] {
+    set inst [$block findInst [get_full_name $cell]]
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+
 check_stage place_global
 save_stage 5_place_global

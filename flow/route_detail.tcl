@@ -20,3 +20,4 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
 check_antennas -report_file $reports/antenna.rpt
 
 save_stage 10_route_detail
+extract_corners 10_route_detail

@@ -174,7 +174,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
             [$latch findITerm D] connect $net
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-            set net [new_net "scan_lockup_$lockups"]
+            set net [new_net "scan_lockup_${lockups}_q"]
             [$latch findITerm Q] connect $net
             place_near $latch $previous
             incr lockups

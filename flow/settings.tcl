@@ -11,9 +11,10 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set dont_use {*probe* *lpflow* *sedf* *edf*}
 set_thread_count $::env(FLOW_THREADS)
 
-# floorplan; the outline gives 45% utilization at the first placement of the full rtl
-set core_width 3120.0
-set core_height 2080.0
+# floorplan; the outline is frozen at 45% utilization of the first full pass's routed area,
+# in whole sites and rows
+set core_width 3158.36
+set core_height 2105.28
 set core_margin 10.0
 set top_channel 27.2
 set row_channel 150.0
@@ -40,6 +41,12 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3
 
+# repair on extracted wires, with the kit's rules and via resistances, as sign-off reads them
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+
 # fill
 set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -59,5 +66,5 @@ set place_seed 1
 # clock trees and the repair behind them
 set tree_root sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set setup_margin 0.05
+set setup_margin 0.5
 set hold_margin 0.1

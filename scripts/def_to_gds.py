@@ -62,8 +62,13 @@ def main(argv):
     if copied == 0:
         sys.exit("def_to_gds: no port shapes found")
 
+    # unused library cells go, and with them their children that nothing else uses
     for index in [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
-        layout.delete_cell_rec(index)
+        layout.prune_cell(index, -1)
+    used = {layout.cell(index).name for index in top.called_cells()}
+    lost = sorted(shells - used)
+    if lost:
+        sys.exit(f"def_to_gds: {len(lost)} cell masters lost from the top, such as {lost[:5]}")
     layout.write(output)
     print(f"def_to_gds: {output} with {len(shells)} cell masters and {copied} port shapes")
 

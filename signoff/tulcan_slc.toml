@@ -2,10 +2,14 @@ include = "signoff/tulcan_slc.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's run folder, build/flow/RUN (make's FLOW_RUN)
+[vars]
+run = "main"
+
 [files]
-synth = "build/flow/main/1_synth.v"
-def = "build/flow/main/final.def"
-gds = "build/flow/main/final.gds"
+synth = "build/flow/$run/1_synth.v"
+def = "build/flow/$run/final.def"
+gds = "build/flow/$run/final.gds"
 
 [[mode]]
 name = "func_e1"
