@@ -3,7 +3,7 @@ BUILD ?= build
 JOBS ?= 8
 CONFIG := signoff/tulcan_slc.toml
 
-.PHONY: test function model ci signoff clean
+.PHONY: test function model ci signoff signoff-run signoff-checks clean
 
 # testbench, design description and lock, with mutants
 test:
@@ -19,6 +19,28 @@ model:
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include tb/coverage.mk
+-include checks/netlist.mk
+-include checks/timing.mk
+
+# the whole sign-off: layout to GDS, the sign-off command on every mode and corner, then the project's
+# own checks; every part runs even where an earlier one fails, and the target fails if any did
+SIGNOFF_OUT = $(BUILD)/signoff/full
+signoff:
+	@status=0; \
+	$(MAKE) layout || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(CONFIG) -j $(JOBS) -D run=$(FLOW_RUN) --out $(SIGNOFF_OUT)
+
+signoff-checks:
+	@status=0; \
+	$(MAKE) check-netlist NETLIST=$(RUN_DIR)/final.v || status=1; \
+	$(MAKE) check-timing TIMING_DEF=$(RUN_DIR)/final.def TIMING_SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,130 @@
+# clock tree pins of one mode and corner, with their slews and the rising edge's arrival at the sinks
+
+set mode $::env(CHECK_MODE)
+set parasitics $::env(CHECK_PARASITICS)
+set folder $::env(CHECK_FOLDER)
+set_thread_count $::env(CHECK_THREADS)
+
+# layout and views
+foreach lef $::env(CHECK_LEFS) { read_lef $lef }
+foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
+read_def $::env(CHECK_DEF)
+
+puts "check: constraints"
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc -digits 4 $folder/constraints.sdc
+
+# parasitics
+if {$parasitics eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    # the reader takes the hierarchy divider from the timer, not from the file
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $parasitics] 1]
+    sta::set_path_divider $divider
+    read_spef $parasitics
+}
+
+# drivers that the parasitics leave out, wholly or in part
+set unannotated {}
+if {$parasitics ne "placement"} {
+    with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ } $line] || [string trim $line] eq ""} continue
+        dict set unannotated [string trim $line] 1
+    }
+}
+
+# timing update
+report_checks -path_delay max -format end -group_path_count 1 > /dev/null
+
+puts "check: trees"
+# the tree of each clock source port, walked through every cell but registers and macros
+proc is_sink {pin} {
+    set instance [get_cells -of_objects $pin]
+    if {[get_property $instance is_macro]} { return 1 }
+    return [get_property $pin is_register_clock]
+}
+
+array set kind {}
+array set trees {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set root [get_full_name $port]
+        if {[info exists seen($root)]} continue
+        set seen($root) 1
+        set kind($root) port
+        set driven($root) 1
+        lappend trees($root) $root
+        # a port's net carries its name
+        set nets [get_nets $root]
+        set visited {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {[dict exists $visited $net]} continue
+            dict set visited $net 1
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set name [get_full_name $pin]
+                lappend trees($name) $root
+                if {[is_sink $pin]} {
+                    set kind($name) sink
+                    continue
+                }
+                set kind($name) input
+                foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                    set out_name [get_full_name $out]
+                    set kind($out_name) output
+                    lappend trees($out_name) $root
+                    # an unconnected output gives the string NULL for its net
+                    set net [get_nets -quiet -of_objects $out]
+                    if {$net ne "NULL"} {
+                        set driven($out_name) 1
+                        lappend nets {*}$net
+                    }
+                }
+            }
+        }
+    }
+}
+if {![array size kind]} {
+    puts stderr "no clock tree pins found"
+    exit 1
+}
+foreach name [array names driven] {
+    if {[dict exists $unannotated $name]} {
+        puts stderr "the net that $name drives lacks parasitics"
+        exit 1
+    }
+}
+
+puts "check: [array size kind] pins"
+# one line a pin; the latencies are of the late rising transition at the pin, from each edge of the source
+foreach clock [all_clocks] {
+    lassign [lmap time [$clock waveform] { sta::time_sta_ui $time }] edge_time([get_name $clock]^) edge_time([get_name $clock]v)
+}
+set file [open $folder/pins.tsv.part w]
+puts $file [join {pin kind trees clocks slew_rise slew_fall latencies} "\t"]
+foreach name [lsort [array names kind]] {
+    set pin [sta::get_port_pin_error pin $name]
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    set latencies {}
+    if {$kind($name) eq "sink" && [llength $clocks]} {
+        with_output_to_variable text [list report_arrival -digits 6 $pin]
+        foreach line [split [string trim $text] "\n"] {
+            if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge early late - -]} {
+                puts stderr "unread arrival line at $name: $line"
+                exit 1
+            }
+            if {$late ne "---"} { lappend latencies "$clock$edge=[format %.6f [expr {$late - $edge_time($clock$edge)}]]" }
+        }
+        if {![llength $latencies]} {
+            puts stderr "no arrival at $name"
+            exit 1
+        }
+    }
+    puts $file [join [list $name $kind($name) [join [lsort -unique $trees($name)] ,] [join [lsort -unique $clocks] ,] \
+        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] [join $latencies ,]] "\t"]
+}
+close $file
+file rename -force $folder/pins.tsv.part $folder/pins.tsv

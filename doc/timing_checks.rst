@@ -1,0 +1,145 @@
+Tulcan-SLC timing-side layout checks
+====================================
+
+Three scripts in ``checks/timing`` measure targets of the specification that the sign-off command does not: the insertion delay and skew of the core_clk and clk_bp trees, the slew on every clock path against the constraints' limit, and the utilization of the final layout. ``make signoff`` runs them after the sign-off command, on the same routed layout and with the parasitics that the command extracted. Each script prints one result line with its figures, writes a report and exits non-zero on a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 20 26
+
+   * - target
+     - figure
+     - limit
+     - measured in
+   * - ``check-clock-tree``
+     - core_clk insertion and skew
+     - 3.8 ns, 0.6 ns
+     - func_e1 and func_t1, at ss_100C_1v60 and ff_n40C_1v95
+   * - ``check-clock-tree``
+     - clk_bp insertion and skew
+     - 3.0 ns, 0.5 ns
+     - func_e1 and func_t1, at ss_100C_1v60 and ff_n40C_1v95
+   * - ``check-clock-slew``
+     - slew at every clock tree pin
+     - the constraints' limit on the pin
+     - all three modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``check-utilization``
+     - utilization of the routed layout
+     - 40% to 50%
+     - the final DEF
+
+``check-timing`` runs all three and fails if any of them fails.
+
+Clock trees
+-----------
+
+The tree of a clock port is every pin that the port reaches through cells other than registers and macros. Its sinks are the clock pins of flip-flops, latches (lock-up latches included) and SRAMs. Clock gates are part of the tree, not its leaves, so insertion and skew are measured through them to the registers they drive. The core_clk tree is the part that both clk_e1 and clk_t1 reach, which begins at the output of the clock mux. The mux's own synchronizers and latch gates lie ahead of it and are left out.
+
+One timer session is run for each mode and corner, with the mode's constraints as committed and every clock propagated. Insertion at a sink is the late arrival of its rising clock transition, counted from the clock edge at the source port, so it includes the constraints' 5% late derate. In func_e1 the source is clk_e1, and in func_t1 it is clk_t1. Skew is the latest minus the earliest insertion among the sinks of one tree, in one mode and corner. The limits hold at both corners, and the slow corner binds for insertion.
+
+Clock-path slew
+---------------
+
+Every pin of every clock tree that carries a clock in the mode is held to the tightest ``set_max_transition`` that applies to it: the design's, a clock port's own, and the ``-clock_path`` limit of any clock on the pin. The constraints set 1.5 ns on the whole design and nothing on clock paths alone. The limits are read back from the constraints as the timer holds them (``write_sdc``) and applied by the script, because the timer was seen to hold the tree's pins to a clock's ``-data_path`` limit and not to its ``-clock_path`` limit, so its own slew report would miss a clock-path limit. A tree pin that carries a clock in none of the three modes fails, because its slew was never measured.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells (taps included, fill and decap excluded) and the macros over the core area of the floorplan settings, as the plan defines it under Floorplan. The target is 45%. Because the outline is frozen and the tree and repair only add cells, the final layout is allowed the same band of 40% to 50% as the placed layout in the floorplan check. The die of the DEF must hold the settings' core and margin.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - variable
+     - meaning
+     - default
+   * - ``TIMING_DEF``
+     - routed layout
+     - ``build/flow/main/final.def``
+   * - ``TIMING_SIGNOFF_DIR``
+     - sign-off output, whose ``parasitics/CORNER.spef`` each session reads
+     - ``build/signoff/tulcan_slc``
+   * - ``TIMING_PARASITICS``
+     - ``signoff``, or ``placement`` for wire estimates on a layout without routes
+     - ``signoff``
+   * - ``TIMING_DIR``
+     - sessions and reports
+     - ``build/checks/timing``
+   * - ``TIMING_THREADS``
+     - threads of each session
+     - 4
+
+Each session writes ``MODE/CORNER/pins.tsv`` (every tree pin with its kind, trees, clocks, slews and sink insertion), ``constraints.sdc`` and ``session.log``. The reports are ``clock_tree.txt``, ``clock_slew.txt`` and ``utilization.txt``. Sessions are run again on every call, so that a report never rests on an older layout. On the routed layout the nine sessions take about three minutes with ``make -j 4 TIMING_THREADS=1``, and the utilization check takes two seconds.
+
+Placement estimates serve only while the tree is being built and never sign off.
+
+A check that cannot measure fails. That covers a missing DEF, SPEF, LEF, Liberty file or session file, a sign-off run whose copy of the DEF differs from the one checked, a clock net that the SPEF does not annotate, a line that a script cannot read, a tree without sinks, a sink without an arrival, a pin without a limit and a mode or corner left out.
+
+The SRAM clock pins load the tree with the capacitance of the typical-only SRAM view, so the insertion and skew figures are estimates in that respect.
+
+Failure on bad inputs
+---------------------
+
+Each check was run on inputs that it must reject:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - check
+     - input
+     - result
+   * - ``check-clock-tree``
+     - the placed layout before the clock tree, with placement estimates
+     - FAIL, core_clk insertion 213 ns at ss_100C_1v60
+   * - ``check-clock-slew``
+     - the placed layout before the clock tree, with placement estimates
+     - FAIL, 309 ns against 1.5 ns at an SRAM clock pin
+   * - ``check-clock-slew``
+     - the clock tree layout's constraints with ``set_max_transition -clock_path -rise 0.3`` added on clk_e1
+     - FAIL, 91 pins over 0.3 ns (a ``-data_path`` limit of 0.01 ns alone passed, as it must)
+   * - ``check-utilization``
+     - the placed DEF without its nine macros
+     - FAIL, 15.91%
+   * - ``check-utilization``
+     - the placed DEF cut off in its nets
+     - FAIL, cannot measure
+   * - ``check-clock-tree`` and ``check-clock-slew``
+     - a session file with an unread line or without pins, an unknown form of ``set_max_transition``, a SPEF missing one clock net, no SPEF, the SPEF of an older layout
+     - FAIL, cannot measure
+
+Figures of the first routed layout
+----------------------------------
+
+The first routed layout was measured with the SPEF that a sign-off run extracted from it (``signoff run --only slack``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 26 18
+
+   * - figure
+     - ss_100C_1v60
+     - ff_n40C_1v95
+     - limit
+   * - core_clk insertion, func_e1 and func_t1
+     - 7.001 and 7.030 ns
+     - 2.563 and 2.569 ns
+     - 3.8 ns
+   * - core_clk skew, both modes
+     - 0.546 ns
+     - 0.222 ns
+     - 0.6 ns
+   * - clk_bp insertion and skew
+     - 2.092 and 0.012 ns
+     - 0.785 and 0.011 ns
+     - 3.0 and 0.5 ns
+   * - worst clock-path slew, all modes
+     - 0.328 ns
+     - 0.151 ns
+     - 1.5 ns
+
+The worst clock-path slew at tt_025C_1v80 is 0.207 ns, and utilization is 46.40%. The core_clk insertion misses its limit at the slow corner, which binds, in both rate modes.
