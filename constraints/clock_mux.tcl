@@ -9,7 +9,7 @@ proc clock_loads {port} {
             if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
                 # the cell's nets other than this one; antenna repair leaves buffers with an open output
                 foreach other [get_nets -of_objects $cell] {
-                    if {[get_full_name $other] ne [get_full_name $net]} { lappend nets $other }
+                    if {$other ne "NULL" && [get_full_name $other] ne [get_full_name $net]} { lappend nets $other }
                 }
             } else {
                 lappend loads $pin
