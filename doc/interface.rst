@@ -306,7 +306,7 @@ The host-in port accepts a word at every rising edge of ``clk_host`` with ``s_ax
    * - kind
      - words
    * - transmit unit
-     - header, then the payload, octet 1 in bits 7:0 of the first word; ``tkeep`` of the last word marks 1 to 4 octets. The length is 3 to 277 octets in every mode. An MTP2 payload is the SIO and SIF, at most 273 octets for a unit that the far end accepts; a LAPD or transparent payload is the frame without its FCS
+     - header, then the payload, octet 1 in bits 7:0 of the first word; ``tkeep`` of the last word marks 1 to 4 octets. The block takes the octet count from the header and does not read ``tkeep``. The length is 3 to 277 octets in every mode. An MTP2 payload is the SIO and SIF, at most 273 octets for a unit that the far end accepts; a LAPD or transparent payload is the frame without its FCS
    * - configuration write
      - header, then one data word with ``tlast``
    * - configuration read

@@ -48,3 +48,36 @@ reason = "scan flip-flops, chains, lock-up latches and the scan_out gates are ad
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep*"]
+reason = "the host link takes a unit's octet count from its header, and the interface leaves tkeep on host-in unread"
+
+# clock-domain crossings, as the plan draws them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_link.u_in_fifo.rd_gray", "u_host_link.u_in_fifo.wr_gray", "u_host_link.u_out_fifo.rd_gray", "u_host_link.u_out_fifo.wr_gray", "u_host_link.core_half_live", "u_host_link.host_half_live"]
+reason = "Gray pointers of the two host FIFOs and the live flag of each FIFO half, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_link.u_in_fifo.g_entry[*].word", "u_host_link.u_out_fifo.g_entry[*].word"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, and rewritten only once the synchronized read pointer shows them read"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_clk_rst.e1_stage1_noscan", "u_clk_rst.e1_stage2_noscan", "u_clk_rst.t1_stage1_noscan", "u_clk_rst.t1_stage2_noscan"]
+reason = "the core reset clears both rate_sel synchronizers of the clock mux, whose first stages also hold each other off, so they are no plain reset chain; the reset runs and the ten-switch netlist simulation cover their release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n", "rst_bp_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every clock that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk_rst.e1_stage1_noscan", "u_clk_rst.e1_stage2_noscan", "u_clk_rst.t1_stage1_noscan", "u_clk_rst.t1_stage2_noscan"]
+to = ["u_clk_rst.e1_stage1_noscan", "u_clk_rst.t1_stage1_noscan"]
+reason = "the glitch-free clock mux: both stages of one source's rate_sel synchronizer hold the other source's first stage at 0, so two foreign bits meet at one first stage; the ten-switch netlist simulation exercises it"
