@@ -5,6 +5,23 @@ read_constraints
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# a buffer at every port that switches, which sign-off asks for, and which no repair may take out;
+# clocks get theirs from the tree, and the scan ports from the chain stitching
+set port_nets {}
+foreach port [get_ports {hwy_* s_axis_* m_axis_* bp_* rate_sel rst_*_n scan_en test_mode}] {
+    set net [get_nets -quiet -of_objects $port]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]]} { lappend port_nets $net }
+}
+foreach net $port_nets {
+    set pins [get_pins -of_objects $net]
+    set cells [get_cells -of_objects $pins]
+    if {[llength $pins] == 1 && [get_property $cells is_buffer]} {
+        set_dont_touch $cells
+        continue
+    }
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net]
+}
+
 # setup repair before the chains are stitched, so that no repair buffer sits in a chain;
 # the worst paths are long table reads driven by small cells
 estimate_parasitics -placement

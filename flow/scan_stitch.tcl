@@ -161,6 +161,7 @@ proc place_near {inst anchor} {
 # stitch: scan_in, flops with lock-up latches where the tree changes, and a gate that holds scan_out low
 set lockup_master [$db findMaster $lockup_cell]
 set gate_master [$db findMaster $scan_out_gate]
+set buffer_master [$db findMaster $port_buffer]
 set test_mode [$block findNet test_mode]
 set report [open $reports/scan_chains.txt w]
 set lockups 0
@@ -196,8 +197,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $test_mode
     [$gate findITerm B] connect $net
-    [$gate findITerm X] connect $port_net
+    set gated [new_net "scan_out_gate_${chain}_x"]
+    [$gate findITerm X] connect $gated
     place_near $gate $previous
+
+    # a buffer drives the port, as at every other port, and no repair may take it out
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $port_net
+    $buffer setDoNotTouch 1
+    place_near $buffer $previous
     puts $report "chain $chain length [llength $members] first [lindex $members 0] last [lindex $members end]"
 }
 puts $report "lockups $lockups"

@@ -62,6 +62,7 @@ set scan_out_gate sky130_fd_sc_hd__and2_2
 # placement
 set place_density 0.55
 set place_seed 1
+set port_buffer sky130_fd_sc_hd__buf_4
 
 # clock trees and the repair behind them
 set tree_root sky130_fd_sc_hd__clkbuf_16
