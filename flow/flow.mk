@@ -54,7 +54,7 @@ $$(RUN_DIR)/stamps/$(1).sha: $(2) FORCE
 endef
 FORCE:
 
-.PHONY: flow-readme-picture
+.PHONY: flow-readme-picture flow-layout-picture
 .PHONY: FORCE flow layout flow-ci flow-check flow-equivalence flow-early flow-congestion flow-picture flow-clean
 
 flow: $(RUN_DIR)/reports/timing_func_e1.txt $(RUN_DIR)/reports/timing_func_t1.txt
@@ -172,6 +172,13 @@ flow-readme-picture: $(RUN_DIR)/7_place_detail.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(RUN_DIR)/7_place_detail.def PICTURE_WIDTH=640 \
 		PICTURE=doc/images/placement.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 		> $(RUN_DIR)/logs/readme_picture.log 2>&1
+
+# the routed layout's picture for the README
+flow-layout-picture: $(RUN_DIR)/final.def flow/picture.tcl
+	@mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(RUN_DIR)/final.def PICTURE_WIDTH=1200 PICTURE_ROUTED=1 \
+		PICTURE=doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+		> $(RUN_DIR)/logs/layout_picture.log 2>&1
 
 flow-clean:
 	rm -rf $(RUN_DIR)

@@ -8,6 +8,12 @@ set view {}
 foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
     lappend view -display_option [list $control false]
 }
+# a routed layout shows its signal wires over the cells
+if {[info exists ::env(PICTURE_ROUTED)]} {
+    save_image -width $::env(PICTURE_WIDTH) {*}$view $::env(PICTURE)
+    exit
+}
+
 # a small picture shows the cells only through the density map
 if {[info exists ::env(PICTURE_WIDTH)]} {
     save_image -width $::env(PICTURE_WIDTH) {*}$view -display_option {{Heat Maps/Placement Density} true} $::env(PICTURE)
