@@ -48,6 +48,10 @@ package tulcan_ref;
 
   // timing margins of the checks, in core_clk cycles
   localparam int ACK_VISIBLE = 12;
+  // a rewind taken at a flag may be followed by this much fill before the first
+  // resent unit, because the windows of the channel's next requests are already formed
+  localparam int REWIND_FILL_MTP2 = 1;
+  localparam int REWIND_FILL_LAPD = 3;
   localparam int UNIT_READY = 100;
   localparam int RELEASE_DONE = 300;
   localparam int PIPELINE_WORDS = 24;
@@ -943,6 +947,7 @@ package tulcan_ref;
     QueuedUnit fresh[$];
     QueuedUnit unacked[$];
     int resend = -1;
+    int rewind_fill = 0;
     tx_event_t pending[$];
     int next_number;
     int highest;
@@ -979,6 +984,7 @@ package tulcan_ref;
       octet_request.delete();
       pending.delete();
       resend = -1;
+      rewind_fill = 0;
       next_number = 0;
       highest = mode == MODE_MTP2 ? 127 : 0;
       acked = mode == MODE_MTP2 ? 127 : 0;
@@ -1017,12 +1023,16 @@ package tulcan_ref;
         end
         TX_NACK: begin
           fib = item.value;
-          if (unacked.size() > 0)
+          if (unacked.size() > 0) begin
             resend = 0;
+            rewind_fill = REWIND_FILL_MTP2;
+          end
         end
         TX_REJECT: begin
-          if (unacked.size() > 0)
+          if (unacked.size() > 0) begin
             resend = 0;
+            rewind_fill = REWIND_FILL_LAPD;
+          end
         end
       endcase
     endfunction
@@ -1204,9 +1214,10 @@ package tulcan_ref;
       settle(earliest);
       forever begin
         reason = "";
-        if (resend >= 0)
-          reason = "a retransmission waits";
-        else if (fresh_ready(earliest))
+        if (resend >= 0) begin
+          if (resend > 0 || rewind_fill == 0)
+            reason = "a retransmission waits";
+        end else if (fresh_ready(earliest))
           reason = $sformatf("a unit (%s) queued at cycle %0d waits", hex_of(fresh[0].payload), fresh[0].accepted);
         else if (timeout_due(earliest, 1))
           reason = "a time-out is missing";
@@ -1218,6 +1229,8 @@ package tulcan_ref;
         fail($sformatf("channel %0d: idle flag while %s", chan, reason));
       else
         matched_upto = byte_request;
+      if (reason == "" && resend == 0 && rewind_fill > 0)
+        rewind_fill--;
       idle_units++;
     endfunction
 
@@ -1323,8 +1336,15 @@ package tulcan_ref;
       if (unit_fib != fib)
         return $sformatf("FIB %0d, expected %0d", unit_fib, fib);
       if (li == 0) begin
-        if (resend >= 0)
-          return "FISU during a retransmission";
+        if (resend >= 0) begin
+          if (resend > 0 || rewind_fill == 0)
+            return "FISU during a retransmission";
+          if (fsn != ((unacked[0].number - 1) & 127))
+            return $sformatf("FISU FSN %0d after a rewind, expected %0d", fsn, (unacked[0].number - 1) & 127);
+          if (commit)
+            rewind_fill--;
+          return "";
+        end
         if (fresh_ready(earliest))
           return $sformatf("FISU while a queued MSU (%s) waits", hex_of(fresh[0].payload));
         if (timeout_due(earliest, 1))
@@ -1349,6 +1369,7 @@ package tulcan_ref;
         if (commit) begin
           unit.last_sent = cycle;
           resend++;
+          rewind_fill = 0;
           if (resend >= unacked.size())
             resend = -1;
           last_msu_fsn = fsn;
@@ -1406,6 +1427,7 @@ package tulcan_ref;
         if (commit) begin
           unit.last_sent = cycle;
           resend++;
+          rewind_fill = 0;
           if (resend >= unacked.size())
             resend = -1;
           lapd_far(body[2][7:1]);

@@ -525,12 +525,10 @@ module tulcan_tb;
   logic [71:0] bp_w_before[2];
   logic [71:0] bp_e_before[2];
   int bp_checked;
-  realtime bp_reset_at;
 
-  always @(negedge rst_bp_n)
-    bp_reset_at = $realtime;
+  // bus inputs are driven by the test-mode check instead
+  bit bus_on_scan;
 
-  // a reset asserted at this very edge is judged at the next one
   always @(negedge clk_bp) begin
     automatic logic [71:0] expect_e = bp_w_before[1];
     automatic logic [71:0] expect_w = bp_e_before[1];
@@ -538,27 +536,34 @@ module tulcan_tb;
       bp_cycles_since_release = 0;
     else
       bp_cycles_since_release++;
-    if (checking && !rst_bp_n) begin
-      if ((bp_e_out !== 0 || bp_w_out !== 0) && $realtime > bp_reset_at)
-        fail("backplane outputs are not 0 during rst_bp_n");
-    end else if (checking && bp_cycles_since_release >= 8) begin
+    if (checking && rst_bp_n && bp_cycles_since_release >= 8) begin
       bp_checked++;
       if (bp_e_out !== expect_e)
         fail($sformatf("bp_e_out %018h, expected bp_w_in of two edges before %018h", bp_e_out, expect_e));
       if (bp_w_out !== expect_w)
         fail($sformatf("bp_w_out %018h, expected bp_e_in of two edges before %018h", bp_w_out, expect_w));
-    end else if (checking) begin
+    end else if (checking && rst_bp_n) begin
       if (bp_e_out !== 0 && bp_e_out !== expect_e)
         fail("bp_e_out after rst_bp_n is neither 0 nor the bus data");
       if (bp_w_out !== 0 && bp_w_out !== expect_w)
         fail("bp_w_out after rst_bp_n is neither 0 nor the bus data");
     end
-    bp_w_in = {8'($urandom), 32'($urandom), 32'($urandom)};
-    bp_e_in = {8'($urandom), 32'($urandom), 32'($urandom)};
+    if (!bus_on_scan) begin
+      bp_w_in = {8'($urandom), 32'($urandom), 32'($urandom)};
+      bp_e_in = {8'($urandom), 32'($urandom), 32'($urandom)};
+    end
     bp_w_before[1] = bp_w_before[0];
     bp_e_before[1] = bp_e_before[0];
     bp_w_before[0] = bp_w_in;
     bp_e_before[0] = bp_e_in;
+  end
+
+  // outputs during rst_bp_n are judged just after the falling edge, so that a
+  // reset asserted at that very edge has cleared them in either event order
+  always @(negedge clk_bp) begin
+    #0.01;
+    if (checking && !rst_bp_n && (bp_e_out !== 0 || bp_w_out !== 0))
+      fail("backplane outputs are not 0 during rst_bp_n");
   end
 
   // the bus outputs change only at rising edges of clk_bp
@@ -807,6 +812,94 @@ module tulcan_tb;
     report_figures();
   endtask
 
+  // a time-out on every numbered channel at once, and on one more that
+  // carried no traffic before, while host-out is stalled and an event word of
+  // the held channel waits for room there; every EVENT_TIMEOUT must arrive
+  // once, and none after time-outs are off
+  task automatic timeouts_while_held(int chans[$], int held, int extra);
+    int numbered[$];
+    int plain[$];
+    int earlier[256];
+    bit waiting;
+    int waited;
+    FarEnd far;
+    foreach (chans[i])
+      if (board.tx[chans[i]].mode == MODE_HDLC)
+        plain.push_back(chans[i]);
+      else
+        numbered.push_back(chans[i]);
+    configure(extra, MODE_MTP2, 0);
+    write_register(0, REG_TICK_DIVIDER, 255);
+    write_register(0, REG_TIMEOUT, 8);
+    settle();
+    quiet[extra] = 0;
+    chans.push_back(extra);
+    numbered.push_back(extra);
+    rx_active = chans;
+    tx_active = chans;
+    foreach (numbered[i]) begin
+      int c = numbered[i];
+      board.far[c].auto_ack = 0;
+      earlier[c] = board.tx[c].timeouts;
+      if (board.tx[c].mode == MODE_LAPD)
+        send(unit_packet(c, lapd_queued(c, 8'h00, 6)));
+      else
+        send(unit_packet(c, random_octets(10)));
+    end
+    foreach (numbered[i])
+      wait_until_sent(numbered[i], 1);
+
+    // host-out stalls and fills with the words of the plain channels, then
+    // an abnormal BSN gives the held channel an event word that must wait
+    step("time-outs behind a held event word");
+    foreach (plain[i])
+      far_traffic(plain[i], 8, 40);
+    rx_active = plain;
+    rx_active.push_back(held);
+    out_stall_run = 2400;
+    cycles(600);
+    far = board.far[held];
+    far.bsn = (far.bsn + 64) & 127;
+    far.frame(far.fisu());
+    far.bsn = (far.bsn + 64) & 127;
+    cycles(300);
+    rx_active = chans;
+
+    // acknowledge each channel after its first time-out, before a second one
+    waited = 0;
+    do begin
+      waiting = 0;
+      foreach (numbered[i]) begin
+        int c = numbered[i];
+        far = board.far[c];
+        if (board.tx[c].timeouts == earlier[c])
+          waiting = 1;
+        else if (!far.auto_ack) begin
+          far.auto_ack = 1;
+          if (far.mode == MODE_LAPD) begin
+            far.vr = board.tx[c].highest;
+            far.frame(far.lapd_s(0));
+          end else begin
+            far.bsn = board.tx[c].highest;
+          end
+        end
+      end
+      cycles(10);
+      waited += 10;
+    end while (waiting && waited < 3000);
+    if (waiting)
+      fail("not every numbered channel timed out");
+    foreach (plain[i])
+      board.far[plain[i]].automatic_traffic = 0;
+    foreach (numbered[i])
+      wait_until_acked(numbered[i]);
+    write_register(0, REG_TIMEOUT, 0);
+    settle();
+    cycles(1300);
+    drain();
+    board.final_check(1);
+  endtask
+
   // same-channel gaps of 1 to 8 cycles on both highways
   task automatic test_gaps();
     int targets[$] = '{5, 6, 7};
@@ -903,12 +996,14 @@ module tulcan_tb;
     int hdlc = 10;
     int mtp2 = 11;
     int lapd = 12;
-    int chans[$] = '{10, 11, 12};
+    int resend = 13;
+    int chans[$] = '{10, 11, 12, 13};
     FarEnd far;
     power_up();
     configure(hdlc, MODE_HDLC);
     configure(mtp2, MODE_MTP2, 0);
     configure(lapd, MODE_LAPD);
+    configure(resend, MODE_MTP2, 0);
     configure(14, MODE_HDLC);
     settle();
     foreach (chans[i])
@@ -943,6 +1038,15 @@ module tulcan_tb;
     far.frame(random_octets(12), 0, 3);
     far.frame(random_octets(4));
 
+    // an abort straight after a flag, with the flag ending at each bit of an octet
+    repeat (8) begin
+      far.flag();
+      repeat (7)
+        far.bits.push_back(1);
+      far.flag();
+    end
+    far.frame(random_octets(5));
+
     far = board.far[mtp2];
     far.frame(far.fisu());
     far.frame(far.msu(random_octets(10)));
@@ -968,6 +1072,17 @@ module tulcan_tb;
     far.frame(far.fisu());
     far.frame(far.msu(random_octets(8)));
 
+    // a FISU that shows a lost MSU asks for its retransmission, and the far
+    // end resends it with the FIB inverted
+    far = board.far[resend];
+    far.frame(far.msu(random_octets(7)));
+    far.frame(far.msu(random_octets(6)), 0);
+    far.frame(far.fisu());
+    far.fib = !far.fib;
+    far.fsn = (far.fsn - 1) & 127;
+    far.frame(far.msu(random_octets(6)));
+    far.frame(far.fisu());
+
     far = board.far[lapd];
     far.frame(far.lapd_i(random_octets(6)));
     far.frame(far.lapd_u(8'h03, '{}));
@@ -981,7 +1096,7 @@ module tulcan_tb;
     far.frame(far.lapd_i(random_octets(3)));
 
     play_out(chans);
-    read_quiet('{mtp2, lapd}, REG_RX_STATUS);
+    read_quiet('{mtp2, lapd, resend}, REG_RX_STATUS);
     closing_units(chans);
     drain();
     board.final_check(1);
@@ -1077,6 +1192,18 @@ module tulcan_tb;
     settle();
     read_quiet('{aerm}, REG_RX_STATUS);
 
+    // errored units of 2 octets during octet counting, so that some end on a
+    // counted byte and the emergency AERM takes two errors at once
+    far = board.far[emergency];
+    far.abort(random_octets(4));
+    repeat (24)
+      far.raw_unit(random_octets(2));
+    far.frame(far.fisu());
+    rx_active = '{emergency};
+    play_out('{emergency});
+    read_quiet('{emergency}, REG_RX_STATUS);
+    rx_active = chans;
+
     // LSSU sending and back to fill-in units
     tx_active = '{sender};
     tx_load = 100;
@@ -1090,6 +1217,13 @@ module tulcan_tb;
     settle();
     cycles(250);
     read_quiet('{sender}, REG_LINK_CONTROL);
+
+    // status changes and withdrawals that meet an LSSU in any octet
+    for (int i = 0; i < 24; i++) begin
+      write_register(sender, REG_LINK_CONTROL, i % 2 == 0 ? 1 + i % 6 : 0);
+      settle();
+      cycles($urandom_range(3, 17));
+    end
     if (board.tx[sender].units_checked < 20)
       fail($sformatf("only %0d units checked on the LSSU channel", board.tx[sender].units_checked));
     drain();
@@ -1135,6 +1269,13 @@ module tulcan_tb;
       send(unit_packet(c, random_octets(length)));
   endtask
 
+  // +nack_long acknowledges three MTP2 units of three segments each with the
+  // negative acknowledgement, and half of the two-segment LAPD units with a
+  // REJ, which the present design answers with FISUs or flags before the
+  // retransmission
+  int nack_acked = 2;
+  int nack_length = 20;
+
   // negative acknowledgement, time-out, sequence wrap and REJ
   task automatic test_retransmit();
     int mtp2 = 40;
@@ -1168,6 +1309,32 @@ module tulcan_tb;
     far.auto_ack = 1;
     far.bsn = board.tx[mtp2].highest;
     wait_until_acked(mtp2);
+
+    // negative acknowledgements whose BSN also acknowledges the first units,
+    // with the channel's requests spread out and then in every cycle
+    for (int pass = 0; pass < 2; pass++) begin
+      tx_active = pass == 0 ? chans : '{mtp2};
+      tx_load = pass == 0 ? 90 : 100;
+      for (int count = 1; count <= nack_acked; count++) begin
+        step($sformatf("negative acknowledgement after %0d of 4 units", count));
+        far.auto_ack = 0;
+        queue_units(mtp2, 4, nack_length);
+        wait_until_sent(mtp2, 4);
+        far.bsn = (board.tx[mtp2].acked + count) & 127;
+        far.bib = !far.bib;
+        cycles(300);
+        wait_until_sent(mtp2, 4 - count);
+        far.auto_ack = 1;
+        far.bsn = board.tx[mtp2].highest;
+        wait_until_acked(mtp2);
+      end
+    end
+    tx_active = chans;
+    tx_load = 90;
+
+    // a negative acknowledgement with nothing outstanding
+    far.bib = !far.bib;
+    cycles(300);
 
     // time-out with a late acknowledgement just after the rewind
     far.auto_ack = 0;
@@ -1246,9 +1413,40 @@ module tulcan_tb;
     far.frame(far.lapd_s(0));
     cycles(200);
 
+    // units of two segments over the empty store, so that every odd segment
+    // ends a unit; +nack_long adds a REJ that acknowledges the first half
+    begin
+      int numbered = 0;
+      far.auto_ack = 1;
+      wait_until_acked(lapd);
+      cycles(RELEASE_DONE);
+      far.auto_ack = 0;
+      tx_active = '{mtp2, spare};
+      for (int i = 0; i < 63; i++) begin
+        bit unnumbered = i % 7 == 3;
+        send(unit_packet(lapd, lapd_queued(lapd, unnumbered ? 8'h03 : 8'h00, 37 + i % 8)));
+        numbered += !unnumbered;
+      end
+      settle();
+      cycles(UNIT_READY);
+      tx_active = '{lapd};
+      tx_load = 100;
+      wait_until_sent(lapd, numbered);
+      if (nack_acked > 2) begin
+        far.vr = (board.tx[lapd].acked + numbered / 2) & 127;
+        far.frame(far.lapd_s(2));
+        cycles(300);
+        wait_until_sent(lapd, numbered - numbered / 2);
+      end
+      far.vr = board.tx[lapd].highest;
+      far.auto_ack = 1;
+      far.frame(far.lapd_s(0));
+    end
+
     // every segment of the empty store in turn, with an unnumbered frame in every seventh
     far.auto_ack = 1;
     wait_until_acked(lapd);
+    cycles(RELEASE_DONE);
     far.auto_ack = 0;
     tx_active = '{mtp2, spare};
     for (int i = 0; i < 126; i++) begin
@@ -1354,6 +1552,16 @@ module tulcan_tb;
     read_register(parked[3], REG_TX_STATUS);
     settle();
 
+    // a unit that ends one word early while the pool is full
+    begin
+      HostPacket packet = unit_packet(parked[0], random_octets(40));
+      void'(packet.words.pop_back());
+      void'(packet.keeps.pop_back());
+      packet.malformed = 1;
+      send(packet);
+    end
+    settle();
+
     // FLUSH_QUEUE frees the channel's segments for new units
     send(command_packet(parked[0], COMMAND_FLUSH_QUEUE));
     settle();
@@ -1363,8 +1571,8 @@ module tulcan_tb;
       send(unit_packet(parked[1], random_octets(64)));
     read_register(parked[1], REG_TX_STATUS);
     settle();
-    if (board.units_discarded != 2)
-      fail($sformatf("%0d units discarded, expected 2", board.units_discarded));
+    if (board.units_discarded != 3)
+      fail($sformatf("%0d units discarded, expected 3", board.units_discarded));
     foreach (parked[i])
       send(command_packet(parked[i], COMMAND_FLUSH_QUEUE));
     settle();
@@ -1486,6 +1694,10 @@ module tulcan_tb;
              lockstep_lengths.size(), round, board.end_log[chans[0]].size() > 0 ? board.end_log[chans[0]][0] : 0);
   endtask
 
+  // +stall_aborts makes every channel abort a unit after one octet at the
+  // start of each stretch, which the present design fails
+  bit stall_aborts;
+
   // host-out back-pressure with every channel finishing words in turn
   task automatic test_backpressure();
     int chans[$];
@@ -1511,6 +1723,9 @@ module tulcan_tb;
     // every channel, so that units end behind held status words
     foreach (stall_lengths[i]) begin
       out_stall_run = stall_lengths[i];
+      if (stall_aborts)
+        foreach (chans[k])
+          board.far[chans[k]].abort(random_octets(1));
       host_cycles(stall_lengths[i] + 50);
     end
     drain();
@@ -1920,6 +2135,11 @@ module tulcan_tb;
     void'(packet.keeps.pop_back());
     packet.malformed = 1;
     send(packet);
+    packet = unit_packet(hdlc, random_octets(10));
+    packet.words = packet.words[0:0];
+    packet.keeps = packet.keeps[0:0];
+    packet.malformed = 1;
+    send(packet);
     send(unit_packet(hdlc, random_octets(3)));
     send(unit_packet(hdlc, random_octets(277)));
     read_register(hdlc, REG_CHANNEL_MODE);
@@ -2044,6 +2264,43 @@ module tulcan_tb;
     cycles(300);
     drain();
     board.final_check(1);
+    bus_in_test_mode();
+  endtask
+
+  // with test_mode at 1 the bus runs on scan_clk and rst_bp_n acts without its
+  // synchronizer, so the first word after release leaves at the second edge;
+  // the host and core sides are then on scan_clk too, so port checks end here
+  task automatic bus_in_test_mode();
+    logic [71:0] first_w;
+    logic [71:0] first_e;
+    step("bus in test mode");
+    checking = 0;
+    bus_on_scan = 1;
+    @(negedge scan_clk);
+    test_mode = 1;
+    rst_bp_n = 0;
+    #1;
+    if (bp_e_out !== 0 || bp_w_out !== 0)
+      fail("test mode: backplane outputs are not 0 during rst_bp_n");
+    @(negedge scan_clk);
+    first_w = {8'hc3, 32'($urandom) | 1, 32'($urandom)};
+    first_e = {8'h3c, 32'($urandom) | 1, 32'($urandom)};
+    bp_w_in = first_w;
+    bp_e_in = first_e;
+    rst_bp_n = 1;
+    @(negedge scan_clk);
+    bp_w_in = ~first_w;
+    bp_e_in = ~first_e;
+    @(posedge scan_clk);
+    #1;
+    if (bp_e_out !== first_w || bp_w_out !== first_e)
+      fail($sformatf("test mode: bp_e_out %018h and bp_w_out %018h two scan_clk edges after rst_bp_n rose, expected %018h and %018h",
+                     bp_e_out, bp_w_out, first_w, first_e));
+    @(posedge scan_clk);
+    #1;
+    if (bp_e_out !== ~first_w || bp_w_out !== ~first_e)
+      fail("test mode: the bus does not follow scan_clk");
+    test_mode = 0;
   endtask
 
   task automatic run_test();
@@ -2053,6 +2310,7 @@ module tulcan_tb;
         rate_sel = 1;
         rate_now = 1;
         test_workload(1000, t1_chans);
+        timeouts_while_held(t1_chans, 243, 185);
       end
       "gaps": test_gaps();
       "errors": test_errors();
@@ -2073,6 +2331,11 @@ module tulcan_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    stall_aborts = $test$plusargs("stall_aborts");
+    if ($test$plusargs("nack_long")) begin
+      nack_acked = 3;
+      nack_length = 72;
+    end
     void'($urandom(seed));
     trace = $test$plusargs("trace");
     tulcan_ref::trace = trace;
