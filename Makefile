@@ -5,9 +5,9 @@ CONFIG := signoff/tulcan_slc.toml
 
 .PHONY: test function model ci signoff signoff-run signoff-checks clean
 
-# testbench, design description and lock, with mutants
+# testbench, design description and lock, with mutants and coverage
 test:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # the same without mutants, for quick work
 function:
@@ -19,7 +19,6 @@ model:
 
 -include tools/tools.mk
 -include flow/flow.mk
--include tb/coverage.mk
 -include checks/netlist.mk
 -include checks/timing.mk
 
