@@ -642,10 +642,17 @@ module tulcan_tb;
 
   // reset at power-up: every reset at once, then the flush event
   task automatic power_up();
+    // the resets fall at 1 ns, when every process waits on them, because a
+    // reset held low from time 0 has no falling edge and leaves the flops of
+    // a stopped clock (clk_t1 in most runs) unknown
+    rst_core_n = 1;
+    rst_host_n = 1;
+    rst_bp_n = 1;
+    #1;
     rst_core_n = 0;
     rst_host_n = 0;
     rst_bp_n = 0;
-    #150;
+    #149;
     rst_bp_n = 1;
     #31;
     rst_core_n = 1;
