@@ -275,7 +275,7 @@ The parser delivers a unit through the unit writer. At the first word the writer
    * - rewind
      - at a flag, when the table's BIB or REJ toggle differs from ``fib``, or on a time-out, ``fib`` takes the table's bit and a non-empty queue becomes ready at ``head`` (or the lookahead's target) with ``last_seq`` = ``head_seq`` - 1 plus the numbered units passed. On a LAPD channel a REJ toggle also rewinds at the last data octet of a unit and in its FCS octets, so that the resent frame is addressed by the window of the closing flag. On an MTP2 channel the MSU at the target starts at that flag when it is not yet acknowledged. Otherwise no unit starts at that flag
    * - flush
-     - ``OP_INIT`` and ``OP_FLUSH`` empty the queue; a unit being sent is ended with an abort. The chain from ``head`` (or from the first-segment entry) to the tail is handed to the free walker in the next cycle
+     - ``OP_INIT`` and ``OP_FLUSH`` empty the queue; a unit being sent is ended with an abort. The chain from ``head`` of an enabled channel (otherwise from the first-segment entry, since a disabled channel's context may hold a queue from before a core reset) to the tail is handed to the free walker in the next cycle
 
 An acknowledgement counts as in range when (ack - ``head_seq``) mod 128 is at most (``high_seq`` + 1 - ``head_seq``) mod 128, where ack is the received BSN + 1 (MTP2) or V(A) (LAPD). Outside that range nothing is released, which also covers a row read before the receive side's own initialization. Skipping acknowledged units moves the resend position past a late acknowledgement before their segments are released.
 

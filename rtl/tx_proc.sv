@@ -857,8 +857,15 @@ module tx_proc
   assign to_retx.sent_valid = sent_mark;
   assign to_retx.sent_seg = fresh_start ? t4_window_seg : state.seg;
   assign to_retx.flush_valid = op & (t4_code == OP_INIT || t4_code == OP_FLUSH);
-  assign to_retx.flush_chain = (state.queue_state != QUEUE_EMPTY) | (t4_first_valid & ~t4_after_flush);
-  assign to_retx.flush_start = state.queue_state != QUEUE_EMPTY ? state.head : t4_first_seg;
+
+  // a disabled channel keeps its units in the first-segment entry, and its
+  // context may still hold a queue from before a core reset, whose segments
+  // now belong to other channels, so its queue position is ignored
+  logic flush_queue;
+
+  assign flush_queue = t4_enabled & (state.queue_state != QUEUE_EMPTY);
+  assign to_retx.flush_chain = flush_queue | (t4_first_valid & ~t4_after_flush);
+  assign to_retx.flush_start = flush_queue ? state.head : t4_first_seg;
 
   // T5 register
   logic        t5_request;
