@@ -1504,9 +1504,11 @@ package tulcan_ref;
     endfunction
 
     // a unit that the stream has begun may already count as sent, so the
-    // value after it is accepted too
+    // value after it is accepted too. the design counts it from the request
+    // that takes its first octet, so when the channel's requests stop there
+    // the stream can end a few bits into that octet
     function void tx_status(output logic [31:0] value, output logic [31:0] care, output logic [31:0] alt);
-      bit started = nbits > 7;
+      bit started = nbits > 0;
       value = 0;
       care = 32'hffffffff;
       case (mode)
