@@ -8,7 +8,7 @@ set_dont_use [concat $dont_use sky130_fd_sc_hd__clkinvlp_*]
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_enable -balance_levels \
     {*}[tree_options]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
 # port budgets count from the mean arrival at the registers, so the constraints are read again on the tree

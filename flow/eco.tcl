@@ -34,7 +34,7 @@ if {$mode ne "scan_shift" && [sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 global_route -end_incremental

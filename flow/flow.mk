@@ -9,7 +9,8 @@ RUN_DIR = build/flow/$(FLOW_RUN)
 KIT_DIR = build/flow/kit
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+KIT_CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LEF = $(KIT_DIR)/sky130_fd_sc_hd_merged.lef
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -64,7 +65,7 @@ layout: $(RUN_DIR)/final.gds
 
 flow-ci: flow flow-check flow-equivalence flow-early
 
-$(eval $(call content_stamp,1_synth,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl $(KIT_LIBS) $(KIT_LEFS)))
+$(eval $(call content_stamp,1_synth,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl $(KIT_LIBS) $(KIT_LEFS) $(CELL_LEF)))
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/stamps/1_synth.sha
 	$(synthesis_recipe)
 
@@ -74,12 +75,17 @@ $(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_VIEWS)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(KIT_DIR)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-$(KIT_DIR)/%.lef: $(SRAM_VIEWS)/lef/%.lef
+# the cell LEF, with the SET_B pin of the scan set flops as one port with both of its cuts
+$(CELL_LEF): $(KIT_CELL_LEF) scripts/patch_cell_lef.py
+	@mkdir -p $(KIT_DIR)
+	python3 scripts/patch_cell_lef.py $< $@
+
+$(KIT_DIR)/sky130_sram_%.lef: $(SRAM_VIEWS)/lef/sky130_sram_%.lef
 	@mkdir -p $(KIT_DIR)
 	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 # layout stages, each from the database of the one before
-$(eval $(call content_stamp,2_floorplan,$(RUN_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(KIT_LEFS)))
+$(eval $(call content_stamp,2_floorplan,$(RUN_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(KIT_LEFS) $(CELL_LEF)))
 $(RUN_DIR)/2_floorplan.odb: $(RUN_DIR)/stamps/2_floorplan.sha
 	$(call stage,2_floorplan,$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl)
 

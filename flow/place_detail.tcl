@@ -8,7 +8,7 @@ estimate_parasitics -placement
 repair_design
 
 # tie cells keep a site free on each side, as they break npc.2 beside some cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 global_connect

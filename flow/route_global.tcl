@@ -6,7 +6,7 @@ read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing

@@ -201,12 +201,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$gate findITerm X] connect $gated
     place_near $gate $previous
 
-    # a buffer drives the port, as at every other port, and no repair may take it out
+    # a buffer beside the pin drives the port, as at every other port, and no repair may take it out;
+    # the long way from the last flop is on the gate's net, which repair can buffer
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect $port_net
     $buffer setDoNotTouch 1
-    place_near $buffer $previous
+    set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [$core yMin])}]
+    $buffer setPlacementStatus PLACED
     puts $report "chain $chain length [llength $members] first [lindex $members 0] last [lindex $members end]"
 }
 puts $report "lockups $lockups"

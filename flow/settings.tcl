@@ -2,7 +2,7 @@
 set platform $::env(PLATFORM_DIR)
 set kit $::env(KIT_DIR)
 set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set cell_lef $kit/sky130_fd_sc_hd_merged.lef
 set macro_lefs [glob $kit/sky130_sram_*.lef]
 set slow_libs [list $::env(SLOW_LIB) {*}[glob $kit/sky130_sram_*_TT_*.lib]]
 set fast_libs [list $::env(FAST_LIB) {*}[glob $kit/sky130_sram_*_TT_*.lib]]
@@ -63,6 +63,8 @@ set scan_out_gate sky130_fd_sc_hd__and2_2
 set place_density 0.55
 set place_seed 1
 set port_buffer sky130_fd_sc_hd__buf_4
+# cells kept a site apart from their neighbours at every legalization, as they break npc.2 beside some cells
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # clock trees and the repair behind them
 set tree_root sky130_fd_sc_hd__clkbuf_16
