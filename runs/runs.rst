@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow through placement, named as in ``build/flow/NAME``. Slack is the worst setup (WNS) and hold slack at ss_100C_1v60 after placement and repair, with scan flip-flops, clock gates, 5% OCV and the specification's uncertainties, and ideal clocks (no tree yet). TNS is the sum over failing endpoints in that mode. Overflow is from global routing of the placed design. No run has been routed yet, so there is no DRC count. Area is the synthesized area, macros included, and the utilization is the placed one (cells, taps and macros over the core).
+Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``blk`` the runs end at placement: slack is the worst setup (WNS) and hold slack at ss_100C_1v60 after placement and repair, with scan flip-flops, clock gates, 5% OCV and the specification's uncertainties, and ideal clocks (no tree yet), and the area is the synthesized area with the macros. From run ``fp1`` on the runs reach a GDS: slack is the sign-off command's, on its own extraction with propagated clocks (worst setup at ss in each mode, worst hold or removal over all modes and corners), DRC is the router's count and the kit's deck where it ran, and the area is the routed cell area with taps and macros. TNS is the sum over failing endpoints in func_e1. Overflow is from global routing. Utilization is cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +100,42 @@ Each row is one run of the flow through placement, named as in ``build/flow/NAME
      - 2.675
      - 45.3%
 
+   * - fp1
+     - e4a1e68, core 3,120 x 2,080 um
+     - GDS, sign-off (without DRC)
+     - -1.525
+     - -0.779
+     - -266.7
+     - -0.443 (removal, scan_shift)
+     - 0
+     - router 0; deck not run
+     - not read
+     - 46.2% placed
+
+   * - fp2
+     - 527371b on the old outline, repair by sign-off mode
+     - routed and repaired (stopped before fill)
+     - +0.429 (flow's reading)
+     - +1.175 (flow's reading)
+     - 0
+     - +0.124 (flow's reading)
+     - 0
+     - router 0
+     - 2.990
+     - 46.1%
+
+   * - fp3
+     - 527371b, frozen core 3,158.36 x 2,105.28 um
+     - GDS, sign-off
+     - met (72 of 72 slack items)
+     - met
+     - 0
+     - met
+     - 0
+     - router 0; deck in the record
+     - 3.017
+     - 45.4%
+
 Records
 -------
 
@@ -110,3 +146,4 @@ Records
    transmit_fixes
    landing_placement
    setup_repair
+   first_full_pass
