@@ -942,6 +942,8 @@ package tulcan_ref;
     longint last_byte_request;
     longint flag_request;
     bit in_unit;
+    logic [7:0] early_values[$];
+    longint early_requests[$];
 
     // queue and sequence state
     QueuedUnit fresh[$];
@@ -1081,7 +1083,23 @@ package tulcan_ref;
         resend = -1;
     endfunction
 
+    // the write's own enable reaches the stream before its response reaches
+    // host-out, so bytes sent in between are judged once the response arrives
+    function void replay_early();
+      logic [7:0] values[$] = early_values;
+      longint requests[$] = early_requests;
+      early_values.delete();
+      early_requests.delete();
+      foreach (values[i])
+        byte_out(values[i], requests[i]);
+    endfunction
+
     function void byte_out(logic [7:0] value, longint request);
+      if (!enabled && value !== 8'hff && board.enable_due(chan)) begin
+        early_values.push_back(value);
+        early_requests.push_back(request);
+        return;
+      end
       if (!enabled) begin
         if (value !== 8'hff)
           fail($sformatf("channel %0d is not enabled but sent %02h, not ff", chan, value));
@@ -1173,6 +1191,12 @@ package tulcan_ref;
 
     function bit ambiguous_left(longint latest);
       return pending.size() > 0 && pending[0].at < latest;
+    endfunction
+
+    // the epoch restarts at the last data octet, whose request can come
+    // several octet times before the closing flag is decoded at T1 rate
+    function longint last_data_request(int n);
+      return octet_request[n - 1];
     endfunction
 
     function bit timeout_due(longint earliest, bit certain);
@@ -1367,7 +1391,7 @@ package tulcan_ref;
         if (!same(body[3:n - 1], unit.payload))
           return $sformatf("retransmitted payload, expected %s", hex_of(unit.payload));
         if (commit) begin
-          unit.last_sent = cycle;
+          unit.last_sent = last_data_request(n);
           resend++;
           rewind_fill = 0;
           if (resend >= unacked.size())
@@ -1391,7 +1415,7 @@ package tulcan_ref;
           drop_maybe(index);
           unit = fresh.pop_front();
           unit.number = fsn;
-          unit.last_sent = cycle;
+          unit.last_sent = last_data_request(n);
           unacked.push_back(unit);
           highest = fsn;
           last_msu_fsn = fsn;
@@ -1425,7 +1449,7 @@ package tulcan_ref;
         if (!lapd_same(body, unit.payload))
           return $sformatf("retransmitted frame, expected %s", hex_of(unit.payload));
         if (commit) begin
-          unit.last_sent = cycle;
+          unit.last_sent = last_data_request(n);
           resend++;
           rewind_fill = 0;
           if (resend >= unacked.size())
@@ -1458,7 +1482,7 @@ package tulcan_ref;
           unit = fresh.pop_front();
           if (is_i) begin
             unit.number = next_number;
-            unit.last_sent = cycle;
+            unit.last_sent = last_data_request(n);
             unacked.push_back(unit);
             next_number = (next_number + 1) & 127;
             highest = next_number;
@@ -1790,6 +1814,7 @@ package tulcan_ref;
           tx[c].tick_cycles = tick_divider + 1;
           tx[c].lssu_status.reset(0);
           far[c].restart(mode);
+          tx[c].replay_early();
         end
         REG_LINK_CONTROL: begin
           link_control[c] = packet.write_data[4:0];
@@ -2236,6 +2261,14 @@ package tulcan_ref;
       raise(0, EVENT_FLUSH, 1);
     endfunction
 
+    function bit enable_due(int c);
+      foreach (responses[i])
+        if (!responses[i].error && responses[i].packet.chan == c && responses[i].packet.kind == PACKET_WRITE
+            && responses[i].packet.address == REG_CHANNEL_MODE && responses[i].packet.write_data[2])
+          return 1;
+      return 0;
+    endfunction
+
     function int responses_due();
       int count = 0;
       foreach (responses[i])
@@ -2283,6 +2316,8 @@ package tulcan_ref;
       for (int c = 0; c < 256; c++) begin
         rx[c].disable_all();
         tx[c].enabled = 0;
+        tx[c].early_values.delete();
+        tx[c].early_requests.delete();
         tx[c].flush();
         tx[c].pending.delete();
         channel_mode[c][2] = 0;
@@ -2316,6 +2351,10 @@ package tulcan_ref;
       foreach (early[c])
         if (early[c].size() > 0)
           fail($sformatf("channel %0d: %0d data words of no unit", c, early[c].size()));
+      foreach (tx[c])
+        if (tx[c].early_values.size() > 0)
+          fail($sformatf("channel %0d: %0d bytes sent ahead of an enabling write that got no response", c,
+                         tx[c].early_values.size()));
       foreach (responses[i])
         if (!responses[i].optional)
           fail($sformatf("no response to packet kind %0d at %03h on channel %0d", responses[i].packet.kind,
