@@ -34,6 +34,11 @@ if {$mode ne "scan_shift" && [sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# hold buffers can land at the driving end of a long net and drive its wire themselves (run fp7:
+# 220 fF and 4 ns of slew behind the bus input buffers), so limits are repaired again, then hold
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
