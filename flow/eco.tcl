@@ -36,9 +36,13 @@ if {$mode ne "scan_shift" && [sta::worst_slack -max] < $eco_setup_margin} {
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # hold buffers can land at the driving end of a long net and drive its wire themselves (run fp7:
-# 220 fF and 4 ns of slew behind the bus input buffers), so limits are repaired again, then hold
+# 220 fF and 4 ns of slew behind the bus input buffers), so limits are repaired again after each
+# hold repair, and the round ends on limits, with the hold margin to absorb what sizing takes back
+for {set round 0} {$round < 2} {incr round} {
+    repair_design
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 repair_design
-repair_timing -hold -hold_margin $eco_hold_margin
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement

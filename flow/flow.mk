@@ -134,9 +134,15 @@ $(eval $(call content_stamp,13_eco_scan_shift,$(RUN_DIR)/12_eco_func_t1.odb flow
 $(RUN_DIR)/13_eco_scan_shift.odb: $(RUN_DIR)/stamps/13_eco_scan_shift.sha
 	$(call stage,13_eco_scan_shift,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=12_eco_func_t1 ECO_STAGE=13_eco_scan_shift $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,14_finish,$(RUN_DIR)/13_eco_scan_shift.odb flow/finish.tcl $(FLOW_SCRIPTS)))
-$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/14_finish.sha
-	$(call stage,14_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
+# a last scan_shift round, on the wires that the rounds before routed: their hold buffers were
+# sized on estimates, and some drive long wires over the limits
+$(eval $(call content_stamp,14_eco_limits,$(RUN_DIR)/13_eco_scan_shift.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/14_eco_limits.odb: $(RUN_DIR)/stamps/14_eco_limits.sha
+	$(call stage,14_eco_limits,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=13_eco_scan_shift ECO_STAGE=14_eco_limits $(LAYOUT) flow/eco.tcl)
+
+$(eval $(call content_stamp,15_finish,$(RUN_DIR)/14_eco_limits.odb flow/finish.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/15_finish.sha
+	$(call stage,15_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
 
 # the layout with the kit's cell and macro layouts, streamed by KLayout
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
