@@ -328,25 +328,25 @@ In ``+nack_long`` the design steps over the acknowledged segments at the head on
 Status against the RTL
 ----------------------
 
-With seed 1 all twelve runs pass in Verilator, and so do ``make function`` and ``make test``.
+With seed 1 all twelve runs pass in Verilator, and so do ``make function`` and ``make test`` (commit 341b109: lines 98.5%, branches 98.1%, 27 of 30 mutants over all modules and 15 of 20 in control logic).
 
-The same bench was also run in the team's four-state simulator (see the tool notes), with the kit's cell models and the same SRAM models. There ``t1``, ``errors``, ``monitors``, ``backpressure``, ``reset_length``, ``rate_switch`` and ``config`` pass, and five runs fail on the contents of transmitted units:
+The same bench at that commit passes all twelve runs in the team's four-state simulator (see the tool notes), with the kit's cell models and the same SRAM models. Before, five runs failed there on transmitted units. The power-up resets had no falling edge, so the T1 half of the clock select stayed unknown, ``core_clk`` went unknown in its high phases and the clock-gate latches fired a cycle early. The bench now raises the resets at time 0 and drops them at 1 ns.
+
+Other seeds of the bench's random stream (``+seed=N``) found three defects, each now fixed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
-   * - run
-     - first error
-   * - ``workload``
-     - ``ERROR cycle 998: channel 255: sent 02ff0404022992: expected frame 02ff00015a58d7f1fc2c120f...``
-   * - ``gaps``
-     - ``ERROR cycle 687: channel 22: sent 022d0400: expected frame 022d0001bbbfeb``
-   * - ``retransmit``
-     - ``ERROR cycle 394: channel 40: sent ff830cff4c3b183a72286f21...: MSU with nothing queued``
-   * - ``pool``
-     - ``ERROR cycle 15410: channel 67: sent aba506574ef46a9556: MSU with nothing queued``
-   * - ``resets``
-     - ``ERROR cycle 972: channel 82: sent 02ab032c120f3cda10419994...: expected frame 02a500007c913e45bf63d1``
+   * - found by
+     - defect and fix
+   * - ``resets``, 10 of seeds 1 to 16
+     - design: after a core reset a ``CHANNEL_MODE`` write handed the free walker a chain from the stale head in the transmit context, which freed segments that other channels then held, so channel 82 sent channel 85's frame (seed 4, cycle 1233). A disabled channel's flush now starts at its first-segment entry.
+   * - ``t1`` (seeds 2, 3, 5, 6) and the sign-off coverage build
+     - reference model: time-outs counted from the decoded closing flag, up to 93 cycles after the last data octet from which the plan restarts the epoch. They now count from that octet's request.
+   * - ``config`` (seeds 3, 4)
+     - reference model: a channel was enabled only when the write's response arrived, after the design's first flag. Its bytes are now held until the response arrives.
+   * - ``resets``, seed 16
+     - reference model: a ``TX_STATUS`` read may count a unit whose first octet has begun.
 
-The bench as it stood before the phases above fails the same five runs there, four of them with the same first error, and ``reset_length`` too. That one came from the order of two processes at one falling edge of ``clk_bp``, which the bench now avoids by judging the bus outputs during ``rst_bp_n`` just after that edge. Random data in place of unknown data, for an SRAM read of the word being written, changed none of the five. The cause was not found, so a difference between the two simulators in the RTL's transmit path is still open.
+A sweep of all twelve runs over seeds 2 to 9 at commit 341b109 leaves three failures, which stay listed as misses: ``pool`` with seed 6 (``idle flag while a unit (1adbf2aa8a) queued at cycle 3060 waits``, channel 63), ``reset_length`` with seed 3 (``trailing octet 0 is 02, expected 01`` on channel 111 after a host reset) and ``reset_length`` with seed 4 (a ``TX_STATUS`` response after a core reset that the model had dropped at the reset's flush event). ``retransmit`` also failed with seeds 37 and 55 in an earlier sweep (``event flags 40 never reported``, one ``EVENT_TIMEOUT`` short in five retransmission rounds). None of these was diagnosed, so each may be a design or a bench defect.

@@ -1,7 +1,7 @@
-First full pass (runs fp1 to fp4)
+First full pass (runs fp1 to fp8)
 =================================
 
-The placed design of run ``blk`` was taken through clock trees, global and detailed routing on met1 to met4, antenna repair, a repair on extracted wires, decap and fill, and a KLayout stream to GDS, and the whole sign-off ran on the result. Each stage of the flow takes under a minute, so the pass was repeated four times, each run on the fixes that the one before called for.
+The placed design of run ``blk`` was taken through clock trees, global and detailed routing on met1 to met4, antenna repair, a repair on extracted wires, decap and fill, and a KLayout stream to GDS, and the whole sign-off ran on the result. Each stage of the flow takes under a minute, so the pass was repeated, each run on the fixes that the one before called for.
 
 Run fp1
 -------
@@ -82,10 +82,15 @@ The project's checks on fp3 gave:
 
 The core_clk insertion misses at the slow corner. About 1.3 ns passes before the tree's root (the latch gate, inverter, NAND and test mux), and the tree below takes 12 levels of 0.3 to 0.5 ns each at ss to reach 18,360 sinks, 1,312 of whose groups hang behind clock gates that the builder balances against the ungated flops. The tree builder was tried with sink clusters of 40 to 64 and slew aims of 0.3 to 0.35 ns: the best gave 5.5 ns at ss in an estimate, and its register slew would break the sign-off's 150 ps limit at the typical corner. A hand-built trunk down the channel, or a budget of insertion at ss agreed with the specification's owner, is the next step.
 
-Run fp4
--------
+Runs fp4 to fp8
+---------------
 
-Port buffers on every port that switches, the scan_out ports included, with the crossings and allowances above. Its figures and sign-off are in the run table and the README.
+* fp4 put a buffer on every port that switches. Its sign-off left one port, ``scan_out[6]``, whose buffer sat by the last flop of its chain and drove 410 fF to the pin (1.95 ns of slew). The scan_out buffers now sit by their pins.
+* fp5 read a run-time copy of the cell LEF in which ``SET_B`` of ``sdfstp_1``, ``_2`` and ``_4`` is one port with both of its cuts: in fp3 all 26 ct.1_b faults were a router via 0.125 um beside a cut that the layout has and the LEF left out. ``and2_0`` cells, beside which the two npc.2 faults sat, keep a site free on each side.
+* fp6 carried the RTL fix of the transmit flush after a core reset (see the verification plan, Status against the RTL), so it was synthesized again. Its sign-off found 18 bus outputs over the slew limit, because the port buffers had been inserted beside their drivers and drove the wire to the east edge (``bp_e_out[55]`` 1.709 ns). New port buffers now sit by their pins.
+* fp7 then showed hold buffers at the pin end of the bus inputs driving the whole wire (``hold26958/X`` 220 fF, 4.03 ns at ``u_bp_pipe.westward[68]``): scan-shift hold at the bus inputs needs up to 0.8 ns there. Each post-route round now repairs limits after hold, and a last scan_shift round (fp8) reads the extraction of the rounds before, since the hold buffers of a round are sized on estimates.
+
+Run fp8 is the layout of this pass. Its figures and sign-off stand in the run table and the README.
 
 Not run or not checked
 ----------------------
