@@ -18,6 +18,7 @@ proc read_libraries {corners} {
 proc read_stage {name {corners slow}} {
     read_libraries $corners
     read_db $::run/$name.odb
+    set_dont_use $::dont_use
 }
 
 proc save_stage {name} {

@@ -8,7 +8,8 @@ set slow_libs [list $::env(SLOW_LIB) {*}[glob $kit/sky130_sram_*_TT_*.lib]]
 set fast_libs [list $::env(FAST_LIB) {*}[glob $kit/sky130_sram_*_TT_*.lib]]
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
-set dont_use {*probe* *lpflow* *sedf* *edf*}
+# and2_0 puts npc so near its top edge that a cell in the row above breaks npc.2 (run fp6)
+set dont_use {*probe* *lpflow* *sedf* *edf* sky130_fd_sc_hd__and2_0}
 set_thread_count $::env(FLOW_THREADS)
 
 # floorplan; the outline is frozen at 45% utilization of the first full pass's routed area,
@@ -64,7 +65,7 @@ set place_density 0.55
 set place_seed 1
 set port_buffer sky130_fd_sc_hd__buf_4
 # cells kept a site apart from their neighbours at every legalization, as they break npc.2 beside some cells
-set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+set padded_cells {sky130_fd_sc_hd__conb_1}
 
 # clock trees and the repair behind them
 set tree_root sky130_fd_sc_hd__clkbuf_16
