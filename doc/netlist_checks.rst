@@ -138,7 +138,7 @@ Results
      - 10 switches each way, 10 change-backs from each side, shortest high and low phase 6.104 ns, at least 70 highway bytes and 15 host words after every switch, scoreboard 0 errors
      - 7 s
 
-The routed netlist of the same flow run (``final.v``, with the clock tree) gave the same figures. The spread of the scan shift time is the load of the machine.
+The routed netlist of run ``fp9`` (``build/flow/fp9/final.v``, with the clock tree, repair and port buffers) gave the same figures, as did those of runs ``fp3``, ``fp6``, ``fp7`` and ``fp8``. The spread of the scan shift time is the load of the machine.
 
 Failure on bad inputs
 ---------------------

@@ -112,10 +112,10 @@ Each check was run on inputs that it must reject:
      - a session file with an unread line or without pins, an unknown form of ``set_max_transition``, a SPEF missing one clock net, no SPEF, the SPEF of an older layout
      - FAIL, cannot measure
 
-Figures of the first routed layout
-----------------------------------
+Figures of the layout
+---------------------
 
-The first routed layout was measured with the SPEF that a sign-off run extracted from it (``signoff run --only slack``).
+Run ``fp9`` of the first full pass was measured with the SPEF that its whole sign-off extracted.
 
 .. list-table::
    :header-rows: 1
@@ -126,20 +126,20 @@ The first routed layout was measured with the SPEF that a sign-off run extracted
      - ff_n40C_1v95
      - limit
    * - core_clk insertion, func_e1 and func_t1
-     - 7.001 and 7.030 ns
-     - 2.563 and 2.569 ns
+     - 6.322 and 6.378 ns
+     - 2.255 and 2.275 ns
      - 3.8 ns
    * - core_clk skew, both modes
-     - 0.546 ns
-     - 0.222 ns
+     - 0.553 ns
+     - 0.166 ns
      - 0.6 ns
    * - clk_bp insertion and skew
-     - 2.092 and 0.012 ns
-     - 0.785 and 0.011 ns
+     - 2.078 and 0.021 ns
+     - 0.777 and 0.011 ns
      - 3.0 and 0.5 ns
    * - worst clock-path slew, all modes
-     - 0.328 ns
-     - 0.151 ns
+     - 0.440 ns
+     - 0.190 ns
      - 1.5 ns
 
-The worst clock-path slew at tt_025C_1v80 is 0.207 ns, and utilization is 46.40%. The core_clk insertion misses its limit at the slow corner, which binds, in both rate modes.
+The worst clock-path slew at tt_025C_1v80 is 0.266 ns, and utilization is 45.61%. The core_clk insertion misses its limit at the slow corner, which binds, in both rate modes. The first routed layout (run ``fp1``) gave 7.001 and 7.030 ns there, with the test mux placed in the south band.
