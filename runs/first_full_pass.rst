@@ -90,7 +90,34 @@ Runs fp4 to fp8
 * fp6 carried the RTL fix of the transmit flush after a core reset (see the verification plan, Status against the RTL), so it was synthesized again. Its sign-off found 18 bus outputs over the slew limit, because the port buffers had been inserted beside their drivers and drove the wire to the east edge (``bp_e_out[55]`` 1.709 ns). New port buffers now sit by their pins.
 * fp7 then showed hold buffers at the pin end of the bus inputs driving the whole wire (``hold26958/X`` 220 fF, 4.03 ns at ``u_bp_pipe.westward[68]``): scan-shift hold at the bus inputs needs up to 0.8 ns there. Each post-route round now repairs limits after hold, and a last scan_shift round (fp8) reads the extraction of the rounds before, since the hold buffers of a round are sized on estimates.
 
-Run fp8 is the layout of this pass. Its figures and sign-off stand in the run table and the README.
+* fp9: the DRC of fp6 found npc.2 twice more, both at an ``and2_0`` below a cell of the row above, which side padding does not reach. ``and2_0`` is now barred in synthesis and every layout stage. The whole sign-off of fp9 gives SIGNOFF PASS (see the sign-off record of run fp9), with the DRC deck and LVS clean.
+
+Run fp9 is the layout of this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fp1
+     - fp9
+   * - worst setup at ss, func_e1
+     - -1.525 ns
+     - +0.637 ns
+   * - worst hold or removal
+     - -0.443 ns (scan_shift removal)
+     - +0.103 ns (ff)
+   * - electrical items failing
+     - 13
+     - 0
+   * - DRC faults (kit's deck)
+     - not run (fp3: 28)
+     - 0
+   * - core_clk insertion at ss
+     - 7.030 ns
+     - 6.378 ns
+   * - sign-off verdict
+     - FAIL
+     - PASS
 
 Not run or not checked
 ----------------------

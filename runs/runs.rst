@@ -136,6 +136,80 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 3.017
      - 45.4%
 
+   * - fp4
+     - c4e9e19, port buffers
+     - GDS, sign-off (stopped in DRC)
+     - met
+     - met
+     - 0
+     - met
+     - 0
+     - router 0; deck not finished
+     - 3.017
+     - 45.4%
+
+   * - fp5
+     - 5b90879, cell LEF with SET_B as one port
+     - GDS, netlist checks
+     - not signed off
+     - not signed off
+     - not read
+     - +0.110 (flow's reading)
+     - 0
+     - router 0
+     - not read
+     - 44.2% placed
+
+   * - fp6
+     - 584e51b RTL, resynthesized
+     - GDS, sign-off
+     - met (72 of 72)
+     - met
+     - 0
+     - met
+     - 0
+     - router 0; deck: npc.2 2, ct.1_b 0
+     - not read
+     - not read
+
+   * - fp7
+     - 559547b, port buffers by their pins
+     - GDS, sign-off (stopped in DRC)
+     - met (72 of 72)
+     - met
+     - 0
+     - met
+     - 0
+     - router 0; deck not finished
+     - not read
+     - not read
+
+   * - fp8
+     - b6f34dd, limits after hold, last round
+     - GDS, sign-off (stopped in DRC)
+     - met (72 of 72)
+     - met
+     - 0
+     - met
+     - 0
+     - router 0; deck not finished
+     - 3.018
+     - 45.4%
+
+   * - fp9
+     - 17d8bd7, and2_0 barred
+     - GDS, whole sign-off
+     - +0.637
+     - +1.383
+     - 0
+     - +0.103 (ff)
+     - 0
+     - router 0; deck 0
+     - 3.028
+     - 45.6%
+
+The figures of the last whole sign-off are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``fp9``).
+
 Records
 -------
 
@@ -147,3 +221,4 @@ Records
    landing_placement
    setup_repair
    first_full_pass
+   signoff_fp9
