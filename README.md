@@ -49,7 +49,7 @@ Open:
 - Seeds of the bench other than the sign-off's miss three cases (`pool` seed 6, `reset_length` seeds 3 and 4), and `retransmit` seeds 37 and 55 missed an event; none was diagnosed. Two bench variants that fail stay listed in the verification plan.
 - The locked planned size of 68,000 cells misstates the specification's 34,000 and stands in `signoff/pending`.
 - Capture mode is not timed, as the plan records.
-- `make signoff` has not yet run as one target from a clean checkout: its parts (`make layout FLOW_RUN=fp9`, the sign-off command, `check-netlist` and `check-timing`) ran one after the other on run `fp9`, as the sign-off record shows.
+- `make signoff` ran as one target from a clean clone of commit 7a412a7 with an empty HOME (69 min): it rebuilt the layout, whose final netlist equals run `fp9`'s, and gave SIGNOFF PASS with 30 checks (the figures matching `runs/signoff.csv`), scan shift, four-state and ten-switch PASS, clock-path slew and utilization PASS, and failed on the clock-tree check alone, as above. The target therefore exits with an error until core_clk insertion is met.
 
 ## Use
 
