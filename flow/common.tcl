@@ -21,6 +21,18 @@ proc read_stage {name {corners slow}} {
     set_dont_use $::dont_use
 }
 
+# a point of the core beside a port's pin, in microns, at least 10 um inside the core's far edges,
+# where a cell that drives or takes the port goes
+proc beside_pin {port} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set pin [[$block findBTerm $port] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 10 * $dbu)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
 proc save_stage {name} {
     write_db $::run/$name.odb
     write_def $::run/$name.def

@@ -4,7 +4,7 @@ read_stage 7_place_detail {slow fast}
 read_constraints
 
 # low-power clock inverters are slow at ss, and the tree has little to spare
-set_dont_use [concat $dont_use sky130_fd_sc_hd__clkinvlp_*]
+set_dont_use sky130_fd_sc_hd__clkinvlp_*
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_enable -balance_levels \
     {*}[tree_options]
 

@@ -18,7 +18,9 @@ SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_LIBS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
 KIT_LEFS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
-SYNTH_DONT_USE = *probe* *lpflow* *sdf* *sedf* *edf* sky130_fd_sc_hd__and2_0
+# synthesis bars the layout's cells, and the scan flip-flops, which the layout swaps in itself
+FLOW_DONT_USE = $(shell sed -n 's/^set dont_use {\(.*\)}$$/\1/p' flow/settings.tcl)
+SYNTH_DONT_USE = $(FLOW_DONT_USE) *sdf*
 
 FLOW_SDC = constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/,clocks.tcl clock_mux.tcl ports.tcl crossings.tcl)
@@ -65,7 +67,14 @@ layout: $(RUN_DIR)/final.gds
 
 flow-ci: flow flow-check flow-equivalence flow-early
 
-$(eval $(call content_stamp,1_synth,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl $(KIT_LIBS) $(KIT_LEFS) $(CELL_LEF) flow/flow.mk))
+# the barred cells as a file, rewritten only when the list changes, so that synthesis follows the list
+$(RUN_DIR)/stamps/synth_dont_use.txt: FORCE
+	@test -n '$(FLOW_DONT_USE)' || { echo "flow: no dont_use list in flow/settings.tcl"; exit 1; }
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_DONT_USE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_stamp,1_synth,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl $(KIT_LIBS) $(KIT_LEFS) $(CELL_LEF) $(RUN_DIR)/stamps/synth_dont_use.txt))
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/stamps/1_synth.sha
 	$(synthesis_recipe)
 

@@ -13,9 +13,6 @@ foreach port [get_ports {hwy_* s_axis_* m_axis_* bp_* rate_sel rst_*_n scan_en t
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net]]} { lappend port_nets $net }
 }
 # each new buffer sits by its pin, so that the long way to the logic is on a net that repair can buffer
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
 foreach net $port_nets {
     set pins [get_pins -of_objects $net]
     set cells [get_cells -of_objects $pins]
@@ -23,10 +20,8 @@ foreach net $port_nets {
         set_dont_touch $cells
         continue
     }
-    set pin_box [[$block findBTerm [get_full_name [get_ports -of_objects $net]]] getBBox]
-    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 10 * $dbu) / double($dbu)}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
-    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -location [list $x $y]]
+    set location [beside_pin [get_full_name [get_ports -of_objects $net]]]
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -location $location]
 }
 
 # setup repair before the chains are stitched, so that no repair buffer sits in a chain;

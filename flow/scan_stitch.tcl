@@ -207,9 +207,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect $port_net
     $buffer setDoNotTouch 1
-    set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-    set core [$block getCoreArea]
-    $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [$core yMin])}]
+    lassign [beside_pin "scan_out\[$chain\]"] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     puts $report "chain $chain length [llength $members] first [lindex $members 0] last [lindex $members end]"
 }

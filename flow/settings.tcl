@@ -8,7 +8,8 @@ set slow_libs [list $::env(SLOW_LIB) {*}[glob $kit/sky130_sram_*_TT_*.lib]]
 set fast_libs [list $::env(FAST_LIB) {*}[glob $kit/sky130_sram_*_TT_*.lib]]
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
-# and2_0 puts npc so near its top edge that a cell in the row above breaks npc.2 (run fp6)
+# cells barred in synthesis and every layout stage; and2_0 puts npc so near its top edge that a cell
+# in the row above breaks npc.2 (run fp6)
 set dont_use {*probe* *lpflow* *sedf* *edf* sky130_fd_sc_hd__and2_0}
 set_thread_count $::env(FLOW_THREADS)
 
