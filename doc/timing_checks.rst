@@ -112,6 +112,11 @@ Each check was run on inputs that it must reject:
      - a session file with an unread line or without pins, an unknown form of ``set_max_transition``, a SPEF missing one clock net, no SPEF, the SPEF of an older layout
      - FAIL, cannot measure
 
+Not measured
+------------
+
+The tree check judges the two rate modes at the slow and the fast corner only. It does not measure the typical corner, the scan_clk trees of scan_shift (which the specification gives no limit) or the early arrivals that hold would use, so its skew is the late skew alone. Insertion includes the constraints' 5% late derate, so it reads about 5% above the tree's own delay.
+
 Figures of the layout
 ---------------------
 

@@ -122,4 +122,6 @@ Run fp9 is the layout of this pass.
 Not run or not checked
 ----------------------
 
+Each post-route round still repeats its limit and hold repairs twice on estimated wires, although the last round now repairs both on extracted wires. Dropping the repetition would move the layout that fp9 signs off, so it stays until the next layout change.
+
 The DRC of fp1 was not run, because its GDS was broken. Capture mode is not timed, as the plan records. The SRAMs have a typical view only, so every path through them is an estimate.

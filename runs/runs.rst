@@ -138,8 +138,44 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
 
    * - fp4
      - c4e9e19, port buffers
-     - GDS, sign-off (stopped in DRC)
+     - GDS, sign-off (stopped in DRC; electrical failed on ``scan_out[6]``)
+     - met (72 of 72)
      - met
+     - 0
+     - met
+     - 0
+     - router 0; deck not finished
+     - 3.011
+     - 45.3%
+
+   * - fp5
+     - 5b90879, cell LEF with SET_B as one port
+     - GDS; not signed off
+     - +0.553 (flow's reading)
+     - +1.298 (flow's reading)
+     - 0
+     - +0.115 (flow's reading)
+     - 0
+     - router 0
+     - 3.015
+     - 45.4%
+
+   * - fp6
+     - 156cbd4 (RTL 584e51b), resynthesized
+     - GDS, sign-off (stopped after DRC; electrical failed on 18 bus outputs)
+     - met (72 of 72)
+     - met
+     - 0
+     - met
+     - 0
+     - router 0; deck: npc.2 2, ct.1_b 0
+     - 3.001
+     - 45.1%
+
+   * - fp7
+     - 559547b, port buffers by their pins
+     - GDS, sign-off (stopped in DRC; electrical failed behind hold buffers)
+     - met (72 of 72)
      - met
      - 0
      - met
@@ -147,42 +183,6 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0; deck not finished
      - 3.017
      - 45.4%
-
-   * - fp5
-     - 5b90879, cell LEF with SET_B as one port
-     - GDS, netlist checks
-     - not signed off
-     - not signed off
-     - not read
-     - +0.110 (flow's reading)
-     - 0
-     - router 0
-     - not read
-     - 44.2% placed
-
-   * - fp6
-     - 584e51b RTL, resynthesized
-     - GDS, sign-off
-     - met (72 of 72)
-     - met
-     - 0
-     - met
-     - 0
-     - router 0; deck: npc.2 2, ct.1_b 0
-     - not read
-     - not read
-
-   * - fp7
-     - 559547b, port buffers by their pins
-     - GDS, sign-off (stopped in DRC)
-     - met (72 of 72)
-     - met
-     - 0
-     - met
-     - 0
-     - router 0; deck not finished
-     - not read
-     - not read
 
    * - fp8
      - b6f34dd, limits after hold, last round
@@ -193,7 +193,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - met
      - 0
      - router 0; deck not finished
-     - 3.018
+     - 3.017
      - 45.4%
 
    * - fp9
@@ -205,7 +205,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - +0.103 (ff)
      - 0
      - router 0; deck 0
-     - 3.028
+     - 3.032
      - 45.6%
 
 The figures of the last whole sign-off are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``fp9``).

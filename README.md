@@ -16,15 +16,15 @@ The figures come from run `fp9` of the first full pass (flow at commit 17d8bd7, 
 | receive throughput | 1 byte per cycle | `bench_rx_bytes_per_cycle` = 1 | met |
 | transmit throughput | 1 byte per cycle | `bench_tx_bytes_per_cycle` = 1 | met |
 | transmit latency | within 7 cycles | 6 cycles, asserted on every request | met |
-| testbench | every run passes | 12 of 12 runs, in Verilator and in the team's four-state simulator | met at seed 1; three seeds fail, see the verification plan |
+| testbench | every run passes | 12 of 12 runs in Verilator (fp9 sign-off), and in the team's four-state simulator at 341b109 | met at seed 1; three seeds fail, see the verification plan |
 | coverage | 90% of lines and branches | lines 98.5%, branches 98.1% (sign-off's check, in CI) | met |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 and 15 of 20 | met |
 | equivalence, final netlist against RTL | proved | sign-off `equiv` passes; placed netlist EQUIVALENT in CI | met |
-| cells | about 34,000 planned | 66,901 synthesized, 83,428 in the final netlist with tree, repair and port buffers | planned size corrected, see the plan, Sizes |
+| cells | about 34,000 planned | 66,901 synthesized, 84,487 in the final netlist with tree, repair, antenna and port cells | planned size corrected, see the plan, Sizes |
 | outline | 3:2, 45% utilization | core 3,158.36 x 2,105.28 um, die 3,178.36 x 2,125.28 um, 45.6% routed | met; frozen |
 | signal layers | met1 to met4 | met1 to met4, no router violation | met |
 | scan | eight chains of equal length, shift through every chain | 2,408 to 2,409 flip-flops each; the netlist shift check passes | met |
-| core_clk insertion and skew | 3.8 ns and 0.6 ns in both rate modes | insertion 6.38 ns at ss and 2.28 ns at ff; skew 0.553 ns at ss | insertion open at ss |
+| core_clk insertion and skew | 3.8 ns and 0.6 ns in both rate modes | insertion 6.38 ns at ss and 2.28 ns at ff (5% late derate included; typical not measured); skew 0.553 ns at ss | insertion open at ss |
 | clk_bp insertion and skew | 3.0 ns and 0.5 ns | 2.08 ns and 0.021 ns at ss | met |
 | clock-path slew | the constraints' limit at every tree pin | worst 0.440 ns against 1.5 ns | met |
 | static IR drop | 3% per rail | 0.06% (1.1 mV), sign-off `ir` | met |
