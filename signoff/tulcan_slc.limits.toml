@@ -114,3 +114,8 @@ min = 1.0
 [[goal]]
 figure = "bench_tx_bytes_per_cycle"
 min = 1.0
+
+# outline frozen at RTL freeze: 45% utilization in a 3:2 rectangle (die 3,178.36 x 2,125.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6754905
