@@ -19,20 +19,22 @@ proc clock_loads {port} {
     return $loads
 }
 
-# the latch gate of the clock mux that a source clock port drives
+# the clock mux gate that a source clock port drives, with the input pin that the port reaches
 proc source_gate {port} {
     set gates {}
     foreach pin [clock_loads $port] {
         set cell [get_cells -of_objects $pin]
-        if {[string match sky130_fd_sc_hd__dlclkp_* [get_property $cell ref_name]]} { lappend gates $cell }
+        if {[string match sky130_fd_sc_hd__nand3_* [get_property $cell ref_name]]} {
+            lappend gates $cell [get_property $pin lib_pin_name]
+        }
     }
-    if {[llength $gates] != 1} {
-        error "clock mux: $port drives [llength $gates] latch gates, expected one"
+    if {[llength $gates] != 2} {
+        error "clock mux: $port drives [expr {[llength $gates] / 2}] source gates, expected one"
     }
-    return [lindex $gates 0]
+    return $gates
 }
 
-# the three test clock muxes, each with the data input that scan_clk drives or with its other one
+# the two test clock muxes of clk_host and clk_bp, each with the data input that scan_clk drives or with its other one
 proc test_mux_inputs {side} {
     set found {}
     foreach pin [clock_loads scan_clk] {
@@ -42,8 +44,8 @@ proc test_mux_inputs {side} {
         set other_input [expr {$scan_input eq "A1" ? "A0" : "A1"}]
         lappend found $mux [expr {$side eq "scan" ? $scan_input : $other_input}]
     }
-    if {[llength $found] != 6} {
-        error "test clock muxes: scan_clk drives [expr {[llength $found] / 2}], expected three"
+    if {[llength $found] != 4} {
+        error "test clock muxes: scan_clk drives [expr {[llength $found] / 2}], expected two"
     }
     return $found
 }

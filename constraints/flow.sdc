@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] clock_mux.tcl]
 # e1 rate, with scan_en and test_mode left free so that shift paths get hold repair
 set_case_analysis 0 [get_ports rate_sel]
 
-# the t1 latch gate is held closed, as after a completed rate switch, and clk_t1 stops there
-set_disable_timing -from CLK -to GCLK [source_gate clk_t1]
+# the t1 gate is held closed, as after a completed rate switch, and clk_t1 stops there
+lassign [source_gate clk_t1] idle_gate idle_pin
+set_disable_timing -from $idle_pin -to Y $idle_gate
 
 # the test muxes pass either scan_clk or the functional clocks, never both
 set_clock_groups -physically_exclusive -group scan_clk -group {clk_e1 clk_t1 clk_host clk_bp}

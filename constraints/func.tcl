@@ -8,13 +8,14 @@ set_case_analysis 0 [get_ports scan_en]
 # rate_sel selects this mode's source clock
 set_case_analysis $rate_select [get_ports rate_sel]
 
-# the timer does not cut a mux input by the select's constant, so the test muxes' scan_clk inputs are cut here
+# the timer does not cut a mux input by the select's constant, so the scan_clk inputs of the clk_host and
+# clk_bp test muxes are cut here; in the core clock mux, test_mode at 0 holds the scan_clk gate's output
 foreach {mux input} [test_mux_inputs scan] { set_disable_timing -from $input -to X $mux }
 
-# the other source's latch gate is held closed, as after a completed rate switch, and its clock stops there
+# the other source's gate is held closed, as after a completed rate switch, and its clock stops there
 set idle_clock [expr {$core_clock eq "clk_e1" ? "clk_t1" : "clk_e1"}]
-set idle_gate [source_gate $idle_clock]
-set_disable_timing -from CLK -to GCLK $idle_gate
+lassign [source_gate $idle_clock] idle_gate idle_pin
+set_disable_timing -from $idle_pin -to Y $idle_gate
 
 source [file join [file dirname [info script]] ports.tcl]
 

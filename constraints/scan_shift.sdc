@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] clock_mux.tcl]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# the timer does not cut a mux input by the select's constant, so the test muxes' functional inputs are cut here
+# the timer does not cut a mux input by the select's constant, so the functional inputs of the clk_host and
+# clk_bp test muxes are cut here; in the core clock mux, test_mode at 1 holds both source gates' outputs
 foreach {mux input} [test_mux_inputs functional] { set_disable_timing -from $input -to X $mux }
 
 # every port on the tester's clock

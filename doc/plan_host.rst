@@ -131,7 +131,7 @@ A scan reads one row a cycle into a holding register. A row with flags waits the
 Clock mux
 ^^^^^^^^^
 
-``core_clk`` is the OR of two gated clocks. Each source has a latch clock gate (``sky130_fd_sc_hd__dlclkp_4``) enabled by the second stage of a synchronizer of ``rate_sel`` in that source's clock. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. The gated clocks are inverted (``clkinv_4``) and combined by a ``nand2_4``, which gives the OR with closer rise and fall delays than an OR cell. The cells are sized for the tree's insertion delay, since the whole core tree hangs on them, and the layout keeps them at these sizes and places them beside the clock pins at the north end of the channel.
+``core_clk`` is the OR of two gated clocks and, in test mode, ``scan_clk``, built in two levels of NAND gates. Each source passes a three-input NAND (``nand3_4``) with its enable and the inverse of ``test_mode``; the enable is the second stage of a synchronizer of ``rate_sel`` in that source's clock, held by a latch (``dlxbn_1``) that is open while its clock is low, so that a gate opens and closes only in the low phase of its source. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three. The mux and test mux of the first full pass (a latch clock gate, an inverter and a ``nand2_4`` for each source, then a ``mux2_8``) took 1.43 ns at ss before the tree's root, the largest share of the insertion (Core clock tree below); these gates take about 0.3 ns. In each mode the constant ``test_mode`` holds the unused NAND outputs at 1, so the timer cuts those inputs by case analysis alone. The layout keeps the cells at these sizes and places them, with the select synchronizers, beside the clock pins at the north end of the channel.
 
 .. list-table::
    :header-rows: 1
@@ -140,16 +140,22 @@ Clock mux
    * - instance in ``u_clk_rst``
      - cell
      - function
+   * - ``u_core_clock_mux.u_hold_e1``, ``u_hold_t1``
+     - ``dlxbn_1``
+     - enable latches, open while their source clock is low
+   * - ``u_core_clock_mux.u_functional``
+     - ``inv_2``
+     - inverse of ``test_mode``
    * - ``u_core_clock_mux.u_gate_e1``, ``u_gate_t1``
-     - ``dlclkp_4``
-     - gates, enabled by ``e1_stage2_noscan`` and ``t1_stage2_noscan``
-   * - ``u_core_clock_mux.u_invert_e1``, ``u_invert_t1``
-     - ``clkinv_4``
-     - inverse of each gated clock
-   * - ``u_core_clock_mux.u_combine``
+     - ``nand3_4``
+     - source gates
+   * - ``u_core_clock_mux.u_gate_scan``
      - ``nand2_4``
-     - mux output
-   * - ``u_core_test_mux.u_cell``, ``u_host_test_mux.u_cell``, ``u_bp_test_mux.u_cell``
+     - ``scan_clk`` gate
+   * - ``u_core_clock_mux.u_combine``
+     - ``nand3_4``
+     - mux output, the root of the core_clk tree
+   * - ``u_host_test_mux.u_cell``, ``u_bp_test_mux.u_cell``
      - ``mux2_8``
      - ``scan_clk`` when ``test_mode`` is 1
    * - ``e1_stage1_noscan``, ``e1_stage2_noscan``, ``t1_stage1_noscan``, ``t1_stage2_noscan``

@@ -106,9 +106,9 @@ set_io_pin_constraint -region left:$core_margin-$band_top -pin_names [get_ports 
 set_io_pin_constraint -region right:$core_margin-$band_top -pin_names [get_ports bp_e_*]
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance $pin_corner
 
-# the core clock mux and its test mux keep their sizes, since the flow constraints time only the
-# e1 branch and repair would shrink the t1 one
-set_dont_touch [get_cells {u_clk_rst.u_core_clock_mux.* u_clk_rst.u_core_test_mux.*}]
+# the core clock mux keeps its sizes, since the flow constraints time only the e1 branch and repair
+# would shrink the t1 one
+set_dont_touch [get_cells u_clk_rst.u_core_clock_mux.*]
 
 # supplies, on every cell and macro
 add_global_connection -net vccd1 -inst_pattern .* -pin_pattern {^(VPWR|VPB|vccd1)$} -power

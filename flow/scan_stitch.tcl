@@ -63,9 +63,15 @@ foreach iterm [$scan_clock getITerms] {
     set inst [$iterm getInst]
     if {[string match sky130_fd_sc_hd__mux2_* [[$inst getMaster] getName]]} { lappend muxes $inst }
 }
-if {[llength $muxes] != 3} {
-    error "scan stitch: scan_clk drives [llength $muxes] test clock muxes, expected three"
+if {[llength $muxes] != 2} {
+    error "scan stitch: scan_clk drives [llength $muxes] test clock muxes, expected two"
 }
+# the core clock mux selects scan_clk itself in test mode
+set core_mux [$block findInst u_clk_rst.u_core_clock_mux.u_combine]
+if {$core_mux eq "NULL"} {
+    error "scan stitch: the core clock mux has no u_combine gate"
+}
+lappend muxes $core_mux
 foreach mux $muxes { tree_of_mux $mux [$mux getName] }
 
 set flops [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[is_scan_flop $inst] ? $inst : ""} }] ""]

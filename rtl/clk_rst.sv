@@ -47,22 +47,15 @@ module clk_rst (
     end
   end
 
-  logic trunk_clk;
-
+  // core clock: the selected source, or scan_clk in test mode
   core_clock_mux u_core_clock_mux (
     .clk_e1   (clk_e1),
     .clk_t1   (clk_t1),
+    .scan_clk (scan_clk),
     .enable_e1(e1_stage2_noscan),
     .enable_t1(t1_stage2_noscan),
-    .core_clk (trunk_clk)
-  );
-
-  // scan clock in test mode
-  clock_test_mux u_core_test_mux (
-    .functional_clk(trunk_clk),
-    .test_clk      (scan_clk),
-    .test_mode     (test_mode),
-    .clk           (core_clk)
+    .test_mode(test_mode),
+    .core_clk (core_clk)
   );
 
   clock_test_mux u_host_test_mux (

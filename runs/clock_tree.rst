@@ -1,0 +1,96 @@
+Core clock tree: the miss of run fp9 and the attempts after it
+================================================================
+
+Figures are at ss_100C_1v60 without the OCV derate unless marked, as the plan defines insertion under Clocks and modes, Core clock tree. "Placement" figures come from the tree stage's own timer session on placement parasitics (flow constraints of func_e1); "routed" figures come from the clock-tree check on the sign-off command's extraction of the run's final layout.
+
+Run fp9: where the insertion went
+---------------------------------
+
+The latest register of the fp9 tree, ``u_retx_mgr.g_link[111].row_next_seg[4]``, in func_t1 at ss on the sign-off extraction (with the 5% late derate, as the timer reported it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 12 12 16
+
+   * - stage
+     - cell
+     - load (pF)
+     - slew (ns)
+     - delay (ns)
+   * - ``clk_t1`` port
+     - (driving cell)
+     - 0.021
+     - 0.085
+     - 0.059
+   * - port buffer ``clkbuf_0_clk_t1``
+     - ``clkbuf_16``
+     - 0.011
+     - 0.056
+     - 0.226
+   * - latch clock gate ``u_gate_t1``
+     - ``dlclkp_4``
+     - 0.013
+     - 0.105
+     - 0.345
+   * - inverter ``u_invert_t1``
+     - ``clkinv_4``
+     - 0.018
+     - 0.077
+     - 0.123
+   * - mux ``u_combine``
+     - ``nand2_4``
+     - 0.014
+     - 0.096
+     - 0.136
+   * - test mux ``u_core_test_mux``
+     - ``mux2_8``
+     - 0.164
+     - 0.437
+     - 0.637
+   * - tree root and its wire
+     - ``clkbuf_16``
+     - 0.159
+     - 0.262
+     - 0.566
+   * - ten more buffer levels, fan-out 1 to 9
+     - ``clkbuf_8``, ``clkbuf_16``
+     - 0.016 to 0.171
+     - 0.06 to 0.28
+     - 0.28 to 0.46 each, 3.70 in all
+   * - leaf buffer to the register
+     - ``clkbuf_8``
+     - 0.036
+     - 0.120
+     - 0.328
+
+About 1.5 ns (derated) passed before the tree's root, and the builder's tree took eleven levels below it, several driving a single buffer, because it balanced the 1,298 clock gates against the ungated registers by adding levels. The mux and test mux, a latch clock gate, an inverter, a NAND and a ``mux2_8`` driving the wire to the root, were the first target: two NAND levels do the same work (the plan's host chapter, Clock mux). That change is an RTL change after freeze, and this record calls for it.
+
+With the check's new definition (clock-gate clock pins are sinks, no derate), fp9 measures 6.021 ns (func_e1) and 6.074 ns (func_t1) at ss, 3.265 and 3.295 ns at tt, 2.148 and 2.167 ns at ff; skew 1.475 ns at ss, 0.800 ns at tt and 0.526 ns at ff.
+
+Budget
+------
+
+The plan gives the stage-by-stage budget at ss (Clocks and modes, Core clock tree): about 0.8 ns to the root buffers through the port buffer and the two NAND levels, 0.75 ns for a root buffer and its long wire, 0.45 to 0.55 ns for each of three buffer levels, and 0.45 ns for the leaf buffer or clock gate, 3.5 ns in all. A review of the plan (the design review, CR-1 to CR-10) recomputed the stages from the kit's tables at the plan's load limits and found 4.0 to 4.1 ns, chiefly in the root wires to the far corners of the core and the combining gate's load of up to 16 root buffers.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - run
+     - what changed
+     - result
+   * - ct1 (tree stage only)
+     - first plan: leaf groups of 16 registers, count-based groups above (14, 8, 4 children), one root buffer; clock gates as leaf drivers with their own registers
+     - placement: latest register 5.25 ns (derated). The root drove 0.55 pF (0.75 ns, 0.84 ns slew), a top buffer 0.33 pF (1.02 ns), the 16 gates of 47 registers took 1.06 ns, and ``clk_e1`` ran 0.28 pF to synchronizers placed 1.6 mm away
+   * - ct1 (tree stage only)
+     - groups halved until the estimated load is under 0.15 to 0.25 pF; gates over 16 registers copied; one root buffer per top buffer beside the mux; the synchronizers placed by the mux
+     - placement: 4.01 ns, then 3.84 ns (derated) with the wire capacitance of the estimate raised to what the timer saw (0.25 fF/um)
+   * - ct1 (tree stage only)
+     - the timer weakens early buffers top-down to balance the levels (all levels, then taps only)
+     - placement: 4.34 and 4.09 ns (derated): the weaker buffers' slew delayed the levels below more than it balanced, and the spread of tap arrivals stayed 0.4 ns. Dropped
+   * - ct1
+     - routed: the plan of the second row, five buffer levels (14 root buffers, 14, 38 and 268 buffers, 3,032 leaf drivers with 1,143 gate copies)
+     - routed: insertion 3.836 ns (func_e1) and 3.909 ns (func_t1) at ss, 2.136 and 2.178 ns at tt, 1.381 and 1.410 ns at ff; skew 1.046, 0.595 and 0.368 ns. Sign-off: setup +1.119 ns (func_e1) and +1.210 ns (func_t1) inside the core, hold +0.107 ns at ff; failed port buffers on ``clk_e1`` and ``clk_t1``, and bus outputs by 0.544 ns, behind a clk_bp port net of 0.23 pF left unbuffered and 4.9 ns of hold delay cells that repair then added
