@@ -14,11 +14,11 @@ Three scripts in ``checks/timing`` measure targets of the specification that the
    * - ``check-clock-tree``
      - core_clk insertion and skew
      - 3.8 ns, 0.6 ns
-     - func_e1 and func_t1, at ss_100C_1v60 and ff_n40C_1v95
+     - func_e1 and func_t1, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``check-clock-tree``
      - clk_bp insertion and skew
      - 3.0 ns, 0.5 ns
-     - func_e1 and func_t1, at ss_100C_1v60 and ff_n40C_1v95
+     - func_e1 and func_t1, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``check-clock-slew``
      - slew at every clock tree pin
      - the constraints' limit on the pin
@@ -33,9 +33,11 @@ Three scripts in ``checks/timing`` measure targets of the specification that the
 Clock trees
 -----------
 
-The tree of a clock port is every pin that the port reaches through cells other than registers and macros. Its sinks are the clock pins of flip-flops, latches (lock-up latches included) and SRAMs. Clock gates are part of the tree, not its leaves, so insertion and skew are measured through them to the registers they drive. The core_clk tree is the part that both clk_e1 and clk_t1 reach, which begins at the output of the clock mux. The mux's own synchronizers and latch gates lie ahead of it and are left out.
+The figure is the one that the plan defines under Clocks and modes, Core clock tree. The tree of a clock port is every pin that the port reaches through cells other than registers and macros. Its sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates; the walk goes on through a clock gate (a kit cell ``dlclkp`` or ``sdlclkp``) to the registers it drives, which are sinks too. The core_clk tree is the part that both clk_e1 and clk_t1 reach, which begins at the output of the clock mux. The mux's own synchronizers and enable latches lie ahead of it and are left out.
 
-One timer session is run for each mode and corner, with the mode's constraints as committed and every clock propagated. Insertion at a sink is the late arrival of its rising clock transition, counted from the clock edge at the source port, so it includes the constraints' 5% late derate. In func_e1 the source is clk_e1, and in func_t1 it is clk_t1. Skew is the latest minus the earliest insertion among the sinks of one tree, in one mode and corner. The limits hold at both corners, and the slow corner binds for insertion.
+One timer session is run for each mode and corner, with the mode's constraints as committed and every clock propagated. Insertion at a sink is the late arrival of its rising clock transition, counted from the clock edge at the source port. It is read twice in the session: with the constraints' derates, and again after the derates are removed (``unset_timing_derate``). The check judges the figure without derate, since the 5% OCV is a margin of the setup and hold checks and not a delay of the tree, and prints the derated insertion and skew beside it. In func_e1 the source is clk_e1, and in func_t1 it is clk_t1. Skew is the latest minus the earliest insertion among the sinks of one tree, in one mode and corner. The limits hold at every corner.
+
+The changed check was seen to fail on the layout of run ``fp9``, whose tree misses the limits: core_clk insertion 6.074 ns at ss in func_t1 without derate (6.378 ns with it, the figure of the earlier check) and skew 1.475 ns with the clock gates' own pins counted; at tt 3.295 ns and 0.800 ns. A ``pins.tsv`` cut short by one field was refused as unread.
 
 Clock-path slew
 ---------------

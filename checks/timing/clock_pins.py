@@ -1,7 +1,7 @@
 import re
 from pathlib import Path
 
-COLUMNS = ["pin", "kind", "trees", "clocks", "slew_rise", "slew_fall", "latencies"]
+COLUMNS = ["pin", "kind", "trees", "clocks", "slew_rise", "slew_fall", "latencies", "derated_latencies"]
 KINDS = {"port", "input", "output", "sink"}
 
 
@@ -21,7 +21,7 @@ def read_pins(folder):
         fields = line.split("\t")
         if len(fields) != len(COLUMNS) or fields[1] not in KINDS:
             raise Unreadable(f"{path} line {number} unread: {line}")
-        name, kind, trees, clocks, rise, fall, latencies = fields
+        name, kind, trees, clocks, rise, fall, latencies, derated = fields
         try:
             pin = {
                 "kind": kind,
@@ -29,12 +29,16 @@ def read_pins(folder):
                 "clocks": set(filter(None, clocks.split(","))),
                 "slew": {"rise": float(rise), "fall": float(fall)},
                 "latencies": {},
+                "derated_latencies": {},
             }
-            for entry in filter(None, latencies.split(",")):
-                match = re.fullmatch(r"(\S+?)([\^v])=(-?[\d.]+)", entry)
-                if not match:
-                    raise ValueError(entry)
-                pin["latencies"][match.group(1), match.group(2)] = float(match.group(3))
+            for key, text in (("latencies", latencies), ("derated_latencies", derated)):
+                for entry in filter(None, text.split(",")):
+                    match = re.fullmatch(r"(\S+?)([\^v])=(-?[\d.]+)", entry)
+                    if not match:
+                        raise ValueError(entry)
+                    pin[key][match.group(1), match.group(2)] = float(match.group(3))
+            if set(pin["latencies"]) != set(pin["derated_latencies"]):
+                raise ValueError("latencies with and without derate differ in their clocks")
         except ValueError:
             raise Unreadable(f"{path} line {number} unread: {line}")
         pins[name] = pin

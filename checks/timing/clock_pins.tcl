@@ -40,11 +40,17 @@ if {$parasitics ne "placement"} {
 report_checks -path_delay max -format end -group_path_count 1 > /dev/null
 
 puts "check: trees"
-# the tree of each clock source port, walked through every cell but registers and macros
+# the tree of each clock source port, walked through every cell but registers and macros; a clock
+# gate's clock pin is a sink as well, and the walk goes on through the gate to its registers
 proc is_sink {pin} {
     set instance [get_cells -of_objects $pin]
     if {[get_property $instance is_macro]} { return 1 }
     return [get_property $pin is_register_clock]
+}
+
+proc is_gate_clock {pin} {
+    set instance [get_cells -of_objects $pin]
+    return [expr {[string match {*dlclkp_*} [get_property $instance ref_name]] && [get_property $pin lib_pin_name] eq "CLK"}]
 }
 
 array set kind {}
@@ -71,7 +77,7 @@ foreach clock [all_clocks] {
                     set kind($name) sink
                     continue
                 }
-                set kind($name) input
+                set kind($name) [expr {[is_gate_clock $pin] ? "sink" : "input"}]
                 foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
                     set out_name [get_full_name $out]
                     set kind($out_name) output
@@ -99,32 +105,49 @@ foreach name [array names driven] {
 }
 
 puts "check: [array size kind] pins"
-# one line a pin; the latencies are of the late rising transition at the pin, from each edge of the source
+# the latencies are of the late rising transition at a sink, from each edge of the source
 foreach clock [all_clocks] {
     lassign [lmap time [$clock waveform] { sta::time_sta_ui $time }] edge_time([get_name $clock]^) edge_time([get_name $clock]v)
 }
+proc sink_latencies {name} {
+    global edge_time
+    set latencies {}
+    with_output_to_variable text [list report_arrival -digits 6 [sta::get_port_pin_error pin $name]]
+    foreach line [split [string trim $text] "\n"] {
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge early late - -]} {
+            puts stderr "unread arrival line at $name: $line"
+            exit 1
+        }
+        if {$late ne "---"} { lappend latencies "$clock$edge=[format %.6f [expr {$late - $edge_time($clock$edge)}]]" }
+    }
+    if {![llength $latencies]} {
+        puts stderr "no arrival at $name"
+        exit 1
+    }
+    return [join $latencies ,]
+}
+
+set measured {}
+foreach name [lsort [array names kind]] {
+    set pin [sta::get_port_pin_error pin $name]
+    if {$kind($name) eq "sink" && [llength [get_property $pin clocks]]} { lappend measured $name }
+}
+# with the constraints' derates, then without them: the derate is a margin of the setup and hold
+# checks, not a delay of the tree
+foreach name $measured { set derated($name) [sink_latencies $name] }
+unset_timing_derate
+foreach name $measured { set plain($name) [sink_latencies $name] }
+
+# one line a pin
 set file [open $folder/pins.tsv.part w]
-puts $file [join {pin kind trees clocks slew_rise slew_fall latencies} "\t"]
+puts $file [join {pin kind trees clocks slew_rise slew_fall latencies derated_latencies} "\t"]
 foreach name [lsort [array names kind]] {
     set pin [sta::get_port_pin_error pin $name]
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-    set latencies {}
-    if {$kind($name) eq "sink" && [llength $clocks]} {
-        with_output_to_variable text [list report_arrival -digits 6 $pin]
-        foreach line [split [string trim $text] "\n"] {
-            if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge early late - -]} {
-                puts stderr "unread arrival line at $name: $line"
-                exit 1
-            }
-            if {$late ne "---"} { lappend latencies "$clock$edge=[format %.6f [expr {$late - $edge_time($clock$edge)}]]" }
-        }
-        if {![llength $latencies]} {
-            puts stderr "no arrival at $name"
-            exit 1
-        }
-    }
+    set latencies [expr {[info exists plain($name)] ? $plain($name) : ""}]
+    set derated_latencies [expr {[info exists derated($name)] ? $derated($name) : ""}]
     puts $file [join [list $name $kind($name) [join [lsort -unique $trees($name)] ,] [join [lsort -unique $clocks] ,] \
-        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] [join $latencies ,]] "\t"]
+        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] $latencies $derated_latencies] "\t"]
 }
 close $file
 file rename -force $folder/pins.tsv.part $folder/pins.tsv

@@ -11,15 +11,17 @@ TREES = [
 ]
 
 
-def measure(pins, roots, clock):
+def measure(pins, roots, clock, key):
     sinks = {name: pin for name, pin in pins.items() if pin["kind"] == "sink" and roots <= pin["trees"]}
     if not sinks:
         raise Unreadable(f"no sink below {' and '.join(sorted(roots))}")
     latencies = {}
     for name, pin in sinks.items():
-        found = [value for (source, edge), value in pin["latencies"].items() if source == clock]
+        # the rising edge of the source; the timer also carries, into the tree, data that the mux's enable
+        # latches launch at the falling edge, which is no latency of the tree
+        found = [value for (source, edge), value in pin[key].items() if source == clock and edge == "^"]
         if not found:
-            raise Unreadable(f"sink {name} has no arrival of {clock}")
+            raise Unreadable(f"sink {name} has no arrival of the rising edge of {clock}")
         latencies[name] = max(found)
     earliest = min(latencies, key=latencies.get)
     latest = max(latencies, key=latencies.get)
@@ -47,21 +49,26 @@ def main():
             for tree, sources, roots, insertion_limit, skew_limit in TREES:
                 if mode not in sources:
                     continue
-                count, early, earliest, late, latest = measure(pins, roots, sources[mode])
+                count, early, earliest, late, latest = measure(pins, roots, sources[mode], "latencies")
+                _, derated_early, _, derated_late, _ = measure(pins, roots, sources[mode], "derated_latencies")
                 skew = late - early
                 passed = late <= insertion_limit and skew <= skew_limit
-                rows.append((tree, mode, corner, count, early, late, skew, insertion_limit, skew_limit, passed, earliest, latest))
+                rows.append((tree, mode, corner, count, early, late, skew, insertion_limit, skew_limit, passed,
+                             derated_late, derated_late - derated_early, earliest, latest))
                 if not passed:
                     faults.append(f"{tree} {mode} {corner}: insertion {late:.3f} ns, skew {skew:.3f} ns")
     except (Unreadable, ValueError) as error:
         faults.append(f"cannot measure: {error}")
 
     with open(arguments.report, "w") as report:
-        report.write(f"clock insertion and skew, parasitics: {arguments.parasitics}\n\n")
-        report.write(f"{'tree':9} {'mode':8} {'corner':13} {'sinks':>6} {'min':>7} {'max':>7} {'skew':>7} {'limits':>9}  verdict\n")
-        for tree, mode, corner, count, early, late, skew, insertion_limit, skew_limit, passed, *_ in rows:
+        report.write(f"clock insertion and skew, parasitics: {arguments.parasitics}\n")
+        report.write("judged without the constraints' OCV derate; the derated insertion and skew are printed beside\n\n")
+        report.write(f"{'tree':9} {'mode':8} {'corner':13} {'sinks':>6} {'min':>7} {'max':>7} {'skew':>7} {'limits':>9}  "
+                     f"verdict  {'derated max':>11} {'skew':>6}\n")
+        for tree, mode, corner, count, early, late, skew, insertion_limit, skew_limit, passed, derated_late, derated_skew, *_ in rows:
             report.write(f"{tree:9} {mode:8} {corner:13} {count:6} {early:7.3f} {late:7.3f} {skew:7.3f} "
-                         f"{insertion_limit:4.1f}/{skew_limit:3.1f}  {'pass' if passed else 'FAIL'}\n")
+                         f"{insertion_limit:4.1f}/{skew_limit:3.1f}  {'pass' if passed else 'FAIL'}     "
+                         f"{derated_late:11.3f} {derated_skew:6.3f}\n")
         report.write("\nearliest and latest sinks\n")
         for tree, mode, corner, *_, earliest, latest in rows:
             report.write(f"{tree} {mode} {corner}: {earliest}, {latest}\n")
