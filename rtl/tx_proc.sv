@@ -581,7 +581,8 @@ module tx_proc
         raw = 1'b1;
       end
       PHASE_BSN: octet = ack_send;
-      PHASE_FSN: octet = {state.fib, state.last_seq};
+      // a FISU during the walk over acknowledged units carries the FSN before the first one resent
+      PHASE_FSN: octet = {state.fib, (state.left == 9'd0 && seq_acked) ? ack_next - 7'd1 : state.last_seq};
       PHASE_LI: octet = {2'b00, state.left > 9'd62 ? 6'd63 : state.left[5:0]};
       PHASE_STATUS: octet = {5'd0, state.lssu - 3'd1};
       PHASE_DATA: octet = data_octet;
