@@ -119,12 +119,12 @@ The interface gives no cycle count for some effects. The bench then allows these
    * - a received BSN, BIB, N(R) or REJ reaching the transmitter
      - 12 cycles
      - "at the channel's next request at the latest"
-   * - fill between a rewind taken at a flag and the first resent unit
-     - one FISU (MTP2), three flags (LAPD)
-     - the transmit plan, Decisions left open by the interface
-   * - a unit counting as queued after its last word was accepted, or after the response of a configuration packet of its own channel ahead of it
+   * - fill between a rewind and the first resent unit
+     - one FISU (MTP2) or three flags (LAPD), and one request of the channel for every segment that the channel released up to 300 cycles before the rewind or releases before the first resent unit
+     - the windows formed before the rewind, and the walk over released segments at one segment a request (the transmit plan, Lookahead)
+   * - a unit counting as queued after its last word was accepted, or after the response of the last configuration packet ahead of it, of any channel
      - 100 cycles
-     - the interface, Retransmission
+     - the interface, Retransmission and Host-in port
    * - a released segment counting as free
      - 300 cycles
      - one segment a cycle from release
@@ -143,18 +143,19 @@ The interface gives no cycle count for some effects. The bench then allows these
 
 Where the interface leaves an outcome open, the bench accepts every outcome that the text allows:
 
-* the data words of a unit with ``STATUS_FCS``, ``STATUS_ABORT``, ``STATUS_LENGTH`` or ``STATUS_LI``, and ``STATUS_FCS`` on a unit that is not octet aligned or is aborted or over 279 octets;
+* the data words of a unit with ``STATUS_FCS``, ``STATUS_ABORT``, ``STATUS_LENGTH`` or ``STATUS_LI``, of which there may be one for every four octets that the receiver assembled (octets completed by bits of the closing flag or the abort included), and ``STATUS_FCS`` on a unit that is not octet aligned or is aborted or over 279 octets;
 * ``TX_STATUS`` read while the channel's stream is inside a unit, which may count that unit as sent or not;
-* the words of units that had ended before a reset's flush, which may arrive whole, lose any tail (with or without ``STATUS_LOST``) or be missing. Units that started before the last flush and ended more than 24 cycles before it must not appear after ``EVENT_FLUSH``;
+* the words of units that had ended before a reset's flush, which may arrive whole, lose any tail (with or without ``STATUS_LOST``) or be missing. Units that started before the last flush and ended more than 24 cycles before it must not appear after ``EVENT_FLUSH``, and none may begin to appear more than 24 cycles after it. A status word without ``STATUS_LOST`` is taken for such a unit only if its flags and trailing octets fit;
 * which units lost words to back-pressure. A word can find the host-out FIFO full from the cycle in which ``m_axis_tready`` falls until the host has emptied the FIFO again (``m_axis_tvalid`` seen at 0 with ``m_axis_tready`` at 1), plus 24 cycles. A word held then leaves at the channel's next byte, so that byte still counts, and units that ended up to 24 cycles before the stretch began are treated as if they had a byte in it. ``STATUS_LOST`` and ``STATUS_DROPPED`` are accepted on exactly those units that had at least one byte in such a window, whenever they end, and fail on every other unit;
-* which units were dropped behind a status word with ``STATUS_DROPPED``. The unit that ended next after the closed one must be missing, unless it was a unit that gives no host word (a FISU, a suppressed LSSU or a unit of 1 to 3 octets), which counts as well. Later units that had ended by the time the status word arrived, and the unit open then, may be missing too if they had a byte in the window, as long as the missing units follow one another. The first of them that arrives ends the run, and any of them may carry ``STATUS_LOST``. A status word with ``STATUS_LOST`` and no data words may belong to any of them, so it does not end the run;
+* which units were dropped behind a status word with ``STATUS_DROPPED``. The unit that ended next after the closed one must be missing, unless it was a unit that gives no host word (a FISU, a suppressed LSSU or a unit of 1 to 3 octets), which counts as well. Later units that had ended by the time the status word arrived, and the unit open then, may be missing too if they had a byte in the window, as long as the missing units follow one another. The first of them that arrives ends the run, and any of them may carry ``STATUS_LOST``. A status word with ``STATUS_LOST`` and no data words may belong to any of them, so it does not end the run. A candidate goes stale, and takes no more words, 24 cycles after the second byte of its channel that follows its end or, if it ended within the loss window, the window's close, because a held word leaves at the channel's next byte and the last words of a unit can wait for two;
 * a status word with ``STATUS_LOST`` for a unit that gives no host word and had a byte in the window, which was open as the held word left. Because such a word cannot be told from the bare ``STATUS_LOST`` word of the next unit, that next unit may then be missing;
-* ``CHANNEL_MODE`` bits 1:0 before the first write, and the monitor counts of ``RX_STATUS`` after a core reset and before the channel is initialized again.
+* ``CHANNEL_MODE`` bits 1:0, ``LINK_CONTROL``, ``RX_STATUS`` and ``TX_STATUS`` from power-up or a core reset until the channel's next ``CHANNEL_MODE`` write;
+* ``EVENT_TIMEOUT`` for a time-out whose rewind may have come before the channel's last ``EVENT_TIMEOUT`` word left, since flags raised again before their word leaves are merged. The rewind is taken as no earlier than the first fill unit or flag after the channel's last unit.
 
 Self-tests of the bench
 -----------------------
 
-The checks for back-pressure and flushes pass on a correct design, so each was also seen to fail. The plusarg ``+selftest=NAME`` alters one host-out word on its way to the scoreboard, or holds words back, and the run must then end with ``BENCH FAIL``. A self-test that finds no word to alter fails the run too. These runs are not among the twelve above, and they were run once on the bench that ``make function`` builds, for example::
+The checks for back-pressure and flushes pass on a correct design, so each was also seen to fail. The plusarg ``+selftest=NAME`` alters one host-out word on its way to the scoreboard, holds words back or adds one, and the run must then end with ``BENCH FAIL``. A self-test that finds no word to alter fails the run too. These runs are not among the twelve above, and they were run once on the bench that ``make function`` builds, for example::
 
    build/signoff/bench/bench/obj/bench +test=backpressure +period_ns=12.207 +selftest=dropped_extra
 
@@ -186,8 +187,14 @@ The checks for back-pressure and flushes pass on a correct design, so each was a
      - ``resets``
      - the last status word of each channel before a flush held back and given after ``EVENT_FLUSH``
      - ``ERROR cycle 1342: channel 80: status word 00005e63 with no unit expected``
+   * - ``abort_word``
+     - ``errors``
+     - a data word added ahead of the status word of an aborted unit too short to carry one
+     - ``ERROR cycle 4473: channel 10: 1 data words in an errored unit that may carry 0``
 
 When these self-tests were run, the RTL of that time failed ``backpressure`` on its own in the lock-step burst, with errors from cycle 2,595 to 7,716. For ``dropped_missing`` and ``lost_extra`` the table therefore gives the first error after those, which the plain run did not print. The other two self-tests of ``backpressure`` fail before cycle 2,595.
+
+All six self-tests were run again, with seed 1, on the regression build of this revision (see Regression cases), and each ended with ``BENCH FAIL``. ``abort_word`` is new there. ``dropped_missing`` now first fails with ``ERROR cycle 20760: channel 132: data word 38030900, expected 00010900 of unit 000901001879`` and ``lost_extra`` with ``ERROR cycle 13064: channel 116: status flags 20, expected 00 (care ff) for unit 00e90100b970``. The other three print the lines of the table.
 
 The lock-step check itself was seen to fail with the first unit of one channel made one octet longer in a copy of the bench. That run printed ``ERROR cycle 7730: lock-step burst: unit 0 ended over cycles 2476 to 2545, more than one round``, and the same for the seven units after it.
 
@@ -217,11 +224,11 @@ Before those phases the same count gave 1,435 lines (97.7%) and 704 branches (96
    * - ``rx_link.sv`` 48 to 53, the three ``return`` arms of ``lapd_class``
      - reached, but counted 0 by Verilator 5.046, which loses the count of an ``if`` arm that ends in ``return``. A 20-line case with the same function, whose four results were all seen, gave 0 on the same three arms. I, U, S and REJ frames are decoded in ``errors`` and ``retransmit`` and checked by the scoreboard. The arms stay counted as missed.
    * - ``rx_link.sv`` 356, ``STATUS_DROPPED`` while a waiting status is not released
-     - a unit aborted after one octet behind a waiting status word while host-out has no room. Only the variant ``+stall_aborts`` reaches it, and that variant fails (see Variants that fail).
+     - a unit aborted after one octet behind a waiting status word while host-out has no room. Only the variant ``+stall_aborts`` reaches it, which is a regression case and not a sign-off run (see Variants).
    * - ``tx_proc.sv`` 579, 650 and 828, ``PHASE_ABORT``
      - ``FLUSH_QUEUE`` while the channel is inside a unit on the highway. The plan ends the unit with 0xFF and a flag, but the interface does not say what the stream then carries, so the bench cannot judge it and no run does it.
    * - ``tx_proc.sv`` 726 and 728, ``?:`` arms for a lookahead base that no longer matches at a rewind, and 778 to 785, stepping over an acknowledged or sent unit
-     - the plan sends FISUs or flags before a retransmission in these cases (more than two acknowledged segments at the head, or a stale base), which the interface allows but the reference model bounds at one FISU or three flags. ``+nack_long`` reaches all of them but the parking arm of 782, and fails on that bound. Some random sequences of the plain runs reach the arms of 778 to 782 and pass, as an earlier revision of the bench did.
+     - the plan sends FISUs or flags before a retransmission in these cases (more than two acknowledged segments at the head, or a stale base). ``+nack_long`` reaches all of them but the parking arm of 782, and it is a regression case and not a sign-off run (see Variants). Some random sequences of the plain runs reach the arms of 778 to 782 and pass.
    * - ``tx_proc.sv`` 735 and 736, ``?:`` arms for an MTP2 rewind that starts the head unit at once with a stale lookahead base
      - not reached, even by ``+nack_long``. It needs a release of the head in a request of the same channel one to three cycles before the rewinding request.
    * - ``tx_proc.sv`` 766, ``else`` of ``if (fresh_new)``
@@ -282,7 +289,7 @@ These control survivors are observable, but no run reaches the condition that sh
    * - ``host_flush`` stuck at 0 in the unit drop of the host-out merge
      - a host reset while receive units are open and go on after it. Their later words and status word would then reach the host after ``EVENT_FLUSH``. Every reset step holds the highways quiet (see Not covered).
    * - end mark of segment 72 not set, and not clocked on segment 121
-     - a unit whose last segment is one of these rows and holds more than one word, stepped over or released while its number still counts. The two-segment sweep of ``retransmit`` ends units on every odd segment but acknowledges them all at once, and the case that acknowledges part of them (``+nack_long``) fails for another reason.
+     - a unit whose last segment is one of these rows and holds more than one word, stepped over or released while its number still counts. The two-segment sweep of ``retransmit`` ends units on every odd segment but acknowledges them all at once. The case that acknowledges part of them (``+nack_long``) is a regression case, which sign-off's mutants do not run.
    * - unnumbered bit of segment 81 written at the end mark instead of at allocation
      - segment 81 holds a unit's last segment in the two-segment sweep and then an unnumbered frame in the one-segment sweep, so the bit is stale there, yet ``retransmit`` passes. Why the stale bit does not show was not analysed.
 
@@ -301,29 +308,27 @@ Not covered
 * A missing ``STATUS_DROPPED`` for a unit that gives no host word. The bench cannot tell whether such a unit ended before or after the held word left.
 * Lock-step bursts of more than 64 channels. The burst uses the 64 channels of ``backpressure``, one byte each in every round of 64 cycles.
 
-Variants that fail
-------------------
+Variants
+--------
 
-Two plusargs extend a run with cases that the present RTL fails. They are not among the twelve runs, so that the sign-off bench and its mutants can run, and each stays in the bench as a listed miss:
+Two plusargs extend a run with harder cases. Both pass and are regression cases (see Regression cases). They are not made part of the twelve runs, because ``+nack_long`` adds 6,500 cycles to ``retransmit`` and the sign-off runs and their coverage and mutant figures are kept as they stand.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 36 32
+   :widths: 18 16 44 22
 
    * - plusarg
      - run
      - case
-     - first error (seed 1)
+     - cycles (seed 1)
    * - ``+nack_long``
      - ``retransmit``
      - the negative acknowledgements acknowledge three MTP2 units of 72 octets (three segments each), and a REJ acknowledges the first half of the 63 two-segment LAPD units
-     - ``ERROR cycle 1979: channel 40: sent ff8300: FISU during a retransmission`` (41 errors, also ``idle flag while a retransmission waits`` on channel 41)
+     - 27,647 (21,139 without)
    * - ``+stall_aborts``
      - ``backpressure``
      - every channel aborts a unit after one octet at the start of each stretch with ``m_axis_tready`` at 0
-     - ``ERROR cycle 13914: channel 127: status flags 00, expected 02 (care 52) for unit`` (7 errors, all on channel 127)
-
-In ``+nack_long`` the design steps over the acknowledged segments at the head one request at a time and sends FISUs (MTP2) or flags (LAPD) meanwhile, as the interface allows. The reference model bounds that fill at one FISU or three flags after a rewind, which covers a rewind whose request windows were formed before it, and ``+nack_long`` needs more, so the bench and not the design is short here. In ``+stall_aborts`` the aborted unit of channel 127, which follows a unit closed with ``STATUS_LOST``, is missing without ``STATUS_DROPPED``, and the bench then takes the next unit's words for those of the lost one. It was not diagnosed whether the design or the bench's rules for bare ``STATUS_LOST`` words are at fault.
+     - 15,563 (the same without)
 
 Status against the RTL
 ----------------------
@@ -332,7 +337,7 @@ With seed 1 all twelve runs pass in Verilator, and so do ``make function`` and `
 
 The same bench at that commit passes all twelve runs in the team's four-state simulator (see the tool notes), with the kit's cell models and the same SRAM models. Before, five runs failed there on transmitted units. The power-up resets had no falling edge, so the T1 half of the clock select stayed unknown, ``core_clk`` went unknown in its high phases and the clock-gate latches fired a cycle early. The bench now raises the resets at time 0 and drops them at 1 ns.
 
-Other seeds of the bench's random stream (``+seed=N``) found three defects, each now fixed:
+Earlier sweeps of the bench's random stream (``+seed=N``) found these defects, each fixed then:
 
 .. list-table::
    :header-rows: 1
@@ -349,4 +354,125 @@ Other seeds of the bench's random stream (``+seed=N``) found three defects, each
    * - ``resets``, seed 16
      - reference model: a ``TX_STATUS`` read may count a unit whose first octet has begun.
 
-A sweep of all twelve runs over seeds 2 to 9 at commit 341b109 leaves three failures, which stay listed as misses: ``pool`` with seed 6 (``idle flag while a unit (1adbf2aa8a) queued at cycle 3060 waits``, channel 63), ``reset_length`` with seed 3 (``trailing octet 0 is 02, expected 01`` on channel 111 after a host reset) and ``reset_length`` with seed 4 (a ``TX_STATUS`` response after a core reset that the model had dropped at the reset's flush event). ``retransmit`` also failed with seeds 37 and 55 in an earlier sweep (``event flags 40 never reported``, one ``EVENT_TIMEOUT`` short in five retransmission rounds). None of these was diagnosed, so each may be a design or a bench defect.
+Failures diagnosed at commit 8cfd143
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The misses listed at commit 8cfd143, the two variants and the new failures of the sweep below were traced to these causes. The first error lines come from the bench and RTL of that commit, built as ``make regress`` builds them. One cause is in the design and the others are in the reference model or the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - run, seeds
+     - first error
+     - cause
+     - fix
+   * - ``pool`` 6
+     - ``ERROR cycle 3186: channel 63: idle flag while a unit (1adbf2aa8a) queued at cycle 3060 waits``
+     - model (``Scoreboard.packet_accepted``): a unit was held back only by a configuration packet of its own channel. Every packet waits for the response of a configuration packet ahead of it, and the unit of channel 63 waited behind a ``TICK_DIVIDER`` read whose response came at cycle 3190.
+     - the unit waits for the last outstanding response of any channel
+   * - ``reset_length`` 3
+     - ``ERROR cycle 3317: channel 111: trailing octet 0 is 02, expected 01``
+     - model (``Scoreboard.fits``): an LSSU that ended two cycles before a host reset stayed expected after the flush, and a status word was matched to a unit by its flags alone, so the status word of the next LSSU was taken for it
+     - a status word without ``STATUS_LOST`` fits a unit only if its trailing octets do too
+   * - ``reset_length`` 4, 12, 27, 31, 37, 38, 54, 63
+     - ``ERROR cycle 852: response 000001ff for channel 111 was not expected``
+     - bench (``core_reset_pulse``): a core reset cut the packet being presented even when none of its words had entered, so the model dropped a read that the design took whole after release. A word presented in the half cycle before the reset was also counted as taken, although ``s_axis_tready`` fell with the reset.
+     - the packet is cut only if a word of it entered, and the refused word is offered again
+   * -
+     - ``ERROR cycle 541: response to packet 3 at 003 on channel 110 is 00000000, expected 00000100`` (seed 12, after the fix above)
+     - model (``Scoreboard.predict``): such a read now falls between the core reset and the channel's initialization, where the interface leaves the status registers undefined (the interface, Resets)
+     - ``RX_STATUS`` and ``TX_STATUS`` are not judged from a core reset until the channel's ``CHANNEL_MODE`` write
+   * - ``reset_length`` 16, 28
+     - ``ERROR cycle 1658: channel 112: data word 0000e100, expected 0001e100 of unit 00e101007bb6`` (seed 28)
+     - model (``Scoreboard.flush_settled``): an RR frame that ended three cycles before a core reset stayed expected after the flush had settled, and the same frame sent again after the reset was taken for it
+     - once the flush has settled, units from before it are removed unless their words have begun
+   * - ``retransmit`` 37, 55
+     - ``ERROR cycle 29357: channel 41: event flags 40 never reported`` (seed 37)
+     - model (``TxChannel.lapd_match``): the design's event scan visits a channel every 256 cycles, so two LAPD time-outs 200 cycles apart were merged into one word, as the interface allows. The model sees a time-out only when the resent frame is decoded, 12 cycles after the word of the merged pair had left, and required another word.
+     - a time-out whose rewind may have come before the channel's last ``EVENT_TIMEOUT`` word left is allowed and not required
+   * - ``t1`` 26, 30, 36, 47, 52
+     - ``ERROR cycle 6095: channel 185: sent ff800a07d5c22615c4023bf6...: MSU with nothing queued`` (seed 26)
+     - model (``TxChannel.last_data_request``): the time-out was counted from the request that completed the last data octet. The design restarts the epoch at the request that takes that octet and sends its first bit, which on channel 185 came 146 cycles earlier, so the time-out came before the model's earliest bound.
+     - the epoch is taken from the request that sends the octet's first bit
+   * - ``retransmit +nack_long`` 1
+     - ``ERROR cycle 5996: channel 40: sent ff8a00: FISU FSN 10 after a rewind, expected 13``
+     - design (``tx_proc.sv``, the FSN octet): while the walk steps over acknowledged units after a rewind, a FISU carries ``last_seq``, which lags behind the acknowledgement (FSN 10 and 12 where MSU 14 is resent first). The interface asks for the FSN before the first resent unit, and a far end takes any other FSN in a FISU for a lost MSU (the interface, MTP2, rule 4).
+     - a FISU sent while ``seq_acked`` carries the acknowledged FSN (``ack_next`` - 1)
+   * -
+     - ``ERROR cycle 17755: channel 41: idle flag while a retransmission waits`` (51 errors)
+     - model (``TxChannel.rewound``): the fill after a rewind was bounded at one FISU or three flags. The interface lets fill go on while the transmitter steps past units that the acknowledgement released and the store has not freed, which the design does at one segment a request, 54 segments for the REJ of this case.
+     - the bound of Bench margins
+   * - ``retransmit +nack_long`` 5, 9, 10, 11, 12, 19, 20, 22, 24, 29, 38, 45, 49, 51, 56, 57, 59
+     - ``ERROR cycle 2460: channel 40: sent ff8600: FISU FSN 6, expected 5`` (seed 5)
+     - model (``TxChannel.apply``): an acknowledgement of MSU 6 before it was resent ended the retransmission, and the model still expected FISUs to carry the FSN of the last MSU resent (5). The far end holds MSU 6, and the design sends 6, also at commit 8cfd143.
+     - an acknowledgement past the last MSU resent sets the FSN of FISUs
+   * - ``backpressure +stall_aborts`` 1, 26, 40, 45, 58
+     - ``ERROR cycle 13914: channel 127: status flags 00, expected 02 (care 52) for unit`` (seed 1)
+     - model (``Scoreboard.fits``): an errored unit took any number of data words, so the aborted unit of channel 127, which the design had dropped behind a held status word, took the words of the next unit. The interface allows an errored unit one data word for every four octets received.
+     - an errored unit takes at most that many data words
+   * - ``backpressure +stall_aborts`` 17, 29, 43, 60, and 45 and 58 after the fix above
+     - ``ERROR cycle 13332: channel 128: data word 00040100, expected 00010100 of unit 00010100dabf`` (seed 17)
+     - model (``Scoreboard.unit_word``): a candidate for a unit dropped behind a held status word stayed a candidate after host-out had emptied, so it took the words of a later RR frame with the same octets
+     - candidates go stale (Bench margins)
+
+The design fix is one line in ``rtl/tx_proc.sv``, the ``PHASE_FSN`` octet. With it and the fixes of the model and bench, every case above passes. The sign-off command's bench check (``--only lock,design,bench`` on commit e2856ce with these changes) passed its 19 items twice, with the note that the twelve runs took 45 s and 47 s in all. Those runs shared the machine with other jobs. Run side by side in the regression build, the twelve runs took 64.7 s of processor time with this bench and 65.1 s with that of commit 8cfd143, so the changes add no run time. The bench also has a self-test for the new limit on data words (``+selftest=abort_word``, see Self-tests of the bench).
+
+Regression cases
+^^^^^^^^^^^^^^^^
+
+``tests/cases`` holds one list of seeds for each run and for each variant, named after the run and its plusargs (``retransmit+nack_long.seeds`` runs ``+test=retransmit +nack_long``). A line holds one seed, and a comment names the failure that the seeds below it found. Every list holds seed 1 and every seed that has failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - run
+     - seeds
+   * - ``workload``
+     - 1
+   * - ``t1``
+     - 1, 26, 30, 36, 47, 52
+   * - ``gaps``
+     - 1
+   * - ``errors``
+     - 1
+   * - ``monitors``
+     - 1
+   * - ``retransmit``
+     - 1, 37, 55
+   * - ``retransmit`` ``+nack_long``
+     - 1, 5, 9, 10, 11, 12, 19, 20, 22, 24, 29, 38, 45, 49, 51, 56, 57, 59
+   * - ``pool``
+     - 1, 6
+   * - ``backpressure``
+     - 1
+   * - ``backpressure`` ``+stall_aborts``
+     - 1, 17, 26, 29, 37, 40, 43, 45, 58, 60
+   * - ``resets``
+     - 1
+   * - ``reset_length``
+     - 1, 3, 4, 12, 16, 27, 28, 31, 37, 38, 54, 63
+   * - ``rate_switch``
+     - 1
+   * - ``config``
+     - 1
+
+``make regress`` builds the bench once and runs every case on 4 threads (``REGRESS_THREADS``), with logs in ``build/regress/logs`` (``REGRESS_DIR``). Every run must end with ``BENCH PASS``. The target fails on a failing run, on a missing or empty log, on a run without an outcome (a crash or the time-out of ``REGRESS_TIMEOUT`` seconds) and on a line of a list that is not a seed. CI runs it after ``make test``.
+
+The bench is built as the sign-off command builds it, in Verilator with the kit's cell models and the SRAM models, because a seed names a random stream of Verilator. In the simulator every process draws from a generator of its own, as the standard asks, so ``+seed`` reseeds only the main process. ``pool`` then ran the same 16,415 cycles with seeds 6 and 7, and the failing seeds found in Verilator do not repeat there.
+
+``make regress`` took 3 min 44 s for its 59 cases from a clean build folder on the shared build machine, 2 min of it the build (the bench of this revision on the RTL of commit 8cfd143 with the ``tx_proc.sv`` fix). On the RTL of commit e2856ce with the same fix it passed all 59 cases in 4 min 31 s, while other jobs held the machine's load near 11. On the bench and RTL of commit 8cfd143 it passes 13 of the 59 cases and fails the other 46 as the table above says. The 13 are the twelve runs with seed 1 and seed 37 of ``+stall_aborts``, which failed only with a first form of the rule on stale candidates (see Seed sweep).
+
+The target was also seen to fail on each kind of bad input. A list with the line ``6x`` stopped it with ``pool.seeds:2: not a seed: 6x``, and an empty list folder with ``no case lists``. ``REGRESS_TIMEOUT=1`` gave ``gaps.1: FAIL, no outcome (exit status 124, ...)``, a bench that printed nothing gave ``no outcome (exit status 0, ...)``, and a bench that removed its own log gave ``gaps.1: FAIL, no log``.
+
+The checks that this revision changed were seen to fail too. With ``EVENT_TIMEOUT`` never raised in a copy of ``retx_mgr.sv``, ``retransmit`` with seeds 1 and 37 ended with ``ERROR cycle 29357: channel 40: event flags 40 never reported`` (seed 37) and the same for channel 41, so a merged time-out does not excuse a missing one. With the walk over released segments stepping only when ``bit_count`` is even, in a copy of ``tx_proc.sv``, ``+nack_long`` failed with ``ERROR cycle 6044: channel 40: sent ff8d00: FISU during a retransmission`` and then with idle flags on channel 41 from cycle 17,988, while plain ``retransmit`` passed.
+
+Seed sweep
+^^^^^^^^^^
+
+Every run and both variants were run with seeds 1 to 64 (896 runs) in the regression build, on the RTL of commit 8cfd143 with the ``tx_proc.sv`` fix. The first sweep, with the first of the model fixes, found the new failures of the table above: ``reset_length`` 12, 16, 27, 28, 31, 37, 38, 54 and 63, ``t1`` 26, 30, 36, 47 and 52, ``+nack_long`` 5 and 16 other seeds, ``+stall_aborts`` 17, 29, 43, 45, 58 and 60, and ``resets`` 50. It took 23 min on 4 threads. All of them fail on the bench of commit 8cfd143 as well.
+
+The second sweep, with every fix, passed 892 of the 896 runs. It failed ``resets`` 50 and ``+stall_aborts`` 26, 37 and 40, where a unit closed at the very byte at which the held status word left, so its own ``STATUS_LOST`` word waited one more byte of the channel. The rule on stale candidates now allows two bytes of the channel after the end or the window, and ``backpressure``, ``+stall_aborts``, ``t1`` and ``resets`` then passed over seeds 1 to 64 again, but for ``resets`` 50. The rule concerns only units that had a byte while host-out could lose words, which happens in these four runs alone, so the others were not run again.
+
+``resets`` with seed 50 stays open. It is a miss of this plan and stays out of ``tests/cases``. It is not written to ``tb/pending``, because the sign-off command refuses a second list of open items beside ``signoff/pending``. A host reset stops the highways while channel 82 sends the closing flag of I frame 1, and the ``TX_STATUS`` read that follows gives V(S)max 3 where the model accepts 1 or 2 (``ERROR cycle 2071: response to packet 3 at 003 on channel 82 is 00000003, expected 00000001 (care ffffffff)``). The design raises ``high_seq`` at the request that takes the flag and starts the next I frame, one flag before that frame's first octet, whereas the interface counts a unit as sent from its first octet (the interface, Registers). The register cannot tell a new unit that has not begun from a resent one without another context bit, so the fix is left for a change of the design. The case needs a read while the channel's requests stop at that flag.

@@ -218,6 +218,7 @@ package tulcan_ref;
     logic [31:0] words[$];
     octets_t trail;
     bit data_defined;
+    int max_words;
     logic [7:0] flags;
     logic [7:0] flags_care;
     bit optional;
@@ -672,6 +673,7 @@ package tulcan_ref;
       unit.start_cycle = unit_start;
       unit.end_cycle = cycle;
       unit.data_defined = 0;
+      unit.max_words = octets.size() / 4;
       unit.flags = 0;
       unit.flags_care = 8'hff;
       return unit;
@@ -938,9 +940,14 @@ package tulcan_ref;
     logic [7:0] partial;
     octets_t octets;
     longint octet_request[$];
+    longint octet_taken[$];
+    longint octet_start;
     longint byte_request;
     longint last_byte_request;
     longint flag_request;
+    int byte_count;
+    int flag_byte_count;
+    int item_requests;
     bit in_unit;
     logic [7:0] early_values[$];
     longint early_requests[$];
@@ -950,6 +957,9 @@ package tulcan_ref;
     QueuedUnit unacked[$];
     int resend = -1;
     int rewind_fill = 0;
+    bit rewind_open;
+    int rewind_steps;
+    longint fill_from = -1;
     tx_event_t pending[$];
     int next_number;
     int highest;
@@ -984,9 +994,13 @@ package tulcan_ref;
       nbits = 0;
       octets.delete();
       octet_request.delete();
+      octet_taken.delete();
       pending.delete();
       resend = -1;
       rewind_fill = 0;
+      rewind_open = 0;
+      rewind_steps = 0;
+      fill_from = -1;
       next_number = 0;
       highest = mode == MODE_MTP2 ? 127 : 0;
       acked = mode == MODE_MTP2 ? 127 : 0;
@@ -1013,8 +1027,15 @@ package tulcan_ref;
             unit.released_at = cycle;
             board.release_unit(unit);
             popped++;
+            if (rewind_open)
+              rewind_steps += unit.segments;
           end
           acked = item.value;
+          // an acknowledgement past the last MSU sent in a retransmission
+          // covers MSUs that the far end holds, so FISUs carry its FSN
+          if (mode == MODE_MTP2 && resend >= 0 && span_of(last_msu_fsn, acked) > 0
+              && span_of(last_msu_fsn, acked) <= span_of(last_msu_fsn, highest))
+            last_msu_fsn = acked;
           if (resend >= 0) begin
             resend -= popped;
             if (resend < 0)
@@ -1022,21 +1043,51 @@ package tulcan_ref;
             if (resend >= unacked.size())
               resend = -1;
           end
+          if (resend < 0)
+            rewind_open = 0;
         end
         TX_NACK: begin
           fib = item.value;
-          if (unacked.size() > 0) begin
-            resend = 0;
-            rewind_fill = REWIND_FILL_MTP2;
-          end
+          if (unacked.size() > 0)
+            rewound(REWIND_FILL_MTP2);
         end
         TX_REJECT: begin
-          if (unacked.size() > 0) begin
-            resend = 0;
-            rewind_fill = REWIND_FILL_LAPD;
-          end
+          if (unacked.size() > 0)
+            rewound(REWIND_FILL_LAPD);
         end
       endcase
+    endfunction
+
+    // the walk from the head steps over the segments of released units that
+    // the store may not have freed yet, one a request, and fill goes on meanwhile
+    function void rewound(int fill);
+      resend = 0;
+      rewind_fill = fill;
+      rewind_open = 1;
+      rewind_steps = board.unfreed_segments(chan);
+    endfunction
+
+    function bit fill_allowed();
+      return resend == 0 && (rewind_fill > 0 || rewind_steps > 0);
+    endfunction
+
+    function void fill_used();
+      if (rewind_steps > 0)
+        rewind_steps = rewind_steps > item_requests ? rewind_steps - item_requests : 0;
+      else if (rewind_fill > 0)
+        rewind_fill--;
+    endfunction
+
+    function void resend_started();
+      rewind_fill = 0;
+      rewind_open = 0;
+      rewind_steps = 0;
+    endfunction
+
+    // the first fill after a unit is the earliest a later time-out can rewind
+    function void fill_seen(longint earliest);
+      if (fill_from < 0)
+        fill_from = earliest;
     endfunction
 
     function void enqueue(QueuedUnit unit);
@@ -1055,6 +1106,7 @@ package tulcan_ref;
       fresh.delete();
       unacked.delete();
       resend = -1;
+      rewind_open = 0;
     endfunction
 
     // a flush or initialization releases the units queued before its packet;
@@ -1109,6 +1161,7 @@ package tulcan_ref;
       end
       last_byte_request = byte_request;
       byte_request = request;
+      byte_count++;
       if (expect_opening) begin
         expect_opening = 0;
         if (value !== 8'h7e)
@@ -1119,6 +1172,7 @@ package tulcan_ref;
         ones = 0;
         octets.delete();
         octet_request.delete();
+        octet_taken.delete();
         matched_upto = request;
         return;
       end
@@ -1143,15 +1197,19 @@ package tulcan_ref;
     endfunction
 
     function void data_bit(bit value);
+      if (nbits % 8 == 0)
+        octet_start = byte_request;
       partial[nbits % 8] = value;
       nbits++;
       if (nbits % 8 == 0) begin
         octets.push_back(partial);
         octet_request.push_back(byte_request);
+        octet_taken.push_back(octet_start);
         if (octets.size() > 300) begin
           fail($sformatf("channel %0d: transmitted unit longer than 300 octets", chan));
           octets.delete();
           octet_request.delete();
+          octet_taken.delete();
           nbits = 0;
         end
       end
@@ -1161,6 +1219,8 @@ package tulcan_ref;
       int keep = nbits - 7;
       longint earliest = flag_request - 2;
       longint latest = octet_request.size() > 0 ? octet_request[0] : byte_request;
+      item_requests = byte_count - flag_byte_count;
+      flag_byte_count = byte_count;
       if (keep <= 0) begin
         idle_flag(earliest, byte_request);
       end else if (keep % 8 != 0) begin
@@ -1181,6 +1241,7 @@ package tulcan_ref;
       nbits = 0;
       octets.delete();
       octet_request.delete();
+      octet_taken.delete();
     endfunction
 
     // events seen for certain by a choice made no earlier than earliest
@@ -1193,10 +1254,11 @@ package tulcan_ref;
       return pending.size() > 0 && pending[0].at < latest;
     endfunction
 
-    // the epoch restarts at the last data octet, whose request can come
-    // several octet times before the closing flag is decoded at T1 rate
+    // the epoch restarts at the request that takes the last data octet, which
+    // sends its first bit; the channel's next request, which completes it,
+    // can come many cycles later
     function longint last_data_request(int n);
-      return octet_request[n - 1];
+      return octet_taken[n - 1];
     endfunction
 
     function bit timeout_due(longint earliest, bit certain);
@@ -1239,7 +1301,7 @@ package tulcan_ref;
       forever begin
         reason = "";
         if (resend >= 0) begin
-          if (resend > 0 || rewind_fill == 0)
+          if (!fill_allowed())
             reason = "a retransmission waits";
         end else if (fresh_ready(earliest))
           reason = $sformatf("a unit (%s) queued at cycle %0d waits", hex_of(fresh[0].payload), fresh[0].accepted);
@@ -1253,8 +1315,9 @@ package tulcan_ref;
         fail($sformatf("channel %0d: idle flag while %s", chan, reason));
       else
         matched_upto = byte_request;
-      if (reason == "" && resend == 0 && rewind_fill > 0)
-        rewind_fill--;
+      if (reason == "" && resend == 0)
+        fill_used();
+      fill_seen(earliest);
       idle_units++;
     endfunction
 
@@ -1280,6 +1343,10 @@ package tulcan_ref;
         MODE_LAPD: void'(lapd_match(body, earliest, latest, 1));
         default: void'(hdlc_match(body, earliest, 1));
       endcase
+      if (mode == MODE_MTP2 && body[2][5:0] == 0)
+        fill_seen(earliest);
+      else
+        fill_from = -1;
       units_checked++;
       matched_upto = byte_request;
       if (trace)
@@ -1361,12 +1428,12 @@ package tulcan_ref;
         return $sformatf("FIB %0d, expected %0d", unit_fib, fib);
       if (li == 0) begin
         if (resend >= 0) begin
-          if (resend > 0 || rewind_fill == 0)
+          if (!fill_allowed())
             return "FISU during a retransmission";
           if (fsn != ((unacked[0].number - 1) & 127))
             return $sformatf("FISU FSN %0d after a rewind, expected %0d", fsn, (unacked[0].number - 1) & 127);
           if (commit)
-            rewind_fill--;
+            fill_used();
           return "";
         end
         if (fresh_ready(earliest))
@@ -1382,7 +1449,7 @@ package tulcan_ref;
           return "";
         resend = 0;
         timeouts++;
-        board.raise(chan, EVENT_TIMEOUT, 1);
+        board.timeout_seen(chan, fill_from >= 0 ? fill_from : earliest);
       end
       if (resend >= 0) begin
         QueuedUnit unit = unacked[resend];
@@ -1393,7 +1460,7 @@ package tulcan_ref;
         if (commit) begin
           unit.last_sent = last_data_request(n);
           resend++;
-          rewind_fill = 0;
+          resend_started();
           if (resend >= unacked.size())
             resend = -1;
           last_msu_fsn = fsn;
@@ -1440,7 +1507,7 @@ package tulcan_ref;
           return "";
         resend = 0;
         timeouts++;
-        board.raise(chan, EVENT_TIMEOUT, 1);
+        board.timeout_seen(chan, fill_from >= 0 ? fill_from : earliest);
       end
       if (resend >= 0) begin
         QueuedUnit unit = unacked[resend];
@@ -1451,7 +1518,7 @@ package tulcan_ref;
         if (commit) begin
           unit.last_sent = last_data_request(n);
           resend++;
-          rewind_fill = 0;
+          resend_started();
           if (resend >= unacked.size())
             resend = -1;
           lapd_far(body[2][7:1]);
@@ -1661,12 +1728,14 @@ package tulcan_ref;
     logic [6:0] allowed[256];
     logic [6:0] early_event[256];
     logic [31:0] early[256][$];
+    longint timeout_word_at[256];
 
     // channel registers as written
     logic [2:0] channel_mode[256];
     bit channel_mode_known[256];
     logic [4:0] link_control[256];
     bit link_control_known[256];
+    bit status_known[256];
     logic [15:0] tick_divider = 16'hffff;
     logic [3:0] timeout = 0;
     longint timeout_off_at = 0;
@@ -1679,6 +1748,8 @@ package tulcan_ref;
     longint loss_until = -1;
     bit loss_pending[256];
     longint loss_byte[256];
+    longint release_byte[256];
+    longint byte_log[256][$];
     longint last_end[256];
     bit flush_pending;
     longint flush_from;
@@ -1717,7 +1788,9 @@ package tulcan_ref;
         required[c] = 0;
         allowed[c] = 0;
         early_event[c] = 0;
+        timeout_word_at[c] = -1;
         loss_byte[c] = -1;
+        release_byte[c] = -1;
       end
     endfunction
 
@@ -1748,6 +1821,11 @@ package tulcan_ref;
     endfunction
 
     function void byte_seen(int c);
+      byte_log[c].push_back(cycle);
+      if (byte_log[c].size() > 8)
+        void'(byte_log[c].pop_front());
+      if (cycle > loss_until && release_byte[c] <= loss_until)
+        release_byte[c] = cycle;
       if (cycle <= loss_until) begin
         loss_byte[c] = cycle;
       end else if (loss_pending[c]) begin
@@ -1764,6 +1842,15 @@ package tulcan_ref;
       else if (certain)
         required[chan][flag] = 1;
       allowed[chan][flag] = 1;
+    endfunction
+
+    // a time-out whose rewind may have come before the channel's last
+    // EVENT_TIMEOUT word was formed may have been merged into that word
+    function void timeout_seen(int chan, longint since);
+      if (!required[chan][EVENT_TIMEOUT] && !early_event[chan][EVENT_TIMEOUT] && timeout_word_at[chan] >= since)
+        allowed[chan][EVENT_TIMEOUT] = 1;
+      else
+        raise(chan, EVENT_TIMEOUT, 1);
     endfunction
 
     // data words leave before the unit closes, so a word that arrives while
@@ -1807,6 +1894,7 @@ package tulcan_ref;
           channel_mode_known[c] = 1;
           link_control[c] = 0;
           link_control_known[c] = 1;
+          status_known[c] = 1;
           rx[c].initialize(mode, enable);
           tx[c].bury();
           tx[c].initialize(mode, enable);
@@ -1850,6 +1938,15 @@ package tulcan_ref;
       int count = 0;
       foreach (pool[i])
         if (!pool[i].maybe && pool[i].released_at == 0 && parked[pool[i].chan])
+          count += pool[i].segments;
+      return count;
+    endfunction
+
+    // segments released by the channel that may not be free yet
+    function int unfreed_segments(int chan);
+      int count = 0;
+      foreach (pool[i])
+        if (pool[i].chan == chan && pool[i].released_at != 0 && pool[i].released_at + RELEASE_DONE > cycle)
           count += pool[i].segments;
       return count;
     endfunction
@@ -1901,8 +1998,11 @@ package tulcan_ref;
           units_discarded++;
         end else if (packet.unit != null) begin
           packet.unit.accepted = cycle;
-          foreach (responses[i])
-            if (responses[i].packet.chan == packet.chan)
+          // a unit waits for the response of every configuration packet
+          // ahead of it, whatever that packet's channel, except those from
+          // before a flush
+          for (int i = responses.size() - 1; i >= 0 && packet.unit.blocker == null; i--)
+            if (!responses[i].optional)
               packet.unit.blocker = responses[i];
           tx[packet.chan].enqueue(packet.unit);
         end
@@ -1947,6 +2047,9 @@ package tulcan_ref;
         end
         default: value = RESPONSE_ERROR;
       endcase
+      // a channel's status is not defined from a core reset until its initialization
+      if (packet.address inside {REG_RX_STATUS, REG_TX_STATUS} && !status_known[c])
+        care = 0;
       if (packet.address != REG_TX_STATUS)
         alt = value;
     endfunction
@@ -2011,6 +2114,8 @@ package tulcan_ref;
         fail($sformatf("event word %08h for channel %0d has reserved bits set", data, tid));
       if (flags == 0)
         fail($sformatf("event word with no flag for channel %0d", tid));
+      if (flags[EVENT_TIMEOUT])
+        timeout_word_at[tid] = cycle;
       for (int f = 0; f < 7; f++) begin
         if (!flags[f])
           continue;
@@ -2056,7 +2161,11 @@ package tulcan_ref;
         end
         unit = expected[c][0];
         first = word_index[c] == 0 && data_words_seen[c] == 0;
-        if (!fits(unit, data, kind, c)
+        if (first && unit.droppable && stale(unit)) begin
+          drop_front(c);
+          continue;
+        end
+        if (!fits(unit, data, keep, kind, c)
             && (unit.cut || (first && (unit.optional || unit.droppable || unit.maybe_seen))
                 || (first && flush_pending && unit.start_cycle >= flush_from && unit.start_cycle <= flush_to))) begin
           drop_front(c);
@@ -2092,8 +2201,9 @@ package tulcan_ref;
           word_index[c]++;
         end else begin
           data_words_seen[c]++;
-          if (data_words_seen[c] > 70)
-            fail($sformatf("channel %0d: more than 70 data words in one unit", c));
+          if (data_words_seen[c] > unit.max_words)
+            fail($sformatf("channel %0d: %0d data words in an errored unit that may carry %0d", c, data_words_seen[c],
+                           unit.max_words));
         end
         return;
       end
@@ -2102,7 +2212,7 @@ package tulcan_ref;
       if (unit.lost_only)
         for (int i = 1; i < expected[c].size(); i++)
           if (!expected[c][i].lost_only) begin
-            if (expected[c][i].stalled && fits(expected[c][i], data, kind, c))
+            if (expected[c][i].stalled && fits(expected[c][i], data, keep, kind, c))
               expected[c][i].maybe_seen = 1;
             break;
           end
@@ -2145,12 +2255,49 @@ package tulcan_ref;
       open_group[c] = drop_groups;
     endfunction
 
-    function bit fits(ExpectedUnit unit, logic [31:0] data, int kind, int c);
+    // held words leave from the channel's first byte after the loss window,
+    // or after the unit's end if that is later, and the last of a unit's
+    // words can wait for two more bytes of the channel; a word that comes
+    // later than the pipeline's time after those is not one of the unit's
+    function bit stale(ExpectedUnit unit);
+      int c = unit.chan;
+      longint last_out;
+      int after = 0;
+      if (loss_until >= cycle)
+        return 0;
+      if (unit.end_cycle > loss_until)
+        last_out = unit.end_cycle;
+      else if (release_byte[c] > loss_until)
+        last_out = release_byte[c];
+      else
+        return 0;
+      foreach (byte_log[c][i])
+        if (byte_log[c][i] > last_out) begin
+          after++;
+          if (after == 2)
+            return byte_log[c][i] + PIPELINE_WORDS < cycle;
+        end
+      return 0;
+    endfunction
+
+    // a status word without STATUS_LOST carries the unit's trailing octets,
+    // which tell apart units whose flags are the same
+    function bit fits(ExpectedUnit unit, logic [31:0] data, logic [3:0] keep, int kind, int c);
       if (unit.lost_only)
         return kind == WORD_STATUS && data[24 + FLAG_LOST] === 1;
       if (kind == WORD_DATA)
-        return !unit.data_defined || (unit.words.size() > word_index[c] && unit.words[word_index[c]] === data);
-      return ((data[31:24] ^ unit.flags) & unit.flags_care & ~(8'h1 << FLAG_LOST) & ~(8'h1 << FLAG_DROPPED)) == 0;
+        return unit.data_defined ? unit.words.size() > word_index[c] && unit.words[word_index[c]] === data
+                                 : data_words_seen[c] < unit.max_words;
+      if (((data[31:24] ^ unit.flags) & unit.flags_care & ~(8'h1 << FLAG_LOST) & ~(8'h1 << FLAG_DROPPED)) != 0)
+        return 0;
+      if (!unit.data_defined || data[24 + FLAG_LOST] === 1)
+        return 1;
+      if (keep[2:0] != keep_of(unit.trail.size()))
+        return 0;
+      foreach (unit.trail[i])
+        if (data[8 * i +: 8] !== unit.trail[i])
+          return 0;
+      return 1;
     endfunction
 
     function void drop_front(int c);
@@ -2300,15 +2447,20 @@ package tulcan_ref;
       end
     endfunction
 
-    // once the event has been seen and the pipeline has emptied, later
-    // units are held to the normal rules again
+    // once the event has been seen and the pipeline has emptied, no unit from
+    // before the flush can come but the rest of one already begun, so a later
+    // unit with the same octets is not taken for it
     function void flush_settled();
       flush_pending = 0;
       foreach (expected[c])
-        foreach (expected[c][i])
+        for (int i = expected[c].size() - 1; i >= 0; i--)
           if (expected[c][i].start_cycle < flush_last) begin
-            expected[c][i].cut = 1;
-            expected[c][i].optional = 1;
+            if (i == 0 && (word_index[c] > 0 || data_words_seen[c] > 0)) begin
+              expected[c][i].cut = 1;
+              expected[c][i].optional = 1;
+            end else begin
+              expected[c].delete(i);
+            end
           end
     endfunction
 
@@ -2321,6 +2473,9 @@ package tulcan_ref;
         tx[c].flush();
         tx[c].pending.delete();
         channel_mode[c][2] = 0;
+        channel_mode_known[c] = 0;
+        link_control_known[c] = 0;
+        status_known[c] = 0;
         tx[c].timeout_ticks = 0;
         tx[c].tick_cycles = 65536;
       end

@@ -157,8 +157,8 @@ module tulcan_tb;
   int out_stall_run;
   int host_words;
 
-  // bench self-test: one host word is altered or held back on its way to the
-  // scoreboard, and the run must then fail
+  // bench self-test: one host word is altered, held back or added on its way
+  // to the scoreboard, and the run must then fail
   string selftest;
   bit selftest_done;
   bit withheld[256];
@@ -450,6 +450,14 @@ module tulcan_tb;
             end
         return;
       end
+
+      // a data word ahead of the status word of an aborted unit too short to carry one
+      "abort_word":
+        if (!selftest_done && status && data[24 + FLAG_ABORT] && board.expected[id].size() > 0
+            && board.expected[id][0].max_words == 0 && board.data_words_seen[id] == 0) begin
+          selftest_note($sformatf("data word given ahead of status word %08h on channel %0d", data, id));
+          board.host_word(32'($urandom), 4'hf, 0, id, WORD_DATA);
+        end
 
       // the last data word of one unit in the lock-step burst held back and
       // its status word marked lost, as a design that drops the word gives
@@ -1784,13 +1792,22 @@ module tulcan_tb;
     board.flush_settled();
   endtask
 
+  // a word moves at the rising edge but is counted at the falling edge after it
+  function automatic bit word_taken_uncounted();
+    return packet_open && clk_host === 1 && s_axis_tvalid && in_ready_seen;
+  endfunction
+
   task automatic core_reset_pulse(real length);
     step("core reset");
     hold_traffic();
     board.flush_started();
     board.core_reset();
-    if (packet_open)
+    // a packet none of whose words has entered is taken whole after release
+    if (packet_open && (current_word > 0 || word_taken_uncounted()))
       cut_packet(current_packet, 0);
+    // s_axis_tready falls with the reset, before the next rising edge can take a word
+    if (clk_host === 0)
+      in_ready_seen = 0;
     rst_core_n = 0;
     #(length);
     rst_core_n = 1;
