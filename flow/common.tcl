@@ -33,6 +33,23 @@ proc beside_pin {port} {
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+# a point outside a macro, beside the middle of one of its pins, in microns
+proc beside_macro_pin {iterm} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set gap [expr {($::macro_halo + 2.0) * $dbu}]
+    set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set nearest [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]]
+    switch $nearest {
+        0 { set x [expr {[$box xMin] - $gap}] }
+        1 { set x [expr {[$box xMax] + $gap}] }
+        2 { set y [expr {[$box yMin] - $gap}] }
+        3 { set y [expr {[$box yMax] + $gap}] }
+    }
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
 proc save_stage {name} {
     write_db $::run/$name.odb
     write_def $::run/$name.def

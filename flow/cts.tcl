@@ -1,12 +1,44 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] core_tree.tcl]
 
 read_stage 7_place_detail {slow fast}
 read_constraints
 
-# low-power clock inverters are slow at ss, and the tree has little to spare
+# core_clk: the planned tree from the clock mux down to the registers, clock gates and SRAM pins
+build_core_tree
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+freeze_core_tree
+
+# the other trees from the builder: clk_host and clk_bp below their test muxes and their clock gates,
+# scan_clk to the three muxes, and a buffer at each clock port; low-power clock inverters are slow at ss
+proc builder_nets {} {
+    set nets [lmap port $::builder_ports { get_full_name [get_nets -of_objects [get_ports $port]] }]
+    foreach mux $::builder_roots {
+        set queue [list [get_nets -of_objects [get_pins $mux]]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            lappend nets [get_full_name $net]
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[string match $::core_tree_gate_cells [get_property $cell ref_name]]} {
+                    lappend queue [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]
+                }
+            }
+        }
+    }
+    return $nets
+}
 set_dont_use sky130_fd_sc_hd__clkinvlp_*
-clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_enable -balance_levels \
-    {*}[tree_options]
+clock_tree_synthesis -clk_nets [builder_nets] -root_buf $tree_root -buf_list $tree_buffers \
+    -sink_clustering_enable -balance_levels {*}[tree_options]
+
+# scan_clk reaches the clk_host and clk_bp trees as late as the core tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set file [open $reports/cts_scan_balance.txt w]
+puts $file [join [balance_scan_branches $scan_delay_cells $scan_balance_tolerance] \n]
+close $file
 
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
@@ -16,6 +48,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 3 > $reports/cts_skew_before_repair.txt
+report_core_tree $reports/cts_core_tree.txt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

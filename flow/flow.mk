@@ -78,11 +78,13 @@ $(eval $(call content_stamp,1_synth,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.t
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/stamps/1_synth.sha
 	$(synthesis_recipe)
 
-# run-time copies of the sram views: the liberty without the 0.04 ns limit of address and mask pins,
-# the LEF with a gate area on each input so that antenna repair sees the nets into the macros
+# run-time copies of the sram views: the liberty with the plan's slew limit at the inputs in place of the
+# 0.04 ns of address and mask pins, which no cell meets; the LEF with a gate area on each input so that
+# antenna repair sees the nets into the macros
+SRAM_INPUT_SLEW = 0.15
 $(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_VIEWS)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(KIT_DIR)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : $(SRAM_INPUT_SLEW) ;/' $< > $@
 
 # the cell LEF, with the SET_B pin of the scan set flops as one port with both of its cuts
 $(CELL_LEF): $(KIT_CELL_LEF) scripts/patch_cell_lef.py
@@ -118,7 +120,7 @@ $(eval $(call content_stamp,7_place_detail,$(RUN_DIR)/6_scan_stitch.odb flow/pla
 $(RUN_DIR)/7_place_detail.odb $(RUN_DIR)/7_place_detail.def $(RUN_DIR)/7_place_detail.v &: $(RUN_DIR)/stamps/7_place_detail.sha
 	$(call stage,7_place_detail,$(FLOW_ENV) $(LAYOUT) flow/place_detail.tcl)
 
-$(eval $(call content_stamp,8_cts,$(RUN_DIR)/7_place_detail.odb flow/cts.tcl $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,8_cts,$(RUN_DIR)/7_place_detail.odb flow/cts.tcl flow/core_tree.tcl scripts/clock_tree_plan.py $(FLOW_SCRIPTS)))
 $(RUN_DIR)/8_cts.odb $(RUN_DIR)/8_cts.def &: $(RUN_DIR)/stamps/8_cts.sha
 	$(call stage,8_cts,$(FLOW_ENV) $(LAYOUT) flow/cts.tcl)
 

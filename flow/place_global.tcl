@@ -24,24 +24,57 @@ foreach net $port_nets {
     set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -location $location]
 }
 
+# a driver beside each SRAM address, mask, data and control input, so that the pin sees the slew of one
+# short net (the plan, Floorplan); tied inputs need none
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [string match clk* [$mterm getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pin [get_pins [get_full_name $macro]/[$mterm getName]]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver] || [string match *conb* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+        set_dont_touch [insert_buffer -buffer_cell $sram_driver -load_pins $pin -location [beside_macro_pin $iterm]]
+    }
+}
+
+# the core clock mux and its select synchronizers go beside the clock pins at the north end of the
+# channel, so that the tree starts there and the clock ports drive short nets; placed freely, the
+# synchronizers went 1.6 mm away (0.28 pF on clk_e1, run ct1) and the scan_clk gate would go to the
+# south band near scan_clk. detailed placement legalizes them.
+set block [ord::get_db_block]
+set pins_box [[$block findBTerm clk_e1] getBBox]
+set x [expr {([$pins_box xMin] + [[[$block findBTerm clk_t1] getBBox] xMin]) / 2}]
+set y [expr {[[$block getCoreArea] yMax] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set cluster [get_cells {u_clk_rst.u_core_clock_mux.* u_clk_rst.*_noscan*}]
+# with the gates that decide the synchronizers' inputs from rate_sel, whose path in scan_shift has
+# 4.5 ns inside the block (run ct11: -0.23 ns with them placed away)
+foreach flop [get_cells u_clk_rst.*_noscan*] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $flop]/D]] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {![get_property $cell is_sequential]} { lappend cluster $cell }
+    }
+}
+foreach cell $cluster {
+    set inst [$block findInst [get_full_name $cell]]
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+# the select synchronizers take the core reset from a buffer of their own beside them; on the reset
+# net's repair tree they sat at the end of 30 buffers and missed recovery in scan_shift (run ct2)
+set sync_resets [get_pins -of_objects [get_cells u_clk_rst.*_noscan*] -filter "lib_pin_name == RESET_B"]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [lindex $sync_resets 0]] \
+    -load_pins $sync_resets -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+
 # setup repair before the chains are stitched, so that no repair buffer sits in a chain;
 # the worst paths are long table reads driven by small cells
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
-
-# the core clock mux and its test mux go beside the clock pins at the north end of the channel, so that
-# the tree starts there; placed freely, the test mux went to the south band near scan_clk, and the clock
-# ran 1.5 mm south and back. detailed placement legalizes them.
-set block [ord::get_db_block]
-set pins_box [[$block findBTerm clk_e1] getBBox]
-set x [expr {([$pins_box xMin] + [[[$block findBTerm clk_t1] getBBox] xMin]) / 2}]
-set y [expr {[[$block getCoreArea] yMax] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-foreach cell [get_cells {u_clk_rst.u_core_clock_mux.* u_clk_rst.u_core_test_mux.*}] {
-    set inst [$block findInst [get_full_name $cell]]
-    $inst setLocation $x $y
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
-}
 
 check_stage place_global
 save_stage 5_place_global

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# the core_clk tree's long upper nets keep twice the spacing, for less coupling capacitance
+create_ndr -name core_trunk -spacing $trunk_spacing -width $trunk_width
+foreach net [get_nets $trunk_nets] { assign_ndr -ndr core_trunk -net [get_full_name $net] }
 foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
 set_placement_padding -masters $padded_cells -left 1 -right 1
 

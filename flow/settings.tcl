@@ -38,6 +38,9 @@ set met5_pitch 54.4
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+set trunk_nets {core_tree_root_*_clk core_tree_3_*_clk core_tree_2_*_clk}
+set trunk_spacing {met3 0.6 met4 0.6}
+set trunk_width {met3 0.3 met4 0.3}
 set route_adjustments {}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
@@ -65,6 +68,8 @@ set scan_out_gate sky130_fd_sc_hd__and2_2
 set place_density 0.55
 set place_seed 1
 set port_buffer sky130_fd_sc_hd__buf_4
+# beside each SRAM input: buf_4 gives under 0.1 ns of slew at ss into the pin and 20 um of wire
+set sram_driver sky130_fd_sc_hd__buf_4
 # cells kept a site apart from their neighbours at every legalization, as they break npc.2 beside some cells
 set padded_cells {sky130_fd_sc_hd__conb_1}
 
@@ -73,3 +78,18 @@ set tree_root sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set setup_margin 0.5
 set hold_margin 0.1
+
+# the core_clk tree, planned from the sinks' places
+set core_tree_mux u_clk_rst.u_core_clock_mux.u_combine
+set core_tree_gate_cells sky130_fd_sc_hd__sdlclkp_*
+set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.04 --level-load 0.25 --level-size 12 --top-count 40 --fan-size 14
+    --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
+    --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}
+# the builder's trees: clk_host and clk_bp below their test muxes, and the nets of the clock ports, which
+# sign-off wants buffered; unbuffered, clk_bp's net ran 0.23 pF to its test mux (run ct1)
+set builder_roots {u_clk_rst.u_host_test_mux.u_cell/X u_clk_rst.u_bp_test_mux.u_cell/X}
+set builder_ports {clk_e1 clk_t1 clk_host clk_bp scan_clk}
+# delay cells on scan_clk ahead of the clk_host and clk_bp test muxes, coarse to fine, and how near the core
+# registers' mean arrival in shift their registers come
+set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2}
+set scan_balance_tolerance 0.15

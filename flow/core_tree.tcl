@@ -1,0 +1,262 @@
+# the core_clk tree, built by hand from the clock mux: a root buffer beside the mux, then the levels that
+# scripts/clock_tree_plan.py plans from the sinks' places (the plan, Clocks and modes, Core clock tree)
+set core_tree_scripts [file normalize [file join [file dirname [info script]] .. scripts]]
+
+proc core_tree_root_net {} {
+    set mux [[ord::get_db_block] findInst $::core_tree_mux]
+    if {$mux eq "NULL"} { error "core tree: no instance $::core_tree_mux" }
+    set net [[$mux findITerm Y] getNet]
+    if {$net eq "NULL"} { error "core tree: $::core_tree_mux drives no net" }
+    return $net
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# one line a sink of the root net: kind, instance, pin, master, x, y; a clock gate also lists its
+# registers' pins, so that the plan can place it among them
+proc core_tree_sinks {path} {
+    set net [core_tree_root_net]
+    set file [open $path w]
+    puts $file "mux\t$::core_tree_mux\tY\t-\t[join [pin_xy [[[ord::get_db_block] findInst $::core_tree_mux] findITerm Y]] \t]"
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[[$inst getMaster] isBlock]} {
+            set kind macro
+            set box [$inst getBBox]
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            set outline [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($edge) / $dbu} }]
+        } elseif {[string match $::core_tree_gate_cells $master]} {
+            set kind gate
+        } else {
+            set kind register
+        }
+        set line "$kind\t[$inst getName]\t$pin\t$master\t[join [pin_xy $iterm] \t]"
+        if {$kind eq "macro"} { append line "\t[join $outline \t]" }
+        puts $file $line
+        incr count
+        if {$kind eq "gate"} {
+            set gated [[$inst findITerm GCLK] getNet]
+            foreach load [$gated getITerms] {
+                if {![$load isInputSignal]} continue
+                puts $file "gated\t[[$load getInst] getName]\t[[$load getMTerm] getName]\t[$inst getName]\t[join [pin_xy $load] \t]"
+            }
+        }
+    }
+    close $file
+    if {!$count} { error "core tree: the root net has no sinks" }
+    return $count
+}
+
+# edits that the plan gives
+proc tree_buffer {name master x y input output} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set lib_master [[ord::get_db] findMaster $master]
+    if {$lib_master eq "NULL"} { error "core tree: no master $master" }
+    set inst [odb::dbInst_create $block $lib_master $name]
+    # @GATE stands for the net that a clock gate's output drives
+    if {[string index $input 0] eq "@"} {
+        set input [[[[$block findInst [string range $input 1 end]] findITerm GCLK] getNet] getName]
+    }
+    foreach net_name [list $input $output] {
+        if {[$block findNet $net_name] eq "NULL"} {
+            set net [odb::dbNet_create $block $net_name]
+            $net setSigType CLOCK
+        }
+    }
+    [$inst findITerm A] connect [$block findNet $input]
+    [$inst findITerm X] connect [$block findNet $output]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend ::core_tree_cells $name
+    lappend ::core_tree_nets $output
+}
+
+proc tree_sink {inst_name pin net_name} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+}
+
+# a copy of a clock gate with the same enables, for a share of its registers
+proc tree_clone {original name x y clock} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set gate [$block findInst $original]
+    set inst [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {CLK GCLK} || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        [$inst findITerm $pin] connect [$iterm getNet]
+    }
+    set output [odb::dbNet_create $block ${name}_gclk]
+    $output setSigType CLOCK
+    [$inst findITerm GCLK] connect $output
+    [$inst findITerm CLK] connect [$block findNet $clock]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend ::core_tree_cells $name
+}
+
+proc tree_move {inst_name x y} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+proc tree_resize {inst_name master} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# dump, plan, apply; the tree's cells and nets are then left alone by repair
+proc build_core_tree {} {
+    set ::core_tree_cells {}
+    set ::core_tree_nets {}
+    set sinks $::run/core_tree_sinks.tsv
+    set plan $::run/core_tree_plan.tcl
+    core_tree_sinks $sinks
+    set root [[core_tree_root_net] getName]
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set outline [lmap edge [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($edge) / $dbu} }]
+    exec python3 [file join $::core_tree_scripts clock_tree_plan.py] --core {*}$outline --liberty $::env(SLOW_LIB) \
+        --sinks $sinks --root-net $root --plan $plan --report $::reports/core_tree_plan.txt \
+        {*}$::core_tree_plan_options >@ stdout 2>@ stderr
+    source $plan
+}
+
+# the sinks below a tree buffer: register, SRAM and clock-gate clock pins, and the registers behind a gate
+proc tree_sinks_below {inst} {
+    set sinks {}
+    set nets [list [get_nets -of_objects [get_pins $inst/X]]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[string match core_tree_* $name] && [get_property $pin lib_pin_name] eq "A"} {
+                lappend nets [get_nets -of_objects [get_pins $name/X]]
+            } elseif {[string match $::core_tree_gate_cells [get_property $cell ref_name]]} {
+                lappend sinks $pin
+                lappend nets [get_nets -of_objects [get_pins $name/GCLK]]
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+# register clock pins below a pin of a clock network, through buffers, inverters and clock gates
+proc clock_sinks_from {pin} {
+    set sinks {}
+    set nets [list [get_nets -of_objects [get_pins $pin]]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]
+                || [string match $::core_tree_gate_cells [get_property $cell ref_name]]} {
+                foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                    set next [get_nets -quiet -of_objects $out]
+                    if {[llength $next]} { lappend nets $next }
+                }
+            } elseif {[get_property $load is_register_clock]} {
+                lappend sinks $load
+            }
+        }
+    }
+    return $sinks
+}
+
+# the late rising arrival of one clock at a pin at the slow corner, from the timer's report
+proc late_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    foreach line [split [string trim $text] "\n"] {
+        if {[regexp {^\((\S+) \^\) r \S+:(\S+) f} [string trim $line] -> name late] && $name eq $clock} { return $late }
+    }
+    error "no arrival of $clock at [get_full_name $pin]"
+}
+
+proc mean_late_arrival {pins clock} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set sum [expr {$sum + [late_arrival $pin $clock]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# in shift, scan_clk reaches the clk_host and clk_bp trees through their test muxes well before it reaches
+# the core registers through the clock mux and the core tree, and hold repair then pads every path
+# between the trees and every output (763 hold buffers in the scan_shift repair of run ct10); delay cells
+# on scan_clk ahead of those two muxes bring their registers to the core registers' mean arrival
+proc balance_scan_branches {cells tolerance} {
+    set report {}
+    set core {}
+    foreach root [get_cells core_tree_root_*] { lappend core {*}[tree_sinks_below [get_full_name $root]] }
+    set core [lsearch -all -inline -not -regexp [lmap pin $core { expr {[get_property $pin is_register_clock] ? $pin : ""} }] {^$}]
+    set target [mean_late_arrival $core scan_clk]
+    foreach mux $::builder_roots {
+        set cell [get_full_name [get_cells -of_objects [get_pins $mux]]]
+        # the test mux takes scan_clk on A1
+        set scan_input [get_pins $cell/A1]
+        set sinks [clock_sinks_from $mux]
+        set mean [mean_late_arrival $sinks scan_clk]
+        set inserted {}
+        foreach master $cells {
+            while {$target - $mean > $tolerance} {
+                set location [lmap value [[[ord::get_db_block] findInst $cell] getLocation] {
+                    expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }]
+                set buffer [get_full_name [insert_buffer -buffer_cell $master -load_pins $scan_input -location $location]]
+                lappend inserted $buffer
+                set mean [mean_late_arrival $sinks scan_clk]
+                # past the target: a finer cell in its place, and on to the finer cells
+                if {$mean - $target > $tolerance} {
+                    set finer [lindex $cells [expr {[lsearch -exact $cells $master] + 1}]]
+                    if {$finer ne ""} {
+                        [[ord::get_db_block] findInst $buffer] swapMaster [[ord::get_db] findMaster $finer]
+                        set mean [mean_late_arrival $sinks scan_clk]
+                    }
+                    break
+                }
+            }
+        }
+        if {[llength $inserted]} { set_dont_touch [get_cells $inserted] }
+        lappend report [format "%s: %d delay cells on scan_clk, registers' mean arrival %.3f ns against the core's %.3f ns" \
+            $cell [llength $inserted] $mean $target]
+    }
+    return $report
+}
+
+# the tree is left alone by repair
+proc freeze_core_tree {} {
+    set_dont_touch [get_cells $::core_tree_cells]
+    set_dont_touch [get_nets $::core_tree_nets]
+}
+
+# latency and skew of each clock at the slow corner, as the tree stands
+proc report_core_tree {path} {
+    set file [open $path w]
+    puts $file "clock latency at the registers, placement parasitics"
+    close $file
+    foreach clock [all_clocks] {
+        report_clock_latency -clock $clock -digits 3 >> $path
+    }
+}
