@@ -27,11 +27,11 @@ timing_spef = $(if $(filter placement,$(TIMING_PARASITICS)),placement,$(TIMING_S
 timing_runs = $(foreach mode,$(1),$(foreach corner,$(2),$(mode):$(corner):$(TIMING_DIR)/$(mode)/$(corner)))
 timing_pins = $(foreach mode,$(1),$(foreach corner,$(2),$(TIMING_DIR)/$(mode)/$(corner)/pins.tsv))
 
-.PHONY: check-timing check-clock-tree check-clock-slew check-utilization timing-always
+.PHONY: check-timing check-clock-tree check-clock-slew check-sram-slew check-utilization timing-always
 
 # every check runs, and the target fails if any of them does
 check-timing:
-	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clock-tree check-clock-slew check-utilization
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clock-tree check-clock-slew check-sram-slew check-utilization
 
 check-clock-tree: $(call timing_pins,$(TIMING_TREE_MODES),$(TIMING_TREE_CORNERS))
 	@python3 checks/timing/clock_tree.py --report $(TIMING_DIR)/clock_tree.txt --parasitics "$(TIMING_PARASITICS) on $(TIMING_DEF)" \
@@ -40,6 +40,11 @@ check-clock-tree: $(call timing_pins,$(TIMING_TREE_MODES),$(TIMING_TREE_CORNERS)
 check-clock-slew: $(call timing_pins,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
 	@python3 checks/timing/clock_slew.py --report $(TIMING_DIR)/clock_slew.txt --parasitics "$(TIMING_PARASITICS) on $(TIMING_DEF)" \
 		$(call timing_runs,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
+
+# the plan's limit at SRAM inputs, which the flow's copy of the SRAM views also carries
+check-sram-slew: $(call timing_pins,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
+	@python3 checks/timing/sram_slew.py --report $(TIMING_DIR)/sram_slew.txt --parasitics "$(TIMING_PARASITICS) on $(TIMING_DEF)" \
+		--limit $(SRAM_INPUT_SLEW) $(call timing_runs,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
 
 check-utilization:
 	@mkdir -p $(TIMING_DIR)

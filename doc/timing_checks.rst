@@ -1,7 +1,7 @@
 Tulcan-SLC timing-side layout checks
 ====================================
 
-Three scripts in ``checks/timing`` measure targets of the specification that the sign-off command does not: the insertion delay and skew of the core_clk and clk_bp trees, the slew on every clock path against the constraints' limit, and the utilization of the final layout. ``make signoff`` runs them after the sign-off command, on the same routed layout and with the parasitics that the command extracted. Each script prints one result line with its figures, writes a report and exits non-zero on a miss.
+Four scripts in ``checks/timing`` measure targets that the sign-off command does not: the insertion delay and skew of the core_clk and clk_bp trees, the slew on every clock path against the constraints' limit, the slew at the SRAM inputs against the plan's limit, and the utilization of the final layout. ``make signoff`` runs them after the sign-off command, on the same routed layout and with the parasitics that the command extracted. Each script prints one result line with its figures, writes a report and exits non-zero on a miss.
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +23,16 @@ Three scripts in ``checks/timing`` measure targets of the specification that the
      - slew at every clock tree pin
      - the constraints' limit on the pin
      - all three modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``check-sram-slew``
+     - slew at every SRAM input but the clocks
+     - 0.15 ns, the plan's (Floorplan)
+     - all three modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``check-utilization``
      - utilization of the routed layout
      - 40% to 50%
      - the final DEF
 
-``check-timing`` runs all three and fails if any of them fails.
+``check-timing`` runs all four and fails if any of them fails.
 
 Clock trees
 -----------
@@ -43,6 +47,11 @@ Clock-path slew
 ---------------
 
 Every pin of every clock tree that carries a clock in the mode is held to the tightest ``set_max_transition`` that applies to it: the design's, a clock port's own, and the ``-clock_path`` limit of any clock on the pin. The constraints set 1.5 ns on the whole design and nothing on clock paths alone. The limits are read back from the constraints as the timer holds them (``write_sdc``) and applied by the script, because the timer was seen to hold the tree's pins to a clock's ``-data_path`` limit and not to its ``-clock_path`` limit, so its own slew report would miss a clock-path limit. A tree pin that carries a clock in none of the three modes fails, because its slew was never measured.
+
+SRAM inputs
+-----------
+
+The kit's views limit the address and mask inputs of the SRAMs to 0.04 ns of slew, which no cell meets, and the sign-off command holds the listed pins to the constraints' 1.5 ns instead (``[[timing.macro_pin]]``). The plan puts a ``buf_4`` beside each SRAM input and holds the inputs to 0.15 ns, the limit that the flow's copy of the views carries. The clock-tree session of each mode and corner also writes every SRAM input but the clocks with its rising and falling slew (``sram_pins.tsv``), and the check fails on any pin over the limit, on a missing or unread file, or on a folder with no pin. It was seen to fail on run ``ct10``, whose SRAM inputs had no drivers beside them: 454 of 499 pins over the limit at ss, the worst 1.102 ns (``u_store1.u_sram/din0[3]``); and on a session whose macro filter matched no instance, which wrote a file with no pin.
 
 Utilization
 -----------

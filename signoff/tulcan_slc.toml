@@ -36,7 +36,7 @@ lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # the run-time LEFs above add a gate area to every sram input, so that antenna repair sees the nets into them
 [[timing.macro_pin]]
 name = ["u_rxc0.u_sram/addr0", "u_rxc0.u_sram/addr1", "u_rxc0.u_sram/wmask0", "u_rxc1.u_sram/addr0", "u_rxc1.u_sram/addr1", "u_rxc1.u_sram/wmask0", "u_rxc2.u_sram/addr0", "u_rxc2.u_sram/addr1", "u_rxc2.u_sram/wmask0", "u_rxc3.u_sram/addr0", "u_rxc3.u_sram/addr1", "u_rxc3.u_sram/wmask0", "u_txc0.u_sram/addr0", "u_txc0.u_sram/addr1", "u_txc0.u_sram/wmask0", "u_txc1.u_sram/addr0", "u_txc1.u_sram/addr1", "u_txc1.u_sram/wmask0", "u_txc2.u_sram/addr0", "u_txc2.u_sram/addr1", "u_txc2.u_sram/wmask0", "u_store0.u_sram/addr0", "u_store0.u_sram/addr1", "u_store0.u_sram/wmask0", "u_store1.u_sram/addr0", "u_store1.u_sram/addr1", "u_store1.u_sram/wmask0"]
-reason = "the kit's 0.04 ns slew limit on sram address and mask pins, which no cell meets; held to the SDC's limit"
+reason = "the kit's 0.04 ns slew limit on sram address and mask pins, which no cell meets; a buf_4 beside each sram input holds it to the plan's 0.15 ns, which the flow repairs to and the project's sram slew check measures at every corner; the command holds the pins to the SDC's limit"
 
 [[inserted]]
 hold = { scan_en = 0 }

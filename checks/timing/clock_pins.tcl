@@ -150,4 +150,16 @@ foreach name [lsort [array names kind]] {
         [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] $latencies $derated_latencies] "\t"]
 }
 close $file
+
+# every SRAM input but the clocks, with its slews
+set file [open $folder/sram_pins.tsv w]
+puts $file [join {pin slew_rise slew_fall} "\t"]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[string match clk* [get_property $pin lib_pin_name]]} continue
+        puts $file [join [list [get_full_name $pin] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] "\t"]
+    }
+}
+close $file
 file rename -force $folder/pins.tsv.part $folder/pins.tsv
