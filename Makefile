@@ -22,6 +22,7 @@ model:
 -include checks/netlist.mk
 -include checks/timing.mk
 -include tests/tests.mk
+-include flow/handoff.mk
 
 # the whole sign-off: layout to GDS, the sign-off command on every mode and corner, then the project's
 # own checks; every part runs even where an earlier one fails, and the target fails if any did
@@ -40,6 +41,7 @@ signoff-checks:
 	@status=0; \
 	$(MAKE) check-netlist NETLIST=$(RUN_DIR)/final.v || status=1; \
 	$(MAKE) check-timing TIMING_DEF=$(RUN_DIR)/final.def TIMING_SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-pin-order || status=1; \
 	exit $$status
 
 clean:

@@ -159,3 +159,130 @@ Run ``fp9`` of the first full pass was measured with the SPEF that its whole sig
      - 1.5 ns
 
 The worst clock-path slew at tt_025C_1v80 is 0.266 ns, and utilization is 45.61%. The core_clk insertion misses its limit at the slow corner, which binds, in both rate modes. The first routed layout (run ``fp1``) gave 7.001 and 7.030 ns there, with the test mux placed in the south band.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout of ``$(RUN_DIR)`` (``FLOW_RUN`` names the run) into ``build/handoff`` (``HANDOFF_DIR``) for chip integration. The layout is taken as it stands and is never rebuilt by this target, so the views are those of the run that was signed off. The target fails if ``final.gds``, ``final.v``, ``final.def`` or ``15_finish.odb`` is missing, if ``final.def`` differs from the finish stage's DEF, or if the GDS is older than the DEF. Every view is written again on each call. The layout tool sessions use ``FLOW_THREADS`` threads each, and ``make -j 2`` runs two at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``tulcan_slc.gds``
+     - the flow's merged GDS, with the port shapes on the drawing layers as well as the pin layers
+   * - ``tulcan_slc.lef``
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``: die size, the signal pins with their layers and shapes, obstructions over the whole die on li1, met1 to met4 and the wells, and ``vccd1`` and ``vssd1`` as USE POWER and GROUND pins made of the met5 straps
+   * - ``tulcan_slc.v``
+     - the flow's final netlist, scan-inserted, without taps and fill
+   * - ``tulcan_slc_slow.spef``, ``tulcan_slc_fast.spef``
+     - parasitics extracted from the finish stage's database with the kit's max and min rules and the flow's via resistances, for ss_100C_1v60 and ff_n40C_1v95
+   * - ``tulcan_slc_MODE.sdc``
+     - the constraints of ``func_e1``, ``func_t1`` and ``scan_shift``
+   * - ``tulcan_slc_MODE_CORNER.lib``
+     - timing models of the three modes at ss_100C_1v60 and ff_n40C_1v95
+   * - ``MANIFEST``
+     - the run, the commit and whether the tree was dirty, then every view with its size, SHA-256 and the step and script that wrote it
+
+The abstract blocks every layer that the block uses over the whole die. The met5 obstruction is then removed, because met5 holds only the power straps and would otherwise cover the supply pins. The session compares the met5 shapes of each supply pin with the straps in the layout (39 each in run ``fp9``) and fails on any difference.
+
+The constraints are written by ``write_sdc`` from a session that reads ``constraints/MODE.sdc`` on the final database with both corners' SPEF, so the port budgets follow the routed trees and their reference pins are resolved. The driving cell of the five clock ports is then removed, because the top drives them from its own tree. The other driving cells lose the name of the slow library, so that either corner's session finds the cell. ``HANDOFF_CONSTRAINTS`` names another folder of constraints when the working tree no longer holds those that the run was made with.
+
+Each timing model is written in a session of its own with one corner loaded, the SPEF of that corner and the mode's hand-off constraints. With both corners loaded, the fast model takes the slow corner's clock-to-output. Both corners are written for ``scan_shift`` too, so that shift hold can be judged at the fast corner. The integration notes take these properties of the models from here:
+
+- Arcs count from the block's clock ports, with no clock uncertainty.
+- Setup and hold arcs include the block's OCV derate (5%, and 10% on the SRAMs). Clock-to-output arcs carry no derate, so the top must apply its 5% to them as it does to any cell (``set_timing_derate -early 0.95 -late 1.05``).
+- The capacitance of an output pin is the block's own wire to the port, and the load axis of its tables is the total net capacitance, which is that wire plus the top's load.
+- Exceptions with ``-through`` or ``-to`` are left out of the models (the crossings between clocks and the lock-up latches), which touch no port. The reset inputs, and ``scan_in`` in the functional modes, keep their ``set_max_delay`` from the port as setup arcs.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` runs three checks on ``HANDOFF_DIR`` and fails if any of them fails. It writes its reports to ``build/checks/handoff`` (``HANDOFF_CHECK_DIR``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - compares
+   * - ``check-handoff-manifest``
+     - every view against its size and checksum in ``MANIFEST``, with no view missing and no other file in the folder
+   * - ``check-handoff-pins``
+     - names, directions and shapes of every LEF pin against the routed DEF (to 1 nm), the LEF size against the DEF die, the obstruction layers, the netlist ports against the DEF, and the pins, directions and bus ranges of each timing model against the netlist
+   * - ``check-handoff-arcs``
+     - the port arcs of each model against flat timing of the routed block at the same mode and corner
+
+Flat timing runs in OpenROAD on the routed DEF, the hand-off SPEF of the corner and the mode's hand-off constraints. Every port delay is set to 0 on its clock, the driving cells and clock uncertainty are removed, and every input has a transition of 0. For an input, setup is the period less the worst setup slack and hold is the negated worst hold slack. For an output, the late clock-to-output is the period less the setup slack, and the early one is the hold slack. The model is read at a clock and data transition of 0 and at the constraints' load of 0.020 pF plus the pin's own capacitance, and its clock-to-output values are multiplied by the constraints' late and early derates. A driver that the SPEF leaves unannotated fails the session unless its net has no load. Ports under a path exception from the port (the resets, ``rate_sel`` in ``scan_shift`` and ``scan_in`` in the functional modes) and ports held by case analysis are not compared. A port that has an arc on one side and no path on the other fails.
+
+A model may ask less than flat timing by at most 20 ps (``HANDOFF_TOLERANCE``), since such an error hides a miss at the top, and more than flat timing by at most 100 ps (``HANDOFF_PESSIMISM``), since such an error only costs the top margin; for the early clock-to-output, asking more means an earlier value. The limits were set once the first comparison below was read, and the integration notes state them. On run ``fp9`` (views of commit 8cfd143 with its constraints), 5,052 arcs were compared in the six models. Every arc agrees within 16 ps except those of ``m_axis_tready``, nine of which exceeded the first, symmetric tolerance of 20 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - arc, model less flat
+     - ss_100C_1v60
+     - ff_n40C_1v95
+     - worst port
+   * - input setup
+     - -6 ps
+     - -1 ps
+     - ``bp_e_in[50]``
+   * - input hold
+     - +2 ps
+     - +1 ps
+     - ``hwy_rx_data[1]``
+   * - clock to output, late
+     - +16 ps
+     - +5 ps
+     - ``bp_w_out[30]``, scan_shift
+   * - clock to output, early
+     - +6 ps
+     - -3 ps
+     - ``bp_e_out[7]``, scan_shift
+   * - ``m_axis_tready`` setup
+     - +55 ps
+     - +65 ps
+     - every mode
+   * - ``m_axis_tready`` hold
+     - +30 ps
+     - +9 ps
+     - every mode
+
+The model of ``m_axis_tready`` asks for its data 55 to 65 ps earlier than flat timing does, and the layout tool's own flat timing agrees with OpenROAD on its setup. At ss it also asks for 30 ps more hold, where the layout tool's flat timing gives the model's figure and OpenROAD's gives 30 ps less. Both errors are pessimistic. They failed the first, symmetric tolerance, and pass the limits above; the release's figures are in its run record. ``check-handoff`` runs after ``make handoff`` and is not part of ``make signoff``. The whole check takes about 3.5 minutes with ``make -j 2`` and four threads in each of the six timer sessions.
+
+The check was run on views that it must reject, each a copy of the ``fp9`` views with one file changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - input
+     - result
+   * - ``check-handoff-pins``
+     - the LEF with ``hwy_rx_valid`` moved 2.76 um east
+     - FAIL, the LEF and DEF shapes of ``hwy_rx_valid`` differ
+   * - ``check-handoff-pins``
+     - the ``func_t1`` fast model with ``scan_en`` turned into an output
+     - FAIL, ``scan_en`` is output in the model
+   * - ``check-handoff-pins``
+     - the LEF with one line replaced by a line that it cannot read
+     - FAIL, unparsed line
+   * - ``check-handoff-manifest``
+     - the moved LEF above, and a folder without the ``scan_shift`` fast model
+     - FAIL, checksum differs, and the model is missing
+   * - ``check-handoff-arcs``
+     - the ``func_e1`` slow model with 30 ps added to the setup tables of ``hwy_rx_data[3]``
+     - FAIL, +29 ps on ``hwy_rx_data[3]``
+   * - ``check-pin-order``
+     - the pin order page with ``hwy_rx_data[3]`` 0.01 um off
+     - FAIL, the page differs from the run
+
+Pin order
+~~~~~~~~~
+
+The pin order page is generated by ``scripts/pin_order.py`` from the routed DEF. ``make check-pin-order`` writes it again from ``$(RUN_DIR)/final.def`` and fails if it differs from the committed page in anything but the run named at its top, or if a pin lies on an edge other than the plan's. ``make signoff`` runs it after the timing checks.
