@@ -149,6 +149,71 @@ Changes to the architecture made during the design get a row of their own.
      - The sent flag in the link entry is set only for unnumbered units.
      - message model (``resend_sent_flag_reuse``)
 
+Clock plan review
+-----------------
+
+The core_clk tree of the first full pass missed its insertion budget at ss, and the plan was given a new clock mux and a planned tree (Clocks and modes, Core clock tree; the host chapter, Clock mux). Before that tree was taken into the flow, the plan with its budget went to a reviewer who had no part in it and read only the requirements and the plan. Rows CR-1 to CR-10 are the findings; the state gives what the design does about each and the run that shows it (the run record of the core clock tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - id
+     - case
+     - severity
+     - state
+     - seen by
+   * - CR-1
+     - Recomputed from the kit's tables at the plan's own load limits, the budget comes to 4.0 to 4.1 ns, not 3.5 ns: the combining gate with up to 16 root buffers takes 0.4 to 0.54 ns, a root buffer with 0.4 pF and its wire 0.87 ns, and the levels below 0.62 to 0.72 ns with the input slews that the loads give.
+     - must fix
+     - open: the routed tree measures 3.84 to 3.91 ns at ss in run ``ct1`` and the port buffers that sign-off asks for add about 0.2 ns; insertion at ss stays a listed miss with its figure
+     - run record of the core clock tree
+   * - CR-2
+     - The far corner of the core is about 3.95 mm from the clock pins at the north end of the channel; a single root wire of 3.3 mm carries 0.56 to 0.63 pF, beyond the 0.4 pF the budget allows. Moving the clock pins to the middle of the north edge would save about 270 um.
+     - must fix
+     - open: the pins stay where the framer's pin order puts them; each top buffer has a root buffer of its own, so no wire carries more than one branch, and the longest root stage measures 0.7 to 1.1 ns
+     - run record of the core clock tree
+   * - CR-3
+     - With a clock gate's own pin counted as a sink, skew has a floor of one gate delay: ``sdlclkp_4`` takes 0.47 to 0.60 ns at ss for 0.02 to 0.06 pF, leaving 0 to 0.13 ns for the spread of the taps.
+     - must fix
+     - open: gates drive at most 0.04 pF (copies take the rest), and the timer balances the levels so that early branches come late; skew at ss stays over 0.6 ns and is a listed miss, while tt and ff pass
+     - run record of the core clock tree
+   * - CR-4
+     - Case analysis of ``test_mode`` alone does not stop the idle source at its gate, since constants do not pass the enable latch, so clk_t1 would reach every core register in func_e1.
+     - must fix
+     - not a defect of the design: the mode constraints disable the idle source's path from its clock pin through its gate (``set_disable_timing``), and sign-off times the gating checks of both gates (gating setup and hold pass in run ``ct1``). The plan now names both
+     - sign-off slack, run ``ct1``
+   * - CR-5
+     - The combining gate's rising and falling delays differ (0.78 and 0.94 ns through the mux at ss), so a source's low phase at the mux output shrinks to 5.87 to 5.95 ns at ss, under the specification's 6.1 ns; the ten-switch simulation has no cell delays and cannot see it.
+     - should fix
+     - open: the netlist simulations run without delays and no check measures the duty cycle at the corners; listed as not measured
+     - none
+   * - CR-6
+     - A core reset clears both synchronizers at once; a latch closing at that moment can pass a short pulse, and registers without a reset and the SRAMs are not held by the reset then.
+     - should fix
+     - open: the plan's argument covers only registers in reset; not changed
+     - none
+   * - CR-7
+     - scan_clk enters on the south edge and runs north to the core mux and back down the core tree, so shift paths from the host and bus trees into the core tree capture late.
+     - should fix
+     - closed by sign-off timing: lock-up latches sit where a chain passes between trees, and scan_shift hold passes at every corner (run ``ct1``: +0.107 ns at ff)
+     - sign-off slack, run ``ct1``
+   * - CR-8
+     - Gate copies, gated and ungated registers and the SRAM pin buffers arrive at different times, which puts hold at risk at ff, and SRAM hold rests on a typical view.
+     - should fix
+     - closed by sign-off timing for registers (hold passes at ff with repair); the SRAM paths remain estimates on the typical view, as everywhere
+     - sign-off slack, run ``ct1``
+   * - CR-9
+     - The tree is balanced at ss only; weak cells scale with corner and wires do not, so skew must be measured at tt and ff too, with a clock slew limit.
+     - note
+     - done: the clock-tree check measures ss, tt and ff in both rate modes (tt and ff pass in run ``ct1``), and the clock-slew check holds every tree pin to the constraints' limit
+     - clock-tree and clock-slew checks
+   * - CR-10
+     - If the old source stops during a switch, the old side's second stage never falls and the switch hangs until a core reset.
+     - note
+     - stated in the integration notes: both sources must run for the whole switch (about 90 ns)
+     - none
+
 Found in verification
 ---------------------
 

@@ -175,6 +175,8 @@ The outline is frozen from the routed area of the first full pass. Routed and re
      - R0
      - transmit cluster, second row, read-write ports facing south to the unit writer
 
+Each SRAM address, mask, data and control input that logic drives gets a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and kept by repair. Such a driver gives under 0.1 ns of slew at ss into the pin's 0.007 pF and 20 um of wire, and 0.13 ns at 0.025 pF, so the SRAM inputs are held to 0.15 ns: the flow's copy of the SRAM timing views carries that limit in place of the kit's 0.04 ns on address and mask pins, which no cell meets, and a timing-side check measures the slew at every SRAM input in every mode and corner.
+
 Side-by-side macros keep 60 um. Soft placement blockages keep cells out of these gaps, because logic packed there crowded their mouths and overflowed global routing. A 200 um channel between the clusters carries the north-south traffic and the core clock trunk, with the highway and core clocking pins at its north end. The band south of the macros holds the host link, the FIFOs, the tables and the bus pipeline, with the bus pins on the west and east edges of that band and the host and scan pins on the south edge. Signals use met1 to met4. The power grid has met1 rails and 1.6 um straps on met4 and met5 at a 54.4 um pitch, and the met5 straps are the block's supply pins (``vccd1``, ``vssd1``).
 
 Clocks and modes
@@ -204,6 +206,73 @@ Clocks and modes
      - every register in ``scan_shift``, through the three test muxes
 
 ``func_e1`` holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, ``func_t1`` holds ``rate_sel`` at 1, and ``scan_shift`` holds ``test_mode`` and ``scan_en`` at 1. Capture timing is not one of the three modes and is not checked. Setup is signed off at ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95, with 5% OCV, and 10% on the SRAMs, whose typical view makes every figure that rests on them an estimate. Port budgets count from the mean clock arrival at the registers.
+
+Core clock tree
+^^^^^^^^^^^^^^^
+
+*Insertion and skew.* Core_clk insertion is the propagated latency from the source port (``clk_e1`` in func_e1, ``clk_t1`` in func_t1) through the port buffer and the clock mux to each sink of the tree. The sinks are the register clock pins, the clock-gate clock pins and the SRAM clock pins; the registers behind a clock gate are sinks as well. The latency is taken on the sign-off extraction at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one timer session for each mode and corner, without the OCV derate, since the derate is a margin of the setup and hold checks and not a delay of the tree; the derated figure is reported beside it. Skew is the latest minus the earliest insertion over the sinks of one tree in one mode and corner. The specification's 3.8 ns and 0.6 ns hold at every corner and in both rate modes, and clk_bp's 3.0 ns and 0.5 ns are measured the same way from ``clk_bp``. The timing-side layout checks measure exactly this figure.
+
+*Why the first tree missed.* In run ``fp9`` insertion was 6.07 ns at ss without derate (6.38 ns with it) and 2.15 ns at ff. About 1.4 ns passed before the tree's root (a port buffer, a latch clock gate, an inverter, a ``nand2_4`` and a ``mux2_8`` driving 0.16 pF), and the builder's tree below it took eleven buffer levels of 0.28 to 0.56 ns, several with a fan-out of one or two, to reach 18,360 sinks, because it balanced 1,298 clock gates against ungated registers by adding levels. Measured the way above, its skew is 1.48 ns at ss, since the gates' own clock pins arrive a whole level before their registers.
+
+*Structure.* The tree is planned from the sinks' places by a script of the layout flow and built by the flow, not by the tree builder, which builds only the clk_host, clk_bp and scan_clk trees and the buffers at the clock ports:
+
+* the clock mux of two NAND levels (Clock mux, in the host chapter), with its synchronizers, beside the clock pins at the north end of the channel;
+* one root buffer beside the mux for each top buffer, each driving a single wire to it;
+* three levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children; the top level has at most 16 buffers;
+* the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.04 pF, with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
+* every buffer above the leaves is a ``clkbuf_16``. Balancing the branches by weakening early buffers was tried, on the planner's estimates and on the timer's, and left insertion and skew worse once the tree was routed (the run record of the core clock tree), so the strongest buffer stays everywhere;
+* in shift, scan_clk reaches the clk_host and clk_bp trees through their test muxes long before it reaches the core registers through the clock mux and the core tree, which made hold repair pad every path between the trees and every output in scan_shift; delay cells on scan_clk ahead of those two muxes bring their registers to within 0.15 ns of the core registers' mean arrival in shift. Functional timing does not pass them.
+
+Clock wires stay on met3 and met4, like the other clock nets, and the nets of the root buffers and the two levels below them keep twice the minimum spacing.
+
+*Budget at ss, without derate, from the port to a register pin.*
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - stage
+     - cell
+     - budget, ns
+     - load
+   * - port and its buffer
+     - ``clkbuf_16``
+     - 0.30
+     - the mux gate, its latch and two synchronizer flops
+   * - source gate
+     - ``nand3_4``
+     - 0.15
+     - one gate input
+   * - combining gate
+     - ``nand3_4``
+     - 0.35
+     - the root buffers, under 0.1 pF
+   * - root buffer and its wire to a top buffer
+     - ``clkbuf_16``
+     - 0.75
+     - up to 0.4 pF
+   * - top level
+     - ``clkbuf_16``
+     - 0.55
+     - under 0.25 pF
+   * - second level
+     - ``clkbuf_16``
+     - 0.50
+     - under 0.25 pF
+   * - tap level
+     - ``clkbuf_16``
+     - 0.45
+     - under 0.25 pF
+   * - leaf buffer or clock gate
+     - ``clkbuf_16``, ``sdlclkp_4``
+     - 0.45
+     - under 0.08 pF, under 0.04 pF
+   * - total
+     -
+     - 3.50
+     -
+
+The budget leaves 0.3 ns of the 3.8 ns. The skew of 0.6 ns has a floor in this structure: a clock gate's clock pin is a sink and its registers are sinks one gate delay later, and ``sdlclkp_4`` takes 0.42 to 0.6 ns at ss for 0.02 to 0.06 pF, so the spread of arrivals at the leaf level must stay under about 0.15 ns for the skew to pass at ss.
 
 .. include:: plan_rx.rst
 

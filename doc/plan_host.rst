@@ -131,7 +131,7 @@ A scan reads one row a cycle into a holding register. A row with flags waits the
 Clock mux
 ^^^^^^^^^
 
-``core_clk`` is the OR of two gated clocks and, in test mode, ``scan_clk``, built in two levels of NAND gates. Each source passes a three-input NAND (``nand3_4``) with its enable and the inverse of ``test_mode``; the enable is the second stage of a synchronizer of ``rate_sel`` in that source's clock, held by a latch (``dlxbn_1``) that is open while its clock is low, so that a gate opens and closes only in the low phase of its source. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three. The mux and test mux of the first full pass (a latch clock gate, an inverter and a ``nand2_4`` for each source, then a ``mux2_8``) took 1.43 ns at ss before the tree's root, the largest share of the insertion (Core clock tree below); these gates take about 0.3 ns. In each mode the constant ``test_mode`` holds the unused NAND outputs at 1, so the timer cuts those inputs by case analysis alone. The layout keeps the cells at these sizes and places them, with the select synchronizers, beside the clock pins at the north end of the channel.
+``core_clk`` is the OR of two gated clocks and, in test mode, ``scan_clk``, built in two levels of NAND gates. Each source passes a three-input NAND (``nand3_4``) with its enable and the inverse of ``test_mode``; the enable is the second stage of a synchronizer of ``rate_sel`` in that source's clock, held by a latch (``dlxbn_1``) that is open while its clock is low, so that a gate opens and closes only in the low phase of its source. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three. The mux and test mux of the first full pass (a latch clock gate, an inverter and a ``nand2_4`` for each source, then a ``mux2_8``) took 1.43 ns at ss before the tree's root, the largest share of the insertion (Core clock tree below); these gates take about 0.3 ns. In each mode the constant ``test_mode`` holds the outputs of the gates it closes at 1, so the timer cuts those by case analysis; the idle source in a rate mode is stopped by the mode's constraints at its gate's clock input (``set_disable_timing``), because a constant does not pass the enable latch. Sign-off times the gating setup and hold of both source gates. The layout keeps the cells at these sizes and places them, with the select synchronizers, beside the clock pins at the north end of the channel.
 
 .. list-table::
    :header-rows: 1

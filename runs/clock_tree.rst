@@ -75,22 +75,39 @@ The plan gives the stage-by-stage budget at ss (Clocks and modes, Core clock tre
 Attempts
 --------
 
+The tree stage takes about a minute, so structures were first judged there, on placement parasitics, and only the promising ones were routed. "Routed" rows give the clock-tree check on the sign-off command's extraction of the run's final layout (func_e1 / func_t1, without derate) and the sign-off command's parasitics, electrical and slack checks on the same layout.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 44 46
+   :widths: 8 40 52
 
    * - run
      - what changed
      - result
-   * - ct1 (tree stage only)
-     - first plan: leaf groups of 16 registers, count-based groups above (14, 8, 4 children), one root buffer; clock gates as leaf drivers with their own registers
+   * - ct1, tree stage
+     - first plan: leaf groups of 16 registers, count-based groups above (14, 8 and 4 children), one root buffer; clock gates as leaf drivers of their own registers
      - placement: latest register 5.25 ns (derated). The root drove 0.55 pF (0.75 ns, 0.84 ns slew), a top buffer 0.33 pF (1.02 ns), the 16 gates of 47 registers took 1.06 ns, and ``clk_e1`` ran 0.28 pF to synchronizers placed 1.6 mm away
-   * - ct1 (tree stage only)
-     - groups halved until the estimated load is under 0.15 to 0.25 pF; gates over 16 registers copied; one root buffer per top buffer beside the mux; the synchronizers placed by the mux
-     - placement: 4.01 ns, then 3.84 ns (derated) with the wire capacitance of the estimate raised to what the timer saw (0.25 fF/um)
-   * - ct1 (tree stage only)
-     - the timer weakens early buffers top-down to balance the levels (all levels, then taps only)
-     - placement: 4.34 and 4.09 ns (derated): the weaker buffers' slew delayed the levels below more than it balanced, and the spread of tap arrivals stayed 0.4 ns. Dropped
-   * - ct1
-     - routed: the plan of the second row, five buffer levels (14 root buffers, 14, 38 and 268 buffers, 3,032 leaf drivers with 1,143 gate copies)
-     - routed: insertion 3.836 ns (func_e1) and 3.909 ns (func_t1) at ss, 2.136 and 2.178 ns at tt, 1.381 and 1.410 ns at ff; skew 1.046, 0.595 and 0.368 ns. Sign-off: setup +1.119 ns (func_e1) and +1.210 ns (func_t1) inside the core, hold +0.107 ns at ff; failed port buffers on ``clk_e1`` and ``clk_t1``, and bus outputs by 0.544 ns, behind a clk_bp port net of 0.23 pF left unbuffered and 4.9 ns of hold delay cells that repair then added
+   * - ct1, tree stage
+     - groups halved until the estimated load is under 0.15 to 0.25 pF; gates over 16 registers or 0.04 pF copied; one root buffer per top buffer beside the mux; the synchronizers placed by the mux; buffers sized by the planner's estimate of each branch
+     - placement: 4.01 ns, then 3.84 ns (derated) with the estimate's wire capacitance raised to what the timer saw (0.25 fF/um)
+   * - ct1, routed
+     - the plan of the row above: 14 root buffers, then 14, 38 and 268 buffers, 3,032 leaf drivers (573 buffers, 2,441 gates of which 1,143 copies, 18 SRAM pin buffers)
+     - 3.836 / 3.909 ns at ss, 2.136 / 2.178 at tt, 1.381 / 1.410 at ff; skew 1.046, 0.595 and 0.368 ns. Setup +1.119 / +1.210 ns inside the core, hold +0.107 ns at ff. Failed: port buffers on ``clk_e1`` and ``clk_t1``; bus outputs by 0.544 ns, behind 4.9 ns of hold delay cells
+   * - ct2, routed
+     - the clock ports' nets go to the tree builder, which buffers them
+     - electrical passes. Failed: recovery in scan_shift, ``rst_core_n`` to the synchronizers by 1.340 ns: placed beside the clock pins, they sat at the end of 30 buffers of the reset net's repair tree
+   * - ct3, routed
+     - ct2 with twice the minimum spacing on the nets of the root buffers and the two levels below
+     - 4.091 / 4.160 ns at ss, 2.276 / 2.314 at tt, 1.487 / 1.513 at ff; skew 1.174, 0.670 and 0.431 ns. The port buffers cost about 0.2 ns; the spacing gained nothing that placement noise did not hide. Recovery in scan_shift still failed, by 0.241 ns
+   * - ct4 to ct9, tree stage
+     - the timer weakens early buffers from the roots down (ct4, tolerance 0.05 ns; ct9, 0.02 ns); four levels with 23 root buffers (ct5); gates of 0.03 pF (ct6, ct8); eight or twenty top buffers (ct7, ct8)
+     - on the stage's own timer (flow constraints, whose latest arrival is scan_clk's, derated): latest sink 4.96 ns for ct4, 5.16 ct5, 5.03 ct6, 5.22 ct7, 5.02 ct8, 5.17 ct9; every variant other than ct4 added a level or a slower combining gate
+   * - ct10, routed
+     - ct4: all buffers ``clkbuf_16`` from the plan, then weakened by the timer at the tree stage; the synchronizers take the core reset from a buffer of their own
+     - 4.852 / 4.925 ns at ss, skew 1.762 ns; tt 2.630 / 2.670, skew 0.894; ff 1.684 / 1.712, skew 0.534. Balancing on placement parasitics did not survive routing. Failed: a root buffer weakened to drive its long wire gave 1.85 ns of slew; bus outputs by 0.834 ns behind 4.6 ns of hold delay cells (below)
+   * - ct12, routed
+     - balancing dropped; delay cells on scan_clk ahead of the clk_host and clk_bp test muxes
+     - 4.008 / 4.083 ns at ss, skew 1.343; tt 2.184 / 2.225, skew 0.694; ff 1.439 / 1.468, skew 0.437. Parasitics, electrical and slack pass (84 of 84). Hold buffers in the scan_shift repair: 160, against 763 in ct10
+   * - ct13, routed
+     - the gates that decide the synchronizers' inputs placed with them; the flow's SRAM views carry the plan's 0.15 ns
+     - 4.063 ns (func_t1) at ss, skew 1.304; sign-off checks pass
