@@ -214,11 +214,11 @@ Core clock tree
 
 *Why the first tree missed.* In run ``fp9`` insertion was 6.07 ns at ss without derate (6.38 ns with it) and 2.15 ns at ff. About 1.4 ns passed before the tree's root (a port buffer, a latch clock gate, an inverter, a ``nand2_4`` and a ``mux2_8`` driving 0.16 pF), and the builder's tree below it took eleven buffer levels of 0.28 to 0.56 ns, several with a fan-out of one or two, to reach 18,360 sinks, because it balanced 1,298 clock gates against ungated registers by adding levels. Measured the way above, its skew is 1.48 ns at ss, since the gates' own clock pins arrive a whole level before their registers.
 
-*Structure.* The tree is planned from the sinks' places by a script of the layout flow and built by the flow, not by the tree builder, which builds only the clk_host, clk_bp and scan_clk trees and the buffers at the clock ports:
+*Structure.* The tree is planned from the sinks' places by a script of the layout flow and built by the flow, not by the tree builder, which builds only the clk_bp and scan_clk trees and the buffers at the clock ports. The clk_host tree below its test mux is planned the same way, because the builder does not balance gated branches when it is given a list of nets, and left the host's ungated port registers about 1 ns ahead of the mean at ss. For core_clk:
 
 * the clock mux of two NAND levels (Clock mux, in the host chapter), with its synchronizers, beside the clock pins at the north end of the channel;
-* one root buffer beside the mux for each top buffer, each driving a single wire to it;
-* three levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children; the top level has at most 16 buffers;
+* three fan-out buffers beside the mux, and under them one root buffer beside the mux for each top buffer, each driving a single wire to it;
+* two levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children, which gives 38 top buffers;
 * the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.04 pF, with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
 * every buffer above the leaves is a ``clkbuf_16``. Balancing the branches by weakening early buffers was tried, on the planner's estimates and on the timer's, and left insertion and skew worse once the tree was routed (the run record of the core clock tree), so the strongest buffer stays everywhere;
 * in shift, scan_clk reaches the clk_host and clk_bp trees through their test muxes long before it reaches the core registers through the clock mux and the core tree, which made hold repair pad every path between the trees and every output in scan_shift; delay cells on scan_clk ahead of those two muxes bring their registers to within 0.15 ns of the core registers' mean arrival in shift. Functional timing does not pass them.

@@ -1,13 +1,18 @@
-# the core_clk tree, built by hand from the clock mux: a root buffer beside the mux, then the levels that
+set planned_tree_cells {}
+set planned_tree_nets {}
+
+# planned clock trees, built by hand from a mux output: root buffers beside the mux, then the levels that
 # scripts/clock_tree_plan.py plans from the sinks' places (the plan, Clocks and modes, Core clock tree)
 set core_tree_scripts [file normalize [file join [file dirname [info script]] .. scripts]]
 
-proc core_tree_root_net {} {
-    set mux [[ord::get_db_block] findInst $::core_tree_mux]
-    if {$mux eq "NULL"} { error "core tree: no instance $::core_tree_mux" }
-    set net [[$mux findITerm Y] getNet]
-    if {$net eq "NULL"} { error "core tree: $::core_tree_mux drives no net" }
-    return $net
+# the mux output pin INSTANCE/PIN as an odb terminal
+proc tree_driver {driver} {
+    set slash [string last / $driver]
+    set mux [[ord::get_db_block] findInst [string range $driver 0 [expr {$slash - 1}]]]
+    if {$mux eq "NULL"} { error "clock tree: no instance for $driver" }
+    set iterm [$mux findITerm [string range $driver [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "clock tree: $driver drives no net" }
+    return $iterm
 }
 
 proc pin_xy {iterm} {
@@ -23,10 +28,11 @@ proc pin_xy {iterm} {
 
 # one line a sink of the root net: kind, instance, pin, master, x, y; a clock gate also lists its
 # registers' pins, so that the plan can place it among them
-proc core_tree_sinks {path} {
-    set net [core_tree_root_net]
+proc tree_sinks {driver path} {
+    set iterm [tree_driver $driver]
+    set net [$iterm getNet]
     set file [open $path w]
-    puts $file "mux\t$::core_tree_mux\tY\t-\t[join [pin_xy [[[ord::get_db_block] findInst $::core_tree_mux] findITerm Y]] \t]"
+    puts $file "mux\t[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]\t-\t[join [pin_xy $iterm] \t]"
     set count 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -56,7 +62,7 @@ proc core_tree_sinks {path} {
         }
     }
     close $file
-    if {!$count} { error "core tree: the root net has no sinks" }
+    if {!$count} { error "clock tree: $driver drives no sinks" }
     return $count
 }
 
@@ -81,8 +87,8 @@ proc tree_buffer {name master x y input output} {
     [$inst findITerm X] connect [$block findNet $output]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    lappend ::core_tree_cells $name
-    lappend ::core_tree_nets $output
+    lappend ::planned_tree_cells $name
+    lappend ::planned_tree_nets $output
 }
 
 proc tree_sink {inst_name pin net_name} {
@@ -109,7 +115,7 @@ proc tree_clone {original name x y clock} {
     [$inst findITerm CLK] connect [$block findNet $clock]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    lappend ::core_tree_cells $name
+    lappend ::planned_tree_cells $name
 }
 
 proc tree_move {inst_name x y} {
@@ -124,19 +130,18 @@ proc tree_resize {inst_name master} {
 }
 
 # dump, plan, apply; the tree's cells and nets are then left alone by repair
-proc build_core_tree {} {
-    set ::core_tree_cells {}
-    set ::core_tree_nets {}
-    set sinks $::run/core_tree_sinks.tsv
-    set plan $::run/core_tree_plan.tcl
-    core_tree_sinks $sinks
-    set root [[core_tree_root_net] getName]
+# dump, plan, apply, for the tree below a mux output; NAME prefixes its files, cells and nets
+proc build_planned_tree {driver name options} {
+    set sinks $::run/${name}_sinks.tsv
+    set plan $::run/${name}_plan.tcl
+    tree_sinks $driver $sinks
+    set root [[[tree_driver $driver] getNet] getName]
     set core [[ord::get_db_block] getCoreArea]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set outline [lmap edge [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($edge) / $dbu} }]
     exec python3 [file join $::core_tree_scripts clock_tree_plan.py] --core {*}$outline --liberty $::env(SLOW_LIB) \
-        --sinks $sinks --root-net $root --plan $plan --report $::reports/core_tree_plan.txt \
-        {*}$::core_tree_plan_options >@ stdout 2>@ stderr
+        --sinks $sinks --root-net $root --prefix ${name}_ --plan $plan --report $::reports/${name}_plan.txt \
+        {*}$options >@ stdout 2>@ stderr
     source $plan
 }
 
@@ -213,7 +218,7 @@ proc balance_scan_branches {cells tolerance} {
     foreach root [get_cells core_tree_root_*] { lappend core {*}[tree_sinks_below [get_full_name $root]] }
     set core [lsearch -all -inline -not -regexp [lmap pin $core { expr {[get_property $pin is_register_clock] ? $pin : ""} }] {^$}]
     set target [mean_late_arrival $core scan_clk]
-    foreach mux $::builder_roots {
+    foreach mux $::scan_balanced_muxes {
         set cell [get_full_name [get_cells -of_objects [get_pins $mux]]]
         # the test mux takes scan_clk on A1
         set scan_input [get_pins $cell/A1]
@@ -246,9 +251,9 @@ proc balance_scan_branches {cells tolerance} {
 }
 
 # the tree is left alone by repair
-proc freeze_core_tree {} {
-    set_dont_touch [get_cells $::core_tree_cells]
-    set_dont_touch [get_nets $::core_tree_nets]
+proc freeze_planned_trees {} {
+    set_dont_touch [get_cells $::planned_tree_cells]
+    set_dont_touch [get_nets $::planned_tree_nets]
 }
 
 # latency and skew of each clock at the slow corner, as the tree stands

@@ -4,14 +4,15 @@ source [file join [file dirname [info script]] core_tree.tcl]
 read_stage 7_place_detail {slow fast}
 read_constraints
 
-# core_clk: the planned tree from the clock mux down to the registers, clock gates and SRAM pins
-build_core_tree
+# core_clk and clk_host: planned trees from the muxes down to the registers, clock gates and SRAM pins
+build_planned_tree $core_tree_mux core_tree $core_tree_plan_options
+build_planned_tree $host_tree_mux host_tree $host_tree_plan_options
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
-freeze_core_tree
+freeze_planned_trees
 
-# the other trees from the builder: clk_host and clk_bp below their test muxes and their clock gates,
-# scan_clk to the three muxes, and a buffer at each clock port; low-power clock inverters are slow at ss
+# the other trees from the builder: clk_bp below its test mux and its clock gates, scan_clk to the three
+# muxes, and a buffer at each clock port; low-power clock inverters are slow at ss
 proc builder_nets {} {
     set nets [lmap port $::builder_ports { get_full_name [get_nets -of_objects [get_ports $port]] }]
     foreach mux $::builder_roots {

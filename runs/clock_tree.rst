@@ -111,3 +111,34 @@ The tree stage takes about a minute, so structures were first judged there, on p
    * - ct13, routed
      - the gates that decide the synchronizers' inputs placed with them; the flow's SRAM views carry the plan's 0.15 ns
      - 4.063 ns (func_t1) at ss, skew 1.304; sign-off checks pass
+
+Timing after the new tree, by class
+-----------------------------------
+
+Each class of miss that the sign-off command reported on the routed attempts, its cause and the fix, which went into the flow at its cause; none was met by margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - class (run)
+     - cause
+     - fix
+   * - port buffers on ``clk_e1`` and ``clk_t1`` (ct1)
+     - the hand-built tree left the clock ports' nets to no one, so the ports met the mux gates directly
+     - the builder is given the net of every clock port and buffers it (ct2 on)
+   * - output setup of the bus in func_e1 and func_t1, 0.54 to 0.83 ns (ct1, ct10)
+     - in scan_shift, scan_clk reached the clk_bp registers about 1.3 ns (ss) before the core registers, whose mean arrival the scan-mode port budgets count from; hold repair in scan_shift then put 3.7 to 4.9 ns of delay cells on the bus outputs, which the functional budget of 6.4 ns could not carry
+     - delay cells on scan_clk ahead of the clk_host and clk_bp test muxes bring those registers to the core's mean arrival in shift (ct12 on): the scan_shift repair added about 170 hold buffers instead of 763, and the bus outputs kept no delay chain
+   * - recovery in scan_shift, ``rst_core_n`` to the select synchronizers, -1.34 and -0.24 ns (ct2, ct3)
+     - the synchronizers, placed beside the clock pins, sat at the end of the reset net's repair tree of 30 buffers
+     - a buffer of their own from the reset port's buffer, beside them (ct10 on)
+   * - setup in scan_shift, ``rate_sel`` to a synchronizer, -0.23 ns (ct11)
+     - the gates that decide the synchronizers' inputs from ``rate_sel`` were placed away from them, and the port's buffer drove 0.29 pF
+     - those gates are placed with the synchronizers (ct13 on)
+   * - clock-pin slew 1.85 to 2.16 ns at a top buffer's input (ct10, ct11)
+     - the balancing pass had weakened a root buffer that drives a long wire
+     - balancing dropped (ct12 on)
+   * - port skew of clk_host, 0.98 ns at ss and 0.54 ns at tt against 0.5 ns (ct12, ct13)
+     - the builder, given a list of nets, balanced no gated branch, and the host's ungated port registers arrived about 1 ns before the mean of the gated ones
+     - the clk_host tree is planned like core_clk's, with its gates as leaf drivers (ct16)
