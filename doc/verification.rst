@@ -237,7 +237,7 @@ Before those phases the same count gave 1,435 lines (97.7%) and 704 branches (96
 Mutants
 -------
 
-Sign-off draws 30 mutants over the whole RTL and 20 in control logic. With the runs above, ``make test`` catches 27 of the 30 (bar 26) and 15 of the 20 (bar 14). One control mutant was set aside by sign-off's own rule and drawn again. The draw of rows in generated blocks moved while the bench changed, so these figures belong to this revision of the bench.
+Sign-off draws 30 mutants over the whole RTL and 20 in control logic. With the runs above, ``make test`` catches 26 of the 30 (bar 26) and 14 of the 20 (bar 14) in the CI run of commit 3a36022, after the clock mux became two NAND levels and the transmit FSN fix; the revision before caught 27 and 15. One control mutant was set aside by sign-off's own rule and drawn again. The draw of rows in generated blocks moves with the RTL and the bench, so these figures belong to this revision. Both counts are at their bars, so one more survivor fails ``make test``.
 
 Several survivors of the previous revision of the bench now fail a run:
 
@@ -292,6 +292,10 @@ These control survivors are observable, but no run reaches the condition that sh
      - a unit whose last segment is one of these rows and holds more than one word, stepped over or released while its number still counts. The two-segment sweep of ``retransmit`` ends units on every odd segment but acknowledges them all at once. The case that acknowledges part of them (``+nack_long``) is a regression case, which sign-off's mutants do not run.
    * - unnumbered bit of segment 81 written at the end mark instead of at allocation
      - segment 81 holds a unit's last segment in the two-segment sweep and then an unnumbered frame in the one-segment sweep, so the bit is stale there, yet ``retransmit`` passes. Why the stale bit does not show was not analysed.
+   * - unnumbered bit of segment 94 written at every cycle as at allocation (``row_init`` stuck at 1 in its enable)
+     - not analysed; it survives in the draw of commit 3a36022 and needs a better test.
+   * - ``scan_clk`` inverted at the clk_host test mux
+     - test mode, in which that input carries the clock, is not simulated by the bench (see Not covered). The netlist's scan shift simulation was not run on such a mutant.
 
 The reasons above rest on reading the RTL and the interface, not on simulation, except where a run is named.
 

@@ -50,6 +50,11 @@ names = ["scan_lockup_*"]
 reason = "lock-up latches where a chain passes from one clock tree to another"
 
 [[allow]]
+what = "latch"
+names = ["u_clk_rst.u_core_clock_mux.u_hold_e1", "u_clk_rst.u_core_clock_mux.u_hold_t1"]
+reason = "the enable latches of the core clock mux, open while their source clock is low, so that a source gate opens and closes only in the low phase (the plan's host chapter, Clock mux)"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axis_tkeep*"]
 reason = "the host link takes a unit's octet count from its header, and the interface leaves tkeep on host-in unread"
