@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] clock_mux.tcl]
 # e1 rate, with scan_en and test_mode left free so that shift paths get hold repair
 set_case_analysis 0 [get_ports rate_sel]
 
-# the t1 gate is held closed, as after a completed rate switch, and clk_t1 stops there
+# the t1 gate is held closed, as after a completed rate switch: neither clk_t1 nor its enable latch
+# reaches the tree
 lassign [source_gate clk_t1] idle_gate idle_pin
-set_disable_timing -from $idle_pin -to Y $idle_gate
+set_disable_timing $idle_gate
 
 # the test muxes pass either scan_clk or the functional clocks, never both
 set_clock_groups -physically_exclusive -group scan_clk -group {clk_e1 clk_t1 clk_host clk_bp}

@@ -12,10 +12,12 @@ set_case_analysis $rate_select [get_ports rate_sel]
 # clk_bp test muxes are cut here; in the core clock mux, test_mode at 0 holds the scan_clk gate's output
 foreach {mux input} [test_mux_inputs scan] { set_disable_timing -from $input -to X $mux }
 
-# the other source's gate is held closed, as after a completed rate switch, and its clock stops there
+# the other source's gate is held closed, as after a completed rate switch: its enable latch holds 0, so
+# the gate's output stays at 1, and neither its clock nor its latch reaches the tree; the switch itself
+# is simulated on the netlist (ten rate switches)
 set idle_clock [expr {$core_clock eq "clk_e1" ? "clk_t1" : "clk_e1"}]
 lassign [source_gate $idle_clock] idle_gate idle_pin
-set_disable_timing -from $idle_pin -to Y $idle_gate
+set_disable_timing $idle_gate
 
 source [file join [file dirname [info script]] ports.tcl]
 

@@ -84,12 +84,14 @@ set core_tree_mux u_clk_rst.u_core_clock_mux.u_combine/Y
 set core_tree_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.04 --level-load 0.25 --level-size 12 --top-count 40 --fan-size 14
     --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
+    --root-cells sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}
 # clk_host's tree is planned too: the builder left its ungated port registers 0.98 ns ahead of the mean
 # at ss, since it balances no gated branch of a net list (runs ct12, ct13)
 set host_tree_mux u_clk_rst.u_host_test_mux.u_cell/X
 set host_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.04 --level-load 0.25 --level-size 12 --top-count 8
     --fan-size 8 --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
+    --root-cells sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}
 # the builder's trees: clk_bp below its test mux, and the nets of the clock ports, which sign-off wants
 # buffered; unbuffered, clk_bp's net ran 0.23 pF to its test mux (run ct1)

@@ -142,6 +142,8 @@ def main():
     parser.add_argument("--fan-size", type=int, required=True,
                         help="root buffers that the clock mux drives at most without fan-out buffers")
     parser.add_argument("--buffer", required=True, help="the buffer of the levels above the leaves")
+    parser.add_argument("--root-cells", nargs="+", required=True,
+                        help="buffers that a root buffer may be, weakest first; a root with a short wire takes a weaker one")
     parser.add_argument("--leaf-cell", required=True)
     parser.add_argument("--macro-cell", required=True)
     parser.add_argument("--gate-cell", required=True)
@@ -149,7 +151,8 @@ def main():
     arguments = parser.parse_args()
 
     text = open(arguments.liberty).read()
-    arcs = {master: Arc(text, master, "X", "A") for master in [arguments.buffer, arguments.leaf_cell, arguments.macro_cell]}
+    arcs = {master: Arc(text, master, "X", "A")
+            for master in [arguments.buffer, arguments.leaf_cell, arguments.macro_cell] + arguments.root_cells}
     arcs[arguments.gate_cell] = Arc(text, arguments.gate_cell, "GCLK", "CLK")
     strongest = arguments.buffer
 
@@ -241,6 +244,20 @@ def main():
         node.children, node.master = [top], strongest
         roots.append(node)
     levels.append(("root", roots))
+
+    # the root buffers drive single wires of 0.4 to 2.7 mm; one with a short wire is made as slow as the
+    # longest, counting its slew into the buffer below, so that the branches near the mux are not early
+    def root_time(root, master):
+        top = root.children[0]
+        delay, slew = arcs[master](arguments.root_slew, load(root))
+        distance = abs(root.x - top.x) + abs(root.y - top.y)
+        below, _ = arcs[top.master](slew, load(top)) if top.kind == "buffer" else (0.0, 0.0)
+        return delay + WIRE_RES * distance * (WIRE_CAP * distance / 2 + top.cap) + below
+    slowest = max(root_time(root, strongest) for root in roots)
+    for root in roots:
+        fitting = [master for master in arguments.root_cells if root_time(root, master) <= slowest]
+        root.master = fitting[0] if fitting else strongest
+        root.cap = arcs[root.master].cap
     # with many root buffers, the clock mux drives a few fan-out buffers beside it, each over a share of them
     tops = roots
     if len(roots) > arguments.fan_size:
