@@ -166,12 +166,12 @@ The core_clk tree of the first full pass missed its insertion budget at ss, and 
    * - CR-1
      - Recomputed from the kit's tables at the plan's own load limits, the budget comes to 4.0 to 4.1 ns, not 3.5 ns: the combining gate with up to 16 root buffers takes 0.4 to 0.54 ns, a root buffer with 0.4 pF and its wire 0.87 ns, and the levels below 0.62 to 0.72 ns with the input slews that the loads give.
      - must fix
-     - open: the routed tree measures 3.84 to 3.91 ns at ss in run ``ct1`` and the port buffers that sign-off asks for add about 0.2 ns; insertion at ss stays a listed miss with its figure
+     - closed: the routed tree measured 3.84 to 3.91 ns at ss in run ``ct1`` and, with the port buffers that sign-off asks for, 4.01 to 4.16 ns; three fan-out buffers beside the mux, each over a share of the root buffers, took a level out and brought it to 3.545 / 3.577 ns at ss in run ``ct15`` (the release's figure is in the README)
      - run record of the core clock tree
    * - CR-2
      - The far corner of the core is about 3.95 mm from the clock pins at the north end of the channel; a single root wire of 3.3 mm carries 0.56 to 0.63 pF, beyond the 0.4 pF the budget allows. Moving the clock pins to the middle of the north edge would save about 270 um.
      - must fix
-     - open: the pins stay where the framer's pin order puts them; each top buffer has a root buffer of its own, so no wire carries more than one branch, and the longest root stage measures 0.7 to 1.1 ns
+     - partly: the pins stay at the north end of the channel, where the framer's edge is; each top buffer has a root buffer of its own, so no wire carries more than one branch; the root stage measures 0.4 to 1.0 ns, and root buffers with short wires are made weaker so that their branches are not early
      - run record of the core clock tree
    * - CR-3
      - With a clock gate's own pin counted as a sink, skew has a floor of one gate delay: ``sdlclkp_4`` takes 0.47 to 0.60 ns at ss for 0.02 to 0.06 pF, leaving 0 to 0.13 ns for the spread of the taps.

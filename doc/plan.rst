@@ -220,7 +220,7 @@ Core clock tree
 * three fan-out buffers beside the mux, and under them one root buffer beside the mux for each top buffer, each driving a single wire to it;
 * two levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children, which gives 38 top buffers;
 * the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.04 pF, with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
-* every buffer above the leaves is a ``clkbuf_16``. Balancing the branches by weakening early buffers was tried, on the planner's estimates and on the timer's, and left insertion and skew worse once the tree was routed (the run record of the core clock tree), so the strongest buffer stays everywhere;
+* every buffer above the leaves is a ``clkbuf_16``, except the root buffers: each drives a single wire of 0.4 to 2.7 mm, and one with a short wire is made the weakest of ``clkbuf_2`` to ``clkbuf_16`` that, with its slew into the buffer below, reaches no later than the slowest root branch, so that the branches near the mux are not early. Balancing every level by weakening early buffers was tried, on the planner's estimates and on the timer's, and left insertion and skew worse once the tree was routed (the run record of the core clock tree);
 * in shift, scan_clk reaches the clk_host and clk_bp trees through their test muxes long before it reaches the core registers through the clock mux and the core tree, which made hold repair pad every path between the trees and every output in scan_shift; delay cells on scan_clk ahead of those two muxes bring their registers to within 0.15 ns of the core registers' mean arrival in shift. Functional timing does not pass them.
 
 Clock wires stay on met3 and met4, like the other clock nets, and the nets of the root buffers and the two levels below them keep twice the minimum spacing.

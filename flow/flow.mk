@@ -57,7 +57,7 @@ $$(RUN_DIR)/stamps/$(1).sha: $(2) FORCE
 endef
 FORCE:
 
-.PHONY: flow-readme-picture flow-layout-picture
+.PHONY: flow-readme-picture flow-layout-picture flow-tree-picture
 .PHONY: FORCE flow layout flow-ci flow-check flow-equivalence flow-early flow-congestion flow-picture flow-clean
 
 flow: $(RUN_DIR)/reports/timing_func_e1.txt $(RUN_DIR)/reports/timing_func_t1.txt
@@ -195,6 +195,13 @@ flow-readme-picture: $(RUN_DIR)/7_place_detail.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(RUN_DIR)/7_place_detail.def PICTURE_WIDTH=640 \
 		PICTURE=doc/images/placement.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 		> $(RUN_DIR)/logs/readme_picture.log 2>&1
+
+# the planned core_clk tree of the run, for its record
+flow-tree-picture: $(RUN_DIR)/final.def scripts/tree_picture.py
+	@mkdir -p doc/images
+	python3 scripts/tree_picture.py --def $(RUN_DIR)/final.def --plan $(RUN_DIR)/core_tree_plan.tcl \
+		--sinks $(RUN_DIR)/core_tree_sinks.tsv --prefix core_tree_ --title "core_clk tree, run $(FLOW_RUN)" \
+		--out doc/images/core_tree.svg
 
 # the routed layout's picture for the README
 flow-layout-picture: $(RUN_DIR)/final.def flow/picture.tcl

@@ -110,7 +110,13 @@ The tree stage takes about a minute, so structures were first judged there, on p
      - 4.008 / 4.083 ns at ss, skew 1.343; tt 2.184 / 2.225, skew 0.694; ff 1.439 / 1.468, skew 0.437. Parasitics, electrical and slack pass (84 of 84). Hold buffers in the scan_shift repair: 160, against 763 in ct10
    * - ct13, routed
      - the gates that decide the synchronizers' inputs placed with them; the flow's SRAM views carry the plan's 0.15 ns
-     - 4.063 ns (func_t1) at ss, skew 1.304; sign-off checks pass
+     - 4.063 ns (func_t1) at ss, skew 1.304; parasitics, electrical and slack pass; the clocks check fails on port skew (below)
+   * - ct14, routed
+     - four levels: 38 top buffers, each with a root buffer beside the mux, under three fan-out buffers beside the mux, so that the combining gate drives three loads instead of 14 and one level goes
+     - 3.491 / 3.541 ns at ss, 1.924 / 1.950 at tt, 1.261 / 1.278 at ff; skew 1.308, 0.691 and 0.423 ns. On the flow's own extraction the latest register came 0.47 ns earlier than in ct3. Parasitics, electrical and slack pass; hold +0.054 ns
+   * - ct15, routed
+     - ct14 with a ``buf_4`` beside every SRAM input that logic drives (b7f6415)
+     - 3.545 / 3.577 ns at ss (3.723 / 3.755 derated), 1.952 / 1.969 at tt, 1.275 / 1.287 at ff: insertion meets 3.8 ns at every corner. Skew 1.367 ns at ss and 0.717 at tt miss 0.6 ns; 0.438 at ff passes. SRAM inputs: worst 0.109 ns at ss. Parasitics, electrical and slack pass (setup +0.982 / +1.728 ns, hold +0.103 ns); the clocks check fails on port skew of clk_host (0.994 ns) and of one highway register (0.568 ns)
 
 Timing after the new tree, by class
 -----------------------------------

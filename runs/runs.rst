@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``blk`` the runs end at placement: slack is the worst setup (WNS) and hold slack at ss_100C_1v60 after placement and repair, with scan flip-flops, clock gates, 5% OCV and the specification's uncertainties, and ideal clocks (no tree yet), and the area is the synthesized area with the macros. From run ``fp1`` on the runs reach a GDS: slack is the sign-off command's, on its own extraction with propagated clocks (worst setup at ss in each mode, worst hold or removal over all modes and corners), DRC is the router's count and the kit's deck where it ran, and the area is the routed cell area with taps and macros. TNS is the sum over failing endpoints in func_e1. Overflow is from global routing. Utilization is cells, taps and macros over the core.
+Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``blk`` the runs end at placement: slack is the worst setup (WNS) and hold slack at ss_100C_1v60 after placement and repair, with scan flip-flops, clock gates, 5% OCV and the specification's uncertainties, and ideal clocks (no tree yet), and the area is the synthesized area with the macros. From run ``fp1`` on the runs reach a GDS: slack is the sign-off command's, on its own extraction with propagated clocks (worst setup at ss in each mode, worst hold or removal over all modes and corners), DRC is the router's count and the kit's deck where it ran, and the area is the routed cell area with taps and macros. TNS is the sum over failing endpoints in func_e1. Overflow is from global routing. Utilization is cells, taps and macros over the core. Cells are the standard cells of the final netlist (taps and fill left out), recorded from run fp9 on; n/r marks runs whose count was not recorded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 10 12 13 13 9 9 9 8 10 9
+   :widths: 8 10 11 11 11 8 9 9 8 9 8 8
 
    * - run
      - source
@@ -18,6 +18,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - DRC
      - area (mm2)
      - util.
+     - cells
    * - main
      - tree at 7f456da, depth 32
      - placement
@@ -29,6 +30,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - not run
      - 2.661
      - 45.2%
+     - n/r
    * - d16
      - 3cd752f
      - placement, global route
@@ -40,6 +42,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - not run
      - 2.628
      - 44.5%
+     - n/r
    * - fix1
      - tree at 3cd752f with the transmit fixes
      - placement
@@ -51,7 +54,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - not run
      - 2.638
      - 44.8%
-
+     - n/r
    * - ci-e592862
      - e592862, clean clone, as CI runs it
      - placement, global route
@@ -63,7 +66,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - not run
      - 2.674
      - 45.5%
-
+     - n/r
    * - rxfix5
      - 57ea1e2
      - placement
@@ -75,7 +78,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - not run
      - not read
      - 45.5%
-
+     - n/r
    * - rt2
      - d0fc3a0 (setup repair after global placement), also run as CI runs it from a clean clone
      - placement, global route
@@ -87,7 +90,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - not run
      - 2.675
      - 45.5%
-
+     - n/r
    * - blk
      - soft blockages over the macro gaps, on d0fc3a0
      - placement, global route
@@ -99,7 +102,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - not run
      - 2.675
      - 45.3%
-
+     - n/r
    * - fp1
      - e4a1e68, core 3,120 x 2,080 um
      - GDS, sign-off (without DRC)
@@ -111,7 +114,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0; deck not run
      - not read
      - 46.2% placed
-
+     - n/r
    * - fp2
      - 527371b on the old outline, repair by sign-off mode
      - routed and repaired (stopped before fill)
@@ -123,7 +126,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0
      - 2.990
      - 46.1%
-
+     - n/r
    * - fp3
      - 527371b, frozen core 3,158.36 x 2,105.28 um
      - GDS, sign-off
@@ -135,7 +138,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0; deck in the record
      - 3.017
      - 45.4%
-
+     - n/r
    * - fp4
      - c4e9e19, port buffers
      - GDS, sign-off (stopped in DRC; electrical failed on ``scan_out[6]``)
@@ -147,7 +150,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0; deck not finished
      - 3.011
      - 45.3%
-
+     - n/r
    * - fp5
      - 5b90879, cell LEF with SET_B as one port
      - GDS; not signed off
@@ -159,7 +162,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0
      - 3.015
      - 45.4%
-
+     - n/r
    * - fp6
      - 156cbd4 (RTL 584e51b), resynthesized
      - GDS, sign-off (stopped after DRC; electrical failed on 18 bus outputs)
@@ -171,7 +174,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0; deck: npc.2 2, ct.1_b 0
      - 3.001
      - 45.1%
-
+     - n/r
    * - fp7
      - 559547b, port buffers by their pins
      - GDS, sign-off (stopped in DRC; electrical failed behind hold buffers)
@@ -183,7 +186,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0; deck not finished
      - 3.017
      - 45.4%
-
+     - n/r
    * - fp8
      - b6f34dd, limits after hold, last round
      - GDS, sign-off (stopped in DRC)
@@ -195,7 +198,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0; deck not finished
      - 3.017
      - 45.4%
-
+     - n/r
    * - fp9
      - 17d8bd7, and2_0 barred
      - GDS, whole sign-off
@@ -207,6 +210,105 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - router 0; deck 0
      - 3.032
      - 45.6%
+     - 84,487
+   * - ct1
+     - b3276fd + planned core_clk tree (first)
+     - GDS, sign-off timing subset
+     - -0.544
+     - -0.544
+     - -27.080
+     - +0.107
+     - 0
+     - router 0
+     - 3.025
+     - 45.5%
+     - 81,415
+   * - ct2
+     - ct1 + clock port nets to the builder
+     - GDS, sign-off timing subset
+     - +0.154
+     - +0.154
+     - 0 (scan_shift recovery -1.340)
+     - +0.108
+     - 0
+     - router 0
+     - 3.028
+     - 45.5%
+     - 81,640
+   * - ct3
+     - ct2 + spaced upper tree nets
+     - GDS, sign-off timing subset
+     - +0.333
+     - +0.333
+     - 0 (scan_shift recovery -0.241)
+     - +0.109
+     - 0
+     - router 0
+     - 3.024
+     - 45.5%
+     - 81,490
+   * - ct10
+     - timer-balanced tree, own reset buffer
+     - GDS, sign-off timing subset
+     - -0.834
+     - -0.834
+     - -66.810
+     - +0.096
+     - 0
+     - router 0
+     - 3.026
+     - 45.5%
+     - 82,206
+   * - ct12
+     - balancing dropped, scan_clk delay cells
+     - GDS, sign-off timing subset
+     - +1.120
+     - +1.142
+     - 0
+     - +0.105
+     - 0
+     - router 0
+     - 3.022
+     - 45.5%
+     - 80,872
+   * - ct13
+     - ct12 + synchronizer gates by the pins
+     - GDS, sign-off timing subset
+     - +0.448
+     - +1.194
+     - 0
+     - +0.090
+     - 0
+     - router 0
+     - 3.017
+     - 45.4%
+     - 80,363
+   * - ct14
+     - fan-out buffers, four levels
+     - GDS, sign-off timing subset
+     - +0.525
+     - +1.271
+     - 0
+     - +0.054
+     - 0
+     - router 0
+     - 3.014
+     - 45.3%
+     - 80,144
+   * - ct15
+     - ct14 + SRAM input drivers (b7f6415)
+     - GDS, sign-off timing subset
+     - +0.982
+     - +1.728
+     - 0
+     - +0.103
+     - 0
+     - router 0
+     - 3.024
+     - 45.5%
+     - 82,089
+
+Runs ct1 to ct15 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
 The figures of the last whole sign-off are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``fp9``).
 
@@ -222,3 +324,4 @@ Records
    setup_repair
    first_full_pass
    signoff_fp9
+   clock_tree
