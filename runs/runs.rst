@@ -307,10 +307,22 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 3.024
      - 45.5%
      - 82,089
+   * - main
+     - 2ffc113, release 1.0, clean clone
+     - GDS, whole sign-off (--release)
+     - +0.546
+     - +1.291
+     - 0
+     - +0.101 (ff)
+     - 0
+     - router 0; deck 0
+     - 3.016
+     - 45.4%
+     - 81,580
 
 Runs ct1 to ct15 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
-The figures of the last whole sign-off are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``fp9``).
+The figures of the last whole sign-off are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main``, the release).
 
 Records
 -------
@@ -325,3 +337,4 @@ Records
    first_full_pass
    signoff_fp9
    clock_tree
+   release_1_0
