@@ -252,7 +252,7 @@ A model may ask less than flat timing by at most 20 ps (``HANDOFF_TOLERANCE``), 
      - +9 ps
      - every mode
 
-The model of ``m_axis_tready`` asks for its data 55 to 65 ps earlier than flat timing does, and the layout tool's own flat timing agrees with OpenROAD on its setup. At ss it also asks for 30 ps more hold, where the layout tool's flat timing gives the model's figure and OpenROAD's gives 30 ps less. Both errors are pessimistic. They failed the first, symmetric tolerance, and pass the limits above; the release's figures are in its run record. ``check-handoff`` runs after ``make handoff`` and is not part of ``make signoff``. The whole check takes about 3.5 minutes with ``make -j 2`` and four threads in each of the six timer sessions.
+The model of ``m_axis_tready`` asks for its data 55 to 65 ps earlier than flat timing does, and the layout tool's own flat timing agrees with OpenROAD on its setup. At ss it also asks for 30 ps more hold, where the layout tool's flat timing gives the model's figure and OpenROAD's gives 30 ps less. Both errors are pessimistic. They failed the first, symmetric tolerance, and pass the limits above; on the release's views (run ``main``) every arc but one agrees within 20 ps: the hold of ``hwy_rx_chan[0]`` in scan_shift at ss, which the model gives 20.1 ps below flat timing, fails the check, and stays open. ``check-handoff`` runs after ``make handoff`` and is not part of ``make signoff``. The whole check takes about 3.5 minutes with ``make -j 2`` and four threads in each of the six timer sessions.
 
 The check was run on views that it must reject, each a copy of the ``fp9`` views with one file changed:
 

@@ -117,6 +117,18 @@ The tree stage takes about a minute, so structures were first judged there, on p
    * - ct15, routed
      - ct14 with a ``buf_4`` beside every SRAM input that logic drives (b7f6415)
      - 3.545 / 3.577 ns at ss (3.723 / 3.755 derated), 1.952 / 1.969 at tt, 1.275 / 1.287 at ff: insertion meets 3.8 ns at every corner. Skew 1.367 ns at ss and 0.717 at tt miss 0.6 ns; 0.438 at ff passes. SRAM inputs: worst 0.109 ns at ss. Parasitics, electrical and slack pass (setup +0.982 / +1.728 ns, hold +0.103 ns); the clocks check fails on port skew of clk_host (0.994 ns) and of one highway register (0.568 ns)
+   * - ct16, routed
+     - the clk_host tree planned like core_clk's
+     - the sign-off command's port skew of clk_host passes; one highway register of clk_e1 is still 0.556 ns from the mean at ss against 0.5 ns
+   * - main, the release (2ffc113)
+     - root buffers sized to their wires (the weakest of ``clkbuf_2`` to ``clkbuf_16`` that reaches no later than the slowest root branch); the idle source gate disabled whole in the constraints
+     - 3.606 / 3.870 ns at ss, 1.971 / 2.118 at tt, 1.288 / 1.386 at ff; skew 1.264, 0.688 and 0.430 ns. Port skew passes everywhere (0.484 ns worst); clock-pin slew at tt 151.7 ps on 8 pins against 150 ps. Insertion in func_t1 rose 0.29 ns over ct15: the weakened root buffers' slew reached further than the planner's estimate, and the clk_t1 port's buffer and net are 0.26 ns slower than clk_e1's in this layout
+
+The tree of the release, its upper levels over a density map of its sinks (``make flow-tree-picture``):
+
+.. image:: ../doc/images/core_tree.svg
+
+Three structures were routed and measured in both rate modes at every corner: the builder-free tree of ct1 (five buffer levels under 14 root buffers), the same with the port buffers and spaced nets of ct3, and the four-level tree under fan-out buffers of ct14 and ct15, which met insertion at every corner. None meets 0.6 ns of skew at ss with the clock gates' own pins counted; the best, ct1, had 1.046 ns, and tt passed there (0.595 ns). The release keeps the structure of ct15 with its root buffers sized, which fixed the port skew of the sign-off command and lost 0.29 ns of insertion in func_t1.
 
 Timing after the new tree, by class
 -----------------------------------
