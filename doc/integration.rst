@@ -3,15 +3,17 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Measured figures come from run ``ct15``, the layout with the planned core clock tree. They come from the sign-off command's parasitics, electrical, slack and clock checks of that layout, from the project's timing checks on the same extraction and from the netlist simulations of its final netlist. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions. The rest of the sign-off (power, static drop, routing, antennas, DRC and LVS) has not been run on this layout yet, and where a figure can come only from it, the table gives that of run ``fp9`` of the first full pass and says so. Each table of measured figures names its run.
+Measured figures come from the release run (run main, commit 2ffc113). ``make signoff`` was run from a clean clone of that commit. It built the layout, ran the sign-off command on it and then the project's own netlist and timing checks. That sign-off was killed after 19 of its checks had passed, before its static drop, routing, DRC, LVS, mutant and clock checks had finished, and it wrote no report. The sign-off command was also run on the same layout with its release option. Its timing and power tables are identical to those of the killed run, and the static drop, routing, LVS, DRC and clock results below come from it. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions. Each table of measured figures names its run.
+
+The release run is not signed off. The sign-off command's clock check fails on the clock slew at tt (see Insertion and skew), and its record check fails because the power and the counts of timed and excepted endpoints differ from the recorded figures by more than it allows. Its other checks pass. The project's clock-tree check fails on core_clk skew at ss and tt and on core_clk insertion in func_t1 at ss, and the check of the hand-off views fails on one arc (see Views).
 
 Outline and pins
 ----------------
 
-The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer, for the run that it names. Pin placement is redone in every run, and 433 of the 446 signal pins of run ``ct15`` lie elsewhere than in run ``fp9``, so the top must take the pin order of the run that is handed off.
+The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer, for the run that it names. Pin placement is redone in every run, and 429 of the 446 signal pins of the release run lie elsewhere than in run ``ct15``, so the top must take the pin order of the run that is handed off.
 
-.. figure-from: ct15
-.. list-table:: Signal pins, run ct15
+.. figure-from: main
+.. list-table:: Signal pins, release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -40,14 +42,14 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 146
      - met3
      - 0.8 x 0.3
-     - y 404.26 to 601.46
+     - y 304.98 to 502.18
      - 1.36
      - ``bp_w_in``, ``bp_w_out``, ``clk_bp``, ``rst_bp_n``
    * - east
      - 144
      - met3
      - 0.8 x 0.3
-     - y 404.26 to 598.74
+     - y 306.34 to 500.82
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
@@ -58,8 +60,8 @@ Supplies
 
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
-.. figure-from: ct15
-.. list-table:: Supply pins on met5, 1.6 um wide, run ct15
+.. figure-from: main
+.. list-table:: Supply pins on met5, 1.6 um wide, release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -86,10 +88,8 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
-The power and the static drop of run ``ct15`` are not measured yet. The table gives those of run ``fp9``, whose clock mux and core clock tree differ from the present ones.
-
-.. figure-from: fp9
-.. list-table:: Power and static drop, sign-off of run fp9
+.. figure-from: main
+.. list-table:: Power and static drop, sign-off of the release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -97,19 +97,19 @@ The power and the static drop of run ``ct15`` are not measured yet. The table gi
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 132.5 mW (73.6 mA at 1.80 V)
+     - 142.9 mW (79.4 mA at 1.80 V)
      -
    * - static drop inside the block
-     - 1.14 mV (0.063%)
-     - 1.03 mV (0.057%)
+     - 2.31 mV (0.128%)
+     - 2.28 mV (0.127%)
    * - worst point
-     - ``u_store0`` SRAM, (1,894.58, 1,332.46) um
-     - ``u_store0`` SRAM, (1,894.58, 1,332.46) um
+     - root buffer ``core_tree_root_14``, (1,294.67, 2,097.12) um
+     - root buffer ``core_tree_root_22``, (1,321.58, 2,099.84) um
    * - left to the top of the specification's 54 mV
-     - 52.86 mV
-     - 52.97 mV
+     - 51.69 mV
+     - 51.72 mV
 
-The SRAMs' power, and with it both figures, is an estimate (see Estimates).
+Both worst points lie at the north edge of the core beside the clock mux, among the 39 fan-out and root buffers of the core tree, which all switch with ``core_clk``. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -151,17 +151,40 @@ Clocks
 
 Hold uncertainty is 0.05 ns on every clock. The constraints apply 5% OCV (early 0.95, late 1.05), with 10% on the SRAM cells.
 
-The block is signed off in three modes. func_e1 holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, func_t1 holds ``rate_sel`` at 1 and the other two at 0, and scan_shift holds ``test_mode`` and ``scan_en`` at 1. ``core_clk`` is not a clock of its own in the constraints. In func_e1 the core is timed on ``clk_e1``, and the gate of ``clk_t1`` in the mux is disabled whole, as after a completed switch, so neither ``clk_t1`` nor its enable latch reaches the tree. In func_t1 it is the other way round. The top must therefore time the highway against ``clk_e1`` in func_e1 and against ``clk_t1`` in func_t1, from the per-mode constraints of the hand-off. The sign-off timing of run ``ct15`` was made with the earlier constraints, which disabled only the clock input of that gate.
+The block is signed off in three modes. func_e1 holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, func_t1 holds ``rate_sel`` at 1 and the other two at 0, and scan_shift holds ``test_mode`` and ``scan_en`` at 1. ``core_clk`` is not a clock of its own in the constraints. In func_e1 the core is timed on ``clk_e1``, and the gate of ``clk_t1`` in the mux is disabled whole, as after a completed switch, so neither ``clk_t1`` nor its enable latch reaches the tree. In func_t1 it is the other way round. The top must therefore time the highway against ``clk_e1`` in func_e1 and against ``clk_t1`` in func_t1, from the per-mode constraints of the hand-off. The release run was timed with these constraints.
 
 Clock mux and trees
 ^^^^^^^^^^^^^^^^^^^
 
-The core clock mux is built of two levels of NAND gates beside the clock pins at the north end of the channel (the plan's host chapter, Clock mux). Each source clock passes a ``nand3_4`` with its enable and the inverse of ``test_mode``. The enable is the second stage of a ``rate_sel`` synchronizer in that source's clock, held by a latch (``dlxbn_1``) that is open while the source is low, so a gate opens and closes only in its source's low phase. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three into ``core_clk``. In test mode ``scan_clk`` thus reaches the core registers through the core clock mux, and ``core_clk`` has no test mux of its own. Only ``clk_host`` and ``clk_bp`` pass a test mux (``mux2_8``). The four synchronizer flip-flops keep their source clocks in every mode.
+The core clock mux is built of two levels of NAND gates beside the clock pins at the north end of the channel (the plan's host chapter, Clock mux). Each source clock passes a ``nand3_4`` with its enable and the inverse of ``test_mode``. The enable is the second stage of a ``rate_sel`` synchronizer in that source's clock, held by a latch (``dlxbn_1``) that is open while the source is low, so a gate opens and closes only in its source's low phase. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three into ``core_clk``. In test mode ``scan_clk`` thus reaches the core registers through the core clock mux, and ``core_clk`` has no test mux of its own. Only ``clk_host`` and ``clk_bp`` pass a test mux, a ``mux2_4`` and a ``mux2_8`` in the release run. The four synchronizer flip-flops keep their source clocks in every mode.
 
-The core_clk tree is planned from the places of its sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree). Below the combining gate, fan-out buffers drive one root buffer for each top-level buffer. Each root buffer sits beside the mux and drives a single wire to its top-level buffer. Two more buffer levels lead to the leaf drivers, which are buffers over ungated registers, the clock gates themselves and a buffer beside each SRAM clock pin. A clock gate is thus a leaf driver, and gating adds no level. Clock wires use met3 and met4, and the nets of the root buffers and of the top-level buffers keep twice the minimum spacing.
+The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the clock ports. Below the mux output, one root buffer beside the mux drives a single wire to each top-level buffer, and two more buffer levels lead to the leaf drivers. The leaf drivers are buffers over ungated registers, the clock gates themselves and, in the core tree, a buffer beside each SRAM clock pin. A clock gate is thus a leaf driver, and gating adds no level. In the core tree the combining gate drives three fan-out buffers, which drive the root buffers. The clk_host tree has two root buffers, and its test mux drives them directly.
 
-.. figure-from: ct15
-.. list-table:: Core clock tree, run ct15
+Every buffer above the leaves is a ``clkbuf_16`` except the root buffers. Each root buffer is the weakest of ``clkbuf_2``, ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that, counting its slew into the buffer below, reaches the level below no later than the slowest root branch, so that branches with short wires near the mux are not early. The sizing follows the length of each root wire, as the table shows. Both root buffers of the clk_host tree stayed ``clkbuf_16``.
+
+.. figure-from: main
+.. list-table:: Root buffers of the core_clk tree, release run (run main, commit 2ffc113)
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - cell
+     - root buffers
+     - routed wire to the top-level buffer (um)
+   * - ``clkbuf_2``
+     - 2
+     - 537 to 595
+   * - ``clkbuf_4``
+     - 4
+     - 764 to 1,032
+   * - ``clkbuf_8``
+     - 16
+     - 1,140 to 1,951
+   * - ``clkbuf_16``
+     - 14
+     - 2,049 to 2,942
+
+.. figure-from: main
+.. list-table:: Core clock tree, release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -172,45 +195,73 @@ The core_clk tree is planned from the places of its sinks and built by the layou
    * - fan-out buffers
      - 3
      - ``clkbuf_16``
-     - 12 or 13 root buffers each, from the combining gate
+     - 12 root buffers each, from the combining gate
    * - root buffers
-     - 38
-     - ``clkbuf_16``
-     - one top-level buffer each, over 413 to 2,782 um of routed wire
+     - 36
+     - ``clkbuf_2`` to ``clkbuf_16``
+     - one top-level buffer each, over 537 to 2,942 um of routed wire
    * - top level
-     - 38
+     - 36
      - ``clkbuf_16``
      - 2 to 9 second-level buffers
    * - second level
-     - 266
+     - 267
      - ``clkbuf_16``
      - 1 to 12 leaf drivers
    * - leaf buffers
-     - 573
+     - 563
      - ``clkbuf_16``
      - up to 12 ungated registers
    * - clock gates
-     - 2,446
-     - ``sdlclkp_4``
-     - up to 11 gated registers each. 1,298 are the design's gates and 1,148 are copies of them
+     - 2,438
+     - ``sdlclkp_4`` (91 ``sdlclkp_1``)
+     - up to 11 gated registers each. 1,298 are the design's gates and 1,140 are copies of them
    * - SRAM clock buffers
      - 18
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts and fan-outs were read from the final netlist of run ``ct15`` and the wire lengths from its routed layout.
+.. figure-from: main
+.. list-table:: clk_host clock tree, release run (run main, commit 2ffc113)
+   :header-rows: 1
+   :widths: 28 12 20 40
 
-The flow as committed now differs from that of run ``ct15`` in two points. It plans the ``clk_host`` tree below its test mux in the same way, with its clock gates as leaf drivers, where run ``ct15`` has the tree builder's. It also makes each root buffer the weakest of ``clkbuf_2`` to ``clkbuf_16`` that still reaches the level below no later than the slowest root branch, so that branches with short wires near the mux do not come early. Every root buffer of run ``ct15`` is a ``clkbuf_16``.
+   * - level
+     - cells
+     - cell
+     - drives
+   * - root buffers
+     - 2
+     - ``clkbuf_16``
+     - one top-level buffer each, over 149 and 288 um of routed wire, from the test mux
+   * - top level
+     - 2
+     - ``clkbuf_16``
+     - 4 or 5 second-level buffers
+   * - second level
+     - 9
+     - ``clkbuf_16``
+     - 5 to 12 leaf drivers
+   * - leaf buffers
+     - 15
+     - ``clkbuf_16``
+     - 2 to 14 ungated registers (one of them a lock-up latch)
+   * - clock gates
+     - 79
+     - ``sdlclkp_4``
+     - 4 to 9 gated registers each. 16 are the design's gates and 63 are copies of them
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In run ``ct15`` two delay cells sit ahead of the ``clk_bp`` test mux and none ahead of the ``clk_host`` test mux, because the tree stage, on placement parasitics, already put the ``clk_host`` registers later than the core registers (4.528 ns against 4.165 ns at ss). Functional clocks do not pass these cells.
+The counts and fan-outs were read from the final netlist of the release run and the wire lengths from its routed layout. The root and top-level wires of the core tree run on met3 and met4 and keep twice the minimum spacing. The levels below also use met1 and met2 near their sinks, and 93 of the core tree's 215 mm of wire lie on those two layers. The clk_host tree's wires keep the default spacing.
+
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In the release run one delay cell sits ahead of the ``clk_host`` test mux and four ahead of the ``clk_bp`` test mux, all ``clkbuf_2``. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 4.005 ns (``clk_host``) and 4.042 ns (``clk_bp``) against the core registers' 4.040 ns. Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
 
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
-.. figure-from: ct15
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, run ct15
+.. figure-from: main
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -224,46 +275,50 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - judged
    * - core_clk
      - ``clk_e1``, func_e1
-     - 20,805
-     - 3.545, 1.367 (3.723, 1.436)
-     - 1.952, 0.717 (2.049, 0.753)
-     - 1.275, 0.438 (1.338, 0.459)
+     - 20,797
+     - 3.606, 1.264 (3.786, 1.327)
+     - 1.971, 0.688 (2.070, 0.722)
+     - 1.288, 0.430 (1.352, 0.451)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
-     - 20,805
-     - 3.577, 1.367 (3.755, 1.436)
-     - 1.969, 0.717 (2.067, 0.753)
-     - 1.287, 0.438 (1.351, 0.459)
+     - 20,797
+     - 3.870, 1.264 (4.064, 1.327)
+     - 2.118, 0.688 (2.224, 0.722)
+     - 1.386, 0.430 (1.455, 0.451)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
-     - 655
-     - 3.357, 1.314 (3.525, 1.380)
-     - 1.856, 0.729 (1.949, 0.765)
-     - 1.242, 0.493 (1.304, 0.518)
+     - 718
+     - 2.287, 0.728 (2.402, 0.764)
+     - 1.255, 0.397 (1.318, 0.417)
+     - 0.830, 0.253 (0.871, 0.266)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 2.159, 0.081 (2.267, 0.086)
-     - 1.214, 0.054 (1.275, 0.057)
-     - 0.808, 0.040 (0.848, 0.042)
+     - 2.051, 0.072 (2.154, 0.076)
+     - 1.141, 0.045 (1.198, 0.047)
+     - 0.761, 0.033 (0.799, 0.035)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
-     - 21,751
-     - 4.813, 1.436 (5.054, 1.507)
-     - 2.670, 0.751 (2.804, 0.788)
-     - 1.786, 0.493 (1.876, 0.518)
+     - 21,806
+     - 4.616, 1.264 (4.847, 1.327)
+     - 2.540, 0.688 (2.667, 0.722)
+     - 1.666, 0.430 (1.749, 0.451)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. In run ``ct15`` core_clk insertion meets the specification's 3.8 ns at every corner, the largest being 3.577 ns at ss in func_t1. Its skew misses the 0.6 ns at ss (1.367 ns) and at tt (0.717 ns) in both rate modes, so the check fails and the block is not signed off. At ff both insertion and skew pass. The earliest core_clk sink at every corner is a clock gate's own clock pin, whose registers are sinks one gate delay later (the design review, CR-3). clk_bp passes at every corner. The clock-slew check passes in every mode and corner, and its worst pin is the input of a top-level buffer of the core tree, at the end of a root wire, with 1.219 ns at ss against the constraints' 1.5 ns. The early arrivals that hold at the top would use are not measured.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. In the release run the check fails. core_clk skew misses the 0.6 ns at ss (1.264 ns) and at tt (0.688 ns) in both rate modes, and core_clk insertion misses the specification's 3.8 ns in func_t1 at ss (3.870 ns), while it meets it in func_e1 (3.606 ns). At ff both insertion and skew pass. The earliest core_clk sink at every corner is a clock gate's own clock pin, whose registers are sinks one gate delay later (the design review, CR-3), and the same holds for clk_host. clk_bp passes at every corner.
+
+The two rate modes differ at the clock ports. In the final netlist the tree builder split the ``clk_t1`` port net, and ``clk_t1`` reaches its gate in the mux through a second buffer (``clkbuf_8``, shared with the ``clk_t1`` synchronizer), where ``clk_e1`` passes only its port buffer. Every core_clk sink is therefore about 0.26 ns later in func_t1 than in func_e1 at ss.
+
+The project's clock-slew check passes in every mode and corner. Its worst pin is the input of a top-level buffer of the core tree, at the end of a root wire, with 0.956 ns at ss against the constraints' 1.5 ns. The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt, and fails on it in every mode with 8 of 19,277 pins over. The worst is 151.7 ps at ``u_rx_link.u_ack_table.g_row[6].row[14]``, a register behind a copy of a clock gate. The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
@@ -274,8 +329,8 @@ With the cells taken as having no delay, no high or low phase at the mux output 
 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 
-.. figure-from: ct15
-.. list-table:: Rate switches on the routed netlist of run ct15
+.. figure-from: main
+.. list-table:: Rate switches on the routed netlist of the release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 50 50
 
@@ -292,7 +347,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
    * - scoreboard errors
      - 0
    * - worst pulse-width slack, sign-off, ss_100C_1v60
-     - +4.965 ns, at an SRAM clock pin (func_e1)
+     - +4.885 ns, at an SRAM clock pin (func_e1)
 
 Resets
 ------
@@ -370,8 +425,8 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
-.. figure-from: ct15
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of run ct15
+.. figure-from: main
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -383,44 +438,44 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.008
-     - 1.671
-     - 1.114
-     - 45, 0.568
+     - 3.142
+     - 1.719
+     - 1.140
+     - 45, 0.457
    * - ``clk_t1``
      - func_t1
-     - 3.040
-     - 1.689
-     - 1.126
-     - 45, 0.568
+     - 3.405
+     - 1.866
+     - 1.238
+     - 45, 0.457
    * - ``clk_host``
      - func_e1 and func_t1
-     - 3.064
-     - 1.693
-     - 1.131
-     - 612, 0.994
+     - 2.034
+     - 1.101
+     - 0.732
+     - 612, 0.252
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 2.148
-     - 1.206
-     - 0.802
-     - 288, 0.012
+     - 2.035
+     - 1.132
+     - 0.756
+     - 288, 0.015
    * - ``scan_clk``
      - scan_shift
-     - 4.209
-     - 2.356
-     - 1.579
-     - 10,032, 0.683
+     - 4.142
+     - 2.281
+     - 1.513
+     - 10,033, 0.484
 
-The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in run ``ct15`` its clock check fails on that rule. At ss 84 of the 612 ``clk_host`` port registers lie further from the mean, the furthest (a bit of the host-in FIFO's write level) 0.994 ns early, and at tt 84 lie further by up to 0.550 ns. One highway register of 45 (``u_rx_hdlc.r0_data[6]``) lies 0.568 ns before the mean of ``clk_e1`` or ``clk_t1`` at ss. At ff every port register is within the limit. The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes. Both misses lie in parts of the trees that the flow has changed since run ``ct15`` (see Clock mux and trees, and the run record of the core clock tree).
+The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in the release run every port register meets that rule at every corner. The furthest at ss are a highway register (``u_tx_proc.t1_valid``), 0.457 ns before the mean of ``clk_e1`` or ``clk_t1``, and a host-out register (``m_axis_tid[6]``), 0.252 ns after the mean of ``clk_host``. The ``clk_t1`` means lie about 0.26 ns after the ``clk_e1`` means for the reason given in Insertion and skew. The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
 
-No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, most of which are driven by ``clkbuf_1``, at or below it.
+No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, half of which are driven by ``clkbuf_1``, at or below it.
 
-.. figure-from: ct15
-.. list-table:: Behind the pins, final netlist of run ct15
+.. figure-from: main
+.. list-table:: Behind the pins, final netlist of the release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -429,19 +484,19 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - buffers and inverters of drive 1 to 4, and one delay cell
+     - buffers of drive 1 to 4, and one inverter
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - one level of logic into the read port (address and chip select) of the three transmit context macros and into the T1 register, so these paths end at an SRAM
-     - ``buf_4``
+     - ``buf_4``, and ``buf_6`` on one
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
      - ``buf_4``
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - delay cells on 20 bits, ``buf_4`` on 12
+     - ``clkbuf_1`` on 21 bits, delay cells on 8, ``buf_2`` on 3
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
-     - a delay cell
+     - ``clkbuf_1``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
      - ``buf_4``
@@ -456,10 +511,10 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_2``
    * - ``m_axis_*`` outputs
      - the host-out register
-     - ``clkbuf_1`` on 35 of 48, ``buf_4`` on 12, ``buf_2`` on 1
+     - ``clkbuf_1`` on 24 of 48, ``buf_4`` on 24
    * - ``bp_w_in``, ``bp_e_in``
      - flip-flops (see Backplane bus)
-     - ``buf_4`` on 140 of 144, ``clkbuf_4`` on 4
+     - ``buf_4``
    * - ``bp_e_out``, ``bp_w_out``
      - flip-flops
      - ``buf_4``
@@ -468,16 +523,16 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``rst_core_n``, ``rst_host_n``, ``rst_bp_n``
      - the reset synchronizers, and the asynchronous clears through the test-mode selection
-     - ``buf_12``, ``clkbuf_8``, ``buf_6``
+     - ``buf_4``, ``clkbuf_4``, ``clkbuf_1``
    * - ``scan_in``
      - the scan data input of each chain's first flip-flop
-     - buffers of drive 2 to 16 and one inverter
+     - buffers of drive 1 to 8 and one inverter
    * - ``scan_en``
      - the scan enables of every flip-flop and clock gate
-     - ``buf_4``
+     - ``clkbuf_1``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - ``buf_4`` and ``clkbuf_16``
+     - ``buf_4`` and ``inv_12``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -490,8 +545,8 @@ Port slack
 
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
-.. figure-from: ct15
-.. list-table:: Worst port slack in ns, sign-off timing of run ct15
+.. figure-from: main
+.. list-table:: Worst port slack in ns, sign-off timing of the release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -500,36 +555,36 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +1.578 (func_e1), +2.322 (func_t1)
-     - +0.204 (ff, func_t1)
+     - +1.336 (func_e1), +2.055 (func_t1)
+     - +0.217 (ff, func_t1)
      - setup ends at an SRAM address pin (estimate)
    * - highway outputs
-     - +3.632 (func_e1), +4.378 (func_t1)
-     - +0.405 (ff)
+     - +4.363 (func_e1), +5.109 (func_t1)
+     - +0.278 (ff)
      -
    * - host inputs
-     - +2.933
-     - +0.371 (ff)
+     - +4.043
+     - +0.166 (ff)
      - ``s_axis_tvalid`` to the FIFO level
    * - host outputs
-     - +4.801
-     - +0.264 (ff)
+     - +4.408
+     - +0.370 (ff)
      - setup from the FIFO level to ``s_axis_tready``
    * - bus inputs
-     - +3.375
-     - +0.274 (ff)
+     - +3.277
+     - +0.269 (ff)
      -
    * - bus outputs
-     - +3.307
-     - +0.469 (ff)
+     - +3.301
+     - +0.480 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.888
-     - +0.293 (ff)
+     - +25.829
+     - +0.156 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.622
-     - +0.473 (ff)
+     - +24.601
+     - +0.394 (ff)
      -
 
 Backplane bus
@@ -539,8 +594,8 @@ Backplane bus
 
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
-.. figure-from: ct15
-.. list-table:: Bus feed-through, run ct15
+.. figure-from: main
+.. list-table:: Bus feed-through, release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 40 60
 
@@ -549,19 +604,19 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bus pins, west and east edges
      - 146 (with ``clk_bp`` and ``rst_bp_n``) and 144, on met3 at a 1.36 um pitch
    * - bits leaving at the height where they entered
-     - 4 of 72 eastward, 5 of 72 westward
+     - 2 of 72 eastward, 2 of 72 westward
    * - bus registers, all four stages
-     - 288, placed mid-block between x 1,295 and 1,630 um and y 419 and 579 um
+     - 288, placed mid-block between x 1,253 and 1,420 um and y 316 and 492 um
    * - wiring from each pin to its register, eastward
-     - 1.33 to 1.67 mm in (``bp_w_in``), 1.59 to 1.94 mm out (``bp_e_out``)
+     - 1.30 to 1.42 mm in (``bp_w_in``), 1.85 to 2.02 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.61 to 2.01 mm in (``bp_e_in``), 1.35 to 1.70 mm out (``bp_w_out``)
+     - 1.85 to 2.06 mm in (``bp_e_in``), 1.30 to 1.42 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 275.1 mm on met3, 168.2 mm on met1, 16.2 mm on met2, 4.5 mm on met4
+     - 285.6 mm on met3, 164.5 mm on met1, 15.1 mm on met2, 4.3 mm on met4
    * - tracks with runs over 100 um
-     - 144 on met3 between y 389.98 and 605.54 um, 174 on met1 between y 414.29 and 597.89 um
+     - 169 on met3 between y 301.08 and 504.64 um, 147 on met1 between y 308.89 and 495.55 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 2.159 ns, skew 0.081 ns (see Clocks)
+     - 2.051 ns, skew 0.072 ns (see Clocks)
 
 Scan
 ----
@@ -570,8 +625,8 @@ Scan
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
-.. figure-from: ct15
-.. list-table:: Scan, run ct15
+.. figure-from: main
+.. list-table:: Scan, release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 40 60
 
@@ -584,26 +639,26 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - shift simulation of the routed netlist
      - every chain's length and at least 2,199 bits of each in order, ``scan_out`` 0 for 200 cycles after ``test_mode`` falls
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.083 ns at ss (recovery of ``rst_core_n`` at a select synchronizer), +0.103 ns at ff
+     - +4.555 ns at ss (setup of ``rate_sel`` at a select synchronizer), +0.101 ns at ff
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.813 ns and 1.436 ns (see Clocks)
+     - 4.616 ns and 1.264 ns (see Clocks)
 
 Keep-outs, layers and antennas
 ------------------------------
 
-Signals and clocks inside the block use met1 to met4, clocks on met3 and met4, and the pins are on met2 and met3. met5 carries only the supply straps. The top must not place cells inside the outline or route on met1 to met4 over it. The SRAM halo of 2 um and the soft placement blockages over the gaps between side-by-side SRAMs are internal to the block. The block's flow asks for no halo around the outline, since its cells keep to the core.
+Signals and clocks inside the block use met1 to met4, the upper levels of the clock trees mainly met3 and met4, and the pins are on met2 and met3. met5 carries only the supply straps. The top must not place cells inside the outline or route on met1 to met4 over it. The SRAM halo of 2 um and the soft placement blockages over the gaps between side-by-side SRAMs are internal to the block. The block's flow asks for no halo around the outline, since its cells keep to the core.
 
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
-.. figure-from: ct15
-.. list-table:: Layers and antennas, run ct15
+.. figure-from: main
+.. list-table:: Layers and antennas, release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,800.1 mm, met2 2,000.0 mm, met3 1,657.3 mm, met4 977.7 mm, met5 0
+     - met1 1,807.3 mm, met2 1,984.1 mm, met3 1,731.5 mm, met4 1,029.7 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the last repair round
@@ -611,11 +666,11 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - nets over an antenna rule, the layout flow's check after the last repair round
      - 0
    * - diodes in the block
-     - 123
+     - 156
    * - input pins whose nets carry a diode
-     - ``hwy_rx_chan[0]`` to ``[6]``, ``scan_in[7]``
+     - ``hwy_rx_chan[1]``, ``[2]`` and ``[5]``, ``scan_in[6]``, ``scan_clk``
 
-The sign-off's own routing and antenna checks have not been run on this layout. The lengths above were summed from the routed layout of run ``ct15``, and the violation counts are those of the layout flow's router and antenna check after its last repair round.
+The sign-off's own routing and antenna checks pass on this layout. The lengths above were summed from the routed layout of the release run, and the violation counts are those of the layout flow's router and antenna check after its last repair round.
 
 Views
 -----
@@ -652,7 +707,27 @@ The pin positions of the views are those of the Tulcan-SLC pin order of the same
 
 .. tolerance: 20 ps optimistic, 100 ps pessimistic
 
-A model may ask at most 20 ps less and at most 100 ps more than flat timing of the routed block at the same mode and corner. A model that asks less would hide a miss at the top, and one that asks more only costs the top margin. For the early clock-to-output, asking more means an earlier value. Arcs count from the block's clock ports, with no clock uncertainty. Setup and hold arcs include the block's OCV derate, and clock-to-output arcs carry none, so the top applies its own 5% to them as it does to any cell. The views of run ``ct15`` have not been written or checked yet. The first comparison, on the views of run ``fp9``, is given in the timing-side layout checks (Hand-off views).
+A model may ask at most 20 ps less and at most 100 ps more than flat timing of the routed block at the same mode and corner. A model that asks less would hide a miss at the top, and one that asks more only costs the top margin. For the early clock-to-output, asking more means an earlier value. Arcs count from the block's clock ports, with no clock uncertainty. Setup and hold arcs include the block's OCV derate, and clock-to-output arcs carry none, so the top applies its own 5% to them as it does to any cell.
+
+The views of the release run were written from its routed layout, and their manifest names commit 2ffc113 and a clean tree. Their check finds no fault in the 448 pins. Of the 5,052 arcs of the six models, one is over the tolerance, so the check fails. It is the hold arc of ``hwy_rx_chan[0]`` in the scan_shift model at ss_100C_1v60, which asks 2.506 ns where flat timing gives 2.526 ns, 20.1 ps less. Every other arc lies within 20 ps of flat timing, and those of the func_e1 and func_t1 models within 6.7 ps.
+
+.. figure-from: main
+.. list-table:: Check of the hand-off views, release run (run main, commit 2ffc113)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - models
+     - arcs over the tolerance
+     - largest difference from flat timing
+   * - func_e1, ss_100C_1v60 and ff_n40C_1v95
+     - 0
+     - 6.7 ps
+   * - func_t1, ss_100C_1v60 and ff_n40C_1v95
+     - 0
+     - 6.7 ps
+   * - scan_shift, ss_100C_1v60 and ff_n40C_1v95
+     - 1
+     - 20.1 ps (optimistic)
 
 Estimates
 ---------
@@ -668,10 +743,10 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the final netlist of run ``ct15`` 453 of the 499 inputs are driven by a ``buf_4``, 45 are tied off, and one (``addr1[2]`` of ``u_store0``) is driven by an ``inv_2`` that repair inserted. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the final netlist of the release run 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
-.. figure-from: ct15
-.. list-table:: Slew at the SRAM inputs, run ct15
+.. figure-from: main
+.. list-table:: Slew at the SRAM inputs, release run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -681,16 +756,16 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.109 ns
-     - ``u_store1.u_sram/din0[4]``
+     - 0.107 ns
+     - ``u_store1.u_sram/din0[26]``
    * - tt_025C_1v80
      - 499
-     - 0.067 ns
-     - ``u_store1.u_sram/din0[4]``
+     - 0.066 ns
+     - ``u_store1.u_sram/din0[26]``
    * - ff_n40C_1v95
      - 499
      - 0.048 ns
-     - ``u_store1.u_sram/din0[4]``
+     - ``u_store1.u_sram/din0[26]``
 
 No pin is over the limit, and the three modes give the same figures.
 
@@ -704,5 +779,5 @@ Not measured
 * Coupling from top-level met5 wires to the block's met4 wiring.
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
-* The power, static drop, routing, antenna, DRC and LVS checks of the sign-off on the layout of run ``ct15``, and the hand-off views of that run.
+* Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
 * Each reset alone on the netlist. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``), and every seed of the regression lists passes. Over seeds 1 to 64 of every run only ``resets`` with seed 50 fails, which is a deviation of the design. ``TX_STATUS`` counts a new I frame from the flag that starts it, one flag before its first octet, whereas the interface counts a unit from its first octet. The fix needs another context bit, so the case stays open and is listed with the sign-off's pending items (the verification plan, Seed sweep).

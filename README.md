@@ -44,7 +44,7 @@ Closed since the first full pass: core_clk insertion is defined as the plan says
 
 Open (each in `signoff/pending` with its figure):
 - `clocks`: clock-pin slew 151.7 ps against 150 ps at typical on 8 register pins behind clock gates of up to 0.04 pF.
-- core_clk skew at ss (1.264 ns) and tt (0.688 ns) against 0.6 ns, and insertion at ss in func_t1 (3.870 ns against 3.8 ns): a clock gate's own pin is a sink one gate delay (0.45 to 0.6 ns at ss) ahead of its registers, and the clk_t1 port's buffer and net add 0.26 ns over clk_e1's. The attempts and what limits them are in the [record of the core clock tree](runs/clock_tree.rst).
+- core_clk skew at ss (1.264 ns) and tt (0.688 ns) against 0.6 ns, and insertion at ss in func_t1 (3.870 ns against 3.8 ns): a clock gate's own pin is a sink one gate delay (0.45 to 0.6 ns at ss) ahead of its registers, and the tree builder put two buffers on the clk_t1 port's net where clk_e1 has one, which makes func_t1 0.26 ns later than func_e1. The attempts and what limits them are in the [record of the core clock tree](runs/clock_tree.rst).
 - One hand-off model arc (hold of `hwy_rx_chan[0]` in scan_shift at ss) is 20.1 ps optimistic against the 20 ps allowed.
 - The bench's `resets` seed 50: `TX_STATUS` counts a new I frame from its opening flag, one flag before the interface's count; not fixed.
 - Not measured: the duty cycle of core_clk at the mux output at the corners (the netlist simulations run without delays), and capture mode, which is not timed.
