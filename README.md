@@ -20,7 +20,7 @@ The figures come from the release run: the layout of commit 2ffc113, built as ru
 | transmit latency | within 7 cycles | 6 cycles, asserted on every request | met |
 | testbench | every run passes | 12 of 12 runs; 59 of 59 regression cases (`make regress`); seeds 1 to 64 of every run pass but `resets` seed 50 | one design deviation open |
 | coverage | 90% of lines and branches | lines 98.5%, branches 98.1% | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 15 of 20 (14 of 20 in CI's draw) | met, at the bar |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 15 of 20 (release run, and CI at 5ed97b9; CI at 3a36022 drew 14 of 20) | met, at the bar |
 | equivalence, gate simulation | proved, every run passes | `equiv` and `gatesim` (24 of 24) pass | met |
 | cells | about 34,000 planned | 66,103 synthesized, 81,580 placed with tree, repair, scan and drivers | planned size corrected, see the plan, Sizes |
 | outline | 3:2, 45% utilization, die at most 6,754,905 um2 | die 3,178.36 x 2,125.28 um (6,754,905 um2), 45.4% | met; frozen |
