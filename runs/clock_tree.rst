@@ -124,6 +124,8 @@ The tree stage takes about a minute, so structures were first judged there, on p
      - root buffers sized to their wires (the weakest of ``clkbuf_2`` to ``clkbuf_16`` that reaches no later than the slowest root branch); the idle source gate disabled whole in the constraints
      - 3.606 / 3.870 ns at ss, 1.971 / 2.118 at tt, 1.288 / 1.386 at ff; skew 1.264, 0.688 and 0.430 ns. Port skew passes everywhere (0.484 ns worst); clock-pin slew at tt 151.7 ps on 8 pins against 150 ps. Insertion in func_t1 rose 0.29 ns over ct15 while func_e1 rose 0.06 ns: in this layout the tree builder put two buffers on the clk_t1 port's net (a ``clkbuf_16`` and a ``clkbuf_8``, 0.41 ns) where clk_e1 has one (0.21 ns), so every core_clk sink is reached 0.26 ns later in func_t1
 
+Hold buffers in the final layout (cells named by hold repair, all rounds): fp9 1,708; ct1 1,850; ct3 1,573; ct10 2,677; ct12 1,129; ct13 1,097; ct14 1,164; ct15 1,197; ct16 1,045; the release 951. The scan_clk delay cells of ct12 on took the hold padding of shift paths between the trees and of the outputs in scan_shift.
+
 The tree of the release, its upper levels over a density map of its sinks (``make flow-tree-picture``):
 
 .. image:: ../doc/images/core_tree.svg
