@@ -21,7 +21,7 @@ What ran
    * - ``signoff run signoff/tulcan_slc.toml --release -D run=main``
      - SIGNOFF FAIL, 28 checks passed; failed: clocks, record (below)
    * - ``signoff run signoff/tulcan_slc.toml -D run=main --record``
-     - in place of the killed part of ``make signoff``, on the same layout; it writes ``runs/signoff.csv``
+     - in place of the killed part of ``make signoff``, on the same layout and the same configuration (the checkout then at 5ed97b9): SIGNOFF FAIL, 28 checks passed, failed: clocks (the same three slew items); it wrote the 15 figures of ``runs/signoff.csv``
    * - ``make handoff``
      - 14 views and the MANIFEST (commit 2ffc113, tree clean)
    * - ``make check-handoff``
@@ -73,7 +73,7 @@ Open, with the report lines
 ---------------------------
 
 * ``clocks``: ``fail slew/func_e1/tt_025C_1v80: 151.7 ps (at most 150), u_rx_link.u_ack_table.g_row[6].row[14]$_DFF_PP0_/CLK; 8 of 19277 pins over``, the same in func_t1 and scan_shift.
-* ``record``: ``fail power_mw: 142.86, recorded as 132.49``, ``excepted_endpoints: 976, recorded as 1004``, ``timed_endpoints: 1.5344e+05, recorded as 1.4984e+05``: the record was that of run fp9; the ``--record`` run of this layout writes it again.
+* ``record``: ``fail power_mw: 142.86, recorded as 132.49``, ``excepted_endpoints: 976, recorded as 1004``, ``timed_endpoints: 1.5344e+05, recorded as 1.4984e+05``: the record was that of run fp9; the ``--record`` run of this layout wrote it again, and ``runs/signoff.csv`` now holds the release's figures.
 * The project's clock-tree check: ``clock tree FAIL: core_clk insertion 3.870 ns (func_t1 ss_100C_1v60, limit 3.8) skew 1.264 ns (func_e1 ss_100C_1v60, limit 0.6)``.
 * ``check-handoff``: ``scan_shift slow hwy_rx_chan[0] hold: model 2.506 ns, flat 2.526 ns, -20 ps``, 0.1 ps past the 20 ps that a model may ask less than flat timing.
 * The bench's resets run with seed 50 (the verification plan).

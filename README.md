@@ -34,7 +34,7 @@ The figures come from the release run: the layout of commit 2ffc113, built as ru
 | four-state and scan-shift simulations | no unknown control output; shift through every chain | 0 of 170 bits unknown; 8 chains of 2,408 to 2,409 | met |
 | DRC and LVS | clean | 0 (density not checked, SRAMs as black boxes); LVS passes | met |
 | hand-off views | every view, checked | 14 views; pins and manifest agree; 1 of 5,052 model arcs 0.1 ps past its tolerance | open by 0.1 ps |
-| sign-off | SIGNOFF PASS and the project's checks pass | SIGNOFF FAIL (`clocks`; `record`, since rewritten); the clock-tree check fails | not signed off |
+| sign-off | SIGNOFF PASS and the project's checks pass | SIGNOFF FAIL on `clocks` alone in the `--record` run (28 checks pass; `runs/signoff.csv` recorded from it); the clock-tree check fails | not signed off |
 
 ## State
 
@@ -48,7 +48,7 @@ Open (each in `signoff/pending` with its figure):
 - One hand-off model arc (hold of `hwy_rx_chan[0]` in scan_shift at ss) is 20.1 ps optimistic against the 20 ps allowed.
 - The bench's `resets` seed 50: `TX_STATUS` counts a new I frame from its opening flag, one flag before the interface's count; not fixed.
 - Not measured: the duty cycle of core_clk at the mux output at the corners (the netlist simulations run without delays), and capture mode, which is not timed.
-- `make signoff` as one target did not finish its sign-off part on the release: the machine's memory handler killed it while a second whole sign-off and CI ran beside it. The same layout was signed off by `signoff run --release` and again with `--record`, and the project's checks ran as part of `make signoff`.
+- `make signoff` as one target did not finish its sign-off part on the release: the machine's memory handler killed it while a second whole sign-off and CI ran beside it. The same layout was signed off by `signoff run --release` (failed: clocks, and record against the figures of run fp9) and again with `--record` (failed: clocks), and the project's checks ran as part of `make signoff`.
 
 ## Release 1.0
 
