@@ -129,7 +129,6 @@ proc tree_resize {inst_name master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# dump, plan, apply; the tree's cells and nets are then left alone by repair
 # dump, plan, apply, for the tree below a mux output; NAME prefixes its files, cells and nets
 proc build_planned_tree {driver name options} {
     set sinks $::run/${name}_sinks.tsv
@@ -143,28 +142,6 @@ proc build_planned_tree {driver name options} {
         --sinks $sinks --root-net $root --prefix ${name}_ --plan $plan --report $::reports/${name}_plan.txt \
         {*}$options >@ stdout 2>@ stderr
     source $plan
-}
-
-# the sinks below a tree buffer: register, SRAM and clock-gate clock pins, and the registers behind a gate
-proc tree_sinks_below {inst} {
-    set sinks {}
-    set nets [list [get_nets -of_objects [get_pins $inst/X]]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            if {[string match core_tree_* $name] && [get_property $pin lib_pin_name] eq "A"} {
-                lappend nets [get_nets -of_objects [get_pins $name/X]]
-            } elseif {[string match $::core_tree_gate_cells [get_property $cell ref_name]]} {
-                lappend sinks $pin
-                lappend nets [get_nets -of_objects [get_pins $name/GCLK]]
-            } else {
-                lappend sinks $pin
-            }
-        }
-    }
-    return $sinks
 }
 
 # register clock pins below a pin of a clock network, through buffers, inverters and clock gates
@@ -214,10 +191,7 @@ proc mean_late_arrival {pins clock} {
 # on scan_clk ahead of those two muxes bring their registers to the core registers' mean arrival
 proc balance_scan_branches {cells tolerance} {
     set report {}
-    set core {}
-    foreach root [get_cells core_tree_root_*] { lappend core {*}[tree_sinks_below [get_full_name $root]] }
-    set core [lsearch -all -inline -not -regexp [lmap pin $core { expr {[get_property $pin is_register_clock] ? $pin : ""} }] {^$}]
-    set target [mean_late_arrival $core scan_clk]
+    set target [mean_late_arrival [clock_sinks_from $::core_tree_mux] scan_clk]
     foreach mux $::scan_balanced_muxes {
         set cell [get_full_name [get_cells -of_objects [get_pins $mux]]]
         # the test mux takes scan_clk on A1

@@ -185,7 +185,7 @@ def main():
     macros = sorted(macros)
     core = arguments.core
 
-    def load(node, master=None):
+    def load(node):
         return (wire_length(node.x, node.y, node.children) * WIRE_CAP
                 + sum(child.cap for child in node.children))
 
