@@ -214,13 +214,15 @@ Core clock tree
 
 *Why the first tree missed.* In run ``fp9`` insertion was 6.07 ns at ss without derate (6.38 ns with it) and 2.15 ns at ff. About 1.4 ns passed before the tree's root (a port buffer, a latch clock gate, an inverter, a ``nand2_4`` and a ``mux2_8`` driving 0.16 pF), and the builder's tree below it took eleven buffer levels of 0.28 to 0.56 ns, several with a fan-out of one or two, to reach 18,360 sinks, because it balanced 1,298 clock gates against ungated registers by adding levels. Measured the way above, its skew is 1.48 ns at ss, since the gates' own clock pins arrive a whole level before their registers.
 
-*Structure.* The tree is planned from the sinks' places by a script of the layout flow and built by the flow, not by the tree builder, which builds only the clk_bp and scan_clk trees and the buffers at the clock ports. The clk_host tree below its test mux is planned the same way, because the builder does not balance gated branches when it is given a list of nets, and left the host's ungated port registers about 1 ns ahead of the mean at ss. For core_clk:
+*Structure.* The tree is planned from the sinks' places by a script of the layout flow and built by the flow, not by the tree builder, which builds only the clk_bp and scan_clk trees and the buffers at the clk_host, clk_bp and scan_clk ports. The clk_host tree below its test mux is planned the same way, because the builder does not balance gated branches when it is given a list of nets, and left the host's ungated port registers about 1 ns ahead of the mean at ss. For core_clk:
 
+* one ``clkbuf_16`` beside each of the ``clk_e1`` and ``clk_t1`` ports, driving the mux gate, its enable latch and the two synchronizer flops, so that both rate modes reach the mux alike (the builder had put two buffers on clk_t1's net and one on clk_e1's);
 * the clock mux of two NAND levels (Clock mux, in the host chapter), with its synchronizers, beside the clock pins at the north end of the channel;
-* three fan-out buffers beside the mux, and under them one root buffer beside the mux for each top buffer, each driving a single wire to it;
-* two levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children, which gives 38 top buffers;
-* the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.04 pF, with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
-* every buffer above the leaves is a ``clkbuf_16``, except the root buffers: each drives a single wire of 0.4 to 2.7 mm, and one with a short wire is made the weakest of ``clkbuf_2`` to ``clkbuf_16`` that, with its slew into the buffer below, reaches no later than the slowest root branch, so that the branches near the mux are not early. Balancing every level by weakening early buffers was tried, on the planner's estimates and on the timer's, and left insertion and skew worse once the tree was routed (the run record of the core clock tree);
+* up to 14 root buffers under each of five fan-out buffers beside the mux, one root buffer for each top buffer, each driving a single wire to it;
+* two levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children, which gives about 70 top buffers;
+* the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.03 pF, with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
+* every buffer above the leaves is a ``clkbuf_16``, except the root buffers: each drives a single wire of 0.4 to 2.9 mm, and one with a short wire is made the weakest of ``clkbuf_2`` to ``clkbuf_16`` that, with its slew into the buffer below, reaches no later than the slowest root branch;
+* the balance: each buffer of the level just above the leaves takes a chain of up to two delay cells at its input (``clkbuf_1``, ``clkbuf_2``, ``clkbuf_4`` and ``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, 0.25 to 1 ns at ss) and a size (``clkbuf_16`` or ``clkbuf_8``). They are chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss: a gate's clock pin no earlier than the window's start and its registers no later than its end, a leaf buffer's registers and an SRAM pin inside it. The choice is foretold from the slow corner's tables (the delay cells, the buffer on its load and the leaves on the buffer's output slew) and corrected by what was measured for the chain in place. The tree stage makes two rounds on placement parasitics, and two rounds after detailed routing repeat it on the extracted wires, each routed incrementally, because routing moved the arrivals by up to 0.35 ns. The 0.05 ns left of the 0.6 ns limit covers the difference between the flow's extraction and the sign-off extraction. Weakening the early buffers of every level on estimates (runs ct4 and ct10) had not survived routing;
 * in shift, scan_clk reaches the clk_host and clk_bp trees through their test muxes long before it reaches the core registers through the clock mux and the core tree, which made hold repair pad every path between the trees and every output in scan_shift; delay cells on scan_clk ahead of those two muxes bring their registers to within 0.15 ns of the core registers' mean arrival in shift. Functional timing does not pass them.
 
 Clock wires stay on met3 and met4, like the other clock nets, and the nets of the root buffers and the two levels below them keep twice the minimum spacing.
@@ -245,34 +247,34 @@ Clock wires stay on met3 and met4, like the other clock nets, and the nets of th
      - one gate input
    * - combining gate
      - ``nand3_4``
+     - 0.20
+     - five fan-out buffers, under 0.05 pF
+   * - fan-out buffer
+     - ``clkbuf_16``
      - 0.35
-     - the root buffers, under 0.1 pF
+     - up to 14 root buffers, under 0.15 pF
    * - root buffer and its wire to a top buffer
      - ``clkbuf_16``
      - 0.75
-     - up to 0.4 pF
+     - up to 0.75 pF
    * - top level
      - ``clkbuf_16``
-     - 0.55
-     - under 0.25 pF
-   * - second level
+     - 0.80
+     - under 0.25 pF, with up to 0.85 ns of slew at its input
+   * - level above the leaves
      - ``clkbuf_16``
      - 0.50
-     - under 0.25 pF
-   * - tap level
-     - ``clkbuf_16``
-     - 0.45
      - under 0.25 pF
    * - leaf buffer or clock gate
      - ``clkbuf_16``, ``sdlclkp_4``
      - 0.45
-     - under 0.08 pF, under 0.04 pF
+     - under 0.08 pF, under 0.03 pF
    * - total
      -
      - 3.50
      -
 
-The budget leaves 0.3 ns of the 3.8 ns. The skew of 0.6 ns has a floor in this structure: a clock gate's clock pin is a sink and its registers are sinks one gate delay later, and ``sdlclkp_4`` takes 0.42 to 0.6 ns at ss for 0.02 to 0.06 pF, so the spread of arrivals at the leaf level must stay under about 0.15 ns for the skew to pass at ss.
+The budget leaves 0.3 ns of the 3.8 ns. It is the path of the latest branch, which takes no delay cell. The skew of 0.6 ns has a floor in this structure: a clock gate's clock pin is a sink and its registers are sinks one gate delay later. ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss for 0.01 to 0.03 pF, so the registers behind the most loaded gates must arrive within about 0.1 ns of the latest sink, and the balance above holds them there.
 
 .. include:: plan_rx.rst
 

@@ -163,7 +163,7 @@ The worst clock-path slew at tt_025C_1v80 is 0.266 ns, and utilization is 45.61%
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout of ``$(RUN_DIR)`` (``FLOW_RUN`` names the run) into ``build/handoff`` (``HANDOFF_DIR``) for chip integration. The layout is taken as it stands and is never rebuilt by this target, so the views are those of the run that was signed off. The target fails if ``final.gds``, ``final.v``, ``final.def`` or ``15_finish.odb`` is missing, if ``final.def`` differs from the finish stage's DEF, or if the GDS is older than the DEF. Every view is written again on each call. The layout tool sessions use ``FLOW_THREADS`` threads each, and ``make -j 2`` runs two at once.
+``make handoff`` writes the views of the final layout of ``$(RUN_DIR)`` (``FLOW_RUN`` names the run) into ``build/handoff`` (``HANDOFF_DIR``) for chip integration. The layout is taken as it stands and is never rebuilt by this target, so the views are those of the run that was signed off. The target fails if ``final.gds``, ``final.v``, ``final.def`` or ``17_finish.odb`` is missing, if ``final.def`` differs from the finish stage's DEF, or if the GDS is older than the DEF. Every view is written again on each call. The layout tool sessions use ``FLOW_THREADS`` threads each, and ``make -j 2`` runs two at once.
 
 .. list-table::
    :header-rows: 1

@@ -122,6 +122,8 @@ proc tree_move {inst_name x y} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set inst [[ord::get_db_block] findInst $inst_name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    # the gate is a leaf driver of the plan, and repair keeps its size
+    lappend ::planned_tree_cells $inst_name
 }
 
 proc tree_resize {inst_name master} {
@@ -142,6 +144,139 @@ proc build_planned_tree {driver name options} {
         --sinks $sinks --root-net $root --prefix ${name}_ --plan $plan --report $::reports/${name}_plan.txt \
         {*}$options >@ stdout 2>@ stderr
     source $plan
+}
+
+# balance of the planned tree: the buffers of its lowest level above the leaves (PREFIX1_*) take delay
+# cells at their inputs and a size, so that every sink falls in one window at the slow corner
+# (the plan, Clocks and modes, Core clock tree); scripts/clock_tree_balance.py chooses them
+
+# the first pin of a tree buffer's input chain: its first delay cell's input, or its own
+proc tree_entry_pin {parent} {
+    set block [ord::get_db_block]
+    set first [$block findInst ${parent}_pad0]
+    if {$first ne "NULL"} { return ${parent}_pad0/A }
+    return $parent/A
+}
+
+# one line a leaf driver under a balanced buffer: the buffer, its master, the arrival and slew at its
+# chain's input, the leaf driver, its kind, the arrival at its clock input and at one of its sinks
+proc tree_balance_table {prefix clock path} {
+    set block [ord::get_db_block]
+    set file [open $path w]
+    puts $file [join {parent master pads arrival slew leaf leaf_master kind leaf_arrival sink_arrival} \t]
+    foreach parent [lsort -dictionary [lmap inst [$block getInsts] {
+            set name [$inst getName]
+            if {![regexp "^${prefix}\\d+\$" $name]} continue
+            set name }]] {
+        set inst [$block findInst $parent]
+        set entry [tree_entry_pin $parent]
+        set arrival [late_arrival [get_pins $entry] $clock]
+        set slew [get_property [get_pins $entry] slew_max_rise]
+        set pads {}
+        for {set index 0} {[$block findInst ${parent}_pad$index] ne "NULL"} {incr index} {
+            lappend pads [[[$block findInst ${parent}_pad$index] getMaster] getName]
+        }
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set leaf [$iterm getInst]
+            set output [expr {[string match $::core_tree_gate_cells [[$leaf getMaster] getName]] ? "GCLK" : "X"}]
+            set kind [expr {$output eq "GCLK" ? "gate" : "buffer"}]
+            set sink ""
+            foreach load [[[$leaf findITerm $output] getNet] getITerms] {
+                if {[$load isInputSignal]} { set sink "[[$load getInst] getName]/[[$load getMTerm] getName]"; break }
+            }
+            if {$sink eq ""} { error "core tree balance: [$leaf getName] drives no sink" }
+            puts $file [join [list $parent [[$inst getMaster] getName] [join $pads ,] $arrival $slew [$leaf getName] \
+                [[$leaf getMaster] getName] $kind \
+                [late_arrival [get_pins "[$leaf getName]/[[$iterm getMTerm] getName]"] $clock] \
+                [late_arrival [get_pins $sink] $clock]] \t]
+        }
+    }
+    close $file
+}
+
+# a balanced buffer's input chain of delay cells MASTERS and its own size; the chain replaces any before
+proc tree_pad {parent master masters} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inst [$block findInst $parent]
+    set input [$inst findITerm A]
+    # the frozen tree is edited here alone: the buffer and its input net are freed for the edit
+    set entry [[$block findInst [lindex [split [tree_entry_pin $parent] /] 0]] findITerm A]
+    set upper [$entry getNet]
+    $upper setDoNotTouch 0
+    $inst setDoNotTouch 0
+    # the old chain goes, and the buffer takes the chain's input net again
+    set first [$block findInst ${parent}_pad0]
+    if {$first ne "NULL"} {
+        set net [[$first findITerm A] getNet]
+        set pads {}
+        for {set index 0} {[set pad [$block findInst ${parent}_pad$index]] ne "NULL"} {incr index} {
+            $pad setDoNotTouch 0
+            [[$pad findITerm X] getNet] setDoNotTouch 0
+            lappend pads $pad
+        }
+        foreach pad $pads {
+            set inner [[$pad findITerm X] getNet]
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $inner
+        }
+        $input connect $net
+    }
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    set index 0
+    foreach pad_master $masters {
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_master] ${parent}_pad$index]
+        set inner [odb::dbNet_create $block ${parent}_pad${index}_clk]
+        $inner setSigType CLOCK
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $inner
+        $pad setLocation [expr {$x - round(4.0 * ($index + 1) * $dbu)}] $y
+        $pad setPlacementStatus PLACED
+        lappend ::planned_tree_cells ${parent}_pad$index
+        lappend ::planned_tree_nets ${parent}_pad${index}_clk
+        set net $inner
+        incr index
+    }
+    $input disconnect
+    $input connect $net
+    if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
+    $upper setDoNotTouch 1
+    $inst setDoNotTouch 1
+}
+
+# one round of measure, choose and apply on the parasitics that the timer holds; NAME names the round's
+# table, edits and report, and the first round's table is the tree before any chain
+proc balance_round {prefix clock options name parasitics} {
+    set table $::run/$name.tsv
+    # the tree is judged without the derate, which is a margin of the timing checks
+    unset_timing_derate
+    tree_balance_table $prefix $clock $table
+    exec python3 [file join $::core_tree_scripts clock_tree_balance.py] --liberty $::env(SLOW_LIB) \
+        --table $table --first $::run/core_tree_balance_1.tsv --edits $::run/$name.tcl \
+        --report $::reports/$name.txt --parasitics $parasitics {*}$options >@ stdout 2>@ stderr
+    source $::run/$name.tcl
+}
+
+proc balance_report {prefix clock options name parasitics} {
+    unset_timing_derate
+    tree_balance_table $prefix $clock $::run/$name.tsv
+    exec python3 [file join $::core_tree_scripts clock_tree_balance.py] --liberty $::env(SLOW_LIB) \
+        --table $::run/$name.tsv --first $::run/core_tree_balance_1.tsv \
+        --report $::reports/$name.txt --parasitics $parasitics --measure-only {*}$options >@ stdout 2>@ stderr
+}
+
+# rounds at placement parasitics, in the clock tree stage
+proc balance_planned_tree {prefix clock options rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        balance_round $prefix $clock $options core_tree_balance_$round "placement parasitics"
+        set_placement_padding -masters $::padded_cells -left 1 -right 1
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    balance_report $prefix $clock $options core_tree_balance_placed "placement parasitics"
 }
 
 # register clock pins below a pin of a clock network, through buffers, inverters and clock gates

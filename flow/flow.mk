@@ -120,7 +120,7 @@ $(eval $(call content_stamp,7_place_detail,$(RUN_DIR)/6_scan_stitch.odb flow/pla
 $(RUN_DIR)/7_place_detail.odb $(RUN_DIR)/7_place_detail.def $(RUN_DIR)/7_place_detail.v &: $(RUN_DIR)/stamps/7_place_detail.sha
 	$(call stage,7_place_detail,$(FLOW_ENV) $(LAYOUT) flow/place_detail.tcl)
 
-$(eval $(call content_stamp,8_cts,$(RUN_DIR)/7_place_detail.odb flow/cts.tcl flow/core_tree.tcl scripts/clock_tree_plan.py $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,8_cts,$(RUN_DIR)/7_place_detail.odb flow/cts.tcl flow/core_tree.tcl scripts/clock_tree_plan.py scripts/clock_tree_balance.py $(FLOW_SCRIPTS)))
 $(RUN_DIR)/8_cts.odb $(RUN_DIR)/8_cts.def &: $(RUN_DIR)/stamps/8_cts.sha
 	$(call stage,8_cts,$(FLOW_ENV) $(LAYOUT) flow/cts.tcl)
 
@@ -132,28 +132,39 @@ $(eval $(call content_stamp,10_route_detail,$(RUN_DIR)/9_route_global.odb $(RUN_
 $(RUN_DIR)/10_route_detail.odb: $(RUN_DIR)/stamps/10_route_detail.sha
 	$(call stage,10_route_detail,$(FLOW_ENV) $(LAYOUT) flow/route_detail.tcl)
 
+# the core tree balanced again on extracted wires in two rounds, the second on the first's routing,
+# their changes routed incrementally
+TREE_ECO_INPUTS = $(RUN_DIR)/core_tree_balance_1.tsv flow/eco_tree.tcl flow/core_tree.tcl scripts/clock_tree_balance.py $(FLOW_SCRIPTS)
+$(eval $(call content_stamp,11_eco_tree,$(RUN_DIR)/10_route_detail.odb $(TREE_ECO_INPUTS)))
+$(RUN_DIR)/11_eco_tree.odb: $(RUN_DIR)/stamps/11_eco_tree.sha
+	$(call stage,11_eco_tree,$(FLOW_ENV) ECO_FROM=10_route_detail ECO_STAGE=11_eco_tree $(LAYOUT) flow/eco_tree.tcl)
+
+$(eval $(call content_stamp,12_eco_tree,$(RUN_DIR)/11_eco_tree.odb $(TREE_ECO_INPUTS)))
+$(RUN_DIR)/12_eco_tree.odb: $(RUN_DIR)/stamps/12_eco_tree.sha
+	$(call stage,12_eco_tree,$(FLOW_ENV) ECO_FROM=11_eco_tree ECO_STAGE=12_eco_tree $(LAYOUT) flow/eco_tree.tcl)
+
 # repairs on extracted wires, one round a sign-off mode, each routed incrementally
-$(eval $(call content_stamp,11_eco_func_e1,$(RUN_DIR)/10_route_detail.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
-$(RUN_DIR)/11_eco_func_e1.odb: $(RUN_DIR)/stamps/11_eco_func_e1.sha
-	$(call stage,11_eco_func_e1,$(FLOW_ENV) ECO_MODE=func_e1 ECO_FROM=10_route_detail ECO_STAGE=11_eco_func_e1 $(LAYOUT) flow/eco.tcl)
+$(eval $(call content_stamp,13_eco_func_e1,$(RUN_DIR)/12_eco_tree.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/13_eco_func_e1.odb: $(RUN_DIR)/stamps/13_eco_func_e1.sha
+	$(call stage,13_eco_func_e1,$(FLOW_ENV) ECO_MODE=func_e1 ECO_FROM=12_eco_tree ECO_STAGE=13_eco_func_e1 $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,12_eco_func_t1,$(RUN_DIR)/11_eco_func_e1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
-$(RUN_DIR)/12_eco_func_t1.odb: $(RUN_DIR)/stamps/12_eco_func_t1.sha
-	$(call stage,12_eco_func_t1,$(FLOW_ENV) ECO_MODE=func_t1 ECO_FROM=11_eco_func_e1 ECO_STAGE=12_eco_func_t1 $(LAYOUT) flow/eco.tcl)
+$(eval $(call content_stamp,14_eco_func_t1,$(RUN_DIR)/13_eco_func_e1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/14_eco_func_t1.odb: $(RUN_DIR)/stamps/14_eco_func_t1.sha
+	$(call stage,14_eco_func_t1,$(FLOW_ENV) ECO_MODE=func_t1 ECO_FROM=13_eco_func_e1 ECO_STAGE=14_eco_func_t1 $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,13_eco_scan_shift,$(RUN_DIR)/12_eco_func_t1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
-$(RUN_DIR)/13_eco_scan_shift.odb: $(RUN_DIR)/stamps/13_eco_scan_shift.sha
-	$(call stage,13_eco_scan_shift,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=12_eco_func_t1 ECO_STAGE=13_eco_scan_shift $(LAYOUT) flow/eco.tcl)
+$(eval $(call content_stamp,15_eco_scan_shift,$(RUN_DIR)/14_eco_func_t1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/15_eco_scan_shift.odb: $(RUN_DIR)/stamps/15_eco_scan_shift.sha
+	$(call stage,15_eco_scan_shift,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=14_eco_func_t1 ECO_STAGE=15_eco_scan_shift $(LAYOUT) flow/eco.tcl)
 
 # a last scan_shift round, on the wires that the rounds before routed: their hold buffers were
 # sized on estimates, and some drive long wires over the limits
-$(eval $(call content_stamp,14_eco_limits,$(RUN_DIR)/13_eco_scan_shift.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
-$(RUN_DIR)/14_eco_limits.odb: $(RUN_DIR)/stamps/14_eco_limits.sha
-	$(call stage,14_eco_limits,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=13_eco_scan_shift ECO_STAGE=14_eco_limits $(LAYOUT) flow/eco.tcl)
+$(eval $(call content_stamp,16_eco_limits,$(RUN_DIR)/15_eco_scan_shift.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/16_eco_limits.odb: $(RUN_DIR)/stamps/16_eco_limits.sha
+	$(call stage,16_eco_limits,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=15_eco_scan_shift ECO_STAGE=16_eco_limits $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,15_finish,$(RUN_DIR)/14_eco_limits.odb flow/finish.tcl $(FLOW_SCRIPTS)))
-$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/15_finish.sha
-	$(call stage,15_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
+$(eval $(call content_stamp,17_finish,$(RUN_DIR)/16_eco_limits.odb flow/finish.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/17_finish.sha
+	$(call stage,17_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
 
 # the layout with the kit's cell and macro layouts, streamed by KLayout
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

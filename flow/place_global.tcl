@@ -67,8 +67,14 @@ foreach cell $cluster {
 # net's repair tree they sat at the end of 30 buffers and missed recovery in scan_shift (run ct2)
 set sync_resets [get_pins -of_objects [get_cells u_clk_rst.*_noscan*] -filter "lib_pin_name == RESET_B"]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [lindex $sync_resets 0]] \
-    -load_pins $sync_resets -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+# one buffer a reset net, as synthesis may drive the synchronizers' resets from more than one net
+foreach net [lsort -unique [lmap pin $sync_resets { get_full_name [get_nets -of_objects $pin] }]] {
+    set loads [lmap pin $sync_resets {
+        if {[get_full_name [get_nets -of_objects $pin]] ne $net} continue
+        set pin }]
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets $net] \
+        -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+}
 
 # setup repair before the chains are stitched, so that no repair buffer sits in a chain;
 # the worst paths are long table reads driven by small cells

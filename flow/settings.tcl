@@ -82,10 +82,20 @@ set hold_margin 0.1
 # the core_clk tree, planned from the sinks' places
 set core_tree_mux u_clk_rst.u_core_clock_mux.u_combine/Y
 set core_tree_gate_cells sky130_fd_sc_hd__sdlclkp_*
-set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.04 --level-load 0.25 --level-size 12 --top-count 40 --fan-size 14
+set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.03 --level-load 0.25 --level-size 12 --top-count 80 --fan-size 14
     --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
     --root-cells sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}
+# the core tree's balance: delay cells from clkbuf_1 (0.3 ns at ss) to clkdlybuf4s50_1 (1 ns) and the size
+# of each buffer of its lowest level above the leaves, so that every sink, the clock gates' clock pins
+# among them, falls within 0.55 ns, which leaves 0.05 ns of the limit to the sign-off extraction
+set core_tree_balanced_prefix core_tree_1_
+set core_tree_balance_clock clk_e1
+set core_tree_balance_options {--skew 0.55 --pad-length 2 --gate-cell sky130_fd_sc_hd__sdlclkp_4
+    --buffer-cells sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    --pad-cells sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set core_tree_balance_rounds 2
 # clk_host's tree is planned too: the builder left its ungated port registers 0.98 ns ahead of the mean
 # at ss, since it balances no gated branch of a net list (runs ct12, ct13)
 set host_tree_mux u_clk_rst.u_host_test_mux.u_cell/X
@@ -96,7 +106,10 @@ set host_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.04 --l
 # the builder's trees: clk_bp below its test mux, and the nets of the clock ports, which sign-off wants
 # buffered; unbuffered, clk_bp's net ran 0.23 pF to its test mux (run ct1)
 set builder_roots {u_clk_rst.u_bp_test_mux.u_cell/X}
-set builder_ports {clk_e1 clk_t1 clk_host clk_bp scan_clk}
+set builder_ports {clk_host clk_bp scan_clk}
+# the rate clocks' ports each get one buffer of this size (flow/cts.tcl)
+set rate_clock_ports {clk_e1 clk_t1}
+set rate_clock_buffer sky130_fd_sc_hd__clkbuf_16
 # delay cells on scan_clk ahead of the clk_host and clk_bp test muxes, coarse to fine, and how near the core
 # registers' mean arrival in shift their registers come
 set scan_balanced_muxes {u_clk_rst.u_host_test_mux.u_cell/X u_clk_rst.u_bp_test_mux.u_cell/X}

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] core_tree.tcl]
+
+# the core tree's balance again, on extracted wires: the routed tree's arrivals differ from the
+# placement estimate of the clock tree stage (run bal3: skew 0.59 ns there, 0.95 ns routed), so each
+# round measures the routed tree, sets the chains and sizes again, and routes what changed
+set stage $::env(ECO_STAGE)
+read_stage $::env(ECO_FROM) {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_corners $::env(ECO_FROM)
+set_propagated_clock [all_clocks]
+# the rounds edit the tree, which is otherwise frozen
+set planned_tree_cells {}
+set planned_tree_nets {}
+
+remove_fillers
+global_route -start_incremental
+balance_round $core_tree_balanced_prefix $core_tree_balance_clock $core_tree_balance_options ${stage}_balance \
+    "extracted parasitics"
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $reports/${stage}_drc.rpt -verbose 1
+if {[llength $planned_tree_cells]} { set_dont_touch [get_cells $planned_tree_cells] }
+if {[llength $planned_tree_nets]} { set_dont_touch [get_nets $planned_tree_nets] }
+global_connect
+
+# saved before the extraction, which drops the router's patches
+check_stage $stage
+save_stage $stage
+extract_corners $stage
+balance_report $core_tree_balanced_prefix $core_tree_balance_clock $core_tree_balance_options ${stage}_routed \
+    "extracted parasitics"

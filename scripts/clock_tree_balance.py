@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""Balance of a planned clock tree at the slow corner (the plan, Clocks and modes, Core clock tree).
+
+Reads a table from flow/core_tree.tcl (tree_balance_table): for each buffer of the lowest level above
+the leaves, the arrival and slew at the input of its chain, and for each leaf driver below it (clock
+gate, leaf buffer or SRAM clock buffer) the arrival at its clock input and at one of its sinks. The
+sinks of the skew are the register and SRAM clock pins and the clock gates' clock pins, so every
+buffer's chain must bring
+
+  - each gate's clock pin to at least LATEST - SKEW, and its registers to at most LATEST;
+  - each leaf buffer's registers and each SRAM pin into [LATEST - SKEW, LATEST].
+
+Each buffer takes the chain of delay cells and the size that leave its leaves the widest margin inside
+that window. A choice is judged with the slow corner's Liberty tables: the delay cells, the buffer on
+its load, and the leaves on the buffer's output slew. What the tables missed for the chain in place,
+as measured, is carried into every choice. LATEST is the earliest latest sink that the choices can
+give. Writes tree_pad edits and a report.
+"""
+import argparse
+import collections
+import itertools
+import sys
+
+from clock_tree_plan import Arc
+
+WIRE_LOAD = 0.002  # pF between a delay cell and the next cell, placed side by side
+HEADER = ["parent", "master", "pads", "arrival", "slew", "leaf", "leaf_master", "kind", "leaf_arrival", "sink_arrival"]
+
+
+def read_table(path):
+    parents = collections.OrderedDict()
+    with open(path) as file:
+        if file.readline().rstrip("\n").split("\t") != HEADER:
+            sys.exit(f"clock tree balance: {path}: unknown header")
+        for number, line in enumerate(file, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(HEADER) or fields[7] not in ("gate", "buffer"):
+                sys.exit(f"clock tree balance: {path}:{number}: unread line")
+            parent, master, pads, arrival, slew, leaf, leaf_master, kind, leaf_arrival, sink_arrival = fields
+            try:
+                entry = parents.setdefault(parent, {"master": master, "pads": tuple(pads.split(",")) if pads else (),
+                                                    "arrival": float(arrival), "slew": float(slew), "leaves": {}})
+                entry["leaves"][leaf] = (leaf_master, kind, float(leaf_arrival), float(sink_arrival))
+            except ValueError:
+                sys.exit(f"clock tree balance: {path}:{number}: unread number")
+    if not parents:
+        sys.exit(f"clock tree balance: {path}: no buffers")
+    return parents
+
+
+def inverse_load(arc, slew, delay):
+    """The load at which an arc has a delay, for the slew at its input."""
+    low, high = 0.0005, 1.0
+    for _ in range(40):
+        middle = (low + high) / 2
+        if arc(slew, middle)[0] < delay:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def foretell(parent, before, arcs, gate_arc, leaf_arc, configurations):
+    """For each choice, the leaves' clock input and sink arrivals that the tables foretell."""
+    base = arcs[before["master"]]
+    leaves_before = before["leaves"]
+    delay = sum(arrival for _, _, arrival, _ in leaves_before.values()) / len(leaves_before) - before["arrival"]
+    load = inverse_load(base, before["slew"], delay)
+    base_delay, base_out = base(before["slew"], load)
+    leaf_loads = {}
+    for leaf, (master, kind, arrival, sink) in leaves_before.items():
+        arc = gate_arc if kind == "gate" else leaf_arc(master)
+        leaf_loads[leaf] = (arc, inverse_load(arc, base_out, sink - arrival))
+
+    def forecast(pads, master):
+        slew, added = parent["slew"], 0.0
+        chain = list(pads) + [master]
+        for index, pad in enumerate(pads):
+            step, slew = arcs[pad](slew, arcs[chain[index + 1]].cap + WIRE_LOAD)
+            added += step
+        own, out = arcs[master](slew, load)
+        shift = added + own - base_delay
+        result = {}
+        for leaf, (_, _, arrival, sink) in leaves_before.items():
+            arc, leaf_load = leaf_loads[leaf]
+            result[leaf] = (arrival + shift, sink + shift + arc(out, leaf_load)[0] - arc(base_out, leaf_load)[0])
+        return result
+
+    # what the tables missed for the chain in place, leaf by leaf, against the entry's own move
+    entry_move = parent["arrival"] - before["arrival"]
+    placed = forecast(parent["pads"], parent["master"])
+    errors = {leaf: (arrival - placed[leaf][0] - entry_move, sink - placed[leaf][1] - entry_move)
+              for leaf, (_, _, arrival, sink) in parent["leaves"].items()}
+    choices = {}
+    for configuration in configurations:
+        raw = forecast(*configuration)
+        choices[configuration] = {leaf: (raw[leaf][0] + entry_move + errors[leaf][0],
+                                         raw[leaf][1] + entry_move + errors[leaf][1]) for leaf in raw}
+    return choices
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", required=True, help="the slow corner's Liberty")
+    parser.add_argument("--table", required=True, help="the tree as it stands")
+    parser.add_argument("--first", required=True, help="the tree before any chain, from the first round")
+    parser.add_argument("--edits")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--parasitics", required=True, help="what the arrivals were read on, for the report")
+    parser.add_argument("--skew", type=float, required=True, help="the window of the sinks' arrivals, ns")
+    parser.add_argument("--pad-cells", nargs="+", required=True, help="delay cells a chain may hold")
+    parser.add_argument("--pad-length", type=int, required=True, help="delay cells in a chain at most")
+    parser.add_argument("--buffer-cells", nargs="+", required=True, help="sizes a balanced buffer may take, strongest first")
+    parser.add_argument("--gate-cell", required=True, help="the clock gate, whose arc stands for every gate's")
+    parser.add_argument("--measure-only", action="store_true")
+    arguments = parser.parse_args()
+    if not arguments.measure_only and not arguments.edits:
+        sys.exit("clock tree balance: --edits is needed to balance")
+
+    text = open(arguments.liberty).read()
+    arcs = {master: Arc(text, master, "X", "A") for master in arguments.pad_cells + arguments.buffer_cells}
+    gate_arc = Arc(text, arguments.gate_cell, "GCLK", "CLK")
+    current = read_table(arguments.table)
+    first = read_table(arguments.first)
+    if set(current) != set(first):
+        sys.exit("clock tree balance: the tables hold different buffers")
+
+    def leaf_arc(master):
+        if master not in arcs:
+            arcs[master] = Arc(text, master, "X", "A")
+        return arcs[master]
+
+    # the sinks as they stand
+    sinks = [sink for parent in current.values() for _, _, _, sink in parent["leaves"].values()]
+    gate_pins = [arrival for parent in current.values() for _, kind, arrival, _ in parent["leaves"].values() if kind == "gate"]
+    latest = max(sinks)
+    earliest = min(sinks + gate_pins)
+    report = [f"clock tree balance, {arguments.parasitics}, slow corner without derate: {len(current)} buffers, "
+              f"{sum(len(parent['leaves']) for parent in current.values())} leaf drivers",
+              f"sinks {min(sinks):.3f} to {latest:.3f} ns, clock gates' clock pins {min(gate_pins):.3f} to "
+              f"{max(gate_pins):.3f} ns, skew {latest - earliest:.3f} ns against {arguments.skew:.3f} ns"]
+    chains = collections.Counter((parent["pads"], parent["master"]) for parent in current.values())
+    report.append("chains in place (delay cells / buffer): " + ", ".join(
+        f"{'+'.join(pad.split('__')[-1] for pad in pads) or 'none'}/{master.split('__')[-1]} x{count}"
+        for (pads, master), count in sorted(chains.items())))
+    if arguments.measure_only:
+        with open(arguments.report, "w") as file:
+            file.write("\n".join(report) + "\n")
+        print("\n".join(report))
+        return
+
+    configurations = [(pads, master) for length in range(arguments.pad_length + 1)
+                      for pads in itertools.combinations_with_replacement(arguments.pad_cells, length)
+                      for master in arguments.buffer_cells]
+
+    forecasts = {name: foretell(current[name], first[name], arcs, gate_arc, leaf_arc, configurations) for name in current}
+
+    # the earliest latest sink that the choices allow
+    target = max(min(max(sink for _, sink in leaves.values()) for leaves in choices.values())
+                 for choices in forecasts.values())
+
+    def margin(name, configuration):
+        worst = 1e9
+        for leaf, (arrival, sink) in forecasts[name][configuration].items():
+            kind = current[name]["leaves"][leaf][1]
+            low = arrival if kind == "gate" else sink
+            worst = min(worst, low - (target - arguments.skew), target - sink)
+        return worst
+
+    edits, margins = [], []
+    for name, parent in current.items():
+        best = max(configurations, key=lambda item: (round(margin(name, item), 3), -len(item[0]),
+                                                      -arguments.buffer_cells.index(item[1])))
+        margins.append(margin(name, best))
+        if best != (parent["pads"], parent["master"]):
+            edits.append(f"tree_pad {name} {best[1]} {{{' '.join(best[0])}}}")
+    report.append(f"latest sink aimed at {target:.3f} ns; {len(edits)} buffers get a new chain or size; foreseen "
+                  f"margins in the window {min(margins):+.3f} to {max(margins):+.3f} ns, "
+                  f"{sum(1 for value in margins if value < 0)} buffers outside")
+    with open(arguments.edits, "w") as file:
+        file.write("# generated by scripts/clock_tree_balance.py\n" + "\n".join(edits) + "\n")
+    with open(arguments.report, "w") as file:
+        file.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    main()
