@@ -83,13 +83,13 @@ The context is the packed structure ``tx_ctx_t``. Bits 31:0 are in ``u_txc0``, 6
      - octets left in the unit; 0 for a FISU and 1 for an LSSU in the header phases; in the FCS phase 1 before the first FCS octet and 0 before the second
    * - 64:58
      - ``last_seq``
-     - FSN or N(S) of the last numbered unit started; FSN of a FISU
+     - FSN or N(S) of the last numbered unit started; FSN of a FISU. One past ``high_seq`` from a new unit's flag to its first octet
    * - 65
      - ``fib``
      - MTP2 FIB sent, LAPD copy of the REJ toggle
    * - 72:66
      - ``high_seq``
-     - highest FSN or N(S) sent; a rewind never lowers it
+     - highest FSN or N(S) sent, raised at the unit's first octet (BSN of an MSU, first data octet of an I frame); a rewind never lowers it
    * - 79:73
      - ``head``
      - oldest segment not yet released

@@ -232,7 +232,7 @@ Before those phases the same count gave 1,435 lines (97.7%) and 704 branches (96
    * - ``tx_proc.sv`` 735 and 736, ``?:`` arms for an MTP2 rewind that starts the head unit at once with a stale lookahead base
      - not reached, even by ``+nack_long``. It needs a release of the head in a request of the same channel one to three cycles before the rewinding request.
    * - ``tx_proc.sv`` 766, ``else`` of ``if (fresh_new)``
-     - a unit appended to a parked queue that starts while ``last_seq`` is behind ``high_seq``, that is, behind a retransmission that has not caught up. No run produces it, and the case was not analysed further.
+     - a unit appended to a parked queue that starts while ``last_seq`` is behind ``high_seq``, that is, behind a retransmission that has not caught up. No run produces it, and the case was not analysed further. The arm is gone since the fix of ``resets`` seed 50, which no longer raises ``high_seq`` at a unit's start (see Seed sweep).
 
 Mutants
 -------
@@ -454,7 +454,7 @@ Regression cases
    * - ``backpressure`` ``+stall_aborts``
      - 1, 17, 26, 29, 37, 40, 43, 45, 58, 60
    * - ``resets``
-     - 1
+     - 1, 50
    * - ``reset_length``
      - 1, 3, 4, 12, 16, 27, 28, 31, 37, 38, 54, 63
    * - ``rate_switch``
@@ -468,6 +468,8 @@ The bench is built as the sign-off command builds it, in Verilator with the kit'
 
 ``make regress`` took 3 min 44 s for its 59 cases from a clean build folder on the shared build machine, 2 min of it the build (the bench of this revision on the RTL of commit 8cfd143 with the ``tx_proc.sv`` fix). On the RTL of commit e2856ce with the same fix it passed all 59 cases in 4 min 31 s, while other jobs held the machine's load near 11. On the bench and RTL of commit 8cfd143 it passes 13 of the 59 cases and fails the other 46 as the table above says. The 13 are the twelve runs with seed 1 and seed 37 of ``+stall_aborts``, which failed only with a first form of the rule on stale candidates (see Seed sweep).
 
+With seed 50 of ``resets`` added, the list holds 60 cases. On the RTL of commit 5325059 with the fix of that seed (see Seed sweep) ``make regress`` passed all 60 in 1 min 47 s, with the bench already built. The unchanged RTL fails ``resets`` 50 alone of the 60, as the sweep below shows.
+
 The target was also seen to fail on each kind of bad input. A list with the line ``6x`` stopped it with ``pool.seeds:2: not a seed: 6x``, and an empty list folder with ``no case lists``. ``REGRESS_TIMEOUT=1`` gave ``gaps.1: FAIL, no outcome (exit status 124, ...)``, a bench that printed nothing gave ``no outcome (exit status 0, ...)``, and a bench that removed its own log gave ``gaps.1: FAIL, no log``.
 
 The checks that this revision changed were seen to fail too. With ``EVENT_TIMEOUT`` never raised in a copy of ``retx_mgr.sv``, ``retransmit`` with seeds 1 and 37 ended with ``ERROR cycle 29357: channel 40: event flags 40 never reported`` (seed 37) and the same for channel 41, so a merged time-out does not excuse a missing one. With the walk over released segments stepping only when ``bit_count`` is even, in a copy of ``tx_proc.sv``, ``+nack_long`` failed with ``ERROR cycle 6044: channel 40: sent ff8d00: FISU during a retransmission`` and then with idle flags on channel 41 from cycle 17,988, while plain ``retransmit`` passed.
@@ -479,4 +481,34 @@ Every run and both variants were run with seeds 1 to 64 (896 runs) in the regres
 
 The second sweep, with every fix, passed 892 of the 896 runs. It failed ``resets`` 50 and ``+stall_aborts`` 26, 37 and 40, where a unit closed at the very byte at which the held status word left, so its own ``STATUS_LOST`` word waited one more byte of the channel. The rule on stale candidates now allows two bytes of the channel after the end or the window, and ``backpressure``, ``+stall_aborts``, ``t1`` and ``resets`` then passed over seeds 1 to 64 again, but for ``resets`` 50. The rule concerns only units that had a byte while host-out could lose words, which happens in these four runs alone, so the others were not run again.
 
-``resets`` with seed 50 stays open. It is a miss of this plan and stays out of ``tests/cases``. It is not written to ``tb/pending``, because the sign-off command refuses a second list of open items beside ``signoff/pending``. A host reset stops the highways while channel 82 sends the closing flag of I frame 1, and the ``TX_STATUS`` read that follows gives V(S)max 3 where the model accepts 1 or 2 (``ERROR cycle 2071: response to packet 3 at 003 on channel 82 is 00000003, expected 00000001 (care ffffffff)``). The design raises ``high_seq`` at the request that takes the flag and starts the next I frame, one flag before that frame's first octet, whereas the interface counts a unit as sent from its first octet (the interface, Registers). The register cannot tell a new unit that has not begun from a resent one without another context bit, so the fix is left for a change of the design. The case needs a read while the channel's requests stop at that flag.
+The third sweep ran every run and both variants over seeds 1 to 64 on the RTL of commit 5325059, with the bench of that commit, once unchanged and once with the fix of ``resets`` seed 50 below. The unchanged RTL passed 895 of the 896 runs and failed only ``resets`` 50. With the fix all 896 passed, and the summary lines of every other run (cycles, units, words, responses and transmit units checked) are the same in both sweeps. The sweeps took 18 min 16 s and 18 min 46 s on 4 threads.
+
+``resets`` seed 50
+^^^^^^^^^^^^^^^^^^
+
+A host reset stops the highways while channel 82 sends the closing flag of I frame 1. The ``TX_STATUS`` read that follows gave V(S)max 3 where the model accepts 1 or 2::
+
+   ERROR cycle 2071: response to packet 3 at 003 on channel 82 is 00000003, expected 00000001 (care ffffffff)
+
+The cause was in the design. ``tx_proc.sv`` raised ``high_seq`` in the ``start`` and ``fresh_start`` arms of T5, at the request that takes the flag and starts the next I frame. That is one flag before the frame's first octet, whereas the interface counts a unit as sent from its first octet (the interface, Registers). The transmit acknowledgement row, which the receiver uses for its range check, took the early value as well.
+
+The transmit context has no spare bit (the plan, Transmit pipeline and retransmission store, Context), and the fix needs none. A start now sets ``last_seq`` alone, and the request that sends the unit's first octet (the BSN of an MSU, the first data octet of an I frame) raises ``high_seq`` to ``last_seq``. That request is found as an octet inside a numbered unit with ``last_seq`` equal to ``high_seq`` + 1. A resent unit keeps a number from ``head_seq`` to ``high_seq``, and that span stays under 128 numbers, as the range check of acknowledgements already requires, so it never holds ``high_seq`` + 1. The read now returns 00000002 and the run passes. The seed is a regression case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - RTL of commit 5325059
+     - with the fix
+   * - ``resets``, seed 50
+     - ``BENCH FAIL``, read 00000003
+     - ``BENCH PASS``, read 00000002
+   * - ``make regress``, 60 cases
+     - 59 pass (from the sweep)
+     - 60 pass
+   * - every run and variant, seeds 1 to 64
+     - 895 of 896
+     - 896 of 896
+
+The sign-off command's bench, coverage and mutant checks (``make test``) passed on the fixed RTL: 19 of 19 bench items, lines 98.5% and branches 98.2%, mutants 26 of 30 and 15 of 20 in control logic. The netlist figures come from the layout runs named in the README. No run gives ``OP_FLUSH`` between a new unit's flag and its first octet. By the RTL, that unit then ends with an abort before any of its octets, is not counted, and its number goes to the next new unit.

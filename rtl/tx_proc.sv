@@ -407,6 +407,7 @@ module tx_proc
   logic [6:0]  unacked;
   logic [6:0]  next_seq;
   logic        is_new;
+  logic        uncounted;
   logic        seq_acked;
   logic        window_open;
   logic        head_first;
@@ -473,6 +474,11 @@ module tx_proc
   assign pending = (state.queue_state == QUEUE_READY) & ~in_unit;
   assign need_octet = ~state.bit_count[3];
   assign boundary = need_octet & (state.phase == PHASE_FLAG);
+
+  // a new unit takes its number at its flag and counts as sent from its first
+  // octet, with last_seq one past high_seq in between. a resent unit's number
+  // lies from head_seq to high_seq and cannot match
+  assign uncounted = in_unit & seg_counted & (state.last_seq == state.high_seq + 7'd1);
 
   // rewind on a negative acknowledgement, REJ or time-out, at a unit boundary
   assign expired = (from_retx.timeout_ticks != 4'd0) & ((from_retx.tick - state.epoch) >= from_retx.timeout_ticks);
@@ -640,6 +646,9 @@ module tx_proc
 
     // frame phase
     if (active && need_octet) begin
+      if (uncounted) begin
+        updated.high_seq = state.last_seq;
+      end
       case (state.phase)
         PHASE_FLAG: begin
           updated.fcs = 16'hffff;
@@ -709,9 +718,6 @@ module tx_proc
       updated.phase = mtp2 ? PHASE_BSN : PHASE_DATA;
       if (seg_counted) begin
         updated.last_seq = next_seq;
-        if (is_new) begin
-          updated.high_seq = next_seq;
-        end
         if (next_seq == ack_next) begin
           updated.epoch = from_retx.tick;
         end
@@ -764,9 +770,6 @@ module tx_proc
       updated.phase = mtp2 ? PHASE_BSN : PHASE_DATA;
       if (fresh_counted) begin
         updated.last_seq = fresh_seq;
-        if (fresh_new) begin
-          updated.high_seq = fresh_seq;
-        end
         if (fresh_seq == ack_next) begin
           updated.epoch = from_retx.tick;
         end
