@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_corners $::env(ECO_FROM)
+# the slow corner's wires as the sign-off command reads them: the stage's own extraction gave up to 0.03 pF
+# less coupling on long clock nets, and run bal4 missed 0.6 ns of skew by 0.1 ns on sign-off's parasitics
+read_spef -corner slow $run/$::env(ECO_FROM)_signoff_slow.spef
 set_propagated_clock [all_clocks]
 # the rounds edit the tree, which is otherwise frozen
 set planned_tree_cells {}
@@ -18,7 +21,7 @@ set planned_tree_nets {}
 remove_fillers
 global_route -start_incremental
 balance_round $core_tree_balanced_prefix $core_tree_balance_clock $core_tree_balance_options ${stage}_balance \
-    "extracted parasitics"
+    "the sign-off extraction of the stage before"
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
@@ -35,4 +38,4 @@ check_stage $stage
 save_stage $stage
 extract_corners $stage
 balance_report $core_tree_balanced_prefix $core_tree_balance_clock $core_tree_balance_options ${stage}_routed \
-    "extracted parasitics"
+    "the stage's own extraction"

@@ -132,14 +132,18 @@ $(eval $(call content_stamp,10_route_detail,$(RUN_DIR)/9_route_global.odb $(RUN_
 $(RUN_DIR)/10_route_detail.odb: $(RUN_DIR)/stamps/10_route_detail.sha
 	$(call stage,10_route_detail,$(FLOW_ENV) $(LAYOUT) flow/route_detail.tcl)
 
+# the slow corner's wires of a routed stage as the sign-off command extracts them, for the tree's balance
+$(RUN_DIR)/%_signoff_slow.spef: $(RUN_DIR)/%.odb flow/extract.tcl flow/settings.tcl
+	$(call stage,extract_$*,$(FLOW_ENV) EXTRACT_DEF=$(RUN_DIR)/$*.def EXTRACT_SPEF=$@ openroad -no_splash -exit flow/extract.tcl)
+
 # the core tree balanced again on extracted wires in two rounds, the second on the first's routing,
 # their changes routed incrementally
 TREE_ECO_INPUTS = $(RUN_DIR)/core_tree_balance_1.tsv flow/eco_tree.tcl flow/core_tree.tcl scripts/clock_tree_balance.py $(FLOW_SCRIPTS)
-$(eval $(call content_stamp,11_eco_tree,$(RUN_DIR)/10_route_detail.odb $(TREE_ECO_INPUTS)))
+$(eval $(call content_stamp,11_eco_tree,$(RUN_DIR)/10_route_detail.odb $(RUN_DIR)/10_route_detail_signoff_slow.spef $(TREE_ECO_INPUTS)))
 $(RUN_DIR)/11_eco_tree.odb: $(RUN_DIR)/stamps/11_eco_tree.sha
 	$(call stage,11_eco_tree,$(FLOW_ENV) ECO_FROM=10_route_detail ECO_STAGE=11_eco_tree $(LAYOUT) flow/eco_tree.tcl)
 
-$(eval $(call content_stamp,12_eco_tree,$(RUN_DIR)/11_eco_tree.odb $(TREE_ECO_INPUTS)))
+$(eval $(call content_stamp,12_eco_tree,$(RUN_DIR)/11_eco_tree.odb $(RUN_DIR)/11_eco_tree_signoff_slow.spef $(TREE_ECO_INPUTS)))
 $(RUN_DIR)/12_eco_tree.odb: $(RUN_DIR)/stamps/12_eco_tree.sha
 	$(call stage,12_eco_tree,$(FLOW_ENV) ECO_FROM=11_eco_tree ECO_STAGE=12_eco_tree $(LAYOUT) flow/eco_tree.tcl)
 

@@ -88,7 +88,7 @@ set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.03 --l
     --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}
 # the core tree's balance: delay cells from clkbuf_1 (0.3 ns at ss) to clkdlybuf4s50_1 (1 ns) and the size
 # of each buffer of its lowest level above the leaves, so that every sink, the clock gates' clock pins
-# among them, falls within 0.55 ns, which leaves 0.05 ns of the limit to the sign-off extraction
+# among them, falls within 0.55 ns, which leaves 0.05 ns of the limit to what the choices miss
 set core_tree_balanced_prefix core_tree_1_
 set core_tree_balance_clock clk_e1
 set core_tree_balance_options {--skew 0.55 --pad-length 2 --gate-cell sky130_fd_sc_hd__sdlclkp_4
