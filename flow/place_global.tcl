@@ -38,6 +38,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {![llength $driver] || [string match *conb* [get_property [get_cells -of_objects $driver] ref_name]]} continue
         set_dont_touch [insert_buffer -buffer_cell $sram_driver -load_pins $pin -location [beside_macro_pin $iterm]]
+        # hold repair pads the path ahead of the driver, never between it and the pin: buf_1 hold buffers
+        # there gave nine data inputs of u_rxc3 0.25 ns of slew at ss (run bal6)
+        set_dont_touch [get_nets -of_objects $pin]
     }
 }
 
