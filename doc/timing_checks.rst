@@ -217,6 +217,62 @@ Checks of the views
 
 Flat timing runs in OpenROAD on the routed DEF, the hand-off SPEF of the corner and the mode's hand-off constraints. Every port delay is set to 0 on its clock, the driving cells and clock uncertainty are removed, and every input has a transition of 0. For an input, setup is the period less the worst setup slack and hold is the negated worst hold slack. For an output, the late clock-to-output is the period less the setup slack, and the early one is the hold slack. The model is read at a clock and data transition of 0 and at the constraints' load of 0.020 pF plus the pin's own capacitance, and its clock-to-output values are multiplied by the constraints' late and early derates. A driver that the SPEF leaves unannotated fails the session unless its net has no load. Ports under a path exception from the port (the resets, ``rate_sel`` in ``scan_shift`` and ``scan_in`` in the functional modes) and ports held by case analysis are not compared. A port that has an arc on one side and no path on the other fails.
 
+Before the ports are timed, the session disables (``set_disable_timing``) every combinational arc whose input pin is held at a constant by case analysis. OpenSTA leaves such an arc out of the path search but still takes its slew at the cell output, while the layout tool's timer, which writes the models, gives a held net no slew at all. In ``scan_shift`` scan_clk passes the scan gate of the core clock mux (``u_clk_rst.u_core_clock_mux.u_gate_scan``), whose other input is ``test_mode`` at the end of a long net (0.725 ns rising slew at ss), and then ``u_combine``, whose other two inputs are the held source gates. With those arcs, the late scan gate output falls with 0.130 ns in place of 0.074 ns, and the early ``u_combine`` output rises with 0.221 ns in place of 0.258 ns. Every core register then sees scan_clk about 29 ps later and 15 ps earlier than in the models, an error that no timing model can carry. The session fails if the constraints hold a pin and no arc is disabled.
+
+.. list-table:: Clock of ``u_rx_hdlc.r0_data[1]$_DFF_P_`` in scan_shift at ss_100C_1v60, run ``bal6``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - session
+     - ``u_combine`` late delay
+     - late arrival
+     - early arrival
+   * - model writer (layout tool)
+     - 0.263 ns
+     - 4.751 ns
+     - 4.298 ns
+   * - flat timing, held arcs kept
+     - 0.292 ns
+     - 4.780 ns
+     - 4.283 ns
+   * - flat timing, held arcs disabled
+     - 0.263 ns
+     - 4.750 ns
+     - 4.298 ns
+
+On run ``bal6`` the session disables 1,552 arcs in ``scan_shift`` and 1,577 in each functional mode. The views were written again from that run and are identical to those that failed. The worst differences of the scan_shift model at ss_100C_1v60 (model less flat) are these:
+
+.. list-table:: Check of the views of run ``bal6``, before and after the held arcs were disabled
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - arc
+     - held arcs kept
+     - held arcs disabled
+     - port after
+   * - input hold
+     - -29.9 ps
+     - +2.2 ps
+     - ``scan_in[4]``
+   * - input setup
+     - -17.4 ps
+     - -2.7 ps
+     - ``hwy_rx_chan[3]``
+   * - clock to output, late
+     - -23.0 ps
+     - +12.7 ps
+     - ``scan_out[0]``
+   * - clock to output, early
+     - +17.4 ps
+     - +1.5 ps
+     - ``scan_out[3]``
+   * - faults in the six models
+     - 46
+     - 0
+     -
+
+In the functional models the most optimistic arc went from -4.8 to -3.5 ps and the most pessimistic one, ``m_axis_tready`` aside, from +9.6 to +12.6 ps. The scan_shift model at ff_n40C_1v95 was up to 15 ps optimistic and is now at most 2.8 ps. The largest difference left is the setup of ``m_axis_tready`` at ss (+26.7 ps in the functional modes), which is pessimistic.
+
 A model may ask less than flat timing by at most 20 ps (``HANDOFF_TOLERANCE``), since such an error hides a miss at the top, and more than flat timing by at most 100 ps (``HANDOFF_PESSIMISM``), since such an error only costs the top margin; for the early clock-to-output, asking more means an earlier value. The limits were set once the first comparison below was read, and the integration notes state them. On run ``fp9`` (views of commit 8cfd143 with its constraints), 5,052 arcs were compared in the six models. Every arc agrees within 16 ps except those of ``m_axis_tready``, nine of which exceeded the first, symmetric tolerance of 20 ps:
 
 .. list-table::
@@ -252,9 +308,9 @@ A model may ask less than flat timing by at most 20 ps (``HANDOFF_TOLERANCE``), 
      - +9 ps
      - every mode
 
-The model of ``m_axis_tready`` asks for its data 55 to 65 ps earlier than flat timing does, and the layout tool's own flat timing agrees with OpenROAD on its setup. At ss it also asks for 30 ps more hold, where the layout tool's flat timing gives the model's figure and OpenROAD's gives 30 ps less. Both errors are pessimistic. They failed the first, symmetric tolerance, and pass the limits above; on the release's views (run ``main``) every arc but one agrees within 20 ps: the hold of ``hwy_rx_chan[0]`` in scan_shift at ss, which the model gives 20.1 ps below flat timing, fails the check, and stays open. ``check-handoff`` runs after ``make handoff`` and is not part of ``make signoff``. The whole check takes about 3.5 minutes with ``make -j 2`` and four threads in each of the six timer sessions.
+The model of ``m_axis_tready`` asks for its data 55 to 65 ps earlier than flat timing does, and the layout tool's own flat timing agrees with OpenROAD on its setup. At ss it also asks for 30 ps more hold, where the layout tool's flat timing gives the model's figure and OpenROAD's gives 30 ps less. Both errors are pessimistic. They failed the first, symmetric tolerance, and pass the limits above; on the release's views (run ``main``) every arc but one agreed within 20 ps. The exception was the hold of ``hwy_rx_chan[0]`` in scan_shift at ss, which the model gave 20.1 ps below flat timing. It has the pattern of the held arcs above, and the release's views have not been checked again since the arcs were disabled, because run ``main`` in the build folder holds no finish-stage database. ``check-handoff`` runs after ``make handoff`` and is not part of ``make signoff``. The whole check takes about 3.5 minutes with ``make -j 2`` and four threads in each of the six timer sessions.
 
-The check was run on views that it must reject, each a copy of the ``fp9`` views with one file changed:
+The check was run on views that it must reject, each a copy of the ``fp9`` views, or for the last two rows the ``bal6`` views, with one file changed:
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +337,12 @@ The check was run on views that it must reject, each a copy of the ``fp9`` views
    * - ``check-pin-order``
      - the pin order page with ``hwy_rx_data[3]`` 0.01 um off
      - FAIL, the page differs from the run
+   * - ``check-handoff-arcs``
+     - the ``scan_shift`` slow model with 30 ps taken from the hold tables of ``hwy_rx_data[1]``
+     - FAIL, -30 ps on ``hwy_rx_data[1]``, the only fault
+   * - flat timing session
+     - the flat constraints replaced by one clock and a case analysis on ``s_axis_tkeep[0]``, which drives nothing
+     - FAIL, case analysis holds pins, but no arc is disabled
 
 Pin order
 ~~~~~~~~~
