@@ -123,6 +123,30 @@ The tree stage takes about a minute, so structures were first judged there, on p
    * - main, the release (2ffc113)
      - root buffers sized to their wires (the weakest of ``clkbuf_2`` to ``clkbuf_16`` that reaches no later than the slowest root branch); the idle source gate disabled whole in the constraints
      - 3.606 / 3.870 ns at ss, 1.971 / 2.118 at tt, 1.288 / 1.386 at ff; skew 1.264, 0.688 and 0.430 ns. Port skew passes everywhere (0.484 ns worst); clock-pin slew at tt 151.7 ps on 8 pins against 150 ps. Insertion in func_t1 rose 0.29 ns over ct15 while func_e1 rose 0.06 ns: in this layout the tree builder put two buffers on the clk_t1 port's net (a ``clkbuf_16`` and a ``clkbuf_8``, 0.41 ns) where clk_e1 has one (0.21 ns), so every core_clk sink is reached 0.26 ns later in func_t1
+   * - bal1, routed
+     - the release's plan with gates of 0.035 pF, and the first balance: each buffer of the level above the leaves takes up to two delay cells and a size, chosen to bring its leaves to the middle of the window, in two rounds on placement parasitics; one ``clkbuf_16`` beside each rate clock port instead of the builder's buffers
+     - placement: skew 1.291 ns, then 0.614 ns (derated). The lighter gates added a buffer level (six in all), and routed on the flow's extraction the sinks spread from 3.110 to 4.080 ns (0.970 ns): the balance on placement parasitics did not survive routing, and insertion rose with the level
+   * - bal2, routed
+     - gates of 0.038 pF, which keeps five levels; a balancing round on the routed wires after detailed routing (one ECO stage); arrivals read without derate
+     - flow extraction: 3.259 to 3.680 ns after the routed round (0.644 ns). The model of a choice knew only the delay cells and the buffer: a buffer made ``clkbuf_8`` slowed its leaves through its slew by 0.06 ns more than foreseen, and the choice overshot
+   * - bal3, routed
+     - gates of 0.03 pF with up to 80 top buffers (five levels, 68 root and top buffers under five fan-out buffers); the choice foretells each leaf's clock pin and sinks, the leaves on the buffer's output slew included, corrects it by what was measured for the chain in place, and aims the latest sink at the earliest that the choices allow; one routed round
+     - sign-off extraction: 3.619 / 3.669 ns at ss, 2.002 / 2.032 at tt, 1.324 / 1.346 at ff; skew 0.588, 0.350 and 0.235 ns. Clock-tree check passes; the sign-off command's clocks check passes (27 of 27). The routed round took the skew from 0.949 to 0.598 ns on the flow's extraction, with a foreseen margin of 0 ns
+   * - bal4, routed
+     - bal3 with two routed rounds (stages 11_eco_tree and 12_eco_tree) and a window of 0.55 ns
+     - the flow's extraction gave skew 0.584 ns and a latest sink of 3.678 ns; the sign-off extraction gave 3.787 / 3.834 ns and skew 0.704 ns at ss, so the clock-tree check failed. The sign-off command's parasitics, electrical, slack (84 of 84) and clocks (27 of 27) checks passed. The layout tool's extraction reads up to 0.03 pF less coupling on the long root wires than OpenROAD's, which the sign-off command runs (``core_tree_root_58_clk``: 0.1185 against 0.1442 pF), and the root branches arrived up to 0.17 ns later on the sign-off extraction (tool notes)
+   * - bal5, routed
+     - bal4 on the RTL with the fix of ``resets`` seed 50 (41902a6)
+     - the flow's extraction: skew 0.569 ns, latest sink 3.554 ns; flow slack +0.354 ns setup, +0.105 ns hold
+   * - bal6, routed
+     - bal5 with each routed round reading the slow corner's wires as OpenROAD extracts them from the stage before's DEF (1d7f164)
+     - the same extraction of the final layout: sinks 3.045 to 3.620 ns at ss in func_e1, skew 0.576 ns
+   * - bal7, routed
+     - bal6 with a window of 0.52 ns
+     - 3.043 to 3.625 ns, skew 0.582 ns. The first routed round foresaw 0.561 ns and gave 0.707 ns, and the second could not take back all of it
+   * - bal8, routed
+     - bal6 with ``clkbuf_4`` allowed as a size where its slew into the leaves stays under 0.5 ns, for finer steps near no delay
+     - 3.107 to 3.694 ns, skew 0.587 ns; not kept
 
 Hold buffers in the final layout (cells named by hold repair, all rounds): fp9 1,708; ct1 1,850; ct3 1,573; ct10 2,677; ct12 1,129; ct13 1,097; ct14 1,164; ct15 1,197; ct16 1,045; the release 951. The scan_clk delay cells of ct12 on took the hold padding of shift paths between the trees and of the outputs in scan_shift.
 
