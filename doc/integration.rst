@@ -3,17 +3,17 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Measured figures come from the release run (run main, commit 2ffc113). ``make signoff`` was run from a clean clone of that commit. It built the layout, ran the sign-off command on it and then the project's own netlist and timing checks. That sign-off was killed after 19 of its checks had passed, before its static drop, routing, DRC, LVS, mutant and clock checks had finished, and it wrote no report. The sign-off command was also run on the same layout with its release option. Its timing and power tables are identical to those of the killed run, and the static drop, routing, LVS, DRC and clock results below come from it. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions. Each table of measured figures names its run.
+Measured figures come from the release 1.1 run (run main, commit 10eb3d9). ``make signoff`` was run with an empty HOME from a clean clone of that commit. It built the layout, ran the sign-off command on it and then the project's own netlist, timing and pin order checks. The sign-off command was not run with its release option. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions. Each table of measured figures names its run.
 
-The release run is not signed off. The sign-off command's clock check fails on the clock slew at tt (see Insertion and skew), and its record check fails because the power and the counts of timed and excepted endpoints differ from the recorded figures by more than it allows. Its other checks pass. The project's clock-tree check fails on core_clk skew at ss and tt and on core_clk insertion in func_t1 at ss, and the check of the hand-off views fails on one arc (see Views).
+Release 1.1 is not signed off. The sign-off command's record check fails, because the count of excepted endpoints (992) differs from the recorded 984 by more than it allows. Its other 29 checks pass, the clock check among them. The project's netlist simulations and its clock-tree, clock-slew, SRAM input slew, utilization and pin order checks pass. The hand-off views of release 1.1 had not been written when this document was brought up to date (see Views).
 
 Outline and pins
 ----------------
 
-The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer, for the run that it names. Pin placement is redone in every run, and 429 of the 446 signal pins of the release run lie elsewhere than in run ``ct15``, so the top must take the pin order of the run that is handed off.
+The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer, for the run that it names. Pin placement is redone in every run, and 428 of the 446 signal pins of release 1.1 lie elsewhere than in release 1.0, so the top must take the pin order of the run that is handed off.
 
 .. figure-from: main
-.. list-table:: Signal pins, release run (run main, commit 2ffc113)
+.. list-table:: Signal pins, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -42,14 +42,14 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 146
      - met3
      - 0.8 x 0.3
-     - y 304.98 to 502.18
+     - y 258.74 to 455.94
      - 1.36
      - ``bp_w_in``, ``bp_w_out``, ``clk_bp``, ``rst_bp_n``
    * - east
      - 144
      - met3
      - 0.8 x 0.3
-     - y 306.34 to 500.82
+     - y 260.10 to 454.58
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
@@ -61,7 +61,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release run (run main, commit 2ffc113)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -89,7 +89,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off of the release run (run main, commit 2ffc113)
+.. list-table:: Power and static drop, sign-off of the release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -97,19 +97,19 @@ The sign-off command computes the static drop inside the block with every met5 p
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 142.9 mW (79.4 mA at 1.80 V)
+     - 155.6 mW (86.4 mA at 1.80 V)
      -
    * - static drop inside the block
-     - 2.31 mV (0.128%)
-     - 2.28 mV (0.127%)
+     - 2.21 mV (0.123%)
+     - 2.38 mV (0.132%)
    * - worst point
-     - root buffer ``core_tree_root_14``, (1,294.67, 2,097.12) um
-     - root buffer ``core_tree_root_22``, (1,321.58, 2,099.84) um
+     - root buffer ``core_tree_root_60``, (1,449.92, 2,102.56) um
+     - root buffer ``core_tree_root_17``, (1,316.75, 2,099.84) um
    * - left to the top of the specification's 54 mV
-     - 51.69 mV
-     - 51.72 mV
+     - 51.79 mV
+     - 51.62 mV
 
-Both worst points lie at the north edge of the core beside the clock mux, among the 39 fan-out and root buffers of the core tree, which all switch with ``core_clk``. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
+Both worst points lie at the north edge of the core beside the clock mux, among the 74 fan-out and root buffers of the core tree, which all switch with ``core_clk``. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -151,19 +151,21 @@ Clocks
 
 Hold uncertainty is 0.05 ns on every clock. The constraints apply 5% OCV (early 0.95, late 1.05), with 10% on the SRAM cells.
 
-The block is signed off in three modes. func_e1 holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, func_t1 holds ``rate_sel`` at 1 and the other two at 0, and scan_shift holds ``test_mode`` and ``scan_en`` at 1. ``core_clk`` is not a clock of its own in the constraints. In func_e1 the core is timed on ``clk_e1``, and the gate of ``clk_t1`` in the mux is disabled whole, as after a completed switch, so neither ``clk_t1`` nor its enable latch reaches the tree. In func_t1 it is the other way round. The top must therefore time the highway against ``clk_e1`` in func_e1 and against ``clk_t1`` in func_t1, from the per-mode constraints of the hand-off. The release run was timed with these constraints.
+The block is signed off in three modes. func_e1 holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, func_t1 holds ``rate_sel`` at 1 and the other two at 0, and scan_shift holds ``test_mode`` and ``scan_en`` at 1. ``core_clk`` is not a clock of its own in the constraints. In func_e1 the core is timed on ``clk_e1``, and the gate of ``clk_t1`` in the mux is disabled whole, as after a completed switch, so neither ``clk_t1`` nor its enable latch reaches the tree. In func_t1 it is the other way round. The top must therefore time the highway against ``clk_e1`` in func_e1 and against ``clk_t1`` in func_t1, from the per-mode constraints of the hand-off. Release 1.1 was timed with these constraints.
 
 Clock mux and trees
 ^^^^^^^^^^^^^^^^^^^
 
-The core clock mux is built of two levels of NAND gates beside the clock pins at the north end of the channel (the plan's host chapter, Clock mux). Each source clock passes a ``nand3_4`` with its enable and the inverse of ``test_mode``. The enable is the second stage of a ``rate_sel`` synchronizer in that source's clock, held by a latch (``dlxbn_1``) that is open while the source is low, so a gate opens and closes only in its source's low phase. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three into ``core_clk``. In test mode ``scan_clk`` thus reaches the core registers through the core clock mux, and ``core_clk`` has no test mux of its own. Only ``clk_host`` and ``clk_bp`` pass a test mux, a ``mux2_4`` and a ``mux2_8`` in the release run. The four synchronizer flip-flops keep their source clocks in every mode.
+The core clock mux is built of two levels of NAND gates beside the clock pins at the north end of the channel (the plan's host chapter, Clock mux). Each source clock passes a ``nand3_4`` with its enable and the inverse of ``test_mode``. The enable is the second stage of a ``rate_sel`` synchronizer in that source's clock, held by a latch (``dlxbn_1``) that is open while the source is low, so a gate opens and closes only in its source's low phase. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three into ``core_clk``. In test mode ``scan_clk`` thus reaches the core registers through the core clock mux, and ``core_clk`` has no test mux of its own. Only ``clk_host`` and ``clk_bp`` pass a test mux, a ``mux2_4`` and a ``mux2_8`` in release 1.1. The four synchronizer flip-flops keep their source clocks in every mode.
 
-The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the clock ports. Below the mux output, one root buffer beside the mux drives a single wire to each top-level buffer, and two more buffer levels lead to the leaf drivers. The leaf drivers are buffers over ungated registers, the clock gates themselves and, in the core tree, a buffer beside each SRAM clock pin. A clock gate is thus a leaf driver, and gating adds no level. In the core tree the combining gate drives three fan-out buffers, which drive the root buffers. The clk_host tree has two root buffers, and its test mux drives them directly.
+The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive one ``clkbuf_16`` placed beside the pin, which feeds that source's gate in the mux, its enable latch and its two synchronizer flip-flops, so both rate modes reach the mux through the same cells. Below the mux output, one root buffer beside the mux drives a single wire to each top-level buffer, and two more buffer levels lead to the leaf drivers. The leaf drivers are buffers over ungated registers, the clock gates themselves and, in the core tree, a buffer beside each SRAM clock pin. A clock gate is thus a leaf driver, and gating adds no level. In the core tree the combining gate drives five fan-out buffers, which drive the root buffers. The clk_host tree has three root buffers, and its test mux drives them directly.
 
-Every buffer above the leaves is a ``clkbuf_16`` except the root buffers. Each root buffer is the weakest of ``clkbuf_2``, ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that, counting its slew into the buffer below, reaches the level below no later than the slowest root branch, so that branches with short wires near the mux are not early. The sizing follows the length of each root wire, as the table shows. Both root buffers of the clk_host tree stayed ``clkbuf_16``.
+The fan-out and top-level buffers and the leaf buffers are ``clkbuf_16``. Each root buffer is the weakest of ``clkbuf_2``, ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that, counting its slew into the buffer below, reaches the level below no later than the slowest root branch, so that branches with short wires near the mux are not early. The sizing follows the length of each root wire, as the table shows, with some overlap between neighbouring sizes where the branches below differ. The root buffers of the clk_host tree are a ``clkbuf_4``, a ``clkbuf_8`` and a ``clkbuf_16``, over 208, 287 and 439 um of routed wire.
+
+The second-level buffers of the core tree, the level just above the leaves, balance the tree. Each is a ``clkbuf_16`` or a ``clkbuf_8`` and has a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and twice more on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.1, 463 of the 517 second-level buffers have a chain (268 of one delay cell and 195 of two, 658 cells in all) and 151 are ``clkbuf_8``. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Root buffers of the core_clk tree, release run (run main, commit 2ffc113)
+.. list-table:: Root buffers of the core_clk tree, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 25 25 50
 
@@ -171,20 +173,20 @@ Every buffer above the leaves is a ``clkbuf_16`` except the root buffers. Each r
      - root buffers
      - routed wire to the top-level buffer (um)
    * - ``clkbuf_2``
-     - 2
-     - 537 to 595
+     - 5
+     - 258 to 573
    * - ``clkbuf_4``
-     - 4
-     - 764 to 1,032
+     - 8
+     - 687 to 1,048
    * - ``clkbuf_8``
-     - 16
-     - 1,140 to 1,951
+     - 19
+     - 1,024 to 1,673
    * - ``clkbuf_16``
-     - 14
-     - 2,049 to 2,942
+     - 37
+     - 1,630 to 3,064
 
 .. figure-from: main
-.. list-table:: Core clock tree, release run (run main, commit 2ffc113)
+.. list-table:: Core clock tree, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -193,36 +195,40 @@ Every buffer above the leaves is a ``clkbuf_16`` except the root buffers. Each r
      - cell
      - drives
    * - fan-out buffers
-     - 3
+     - 5
      - ``clkbuf_16``
-     - 12 root buffers each, from the combining gate
+     - 13 or 14 root buffers each, from the combining gate
    * - root buffers
-     - 36
+     - 69
      - ``clkbuf_2`` to ``clkbuf_16``
-     - one top-level buffer each, over 537 to 2,942 um of routed wire
+     - one top-level buffer each, over 258 to 3,064 um of routed wire
    * - top level
-     - 36
+     - 69
      - ``clkbuf_16``
-     - 2 to 9 second-level buffers
+     - 2 to 9 second-level buffers, 463 of them through a delay chain
+   * - delay cells
+     - 658
+     - ``clkbuf_1`` to ``clkbuf_4``, ``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``
+     - a second-level buffer or the second cell of its chain
    * - second level
-     - 267
-     - ``clkbuf_16``
-     - 1 to 12 leaf drivers
+     - 517
+     - ``clkbuf_16`` (151 ``clkbuf_8``)
+     - 2 to 8 leaf drivers
    * - leaf buffers
-     - 563
+     - 575
      - ``clkbuf_16``
      - up to 12 ungated registers
    * - clock gates
-     - 2,438
-     - ``sdlclkp_4`` (91 ``sdlclkp_1``)
-     - up to 11 gated registers each. 1,298 are the design's gates and 1,140 are copies of them
+     - 3,094
+     - ``sdlclkp_4``
+     - up to 8 gated registers each. 1,298 are the design's gates and 1,796 are copies of them
    * - SRAM clock buffers
      - 18
      - ``clkbuf_4``
      - one SRAM clock pin each
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release run (run main, commit 2ffc113)
+.. list-table:: clk_host clock tree, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -231,29 +237,29 @@ Every buffer above the leaves is a ``clkbuf_16`` except the root buffers. Each r
      - cell
      - drives
    * - root buffers
-     - 2
-     - ``clkbuf_16``
-     - one top-level buffer each, over 149 and 288 um of routed wire, from the test mux
+     - 3
+     - ``clkbuf_4`` to ``clkbuf_16``
+     - one top-level buffer each, over 208 to 439 um of routed wire, from the test mux
    * - top level
-     - 2
+     - 3
      - ``clkbuf_16``
-     - 4 or 5 second-level buffers
+     - 3 to 6 second-level buffers
    * - second level
-     - 9
+     - 12
      - ``clkbuf_16``
-     - 5 to 12 leaf drivers
+     - 3 to 12 leaf drivers
    * - leaf buffers
      - 15
      - ``clkbuf_16``
      - 2 to 14 ungated registers (one of them a lock-up latch)
    * - clock gates
-     - 79
+     - 83
      - ``sdlclkp_4``
-     - 4 to 9 gated registers each. 16 are the design's gates and 63 are copies of them
+     - 4 to 9 gated registers each. 16 are the design's gates and 67 are copies of them
 
-The counts and fan-outs were read from the final netlist of the release run and the wire lengths from its routed layout. The root and top-level wires of the core tree run on met3 and met4 and keep twice the minimum spacing. The levels below also use met1 and met2 near their sinks, and 93 of the core tree's 215 mm of wire lie on those two layers. The clk_host tree's wires keep the default spacing.
+The counts and fan-outs were read from the final netlist of release 1.1 and the wire lengths from its routed layout. The root and top-level wires of the core tree run mainly on met3 and met4 and keep twice the minimum spacing. The levels below also use met1 and met2 near their sinks, and 115 of the core tree's 293 mm of wire (the clock gates' outputs not counted) lie on those two layers. The clk_host tree's wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In the release run one delay cell sits ahead of the ``clk_host`` test mux and four ahead of the ``clk_bp`` test mux, all ``clkbuf_2``. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 4.005 ns (``clk_host``) and 4.042 ns (``clk_bp``) against the core registers' 4.040 ns. Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.1 one delay cell sits ahead of each test mux, a ``clkbuf_2`` ahead of the ``clk_host`` test mux and a ``clkdlybuf4s50_1`` ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 4.200 ns (``clk_host``) and 4.374 ns (``clk_bp``) against the core registers' 4.234 ns. Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
@@ -261,7 +267,7 @@ Insertion and skew
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
 .. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release run (run main, commit 2ffc113)
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -275,50 +281,50 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - judged
    * - core_clk
      - ``clk_e1``, func_e1
-     - 20,797
-     - 3.606, 1.264 (3.786, 1.327)
-     - 1.971, 0.688 (2.070, 0.722)
-     - 1.288, 0.430 (1.352, 0.451)
+     - 21,453
+     - 3.599, 0.575 (3.779, 0.604)
+     - 2.013, 0.353 (2.114, 0.371)
+     - 1.330, 0.240 (1.397, 0.252)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
-     - 20,797
-     - 3.870, 1.264 (4.064, 1.327)
-     - 2.118, 0.688 (2.224, 0.722)
-     - 1.386, 0.430 (1.455, 0.451)
+     - 21,453
+     - 3.655, 0.575 (3.837, 0.604)
+     - 2.046, 0.353 (2.149, 0.371)
+     - 1.353, 0.240 (1.421, 0.252)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
-     - 718
-     - 2.287, 0.728 (2.402, 0.764)
-     - 1.255, 0.397 (1.318, 0.417)
-     - 0.830, 0.253 (0.871, 0.266)
+     - 722
+     - 2.223, 0.664 (2.334, 0.698)
+     - 1.223, 0.380 (1.285, 0.399)
+     - 0.813, 0.251 (0.853, 0.263)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 2.051, 0.072 (2.154, 0.076)
-     - 1.141, 0.045 (1.198, 0.047)
-     - 0.761, 0.033 (0.799, 0.035)
+     - 2.030, 0.092 (2.132, 0.097)
+     - 1.132, 0.059 (1.189, 0.062)
+     - 0.756, 0.043 (0.794, 0.045)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
-     - 21,806
-     - 4.616, 1.264 (4.847, 1.327)
-     - 2.540, 0.688 (2.667, 0.722)
-     - 1.666, 0.430 (1.749, 0.451)
+     - 22,466
+     - 4.931, 1.029 (5.178, 1.080)
+     - 2.761, 0.651 (2.899, 0.684)
+     - 1.829, 0.438 (1.921, 0.460)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. In the release run the check fails. core_clk skew misses the 0.6 ns at ss (1.264 ns) and at tt (0.688 ns) in both rate modes, and core_clk insertion misses the specification's 3.8 ns in func_t1 at ss (3.870 ns), while it meets it in func_e1 (3.606 ns). At ff both insertion and skew pass. The earliest core_clk sink at every corner is a clock gate's own clock pin, whose registers are sinks one gate delay later (the design review, CR-3), and the same holds for clk_host. clk_bp passes at every corner.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. In release 1.1 the check passes at every corner. core_clk insertion is at most 3.655 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.575 ns (ss, both rate modes) against 0.6 ns. With the derate the skew at ss is 0.604 ns, but the limit applies without it. The earliest core_clk sink at every corner is the clock pin of a copy of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3). The latest is a register at ss and the clock pin ``clk1`` of ``u_store1`` at tt and ff. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk.
 
-The two rate modes differ at the clock ports. In the final netlist the tree builder split the ``clk_t1`` port net, and ``clk_t1`` reaches its gate in the mux through a second buffer (``clkbuf_8``, shared with the ``clk_t1`` synchronizer), where ``clk_e1`` passes only its port buffer. Every core_clk sink is therefore about 0.26 ns later in func_t1 than in func_e1 at ss.
+Both rate modes reach the mux through the same cells, one ``clkbuf_16`` beside each clock pin and that source's ``nand3_4``. A core_clk sink is at most 0.06 ns later in func_t1 than in func_e1 at ss.
 
-The project's clock-slew check passes in every mode and corner. Its worst pin is the input of a top-level buffer of the core tree, at the end of a root wire, with 0.956 ns at ss against the constraints' 1.5 ns. The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt, and fails on it in every mode with 8 of 19,277 pins over. The worst is 151.7 ps at ``u_rx_link.u_ack_table.g_row[6].row[14]``, a register behind a copy of a clock gate. The early arrivals that hold at the top would use are not measured.
+The project's clock-slew check passes in every mode and corner. Its worst pin is the input of a top-level buffer of the core tree (``core_tree_2_42``), at the end of a root wire of 2.48 mm, with 1.204 ns at ss against the constraints' 1.5 ns. The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt, and passes in every mode with 0 of 19,277 pins over. The worst is 123.7 ps at ``u_rx_link.u_ack_table.g_row[64].row[3]``, a register behind a clock gate. The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
@@ -330,7 +336,7 @@ With the cells taken as having no delay, no high or low phase at the mux output 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 
 .. figure-from: main
-.. list-table:: Rate switches on the routed netlist of the release run (run main, commit 2ffc113)
+.. list-table:: Rate switches on the routed netlist of the release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 50 50
 
@@ -347,7 +353,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
    * - scoreboard errors
      - 0
    * - worst pulse-width slack, sign-off, ss_100C_1v60
-     - +4.885 ns, at an SRAM clock pin (func_e1)
+     - +4.931 ns, at an SRAM clock pin (func_e1)
 
 Resets
 ------
@@ -426,7 +432,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release run (run main, commit 2ffc113)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -438,44 +444,44 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.142
-     - 1.719
-     - 1.140
-     - 45, 0.457
+     - 3.438
+     - 1.878
+     - 1.241
+     - 45, 0.131
    * - ``clk_t1``
      - func_t1
-     - 3.405
-     - 1.866
-     - 1.238
-     - 45, 0.457
+     - 3.492
+     - 1.911
+     - 1.264
+     - 45, 0.131
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.034
+     - 2.042
      - 1.101
-     - 0.732
-     - 612, 0.252
+     - 0.730
+     - 612, 0.179
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 2.035
-     - 1.132
-     - 0.756
-     - 288, 0.015
+     - 2.021
+     - 1.126
+     - 0.752
+     - 288, 0.010
    * - ``scan_clk``
      - scan_shift
-     - 4.142
-     - 2.281
-     - 1.513
-     - 10,033, 0.484
+     - 4.745
+     - 2.610
+     - 1.729
+     - 10,032, 0.514
 
-The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in the release run every port register meets that rule at every corner. The furthest at ss are a highway register (``u_tx_proc.t1_valid``), 0.457 ns before the mean of ``clk_e1`` or ``clk_t1``, and a host-out register (``m_axis_tid[6]``), 0.252 ns after the mean of ``clk_host``. The ``clk_t1`` means lie about 0.26 ns after the ``clk_e1`` means for the reason given in Insertion and skew. The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.1 every port register meets that rule at every corner. The furthest at ss are a register behind ``hwy_tx_req`` (``u_host_link.u_config.tx_op_valid``), 0.131 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-out register (``m_axis_tdata[12]``), 0.179 ns after the mean of ``clk_host``, and a host-in FIFO register, 0.514 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.02 to 0.05 ns after the ``clk_e1`` means (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
 
-No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, half of which are driven by ``clkbuf_1``, at or below it.
+No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, 22 of which are driven by ``clkbuf_1``, at or below it.
 
 .. figure-from: main
-.. list-table:: Behind the pins, final netlist of the release run (run main, commit 2ffc113)
+.. list-table:: Behind the pins, final netlist of the release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -484,16 +490,16 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - buffers of drive 1 to 4, and one inverter
+     - buffers of drive 1 to 4, and delay cells on 4 bits of ``hwy_rx_data``
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - one level of logic into the read port (address and chip select) of the three transmit context macros and into the T1 register, so these paths end at an SRAM
-     - ``buf_4``, and ``buf_6`` on one
+     - ``buf_4``, with a ``buf_1`` beside it on one
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
-     - ``buf_4``
+     - ``buf_4``, and ``buf_1`` on one
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``clkbuf_1`` on 21 bits, delay cells on 8, ``buf_2`` on 3
+     - ``clkbuf_1`` on 25 bits, ``buf_2`` on 6, ``clkbuf_4`` on 1
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
      - ``clkbuf_1``
@@ -508,10 +514,10 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      -
    * - ``s_axis_tready``
      - logic from ``clk_host`` registers (the host-in FIFO's write level, the core-live synchronizer, the discard flag)
-     - ``buf_2``
+     - ``buf_4``
    * - ``m_axis_*`` outputs
      - the host-out register
-     - ``clkbuf_1`` on 24 of 48, ``buf_4`` on 24
+     - ``clkbuf_1`` on 22 of 48, ``buf_4`` on 26
    * - ``bp_w_in``, ``bp_e_in``
      - flip-flops (see Backplane bus)
      - ``buf_4``
@@ -523,16 +529,16 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``rst_core_n``, ``rst_host_n``, ``rst_bp_n``
      - the reset synchronizers, and the asynchronous clears through the test-mode selection
-     - ``buf_4``, ``clkbuf_4``, ``clkbuf_1``
+     - ``buf_6``, ``buf_12``, ``buf_6``
    * - ``scan_in``
      - the scan data input of each chain's first flip-flop
-     - buffers of drive 1 to 8 and one inverter
+     - buffers of drive 2 to 8 and one delay cell
    * - ``scan_en``
      - the scan enables of every flip-flop and clock gate
-     - ``clkbuf_1``
+     - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - ``buf_4`` and ``inv_12``
+     - ``buf_4`` and ``clkbuf_16``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -546,7 +552,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release run (run main, commit 2ffc113)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -555,36 +561,36 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +1.336 (func_e1), +2.055 (func_t1)
-     - +0.217 (ff, func_t1)
+     - +1.357 (func_e1), +2.096 (func_t1)
+     - +0.210 (ff, func_t1)
      - setup ends at an SRAM address pin (estimate)
    * - highway outputs
-     - +4.363 (func_e1), +5.109 (func_t1)
-     - +0.278 (ff)
+     - +3.661 (func_e1), +4.407 (func_t1)
+     - +0.342 (ff)
      -
    * - host inputs
-     - +4.043
-     - +0.166 (ff)
+     - +3.978
+     - +0.105 (ff)
      - ``s_axis_tvalid`` to the FIFO level
    * - host outputs
-     - +4.408
-     - +0.370 (ff)
+     - +4.357
+     - +0.509 (ff)
      - setup from the FIFO level to ``s_axis_tready``
    * - bus inputs
-     - +3.277
-     - +0.269 (ff)
+     - +3.300
+     - +0.279 (ff)
      -
    * - bus outputs
-     - +3.301
-     - +0.480 (ff)
+     - +3.494
+     - +0.476 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.829
-     - +0.156 (ff)
+     - +25.430
+     - +0.237 (ff)
      -
    * - scan outputs, scan_shift
-     - +24.601
-     - +0.394 (ff)
+     - +25.454
+     - +0.508 (ff)
      -
 
 Backplane bus
@@ -595,7 +601,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release run (run main, commit 2ffc113)
+.. list-table:: Bus feed-through, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 40 60
 
@@ -604,19 +610,19 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bus pins, west and east edges
      - 146 (with ``clk_bp`` and ``rst_bp_n``) and 144, on met3 at a 1.36 um pitch
    * - bits leaving at the height where they entered
-     - 2 of 72 eastward, 2 of 72 westward
+     - 3 of 72 eastward, 5 of 72 westward
    * - bus registers, all four stages
-     - 288, placed mid-block between x 1,253 and 1,420 um and y 316 and 492 um
+     - 288, placed mid-block between x 1,213 and 1,383 um and y 264 and 438 um
    * - wiring from each pin to its register, eastward
-     - 1.30 to 1.42 mm in (``bp_w_in``), 1.85 to 2.02 mm out (``bp_e_out``)
+     - 1.23 to 1.38 mm in (``bp_w_in``), 1.85 to 1.98 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.85 to 2.06 mm in (``bp_e_in``), 1.30 to 1.42 mm out (``bp_w_out``)
+     - 1.86 to 2.08 mm in (``bp_e_in``), 1.25 to 1.44 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 285.6 mm on met3, 164.5 mm on met1, 15.1 mm on met2, 4.3 mm on met4
+     - 284.4 mm on met3, 165.6 mm on met1, 12.5 mm on met2, 3.1 mm on met4
    * - tracks with runs over 100 um
-     - 169 on met3 between y 301.08 and 504.64 um, 147 on met1 between y 308.89 and 495.55 um
+     - 166 on met3 between y 257.41 and 464.05 um, 172 on met1 between y 262.65 and 442.85 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 2.051 ns, skew 0.072 ns (see Clocks)
+     - 2.030 ns, skew 0.092 ns (see Clocks)
 
 Scan
 ----
@@ -626,7 +632,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release run (run main, commit 2ffc113)
+.. list-table:: Scan, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 40 60
 
@@ -639,9 +645,9 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - shift simulation of the routed netlist
      - every chain's length and at least 2,199 bits of each in order, ``scan_out`` 0 for 200 cycles after ``test_mode`` falls
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.555 ns at ss (setup of ``rate_sel`` at a select synchronizer), +0.101 ns at ff
+     - +3.267 ns at ss (recovery of ``rst_core_n`` at a select synchronizer), +0.119 ns at ff
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.616 ns and 1.264 ns (see Clocks)
+     - 4.931 ns and 1.029 ns (see Clocks)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -651,14 +657,14 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release run (run main, commit 2ffc113)
+.. list-table:: Layers and antennas, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,807.3 mm, met2 1,984.1 mm, met3 1,731.5 mm, met4 1,029.7 mm, met5 0
+     - met1 1,844.2 mm, met2 2,072.5 mm, met3 1,719.5 mm, met4 1,056.1 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the last repair round
@@ -666,11 +672,11 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - nets over an antenna rule, the layout flow's check after the last repair round
      - 0
    * - diodes in the block
-     - 156
+     - 204
    * - input pins whose nets carry a diode
-     - ``hwy_rx_chan[1]``, ``[2]`` and ``[5]``, ``scan_in[6]``, ``scan_clk``
+     - ``hwy_rx_valid``, ``hwy_rx_chan[0]``, ``[2]`` and ``[6]``, ``hwy_tx_req_chan[4]``, ``scan_in[2]`` and ``[7]``, ``scan_clk``
 
-The sign-off's own routing and antenna checks pass on this layout. The lengths above were summed from the routed layout of the release run, and the violation counts are those of the layout flow's router and antenna check after its last repair round.
+The sign-off's own routing and antenna checks pass on this layout. The lengths above were summed from the routed layout of release 1.1, and the violation counts are those of the layout flow's router and antenna check after its last repair round.
 
 Views
 -----
@@ -709,10 +715,10 @@ The pin positions of the views are those of the Tulcan-SLC pin order of the same
 
 A model may ask at most 20 ps less and at most 100 ps more than flat timing of the routed block at the same mode and corner. A model that asks less would hide a miss at the top, and one that asks more only costs the top margin. For the early clock-to-output, asking more means an earlier value. Arcs count from the block's clock ports, with no clock uncertainty. Setup and hold arcs include the block's OCV derate, and clock-to-output arcs carry none, so the top applies its own 5% to them as it does to any cell.
 
-The views of the release run were written from its routed layout, and their manifest names commit 2ffc113 and a clean tree. Their check finds no fault in the 448 pins. Of the 5,052 arcs of the six models, one is over the tolerance, so the check fails. It is the hold arc of ``hwy_rx_chan[0]`` in the scan_shift model at ss_100C_1v60, which asks 2.506 ns where flat timing gives 2.526 ns, 20.1 ps less. Every other arc lies within 20 ps of flat timing, and those of the func_e1 and func_t1 models within 6.7 ps.
+The views of release 1.1 had not been written when this document was brought up to date, so neither they nor their check are described here. The figures below are those of release 1.0. Its views were written from its routed layout, and their manifest names commit 2ffc113 and a clean tree. Their check finds no fault in the 448 pins. Of the 5,052 arcs of the six models, one is over the tolerance, so the check fails. It is the hold arc of ``hwy_rx_chan[0]`` in the scan_shift model at ss_100C_1v60, which asks 2.506 ns where flat timing gives 2.526 ns, 20.1 ps less. Every other arc lies within 20 ps of flat timing, and those of the func_e1 and func_t1 models within 6.7 ps. The check has since been changed so that its flat timing cuts the arcs from pins that case analysis holds.
 
 .. figure-from: main
-.. list-table:: Check of the hand-off views, release run (run main, commit 2ffc113)
+.. list-table:: Check of the hand-off views, release 1.0 run (run main, commit 2ffc113)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -743,10 +749,10 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the final netlist of the release run 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the final netlist of release 1.1, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
-.. list-table:: Slew at the SRAM inputs, release run (run main, commit 2ffc113)
+.. list-table:: Slew at the SRAM inputs, release 1.1 run (run main, commit 10eb3d9)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -756,16 +762,16 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.107 ns
-     - ``u_store1.u_sram/din0[26]``
+     - 0.105 ns
+     - ``u_txc0.u_sram/din0[19]``
    * - tt_025C_1v80
      - 499
-     - 0.066 ns
-     - ``u_store1.u_sram/din0[26]``
+     - 0.064 ns
+     - ``u_store1.u_sram/din0[20]``
    * - ff_n40C_1v95
      - 499
-     - 0.048 ns
-     - ``u_store1.u_sram/din0[26]``
+     - 0.047 ns
+     - ``u_txc0.u_sram/din0[19]``
 
 No pin is over the limit, and the three modes give the same figures.
 
@@ -780,4 +786,4 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``), and every seed of the regression lists passes. Over seeds 1 to 64 of every run only ``resets`` with seed 50 fails, which is a deviation of the design. ``TX_STATUS`` counts a new I frame from the flag that starts it, one flag before its first octet, whereas the interface counts a unit from its first octet. The fix needs another context bit, so the case stays open and is listed with the sign-off's pending items (the verification plan, Seed sweep).
+* Each reset alone on the netlist. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``), and every seed of the regression lists passes, as do seeds 1 to 64 of every run. ``resets`` with seed 50 failed until ``TX_STATUS`` counted a new I frame from its first octet instead of from the flag that starts it (the verification plan, Seed sweep).

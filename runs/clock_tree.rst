@@ -150,11 +150,11 @@ The tree stage takes about a minute, so structures were first judged there, on p
 
 Hold buffers in the final layout (cells named by hold repair, all rounds): fp9 1,708; ct1 1,850; ct3 1,573; ct10 2,677; ct12 1,129; ct13 1,097; ct14 1,164; ct15 1,197; ct16 1,045; the release 951. The scan_clk delay cells of ct12 on took the hold padding of shift paths between the trees and of the outputs in scan_shift.
 
-The tree of the release, its upper levels over a density map of its sinks (``make flow-tree-picture``):
+The tree of release 1.1, its upper levels over a density map of its sinks (``make flow-tree-picture``):
 
 .. image:: ../doc/images/core_tree.svg
 
-Three structures were routed and measured in both rate modes at every corner: the builder-free tree of ct1 (five buffer levels under 14 root buffers), the same with the port buffers and spaced nets of ct3, and the four-level tree under fan-out buffers of ct14 and ct15, which met insertion at every corner. None meets 0.6 ns of skew at ss with the clock gates' own pins counted; the best, ct1, had 1.046 ns, and tt passed there (0.595 ns). The release keeps the structure of ct15 with its root buffers sized, which fixed the port skew of the sign-off command and lost 0.29 ns of insertion in func_t1.
+Three structures were routed and measured in both rate modes at every corner before the balance: the builder-free tree of ct1 (five buffer levels under 14 root buffers), the same with the port buffers and spaced nets of ct3, and the four-level tree under fan-out buffers of ct14 and ct15, which met insertion at every corner. None met 0.6 ns of skew at ss with the clock gates' own pins counted, because the branches of the level above the leaves reached their leaves 0.75 ns apart, from their loads and the length of the root wires above them, while within one such buffer the leaves lay within 0.02 ns. The balance acts there. It gives each of those buffers a chain of delay cells and a size, foretold from the tables with the leaves' own delays on the buffer's slew, and repeats the choice twice on the routed wires, as the sign-off command extracts them. The lighter clock gates (0.03 pF) keep a gate's delay to its registers under 0.46 ns at ss, so that the registers behind the most loaded gates fit within the window. Release 1.1 takes this tree (run main at 10eb3d9, in the release record): it meets 3.8 ns and 0.6 ns at every corner in both rate modes, with about 0.025 ns of skew to spare at ss.
 
 Timing after the new tree, by class
 -----------------------------------

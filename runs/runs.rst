@@ -320,9 +320,46 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 45.4%
      - 81,580
 
+   * - bal4
+     - two routed balance rounds on the layout tool's extraction
+     - GDS, sign-off timing subset
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - 0
+     - router 0
+     - n/r
+     - n/r
+     - n/r
+   * - bal6
+     - balance on the sign-off extraction, RTL of 41902a6
+     - GDS, sign-off subset with --record
+     - +0.614
+     - n/r
+     - 0
+     - +0.107 (ff)
+     - 0
+     - router 0
+     - 3.052
+     - 46.0%
+     - n/r
+   * - main
+     - 10eb3d9, release 1.1, clean clone
+     - GDS, whole sign-off
+     - +0.471
+     - +1.215
+     - 0
+     - +0.105 (ff)
+     - 0
+     - router 0; deck 0
+     - 3.050
+     - 45.9%
+     - 85,060
+
 Runs ct1 to ct15 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
-The figures of the last whole sign-off are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main``, the release).
+The figures of the release 1.1 layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` at 10eb3d9).
 
 Records
 -------
@@ -338,3 +375,4 @@ Records
    signoff_fp9
    clock_tree
    release_1_0
+   release_1_1
