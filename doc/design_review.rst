@@ -176,7 +176,7 @@ The core_clk tree of the first full pass missed its insertion budget at ss, and 
    * - CR-3
      - With a clock gate's own pin counted as a sink, skew has a floor of one gate delay: ``sdlclkp_4`` takes 0.47 to 0.60 ns at ss for 0.02 to 0.06 pF, leaving 0 to 0.13 ns for the spread of the taps.
      - must fix
-     - open: gates drive at most 0.04 pF (copies take the rest), and the timer balances the levels so that early branches come late; skew at ss stays over 0.6 ns and is a listed miss, while tt and ff pass
+     - closed: gates drive at most 0.03 pF (copies take the rest), so a gate's delay to its registers stays under 0.46 ns at ss, and each buffer of the level above the leaves takes delay cells and a size that bring every sink into a window of 0.55 ns, chosen twice more on the routed wires as the sign-off command extracts them; release 1.1 measures 0.575 ns at ss, 0.353 ns at tt and 0.240 ns at ff
      - run record of the core clock tree
    * - CR-4
      - Case analysis of ``test_mode`` alone does not stop the idle source at its gate, since constants do not pass the enable latch, so clk_t1 would reach every core register in func_e1.

@@ -715,10 +715,10 @@ The pin positions of the views are those of the Tulcan-SLC pin order of the same
 
 A model may ask at most 20 ps less and at most 100 ps more than flat timing of the routed block at the same mode and corner. A model that asks less would hide a miss at the top, and one that asks more only costs the top margin. For the early clock-to-output, asking more means an earlier value. Arcs count from the block's clock ports, with no clock uncertainty. Setup and hold arcs include the block's OCV derate, and clock-to-output arcs carry none, so the top applies its own 5% to them as it does to any cell.
 
-The views of release 1.1 had not been written when this document was brought up to date, so neither they nor their check are described here. The figures below are those of release 1.0. Its views were written from its routed layout, and their manifest names commit 2ffc113 and a clean tree. Their check finds no fault in the 448 pins. Of the 5,052 arcs of the six models, one is over the tolerance, so the check fails. It is the hold arc of ``hwy_rx_chan[0]`` in the scan_shift model at ss_100C_1v60, which asks 2.506 ns where flat timing gives 2.526 ns, 20.1 ps less. Every other arc lies within 20 ps of flat timing, and those of the func_e1 and func_t1 models within 6.7 ps. The check has since been changed so that its flat timing cuts the arcs from pins that case analysis holds.
+The views of release 1.1 were written from its routed layout, and their manifest names commit 9c97600 and a clean tree. Their check finds no fault in the 448 pins or in the 5,052 arcs of the six models. No arc asks more than 5.0 ps less than flat timing. The largest difference, 26.2 ps, is pessimistic, and it lies in the setup arcs of ``m_axis_tready``, which ask for the input earlier than flat timing does (the timing-side layout checks, Hand-off views). The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slow ``test_mode`` net's slew at the core clock mux and puts every core register up to 29 ps later on scan_clk at ss in scan_shift, so a top that times the block flat will see slightly worse scan_shift margins at its highway ports than the models give.
 
 .. figure-from: main
-.. list-table:: Check of the hand-off views, release 1.0 run (run main, commit 2ffc113)
+.. list-table:: Check of the hand-off views, release 1.1 run (run main, commit 10eb3d9; views at 9c97600)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -727,13 +727,13 @@ The views of release 1.1 had not been written when this document was brought up 
      - largest difference from flat timing
    * - func_e1, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 6.7 ps
+     - 3.4 ps optimistic, 26.1 ps pessimistic
    * - func_t1, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 6.7 ps
+     - 3.4 ps optimistic, 26.1 ps pessimistic
    * - scan_shift, ss_100C_1v60 and ff_n40C_1v95
-     - 1
-     - 20.1 ps (optimistic)
+     - 0
+     - 5.0 ps optimistic, 26.2 ps pessimistic
 
 Estimates
 ---------

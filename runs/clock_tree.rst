@@ -147,8 +147,52 @@ The tree stage takes about a minute, so structures were first judged there, on p
    * - bal8, routed
      - bal6 with ``clkbuf_4`` allowed as a size where its slew into the leaves stays under 0.5 ns, for finer steps near no delay
      - 3.107 to 3.694 ns, skew 0.587 ns; not kept
+   * - main, release 1.1 (10eb3d9)
+     - bal6 with the net from each SRAM input driver to its pin kept from repair, from a clean clone
+     - 3.599 / 3.655 ns at ss, 2.013 / 2.046 at tt, 1.330 / 1.353 at ff; skew 0.575, 0.353 and 0.240 ns; clock-tree check passes. The second routed round foresaw 0.563 ns. Sign-off: clocks (27 of 27), slack (84 of 84, setup +0.471 / +1.215 ns, hold +0.105 ns), electrical and every other check pass
 
-Hold buffers in the final layout (cells named by hold repair, all rounds): fp9 1,708; ct1 1,850; ct3 1,573; ct10 2,677; ct12 1,129; ct13 1,097; ct14 1,164; ct15 1,197; ct16 1,045; the release 951. The scan_clk delay cells of ct12 on took the hold padding of shift paths between the trees and of the outputs in scan_shift.
+Hold buffers in the final layout (cells named by hold repair, all rounds): fp9 1,708; ct1 1,850; ct3 1,573; ct10 2,677; ct12 1,129; ct13 1,097; ct14 1,164; ct15 1,197; ct16 1,045; release 1.0 951; release 1.1 1,272. The scan_clk delay cells of ct12 on took the hold padding of shift paths between the trees and of the outputs in scan_shift.
+
+The latest core_clk sink of release 1.1 at ss in func_e1, on the sign-off extraction without derate, stage by stage (arrival and slew at the input of the next stage):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - stage
+     - cell
+     - arrival after it (ns)
+     - slew (ns)
+   * - port, port buffer and clock mux
+     - ``clkbuf_16``, ``nand3_4`` twice
+     - 0.605
+     - 0.252
+   * - fan-out buffer ``core_tree_fan_1``
+     - ``clkbuf_16``
+     - 0.967
+     - 0.127
+   * - root buffer ``core_tree_root_31`` and its wire
+     - ``clkbuf_2``
+     - 1.706
+     - 0.799
+   * - top buffer ``core_tree_2_31``
+     - ``clkbuf_16``
+     - 2.310
+     - 0.187
+   * - delay cell of the balance
+     - ``clkdlybuf4s25_1``
+     - 2.853
+     - 0.110
+   * - buffer above the leaves ``core_tree_1_242``
+     - ``clkbuf_8``
+     - 3.168
+     - 0.153
+   * - clock gate copy ``core_tree_clone_1718``, to the register
+     - ``sdlclkp_4``
+     - 3.599
+     - 0.186
+
+The latest sink is itself a balanced branch: the earliest latest sink that the choices allowed lay at 3.587 ns on the wires of the stage before, and every other branch was brought up to it.
 
 The tree of release 1.1, its upper levels over a density map of its sinks (``make flow-tree-picture``):
 
