@@ -19,9 +19,11 @@ What ran
    * - ``make signoff``, the project's checks
      - scan shift, four-state and ten-switch PASS; clock tree, clock-path slew, SRAM input slew and utilization PASS; pin order PASS
    * - ``signoff run --record --only size,placement,routing,parasitics,slack,power,constrained,exceptions,sdc``
-     - on the same layout, to write ``runs/signoff.csv`` from it
-   * - ``make signoff`` again, after the record
-     - see below
+     - on the same layout, to write ``runs/signoff.csv`` from it (committed as 9c97600)
+   * - ``make signoff`` again, in the same clone at 9c97600
+     - the layout stages were up to date and were not run again; SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; the project's checks as in the first run (below)
+   * - ``make handoff``, ``make check-handoff``
+     - at 9c97600: 14 views and the MANIFEST (commit 9c97600, tree clean); manifest PASS, pins PASS (448), arcs PASS (5,052 arcs, 0 faults, largest difference 26.2 ps pessimistic)
 
 Figures
 -------
@@ -69,7 +71,9 @@ From the sign-off command's run in ``make signoff`` unless marked.
    * - ten-switch simulation
      - 10 switches each way with 10 change-backs each, shortest core_clk phase 6.104 ns high and low, 0 scoreboard errors
 
-Open, with the report lines
----------------------------
+The first run's failure
+-----------------------
 
-* ``record``: ``fail excepted_endpoints: 992, recorded as 984 (within 0.02)``. The record was written from run bal6 (238e073). Its layout differs from this one only where the kept SRAM driver nets (10eb3d9) moved hold buffers, and the count of excepted endpoints must match exactly.
+* ``record``: ``fail excepted_endpoints: 992, recorded as 984 (within 0.02)``. The record was written from run bal6 (238e073). Its layout differs from this one only where the kept SRAM driver nets (10eb3d9) moved hold buffers, and the count of excepted endpoints must match exactly. The second run compared against the record of this layout, and every figure matched.
+
+The first run's log also holds lines of an earlier attempt at a688be9 in the same folder, whose layout process outlived its stop and was removed with the folder before the clone was made again (``build/flow/main/stage_times.txt: No such file or directory``, ``11_eco_tree_signoff_slow.spef] Error 1``). Its files were not those of this run, and the second run's log is clean.

@@ -4,11 +4,11 @@ Tulcan-SLC is the channelized signalling link engine of a digital switch line ca
 
 ![routed layout](doc/images/layout.png)
 
-Release 1.1 passes every check of the sign-off command but one, `record`, whose recorded figures came from a layout one change earlier; it is being signed off again against the figures of its own layout (see State). Every check of the project passes on it.
+**Release 1.1 is signed off.** `make signoff` gives SIGNOFF PASS on it, every check of the project passes, and the hand-off views pass their check (see State for how the record was written).
 
 ## Targets and results
 
-The figures come from the release 1.1 run: the layout of commit 10eb3d9, built as run `main` by `make signoff` from a clean clone with an empty HOME ([release record](runs/release_1_1.rst)). Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties. The project's own checks ran on the same layout and parasitics.
+The figures come from the release 1.1 run: the layout of commit 10eb3d9, built as run `main` by `make signoff` from a clean clone with an empty HOME and signed off there at 9c97600 ([release record](runs/release_1_1.rst)). Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties. The project's own checks ran on the same layout and parasitics.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -34,8 +34,8 @@ The figures come from the release 1.1 run: the layout of commit 10eb3d9, built a
 | ten-switch netlist simulation | no phase under 6.1 ns, traffic resumes | shortest phase 6.104 ns, 0 scoreboard errors | met |
 | four-state and scan-shift simulations | no unknown control output; shift through every chain | 0 of 170 bits unknown; 8 chains of 2,408 to 2,409 | met |
 | DRC and LVS | clean | 0 (density not checked, SRAMs as black boxes); LVS passes | met |
-| hand-off views | every view, checked | see State | see State |
-| sign-off | SIGNOFF PASS and the project's checks pass | SIGNOFF FAIL on `record` alone (29 checks pass): `excepted_endpoints: 992, recorded as 984`; every project check passes | see State |
+| hand-off views | every view, checked | 14 views; manifest, 448 pins and 5,052 model arcs pass (no arc more than 5.0 ps optimistic) | met |
+| sign-off | SIGNOFF PASS and the project's checks pass | SIGNOFF PASS (30 checks pass, 4 not applicable); every project check passes | met |
 
 ## State
 
@@ -43,15 +43,16 @@ RTL freeze is declared at commit 584e51b. Changes after it, each named in its co
 
 Closed since release 1.0: core_clk skew and insertion meet the specification at every corner in both rate modes, with the clock gates' own pins counted. The tree has lighter clock gates, and each buffer of the level above the leaves takes delay cells and a size chosen at placement and again twice on the routed wires, extracted as the sign-off command extracts them ([record of the core clock tree](runs/clock_tree.rst)). Both rate clocks reach the mux through one equal buffer, the clock-pin slew at typical passes, the net from each SRAM input driver to its pin is kept from repair, the bench's `resets` seed 50 is fixed in the RTL and kept as a regression case, and the hand-off check compares the models with flat timing that no longer takes the slew of pins held by case analysis.
 
-Open:
-- The record: `runs/signoff.csv` was written from run bal6, whose layout differs from release 1.1 by the hold buffers that the kept SRAM driver nets moved, and `excepted_endpoints` must match exactly. The figures are written again from the release 1.1 layout, and the sign-off is run again on it.
-- Hand-off views of release 1.1: see the release record.
-- Skew at ss has 0.025 ns to spare. The balance foresees each round within about 0.05 ns, and the first routed round of several runs missed its forecast by up to 0.15 ns, so a change of placement or routing can take skew past 0.6 ns; the clock-tree check then fails.
+The first `make signoff` of the clean clone at 10eb3d9 failed only the record check: `runs/signoff.csv` had been written from run bal6, whose layout differs from release 1.1 by the hold buffers that the kept SRAM driver nets moved, and `excepted_endpoints` (992 against 984) must match exactly. The figures were recorded again from the release 1.1 layout (9c97600), and `make signoff` in the same clone, with its layout stages up to date, then gave SIGNOFF PASS.
+
+Open, outside the limits:
+- Skew at ss has 0.025 ns to spare. The balance foresees a round within about 0.05 ns, but the first routed round of several runs missed its forecast by up to 0.15 ns, so any change of placement or routing can take skew past 0.6 ns, which the clock-tree check then reports.
 - Not measured: the duty cycle of core_clk at the mux output at the corners (the netlist simulations run without delays), and capture mode, which is not timed.
+- Flat timing of the block with the arcs from held pins kept, as the sign-off command times it, puts the core registers up to 29 ps later on scan_clk at ss in scan_shift than the hand-off models do (the integration notes, Views).
 
 ## Release 1.1
 
-- Commit: 10eb3d9 for the layout; later commits change only documents, records, the hand-off check's flat timing and the pictures.
+- Commit: 10eb3d9 for the layout, signed off at 9c97600 with the record of that layout; later commits change only documents, records, the hand-off check's flat timing and the pictures.
 - Contents: the RTL, constraints, flow, checks and sign-off configuration of this repository; the layout is rebuilt, not committed.
 - Rebuild: in a clean clone with the reference documents beside it, `make signoff` builds the layout as `build/flow/main` and signs it off (the layout takes about 13 minutes and the sign-off about an hour, most of it the DRC deck), then `make handoff` writes the views into `build/handoff` and `make check-handoff` checks them.
 - Views: GDS, LEF abstract (met5 straps as supply pins), final netlist, SPEF at the slow and fast extraction corners, the three modes' constraints, and Liberty models of func_e1, func_t1 and scan_shift at ss and ff ([integration notes](doc/integration.rst), [pin order](doc/pin_order.rst)).
@@ -75,7 +76,7 @@ Results go to `build/`, which should be a link to a folder outside the checkout.
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff`, which is its sign-off: only SIGNOFF PASS is signed off. Synthesis, placement and routing, simulation and equivalence use the team's tools, listed with their versions and steps in the [tool notes](tools/README.rst) under tools/. Verilator runs the testbench, OpenROAD draws the pictures and runs the timing checks, KLayout merges the GDS, and the models need Murphi (`rumur`).
+The project needs the machine's sign-off command `signoff`, which is its sign-off: only SIGNOFF PASS is signed off. Synthesis, placement and routing, simulation and equivalence use the team's tools, listed with their versions and steps in the [tool notes](tools/README.rst) under tools/. Verilator runs the testbench, OpenROAD draws the pictures, runs the timing checks and extracts the routed tree for its balance, KLayout merges the GDS, and the models need Murphi (`rumur`).
 
 ## Documents
 
