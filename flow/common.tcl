@@ -173,6 +173,21 @@ proc read_corners {name} {
     foreach corner {slow fast} { read_spef -corner $corner $::run/${name}_$corner.spef }
 }
 
+# detailed routing of the signal layers, incremental on a routed database
+proc route_signal {report} {
+    detailed_route -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+        -top_routing_layer [lindex [split $::signal_layers -] 1] -output_drc $report -verbose 1
+}
+
+# an ECO's changes legalized and routed, after global_route -start_incremental and the edits
+proc route_changes {report} {
+    set_placement_padding -masters $::padded_cells -left 1 -right 1
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    route_signal $report
+}
+
 # options that only some tool versions take come from a hook file, if the make include names one
 proc tree_options {} { return {} }
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {

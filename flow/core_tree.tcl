@@ -246,25 +246,19 @@ proc tree_pad {parent master masters} {
     $inst setDoNotTouch 1
 }
 
-# one round of measure, choose and apply on the parasitics that the timer holds; NAME names the round's
-# table, edits and report, and the first round's table is the tree before any chain
-proc balance_round {prefix clock options name parasitics} {
+# one round of measure and choose on the parasitics that the timer holds, then apply unless MODE is
+# report; NAME names the round's table, edits and report, and the first round's table is the tree
+# before any chain
+proc balance_round {prefix clock options name parasitics {mode apply}} {
     set table $::run/$name.tsv
     # the tree is judged without the derate, which is a margin of the timing checks
     unset_timing_derate
     tree_balance_table $prefix $clock $table
+    set output [expr {$mode eq "apply" ? [list --edits $::run/$name.tcl] : "--measure-only"}]
     exec python3 [file join $::core_tree_scripts clock_tree_balance.py] --liberty $::env(SLOW_LIB) \
-        --table $table --first $::run/core_tree_balance_1.tsv --edits $::run/$name.tcl \
+        --table $table --first $::run/core_tree_balance_1.tsv {*}$output \
         --report $::reports/$name.txt --parasitics $parasitics {*}$options >@ stdout 2>@ stderr
-    source $::run/$name.tcl
-}
-
-proc balance_report {prefix clock options name parasitics} {
-    unset_timing_derate
-    tree_balance_table $prefix $clock $::run/$name.tsv
-    exec python3 [file join $::core_tree_scripts clock_tree_balance.py] --liberty $::env(SLOW_LIB) \
-        --table $::run/$name.tsv --first $::run/core_tree_balance_1.tsv \
-        --report $::reports/$name.txt --parasitics $parasitics --measure-only {*}$options >@ stdout 2>@ stderr
+    if {$mode eq "apply"} { source $::run/$name.tcl }
 }
 
 # rounds at placement parasitics, in the clock tree stage
@@ -276,7 +270,7 @@ proc balance_planned_tree {prefix clock options rounds} {
         detailed_placement
     }
     estimate_parasitics -placement
-    balance_report $prefix $clock $options core_tree_balance_placed "placement parasitics"
+    balance_round $prefix $clock $options core_tree_balance_placed "placement parasitics" report
 }
 
 # register clock pins below a pin of a clock network, through buffers, inverters and clock gates
@@ -361,8 +355,8 @@ proc balance_scan_branches {cells tolerance} {
 
 # the tree is left alone by repair
 proc freeze_planned_trees {} {
-    set_dont_touch [get_cells $::planned_tree_cells]
-    set_dont_touch [get_nets $::planned_tree_nets]
+    if {[llength $::planned_tree_cells]} { set_dont_touch [get_cells $::planned_tree_cells] }
+    if {[llength $::planned_tree_nets]} { set_dont_touch [get_nets $::planned_tree_nets] }
 }
 
 # latency and skew of each clock at the slow corner, as the tree stands

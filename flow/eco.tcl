@@ -43,21 +43,13 @@ for {set round 0} {$round < 2} {incr round} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 repair_design
-set_placement_padding -masters $padded_cells -left 1 -right 1
-detailed_placement
-check_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $reports/${stage}_drc.rpt -verbose 1
+route_changes $reports/${stage}_drc.rpt
 
 for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas -report_file $reports/${stage}_antenna_$round.rpt] == 0} break
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     check_placement
-    detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer [lindex [split $signal_layers -] 1] \
-        -output_drc $reports/${stage}_drc.rpt -verbose 1
+    route_signal $reports/${stage}_drc.rpt
 }
 global_connect
 

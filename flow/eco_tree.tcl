@@ -14,7 +14,7 @@ read_corners $::env(ECO_FROM)
 # less coupling on long clock nets, and run bal4 missed 0.6 ns of skew by 0.1 ns on sign-off's parasitics
 read_spef -corner slow $run/$::env(ECO_FROM)_signoff_slow.spef
 set_propagated_clock [all_clocks]
-# the rounds edit the tree, which is otherwise frozen
+# the stage edits the tree, which is otherwise frozen, and freezes what it adds
 set planned_tree_cells {}
 set planned_tree_nets {}
 
@@ -22,20 +22,13 @@ remove_fillers
 global_route -start_incremental
 balance_round $core_tree_balanced_prefix $core_tree_balance_clock $core_tree_balance_options ${stage}_balance \
     "the sign-off extraction of the stage before"
-set_placement_padding -masters $padded_cells -left 1 -right 1
-detailed_placement
-check_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $reports/${stage}_drc.rpt -verbose 1
-if {[llength $planned_tree_cells]} { set_dont_touch [get_cells $planned_tree_cells] }
-if {[llength $planned_tree_nets]} { set_dont_touch [get_nets $planned_tree_nets] }
+route_changes $reports/${stage}_drc.rpt
+freeze_planned_trees
 global_connect
 
 # saved before the extraction, which drops the router's patches
 check_stage $stage
 save_stage $stage
 extract_corners $stage
-balance_report $core_tree_balanced_prefix $core_tree_balance_clock $core_tree_balance_options ${stage}_routed \
-    "the stage's own extraction"
+balance_round $core_tree_balanced_prefix $core_tree_balance_clock $core_tree_balance_options ${stage}_routed \
+    "the stage's own extraction" report

@@ -96,7 +96,7 @@ def foretell(parent, before, arcs, gate_arc, leaf_arc, configurations):
         raw = forecast(*configuration)
         choices[configuration] = {leaf: (raw[leaf][0] + entry_move + errors[leaf][0],
                                          raw[leaf][1] + entry_move + errors[leaf][1]) for leaf in raw}
-    return choices, load
+    return choices
 
 
 def main():
@@ -112,7 +112,6 @@ def main():
     parser.add_argument("--pad-length", type=int, required=True, help="delay cells in a chain at most")
     parser.add_argument("--buffer-cells", nargs="+", required=True, help="sizes a balanced buffer may take, strongest first")
     parser.add_argument("--gate-cell", required=True, help="the clock gate, whose arc stands for every gate's")
-    parser.add_argument("--max-slew", type=float, help="slew that a weaker buffer may give its leaves, ns; any if not given")
     parser.add_argument("--measure-only", action="store_true")
     arguments = parser.parse_args()
     if not arguments.measure_only and not arguments.edits:
@@ -154,9 +153,7 @@ def main():
                       for pads in itertools.combinations_with_replacement(arguments.pad_cells, length)
                       for master in arguments.buffer_cells]
 
-    forecasts, loads = {}, {}
-    for name in current:
-        forecasts[name], loads[name] = foretell(current[name], first[name], arcs, gate_arc, leaf_arc, configurations)
+    forecasts = {name: foretell(current[name], first[name], arcs, gate_arc, leaf_arc, configurations) for name in current}
 
     # the earliest latest sink that the choices allow
     target = max(min(max(sink for _, sink in leaves.values()) for leaves in choices.values())
@@ -172,12 +169,8 @@ def main():
 
     edits, margins, lows, highs = [], [], [], []
     for name, parent in current.items():
-        # a weaker buffer only where its slew into the leaves stays within the limit
-        allowed = [item for item in configurations
-                   if item[1] == arguments.buffer_cells[0] or arguments.max_slew is None
-                   or arcs[item[1]](0.3, loads[name])[1] <= arguments.max_slew]
-        best = max(allowed, key=lambda item: (round(margin(name, item), 3), -len(item[0]),
-                                              -arguments.buffer_cells.index(item[1])))
+        best = max(configurations, key=lambda item: (round(margin(name, item), 3), -len(item[0]),
+                                                      -arguments.buffer_cells.index(item[1])))
         margins.append(margin(name, best))
         for leaf, (arrival, sink) in forecasts[name][best].items():
             lows.append(arrival if current[name]["leaves"][leaf][1] == "gate" else sink)
