@@ -221,7 +221,7 @@ Core clock tree
 * up to 14 root buffers under each of five fan-out buffers beside the mux, one root buffer for each top buffer, each driving a single wire to it;
 * two levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children, which gives about 70 top buffers;
 * the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.03 pF, with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
-* every buffer above the leaves is a ``clkbuf_16``, except the root buffers: each drives a single wire of 0.4 to 2.9 mm, and one with a short wire is made the weakest of ``clkbuf_2`` to ``clkbuf_16`` that, with its slew into the buffer below, reaches no later than the slowest root branch;
+* every buffer above the leaves is a ``clkbuf_16``, except the root buffers: each drives a single wire of 0.3 to 3.1 mm, and one with a short wire is made the weakest of ``clkbuf_2`` to ``clkbuf_16`` that, with its slew into the buffer below, reaches no later than the slowest root branch;
 * the balance: each buffer of the level just above the leaves takes a chain of up to two delay cells at its input (``clkbuf_1``, ``clkbuf_2``, ``clkbuf_4`` and ``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, 0.25 to 1 ns at ss) and a size (``clkbuf_16`` or ``clkbuf_8``). They are chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss: a gate's clock pin no earlier than the window's start and its registers no later than its end, a leaf buffer's registers and an SRAM pin inside it. The choice is foretold from the slow corner's tables (the delay cells, the buffer on its load and the leaves on the buffer's output slew) and corrected by what was measured for the chain in place, and the latest sink is aimed at the earliest that the choices allow. The tree stage makes two rounds on placement parasitics. Routing moved the arrivals by up to 0.35 ns, so two rounds after detailed routing repeat the choice on the slow corner's wires extracted as the sign-off command extracts them, each routed incrementally. The layout tool's own extraction reads less coupling on the long clock nets, and a balance on it missed the limit by 0.1 ns on the sign-off extraction (run bal4). Weakening the early buffers of every level on estimates (runs ct4 and ct10) had not survived routing;
 * in shift, scan_clk reaches the clk_host and clk_bp trees through their test muxes long before it reaches the core registers through the clock mux and the core tree, which made hold repair pad every path between the trees and every output in scan_shift; delay cells on scan_clk ahead of those two muxes bring their registers to within 0.15 ns of the core registers' mean arrival in shift. Functional timing does not pass them.
 

@@ -48,6 +48,7 @@ The first `make signoff` of the clean clone at 10eb3d9 failed only the record ch
 Open, outside the limits:
 - Skew at ss has 0.025 ns to spare. The balance foresees a round within about 0.05 ns, but the first routed round of several runs missed its forecast by up to 0.15 ns, so any change of placement or routing can take skew past 0.6 ns, which the clock-tree check then reports.
 - Not measured: the duty cycle of core_clk at the mux output at the corners (the netlist simulations run without delays), and capture mode, which is not timed.
+- Not run on release 1.1: `signoff run --release`. `make signoff` runs the sign-off command without that option, and release 1.0 was the last layout run with it.
 - Flat timing of the block with the arcs from held pins kept, as the sign-off command times it, puts the core registers up to 29 ps later on scan_clk at ss in scan_shift than the hand-off models do (the integration notes, Views).
 
 ## Release 1.1
