@@ -90,6 +90,65 @@ output_ns = [0.0, 6.4]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
 
+# scan capture: the capture cycle of the scan test, with test_mode at 1, scan_en at 0 and every tree
+# on scan_clk; the same clocks, drivers and tester budgets as in scan shift. optional = true lets these
+# entries bind nothing before the mode exists; once it exists they bind it.
+[[timing.clock]]
+name = ["clk_e1"]
+modes = ["scan_capture"]
+period_ns = 12.207
+uncertainty_ns = [0.05, 0.35]
+optional = true
+
+[[timing.clock]]
+name = ["clk_t1"]
+modes = ["scan_capture"]
+period_ns = 12.953
+uncertainty_ns = [0.05, 0.35]
+optional = true
+
+[[timing.clock]]
+name = ["clk_host"]
+modes = ["scan_capture"]
+period_ns = 16.0
+uncertainty_ns = [0.05, 0.5]
+optional = true
+
+[[timing.clock]]
+name = ["clk_bp"]
+modes = ["scan_capture"]
+period_ns = 12.86
+uncertainty_ns = [0.05, 0.35]
+optional = true
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["scan_capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+optional = true
+
+[[timing.port]]
+name = ["clk_e1", "clk_t1", "clk_host", "clk_bp", "scan_clk"]
+modes = ["scan_capture"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+optional = true
+
+[[timing.port]]
+name = ["rst_core_n", "rst_host_n", "rst_bp_n", "rate_sel"]
+modes = ["scan_capture"]
+driver = "sky130_fd_sc_hd__buf_4"
+optional = true
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+optional = true
+
 # every port in scan shift, to scan_clk
 [[timing.port]]
 name = ["*"]
