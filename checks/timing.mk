@@ -5,7 +5,7 @@ TIMING_PARASITICS ?= signoff
 TIMING_DIR ?= build/checks/timing
 TIMING_THREADS ?= 4
 
-TIMING_MODES = func_e1 func_t1 scan_shift
+TIMING_MODES = func_e1 func_t1 scan_shift scan_capture
 TIMING_TREE_MODES = func_e1 func_t1
 TIMING_SLOW = ss_100C_1v60
 TIMING_TYPICAL = tt_025C_1v80

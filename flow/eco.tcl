@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # one round a sign-off mode, each on the mode's own constraints: func_e1 and func_t1 for setup and hold,
-# scan_shift for hold, at the slow and fast corners, on wires extracted with the kit's rules
+# scan_shift and scan_capture for hold, at the slow and fast corners, on wires extracted with the kit's rules
 set mode $::env(ECO_MODE)
 set stage $::env(ECO_STAGE)
 read_stage $::env(ECO_FROM) {slow fast}
@@ -30,7 +30,7 @@ report_slack "before, $mode"
 remove_fillers
 global_route -start_incremental
 repair_design
-if {$mode ne "scan_shift" && [sta::worst_slack -max] < $eco_setup_margin} {
+if {$mode ni {scan_shift scan_capture} && [sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -1,7 +1,7 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 # the constraints that the layout was made with, as a folder of the mode files and those they source
 HANDOFF_CONSTRAINTS ?= constraints
-HANDOFF_MODES = func_e1 func_t1 scan_shift
+HANDOFF_MODES = func_e1 func_t1 scan_shift scan_capture
 HANDOFF_CORNERS = slow fast
 handoff_pvt = $(if $(filter slow,$(1)),ss_100C_1v60,ff_n40C_1v95)
 handoff_library = tulcan_slc_$(1)_$(call handoff_pvt,$(2))

@@ -23,6 +23,10 @@ sdc = ["constraints/func_t1.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sram_1rw1r_model.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]

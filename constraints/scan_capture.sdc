@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] clock_mux.tcl]
+
+# capture cycle of the scan test, every register but the clock mux synchronizers on scan_clk
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# the timer does not cut a mux input by the select's constant, so the functional inputs of the clk_host and
+# clk_bp test muxes are cut here; in the core clock mux, test_mode at 1 holds both source gates' outputs
+foreach {mux input} [test_mux_inputs functional] { set_disable_timing -from $input -to X $mux }
+
+# every port on the tester's clock
+source /opt/signoff/sdc.tcl
+set scan_edge [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_edge -max 10.0 [all_inputs -no_clocks]
+set_input_delay {*}$scan_edge -min 0.0 [all_inputs -no_clocks]
+set_output_delay {*}$scan_edge -max 10.0 [all_outputs]
+set_output_delay {*}$scan_edge -min 0.0 [all_outputs]
+
+# the core, host and bus trees all run on scan_clk, so the paths between them are paths of one clock with
+# full setup and hold checks; only the clock mux synchronizers keep their source clocks, and rate_sel and the
+# core reset reach them with the tester's 10 ns outside the block and 10 ns inside
+set mux_inputs [get_ports {rate_sel rst_core_n}]
+set_max_delay 20.0 -ignore_clock_latency -from $mux_inputs -to [get_clocks {clk_e1 clk_t1}]
+set_false_path -hold -from $mux_inputs -to [get_clocks {clk_e1 clk_t1}]
+
+# each source's rate_sel synchronizer holds off the other's first stage
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_e1] -to [get_clocks clk_t1]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_t1] -to [get_clocks clk_e1]
+set_false_path -hold -from [get_clocks clk_e1] -to [get_clocks clk_t1]
+set_false_path -hold -from [get_clocks clk_t1] -to [get_clocks clk_e1]
