@@ -247,30 +247,29 @@ proc tree_pad {parent master masters} {
 }
 
 # one round of measure and choose on the parasitics that the timer holds, then apply unless MODE is
-# report; NAME names the round's table, edits and report, and the first round's table is the tree
-# before any chain
-proc balance_round {prefix clock options name parasitics {mode apply}} {
+# report; NAME names the round's table, edits and report, and FIRST the table of the tree before any chain
+proc balance_round {prefix clock options name parasitics {mode apply} {first core_tree_balance_1}} {
     set table $::run/$name.tsv
     # the tree is judged without the derate, which is a margin of the timing checks
     unset_timing_derate
     tree_balance_table $prefix $clock $table
     set output [expr {$mode eq "apply" ? [list --edits $::run/$name.tcl] : "--measure-only"}]
     exec python3 [file join $::core_tree_scripts clock_tree_balance.py] --liberty $::env(SLOW_LIB) \
-        --table $table --first $::run/core_tree_balance_1.tsv {*}$output \
+        --table $table --first $::run/$first.tsv {*}$output \
         --report $::reports/$name.txt --parasitics $parasitics {*}$options >@ stdout 2>@ stderr
     if {$mode eq "apply"} { source $::run/$name.tcl }
 }
 
-# rounds at placement parasitics, in the clock tree stage
-proc balance_planned_tree {prefix clock options rounds} {
+# rounds at placement parasitics, in the clock tree stage; NAME prefixes the rounds' files
+proc balance_planned_tree {prefix clock options rounds {name core_tree_balance}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
-        balance_round $prefix $clock $options core_tree_balance_$round "placement parasitics"
+        balance_round $prefix $clock $options ${name}_$round "placement parasitics" apply ${name}_1
         set_placement_padding -masters $::padded_cells -left 1 -right 1
         detailed_placement
     }
     estimate_parasitics -placement
-    balance_round $prefix $clock $options core_tree_balance_placed "placement parasitics" report
+    balance_round $prefix $clock $options ${name}_placed "placement parasitics" report ${name}_1
 }
 
 # register clock pins below a pin of a clock network, through buffers, inverters and clock gates

@@ -26,7 +26,11 @@ FLOW_SDC = constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/,clocks.tcl clock_mux.tcl ports.tcl crossings.tcl)
 MODE_SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(TOOL_HOOKS)
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) FLOW_THREADS=$(FLOW_THREADS) \
+# the core_clk tree's structure, star (release 1.1) or trunk (flow/settings.tcl), and the mode of the last
+# repair round, scan_shift (release 1.1) or scan_capture
+CORE_TREE ?= star
+LIMITS_MODE ?= scan_shift
+FLOW_ENV = CORE_TREE=$(CORE_TREE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) FLOW_THREADS=$(FLOW_THREADS) \
 	RUN_DIR=$(RUN_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(RUN_DIR)/1_synth.v DESIGN_TOP=$(DESIGN_TOP) THREADS=$(FLOW_THREADS) \
 	$(TOOL_ENV)
 
@@ -120,7 +124,13 @@ $(eval $(call content_stamp,7_place_detail,$(RUN_DIR)/6_scan_stitch.odb flow/pla
 $(RUN_DIR)/7_place_detail.odb $(RUN_DIR)/7_place_detail.def $(RUN_DIR)/7_place_detail.v &: $(RUN_DIR)/stamps/7_place_detail.sha
 	$(call stage,7_place_detail,$(FLOW_ENV) $(LAYOUT) flow/place_detail.tcl)
 
-$(eval $(call content_stamp,8_cts,$(RUN_DIR)/7_place_detail.odb flow/cts.tcl flow/core_tree.tcl scripts/clock_tree_plan.py scripts/clock_tree_balance.py $(FLOW_SCRIPTS)))
+# a make variable as a file, rewritten only when its value changes, so that the stages that read it follow it
+$(RUN_DIR)/stamps/variable_%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$($*)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_stamp,8_cts,$(RUN_DIR)/stamps/variable_CORE_TREE.txt $(RUN_DIR)/7_place_detail.odb flow/cts.tcl flow/core_tree.tcl scripts/clock_tree_plan.py scripts/clock_tree_balance.py $(FLOW_SCRIPTS)))
 $(RUN_DIR)/8_cts.odb $(RUN_DIR)/8_cts.def &: $(RUN_DIR)/stamps/8_cts.sha
 	$(call stage,8_cts,$(FLOW_ENV) $(LAYOUT) flow/cts.tcl)
 
@@ -160,11 +170,11 @@ $(eval $(call content_stamp,15_eco_scan_shift,$(RUN_DIR)/14_eco_func_t1.odb flow
 $(RUN_DIR)/15_eco_scan_shift.odb: $(RUN_DIR)/stamps/15_eco_scan_shift.sha
 	$(call stage,15_eco_scan_shift,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=14_eco_func_t1 ECO_STAGE=15_eco_scan_shift $(LAYOUT) flow/eco.tcl)
 
-# a last scan_shift round, on the wires that the rounds before routed: their hold buffers were
-# sized on estimates, and some drive long wires over the limits
-$(eval $(call content_stamp,16_eco_limits,$(RUN_DIR)/15_eco_scan_shift.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+# a last round, on the wires that the rounds before routed: their hold buffers were sized on estimates,
+# and some drive long wires over the limits; in scan_capture, it also repairs the paths between the trees
+$(eval $(call content_stamp,16_eco_limits,$(RUN_DIR)/stamps/variable_LIMITS_MODE.txt $(RUN_DIR)/15_eco_scan_shift.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
 $(RUN_DIR)/16_eco_limits.odb: $(RUN_DIR)/stamps/16_eco_limits.sha
-	$(call stage,16_eco_limits,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=15_eco_scan_shift ECO_STAGE=16_eco_limits $(LAYOUT) flow/eco.tcl)
+	$(call stage,16_eco_limits,$(FLOW_ENV) ECO_MODE=$(LIMITS_MODE) ECO_FROM=15_eco_scan_shift ECO_STAGE=16_eco_limits $(LAYOUT) flow/eco.tcl)
 
 $(eval $(call content_stamp,17_finish,$(RUN_DIR)/16_eco_limits.odb flow/finish.tcl $(FLOW_SCRIPTS)))
 $(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/17_finish.sha

@@ -84,19 +84,19 @@ def foretell(parent, before, arcs, gate_arc, leaf_arc, configurations):
         for leaf, (_, _, arrival, sink) in leaves_before.items():
             arc, leaf_load = leaf_loads[leaf]
             result[leaf] = (arrival + shift, sink + shift + arc(out, leaf_load)[0] - arc(base_out, leaf_load)[0])
-        return result
+        return result, out
 
     # what the tables missed for the chain in place, leaf by leaf, against the entry's own move
     entry_move = parent["arrival"] - before["arrival"]
-    placed = forecast(parent["pads"], parent["master"])
+    placed, _ = forecast(parent["pads"], parent["master"])
     errors = {leaf: (arrival - placed[leaf][0] - entry_move, sink - placed[leaf][1] - entry_move)
               for leaf, (_, _, arrival, sink) in parent["leaves"].items()}
-    choices = {}
+    choices, slews = {}, {}
     for configuration in configurations:
-        raw = forecast(*configuration)
+        raw, slews[configuration] = forecast(*configuration)
         choices[configuration] = {leaf: (raw[leaf][0] + entry_move + errors[leaf][0],
                                          raw[leaf][1] + entry_move + errors[leaf][1]) for leaf in raw}
-    return choices
+    return choices, slews
 
 
 def main():
@@ -112,6 +112,9 @@ def main():
     parser.add_argument("--pad-length", type=int, required=True, help="delay cells in a chain at most")
     parser.add_argument("--buffer-cells", nargs="+", required=True, help="sizes a balanced buffer may take, strongest first")
     parser.add_argument("--gate-cell", required=True, help="the clock gate, whose arc stands for every gate's")
+    parser.add_argument("--max-slew", type=float, help="output slew that a balanced buffer may not pass, ns")
+    parser.add_argument("--enough", type=float,
+                        help="a margin in the window that suffices: the fewest delay cells that give it are taken")
     parser.add_argument("--measure-only", action="store_true")
     arguments = parser.parse_args()
     if not arguments.measure_only and not arguments.edits:
@@ -135,10 +138,11 @@ def main():
     gate_pins = [arrival for parent in current.values() for _, kind, arrival, _ in parent["leaves"].values() if kind == "gate"]
     latest = max(sinks)
     earliest = min(sinks + gate_pins)
+    gates = f"clock gates' clock pins {min(gate_pins):.3f} to {max(gate_pins):.3f} ns" if gate_pins else "no clock gates"
     report = [f"clock tree balance, {arguments.parasitics}, slow corner without derate: {len(current)} buffers, "
               f"{sum(len(parent['leaves']) for parent in current.values())} leaf drivers",
-              f"sinks {min(sinks):.3f} to {latest:.3f} ns, clock gates' clock pins {min(gate_pins):.3f} to "
-              f"{max(gate_pins):.3f} ns, skew {latest - earliest:.3f} ns against {arguments.skew:.3f} ns"]
+              f"sinks {min(sinks):.3f} to {latest:.3f} ns, {gates}, skew {latest - earliest:.3f} ns "
+              f"against {arguments.skew:.3f} ns"]
     chains = collections.Counter((parent["pads"], parent["master"]) for parent in current.values())
     report.append("chains in place (delay cells / buffer): " + ", ".join(
         f"{'+'.join(pad.split('__')[-1] for pad in pads) or 'none'}/{master.split('__')[-1]} x{count}"
@@ -153,7 +157,14 @@ def main():
                       for pads in itertools.combinations_with_replacement(arguments.pad_cells, length)
                       for master in arguments.buffer_cells]
 
-    forecasts = {name: foretell(current[name], first[name], arcs, gate_arc, leaf_arc, configurations) for name in current}
+    forecasts, slews = {}, {}
+    for name in current:
+        forecasts[name], slews[name] = foretell(current[name], first[name], arcs, gate_arc, leaf_arc, configurations)
+    if arguments.max_slew:
+        for name in current:
+            fitting = {item: leaves for item, leaves in forecasts[name].items() if slews[name][item] <= arguments.max_slew}
+            forecasts[name] = fitting or {item: forecasts[name][item] for item in forecasts[name]
+                                          if item[1] == arguments.buffer_cells[0]}
 
     # the earliest latest sink that the choices allow
     target = max(min(max(sink for _, sink in leaves.values()) for leaves in choices.values())
@@ -169,8 +180,14 @@ def main():
 
     edits, margins, lows, highs = [], [], [], []
     for name, parent in current.items():
-        best = max(configurations, key=lambda item: (round(margin(name, item), 3), -len(item[0]),
-                                                      -arguments.buffer_cells.index(item[1])))
+        allowed = list(forecasts[name])
+        best = max(allowed, key=lambda item: (round(margin(name, item), 3), -len(item[0]),
+                                              -arguments.buffer_cells.index(item[1])))
+        if arguments.enough is not None:
+            sufficing = [item for item in allowed if margin(name, item) >= arguments.enough]
+            if sufficing:
+                best = max(sufficing, key=lambda item: (-len(item[0]), round(margin(name, item), 3),
+                                                        -arguments.buffer_cells.index(item[1])))
         margins.append(margin(name, best))
         for leaf, (arrival, sink) in forecasts[name][best].items():
             lows.append(arrival if current[name]["leaves"][leaf][1] == "gate" else sink)

@@ -123,7 +123,126 @@ def out_of_macros(x, y, macros, core, margin=6.0):
     return x, y
 
 
+def star_roots(arguments, level, levels, mux, arcs, strongest, load):
+    """A root buffer beside the mux for each top buffer, under fan-out buffers."""
+    mux_x, mux_y = mux
+    roots = []
+    for index, top in enumerate(level):
+        node = Node(f"{arguments.prefix}root_{index}", mux_x + 3.0 * index, mux_y, arcs[strongest].cap, "buffer")
+        node.children, node.master = [top], strongest
+        roots.append(node)
+    levels.append(("root", roots))
+
+    # the root buffers drive single wires of 0.4 to 2.7 mm; one with a short wire is made as slow as the
+    # longest, counting its slew into the buffer below, so that the branches near the mux are not early
+    def root_time(root, master):
+        top = root.children[0]
+        delay, slew = arcs[master](arguments.root_slew, load(root))
+        distance = abs(root.x - top.x) + abs(root.y - top.y)
+        below, _ = arcs[top.master](slew, load(top)) if top.kind == "buffer" else (0.0, 0.0)
+        return delay + WIRE_RES * distance * (WIRE_CAP * distance / 2 + top.cap) + below
+    slowest = max(root_time(root, strongest) for root in roots)
+    for root in roots:
+        fitting = [master for master in arguments.root_cells if root_time(root, master) <= slowest]
+        root.master = fitting[0] if fitting else strongest
+        root.cap = arcs[root.master].cap
+    # with many root buffers, the clock mux drives a few fan-out buffers beside it, each over a share of them
+    tops = roots
+    if len(roots) > arguments.fan_size:
+        ordered = sorted(roots, key=lambda root: (root.children[0].x, root.name))
+        count = math.ceil(len(roots) / arguments.fan_size)
+        tops = []
+        for index in range(count):
+            share = ordered[index * len(ordered) // count:(index + 1) * len(ordered) // count]
+            node = Node(f"{arguments.prefix}fan_{index}", mux_x + 3.0 * index, mux_y - 5.44, arcs[strongest].cap, "buffer")
+            node.children, node.master = share, strongest
+            tops.append(node)
+        levels.append(("fan", tops))
+
+    return tops
+
+
+def split(items, parts):
+    """Items halved at the median until there are the given number of groups of equal count."""
+    if parts == 1 or len(items) == 1:
+        return [items]
+    first, second = halves(items)
+    return split(first, parts // 2) + split(second, parts // 2)
+
+
+def trunk_and_taps(arguments, level, levels, mux, buffer_cap, master, legal):
+    """A trunk from the mux towards the centre of the buffers above the leaves, then tap levels.
+
+    Each tap level splits its group into groups of equal count. A buffer over a group stands at the tap
+    point of the group above and drives a single wire to the tap point of its own group, where the
+    buffers of the level below stand. The last level's buffers, the top buffers, drive the buffers above
+    the leaves."""
+    prefix = arguments.prefix
+    counter = {}
+
+    def node(kind, x, y, children):
+        index = counter.get(kind, 0)
+        counter[kind] = index + 1
+        item = Node(f"{prefix}{kind}_{index}", *legal(x, y), buffer_cap, "buffer")
+        item.children, item.master = children, master
+        return item
+
+    by_depth = [[] for _ in arguments.tap_splits]
+
+    # the tap points below one tap lie at the same wire length from it: each group's centre is moved
+    # along its direction to the median length, so that the wires of the level match
+    def taps(items, depth, x, y):
+        groups = split(items, arguments.tap_splits[depth])
+        points = [centre(group) for group in groups]
+        lengths = [abs(gx - x) + abs(gy - y) for gx, gy in points]
+        median = sorted(lengths)[len(lengths) // 2]
+        nodes = []
+        for group, (gx, gy), length in zip(groups, points, lengths):
+            if depth + 1 == len(arguments.tap_splits):
+                item = node("2", x, y, group)
+            else:
+                scale = median / length if length > 0 else 1.0
+                tap = legal(x + (gx - x) * scale, y + (gy - y) * scale)
+                item = node(f"tap{depth + 1}", x, y, taps(group, depth + 1, *tap))
+            by_depth[depth].append(item)
+            nodes.append(item)
+        return nodes
+
+    # the first tap point: the centre of the buffers above the leaves, or the point on the trunk's path,
+    # vertical first, at the trunk's reach from the mux
+    mux_x, mux_y = mux
+    centre_x, centre_y = centre(level)
+    full = abs(mux_y - centre_y) + abs(mux_x - centre_x)
+    if arguments.trunk_reach and full > arguments.trunk_reach:
+        down = min(arguments.trunk_reach, abs(mux_y - centre_y))
+        across = arguments.trunk_reach - down
+        centre_x = mux_x + math.copysign(across, centre_x - mux_x)
+        centre_y = mux_y - math.copysign(down, mux_y - centre_y)
+    centre_x, centre_y = legal(centre_x, centre_y)
+    first = taps(level, 0, centre_x, centre_y)
+    for depth, nodes in reversed(list(enumerate(by_depth))):
+        levels.append(("top" if depth + 1 == len(arguments.tap_splits) else f"tap {depth + 1}", nodes))
+
+    # the trunk, vertical first, then across, in segments of equal length
+    length = abs(mux_y - centre_y) + abs(mux_x - centre_x)
+    count = max(1, math.ceil(length / arguments.trunk_segment))
+    children = first
+    trunk = []
+    for index in reversed(range(count)):
+        along = length * index / count
+        down = min(along, abs(mux_y - centre_y))
+        x = mux_x + math.copysign(along - down, centre_x - mux_x)
+        y = mux_y - math.copysign(down, mux_y - centre_y)
+        item = Node(f"{prefix}trunk_{index}", *legal(x, y), buffer_cap, "buffer")
+        item.children, item.master = children, master
+        children = [item]
+        trunk.insert(0, item)
+    levels.append(("trunk", trunk))
+    return trunk[:1]
+
+
 def main():
+    global WIRE_CAP
     parser = argparse.ArgumentParser()
     parser.add_argument("--sinks", required=True)
     parser.add_argument("--root-net", required=True)
@@ -148,7 +267,15 @@ def main():
     parser.add_argument("--macro-cell", required=True)
     parser.add_argument("--gate-cell", required=True)
     parser.add_argument("--root-slew", type=float, required=True, help="slew at the root buffers' inputs, ns")
+    parser.add_argument("--trunk-segment", type=float, default=0.0,
+                        help="longest trunk wire between two trunk buffers, um; without it the root buffers stand beside the mux")
+    parser.add_argument("--trunk-reach", type=float, default=0.0,
+                        help="wire length from the mux at most, along the trunk's path, to the first tap point, um")
+    parser.add_argument("--tap-splits", type=int, nargs="+", default=[8, 8],
+                        help="groups that each tap level splits its group into, from the first tap point down")
+    parser.add_argument("--wire-cap", type=float, default=0.00025, help="clock wire capacitance, pF per um")
     arguments = parser.parse_args()
+    WIRE_CAP = arguments.wire_cap
 
     text = open(arguments.liberty).read()
     arcs = {master: Arc(text, master, "X", "A")
@@ -226,51 +353,24 @@ def main():
     level = leaves + gate_nodes
     levels = [("leaf", level)]
 
-    # upper levels, until the top level is small enough to take a root buffer each
+    # upper levels, until the top level is small enough to take a root buffer each; a trunk tree takes
+    # only the level above the leaves from here
     depth = 1
     while True:
         parents = [buffer(f"{arguments.prefix}{depth}_{index}", group, strongest)
                    for index, group in enumerate(groups_within(level, arguments.level_load, arguments.level_size))]
         levels.append((f"level {depth}", parents))
         level, depth = parents, depth + 1
-        if len(level) <= arguments.top_count:
+        if arguments.trunk_segment or len(level) <= arguments.top_count:
             break
         if depth > 12:
             sys.exit("clock tree plan: the levels do not converge to the top count")
     mux_x, mux_y = out_of_macros(mux[0], mux[1] - 3.0, macros, core)
-    roots = []
-    for index, top in enumerate(level):
-        node = Node(f"{arguments.prefix}root_{index}", mux_x + 3.0 * index, mux_y, arcs[strongest].cap, "buffer")
-        node.children, node.master = [top], strongest
-        roots.append(node)
-    levels.append(("root", roots))
-
-    # the root buffers drive single wires of 0.4 to 2.7 mm; one with a short wire is made as slow as the
-    # longest, counting its slew into the buffer below, so that the branches near the mux are not early
-    def root_time(root, master):
-        top = root.children[0]
-        delay, slew = arcs[master](arguments.root_slew, load(root))
-        distance = abs(root.x - top.x) + abs(root.y - top.y)
-        below, _ = arcs[top.master](slew, load(top)) if top.kind == "buffer" else (0.0, 0.0)
-        return delay + WIRE_RES * distance * (WIRE_CAP * distance / 2 + top.cap) + below
-    slowest = max(root_time(root, strongest) for root in roots)
-    for root in roots:
-        fitting = [master for master in arguments.root_cells if root_time(root, master) <= slowest]
-        root.master = fitting[0] if fitting else strongest
-        root.cap = arcs[root.master].cap
-    # with many root buffers, the clock mux drives a few fan-out buffers beside it, each over a share of them
-    tops = roots
-    if len(roots) > arguments.fan_size:
-        ordered = sorted(roots, key=lambda root: (root.children[0].x, root.name))
-        count = math.ceil(len(roots) / arguments.fan_size)
-        tops = []
-        for index in range(count):
-            share = ordered[index * len(ordered) // count:(index + 1) * len(ordered) // count]
-            node = Node(f"{arguments.prefix}fan_{index}", mux_x + 3.0 * index, mux_y - 5.44, arcs[strongest].cap, "buffer")
-            node.children, node.master = share, strongest
-            tops.append(node)
-        levels.append(("fan", tops))
-
+    if arguments.trunk_segment:
+        tops = trunk_and_taps(arguments, level, levels, (mux_x, mux_y), arcs[strongest].cap, strongest,
+                              lambda x, y: out_of_macros(x, y, macros, core))
+    else:
+        tops = star_roots(arguments, level, levels, (mux_x, mux_y), arcs, strongest, load)
     # estimated arrivals at the slow corner, from the root buffers' inputs
     def wire_delay(node, child):
         distance = abs(node.x - child.x) + abs(node.y - child.y)
