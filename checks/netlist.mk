@@ -10,19 +10,23 @@ NETLIST_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 NETLIST_MODELS = $(abspath tb/models/sram_1rw1r_model.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv)
 
-.PHONY: check-netlist check-scan-shift check-four-state check-ten-switch
+.PHONY: check-netlist check-scan-shift check-four-state check-ten-switch check-ten-switch-timed
 
 # every check runs, and the target fails if any of them does
 check-netlist:
 	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-scan-shift check-four-state check-ten-switch
 
-# run-time copy of the netlist and the file list of one check
+# the kit's functional cell models, without specify blocks, with a unit delay in flip-flops and latches
+NETLIST_UNTIMED_DEFINES = -DFUNCTIONAL '-DUNIT_DELAY=\#1'
+
+# run-time copy of the netlist and the file list of one check; the defines default to the untimed models
+# $(call netlist_prepare,FOLDER,CHECK,FILES,DEFINES)
 define netlist_prepare
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	@test -s $(NETLIST) || { echo "$(2) FAIL: no netlist $(NETLIST)"; exit 1; }
 	@cp $(NETLIST) $(1)/netlist.v
-	@printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' +incdir+$(abspath checks/netlist) \
+	@printf '%s\n' $(if $(4),$(4),$(NETLIST_UNTIMED_DEFINES)) +incdir+$(abspath checks/netlist) \
 		$(NETLIST_CELLS)/primitives.v $(NETLIST_CELLS)/sky130_fd_sc_hd.v $(NETLIST_MODELS) netlist.v $(3) > $(1)/files.f
 endef
 
@@ -61,3 +65,71 @@ check-ten-switch:
 	@perl -0777 -pe '$$count = s/(\n  task automatic test_rate_switch\(\);\n).*?(\n  endtask\n)/$$1`include "ten_switch_sequence.svh"$$2/s; die "ten-switch FAIL: no test_rate_switch task in the testbench\n" unless $$count == 1' \
 		tb/tulcan_tb.sv > $(NETLIST_DIR)/ten_switch/tulcan_tb.sv
 	$(call netlist_run,$(NETLIST_DIR)/ten_switch,ten-switch,ten_switch_top,+test=rate_switch)
+
+# the ten rate switches with the sign-off delays of one corner
+TIMED_CORNER ?= ss
+TIMED_NETLIST ?= $(RUN_DIR)/final.v
+TIMED_DEF ?= $(RUN_DIR)/final.def
+TIMED_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+TIMED_KIT ?= $(dir $(RUN_DIR))kit
+TIMED_DIR ?= $(NETLIST_DIR)/ten_switch_timed/$(TIMED_CORNER)
+TIMED_SDF ?=
+TIMED_TIMEOUT ?= 2400
+TIMED_TIMER_THREADS ?= 4
+
+TIMED_CORNERS = ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+timed_corner = $(patsubst $(TIMED_CORNER):%,%,$(filter $(TIMED_CORNER):%,$(TIMED_CORNERS)))
+TIMED_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+TIMED_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+TIMED_LEFS = $(TIMED_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(TIMED_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach sram,$(TIMED_SRAMS),$(TIMED_KIT)/$(sram).lef)
+TIMED_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(timed_corner).lib \
+	$(foreach sram,$(TIMED_SRAMS),$(TIMED_KIT)/$(sram)_TT_1p8V_25C.lib)
+TIMED_SPEF = $(TIMED_SIGNOFF_DIR)/parasitics/$(timed_corner).spef
+TIMED_SCOPE = ten_switch_top.u_bench.dut
+
+# the select synchronizers' first stages sample rate_sel and the other side's stages, which are
+# asynchronous to their clock, so their checks are left out of the SDF; the mux gates must be timed
+TIMED_UNCHECKED = u_clk_rst.e1_stage1_noscan$$_DFF_PN0_ u_clk_rst.t1_stage1_noscan$$_DFF_PN0_
+TIMED_REQUIRED = u_clk_rst.u_core_clock_mux.u_gate_e1 u_clk_rst.u_core_clock_mux.u_gate_t1 \
+	u_clk_rst.u_core_clock_mux.u_combine
+
+timed_timer = CHECK_MODE=$(1) CHECK_FOLDER=$(TIMED_DIR)/timer CHECK_PARASITICS=$(TIMED_SPEF) \
+	CHECK_THREADS=$(TIMED_TIMER_THREADS) CHECK_DEF=$(TIMED_DEF) CHECK_LEFS="$(TIMED_LEFS)" CHECK_LIBS="$(TIMED_LIBS)" \
+	$(2) $(LAYOUT) checks/netlist/ten_switch_timer.tcl > $(TIMED_DIR)/timer/$(1).log 2>&1 \
+	|| { grep -v '^ ' $(TIMED_DIR)/timer/$(1).log | tail -5; echo "ten-switch-timed FAIL: timer session $(1) failed"; exit 1; }
+
+# the timer writes the delays and names the sinks, then the simulator runs the switches; the result
+# line joins the simulation's figures with the timing-check violations, counted by instance
+check-ten-switch-timed: override NETLIST = $(TIMED_NETLIST)
+check-ten-switch-timed:
+	@test -n "$(timed_corner)" || { echo "ten-switch-timed FAIL: TIMED_CORNER is $(TIMED_CORNER), not ss, tt or ff"; exit 1; }
+	@for file in $(TIMED_NETLIST) $(TIMED_DEF) $(TIMED_LEFS) $(TIMED_LIBS) $(TIMED_SPEF) $(TIMED_SDF); do \
+		test -s $$file || { echo "ten-switch-timed FAIL: $$file is missing"; exit 1; }; done
+	@cmp -s $(TIMED_DEF) $(TIMED_SIGNOFF_DIR)/layout/final.def \
+		|| { echo "ten-switch-timed FAIL: $(TIMED_SIGNOFF_DIR) holds the parasitics of another layout"; exit 1; }
+	$(call netlist_prepare,$(TIMED_DIR),ten-switch-timed,$(abspath tb/tulcan_ref.sv) tulcan_tb.sv \
+		$(abspath checks/netlist/ten_switch_top.sv),-DTEN_SWITCH_TIMED +incdir+.)
+	@mkdir -p $(TIMED_DIR)/timer
+	@echo "ten-switch-timed: timer at $(timed_corner)"
+	@$(call timed_timer,func_e1,CHECK_SDF=$(abspath $(TIMED_DIR))/timer/written.sdf CHECK_SDF_OPTIONS="$(NETLIST_SDF_OPTIONS)")
+	@$(call timed_timer,func_t1,)
+	@python3 checks/netlist/ten_switch_timed.py prepare --sdf $(if $(TIMED_SDF),$(TIMED_SDF),$(TIMED_DIR)/timer/written.sdf) \
+		--out $(TIMED_DIR)/timed.sdf $(foreach name,$(TIMED_UNCHECKED),--untimed '$(name)') \
+		$(foreach name,$(TIMED_REQUIRED),--required $(name)) --sinks $(TIMED_DIR)/timer/sinks.tsv \
+		--include $(TIMED_DIR)/sinks.svh --summary $(TIMED_DIR)/sdf.tsv
+	@perl -0777 -pe '$$count = s/(\n  task automatic test_rate_switch\(\);\n).*?(\n  endtask\n)/$$1`include "ten_switch_timed_sequence.svh"$$2/s; die "ten-switch-timed FAIL: no test_rate_switch task in the testbench\n" unless $$count == 1' \
+		tb/tulcan_tb.sv > $(TIMED_DIR)/tulcan_tb.sv
+	@echo "ten-switch-timed: simulation at $(timed_corner)"
+	@cd $(TIMED_DIR) && start=$$(date +%s); \
+	timeout $(TIMED_TIMEOUT) $(call netlist_sim_timed,files.f,ten_switch_top,+test=rate_switch $(NETLIST_ARGS),timed.sdf,$(TIMED_SCOPE),violations.tsv) \
+		> sim.log 2>&1; \
+	status=$$?; echo "$$status $$(( $$(date +%s) - start ))" > status.txt
+	@cd $(TIMED_DIR) && { $(call netlist_sim_timed_log,sim.log,violation_total.txt); } 2> log_check.txt \
+		|| rm -f violation_total.txt
+	@cd $(TIMED_DIR) && read status seconds < status.txt && \
+	python3 $(abspath checks/netlist/ten_switch_timed.py) verdict --log sim.log --status $$status --timeout $(TIMED_TIMEOUT) \
+		--total violation_total.txt --total-reason log_check.txt --violations violations.tsv --scope $(TIMED_SCOPE) \
+		$(foreach name,$(TIMED_UNCHECKED),--allowed '$(name)') --report violations_by_instance.tsv \
+		--corner $(timed_corner) > result.txt; \
+	verdict=$$?; grep -E '^ten-switch-timed:' sim.log | head -20; echo "$$(cat result.txt) ($$seconds s, log $(TIMED_DIR)/sim.log)"; exit $$verdict

@@ -1,7 +1,7 @@
 Tulcan-SLC netlist simulations
 ==============================
 
-Three self-checking simulations run on the scan-inserted netlist of the layout: a shift through every scan chain, a four-state run in which no control output may stay unknown after reset, and ten rate switches each way with traffic running. ``make signoff`` runs them. Each prints one result line with its figures and exits non-zero on a miss, on a missing input and on a run that ends without its result line.
+Three self-checking simulations run on the scan-inserted netlist of the layout: a shift through every scan chain, a four-state run in which no control output may stay unknown after reset, and ten rate switches each way with traffic running. ``make signoff`` runs them. Each prints one result line with its figures and exits non-zero on a miss, on a missing input and on a run that ends without its result line. A fourth target runs the ten rate switches on the routed netlist with the sign-off delays of one corner (Ten rate switches with sign-off delays), and ``make signoff`` runs it at ss and ff.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,14 @@ Three self-checking simulations run on the scan-inserted netlist of the layout: 
    * - ``check-ten-switch``
      - completed switches each way, and traffic after every switch
      - 10, scoreboard without errors
+   * - ``check-ten-switch-timed``
+     - shortest high and low phase of core_clk at the mux output and at the earliest and latest sink, with sign-off delays
+     - 6.1 ns
+   * - ``check-ten-switch-timed``
+     - timing-check violations, completed switches, scoreboard
+     - 0 outside the select synchronizers' first stages, 10 each way, no errors
 
-``check-netlist`` runs all three and fails if any of them fails.
+``check-netlist`` runs the first three and fails if any of them fails.
 
 Simulation set-up
 -----------------
@@ -89,6 +95,178 @@ This check runs the testbench's ``rate_switch`` test on the netlist, with the te
 As in the testbench's own test, the receive highway is quiet from ten cycles before each switch until the clock has settled, while disabled channels are requested in every cycle. In even rounds the change-back follows after 0.3 ns to 9.9 ns, within one source period. In odd rounds it follows after 14.5 ns to 30.5 ns, after the synchronizers have started the switch and before the new gate can open.
 
 A monitor in the top module watches the output of the clock mux's NAND gate (``u_clk_rst.u_core_clock_mux.u_combine``), ahead of the test mux and the clock tree. From the release of the power-up reset on, it measures every high and low phase, counts a switch whenever three successive periods show the other source, and counts the highway bytes and host words between each switch and the next. The check passes when no phase is under 6.1 ns, no level is unknown, at least 10 switches were completed each way, a change-back was made from each side, traffic was seen after every switch, and the scoreboard has no errors.
+
+Ten rate switches with sign-off delays
+--------------------------------------
+
+``check-ten-switch-timed`` runs the same ten rounds on the routed netlist (``final.v``) with the delays and timing checks of one sign-off corner. ``TIMED_CORNER`` chooses ``ss`` (ss_100C_1v60), ``tt`` (tt_025C_1v80) or ``ff`` (ff_n40C_1v95).
+
+Delays
+~~~~~~
+
+The layout tool reads the layout's DEF, the technology and cell LEFs, the SRAM views of the run, the cell Liberty of the corner and the sign-off extraction of that corner (``parasitics/<corner>.spef`` of the sign-off run), and writes an SDF with ``checks/netlist/ten_switch_timer.tcl``. The SDF is written before any constraint is read. The mode constraints disable the idle source gate of the clock mux and hold pins by case analysis, so an SDF written under them would leave one source gate untimed. Unused arcs such as the asynchronous resets are given their computed values. As in the timing checks, the DEF must equal the copy that the sign-off run extracted.
+
+The target then checks that the SDF has IOPATH entries for both NAND3 source gates (``u_gate_e1``, ``u_gate_t1``) and for the combining gate (``u_combine``), and it removes the TIMINGCHECK entries of the two select synchronizers' first stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - instance without timing checks
+     - reason
+   * - ``u_clk_rst.e1_stage1_noscan$_DFF_PN0_``
+     - samples ``rate_sel`` and the T1 side's stages, which are asynchronous to ``clk_e1``
+   * - ``u_clk_rst.t1_stage1_noscan$_DFF_PN0_``
+     - samples ``rate_sel`` and the E1 side's stages, which are asynchronous to ``clk_t1``
+
+Every other check of the SDF applies. The cell models are the kit's timing models, with their specify blocks, so neither ``FUNCTIONAL`` nor the unit delay is defined. The late delays of the SDF are used and negative limits act. A violation is written to a report and counted, but it does not turn the register unknown, so the run reaches its result line and every violation is listed. The target counts the violations by instance and check, compares the total with the simulator's own count, and writes ``violations_by_instance.tsv``.
+
+Sinks
+~~~~~
+
+In the same session the timer reads ``constraints/func_e1.sdc``, takes the derates off and walks the core_clk tree from the mux output to the register clock pins. It stops at macros and at clock gates, because a gated sink's low phase lasts as long as its gate stays closed. The pins with the smallest and the largest rising arrival are written to ``sinks.svh``, which the top module includes. Besides the monitor at the mux output, the top then measures every high and low phase at these two pins, with the same 6.1 ns limit.
+
+Switch sequence
+~~~~~~~~~~~~~~~
+
+The timed run cannot use the testbench's switch task. Its probe counts every change of ``hwy_tx_chan`` as a rising edge of core_clk, and with delays the bits of that bus change a few picoseconds apart. In a run at tt the task raised 300 errors such as "core_clk rising edges 0.019 ns apart during a rate switch" within the first three switches, and the bench stopped. The same probe also changes ``hwy_tx_req_chan`` every 0.2 ns, outside the port's input timing, which gave setup violations at ``u_tx_proc.t1_chan`` and at the SRAMs ``u_txc0`` to ``u_txc2``. The testbench is left as it is.
+
+``checks/netlist/ten_switch_timed_sequence.svh`` therefore replaces the body of ``test_rate_switch`` with the same rounds, offsets and change-backs and its own switch steps. It uses the testbench's reset, traffic, ``switching`` and ``rate_now`` flags and scoreboard. During a switch it requests the disabled channel 128 in every cycle and changes the highway inputs only at a falling source edge, as the testbench does. A switch counts as settled once the monitor at the mux output has seen six periods in a row of the final source.
+
+Result
+~~~~~~
+
+The check fails on a phase under 6.1 ns at any of the three points, an unknown level, a timing-check violation outside the two first stages, fewer than 10 switches each way, a missing change-back, a switch without traffic, a scoreboard error, a missing input, an incomplete SDF, a simulator log without its annotation and violation summaries, a time-out and a run without its result line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - variable
+     - meaning
+     - default
+   * - ``TIMED_CORNER``
+     - ``ss``, ``tt`` or ``ff``
+     - ``ss``
+   * - ``TIMED_NETLIST``
+     - routed netlist
+     - ``$(RUN_DIR)/final.v``
+   * - ``TIMED_DEF``
+     - layout that the sign-off run extracted
+     - ``$(RUN_DIR)/final.def``
+   * - ``TIMED_SIGNOFF_DIR``
+     - sign-off run with ``parasitics/`` and ``layout/final.def``
+     - ``$(SIGNOFF_OUT)``
+   * - ``TIMED_KIT``
+     - run-time SRAM LEFs and Liberty
+     - ``kit`` beside ``RUN_DIR``
+   * - ``TIMED_SDF``
+     - an SDF to simulate in place of the one written
+     -
+   * - ``TIMED_DIR``
+     - SDF, timer output, logs and reports
+     - ``$(NETLIST_DIR)/ten_switch_timed/<corner>``
+   * - ``TIMED_TIMEOUT``
+     - seconds before the simulation is stopped and fails
+     - 2400
+
+The release 1.1 layout was run with::
+
+   make check-ten-switch-timed TIMED_CORNER=ss RUN_DIR=<release>/build/flow/main \
+       TIMED_SIGNOFF_DIR=<release>/build/signoff/full NETLIST_DIR=build/checks/netlist_timed
+
+Figures
+~~~~~~~
+
+Release 1.1 layout, run ``main`` at commit 10eb3d9 (signed off at 9c97600), with the sign-off extraction of that layout. The simulation of one corner takes 25 s to 35 s on 4 threads, and the timer sessions and the SDF's preparation take about 20 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - simulated
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - mux output, shortest high, low
+     - 6.165, 6.043 ns
+     - 6.120, 6.088 ns
+     - 6.106, 6.102 ns
+   * - earliest sink, shortest high, low
+     - 5.966, 6.242 ns
+     - 6.026, 6.182 ns
+     - 6.056, 6.152 ns
+   * - latest sink, shortest high, low
+     - 5.981, 6.227 ns
+     - 6.050, 6.158 ns
+     - 6.092, 6.116 ns
+   * - earliest sink
+     - ``u_rx_link.r4_ctx[24]$_DFF_P_``, 3.244 ns
+     - ``u_tx_proc.t4_ack[4]$_DFF_P_``, 1.792 ns
+     - ``u_tx_proc.t4_ack[4]$_DFF_P_``, 1.178 ns
+   * - latest sink
+     - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 3.546 ns
+     - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 1.984 ns
+     - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 1.303 ns
+   * - timing-check violations
+     - 51 on 18 instances
+     - 23 on 11 instances
+     - 2 on 2 instances
+   * - switches, change-backs, scoreboard
+     - 10 each way, 10 from each side, 0 errors
+     - 10 each way, 10 from each side, 0 errors
+     - 10 each way, 10 from each side, 0 errors
+   * - result
+     - FAIL
+     - FAIL
+     - FAIL
+
+Every switch was completed and at least 70 highway bytes and 15 host words followed each one. The shortest phases are those of the steady clocks. No switch gave a shorter pulse. All the violations are setup violations at the first stages of the host FIFOs' Gray pointer synchronizers (``u_host_link.u_in_fifo`` and ``u_host_link.u_out_fifo``, ``u_wr_gray_sync.stage1[*]`` and ``u_rd_gray_sync.stage1[*]``). These sample pointers from the other clock domain, as the select synchronizers' first stages do.
+
+The timer's figures below come from the same extraction with the mode constraints and without derates. The enable latches' gate-to-output arcs are cut for these figures, because the opening edge of a latch reaches the mux output only when an enable changes. Arrivals are from the source edge of the same direction, and the phases follow from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - static, mux output
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``func_e1`` rise, fall arrival
+     - 0.602, 0.649 ns
+     - 0.334, 0.343 ns
+     - 0.229, 0.228 ns
+   * - ``func_e1`` high, low
+     - 6.151, 6.056 ns
+     - 6.112, 6.095 ns
+     - 6.102, 6.105 ns
+   * - ``func_t1`` rise, fall arrival
+     - 0.657, 0.688 ns
+     - 0.367, 0.361 ns
+     - 0.252, 0.239 ns
+   * - ``func_t1`` high, low
+     - 6.508, 6.445 ns
+     - 6.471, 6.482 ns
+     - 6.464, 6.489 ns
+   * - earliest sink, ``func_e1`` high, low
+     - 5.954, 6.253 ns
+     - 6.021, 6.186 ns
+     - 6.055, 6.152 ns
+
+The constraints give the clock ports the slew of a ``clkbuf_8`` driver. The SDF is written without them, so the simulated ports switch in no time, and the simulated phases differ from the static ones by up to 0.014 ns.
+
+The sign-off command's pulse-width check does not see these phases. It holds each clock pin only to its cell's minimum width. In ``func_e1`` at ss_100C_1v60 its report gives ``u_bp_pipe.bp_e_out[71]$_DFF_PP0_/CLK (low)``, required 0.537 ns, actual 6.200 ns, slack 5.663 ns (MET), and its slack figure is 4.9315 ns at ``u_store1.u_sram/clk1`` (4.931 ns to 5.081 ns in ``func_e1`` and 5.286 ns to 5.440 ns in ``func_t1`` over the three corners). Its minimum period slack is 10.251 ns in ``func_e1`` and 10.997 ns in ``func_t1``, both at ``u_store0.u_sram/clk0``.
+
+Duty cycle
+~~~~~~~~~~
+
+On a steady E1 clock the phases shrink through the cells' different rising and falling delays. At ss_100C_1v60 the falling edge reaches the mux output 0.047 ns (static) later than the rising one. The clock port buffer ``clk_e1_port_buffer17170`` (clkbuf_16) takes 0.250 ns to rise and 0.272 ns to fall, ``u_gate_e1`` (nand3_4) 0.127 ns to fall and 0.094 ns to rise, and ``u_combine`` (nand3_4) 0.226 ns to rise and 0.283 ns to fall. The low phase at the mux output is therefore 6.056 ns. In the tree the rising edge is the slower one. From the mux output to the earliest sink it takes 2.642 ns to rise and 2.446 ns to fall, mostly in the ``clkbuf_8`` root buffer ``core_tree_root_21`` (0.571 against 0.484 ns) and the ``clkbuf_16`` and ``clkbuf_1`` stages below it. That sink's high phase is 5.954 ns. At ff_n40C_1v95 the differences nearly cancel at the mux output, and the sinks still lose up to 0.05 ns of their high phase.
+
+Failure on a bad input
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tt SDF with the rising delays of ``u_combine`` lengthened by 0.2 ns, given as ``TIMED_SDF``, gave ``FAIL``, shortest core_clk high 5.920 ns at the mux output and 5.826 ns at the earliest sink. An SDF without the entry of ``u_gate_t1`` gave ``FAIL: no IOPATH entries in the SDF for u_clk_rst.u_core_clock_mux.u_gate_t1``. ``TIMED_TIMEOUT=8`` gave ``FAIL: timed out after 8 s``, and a sign-off folder without parasitics gave ``FAIL`` with the missing SPEF named.
 
 Running
 -------
@@ -179,4 +357,4 @@ The four-state check does not notice a missing ``rst_bp_n``, because the bus pip
 Not covered
 -----------
 
-Scan capture is not simulated, and chains are checked for order and length, not for the order of flops within a chain. The four-state run asserts the three resets together and only in E1 mode, with an idle highway. Cell delays and duty-cycle distortion through the cells and the clock tree are left to the timer's pulse-width checks.
+Scan capture is not simulated, and chains are checked for order and length, not for the order of flops within a chain. The four-state run asserts the three resets together and only in E1 mode, with an idle highway. The first three checks leave cell delays and duty-cycle distortion out. The timed run measures them at the mux output and at two sinks, and the timer's pulse-width checks hold each pin only to its cell's minimum width.

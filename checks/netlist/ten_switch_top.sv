@@ -1,7 +1,58 @@
 `timescale 1ns/1ps
+// high and low phases of one clock while the core reset is released
+module ten_switch_phases #(
+  parameter string LABEL = "core_clk",
+  parameter string CHECK = "ten-switch",
+  parameter real SHORTEST_PHASE = 6.1
+) (
+  input wire clk,
+  input wire active
+);
+
+  realtime last_edge;
+  bit edge_seen;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+  int short_phases;
+  int unknown_edges;
+
+  always @(clk) begin
+    realtime now = $realtime;
+    if (active !== 1'b1) begin
+      edge_seen = 0;
+    end else if (clk !== 1'b0 && clk !== 1'b1) begin
+      unknown_edges++;
+      if (unknown_edges <= 10)
+        $display("%s: %s unknown at %0t", CHECK, LABEL, now);
+    end else begin
+      if (edge_seen) begin
+        realtime phase = now - last_edge;
+        if (clk == 1'b0 && phase < shortest_high)
+          shortest_high = phase;
+        if (clk == 1'b1 && phase < shortest_low)
+          shortest_low = phase;
+        if (phase < SHORTEST_PHASE) begin
+          short_phases++;
+          if (short_phases <= 10)
+            $display("%s: %s %s for %0.3f ns at %0t", CHECK, LABEL, clk ? "low" : "high", phase, now);
+        end
+      end
+      edge_seen = 1;
+      last_edge = now;
+    end
+  end
+
+endmodule
+
 module ten_switch_top;
 
   tulcan_tb u_bench ();
+
+`ifdef TEN_SWITCH_TIMED
+  localparam string CHECK = "ten-switch-timed";
+`else
+  localparam string CHECK = "ten-switch";
+`endif
 
   // the clock mux output, ahead of the test mux and the clock tree
   wire mux_clk = u_bench.dut.\u_clk_rst.u_core_clock_mux.u_combine .Y;
@@ -11,15 +62,35 @@ module ten_switch_top;
   localparam real SHORTEST_PHASE = 6.1;
   localparam int REQUIRED_SWITCHES = 10;
 
-  // phases, from the first edge after the power-up reset
-  realtime last_edge;
+  // phases, from the first edge after the power-up reset; the bench raises the reset for the
+  // first nanosecond, while the clock cells still leave their unknown start state
+  bit reset_seen;
+  always @(negedge u_bench.rst_core_n)
+    reset_seen = 1;
+  wire released = reset_seen && u_bench.rst_core_n === 1'b1;
+
+  ten_switch_phases #(.CHECK(CHECK), .SHORTEST_PHASE(SHORTEST_PHASE)) u_mux_phases (
+    .clk   (mux_clk),
+    .active(released)
+  );
+
+`ifdef TEN_SWITCH_TIMED
+  // the core_clk sinks with the earliest and latest static arrival, named by the timer
+  `include "sinks.svh"
+
+  ten_switch_phases #(.LABEL("early sink"), .CHECK(CHECK), .SHORTEST_PHASE(SHORTEST_PHASE)) u_early_phases (
+    .clk   (early_sink_clk),
+    .active(released)
+  );
+
+  ten_switch_phases #(.LABEL("late sink"), .CHECK(CHECK), .SHORTEST_PHASE(SHORTEST_PHASE)) u_late_phases (
+    .clk   (late_sink_clk),
+    .active(released)
+  );
+`endif
+
   realtime last_rise;
-  bit edge_seen;
   bit rise_seen;
-  realtime shortest_high = 1.0e9;
-  realtime shortest_low = 1.0e9;
-  int short_phases;
-  int unknown_edges;
 
   // the source is the one whose period three rising edges in a row repeat
   int source = -1;
@@ -32,31 +103,12 @@ module ten_switch_top;
   always @(mux_clk) begin
     realtime now = $realtime;
     if (u_bench.rst_core_n !== 1'b1) begin
-      edge_seen = 0;
       rise_seen = 0;
-    end else if (mux_clk !== 1'b0 && mux_clk !== 1'b1) begin
-      unknown_edges++;
-    end else begin
-      if (edge_seen) begin
-        realtime phase = now - last_edge;
-        if (mux_clk == 1'b0 && phase < shortest_high)
-          shortest_high = phase;
-        if (mux_clk == 1'b1 && phase < shortest_low)
-          shortest_low = phase;
-        if (phase < SHORTEST_PHASE) begin
-          short_phases++;
-          if (short_phases <= 10)
-            $display("ten-switch: core_clk %s for %0.3f ns at %0t", mux_clk ? "low" : "high", phase, now);
-        end
-      end
-      edge_seen = 1;
-      last_edge = now;
-      if (mux_clk == 1'b1) begin
-        if (rise_seen)
-          note_period(now - last_rise);
-        rise_seen = 1;
-        last_rise = now;
-      end
+    end else if (mux_clk === 1'b1) begin
+      if (rise_seen)
+        note_period(now - last_rise);
+      rise_seen = 1;
+      last_rise = now;
     end
   end
 
@@ -105,7 +157,7 @@ module ten_switch_top;
       fewest_words = window_words;
     if (window_bytes == 0 || window_words == 0) begin
       quiet_windows++;
-      $display("ten-switch: after switch %0d only %0d highway bytes and %0d host words", requests, window_bytes,
+      $display("%s: after switch %0d only %0d highway bytes and %0d host words", CHECK, requests, window_bytes,
                window_words);
     end
   endfunction
@@ -140,6 +192,12 @@ module ten_switch_top;
     string verdict;
     string figures;
     string problems = "";
+    int short_phases = u_mux_phases.short_phases;
+    int unknown_edges = u_mux_phases.unknown_edges;
+`ifdef TEN_SWITCH_TIMED
+    short_phases += u_early_phases.short_phases + u_late_phases.short_phases;
+    unknown_edges += u_early_phases.unknown_edges + u_late_phases.unknown_edges;
+`endif
     close_window();
     if (short_phases > 0)
       problems = {problems, $sformatf(", %0d phases under %0.1f ns", short_phases, SHORTEST_PHASE)};
@@ -157,11 +215,16 @@ module ten_switch_top;
     figures = $sformatf("%0d E1-to-T1 and %0d T1-to-E1 switches, %0d change-backs from E1 and %0d from T1",
                         e1_to_t1, t1_to_e1, e1_change_backs, t1_change_backs);
     figures = {figures, $sformatf(", %0d clock stops, shortest core_clk high %0.3f ns and low %0.3f ns", stops,
-                                  shortest_high, shortest_low)};
+                                  u_mux_phases.shortest_high, u_mux_phases.shortest_low)};
+`ifdef TEN_SWITCH_TIMED
+    figures = {figures, $sformatf(" at the mux output, %0.3f ns and %0.3f ns at the early sink, %0.3f ns and %0.3f ns at the late sink",
+                                  u_early_phases.shortest_high, u_early_phases.shortest_low, u_late_phases.shortest_high,
+                                  u_late_phases.shortest_low)};
+`endif
     figures = {figures, $sformatf(", after each switch at least %0d highway bytes and %0d host words", fewest_bytes,
                                   fewest_words)};
     figures = {figures, $sformatf(", %0d scoreboard errors", tulcan_ref::errors)};
-    $display("ten-switch %s: %s", verdict, figures);
+    $display("%s %s: %s", CHECK, verdict, figures);
   end
 
 endmodule
