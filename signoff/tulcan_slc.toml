@@ -83,7 +83,21 @@ reason = "the core reset clears both rate_sel synchronizers of the clock mux, wh
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n", "rst_bp_n"]
+modes = ["func_e1", "func_t1"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every clock that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n", "rst_bp_n"]
+modes = ["scan_capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets of every register directly, timed like every other port at 10 ns from scan_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rate_sel"]
+to = ["u_clk_rst.e1_stage1_noscan", "u_clk_rst.t1_stage1_noscan"]
+modes = ["scan_capture"]
+reason = "rate_sel stays asynchronous in capture: each source's two-stage select synchronizer samples it, its first stage gated by the other side's stages (the glitch-free mux); the functional modes hold it by case analysis"
 
 [[crossing]]
 scheme = "other"
