@@ -254,6 +254,11 @@ proc balance_round {prefix clock options name parasitics {mode apply} {first cor
     unset_timing_derate
     tree_balance_table $prefix $clock $table
     set output [expr {$mode eq "apply" ? [list --edits $::run/$name.tcl] : "--measure-only"}]
+    # the level above, whose delay cells are chosen with the sizes below them
+    if {$::core_tree_top_prefix ne ""} {
+        tree_balance_table $::core_tree_top_prefix $clock $::run/${name}_top.tsv
+        lappend output --top-table $::run/${name}_top.tsv --top-first $::run/${first}_top.tsv
+    }
     exec python3 [file join $::core_tree_scripts clock_tree_balance.py] --liberty $::env(SLOW_LIB) \
         --table $table --first $::run/$first.tsv {*}$output \
         --report $::reports/$name.txt --parasitics $parasitics {*}$options >@ stdout 2>@ stderr
@@ -262,6 +267,9 @@ proc balance_round {prefix clock options name parasitics {mode apply} {first cor
 
 # rounds at placement parasitics, in the clock tree stage; NAME prefixes the rounds' files
 proc balance_planned_tree {prefix clock options rounds {name core_tree_balance}} {
+    foreach {layer resistance capacitance} $::tree_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         balance_round $prefix $clock $options ${name}_$round "placement parasitics" apply ${name}_1
@@ -270,6 +278,7 @@ proc balance_planned_tree {prefix clock options rounds {name core_tree_balance}}
     }
     estimate_parasitics -placement
     balance_round $prefix $clock $options ${name}_placed "placement parasitics" report ${name}_1
+    if {[llength $::tree_layer_rc]} { source $::platform/setRC.tcl }
 }
 
 # register clock pins below a pin of a clock network, through buffers, inverters and clock gates

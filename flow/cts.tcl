@@ -50,10 +50,6 @@ foreach port $rate_clock_ports {
 # the core tree's sinks are brought into one window at the slow corner by delay cells and sizes at its
 # lowest buffer level, measured on placement parasitics
 set_propagated_clock [all_clocks]
-if {$core_tree_top_prefix ne ""} {
-    balance_planned_tree $core_tree_top_prefix $core_tree_balance_clock $core_tree_top_balance_options \
-        $core_tree_balance_rounds core_tree_top_balance
-}
 balance_planned_tree $core_tree_balanced_prefix $core_tree_balance_clock $core_tree_balance_options $core_tree_balance_rounds
 freeze_planned_trees
 

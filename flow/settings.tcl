@@ -86,18 +86,19 @@ set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.03 --l
     --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
     --root-cells sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}
-# the trunk tree (make's CORE_TREE=trunk): one clkbuf_16 beside the mux drives the trunk, 1,250 um of wire
-# at most, towards the centre of the buffers above the leaves; from its end eight wires of matched length
-# run to eight tap points, each with eight top buffers; wires at the 0.18 pF per mm that release 1.1's tree
-# nets had on sign-off's extraction (the plan, Clocks and modes, Core clock tree)
+# the trunk tree (make's CORE_TREE=trunk, attempt 3 of the run record): one clkbuf_16 beside the mux drives
+# the trunk, 1,250 um of wire at most, towards the centre of the buffers above the leaves; from its end eight
+# wires of matched length run to eight tap points with the top buffers, each of which drives at most 0.2 pF;
+# clock gates drive 0.022 pF; wires at the 0.18 pF and 0.45 ohm per um that the tree nets had on sign-off's
+# extraction (the plan, Clocks and modes, Trunk tree)
 set core_tree_structure [expr {[info exists ::env(CORE_TREE)] ? $::env(CORE_TREE) : "star"}]
 if {$core_tree_structure eq "trunk"} {
-    set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.03 --level-load 0.2 --level-size 12
-        --top-count 80 --fan-size 14 --trunk-segment 1250 --trunk-reach 1250 --tap-splits 8 8 --wire-cap 0.00018
+    set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.022 --level-load 0.2 --level-size 16
+        --top-count 80 --fan-size 14 --trunk-segment 1250 --trunk-reach 1250 --tap-splits 8 8 --top-load 0.2 --wire-cap 0.00018
+        --wire-res 0.00045
         --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
         --root-cells sky130_fd_sc_hd__clkbuf_16 --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}
     set trunk_nets {core_tree_trunk_*_clk core_tree_tap1_*_clk core_tree_2_*_clk}
-    set trunk_width {met3 0.6 met4 0.6}
 } elseif {$core_tree_structure ne "star"} {
     error "settings: CORE_TREE is star or trunk, not $core_tree_structure"
 }
@@ -112,22 +113,23 @@ set core_tree_balance_options {--skew 0.55 --pad-length 2 --gate-cell sky130_fd_
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set core_tree_balance_rounds 2
 set core_tree_top_prefix ""
+set tree_layer_rc {}
 # the trunk tree's balance takes the fewest delay cells that leave 0.03 ns in the window, and keeps each
 # balanced buffer's output slew under 0.45 ns at ss; the plain buffers between the clock buffers' sizes
 # give the steps under 0.25 ns that no delay cell gives
 if {$core_tree_structure eq "trunk"} {
     set core_tree_balance_options {--skew 0.55 --pad-length 2 --gate-cell sky130_fd_sc_hd__sdlclkp_4 --enough 0.03 --max-slew 0.45
         --buffer-cells sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_8
-        sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__buf_4
+        sky130_fd_sc_hd__clkbuf_4
         --pad-cells sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
         sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
-    # the top buffers' wires to their groups differ in length, so the buffers above the leaves are first
-    # brought within 0.15 ns of each other at their outputs by delay cells at the top buffers' inputs
+    # the top buffers' wires to their groups differ in length, so the top buffers take delay cells at their
+    # inputs too, chosen in the same round as the sizes below them
     set core_tree_top_prefix core_tree_2_
-    set core_tree_top_balance_options {--skew 0.15 --pad-length 2 --gate-cell sky130_fd_sc_hd__sdlclkp_4 --enough 0.02
-        --buffer-cells sky130_fd_sc_hd__clkbuf_16
-        --pad-cells sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
-        sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+    # the placement estimate of the balance rounds takes the clock layers' wire as the sign-off extraction
+    # gave it on run tr2's routed tree nets, about 0.45 ohm and 0.18 fF per um (kohm and pF per um here):
+    # with the platform's 0.157 ohm per um, the buffers above the leaves were foretold 0.12 to 0.19 ns early
+    set tree_layer_rc {met3 4.5e-4 1.8e-4 met4 4.5e-4 1.8e-4}
 }
 # clk_host's tree is planned too: the builder left its ungated port registers 0.98 ns ahead of the mean
 # at ss, since it balances no gated branch of a net list (runs ct12, ct13)

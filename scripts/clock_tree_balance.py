@@ -24,6 +24,7 @@ import sys
 from clock_tree_plan import Arc
 
 WIRE_LOAD = 0.002  # pF between a delay cell and the next cell, placed side by side
+LOAD_SLOPE = 1.2  # ns per pF: a top buffer's delay against its load at ss, fitted on run tr3 (the table gives 1.08)
 HEADER = ["parent", "master", "pads", "arrival", "slew", "leaf", "leaf_master", "kind", "leaf_arrival", "sink_arrival"]
 
 
@@ -115,6 +116,9 @@ def main():
     parser.add_argument("--max-slew", type=float, help="output slew that a balanced buffer may not pass, ns")
     parser.add_argument("--enough", type=float,
                         help="a margin in the window that suffices: the fewest delay cells that give it are taken")
+    parser.add_argument("--top-table", help="the level above as it stands: its buffers take delay cells at their inputs "
+                        "in the same choice, so that each one's chain and its buffers' sizes are chosen together")
+    parser.add_argument("--top-first", help="the level above before any chain")
     parser.add_argument("--measure-only", action="store_true")
     arguments = parser.parse_args()
     if not arguments.measure_only and not arguments.edits:
@@ -166,30 +170,106 @@ def main():
             forecasts[name] = fitting or {item: forecasts[name][item] for item in forecasts[name]
                                           if item[1] == arguments.buffer_cells[0]}
 
-    # the earliest latest sink that the choices allow
-    target = max(min(max(sink for _, sink in leaves.values()) for leaves in choices.values())
-                 for choices in forecasts.values())
+    # the level above: each buffer's chain of delay cells (its size stays) moves all the buffers below it
+    # by what the tables foretell for the entry pins of those buffers
+    top_of, top_shifts, top_current = {}, {}, {}
+    if arguments.top_table:
+        # a buffer below is named by itself, whether its chain's first delay cell or the buffer takes the net
+        def by_buffer(table):
+            for entry in table.values():
+                entry["leaves"] = {leaf.split("_pad")[0]: value for leaf, value in entry["leaves"].items()}
+            return table
+        tops = by_buffer(read_table(arguments.top_table))
+        tops_first = by_buffer(read_table(arguments.top_first))
+        chains = [pads for length in range(arguments.pad_length + 1)
+                  for pads in itertools.combinations_with_replacement(arguments.pad_cells, length)]
+        for top, entry in tops.items():
+            master = entry["master"]
+            if master not in arcs:
+                arcs[master] = Arc(text, master, "X", "A")
+            choices, _ = foretell(entry, tops_first[top], arcs, gate_arc, leaf_arc, [(pads, master) for pads in chains])
+            now = choices[(entry["pads"], master)]
+            top_current[top] = (entry["pads"], master)
+            top_shifts[top] = {configuration: sum(choices[configuration][leaf][0] - now[leaf][0] for leaf in now) / len(now)
+                               for configuration in choices}
+            for below in entry["leaves"]:
+                if below not in current:
+                    sys.exit(f"clock tree balance: {below} below {top} is no balanced buffer")
+                top_of[below] = top
+        missing = set(current) - set(top_of)
+        if missing:
+            sys.exit(f"clock tree balance: {len(missing)} balanced buffers under no buffer of the level above")
 
-    def margin(name, configuration):
+    def shifted(name, configuration, shift):
+        return {leaf: (arrival + shift, sink + shift) for leaf, (arrival, sink) in forecasts[name][configuration].items()}
+
+    # the earliest latest sink that the choices allow
+    def fastest(name):
+        shifts = top_shifts[top_of[name]].values() if name in top_of else [0.0]
+        return min(max(sink for _, sink in leaves.values()) + shift
+                   for leaves in forecasts[name].values() for shift in shifts)
+    target = max(fastest(name) for name in current)
+
+    def margin(name, configuration, shift=0.0):
         worst = 1e9
-        for leaf, (arrival, sink) in forecasts[name][configuration].items():
+        for leaf, (arrival, sink) in shifted(name, configuration, shift).items():
             kind = current[name]["leaves"][leaf][1]
             low = arrival if kind == "gate" else sink
             worst = min(worst, low - (target - arguments.skew), target - sink)
         return worst
 
-    edits, margins, lows, highs = [], [], [], []
-    for name, parent in current.items():
+    def choose(name, shift):
         allowed = list(forecasts[name])
-        best = max(allowed, key=lambda item: (round(margin(name, item), 3), -len(item[0]),
+        best = max(allowed, key=lambda item: (round(margin(name, item, shift), 3), -len(item[0]),
                                               -arguments.buffer_cells.index(item[1])))
         if arguments.enough is not None:
-            sufficing = [item for item in allowed if margin(name, item) >= arguments.enough]
+            sufficing = [item for item in allowed if margin(name, item, shift) >= arguments.enough]
             if sufficing:
-                best = max(sufficing, key=lambda item: (-len(item[0]), round(margin(name, item), 3),
+                best = max(sufficing, key=lambda item: (-len(item[0]), round(margin(name, item, shift), 3),
                                                         -arguments.buffer_cells.index(item[1])))
-        margins.append(margin(name, best))
-        for leaf, (arrival, sink) in forecasts[name][best].items():
+        return best
+
+    # each buffer of the level above takes the chain whose buffers below land best, with the fewest delay
+    # cells among those that leave the margin asked for
+    edits, margins, lows, highs = [], [], [], []
+    shift_of = {name: 0.0 for name in current}
+    if top_shifts:
+        below = collections.defaultdict(list)
+        for name, top in top_of.items():
+            below[top].append(name)
+        top_pads = 0
+        for top, names in below.items():
+            # a buffer below that changes its entry cell changes the load that this one drives: its delay
+            # moves by the slope of its table, and the choice below is made again on that shift
+            def entry_cap(item):
+                return arcs[item[0][0] if item[0] else item[1]].cap
+
+            in_place = sum(entry_cap((current[name]["pads"], current[name]["master"])) for name in names)
+            judged, final_shift = {}, {}
+            for configuration, shift in top_shifts[top].items():
+                moved = shift
+                for _ in range(2):
+                    chosen = [choose(name, moved) for name in names]
+                    moved = shift + LOAD_SLOPE * (sum(entry_cap(item) for item in chosen) - in_place)
+                chosen = [choose(name, moved) for name in names]
+                final_shift[configuration] = moved
+                judged[configuration] = (min(margin(name, item, moved) for name, item in zip(names, chosen)),
+                                         len(configuration[0]) + sum(len(item[0]) for item in chosen))
+            best = max(judged, key=lambda item: (round(judged[item][0], 3), -judged[item][1]))
+            if arguments.enough is not None:
+                sufficing = [item for item in judged if judged[item][0] >= arguments.enough]
+                if sufficing:
+                    best = max(sufficing, key=lambda item: (-judged[item][1], round(judged[item][0], 3)))
+            for name in names:
+                shift_of[name] = final_shift[best]
+            top_pads += len(best[0])
+            if best != top_current[top]:
+                edits.append(f"tree_pad {top} {best[1]} {{{' '.join(best[0])}}}")
+        report.append(f"level above: {len(below)} buffers, {top_pads} delay cells chosen")
+    for name, parent in current.items():
+        best = choose(name, shift_of[name])
+        margins.append(margin(name, best, shift_of[name]))
+        for leaf, (arrival, sink) in shifted(name, best, shift_of[name]).items():
             lows.append(arrival if current[name]["leaves"][leaf][1] == "gate" else sink)
             highs.append(sink)
         if best != (parent["pads"], parent["master"]):

@@ -190,19 +190,29 @@ def trunk_and_taps(arguments, level, levels, mux, buffer_cap, master, legal):
     by_depth = [[] for _ in arguments.tap_splits]
 
     # the tap points below one tap lie at the same wire length from it: each group's centre is moved
-    # along its direction to the median length, so that the wires of the level match
+    # along its direction to the median length, so that the wires of the level match, but never out of
+    # the group's own outline
     def taps(items, depth, x, y):
         groups = split(items, arguments.tap_splits[depth])
+        if depth + 1 == len(arguments.tap_splits) and arguments.top_load:
+            # a top buffer drives its wire from the tap point and its buffers below
+            def within(group):
+                return (len(group) == 1 or wire_length(x, y, group) * WIRE_CAP + sum(item.cap for item in group)
+                        <= arguments.top_load)
+            while not all(within(group) for group in groups):
+                groups = [part for group in groups for part in ([group] if within(group) else halves(group))]
         points = [centre(group) for group in groups]
         lengths = [abs(gx - x) + abs(gy - y) for gx, gy in points]
         median = sorted(lengths)[len(lengths) // 2]
         nodes = []
         for group, (gx, gy), length in zip(groups, points, lengths):
             if depth + 1 == len(arguments.tap_splits):
-                item = node("2", x, y, group)
+                item = node("1" if arguments.taps_to_leaves else "2", x, y, group)
             else:
                 scale = median / length if length > 0 else 1.0
-                tap = legal(x + (gx - x) * scale, y + (gy - y) * scale)
+                tap_x = min(max(x + (gx - x) * scale, min(item.x for item in group)), max(item.x for item in group))
+                tap_y = min(max(y + (gy - y) * scale, min(item.y for item in group)), max(item.y for item in group))
+                tap = legal(tap_x, tap_y)
                 item = node(f"tap{depth + 1}", x, y, taps(group, depth + 1, *tap))
             by_depth[depth].append(item)
             nodes.append(item)
@@ -221,7 +231,8 @@ def trunk_and_taps(arguments, level, levels, mux, buffer_cap, master, legal):
     centre_x, centre_y = legal(centre_x, centre_y)
     first = taps(level, 0, centre_x, centre_y)
     for depth, nodes in reversed(list(enumerate(by_depth))):
-        levels.append(("top" if depth + 1 == len(arguments.tap_splits) else f"tap {depth + 1}", nodes))
+        last = "level 1" if arguments.taps_to_leaves else "top"
+        levels.append((last if depth + 1 == len(arguments.tap_splits) else f"tap {depth + 1}", nodes))
 
     # the trunk, vertical first, then across, in segments of equal length
     length = abs(mux_y - centre_y) + abs(mux_x - centre_x)
@@ -242,7 +253,7 @@ def trunk_and_taps(arguments, level, levels, mux, buffer_cap, master, legal):
 
 
 def main():
-    global WIRE_CAP
+    global WIRE_CAP, WIRE_RES
     parser = argparse.ArgumentParser()
     parser.add_argument("--sinks", required=True)
     parser.add_argument("--root-net", required=True)
@@ -273,9 +284,14 @@ def main():
                         help="wire length from the mux at most, along the trunk's path, to the first tap point, um")
     parser.add_argument("--tap-splits", type=int, nargs="+", default=[8, 8],
                         help="groups that each tap level splits its group into, from the first tap point down")
+    parser.add_argument("--top-load", type=float, default=0.0,
+                        help="estimated load of a top buffer at most, pF; a group over it is halved again")
+    parser.add_argument("--taps-to-leaves", action="store_true",
+                        help="the last tap level drives the leaf drivers itself, in place of a level above the leaves")
     parser.add_argument("--wire-cap", type=float, default=0.00025, help="clock wire capacitance, pF per um")
+    parser.add_argument("--wire-res", type=float, default=0.00016, help="clock wire resistance, kohm per um")
     arguments = parser.parse_args()
-    WIRE_CAP = arguments.wire_cap
+    WIRE_CAP, WIRE_RES = arguments.wire_cap, arguments.wire_res
 
     text = open(arguments.liberty).read()
     arcs = {master: Arc(text, master, "X", "A")
@@ -356,7 +372,7 @@ def main():
     # upper levels, until the top level is small enough to take a root buffer each; a trunk tree takes
     # only the level above the leaves from here
     depth = 1
-    while True:
+    while not arguments.taps_to_leaves:
         parents = [buffer(f"{arguments.prefix}{depth}_{index}", group, strongest)
                    for index, group in enumerate(groups_within(level, arguments.level_load, arguments.level_size))]
         levels.append((f"level {depth}", parents))
