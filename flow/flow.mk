@@ -26,10 +26,10 @@ FLOW_SDC = constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/,clocks.tcl clock_mux.tcl ports.tcl crossings.tcl)
 MODE_SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(TOOL_HOOKS)
-# the core_clk tree's structure, star (release 1.1) or trunk (flow/settings.tcl), and the mode of the last
-# repair round, scan_shift (release 1.1) or scan_capture
+# the core_clk tree's structure, star (the releases') or trunk (flow/settings.tcl), and the mode of the last
+# repair round, scan_capture (release 1.2) or scan_shift (release 1.1; both give the same layout)
 CORE_TREE ?= star
-LIMITS_MODE ?= scan_shift
+LIMITS_MODE ?= scan_capture
 FLOW_ENV = CORE_TREE=$(CORE_TREE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) FLOW_THREADS=$(FLOW_THREADS) \
 	RUN_DIR=$(RUN_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(RUN_DIR)/1_synth.v DESIGN_TOP=$(DESIGN_TOP) THREADS=$(FLOW_THREADS) \
 	$(TOOL_ENV)
