@@ -186,8 +186,8 @@ The core_clk tree of the first full pass missed its insertion budget at ss, and 
    * - CR-5
      - The combining gate's rising and falling delays differ (0.78 and 0.94 ns through the mux at ss), so a source's low phase at the mux output shrinks to 5.87 to 5.95 ns at ss, under the specification's 6.1 ns; the ten-switch simulation has no cell delays and cannot see it.
      - should fix
-     - open: the netlist simulations run without delays and no check measures the duty cycle at the corners; listed as not measured
-     - none
+     - measured, open: the timed ten-switch simulation gives the mux output's low phase 6.043 ns at ss, 6.088 ns at tt and 6.102 ns at ff, and the sinks' high phase down to 5.966 ns at ss, from the cells' rise and fall on a steady clock, with no runt at any switch; listed in signoff/pending. A mux of matched rise and fall would not bring the sinks to 6.1 ns (the plan's host chapter, Clock mux)
+     - timed ten-switch check
    * - CR-6
      - A core reset clears both synchronizers at once; a latch closing at that moment can pass a short pulse, and registers without a reset and the SRAMs are not held by the reset then.
      - should fix
@@ -213,6 +213,61 @@ The core_clk tree of the first full pass missed its insertion budget at ss, and 
      - note
      - stated in the integration notes: both sources must run for the whole switch (about 90 ns)
      - none
+
+Trunk tree review
+-----------------
+
+Before the trunk tree was built, its plan with the stage budget at ss (Clocks and modes, Trunk tree) went to a reviewer who had no part in it and read only the requirements and the plan's clock chapter. Rows TR-1 to TR-8 are the findings. The state gives what was done about each and the attempt that shows it (the run record of the core clock tree, Trunk tree). Release 1.2 keeps release 1.1's tree, so the trunk tree's states describe the attempts, not the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - id
+     - case
+     - severity
+     - state
+     - seen by
+   * - TR-1
+     - A clock gate takes 0.48 ns at 0.03 pF and 0.32 ns of input slew, so a buffer that drives gates has a window of 0.07 ns inside the 0.55 ns, not 0.1 ns. At 0.2 pF only ``clkbuf_16``, ``buf_16`` and ``buf_12`` keep the slew under 0.45 ns, 0.077 ns apart, and the smallest delay cell takes 0.20 ns, so a buffer left 0.12 to 0.15 ns early has no choice that lands.
+     - must fix
+     - partly: gates drive 0.022 pF in attempt 3 (0.41 to 0.50 ns), and the balance chooses the top buffers' delay cells with the sizes below them. The window still binds: at placement 1 to 4 buffers stay outside by up to 0.03 ns, and skew at ss is 0.585 ns there
+     - attempts 1 to 3
+   * - TR-2
+     - Moving tap points to a median length puts some far outside their group, one outside the core, and leaves top wires of up to 1,935 um, over the 1,585 um at which a top buffer reaches 0.5 ns of slew.
+     - must fix
+     - done: tap points stay inside their group's outline (attempt 2 on) and a top buffer's group is halved until it drives at most 0.2 pF (attempt 3). In attempts 1 and 2 a top buffer with 700 um of wire gave 0.541 ns at the buffers below it
+     - clock-slew check, attempts 1 to 3
+   * - TR-3
+     - Nothing in the tables changes at 0.5 ns, so the slew limit is not derived.
+     - should fix
+     - done: the plan gives the limit as the slew of the largest load it puts on one ``clkbuf_16`` and the delay it costs the stage, the clock gate and the registers below
+     - the plan, Trunk tree
+   * - TR-4
+     - Doubling the width lowers the resistance and raises the capacitance, so the plan's wire model of release 1.1's nets does not hold, and a 0.05 pF error in the estimate moves a stage by 0.08 ns.
+     - should fix
+     - done: minimum width with twice the spacing (attempt 2 on; attempt 1's double width gave no lower resistance on the sign-off extraction), and the placement estimate takes the extraction's 0.45 ohm and 0.18 fF per um. Attempt 3 foretold its placement rounds within 0.003 ns, but routing still moved the first routed figure by 0.14 ns
+     - attempts 1 to 3
+   * - TR-5
+     - The tree's rising edge is slower than its falling one, so a register's high phase is about 5.81 ns at ss against the 6.1 ns, and plain buffers add more (``buf_8`` 0.085 ns at 0.15 pF).
+     - should fix
+     - partly: ``buf_8`` and weaker are left out of the sizes (attempt 2 on). The timed netlist simulation measures the phases at the sinks (5.97 ns high at ss on the release's star tree), and the 6.1 ns at the sinks is a listed miss
+     - timed ten-switch check
+   * - TR-6
+     - A branch matched at ss with delay cells is early by 0.06 to 0.07 ns at tt and ff, and gate delay falls to 0.24 ns at tt and 0.15 ns at ff.
+     - note
+     - measured: skew 0.30 to 0.33 ns at tt and 0.20 to 0.22 ns at ff in every attempt
+     - clock-tree check, attempts 1 to 3
+   * - TR-7
+     - The scan_clk delay cells ahead of the clk_host and clk_bp muxes were set from release 1.1's core arrival, which the new tree moves, and the plan does not say how groups are formed.
+     - should fix
+     - done: the tree stage sets those cells again in every run from the core registers' measured mean arrival on scan_clk, and the plan gives the groups (halving at the median, equal counts)
+     - capture hold, attempts 1 to 3
+   * - TR-8
+     - The plan gives no power estimate; its wires give 8.9 pF against release 1.1's 21.4 pF of root wire, about 3.3 mW less at tt.
+     - note
+     - measured: clock power 36.7 mW in attempts 1 and 2 against release 1.1's 49.4 mW, with its parts in the run record
+     - sign-off power, attempts 1 to 3
 
 Found in verification
 ---------------------

@@ -147,11 +147,11 @@ Clocks
      - 25 MHz
      - 40.0 ns
      - 1.0 ns
-     - every scan register in scan_shift, through the core clock mux and the two test muxes
+     - every scan register in scan_shift and scan_capture, through the core clock mux and the two test muxes
 
 Hold uncertainty is 0.05 ns on every clock. The constraints apply 5% OCV (early 0.95, late 1.05), with 10% on the SRAM cells.
 
-The block is signed off in three modes. func_e1 holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, func_t1 holds ``rate_sel`` at 1 and the other two at 0, and scan_shift holds ``test_mode`` and ``scan_en`` at 1. ``core_clk`` is not a clock of its own in the constraints. In func_e1 the core is timed on ``clk_e1``, and the gate of ``clk_t1`` in the mux is disabled whole, as after a completed switch, so neither ``clk_t1`` nor its enable latch reaches the tree. In func_t1 it is the other way round. The top must therefore time the highway against ``clk_e1`` in func_e1 and against ``clk_t1`` in func_t1, from the per-mode constraints of the hand-off. Release 1.1 was timed with these constraints.
+The block is signed off in four modes. func_e1 holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, func_t1 holds ``rate_sel`` at 1 and the other two at 0, scan_shift holds ``test_mode`` and ``scan_en`` at 1, and scan_capture holds ``test_mode`` at 1 and ``scan_en`` at 0. In scan_capture the core, host and bus trees all run on ``scan_clk``, so the paths between them are timed as paths of one clock, with hold, at the tester's 40 ns; at-speed capture is not part of the specification and is not timed. ``core_clk`` is not a clock of its own in the constraints. In func_e1 the core is timed on ``clk_e1``, and the gate of ``clk_t1`` in the mux is disabled whole, as after a completed switch, so neither ``clk_t1`` nor its enable latch reaches the tree. In func_t1 it is the other way round. The top must therefore time the highway against ``clk_e1`` in func_e1 and against ``clk_t1`` in func_t1, from the per-mode constraints of the hand-off. Release 1.1 was timed with these constraints.
 
 Clock mux and trees
 ^^^^^^^^^^^^^^^^^^^
@@ -423,9 +423,9 @@ Each interface has a budget, which is the part of its clock period that belongs 
      -
      - ``scan_clk``
      - 10.0 ns
-     - scan_shift
+     - scan_shift, scan_capture
 
-The functional modes give the resets no budget, because they bound them inside the block (see Resets), and they hold ``rate_sel`` and ``scan_en`` constant. In scan_shift ``rate_sel`` and ``rst_core_n`` also reach the mux's select synchronizers, which keep their source clocks, and are bounded there by 20 ns. ``test_mode`` is held constant in every mode and is not timed.
+The functional modes give the resets no budget, because they bound them inside the block (see Resets), and they hold ``rate_sel`` and ``scan_en`` constant. In scan_shift and scan_capture ``rate_sel`` and ``rst_core_n`` also reach the mux's select synchronizers, which keep their source clocks, and are bounded there by 20 ns. ``test_mode`` is held constant in every mode and is not timed.
 
 The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than a clock, ``sky130_fd_sc_hd__clkbuf_8`` driving every clock port, and a load of 20 fF (0.020 pF) on every output, with a maximum transition of 1.5 ns on the whole block. The block's timing holds for these only. A weaker driver or a larger load at the top must be timed again with the block's models.
 
@@ -697,8 +697,8 @@ Views
      - size, signal pins with layers and positions, the met5 straps as supply pins ``vccd1`` and ``vssd1``, obstructions over the whole die on li1, met1 to met4 and the wells
      -
    * - Liberty
-     - timing models of the ports, six in all
-     - ss_100C_1v60 and ff_n40C_1v95, for each of func_e1, func_t1 and scan_shift
+     - timing models of the ports, eight in all
+     - ss_100C_1v60 and ff_n40C_1v95, for each of func_e1, func_t1, scan_shift and scan_capture
    * - netlist
      - the final netlist, scan-inserted, with the clock trees, repair and port buffers, without taps and fill
      -

@@ -203,9 +203,32 @@ Clocks and modes
      - the bus pipeline, through its test mux
    * - ``scan_clk``
      - 40.0 ns
-     - every register in ``scan_shift``, through the three test muxes
+     - every register in ``scan_shift`` and ``scan_capture``, through the three test muxes
 
-``func_e1`` holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, ``func_t1`` holds ``rate_sel`` at 1, and ``scan_shift`` holds ``test_mode`` and ``scan_en`` at 1. Capture timing is not one of the three modes and is not checked. Setup is signed off at ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95, with 5% OCV, and 10% on the SRAMs, whose typical view makes every figure that rests on them an estimate. Port budgets count from the mean clock arrival at the registers.
+``func_e1`` holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, ``func_t1`` holds ``rate_sel`` at 1, ``scan_shift`` holds ``test_mode`` and ``scan_en`` at 1, and ``scan_capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0. In capture every tree runs on scan_clk at 25 MHz, so the paths between the core, host and bus trees, which the functional modes bound as crossings, are paths of one clock with a setup and a hold check, and the mode has no exception between them. Only the select synchronizers keep their source clocks, as in shift. Capture is timed at the scan clock only, because the specification asks for no at-speed capture. Setup is signed off at ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95, with 5% OCV, and 10% on the SRAMs, whose typical view makes every figure that rests on them an estimate. Port budgets count from the mean clock arrival at the registers.
+
+In capture the three trees reach their registers on scan_clk as in shift, because the delay cells on scan_clk ahead of the clk_host and clk_bp test muxes set them to the core registers' mean arrival (Core clock tree). Insertion on scan_clk in scan_capture, from the scan_clk port, on the sign-off extraction of release 1.2's layout without derate, clock gates' clock pins counted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - tree
+     - registers and clock pins
+     - ss_100C_1v60, min / mean / max
+     - ff_n40C_1v95, min / mean / max
+   * - core
+     - 21,453
+     - 4.356 / 4.733 / 4.931 ns
+     - 1.589 / 1.729 / 1.829 ns
+   * - host (clk_host)
+     - 722
+     - 3.902 / 4.340 / 4.567 ns
+     - 1.391 / 1.544 / 1.642 ns
+   * - bus (clk_bp)
+     - 291
+     - 4.527 / 4.610 / 4.619 ns
+     - 1.662 / 1.701 / 1.705 ns
 
 Core clock tree
 ^^^^^^^^^^^^^^^
@@ -275,6 +298,75 @@ Clock wires stay on met3 and met4, like the other clock nets, and the nets of th
      -
 
 The budget leaves 0.3 ns of the 3.8 ns. It is the path of the latest branch, which takes no delay cell. The skew of 0.6 ns has a floor in this structure: a clock gate's clock pin is a sink and its registers are sinks one gate delay later. ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss for 0.01 to 0.03 pF, so the registers behind the most loaded gates must arrive within about 0.1 ns of the latest sink, and the balance above holds them there.
+
+Trunk tree
+^^^^^^^^^^
+
+Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.4 pF on the sign-off extraction) run from the mux to top buffers spread over the core. The short ones are slowed by weaker root buffers, with up to 1.2 ns of slew, and 658 delay cells bring the rest into the window. The trunk tree (make's ``CORE_TREE=trunk``) spends its wire on one trunk and matched taps instead, so that the levels arrive together by construction and the balance corrects only a residue. It was built three times (the run record of the core clock tree). Release 1.2 keeps the star, because no attempt met the skew with the margin asked for, and the best one is not better than the star on the specification's figures.
+
+*Clock-path slew.* The trunk tree is planned for 0.5 ns at ss at every clock pin. A ``clkbuf_16`` gives 0.5 ns at ss into 0.325 pF, the load of 1,250 um of clock wire and the eight buffers at its end, which is the largest that the plan gives one driver. Below the limit a stage's delay follows its input slew by about 0.4 ns per ns (``clkbuf_16`` at 0.1 pF, 0.33 ns at 0.1 ns and 0.50 ns at 0.5 ns), a scan flip-flop's clock-to-output by the same (0.67 to 0.84 ns), and a clock gate's by 0.35 ns per ns (``sdlclkp_4`` at 0.03 pF, 0.44 to 0.52 ns from 0.2 to 0.45 ns). The balance holds the outputs of the buffers above the leaves, which drive the clock gates, to 0.45 ns. Release 1.2's constraints keep 1.5 ns, because the star's root buffers reach 1.2 ns.
+
+*Structure.* The trunk, tap and top wires are routed on met3 and met4 at the minimum width with twice the minimum spacing, the rule of release 1.1's root wires. Twice the width (run ``tr1``) gave no lower resistance on the sign-off extraction.
+
+* The mux stays beside the rate clock pins. A ``clkbuf_16`` beside it drives the trunk down the channel, vertical first, towards the centre of the buffers above the leaves, about 1,545 um of wire.
+* The trunk is cut into segments of at most 1,250 um, each driven by one ``clkbuf_16``. The first tap point lies where the first segment ends, on the line towards the centre and about 300 um short of it, so the trunk is one stage.
+* Eight tap buffers (``clkbuf_16``) stand at the first tap point. The buffers above the leaves are split into eight groups of equal count, and each tap buffer drives one wire to its group's tap point. A group's tap point is its centre moved along the line from the first tap point to the median length of the eight, but kept inside the group's outline, so the eight wires are 800 to 1,030 um.
+* At each group's tap point stand the group's top buffers (``clkbuf_16``), one for each eighth of the group, halved again until each drives at most 0.2 pF (72 in all).
+* The buffers above the leaves (285) each drive up to 16 leaf drivers and 0.2 pF. The leaf level is release 1.1's, except that a clock gate (``sdlclkp_4``) drives at most 0.022 pF, so that its own delay stays near 0.45 ns.
+* Trunk, tap and top buffers keep their size. Each is sized for its wire and never made weaker to balance.
+
+*Balance.* The top buffers' wires reach groups between 200 and 1,100 um from their tap point, so their branches arrive up to 0.4 ns apart. One balance chooses, for each top buffer, a chain of up to two delay cells at its input, and for each buffer below it a size and up to two delay cells, so that every sink lies in the window of 0.55 ns below the latest, clock gates' pins included. A gate-driving buffer must land in a window of about 0.1 ns (0.55 ns less the gate's own delay), while a delay cell takes at least 0.2 ns at ss. The sizes therefore include ``buf_16`` and ``buf_12`` beside ``clkbuf_16``, ``clkbuf_8`` and ``clkbuf_4``. The plain buffers with the largest difference of rise and fall delay (``buf_8`` and weaker) are left out. The choice counts the load that a new size or delay cell puts on the top buffer (1.2 ns per pF at ss), and takes the fewest delay cells that leave 0.03 ns in the window. The placement estimate of these rounds takes the clock layers at the 0.45 ohm and 0.18 fF per um that the routed tree nets had on the sign-off extraction, in place of the platform's 0.157 ohm.
+
+*Budget at ss, without derate, from the port to a register pin behind a clock gate (Liberty tables of ss_100C_1v60, wires at 0.18 pF per mm).*
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 14 12 22
+
+   * - stage
+     - cell
+     - delay, ns
+     - slew out, ns
+     - load
+   * - port, port buffer and clock mux
+     - ``clkbuf_16``, ``nand3_4`` twice
+     - 0.61
+     - 0.25
+     - release 1.1's, measured
+   * - trunk buffer and its wire
+     - ``clkbuf_16``
+     - 0.63
+     - 0.44
+     - 1,250 um, eight tap buffers, 0.29 pF
+   * - tap buffer and its wire
+     - ``clkbuf_16``
+     - 0.62
+     - 0.35
+     - 880 um, nine top buffers, 0.22 pF
+   * - top buffer and its wire
+     - ``clkbuf_16``
+     - 0.60
+     - 0.32
+     - 0.2 pF
+   * - buffer above the leaves
+     - ``clkbuf_16``
+     - 0.58
+     - 0.32
+     - 0.2 pF
+   * - clock gate, to the register
+     - ``sdlclkp_4``
+     - 0.46
+     - 0.16
+     - 0.022 pF
+   * - total
+     -
+     - 3.50
+     -
+     -
+
+The latest branch takes no delay cell. Its largest slew is 0.44 ns at the trunk's end. The tree has five buffer levels below the mux, as release 1.1's, and about 1.25 mm of trunk, 7 mm of taps and 43 mm of top wires against release 1.1's 119 mm of root wires.
+
+*Outcome.* The three attempts met insertion with room (3.445 to 3.718 ns at ss), and the third met the tree-pin slew (0.484 ns), the delay cells (94 against 658) and the clock power (40.5 mW against 49.4 mW). Skew at ss came out at 0.577 to 0.61 ns, with the window of about 0.1 ns for every gate-driving buffer as the limiting case, and routing moved the first routed figure by 0.14 to 0.2 ns from the placement's forecast. Release 1.1's tree stays, with 0.575 ns of skew and 3.655 ns of insertion at ss.
 
 .. include:: plan_rx.rst
 

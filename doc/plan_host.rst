@@ -171,6 +171,8 @@ Why no phase is shorter than the E1 half period, with zero cell delays:
 
 Rule 2 is what covers a ``rate_sel`` that changes back within one cycle. With a hold-off from the other side's second stage alone, the first stage of the side being left can set again while the other side's first stage is already set, and both gates open (the design review, DR-5). The remaining case is two first stages that sample each other within their metastability windows at the moment ``rate_sel`` changes, which is a synchronizer failure and has a synchronizer's failure rate.
 
+With cell delays, the mux output and the tree shorten one phase of a steady clock, because no cell rises and falls alike. At ss the E1 port buffer falls 0.022 ns slower than it rises, the source gate's output rises 0.033 ns faster than it falls, and the combining NAND3 falls 0.057 ns slower than it rises, so the mux output's low phase is 6.056 ns (6.043 ns in the timed netlist simulation of release 1.1). The release 1.1 tree then makes the rising edge 0.14 ns slower than the falling one to the sinks, mostly in its weakened root buffers, and a sink's high phase is 5.97 ns at ss, 6.03 ns at tt and 6.06 ns at ff. No switch gives a shorter pulse than the steady clock (Netlist checks, Ten rate switches with sign-off delays). A mux whose rise and fall are matched is not worth its cost here: E1's half period leaves 3.5 ps above 6.1 ns, the mux's own difference is a third of the tree's, and no tree of the kit's clock buffers holds rise and fall within 3.5 ps at every corner. The registers are timed by their own minimum pulse widths (0.54 ns), which the sign-off command checks with 4.9 ns to spare. The 6.1 ns phase at the sinks with cell delays stays a listed miss.
+
 A switch stops ``core_clk`` for at most three periods of the old source and four of the new one (about 90 ns). A core reset clears all four stages at once. Both gates then close at the end of the current high phase, and the selected side opens its gate again on its own clock after the reset. The asynchronous clear can meet a latch at its closing edge and leave a short pulse, but only while every register on ``core_clk`` is held in reset.
 
 Resets

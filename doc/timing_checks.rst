@@ -22,11 +22,11 @@ Four scripts in ``checks/timing`` measure targets that the sign-off command does
    * - ``check-clock-slew``
      - slew at every clock tree pin
      - the constraints' limit on the pin
-     - all three modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - all four modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``check-sram-slew``
      - slew at every SRAM input but the clocks
      - 0.15 ns, the plan's (Floorplan)
-     - all three modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - all four modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``check-utilization``
      - utilization of the routed layout
      - 40% to 50%
@@ -46,7 +46,7 @@ The changed check was seen to fail on the layout of run ``fp9``, whose tree miss
 Clock-path slew
 ---------------
 
-Every pin of every clock tree that carries a clock in the mode is held to the tightest ``set_max_transition`` that applies to it: the design's, a clock port's own, and the ``-clock_path`` limit of any clock on the pin. The constraints set 1.5 ns on the whole design and nothing on clock paths alone. The limits are read back from the constraints as the timer holds them (``write_sdc``) and applied by the script, because the timer was seen to hold the tree's pins to a clock's ``-data_path`` limit and not to its ``-clock_path`` limit, so its own slew report would miss a clock-path limit. A tree pin that carries a clock in none of the three modes fails, because its slew was never measured.
+Every pin of every clock tree that carries a clock in the mode is held to the tightest ``set_max_transition`` that applies to it: the design's, a clock port's own, and the ``-clock_path`` limit of any clock on the pin. The constraints set 1.5 ns on the whole design and nothing on clock paths alone. The limits are read back from the constraints as the timer holds them (``write_sdc``) and applied by the script, because the timer was seen to hold the tree's pins to a clock's ``-data_path`` limit and not to its ``-clock_path`` limit, so its own slew report would miss a clock-path limit. A tree pin that carries a clock in none of the four modes fails, because its slew was never measured.
 
 SRAM inputs
 -----------
@@ -180,9 +180,9 @@ Hand-off views
    * - ``tulcan_slc_slow.spef``, ``tulcan_slc_fast.spef``
      - parasitics extracted from the finish stage's database with the kit's max and min rules and the flow's via resistances, for ss_100C_1v60 and ff_n40C_1v95
    * - ``tulcan_slc_MODE.sdc``
-     - the constraints of ``func_e1``, ``func_t1`` and ``scan_shift``
+     - the constraints of ``func_e1``, ``func_t1``, ``scan_shift`` and ``scan_capture``
    * - ``tulcan_slc_MODE_CORNER.lib``
-     - timing models of the three modes at ss_100C_1v60 and ff_n40C_1v95
+     - timing models of the four modes at ss_100C_1v60 and ff_n40C_1v95
    * - ``MANIFEST``
      - the run, the commit and whether the tree was dirty, then every view with its size, SHA-256 and the step and script that wrote it
 
@@ -190,7 +190,7 @@ The abstract blocks every layer that the block uses over the whole die. The met5
 
 The constraints are written by ``write_sdc`` from a session that reads ``constraints/MODE.sdc`` on the final database with both corners' SPEF, so the port budgets follow the routed trees and their reference pins are resolved. The driving cell of the five clock ports is then removed, because the top drives them from its own tree. The other driving cells lose the name of the slow library, so that either corner's session finds the cell. ``HANDOFF_CONSTRAINTS`` names another folder of constraints when the working tree no longer holds those that the run was made with.
 
-Each timing model is written in a session of its own with one corner loaded, the SPEF of that corner and the mode's hand-off constraints. With both corners loaded, the fast model takes the slow corner's clock-to-output. Both corners are written for ``scan_shift`` too, so that shift hold can be judged at the fast corner. The integration notes take these properties of the models from here:
+Each timing model is written in a session of its own with one corner loaded, the SPEF of that corner and the mode's hand-off constraints. With both corners loaded, the fast model takes the slow corner's clock-to-output. Both corners are written for ``scan_shift`` and ``scan_capture`` too, so that shift and capture hold can be judged at the fast corner. The integration notes take these properties of the models from here:
 
 - Arcs count from the block's clock ports, with no clock uncertainty.
 - Setup and hold arcs include the block's OCV derate (5%, and 10% on the SRAMs). Clock-to-output arcs carry no derate, so the top must apply its 5% to them as it does to any cell (``set_timing_derate -early 0.95 -late 1.05``).

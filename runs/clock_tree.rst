@@ -230,3 +230,118 @@ Each class of miss that the sign-off command reported on the routed attempts, it
    * - port skew of clk_host, 0.98 ns at ss and 0.54 ns at tt against 0.5 ns (ct12, ct13)
      - the builder, given a list of nets, balanced no gated branch, and the host's ungated port registers arrived about 1 ns before the mean of the gated ones
      - the clk_host tree is planned like core_clk's, with its gates as leaf drivers (ct16)
+
+Trunk tree, release 1.2
+-----------------------
+
+The trunk tree of the plan (Clocks and modes, Trunk tree) was built three times, each time from release 1.1's placed database (run ``main`` at 10eb3d9), with ``make layout CORE_TREE=trunk`` and ``FLOW_RUN`` naming the run, and measured by the sign-off command's parasitics, slack, clocks, electrical and power checks and by the project's timing checks on the run's final layout. Before the routed attempts, the tree stage alone (about two minutes) was run with two trunk segments (latest sink 3.73 ns at placement, 3.85 ns in the plan's estimate with the root-to-mux part), and with the top buffers' delay cells chosen before the sizes below them (0.627 ns of skew at placement, because a delay cell's smallest step of 0.2 ns left 56 gate-driving buffers between two choices).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - attempt (run)
+     - 1 (``tr1``)
+     - 2 (``tr2``)
+     - 3 (``tr3``)
+   * - what changed
+     - the plan as reviewed, wires twice the minimum width and spacing, plain buffers down to ``buf_4`` among the sizes, top buffers padded in rounds of their own
+     - minimum width, tap points kept inside their groups, ``buf_8`` and weaker left out, one balance for top buffers and the sizes below, placement wires at 0.45 ohm per um (TR-2, TR-4, TR-5)
+     - clock gates at 0.022 pF, top buffers halved to 0.2 pF, the balance counts the load that a size puts on its top buffer (TR-1, TR-2)
+   * - levels below the mux
+     - trunk 1, taps 8, tops 64, above the leaves 287, leaf drivers 3,094
+     - as attempt 1
+     - trunk 1, taps 8, tops 72, above the leaves 285, leaf drivers 4,108
+   * - skew at placement, foretold / measured
+     - 0.558 / 0.563 ns
+     - 0.552 / 0.572 ns
+     - 0.585 / 0.585 ns
+   * - first routed skew (sign-off extraction of the routed stage)
+     - 0.723 ns
+     - 0.767 ns
+     - 0.723 ns
+   * - core_clk insertion at ss, func_e1 / func_t1
+     - 3.667 / 3.718 ns
+     - 3.437 / 3.487 ns
+     - 3.419 / 3.445 ns
+   * - insertion at tt and ff, func_t1
+     - 2.038, 1.351 ns
+     - 1.931, 1.280 ns
+     - 1.937, 1.274 ns
+   * - skew at ss, tt, ff (both rate modes)
+     - 0.577, 0.300, 0.200 ns
+     - 0.610, 0.330, 0.217 ns (fails 0.6 ns at ss)
+     - 0.586, 0.354, 0.226 ns
+   * - worst tree-pin slew, every mode and corner
+     - 0.541 ns (``core_tree_1_286/A``, ss)
+     - 0.541 ns (``core_tree_1_286/A``, ss)
+     - 0.484 ns (``core_tree_1_75/A``, ss)
+   * - delay cells in the core tree (at top buffers)
+     - 214 (80)
+     - 102 (59)
+     - 94 (52)
+   * - hold buffers
+     - 554
+     - 388
+     - 466
+   * - clock power at tt, workload (tree cells, tree wires, pins on tree nets)
+     - 36.7 mW (19.4, 8.7, 8.6)
+     - 36.8 mW (19.7, 8.5, 8.7)
+     - 40.5 mW (21.9, 8.7, 9.9)
+   * - setup at ss, func_e1 / func_t1; worst hold
+     - +0.443 / +1.189 ns; +0.108 ns (ff)
+     - +0.655 / +1.401 ns; +0.103 ns (ff)
+     - TR3SLACK
+   * - project checks
+     - pass
+     - clock-tree check fails (skew)
+     - SRAM input slew fails (0.209 ns at ``u_store1.u_sram/din0[4]``, a driver's net over its limit)
+
+Release 1.1 for comparison, on the same measures: insertion 3.599 / 3.655 ns at ss, skew 0.575, 0.353 and 0.240 ns, worst tree-pin slew 1.204 ns, 658 delay cells, 1,271 hold buffers, clock power 49.4 mW (tree cells 26.2, tree wires 13.2, pins on tree nets 10.0). The parts of the clock power are read from the sign-off command's power of each instance of the clock network at tt: a tree cell's internal power, and its switching power shared between the wire and the pins of its net in the ratio of their capacitance on the tt extraction.
+
+The latest core_clk sink of each attempt at ss in func_e1, on the sign-off extraction without derate, arrival after each stage (slew at the output where it matters):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - stage
+     - attempt 1
+     - attempt 2
+     - attempt 3
+   * - port buffer and mux
+     - 0.492
+     - 0.492
+     - 0.515
+   * - trunk buffer and its wire
+     - 0.987 (0.450)
+     - 0.988 (0.453)
+     - 1.031 (0.461)
+   * - tap buffer
+     - 1.600
+     - 1.601
+     - 1.715 (0.394)
+   * - delay cell at the top buffer
+     - 2.255 (``clkdlybuf4s25_1``)
+     - 1.933 (``clkbuf_2``)
+     - none
+   * - top buffer
+     - 2.649
+     - 2.432 (0.455)
+     - 2.402 (0.472)
+   * - delay cell above the leaves
+     - 2.978 (``clkbuf_2``)
+     - none
+     - none
+   * - buffer above the leaves
+     - 3.244 (``buf_12``)
+     - 2.962 (``buf_16``)
+     - 2.996 (``buf_16``)
+   * - leaf driver, to the register
+     - 3.667 (clock gate)
+     - 3.437 (gate copy)
+     - 3.419 (leaf buffer)
+
+What limits it. The tap buffers' outputs arrive within about 0.01 ns of each other, as planned, and the top buffers' wires are balanced by their delay cells. The skew is set at the level above the leaves: a buffer that drives clock gates must put its outputs in a window of about 0.1 ns, because the gate's own clock pin is a sink and its registers follow 0.41 to 0.50 ns later, and the sizes and delay cells move a buffer in steps that leave one to four buffers outside it by up to 0.03 ns at placement. Routing then moves the arrivals by 0.14 to 0.2 ns against the placement's estimate, mostly on the long top wires, and the two routed balance rounds bring skew back only to 0.577 to 0.61 ns. Placement wires at the extraction's resistance (attempt 2) and the load of the sizes on their top buffer (attempt 3) made the placement forecast exact, but not the routed one. A third routed round or fewer gates per buffer above the leaves is the next step.
+
+Release 1.2 keeps release 1.1's star: all three attempts meet insertion with more margin (3.445 ns against 3.655 ns at best), but the skew at ss, the specification's tighter figure, is 0.586 ns at best against the star's 0.575 ns, and attempt 3 also fails the SRAM input slew. The aims that the trunk tree met (tree-pin slew 0.484 ns, 94 delay cells, 40.5 mW of clock power) stay with the attempts, and the release lists them as missed with these figures.
