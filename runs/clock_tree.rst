@@ -291,7 +291,7 @@ The trunk tree of the plan (Clocks and modes, Trunk tree) was built three times,
    * - setup at ss, func_e1 / func_t1; worst hold
      - +0.443 / +1.189 ns; +0.108 ns (ff)
      - +0.655 / +1.401 ns; +0.103 ns (ff)
-     - TR3SLACK
+     - +0.433 / +1.179 ns; +0.109 ns (ff)
    * - project checks
      - pass
      - clock-tree check fails (skew)
@@ -341,6 +341,10 @@ The latest core_clk sink of each attempt at ss in func_e1, on the sign-off extra
      - 3.667 (clock gate)
      - 3.437 (gate copy)
      - 3.419 (leaf buffer)
+
+The tree of attempt 3 (``scripts/tree_picture.py`` on run ``tr3``): the trunk from the mux to the first tap point, the eight tap wires to the groups' tap points with their top buffers, and the top buffers' wires to the buffers above the leaves, over a density map of the sinks. The long top wires into the channels between the SRAM rows are where routing moved the arrivals most.
+
+.. image:: ../doc/images/core_tree_trunk.svg
 
 What limits it. The tap buffers' outputs arrive within about 0.01 ns of each other, as planned, and the top buffers' wires are balanced by their delay cells. The skew is set at the level above the leaves: a buffer that drives clock gates must put its outputs in a window of about 0.1 ns, because the gate's own clock pin is a sink and its registers follow 0.41 to 0.50 ns later, and the sizes and delay cells move a buffer in steps that leave one to four buffers outside it by up to 0.03 ns at placement. Routing then moves the arrivals by 0.14 to 0.2 ns against the placement's estimate, mostly on the long top wires, and the two routed balance rounds bring skew back only to 0.577 to 0.61 ns. Placement wires at the extraction's resistance (attempt 2) and the load of the sizes on their top buffer (attempt 3) made the placement forecast exact, but not the routed one. A third routed round or fewer gates per buffer above the leaves is the next step.
 

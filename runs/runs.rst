@@ -356,6 +356,42 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 3.050
      - 45.9%
      - 85,060
+   * - tr1
+     - trunk tree, attempt 1, on the placement of 10eb3d9
+     - GDS, sign-off timing subset and power
+     - +0.443
+     - +1.189
+     - 0
+     - +0.108 (ff)
+     - n/r
+     - n/r
+     - n/r
+     - 45.5%
+     - n/r
+   * - tr2
+     - trunk tree, attempt 2, on the placement of 10eb3d9
+     - GDS, sign-off timing subset and power
+     - +0.655
+     - +1.401
+     - 0
+     - +0.103 (ff)
+     - n/r
+     - n/r
+     - n/r
+     - 45.5%
+     - n/r
+   * - tr3
+     - trunk tree, attempt 3, on the placement of 10eb3d9
+     - GDS, sign-off timing subset and power
+     - +0.433
+     - +1.179
+     - 0
+     - +0.109 (ff)
+     - n/r
+     - n/r
+     - n/r
+     - 46.1%
+     - n/r
 
 Runs ct1 to ct15 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 

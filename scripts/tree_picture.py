@@ -6,8 +6,11 @@ import argparse
 import re
 import sys
 
-LEVEL_COLOURS = {"fan": "#000000", "root": "#d62728", "2": "#ff7f0e", "1": "#2ca02c", "leaf": "#1f77b4",
+LEVEL_COLOURS = {"fan": "#000000", "root": "#d62728", "trunk": "#000000", "tap1": "#d62728", "2": "#ff7f0e",
+                 "1": "#2ca02c", "leaf": "#1f77b4",
                  "macro": "#9467bd", "clone": "#17becf", "gate": "#17becf"}
+LABELS = {"fan": "fan-out", "root": "root", "trunk": "trunk", "tap1": "tap", "2": "level 2", "1": "level 1"}
+DRAWN = tuple(LABELS)
 
 
 def components(def_path):
@@ -100,21 +103,23 @@ def main():
         out.append(f'<rect x="{bx * 40 * scale:.1f}" y="{by * 40 * scale:.1f}" width="{40 * scale:.1f}" '
                    f'height="{40 * scale:.1f}" fill="rgb({shade},{shade},{shade})"/>')
     for net, child in edges:
-        if levels.get(child) not in ("fan", "root", "2", "1"):
+        if levels.get(child) not in DRAWN:
             continue
         parent = driver_of_net.get(net)
         start, end = (point(parent) if parent else None), point(child)
         if start and end:
             colour = LEVEL_COLOURS.get(levels.get(child, "leaf"), "#888888")
             out.append(f'<line x1="{start[0]:.1f}" y1="{start[1]:.1f}" x2="{end[0]:.1f}" y2="{end[1]:.1f}" '
-                       f'stroke="{colour}" stroke-width="{1.6 if levels.get(child) in ("root", "2", "fan") else 0.5}"/>')
+                       f'stroke="{colour}" stroke-width="{0.5 if levels.get(child) == "1" else 1.6}"/>')
     for name, level in levels.items():
         where = point(name)
-        if where and level in ("fan", "root", "2", "1"):
+        if where and level in DRAWN:
             out.append(f'<circle cx="{where[0]:.1f}" cy="{where[1]:.1f}" r="{3 if level != "1" else 1.8}" '
                        f'fill="{LEVEL_COLOURS[level]}"/>')
     x = 420
-    for label, key in (("fan-out", "fan"), ("root", "root"), ("level 2", "2"), ("tap", "1")):
+    for key, label in LABELS.items():
+        if key not in levels.values():
+            continue
         out.append(f'<circle cx="{x}" cy="{height + 23}" r="5" fill="{LEVEL_COLOURS[key]}"/>'
                    f'<text x="{x + 8}" y="{height + 28}" font-size="13">{label}</text>')
         x += 110
