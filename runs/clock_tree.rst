@@ -342,7 +342,7 @@ The latest core_clk sink of each attempt at ss in func_e1, on the sign-off extra
      - 3.437 (gate copy)
      - 3.419 (leaf buffer)
 
-The tree of attempt 3 (``scripts/tree_picture.py`` on run ``tr3``): the trunk from the mux to the first tap point, the eight tap wires to the groups' tap points with their top buffers, and the top buffers' wires to the buffers above the leaves, over a density map of the sinks. The long top wires into the channels between the SRAM rows are where routing moved the arrivals most.
+The tree of attempt 3 (``scripts/tree_picture.py`` on run ``tr3``): the trunk from the mux to the first tap point, the eight tap wires to the groups' tap points with their top buffers, and the top buffers' wires to the buffers above the leaves, over a density map of the sinks. The top wires that reach into the channels between the SRAM rows are the longest below the taps.
 
 .. image:: ../doc/images/core_tree_trunk.svg
 
