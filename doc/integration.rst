@@ -3,9 +3,9 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Measured figures come from the release 1.1 run (run main, commit 10eb3d9). ``make signoff`` was run with an empty HOME from a clean clone of that commit. It built the layout, ran the sign-off command on it and then the project's own netlist, timing and pin order checks. The sign-off command was not run with its release option. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions. Each table of measured figures names its run.
+Release 1.2 is the layout of release 1.1 unchanged. Its flow (commit 58a8688 on) runs the last repair round in scan_capture and rebuilds a final DEF and netlist equal to those of the release 1.1 run (run main, commit 10eb3d9), so the tables of measured layout figures name that run. ``make signoff`` was run with an empty HOME from a clean clone of commit d7c2448, then ``signoff run signoff/tulcan_slc.toml --release`` on the same layout. The release 1.2 run signs the block off in four modes, scan_capture added, and its figures are given where they are new. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions. Each table of measured figures names its run.
 
-Release 1.1 is signed off. The first sign-off run failed only its record check, because ``runs/signoff.csv`` had been written from an earlier layout and its count of excepted endpoints (984) differed from this layout's (992). The figures were recorded again from this layout, and ``make signoff`` in the same clone (commit 9c97600, the layout stages up to date) gave SIGNOFF PASS. The project's netlist simulations and its clock-tree, clock-slew, SRAM input slew, utilization and pin order checks pass, and so does the check of the hand-off views.
+Release 1.2 is signed off. ``make signoff`` and ``signoff run --release`` both gave SIGNOFF PASS on it. The project's netlist simulations and its clock-tree, clock-slew, SRAM input slew, utilization and pin order checks pass in all four modes, and so does the check of the hand-off views. The timed ten-switch simulation fails and is listed: with the sign-off delays, core_clk's steady low phase at the mux output is 6.043 ns at ss and a sink's high phase 5.966 ns, against 6.1 ns, from the cells' rise and fall, and the host FIFOs' pointer synchronizers' first stages show setup violations where they sample the other clock (the netlist checks, Ten rate switches with sign-off delays). No switch gives a shorter pulse than the steady clock.
 
 Outline and pins
 ----------------
@@ -151,7 +151,7 @@ Clocks
 
 Hold uncertainty is 0.05 ns on every clock. The constraints apply 5% OCV (early 0.95, late 1.05), with 10% on the SRAM cells.
 
-The block is signed off in four modes. func_e1 holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, func_t1 holds ``rate_sel`` at 1 and the other two at 0, scan_shift holds ``test_mode`` and ``scan_en`` at 1, and scan_capture holds ``test_mode`` at 1 and ``scan_en`` at 0. In scan_capture the core, host and bus trees all run on ``scan_clk``, so the paths between them are timed as paths of one clock, with hold, at the tester's 40 ns; at-speed capture is not part of the specification and is not timed. ``core_clk`` is not a clock of its own in the constraints. In func_e1 the core is timed on ``clk_e1``, and the gate of ``clk_t1`` in the mux is disabled whole, as after a completed switch, so neither ``clk_t1`` nor its enable latch reaches the tree. In func_t1 it is the other way round. The top must therefore time the highway against ``clk_e1`` in func_e1 and against ``clk_t1`` in func_t1, from the per-mode constraints of the hand-off. Release 1.1 was timed with these constraints.
+The block is signed off in four modes. func_e1 holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, func_t1 holds ``rate_sel`` at 1 and the other two at 0, scan_shift holds ``test_mode`` and ``scan_en`` at 1, and scan_capture holds ``test_mode`` at 1 and ``scan_en`` at 0. In scan_capture the core, host and bus trees all run on ``scan_clk``, so the paths between them are timed as paths of one clock, with hold, at the tester's 40 ns; at-speed capture is not part of the specification and is not timed. ``core_clk`` is not a clock of its own in the constraints. In func_e1 the core is timed on ``clk_e1``, and the gate of ``clk_t1`` in the mux is disabled whole, as after a completed switch, so neither ``clk_t1`` nor its enable latch reaches the tree. In func_t1 it is the other way round. The top must therefore time the highway against ``clk_e1`` in func_e1 and against ``clk_t1`` in func_t1, from the per-mode constraints of the hand-off. Release 1.2 was timed with these constraints.
 
 Clock mux and trees
 ^^^^^^^^^^^^^^^^^^^
@@ -383,7 +383,7 @@ Each reset is active low, asserted asynchronously, and released through a two-st
 
 The first highway byte or request is taken at the first ``core_clk`` edge out of reset, and the first host-in word when ``s_axis_tready`` rises. A rate switch in progress adds its stop of about 90 ns to every ``core_clk`` figure. After a core or host reset the block sends ``EVENT_FLUSH``. A word already presented on the host-out port stays until it is taken, also across a core reset. The context macros are not cleared by a reset, so after a core reset every channel must be initialized by a ``CHANNEL_MODE`` write before it is enabled (the interface, Resets).
 
-The constraints bound each reset port to its registers with a 10 ns maximum delay and cut hold, so the top needs no timing relation between a reset and a clock. In test mode the synchronized resets follow their pins, so scan controls them, and scan_shift times the reset ports to ``scan_clk`` with the 10 ns budget of every port.
+The constraints bound each reset port to its registers with a 10 ns maximum delay and cut hold, so the top needs no timing relation between a reset and a clock. In test mode the synchronized resets follow their pins, so scan controls them, and scan_shift and scan_capture time the reset ports to ``scan_clk`` with the 10 ns budget of every port.
 
 Port timing
 -----------
@@ -646,6 +646,10 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
      - every chain's length and at least 2,199 bits of each in order, ``scan_out`` 0 for 200 cycles after ``test_mode`` falls
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
      - +3.267 ns at ss (recovery of ``rst_core_n`` at a select synchronizer), +0.119 ns at ff
+   * - worst setup and hold slack in scan_capture, sign-off timing of the release 1.2 run
+     - setup +3.267 ns at ss, hold +0.470 ns at ss and +0.119 ns at ff
+   * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
+     - 4.733, 4.340 and 4.610 ns (the plan, Clocks and modes)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
      - 4.931 ns and 1.029 ns (see Clocks)
 
@@ -715,10 +719,10 @@ The pin positions of the views are those of the Tulcan-SLC pin order of the same
 
 A model may ask at most 20 ps less and at most 100 ps more than flat timing of the routed block at the same mode and corner. A model that asks less would hide a miss at the top, and one that asks more only costs the top margin. For the early clock-to-output, asking more means an earlier value. Arcs count from the block's clock ports, with no clock uncertainty. Setup and hold arcs include the block's OCV derate, and clock-to-output arcs carry none, so the top applies its own 5% to them as it does to any cell.
 
-The views of release 1.1 were written from its routed layout, and their manifest names commit 9c97600 and a clean tree. Their check finds no fault in the 448 pins or in the 5,052 arcs of the six models. No arc asks more than 5.0 ps less than flat timing. The largest difference, 26.2 ps, is pessimistic, and it lies in the setup arcs of ``m_axis_tready``, which ask for the input earlier than flat timing does (the timing-side layout checks, Hand-off views). The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slow ``test_mode`` net's slew at the core clock mux and puts every core register up to 29 ps later on scan_clk at ss in scan_shift, so a top that times the block flat will see slightly worse scan_shift margins at its highway ports than the models give.
+The views of release 1.2 were written from its routed layout, and their manifest names commit 431f8a3 and a clean tree. Their check finds no fault in the 448 pins or in the 6,784 arcs of the eight models. No arc asks more than 5.0 ps less than flat timing. The largest difference, 26.2 ps, is pessimistic, and it lies in the setup arcs of ``m_axis_tready``, which ask for the input earlier than flat timing does (the timing-side layout checks, Hand-off views). The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slow ``test_mode`` net's slew at the core clock mux and puts every core register up to 29 ps later on scan_clk at ss in scan_shift, so a top that times the block flat will see slightly worse scan_shift margins at its highway ports than the models give.
 
 .. figure-from: main
-.. list-table:: Check of the hand-off views, release 1.1 run (run main, commit 10eb3d9; views at 9c97600)
+.. list-table:: Check of the hand-off views, release 1.2 run (run main, commit d7c2448; views at 431f8a3)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -732,6 +736,9 @@ The views of release 1.1 were written from its routed layout, and their manifest
      - 0
      - 3.4 ps optimistic, 26.1 ps pessimistic
    * - scan_shift, ss_100C_1v60 and ff_n40C_1v95
+     - 0
+     - 5.0 ps optimistic, 26.2 ps pessimistic
+   * - scan_capture, ss_100C_1v60 and ff_n40C_1v95
      - 0
      - 5.0 ps optimistic, 26.2 ps pessimistic
 

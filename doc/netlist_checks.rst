@@ -178,7 +178,7 @@ The release 1.1 layout was run with::
 Figures
 ~~~~~~~
 
-Release 1.1 layout, run ``main`` at commit 10eb3d9 (signed off at 9c97600), with the sign-off extraction of that layout. The simulation of one corner takes 25 s to 35 s on 4 threads, and the timer sessions and the SDF's preparation take about 20 s.
+Release 1.1 layout, run ``main`` at commit 10eb3d9 (signed off at 9c97600), with the sign-off extraction of that layout. Release 1.2's layout is the same, and ``make signoff`` of the release 1.2 run gave the same figures at ss and ff. The simulation of one corner takes 25 s to 35 s on 4 threads, and the timer sessions and the SDF's preparation take about 20 s.
 
 .. list-table::
    :header-rows: 1

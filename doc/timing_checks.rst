@@ -308,7 +308,7 @@ A model may ask less than flat timing by at most 20 ps (``HANDOFF_TOLERANCE``), 
      - +9 ps
      - every mode
 
-The model of ``m_axis_tready`` asks for its data 55 to 65 ps earlier than flat timing does, and the layout tool's own flat timing agrees with OpenROAD on its setup. At ss it also asks for 30 ps more hold, where the layout tool's flat timing gives the model's figure and OpenROAD's gives 30 ps less. Both errors are pessimistic. They failed the first, symmetric tolerance, and pass the limits above; on the views of release 1.0 (run ``main`` at 2ffc113) every arc but one agreed within 20 ps. The exception was the hold of ``hwy_rx_chan[0]`` in scan_shift at ss, which the model gave 20.1 ps below flat timing, with the pattern of the held arcs above. The views of release 1.1 (run ``main`` at 10eb3d9, written at 9c97600) pass with the arcs cut: no model asks more than 5.0 ps less than flat timing, and the largest difference is the pessimistic setup of ``m_axis_tready``, 26.2 ps.
+The model of ``m_axis_tready`` asks for its data 55 to 65 ps earlier than flat timing does, and the layout tool's own flat timing agrees with OpenROAD on its setup. At ss it also asks for 30 ps more hold, where the layout tool's flat timing gives the model's figure and OpenROAD's gives 30 ps less. Both errors are pessimistic. They failed the first, symmetric tolerance, and pass the limits above; on the views of release 1.0 (run ``main`` at 2ffc113) every arc but one agreed within 20 ps. The exception was the hold of ``hwy_rx_chan[0]`` in scan_shift at ss, which the model gave 20.1 ps below flat timing, with the pattern of the held arcs above. The views of release 1.1 (run ``main`` at 10eb3d9, written at 9c97600) pass with the arcs cut: no model asks more than 5.0 ps less than flat timing, and the largest difference is the pessimistic setup of ``m_axis_tready``, 26.2 ps. The views of release 1.2 (the same layout, written at 431f8a3) add the scan_capture models and pass alike: 6,784 arcs of eight models, at most 5.0 ps optimistic (``m_axis_tvalid`` in scan_capture at ss) and 26.2 ps pessimistic.
 
 The check was run on views that it must reject, each a copy of the ``fp9`` views, or for the last two rows the ``bal6`` views, with one file changed:
 

@@ -356,6 +356,18 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 3.050
      - 45.9%
      - 85,060
+   * - main
+     - d7c2448, release 1.2 (release 1.1's layout, scan_capture added), clean clone
+     - GDS, whole sign-off, release bars
+     - +0.471
+     - +1.215
+     - 0
+     - +0.105 (ff)
+     - 0
+     - router 0; deck 0
+     - 3.050
+     - 45.9%
+     - 85,060
    * - tr1
      - trunk tree, attempt 1, on the placement of 10eb3d9
      - GDS, sign-off timing subset and power
@@ -395,7 +407,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
 
 Runs ct1 to ct15 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
-The figures of the release 1.1 layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` at 10eb3d9).
+The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` at 10eb3d9, and the figures that scan_capture moves from the same layout built at 45f08fb).
 
 Records
 -------
@@ -412,3 +424,4 @@ Records
    clock_tree
    release_1_0
    release_1_1
+   release_1_2
