@@ -8,7 +8,7 @@ Tulcan-SLC is the channelized signalling link engine of a digital switch line ca
 
 ## Targets and results
 
-The figures come from the release 1.2 run: run `main` built by `make signoff` from a clean clone of commit d7c2448 with an empty HOME, then `signoff run signoff/tulcan_slc.toml --release` on the same layout ([release record](runs/release_1_2.rst)). Release 1.2's layout is release 1.1's: its flow rebuilds the same final DEF and netlist. Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties, in four modes: func_e1, func_t1, scan_shift and scan_capture. The project's own checks ran on the same layout and parasitics.
+The figures come from the release 1.2 run: run `main`, built in a clean clone with an empty HOME (its layout at 45f08fb with the release's flow settings) and signed off there by `make signoff` at commit d7c2448, then `signoff run signoff/tulcan_slc.toml --release` on the same layout ([release record](runs/release_1_2.rst)). Release 1.2's layout is release 1.1's: its flow rebuilds the same final DEF and netlist. Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties, in four modes: func_e1, func_t1, scan_shift and scan_capture. The project's own checks ran on the same layout and parasitics.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -64,7 +64,7 @@ Open:
 
 - Commit: d7c2448 (signed off there; later commits change only documents, records and the list of open items, which the release run read at 431f8a3).
 - Contents: the RTL, constraints, flow, checks and sign-off configuration of this repository; the layout is rebuilt, not committed.
-- Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout takes about 13 minutes and the sign-off about an hour, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks.
+- Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout takes about 10 minutes and the sign-off about an hour and a quarter, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks.
 - Views: GDS, LEF abstract (met5 straps as supply pins), final netlist, SPEF at the slow and fast extraction corners, the four modes' constraints, and Liberty models of func_e1, func_t1, scan_shift and scan_capture at ss and ff ([integration notes](doc/integration.rst), [pin order](doc/pin_order.rst)).
 - Release 1.1 (commit 10eb3d9) and release 1.0 (commit 2ffc113) are in their records ([1.1](runs/release_1_1.rst), [1.0](runs/release_1_0.rst)). `make layout CORE_TREE=trunk` builds the trunk tree of the plan (its third attempt) in place of the star, and `LIMITS_MODE=scan_shift` runs the last repair round as release 1.1 did, which gives the same layout.
 
