@@ -295,7 +295,7 @@ The trunk tree of the plan (Clocks and modes, Trunk tree) was built three times,
    * - project checks
      - pass
      - clock-tree check fails (skew)
-     - SRAM input slew fails (0.209 ns at ``u_store1.u_sram/din0[4]``, a driver's net over its limit)
+     - SRAM input slew fails (0.209 ns at ``u_store1.u_sram/din0[4]``: its ``buf_4`` driver stands 117 um from the pin, against 1 um in release 1.1; how it moved was not analysed)
 
 Release 1.1 for comparison, on the same measures: insertion 3.599 / 3.655 ns at ss, skew 0.575, 0.353 and 0.240 ns, worst tree-pin slew 1.204 ns, 658 delay cells, 1,271 hold buffers, clock power 49.4 mW (tree cells 26.2, tree wires 13.2, pins on tree nets 10.0). The parts of the clock power are read from the sign-off command's power of each instance of the clock network at tt: a tree cell's internal power, and its switching power shared between the wire and the pins of its net in the ratio of their capacitance on the tt extraction.
 

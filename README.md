@@ -58,7 +58,7 @@ Open:
 - Skew at ss has 0.025 ns to spare, and the first routed balance round has missed its forecast by up to 0.15 ns, so a change of placement or routing can take it past 0.6 ns, which the clock-tree check reports.
 - The sign-off command reads one list of open items, `tb/pending` or `signoff/pending`, and refuses both, so the timed check's row stands in `tb/pending`, the locked list, beside the bench's row: the rate-switch task's probe cannot run with cell delays, and the timed check uses switch steps of its own.
 - Flat timing of the block with the arcs from held pins kept puts the core registers up to 29 ps later on scan_clk at ss in scan_shift than the hand-off models do (the integration notes, Views).
-- Not measured: the attempts' trees at the sign-off command's DRC, LVS and IR checks (only their timing subset and power ran); attempt 3's SRAM input slew failure (0.209 ns) was not analysed, since the attempt was not taken.
+- Not measured: the attempts' trees at the sign-off command's DRC, LVS and IR checks (only their timing subset and power ran); attempt 3's SRAM input slew failure (0.209 ns, a driver 117 um from its pin) was not traced to its cause, since the attempt was not taken.
 
 ## Release 1.2
 
