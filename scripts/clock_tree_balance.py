@@ -157,9 +157,9 @@ def main():
         print("\n".join(report))
         return
 
-    configurations = [(pads, master) for length in range(arguments.pad_length + 1)
-                      for pads in itertools.combinations_with_replacement(arguments.pad_cells, length)
-                      for master in arguments.buffer_cells]
+    chains = [pads for length in range(arguments.pad_length + 1)
+              for pads in itertools.combinations_with_replacement(arguments.pad_cells, length)]
+    configurations = [(pads, master) for pads in chains for master in arguments.buffer_cells]
 
     forecasts, slews = {}, {}
     for name in current:
@@ -181,8 +181,6 @@ def main():
             return table
         tops = by_buffer(read_table(arguments.top_table))
         tops_first = by_buffer(read_table(arguments.top_first))
-        chains = [pads for length in range(arguments.pad_length + 1)
-                  for pads in itertools.combinations_with_replacement(arguments.pad_cells, length)]
         for top, entry in tops.items():
             master = entry["master"]
             if master not in arcs:
@@ -218,16 +216,23 @@ def main():
             worst = min(worst, low - (target - arguments.skew), target - sink)
         return worst
 
-    def choose(name, shift):
-        allowed = list(forecasts[name])
-        best = max(allowed, key=lambda item: (round(margin(name, item, shift), 3), -len(item[0]),
-                                              -arguments.buffer_cells.index(item[1])))
+    # the option with the widest margin; with a margin that suffices, the fewest delay cells among those
+    # that reach it; ties go to the earlier option's order
+    def pick(options, margin_of, cells_of, order_of):
+        best = max(options, key=lambda item: (round(margin_of(item), 3), -cells_of(item), order_of(item)))
         if arguments.enough is not None:
-            sufficing = [item for item in allowed if margin(name, item, shift) >= arguments.enough]
+            sufficing = [item for item in options if margin_of(item) >= arguments.enough]
             if sufficing:
-                best = max(sufficing, key=lambda item: (-len(item[0]), round(margin(name, item, shift), 3),
-                                                        -arguments.buffer_cells.index(item[1])))
+                best = max(sufficing, key=lambda item: (-cells_of(item), round(margin_of(item), 3), order_of(item)))
         return best
+
+    def choose(name, shift):
+        return pick(list(forecasts[name]), lambda item: margin(name, item, shift), lambda item: len(item[0]),
+                    lambda item: -arguments.buffer_cells.index(item[1]))
+
+    # a buffer's entry cell, the first delay cell of its chain or the buffer itself, loads the level above
+    def entry_cap(item):
+        return arcs[item[0][0] if item[0] else item[1]].cap
 
     # each buffer of the level above takes the chain whose buffers below land best, with the fewest delay
     # cells among those that leave the margin asked for
@@ -241,9 +246,6 @@ def main():
         for top, names in below.items():
             # a buffer below that changes its entry cell changes the load that this one drives: its delay
             # moves by the slope of its table, and the choice below is made again on that shift
-            def entry_cap(item):
-                return arcs[item[0][0] if item[0] else item[1]].cap
-
             in_place = sum(entry_cap((current[name]["pads"], current[name]["master"])) for name in names)
             judged, final_shift = {}, {}
             for configuration, shift in top_shifts[top].items():
@@ -255,11 +257,7 @@ def main():
                 final_shift[configuration] = moved
                 judged[configuration] = (min(margin(name, item, moved) for name, item in zip(names, chosen)),
                                          len(configuration[0]) + sum(len(item[0]) for item in chosen))
-            best = max(judged, key=lambda item: (round(judged[item][0], 3), -judged[item][1]))
-            if arguments.enough is not None:
-                sufficing = [item for item in judged if judged[item][0] >= arguments.enough]
-                if sufficing:
-                    best = max(sufficing, key=lambda item: (-judged[item][1], round(judged[item][0], 3)))
+            best = pick(list(judged), lambda item: judged[item][0], lambda item: judged[item][1], lambda item: 0)
             for name in names:
                 shift_of[name] = final_shift[best]
             top_pads += len(best[0])

@@ -207,7 +207,7 @@ def trunk_and_taps(arguments, level, levels, mux, buffer_cap, master, legal):
         nodes = []
         for group, (gx, gy), length in zip(groups, points, lengths):
             if depth + 1 == len(arguments.tap_splits):
-                item = node("1" if arguments.taps_to_leaves else "2", x, y, group)
+                item = node("2", x, y, group)
             else:
                 scale = median / length if length > 0 else 1.0
                 tap_x = min(max(x + (gx - x) * scale, min(item.x for item in group)), max(item.x for item in group))
@@ -231,8 +231,7 @@ def trunk_and_taps(arguments, level, levels, mux, buffer_cap, master, legal):
     centre_x, centre_y = legal(centre_x, centre_y)
     first = taps(level, 0, centre_x, centre_y)
     for depth, nodes in reversed(list(enumerate(by_depth))):
-        last = "level 1" if arguments.taps_to_leaves else "top"
-        levels.append((last if depth + 1 == len(arguments.tap_splits) else f"tap {depth + 1}", nodes))
+        levels.append(("top" if depth + 1 == len(arguments.tap_splits) else f"tap {depth + 1}", nodes))
 
     # the trunk, vertical first, then across, in segments of equal length
     length = abs(mux_y - centre_y) + abs(mux_x - centre_x)
@@ -286,8 +285,6 @@ def main():
                         help="groups that each tap level splits its group into, from the first tap point down")
     parser.add_argument("--top-load", type=float, default=0.0,
                         help="estimated load of a top buffer at most, pF; a group over it is halved again")
-    parser.add_argument("--taps-to-leaves", action="store_true",
-                        help="the last tap level drives the leaf drivers itself, in place of a level above the leaves")
     parser.add_argument("--wire-cap", type=float, default=0.00025, help="clock wire capacitance, pF per um")
     parser.add_argument("--wire-res", type=float, default=0.00016, help="clock wire resistance, kohm per um")
     arguments = parser.parse_args()
@@ -372,7 +369,7 @@ def main():
     # upper levels, until the top level is small enough to take a root buffer each; a trunk tree takes
     # only the level above the leaves from here
     depth = 1
-    while not arguments.taps_to_leaves:
+    while True:
         parents = [buffer(f"{arguments.prefix}{depth}_{index}", group, strongest)
                    for index, group in enumerate(groups_within(level, arguments.level_load, arguments.level_size))]
         levels.append((f"level {depth}", parents))
