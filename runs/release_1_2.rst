@@ -43,8 +43,10 @@ What ran
      - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; report marked as a release run; 55 minutes
    * - ``make handoff``, ``make check-handoff``, at 431f8a3
      - 17 views and the MANIFEST (commit 431f8a3, tree clean); manifest PASS, pins PASS (448 pins against the LEF, the netlist and 8 models), arcs PASS (6,784 arcs, 0 faults, at most 5.0 ps optimistic, largest difference 26.2 ps pessimistic)
-   * - CI, ``bash .ci/run`` in a clean clone of d7c2448 with an empty HOME
-     - passes in 18 minutes 55 seconds, beside the sign-off run
+   * - CI, ``bash .ci/run`` in clean clones with an empty HOME
+     - passes at d7c2448 in 18 minutes 55 seconds, beside the sign-off run, and at 7c6e709 in 17 minutes 24 seconds
+   * - not run
+     - the seed sweep of the bench (seeds 1 to 64 of every run), which passed on release 1.1 with the same RTL and bench
 
 Figures
 -------

@@ -15,11 +15,11 @@ The figures come from the release 1.2 run: run `main`, built in a clean clone wi
 | clock, E1 | 81.92 MHz (12.207 ns) | worst setup slack +0.471 ns at ss | met |
 | clock, T1 | 77.2 MHz (12.953 ns) | worst setup slack +1.215 ns at ss | met |
 | setup and hold, every mode and corner | no violation | 108 of 108 slack items pass; worst hold +0.105 ns (ff) | met |
-| scan capture | setup at ss, hold at ss and ff, between the trees as one clock | setup +3.267 ns at ss, hold +0.470 ns at ss and +0.119 ns at ff; the three trees reach their registers on scan_clk at 4.34 to 4.73 ns mean (ss) | met |
+| scan capture | setup at ss, hold at ss and ff, between the trees as one clock | setup +3.267 ns at ss, hold +0.470 ns at ss and +0.119 ns at ff; the three trees reach their registers on scan_clk at 4.34 to 4.73 ns mean at ss (the same layout's sign-off extraction of the release 1.1 run) | met |
 | port budgets and skew at port registers | within the sign-off command's bounds | worst port-register skew 0.179 ns against 0.5 ns (0.514 ns for scan_clk against 1.2 ns) | met |
 | receive and transmit throughput | 1 byte per cycle | `bench_rx_bytes_per_cycle` = 1, `bench_tx_bytes_per_cycle` = 1 | met |
 | transmit latency | within 7 cycles | 6 cycles, asserted on every request | met |
-| testbench | every run passes | 12 of 12 runs; 60 of 60 regression cases (`make regress`) | met |
+| testbench | every run passes | 12 of 12 runs; 60 of 60 regression cases (`make regress`, CI at 7c6e709) | met |
 | coverage | 90% of lines and branches | lines 98.5%, branches 98.2% | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 14 of 20 | met, at the bar |
 | equivalence, gate simulation | proved, every run passes | `equiv` and `gatesim` pass | met |
@@ -27,11 +27,11 @@ The figures come from the release 1.2 run: run `main`, built in a clean clone wi
 | outline | 3:2, 45% utilization, die at most 6,754,905 um2 | die 3,178.36 x 2,125.28 um (6,754,905 um2), 45.9% | met; frozen |
 | core_clk insertion | 3.8 ns, every corner and rate mode | ss 3.599 ns (func_e1) and 3.655 ns (func_t1); tt 2.046 ns; ff 1.353 ns | met |
 | core_clk skew | 0.6 ns | ss 0.575 ns, tt 0.353 ns, ff 0.240 ns, clock gates' pins included | met, 0.025 ns to spare at ss |
-| core_clk skew margin (plan) | 0.05 ns to spare at ss; first routed figure within 0.05 ns of placement's forecast | 0.025 ns; the first routed round missed its forecast by up to 0.15 ns. Trunk tree at best 0.014 ns and 0.14 ns | missed |
+| core_clk skew margin (plan) | 0.05 ns to spare at ss; first routed figure within 0.05 ns of placement's forecast | 0.025 ns; the first routed round missed its forecast by up to 0.15 ns (release 1.1's record). Trunk tree at best 0.014 ns and 0.14 ns (run tr3) | missed |
 | clk_bp insertion and skew | 3.0 ns and 0.5 ns | 2.030 ns and 0.092 ns at ss | met |
-| clock-pin slew | 150 ps at typical; tree pins 0.5 ns at ss (plan) | 123.7 ps at typical; worst tree pin 1.204 ns at ss, against the constraints' 1.5 ns, which stay. Trunk tree at best 0.484 ns | typical met; 0.5 ns missed |
-| delay cells in the core tree | at most 150 (plan) | 658. Trunk tree at best 94 | missed |
-| clock power, workload at tt | below release 1.1's 49.4 mW (plan) | 49.4 mW (tree cells 26.2, tree wires 13.2, pins 10.0). Trunk tree 36.7 to 40.5 mW | missed |
+| clock-pin slew | 150 ps at typical; tree pins 0.5 ns at ss (plan) | 123.7 ps at typical; worst tree pin 1.204 ns at ss, against the constraints' 1.5 ns, which stay. Trunk tree at best 0.484 ns (run tr3) | typical met; 0.5 ns missed |
+| delay cells in the core tree | at most 150 (plan) | 658. Trunk tree at best 94 (run tr3) | missed |
+| clock power, workload at tt | below release 1.1's 49.4 mW (plan) | 49.4 mW (parts from the release 1.1 run's power of each instance, the same layout: tree cells 26.2, tree wires 13.2, pins 10.0). Trunk tree 36.7 to 40.5 mW (runs tr1 to tr3) | missed |
 | SRAM input slew | the plan's 0.15 ns | 0.105 ns at ss, every mode | met |
 | static IR drop | 3% per rail | 0.132% (2.38 mV) | met |
 | power, workload at tt | reported | 155.6 mW, 49.4 mW of it in the clock network | reported |
@@ -58,7 +58,8 @@ Open:
 - Skew at ss has 0.025 ns to spare, and the first routed balance round has missed its forecast by up to 0.15 ns, so a change of placement or routing can take it past 0.6 ns, which the clock-tree check reports.
 - The sign-off command reads one list of open items, `tb/pending` or `signoff/pending`, and refuses both, so the timed check's row stands in `tb/pending`, the locked list, beside the bench's row: the rate-switch task's probe cannot run with cell delays, and the timed check uses switch steps of its own.
 - Flat timing of the block with the arcs from held pins kept puts the core registers up to 29 ps later on scan_clk at ss in scan_shift than the hand-off models do (the integration notes, Views).
-- Not measured: the attempts' trees at the sign-off command's DRC, LVS and IR checks (only their timing subset and power ran); attempt 3's SRAM input slew failure (0.209 ns, a driver 117 um from its pin) was not traced to its cause, since the attempt was not taken.
+- Not run on release 1.2: the seed sweep (seeds 1 to 64 of every bench run), which passed on release 1.1; the RTL and the bench have not changed since.
+- Not run on the trunk tree's attempts: the sign-off command's DRC, LVS, IR and logic checks (only its timing checks and power ran), the netlist simulations and the hand-off views; attempt 3's SRAM input slew failure (0.209 ns, a driver 117 um from its pin) was not traced to its cause, since the attempt was not taken.
 
 ## Release 1.2
 
