@@ -43,6 +43,7 @@ signoff-checks:
 	$(MAKE) check-timing TIMING_DEF=$(RUN_DIR)/final.def TIMING_SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-pin-order || status=1; \
 	$(MAKE) check-ten-switch-timed TIMED_CORNER=ss NETLIST=$(RUN_DIR)/final.v || status=1; \
+	$(MAKE) check-ten-switch-timed TIMED_CORNER=tt NETLIST=$(RUN_DIR)/final.v || status=1; \
 	$(MAKE) check-ten-switch-timed TIMED_CORNER=ff NETLIST=$(RUN_DIR)/final.v || status=1; \
 	exit $$status
 

@@ -88,19 +88,23 @@ TIMED_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$
 TIMED_SPEF = $(TIMED_SIGNOFF_DIR)/parasitics/$(timed_corner).spef
 TIMED_SCOPE = ten_switch_top.u_bench.dut
 
-# the select synchronizers' first stages sample rate_sel and the other side's stages, which are
-# asynchronous to their clock, so their checks are left out of the SDF; the mux gates must be timed
-TIMED_UNCHECKED = u_clk_rst.e1_stage1_noscan$$_DFF_PN0_ u_clk_rst.t1_stage1_noscan$$_DFF_PN0_
-TIMED_REQUIRED = u_clk_rst.u_core_clock_mux.u_gate_e1 u_clk_rst.u_core_clock_mux.u_gate_t1 \
-	u_clk_rst.u_core_clock_mux.u_combine
+# every synchronizer's first stage samples an asynchronous input, so the flops of these stages are found
+# in the rtl and the netlist, and their checks are left out of the SDF
+TIMED_RTL_FILES ?= $(RTL_FILES)
+TIMED_TOP ?= $(DESIGN_TOP)
+TIMED_CROSSINGS ?= $(CONFIG)
 
-timed_timer = CHECK_MODE=$(1) CHECK_FOLDER=$(TIMED_DIR)/timer CHECK_PARASITICS=$(TIMED_SPEF) \
+# clock mux cells, which must be timed; the output stays u_clk_rst.u_core_clock_mux.u_combine/Y
+TIMED_REQUIRED = u_clk_rst.u_core_clock_mux.u_hold_e1 u_clk_rst.u_core_clock_mux.u_hold_t1 \
+	u_clk_rst.u_core_clock_mux.u_gate_e1 u_clk_rst.u_core_clock_mux.u_gate_t1 u_clk_rst.u_core_clock_mux.u_combine
+
+timed_timer = CHECK_MODE=$(1) CHECK_FOLDER=$(TIMED_DIR)/timer CHECK_PARASITICS=$(TIMED_SPEF) CHECK_MUX_CELLS="$(TIMED_REQUIRED)" \
 	CHECK_THREADS=$(TIMED_TIMER_THREADS) CHECK_DEF=$(TIMED_DEF) CHECK_LEFS="$(TIMED_LEFS)" CHECK_LIBS="$(TIMED_LIBS)" \
 	$(2) $(LAYOUT) checks/netlist/ten_switch_timer.tcl > $(TIMED_DIR)/timer/$(1).log 2>&1 \
 	|| { grep -v '^ ' $(TIMED_DIR)/timer/$(1).log | tail -5; echo "ten-switch-timed FAIL: timer session $(1) failed"; exit 1; }
 
-# the timer writes the delays and names the sinks, then the simulator runs the switches; the result
-# line joins the simulation's figures with the timing-check violations, counted by instance
+# the first stages are found, the timer writes the delays and names the sinks, then the simulator runs
+# the switches; the result line joins the simulation's figures with the timing-check violations
 check-ten-switch-timed: override NETLIST = $(TIMED_NETLIST)
 check-ten-switch-timed:
 	@test -n "$(timed_corner)" || { echo "ten-switch-timed FAIL: TIMED_CORNER is $(TIMED_CORNER), not ss, tt or ff"; exit 1; }
@@ -110,12 +114,15 @@ check-ten-switch-timed:
 		|| { echo "ten-switch-timed FAIL: $(TIMED_SIGNOFF_DIR) holds the parasitics of another layout"; exit 1; }
 	$(call netlist_prepare,$(TIMED_DIR),ten-switch-timed,$(abspath tb/tulcan_ref.sv) tulcan_tb.sv \
 		$(abspath checks/netlist/ten_switch_top.sv),-DTEN_SWITCH_TIMED +incdir+.)
+	@python3 checks/netlist/ten_switch_timed.py stages --top $(TIMED_TOP) --netlist $(TIMED_NETLIST) \
+		--crossings $(TIMED_CROSSINGS) --table $(TIMED_DIR)/first_stages.tsv --flops $(TIMED_DIR)/first_stage_flops.tsv \
+		$(TIMED_RTL_FILES)
 	@mkdir -p $(TIMED_DIR)/timer
 	@echo "ten-switch-timed: timer at $(timed_corner)"
 	@$(call timed_timer,func_e1,CHECK_SDF=$(abspath $(TIMED_DIR))/timer/written.sdf CHECK_SDF_OPTIONS="$(NETLIST_SDF_OPTIONS)")
 	@$(call timed_timer,func_t1,)
 	@python3 checks/netlist/ten_switch_timed.py prepare --sdf $(if $(TIMED_SDF),$(TIMED_SDF),$(TIMED_DIR)/timer/written.sdf) \
-		--out $(TIMED_DIR)/timed.sdf $(foreach name,$(TIMED_UNCHECKED),--untimed '$(name)') \
+		--out $(TIMED_DIR)/timed.sdf --first-stages $(TIMED_DIR)/first_stage_flops.tsv \
 		$(foreach name,$(TIMED_REQUIRED),--required $(name)) --sinks $(TIMED_DIR)/timer/sinks.tsv \
 		--include $(TIMED_DIR)/sinks.svh --summary $(TIMED_DIR)/sdf.tsv
 	@perl -0777 -pe '$$count = s/(\n  task automatic test_rate_switch\(\);\n).*?(\n  endtask\n)/$$1`include "ten_switch_timed_sequence.svh"$$2/s; die "ten-switch-timed FAIL: no test_rate_switch task in the testbench\n" unless $$count == 1' \
@@ -130,6 +137,6 @@ check-ten-switch-timed:
 	@cd $(TIMED_DIR) && read status seconds < status.txt && \
 	python3 $(abspath checks/netlist/ten_switch_timed.py) verdict --log sim.log --status $$status --timeout $(TIMED_TIMEOUT) \
 		--total violation_total.txt --total-reason log_check.txt --violations violations.tsv --scope $(TIMED_SCOPE) \
-		$(foreach name,$(TIMED_UNCHECKED),--allowed '$(name)') --report violations_by_instance.tsv \
+		--first-stages first_stage_flops.tsv --phases phases.tsv --report violations_by_instance.tsv \
 		--corner $(timed_corner) > result.txt; \
 	verdict=$$?; grep -E '^ten-switch-timed:' sim.log | head -20; echo "$$(cat result.txt) ($$seconds s, log $(TIMED_DIR)/sim.log)"; exit $$verdict

@@ -1,7 +1,7 @@
 Tulcan-SLC netlist simulations
 ==============================
 
-Three self-checking simulations run on the scan-inserted netlist of the layout: a shift through every scan chain, a four-state run in which no control output may stay unknown after reset, and ten rate switches each way with traffic running. ``make signoff`` runs them. Each prints one result line with its figures and exits non-zero on a miss, on a missing input and on a run that ends without its result line. A fourth target runs the ten rate switches on the routed netlist with the sign-off delays of one corner (Ten rate switches with sign-off delays), and ``make signoff`` runs it at ss and ff.
+Three self-checking simulations run on the scan-inserted netlist of the layout: a shift through every scan chain, a four-state run in which no control output may stay unknown after reset, and ten rate switches each way with traffic running. ``make signoff`` runs them. Each prints one result line with its figures and exits non-zero on a miss, on a missing input and on a run that ends without its result line. A fourth target runs the ten rate switches on the routed netlist with the sign-off delays of one corner (Ten rate switches with sign-off delays), and ``make signoff`` runs it at ss, tt and ff.
 
 .. list-table::
    :header-rows: 1
@@ -23,11 +23,14 @@ Three self-checking simulations run on the scan-inserted netlist of the layout: 
      - completed switches each way, and traffic after every switch
      - 10, scoreboard without errors
    * - ``check-ten-switch-timed``
-     - shortest high and low phase of core_clk at the mux output and at the earliest and latest sink, with sign-off delays
+     - shortest high and low phase of core_clk at the mux output, with sign-off delays
      - 6.1 ns
    * - ``check-ten-switch-timed``
+     - shortest high and low phase in switches at the earliest and latest sink
+     - the sink's shortest steady phase of the same level, less 1 ps
+   * - ``check-ten-switch-timed``
      - timing-check violations, completed switches, scoreboard
-     - 0 outside the select synchronizers' first stages, 10 each way, no errors
+     - 0 outside the synchronizers' first stages, 10 each way, no errors
 
 ``check-netlist`` runs the first three and fails if any of them fails.
 
@@ -106,25 +109,93 @@ Delays
 
 The layout tool reads the layout's DEF, the technology and cell LEFs, the SRAM views of the run, the cell Liberty of the corner and the sign-off extraction of that corner (``parasitics/<corner>.spef`` of the sign-off run), and writes an SDF with ``checks/netlist/ten_switch_timer.tcl``. The SDF is written before any constraint is read. The mode constraints disable the idle source gate of the clock mux and hold pins by case analysis, so an SDF written under them would leave one source gate untimed. Unused arcs such as the asynchronous resets are given their computed values. As in the timing checks, the DEF must equal the copy that the sign-off run extracted.
 
-The target then checks that the SDF has IOPATH entries for both NAND3 source gates (``u_gate_e1``, ``u_gate_t1``) and for the combining gate (``u_combine``), and it removes the TIMINGCHECK entries of the two select synchronizers' first stages.
+The target then checks that the SDF has IOPATH entries for the clock mux cells listed in ``TIMED_REQUIRED`` in ``checks/netlist.mk``: the enable latches (``u_hold_e1``, ``u_hold_t1``), the source gates (``u_gate_e1``, ``u_gate_t1``) and the combining gate (``u_combine``). The timer reads the same list and takes the latches among them by their ``GATE_N`` pin. The mux output is ``u_clk_rst.u_core_clock_mux.u_combine/Y`` in every script of the check.
+
+Every check of the SDF applies except those of the synchronizers' first stages (Synchronizer first stages). The cell models are the kit's timing models, with their specify blocks, so neither ``FUNCTIONAL`` nor the unit delay is defined. The late delays of the SDF are used and negative limits act. A violation is written to a report and counted, but it does not turn the register unknown, so the run reaches its result line and every violation is listed. The target counts the violations by instance and check, compares the total with the simulator's own count, and writes ``violations_by_instance.tsv``.
+
+Synchronizer first stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first stage of every synchronizer samples a signal that is asynchronous to its clock. Its setup, hold, recovery and removal violations are the metastability that the second stage absorbs, so the target removes the TIMINGCHECK entries of these flops from the SDF. The list is derived from the design before the timer runs:
+
+* The RTL files of the design description are searched for two-flop chains, a register ``<prefix>stage2<suffix>`` loaded from ``<prefix>stage1<suffix>``. This finds ``stage2 <= stage1`` in ``bit_sync`` and ``reset_sync`` and the select pair ``*_stage2_noscan <= *_stage1_noscan`` in ``clk_rst``.
+* The instance hierarchy is walked from ``tulcan_slc`` to give each first stage its path, with ``label[*]`` inside a generate loop.
+* The group of a first stage is the set of flip-flops of the netlist named by that path, a bit index and the synthesis suffix (``u_host_link.u_in_fifo.u_wr_gray_sync.stage1[0]$_DFF_PN0_``).
+* Every ``to`` name of a ``[[crossing]]`` entry in the sign-off configuration that ends in a first stage must be one of the groups.
+
+The groups are written to ``first_stages.tsv`` and their flops to ``first_stage_flops.tsv``. A group without a flop in the netlist fails the check, as does a listed flop without timing checks in the SDF. On the release 1.2 netlist the derivation gives 14 groups with 30 flops, and 494 checks are removed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 58
+   :widths: 38 7 30 25
 
-   * - instance without timing checks
+   * - first stage
+     - flops
+     - samples, in clock
      - reason
-   * - ``u_clk_rst.e1_stage1_noscan$_DFF_PN0_``
-     - samples ``rate_sel`` and the T1 side's stages, which are asynchronous to ``clk_e1``
-   * - ``u_clk_rst.t1_stage1_noscan$_DFF_PN0_``
-     - samples ``rate_sel`` and the E1 side's stages, which are asynchronous to ``clk_t1``
-
-Every other check of the SDF applies. The cell models are the kit's timing models, with their specify blocks, so neither ``FUNCTIONAL`` nor the unit delay is defined. The late delays of the SDF are used and negative limits act. A violation is written to a report and counted, but it does not turn the register unknown, so the run reaches its result line and every violation is listed. The target counts the violations by instance and check, compares the total with the simulator's own count, and writes ``violations_by_instance.tsv``.
+   * - ``u_clk_rst.e1_stage1_noscan``
+     - 1
+     - ``rate_sel`` and the T1 select stages, in ``clk_e1``
+     - select of the glitch-free clock mux
+   * - ``u_clk_rst.t1_stage1_noscan``
+     - 1
+     - ``rate_sel`` and the E1 select stages, in ``clk_t1``
+     - select of the glitch-free clock mux
+   * - ``u_clk_rst.u_core_reset.stage1``
+     - 1
+     - release of ``rst_core_n``, in ``core_clk``
+     - reset released asynchronously
+   * - ``u_clk_rst.u_host_reset.stage1``
+     - 1
+     - release of ``rst_host_n``, in ``host_clk``
+     - reset released asynchronously
+   * - ``u_clk_rst.u_bp_reset.stage1``
+     - 1
+     - release of ``rst_bp_n``, in ``bp_clk``
+     - reset released asynchronously
+   * - ``u_clk_rst.u_host_side_core_reset.stage1``
+     - 1
+     - release of ``rst_core_n``, in ``host_clk``
+     - reset of the other FIFO half
+   * - ``u_clk_rst.u_core_side_host_reset.stage1``
+     - 1
+     - release of ``rst_host_n``, in ``core_clk``
+     - reset of the other FIFO half
+   * - ``u_host_link.u_core_live_sync.stage1``
+     - 1
+     - ``core_half_live`` (``core_clk``), in ``host_clk``
+     - live flag, set once after reset
+   * - ``u_host_link.u_host_live_sync.stage1``
+     - 1
+     - ``host_half_live`` (``host_clk``), in ``core_clk``
+     - live flag, set once after reset
+   * - ``u_host_link.u_host_reset_sync.stage1``
+     - 1
+     - ``core_side_host_rst_n``, in ``core_clk``
+     - asserted asynchronously by ``rst_host_n``
+   * - ``u_host_link.u_in_fifo.u_wr_gray_sync.stage1``
+     - 5
+     - write pointer (``host_clk``), in ``core_clk``
+     - Gray code, one bit changes per step
+   * - ``u_host_link.u_in_fifo.u_rd_gray_sync.stage1``
+     - 5
+     - read pointer (``core_clk``), in ``host_clk``
+     - Gray code, one bit changes per step
+   * - ``u_host_link.u_out_fifo.u_wr_gray_sync.stage1``
+     - 5
+     - write pointer (``core_clk``), in ``host_clk``
+     - Gray code, one bit changes per step
+   * - ``u_host_link.u_out_fifo.u_rd_gray_sync.stage1``
+     - 5
+     - read pointer (``host_clk``), in ``core_clk``
+     - Gray code, one bit changes per step
 
 Sinks
 ~~~~~
 
-In the same session the timer reads ``constraints/func_e1.sdc``, takes the derates off and walks the core_clk tree from the mux output to the register clock pins. It stops at macros and at clock gates, because a gated sink's low phase lasts as long as its gate stays closed. The pins with the smallest and the largest rising arrival are written to ``sinks.svh``, which the top module includes. Besides the monitor at the mux output, the top then measures every high and low phase at these two pins, with the same 6.1 ns limit.
+In the same session the timer reads ``constraints/func_e1.sdc``, takes the derates off and walks the core_clk tree from the mux output to the register clock pins. It stops at macros and at clock gates, because a gated sink's low phase lasts as long as its gate stays closed. The pins with the smallest and the largest rising arrival are written to ``sinks.svh``, which the top module includes.
+
+The top module measures every high and low phase at the mux output and at these two pins. A phase belongs to a switch if the testbench's ``switching`` flag was set at either of its edges or in between, and is steady otherwise. The flag is set ten T1 periods before ``rate_sel`` changes and cleared ten periods after the clock has settled on the final source. At the mux output every phase must be at least 6.1 ns. The tree delays rising and falling edges differently, so a sink's steady phases already differ from those at the mux output (Duty cycle). A sink fails only on a switch phase that is shorter than the sink's own shortest steady phase of the same level by more than the simulator's time step of 1 ps, or when it shows no steady phase or no switch phase. The figures of the three points are written to ``phases.tsv``.
 
 Switch sequence
 ~~~~~~~~~~~~~~~
@@ -136,7 +207,7 @@ The timed run cannot use the testbench's switch task. Its probe counts every cha
 Result
 ~~~~~~
 
-The check fails on a phase under 6.1 ns at any of the three points, an unknown level, a timing-check violation outside the two first stages, fewer than 10 switches each way, a missing change-back, a switch without traffic, a scoreboard error, a missing input, an incomplete SDF, a simulator log without its annotation and violation summaries, a time-out and a run without its result line.
+The check fails on a phase under 6.1 ns at the mux output, a switch phase at a sink that is shorter than its steady phase, an unknown level, a timing-check violation outside the first stages, a first stage without flops in the netlist or without checks in the SDF, fewer than 10 switches each way, a missing change-back, a switch without traffic, a scoreboard error, a missing input, an incomplete SDF, a simulator log without its annotation and violation summaries, a time-out and a run without its result line. The result line gives the shortest phases at the mux output, the steady and switch figures of both sinks, and the violations outside the first stages and on them. ``make signoff`` runs the check at ss, tt and ff.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +240,17 @@ The check fails on a phase under 6.1 ns at any of the three points, an unknown l
    * - ``TIMED_TIMEOUT``
      - seconds before the simulation is stopped and fails
      - 2400
+   * - ``TIMED_RTL_FILES``
+     - RTL searched for synchronizers
+     - ``$(RTL_FILES)``
+   * - ``TIMED_TOP``
+     - top module of the hierarchy walk
+     - ``$(DESIGN_TOP)``
+   * - ``TIMED_CROSSINGS``
+     - configuration with the ``[[crossing]]`` entries
+     - ``$(CONFIG)``
 
-The release 1.1 layout was run with::
+The release 1.2 layout was run with::
 
    make check-ten-switch-timed TIMED_CORNER=ss RUN_DIR=<release>/build/flow/main \
        TIMED_SIGNOFF_DIR=<release>/build/signoff/full NETLIST_DIR=build/checks/netlist_timed
@@ -178,7 +258,7 @@ The release 1.1 layout was run with::
 Figures
 ~~~~~~~
 
-Release 1.1 layout, run ``main`` at commit 10eb3d9 (signed off at 9c97600), with the sign-off extraction of that layout. Release 1.2's layout is the same, and ``make signoff`` of the release 1.2 run gave the same figures at ss and ff. The simulation of one corner takes 25 s to 35 s on 4 threads, and the timer sessions and the SDF's preparation take about 20 s.
+Release 1.2 layout (run ``main``, the layout of release 1.1), with the sign-off extraction of that layout. The simulation of one corner takes 20 s to 30 s on 4 threads, and the timer sessions and the SDF's preparation take about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +272,19 @@ Release 1.1 layout, run ``main`` at commit 10eb3d9 (signed off at 9c97600), with
      - 6.165, 6.043 ns
      - 6.120, 6.088 ns
      - 6.106, 6.102 ns
-   * - earliest sink, shortest high, low
+   * - earliest sink, steady high, low
      - 5.966, 6.242 ns
      - 6.026, 6.182 ns
      - 6.056, 6.152 ns
-   * - latest sink, shortest high, low
+   * - earliest sink, in switches
+     - 5.966, 6.242 ns
+     - 6.026, 6.182 ns
+     - 6.056, 6.152 ns
+   * - latest sink, steady high, low
+     - 5.981, 6.227 ns
+     - 6.050, 6.158 ns
+     - 6.092, 6.116 ns
+   * - latest sink, in switches
      - 5.981, 6.227 ns
      - 6.050, 6.158 ns
      - 6.092, 6.116 ns
@@ -208,10 +296,14 @@ Release 1.1 layout, run ``main`` at commit 10eb3d9 (signed off at 9c97600), with
      - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 3.546 ns
      - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 1.984 ns
      - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 1.303 ns
-   * - timing-check violations
-     - 51 on 18 instances
-     - 23 on 11 instances
-     - 2 on 2 instances
+   * - phases under 6.1 ns at the mux output
+     - 4,051
+     - 3,899
+     - 0
+   * - timing-check violations outside the first stages, on them
+     - 0, 0
+     - 0, 0
+     - 0, 0
    * - switches, change-backs, scoreboard
      - 10 each way, 10 from each side, 0 errors
      - 10 each way, 10 from each side, 0 errors
@@ -219,9 +311,23 @@ Release 1.1 layout, run ``main`` at commit 10eb3d9 (signed off at 9c97600), with
    * - result
      - FAIL
      - FAIL
-     - FAIL
+     - PASS
 
-Every switch was completed and at least 70 highway bytes and 15 host words followed each one. The shortest phases are those of the steady clocks. No switch gave a shorter pulse. All the violations are setup violations at the first stages of the host FIFOs' Gray pointer synchronizers (``u_host_link.u_in_fifo`` and ``u_host_link.u_out_fifo``, ``u_wr_gray_sync.stage1[*]`` and ``u_rd_gray_sync.stage1[*]``). These sample pointers from the other clock domain, as the select synchronizers' first stages do.
+The result line at ss was::
+
+   ten-switch-timed FAIL, 4051 phases under 6.1 ns at the mux output: ss_100C_1v60, 10 E1-to-T1 and
+   10 T1-to-E1 switches, 10 change-backs from E1 and 10 from T1, 38 clock stops, shortest core_clk high
+   6.165 ns and low 6.043 ns at the mux output, high 5.966 ns and low 6.242 ns at the early sink when
+   steady and 5.966 ns and 6.242 ns in switches, high 5.981 ns and low 6.227 ns at the late sink when
+   steady and 5.981 ns and 6.227 ns in switches, after each switch at least 70 highway bytes and 15 host
+   words, 0 scoreboard errors, 0 timing-check violations outside the first stages and 0 on the 30
+   first-stage flops of 14 synchronizers, whose checks were removed
+
+The mux output misses the 6.1 ns bound at ss and tt on every steady E1 low phase (Duty cycle). No switch gave a phase at a sink shorter than its steady phase. Every switch was completed and at least 70 highway bytes and 15 host words followed each one.
+
+While only the select synchronizers' first stages were left unchecked, the same layout gave 51 setup violations on 18 instances at ss, 23 on 11 at tt and 2 on 2 at ff, all at the first stages of the host FIFOs' Gray pointer synchronizers. Their checks are now removed with the others. The run at ff counted 39 clock stops instead of 38, which is not judged. The same top module with the earlier SDF gave 38, so the difference comes from the removed checks, whose negative limits had shifted the inputs of these flops inside the cell models.
+
+The top module used to read the mux output's count of short phases when the simulation started, so neither ten-switch check counted them. The 8,140 short phases in the earlier ss result line were all at the sinks. On the placed netlist with the T1 enable latch fed by ``rate_sel``, ``check-ten-switch`` now gives ``FAIL, 24 phases under 6.1 ns at the mux output, 7 scoreboard errors``, and the earlier top module gave ``FAIL, 7 scoreboard errors`` with a shortest low of 0.083 ns.
 
 The timer's figures below come from the same extraction with the mode constraints and without derates. The enable latches' gate-to-output arcs are cut for these figures, because the opening edge of a latch reaches the mux output only when an enable changes. Arrivals are from the source edge of the same direction, and the phases follow from them.
 
@@ -266,7 +372,28 @@ On a steady E1 clock the phases shrink through the cells' different rising and f
 Failure on a bad input
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tt SDF with the rising delays of ``u_combine`` lengthened by 0.2 ns, given as ``TIMED_SDF``, gave ``FAIL``, shortest core_clk high 5.920 ns at the mux output and 5.826 ns at the earliest sink. An SDF without the entry of ``u_gate_t1`` gave ``FAIL: no IOPATH entries in the SDF for u_clk_rst.u_core_clock_mux.u_gate_t1``. ``TIMED_TIMEOUT=8`` gave ``FAIL: timed out after 8 s``, and a sign-off folder without parasitics gave ``FAIL`` with the missing SPEF named.
+The rules of the first stages and of the sinks were each run on an input that they must reject, on the release 1.2 layout. The SDFs are copies of the one that the timer wrote, edited by hand and given as ``TIMED_SDF``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - result
+   * - ff SDF with the setup limits of ``D`` at ``u_host_link.u_in_fifo.wr_gray[0]$_DFFE_PN0P_`` (write pointer, ``host_clk``) set to 20 ns
+     - ``FAIL, 690 timing-check violations outside the first stages (u_host_link.u_in_fifo.wr_gray[0]$_DFFE_PN0P_ setup)``
+   * - routed netlist with ``u_host_link.u_core_live_sync.stage1$_DFF_PN0_`` renamed to ``first$_DFF_PN0_``, as ``TIMED_NETLIST``, at ff
+     - ``FAIL: no flop in <copy>/renamed.v for the first stage u_host_link.u_core_live_sync.stage1``
+   * - ff SDF without the entry of ``u_host_link.u_host_live_sync.stage1$_DFF_PN0_`` (the script's ``prepare`` step alone)
+     - ``FAIL: the SDF has no timing checks for 1 of the first-stage flops: u_host_link.u_host_live_sync.stage1$_DFF_PN0_``
+   * - sign-off configuration with ``u_host_link.u_spare_sync.stage1`` added to a crossing's ``to`` (the ``stages`` step alone)
+     - ``FAIL: crossing target u_host_link.u_spare_sync.stage1 in <copy> is no first stage of a synchronizer in the RTL``
+   * - ss SDF with the rising ``GATE_N`` to ``Q`` delay of ``u_hold_t1`` set to 6.77 ns (0.921 ns as written)
+     - ``FAIL, 3953 phases under 6.1 ns at the mux output, 16 phases at the early sink shorter in a switch than steady, 16 phases at the late sink shorter in a switch than steady``, mux output shortest high 6.127 ns, earliest sink high 5.966 ns steady and 5.928 ns in switches, latest sink 5.981 ns and 5.943 ns
+
+The enable latch passes a new enable at the falling edge of its source, and its output changes only when the enable has changed, which happens only in a switch. With the longer delay the T1 gate opens after ``clk_t1`` has risen, and the first T1 high phase of each opening is cut short. At the mux output that phase is 6.127 ns, which the 6.1 ns bound accepts, while at both sinks it is 0.038 ns shorter than the steady E1 high phase. A delay of a tree buffer can't serve here, because it changes the steady phases as much as those in switches. At ss the mux output also fails as in the normal run.
+
+Earlier runs of the check gave ``FAIL`` for the tt SDF with the rising delays of ``u_combine`` lengthened by 0.2 ns (shortest core_clk high 5.920 ns at the mux output), ``FAIL: no IOPATH entries in the SDF for u_clk_rst.u_core_clock_mux.u_gate_t1`` for an SDF without that entry, ``FAIL: timed out after 8 s`` for ``TIMED_TIMEOUT=8``, and ``FAIL`` with the missing SPEF named for a sign-off folder without parasitics.
 
 Running
 -------

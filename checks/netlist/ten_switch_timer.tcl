@@ -37,7 +37,22 @@ if {![llength $combine]} {
     puts stderr "check: no clock mux output u_clk_rst.u_core_clock_mux.u_combine/Y"
     exit 1
 }
-foreach pin [get_pins -quiet u_clk_rst.u_core_clock_mux.*/* -filter "direction == output"] { require_parasitics $pin }
+
+# the mux cells named by the make target; the enable latches are those with a GATE_N pin
+set latches {}
+foreach name $::env(CHECK_MUX_CELLS) {
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} {
+        puts stderr "check: no clock mux cell $name"
+        exit 1
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] { require_parasitics $pin }
+    if {[llength [get_pins -quiet $name/GATE_N]]} { lappend latches $cell }
+}
+if {![llength $latches]} {
+    puts stderr "check: no enable latch among the clock mux cells $::env(CHECK_MUX_CELLS)"
+    exit 1
+}
 
 # the delays are written before any constraint is read, because the mode constraints disable the idle
 # source gate and hold pins by case analysis, and the file must time both source gates
@@ -56,7 +71,7 @@ unset_timing_derate
 
 # the enable latches' opening edge reaches the mux output only when an enable changes, so their
 # gate-to-output arcs are cut here, or the source's falling edge would arrive through them
-set_disable_timing -from GATE_N -to Q [get_cells u_clk_rst.u_core_clock_mux.u_hold_*]
+set_disable_timing -from GATE_N $latches
 report_checks -path_delay max -format end -group_path_count 1 > /dev/null
 
 # late arrivals at a pin for one clock: "rise fall", each from the source edge of the same direction

@@ -1,23 +1,38 @@
 `timescale 1ns/1ps
-// high and low phases of one clock while the core reset is released
+// high and low phases of one clock while the core reset is released, steady and in switches
 module ten_switch_phases #(
   parameter string LABEL = "core_clk",
   parameter string CHECK = "ten-switch",
   parameter real SHORTEST_PHASE = 6.1
 ) (
   input wire clk,
-  input wire active
+  input wire active,
+  input wire switching
 );
 
   realtime last_edge;
   bit edge_seen;
+  bit switch_seen;
   realtime shortest_high = 1.0e9;
   realtime shortest_low = 1.0e9;
+  realtime steady_high = 1.0e9;
+  realtime steady_low = 1.0e9;
+  realtime switch_high = 1.0e9;
+  realtime switch_low = 1.0e9;
+  int steady_phases;
   int short_phases;
   int unknown_edges;
+  realtime switch_lengths[$];
+  realtime switch_ends[$];
+  bit switch_levels[$];
+
+  // a phase belongs to a switch if the flag was set at either of its edges or in between
+  always @(posedge switching)
+    switch_seen = 1;
 
   always @(clk) begin
-    realtime now = $realtime;
+    realtime now;
+    now = $realtime;
     if (active !== 1'b1) begin
       edge_seen = 0;
     end else if (clk !== 1'b0 && clk !== 1'b1) begin
@@ -26,21 +41,57 @@ module ten_switch_phases #(
         $display("%s: %s unknown at %0t", CHECK, LABEL, now);
     end else begin
       if (edge_seen) begin
-        realtime phase = now - last_edge;
-        if (clk == 1'b0 && phase < shortest_high)
+        realtime phase;
+        bit high;
+        phase = now - last_edge;
+        high = clk == 1'b0;
+        if (high && phase < shortest_high)
           shortest_high = phase;
-        if (clk == 1'b1 && phase < shortest_low)
+        if (!high && phase < shortest_low)
           shortest_low = phase;
+        if (switch_seen || switching === 1'b1) begin
+          switch_lengths.push_back(phase);
+          switch_ends.push_back(now);
+          switch_levels.push_back(high);
+          if (high && phase < switch_high)
+            switch_high = phase;
+          if (!high && phase < switch_low)
+            switch_low = phase;
+        end else begin
+          steady_phases++;
+          if (high && phase < steady_high)
+            steady_high = phase;
+          if (!high && phase < steady_low)
+            steady_low = phase;
+        end
         if (phase < SHORTEST_PHASE) begin
           short_phases++;
           if (short_phases <= 10)
-            $display("%s: %s %s for %0.3f ns at %0t", CHECK, LABEL, clk ? "low" : "high", phase, now);
+            $display("%s: %s %s for %0.3f ns at %0t", CHECK, LABEL, high ? "high" : "low", phase, now);
         end
       end
       edge_seen = 1;
       last_edge = now;
+      switch_seen = switching === 1'b1;
     end
   end
+
+  // phases in switches shorter than the same level when steady; phases are whole picoseconds and one
+  // step of difference is allowed, so the limit lies between one and two steps, away from rounding
+  function automatic int shorter_than_steady();
+    int count;
+    foreach (switch_lengths[i]) begin
+      realtime steady;
+      steady = switch_levels[i] ? steady_high : steady_low;
+      if (switch_lengths[i] < steady - 0.0015) begin
+        count++;
+        if (count <= 10)
+          $display("%s: %s %s for %0.3f ns in a switch at %0t, %0.3f ns steady", CHECK, LABEL,
+                   switch_levels[i] ? "high" : "low", switch_lengths[i], switch_ends[i], steady);
+      end
+    end
+    return count;
+  endfunction
 
 endmodule
 
@@ -56,6 +107,7 @@ module ten_switch_top;
 
   // the clock mux output, ahead of the test mux and the clock tree
   wire mux_clk = u_bench.dut.\u_clk_rst.u_core_clock_mux.u_combine .Y;
+  localparam string MUX_OUTPUT = "u_clk_rst.u_core_clock_mux.u_combine/Y";
 
   localparam real PERIOD_E1 = 12.207;
   localparam real PERIOD_T1 = 12.953;
@@ -70,22 +122,26 @@ module ten_switch_top;
   wire released = reset_seen && u_bench.rst_core_n === 1'b1;
 
   ten_switch_phases #(.CHECK(CHECK), .SHORTEST_PHASE(SHORTEST_PHASE)) u_mux_phases (
-    .clk   (mux_clk),
-    .active(released)
+    .clk      (mux_clk),
+    .active   (released),
+    .switching(u_bench.switching)
   );
 
 `ifdef TEN_SWITCH_TIMED
-  // the core_clk sinks with the earliest and latest static arrival, named by the timer
+  // the core_clk sinks with the earliest and latest static arrival, named by the timer; the tree
+  // narrows one phase of the steady clock, so a sink is held to its own steady phases, not to 6.1 ns
   `include "sinks.svh"
 
-  ten_switch_phases #(.LABEL("early sink"), .CHECK(CHECK), .SHORTEST_PHASE(SHORTEST_PHASE)) u_early_phases (
-    .clk   (early_sink_clk),
-    .active(released)
+  ten_switch_phases #(.LABEL("early sink"), .CHECK(CHECK), .SHORTEST_PHASE(0.0)) u_early_phases (
+    .clk      (early_sink_clk),
+    .active   (released),
+    .switching(u_bench.switching)
   );
 
-  ten_switch_phases #(.LABEL("late sink"), .CHECK(CHECK), .SHORTEST_PHASE(SHORTEST_PHASE)) u_late_phases (
-    .clk   (late_sink_clk),
-    .active(released)
+  ten_switch_phases #(.LABEL("late sink"), .CHECK(CHECK), .SHORTEST_PHASE(0.0)) u_late_phases (
+    .clk      (late_sink_clk),
+    .active   (released),
+    .switching(u_bench.switching)
   );
 `endif
 
@@ -101,7 +157,8 @@ module ten_switch_top;
   int stops;
 
   always @(mux_clk) begin
-    realtime now = $realtime;
+    realtime now;
+    now = $realtime;
     if (u_bench.rst_core_n !== 1'b1) begin
       rise_seen = 0;
     end else if (mux_clk === 1'b1) begin
@@ -163,7 +220,8 @@ module ten_switch_top;
   endfunction
 
   always @(u_bench.rate_sel) begin
-    realtime now = $realtime;
+    realtime now;
+    now = $realtime;
     if (now - last_select_change > 100.0) begin
       close_window();
       requests++;
@@ -188,19 +246,53 @@ module ten_switch_top;
     if (u_bench.m_axis_tvalid === 1'b1 && u_bench.m_axis_tready === 1'b1 && u_bench.m_axis_tuser inside {2'd0, 2'd1})
       window_words++;
 
+`ifdef TEN_SWITCH_TIMED
+  function automatic string sink_problems(string label, int steady_phases, int switch_phases, int shorter);
+    if (steady_phases == 0)
+      return $sformatf(", no steady phases at the %s", label);
+    if (switch_phases == 0)
+      return $sformatf(", no phases in switches at the %s", label);
+    if (shorter > 0)
+      return $sformatf(", %0d phases at the %s shorter in a switch than steady", shorter, label);
+    return "";
+  endfunction
+
+  function automatic string sink_figures(string label, realtime steady_high, realtime steady_low,
+                                         realtime switch_high, realtime switch_low);
+    return $sformatf(", high %0.3f ns and low %0.3f ns at the %s when steady and %0.3f ns and %0.3f ns in switches",
+                     steady_high, steady_low, label, switch_high, switch_low);
+  endfunction
+`endif
+
   final begin
     string verdict;
     string figures;
     string problems = "";
-    int short_phases = u_mux_phases.short_phases;
-    int unknown_edges = u_mux_phases.unknown_edges;
+    int short_phases;
+    int unknown_edges;
 `ifdef TEN_SWITCH_TIMED
-    short_phases += u_early_phases.short_phases + u_late_phases.short_phases;
+    int early_shorter;
+    int late_shorter;
+    int phase_file;
+`endif
+
+    // block variables take their initial values at time 0, so the counts are read here
+    short_phases = u_mux_phases.short_phases;
+    unknown_edges = u_mux_phases.unknown_edges;
+`ifdef TEN_SWITCH_TIMED
+    early_shorter = u_early_phases.shorter_than_steady();
+    late_shorter = u_late_phases.shorter_than_steady();
     unknown_edges += u_early_phases.unknown_edges + u_late_phases.unknown_edges;
 `endif
     close_window();
     if (short_phases > 0)
-      problems = {problems, $sformatf(", %0d phases under %0.1f ns", short_phases, SHORTEST_PHASE)};
+      problems = {problems, $sformatf(", %0d phases under %0.1f ns at the mux output", short_phases, SHORTEST_PHASE)};
+`ifdef TEN_SWITCH_TIMED
+    problems = {problems, sink_problems("early sink", u_early_phases.steady_phases, u_early_phases.switch_lengths.size(),
+                                        early_shorter)};
+    problems = {problems, sink_problems("late sink", u_late_phases.steady_phases, u_late_phases.switch_lengths.size(),
+                                        late_shorter)};
+`endif
     if (unknown_edges > 0)
       problems = {problems, $sformatf(", %0d unknown levels", unknown_edges)};
     if (e1_to_t1 < REQUIRED_SWITCHES || t1_to_e1 < REQUIRED_SWITCHES)
@@ -217,9 +309,25 @@ module ten_switch_top;
     figures = {figures, $sformatf(", %0d clock stops, shortest core_clk high %0.3f ns and low %0.3f ns", stops,
                                   u_mux_phases.shortest_high, u_mux_phases.shortest_low)};
 `ifdef TEN_SWITCH_TIMED
-    figures = {figures, $sformatf(" at the mux output, %0.3f ns and %0.3f ns at the early sink, %0.3f ns and %0.3f ns at the late sink",
-                                  u_early_phases.shortest_high, u_early_phases.shortest_low, u_late_phases.shortest_high,
-                                  u_late_phases.shortest_low)};
+    figures = {figures, " at the mux output"};
+    figures = {figures, sink_figures("early sink", u_early_phases.steady_high, u_early_phases.steady_low,
+                                     u_early_phases.switch_high, u_early_phases.switch_low)};
+    figures = {figures, sink_figures("late sink", u_late_phases.steady_high, u_late_phases.steady_low,
+                                     u_late_phases.switch_high, u_late_phases.switch_low)};
+
+    // phase table
+    phase_file = $fopen("phases.tsv", "w");
+    $fdisplay(phase_file, "point\tpin\tshortest_high\tshortest_low\tsteady_high\tsteady_low\tswitch_high\tswitch_low\tlimit\tfailing");
+    $fdisplay(phase_file, "mux output\t%s\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0d", MUX_OUTPUT,
+              u_mux_phases.shortest_high, u_mux_phases.shortest_low, u_mux_phases.steady_high, u_mux_phases.steady_low,
+              u_mux_phases.switch_high, u_mux_phases.switch_low, SHORTEST_PHASE, short_phases);
+    $fdisplay(phase_file, "early sink\t%s\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\tsteady\t%0d", EARLY_SINK,
+              u_early_phases.shortest_high, u_early_phases.shortest_low, u_early_phases.steady_high,
+              u_early_phases.steady_low, u_early_phases.switch_high, u_early_phases.switch_low, early_shorter);
+    $fdisplay(phase_file, "late sink\t%s\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\tsteady\t%0d", LATE_SINK,
+              u_late_phases.shortest_high, u_late_phases.shortest_low, u_late_phases.steady_high,
+              u_late_phases.steady_low, u_late_phases.switch_high, u_late_phases.switch_low, late_shorter);
+    $fclose(phase_file);
 `endif
     figures = {figures, $sformatf(", after each switch at least %0d highway bytes and %0d host words", fewest_bytes,
                                   fewest_words)};
