@@ -24,7 +24,7 @@ proc source_gate {port} {
     set gates {}
     foreach pin [clock_loads $port] {
         set cell [get_cells -of_objects $pin]
-        if {[string match sky130_fd_sc_hd__nand3_* [get_property $cell ref_name]]} {
+        if {[string match sky130_fd_sc_hd__nand2_* [get_property $cell ref_name]]} {
             lappend gates $cell [get_property $pin lib_pin_name]
         }
     }

@@ -34,19 +34,6 @@ set_dont_use sky130_fd_sc_hd__clkinvlp_*
 clock_tree_synthesis -clk_nets [builder_nets] -root_buf $tree_root -buf_list $tree_buffers \
     -sink_clustering_enable -balance_levels {*}[tree_options]
 
-# the two rate clocks reach the clock mux alike: one buffer of one size beside each port, which drives the
-# mux gate, the enable latch and the select synchronizers; from the builder, clk_t1's net took two buffers
-# where clk_e1's took one, and func_t1's insertion was 0.26 ns longer (release 1.0)
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set row_height [expr {double([[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]) / $dbu}]
-foreach port $rate_clock_ports {
-    set box [[[ord::get_db_block] findBTerm $port] getBBox]
-    set x [expr {double([$box xMin]) / $dbu}]
-    set y [expr {double([[[ord::get_db_block] getCoreArea] yMax]) / $dbu - 2 * $row_height}]
-    set_dont_touch [insert_buffer -buffer_cell $rate_clock_buffer -net [get_nets -of_objects [get_ports $port]] \
-        -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
-}
-
 # the core tree's sinks are brought into one window at the slow corner by delay cells and sizes at its
 # lowest buffer level, measured on placement parasitics
 set_propagated_clock [all_clocks]

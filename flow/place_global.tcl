@@ -52,7 +52,15 @@ set block [ord::get_db_block]
 set pins_box [[$block findBTerm clk_e1] getBBox]
 set x [expr {([$pins_box xMin] + [[[$block findBTerm clk_t1] getBBox] xMin]) / 2}]
 set y [expr {[[$block getCoreArea] yMax] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set cluster [get_cells {u_clk_rst.u_core_clock_mux.* u_clk_rst.*_noscan*}]
+# the e1 edges' cells first, side by side in path order, so that each of the paired cells drives a wire
+# of about the same length: the second port inverter has the synchronizers' clock buffer beside it, and each
+# nand2_4 has one load beside it and the other a clkbuf_16's width away
+set first [lmap name {u_port_e1 u_source_e1 u_branch_e1 u_enable_e1 u_gate_e1 u_load_gate u_combine u_root u_load_mux} {
+    string cat u_clk_rst.u_core_clock_mux. $name }]
+set cluster [get_cells $first]
+foreach cell [get_cells {u_clk_rst.u_core_clock_mux.* u_clk_rst.*_noscan*}] {
+    if {[get_full_name $cell] ni $first} { lappend cluster $cell }
+}
 # with the gates that decide the synchronizers' inputs from rate_sel, whose path in scan_shift has
 # 4.5 ns inside the block (run ct11: -0.23 ns with them placed away)
 foreach flop [get_cells u_clk_rst.*_noscan*] {

@@ -6,7 +6,7 @@ read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# registers that a clock port reaches through buffers alone stay plain: the clock mux synchronizers
+# registers that a clock port reaches through buffers and inverters alone stay plain: the clock mux synchronizers
 proc port_registers {port} {
     set registers {}
     set nets [list [[ord::get_db_block] findNet $port]]
@@ -16,7 +16,7 @@ proc port_registers {port} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[string match sky130_fd_sc_hd__*buf_* [$master getName]]} {
+            if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_\d+$} [$master getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
                 }
@@ -27,7 +27,12 @@ proc port_registers {port} {
     }
     return $registers
 }
-set unscanned [concat [port_registers clk_e1] [port_registers clk_t1]]
+set unscanned {}
+foreach port {clk_e1 clk_t1} {
+    set registers [port_registers $port]
+    if {![llength $registers]} { error "scan swap: no register on $port's clock net" }
+    lappend unscanned {*}$registers
+}
 puts "scan swap: unscanned [join $unscanned {, }]"
 
 # each flip-flop takes its scan twin under its own name, with scan enable on the port

@@ -80,7 +80,8 @@ set setup_margin 0.5
 set hold_margin 0.1
 
 # the core_clk tree, planned from the sinks' places
-set core_tree_mux u_clk_rst.u_core_clock_mux.u_combine/Y
+# the tree starts at the mux's own first clkbuf_16, which is the combining gate's fixed load
+set core_tree_mux u_clk_rst.u_core_clock_mux.u_root/X
 set core_tree_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.03 --level-load 0.25 --level-size 12 --top-count 80 --fan-size 14
     --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
@@ -142,9 +143,6 @@ set host_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.04 --l
 # buffered; unbuffered, clk_bp's net ran 0.23 pF to its test mux (run ct1)
 set builder_roots {u_clk_rst.u_bp_test_mux.u_cell/X}
 set builder_ports {clk_host clk_bp scan_clk}
-# the rate clocks' ports each get one buffer of this size (flow/cts.tcl)
-set rate_clock_ports {clk_e1 clk_t1}
-set rate_clock_buffer sky130_fd_sc_hd__clkbuf_16
 # delay cells on scan_clk ahead of the clk_host and clk_bp test muxes, coarse to fine, and how near the core
 # registers' mean arrival in shift their registers come
 set scan_balanced_muxes {u_clk_rst.u_host_test_mux.u_cell/X u_clk_rst.u_bp_test_mux.u_cell/X}

@@ -26,8 +26,10 @@ module clk_rst (
   logic e1_stage2_noscan;
   logic t1_stage1_noscan;
   logic t1_stage2_noscan;
+  logic select_clk_e1;
+  logic select_clk_t1;
 
-  always_ff @(posedge clk_e1 or negedge rst_core_n) begin
+  always_ff @(posedge select_clk_e1 or negedge rst_core_n) begin
     if (!rst_core_n) begin
       e1_stage1_noscan <= 1'b0;
       e1_stage2_noscan <= 1'b0;
@@ -37,7 +39,7 @@ module clk_rst (
     end
   end
 
-  always_ff @(posedge clk_t1 or negedge rst_core_n) begin
+  always_ff @(posedge select_clk_t1 or negedge rst_core_n) begin
     if (!rst_core_n) begin
       t1_stage1_noscan <= 1'b0;
       t1_stage2_noscan <= 1'b0;
@@ -55,6 +57,8 @@ module clk_rst (
     .enable_e1(e1_stage2_noscan),
     .enable_t1(t1_stage2_noscan),
     .test_mode(test_mode),
+    .select_clk_e1(select_clk_e1),
+    .select_clk_t1(select_clk_t1),
     .core_clk (core_clk)
   );
 

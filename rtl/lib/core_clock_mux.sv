@@ -1,7 +1,10 @@
-// glitch-free select of the two source clocks, and scan_clk in test mode, in two gate levels:
-// core_clk = nand(nand(clk_e1, hold_e1, !test_mode), nand(clk_t1, hold_t1, !test_mode), nand(scan_clk, test_mode)).
-// each enable passes a latch that is open while its clock is low, so a gate opens or closes
-// only in the low phase of its source.
+// glitch-free select of the two source clocks, and scan_clk in test mode:
+// mux_out = nand(nand(clk_e1, enable_e1 & !test_mode), nand(test_mode ? scan_clk : clk_t1, enable_t1 | test_mode)).
+// each enable passes a latch that is open while its clock is low, so a gate opens or closes only in the
+// low phase of its source. every edge of clk_e1 passes two clkinv_4 and two nand2_4, each pair at the same
+// input pins and nearly the same loads, once rising and once falling, so that rise and fall delays cancel.
+// the clocks enter the nand2_4 at pin B; the enables drive pin A from strong buffers, because a slower
+// edge there would set the output slew that the timer carries to the next gate.
 module core_clock_mux (
   input  logic clk_e1,
   input  logic clk_t1,
@@ -9,62 +12,141 @@ module core_clock_mux (
   input  logic enable_e1,
   input  logic enable_t1,
   input  logic test_mode,
+  output logic select_clk_e1,
+  output logic select_clk_t1,
   output logic core_clk
 );
 
-  logic held_e1;
-  logic held_t1;
   logic functional;
+  logic port_e1_n;
+  logic source_e1;
+  logic port_t1_n;
+  logic gated_scan_n;
+  logic source_t1;
+  logic held_e1_n;
+  logic held_t1_n;
+  logic open_e1;
+  logic open_t1;
+  logic enable_gate_e1;
   logic gated_e1_n;
   logic gated_t1_n;
-  logic gated_scan_n;
-
-  // enable latches
-  sky130_fd_sc_hd__dlxbn_1 u_hold_e1 (
-    .D     (enable_e1),
-    .GATE_N(clk_e1),
-    .Q     (held_e1),
-    .Q_N   ()
-  );
-
-  sky130_fd_sc_hd__dlxbn_1 u_hold_t1 (
-    .D     (enable_t1),
-    .GATE_N(clk_t1),
-    .Q     (held_t1),
-    .Q_N   ()
-  );
+  logic mux_out;
 
   sky130_fd_sc_hd__inv_2 u_functional (
     .A(test_mode),
     .Y(functional)
   );
 
-  // source gates
-  sky130_fd_sc_hd__nand3_4 u_gate_e1 (
+  // e1 port inverters
+  sky130_fd_sc_hd__clkinv_4 u_port_e1 (
     .A(clk_e1),
-    .B(held_e1),
-    .C(functional),
-    .Y(gated_e1_n)
+    .Y(port_e1_n)
   );
 
-  sky130_fd_sc_hd__nand3_4 u_gate_t1 (
-    .A(clk_t1),
-    .B(held_t1),
-    .C(functional),
-    .Y(gated_t1_n)
+  sky130_fd_sc_hd__clkinv_4 u_source_e1 (
+    .A(port_e1_n),
+    .Y(source_e1)
+  );
+
+  // t1 port gate and the scan_clk gate, joined into the t1 source, as many stages as e1's
+  sky130_fd_sc_hd__nand2_4 u_port_t1 (
+    .A(functional),
+    .B(clk_t1),
+    .Y(port_t1_n)
   );
 
   sky130_fd_sc_hd__nand2_4 u_gate_scan (
-    .A(scan_clk),
-    .B(test_mode),
+    .A(test_mode),
+    .B(scan_clk),
     .Y(gated_scan_n)
   );
 
-  sky130_fd_sc_hd__nand3_4 u_combine (
+  sky130_fd_sc_hd__nand2_4 u_source_t1 (
+    .A(gated_scan_n),
+    .B(port_t1_n),
+    .Y(source_t1)
+  );
+
+  // latch and synchronizer clocks; t1's comes from its port, since its source carries scan_clk in test mode
+  sky130_fd_sc_hd__clkbuf_2 u_branch_e1 (
+    .A(source_e1),
+    .X(select_clk_e1)
+  );
+
+  sky130_fd_sc_hd__clkbuf_2 u_branch_t1 (
+    .A(clk_t1),
+    .X(select_clk_t1)
+  );
+
+  // enable latches
+  sky130_fd_sc_hd__dlxbn_1 u_hold_e1 (
+    .D     (enable_e1),
+    .GATE_N(select_clk_e1),
+    .Q     (),
+    .Q_N   (held_e1_n)
+  );
+
+  sky130_fd_sc_hd__dlxbn_1 u_hold_t1 (
+    .D     (enable_t1),
+    .GATE_N(select_clk_t1),
+    .Q     (),
+    .Q_N   (held_t1_n)
+  );
+
+  sky130_fd_sc_hd__nor2_1 u_open_e1 (
+    .A(held_e1_n),
+    .B(test_mode),
+    .Y(open_e1)
+  );
+
+  sky130_fd_sc_hd__buf_8 u_enable_e1 (
+    .A(open_e1),
+    .X(enable_gate_e1)
+  );
+
+  sky130_fd_sc_hd__nand2_2 u_open_t1 (
+    .A(held_t1_n),
+    .B(functional),
+    .Y(open_t1)
+  );
+
+  // source gates
+  sky130_fd_sc_hd__nand2_4 u_gate_e1 (
+    .A(enable_gate_e1),
+    .B(source_e1),
+    .Y(gated_e1_n)
+  );
+
+  sky130_fd_sc_hd__nand2_4 u_gate_t1 (
+    .A(open_t1),
+    .B(source_t1),
+    .Y(gated_t1_n)
+  );
+
+  sky130_fd_sc_hd__nand2_4 u_combine (
+    .A(gated_t1_n),
+    .B(gated_e1_n),
+    .Y(mux_out)
+  );
+
+  // loads: the e1 gate drives the combining gate and a clkbuf_16 input, the combining gate drives the
+  // tree's first clkbuf_16 and a nand2_4 input; the two spare inputs have no output load
+  (* keep *)
+  sky130_fd_sc_hd__clkbuf_16 u_load_gate (
     .A(gated_e1_n),
-    .B(gated_t1_n),
-    .C(gated_scan_n),
-    .Y(core_clk)
+    .X()
+  );
+
+  (* keep *)
+  sky130_fd_sc_hd__nand2_4 u_load_mux (
+    .A(functional),
+    .B(mux_out),
+    .Y()
+  );
+
+  sky130_fd_sc_hd__clkbuf_16 u_root (
+    .A(mux_out),
+    .X(core_clk)
   );
 
 endmodule
