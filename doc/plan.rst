@@ -239,8 +239,7 @@ Core clock tree
 
 *Structure.* The tree is planned from the sinks' places by a script of the layout flow and built by the flow, not by the tree builder, which builds only the clk_bp and scan_clk trees and the buffers at the clk_host, clk_bp and scan_clk ports. The clk_host tree below its test mux is planned the same way, because the builder does not balance gated branches when it is given a list of nets, and left the host's ungated port registers about 1 ns ahead of the mean at ss. For core_clk:
 
-* one ``clkbuf_16`` beside each of the ``clk_e1`` and ``clk_t1`` ports, driving the mux gate, its enable latch and the two synchronizer flops, so that both rate modes reach the mux alike (the builder had put two buffers on clk_t1's net and one on clk_e1's);
-* the clock mux of two NAND levels (Clock mux, in the host chapter), with its synchronizers, beside the clock pins at the north end of the channel;
+* the clock mux (Clock mux, in the host chapter), with its port inverters and synchronizers, beside the clock pins at the north end of the channel; both rate modes pass four stages to the mux output, which drives the mux's own ``clkbuf_16`` (``u_root``), the tree's first buffer (before release 1.3 the flow put one ``clkbuf_16`` at each port and the mux output drove the fan-out buffers);
 * up to 14 root buffers under each of five fan-out buffers beside the mux, one root buffer for each top buffer, each driving a single wire to it;
 * two levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children, which gives about 70 top buffers;
 * the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.03 pF, with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
@@ -260,17 +259,17 @@ Clock wires stay on met3 and met4, like the other clock nets, and the nets of th
      - cell
      - budget, ns
      - load
-   * - port and its buffer
+   * - port inverters
+     - ``clkinv_4`` twice
+     - 0.15
+     - the source gate and the synchronizers' clock buffer
+   * - source gate and combining gate
+     - ``nand2_4`` twice
+     - 0.30
+     - one ``nand2_4`` and one ``clkbuf_16`` input each
+   * - the mux's root buffer
      - ``clkbuf_16``
      - 0.30
-     - the mux gate, its latch and two synchronizer flops
-   * - source gate
-     - ``nand3_4``
-     - 0.15
-     - one gate input
-   * - combining gate
-     - ``nand3_4``
-     - 0.20
      - five fan-out buffers, under 0.05 pF
    * - fan-out buffer
      - ``clkbuf_16``
@@ -294,10 +293,10 @@ Clock wires stay on met3 and met4, like the other clock nets, and the nets of th
      - under 0.08 pF, under 0.03 pF
    * - total
      -
-     - 3.50
+     - 3.60
      -
 
-The budget leaves 0.3 ns of the 3.8 ns. It is the path of the latest branch, which takes no delay cell. The skew of 0.6 ns has a floor in this structure: a clock gate's clock pin is a sink and its registers are sinks one gate delay later. ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss for 0.01 to 0.03 pF, so the registers behind the most loaded gates must arrive within about 0.1 ns of the latest sink, and the balance above holds them there.
+The budget leaves 0.2 ns of the 3.8 ns (0.3 ns before release 1.3, whose mux adds the root buffer to keep the combining gate's load equal to the source gate's). It is the path of the latest branch, which takes no delay cell. The skew of 0.6 ns has a floor in this structure: a clock gate's clock pin is a sink and its registers are sinks one gate delay later. ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss for 0.01 to 0.03 pF, so the registers behind the most loaded gates must arrive within about 0.1 ns of the latest sink, and the balance above holds them there.
 
 Trunk tree
 ^^^^^^^^^^

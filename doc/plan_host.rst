@@ -131,36 +131,99 @@ A scan reads one row a cycle into a holding register. A row with flags waits the
 Clock mux
 ^^^^^^^^^
 
-``core_clk`` is the OR of two gated clocks and, in test mode, ``scan_clk``, built in two levels of NAND gates. Each source passes a three-input NAND (``nand3_4``) with its enable and the inverse of ``test_mode``; the enable is the second stage of a synchronizer of ``rate_sel`` in that source's clock, held by a latch (``dlxbn_1``) that is open while its clock is low, so that a gate opens and closes only in the low phase of its source. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three. The mux and test mux of the first full pass (a latch clock gate, an inverter and a ``nand2_4`` for each source, then a ``mux2_8``) took 1.43 ns at ss before the tree's root, the largest share of the insertion (Core clock tree below); these gates take about 0.3 ns. In each mode the constant ``test_mode`` holds the outputs of the gates it closes at 1, so the timer cuts those by case analysis; the idle source in a rate mode is stopped by the mode's constraints at its gate's clock input (``set_disable_timing``), because a constant does not pass the enable latch. Sign-off times the gating setup and hold of both source gates. The layout keeps the cells at these sizes and places them, with the select synchronizers, beside the clock pins at the north end of the channel.
+``core_clk`` is the OR of two gated clocks and, in test mode, ``scan_clk``, built of ``nand2_4`` gates. The specification bounds ``core_clk`` at the mux output (``u_combine/Y``) to 6.1 ns high and low, and E1's half period is 6.1035 ns, so the path from the ``clk_e1`` port to that pin may make its rising and falling edges differ by 3.5 ps at most. The E1 path is therefore built of two pairs of equal stages. Each edge of ``clk_e1`` passes two ``clkinv_4`` and then two ``nand2_4``, and in each pair it passes one cell rising and the other falling, at the same input pin and about the same load. The pair's rise and fall delays then add up to the same sum for both edges, at every corner, since whatever a corner does to the cell's rise and fall it does to both cells of a pair alike.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 30 16 54
 
-   * - instance in ``u_clk_rst``
+   * - instance in ``u_clk_rst.u_core_clock_mux``
      - cell
      - function
-   * - ``u_core_clock_mux.u_hold_e1``, ``u_hold_t1``
+   * - ``u_port_e1``, ``u_source_e1``
+     - ``clkinv_4``
+     - the ``clk_e1`` port's buffer, a pair of inverters; the second drives the source gate and ``u_branch_e1``
+   * - ``u_gate_e1``
+     - ``nand2_4``
+     - E1 source gate, clock at pin B, enable at pin A; drives ``u_combine`` and ``u_load_gate``
+   * - ``u_combine``
+     - ``nand2_4``
+     - mux output, clock at pin B; drives ``u_root`` and ``u_load_mux``
+   * - ``u_load_gate``, ``u_load_mux``
+     - ``clkbuf_16``, ``nand2_4``
+     - loads without outputs, so that each ``nand2_4`` of the pair drives one ``nand2_4`` pin B and one ``clkbuf_16`` pin A
+   * - ``u_root``
+     - ``clkbuf_16``
+     - first buffer of the core_clk tree
+   * - ``u_port_t1``, ``u_gate_scan``, ``u_source_t1``
+     - ``nand2_4``
+     - ``clk_t1`` gated by ``!test_mode`` and ``scan_clk`` gated by ``test_mode``, joined into the T1 source, so that T1 passes as many stages as E1
+   * - ``u_gate_t1``
+     - ``nand2_4``
+     - T1 (or ``scan_clk``) source gate; drives ``u_combine`` pin A
+   * - ``u_hold_e1``, ``u_hold_t1``
      - ``dlxbn_1``
      - enable latches, open while their source clock is low
-   * - ``u_core_clock_mux.u_functional``
+   * - ``u_open_e1``, ``u_enable_e1``
+     - ``nor2_1``, ``buf_8``
+     - E1 gate enable, the latch's output and ``!test_mode``
+   * - ``u_open_t1``
+     - ``nand2_2``
+     - T1 gate enable, the latch's output or ``test_mode``
+   * - ``u_branch_e1``, ``u_branch_t1``
+     - ``clkbuf_2``
+     - clocks of the enable latches and the select synchronizers, from the E1 source and from the ``clk_t1`` port
+   * - ``u_functional``
      - ``inv_2``
      - inverse of ``test_mode``
-   * - ``u_core_clock_mux.u_gate_e1``, ``u_gate_t1``
-     - ``nand3_4``
-     - source gates
-   * - ``u_core_clock_mux.u_gate_scan``
-     - ``nand2_4``
-     - ``scan_clk`` gate
-   * - ``u_core_clock_mux.u_combine``
-     - ``nand3_4``
-     - mux output, the root of the core_clk tree
-   * - ``u_host_test_mux.u_cell``, ``u_bp_test_mux.u_cell``
-     - ``mux2_8``
-     - ``scan_clk`` when ``test_mode`` is 1
    * - ``e1_stage1_noscan``, ``e1_stage2_noscan``, ``t1_stage1_noscan``, ``t1_stage2_noscan``
      - flops
      - select synchronizers, the only flops left out of scan
+
+The enable of each source is the second stage of a synchronizer of ``rate_sel`` in that source's clock, held by a latch that is open while its clock is low. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. In test mode the E1 gate is closed, the T1 gate is open and its source carries ``scan_clk``. In each mode the constant ``test_mode`` holds the outputs of the gates it closes at 1, so the timer cuts those by case analysis, and the idle source in a rate mode is stopped by the mode's constraints at its gate (``set_disable_timing``), because a constant does not pass the enable latch. Sign-off times the gating setup and hold of both source gates. The layout keeps the cells at these sizes and places them, with the select synchronizers, beside the clock pins at the north end of the channel, the E1 cells side by side in path order so that the paired cells drive wires of about the same length.
+
+*Derivation from the kit's tables.* ``scripts/clock_mux_trial.py`` builds each candidate as a small netlist with its loads and the wires of a placed cluster (1.3 fF at the inverters, 2 fF at the NAND gates) and times it on the kit's Liberty at each corner, with the port as an ideal edge (as the timed netlist simulation drives it) and with the constraints' ``clkbuf_8`` driver. Differences in ps, output from the falling edge minus output from the rising edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - structure
+     - ss
+     - tt
+     - ff
+   * - release 1.2: ``clkbuf_16``, ``nand3_4`` and ``nand3_4`` at pin A, ideal port
+     - +61.8
+     - +17.5
+     - +3.6
+   * - two ``nand2_4`` at pin A, no port cell, ideal port
+     - +1.6
+     - +4.0
+     - +1.3
+   * - two ``clkinv_4``, two ``nand2_4`` at pin A, ideal port
+     - +4.0
+     - +4.8
+     - +1.9
+   * - two ``clkinv_4``, two ``nand2_4`` at pin B, ideal port (built)
+     - +1.8
+     - +2.5
+     - -0.4
+   * - the same, ``clkbuf_8`` driver, from the first pin
+     - +0.5
+     - +3.0
+     - +1.6
+   * - the same, ``clkbuf_8`` driver, from the port
+     - -8.0
+     - -1.7
+     - -1.4
+   * - ``clkbuf_4``, two ``nand2_4`` at pin B, ideal port
+     - +4.5
+     - +6.3
+     - +3.8
+
+A pair cancels its own rise and fall exactly only where both cells see the same input slew for the same output edge. The first cell of each pair sees the slew of the stage before it, so a residue of a few picoseconds remains, and it follows the slews of the two pairs at each corner rather than one cell's tuning. Three choices keep it small. The clock enters each NAND at pin B, because an edge at pin A (the enable, driven by ``buf_8``) gives a slower output slew than one at pin B, and the timer carries the worst slew at a pin into the next gate's delay: with the clock at pin A the difference was 4 to 5 ps at tt. Each NAND drives one ``nand2_4`` pin B and one ``clkbuf_16`` pin A, since the tree's root alone would load the combining gate 1.3 fF less than the source gate. The inverter pair, rather than a buffer, takes the port: a ``clkbuf_4`` is one unpaired cell whose rise and fall differ by 4 to 6 ps at tt and ff.
+
+The constraints' ``clkbuf_8`` driver brings a difference of its own. Its rising edge into the port's 12 fF is 9 ps later than its falling edge at ss (5 ps at tt, 3 ps at ff), and the timer counts that delay between the port and the first pin. This belongs to the driver of the clock, not to the path from the port, so the bound is judged on the ideal edge and from the first pin, and the driven figure is reported beside them (the integration notes give it to the chip team). The same holds for any driver whose rise and fall differ.
 
 Why no phase is shorter than the E1 half period, with zero cell delays:
 
@@ -169,9 +232,11 @@ Why no phase is shorter than the E1 half period, with zero cell delays:
 3. When the other side's second stage fell at its edge k, its gate still passed the high phase that began at k, which ends by k + T_other / 2. This side sets its first stage at an edge s after k, its second stage one period later, and its gate passes the edge at s + 2 T_this at the earliest. The low gap at the mux output is at least 2 T_this - T_other / 2, which is 17.9 ns in the shorter case (E1 after T1).
 4. Every high phase at the output is therefore a whole source high phase, and every low phase is a whole source low phase or a switch gap, so none is shorter than 6.1035 ns.
 
+Rule 1 needs the latch to change its output only while the gate's clock pin is low. The E1 latch and synchronizers are clocked by ``u_branch_e1`` from the gate's own clock net, so the latch opens after the gate's clock pin falls and its data, from the second synchronizer stage, changes only after the branch's rising edge, when the latch has closed. The T1 latch is clocked from the ``clk_t1`` port, because its source carries ``scan_clk`` in test mode, and it opens one ``clkbuf_2`` after the port's falling edge, while the gate's clock pin falls two ``nand2_4`` after it; its output then passes the latch and ``u_open_t1``, about 0.4 ns at ss, before it reaches the gate, which is after the clock pin has fallen. Sign-off's clock gating hold check at both source gates holds exactly this ordering at every corner.
+
 Rule 2 is what covers a ``rate_sel`` that changes back within one cycle. With a hold-off from the other side's second stage alone, the first stage of the side being left can set again while the other side's first stage is already set, and both gates open (the design review, DR-5). The remaining case is two first stages that sample each other within their metastability windows at the moment ``rate_sel`` changes, which is a synchronizer failure and has a synchronizer's failure rate.
 
-With cell delays, the mux output and the tree shorten one phase of a steady clock, because no cell rises and falls alike. At ss the E1 port buffer falls 0.022 ns slower than it rises, the source gate's output rises 0.033 ns faster than it falls, and the combining NAND3 falls 0.057 ns slower than it rises, so the mux output's low phase is 6.056 ns (6.043 ns in the timed netlist simulation of release 1.1). The release 1.1 tree then makes the rising edge 0.14 ns slower than the falling one to the sinks, mostly in its weakened root buffers, and a sink's high phase is 5.97 ns at ss, 6.03 ns at tt and 6.06 ns at ff. No switch gives a shorter pulse than the steady clock (Netlist checks, Ten rate switches with sign-off delays). A mux whose rise and fall are matched is not worth its cost here: E1's half period leaves 3.5 ps above 6.1 ns, the mux's own difference is a third of the tree's, and no tree of the kit's clock buffers holds rise and fall within 3.5 ps at every corner. The registers are timed by their own minimum pulse widths (0.54 ns), which the sign-off command checks with 4.9 ns to spare. The 6.1 ns phase at the sinks with cell delays stays a listed miss.
+With cell delays, the tree below the mux output shortens one phase of a steady clock, because no tree of the kit's buffers holds rise and fall within 3.5 ps at every sink and corner. Release 1.2's tree made the rising edge 0.14 ns slower than the falling one to the sinks, mostly in its weakened root buffers, and a sink's high phase was 5.97 ns at ss, 6.03 ns at tt and 6.06 ns at ff. The registers are timed by their own minimum pulse widths (0.54 ns), which the sign-off command checks, and the timed netlist simulation holds each switch at the earliest and latest sink to that sink's steady phases (Netlist checks, Ten rate switches with sign-off delays).
 
 A switch stops ``core_clk`` for at most three periods of the old source and four of the new one (about 90 ns). A core reset clears all four stages at once. Both gates then close at the end of the current high phase, and the selected side opens its gate again on its own clock after the reset. The asynchronous clear can meet a latch at its closing edge and leave a short pulse, but only while every register on ``core_clk`` is held in reset.
 

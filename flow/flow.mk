@@ -62,6 +62,7 @@ endef
 FORCE:
 
 .PHONY: flow-readme-picture flow-layout-picture flow-tree-picture
+.PHONY: flow-mux-forecast
 .PHONY: FORCE flow layout flow-ci flow-check flow-equivalence flow-early flow-congestion flow-picture flow-clean
 
 flow: $(RUN_DIR)/reports/timing_func_e1.txt $(RUN_DIR)/reports/timing_func_t1.txt
@@ -204,6 +205,23 @@ $(EQUIVALENCE_DIR)/verdict.txt: $(RUN_DIR)/7_place_detail.v $(RUN_DIR)/1_synth.v
 # the sign-off command's early checks of constraints and taps on the placed layout
 flow-early: $(RUN_DIR)/7_place_detail.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/7_place_detail.def --out $(RUN_DIR)/early
+
+# outside CI: rise and fall of clk_e1 at the clock mux output at ss, tt and ff, with the port as the
+# constraints drive it and as an ideal edge; on the placement estimate of MUX_STAGE, or on MUX_SPEF_DIR's
+# sign-off extraction (<corner>.spef) of the final layout
+MUX_STAGE ?= 7_place_detail
+MUX_CORNERS = ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+flow-mux-forecast: $(RUN_DIR)/$(MUX_STAGE).odb flow/mux_forecast.tcl
+	@for entry in $(MUX_CORNERS); do corner=$${entry%%:*}; name=$${entry#*:}; \
+		for port in constraints ideal; do \
+			$(FLOW_ENV) MUX_STAGE=$(MUX_STAGE) MUX_CORNER=$$corner MUX_PORT=$$port MUX_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$name.lib \
+				$(if $(MUX_SPEF_DIR),MUX_SPEF=$(MUX_SPEF_DIR)/$$name.spef) $(LAYOUT) flow/mux_forecast.tcl \
+				> $(RUN_DIR)/logs/mux_forecast_$${corner}_$$port.log 2>&1 \
+				|| { tail -5 $(RUN_DIR)/logs/mux_forecast_$${corner}_$$port.log; exit 1; }; \
+		done; done
+	@head -1 $(RUN_DIR)/reports/mux_forecast_ss_constraints.tsv
+	@for corner in ss tt ff; do for port in constraints ideal; do \
+		tail -n +2 $(RUN_DIR)/reports/mux_forecast_$${corner}_$$port.tsv; done; done
 
 # outside CI: global routing for the congestion map, and a picture of the placed layout
 flow-congestion: $(RUN_DIR)/7_place_detail.odb flow/congestion.tcl
