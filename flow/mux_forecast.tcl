@@ -19,8 +19,9 @@ proc arrivals {pin} {
     if {[info exists ::env(MUX_DEBUG)]} { puts "[get_full_name $pin]\n$text" }
     set found {}
     foreach line [split [string trim $text] "\n"] {
-        # unclocked data arrivals, from inputs without a clock, have no clock in front
-        if {[regexp {^\s*r \S+ f \S+$} $line]} continue
+        # unclocked data arrivals, from inputs without a clock, have no clock in front; the timer's
+        # warnings of its first update land in the same text
+        if {[regexp {^\s*r \S+ f \S+$} $line] || [regexp {^\[(WARNING|INFO) } $line]} continue
         if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge - rise - fall]} {
             error "mux forecast: unread arrival line at [get_full_name $pin]: $line"
         }
