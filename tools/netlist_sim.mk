@@ -9,11 +9,12 @@ netlist_sim = poppy sim -f $(1) --top $(2) --seed $(NETLIST_SIM_SEED) -nospecify
 # laypnr writes 0 in its SDF for arcs that timing leaves out, such as the asynchronous resets, unless asked
 NETLIST_SDF_OPTIONS = -compute_unused_arcs
 
-# the same with specify blocks and the SDF's late delays and checks applied to the instance SCOPE; negative
+# the same with specify blocks and the SDF's late delays and checks applied to the instance SCOPE, every
+# module at a precision of 1 fs, so that the SDF's delays (0.1 ps) are not rounded to the cells' 1 ps; negative
 # limits act, and a violation is written to REPORT but leaves the notifiers at rest, so that a run goes on
 # to its result line and every violation is counted, not only the first that turns a register unknown
 # $(call netlist_sim_timed,FILE_LIST,TOP,PLUSARGS,SDF,SCOPE,REPORT)
-netlist_sim_timed = poppy sim -f $(1) --top $(2) --seed $(NETLIST_SIM_SEED) --timescale 1ns/1ps \
+netlist_sim_timed = poppy sim -f $(1) --top $(2) --seed $(NETLIST_SIM_SEED) --timescale-override 1ns/1fs \
 	--threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) \
 	-sdf max:$(5)=$(4) -sdf_mtm max -neg_tchk -tchk_report $(6) $(3)
 
