@@ -87,6 +87,8 @@ TIMED_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$
 	$(foreach sram,$(TIMED_SRAMS),$(TIMED_KIT)/$(sram)_TT_1p8V_25C.lib)
 TIMED_SPEF = $(TIMED_SIGNOFF_DIR)/parasitics/$(timed_corner).spef
 TIMED_SCOPE = ten_switch_top.u_bench.dut
+# ns per time unit of the simulator's violation report, its precision in the timed run (1 fs)
+TIMED_REPORT_UNIT = 0.000001
 
 # every synchronizer's first stage samples an asynchronous input, so the flops of these stages are found
 # in the rtl and the netlist, and their checks are left out of the SDF
@@ -137,6 +139,7 @@ check-ten-switch-timed:
 	@cd $(TIMED_DIR) && read status seconds < status.txt && \
 	python3 $(abspath checks/netlist/ten_switch_timed.py) verdict --log sim.log --status $$status --timeout $(TIMED_TIMEOUT) \
 		--total violation_total.txt --total-reason log_check.txt --violations violations.tsv --scope $(TIMED_SCOPE) \
-		--first-stages first_stage_flops.tsv --phases phases.tsv --report violations_by_instance.tsv \
+		--first-stages first_stage_flops.tsv --phases phases.tsv --powered-up powered_up.txt \
+		--report-unit $(TIMED_REPORT_UNIT) --report violations_by_instance.tsv \
 		--corner $(timed_corner) > result.txt; \
 	verdict=$$?; grep -E '^ten-switch-timed:' sim.log | head -20; echo "$$(cat result.txt) ($$seconds s, log $(TIMED_DIR)/sim.log)"; exit $$verdict

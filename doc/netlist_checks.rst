@@ -111,7 +111,9 @@ The layout tool reads the layout's DEF, the technology and cell LEFs, the SRAM v
 
 The target then checks that the SDF has IOPATH entries for the clock mux cells listed in ``TIMED_REQUIRED`` in ``checks/netlist.mk``: the enable latches (``u_hold_e1``, ``u_hold_t1``), the source gates (``u_gate_e1``, ``u_gate_t1``) and the combining gate (``u_combine``). The timer reads the same list and takes the latches among them by their ``GATE_N`` pin. The mux output is ``u_clk_rst.u_core_clock_mux.u_combine/Y`` in every script of the check.
 
-Every check of the SDF applies except those of the synchronizers' first stages (Synchronizer first stages). The cell models are the kit's timing models, with their specify blocks, so neither ``FUNCTIONAL`` nor the unit delay is defined. The late delays of the SDF are used and negative limits act. A violation is written to a report and counted, but it does not turn the register unknown, so the run reaches its result line and every violation is listed. The target counts the violations by instance and check, compares the total with the simulator's own count, and writes ``violations_by_instance.tsv``.
+Every check of the SDF applies except those of the synchronizers' first stages (Synchronizer first stages). The cell models are the kit's timing models, with their specify blocks, so neither ``FUNCTIONAL`` nor the unit delay is defined. The late delays of the SDF are used and negative limits act. Every module runs at a precision of 1 fs in place of the cells' 1 ps, because the SDF gives delays to 0.1 ps and E1's half period is 6.1035 ns; at 1 ps the rounding of the clock mux's eight delays and of the half period moved the mux output's low phase by up to 1.5 ps. A violation is written to a report and counted, but it does not turn the register unknown, so the run reaches its result line and every violation is listed. The target counts the violations by instance and check, compares the total with the simulator's own count, and writes ``violations_by_instance.tsv``.
+
+Violations before the end of power-up are counted apart and not judged. Power-up ends when the three resets are released after the testbench's first reset (198 ns). Until then the netlist leaves its unknown start state, and the X-to-level changes of the reset and clock nets give pulses that the width checks report, while every register is held in reset. On the release 1.3 layout at ff, 65 width violations at the reset synchronizers and host-side flops fall between 0.9 and 1.9 ns, on pulses such as ``RESET_B`` of ``u_clk_rst.u_host_reset.stage1`` going from X to 0 at 0.58 ns and to 1 at 0.91 ns, before the testbench's reset falls at 1 ns.
 
 Synchronizer first stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +197,7 @@ Sinks
 
 In the same session the timer reads ``constraints/func_e1.sdc``, takes the derates off and walks the core_clk tree from the mux output to the register clock pins. It stops at macros and at clock gates, because a gated sink's low phase lasts as long as its gate stays closed. The pins with the smallest and the largest rising arrival are written to ``sinks.svh``, which the top module includes.
 
-The top module measures every high and low phase at the mux output and at these two pins. A phase belongs to a switch if the testbench's ``switching`` flag was set at either of its edges or in between, and is steady otherwise. The flag is set ten T1 periods before ``rate_sel`` changes and cleared ten periods after the clock has settled on the final source. At the mux output every phase must be at least 6.1 ns. The tree delays rising and falling edges differently, so a sink's steady phases already differ from those at the mux output (Duty cycle). A sink fails only on a switch phase that is shorter than the sink's own shortest steady phase of the same level by more than the simulator's time step of 1 ps, or when it shows no steady phase or no switch phase. The figures of the three points are written to ``phases.tsv``.
+The top module measures every high and low phase at the mux output and at these two pins. A phase belongs to a switch if the testbench's ``switching`` flag was set at either of its edges or in between, and is steady otherwise. The flag is set ten T1 periods before ``rate_sel`` changes and cleared ten periods after the clock has settled on the final source. At the mux output every phase must be at least 6.1 ns. The tree delays rising and falling edges differently, so a sink's steady phases already differ from those at the mux output (Duty cycle). A sink fails only on a switch phase that is shorter than the sink's own shortest steady phase of the same level by more than the simulator's time step (1 fs, with 1.5 steps allowed for the rounding of real times), or when it shows no steady phase or no switch phase. A phase at the mux output fails when it is half a step or more under 6.1 ns. The figures of the three points are written to ``phases.tsv``.
 
 Switch sequence
 ~~~~~~~~~~~~~~~
@@ -388,6 +390,8 @@ The rules of the first stages and of the sinks were each run on an input that th
      - ``FAIL: the SDF has no timing checks for 1 of the first-stage flops: u_host_link.u_host_live_sync.stage1$_DFF_PN0_``
    * - sign-off configuration with ``u_host_link.u_spare_sync.stage1`` added to a crossing's ``to`` (the ``stages`` step alone)
      - ``FAIL: crossing target u_host_link.u_spare_sync.stage1 in <copy> is no first stage of a synchronizer in the RTL``
+   * - ff SDF of the release 1.3 layout with the same setup limits at 20 ns, with the power-up rule
+     - ``FAIL, 708 timing-check violations outside the first stages (u_host_link.u_in_fifo.wr_gray[0]$_DFFE_PN0P_ setup)``, and 65 before power-up at 198 ns, not judged
    * - ss SDF with the rising ``GATE_N`` to ``Q`` delay of ``u_hold_t1`` set to 6.77 ns (0.921 ns as written)
      - ``FAIL, 3953 phases under 6.1 ns at the mux output, 16 phases at the early sink shorter in a switch than steady, 16 phases at the late sink shorter in a switch than steady``, mux output shortest high 6.127 ns, earliest sink high 5.966 ns steady and 5.928 ns in switches, latest sink 5.981 ns and 5.943 ns
 

@@ -222,6 +222,8 @@ flow-mux-forecast: $(RUN_DIR)/$(MUX_STAGE).odb flow/mux_forecast.tcl
 	@head -1 $(RUN_DIR)/reports/mux_forecast_ss_constraints.tsv
 	@for corner in ss tt ff; do for port in constraints ideal; do \
 		tail -n +2 $(RUN_DIR)/reports/mux_forecast_$${corner}_$$port.tsv; done; done
+	@head -1 $(RUN_DIR)/reports/mux_loads_ss_ideal.tsv
+	@for corner in ss tt ff; do tail -n +2 $(RUN_DIR)/reports/mux_loads_$${corner}_ideal.tsv; done
 
 # outside CI: global routing for the congestion map, and a picture of the placed layout
 flow-congestion: $(RUN_DIR)/7_place_detail.odb flow/congestion.tcl

@@ -63,3 +63,18 @@ dict for {point pin} $pins {
         [format %.4f [expr {$fall - $rise}]] [format %.4f $high] [format %.4f [expr {2 * $half - $high}]]] \t]
 }
 close $file
+
+# the loads of the e1 stages: wire and pin capacitance of each stage's output net
+set file [open $::reports/mux_loads_${corner}_$port_model.tsv w]
+puts $file [join {corner stage cell wire_ff pins_ff} \t]
+foreach stage {u_port_e1 u_source_e1 u_gate_e1 u_combine} {
+    set pin [get_pins -of_objects [get_cells $mux_prefix.$stage] -filter "direction == output"]
+    with_output_to_variable text [list report_net -digits 6 [get_nets -of_objects $pin]]
+    if {![regexp {Pin capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> pins_low pins_high] ||
+        ![regexp {Wire capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> wire_low wire_high]} {
+        error "mux forecast: no capacitance of the net of [get_full_name $pin]"
+    }
+    puts $file [join [list $corner $stage [get_property [get_cells $mux_prefix.$stage] ref_name] \
+        [format %.2f [expr {$wire_low * 1000}]] [format %.2f [expr {$pins_low * 1000}]]] \t]
+}
+close $file

@@ -315,8 +315,16 @@ def verdict(args):
     first_stages = read_table(args.first_stages, ("first_stage", "flop"))
     allowed = {row["flop"] for row in first_stages}
     synchronizers = len({row["first_stage"] for row in first_stages})
+    # the simulation's time of the end of power-up, in ns, and the violations report's time unit
+    try:
+        powered_up = float(open(args.powered_up).read().split()[0])
+    except (OSError, IndexError, ValueError):
+        fail(f"no power-up time in {args.powered_up}")
+    if powered_up < 0:
+        fail("the resets were never released after power-up")
     by_instance = {}
     rows = 0
+    at_power_up = 0
     with open(args.violations) as table:
         reader = csv.DictReader(table, delimiter="\t")
         if not reader.fieldnames or "instance" not in reader.fieldnames or "check" not in reader.fieldnames:
@@ -324,16 +332,23 @@ def verdict(args):
         for row in reader:
             if not row["instance"] or not row["check"]:
                 fail(f"unparsed line in {args.violations}: {row}")
+            try:
+                time = float(row["t"]) * args.report_unit
+            except (KeyError, TypeError, ValueError):
+                fail(f"unparsed time in {args.violations}: {row}")
+            rows += 1
+            if time < powered_up:
+                at_power_up += 1
+                continue
             name = row["instance"]
             if name.startswith(args.scope + "."):
                 name = name[len(args.scope) + 1:]
             key = (name, row["check"].lstrip("$"))
             by_instance[key] = by_instance.get(key, 0) + 1
-            rows += 1
     if rows != total:
         fail(f"{rows} violations in {args.violations} against {total} counted by the simulator")
     on_first_stages = sum(count for (name, _), count in by_instance.items() if name in allowed)
-    elsewhere = rows - on_first_stages
+    elsewhere = rows - at_power_up - on_first_stages
     with open(args.report, "w") as report:
         report.write("instance\tcheck\tviolations\tfirst_stage\n")
         for (name, check), count in sorted(by_instance.items(), key=lambda item: (-item[1], item[0])):
@@ -349,7 +364,8 @@ def verdict(args):
         shown = ", ".join(listed[:5]) + (f" and {len(listed) - 5} more" if len(listed) > 5 else "")
         problems += f", {elsewhere} timing-check violations outside the first stages ({shown})"
     figures += (f", {elsewhere} timing-check violations outside the first stages and {on_first_stages} on the"
-                f" {len(allowed)} first-stage flops of {synchronizers} synchronizers, whose checks were removed")
+                f" {len(allowed)} first-stage flops of {synchronizers} synchronizers, whose checks were removed,"
+                f" after power-up at {powered_up:.3f} ns; {at_power_up} before it, not judged")
     print(f"{CHECK} {'PASS' if passed else 'FAIL' + problems}: {args.corner}, {figures}")
     sys.exit(0 if passed else 1)
 
@@ -382,6 +398,8 @@ def main():
     second.add_argument("--scope", required=True)
     second.add_argument("--first-stages", required=True)
     second.add_argument("--phases", required=True)
+    second.add_argument("--powered-up", required=True)
+    second.add_argument("--report-unit", type=float, required=True, help="ns per time unit of the violations report")
     second.add_argument("--report", required=True)
     second.add_argument("--corner", required=True)
     args = parser.parse_args()

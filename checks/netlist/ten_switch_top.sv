@@ -3,7 +3,8 @@
 module ten_switch_phases #(
   parameter string LABEL = "core_clk",
   parameter string CHECK = "ten-switch",
-  parameter real SHORTEST_PHASE = 6.1
+  parameter real SHORTEST_PHASE = 6.1,
+  parameter real TIME_STEP = 0.001
 ) (
   input wire clk,
   input wire active,
@@ -64,10 +65,11 @@ module ten_switch_phases #(
           if (!high && phase < steady_low)
             steady_low = phase;
         end
-        if (phase < SHORTEST_PHASE) begin
+        // half a time step absorbs the rounding of real times, so a phase of exactly the bound passes
+        if (phase < SHORTEST_PHASE - TIME_STEP / 2) begin
           short_phases++;
           if (short_phases <= 10)
-            $display("%s: %s %s for %0.3f ns at %0t", CHECK, LABEL, high ? "high" : "low", phase, now);
+            $display("%s: %s %s for %0.4f ns at %0t", CHECK, LABEL, high ? "high" : "low", phase, now);
         end
       end
       edge_seen = 1;
@@ -76,17 +78,17 @@ module ten_switch_phases #(
     end
   end
 
-  // phases in switches shorter than the same level when steady; phases are whole picoseconds and one
-  // step of difference is allowed, so the limit lies between one and two steps, away from rounding
+  // phases in switches shorter than the same level when steady; one time step of difference is allowed,
+  // so the limit lies between one and two steps, away from rounding
   function automatic int shorter_than_steady();
     int count;
     foreach (switch_lengths[i]) begin
       realtime steady;
       steady = switch_levels[i] ? steady_high : steady_low;
-      if (switch_lengths[i] < steady - 0.0015) begin
+      if (switch_lengths[i] < steady - 1.5 * TIME_STEP) begin
         count++;
         if (count <= 10)
-          $display("%s: %s %s for %0.3f ns in a switch at %0t, %0.3f ns steady", CHECK, LABEL,
+          $display("%s: %s %s for %0.4f ns in a switch at %0t, %0.4f ns steady", CHECK, LABEL,
                    switch_levels[i] ? "high" : "low", switch_lengths[i], switch_ends[i], steady);
       end
     end
@@ -112,6 +114,13 @@ module ten_switch_top;
   localparam real PERIOD_E1 = 12.207;
   localparam real PERIOD_T1 = 12.953;
   localparam real SHORTEST_PHASE = 6.1;
+  // the timed run's time step, 1 fs (the simulator's settings), so that the SDF's delays and E1's
+  // half period of 6.1035 ns are not rounded to whole picoseconds
+`ifdef TEN_SWITCH_TIMED
+  localparam real TIME_STEP = 1.0e-6;
+`else
+  localparam real TIME_STEP = 0.001;
+`endif
   localparam int REQUIRED_SWITCHES = 10;
 
   // phases, from the first edge after the power-up reset; the bench raises the reset for the
@@ -121,7 +130,17 @@ module ten_switch_top;
     reset_seen = 1;
   wire released = reset_seen && u_bench.rst_core_n === 1'b1;
 
-  ten_switch_phases #(.CHECK(CHECK), .SHORTEST_PHASE(SHORTEST_PHASE)) u_mux_phases (
+`ifdef TEN_SWITCH_TIMED
+  // the end of power-up: the three resets released after the bench's first reset, before which the
+  // netlist still leaves its unknown start state and every register is held
+  realtime powered_up = -1.0;
+  always @(u_bench.rst_core_n or u_bench.rst_host_n or u_bench.rst_bp_n)
+    if (powered_up < 0.0 && reset_seen && u_bench.rst_core_n === 1'b1 && u_bench.rst_host_n === 1'b1
+        && u_bench.rst_bp_n === 1'b1)
+      powered_up = $realtime;
+`endif
+
+  ten_switch_phases #(.CHECK(CHECK), .SHORTEST_PHASE(SHORTEST_PHASE), .TIME_STEP(TIME_STEP)) u_mux_phases (
     .clk      (mux_clk),
     .active   (released),
     .switching(u_bench.switching)
@@ -132,13 +151,13 @@ module ten_switch_top;
   // narrows one phase of the steady clock, so a sink is held to its own steady phases, not to 6.1 ns
   `include "sinks.svh"
 
-  ten_switch_phases #(.LABEL("early sink"), .CHECK(CHECK), .SHORTEST_PHASE(0.0)) u_early_phases (
+  ten_switch_phases #(.LABEL("early sink"), .CHECK(CHECK), .SHORTEST_PHASE(0.0), .TIME_STEP(TIME_STEP)) u_early_phases (
     .clk      (early_sink_clk),
     .active   (released),
     .switching(u_bench.switching)
   );
 
-  ten_switch_phases #(.LABEL("late sink"), .CHECK(CHECK), .SHORTEST_PHASE(0.0)) u_late_phases (
+  ten_switch_phases #(.LABEL("late sink"), .CHECK(CHECK), .SHORTEST_PHASE(0.0), .TIME_STEP(TIME_STEP)) u_late_phases (
     .clk      (late_sink_clk),
     .active   (released),
     .switching(u_bench.switching)
@@ -259,7 +278,7 @@ module ten_switch_top;
 
   function automatic string sink_figures(string label, realtime steady_high, realtime steady_low,
                                          realtime switch_high, realtime switch_low);
-    return $sformatf(", high %0.3f ns and low %0.3f ns at the %s when steady and %0.3f ns and %0.3f ns in switches",
+    return $sformatf(", high %0.4f ns and low %0.4f ns at the %s when steady and %0.4f ns and %0.4f ns in switches",
                      steady_high, steady_low, label, switch_high, switch_low);
   endfunction
 `endif
@@ -306,7 +325,7 @@ module ten_switch_top;
     verdict = problems == "" ? "PASS" : {"FAIL", problems};
     figures = $sformatf("%0d E1-to-T1 and %0d T1-to-E1 switches, %0d change-backs from E1 and %0d from T1",
                         e1_to_t1, t1_to_e1, e1_change_backs, t1_change_backs);
-    figures = {figures, $sformatf(", %0d clock stops, shortest core_clk high %0.3f ns and low %0.3f ns", stops,
+    figures = {figures, $sformatf(", %0d clock stops, shortest core_clk high %0.4f ns and low %0.4f ns", stops,
                                   u_mux_phases.shortest_high, u_mux_phases.shortest_low)};
 `ifdef TEN_SWITCH_TIMED
     figures = {figures, " at the mux output"};
@@ -318,15 +337,18 @@ module ten_switch_top;
     // phase table
     phase_file = $fopen("phases.tsv", "w");
     $fdisplay(phase_file, "point\tpin\tshortest_high\tshortest_low\tsteady_high\tsteady_low\tswitch_high\tswitch_low\tlimit\tfailing");
-    $fdisplay(phase_file, "mux output\t%s\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0d", MUX_OUTPUT,
+    $fdisplay(phase_file, "mux output\t%s\t%0.4f\t%0.4f\t%0.4f\t%0.4f\t%0.4f\t%0.4f\t%0.4f\t%0d", MUX_OUTPUT,
               u_mux_phases.shortest_high, u_mux_phases.shortest_low, u_mux_phases.steady_high, u_mux_phases.steady_low,
               u_mux_phases.switch_high, u_mux_phases.switch_low, SHORTEST_PHASE, short_phases);
-    $fdisplay(phase_file, "early sink\t%s\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\tsteady\t%0d", EARLY_SINK,
+    $fdisplay(phase_file, "early sink\t%s\t%0.4f\t%0.4f\t%0.4f\t%0.4f\t%0.4f\t%0.4f\tsteady\t%0d", EARLY_SINK,
               u_early_phases.shortest_high, u_early_phases.shortest_low, u_early_phases.steady_high,
               u_early_phases.steady_low, u_early_phases.switch_high, u_early_phases.switch_low, early_shorter);
-    $fdisplay(phase_file, "late sink\t%s\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\t%0.3f\tsteady\t%0d", LATE_SINK,
+    $fdisplay(phase_file, "late sink\t%s\t%0.4f\t%0.4f\t%0.4f\t%0.4f\t%0.4f\t%0.4f\tsteady\t%0d", LATE_SINK,
               u_late_phases.shortest_high, u_late_phases.shortest_low, u_late_phases.steady_high,
               u_late_phases.steady_low, u_late_phases.switch_high, u_late_phases.switch_low, late_shorter);
+    $fclose(phase_file);
+    phase_file = $fopen("powered_up.txt", "w");
+    $fdisplay(phase_file, "%0.6f", powered_up);
     $fclose(phase_file);
 `endif
     figures = {figures, $sformatf(", after each switch at least %0d highway bytes and %0d host words", fewest_bytes,

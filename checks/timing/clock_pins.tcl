@@ -82,9 +82,10 @@ foreach clock [all_clocks] {
                     set out_name [get_full_name $out]
                     set kind($out_name) output
                     lappend trees($out_name) $root
-                    # an unconnected output gives the string NULL for its net
+                    # an unconnected output gives the string NULL for its net; a net without loads, such
+                    # as the clock mux's spare load cells leave, has no parasitics and nothing to time
                     set net [get_nets -quiet -of_objects $out]
-                    if {$net ne "NULL"} {
+                    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
                         set driven($out_name) 1
                         lappend nets {*}$net
                     }
