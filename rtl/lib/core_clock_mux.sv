@@ -3,8 +3,8 @@
 // each enable passes a latch that is open while its clock is low, so a gate opens or closes only in the
 // low phase of its source. every edge of clk_e1 passes two clkinv_4 and two nand2_4, each pair at the same
 // input pins and nearly the same loads, once rising and once falling, so that rise and fall delays cancel.
-// the clocks enter the nand2_4 at pin B; the enables drive pin A from strong buffers, because a slower
-// edge there would set the output slew that the timer carries to the next gate.
+// the clocks enter the nand2_4 at pin B; the e1 enable drives pin A from a buf_8, because a slower edge
+// there would set the output slew that the timer carries to the next gate.
 module core_clock_mux (
   input  logic clk_e1,
   input  logic clk_t1,
@@ -21,7 +21,7 @@ module core_clock_mux (
   logic port_e1_n;
   logic source_e1;
   logic port_t1_n;
-  logic gated_scan_n;
+  logic scan_n;
   logic source_t1;
   logic held_e1_n;
   logic held_t1_n;
@@ -48,23 +48,22 @@ module core_clock_mux (
     .Y(source_e1)
   );
 
-  // t1 port gate and the scan_clk gate, joined into the t1 source, as many stages as e1's
-  sky130_fd_sc_hd__nand2_4 u_port_t1 (
-    .A(functional),
-    .B(clk_t1),
+  // t1 port inverter, and scan_clk's, into the t1 source, an inverting mux: as many stages as e1's
+  sky130_fd_sc_hd__clkinv_4 u_port_t1 (
+    .A(clk_t1),
     .Y(port_t1_n)
   );
 
-  sky130_fd_sc_hd__nand2_4 u_gate_scan (
-    .A(test_mode),
-    .B(scan_clk),
-    .Y(gated_scan_n)
+  sky130_fd_sc_hd__clkinv_4 u_gate_scan (
+    .A(scan_clk),
+    .Y(scan_n)
   );
 
-  sky130_fd_sc_hd__nand2_4 u_source_t1 (
-    .A(gated_scan_n),
-    .B(port_t1_n),
-    .Y(source_t1)
+  sky130_fd_sc_hd__mux2i_4 u_source_t1 (
+    .A0(port_t1_n),
+    .A1(scan_n),
+    .S (test_mode),
+    .Y (source_t1)
   );
 
   // latch and synchronizer clocks; t1's comes from its port, since its source carries scan_clk in test mode
