@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 16_eco_limits {slow fast}
+read_stage 17_eco_limits {slow fast}
 set ::clock_tree_built 1
 read_constraints
 
@@ -9,12 +9,12 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_stage finish
-save_stage 17_finish
-file copy -force $run/17_finish.def $run/final.def
+save_stage 18_finish
+file copy -force $run/18_finish.def $run/final.def
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $run/final.v
 
 # timing on wires extracted at the slow and fast corners, as a first reading before sign-off's own
-extract_corners 17_finish
+extract_corners 18_finish
 set report $reports/finish.txt
 report_worst_slack -max -digits 3 > $report
 report_worst_slack -min -digits 3 >> $report

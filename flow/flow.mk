@@ -147,8 +147,8 @@ $(RUN_DIR)/10_route_detail.odb: $(RUN_DIR)/stamps/10_route_detail.sha
 $(RUN_DIR)/%_signoff_slow.spef: $(RUN_DIR)/%.odb flow/extract.tcl flow/settings.tcl
 	$(call stage,extract_$*,$(FLOW_ENV) EXTRACT_DEF=$(RUN_DIR)/$*.def EXTRACT_SPEF=$@ openroad -no_splash -exit flow/extract.tcl)
 
-# the core tree balanced again on extracted wires in two rounds, the second on the first's routing,
-# their changes routed incrementally
+# the core tree balanced again on extracted wires in three rounds, each on the routing of the one before,
+# their changes routed incrementally; a third round followed run a1, whose skew came out 0.636 ns after two
 TREE_ECO_INPUTS = $(RUN_DIR)/core_tree_balance_1.tsv flow/eco_tree.tcl flow/core_tree.tcl scripts/clock_tree_balance.py $(FLOW_SCRIPTS)
 $(eval $(call content_stamp,11_eco_tree,$(RUN_DIR)/10_route_detail.odb $(RUN_DIR)/10_route_detail_signoff_slow.spef $(TREE_ECO_INPUTS)))
 $(RUN_DIR)/11_eco_tree.odb: $(RUN_DIR)/stamps/11_eco_tree.sha
@@ -158,28 +158,32 @@ $(eval $(call content_stamp,12_eco_tree,$(RUN_DIR)/11_eco_tree.odb $(RUN_DIR)/11
 $(RUN_DIR)/12_eco_tree.odb: $(RUN_DIR)/stamps/12_eco_tree.sha
 	$(call stage,12_eco_tree,$(FLOW_ENV) ECO_FROM=11_eco_tree ECO_STAGE=12_eco_tree $(LAYOUT) flow/eco_tree.tcl)
 
+$(eval $(call content_stamp,13_eco_tree,$(RUN_DIR)/12_eco_tree.odb $(RUN_DIR)/12_eco_tree_signoff_slow.spef $(TREE_ECO_INPUTS)))
+$(RUN_DIR)/13_eco_tree.odb: $(RUN_DIR)/stamps/13_eco_tree.sha
+	$(call stage,13_eco_tree,$(FLOW_ENV) ECO_FROM=12_eco_tree ECO_STAGE=13_eco_tree $(LAYOUT) flow/eco_tree.tcl)
+
 # repairs on extracted wires, one round a sign-off mode, each routed incrementally
-$(eval $(call content_stamp,13_eco_func_e1,$(RUN_DIR)/12_eco_tree.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
-$(RUN_DIR)/13_eco_func_e1.odb: $(RUN_DIR)/stamps/13_eco_func_e1.sha
-	$(call stage,13_eco_func_e1,$(FLOW_ENV) ECO_MODE=func_e1 ECO_FROM=12_eco_tree ECO_STAGE=13_eco_func_e1 $(LAYOUT) flow/eco.tcl)
+$(eval $(call content_stamp,14_eco_func_e1,$(RUN_DIR)/13_eco_tree.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/14_eco_func_e1.odb: $(RUN_DIR)/stamps/14_eco_func_e1.sha
+	$(call stage,14_eco_func_e1,$(FLOW_ENV) ECO_MODE=func_e1 ECO_FROM=13_eco_tree ECO_STAGE=14_eco_func_e1 $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,14_eco_func_t1,$(RUN_DIR)/13_eco_func_e1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
-$(RUN_DIR)/14_eco_func_t1.odb: $(RUN_DIR)/stamps/14_eco_func_t1.sha
-	$(call stage,14_eco_func_t1,$(FLOW_ENV) ECO_MODE=func_t1 ECO_FROM=13_eco_func_e1 ECO_STAGE=14_eco_func_t1 $(LAYOUT) flow/eco.tcl)
+$(eval $(call content_stamp,15_eco_func_t1,$(RUN_DIR)/14_eco_func_e1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/15_eco_func_t1.odb: $(RUN_DIR)/stamps/15_eco_func_t1.sha
+	$(call stage,15_eco_func_t1,$(FLOW_ENV) ECO_MODE=func_t1 ECO_FROM=14_eco_func_e1 ECO_STAGE=15_eco_func_t1 $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,15_eco_scan_shift,$(RUN_DIR)/14_eco_func_t1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
-$(RUN_DIR)/15_eco_scan_shift.odb: $(RUN_DIR)/stamps/15_eco_scan_shift.sha
-	$(call stage,15_eco_scan_shift,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=14_eco_func_t1 ECO_STAGE=15_eco_scan_shift $(LAYOUT) flow/eco.tcl)
+$(eval $(call content_stamp,16_eco_scan_shift,$(RUN_DIR)/15_eco_func_t1.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/16_eco_scan_shift.odb: $(RUN_DIR)/stamps/16_eco_scan_shift.sha
+	$(call stage,16_eco_scan_shift,$(FLOW_ENV) ECO_MODE=scan_shift ECO_FROM=15_eco_func_t1 ECO_STAGE=16_eco_scan_shift $(LAYOUT) flow/eco.tcl)
 
 # a last round, on the wires that the rounds before routed: their hold buffers were sized on estimates,
 # and some drive long wires over the limits; in scan_capture, it also repairs the paths between the trees
-$(eval $(call content_stamp,16_eco_limits,$(RUN_DIR)/stamps/variable_LIMITS_MODE.txt $(RUN_DIR)/15_eco_scan_shift.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
-$(RUN_DIR)/16_eco_limits.odb: $(RUN_DIR)/stamps/16_eco_limits.sha
-	$(call stage,16_eco_limits,$(FLOW_ENV) ECO_MODE=$(LIMITS_MODE) ECO_FROM=15_eco_scan_shift ECO_STAGE=16_eco_limits $(LAYOUT) flow/eco.tcl)
+$(eval $(call content_stamp,17_eco_limits,$(RUN_DIR)/stamps/variable_LIMITS_MODE.txt $(RUN_DIR)/16_eco_scan_shift.odb flow/eco.tcl $(FLOW_SCRIPTS) $(MODE_SDC_FILES)))
+$(RUN_DIR)/17_eco_limits.odb: $(RUN_DIR)/stamps/17_eco_limits.sha
+	$(call stage,17_eco_limits,$(FLOW_ENV) ECO_MODE=$(LIMITS_MODE) ECO_FROM=16_eco_scan_shift ECO_STAGE=17_eco_limits $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,17_finish,$(RUN_DIR)/16_eco_limits.odb flow/finish.tcl $(FLOW_SCRIPTS)))
-$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/17_finish.sha
-	$(call stage,17_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
+$(eval $(call content_stamp,18_finish,$(RUN_DIR)/17_eco_limits.odb flow/finish.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/18_finish.sha
+	$(call stage,18_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
 
 # the layout with the kit's cell and macro layouts, streamed by KLayout
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

@@ -31,9 +31,9 @@ endef
 handoff-layout:
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@rm -f $(HANDOFF_DIR)/logs/times.txt
-	@for file in final.gds final.v final.def 17_finish.odb 17_finish.def; do \
+	@for file in final.gds final.v final.def 18_finish.odb 18_finish.def; do \
 		test -s $(RUN_DIR)/$$file || { echo "handoff: $(RUN_DIR)/$$file is missing"; exit 1; }; done
-	@cmp -s $(RUN_DIR)/final.def $(RUN_DIR)/17_finish.def || { echo "handoff: final.def is not the finish stage's"; exit 1; }
+	@cmp -s $(RUN_DIR)/final.def $(RUN_DIR)/18_finish.def || { echo "handoff: final.def is not the finish stage's"; exit 1; }
 	@test ! $(RUN_DIR)/final.def -nt $(RUN_DIR)/final.gds || { echo "handoff: final.gds is older than final.def"; exit 1; }
 
 $(HANDOFF_DIR)/tulcan_slc.gds: handoff-layout
@@ -60,7 +60,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # each view with the step and script that wrote it, its size and checksum, and the commit it came from
 handoff_step = $(strip \
 	$(if $(filter %.gds,$(1)),copy of $(RUN_DIR)/final.gds$(comma) flow step gds$(comma) scripts/def_to_gds.py, \
-	$(if $(filter %.v,$(1)),copy of $(RUN_DIR)/final.v$(comma) flow step 17_finish$(comma) flow/finish.tcl, \
+	$(if $(filter %.v,$(1)),copy of $(RUN_DIR)/final.v$(comma) flow step 18_finish$(comma) flow/finish.tcl, \
 	$(if $(filter %.lef %.spef,$(1)),handoff step views$(comma) flow/handoff_views.tcl, \
 	$(if $(filter %.sdc,$(1)),handoff step sdc_$(patsubst tulcan_slc_%.sdc,%,$(notdir $(1)))$(comma) flow/handoff_sdc.tcl, \
 	handoff step $(patsubst tulcan_slc_%.lib,model_%,$(notdir $(1)))$(comma) flow/handoff_model.tcl)))))

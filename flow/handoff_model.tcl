@@ -8,7 +8,7 @@ set library $::env(HANDOFF_LIBRARY)
 set reports $handoff/logs/${mode}_$corner
 file mkdir $reports
 
-read_stage 17_finish $corner
+read_stage 18_finish $corner
 read_spef $handoff/tulcan_slc_$corner.spef
 set ::env(FLOW_SDC) $handoff/tulcan_slc_$mode.sdc
 read_constraints

@@ -6,7 +6,7 @@ set reports $handoff/logs/$mode
 file mkdir $reports
 
 # port budgets follow the routed trees at both corners, as in the repair rounds
-read_stage 17_finish {slow fast}
+read_stage 18_finish {slow fast}
 foreach corner {slow fast} { read_spef -corner $corner $handoff/tulcan_slc_$corner.spef }
 set ::clock_tree_built 1
 set ::env(FLOW_SDC) $::env(HANDOFF_CONSTRAINTS)/$mode.sdc

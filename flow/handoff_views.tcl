@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 set handoff $::env(HANDOFF_DIR)
 set reports $handoff/logs
 file mkdir $reports
-read_stage 17_finish
+read_stage 18_finish
 
 # abstract with every layer in use blocked over the die, met5 excepted, because met5 holds only the
 # supply straps, which the abstract carries as the pins vccd1 and vssd1
