@@ -19,18 +19,13 @@ proc clock_loads {port} {
     return $loads
 }
 
-# the clock mux gate that a source clock port drives, with the input pin that the port reaches; clk_t1
-# passes the inverting mux that joins scan_clk to its source on the way
+# the clock mux gate that a source clock port drives, with the input pin that the port reaches
 proc source_gate {port} {
     set gates {}
-    set pins [clock_loads $port]
-    while {[llength $pins]} {
-        set pins [lassign $pins pin]
+    foreach pin [clock_loads $port] {
         set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {[string match sky130_fd_sc_hd__mux2i_* $master]} {
-            lappend pins {*}[clock_loads [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]]
-        } elseif {[string match sky130_fd_sc_hd__nand2_* $master]} {
+        if {[string match sky130_fd_sc_hd__nand2_* [get_property $cell ref_name]]
+            || [string match sky130_fd_sc_hd__a22oi_* [get_property $cell ref_name]]} {
             lappend gates $cell [get_property $pin lib_pin_name]
         }
     }

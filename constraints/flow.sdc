@@ -6,14 +6,11 @@ source [file join [file dirname [info script]] clock_mux.tcl]
 set_case_analysis 0 [get_ports rate_sel]
 
 # the t1 gate is held closed, as after a completed rate switch: neither clk_t1 nor its enable latch
-# reaches the tree, while scan_clk, which passes the t1 source and gate, still does
+# reaches the tree, while scan_clk, which passes the same gate (an AND-OR, clk_t1 and its enable at A1
+# and A2), still does
 lassign [source_gate clk_t1] idle_gate idle_pin
-foreach pin [get_pins -of_objects $idle_gate -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ne $idle_pin} {
-        set_disable_timing -from [get_property $pin lib_pin_name] -to Y $idle_gate
-    }
-}
-set_disable_timing -from A0 -to Y [get_cells u_clk_rst.u_core_clock_mux.u_source_t1]
+set_disable_timing -from A1 -to Y $idle_gate
+set_disable_timing -from A2 -to Y $idle_gate
 
 # the test muxes pass either scan_clk or the functional clocks, never both
 set_clock_groups -physically_exclusive -group scan_clk -group {clk_e1 clk_t1 clk_host clk_bp}

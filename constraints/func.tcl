@@ -9,9 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis $rate_select [get_ports rate_sel]
 
 # the timer does not cut a mux input by the select's constant, so the scan_clk inputs of the clk_host and
-# clk_bp test muxes and of the core clock mux's t1 source (an inverting mux) are cut here
+# clk_bp test muxes and of the core clock mux's t1 gate (an AND-OR) are cut here
 foreach {mux input} [test_mux_inputs scan] { set_disable_timing -from $input -to X $mux }
-set_disable_timing -from A1 -to Y [get_cells u_clk_rst.u_core_clock_mux.u_source_t1]
+set_disable_timing -from B1 -to Y [get_cells u_clk_rst.u_core_clock_mux.u_gate_t1]
 
 # the other source's gate is held closed, as after a completed rate switch: its enable latch holds 0, so
 # the gate's output stays at 1, and neither its clock nor its latch reaches the tree; the switch itself

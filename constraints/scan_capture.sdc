@@ -6,10 +6,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # the timer does not cut a mux input by the select's constant, so the functional inputs of the clk_host and
-# clk_bp test muxes and the clk_t1 input of the core clock mux's t1 source (an inverting mux) are cut here;
+# clk_bp test muxes and the clk_t1 input of the core clock mux's t1 gate (an AND-OR) are cut here;
 # test_mode at 1 holds the e1 gate's output
 foreach {mux input} [test_mux_inputs functional] { set_disable_timing -from $input -to X $mux }
-set_disable_timing -from A0 -to Y [get_cells u_clk_rst.u_core_clock_mux.u_source_t1]
+set_disable_timing -from A1 -to Y [get_cells u_clk_rst.u_core_clock_mux.u_gate_t1]
 
 # every port on the tester's clock
 source /opt/signoff/sdc.tcl

@@ -155,15 +155,12 @@ Clock mux
    * - ``u_root``
      - ``clkbuf_16``
      - first buffer of the core_clk tree
-   * - ``u_port_t1``, ``u_gate_scan``
+   * - ``u_port_t1``, ``u_source_t1``
      - ``clkinv_4``
-     - the ``clk_t1`` and ``scan_clk`` inverters
-   * - ``u_source_t1``
-     - ``mux2i_4``
-     - T1 source, ``clk_t1`` or in test mode ``scan_clk``, inverting; T1 passes as many stages as E1
+     - the ``clk_t1`` port's buffer, as E1's
    * - ``u_gate_t1``
-     - ``nand2_4``
-     - T1 (or ``scan_clk``) source gate, clock at pin B; drives ``u_combine`` pin A
+     - ``a22oi_4``
+     - T1 source gate (A1 the clock, A2 its enable) and, in test mode, the ``scan_clk`` gate (B1 ``scan_clk``, B2 ``test_mode``); drives ``u_combine`` pin A, so that T1 passes as many stages as E1
    * - ``u_hold_e1``, ``u_hold_t1``
      - ``dlxbn_1``
      - enable latches, open while their source clock is low
@@ -171,19 +168,16 @@ Clock mux
      - ``nor2_1``, ``buf_8``
      - E1 gate enable, the latch's output and ``!test_mode``
    * - ``u_open_t1``
-     - ``nand2_2``
-     - T1 gate enable, the latch's output or ``test_mode``
+     - ``nor2_1``
+     - T1 gate enable, the latch's output and ``!test_mode``
    * - ``u_branch_e1``, ``u_branch_t1``
      - ``clkbuf_2``
-     - clocks of the enable latches and the select synchronizers, from the E1 source and from the ``clk_t1`` port
-   * - ``u_functional``
-     - ``inv_2``
-     - inverse of ``test_mode``
+     - clocks of the enable latches and the select synchronizers, from each source
    * - ``e1_stage1_noscan``, ``e1_stage2_noscan``, ``t1_stage1_noscan``, ``t1_stage2_noscan``
      - flops
      - select synchronizers, the only flops left out of scan
 
-The enable of each source is the second stage of a synchronizer of ``rate_sel`` in that source's clock, held by a latch that is open while its clock is low. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. In test mode the E1 gate is closed, the T1 gate is open and its source carries ``scan_clk``. In test mode the constant ``test_mode`` holds the E1 gate's output at 1, so the timer cuts it by case analysis. The timer does not cut a mux input by its select, so the constraints disable the T1 source's ``scan_clk`` input in the functional modes and its ``clk_t1`` input in the scan modes, and they stop the idle source in a rate mode at its gate (``set_disable_timing``), because a constant does not pass the enable latch. Sign-off times the gating setup and hold of both source gates. The layout keeps the cells at these sizes and places them, with the select synchronizers, beside the clock pins at the north end of the channel, the E1 cells side by side in path order so that the paired cells drive wires of about the same length.
+The enable of each source is the second stage of a synchronizer of ``rate_sel`` in that source's clock, held by a latch that is open while its clock is low. The first stage of each synchronizer is held at 0 while either stage of the other synchronizer is 1. In test mode both source enables are 0 and the T1 gate passes ``scan_clk`` on its second AND term. The constant ``test_mode`` holds the E1 gate's output at 1 in test mode, so the timer cuts it by case analysis. The timer does not cut an AND term's input by the other input's constant, so the constraints disable the T1 gate's ``scan_clk`` input in the functional modes and its ``clk_t1`` input in the scan modes, and they stop the idle source in a rate mode at its gate (``set_disable_timing``), because a constant does not pass the enable latch. Sign-off times the gating setup and hold of both source gates. The layout keeps the cells at these sizes and places them, with the select synchronizers, beside the clock pins at the north end of the channel, the E1 cells side by side in path order so that the paired cells drive wires of about the same length.
 
 *Derivation from the kit's tables.* ``scripts/clock_mux_trial.py`` builds each candidate as a small netlist with its loads and the wires of a placed cluster (1.3 fF at the inverters, 2 fF at the NAND gates) and times it on the kit's Liberty at each corner, with the port as an ideal edge (as the timed netlist simulation drives it) and with the constraints' ``clkbuf_8`` driver. Differences in ps, output from the falling edge minus output from the rising edge:
 
@@ -235,7 +229,7 @@ Why no phase is shorter than the E1 half period, with zero cell delays:
 3. When the other side's second stage fell at its edge k, its gate still passed the high phase that began at k, which ends by k + T_other / 2. This side sets its first stage at an edge s after k, its second stage one period later, and its gate passes the edge at s + 2 T_this at the earliest. The low gap at the mux output is at least 2 T_this - T_other / 2, which is 17.9 ns in the shorter case (E1 after T1).
 4. Every high phase at the output is therefore a whole source high phase, and every low phase is a whole source low phase or a switch gap, so none is shorter than 6.1035 ns.
 
-Rule 1 needs the latch to change its output only while the gate's clock pin is low. The E1 latch and synchronizers are clocked by ``u_branch_e1`` from the gate's own clock net, so the latch opens after the gate's clock pin falls and its data, from the second synchronizer stage, changes only after the branch's rising edge, when the latch has closed. The T1 latch is clocked from the ``clk_t1`` port, because its source carries ``scan_clk`` in test mode, and it opens one ``clkbuf_2`` after the port's falling edge, while the gate's clock pin falls a ``clkinv_4`` and a ``mux2i_4`` after it; its output then passes the latch and ``u_open_t1``, about 0.4 ns at ss, before it reaches the gate, which is after the clock pin has fallen. Sign-off's clock gating hold check at both source gates holds exactly this ordering at every corner.
+Rule 1 needs the latch to change its output only while the gate's clock pin is low. Each latch and its synchronizers are clocked by a ``clkbuf_2`` (``u_branch_e1``, ``u_branch_t1``) from the gate's own clock net, so the latch opens after the gate's clock pin falls and its data, from the second synchronizer stage, changes only after the branch's rising edge, when the latch has closed. Sign-off's clock gating hold check at both source gates holds exactly this ordering at every corner.
 
 Rule 2 is what covers a ``rate_sel`` that changes back within one cycle. With a hold-off from the other side's second stage alone, the first stage of the side being left can set again while the other side's first stage is already set, and both gates open (the design review, DR-5). The remaining case is two first stages that sample each other within their metastability windows at the moment ``rate_sel`` changes, which is a synchronizer failure and has a synchronizer's failure rate.
 

@@ -54,10 +54,25 @@ set x [expr {([$pins_box xMin] + [[[$block findBTerm clk_t1] getBBox] xMin]) / 2
 set y [expr {[[$block getCoreArea] yMax] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 # the e1 edges' cells first, side by side in path order, so that each of the paired cells drives a wire
 # of about the same length: the second port inverter has the synchronizers' clock buffer beside it, and each
-# nand2_4 has one load beside it and the other a clkbuf_16's width away
-set first [lmap name {u_port_e1 u_source_e1 u_branch_e1 u_enable_e1 u_gate_e1 u_load_gate u_combine u_root u_load_mux} {
-    string cat u_clk_rst.u_core_clock_mux. $name }]
-set cluster [get_cells $first]
+# nand2_4 has one load beside it and the other a clkbuf_16's width away; the t1 cells go the same way in
+# the row below, so that clk_t1 passes wires as short as clk_e1's (run a2: 70 um away, 0.25 ns later)
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [list $y [lmap name {u_port_e1 u_source_e1 u_branch_e1 u_enable_e1 u_gate_e1 u_load_gate u_combine u_root u_load_mux} {
+    string cat u_clk_rst.u_core_clock_mux. $name }] [expr {$y - $row_height}] [lmap name {u_port_t1 u_source_t1 u_branch_t1 u_open_t1 u_gate_t1} {
+    string cat u_clk_rst.u_core_clock_mux. $name }]]
+set first [concat [lindex $rows 1] [lindex $rows 3]]
+set start $x
+foreach {row_y names} $rows {
+    set x $start
+    foreach name $names {
+        set inst [$block findInst $name]
+        $inst setLocation $x $row_y
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    if {$row_y == $y} { set row_end $x }
+}
+set x $row_end
+set cluster {}
 foreach cell [get_cells {u_clk_rst.u_core_clock_mux.* u_clk_rst.*_noscan*}] {
     if {[get_full_name $cell] ni $first} { lappend cluster $cell }
 }

@@ -1,5 +1,5 @@
 // glitch-free select of the two source clocks, and scan_clk in test mode:
-// mux_out = nand(nand(clk_e1, enable_e1 & !test_mode), nand(test_mode ? scan_clk : clk_t1, enable_t1 | test_mode)).
+// mux_out = nand(nand(clk_e1, enable_e1 & !test_mode), nor(clk_t1 & enable_t1 & !test_mode, scan_clk & test_mode)).
 // each enable passes a latch that is open while its clock is low, so a gate opens or closes only in the
 // low phase of its source. every edge of clk_e1 passes two clkinv_4 and two nand2_4, each pair at the same
 // input pins and nearly the same loads, once rising and once falling, so that rise and fall delays cancel.
@@ -17,11 +17,9 @@ module core_clock_mux (
   output logic core_clk
 );
 
-  logic functional;
   logic port_e1_n;
   logic source_e1;
   logic port_t1_n;
-  logic scan_n;
   logic source_t1;
   logic held_e1_n;
   logic held_t1_n;
@@ -31,11 +29,6 @@ module core_clock_mux (
   logic gated_e1_n;
   logic gated_t1_n;
   logic mux_out;
-
-  sky130_fd_sc_hd__inv_2 u_functional (
-    .A(test_mode),
-    .Y(functional)
-  );
 
   // e1 port inverters
   sky130_fd_sc_hd__clkinv_4 u_port_e1 (
@@ -48,32 +41,25 @@ module core_clock_mux (
     .Y(source_e1)
   );
 
-  // t1 port inverter, and scan_clk's, into the t1 source, an inverting mux: as many stages as e1's
+  // t1 port inverters
   sky130_fd_sc_hd__clkinv_4 u_port_t1 (
     .A(clk_t1),
     .Y(port_t1_n)
   );
 
-  sky130_fd_sc_hd__clkinv_4 u_gate_scan (
-    .A(scan_clk),
-    .Y(scan_n)
+  sky130_fd_sc_hd__clkinv_4 u_source_t1 (
+    .A(port_t1_n),
+    .Y(source_t1)
   );
 
-  sky130_fd_sc_hd__mux2i_4 u_source_t1 (
-    .A0(port_t1_n),
-    .A1(scan_n),
-    .S (test_mode),
-    .Y (source_t1)
-  );
-
-  // latch and synchronizer clocks; t1's comes from its port, since its source carries scan_clk in test mode
+  // latch and synchronizer clocks, off the gates' clock nets
   sky130_fd_sc_hd__clkbuf_2 u_branch_e1 (
     .A(source_e1),
     .X(select_clk_e1)
   );
 
   sky130_fd_sc_hd__clkbuf_2 u_branch_t1 (
-    .A(clk_t1),
+    .A(source_t1),
     .X(select_clk_t1)
   );
 
@@ -103,9 +89,9 @@ module core_clock_mux (
     .X(enable_gate_e1)
   );
 
-  sky130_fd_sc_hd__nand2_2 u_open_t1 (
+  sky130_fd_sc_hd__nor2_1 u_open_t1 (
     .A(held_t1_n),
-    .B(functional),
+    .B(test_mode),
     .Y(open_t1)
   );
 
@@ -116,10 +102,14 @@ module core_clock_mux (
     .Y(gated_e1_n)
   );
 
-  sky130_fd_sc_hd__nand2_4 u_gate_t1 (
-    .A(open_t1),
-    .B(source_t1),
-    .Y(gated_t1_n)
+  // the t1 gate also passes scan_clk in test mode, so that t1 reaches the mux output through as many
+  // stages as e1
+  sky130_fd_sc_hd__a22oi_4 u_gate_t1 (
+    .A1(source_t1),
+    .A2(open_t1),
+    .B1(scan_clk),
+    .B2(test_mode),
+    .Y (gated_t1_n)
   );
 
   sky130_fd_sc_hd__nand2_4 u_combine (
@@ -138,7 +128,7 @@ module core_clock_mux (
 
   (* keep *)
   sky130_fd_sc_hd__nand2_4 u_load_mux (
-    .A(functional),
+    .A(test_mode),
     .B(mux_out),
     .Y()
   );
