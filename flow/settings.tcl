@@ -79,11 +79,12 @@ set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set setup_margin 0.5
 set hold_margin 0.1
 
-# the core_clk tree, planned from the sinks' places
-# the tree starts at the mux's own first clkbuf_16, which is the combining gate's fixed load
+# the core_clk tree, planned from the sinks' places; it starts at the mux's own first buffer, which is the
+# combining gate's fixed load. a clock gate drives at most 0.022 pF: with 0.03 pF, gates took up to 0.54 ns
+# at ss routed, their registers came out last, and the latest sink of run a3 was 3.864 ns
 set core_tree_mux u_clk_rst.u_core_clock_mux.u_root/X
 set core_tree_gate_cells sky130_fd_sc_hd__sdlclkp_*
-set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.03 --level-load 0.25 --level-size 12 --top-count 80 --fan-size 14
+set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.022 --level-load 0.25 --level-size 12 --top-count 80 --fan-size 14
     --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
     --root-cells sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}

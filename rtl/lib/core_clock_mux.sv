@@ -118,10 +118,10 @@ module core_clock_mux (
     .Y(mux_out)
   );
 
-  // loads: the e1 gate drives the combining gate and a clkbuf_16 input, the combining gate drives the
-  // tree's first clkbuf_16 and a nand2_4 input; the two spare inputs have no output load
+  // loads: the e1 gate drives the combining gate and a buf_12 input, the combining gate drives the
+  // tree's first buffer, a buf_12, and a nand2_4 input; the two spare inputs have no output load
   (* keep *)
-  sky130_fd_sc_hd__clkbuf_16 u_load_gate (
+  sky130_fd_sc_hd__buf_12 u_load_gate (
     .A(gated_e1_n),
     .X()
   );
@@ -133,7 +133,7 @@ module core_clock_mux (
     .Y()
   );
 
-  sky130_fd_sc_hd__clkbuf_16 u_root (
+  sky130_fd_sc_hd__buf_12 u_root (
     .A(mux_out),
     .X(core_clk)
   );

@@ -1,0 +1,161 @@
+Clock mux of matched rise and fall: the attempts
+================================================
+
+Release 1.2's mux output was 6.043 ns low at ss in the timed netlist simulation, against the specification's 6.1 ns: the ``clkbuf_16`` port buffer, the ``nand3_4`` source gate and the ``nand3_4`` combining gate each rose and fell at different speeds, and their differences added up to 60 ps. The plan's host chapter (Clock mux) derives the new structure from the kit's tables: two pairs of equal inverting stages, so that each edge of ``clk_e1`` passes each cell of a pair once rising and once falling. Every attempt below has that structure for E1. Figures are from the run's final layout: static ones from the timer on the sign-off command's extraction without derate (``make flow-mux-forecast MUX_STAGE=<finish stage> MUX_SPEF_DIR=<sign-off run>/parasitics``), simulated ones from ``check-ten-switch-timed`` on the same extraction. A difference is the mux output's arrival from the port's falling edge minus that from its rising edge; a positive one lengthens the high phase.
+
+Attempt 1: run a1
+-----------------
+
+RTL of commit 667f369 and the flow of commit 7a405fd. E1: ``clk_e1`` passes ``u_port_e1`` and ``u_source_e1`` (``clkinv_4``), then ``u_gate_e1`` and ``u_combine`` (``nand2_4``, clock at pin B), and the mux output drives ``u_root`` (``clkbuf_16``), the first buffer of the tree. T1 passes four ``nand2_4``, the first gated by ``!test_mode`` and the second joining ``scan_clk``.
+
+Loads of the E1 stages at ss on the extraction (wire and pins, fF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 16 18
+
+   * - stage
+     - cell
+     - wire
+     - pins
+     - drives
+   * - ``u_port_e1``
+     - ``clkinv_4``
+     - 0.84
+     - 9.65
+     - ``u_source_e1``
+   * - ``u_source_e1``
+     - ``clkinv_4``
+     - 1.93
+     - 10.53
+     - ``u_gate_e1`` B, ``u_branch_e1``
+   * - ``u_gate_e1``
+     - ``nand2_4``
+     - 1.89
+     - 15.45
+     - ``u_combine`` B, ``u_load_gate``
+   * - ``u_combine``
+     - ``nand2_4``
+     - 2.26
+     - 15.45
+     - ``u_root``, ``u_load_mux`` B
+
+Rise and fall at the mux output (ps) and the timed simulation's shortest phases there (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ss
+     - tt
+     - ff
+   * - static, ideal port edge
+     - +2.8
+     - +2.7
+     - +0.4
+   * - static, the constraints' ``clkbuf_8`` driver, from the first pin
+     - +1.7
+     - +3.3
+     - +2.3
+   * - static, the same driver, from the port
+     - -7.1
+     - -1.6
+     - -0.8
+   * - simulated high / low
+     - 6.1063 / 6.1007
+     - 6.1061 / 6.1009
+     - 6.1040 / 6.1030
+
+The simulated phases equal the static differences with the ideal edge, which is what the simulation applies. At 1 ps of simulator precision the ss low phase came out 6.100 ns and the check failed on rounding (the SDF's delays and E1's 6.1035 ns half period were rounded), so the timed check now runs at 1 fs. The driver's own rise is 8.8 ps later than its fall at the first pin at ss, which the timer counts between the port and that pin.
+
+The timed check passed at ss, tt and ff with 0 timing-check violations outside the synchronizers' first stages after power-up. The sign-off command's electrical, slack and clocks checks passed (setup +0.602 ns, hold +0.112 ns). The clock-tree check failed:
+
+.. code-block:: text
+
+   core_clk  func_e1  ss_100C_1v60   21518   3.184   3.821   0.636  3.8/0.6  FAIL
+   core_clk  func_t1  ss_100C_1v60   21518   3.273   3.909   0.636  3.8/0.6  FAIL
+
+Two causes. The tree now starts behind the mux's own ``clkbuf_16``, which gives the combining gate the same small load as the source gate; release 1.2's combining gate drove the five fan-out buffers itself. On the kit's tables the root-buffer outputs come about 0.1 ns later than in release 1.2 (``scripts/clock_mux_trial.py``'s chains with the tree's first levels added), and the second routed balance round aimed the latest sink at 3.755 ns. The latest sink then came out 0.066 ns later than aimed: a register behind clock gate ``core_tree_clone_217``, whose branch had two delay cells to put the gate's own clock pin in the window, and the routing of the round's changes moved it. The T1 path was a further 0.088 ns slower, most of it in the first ``nand2_4``, which took 0.177 ns behind the port.
+
+Attempt 2: run a2
+-----------------
+
+Commit b1bf3c6. E1 as in attempt 1. T1 passes ``u_port_t1`` (``clkinv_4``) and ``u_source_t1``, an inverting mux (``mux2i_4``) that joins ``scan_clk`` through ``u_gate_scan`` (``clkinv_4``), then ``u_gate_t1`` and ``u_combine`` (``nand2_4``). The layout balances the core tree in a third routed round (stage ``13_eco_tree``).
+
+Loads of the E1 stages at ss (wire and pins, fF): ``u_port_e1`` 0.67 and 9.65, ``u_source_e1`` 0.44 and 10.53, ``u_gate_e1`` 2.53 and 15.45, ``u_combine`` 1.78 and 15.45.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ss
+     - tt
+     - ff
+   * - static, ideal port edge
+     - +1.5
+     - +2.6
+     - +0.3
+   * - static, ``clkbuf_8`` driver, from the first pin
+     - +0.5
+     - +3.3
+     - +2.3
+   * - static, the same driver, from the port
+     - -7.8
+     - -1.3
+     - -0.6
+   * - simulated high / low
+     - 6.1048 / 6.1022
+     - 6.1063 / 6.1007
+     - 6.1038 / 6.1032
+
+The timed check passed at ss, tt and ff. The third balance round met its window: the second round's layout measured 0.539 ns of skew on the sign-off extraction, the third foresaw 0.539 ns, and the clock-tree check found 0.565 ns in both modes at ss, with func_e1's insertion at 3.766 ns. Func_t1's was 4.020 ns:
+
+.. code-block:: text
+
+   core_clk  func_e1  ss_100C_1v60   21566   3.201   3.766   0.565  3.8/0.6  pass
+   core_clk  func_t1  ss_100C_1v60   21566   3.455   4.020   0.565  3.8/0.6  FAIL
+
+The T1 cells were placed 70 um from the ``clk_t1`` pin, after the E1 cells in the same row, and the mux's rising output is slow. From the port to the mux output T1 took 0.708 ns at ss against E1's 0.459 ns (``u_port_t1`` 0.152 ns, ``u_source_t1`` 0.241 ns, ``u_gate_t1`` 0.176 ns, ``u_combine`` from pin A 0.138 ns). The sign-off command's slack and electrical checks passed (setup +0.559 ns, hold +0.105 ns); its clocks check did not complete, because the constraints of attempt 3 were written into the checkout while it ran, and it was not run again.
+
+Attempt 3: run a3
+-----------------
+
+Commit 3fdd069. E1 as before. T1 passes its own ``clkinv_4`` pair (``u_port_t1``, ``u_source_t1``), and its gate is an ``a22oi_4`` (``u_gate_t1``) whose second AND term passes ``scan_clk`` in test mode, so that T1 has E1's stages. The layout places the T1 cells in the row below the E1 cells, beside the clock pins.
+
+Loads of the E1 stages at ss (wire and pins, fF): ``u_port_e1`` 0.32 and 9.65, ``u_source_e1`` 0.97 and 10.53, ``u_gate_e1`` 0.71 and 15.45, ``u_combine`` 1.70 and 15.45.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ss
+     - tt
+     - ff
+   * - static, ideal port edge
+     - +2.9
+     - +2.4
+     - +0.1
+   * - static, ``clkbuf_8`` driver, from the first pin
+     - +1.8
+     - +3.1
+     - +2.1
+   * - static, the same driver, from the port
+     - -6.8
+     - -1.7
+     - -0.9
+   * - simulated high / low
+     - 6.1063 / 6.1007
+     - 6.1060 / 6.1010
+     - 6.1037 / 6.1033
+
+T1 reached the tree's root 0.012 ns after E1 at ss (0.759 against 0.747 ns), as the kit's tables foretold. The timed check passed at ss, tt and ff, and the sign-off command's slack, electrical and clocks checks passed. The clock-tree check failed on insertion at ss:
+
+.. code-block:: text
+
+   core_clk  func_e1  ss_100C_1v60   21582   3.282   3.863   0.581  3.8/0.6  FAIL
+   core_clk  func_t1  ss_100C_1v60   21582   3.313   3.894   0.581  3.8/0.6  FAIL
+
+The third balance round aimed the latest sink at 3.834 ns, and the latest, ``u_retx_mgr.g_link[79].row_end_of_unit``, sits behind clock gate ``core_tree_clone_777``, which took 0.54 ns at ss. A gate's own clock pin is a sink, so the balance must put it no earlier than the window's start, 0.55 ns before the latest sink, and a gate that slow puts its registers at the window's end wherever its branch starts; the branch here needed two delay cells for its pin. Run a1 ended at such a register too, and the root buffer that the mux added moved the whole window about 0.1 ns later than release 1.2's, which had left 0.2 ns to spare.
