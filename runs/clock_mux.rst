@@ -159,3 +159,52 @@ T1 reached the tree's root 0.012 ns after E1 at ss (0.759 against 0.747 ns), as 
    core_clk  func_t1  ss_100C_1v60   21582   3.313   3.894   0.581  3.8/0.6  FAIL
 
 The third balance round aimed the latest sink at 3.834 ns, and the latest, ``u_retx_mgr.g_link[79].row_end_of_unit``, sits behind clock gate ``core_tree_clone_777``, which took 0.54 ns at ss. A gate's own clock pin is a sink, so the balance must put it no earlier than the window's start, 0.55 ns before the latest sink, and a gate that slow puts its registers at the window's end wherever its branch starts; the branch here needed two delay cells for its pin. Run a1 ended at such a register too, and the root buffer that the mux added moved the whole window about 0.1 ns later than release 1.2's, which had left 0.2 ns to spare.
+
+The release: run a4
+-------------------
+
+Commit 7b23914: attempt 3's mux with ``u_root`` and its matching spare load ``u_load_gate`` as ``buf_12``, which reaches the fan-out buffers about 0.03 ns sooner than ``clkbuf_16`` on the kit's tables, and clock gates planned for at most 0.022 pF in place of 0.03 pF. The three routed balance rounds aimed the latest sink at 3.716, 3.717 and 3.717 ns (3.834 ns in a3). The release's clean rebuild gave the same final DEF and netlist.
+
+Loads of the E1 stages at ss (wire and pins, fF): ``u_port_e1`` 0.27 and 9.65, ``u_source_e1`` 2.50 and 10.53, ``u_gate_e1`` 0.92 and 17.03, ``u_combine`` 2.62 and 17.03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ss
+     - tt
+     - ff
+   * - static, ideal port edge
+     - +3.3
+     - +2.3
+     - 0.0
+   * - static, ``clkbuf_8`` driver, from the first pin
+     - +2.1
+     - +2.8
+     - +1.9
+   * - static, the same driver, from the port
+     - -6.7
+     - -2.1
+     - -1.2
+   * - simulated high / low at the mux output
+     - 6.1069 / 6.1001
+     - 6.1057 / 6.1013
+     - 6.1034 / 6.1036
+   * - simulated high / low, earliest sink
+     - 5.8515 / 6.3555
+     - 5.9784 / 6.2286
+     - 6.0415 / 6.1655
+   * - simulated high / low, latest sink
+     - 5.8821 / 6.3249
+     - 5.9746 / 6.2324
+     - 6.0371 / 6.1699
+
+.. code-block:: text
+
+   core_clk  func_e1  ss_100C_1v60   22539   3.195   3.719   0.524  3.8/0.6  pass
+   core_clk  func_t1  ss_100C_1v60   22539   3.223   3.747   0.524  3.8/0.6  pass
+   core_clk  func_e1  tt_025C_1v80   22539   1.744   2.058   0.314  3.8/0.6  pass
+   core_clk  func_t1  ff_n40C_1v95   22539   1.154   1.370   0.215  3.8/0.6  pass
+
+The ss difference with an ideal edge, 3.3 ps, leaves 0.2 ps of the 3.5 ps. The ``buf_12`` spare load has 1.6 fF more pin capacitance than ``clkbuf_16``, and the wire of ``u_source_e1`` came out 2.2 fF longer than that of ``u_port_e1``, which together added about 0.4 ps against attempt 3. At the sinks the high phase is shorter than in release 1.2 (5.85 ns at ss against 5.97 ns). The tree's first buffer, which release 1.2 did not have, makes the rising edge 33 ps later than the falling one at ss on its own (24 ps as the ``clkbuf_16`` of run a3, whose latest sink had 5.82 ns), and the tree below adds the rest. No switch gave a sink a phase shorter than its steady one.

@@ -404,8 +404,56 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - n/r
      - 46.1%
      - n/r
+   * - a1
+     - clock mux attempt 1, 667f369
+     - GDS, sign-off timing subset
+     - +0.602
+     - +1.348
+     - 0
+     - +0.112 (ff)
+     - n/r
+     - n/r
+     - n/r
+     - 45.9%
+     - 85,959
+   * - a2
+     - clock mux attempt 2, b1bf3c6
+     - GDS, sign-off slack and electrical
+     - +0.559
+     - +1.305
+     - 0
+     - +0.105 (ff)
+     - n/r
+     - n/r
+     - n/r
+     - 45.8%
+     - 83,768
+   * - a3
+     - clock mux attempt 3, 3fdd069
+     - GDS, sign-off timing subset
+     - +0.596
+     - +1.342
+     - 0
+     - +0.115 (ff)
+     - n/r
+     - n/r
+     - n/r
+     - 46.0%
+     - 85,954
+   * - a4
+     - attempt 3 with a buf_12 root and lighter clock gates, 7b23914
+     - GDS, release 1.3
+     - see the release record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 85,733
 
-Runs ct1 to ct15 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
+Runs ct1 to ct15 and a1 to a3 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree and in that of the clock mux. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
 The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` at 10eb3d9, and the figures that scan_capture moves from the same layout built at 45f08fb).
 
@@ -425,3 +473,5 @@ Records
    release_1_0
    release_1_1
    release_1_2
+   clock_mux
+   release_1_3
