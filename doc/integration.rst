@@ -156,9 +156,9 @@ The block is signed off in four modes. func_e1 holds ``rate_sel``, ``test_mode``
 Clock mux and trees
 ^^^^^^^^^^^^^^^^^^^
 
-The core clock mux is built of two levels of NAND gates beside the clock pins at the north end of the channel (the plan's host chapter, Clock mux). Each source clock passes a ``nand3_4`` with its enable and the inverse of ``test_mode``. The enable is the second stage of a ``rate_sel`` synchronizer in that source's clock, held by a latch (``dlxbn_1``) that is open while the source is low, so a gate opens and closes only in its source's low phase. ``scan_clk`` passes a ``nand2_4`` with ``test_mode``, and a ``nand3_4`` combines the three into ``core_clk``. In test mode ``scan_clk`` thus reaches the core registers through the core clock mux, and ``core_clk`` has no test mux of its own. Only ``clk_host`` and ``clk_bp`` pass a test mux, a ``mux2_4`` and a ``mux2_8`` in release 1.1. The four synchronizer flip-flops keep their source clocks in every mode.
+The core clock mux sits beside the clock pins at the north end of the channel (the plan's host chapter, Clock mux). Each rate clock passes a pair of ``clkinv_4`` from its pin, then its source gate: a ``nand2_4`` for ``clk_e1`` and an ``a22oi_4`` for ``clk_t1``, whose second AND term passes ``scan_clk`` while ``test_mode`` is 1. A ``nand2_4`` combines the two into the mux output, ``u_clk_rst.u_core_clock_mux.u_combine/Y``, which is ``core_clk`` as the specification defines it, and a ``buf_12`` beside it (``u_root``) starts the tree. Each gate's enable is the second stage of a ``rate_sel`` synchronizer in that source's clock, held by a latch (``dlxbn_1``) that is open while the source is low, so a gate opens and closes only in its source's low phase. In test mode ``scan_clk`` thus reaches the core registers through the core clock mux, and ``core_clk`` has no test mux of its own. Only ``clk_host`` and ``clk_bp`` pass a test mux. The four synchronizer flip-flops and the two latches take their source clocks through a ``clkbuf_2`` beside each source gate, in every mode.
 
-The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive one ``clkbuf_16`` placed beside the pin, which feeds that source's gate in the mux, its enable latch and its two synchronizer flip-flops, so both rate modes reach the mux through the same cells. Below the mux output, one root buffer beside the mux drives a single wire to each top-level buffer, and two more buffer levels lead to the leaf drivers. The leaf drivers are buffers over ungated registers, the clock gates themselves and, in the core tree, a buffer beside each SRAM clock pin. A clock gate is thus a leaf driver, and gating adds no level. In the core tree the combining gate drives five fan-out buffers, which drive the root buffers. The clk_host tree has three root buffers, and its test mux drives them directly.
+The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. Below the mux output, one root buffer beside the mux drives a single wire to each top-level buffer, and two more buffer levels lead to the leaf drivers. The leaf drivers are buffers over ungated registers, the clock gates themselves and, in the core tree, a buffer beside each SRAM clock pin. A clock gate is thus a leaf driver, and gating adds no level. In the core tree the mux's ``buf_12`` drives five fan-out buffers, which drive the root buffers. The clk_host tree has three root buffers, and its test mux drives them directly.
 
 The fan-out and top-level buffers and the leaf buffers are ``clkbuf_16``. Each root buffer is the weakest of ``clkbuf_2``, ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that, counting its slew into the buffer below, reaches the level below no later than the slowest root branch, so that branches with short wires near the mux are not early. The sizing follows the length of each root wire, as the table shows, with some overlap between neighbouring sizes where the branches below differ. The root buffers of the clk_host tree are a ``clkbuf_4``, a ``clkbuf_8`` and a ``clkbuf_16``, over 208, 287 and 439 um of routed wire.
 
@@ -322,7 +322,7 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
 
 The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. In release 1.1 the check passes at every corner. core_clk insertion is at most 3.655 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.575 ns (ss, both rate modes) against 0.6 ns. With the derate the skew at ss is 0.604 ns, but the limit applies without it. The earliest core_clk sink at every corner is the clock pin of a copy of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3). The latest is a register at ss and the clock pin ``clk1`` of ``u_store1`` at tt and ff. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk.
 
-Both rate modes reach the mux through the same cells, one ``clkbuf_16`` beside each clock pin and that source's ``nand3_4``. A core_clk sink is at most 0.06 ns later in func_t1 than in func_e1 at ss.
+Both rate modes reach the mux through the same number of stages, and in release 1.3 a core_clk sink is 0.028 ns later in func_t1 than in func_e1 at ss. The clock-tree check of the release 1.3 layout (run a4, commit 7b23914, whose final DEF the release run rebuilt) gives core_clk insertion 3.719 ns (func_e1) and 3.747 ns (func_t1) at ss, 2.058 and 2.078 ns at tt, 1.367 and 1.370 ns at ff, and skew 0.524, 0.314 and 0.215 ns at ss, tt and ff in both modes; clk_bp 2.024 ns and 0.044 ns at ss.
 
 The project's clock-slew check passes in every mode and corner. Its worst pin is the input of a top-level buffer of the core tree (``core_tree_2_42``), at the end of a root wire of 2.48 mm, with 1.204 ns at ss against the constraints' 1.5 ns. The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt, and passes in every mode with 0 of 19,277 pins over. The worst is 123.7 ps at ``u_rx_link.u_ack_table.g_row[64].row[3]``, a register behind a clock gate. The early arrivals that hold at the top would use are not measured.
 
@@ -331,7 +331,31 @@ Rate switch
 
 ``rate_sel`` is asynchronous and may change at any time, also back again within one cycle. The mux then stops ``core_clk`` for at most three periods of the old source and four of the new one, about 90 ns, and restarts it on the selected source (the plan's host chapter, Clock mux). Both ``clk_e1`` and ``clk_t1`` must run for the whole switch. If the old source stops during a switch, the second stage of its synchronizer never falls, and the switch hangs until a core reset (the design review, CR-10). No reset is needed otherwise. Contexts and queues keep their state and traffic resumes. The highway is sampled only at edges of ``core_clk``, so the framer, which runs on the same trunk clock, sends nothing while the clock is stopped.
 
-With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1 ns). The combining gate's rising and falling delays differ, so at the corners a source's low phase is shorter at the mux output than at the pin, and the design review estimates 5.87 to 5.95 ns at ss (CR-5). This duty cycle is not measured. The netlist simulations run without cell delays, and no check measures the phases at the mux output at the corners. The sign-off's pulse-width check holds every clock pin only to its cell's minimum width.
+With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model makes the rising edge 8.8 ps later than the falling one at the first cell at ss, and with it the static high phase at the mux output is 6.097 ns at ss. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
+
+The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks:
+
+.. figure-from: a4
+.. list-table:: Shortest core_clk phases on E1, release 1.3 layout (run a4, commit 7b23914)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - point
+     - ss high / low
+     - tt high / low
+     - ff high / low
+   * - mux output
+     - 6.1069 / 6.1001
+     - 6.1057 / 6.1013
+     - 6.1034 / 6.1036
+   * - earliest register sink
+     - 5.8515 / 6.3555
+     - 5.9784 / 6.2286
+     - 6.0415 / 6.1655
+   * - latest register sink
+     - 5.8821 / 6.3249
+     - 5.9746 / 6.2324
+     - 6.0371 / 6.1699
 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 

@@ -113,7 +113,7 @@ The target then checks that the SDF has IOPATH entries for the clock mux cells l
 
 Every check of the SDF applies except those of the synchronizers' first stages (Synchronizer first stages). The cell models are the kit's timing models, with their specify blocks, so neither ``FUNCTIONAL`` nor the unit delay is defined. The late delays of the SDF are used and negative limits act. Every module runs at a precision of 1 fs in place of the cells' 1 ps, because the SDF gives delays to 0.1 ps and E1's half period is 6.1035 ns; at 1 ps the rounding of the clock mux's eight delays and of the half period moved the mux output's low phase by up to 1.5 ps. A violation is written to a report and counted, but it does not turn the register unknown, so the run reaches its result line and every violation is listed. The target counts the violations by instance and check, compares the total with the simulator's own count, and writes ``violations_by_instance.tsv``.
 
-Violations before the end of power-up are counted apart and not judged. Power-up ends when the three resets are released after the testbench's first reset (198 ns). Until then the netlist leaves its unknown start state, and the X-to-level changes of the reset and clock nets give pulses that the width checks report, while every register is held in reset. On the release 1.3 layout at ff, 65 width violations at the reset synchronizers and host-side flops fall between 0.9 and 1.9 ns, on pulses such as ``RESET_B`` of ``u_clk_rst.u_host_reset.stage1`` going from X to 0 at 0.58 ns and to 1 at 0.91 ns, before the testbench's reset falls at 1 ns.
+Violations before the end of power-up are counted apart and not judged. Power-up ends when the three resets are released after the testbench's first reset (198 ns). Until then the netlist leaves its unknown start state, and the X-to-level changes of the reset and clock nets give pulses that the width checks report, while every register is held in reset. On run a1 at ff, 65 width violations at the reset synchronizers and host-side flops fell between 0.9 and 1.9 ns (3 on the release 1.3 layout at each corner), on pulses such as ``RESET_B`` of ``u_clk_rst.u_host_reset.stage1`` going from X to 0 at 0.58 ns and to 1 at 0.91 ns, before the testbench's reset falls at 1 ns.
 
 Synchronizer first stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +260,7 @@ The release 1.2 layout was run with::
 Figures
 ~~~~~~~
 
-Release 1.2 layout (run ``main``, the layout of release 1.1), with the sign-off extraction of that layout. The simulation of one corner takes 20 s to 30 s on 4 threads, and the timer sessions and the SDF's preparation take about 20 s.
+Release 1.3 layout (run a4, commit 7b23914, whose final DEF and netlist the release run rebuilt), with the sign-off extraction of that layout. The simulation of one corner takes about 50 s on 4 threads at the 1 fs time step, and the timer sessions and the SDF's preparation take about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -271,63 +271,63 @@ Release 1.2 layout (run ``main``, the layout of release 1.1), with the sign-off 
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mux output, shortest high, low
-     - 6.165, 6.043 ns
-     - 6.120, 6.088 ns
-     - 6.106, 6.102 ns
+     - 6.1069, 6.1001 ns
+     - 6.1057, 6.1013 ns
+     - 6.1034, 6.1036 ns
    * - earliest sink, steady high, low
-     - 5.966, 6.242 ns
-     - 6.026, 6.182 ns
-     - 6.056, 6.152 ns
+     - 5.8515, 6.3555 ns
+     - 5.9784, 6.2286 ns
+     - 6.0415, 6.1655 ns
    * - earliest sink, in switches
-     - 5.966, 6.242 ns
-     - 6.026, 6.182 ns
-     - 6.056, 6.152 ns
+     - 5.8515, 6.3555 ns
+     - 5.9784, 6.2286 ns
+     - 6.0415, 6.1655 ns
    * - latest sink, steady high, low
-     - 5.981, 6.227 ns
-     - 6.050, 6.158 ns
-     - 6.092, 6.116 ns
+     - 5.8821, 6.3249 ns
+     - 5.9746, 6.2324 ns
+     - 6.0371, 6.1699 ns
    * - latest sink, in switches
-     - 5.981, 6.227 ns
-     - 6.050, 6.158 ns
-     - 6.092, 6.116 ns
+     - 5.8821, 6.3249 ns
+     - 5.9746, 6.2324 ns
+     - 6.0371, 6.1699 ns
    * - earliest sink
-     - ``u_rx_link.r4_ctx[24]$_DFF_P_``, 3.244 ns
-     - ``u_tx_proc.t4_ack[4]$_DFF_P_``, 1.792 ns
-     - ``u_tx_proc.t4_ack[4]$_DFF_P_``, 1.178 ns
+     - ``u_tx_proc.t4_ahead_acked[0]$_DFF_P_``, 3.364 ns
+     - ``u_host_link.u_events.flush_pending$_DFFE_PP1P_``, 1.866 ns
+     - ``u_rx_link.r4_result[100]$_DFF_P_``, 1.239 ns
    * - latest sink
-     - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 3.546 ns
-     - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 1.984 ns
-     - ``u_tx_proc.t5_resp_data[4]$_DFF_P_``, 1.303 ns
+     - ``u_tx_proc.t4_ack[2]$_DFF_P_``, 3.684 ns
+     - ``u_tx_proc.t4_ack[2]$_DFF_P_``, 2.052 ns
+     - ``u_tx_proc.hwy_tx_data[0]$_DFF_P_``, 1.367 ns
    * - phases under 6.1 ns at the mux output
-     - 4,051
-     - 3,899
      - 0
-   * - timing-check violations outside the first stages, on them
-     - 0, 0
-     - 0, 0
-     - 0, 0
+     - 0
+     - 0
+   * - timing-check violations after power-up, outside the first stages and on them; before power-up
+     - 0, 0; 3
+     - 0, 0; 3
+     - 0, 0; 3
    * - switches, change-backs, scoreboard
      - 10 each way, 10 from each side, 0 errors
      - 10 each way, 10 from each side, 0 errors
      - 10 each way, 10 from each side, 0 errors
    * - result
-     - FAIL
-     - FAIL
+     - PASS
+     - PASS
      - PASS
 
 The result line at ss was::
 
-   ten-switch-timed FAIL, 4051 phases under 6.1 ns at the mux output: ss_100C_1v60, 10 E1-to-T1 and
-   10 T1-to-E1 switches, 10 change-backs from E1 and 10 from T1, 38 clock stops, shortest core_clk high
-   6.165 ns and low 6.043 ns at the mux output, high 5.966 ns and low 6.242 ns at the early sink when
-   steady and 5.966 ns and 6.242 ns in switches, high 5.981 ns and low 6.227 ns at the late sink when
-   steady and 5.981 ns and 6.227 ns in switches, after each switch at least 70 highway bytes and 15 host
-   words, 0 scoreboard errors, 0 timing-check violations outside the first stages and 0 on the 30
-   first-stage flops of 14 synchronizers, whose checks were removed
+   ten-switch-timed PASS: ss_100C_1v60, 10 E1-to-T1 and 10 T1-to-E1 switches, 10 change-backs from E1 and
+   10 from T1, 39 clock stops, shortest core_clk high 6.1069 ns and low 6.1001 ns at the mux output, high
+   5.8515 ns and low 6.3555 ns at the early sink when steady and 5.8515 ns and 6.3555 ns in switches, high
+   5.8821 ns and low 6.3249 ns at the late sink when steady and 5.8821 ns and 6.3249 ns in switches, after
+   each switch at least 70 highway bytes and 15 host words, 0 scoreboard errors, 0 timing-check violations
+   outside the first stages and 0 on the 30 first-stage flops of 14 synchronizers, whose checks were
+   removed, after power-up at 198.000 ns; 3 before it, not judged
 
-The mux output misses the 6.1 ns bound at ss and tt on every steady E1 low phase (Duty cycle). No switch gave a phase at a sink shorter than its steady phase. Every switch was completed and at least 70 highway bytes and 15 host words followed each one.
+The mux output keeps 6.1 ns at every corner, with 0.1 ps to spare in the ss low phase. The sinks' high phases are shorter than the mux output's, because the tree delays the rising edge more (Duty cycle), and no switch gave a sink a phase shorter than its steady one. Every switch was completed and at least 70 highway bytes and 15 host words followed each one.
 
-While only the select synchronizers' first stages were left unchecked, the same layout gave 51 setup violations on 18 instances at ss, 23 on 11 at tt and 2 on 2 at ff, all at the first stages of the host FIFOs' Gray pointer synchronizers. Their checks are now removed with the others. The run at ff counted 39 clock stops instead of 38, which is not judged. The same top module with the earlier SDF gave 38, so the difference comes from the removed checks, whose negative limits had shifted the inputs of these flops inside the cell models.
+On release 1.2's layout (run ``main``, the layout of release 1.1) the same check failed at ss and tt: the mux output's shortest low phase was 6.043 ns at ss, 6.088 ns at tt and 6.102 ns at ff (at 1 ps of time step), the earliest sink's high phase 5.966, 6.026 and 6.056 ns, with 4,051 and 3,899 phases under 6.1 ns at ss and tt and no violation outside the first stages. While only the select synchronizers' first stages were left unchecked, that layout gave 51 setup violations on 18 instances at ss, 23 on 11 at tt and 2 on 2 at ff, all at the first stages of the host FIFOs' Gray pointer synchronizers.
 
 The top module used to read the mux output's count of short phases when the simulation started, so neither ten-switch check counted them. The 8,140 short phases in the earlier ss result line were all at the sinks. On the placed netlist with the T1 enable latch fed by ``rate_sel``, ``check-ten-switch`` now gives ``FAIL, 24 phases under 6.1 ns at the mux output, 7 scoreboard errors``, and the earlier top module gave ``FAIL, 7 scoreboard errors`` with a shortest low of 0.083 ns.
 
@@ -337,44 +337,40 @@ The timer's figures below come from the same extraction with the mode constraint
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - static, mux output
+   * - static, mux output, release 1.3 layout
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``func_e1`` rise, fall arrival
-     - 0.602, 0.649 ns
-     - 0.334, 0.343 ns
-     - 0.229, 0.228 ns
+     - 0.475, 0.469 ns
+     - 0.262, 0.259 ns
+     - 0.178, 0.177 ns
    * - ``func_e1`` high, low
-     - 6.151, 6.056 ns
-     - 6.112, 6.095 ns
+     - 6.097, 6.110 ns
+     - 6.101, 6.106 ns
      - 6.102, 6.105 ns
    * - ``func_t1`` rise, fall arrival
-     - 0.657, 0.688 ns
-     - 0.367, 0.361 ns
-     - 0.252, 0.239 ns
+     - 0.482, 0.657 ns
+     - 0.264, 0.364 ns
+     - 0.174, 0.205 ns
    * - ``func_t1`` high, low
+     - 6.652, 6.301 ns
+     - 6.577, 6.376 ns
      - 6.508, 6.445 ns
-     - 6.471, 6.482 ns
-     - 6.464, 6.489 ns
-   * - earliest sink, ``func_e1`` high, low
-     - 5.954, 6.253 ns
-     - 6.021, 6.186 ns
-     - 6.055, 6.152 ns
 
-The constraints give the clock ports the slew of a ``clkbuf_8`` driver. The SDF is written without them, so the simulated ports switch in no time, and the simulated phases differ from the static ones by up to 0.014 ns.
+The constraints give the clock ports a ``clkbuf_8`` driver, whose own rising edge reaches the first cell 8.8 ps after its falling edge at ss, so the static ``func_e1`` high phase is 6.097 ns. The SDF is written without the constraints, so the simulated ports switch in no time, as the specification's clock at the pin does, and the simulated phases equal the static ones of an ideal edge to within 0.1 ps (the record of the clock mux). ``func_t1``'s high phase is longer than its low one by 0.35 ns at ss, because the T1 gate (``a22oi_4``) rises slowly; T1's half period leaves 376 ps above 6.1 ns.
 
 The sign-off command's pulse-width check does not see these phases. It holds each clock pin only to its cell's minimum width. In ``func_e1`` at ss_100C_1v60 its report gives ``u_bp_pipe.bp_e_out[71]$_DFF_PP0_/CLK (low)``, required 0.537 ns, actual 6.200 ns, slack 5.663 ns (MET), and its slack figure is 4.9315 ns at ``u_store1.u_sram/clk1`` (4.931 ns to 5.081 ns in ``func_e1`` and 5.286 ns to 5.440 ns in ``func_t1`` over the three corners). Its minimum period slack is 10.251 ns in ``func_e1`` and 10.997 ns in ``func_t1``, both at ``u_store0.u_sram/clk0``.
 
 Duty cycle
 ~~~~~~~~~~
 
-On a steady E1 clock the phases shrink through the cells' different rising and falling delays. At ss_100C_1v60 the falling edge reaches the mux output 0.047 ns (static) later than the rising one. The clock port buffer ``clk_e1_port_buffer17170`` (clkbuf_16) takes 0.250 ns to rise and 0.272 ns to fall, ``u_gate_e1`` (nand3_4) 0.127 ns to fall and 0.094 ns to rise, and ``u_combine`` (nand3_4) 0.226 ns to rise and 0.283 ns to fall. The low phase at the mux output is therefore 6.056 ns. In the tree the rising edge is the slower one. From the mux output to the earliest sink it takes 2.642 ns to rise and 2.446 ns to fall, mostly in the ``clkbuf_8`` root buffer ``core_tree_root_21`` (0.571 against 0.484 ns) and the ``clkbuf_16`` and ``clkbuf_1`` stages below it. That sink's high phase is 5.954 ns. At ff_n40C_1v95 the differences nearly cancel at the mux output, and the sinks still lose up to 0.05 ns of their high phase.
+On a steady E1 clock each edge passes the mux's two ``clkinv_4`` and two ``nand2_4`` once rising and once falling (the plan's host chapter, Clock mux), so the mux output's phases stay within 3.5 ps of the half period: with an ideal edge at the pin the falling edge reaches the mux output 3.3 ps later than the rising one at ss, 2.3 ps at tt and 0.0 ps at ff on the release layout. Below the mux output the rising edge is the slower one. The tree's first buffer (``buf_12``) alone makes it 33 ps later at ss, and the levels below add the rest, so the earliest sink's high phase is 5.85 ns at ss, 5.98 ns at tt and 6.04 ns at ff. Release 1.2's mux lost 60 ps at ss in the simulation, mostly in its port buffer and combining NAND3, and its earliest sink had 5.97 ns.
 
 Failure on a bad input
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The rules of the first stages and of the sinks were each run on an input that they must reject, on the release 1.2 layout. The SDFs are copies of the one that the timer wrote, edited by hand and given as ``TIMED_SDF``.
+The rules of the first stages and of the sinks were each run on an input that they must reject, on the release 1.2 layout and, for the power-up rule, on run a1. The SDFs are copies of the one that the timer wrote, edited by hand and given as ``TIMED_SDF``.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +386,7 @@ The rules of the first stages and of the sinks were each run on an input that th
      - ``FAIL: the SDF has no timing checks for 1 of the first-stage flops: u_host_link.u_host_live_sync.stage1$_DFF_PN0_``
    * - sign-off configuration with ``u_host_link.u_spare_sync.stage1`` added to a crossing's ``to`` (the ``stages`` step alone)
      - ``FAIL: crossing target u_host_link.u_spare_sync.stage1 in <copy> is no first stage of a synchronizer in the RTL``
-   * - ff SDF of the release 1.3 layout with the same setup limits at 20 ns, with the power-up rule
+   * - ff SDF of run a1 with the same setup limits at 20 ns, with the power-up rule
      - ``FAIL, 708 timing-check violations outside the first stages (u_host_link.u_in_fifo.wr_gray[0]$_DFFE_PN0P_ setup)``, and 65 before power-up at 198 ns, not judged
    * - ss SDF with the rising ``GATE_N`` to ``Q`` delay of ``u_hold_t1`` set to 6.77 ns (0.921 ns as written)
      - ``FAIL, 3953 phases under 6.1 ns at the mux output, 16 phases at the early sink shorter in a switch than steady, 16 phases at the late sink shorter in a switch than steady``, mux output shortest high 6.127 ns, earliest sink high 5.966 ns steady and 5.928 ns in switches, latest sink 5.981 ns and 5.943 ns

@@ -239,10 +239,10 @@ Core clock tree
 
 *Structure.* The tree is planned from the sinks' places by a script of the layout flow and built by the flow, not by the tree builder, which builds only the clk_bp and scan_clk trees and the buffers at the clk_host, clk_bp and scan_clk ports. The clk_host tree below its test mux is planned the same way, because the builder does not balance gated branches when it is given a list of nets, and left the host's ungated port registers about 1 ns ahead of the mean at ss. For core_clk:
 
-* the clock mux (Clock mux, in the host chapter), with its port inverters and synchronizers, beside the clock pins at the north end of the channel; both rate modes pass four stages to the mux output, which drives the mux's own ``clkbuf_16`` (``u_root``), the tree's first buffer (before release 1.3 the flow put one ``clkbuf_16`` at each port and the mux output drove the fan-out buffers);
+* the clock mux (Clock mux, in the host chapter), with its port inverters and synchronizers, beside the clock pins at the north end of the channel; both rate modes pass four stages to the mux output, which drives the mux's own ``buf_12`` (``u_root``), the tree's first buffer (before release 1.3 the flow put one ``clkbuf_16`` at each port and the mux output drove the fan-out buffers);
 * up to 14 root buffers under each of five fan-out buffers beside the mux, one root buffer for each top buffer, each driving a single wire to it;
 * two levels of ``clkbuf_16`` buffers, each over a group of the level below that is halved across its longer side until its estimated load is under 0.25 pF and it has at most 12 children, which gives about 70 top buffers;
-* the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.03 pF, with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
+* the leaf level: a buffer over at most 16 ungated registers and 0.08 pF, a clock gate (``sdlclkp_4``) placed among its registers and driving at most 16 of them and 0.022 pF (0.03 pF before release 1.3), with a copy of the gate for each further group of its registers, and a ``clkbuf_4`` beside each SRAM clock pin. A clock gate is thus itself a leaf driver, and gating adds no level;
 * every buffer above the leaves is a ``clkbuf_16``, except the root buffers: each drives a single wire of 0.3 to 3.1 mm, and one with a short wire is made the weakest of ``clkbuf_2`` to ``clkbuf_16`` that, with its slew into the buffer below, reaches no later than the slowest root branch;
 * the balance: each buffer of the level just above the leaves takes a chain of up to two delay cells at its input (``clkbuf_1``, ``clkbuf_2``, ``clkbuf_4`` and ``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, 0.25 to 1 ns at ss) and a size (``clkbuf_16`` or ``clkbuf_8``). They are chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss: a gate's clock pin no earlier than the window's start and its registers no later than its end, a leaf buffer's registers and an SRAM pin inside it. The choice is foretold from the slow corner's tables (the delay cells, the buffer on its load and the leaves on the buffer's output slew) and corrected by what was measured for the chain in place, and the latest sink is aimed at the earliest that the choices allow. The tree stage makes two rounds on placement parasitics. Routing moved the arrivals by up to 0.35 ns, so two rounds after detailed routing repeat the choice on the slow corner's wires extracted as the sign-off command extracts them, each routed incrementally. The layout tool's own extraction reads less coupling on the long clock nets, and a balance on it missed the limit by 0.1 ns on the sign-off extraction (run bal4). Weakening the early buffers of every level on estimates (runs ct4 and ct10) had not survived routing;
 * in shift, scan_clk reaches the clk_host and clk_bp trees through their test muxes long before it reaches the core registers through the clock mux and the core tree, which made hold repair pad every path between the trees and every output in scan_shift; delay cells on scan_clk ahead of those two muxes bring their registers to within 0.15 ns of the core registers' mean arrival in shift. Functional timing does not pass them.
@@ -268,8 +268,8 @@ Clock wires stay on met3 and met4, like the other clock nets, and the nets of th
      - 0.30
      - one ``nand2_4`` and one ``clkbuf_16`` input each
    * - the mux's root buffer
-     - ``clkbuf_16``
-     - 0.30
+     - ``buf_12``
+     - 0.27
      - five fan-out buffers, under 0.05 pF
    * - fan-out buffer
      - ``clkbuf_16``
@@ -290,13 +290,13 @@ Clock wires stay on met3 and met4, like the other clock nets, and the nets of th
    * - leaf buffer or clock gate
      - ``clkbuf_16``, ``sdlclkp_4``
      - 0.45
-     - under 0.08 pF, under 0.03 pF
+     - under 0.08 pF, under 0.022 pF
    * - total
      -
      - 3.60
      -
 
-The budget leaves 0.2 ns of the 3.8 ns (0.3 ns before release 1.3, whose mux adds the root buffer to keep the combining gate's load equal to the source gate's). It is the path of the latest branch, which takes no delay cell. The skew of 0.6 ns has a floor in this structure: a clock gate's clock pin is a sink and its registers are sinks one gate delay later. ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss for 0.01 to 0.03 pF, so the registers behind the most loaded gates must arrive within about 0.1 ns of the latest sink, and the balance above holds them there.
+The budget leaves 0.2 ns of the 3.8 ns (0.3 ns before release 1.3, whose mux adds the root buffer to keep the combining gate's load equal to the source gate's). It is the path of the latest branch, which takes no delay cell. The skew of 0.6 ns has a floor in this structure: a clock gate's clock pin is a sink and its registers are sinks one gate delay later. ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss for 0.01 to 0.03 pF on placement estimates, and up to 0.54 ns routed, so the registers behind the most loaded gates arrive within about 0.1 ns of the latest sink and can set the latest sink themselves. That set release 1.3's first attempts 0.06 ns over the 3.8 ns, which is why gates now drive at most 0.022 pF (the record of the clock mux).
 
 Trunk tree
 ^^^^^^^^^^

@@ -217,7 +217,7 @@ Checks of the views
 
 Flat timing runs in OpenROAD on the routed DEF, the hand-off SPEF of the corner and the mode's hand-off constraints. Every port delay is set to 0 on its clock, the driving cells and clock uncertainty are removed, and every input has a transition of 0. For an input, setup is the period less the worst setup slack and hold is the negated worst hold slack. For an output, the late clock-to-output is the period less the setup slack, and the early one is the hold slack. The model is read at a clock and data transition of 0 and at the constraints' load of 0.020 pF plus the pin's own capacitance, and its clock-to-output values are multiplied by the constraints' late and early derates. A driver that the SPEF leaves unannotated fails the session unless its net has no load. Ports under a path exception from the port (the resets, ``rate_sel`` in ``scan_shift`` and ``scan_in`` in the functional modes) and ports held by case analysis are not compared. A port that has an arc on one side and no path on the other fails.
 
-Before the ports are timed, the session disables (``set_disable_timing``) every combinational arc whose input pin is held at a constant by case analysis. OpenSTA leaves such an arc out of the path search but still takes its slew at the cell output, while the layout tool's timer, which writes the models, gives a held net no slew at all. In ``scan_shift`` scan_clk passes the scan gate of the core clock mux (``u_clk_rst.u_core_clock_mux.u_gate_scan``), whose other input is ``test_mode`` at the end of a long net (0.725 ns rising slew at ss), and then ``u_combine``, whose other two inputs are the held source gates. With those arcs, the late scan gate output falls with 0.130 ns in place of 0.074 ns, and the early ``u_combine`` output rises with 0.221 ns in place of 0.258 ns. Every core register then sees scan_clk about 29 ps later and 15 ps earlier than in the models, an error that no timing model can carry. The session fails if the constraints hold a pin and no arc is disabled.
+Before the ports are timed, the session disables (``set_disable_timing``) every combinational arc whose input pin is held at a constant by case analysis. OpenSTA leaves such an arc out of the path search but still takes its slew at the cell output, while the layout tool's timer, which writes the models, gives a held net no slew at all. In ``scan_shift`` of run ``bal6`` (release 1.1's clock mux) scan_clk passed the scan gate of the core clock mux, whose other input is ``test_mode`` at the end of a long net (0.725 ns rising slew at ss), and then ``u_combine``, whose other two inputs were the held source gates. Since release 1.3 scan_clk passes the T1 gate (``u_gate_t1``, an AND-OR whose other AND term is held) and ``u_combine``, whose E1 input is held, in the same way. With those arcs in run ``bal6``, the late scan gate output falls with 0.130 ns in place of 0.074 ns, and the early ``u_combine`` output rises with 0.221 ns in place of 0.258 ns. Every core register then sees scan_clk about 29 ps later and 15 ps earlier than in the models, an error that no timing model can carry. The session fails if the constraints hold a pin and no arc is disabled.
 
 .. list-table:: Clock of ``u_rx_hdlc.r0_data[1]$_DFF_P_`` in scan_shift at ss_100C_1v60, run ``bal6``
    :header-rows: 1
