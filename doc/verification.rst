@@ -483,6 +483,8 @@ The second sweep, with every fix, passed 892 of the 896 runs. It failed ``resets
 
 The third sweep ran every run and both variants over seeds 1 to 64 on the RTL of commit 5325059, with the bench of that commit, once unchanged and once with the fix of ``resets`` seed 50 below. The unchanged RTL passed 895 of the 896 runs and failed only ``resets`` 50. With the fix all 896 passed, and the summary lines of every other run (cycles, units, words, responses and transmit units checked) are the same in both sweeps. The sweeps took 18 min 16 s and 18 min 46 s on 4 threads.
 
+Release 1.3 changes the clock mux (``core_clock_mux.sv``) and the clocks of the select synchronizers in ``clk_rst.sv``, and no other RTL. Its RTL (commit 7b23914) passed every run and both variants over seeds 1 to 64, 896 of 896 runs, in 25 min 24 s on 4 threads beside other jobs. The mux's earlier forms, at commits 667f369 and 7696ae2, had passed the same 896 runs. The bench is unchanged, and the sweep uses the kit's functional cell models, so it checks the mux's logic and not its delays.
+
 ``resets`` seed 50
 ^^^^^^^^^^^^^^^^^^
 
