@@ -50,6 +50,22 @@ proc beside_macro_pin {iterm} {
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+# the drivers beside the SRAM inputs keep their places from the detailed placement on; the clock tree's
+# legalization moved one 77 um from its pin in run a4 (0.181 ns of slew at ss against the plan's 0.15 ns)
+proc lock_sram_drivers {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+                    [$driver getInst] setPlacementStatus LOCKED
+                }
+            }
+        }
+    }
+}
+
 proc save_stage {name} {
     write_db $::run/$name.odb
     write_def $::run/$name.def

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] core_tree.tcl]
 
 read_stage 7_place_detail {slow fast}
 read_constraints
+lock_sram_drivers
 
 # core_clk and clk_host: planned trees from the muxes down to the registers, clock gates and SRAM pins
 build_planned_tree $core_tree_mux core_tree $core_tree_plan_options
