@@ -3,9 +3,9 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Release 1.2 is the layout of release 1.1 unchanged. Its flow (commit 58a8688 on) runs the last repair round in scan_capture and rebuilds a final DEF and netlist equal to those of the release 1.1 run (run main, commit 10eb3d9), so the tables of measured layout figures name that run. ``make signoff`` was run with an empty HOME from a clean clone of commit d7c2448, then ``signoff run signoff/tulcan_slc.toml --release`` on the same layout. The release 1.2 run signs the block off in four modes, scan_capture added, and its figures are given where they are new. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions. Each table of measured figures names its run.
+Release 1.3 rebuilds the core clock mux, so that core_clk keeps the specification's 6.1 ns phases at the mux output with the sign-off delays, starts the core tree at a ``buf_12`` beside the mux, plans the clock gates for at most 0.022 pF and keeps the drivers beside the SRAM inputs in place. Its layout is built as run ``main`` by ``make signoff`` from a clean clone of commit a3b606d with an empty HOME, and ``signoff run signoff/tulcan_slc.toml --release`` ran on the same layout. Tables of measured figures name their run: those of release 1.3 name ``main (a3b606d)``, and the tables that describe the tree's levels, root buffers and wires come from release 1.1's layout, whose tree has the same structure, and name that run. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions.
 
-Release 1.2 is signed off. ``make signoff`` and ``signoff run --release`` both gave SIGNOFF PASS on it. The project's netlist simulations and its clock-tree, clock-slew, SRAM input slew, utilization and pin order checks pass in all four modes, and so does the check of the hand-off views. The timed ten-switch simulation fails and is listed: with the sign-off delays, core_clk's steady low phase at the mux output is 6.043 ns at ss and a sink's high phase 5.966 ns, against 6.1 ns, from the cells' rise and fall, and the host FIFOs' pointer synchronizers' first stages show setup violations where they sample the other clock (the netlist checks, Ten rate switches with sign-off delays). No switch gives a shorter pulse than the steady clock.
+Release 1.3 is signed off by ``make signoff``: SIGNOFF PASS, and the project's netlist simulations, the timed ten-switch simulation at ss, tt and ff, and its clock-tree, clock-slew, SRAM input slew, utilization and pin order checks pass in all four modes, as does the check of the hand-off views. RELEASE_LINE
 
 Outline and pins
 ----------------
@@ -322,7 +322,7 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
 
 The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. In release 1.1 the check passes at every corner. core_clk insertion is at most 3.655 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.575 ns (ss, both rate modes) against 0.6 ns. With the derate the skew at ss is 0.604 ns, but the limit applies without it. The earliest core_clk sink at every corner is the clock pin of a copy of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3). The latest is a register at ss and the clock pin ``clk1`` of ``u_store1`` at tt and ff. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk.
 
-Both rate modes reach the mux through the same number of stages, and in release 1.3 a core_clk sink is 0.028 ns later in func_t1 than in func_e1 at ss. The clock-tree check of the release 1.3 layout (run a4, commit 7b23914, whose final DEF the release run rebuilt) gives core_clk insertion 3.719 ns (func_e1) and 3.747 ns (func_t1) at ss, 2.058 and 2.078 ns at tt, 1.367 and 1.370 ns at ff, and skew 0.524, 0.314 and 0.215 ns at ss, tt and ff in both modes; clk_bp 2.024 ns and 0.044 ns at ss.
+Both rate modes reach the mux through the same number of stages, and in release 1.3 a core_clk sink is 0.026 ns later in func_t1 than in func_e1 at ss. The clock-tree check of the release 1.3 layout (run main, commit a3b606d) gives core_clk insertion 3.626 ns (func_e1) and 3.652 ns (func_t1) at ss, 2.009 and 2.026 ns at tt, 1.337 and 1.338 ns at ff, and skew 0.532, 0.319 and 0.223 ns at ss, tt and ff in both modes; clk_bp 2.002 ns and 0.050 ns at ss.
 
 The project's clock-slew check passes in every mode and corner. Its worst pin is the input of a top-level buffer of the core tree (``core_tree_2_42``), at the end of a root wire of 2.48 mm, with 1.204 ns at ss against the constraints' 1.5 ns. The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt, and passes in every mode with 0 of 19,277 pins over. The worst is 123.7 ps at ``u_rx_link.u_ack_table.g_row[64].row[3]``, a register behind a clock gate. The early arrivals that hold at the top would use are not measured.
 
@@ -331,12 +331,12 @@ Rate switch
 
 ``rate_sel`` is asynchronous and may change at any time, also back again within one cycle. The mux then stops ``core_clk`` for at most three periods of the old source and four of the new one, about 90 ns, and restarts it on the selected source (the plan's host chapter, Clock mux). Both ``clk_e1`` and ``clk_t1`` must run for the whole switch. If the old source stops during a switch, the second stage of its synchronizer never falls, and the switch hangs until a core reset (the design review, CR-10). No reset is needed otherwise. Contexts and queues keep their state and traffic resumes. The highway is sampled only at edges of ``core_clk``, so the framer, which runs on the same trunk clock, sends nothing while the clock is stopped.
 
-With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model makes the rising edge 8.8 ps later than the falling one at the first cell at ss, and with it the static high phase at the mux output is 6.097 ns at ss. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
+With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model makes the rising edge 8.6 ps later than the falling one at the first cell at ss, and with it the static high phase at the mux output is 6.094 ns at ss and 6.100 ns at tt. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
 
-The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks:
+The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.79 ns of slack at ss in func_e1 (at ``u_store1.u_sram/clk0``):
 
-.. figure-from: a4
-.. list-table:: Shortest core_clk phases on E1, release 1.3 layout (run a4, commit 7b23914)
+.. figure-from: main
+.. list-table:: Shortest core_clk phases on E1, release 1.3 layout (run main, commit a3b606d)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -345,17 +345,17 @@ The tree below the mux output delays the rising edge more than the falling one, 
      - tt high / low
      - ff high / low
    * - mux output
-     - 6.1069 / 6.1001
-     - 6.1057 / 6.1013
      - 6.1034 / 6.1036
+     - 6.1040 / 6.1030
+     - 6.1024 / 6.1046
    * - earliest register sink
-     - 5.8515 / 6.3555
-     - 5.9784 / 6.2286
-     - 6.0415 / 6.1655
+     - 5.9321 / 6.2749
+     - 6.0075 / 6.1995
+     - 6.0488 / 6.1582
    * - latest register sink
-     - 5.8821 / 6.3249
-     - 5.9746 / 6.2324
-     - 6.0371 / 6.1699
+     - 5.8690 / 6.3380
+     - 5.9680 / 6.2390
+     - 6.0197 / 6.1873
 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 

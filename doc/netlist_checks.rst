@@ -260,7 +260,7 @@ The release 1.2 layout was run with::
 Figures
 ~~~~~~~
 
-Release 1.3 layout (run a4, commit 7b23914, whose final DEF and netlist the release run rebuilt), with the sign-off extraction of that layout. The simulation of one corner takes about 50 s on 4 threads at the 1 fs time step, and the timer sessions and the SDF's preparation take about 20 s.
+Release 1.3 layout (run ``main`` of commit a3b606d, built by ``make signoff`` in a clean clone), with the sign-off extraction of that layout. The simulation of one corner takes about 50 s on 4 threads at the 1 fs time step, and the timer sessions and the SDF's preparation take about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -271,41 +271,41 @@ Release 1.3 layout (run a4, commit 7b23914, whose final DEF and netlist the rele
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mux output, shortest high, low
-     - 6.1069, 6.1001 ns
-     - 6.1057, 6.1013 ns
      - 6.1034, 6.1036 ns
+     - 6.1040, 6.1030 ns
+     - 6.1024, 6.1046 ns
    * - earliest sink, steady high, low
-     - 5.8515, 6.3555 ns
-     - 5.9784, 6.2286 ns
-     - 6.0415, 6.1655 ns
+     - 5.9321, 6.2749 ns
+     - 6.0075, 6.1995 ns
+     - 6.0488, 6.1582 ns
    * - earliest sink, in switches
-     - 5.8515, 6.3555 ns
-     - 5.9784, 6.2286 ns
-     - 6.0415, 6.1655 ns
+     - 5.9321, 6.2749 ns
+     - 6.0075, 6.1995 ns
+     - 6.0488, 6.1582 ns
    * - latest sink, steady high, low
-     - 5.8821, 6.3249 ns
-     - 5.9746, 6.2324 ns
-     - 6.0371, 6.1699 ns
+     - 5.8690, 6.3380 ns
+     - 5.9680, 6.2390 ns
+     - 6.0197, 6.1873 ns
    * - latest sink, in switches
-     - 5.8821, 6.3249 ns
-     - 5.9746, 6.2324 ns
-     - 6.0371, 6.1699 ns
+     - 5.8690, 6.3380 ns
+     - 5.9680, 6.2390 ns
+     - 6.0197, 6.1873 ns
    * - earliest sink
-     - ``u_tx_proc.t4_ahead_acked[0]$_DFF_P_``, 3.364 ns
-     - ``u_host_link.u_events.flush_pending$_DFFE_PP1P_``, 1.866 ns
-     - ``u_rx_link.r4_result[100]$_DFF_P_``, 1.239 ns
+     - ``u_tx_proc.t4_ctx[20]$_DFF_P_``, 3.258 ns
+     - ``u_tx_proc.t4_ctx[20]$_DFF_P_``, 1.813 ns
+     - ``u_tx_proc.t4_ctx[20]$_DFF_P_``, 1.202 ns
    * - latest sink
-     - ``u_tx_proc.t4_ack[2]$_DFF_P_``, 3.684 ns
-     - ``u_tx_proc.t4_ack[2]$_DFF_P_``, 2.052 ns
-     - ``u_tx_proc.hwy_tx_data[0]$_DFF_P_``, 1.367 ns
+     - ``u_tx_proc.t4_ack[2]$_DFF_P_``, 3.599 ns
+     - ``u_tx_proc.t4_ack[2]$_DFF_P_``, 2.009 ns
+     - ``u_tx_proc.t4_ack[9]$_DFF_P_``, 1.329 ns
    * - phases under 6.1 ns at the mux output
      - 0
      - 0
      - 0
    * - timing-check violations after power-up, outside the first stages and on them; before power-up
-     - 0, 0; 3
-     - 0, 0; 3
-     - 0, 0; 3
+     - 0, 0; 0
+     - 0, 0; 0
+     - 0, 0; 0
    * - switches, change-backs, scoreboard
      - 10 each way, 10 from each side, 0 errors
      - 10 each way, 10 from each side, 0 errors
@@ -318,14 +318,14 @@ Release 1.3 layout (run a4, commit 7b23914, whose final DEF and netlist the rele
 The result line at ss was::
 
    ten-switch-timed PASS: ss_100C_1v60, 10 E1-to-T1 and 10 T1-to-E1 switches, 10 change-backs from E1 and
-   10 from T1, 39 clock stops, shortest core_clk high 6.1069 ns and low 6.1001 ns at the mux output, high
-   5.8515 ns and low 6.3555 ns at the early sink when steady and 5.8515 ns and 6.3555 ns in switches, high
-   5.8821 ns and low 6.3249 ns at the late sink when steady and 5.8821 ns and 6.3249 ns in switches, after
+   10 from T1, 39 clock stops, shortest core_clk high 6.1034 ns and low 6.1036 ns at the mux output, high
+   5.9321 ns and low 6.2749 ns at the early sink when steady and 5.9321 ns and 6.2749 ns in switches, high
+   5.8690 ns and low 6.3380 ns at the late sink when steady and 5.8690 ns and 6.3380 ns in switches, after
    each switch at least 70 highway bytes and 15 host words, 0 scoreboard errors, 0 timing-check violations
    outside the first stages and 0 on the 30 first-stage flops of 14 synchronizers, whose checks were
-   removed, after power-up at 198.000 ns; 3 before it, not judged
+   removed, after power-up at 198.000 ns; 0 before it, not judged
 
-The mux output keeps 6.1 ns at every corner, with 0.1 ps to spare in the ss low phase. The sinks' high phases are shorter than the mux output's, because the tree delays the rising edge more (Duty cycle), and no switch gave a sink a phase shorter than its steady one. Every switch was completed and at least 70 highway bytes and 15 host words followed each one.
+The mux output keeps 6.1 ns at every corner, with 2.4 ps to spare at the least (ff high phase). Run a4, one build before the release, had 0.1 ps to spare in its ss low phase (the record of the clock mux). The sinks' high phases are shorter than the mux output's, because the tree delays the rising edge more (Duty cycle), and no switch gave a sink a phase shorter than its steady one. Every switch was completed and at least 70 highway bytes and 15 host words followed each one.
 
 On release 1.2's layout (run ``main``, the layout of release 1.1) the same check failed at ss and tt: the mux output's shortest low phase was 6.043 ns at ss, 6.088 ns at tt and 6.102 ns at ff (at 1 ps of time step), the earliest sink's high phase 5.966, 6.026 and 6.056 ns, with 4,051 and 3,899 phases under 6.1 ns at ss and tt and no violation outside the first stages. While only the select synchronizers' first stages were left unchecked, that layout gave 51 setup violations on 18 instances at ss, 23 on 11 at tt and 2 on 2 at ff, all at the first stages of the host FIFOs' Gray pointer synchronizers.
 
@@ -342,30 +342,30 @@ The timer's figures below come from the same extraction with the mode constraint
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``func_e1`` rise, fall arrival
-     - 0.475, 0.469 ns
-     - 0.262, 0.259 ns
-     - 0.178, 0.177 ns
+     - 0.481, 0.471 ns
+     - 0.265, 0.261 ns
+     - 0.180, 0.178 ns
    * - ``func_e1`` high, low
-     - 6.097, 6.110 ns
+     - 6.094, 6.113 ns
+     - 6.100, 6.107 ns
      - 6.101, 6.106 ns
-     - 6.102, 6.105 ns
    * - ``func_t1`` rise, fall arrival
-     - 0.482, 0.657 ns
-     - 0.264, 0.364 ns
-     - 0.174, 0.205 ns
+     - 0.488, 0.665 ns
+     - 0.267, 0.367 ns
+     - 0.175, 0.207 ns
    * - ``func_t1`` high, low
-     - 6.652, 6.301 ns
+     - 6.653, 6.300 ns
      - 6.577, 6.376 ns
      - 6.508, 6.445 ns
 
-The constraints give the clock ports a ``clkbuf_8`` driver, whose own rising edge reaches the first cell 8.8 ps after its falling edge at ss, so the static ``func_e1`` high phase is 6.097 ns. The SDF is written without the constraints, so the simulated ports switch in no time, as the specification's clock at the pin does, and the simulated phases equal the static ones of an ideal edge to within 0.1 ps (the record of the clock mux). ``func_t1``'s high phase is longer than its low one by 0.35 ns at ss, because the T1 gate (``a22oi_4``) rises slowly; T1's half period leaves 376 ps above 6.1 ns.
+The constraints give the clock ports a ``clkbuf_8`` driver, whose own rising edge reaches the first cell 8.6 ps after its falling edge at ss, so the static ``func_e1`` high phase is 6.094 ns at ss and 6.100 ns at tt. The SDF is written without the constraints, so the simulated ports switch in no time, as the specification's clock at the pin does, and the simulated phases equal the static ones of an ideal edge to within 0.1 ps (the record of the clock mux). ``func_t1``'s high phase is longer than its low one by 0.35 ns at ss, because the T1 gate (``a22oi_4``) rises slowly; T1's half period leaves 376 ps above 6.1 ns.
 
 The sign-off command's pulse-width check does not see these phases. It holds each clock pin only to its cell's minimum width. In ``func_e1`` at ss_100C_1v60 its report gives ``u_bp_pipe.bp_e_out[71]$_DFF_PP0_/CLK (low)``, required 0.537 ns, actual 6.200 ns, slack 5.663 ns (MET), and its slack figure is 4.9315 ns at ``u_store1.u_sram/clk1`` (4.931 ns to 5.081 ns in ``func_e1`` and 5.286 ns to 5.440 ns in ``func_t1`` over the three corners). Its minimum period slack is 10.251 ns in ``func_e1`` and 10.997 ns in ``func_t1``, both at ``u_store0.u_sram/clk0``.
 
 Duty cycle
 ~~~~~~~~~~
 
-On a steady E1 clock each edge passes the mux's two ``clkinv_4`` and two ``nand2_4`` once rising and once falling (the plan's host chapter, Clock mux), so the mux output's phases stay within 3.5 ps of the half period: with an ideal edge at the pin the falling edge reaches the mux output 3.3 ps later than the rising one at ss, 2.3 ps at tt and 0.0 ps at ff on the release layout. Below the mux output the rising edge is the slower one. The tree's first buffer (``buf_12``) alone makes it 33 ps later at ss, and the levels below add the rest, so the earliest sink's high phase is 5.85 ns at ss, 5.98 ns at tt and 6.04 ns at ff. Release 1.2's mux lost 60 ps at ss in the simulation, mostly in its port buffer and combining NAND3, and its earliest sink had 5.97 ns.
+On a steady E1 clock each edge passes the mux's two ``clkinv_4`` and two ``nand2_4`` once rising and once falling (the plan's host chapter, Clock mux), so the mux output's phases stay within 3.5 ps of the half period: with an ideal edge at the pin the falling edge reaches the mux output 0.0 ps later than the rising one at ss, 0.4 ps at tt and 1.2 ps earlier at ff on the release layout. Below the mux output the rising edge is the slower one. The tree's first buffer (``buf_12``) alone makes it 37 ps later at ss, and the levels below add the rest, so the latest sink's high phase is 5.87 ns at ss, 5.97 ns at tt and 6.02 ns at ff. Release 1.2's mux lost 60 ps at ss in the simulation, mostly in its port buffer and combining NAND3, and its earliest sink had 5.97 ns.
 
 Failure on a bad input
 ~~~~~~~~~~~~~~~~~~~~~~

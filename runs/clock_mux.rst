@@ -160,10 +160,10 @@ T1 reached the tree's root 0.012 ns after E1 at ss (0.759 against 0.747 ns), as 
 
 The third balance round aimed the latest sink at 3.834 ns, and the latest, ``u_retx_mgr.g_link[79].row_end_of_unit``, sits behind clock gate ``core_tree_clone_777``, which took 0.54 ns at ss. A gate's own clock pin is a sink, so the balance must put it no earlier than the window's start, 0.55 ns before the latest sink, and a gate that slow puts its registers at the window's end wherever its branch starts; the branch here needed two delay cells for its pin. Run a1 ended at such a register too, and the root buffer that the mux added moved the whole window about 0.1 ns later than release 1.2's, which had left 0.2 ns to spare.
 
-The release: run a4
--------------------
+Run a4
+------
 
-Commit 7b23914: attempt 3's mux with ``u_root`` and its matching spare load ``u_load_gate`` as ``buf_12``, which reaches the fan-out buffers about 0.03 ns sooner than ``clkbuf_16`` on the kit's tables, and clock gates planned for at most 0.022 pF in place of 0.03 pF. The three routed balance rounds aimed the latest sink at 3.716, 3.717 and 3.717 ns (3.834 ns in a3). The release's clean rebuild gave the same final DEF and netlist.
+Commit 7b23914: attempt 3's mux with ``u_root`` and its matching spare load ``u_load_gate`` as ``buf_12``, which reaches the fan-out buffers about 0.03 ns sooner than ``clkbuf_16`` on the kit's tables, and clock gates planned for at most 0.022 pF in place of 0.03 pF. The three routed balance rounds aimed the latest sink at 3.716, 3.717 and 3.717 ns (3.834 ns in a3). Every check that ran passed but the SRAM input slew check: the tree stage's legalization had moved the driver of ``u_store0``'s ``din0[16]`` 77 um from its pin (0.181 ns of slew at ss against the plan's 0.15 ns; run a3 had 0.206 ns at ``u_store1``'s ``din0[23]``). The flow now locks the SRAM drivers from the tree stage on (commit a3b606d), which changes the layout, so the release is that commit's rebuild (below).
 
 Loads of the E1 stages at ss (wire and pins, fF): ``u_port_e1`` 0.27 and 9.65, ``u_source_e1`` 2.50 and 10.53, ``u_gate_e1`` 0.92 and 17.03, ``u_combine`` 2.62 and 17.03.
 
@@ -208,3 +208,52 @@ Loads of the E1 stages at ss (wire and pins, fF): ``u_port_e1`` 0.27 and 9.65, `
    core_clk  func_t1  ff_n40C_1v95   22539   1.154   1.370   0.215  3.8/0.6  pass
 
 The ss difference with an ideal edge, 3.3 ps, leaves 0.2 ps of the 3.5 ps. The ``buf_12`` spare load has 1.6 fF more pin capacitance than ``clkbuf_16``, and the wire of ``u_source_e1`` came out 2.2 fF longer than that of ``u_port_e1``, which together added about 0.4 ps against attempt 3. At the sinks the high phase is shorter than in release 1.2 (5.85 ns at ss against 5.97 ns). The tree's first buffer, which release 1.2 did not have, makes the rising edge 33 ps later than the falling one at ss on its own (24 ps as the ``clkbuf_16`` of run a3, whose latest sink had 5.82 ns), and the tree below adds the rest. No switch gave a sink a phase shorter than its steady one.
+
+The release layout
+------------------
+
+Commit a3b606d: run a4's design, with the drivers beside the SRAM inputs locked from the tree stage on, built as run ``main`` by ``make signoff`` in a clean clone. The three routed balance rounds aimed the latest sink at 3.628, 3.627 and 3.627 ns.
+
+Loads of the E1 stages at ss (wire and pins, fF): ``u_port_e1`` 2.46 and 9.65, ``u_source_e1`` 0.42 and 10.53, ``u_gate_e1`` 1.15 and 17.03, ``u_combine`` 3.89 and 17.03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ss
+     - tt
+     - ff
+   * - static, ideal port edge
+     - 0.0
+     - +0.4
+     - -1.2
+   * - static, ``clkbuf_8`` driver, from the first pin
+     - -1.3
+     - +1.1
+     - +0.8
+   * - static, the same driver, from the port
+     - -9.9
+     - -3.7
+     - -2.2
+   * - simulated high / low at the mux output
+     - 6.1034 / 6.1036
+     - 6.1040 / 6.1030
+     - 6.1024 / 6.1046
+   * - simulated high / low, earliest sink
+     - 5.9321 / 6.2749
+     - 6.0075 / 6.1995
+     - 6.0488 / 6.1582
+   * - simulated high / low, latest sink
+     - 5.8690 / 6.3380
+     - 5.9680 / 6.2390
+     - 6.0197 / 6.1873
+
+.. code-block:: text
+
+   core_clk  func_e1  ss_100C_1v60   22539   3.094   3.626   0.532  3.8/0.6  pass
+   core_clk  func_t1  ss_100C_1v60   22539   3.119   3.652   0.532  3.8/0.6  pass
+   core_clk  func_t1  tt_025C_1v80   22539   1.707   2.026   0.319  3.8/0.6  pass
+   core_clk  func_t1  ff_n40C_1v95   22539   1.115   1.338   0.223  3.8/0.6  pass
+
+The first pair's loads differ by 1.2 fF here, the other way round from run a4 (3.1 fF), and the ss difference is 0.0 ps. The wires of the four cells follow their legalized places, which move between builds, so the difference moved between -1.2 and +3.3 ps over the builds above, always inside the 3.5 ps, while the structure stayed the same. T1 reaches the sinks 0.026 ns after E1 at ss. At the sinks the tree's first buffer alone makes the rising edge 37 ps later than the falling one at ss, and the latest sink's high phase is 5.869 ns; no switch gave a sink a phase shorter than its steady one.

@@ -442,16 +442,28 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 85,954
    * - a4
      - attempt 3 with a buf_12 root and lighter clock gates, 7b23914
-     - GDS, release 1.3
-     - see the release record
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - GDS, sign-off timing subset, record figures
+     - +0.416
+     - +1.134
+     - 0
+     - +0.117 (ff)
+     - n/r
+     - n/r
+     - 2.996
+     - 46.2%
      - 85,733
+   * - main
+     - a3b606d, release 1.3 (run a4 with the SRAM drivers locked), clean clone
+     - GDS, whole sign-off, release bars
+     - +0.786
+     - +1.532
+     - 0
+     - +0.108 (ff)
+     - 0
+     - router 0; deck 0
+     - 2.999
+     - 46.3%
+     - 85,803
 
 Runs ct1 to ct15 and a1 to a3 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree and in that of the clock mux. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
