@@ -10,7 +10,7 @@ Release 1.3 is signed off by ``make signoff``: SIGNOFF PASS, and the project's n
 Outline and pins
 ----------------
 
-The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer, for the run that it names. Pin placement is redone in every run, and 428 of the 446 signal pins of release 1.1 lie elsewhere than in release 1.0, so the top must take the pin order of the run that is handed off.
+The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer, for the run that it names. Pin placement is redone in every run, and 428 of the 446 signal pins of release 1.1 lie elsewhere than in release 1.0, as do 428 of release 1.3's against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them), so the top must take the pin order of the run that is handed off.
 
 .. figure-from: main
 .. list-table:: Signal pins, release 1.1 run (run main, commit 10eb3d9)

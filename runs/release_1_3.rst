@@ -87,4 +87,6 @@ From the sign-off command's run in ``make signoff`` unless marked.
    * - sign-off pulse-width slack
      - 4.790 ns (ss), 4.939 ns (tt) and 5.029 ns (ff) in func_e1, 5.358 to 5.437 ns in func_t1, all at ``u_store1.u_sram/clk0``; it holds each pin only to its cell's minimum width, so the sinks' shorter high phases above do not appear in it
 
+Missed: the pins were to stay where release 1.2 had them. The floorplan places them afresh in every run, and 428 of the 446 signal pins moved (median 16 um, at most 408 um). The pin order page gives release 1.3's places.
+
 Not run on release 1.3: the trunk tree's attempts again, and flat timing of the block with the arcs from held pins kept against the models (the integration notes, Views), whose figures are those of run ``bal6``.

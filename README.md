@@ -4,6 +4,8 @@ Tulcan-SLC is the channelized signalling link engine of a digital switch line ca
 
 ![routed layout](doc/images/layout.png)
 
+The routed layout of release 1.3 (run `main`, commit a3b606d), drawn by `make flow-layout-picture`.
+
 **Release 1.3 is signed off by `make signoff`**, which gives SIGNOFF PASS and ends with status 0 with every check of the project passing in all four modes; `signoff run --release` on the same layout is recorded below. Release 1.3 rebuilds the core clock mux so that core_clk keeps the specification's 6.1 ns phases at the mux output with the sign-off delays, and the timed ten-switch simulation now treats every synchronizer's first stage alike.
 
 ## Targets and results
@@ -53,7 +55,8 @@ Closed since release 1.2:
 - `make signoff` ends with status 0 from a clean clone (107 minutes); the timed check's row left `tb/pending`.
 
 Open:
-- The sinks' phases. No tree of the kit's buffers holds rise and fall within 3.5 ps at every sink and corner, and release 1.2 aimed at 6.1 ns at the sinks too without meeting it. In release 1.3 the tree delays the rising edge more than the falling one, so a register's high phase is 5.869, 5.968 and 6.020 ns at the latest sink at ss, tt and ff. The mux's own root buffer, which keeps the combining gate's load equal to the source gate's, adds about 33 ps of that at ss, and the levels below the rest. The registers are held only to their minimum pulse width (0.54 ns), which the sign-off command checks, and no switch gives a shorter phase than the steady clock.
+- The pins moved. Release 1.3 was to keep release 1.2's pins, but the flow places the pins afresh in every run, and with the new mux the placer chose other places for 428 of the 446 signal pins (median 16 um, at most 408 um; `clk_e1` and `clk_t1` moved 30 um and 28 um along the north edge, `clk_bp` 408 um along the west edge). The top must take the pin order of release 1.3 ([pin order](doc/pin_order.rst)). Holding the pins needs the floorplan to place them from the released pin order rather than by the placer; that was not built.
+- The sinks' phases. No tree of the kit's buffers holds rise and fall within 3.5 ps at every sink and corner, and release 1.2 aimed at 6.1 ns at the sinks too without meeting it. In release 1.3 the tree delays the rising edge more than the falling one, so a register's high phase is 5.869, 5.968 and 6.020 ns at the latest sink at ss, tt and ff. The mux's own root buffer, which keeps the combining gate's load equal to the source gate's, adds 37 ps of that at ss, and the levels below the rest. The registers are held only to their minimum pulse width (0.54 ns), which the sign-off command checks, and no switch gives a shorter phase than the steady clock.
 - The clock port drivers. The 3.5 ps holds for a clock whose edges reach the pins with equal rising and falling ramps. The constraints model the chip's driver as a `clkbuf_8`, whose own rising edge reaches the first cell 8.6 ps after its falling edge at ss, so the static high phase at the mux output with the constraints is 6.094 ns at ss (the integration notes, Rate switch).
 - The tree's aims from the plan: tree-pin slew 1.194 ns at ss against 0.5 ns (the constraints keep 1.5 ns), 633 delay cells against 150, and clock power 52.4 mW against release 1.1's 49.4 mW, with more clock-gate copies since gates drive at most 0.022 pF. The trunk tree's attempts (runs tr1 to tr3) met some of these and missed the skew margin; the release keeps the star.
 - The sign-off command reads one list of open items, `tb/pending` or `signoff/pending`, and refuses both, so the bench's row (the rate-switch task's probe, which cannot run with cell delays) stands in `tb/pending`.
