@@ -5,7 +5,7 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 Release 1.3 rebuilds the core clock mux, so that core_clk keeps the specification's 6.1 ns phases at the mux output with the sign-off delays, starts the core tree at a ``buf_12`` beside the mux, plans the clock gates for at most 0.022 pF and keeps the drivers beside the SRAM inputs in place. Its layout is built as run ``main`` by ``make signoff`` from a clean clone of commit a3b606d with an empty HOME, and ``signoff run signoff/tulcan_slc.toml --release`` ran on the same layout. Tables of measured figures name their run: those of release 1.3 name ``main (a3b606d)``, and the tables that describe the tree's levels, root buffers and wires come from release 1.1's layout, whose tree has the same structure, and name that run. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions.
 
-Release 1.3 is signed off by ``make signoff``: SIGNOFF PASS, and the project's netlist simulations, the timed ten-switch simulation at ss, tt and ff, and its clock-tree, clock-slew, SRAM input slew, utilization and pin order checks pass in all four modes, as does the check of the hand-off views. RELEASE_LINE
+Release 1.3 is signed off by ``make signoff``: SIGNOFF PASS, and the project's netlist simulations, the timed ten-switch simulation at ss, tt and ff, and its clock-tree, clock-slew, SRAM input slew, utilization and pin order checks pass in all four modes, as does the check of the hand-off views. ``signoff run --release`` on the same layout gave SIGNOFF PASS as a release run. Release 1.3 was to keep release 1.2's pins and did not (Outline and pins).
 
 Outline and pins
 ----------------

@@ -25,7 +25,7 @@ What ran
    * - ``make signoff``, the project's checks
      - scan shift, four-state and ten-switch PASS; clock tree, clock-path slew, SRAM input slew and utilization PASS in all four modes; pin order PASS; timed ten-switch PASS at ss, tt and ff; ``make signoff`` ended with status 0 after 107 minutes
    * - ``signoff run signoff/tulcan_slc.toml --release``, the same layout, in the clone at 9d0096e
-     - RELEASE_RESULT
+     - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; report marked as a release run; 65 minutes
    * - ``make handoff``, ``make check-handoff``, at 9d0096e
      - 17 views and the MANIFEST (commit 9d0096e, tree clean); manifest PASS, pins PASS (448 pins against the LEF, the netlist and 8 models), arcs PASS (6,784 arcs, 0 faults, largest difference 53.2 ps, at ``m_axis_tready``'s setup at ff, where the model asks 0.054 ns more than flat timing); 11 minutes
    * - the bench's seed sweep, ``make regress`` over seeds 1 to 64 of every run and both variants
@@ -33,7 +33,7 @@ What ran
    * - ``make test`` (coverage and mutants), at 7b23914
      - design, bench 19 of 19, coverage (lines 98.5%, branches 98.2%) and mutants (26 of 30, 14 of 20 in control logic) PASS; the sign-off run above gave the same
    * - CI, ``bash .ci/run`` in clean clones with an empty HOME
-     - CI_RESULT
+     - passes at f19eb14 in 23 minutes 45 seconds, beside layout runs, and at 4692ece in 18 minutes 35 seconds, beside the release run; later commits change only documents, records and tool notes
 
 Figures
 -------

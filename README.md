@@ -6,7 +6,7 @@ Tulcan-SLC is the channelized signalling link engine of a digital switch line ca
 
 The routed layout of release 1.3 (run `main`, commit a3b606d), drawn by `make flow-layout-picture`.
 
-**Release 1.3 is signed off by `make signoff`**, which gives SIGNOFF PASS and ends with status 0 with every check of the project passing in all four modes; `signoff run --release` on the same layout is recorded below. Release 1.3 rebuilds the core clock mux so that core_clk keeps the specification's 6.1 ns phases at the mux output with the sign-off delays, and the timed ten-switch simulation now treats every synchronizer's first stage alike.
+**Release 1.3 is signed off.** `make signoff` gives SIGNOFF PASS and ends with status 0 with every check of the project passing in all four modes, `signoff run --release` gives SIGNOFF PASS on the same layout, and the hand-off views pass their check. The pins were to stay where release 1.2 had them and did not (see State). Release 1.3 rebuilds the core clock mux so that core_clk keeps the specification's 6.1 ns phases at the mux output with the sign-off delays, and the timed ten-switch simulation now treats every synchronizer's first stage alike.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ The figures come from the release 1.3 run: run `main`, built and signed off by `
 | four-state and scan-shift simulations | no unknown control output; shift through every chain | 0 of 170 bits unknown; 8 chains of 2,408 to 2,409 | met |
 | DRC and LVS | clean | 0 (density not checked, SRAMs as black boxes); LVS passes | met |
 | hand-off views | every view, checked | 17 views; manifest, 448 pins and 6,784 model arcs of 8 models pass (largest difference 53.2 ps, 0 faults) | met |
-| sign-off | SIGNOFF PASS and the project's checks pass, also with `--release` | `make signoff`: SIGNOFF PASS (30 checks pass, 4 not applicable) and every project check passes, status 0; `--release`: RELEASE_SHORT | RELEASE_VERDICT |
+| sign-off | SIGNOFF PASS and the project's checks pass, also with `--release` | `make signoff`: SIGNOFF PASS (30 checks pass, 4 not applicable) and every project check passes, status 0; `--release`: SIGNOFF PASS (30 checks pass, 4 not applicable), marked as a release run | met |
 
 ## State
 
