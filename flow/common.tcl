@@ -50,8 +50,10 @@ proc beside_macro_pin {iterm} {
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
-# the drivers beside the SRAM inputs keep their places from the detailed placement on; the clock tree's
-# legalization moved one 77 um from its pin in run a4 (0.181 ns of slew at ss against the plan's 0.15 ns)
+# every standard cell that drives an SRAM input keeps its place from the detailed placement on: the drivers
+# beside the data, address and mask pins, the tie cells of unused pins and, until the tree is built, the
+# mux's root buffer on the clock pins. the clock tree's legalization moved a data driver 77 um from its pin
+# in run a4 (0.181 ns of slew at ss against the plan's 0.15 ns)
 proc lock_sram_drivers {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue

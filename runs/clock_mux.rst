@@ -163,7 +163,7 @@ The third balance round aimed the latest sink at 3.834 ns, and the latest, ``u_r
 Run a4
 ------
 
-Commit 7b23914: attempt 3's mux with ``u_root`` and its matching spare load ``u_load_gate`` as ``buf_12``, which reaches the fan-out buffers about 0.03 ns sooner than ``clkbuf_16`` on the kit's tables, and clock gates planned for at most 0.022 pF in place of 0.03 pF. The three routed balance rounds aimed the latest sink at 3.716, 3.717 and 3.717 ns (3.834 ns in a3). Every check that ran passed but the SRAM input slew check: the tree stage's legalization had moved the driver of ``u_store0``'s ``din0[16]`` 77 um from its pin (0.181 ns of slew at ss against the plan's 0.15 ns; run a3 had 0.206 ns at ``u_store1``'s ``din0[23]``). The flow now locks the SRAM drivers from the tree stage on (commit a3b606d), which changes the layout, so the release is that commit's rebuild (below).
+Commit 7b23914: attempt 3's mux with ``u_root`` and its matching spare load ``u_load_gate`` as ``buf_12``, which reaches the fan-out buffers about 0.03 ns sooner than ``clkbuf_16`` on the kit's tables, and clock gates planned for at most 0.022 pF in place of 0.03 pF. The three routed balance rounds aimed the latest sink at 3.716, 3.717 and 3.717 ns (3.834 ns in a3). The sign-off command's slack (102 of 102) and electrical (37 of 37) checks passed; its clocks check was stopped unfinished when the release build started, and the project's clock-tree check stands for it here. Every check that ran passed but the SRAM input slew check: the tree stage's legalization had moved the driver of ``u_store0``'s ``din0[16]`` 77 um from its pin (0.181 ns of slew at ss against the plan's 0.15 ns; run a3 had 0.206 ns at ``u_store1``'s ``din0[23]``). The flow now locks the SRAM drivers from the tree stage on (commit a3b606d), which changes the layout, so the release is that commit's rebuild (below).
 
 Loads of the E1 stages at ss (wire and pins, fF): ``u_port_e1`` 0.27 and 9.65, ``u_source_e1`` 2.50 and 10.53, ``u_gate_e1`` 0.92 and 17.03, ``u_combine`` 2.62 and 17.03.
 
@@ -212,7 +212,7 @@ The ss difference with an ideal edge, 3.3 ps, leaves 0.2 ps of the 3.5 ps. The `
 The release layout
 ------------------
 
-Commit a3b606d: run a4's design, with the drivers beside the SRAM inputs locked from the tree stage on, built as run ``main`` by ``make signoff`` in a clean clone. The three routed balance rounds aimed the latest sink at 3.628, 3.627 and 3.627 ns.
+Commit a3b606d: run a4's design, with every cell that drives an SRAM input locked from the tree stage on (454 data drivers, 45 tie cells and the mux's root buffer, by the final DEF), built as run ``main`` by ``make signoff`` in a clean clone. The three routed balance rounds aimed the latest sink at 3.628, 3.627 and 3.627 ns.
 
 Loads of the E1 stages at ss (wire and pins, fF): ``u_port_e1`` 2.46 and 9.65, ``u_source_e1`` 0.42 and 10.53, ``u_gate_e1`` 1.15 and 17.03, ``u_combine`` 3.89 and 17.03.
 

@@ -442,7 +442,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 85,954
    * - a4
      - attempt 3 with a buf_12 root and lighter clock gates, 7b23914
-     - GDS, sign-off timing subset, record figures
+     - GDS, sign-off slack and electrical, record figures
      - +0.416
      - +1.134
      - 0
