@@ -33,7 +33,7 @@ What ran
    * - ``make test`` (coverage and mutants), at 7b23914
      - design, bench 19 of 19, coverage (lines 98.5%, branches 98.2%) and mutants (26 of 30, 14 of 20 in control logic) PASS; the sign-off run above gave the same
    * - CI, ``bash .ci/run`` in clean clones with an empty HOME
-     - passes at f19eb14 in 23 minutes 45 seconds, beside layout runs, and at 4692ece in 18 minutes 35 seconds, beside the release run; later commits change only documents, records and tool notes
+     - passes at f19eb14 in 23 minutes 45 seconds, beside layout runs, and at 4692ece in 18 minutes 35 seconds, beside the release run; later commits change only documents, records, tool notes and one comment of a flow script (14330f6)
 
 Figures
 -------

@@ -65,7 +65,7 @@ Open:
 
 ## Release 1.3
 
-- Commit: a3b606d (layout built and signed off there; `runs/signoff.csv` recorded from that layout at 9d0096e, which the sign-off run read; later commits change only documents and records).
+- Commit: a3b606d (layout built and signed off there; `runs/signoff.csv` recorded from that layout at 9d0096e, which the sign-off run read; later commits change only documents, records, tool notes and, at 14330f6, a comment in `flow/common.tcl`).
 - Contents: the RTL, constraints, flow, checks and sign-off configuration of this repository; the layout is rebuilt, not committed.
 - Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout takes about 12 minutes and the sign-off about an hour and a half, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks.
 - Views: GDS, LEF abstract (met5 straps as supply pins), final netlist, SPEF at the slow and fast extraction corners, the four modes' constraints, and Liberty models of func_e1, func_t1, scan_shift and scan_capture at ss and ff ([integration notes](doc/integration.rst), [pin order](doc/pin_order.rst)).
