@@ -61,6 +61,7 @@ Open:
 - The tree's aims from the plan: tree-pin slew 1.194 ns at ss against 0.5 ns (the constraints keep 1.5 ns), 633 delay cells against 150, and clock power 52.4 mW against release 1.1's 49.4 mW, with more clock-gate copies since gates drive at most 0.022 pF. The trunk tree's attempts (runs tr1 to tr3) met some of these and missed the skew margin; the release keeps the star.
 - The sign-off command reads one list of open items, `tb/pending` or `signoff/pending`, and refuses both, so the bench's row (the rate-switch task's probe, which cannot run with cell delays) stands in `tb/pending`.
 - Flat timing of the block with the arcs from held pins kept puts the core registers later on scan_clk in scan_shift than the hand-off models do (the integration notes, Views); not measured again on release 1.3.
+- Not run on the mux attempts (runs a1 to a4): the sign-off command's checks beyond its timing subset (a2 and a4 without a finished clocks check, since the checkout changed or the release build started under them), the netlist simulations but the timed one, and the hand-off views; the release layout ran them all.
 - Not run on the trunk tree's attempts: the sign-off command's DRC, LVS, IR and logic checks, the netlist simulations and the hand-off views.
 
 ## Release 1.3
