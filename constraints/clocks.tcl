@@ -16,6 +16,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_e1 c
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
+# every clock tree's pins are held to the plan's 0.5 ns at ss, in every mode
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

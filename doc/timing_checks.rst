@@ -46,7 +46,7 @@ The changed check was seen to fail on the layout of run ``fp9``, whose tree miss
 Clock-path slew
 ---------------
 
-Every pin of every clock tree that carries a clock in the mode is held to the tightest ``set_max_transition`` that applies to it: the design's, a clock port's own, and the ``-clock_path`` limit of any clock on the pin. The constraints set 1.5 ns on the whole design and nothing on clock paths alone. The limits are read back from the constraints as the timer holds them (``write_sdc``) and applied by the script, because the timer was seen to hold the tree's pins to a clock's ``-data_path`` limit and not to its ``-clock_path`` limit, so its own slew report would miss a clock-path limit. A tree pin that carries a clock in none of the four modes fails, because its slew was never measured.
+Every pin of every clock tree that carries a clock in the mode is held to the tightest ``set_max_transition`` that applies to it: the design's, a clock port's own, and the ``-clock_path`` limit of any clock on the pin. The constraints set 1.5 ns on the whole design and, from release 1.5 on, 0.5 ns on the clock paths of every clock in every mode, the plan's limit for the trees at ss, so that the hand-off constraints carry it too. The limits are read back from the constraints as the timer holds them (``write_sdc``) and applied by the script, because the timer was seen to hold the tree's pins to a clock's ``-data_path`` limit and not to its ``-clock_path`` limit, so its own slew report would miss a clock-path limit. A tree pin that carries a clock in none of the four modes fails, because its slew was never measured.
 
 SRAM inputs
 -----------
