@@ -303,7 +303,7 @@ Trunk tree
 
 Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.4 pF on the sign-off extraction) run from the mux to top buffers spread over the core. The short ones are slowed by weaker root buffers, with up to 1.2 ns of slew, and 658 delay cells bring the rest into the window. The trunk tree (make's ``CORE_TREE=trunk``) spends its wire on one trunk and matched taps instead, so that the levels arrive together by construction and the balance corrects only a residue. It was built three times (the run record of the core clock tree). Release 1.2 keeps the star, because no attempt met the skew with the margin asked for, and the best one is not better than the star on the specification's figures. Release 1.4 takes the trunk tree (Outcome, below).
 
-*Clock-path slew.* The trunk tree is planned for 0.5 ns at ss at every clock pin. A ``clkbuf_16`` gives 0.5 ns at ss into 0.325 pF, the load of 1,250 um of clock wire and the eight buffers at its end, which is the largest that the plan gives one driver. Below the limit a stage's delay follows its input slew by about 0.4 ns per ns (``clkbuf_16`` at 0.1 pF, 0.33 ns at 0.1 ns and 0.50 ns at 0.5 ns), a scan flip-flop's clock-to-output by the same (0.67 to 0.84 ns), and a clock gate's by 0.35 ns per ns (``sdlclkp_4`` at 0.03 pF, 0.44 to 0.52 ns from 0.2 to 0.45 ns). The balance holds the outputs of the buffers above the leaves, which drive the clock gates, to 0.45 ns. Release 1.2's constraints keep 1.5 ns, because the star's root buffers reach 1.2 ns.
+*Clock-path slew.* The trunk tree is planned for 0.5 ns at ss at every clock pin. A ``clkbuf_16`` gives 0.5 ns at ss into 0.325 pF, the load of 1,250 um of clock wire and the eight buffers at its end, which is the largest that the plan gives one driver. Below the limit a stage's delay follows its input slew by about 0.4 ns per ns (``clkbuf_16`` at 0.1 pF, 0.33 ns at 0.1 ns and 0.50 ns at 0.5 ns), a scan flip-flop's clock-to-output by the same (0.67 to 0.84 ns), and a clock gate's by 0.35 ns per ns (``sdlclkp_4`` at 0.03 pF, 0.44 to 0.52 ns from 0.2 to 0.45 ns). The balance holds the outputs of the buffers above the leaves, which drive the clock gates, to 0.45 ns. Release 1.2's constraints keep 1.5 ns, because the star's root buffers reach 1.2 ns. From release 1.5 on, the constraints hold the clock paths of every clock to 0.5 ns in every mode.
 
 *Structure.* The trunk, tap and top wires are routed on met3 and met4 at the minimum width with twice the minimum spacing, the rule of release 1.1's root wires. Twice the width (run ``tr1``) gave no lower resistance on the sign-off extraction.
 
@@ -368,6 +368,59 @@ The latest branch takes no delay cell. Its largest slew is 0.44 ns at the trunk'
 *Outcome.* The three attempts met insertion with room (3.445 to 3.718 ns at ss), and the third met the tree-pin slew (0.484 ns), the delay cells (94 against 658) and the clock power (40.5 mW against 49.4 mW). Skew at ss came out at 0.577 to 0.61 ns, with the window of about 0.1 ns for every gate-driving buffer as the limiting case, and routing moved the first routed figure by 0.14 to 0.2 ns from the placement's forecast. Release 1.1's tree stays, with 0.575 ns of skew and 3.655 ns of insertion at ss.
 
 *Release 1.4.* Release 1.4 takes the trunk tree. Its pins stand where release 1.2 placed them (Floorplan), and with them the star's 70 root wires, which all run south from the mux through the cluster channel, no longer found met4 tracks there: the router ran two of them 0.3 to 0.45 mm down the channel on met2, whose resistance per um is several times that of the trunk rule on met3 and met4, and the latest sink came out at 3.86 ns at ss (the run record of the core clock tree, Fixed pins). The trunk tree puts one wire in the channel. With the third routed balance round of release 1.3 its skew at ss comes within the limit: the release layout has core_clk insertion 3.342 / 3.365 ns (func_e1 / func_t1) and skew 0.560 ns at ss, against the star's 3.626 / 3.652 ns and 0.532 ns in release 1.3, and it meets the aims that the attempts met: tree-pin slew 0.449 ns at ss, 74 delay cells and 40.8 mW of clock power (the release record of release 1.4). The skew leaves 0.04 ns of the 0.6 ns, less than the star did.
+
+Spare cells
+-----------
+
+From release 1.5 on, the layout carries spare cells, so that a fault found after the base layers are fixed can be mended in metal (Metal-only changes, below). They stand in islands, each of the same 16 cells, chosen from the design's own cell mix and from what a fix usually needs. In the placed netlist of release 1.4, AND-OR and OR-AND gates make 35% of the logic cells, flip-flops 25% (half of them with a reset), inverters 12%, NAND gates 9%, buffers 8%, NOR gates 5%, and XOR gates and muxes under 1%. A fix most often inverts or adds a term to a condition, adds a register or a comparison bit, or selects between two values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - cell
+     - per island
+     - use
+   * - ``inv_2``
+     - 2
+     - an inverted condition, or a buffer pair
+   * - ``buf_2``
+     - 2
+     - a repeater on an ECO wire, or a changed fan-out
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - a term added to a condition; either one builds any function
+   * - ``xor2_1``
+     - 1
+     - a compared or toggled bit
+   * - ``mux2_2``
+     - 1
+     - a choice between two values
+   * - ``a22o_2``
+     - 1
+     - an AND-OR, the design's most frequent cell (``a22o_1``, 6,127 in release 1.4's placed netlist)
+   * - ``dfrtp_1``
+     - 2
+     - a register, with reset or, with ``RESET_B`` left tied high, without
+   * - ``dlygate4sd3_1``
+     - 1
+     - the ECO's own hold repair, which a metal-only change cannot add
+   * - ``diode_2``
+     - 1
+     - the ECO's own antenna repair
+   * - ``conb_1``
+     - 1
+     - the island's tie cell: its low output holds every spare input, its high output the spare flip-flops' ``RESET_B``, and an ECO can take a constant from either
+
+The gates are of size 2 where the kit has one, so that a spare drives an ECO wire of a few hundred um. An island covers 138.9 um2.
+
+*Share and places.* The islands follow the logic's area. In release 1.4's placed netlist the standard cells other than taps cover 0.959 mm2. One island for each 1% of that area gives 69 islands. They are placed by weighted k-means over the placed cells, the area of the receive loop, the transmit processor, the retransmission manager and the host link counted in full and the rest (the bus pipeline, the clock and reset unit) at half, and each island is moved to the nearest placed logic, so that none lands on a macro or a channel keep-out. Islands are then added at the farthest cell until every standard cell has an island within 250 um, Manhattan: a spare's input and output then each need at most about 250 um of met2 or met3, which a size-2 cell drives in a few tenths of a nanosecond at ss. That adds 32 islands, 101 in all. Most of the added islands stand among port buffers at the die's edges or among the SRAM drivers in the top channel, far from any register, so an island whose eight nearest flip-flops lie more than 150 um away on average carries no spare flip-flops: a register is rarely needed there, and a clock would have to come from far away. That leaves 30 islands without flip-flops, and 1,556 spare cells of 12,526 um2 in all, 1.31% of the logic's area. The table of islands (``flow/spares.tsv``), with each island's place, clock and cells, is written by ``scripts/spare_cells.py`` from release 1.4's placed DEF, and the flow's spare stage places it after global placement and scan stitching. Detailed placement then legalizes the islands with the design's cells.
+
+*Clock and scan.* A spare flip-flop whose clock pin is tied is an unclocked register to the timer, which every stage of the flow and the sign-off command refuse, and a metal-only change that later connected it would add a load to one leaf net of a tree whose skew leaves 0.04 ns of 0.6 ns at ss. The spare flip-flops are therefore clocked from the start. Each island's pair joins the clock of most of the 32 flip-flops nearest to it (69 islands on core_clk and 2 on clk_host). The planned trees are built without them. Each island's pair then takes a ``clkbuf_2`` of its own beside it as its leaf buffer, fed from the tree net of the nearest leaf buffer or clock gate copy, so that its clock comes over a short wire and the balance rounds measure the pair with every other sink. Its arrival lies between that of the clock gates' pins and that of the registers behind them. Two other ways were tried first. Taken into the plan as sinks, the spare flip-flops changed its clusters (612 leaf buffers for 550, 337 buffers above the leaves for 274), and after the first routed balance round the latest sink came out at 3.655 ns at ss and the skew at 0.649 ns, against release 1.4's 3.314 ns and 0.575 ns at the same point (run ``sp1``). Joined to the nearest leaf buffer's own net, some hung up to 957 um from it, since most registers sit behind clock gates and the plain leaf buffers are few (run ``sp2``). Their ``D`` is tied low and their ``RESET_B`` high. They are plain ``dfrtp_1`` and are added after the chains are stitched, so they sit on no scan chain: the scan stage swaps every flip-flop of the netlist into a scan cell and the floorplan check fails a scan cell on no chain, and a chain through unused cells would change the chains' equal lengths. A register that an ECO takes from a spare is therefore not scanned, and the ECO lists it. The spare flip-flops carry no dont_touch, because the tree builder stops on a dont_touch flip-flop. The other spare cells and the tie nets are dont_touch, so that no repair sizes or removes them.
+
+*No spare clock gate.* A metal-only clock gate would stand between a leaf buffer and registers that the tree balanced without it, and ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss (Core clock tree), against 0.04 ns of skew to spare. No spare clock gate is placed; a fix that needs one is laid out in a new base.
+
+*Metal-only changes.* A metal-only change keeps every cell and its place, the power grid, the pins and the outline, and may alter mcon, met1 to met4 and the vias between them (via, via2, via3), the layers of the signal routing, with mcon because a new connection to a cell's pin lands on li1 through it. li1 and everything below it (diffusion, poly, implants, the contacts to li1) belong to the cells, and so to the base. The power grid's met5 straps and their via4 are left as well: the block's supply pins are on met5, and no signal uses them.
 
 .. include:: plan_rx.rst
 

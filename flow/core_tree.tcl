@@ -146,6 +146,55 @@ proc build_planned_tree {driver name options} {
     source $plan
 }
 
+# spare flip-flops stay out of the plan: as its sinks they changed its clusters, and the latest sink came out
+# 0.34 ns later at ss after the first routed balance (run sp1). each island's pair takes a small leaf buffer of
+# its own beside it, fed from the tree net of the nearest leaf buffer or clock gate copy; on the nearest leaf
+# buffer's own net, some hung up to 957 um away from it (run sp2)
+proc detach_spare_flops {drivers} {
+    set spares {}
+    foreach {driver tree} $drivers {
+        foreach iterm [[[tree_driver $driver] getNet] getITerms] {
+            if {![string match spare_* [[$iterm getInst] getName]]} continue
+            lappend spares [list [$iterm getInst] [[$iterm getMTerm] getName] $tree]
+            $iterm disconnect
+        }
+    }
+    return $spares
+}
+
+proc attach_spare_flops {spares master} {
+    set block [ord::get_db_block]
+    set entries [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*)_(leaf|clone)_\d+$} [$inst getName] -> tree kind]} continue
+        set iterm [$inst findITerm [expr {$kind eq "leaf" ? "A" : "CLK"}]]
+        dict lappend entries $tree [list [[$iterm getNet] getName] {*}[pin_xy $iterm]]
+    }
+    set islands [dict create]
+    foreach spare $spares {
+        lassign $spare inst pin tree
+        regexp {^(spare_\d+)_} [$inst getName] -> island
+        dict lappend islands "$tree $island" [$inst findITerm $pin]
+    }
+    dict for {key iterms} $islands {
+        lassign $key tree island
+        lassign [pin_xy [lindex $iterms 0]] x y
+        set nearest ""
+        foreach entry [expr {[dict exists $entries $tree] ? [dict get $entries $tree] : {}}] {
+            lassign $entry net entry_x entry_y
+            set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $net
+                set best $distance
+            }
+        }
+        if {$nearest eq ""} { error "clock tree: no leaf of $tree for $island" }
+        tree_buffer ${tree}_${island} $master $x $y $nearest ${tree}_${island}_clk
+        foreach iterm $iterms { $iterm connect [$block findNet ${tree}_${island}_clk] }
+    }
+    return [dict size $islands]
+}
+
 # balance of the planned tree: the buffers of its lowest level above the leaves (PREFIX1_*) take delay
 # cells at their inputs and a size, so that every sink falls in one window at the slow corner
 # (the plan, Clocks and modes, Core clock tree); scripts/clock_tree_balance.py chooses them

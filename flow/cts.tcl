@@ -5,9 +5,12 @@ read_stage 7_place_detail {slow fast}
 read_constraints
 lock_sram_drivers
 
-# core_clk and clk_host: planned trees from the muxes down to the registers, clock gates and SRAM pins
+# core_clk and clk_host: planned trees from the muxes down to the registers, clock gates and SRAM pins;
+# the spare flip-flops then take leaf buffers of their own
+set spare_flops [detach_spare_flops [list $core_tree_mux core_tree $host_tree_mux host_tree]]
 build_planned_tree $core_tree_mux core_tree $core_tree_plan_options
 build_planned_tree $host_tree_mux host_tree $host_tree_plan_options
+puts "cts: [attach_spare_flops $spare_flops $spare_leaf_cell] leaf buffers for spare flip-flops"
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 freeze_planned_trees

@@ -62,7 +62,7 @@ endef
 FORCE:
 
 .PHONY: flow-readme-picture flow-layout-picture flow-tree-picture
-.PHONY: flow-mux-forecast
+.PHONY: flow-mux-forecast flow-spare-table flow-spare-report
 .PHONY: FORCE flow layout flow-ci flow-check flow-equivalence flow-early flow-congestion flow-picture flow-clean
 
 flow: $(RUN_DIR)/reports/timing_func_e1.txt $(RUN_DIR)/reports/timing_func_t1.txt
@@ -121,7 +121,13 @@ $(eval $(call content_stamp,6_scan_stitch,$(RUN_DIR)/5_place_global.odb flow/sca
 $(RUN_DIR)/6_scan_stitch.odb: $(RUN_DIR)/stamps/6_scan_stitch.sha
 	$(call stage,6_scan_stitch,$(FLOW_ENV) $(LAYOUT) flow/scan_stitch.tcl)
 
-$(eval $(call content_stamp,7_place_detail,$(RUN_DIR)/6_scan_stitch.odb flow/place_detail.tcl $(FLOW_SCRIPTS)))
+# spare-cell islands from the committed table, after the chains are stitched, so that no spare flop
+# joins a chain (the plan, Spare cells)
+$(eval $(call content_stamp,6_spare_cells,$(RUN_DIR)/6_scan_stitch.odb flow/spare_cells.tcl flow/spares.tsv $(FLOW_SCRIPTS)))
+$(RUN_DIR)/6_spare_cells.odb: $(RUN_DIR)/stamps/6_spare_cells.sha
+	$(call stage,6_spare_cells,$(FLOW_ENV) $(LAYOUT) flow/spare_cells.tcl)
+
+$(eval $(call content_stamp,7_place_detail,$(RUN_DIR)/6_spare_cells.odb flow/place_detail.tcl $(FLOW_SCRIPTS)))
 $(RUN_DIR)/7_place_detail.odb $(RUN_DIR)/7_place_detail.def $(RUN_DIR)/7_place_detail.v &: $(RUN_DIR)/stamps/7_place_detail.sha
 	$(call stage,7_place_detail,$(FLOW_ENV) $(LAYOUT) flow/place_detail.tcl)
 
@@ -258,6 +264,15 @@ flow-layout-picture: $(RUN_DIR)/final.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(RUN_DIR)/final.def PICTURE_WIDTH=1200 PICTURE_ROUTED=1 \
 		PICTURE=doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 		> $(RUN_DIR)/logs/layout_picture.log 2>&1
+
+# outside CI: the spare-cell table written again from a placed DEF without spares (SPARE_SOURCE, with its
+# release as SPARE_RELEASE), and the spare cells of the run's final netlist by kind, for the release record
+flow-spare-table:
+	@test -n '$(SPARE_SOURCE)' -a -n '$(SPARE_RELEASE)' || { echo "flow: give SPARE_SOURCE and SPARE_RELEASE"; exit 1; }
+	python3 scripts/spare_cells.py write $(SPARE_SOURCE) flow/spares.tsv --lef $(CELL_LEF) $(KIT_LEFS) --release '$(SPARE_RELEASE)'
+
+flow-spare-report: $(RUN_DIR)/final.v scripts/spare_cells.py
+	python3 scripts/spare_cells.py report $(RUN_DIR)/final.v | tee $(RUN_DIR)/reports/spare_cells.txt
 
 flow-clean:
 	rm -rf $(RUN_DIR)

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 6_scan_stitch
+read_stage 6_spare_cells
 read_constraints
 
 # slew, load and fan-out repair on the stitched netlist, scan enable included

@@ -134,6 +134,8 @@ if {$core_tree_structure eq "trunk"} {
     # with the platform's 0.157 ohm per um, the buffers above the leaves were foretold 0.12 to 0.19 ns early
     set tree_layer_rc {met3 4.5e-4 1.8e-4 met4 4.5e-4 1.8e-4}
 }
+# each island's spare flip-flops take a leaf buffer of their own (the plan, Spare cells)
+set spare_leaf_cell sky130_fd_sc_hd__clkbuf_2
 # clk_host's tree is planned too: the builder left its ungated port registers 0.98 ns ahead of the mean
 # at ss, since it balances no gated branch of a net list (runs ct12, ct13)
 set host_tree_mux u_clk_rst.u_host_test_mux.u_cell/X
