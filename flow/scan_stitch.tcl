@@ -173,7 +173,18 @@ set report [open $reports/scan_chains.txt w]
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $chains $chain]
-    set net [$block findNet "scan_in\[$chain\]"]
+
+    # a buffer beside the pin takes the port, as at every other port; without it only hold repair had
+    # put a cell there, and on scan_in[1] of release 1.5's first build it put none
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [$block findNet "scan_in\[$chain\]"]
+    set net [new_net "scan_in_buffer_${chain}_x"]
+    [$buffer findITerm X] connect $net
+    $buffer setDoNotTouch 1
+    lassign [beside_pin "scan_in\[$chain\]"] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+
     set previous ""
     foreach name $members {
         set flop [$block findInst $name]
