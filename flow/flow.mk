@@ -272,7 +272,7 @@ flow-spare-table:
 	python3 scripts/spare_cells.py write $(SPARE_SOURCE) flow/spares.tsv --lef $(CELL_LEF) $(KIT_LEFS) --release '$(SPARE_RELEASE)'
 
 flow-spare-report: $(RUN_DIR)/final.v scripts/spare_cells.py
-	python3 scripts/spare_cells.py report $(RUN_DIR)/final.v | tee $(RUN_DIR)/reports/spare_cells.txt
+	python3 scripts/spare_cells.py report $(RUN_DIR)/final.v --lef $(CELL_LEF) | tee $(RUN_DIR)/reports/spare_cells.txt
 
 flow-clean:
 	rm -rf $(RUN_DIR)

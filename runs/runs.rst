@@ -537,6 +537,31 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 45.8%
      - 83,439
 
+   * - sp1
+     - release 1.4 with 101 spare-cell islands (16 cells each) and the spare flip-flops as sinks of the planned trees
+     - first routed balance round (stopped)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - sp2
+     - as ``sp1``, the spare flip-flops on the nearest leaf buffer's net
+     - placement balance (stopped)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 44.5% placed
+     - n/r
+
 Runs ct1 to ct15 and a1 to a3 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree and in that of the clock mux. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
 The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.4, built at 410f42c).

@@ -2,7 +2,7 @@
 """Spare-cell islands of tulcan_slc.
 
     python3 spare_cells.py write PLACED.def TABLE.tsv --lef CELLS.lef --release NAME
-    python3 spare_cells.py report FINAL.v
+    python3 spare_cells.py report FINAL.v --lef CELLS.lef
 
 write reads a placed DEF of the design without spares and writes the island table that the flow's spare
 stage places: each island's place, the clock root that its flops join and its cells. Islands follow the
@@ -244,7 +244,22 @@ def write(options):
     print(lines[2][2:])
 
 
+def read_lef_pins(paths):
+    pins = collections.defaultdict(list)
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pins[macro].append(words[1])
+    return pins
+
+
 def report(options):
+    lef_pins = read_lef_pins(options.lef)
     text = open(options.netlist).read()
     kinds = collections.defaultdict(lambda: {"count": 0, "pins": collections.defaultdict(collections.Counter)})
     pattern = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\?spare_\S+)\s*\((.*?)\);", re.S | re.M)
@@ -253,10 +268,18 @@ def report(options):
         found += 1
         kind = kinds[master.replace(PREFIX, "")]
         kind["count"] += 1
-        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+        connections = dict(re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        if master not in lef_pins:
+            fail(f"{master} is in no LEF")
+        for pin in lef_pins[master]:
+            if pin not in connections and pin not in ("VPWR", "VGND", "VPB", "VNB"):
+                connections[pin] = ""
+        for pin, net in connections.items():
             net = net.strip()
             if not net:
-                label = "unconnected"
+                label = "no net"
+            elif re.fullmatch(r"\\?(core|host)_tree_spare_\d+_clk", net):
+                label = "own leaf buffer's clock net"
             elif re.fullmatch(r"\\?spare_\d+_low\s*", net + " "):
                 label = "island tie low"
             elif re.fullmatch(r"\\?spare_\d+_high\s*", net + " "):
@@ -286,6 +309,7 @@ def main():
     writer.add_argument("--flop-reach", type=float, default=150.0, help="um, Manhattan")
     reporter = commands.add_parser("report")
     reporter.add_argument("netlist")
+    reporter.add_argument("--lef", nargs="+", required=True)
     options = parser.parse_args()
     write(options) if options.command == "write" else report(options)
 
