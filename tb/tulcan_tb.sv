@@ -1657,24 +1657,32 @@ module tulcan_tb;
     int dropped = board.dropped_statuses;
     int matched = board.units_matched;
     int queued;
+    int burst[$];
     step("lock-step burst");
+
+    // MTP2 channels send flags meanwhile: with BSN 127 and BIB 1 the first
+    // octet of every MSU already has an inserted zero, and every fourth FSN
+    // adds another
+    foreach (chans[i])
+      if (board.far[chans[i]].mode != MODE_MTP2)
+        burst.push_back(chans[i]);
     lockstep = 1;
     cycles(1024);
 
     // start every unit in the same round
     while (pattern_index % round != 0)
       @(posedge core_view);
-    queued = board.far[chans[0]].bits.size();
-    foreach (chans[i])
-      if (board.far[chans[i]].bits.size() != queued)
-        fail($sformatf("lock-step burst: channel %0d has %0d bits queued, channel %0d has %0d", chans[i],
-                       board.far[chans[i]].bits.size(), chans[0], queued));
+    queued = board.far[burst[0]].bits.size();
+    foreach (burst[i])
+      if (board.far[burst[i]].bits.size() != queued)
+        fail($sformatf("lock-step burst: channel %0d has %0d bits queued, channel %0d has %0d", burst[i],
+                       board.far[burst[i]].bits.size(), burst[0], queued));
     board.logging_ends = 1;
-    foreach (chans[i])
+    foreach (burst[i])
       foreach (lockstep_lengths[k])
-        board.far[chans[i]].frame(lockstep_body(board.far[chans[i]], lockstep_lengths[k]));
-    foreach (chans[i])
-      while (board.far[chans[i]].bits.size() >= 8)
+        board.far[burst[i]].frame(lockstep_body(board.far[burst[i]], lockstep_lengths[k]));
+    foreach (burst[i])
+      while (board.far[burst[i]].bits.size() >= 8)
         cycles(round);
     cycles(2 * round);
     drain();
@@ -1682,17 +1690,17 @@ module tulcan_tb;
     lockstep = 0;
 
     // the units ended in step
-    foreach (chans[i])
-      if (board.end_log[chans[i]].size() != lockstep_lengths.size())
-        fail($sformatf("lock-step burst: channel %0d ended %0d units, expected %0d", chans[i],
-                       board.end_log[chans[i]].size(), lockstep_lengths.size()));
+    foreach (burst[i])
+      if (board.end_log[burst[i]].size() != lockstep_lengths.size())
+        fail($sformatf("lock-step burst: channel %0d ended %0d units, expected %0d", burst[i],
+                       board.end_log[burst[i]].size(), lockstep_lengths.size()));
     foreach (lockstep_lengths[k]) begin
       longint first = LOSS_OPEN;
       longint last = 0;
-      foreach (chans[i])
-        if (board.end_log[chans[i]].size() > k) begin
-          first = board.end_log[chans[i]][k] < first ? board.end_log[chans[i]][k] : first;
-          last = board.end_log[chans[i]][k] > last ? board.end_log[chans[i]][k] : last;
+      foreach (burst[i])
+        if (board.end_log[burst[i]].size() > k) begin
+          first = board.end_log[burst[i]][k] < first ? board.end_log[burst[i]][k] : first;
+          last = board.end_log[burst[i]][k] > last ? board.end_log[burst[i]][k] : last;
         end
       if (last - first >= round)
         fail($sformatf("lock-step burst: unit %0d ended over cycles %0d to %0d, more than one round", k, first, last));
@@ -1702,16 +1710,28 @@ module tulcan_tb;
     if (board.lost_units != lost || board.dropped_statuses != dropped)
       fail($sformatf("lock-step burst with m_axis_tready at 1: %0d units closed with STATUS_LOST, %0d with STATUS_DROPPED",
                      board.lost_units - lost, board.dropped_statuses - dropped));
-    if (board.units_matched - matched != round * lockstep_lengths.size())
+    if (board.units_matched - matched != burst.size() * lockstep_lengths.size())
       fail($sformatf("lock-step burst: %0d units matched whole, expected %0d", board.units_matched - matched,
-                     round * lockstep_lengths.size()));
+                     burst.size() * lockstep_lengths.size()));
     $display("backpressure %s: lock-step burst of %0d units on %0d channels, first unit ended at cycle %0d", test_name,
-             lockstep_lengths.size(), round, board.end_log[chans[0]].size() > 0 ? board.end_log[chans[0]][0] : 0);
+             lockstep_lengths.size(), burst.size(), board.end_log[burst[0]].size() > 0 ? board.end_log[burst[0]][0] : 0);
   endtask
 
   // +stall_aborts makes every channel abort a unit after one octet at the
   // start of each stretch, which the present design fails
   bit stall_aborts;
+
+  // +mtp2_quarter puts MTP2 on every fourth channel, so that FISUs and
+  // suppressed LSSUs end behind held status words
+  bit mtp2_quarter;
+
+  function automatic int backpressure_mode(int c);
+    if (c % 4 == 0)
+      return MODE_LAPD;
+    if (mtp2_quarter && c % 4 == 2)
+      return MODE_MTP2;
+    return MODE_HDLC;
+  endfunction
 
   // host-out back-pressure with every channel finishing words in turn
   task automatic test_backpressure();
@@ -1720,18 +1740,23 @@ module tulcan_tb;
     power_up();
     for (int c = 100; c < 164; c++) begin
       chans.push_back(c);
-      configure(c, c % 4 == 0 ? MODE_LAPD : MODE_HDLC);
+      configure(c, backpressure_mode(c));
     end
     settle();
-    foreach (chans[i])
+    foreach (chans[i]) begin
       quiet[chans[i]] = 0;
+      if (board.far[chans[i]].mode == MODE_MTP2)
+        board.far[chans[i]].idle_fill = 0;
+    end
     rx_pattern = chans;
     pattern_index = 0;
     lockstep_burst(chans);
 
     // tready held at 1: nothing may be lost
-    foreach (chans[i])
+    foreach (chans[i]) begin
+      board.far[chans[i]].idle_fill = 1;
       far_traffic(chans[i], 14, 14);
+    end
     cycles(1500);
 
     // stretches with tready at 0; the last one outlasts a whole unit of
@@ -2356,6 +2381,7 @@ module tulcan_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     stall_aborts = $test$plusargs("stall_aborts");
+    mtp2_quarter = $test$plusargs("mtp2_quarter");
     if ($test$plusargs("nack_long")) begin
       nack_acked = 3;
       nack_length = 72;
