@@ -235,10 +235,9 @@ package tulcan_ref;
     bit stalled;
     bit after_silent;
     bit lost_only;
-    bit maybe_seen;
 
     function bit required();
-      return !optional && !droppable && !cut && !maybe_seen;
+      return !optional && !droppable && !cut;
     endfunction
   endclass
 
@@ -1760,6 +1759,11 @@ package tulcan_ref;
     int drop_groups;
     int open_group[256];
 
+    // bare STATUS_LOST words taken by units that give no host word, any of
+    // which may have been the word of a later unit instead
+    longint spare_at[256][$];
+    logic [31:0] spare_data[256][$];
+
     // summary
     int words_matched;
     int units_matched;
@@ -2166,12 +2170,22 @@ package tulcan_ref;
           continue;
         end
         if (!fits(unit, data, keep, kind, c)
-            && (unit.cut || (first && (unit.optional || unit.droppable || unit.maybe_seen))
+            && (unit.cut || (first && (unit.optional || unit.droppable))
                 || (first && flush_pending && unit.start_cycle >= flush_from && unit.start_cycle <= flush_to))) begin
           drop_front(c);
           continue;
         end
+        if (!fits(unit, data, keep, kind, c) && first && take_spare(c, unit)) begin
+          drop_front(c);
+          continue;
+        end
         break;
+      end
+
+      // any other word settles the units ahead of it
+      if (!(kind == WORD_STATUS && data[24 + FLAG_LOST] === 1)) begin
+        spare_at[c].delete();
+        spare_data[c].delete();
       end
 
       // units behind a held status are dropped in a row, so the first one
@@ -2207,15 +2221,24 @@ package tulcan_ref;
         end
         return;
       end
-      // a bare STATUS_LOST taken by a unit that gives no host word may have
-      // been that of the next unit instead, which may then be missing
-      if (unit.lost_only)
-        for (int i = 1; i < expected[c].size(); i++)
-          if (!expected[c][i].lost_only) begin
-            if (expected[c][i].stalled && fits(expected[c][i], data, keep, kind, c))
-              expected[c][i].maybe_seen = 1;
-            break;
+      // A unit that takes a bare STATUS_LOST word may have had an earlier
+      // spare word instead. The later word is then the one kept as spare,
+      // since only a unit that ended before it can have had it.
+      if (!unit.lost_only && first && data[24 + FLAG_LOST] === 1) begin
+        int index = spare_for(c, unit, spare_at[c], spare_data[c]);
+        if (index >= 0) begin
+          repeat (index + 1) begin
+            void'(spare_at[c].pop_front());
+            void'(spare_data[c].pop_front());
           end
+          spare_at[c].push_back(cycle);
+          spare_data[c].push_back(data);
+        end
+      end
+      if (unit.lost_only) begin
+        spare_at[c].push_back(cycle);
+        spare_data[c].push_back(data);
+      end
       status_word(unit, data, keep, last, c);
       drop_front(c);
       if (data[24 + FLAG_DROPPED] === 1)
@@ -2277,6 +2300,51 @@ package tulcan_ref;
           if (after == 2)
             return byte_log[c][i] + PIPELINE_WORDS < cycle;
         end
+      return 0;
+    endfunction
+
+    // A unit with a byte in a loss window may have had its bare STATUS_LOST
+    // word taken by a unit that gives no host word before it. The word must
+    // have come after the unit ended, and the words so taken keep their order.
+    function int spare_for(int c, ExpectedUnit unit, longint at[$], logic [31:0] words[$]);
+      if (!unit.stalled || unit.lost_only || !unit.required())
+        return -1;
+      foreach (at[i])
+        if (at[i] > unit.end_cycle && fits(unit, words[i], 4'h8, WORD_STATUS, c))
+          return i;
+      return -1;
+    endfunction
+
+    function bit take_spare(int c, ExpectedUnit unit);
+      int index = spare_for(c, unit, spare_at[c], spare_data[c]);
+      if (index < 0)
+        return 0;
+      repeat (index + 1) begin
+        void'(spare_at[c].pop_front());
+        void'(spare_data[c].pop_front());
+      end
+      if (trace)
+        $display("trace %0d channel %0d unit %s from %0d taken as closed by an earlier STATUS_LOST word", cycle, c,
+                 hex_of(unit.octets), unit.start_cycle);
+      return 1;
+    endfunction
+
+    // a unit that is still awaited, after the spare words have gone to the
+    // units ahead of it
+    function bit unit_required(int c, int index);
+      longint at[$] = spare_at[c];
+      logic [31:0] words[$] = spare_data[c];
+      for (int i = 0; i <= index; i++) begin
+        int taken = -1;
+        if (i > 0 || (word_index[c] == 0 && data_words_seen[c] == 0))
+          taken = spare_for(c, expected[c][i], at, words);
+        if (i == index)
+          return expected[c][i].required() && taken < 0;
+        repeat (taken + 1) begin
+          void'(at.pop_front());
+          void'(words.pop_front());
+        end
+      end
       return 0;
     endfunction
 
@@ -2436,6 +2504,8 @@ package tulcan_ref;
         return;
       for (int c = 0; c < 256; c++) begin
         early[c].delete();
+        spare_at[c].delete();
+        spare_data[c].delete();
         for (int i = expected[c].size() - 1; i >= 0; i--)
           if (expected[c][i].start_cycle < flush_last && expected[c][i].end_cycle < flush_last - PIPELINE_WORDS) begin
             expected[c].delete(i);
@@ -2490,7 +2560,7 @@ package tulcan_ref;
       int count = 0;
       foreach (expected[c])
         foreach (expected[c][i])
-          if (expected[c][i].required())
+          if (unit_required(c, i))
             count++;
       return count;
     endfunction
@@ -2498,7 +2568,7 @@ package tulcan_ref;
     function void final_check(bit quiet_tx);
       foreach (expected[c])
         foreach (expected[c][i])
-          if (expected[c][i].required())
+          if (unit_required(c, i))
             fail($sformatf("channel %0d: unit %s never closed by a status word", c, hex_of(expected[c][i].octets)));
       foreach (required[c])
         if (required[c] != 0)

@@ -451,6 +451,15 @@ module tulcan_tb;
         return;
       end
 
+      // the bare STATUS_LOST word of a unit that no earlier spare word can close
+      "lost_missing":
+        if (!selftest_done && status && data[24 + FLAG_LOST] && board.rx[id].mode == MODE_MTP2 && board.expected[id].size() > 0
+            && !board.expected[id][0].lost_only && board.expected[id][0].required()
+            && board.word_index[id] == 0 && board.data_words_seen[id] == 0 && board.spare_at[id].size() == 0) begin
+          selftest_note($sformatf("status word %08h of channel %0d held back", data, id));
+          return;
+        end
+
       // a data word ahead of the status word of an aborted unit too short to carry one
       "abort_word":
         if (!selftest_done && status && data[24 + FLAG_ABORT] && board.expected[id].size() > 0
@@ -683,7 +692,7 @@ module tulcan_tb;
     while (waited < limit) begin
       bit busy = host_queue.size() > 0 || packet_open || board.responses_due() > 0;
       for (int c = 0; c < 256 && !busy; c++) begin
-        if (board.expected[c].size() > 0 && board.expected[c][0].required())
+        if (board.expected[c].size() > 0 && board.unit_required(c, 0))
           busy = 1;
         if (board.early[c].size() > 0)
           busy = 1;
