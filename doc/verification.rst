@@ -148,7 +148,7 @@ Where the interface leaves an outcome open, the bench accepts every outcome that
 * the words of units that had ended before a reset's flush, which may arrive whole, lose any tail (with or without ``STATUS_LOST``) or be missing. Units that started before the last flush and ended more than 24 cycles before it must not appear after ``EVENT_FLUSH``, and none may begin to appear more than 24 cycles after it. A status word without ``STATUS_LOST`` is taken for such a unit only if its flags and trailing octets fit;
 * which units lost words to back-pressure. A word can find the host-out FIFO full from the cycle in which ``m_axis_tready`` falls until the host has emptied the FIFO again (``m_axis_tvalid`` seen at 0 with ``m_axis_tready`` at 1), plus 24 cycles. A word held then leaves at the channel's next byte, so that byte still counts, and units that ended up to 24 cycles before the stretch began are treated as if they had a byte in it. ``STATUS_LOST`` and ``STATUS_DROPPED`` are accepted on exactly those units that had at least one byte in such a window, whenever they end, and fail on every other unit;
 * which units were dropped behind a status word with ``STATUS_DROPPED``. The unit that ended next after the closed one must be missing, unless it was a unit that gives no host word (a FISU, a suppressed LSSU or a unit of 1 to 3 octets), which counts as well. Later units that had ended by the time the status word arrived, and the unit open then, may be missing too if they had a byte in the window, as long as the missing units follow one another. The first of them that arrives ends the run, and any of them may carry ``STATUS_LOST``. A status word with ``STATUS_LOST`` and no data words may belong to any of them, so it does not end the run. A candidate goes stale, and takes no more words, 24 cycles after the second byte of its channel that follows its end or, if it ended within the loss window, the window's close, because a held word leaves at the channel's next byte and the last words of a unit can wait for two;
-* a status word with ``STATUS_LOST`` for a unit that gives no host word and had a byte in the window, which was open as the held word left. Because such a word cannot be told from the bare ``STATUS_LOST`` word of the next unit, that next unit may then be missing;
+* a status word with ``STATUS_LOST`` for a unit that gives no host word and had a byte in the window, which was open as the held word left. Such a bare word (``STATUS_LOST`` and no data words before it) cannot be told from the bare word of a later unit, so every bare word that a unit giving no host word takes is kept as a spare. A later unit that had a byte in the window may then be missing if a spare word whose flags fit it came after it ended. Each spare word excuses one unit, in order. A unit that takes a bare word while an earlier spare word would fit it leaves the later word as the spare, and any word other than a bare ``STATUS_LOST`` word clears the spares of its channel;
 * ``CHANNEL_MODE`` bits 1:0, ``LINK_CONTROL``, ``RX_STATUS`` and ``TX_STATUS`` from power-up or a core reset until the channel's next ``CHANNEL_MODE`` write;
 * ``EVENT_TIMEOUT`` for a time-out whose rewind may have come before the channel's last ``EVENT_TIMEOUT`` word left, since flags raised again before their word leaves are merged. The rewind is taken as no earlier than the first fill unit or flag after the channel's last unit.
 
@@ -191,10 +191,16 @@ The checks for back-pressure and flushes pass on a correct design, so each was a
      - ``errors``
      - a data word added ahead of the status word of an aborted unit too short to carry one
      - ``ERROR cycle 4473: channel 10: 1 data words in an errored unit that may carry 0``
+   * - ``lost_missing``
+     - ``backpressure`` ``+mtp2_quarter``
+     - the bare ``STATUS_LOST`` word of a unit on an MTP2 channel held back, where no earlier word taken by a FISU or LSSU can stand in for it
+     - ``ERROR cycle 21011: channel 126: data word 080e83ff, expected b10e82ff of unit ff820eb1e0d5d5272954e19d...``
 
 When these self-tests were run, the RTL of that time failed ``backpressure`` on its own in the lock-step burst, with errors from cycle 2,595 to 7,716. For ``dropped_missing`` and ``lost_extra`` the table therefore gives the first error after those, which the plain run did not print. The other two self-tests of ``backpressure`` fail before cycle 2,595.
 
 All six self-tests were run again, with seed 1, on the regression build of this revision (see Regression cases), and each ended with ``BENCH FAIL``. ``abort_word`` is new there. ``dropped_missing`` now first fails with ``ERROR cycle 20760: channel 132: data word 38030900, expected 00010900 of unit 000901001879`` and ``lost_extra`` with ``ERROR cycle 13064: channel 116: status flags 20, expected 00 (care ff) for unit 00e90100b970``. The other three print the lines of the table.
+
+``lost_missing`` was added with the spare words of Failures diagnosed at commit 7fd4df4, and the seven self-tests were run once more with seed 1 on that bench. All seven ended with ``BENCH FAIL``, and the six older ones printed the same first errors as before. ``lost_missing`` finds no word to alter in plain ``backpressure``, which has no MTP2 channel, and fails there for that reason alone. Its error comes late because the unit behind the withheld word first takes the next unit's word, and the drain then waits its full 8,000 cycles.
 
 The lock-step check itself was seen to fail with the first unit of one channel made one octet longer in a copy of the bench. That run printed ``ERROR cycle 7730: lock-step burst: unit 0 ended over cycles 2476 to 2545, more than one round``, and the same for the seven units after it.
 
@@ -308,14 +314,15 @@ Not covered
 * The cycle in which a configuration operation meets traffic on the same channel, apart from the ``LINK_CONTROL`` writes of ``monitors``. The bench configures a channel while it carries no traffic and reads status registers of quiet channels only. ``FLUSH_QUEUE`` during a unit is not run, because the interface does not say what the stream then carries.
 * A host reset while receive traffic goes on. Every reset step holds the highways quiet, so no receive unit is open across a flush and goes on after it.
 * Transmit streams of units that the far end does not accept. The far end never rejects a unit from the block except where a run asks it to.
-* Units that give no host word behind a held status word. ``backpressure`` has no MTP2 channel, so no FISU or LSSU ends behind a held word. With MTP2 on every fourth channel the run passed with seed 1 and failed with seeds 2 to 5 (MSUs with the next FSN arriving where the bench expected the one before, and a status word of an LSSU where an MSU was expected). These cases were not diagnosed, so that variant is not one of the runs.
+* Units that give no host word behind a held status word in the sign-off runs. ``backpressure`` has no MTP2 channel, so no FISU or LSSU ends behind a held word there. The variant ``+mtp2_quarter`` runs these cases (see Variants), but it is a regression case and not a sign-off run, and its MTP2 channels send only flags during the lock-step burst.
+* An LSSU that repeats the status octet of an LSSU whose octets were dropped behind a held status word. The design then reports the repeat (the plan, Receive pipeline, Interface points left open), and the model suppresses it, as the rule of the interface, Host words, has it for the last good LSSU. The interface, Order and back-pressure, says only that the octets of such units were not examined, and not whether the LSSU still counts as the last good one, so the point must be settled there first. The variant sends too few LSSUs to meet the case in seeds 1 to 64. In a copy of the bench whose MTP2 channels sent 40% LSSUs, all of status 0, 21 of seeds 1 to 24 failed, 19 of them first with a status word where the model expected none, such as ``ERROR cycle 10506: channel 110: status word 00018000 with no unit expected`` (seed 16), after an LSSU that was open as the held word of MSU 0 left. A trial model that made such a repeat optional, with 20% LSSUs of two statuses in the variant, passed 61 of seeds 1 to 64. Seed 17 failed where two LSSUs with the same octets were both candidates behind one ``STATUS_DROPPED`` word, a case that the drop rule does not yet resolve, and seeds 38 and 53 failed too but were not traced. Neither change is in the bench.
 * A missing ``STATUS_DROPPED`` for a unit that gives no host word. The bench cannot tell whether such a unit ended before or after the held word left.
 * Lock-step bursts of more than 64 channels. The burst uses the 64 channels of ``backpressure``, one byte each in every round of 64 cycles.
 
 Variants
 --------
 
-Two plusargs extend a run with harder cases. Both pass and are regression cases (see Regression cases). They are not made part of the twelve runs, because ``+nack_long`` adds 6,500 cycles to ``retransmit`` and the sign-off runs and their coverage and mutant figures are kept as they stand.
+Three plusargs extend a run with harder cases. All three pass and are regression cases (see Regression cases). They are not made part of the twelve runs, because ``+nack_long`` adds 6,500 cycles to ``retransmit`` and the sign-off runs and their coverage and mutant figures are kept as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +340,12 @@ Two plusargs extend a run with harder cases. Both pass and are regression cases 
      - ``backpressure``
      - every channel aborts a unit after one octet at the start of each stretch with ``m_axis_tready`` at 0
      - 15,563 (the same without)
+   * - ``+mtp2_quarter``
+     - ``backpressure``
+     - MTP2 instead of HDLC on channels 102, 106 and every fourth channel up to 162, with FISUs as fill and 5% LSSUs, so that FISUs and suppressed LSSUs end behind held status words. These channels send flags during the lock-step burst, which therefore runs on the other 48 channels
+     - 15,756 (15,563 without)
+
+``+mtp2_quarter`` is not a sign-off run, and the bench plusargs of ``design.json`` stay at the twelve runs. The RTL of commit 7b23914 passes it over seeds 1 to 64 since the model fix of Failures diagnosed at commit 7fd4df4, but a thirteenth run would add some 15,800 cycles to the sign-off bench, and the sign-off coverage and the draw of mutants, whose figures stand for the twelve runs, would have to be measured again with ``make test``.
 
 Status against the RTL
 ----------------------
@@ -453,6 +466,8 @@ Regression cases
      - 1
    * - ``backpressure`` ``+stall_aborts``
      - 1, 17, 26, 29, 37, 40, 43, 45, 58, 60
+   * - ``backpressure`` ``+mtp2_quarter``
+     - 1, 2, 3, 5, 6, 7, 8, 9, 10, 13, 15, 16, 17, 18, 19, 21, 22, 23, 26, 27, 28, 30, 32, 34, 35, 36, 37, 39, 40, 41, 44, 45, 47, 50, 54, 56, 57, 58, 60, 61, 62, 63, 64
    * - ``resets``
      - 1, 50
    * - ``reset_length``
@@ -469,6 +484,8 @@ The bench is built as the sign-off command builds it, in Verilator with the kit'
 ``make regress`` took 3 min 44 s for its 59 cases from a clean build folder on the shared build machine, 2 min of it the build (the bench of this revision on the RTL of commit 8cfd143 with the ``tx_proc.sv`` fix). On the RTL of commit e2856ce with the same fix it passed all 59 cases in 4 min 31 s, while other jobs held the machine's load near 11. On the bench and RTL of commit 8cfd143 it passes 13 of the 59 cases and fails the other 46 as the table above says. The 13 are the twelve runs with seed 1 and seed 37 of ``+stall_aborts``, which failed only with a first form of the rule on stale candidates (see Seed sweep).
 
 With seed 50 of ``resets`` added, the list holds 60 cases. On the RTL of commit 5325059 with the fix of that seed (see Seed sweep) ``make regress`` passed all 60 in 1 min 47 s, with the bench already built. The unchanged RTL fails ``resets`` 50 alone of the 60, as the sweep below shows.
+
+With the 43 seeds of ``+mtp2_quarter`` the list holds 103 cases. On the RTL of commit 7b23914, with the model fix of Failures diagnosed at commit 7fd4df4, ``make regress`` passed all 103 in 4 min 1 s on 6 threads, the build of the bench included.
 
 The target was also seen to fail on each kind of bad input. A list with the line ``6x`` stopped it with ``pool.seeds:2: not a seed: 6x``, and an empty list folder with ``no case lists``. ``REGRESS_TIMEOUT=1`` gave ``gaps.1: FAIL, no outcome (exit status 124, ...)``, a bench that printed nothing gave ``no outcome (exit status 0, ...)``, and a bench that removed its own log gave ``gaps.1: FAIL, no log``.
 
@@ -514,3 +531,51 @@ The transmit context has no spare bit (the plan, Transmit pipeline and retransmi
      - 896 of 896
 
 The sign-off command's bench, coverage and mutant checks (``make test``) passed on the fixed RTL: 19 of 19 bench items, lines 98.5% and branches 98.2%, mutants 26 of 30 and 15 of 20 in control logic. The netlist figures come from the layout runs named in the README. No run gives ``OP_FLUSH`` between a new unit's flag and its first octet. By the RTL, that unit then ends with an abort before any of its octets, is not counted, and its number goes to the next new unit.
+
+Failures diagnosed at commit 7fd4df4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit 7fd4df4 adds ``+mtp2_quarter`` (see Variants) to the bench, on the RTL of commit 7b23914. Built as ``make regress`` builds it, the variant passed 22 of seeds 1 to 64. The 42 failing seeds give four kinds of first error. One seed of each kind was traced with ``+trace`` and with a monitor of the ``rx_link.sv`` R4 stage in a copy of the bench (held word, credit, dropped and lost octets, and the status of every byte of the channel). All four have one cause, in the reference model. On each traced channel the design kept to the interface, Order and back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - run, seeds
+     - first error
+     - cause
+     - fix
+   * - ``backpressure +mtp2_quarter`` 2, 3, 5, 6, 7, 9, 10, 13, 15, 16, 17, 18, 19, 21, 22, 23, 26, 27, 28, 30, 32, 34, 35, 37, 39, 40, 44, 45, 47, 54, 56, 57, 58, 61, 62, 63
+     - ``ERROR cycle 13704: channel 114: data word 810e83ff, expected e90e82ff of unit ff820ee9d408311fd1c42663...`` (seed 5)
+     - model (``Scoreboard.unit_word``): a FISU of channel 114 was open as the held status word of MSU 0 left at cycle 9918 and closed with a bare ``STATUS_LOST`` word. The next FISU had a byte in the window and gave no word. MSU 1 lost a data word, and MSU 2 opened behind its held status word, so both closed with bare ``STATUS_LOST`` words. The model gave the word of MSU 1 to the second FISU and that of MSU 2 to MSU 1, and then expected MSU 2 where MSU 3 came. A bare word taken by a FISU excused only the next unit, and only until that unit took a word itself.
+     - bare words taken by units that give no host word are kept as spares (below)
+   * - ``backpressure +mtp2_quarter`` 8, 50
+     - ``ERROR cycle 13780: channel 126: status word after 0 of 4 data words`` (seed 8)
+     - model, the same cause: two FISUs took the bare words of MSU 1 and MSU 2, and the status word of the LSSU after them was taken for MSU 2
+     - the same
+   * - ``backpressure +mtp2_quarter`` 36, 41, 64
+     - ``ERROR cycle 13319: channel 114: data word 150e83ff, expected the status word of unit ff8201010988`` (seed 36)
+     - model, the same cause: a FISU took the bare word of MSU 2, MSU 2 took that of the LSSU that opened behind its held status word, and the LSSU was expected where MSU 3 began
+     - the same
+   * - ``backpressure +mtp2_quarter`` 60
+     - ``ERROR cycle 15706: channel 102: unit ff820e08417cde8091e2cfdc... never closed by a status word``
+     - model, the same cause: two FISUs took the bare words of MSU 1 and MSU 2, and MSU 2 was still awaited when the run ended
+     - the same
+
+The interface, Order and back-pressure, gives FISUs and LSSUs these words: "Every unit that ends behind the held word counts, a FISU, an LSSU or a unit of 1 to 3 octets included, because its octets were not examined. A unit counts as open when at least one of its octets was dropped, and a unit that is still open when the held status word leaves is marked lost, its data words are dropped, and it is closed by its own status word with ``STATUS_LOST``." The host cannot see when the held word left, and the trailing octets of a ``STATUS_LOST`` word are not judged, so a bare word of a FISU or LSSU and one of a later unit cannot be told apart. The model now keeps every bare word that a unit giving no host word takes as a spare (``Scoreboard.spare_at``). A later unit that had a byte in the window may then be missing, if a spare word whose flags fit it came after the unit ended (``Scoreboard.take_spare``). Each spare word stands for one unit and the units take them in order. A unit that takes a bare word itself while an earlier spare word would fit it leaves its own, later word as the spare. Any word of the channel other than a bare ``STATUS_LOST`` word clears the spares. The drain and the final check count a unit as awaited only after the spare words have gone to the units ahead of it (``Scoreboard.unit_required``). This accepts no more missing units than there were bare words taken by FISUs and LSSUs, so a unit whose word the design left out still fails unless a FISU or LSSU after it gave the word instead, which the ports cannot tell apart. The self-test ``lost_missing`` shows the first case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - runs, seeds 1 to 64
+     - before
+     - with the model fix
+   * - ``backpressure +mtp2_quarter``
+     - 22 of 64 (bench of commit 7fd4df4)
+     - 64 of 64
+   * - the twelve runs, ``+nack_long`` and ``+stall_aborts``
+     - 896 of 896 (bench of commit 9b85ff7)
+     - 896 of 896
+
+Both sweeps ran on the RTL of commit 7b23914, built as ``make regress`` builds it, on 6 threads beside other jobs. The 896 runs took 14 min 22 s before the fix, and all 960 took 16 min 1 s after it. The summary lines of the 896 runs (cycles, units, words, responses and transmit units checked) are the same before and after, so the spare words changed no outcome of the earlier runs. The variant took 7.2 s a seed on average (6.3 s to 8.3 s, 7.1 s of processor time), against 6.7 s for plain ``backpressure`` in the same sweep, and ran 15,606 to 17,056 cycles. No cause was in the design, so no change of ``rtl/`` is proposed and ``tb/pending`` has no row for the variant.
