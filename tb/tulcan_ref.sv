@@ -252,6 +252,7 @@ package tulcan_ref;
     int max_payload = 24;
     int msu_percent = 60;
     int lssu_percent = 0;
+    int lssu_statuses = 3;
     int idle_flags;
     bit idle_fill = 1;
     bit auto_ack = 1;
@@ -444,7 +445,7 @@ package tulcan_ref;
       case (mode)
         MODE_MTP2: begin
           if (pick < lssu_percent)
-            frame(lssu(8'($urandom_range(0, 2))));
+            frame(lssu(8'($urandom_range(0, lssu_statuses - 1))));
           else if (pick < lssu_percent + msu_percent)
             frame(msu(random_octets(length < 3 ? 3 : length)));
           else

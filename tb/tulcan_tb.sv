@@ -1761,10 +1761,15 @@ module tulcan_tb;
     pattern_index = 0;
     lockstep_burst(chans);
 
-    // tready held at 1: nothing may be lost
+    // tready held at 1: nothing may be lost. LSSUs of one status make
+    // most of them repeats, which give no host word.
     foreach (chans[i]) begin
       board.far[chans[i]].idle_fill = 1;
       far_traffic(chans[i], 14, 14);
+      if (board.far[chans[i]].mode == MODE_MTP2) begin
+        board.far[chans[i]].lssu_percent = 40;
+        board.far[chans[i]].lssu_statuses = 1;
+      end
     end
     cycles(1500);
 
