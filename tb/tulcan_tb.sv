@@ -451,14 +451,23 @@ module tulcan_tb;
         return;
       end
 
-      // the bare STATUS_LOST word of a unit that no earlier spare word can close
-      "lost_missing":
+      // the STATUS_LOST words of one MTP2 channel held back, from that of a
+      // unit that no earlier spare word can close up to the channel's next
+      // word of another kind, so that no later word can stand in for it
+      "lost_missing": begin
+        if (withheld[id] && user inside {WORD_DATA, WORD_STATUS}) begin
+          if (status && data[24 + FLAG_LOST])
+            return;
+          withheld[id] = 0;
+        end
         if (!selftest_done && status && data[24 + FLAG_LOST] && board.rx[id].mode == MODE_MTP2 && board.expected[id].size() > 0
             && !board.expected[id][0].lost_only && board.expected[id][0].required()
             && board.word_index[id] == 0 && board.data_words_seen[id] == 0 && board.spare_at[id].size() == 0) begin
           selftest_note($sformatf("status word %08h of channel %0d held back", data, id));
+          withheld[id] = 1;
           return;
         end
+      end
 
       // a data word ahead of the status word of an aborted unit too short to carry one
       "abort_word":
