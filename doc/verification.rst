@@ -193,14 +193,14 @@ The checks for back-pressure and flushes pass on a correct design, so each was a
      - ``ERROR cycle 4473: channel 10: 1 data words in an errored unit that may carry 0``
    * - ``lost_missing``
      - ``backpressure`` ``+mtp2_quarter``
-     - the bare ``STATUS_LOST`` word of a unit on an MTP2 channel held back, where no earlier word taken by a FISU or LSSU can stand in for it
-     - ``ERROR cycle 21011: channel 126: data word 080e83ff, expected b10e82ff of unit ff820eb1e0d5d5272954e19d...``
+     - the bare ``STATUS_LOST`` word of a unit on an MTP2 channel held back, where no earlier word taken by a FISU or LSSU can stand in for it, and every later ``STATUS_LOST`` word of that channel up to its next word of another kind
+     - ``ERROR cycle 20919: channel 162: data word 9b0e82ff, expected the status word of unit ff800100382c``
 
 When these self-tests were run, the RTL of that time failed ``backpressure`` on its own in the lock-step burst, with errors from cycle 2,595 to 7,716. For ``dropped_missing`` and ``lost_extra`` the table therefore gives the first error after those, which the plain run did not print. The other two self-tests of ``backpressure`` fail before cycle 2,595.
 
 All six self-tests were run again, with seed 1, on the regression build of this revision (see Regression cases), and each ended with ``BENCH FAIL``. ``abort_word`` is new there. ``dropped_missing`` now first fails with ``ERROR cycle 20760: channel 132: data word 38030900, expected 00010900 of unit 000901001879`` and ``lost_extra`` with ``ERROR cycle 13064: channel 116: status flags 20, expected 00 (care ff) for unit 00e90100b970``. The other three print the lines of the table.
 
-``lost_missing`` was added with the spare words of Failures diagnosed at commit 7fd4df4, and the seven self-tests were run once more with seed 1 on that bench. All seven ended with ``BENCH FAIL``, and the six older ones printed the same first errors as before. ``lost_missing`` finds no word to alter in plain ``backpressure``, which has no MTP2 channel, and fails there for that reason alone. Its error comes late because the unit behind the withheld word first takes the next unit's word, and the drain then waits its full 8,000 cycles.
+``lost_missing`` was added with the spare words of Failures diagnosed at commit 7fd4df4. The seven self-tests were run once more with seed 1 on the bench of that revision's last form (40% LSSUs in ``+mtp2_quarter``), the six older ones on the RTL of commit 7b23914 and ``lost_missing`` on the copy with ``eco/lssu_repeat.patch``, because the unpatched RTL fails the variant by itself. All seven ended with ``BENCH FAIL``, and the six older ones printed the same first errors as before. ``lost_missing`` also failed with seeds 2 and 3. In its first form it withheld one word only, and with seed 1 it then passed, because a later bare word of an LSSU on the channel stood in for the withheld one, which the ports cannot tell apart. It now holds back the channel's later ``STATUS_LOST`` words as well. That change touches the self-test alone, so after it only plain ``backpressure`` and ``+mtp2_quarter`` were run again over seeds 1 to 64 on the unpatched RTL, with the same outcomes, summary lines and first errors as before it; the other runs were not. It finds no word to alter in plain ``backpressure``, which has no MTP2 channel, and fails there for that reason alone. Its error comes late because the drain waits its full 8,000 cycles.
 
 The lock-step check itself was seen to fail with the first unit of one channel made one octet longer in a copy of the bench. That run printed ``ERROR cycle 7730: lock-step burst: unit 0 ended over cycles 2476 to 2545, more than one round``, and the same for the seven units after it.
 
@@ -315,14 +315,13 @@ Not covered
 * A host reset while receive traffic goes on. Every reset step holds the highways quiet, so no receive unit is open across a flush and goes on after it.
 * Transmit streams of units that the far end does not accept. The far end never rejects a unit from the block except where a run asks it to.
 * Units that give no host word behind a held status word in the sign-off runs. ``backpressure`` has no MTP2 channel, so no FISU or LSSU ends behind a held word there. The variant ``+mtp2_quarter`` runs these cases (see Variants), but it is a regression case and not a sign-off run, and its MTP2 channels send only flags during the lock-step burst.
-* An LSSU that repeats the status octet of an LSSU whose octets were dropped behind a held status word. The design then reports the repeat (the plan, Receive pipeline, Interface points left open), and the model suppresses it, as the rule of the interface, Host words, has it for the last good LSSU. The interface, Order and back-pressure, says only that the octets of such units were not examined, and not whether the LSSU still counts as the last good one, so the point must be settled there first. The variant sends too few LSSUs to meet the case in seeds 1 to 64. In a copy of the bench whose MTP2 channels sent 40% LSSUs, all of status 0, 21 of seeds 1 to 24 failed, 19 of them first with a status word where the model expected none, such as ``ERROR cycle 10506: channel 110: status word 00018000 with no unit expected`` (seed 16), after an LSSU that was open as the held word of MSU 0 left. A trial model that made such a repeat optional, with 20% LSSUs of two statuses in the variant, passed 61 of seeds 1 to 64. Seed 17 failed where two LSSUs with the same octets were both candidates behind one ``STATUS_DROPPED`` word, a case that the drop rule does not yet resolve, and seeds 38 and 53 failed too but were not traced. Neither change is in the bench.
 * A missing ``STATUS_DROPPED`` for a unit that gives no host word. The bench cannot tell whether such a unit ended before or after the held word left.
 * Lock-step bursts of more than 64 channels. The burst uses the 64 channels of ``backpressure``, one byte each in every round of 64 cycles.
 
 Variants
 --------
 
-Three plusargs extend a run with harder cases. All three pass and are regression cases (see Regression cases). They are not made part of the twelve runs, because ``+nack_long`` adds 6,500 cycles to ``retransmit`` and the sign-off runs and their coverage and mutant figures are kept as they stand.
+Three plusargs extend a run with harder cases. All three are regression cases (see Regression cases). ``+nack_long`` and ``+stall_aborts`` pass, and ``+mtp2_quarter`` fails on the present RTL (see Failures diagnosed at commit 7013cb8). They are not made part of the twelve runs, because ``+nack_long`` adds 6,500 cycles to ``retransmit`` and the sign-off runs and their coverage and mutant figures are kept as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +341,10 @@ Three plusargs extend a run with harder cases. All three pass and are regression
      - 15,563 (the same without)
    * - ``+mtp2_quarter``
      - ``backpressure``
-     - MTP2 instead of HDLC on channels 102, 106 and every fourth channel up to 162, with FISUs as fill and 5% LSSUs, so that FISUs and suppressed LSSUs end behind held status words. These channels send flags during the lock-step burst, which therefore runs on the other 48 channels
-     - 15,756 (15,563 without)
+     - MTP2 instead of HDLC on channels 102, 106 and every fourth channel up to 162, with FISUs as fill and 40% LSSUs, all of status 0, so that FISUs and repeated LSSUs, which give no host word, end behind held status words. These channels send flags during the lock-step burst, which therefore runs on the other 48 channels
+     - 15,706 (15,563 without)
 
-``+mtp2_quarter`` is not a sign-off run, and the bench plusargs of ``design.json`` stay at the twelve runs. The RTL of commit 7b23914 passes it over seeds 1 to 64 since the model fix of Failures diagnosed at commit 7fd4df4, but a thirteenth run would add some 15,800 cycles to the sign-off bench, and the sign-off coverage and the draw of mutants, whose figures stand for the twelve runs, would have to be measured again with ``make test``.
+``+mtp2_quarter`` is not a sign-off run, and the bench plusargs of ``design.json`` stay at the twelve runs. The RTL fails it until the fix of ``eco/lssu_repeat.patch`` lands. After that a thirteenth run would still add some 16,000 cycles to the sign-off bench, and the sign-off coverage and the draw of mutants, whose figures stand for the twelve runs, would have to be measured again with ``make test`` before it joins them.
 
 Status against the RTL
 ----------------------
@@ -467,7 +466,7 @@ Regression cases
    * - ``backpressure`` ``+stall_aborts``
      - 1, 17, 26, 29, 37, 40, 43, 45, 58, 60
    * - ``backpressure`` ``+mtp2_quarter``
-     - 1, 2, 3, 5, 6, 7, 8, 9, 10, 13, 15, 16, 17, 18, 19, 21, 22, 23, 26, 27, 28, 30, 32, 34, 35, 36, 37, 39, 40, 41, 44, 45, 47, 50, 54, 56, 57, 58, 60, 61, 62, 63, 64
+     - 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 25, 26, 27, 28, 29, 30, 32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 56, 57, 58, 59, 60, 61, 62, 63, 64
    * - ``resets``
      - 1, 50
    * - ``reset_length``
@@ -485,7 +484,7 @@ The bench is built as the sign-off command builds it, in Verilator with the kit'
 
 With seed 50 of ``resets`` added, the list holds 60 cases. On the RTL of commit 5325059 with the fix of that seed (see Seed sweep) ``make regress`` passed all 60 in 1 min 47 s, with the bench already built. The unchanged RTL fails ``resets`` 50 alone of the 60, as the sweep below shows.
 
-With the 43 seeds of ``+mtp2_quarter`` the list holds 103 cases. On the RTL of commit 7b23914, with the model fix of Failures diagnosed at commit 7fd4df4, ``make regress`` passed all 103 in 4 min 1 s on 6 threads, the build of the bench included.
+With the 43 seeds of ``+mtp2_quarter`` the list holds 103 cases. On the RTL of commit 7b23914, with the model fix of Failures diagnosed at commit 7fd4df4, ``make regress`` passed all 103 in 4 min 1 s on 6 threads, the build of the bench included. With the seeds of Failures diagnosed at commit 7013cb8 the variant's list holds 61 seeds and the regression 121 cases. On the RTL of commit 7b23914 ``make regress`` then passes 67 and fails the 54 listed misses (4 min 26 s with the build), and a copy of the tree with ``eco/lssu_repeat.patch`` applied passed all 121 in 4 min 42 s.
 
 The target was also seen to fail on each kind of bad input. A list with the line ``6x`` stopped it with ``pool.seeds:2: not a seed: 6x``, and an empty list folder with ``no case lists``. ``REGRESS_TIMEOUT=1`` gave ``gaps.1: FAIL, no outcome (exit status 124, ...)``, a bench that printed nothing gave ``no outcome (exit status 0, ...)``, and a bench that removed its own log gave ``gaps.1: FAIL, no log``.
 
@@ -578,4 +577,48 @@ The interface, Order and back-pressure, gives FISUs and LSSUs these words: "Ever
      - 896 of 896 (bench of commit 9b85ff7)
      - 896 of 896
 
-Both sweeps ran on the RTL of commit 7b23914, built as ``make regress`` builds it, on 6 threads beside other jobs. The 896 runs took 14 min 22 s before the fix, and all 960 took 16 min 1 s after it. The summary lines of the 896 runs (cycles, units, words, responses and transmit units checked) are the same before and after, so the spare words changed no outcome of the earlier runs. The variant took 7.2 s a seed on average (6.3 s to 8.3 s, 7.1 s of processor time), against 6.7 s for plain ``backpressure`` in the same sweep, and ran 15,606 to 17,056 cycles. No cause was in the design, so no change of ``rtl/`` is proposed and ``tb/pending`` has no row for the variant.
+Both sweeps ran on the RTL of commit 7b23914, built as ``make regress`` builds it, on 6 threads beside other jobs. The 896 runs took 14 min 22 s before the fix, and all 960 took 16 min 1 s after it. The summary lines of the 896 runs (cycles, units, words, responses and transmit units checked) are the same before and after, so the spare words changed no outcome of the earlier runs. The variant took 7.2 s a seed on average (6.3 s to 8.3 s, 7.1 s of processor time), against 6.7 s for plain ``backpressure`` in the same sweep, and ran 15,606 to 17,056 cycles. These figures are for the variant in that form, with 5% LSSUs of three statuses. None of these causes was in the design.
+
+Failures diagnosed at commit 7013cb8
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With 5% LSSUs of three statuses a repeated LSSU seldom ended behind a held status word, so commit 7013cb8 makes the variant's MTP2 channels send 40% LSSUs, all of status 0 (the other runs keep their random streams). On the RTL of commit 7b23914 and the bench of that commit the variant passes 10 of seeds 1 to 64. The cause of every failure is in the design. Seed 16 was traced with ``+trace`` and the R4 monitor, seed 6 with the same, and the patched copy below passes all 64 seeds with nothing else changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - run, seeds
+     - first error
+     - cause
+     - fix
+   * - ``backpressure +mtp2_quarter`` 1, 2, 3, 4, 5, 7, 8, 9, 10, 12, 14, 15, 16, 18, 19, 20, 21, 22, 23, 25, 26, 27, 28, 29, 30, 32, 33, 34, 35, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 51, 52, 53, 56, 57, 58, 59, 61, 64
+     - ``ERROR cycle 10506: channel 110: status word 00018000 with no unit expected`` (seed 16)
+     - design (``rx_link.sv``, ``lssu_seen``): an LSSU that lost octets behind a held status word clears the LSSU memory, so the next LSSU with the same status octet gives a status word
+     - ``eco/lssu_repeat.patch``, not applied
+   * - ``backpressure +mtp2_quarter`` 6, 11, 60
+     - ``ERROR cycle 12257: channel 110: status word after 0 of 4 data words`` (seed 6)
+     - design, the same cause: the status word of the repeated LSSU reached the host behind a stretch, after the model had passed over the LSSU as one that gives no word, so it was taken for the MSU that followed
+     - the same
+
+On channel 110 of seed 16, MSU 0 closes at cycle 9594 with its status word held. The octets 0xFF, 0x80 and 0x01 of the next LSSU are dropped behind it, so the LSSU is lost. Its status octet 0x00 arrives at cycle 9914 in the byte whose credit sends the held word, and is stored. The LSSU closes at cycle 10042 with a good FCS and LI 1 and gets its own ``STATUS_LOST`` word, ``20342d00`` with that octet as its trailing octet. R4 then sets ``unit_out.lssu_seen`` to ``lssu && !lost``, which is 0. The next LSSU, with the same octets, closes at cycle 10490 with ``repeated_lssu`` at 0, and R6 gives ``00018000`` at cycle 10493. The interface, Host words, says: "A good LSSU gives a status word only when its status octet differs from that of the last good LSSU, or the last good unit was not an LSSU." The interface, Monitors, defines the good unit for that rule: "A good unit, for octet counting and for the LSSU rule, is one without ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``." The lost LSSU is such a unit, and the interface, Order and back-pressure, adds that "loss to back-pressure does not change the sequence processing of the units concerned". The second LSSU must therefore give no word. The plan (Receive pipeline, Interface points left open) takes the other reading, "A lost LSSU clears the memory, so the next LSSU is reported", which the interface's text does not leave open.
+
+The status octet of an LSSU whose octet 4 is dropped is not in ``word``, which holds the held word, and all 128 bits of the receive context are in use (the plan, Receive pipeline, Context). An LSSU has no BSN processing, so ``eco/lssu_repeat.patch`` stores octet 4 of an MTP2 unit with LI 1 or 2 in ``header[7:0]``, the BSN bits, in every byte whether or not it is dropped. It compares and keeps the LSSU memory from there and sets ``lssu_seen`` for every good LSSU, lost or not. A lost or dropped LSSU still gets its own ``STATUS_LOST`` word or counts for ``STATUS_DROPPED`` as before, because ``need`` and ``dropped`` do not look at the memory. An LSSU dropped whole behind the held word then counts as the last good LSSU as well, which the model has always expected. The patch applies with ``patch -p1`` to a copy of ``rtl/``. ``rtl/`` itself is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - runs, seeds 1 to 64, bench of commit 7013cb8
+     - RTL of commit 7b23914
+     - with ``eco/lssu_repeat.patch``
+   * - ``backpressure +mtp2_quarter``
+     - 10 of 64
+     - 64 of 64
+   * - the twelve runs, ``+nack_long`` and ``+stall_aborts``
+     - 896 of 896
+     - 896 of 896
+
+Both sweeps ran on 6 threads beside other jobs and took 15 min 55 s and 15 min 25 s. In both, the summary lines of the 896 runs of the twelve runs and the two older variants are the same as those of the bench of commit 9b85ff7 on the unpatched RTL, so neither the new LSSU mix nor the patch changes them. With the patch the variant took 6.3 s a seed on average (5.4 s to 7.4 s, the same in processor time), against 6.6 s for plain ``backpressure`` in the same sweep, and ran 15,556 to 17,106 cycles. On the unpatched RTL its 64 seeds took 7.0 s on average.
+
+Until the patch lands, the failing seeds of ``+mtp2_quarter`` stay in its list of regression cases as listed misses with their cause, and ``make regress`` fails on them. ``tb/pending`` takes rows for items of the sign-off command, and the variant is not one, so it has no row there.
