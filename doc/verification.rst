@@ -200,7 +200,7 @@ When these self-tests were run, the RTL of that time failed ``backpressure`` on 
 
 All six self-tests were run again, with seed 1, on the regression build of this revision (see Regression cases), and each ended with ``BENCH FAIL``. ``abort_word`` is new there. ``dropped_missing`` now first fails with ``ERROR cycle 20760: channel 132: data word 38030900, expected 00010900 of unit 000901001879`` and ``lost_extra`` with ``ERROR cycle 13064: channel 116: status flags 20, expected 00 (care ff) for unit 00e90100b970``. The other three print the lines of the table.
 
-``lost_missing`` was added with the spare words of Failures diagnosed at commit 7fd4df4. The seven self-tests were run once more with seed 1 on the bench of that revision's last form (40% LSSUs in ``+mtp2_quarter``), the six older ones on the RTL of commit 7b23914 and ``lost_missing`` on the copy with ``eco/lssu_repeat.patch``, because the unpatched RTL fails the variant by itself. All seven ended with ``BENCH FAIL``, and the six older ones printed the same first errors as before. ``lost_missing`` also failed with seeds 2 and 3. In its first form it withheld one word only, and with seed 1 it then passed, because a later bare word of an LSSU on the channel stood in for the withheld one, which the ports cannot tell apart. It now holds back the channel's later ``STATUS_LOST`` words as well. That change touches the self-test alone, so after it only plain ``backpressure`` and ``+mtp2_quarter`` were run again over seeds 1 to 64 on the unpatched RTL, with the same outcomes, summary lines and first errors as before it; the other runs were not. It finds no word to alter in plain ``backpressure``, which has no MTP2 channel, and fails there for that reason alone. Its error comes late because the drain waits its full 8,000 cycles.
+``lost_missing`` was added with the spare words of Failures diagnosed at commit 7fd4df4. The seven self-tests were run once more with seed 1 on the bench of that revision's last form (40% LSSUs in ``+mtp2_quarter``), the six older ones on the RTL of commit 7b23914 and ``lost_missing`` on the copy with ``eco/lssu_repeat.patch``, because the unpatched RTL fails the variant by itself. All seven ended with ``BENCH FAIL``, and the six older ones printed the same first errors as before. ``lost_missing`` also failed with seeds 2 and 3. In its first form it withheld one word only, and with seed 1 it then passed, because a later bare word of an LSSU on the channel stood in for the withheld one, which the ports cannot tell apart. It now holds back the channel's later ``STATUS_LOST`` words as well. That change touches the self-test alone, so after it only plain ``backpressure`` and ``+mtp2_quarter`` were run again over seeds 1 to 64 on the unpatched RTL, with the same outcomes, summary lines and first errors as before it. The other runs were not run again. It finds no word to alter in plain ``backpressure``, which has no MTP2 channel, and fails there for that reason alone. Its error comes late because the drain waits its full 8,000 cycles.
 
 The lock-step check itself was seen to fail with the first unit of one channel made one octet longer in a copy of the bench. That run printed ``ERROR cycle 7730: lock-step burst: unit 0 ended over cycles 2476 to 2545, more than one round``, and the same for the seven units after it.
 
