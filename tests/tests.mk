@@ -9,7 +9,9 @@ REGRESS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 REGRESS_MODELS = tb/models/sram_1rw1r_model.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 REGRESS_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-REGRESS_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+# the RTL from rtl/, or from a patched copy of it (eco/eco.mk)
+REGRESS_RTL_DIR ?= rtl
+REGRESS_SOURCES := $(patsubst rtl/%,$(REGRESS_RTL_DIR)/%,$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'))
 REGRESS_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # one case a line of tests/cases/NAME.seeds, as NAME.SEED; NAME is the run and its plusargs (retransmit+nack_long)
@@ -23,26 +25,40 @@ regress_plusargs = +test=$(firstword $(subst +, ,$(regress_name))) $(addprefix +
 
 .PHONY: regress regress-lists regress-runs
 
-# every case must end with BENCH PASS; a failing, missing or unreadable log fails the target
+# listed misses: cases known to fail on this RTL, one a line with its reason (NAME.SEED, a tab, the reason);
+# empty for a patched copy, which must pass every case
+REGRESS_MISSES ?= tests/misses.tsv
+
+# every case must end with BENCH PASS, unless it is a listed miss, which must fail; a failing, missing or
+# unreadable log, a listed miss that passes and a miss that names no case fail the target
 regress: regress-lists $(REGRESS_BENCH)
 	@rm -rf $(REGRESS_DIR)/logs
 	@mkdir -p $(REGRESS_DIR)/logs
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(REGRESS_THREADS) regress-runs
-	@failed=0; total=0; \
+	@failed=0; total=0; missed=0; misses='$(if $(REGRESS_MISSES),$(REGRESS_MISSES))'; \
+	[ -z "$$misses" ] || [ -r "$$misses" ] || { echo "regress: no list of misses $$misses"; exit 1; }; \
+	[ -z "$$misses" ] || ! awk -F'\t' '!/^[ \t]*(#.*)?$$/ && $$2 == "" { print FILENAME ":" FNR ": a miss without its reason"; bad = 1 } END { exit !bad }' $$misses || exit 1; \
+	for miss in $$( [ -z "$$misses" ] || sed -e 's/#.*//' -e 's/\t.*//' $$misses); do \
+		case " $(REGRESS_CASES) " in *" $$miss "*) ;; *) echo "$$miss: listed as a miss, but no such case"; failed=$$((failed + 1));; esac; \
+	done; \
 	for case in $(REGRESS_CASES); do \
 		total=$$((total + 1)); log=$(REGRESS_DIR)/logs/$$case.log; \
+		reason=$$( [ -z "$$misses" ] || awk -F'\t' -v name=$$case '$$1 == name { print $$2 }' $$misses); \
 		if [ ! -e $$log ] || [ ! -s $$log.status ]; then echo "$$case: FAIL, no log"; failed=$$((failed + 1)); continue; fi; \
 		status=$$(cat $$log.status); \
 		passes=$$(grep -c '^BENCH PASS$$' $$log); \
 		if [ "$$status" = 0 ] && [ "$$passes" = 1 ] && ! grep -qE '^BENCH FAIL|^ERROR|^%Error|Assertion failed' $$log; then \
 			echo "$$case: $$(grep -m1 '^summary' $$log | sed -e 's/^summary [a-z_0-9]*: //' -e 's/,.*//'), BENCH PASS"; \
+			if [ -n "$$reason" ]; then echo "$$case: passes, but is listed as a miss"; failed=$$((failed + 1)); fi; \
+		elif grep -q '^BENCH FAIL' $$log && [ -n "$$reason" ]; then \
+			echo "$$case: listed miss ($$reason), $$(grep -m1 '^ERROR' $$log)"; missed=$$((missed + 1)); \
 		elif grep -q '^BENCH FAIL' $$log; then \
 			echo "$$case: $$(grep -m1 '^BENCH FAIL' $$log), $$(grep -m1 '^ERROR' $$log)"; failed=$$((failed + 1)); \
 		else \
 			echo "$$case: FAIL, no outcome (exit status $$status, log $$log)"; failed=$$((failed + 1)); \
 		fi; \
 	done; \
-	echo "regress: $$((total - failed)) of $$total cases passed"; \
+	echo "regress: $$((total - failed - missed)) of $$total cases passed, $$missed listed misses failed as listed, $$failed faults"; \
 	[ $$total -gt 0 ] && [ $$failed -eq 0 ]
 
 # a line is a seed or a comment; anything else stops the regression
