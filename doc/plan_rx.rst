@@ -280,7 +280,7 @@ The receive pipeline settles them as follows.
 * A unit counts as open when the held status word leaves only if one of its octets has been dropped. A unit whose first octet arrives in the byte that sends the held word loses nothing.
 * The next unit's first octet is assembled in the byte whose credit sends the data word in front of a waiting status, so that unit loses nothing. A later octet that finds no credit meets the held status word, and is dropped as for any held status word.
 * The octet that the closing byte brings behind a held data word is the trailing octet of a good unit's status word. An errored unit's status word then has no trailing octet.
-* The LSSU memory and the exit from octet counting count a unit as good when it has none of ``STATUS_FCS``, ``STATUS_LENGTH`` and ``STATUS_LI``. A lost LSSU clears the memory, so the next LSSU is reported.
+* The LSSU memory and the exit from octet counting count a unit as good when it has none of ``STATUS_FCS``, ``STATUS_LENGTH`` and ``STATUS_LI``. A lost LSSU clears the memory, so the next LSSU is reported. That reading breaks the interface (Host words, Monitors, Order and back-pressure), which counts a lost LSSU as a good one and leaves its repeat without a status word. It is a fault of the RTL released up to release 1.5, found by the testbench variant ``+mtp2_quarter`` (the verification plan, Failures diagnosed at commit 7013cb8). ``eco/lssu_repeat.patch`` fixes it: the status octet of an MTP2 unit of LI 1 or 2 is kept in the BSN bits of ``header``, which an LSSU does not use, even when the octet is dropped behind a held word, and every good LSSU, lost or not, sets the memory.
 * An errored FISU or LSSU has a status word with ``tkeep[2:0]`` at 1 and undefined contents. Status octets not marked by ``tkeep`` are undefined.
 * ``EVENT_OCTET_COUNTING`` is raised for an abort that follows a flag in the same byte, even when no octet was received.
 * The transmit acknowledgement row is sampled one cycle before R5 uses it.
