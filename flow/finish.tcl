@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 17_eco_limits {slow fast}
+read_stage 17_eco_skew {slow fast}
 set ::clock_tree_built 1
 read_constraints
 

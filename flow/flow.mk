@@ -62,7 +62,7 @@ endef
 FORCE:
 
 .PHONY: flow-readme-picture flow-layout-picture flow-tree-picture
-.PHONY: flow-mux-forecast flow-spare-table flow-spare-report
+.PHONY: flow-mux-forecast flow-spare-table flow-spare-report flow-spare-picture
 .PHONY: FORCE flow layout flow-ci flow-check flow-equivalence flow-early flow-congestion flow-picture flow-clean
 
 flow: $(RUN_DIR)/reports/timing_func_e1.txt $(RUN_DIR)/reports/timing_func_t1.txt
@@ -187,7 +187,12 @@ $(eval $(call content_stamp,17_eco_limits,$(RUN_DIR)/stamps/variable_LIMITS_MODE
 $(RUN_DIR)/17_eco_limits.odb: $(RUN_DIR)/stamps/17_eco_limits.sha
 	$(call stage,17_eco_limits,$(FLOW_ENV) ECO_MODE=$(LIMITS_MODE) ECO_FROM=16_eco_scan_shift ECO_STAGE=17_eco_limits $(LAYOUT) flow/eco.tcl)
 
-$(eval $(call content_stamp,18_finish,$(RUN_DIR)/17_eco_limits.odb flow/finish.tcl $(FLOW_SCRIPTS)))
+# the core tree's early clock gates brought into the window on the sign-off extraction, after the repairs
+$(eval $(call content_stamp,17_eco_skew,$(RUN_DIR)/17_eco_limits.odb $(RUN_DIR)/17_eco_limits_signoff_slow.spef flow/eco_skew.tcl flow/core_tree.tcl $(FLOW_SCRIPTS)))
+$(RUN_DIR)/17_eco_skew.odb: $(RUN_DIR)/stamps/17_eco_skew.sha
+	$(call stage,17_eco_skew,$(FLOW_ENV) ECO_FROM=17_eco_limits ECO_STAGE=17_eco_skew $(LAYOUT) flow/eco_skew.tcl)
+
+$(eval $(call content_stamp,18_finish,$(RUN_DIR)/17_eco_skew.odb flow/finish.tcl $(FLOW_SCRIPTS)))
 $(RUN_DIR)/final.def $(RUN_DIR)/final.v &: $(RUN_DIR)/stamps/18_finish.sha
 	$(call stage,18_finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
 
@@ -270,6 +275,12 @@ flow-layout-picture: $(RUN_DIR)/final.def flow/picture.tcl
 flow-spare-table:
 	@test -n '$(SPARE_SOURCE)' -a -n '$(SPARE_RELEASE)' || { echo "flow: give SPARE_SOURCE and SPARE_RELEASE"; exit 1; }
 	python3 scripts/spare_cells.py write $(SPARE_SOURCE) flow/spares.tsv --lef $(CELL_LEF) $(KIT_LEFS) --release '$(SPARE_RELEASE)'
+
+SPARE_PICTURE_TITLE ?= run $(FLOW_RUN)
+flow-spare-picture: $(RUN_DIR)/final.def scripts/spare_cells.py
+	@mkdir -p doc/images
+	python3 scripts/spare_cells.py picture $(RUN_DIR)/final.def doc/images/spare_cells.svg --lef $(CELL_LEF) $(KIT_LEFS) \
+		--title '$(SPARE_PICTURE_TITLE)'
 
 flow-spare-report: $(RUN_DIR)/final.v scripts/spare_cells.py
 	python3 scripts/spare_cells.py report $(RUN_DIR)/final.v --lef $(CELL_LEF) | tee $(RUN_DIR)/reports/spare_cells.txt

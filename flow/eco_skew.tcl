@@ -1,0 +1,139 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] core_tree.tcl]
+
+# the last routed balance round can leave a few clock gates early: in release 1.5's build at a97689a, ten
+# gate pins lay under the window and core_clk skew came out 0.606 ns at ss on the sign-off extraction. the
+# buffer above each such gate takes the size that brings its early sinks into the window and keeps its
+# latest sink ahead of the tree's latest one, so that nothing is added or moved and the wires stay as routed;
+# a delay cell at the gate's own pin adds 0.26 ns or more at ss, more than the registers behind it could take
+set stage $::env(ECO_STAGE)
+read_stage $::env(ECO_FROM) {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_corners $::env(ECO_FROM)
+read_spef -corner slow $run/$::env(ECO_FROM)_signoff_slow.spef
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+# the core tree's sinks below a net as the clock-tree check counts them: registers and SRAM clock pins, and
+# the clock gates' own clock pins
+proc tree_sinks_below {net} {
+    set sinks {}
+    set gates {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[string match $::core_tree_gate_cells [get_property $cell ref_name]]} {
+                lappend gates $cell
+                lappend sinks $load
+                lappend nets [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]
+            } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                    set next [get_nets -quiet -of_objects $out]
+                    if {[llength $next]} { lappend nets $next }
+                }
+            } elseif {[get_property $load is_register_clock]} {
+                lappend sinks $load
+            }
+        }
+    }
+    return [list $sinks $gates]
+}
+
+lassign [tree_sinks_below [get_nets -of_objects [get_pins $core_tree_mux]]] sinks gates
+set clock $core_tree_balance_clock
+set latest 0.0
+set earliest 1e9
+foreach pin $sinks {
+    set arrival [late_arrival $pin $clock]
+    dict set arrivals [get_full_name $pin] $arrival
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+}
+# a window 0.03 ns inside the limit, where a size fits, else 0.01 ns inside it; the balance's buffer sizes
+# from the fastest, under the balance's own output slew of 0.45 ns
+set skew_repair_window 0.57
+set skew_repair_bound 0.59
+set skew_repair_slew 0.45
+set skew_repair_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set limit [expr {$latest - $skew_repair_window}]
+set report [open $reports/${stage}.txt w]
+puts $report "core tree sinks [llength $sinks], [format %.3f $earliest] to [format %.3f $latest] ns at ss without derate,\
+    skew [format %.3f [expr {$latest - $earliest}]] ns on the sign-off extraction of $::env(ECO_FROM); window\
+    [format %.3f $skew_repair_window] ns, so no sink before [format %.3f $limit] ns"
+
+with_output_to_variable text {report_worst_slack -min -digits 3}
+regexp {([-0-9.]+)\s*$} [string trim $text] -> hold_before
+
+remove_fillers
+global_route -start_incremental
+
+# the early gates by the buffer that drives them
+set parents [dict create]
+foreach gate $gates {
+    set pin [get_pins [get_full_name $gate]/CLK]
+    set arrival [dict get $arrivals [get_full_name $pin]]
+    if {$arrival >= $limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend parents [get_full_name [get_cells -of_objects $driver]] $pin
+}
+
+set count 0
+dict for {parent pins} $parents {
+    set early [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals [get_full_name $pin] }]]
+    set last 0.0
+    foreach sink [lindex [tree_sinks_below [get_nets -of_objects [get_pins $parent/X]]] 0] {
+        set last [expr {max($last, [dict get $arrivals [get_full_name $sink]])}]
+    }
+    # the tree is frozen, so the buffer is opened for the change and frozen again
+    set inst [[ord::get_db_block] findInst $parent]
+    $inst setDoNotTouch 0
+    set original [[$inst getMaster] getName]
+    set chosen ""
+    foreach master $skew_repair_cells {
+        if {$master eq $original} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set delay [expr {[tcl::mathfunc::min {*}[lmap pin $pins { late_arrival $pin $clock }]] - $early}]
+        set slew [get_property [get_pins $parent/X] slew_max_rise]
+        if {$early + $delay >= $limit && $last + $delay <= $latest - 0.005 && $slew <= $skew_repair_slew} {
+            set chosen $master
+            break
+        }
+    }
+    if {$chosen eq "" && $early >= $latest - $skew_repair_bound} {
+        $inst swapMaster [[ord::get_db] findMaster $original]
+        $inst setDoNotTouch 1
+        puts $report "$parent: [llength $pins] early gate pins from [format %.3f $early] ns, latest sink below it\
+            [format %.3f $last] ns; no size fits, left as $original within [format %.3f $skew_repair_bound] ns"
+        continue
+    }
+    if {$chosen eq ""} {
+        $inst swapMaster [[ord::get_db] findMaster $original]
+        error "eco skew: no size of $parent brings its gates ([format %.3f $early] ns, latest sink below it\
+            [format %.3f $last] ns) into the window"
+    }
+    $inst setDoNotTouch 1
+    puts $report "$parent: [llength $pins] early gate pins from [format %.3f $early] ns, latest sink below it\
+        [format %.3f $last] ns; $original to $chosen, [format %+.3f $delay] ns"
+    incr count
+}
+
+# a later clock at those registers takes hold margin from the paths into them, which no repair follows
+with_output_to_variable text {report_worst_slack -min -digits 3}
+regexp {([-0-9.]+)\s*$} [string trim $text] -> hold_after
+puts $report "$count buffers resized; worst hold slack [format %.3f $hold_before] ns before, [format %.3f $hold_after] ns after\
+    (the stage's parasitics, no derate)"
+close $report
+if {$hold_after < min($hold_before, $eco_hold_margin)} {
+    error "eco skew: worst hold slack fell from $hold_before to $hold_after ns"
+}
+puts "eco skew: $count buffers resized"
+
+route_changes $reports/${stage}_drc.rpt
+global_connect
+check_stage $stage
+save_stage $stage
