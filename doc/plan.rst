@@ -416,6 +416,10 @@ The gates are of size 2 where the kit has one, so that a spare drives an ECO wir
 
 *Share and places.* The islands follow the logic's area. In release 1.4's placed netlist the standard cells other than taps cover 0.959 mm2. One island for each 1% of that area gives 69 islands. They are placed by weighted k-means over the placed cells, the area of the receive loop, the transmit processor, the retransmission manager and the host link counted in full and the rest (the bus pipeline, the clock and reset unit) at half, and each island is moved to the nearest placed logic, so that none lands on a macro or a channel keep-out. Islands are then added at the farthest cell until every standard cell has an island within 250 um, Manhattan: a spare's input and output then each need at most about 250 um of met2 or met3, which a size-2 cell drives in a few tenths of a nanosecond at ss. That adds 32 islands, 101 in all. Most of the added islands stand among port buffers at the die's edges or among the SRAM drivers in the top channel, far from any register, so an island whose eight nearest flip-flops lie more than 150 um away on average carries no spare flip-flops: a register is rarely needed there, and a clock would have to come from far away. That leaves 30 islands without flip-flops, and 1,556 spare cells of 12,526 um2 in all, 1.31% of the logic's area. The table of islands (``flow/spares.tsv``), with each island's place, clock and cells, is written by ``scripts/spare_cells.py`` from release 1.4's placed DEF, and the flow's spare stage places it after global placement and scan stitching. Detailed placement then legalizes the islands with the design's cells.
 
+.. figure:: images/spare_cells.svg
+
+   The spare-cell islands of release 1.5 (run ``main``), drawn by ``make flow-spare-picture`` from the routed DEF: islands with flip-flops in red, those without in blue, each with the circle that lies within 250 um of it, over the density of the logic.
+
 *Clock and scan.* A spare flip-flop whose clock pin is tied is an unclocked register to the timer, which every stage of the flow and the sign-off command refuse, and a metal-only change that later connected it would add a load to one leaf net of a tree whose skew leaves 0.04 ns of 0.6 ns at ss. The spare flip-flops are therefore clocked from the start. Each island's pair joins the clock of most of the 32 flip-flops nearest to it (69 islands on core_clk and 2 on clk_host). The planned trees are built without them. Each island's pair then takes a ``clkbuf_2`` of its own beside it as its leaf buffer, fed from the tree net of the nearest leaf buffer or clock gate copy, so that its clock comes over a short wire and the balance rounds measure the pair with every other sink. Its arrival lies between that of the clock gates' pins and that of the registers behind them. Two other ways were tried first. Taken into the plan as sinks, the spare flip-flops changed its clusters (612 leaf buffers for 550, 337 buffers above the leaves for 274), and after the first routed balance round the latest sink came out at 3.655 ns at ss and the skew at 0.649 ns, against release 1.4's 3.314 ns and 0.575 ns at the same point (run ``sp1``). Joined to the nearest leaf buffer's own net, some hung up to 957 um from it, since most registers sit behind clock gates and the plain leaf buffers are few (run ``sp2``). Their ``D`` is tied low and their ``RESET_B`` high. They are plain ``dfrtp_1`` and are added after the chains are stitched, so they sit on no scan chain: the scan stage swaps every flip-flop of the netlist into a scan cell and the floorplan check fails a scan cell on no chain, and a chain through unused cells would change the chains' equal lengths. A register that an ECO takes from a spare is therefore not scanned, and the ECO lists it. The spare flip-flops carry no dont_touch, because the tree builder stops on a dont_touch flip-flop. The other spare cells and the tie nets are dont_touch, so that no repair sizes or removes them.
 
 *No spare clock gate.* A metal-only clock gate would stand between a leaf buffer and registers that the tree balanced without it, and ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss (Core clock tree), against 0.04 ns of skew to spare. No spare clock gate is placed; a fix that needs one is laid out in a new base.

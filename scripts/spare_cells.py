@@ -3,12 +3,13 @@
 
     python3 spare_cells.py write PLACED.def TABLE.tsv --lef CELLS.lef --release NAME
     python3 spare_cells.py report FINAL.v --lef CELLS.lef
+    python3 spare_cells.py picture FINAL.def PICTURE.svg --lef CELLS.lef MACROS.lef
 
 write reads a placed DEF of the design without spares and writes the island table that the flow's spare
 stage places: each island's place, the clock root that its flops join and its cells. Islands follow the
 logic's area, with the four main units' area counted in full and the rest at half, and every standard cell
 is given an island within the reach. report lists the spare cells of a netlist by kind, with the nets that
-their pins reach.
+their pins reach. picture draws the islands of a placed DEF over the logic's density as an SVG.
 """
 import argparse
 import collections
@@ -296,6 +297,53 @@ def report(options):
         print(f"{kind}\t{kinds[kind]['count']}\t{pins}")
 
 
+def picture(options):
+    sizes = read_lef_sizes(options.lef)
+    components, _ = read_def(options.def_file)
+    scale = 0.25
+    width, height = 3178.36, 2125.28
+    with open(options.def_file) as handle:
+        for line in handle:
+            if line.startswith("DIEAREA"):
+                numbers = [float(value) / 1000 for value in re.findall(r"-?\d+", line)]
+                width, height = numbers[2], numbers[3]
+                break
+    # logic density in 40 um squares, macros, then the spare cells by island
+    density = collections.Counter()
+    spares = collections.defaultdict(list)
+    macros = []
+    for name, (master, x, y) in components.items():
+        if not master.startswith(PREFIX):
+            macros.append((name, x, y) + sizes.get(master, (0, 0)))
+        elif name.startswith("spare_"):
+            spares[name.split("_")[1]].append((master, x, y))
+        elif not re.search(r"tapvpwrvgnd|__fill|__decap", master):
+            density[(int(x // 40), int(y // 40))] += 1
+    top = max(density.values()) if density else 1
+    shapes = [f'<rect x="0" y="0" width="{width * scale:.1f}" height="{height * scale:.1f}" fill="white" stroke="black"/>']
+    for (column, row), count in density.items():
+        shade = 235 - int(135 * count / top)
+        shapes.append(f'<rect x="{column * 40 * scale:.1f}" y="{(height - (row + 1) * 40) * scale:.1f}" '
+                      f'width="{40 * scale:.1f}" height="{40 * scale:.1f}" fill="rgb({shade},{shade},{shade})"/>')
+    for name, x, y, w, h in macros:
+        shapes.append(f'<rect x="{x * scale:.1f}" y="{(height - y - h) * scale:.1f}" width="{w * scale:.1f}" '
+                      f'height="{h * scale:.1f}" fill="#f4c7c3" stroke="#a33"/>')
+    for island, cells in sorted(spares.items()):
+        x = sum(cell[1] for cell in cells) / len(cells)
+        y = sum(cell[2] for cell in cells) / len(cells)
+        colour = "#d62728" if any("dfrtp" in cell[0] for cell in cells) else "#1f77b4"
+        shapes.append(f'<circle cx="{x * scale:.1f}" cy="{(height - y) * scale:.1f}" r="5" fill="{colour}"/>')
+        shapes.append(f'<circle cx="{x * scale:.1f}" cy="{(height - y) * scale:.1f}" r="{250 * scale / 1.414:.1f}" '
+                      f'fill="none" stroke="{colour}" stroke-opacity="0.25"/>')
+    legend = (f'<text x="8" y="{height * scale + 18:.0f}" font-size="13" font-family="sans-serif">{options.title}: '
+              f'{len(spares)} spare-cell islands, red with flip-flops, blue without; faint circles of 177 um radius '
+              f'lie within 250 um Manhattan; grey is logic density</text>')
+    with open(options.out, "w") as handle:
+        handle.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale:.0f}" '
+                     f'height="{height * scale + 28:.0f}">\n' + "\n".join(shapes) + "\n" + legend + "\n</svg>\n")
+    print(f"{len(spares)} islands drawn into {options.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -310,8 +358,13 @@ def main():
     reporter = commands.add_parser("report")
     reporter.add_argument("netlist")
     reporter.add_argument("--lef", nargs="+", required=True)
+    drawer = commands.add_parser("picture")
+    drawer.add_argument("def_file")
+    drawer.add_argument("out")
+    drawer.add_argument("--lef", nargs="+", required=True)
+    drawer.add_argument("--title", default="tulcan_slc")
     options = parser.parse_args()
-    write(options) if options.command == "write" else report(options)
+    {"write": write, "report": report, "picture": picture}[options.command](options)
 
 
 if __name__ == "__main__":
