@@ -414,7 +414,7 @@ From release 1.5 on, the layout carries spare cells, so that a fault found after
 
 The gates are of size 2 where the kit has one, so that a spare drives an ECO wire of a few hundred um. An island covers 138.9 um2.
 
-*Share and places.* The islands follow the logic's area. In release 1.4's placed netlist the standard cells other than taps cover 0.959 mm2. One island for each 1% of that area gives 69 islands. They are placed by weighted k-means over the placed cells, the area of the receive loop, the transmit processor, the retransmission manager and the host link counted in full and the rest (the bus pipeline, the clock and reset unit) at half, and each island is moved to the nearest placed logic, so that none lands on a macro or a channel keep-out. Islands are then added at the farthest cell until every standard cell has an island within 250 um, Manhattan: a spare's input and output then each need at most about 250 um of met2 or met3, which a size-2 cell drives in a few tenths of a nanosecond at ss. That adds 32 islands, 101 in all. Most of the added islands stand among port buffers at the die's edges or among the SRAM drivers in the top channel, far from any register, so an island whose eight nearest flip-flops lie more than 150 um away on average carries no spare flip-flops: a register is rarely needed there, and a clock would have to come from far away. That leaves 30 islands without flip-flops, and 1,556 spare cells of 12,526 um2 in all, 1.31% of the logic's area. The table of islands (``flow/spares.tsv``), with each island's place, clock and cells, is written by ``scripts/spare_cells.py`` from release 1.4's placed DEF, and the flow's spare stage places it after global placement and scan stitching. Detailed placement then legalizes the islands with the design's cells.
+*Share and places.* The islands follow the logic's area. In release 1.4's placed netlist the standard cells other than taps cover 0.959 mm2. One island for each 1% of that area gives 69 islands. They are placed by weighted k-means over the placed cells, the area of the receive loop, the transmit processor, the retransmission manager and the host link counted in full and the rest (the bus pipeline, the clock and reset unit) at half, and each island is moved to the nearest placed logic, so that none lands on a macro or a channel keep-out. Islands are then added at the farthest cell until every standard cell has an island within 250 um, Manhattan: a spare's input and output then each need at most about 250 um of met2 or met3, which a size-2 cell drives in a few tenths of a nanosecond at ss. That adds 32 islands, 101 in all. Most of the added islands stand among port buffers at the die's edges or among the SRAM drivers in the top channel, far from any register, so an island whose eight nearest flip-flops lie more than 150 um away on average carries no spare flip-flops: a register is rarely needed there, and a clock would have to come from far away. That leaves 30 islands without flip-flops, and 1,556 spare cells of 12,526 um2 in all, 1.31% of the logic's area. With the 71 leaf buffers of the spare flip-flops (below) they cover 12,881 um2, 0.19% of the core, so that release 1.5's utilization is 46.01% with them and 45.82% without (the project's utilization check; release 1.4 had 45.76%). The table of islands (``flow/spares.tsv``), with each island's place, clock and cells, is written by ``scripts/spare_cells.py`` from release 1.4's placed DEF, and the flow's spare stage places it after global placement and scan stitching. Detailed placement then legalizes the islands with the design's cells.
 
 .. figure:: images/spare_cells.svg
 
