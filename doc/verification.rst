@@ -621,4 +621,4 @@ The status octet of an LSSU whose octet 4 is dropped is not in ``word``, which h
 
 Both sweeps ran on 6 threads beside other jobs and took 15 min 55 s and 15 min 25 s. In both, the summary lines of the 896 runs of the twelve runs and the two older variants are the same as those of the bench of commit 9b85ff7 on the unpatched RTL, so neither the new LSSU mix nor the patch changes them. With the patch the variant took 6.3 s a seed on average (5.4 s to 7.4 s, the same in processor time), against 6.6 s for plain ``backpressure`` in the same sweep, and ran 15,556 to 17,106 cycles. On the unpatched RTL its 64 seeds took 7.0 s on average.
 
-Until the patch lands, the failing seeds of ``+mtp2_quarter`` stay in its list of regression cases as listed misses with their cause, and ``make regress`` fails on them. ``tb/pending`` takes rows for items of the sign-off command, and the variant is not one, so it has no row there.
+Until the patch lands, the failing seeds of ``+mtp2_quarter`` stay in its list of regression cases, and each is a listed miss in ``tests/misses.tsv`` with its cause. ``make regress`` expects a listed miss to fail, and fails on a listed miss that passes, on any other failing case and on a miss that names no case. On the released RTL it passes 67 of the 121 cases, and the 54 listed misses fail as listed. It was seen to fail on both kinds of bad input: run on the patched copy with the list of misses, it failed with 54 faults ("passes, but is listed as a miss"), and with seed 16 left out of the list it failed on ``backpressure+mtp2_quarter.16``. ``make eco-regress`` applies the patches of ``eco/`` to a copy of the RTL (``make eco-rtl``) and runs every case on it with no miss allowed, and passes 121 of 121. ``tb/pending`` takes rows for items of the sign-off command, and the variant is not one, so it has no row there.
