@@ -3,17 +3,17 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Release 1.4 keeps release 1.2's pins, which the floorplan now places from the released pin placement and fixes, and builds the plan's trunk tree for core_clk in place of the star; its RTL, clock mux and constraints are release 1.3's, which rebuilt the core clock mux so that core_clk keeps the specification's 6.1 ns phases at the mux output with the sign-off delays. Its layout is built as run ``main`` in a clean clone of commit 410f42c with an empty HOME and signed off there by ``make signoff`` at commit 7d4c5a4, which adds only the record of the sign-off figures, and ``signoff run signoff/tulcan_slc.toml --release`` ran on the same layout. Tables of measured figures name their run: those of release 1.4 name ``main`` and release 1.4, and tables from earlier releases name their run and commit; those were not read again where the release 1.4 layout would change them only through the tree (the registers behind the ports, the bus feed-through, scan, layers and antennas, the supply pins, the clk_host tree and the rate switches without delays), and the tables of pins, power and drop, the core tree, insertion, phases, mean arrival, port slack, SRAM inputs and the views' check are release 1.4's. Figures that no check prints were read for this document from the run's routed layout, final netlist, sign-off timing tables and the pin tables of the timing checks' sessions.
+Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone of commit d0fd493. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit d0fd493, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 is signed off by ``make signoff``: SIGNOFF PASS, and the project's netlist simulations, the timed ten-switch simulation at ss, tt and ff, and its clock-tree, clock-slew, SRAM input slew, utilization and pin order checks pass in all four modes, as does the check of the hand-off views. ``signoff run --release`` on the same layout gave SIGNOFF PASS as a release run.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. The tables that rest on release 1.5's sign-off runs, its hand-off views and its netlist simulations still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, because those runs had not ended when the layout's own figures were read.
 
 Outline and pins
 ----------------
 
-The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
+The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's and 1.5's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.4 run (run main), equal to release 1.2's
+.. list-table:: Signal pins, release 1.5 run (run main, commit d0fd493), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -53,7 +53,9 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros.
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.5's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's.
+
+The core holds 85,699 placed standard cells besides taps and fill in release 1.5 (83,439 in release 1.4). Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 46.09% of the core, and 45.90% without the spare cells and their leaf buffers (12,881 um2), against 45.76% in release 1.4.
 
 Supplies
 --------
@@ -61,7 +63,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.1 run (run main, commit 10eb3d9)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.5 run (run main, commit d0fd493)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -82,7 +84,7 @@ The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of
      - 2,096.10
      - 172.52 to 3,002.92
 
-The topmost ``vccd1`` strap is the exception. It is shorter than the others and lies off the 27.2 um spacing, just below the topmost ``vssd1`` strap. No record gives the reason for it.
+The topmost ``vccd1`` strap is the exception. It is shorter than the others and lies off the 27.2 um spacing, just below the topmost ``vssd1`` strap, as in every release since 1.1. No record gives the reason for it.
 
 Because met5 is the top metal of the process, the top level connects to the block on met5 itself. Its met5 supply straps can run onto the block's straps at the same heights, or join them at their ends in the margin. The block puts nothing else on met5, so the top may route on met5 over the block in the gaps between straps, which are 25.6 um wide between regular neighbours. Such wires lie above the block's met4 signals and clocks, which were extracted without them, so the top's extraction and timing must include that coupling.
 
@@ -158,14 +160,14 @@ Clock mux and trees
 
 The core clock mux sits beside the clock pins at the north end of the channel (the plan's host chapter, Clock mux). Each rate clock passes a pair of ``clkinv_4`` from its pin, then its source gate: a ``nand2_4`` for ``clk_e1`` and an ``a22oi_4`` for ``clk_t1``, whose second AND term passes ``scan_clk`` while ``test_mode`` is 1. A ``nand2_4`` combines the two into the mux output, ``u_clk_rst.u_core_clock_mux.u_combine/Y``, which is ``core_clk`` as the specification defines it, and a ``buf_12`` beside it (``u_root``) starts the tree. Each gate's enable is the second stage of a ``rate_sel`` synchronizer in that source's clock, held by a latch (``dlxbn_1``) that is open while the source is low, so a gate opens and closes only in its source's low phase. In test mode ``scan_clk`` thus reaches the core registers through the core clock mux, and ``core_clk`` has no test mux of its own. Only ``clk_host`` and ``clk_bp`` pass a test mux. The four synchronizer flip-flops and the two latches take their source clocks through a ``clkbuf_2`` beside each source gate, in every mode.
 
-The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves and, in the core tree, a buffer beside each SRAM clock pin. A clock gate is thus a leaf driver, and gating adds no level.
+The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,293 um of routed wire down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 592 to 1,034 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,300 um of routed wire in release 1.5, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 606 to 1,105 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.4, 40 of the 76 top buffers have a chain (37 of one delay cell, 3 of two) and 31 of the 274 buffers above the leaves have one delay cell, 74 delay cells in all (658 in release 1.1's star). The clk_host tree is not balanced this way.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.5, 46 of the 75 top buffers have a chain (38 of one delay cell, 8 of two) and 24 of the 269 buffers above the leaves have a chain (21 of one delay cell, 3 of two), 81 delay cells in all (74 in release 1.4, 658 in release 1.1's star). The spare flip-flops' leaf buffers are measured with every other sink in these rounds. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.4 run (run main)
+.. list-table:: Core clock tree, release 1.5 run (run main, commit d0fd493)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -176,40 +178,44 @@ The buffers above the leaves balance the tree, with the top buffers: each takes 
    * - trunk buffer
      - 1
      - ``clkbuf_16``
-     - the eight tap buffers, over 1,293 um of routed wire, from the mux's ``buf_12``
+     - the eight tap buffers, over 1,300 um of routed wire, from the mux's ``buf_12``
    * - tap buffers
      - 8
      - ``clkbuf_16``
-     - 8 to 12 top buffers or their delay chains each, over 592 to 1,034 um of routed wire
+     - 8 to 11 top buffers or their delay chains each, over 606 to 1,105 um of routed wire
    * - top level
-     - 76
+     - 75
      - ``clkbuf_16``
-     - 1 to 5 buffers above the leaves or their delay chains, over 205 to 1,487 um of routed wire; 40 of the top buffers are behind a delay chain
+     - 1 to 5 buffers above the leaves or their delay chains, over 195 to 1,508 um of routed wire; 46 of the top buffers are behind a delay chain
    * - delay cells
-     - 74
-     - ``clkbuf_1``, ``clkbuf_2``, ``clkbuf_4``, ``clkdlybuf4s15_1``
+     - 81
+     - ``clkbuf_1``, ``clkbuf_2``, ``clkbuf_4``, ``clkdlybuf4s15_1``, ``clkdlybuf4s18_1``
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
-     - 274
-     - ``clkbuf_16`` (99), ``buf_16`` (77), ``clkbuf_8`` (49), ``buf_12`` (46), ``clkbuf_4`` (3)
-     - 2 to 16 leaf drivers
+     - 269
+     - ``buf_16`` (95), ``clkbuf_16`` (82), ``buf_12`` (48), ``clkbuf_8`` (43), ``clkbuf_4`` (1)
+     - 2 to 18 leaf drivers
    * - leaf buffers
-     - 550
+     - 549
      - ``clkbuf_16``
      - up to 12 ungated registers
+   * - spare leaf buffers
+     - 69
+     - ``clkbuf_2``
+     - the two spare flip-flops of one island
    * - clock gates
-     - 3,533
+     - 3,518
      - ``sdlclkp_4``
-     - the gated registers of up to 0.022 pF each; 1,298 are the design's gates and 2,235 are copies of them
+     - the gated registers of up to 0.022 pF each; 1,298 are the design's gates and 2,220 are copies of them
    * - SRAM clock buffers
      - 18
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts, sizes and fan-outs were read from the routed layout of release 1.4, with the wire lengths of its routes. The trunk, tap and top wires of the core tree run on met3 and met4 (all but 0.6 mm of their 38.7 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 199 mm of wire (the clock gates' outputs not counted), 106 mm lie on met1 and met2.
+The counts, sizes and fan-outs were read from the routed DEF of release 1.5, with the wire lengths of its routes. Against release 1.4 the tree has one top buffer, five buffers above the leaves, one leaf buffer and 15 clock gate copies fewer. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 1.7 mm of their 57.7 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 201 mm of wire (the clock gates' outputs not counted), 113 mm lie on met1 and met2 (199 mm and 106 mm in release 1.4).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.1 run (run main, commit 10eb3d9)
+.. list-table:: clk_host clock tree, release 1.5 run (run main, commit d0fd493)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -219,28 +225,32 @@ The counts, sizes and fan-outs were read from the routed layout of release 1.4, 
      - drives
    * - root buffers
      - 3
-     - ``clkbuf_4`` to ``clkbuf_16``
-     - one top-level buffer each, over 208 to 439 um of routed wire, from the test mux
+     - ``clkbuf_8``, ``clkbuf_16``
+     - one top-level buffer each, over 418 to 514 um of routed wire, from the test mux
    * - top level
      - 3
      - ``clkbuf_16``
-     - 3 to 6 second-level buffers
+     - 4 to 9 second-level buffers
    * - second level
-     - 12
+     - 17
      - ``clkbuf_16``
-     - 3 to 12 leaf drivers
+     - 4 to 9 leaf drivers
    * - leaf buffers
-     - 15
+     - 16
      - ``clkbuf_16``
      - 2 to 14 ungated registers (one of them a lock-up latch)
+   * - spare leaf buffers
+     - 2
+     - ``clkbuf_2``
+     - the two spare flip-flops of one island
    * - clock gates
-     - 83
+     - 112
      - ``sdlclkp_4``
-     - 4 to 9 gated registers each. 16 are the design's gates and 67 are copies of them
+     - 2 to 8 gated registers each. 16 are the design's gates and 96 are copies of them
 
-The clk_host tree's counts and fan-outs were read from the final netlist of release 1.1 and its wire lengths from that routed layout; its root buffers are a ``clkbuf_4``, a ``clkbuf_8`` and a ``clkbuf_16``, over 208, 287 and 439 um of routed wire. Its planning and options did not change after release 1.1. Its wires keep the default spacing.
+The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.5. Its root buffers are a ``clkbuf_16``, a ``clkbuf_8`` and a ``clkbuf_16``, over 457, 418 and 514 um of routed wire. Release 1.1's tree had 12 second-level buffers, 15 leaf buffers and 83 clock gates (67 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.1 one delay cell sits ahead of each test mux, a ``clkbuf_2`` ahead of the ``clk_host`` test mux and a ``clkdlybuf4s50_1`` ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 4.200 ns (``clk_host``) and 4.374 ns (``clk_bp``) against the core registers' 4.234 ns. Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.5 no delay cell sits ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sit ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.793 ns (``clk_host``) and 3.769 ns (``clk_bp``) against the core registers' 3.912 ns (release 1.1: one delay cell ahead of each mux, 4.200 and 4.374 ns against 4.234 ns). Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
@@ -462,7 +472,7 @@ Each interface has a budget, which is the part of its clock period that belongs 
 
 The functional modes give the resets no budget, because they bound them inside the block (see Resets), and they hold ``rate_sel`` and ``scan_en`` constant. In scan_shift and scan_capture ``rate_sel`` and ``rst_core_n`` also reach the mux's select synchronizers, which keep their source clocks, and are bounded there by 20 ns. ``test_mode`` is held constant in every mode and is not timed.
 
-The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than a clock, ``sky130_fd_sc_hd__clkbuf_8`` driving every clock port, and a load of 20 fF (0.020 pF) on every output, with a maximum transition of 1.5 ns on the whole block. The block's timing holds for these only. A weaker driver or a larger load at the top must be timed again with the block's models.
+The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than a clock, ``sky130_fd_sc_hd__clkbuf_8`` driving every clock port, and a load of 20 fF (0.020 pF) on every output, with a maximum transition of 1.5 ns on the whole block and, from release 1.5 on, 0.5 ns on the clock paths of every clock. The block's timing holds for these only. A weaker driver or a larger load at the top must be timed again with the block's models.
 
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
@@ -513,10 +523,10 @@ In release 1.4 the sign-off command's figures above come from its clocks check a
 Registered ports
 ^^^^^^^^^^^^^^^^
 
-No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, 22 of which are driven by ``clkbuf_1``, at or below it.
+No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, 19 of which are driven by ``clkbuf_1``, at or below it.
 
 .. figure-from: main
-.. list-table:: Behind the pins, final netlist of the release 1.1 run (run main, commit 10eb3d9)
+.. list-table:: Behind the pins, routed DEF of the release 1.5 run (run main, commit d0fd493)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -525,22 +535,22 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - buffers of drive 1 to 4, and delay cells on 4 bits of ``hwy_rx_data``
+     - ``clkbuf_1`` on 11 bits, ``buf_4`` on 5, ``buf_2`` with a ``buf_1`` beside it on 1, and a delay cell further in on 1 bit of ``hwy_rx_chan``
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - one level of logic into the read port (address and chip select) of the three transmit context macros and into the T1 register, so these paths end at an SRAM
-     - ``buf_4``, with a ``buf_1`` beside it on one
+     - ``buf_4``, with a ``buf_1`` beside it on two
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
-     - ``buf_4``, and ``buf_1`` on one
+     - ``buf_4``
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``clkbuf_1`` on 25 bits, ``buf_2`` on 6, ``clkbuf_4`` on 1
+     - ``clkbuf_1`` on 17 bits, ``buf_2`` on 5, delay cells (``dlygate4sd1_1`` to ``dlygate4sd3_1``) on 6, ``clkbuf_4`` and ``buf_4`` on 2 each
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
-     - ``clkbuf_1``
+     - ``clkbuf_4``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
-     - ``buf_4``
+     - ``clkbuf_1``
    * - ``m_axis_tready``
      - logic into the read pointer of the host-out FIFO and the enables of the host-out register
      - ``buf_4``
@@ -552,7 +562,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``m_axis_*`` outputs
      - the host-out register
-     - ``clkbuf_1`` on 22 of 48, ``buf_4`` on 26
+     - ``clkbuf_1`` on 19 of 48, ``buf_4`` on 29
    * - ``bp_w_in``, ``bp_e_in``
      - flip-flops (see Backplane bus)
      - ``buf_4``
@@ -564,22 +574,24 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``rst_core_n``, ``rst_host_n``, ``rst_bp_n``
      - the reset synchronizers, and the asynchronous clears through the test-mode selection
-     - ``buf_6``, ``buf_12``, ``buf_6``
+     - ``buf_12``, ``buf_12``, ``buf_6``
    * - ``scan_in``
      - the scan data input of each chain's first flip-flop
-     - buffers of drive 2 to 8 and one delay cell
+     - ``clkbuf_4`` on 3, ``buf_2``, ``buf_6``, ``clkbuf_8`` and ``inv_1`` (one of a pair) on one each; ``scan_in[1]`` is wired to its flip-flop directly
    * - ``scan_en``
      - the scan enables of every flip-flop and clock gate
      - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - ``buf_4`` and ``clkbuf_16``
+     - ``buf_4`` and ``inv_2``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
    * - clock ports
      - the clock trees
-     - ``clkbuf_16``
+     - ``clkbuf_16`` at ``clk_host``, ``clk_bp`` and ``scan_clk``, the mux's ``clkinv_4`` at ``clk_e1`` and ``clk_t1``
+
+The cells at the pins were read from the routed DEF of release 1.5, and the first registers from its connectivity through buffers and inverters. Release 1.1's table differed mostly in the cells that repair and hold repair chose, for example ``buf_1`` beside ``buf_4`` on one highway output and ``clkbuf_1`` on 22 host outputs.
 
 Port slack
 ^^^^^^^^^^
@@ -638,7 +650,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.1 run (run main, commit 10eb3d9)
+.. list-table:: Bus feed-through, release 1.5 run (run main, commit d0fd493)
    :header-rows: 1
    :widths: 40 60
 
@@ -649,17 +661,17 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bits leaving at the height where they entered
      - 3 of 72 eastward, 5 of 72 westward
    * - bus registers, all four stages
-     - 288, placed mid-block between x 1,213 and 1,383 um and y 264 and 438 um
+     - 288, placed mid-block between x 1,225 and 1,378 um and y 261 and 441 um
    * - wiring from each pin to its register, eastward
-     - 1.23 to 1.38 mm in (``bp_w_in``), 1.85 to 1.98 mm out (``bp_e_out``)
+     - 1.25 to 1.43 mm in (``bp_w_in``), 1.86 to 2.07 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.86 to 2.08 mm in (``bp_e_in``), 1.25 to 1.44 mm out (``bp_w_out``)
+     - 1.88 to 2.07 mm in (``bp_e_in``), 1.29 to 1.45 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 284.4 mm on met3, 165.6 mm on met1, 12.5 mm on met2, 3.1 mm on met4
+     - 268.4 mm on met3, 183.5 mm on met1, 17.0 mm on met2, 4.4 mm on met4
    * - tracks with runs over 100 um
-     - 166 on met3 between y 257.41 and 464.05 um, 172 on met1 between y 262.65 and 442.85 um
+     - 141 on met3 between y 248.54 and 458.66 um, 190 on met1 between y 261.63 and 449.31 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 2.030 ns, skew 0.092 ns (see Clocks)
+     - release 1.4's 2.024 ns, skew 0.085 ns, until the clock-tree check of release 1.5 has run (see Insertion and skew)
 
 Scan
 ----
@@ -669,26 +681,26 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.1 run (run main, commit 10eb3d9)
+.. list-table:: Scan, release 1.5 run (run main, commit d0fd493), rows that rest on its sign-off as marked
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - chain lengths
-     - 2,409 in chains 0 to 4, 2,408 in chains 5 to 7, 19,269 flip-flops in all
+     - 2,409 in chains 0 to 4, 2,408 in chains 5 to 7, 19,269 flip-flops in all; the 142 spare flip-flops are on no chain
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - every chain's length and at least 2,199 bits of each in order, ``scan_out`` 0 for 200 cycles after ``test_mode`` falls
+     - release 1.1, until release 1.5's netlist checks have run: every chain's length and at least 2,199 bits of each in order, ``scan_out`` 0 for 200 cycles after ``test_mode`` falls
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +3.267 ns at ss (recovery of ``rst_core_n`` at a select synchronizer), +0.119 ns at ff
+     - release 1.1, until release 1.5's sign-off timing is read: +3.267 ns at ss (recovery of ``rst_core_n`` at a select synchronizer), +0.119 ns at ff
    * - worst setup and hold slack in scan_capture, sign-off timing of the release 1.2 run
-     - setup +3.267 ns at ss, hold +0.470 ns at ss and +0.119 ns at ff
+     - release 1.2, until release 1.5's sign-off timing is read: setup +3.267 ns at ss, hold +0.470 ns at ss and +0.119 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
-     - 4.733, 4.340 and 4.610 ns (the plan, Clocks and modes)
+     - release 1.2, until release 1.5's timing checks have run: 4.733, 4.340 and 4.610 ns (the plan, Clocks and modes)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.931 ns and 1.029 ns (see Clocks)
+     - release 1.1, until release 1.5's timing checks have run: 4.931 ns and 1.029 ns (see Clocks)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -698,14 +710,14 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.1 run (run main, commit 10eb3d9)
+.. list-table:: Layers and antennas, release 1.5 run (run main, commit d0fd493)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,844.2 mm, met2 2,072.5 mm, met3 1,719.5 mm, met4 1,056.1 mm, met5 0
+     - met1 1,894.9 mm, met2 2,008.1 mm, met3 1,697.8 mm, met4 1,011.8 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the last repair round
@@ -713,11 +725,11 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - nets over an antenna rule, the layout flow's check after the last repair round
      - 0
    * - diodes in the block
-     - 204
+     - 237: 136 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
    * - input pins whose nets carry a diode
-     - ``hwy_rx_valid``, ``hwy_rx_chan[0]``, ``[2]`` and ``[6]``, ``hwy_tx_req_chan[4]``, ``scan_in[2]`` and ``[7]``, ``scan_clk``
+     - ``hwy_rx_chan[1]``, ``hwy_tx_req_chan[2]`` and ``[3]``, ``scan_in[1]``, ``[4]``, ``[5]`` and ``[6]``
 
-The sign-off's own routing and antenna checks pass on this layout. The lengths above were summed from the routed layout of release 1.1, and the violation counts are those of the layout flow's router and antenna check after its last repair round.
+The lengths above were summed from the routed DEF of release 1.5 (release 1.4: 6,570 mm in all, 1,833.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check after its last repair round. The sign-off's own routing and antenna checks passed on release 1.4's layout; release 1.5's are in its sign-off run.
 
 Views
 -----
@@ -793,7 +805,7 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the final netlist of release 1.1, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.5, as in release 1.1, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
 .. list-table:: Slew at the SRAM inputs, release 1.4 run (run main)
