@@ -5,7 +5,7 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone of commit 9946cdf, whose scan stitching also puts a port buffer beside each ``scan_in`` pin. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit 9946cdf, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. The tables that rest on release 1.5's sign-off runs, its hand-off views and its netlist simulations still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, because those runs had not ended when the layout's own figures were read.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. On release 1.5 the sign-off command's timing, electrical and power subset passes its slack, electrical, routing and power checks, but its clocks check fails: 40 bus registers see a clock-pin slew of up to 161.3 ps at tt against 150 ps, because the tree builder made the clk_bp tree's leaves larger under the new clock-path limit (see Insertion and skew). The tables that rest on release 1.5's full sign-off run, its hand-off views and its netlist simulations still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so, because those runs had not ended when the other figures were read.
 
 Outline and pins
 ----------------
@@ -91,7 +91,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off of the release 1.4 run (run main)
+.. list-table:: Power and static drop, sign-off runs of release 1.5 (run main, commit 9946cdf), drop rows as marked
    :header-rows: 1
    :widths: 34 33 33
 
@@ -99,19 +99,19 @@ The sign-off command computes the static drop inside the block with every met5 p
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 146.7 mW (81.5 mA at 1.80 V)
+     - 147.7 mW (82.1 mA at 1.80 V)
      -
    * - static drop inside the block
-     - 1.14 mV (0.063%)
-     - 1.03 mV (0.057%)
+     - release 1.4: 1.14 mV (0.063%)
+     - release 1.4: 1.03 mV (0.057%)
    * - worst point
-     - ``u_store0``, (1,894.58, 1,332.46) um
-     - ``u_store0``, (1,894.58, 1,332.46) um
+     - release 1.4: ``u_store0``, (1,894.58, 1,332.46) um
+     - release 1.4: ``u_store0``, (1,894.58, 1,332.46) um
    * - left to the top of the specification's 54 mV
-     - 52.86 mV
-     - 52.97 mV
+     - release 1.4: 52.86 mV
+     - release 1.4: 52.97 mV
 
-Both worst points lie at the SRAM ``u_store0``. In release 1.1 they lay at the north edge of the core beside the clock mux, 2.21 and 2.38 mV, among the 74 fan-out and root buffers of its star tree, which all switch with ``core_clk``; release 1.4's trunk tree has no such cluster. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
+The power was read from the sign-off command's timing, electrical and power subset of release 1.5 (147.7 mW against release 1.4's 146.7 mW, 41.2 mW of it in the clock network against 40.8 mW). That subset does not run the drop analysis, so the drop rows stay release 1.4's until the full sign-off run of release 1.5 is read. In release 1.4 both worst points lie at the SRAM ``u_store0``. In release 1.1 they lay at the north edge of the core beside the clock mux, 2.21 and 2.38 mV, among the 74 fan-out and root buffers of its star tree, which all switch with ``core_clk``; release 1.4's trunk tree has no such cluster. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -345,16 +345,18 @@ Both rate modes reach the mux through the same number of stages, and in release 
      - 1.129, 0.052 (1.186, 0.055)
      - 0.754, 0.039 (0.792, 0.041)
 
-The clk_host and scan_clk rows of the release 1.1 table were not read again. The project's clock-slew check passes in every mode and corner. In release 1.4 its worst pin is the input of a leaf buffer of the core tree (``core_tree_leaf_305/A``), with 0.449 ns at ss against the constraints' 1.5 ns and under the plan's 0.5 ns for the trunk tree; release 1.1's star had 1.204 ns at a top-level buffer at the end of a root wire of 2.48 mm. The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt, and passes in every mode with 0 of 19,277 pins over; the worst is 119.5 ps at ``u_host_link.u_in_fifo.g_entry[4].word[7]``. The early arrivals that hold at the top would use are not measured.
+The clk_host and scan_clk rows of the release 1.1 table were not read again. The project's clock-slew check passed in every mode and corner on release 1.4, whose worst pin was the input of a leaf buffer of the core tree (``core_tree_leaf_305/A``), with 0.449 ns at ss against the plan's 0.5 ns for the trunk tree; release 1.1's star had 1.204 ns at a top-level buffer at the end of a root wire of 2.48 mm. Release 1.5's constraints hold every clock path to that 0.5 ns, and its check had not run when these figures were read.
+
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. On release 1.5 it fails in every mode: 40 of 19,419 pins are over, all of them bus registers, and the worst is 161.3 ps at ``u_bp_pipe.eastward[48]`` (release 1.4: 0 of 19,277 over, worst 119.5 ps). The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves: with the new 0.5 ns it aimed at 286 ps at ss in place of the libraries' 143 ps of release 1.4. It built 9 leaf buffers of 33 to 40 registers over up to 318 um of wire, against 20 leaf buffers of 11 to 17 registers over up to 136 um in release 1.4, and clk_bp's registers see their edge 0.123 ns later at ss. The planned core_clk and clk_host trees are not made by the tree builder, and their register pins stay under the limit. Release 1.5 is not signed off while this check fails. The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
 
 ``rate_sel`` is asynchronous and may change at any time, also back again within one cycle. The mux then stops ``core_clk`` for at most three periods of the old source and four of the new one, about 90 ns, and restarts it on the selected source (the plan's host chapter, Clock mux). Both ``clk_e1`` and ``clk_t1`` must run for the whole switch. If the old source stops during a switch, the second stage of its synchronizer never falls, and the switch hangs until a core reset (the design review, CR-10). No reset is needed otherwise. Contexts and queues keep their state and traffic resumes. The highway is sampled only at edges of ``core_clk``, so the framer, which runs on the same trunk clock, sends nothing while the clock is stopped.
 
-With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model makes the rising edge 8.8 ps later than the falling one at the first cell at ss, and with it the static high phase at the mux output is 6.096 ns at ss and 6.102 ns at tt on the release 1.4 layout (6.094 and 6.100 ns on release 1.3's). The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
+With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.095 ns at ss and 6.102 ns at tt on the release 1.5 layout, 10.0 ps and 4.4 ps less than with an ideal edge at the pin (6.096 and 6.102 ns on release 1.4's). The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
 
-The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception: it delays the falling edge 56.4 ps more at ss, and the levels below it take 284 ps from the high phase. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.844 ns of slack at ss in func_e1 (at ``u_store1.u_sram/clk0``):
+The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delays the falling edge 44.7 ps more than the rising one, and the levels below it take 316 ps from the high phase at the latest register sink (release 1.4's layout, timed the same way: 44.7 ps and 266 ps). Against release 1.4 the latest sink is 0.092 ns later, and the delay chains hold 60 ``clkbuf_1`` against 38. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.822 ns of slack at ss in func_e1 on release 1.5 (at ``u_store1.u_sram/clk0``; 4.844 ns on release 1.4):
 
 .. figure-from: main
 .. list-table:: Shortest core_clk phases on E1, release 1.4 layout (run main)
@@ -398,7 +400,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
    * - scoreboard errors
      - 0
    * - worst pulse-width slack, sign-off, ss_100C_1v60
-     - +4.931 ns, at an SRAM clock pin (func_e1)
+     - release 1.5: +4.822 ns, at an SRAM clock pin (func_e1)
 
 Resets
 ------
@@ -477,7 +479,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.4 run (run main)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.5 run (run main, commit 9946cdf)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -489,36 +491,36 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.217
-     - 1.786
-     - 1.188
+     - 3.296
+     - 1.829
+     - 1.215
      - 45, 0.133
    * - ``clk_t1``
      - func_t1
-     - 3.231
-     - 1.795
-     - 1.184
+     - 3.316
+     - 1.842
+     - 1.214
      - 45, 0.133
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.070
-     - 1.114
-     - 0.740
-     - 612, 0.212
+     - 2.045
+     - 1.102
+     - 0.733
+     - 612, 0.227
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 2.015
-     - 1.123
-     - 0.750
-     - 288, 0.011
+     - 2.138
+     - 1.210
+     - 0.817
+     - 288, 0.017
    * - ``scan_clk``
      - scan_shift
-     - 4.386
-     - 2.438
-     - 1.619
-     - 10,031, 0.255
+     - 4.234
+     - 2.360
+     - 1.557
+     - 10,029, 0.300
 
-In release 1.4 the sign-off command's figures above come from its clocks check and its report's clock arrivals; release 1.1's were 3.438, 3.492, 2.042, 2.021 and 4.745 ns at ss in the same order, and the sentences below give release 1.1's registers. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.1 every port register meets that rule at every corner. The furthest at ss are a register behind ``hwy_tx_req`` (``u_host_link.u_config.tx_op_valid``), 0.131 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-out register (``m_axis_tdata[12]``), 0.179 ns after the mean of ``clk_host``, and a host-in FIFO register, 0.514 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.02 to 0.05 ns after the ``clk_e1`` means (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals, in its timing subset of release 1.5. Release 1.4's were 3.217, 3.231, 2.070, 2.015 and 4.386 ns at ss in the same order. The ``clk_bp`` mean is 0.123 ns later than in release 1.4 because of its tree's larger leaves (see Insertion and skew). The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.5 every port register meets that rule at every corner. The furthest at ss are a T1 register behind ``hwy_tx_req_chan`` (``u_tx_proc.t1_chan[6]``), 0.133 ns before the mean of ``clk_e1`` or ``clk_t1``, and a host-out register (``m_axis_tdata[20]``), 0.227 ns after the mean of ``clk_host`` and 0.300 ns after that of ``scan_clk``. The ``clk_t1`` means lie 0.020 ns after the ``clk_e1`` means at ss, 0.013 ns at tt and 0.001 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
@@ -599,7 +601,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.4 run (run main)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.5 run (run main, commit 9946cdf)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -608,39 +610,39 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +1.181 (func_e1), +1.906 (func_t1)
-     - +0.180 (ff, func_t1)
+     - +1.283 (func_e1), +1.999 (func_t1)
+     - +0.124 (ff, func_t1)
      - setup from ``hwy_tx_req`` to an SRAM address pin (estimate)
    * - highway outputs
-     - +4.430 (func_e1), +5.176 (func_t1)
-     - +0.301 (ff)
+     - +4.498 (func_e1), +5.244 (func_t1)
+     - +0.256 (ff)
      - setup to ``hwy_tx_valid``
    * - host inputs
-     - +3.984
-     - +0.181 (ff)
-     - setup from ``m_axis_tready`` to the output data register
+     - +3.846
+     - +0.305 (ff)
+     - setup from ``m_axis_tready`` to the host-out register
    * - host outputs
-     - +4.622
-     - +0.434 (ff)
-     - setup from the FIFO level to ``s_axis_tready``
+     - +4.513
+     - +0.450 (ff)
+     - setup from the host-out register to ``m_axis_tuser[0]``
    * - bus inputs
-     - +3.337
-     - +0.264 (ff)
+     - +3.209
+     - +0.351 (ff)
      -
    * - bus outputs
-     - +2.869
-     - +0.480 (ff)
+     - +3.280
+     - +0.510 (ff)
      -
    * - scan inputs, scan_shift
-     - +26.012
-     - +0.166 (ff)
+     - +25.550
+     - +0.157 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.716
-     - +0.421 (ff)
+     - +25.742
+     - +0.429 (ff)
      -
 
-The figures were read for this document from the sign-off command's timing tables of the release 1.4 run, each mode and corner; release 1.1's table had +1.357 ns at the highway inputs and +3.978, +4.357, +3.300 and +3.494 ns at the host and bus ports, and its smallest hold was +0.105 ns at the host inputs.
+The figures were read for this document from the sign-off command's timing tables of the release 1.5 run, each mode and corner. Release 1.4's table had +1.181 ns at the highway inputs and +3.984, +4.622, +3.337 and +2.869 ns at the host and bus ports, and its smallest hold was +0.180 ns at the highway inputs. In scan_shift the highway inputs hold by +0.094 ns at ff (``hwy_rx_data[2]``), the least hold slack of any port in any mode.
 
 Backplane bus
 -------------
@@ -694,9 +696,9 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - shift simulation of the routed netlist
      - release 1.1, until release 1.5's netlist checks have run: every chain's length and at least 2,199 bits of each in order, ``scan_out`` 0 for 200 cycles after ``test_mode`` falls
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - release 1.1, until release 1.5's sign-off timing is read: +3.267 ns at ss (recovery of ``rst_core_n`` at a select synchronizer), +0.119 ns at ff
-   * - worst setup and hold slack in scan_capture, sign-off timing of the release 1.2 run
-     - release 1.2, until release 1.5's sign-off timing is read: setup +3.267 ns at ss, hold +0.470 ns at ss and +0.119 ns at ff
+     - +4.516 ns at ss (setup of ``rate_sel`` at a select synchronizer's first stage), +0.094 ns at ff (``hwy_rx_data[2]`` into its R0 register)
+   * - worst setup and hold slack in scan_capture, sign-off timing
+     - setup +4.516 ns at ss, hold +0.447 ns at ss and +0.094 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
      - release 1.2, until release 1.5's timing checks have run: 4.733, 4.340 and 4.610 ns (the plan, Clocks and modes)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
