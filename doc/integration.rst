@@ -3,9 +3,9 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone of commit 9946cdf, whose scan stitching also puts a port buffer beside each ``scan_in`` pin. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit 9946cdf, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone of commit a97689a, whose scan stitching also puts a port buffer beside each ``scan_in`` pin and whose layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit a97689a, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. On release 1.5 the sign-off command's timing, electrical and power subset passes its slack, electrical, routing and power checks, but its clocks check fails: 40 bus registers see a clock-pin slew of up to 161.3 ps at tt against 150 ps, because the tree builder made the clk_bp tree's leaves larger under the new clock-path limit (see Insertion and skew). The tables that rest on release 1.5's full sign-off run, its hand-off views and its netlist simulations still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so, because those runs had not ended when the other figures were read.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. On release 1.5's build of commit 9946cdf the sign-off command's timing, electrical and power subset passed its slack, electrical, routing and power checks, but its clocks check failed: 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps, because the tree builder made the clk_bp tree's leaves larger under the new clock-path limit (see Insertion and skew). The layout was built again at a97689a with the tree builder's leaf slew aim set to 0.15 ns. The tables of power, mean arrival and port slack, the scan slacks and the static phases still carry the figures of the 9946cdf build, as their captions and sentences say, until a97689a's sign-off subset is read. The tables that rest on release 1.5's full sign-off run, its hand-off views and its netlist simulations still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so, because those runs had not ended when the other figures were read.
 
 Outline and pins
 ----------------
@@ -13,7 +13,7 @@ Outline and pins
 The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's and 1.5's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.5 run (run main, commit 9946cdf), equal to release 1.2's
+.. list-table:: Signal pins, release 1.5 run (run main, commit a97689a), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -55,7 +55,7 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
 
 The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.5's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's.
 
-The core holds 86,152 placed standard cells besides taps and fill in release 1.5 (83,439 in release 1.4). Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 46.12% of the core, and 45.92% without the spare cells and their leaf buffers (12,881 um2), against 45.76% in release 1.4.
+The core holds 85,112 placed standard cells besides taps and fill in release 1.5 (83,439 in release 1.4). Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 46.01% of the core, and 45.82% without the spare cells and their leaf buffers (12,881 um2), against 45.76% in release 1.4.
 
 Supplies
 --------
@@ -63,7 +63,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.5 run (run main, commit 9946cdf)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.5 run (run main, commit a97689a)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -91,7 +91,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off runs of release 1.5 (run main, commit 9946cdf), drop rows as marked
+.. list-table:: Power and static drop, sign-off runs of release 1.5 (run main, commit 9946cdf, the build before a97689a), drop rows as marked
    :header-rows: 1
    :widths: 34 33 33
 
@@ -162,12 +162,12 @@ The core clock mux sits beside the clock pins at the north end of the channel (t
 
 The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,301 um of routed wire in release 1.5, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 612 to 1,099 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,302 um of routed wire in release 1.5, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 605 to 1,102 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.5, 39 of the 75 top buffers have a chain (35 of one delay cell, 4 of two) and 55 of the 269 buffers above the leaves have one (54 of one delay cell, 1 of two), 99 delay cells in all (74 in release 1.4, 658 in release 1.1's star). The spare flip-flops' leaf buffers are measured with every other sink in these rounds. The clk_host tree is not balanced this way.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.5, 41 of the 75 top buffers have a chain (37 of one delay cell, 4 of two) and 46 of the 269 buffers above the leaves have one (44 of one delay cell, 2 of two), 93 delay cells in all (74 in release 1.4, 658 in release 1.1's star). The spare flip-flops' leaf buffers are measured with every other sink in these rounds. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.5 run (run main, commit 9946cdf)
+.. list-table:: Core clock tree, release 1.5 run (run main, commit a97689a)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -178,22 +178,22 @@ The buffers above the leaves balance the tree, with the top buffers: each takes 
    * - trunk buffer
      - 1
      - ``clkbuf_16``
-     - the eight tap buffers, over 1,301 um of routed wire, from the mux's ``buf_12``
+     - the eight tap buffers, over 1,302 um of routed wire, from the mux's ``buf_12``
    * - tap buffers
      - 8
      - ``clkbuf_16``
-     - 8 to 11 top buffers or their delay chains each, over 612 to 1,099 um of routed wire
+     - 8 to 11 top buffers or their delay chains each, over 605 to 1,102 um of routed wire
    * - top level
      - 75
      - ``clkbuf_16``
-     - 1 to 5 buffers above the leaves or their delay chains, over 195 to 1,508 um of routed wire; 39 of the top buffers are behind a delay chain
+     - 1 to 5 buffers above the leaves or their delay chains, over 195 to 1,504 um of routed wire; 41 of the top buffers are behind a delay chain
    * - delay cells
-     - 99
-     - ``clkbuf_1`` (60), ``clkdlybuf4s15_1`` (16), ``clkbuf_2`` (14), ``clkbuf_4`` (6), ``clkdlybuf4s18_1`` (3)
+     - 93
+     - ``clkbuf_1`` (46), ``clkbuf_2`` (20), ``clkdlybuf4s15_1`` (14), ``clkdlybuf4s18_1`` (7), ``clkbuf_4`` (6)
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
      - 269
-     - ``buf_16`` (99), ``clkbuf_16`` (83), ``buf_12`` (47), ``clkbuf_8`` (38), ``clkbuf_4`` (2)
+     - ``clkbuf_16`` (95), ``buf_16`` (81), ``buf_12`` (48), ``clkbuf_8`` (44), ``clkbuf_4`` (1)
      - 2 to 18 leaf drivers
    * - leaf buffers
      - 549
@@ -212,10 +212,10 @@ The buffers above the leaves balance the tree, with the top buffers: each takes 
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts, sizes and fan-outs were read from the routed DEF of release 1.5, with the wire lengths of its routes. Against release 1.4 the tree has one top buffer, five buffers above the leaves, one leaf buffer and 15 clock gate copies fewer. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 1.4 mm of their 57.6 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 201 mm of wire (the clock gates' outputs not counted), 112 mm lie on met1 and met2 (199 mm and 106 mm in release 1.4).
+The counts, sizes and fan-outs were read from the routed DEF of release 1.5, with the wire lengths of its routes. Against release 1.4 the tree has one top buffer, five buffers above the leaves, one leaf buffer and 15 clock gate copies fewer. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 1.7 mm of their 57.9 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 201 mm of wire (the clock gates' outputs not counted), 112 mm lie on met1 and met2 (199 mm and 106 mm in release 1.4).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.5 run (run main, commit 9946cdf)
+.. list-table:: clk_host clock tree, release 1.5 run (run main, commit a97689a)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -226,7 +226,7 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.5, wit
    * - root buffers
      - 3
      - ``clkbuf_8``, ``clkbuf_16``
-     - one top-level buffer each, over 418 to 514 um of routed wire, from the test mux
+     - one top-level buffer each, over 418 to 511 um of routed wire, from the test mux
    * - top level
      - 3
      - ``clkbuf_16``
@@ -248,9 +248,9 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.5, wit
      - ``sdlclkp_4``
      - 2 to 8 gated registers each. 16 are the design's gates and 96 are copies of them
 
-The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.5. Its root buffers are a ``clkbuf_16``, a ``clkbuf_8`` and a ``clkbuf_16``, over 457, 418 and 514 um of routed wire. Release 1.1's tree had 12 second-level buffers, 15 leaf buffers and 83 clock gates (67 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
+The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.5. Its root buffers are a ``clkbuf_16``, a ``clkbuf_8`` and a ``clkbuf_16``, over 456, 418 and 511 um of routed wire. Release 1.1's tree had 12 second-level buffers, 15 leaf buffers and 83 clock gates (67 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.5 no delay cell sits ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sit ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.793 ns (``clk_host``) and 3.769 ns (``clk_bp``) against the core registers' 3.912 ns (release 1.1: one delay cell ahead of each mux, 4.200 and 4.374 ns against 4.234 ns). Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.5 no delay cell sits ahead of the ``clk_host`` test mux and three ``clkbuf_2`` sit ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 4.047 ns (``clk_host``) and 3.984 ns (``clk_bp``) against the core registers' 3.999 ns (release 1.1: one delay cell ahead of each mux, 4.200 and 4.374 ns against 4.234 ns). Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
@@ -479,7 +479,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.5 run (run main, commit 9946cdf)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.5 run (run main, commit 9946cdf, the build before a97689a)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -528,7 +528,7 @@ Registered ports
 No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, 19 of which are driven by ``clkbuf_1``, at or below it.
 
 .. figure-from: main
-.. list-table:: Behind the pins, routed DEF of the release 1.5 run (run main, commit 9946cdf)
+.. list-table:: Behind the pins, routed DEF of the release 1.5 run (run main, commit a97689a)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -537,7 +537,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - ``buf_4`` and ``clkbuf_1`` on 7 bits each, ``buf_2`` on 3, one of them with a ``buf_1`` beside it
+     - ``buf_4`` on 8 bits, ``clkbuf_1`` on 6, ``buf_2`` on 3, one of them with a ``buf_1`` beside it
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - one level of logic into the read port (address and chip select) of the three transmit context macros and into the T1 register, so these paths end at an SRAM
      - ``buf_4``, with a ``buf_1`` beside it on one
@@ -546,10 +546,10 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``clkbuf_1`` on 18 bits, delay cells (``dlygate4sd1_1`` to ``dlygate4sd3_1``) on 6, ``buf_2`` on 4, ``clkbuf_4`` on 3, ``clkbuf_2`` on 1
+     - ``clkbuf_1`` on 26 bits, ``buf_2`` on 4, ``clkbuf_2`` and a delay cell (``dlygate4sd3_1``) on one each
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
-     - ``dlygate4sd2_1``
+     - ``dlygate4sd1_1``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
      - ``buf_4``
@@ -585,7 +585,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - ``buf_4`` and ``inv_2``
+     - two ``buf_4``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -601,7 +601,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.5 run (run main, commit 9946cdf)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.5 run (run main, commit 9946cdf, the build before a97689a)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -652,7 +652,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.5 run (run main, commit 9946cdf)
+.. list-table:: Bus feed-through, release 1.5 run (run main, commit a97689a)
    :header-rows: 1
    :widths: 40 60
 
@@ -665,13 +665,13 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bus registers, all four stages
      - 288, placed mid-block between x 1,225 and 1,378 um and y 261 and 441 um
    * - wiring from each pin to its register, eastward
-     - 1.26 to 1.41 mm in (``bp_w_in``), 1.86 to 2.05 mm out (``bp_e_out``)
+     - 1.26 to 1.42 mm in (``bp_w_in``), 1.86 to 2.12 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.88 to 2.04 mm in (``bp_e_in``), 1.30 to 1.44 mm out (``bp_w_out``)
+     - 1.89 to 2.06 mm in (``bp_e_in``), 1.28 to 1.42 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 268.3 mm on met3, 183.7 mm on met1, 17.0 mm on met2, 4.6 mm on met4
+     - 267.4 mm on met3, 184.5 mm on met1, 17.1 mm on met2, 4.4 mm on met4
    * - tracks with runs over 100 um
-     - 140 on met3 between y 248.54 and 455.94 um, 192 on met1 between y 261.63 and 451.01 um
+     - 140 on met3 between y 246.50 and 457.98 um, 190 on met1 between y 261.63 and 447.95 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
      - release 1.4's 2.024 ns, skew 0.085 ns, until the clock-tree check of release 1.5 has run (see Insertion and skew)
 
@@ -683,7 +683,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.5 run (run main, commit 9946cdf), rows that rest on its sign-off as marked
+.. list-table:: Scan, release 1.5 run (run main, commit a97689a), rows that rest on its sign-off as marked
    :header-rows: 1
    :widths: 40 60
 
@@ -712,14 +712,14 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.5 run (run main, commit 9946cdf)
+.. list-table:: Layers and antennas, release 1.5 run (run main, commit a97689a)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,897.9 mm, met2 2,010.9 mm, met3 1,699.7 mm, met4 1,009.2 mm, met5 0
+     - met1 1,895.0 mm, met2 2,009.0 mm, met3 1,699.0 mm, met4 1,009.3 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the last repair round
@@ -727,9 +727,9 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - nets over an antenna rule, the layout flow's check after the last repair round
      - 0
    * - diodes in the block
-     - 225: 124 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
+     - 224: 123 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
    * - input pins whose nets carry a diode
-     - ``hwy_rx_chan[1]``, ``hwy_tx_req_chan[2]`` and ``[3]``
+     - ``hwy_rx_chan[1]``, ``hwy_tx_req_chan[2]`` and ``[3]``, ``scan_clk``
 
 The lengths above were summed from the routed DEF of release 1.5 (release 1.4: 6,570 mm in all, 1,833.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check after its last repair round. The sign-off's own routing and antenna checks passed on release 1.4's layout; release 1.5's are in its sign-off run.
 
