@@ -3,9 +3,9 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone of commit a97689a, whose scan stitching also puts a port buffer beside each ``scan_in`` pin and whose layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit a97689a, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone of commit b2e2d1e. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. On release 1.5's build of commit 9946cdf the sign-off command's timing, electrical and power subset passed its slack, electrical, routing and power checks, but its clocks check failed: 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps, because the tree builder made the clk_bp tree's leaves larger under the new clock-path limit (see Insertion and skew). The layout was built again at a97689a with the tree builder's leaf slew aim set to 0.15 ns. The tables of power, mean arrival and port slack, the scan slacks and the static phases still carry the figures of the 9946cdf build, as their captions and sentences say, until a97689a's sign-off subset is read. The tables that rest on release 1.5's full sign-off run, its hand-off views and its netlist simulations still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so, because those runs had not ended when the other figures were read.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. On release 1.5's build of commit 9946cdf the sign-off command's timing, electrical and power subset passed its slack, electrical, routing and power checks, but its clocks check failed: 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps, because the tree builder made the clk_bp tree's leaves larger under the new clock-path limit (see Insertion and skew). The layout was built again with the tree builder's leaf slew aim set to 0.15 ns (a97689a) and then with a last stage that repairs the core tree's skew (b2e2d1e). The tables of power, mean arrival and port slack, the scan slacks and the static phases still carry the figures of the 9946cdf build, as their captions and sentences say, until the sign-off subset of the b2e2d1e build is read. The tables that rest on release 1.5's full sign-off run, its hand-off views and its netlist simulations still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so, because those runs had not ended when the other figures were read.
 
 Outline and pins
 ----------------
@@ -13,7 +13,7 @@ Outline and pins
 The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's and 1.5's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.5 run (run main, commit a97689a), equal to release 1.2's
+.. list-table:: Signal pins, release 1.5 run (run main, commit b2e2d1e), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -63,7 +63,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.5 run (run main, commit a97689a)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -164,10 +164,10 @@ The core_clk and clk_host trees are planned from the places of their sinks and b
 
 From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,302 um of routed wire in release 1.5, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 605 to 1,102 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.5, 41 of the 75 top buffers have a chain (37 of one delay cell, 4 of two) and 46 of the 269 buffers above the leaves have one (44 of one delay cell, 2 of two), 93 delay cells in all (74 in release 1.4, 658 in release 1.1's star). The spare flip-flops' leaf buffers are measured with every other sink in these rounds. The clk_host tree is not balanced this way.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.5, 41 of the 75 top buffers have a chain (37 of one delay cell, 4 of two) and 46 of the 269 buffers above the leaves have one (44 of one delay cell, 2 of two), 93 delay cells in all (74 in release 1.4, 658 in release 1.1's star). The spare flip-flops' leaf buffers are measured with every other sink in these rounds. From release 1.5 on, a last stage after the repair rounds measures the tree on the sign-off extraction at ss and resizes a buffer above clock gates that lie more than 0.57 ns below the latest sink; in release 1.5 it found 46 such gate pins under four buffers and resized one of them (``core_tree_1_187``, ``clkbuf_16`` to ``clkbuf_8``); the skew at ss was 0.606 ns before it, against the limit of 0.6 ns. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.5 run (run main, commit a97689a)
+.. list-table:: Core clock tree, release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -193,7 +193,7 @@ The buffers above the leaves balance the tree, with the top buffers: each takes 
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
      - 269
-     - ``clkbuf_16`` (95), ``buf_16`` (81), ``buf_12`` (48), ``clkbuf_8`` (44), ``clkbuf_4`` (1)
+     - ``clkbuf_16`` (94), ``buf_16`` (81), ``buf_12`` (48), ``clkbuf_8`` (45), ``clkbuf_4`` (1)
      - 2 to 18 leaf drivers
    * - leaf buffers
      - 549
@@ -215,7 +215,7 @@ The buffers above the leaves balance the tree, with the top buffers: each takes 
 The counts, sizes and fan-outs were read from the routed DEF of release 1.5, with the wire lengths of its routes. Against release 1.4 the tree has one top buffer, five buffers above the leaves, one leaf buffer and 15 clock gate copies fewer. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 1.7 mm of their 57.9 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 201 mm of wire (the clock gates' outputs not counted), 112 mm lie on met1 and met2 (199 mm and 106 mm in release 1.4).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.5 run (run main, commit a97689a)
+.. list-table:: clk_host clock tree, release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -528,7 +528,7 @@ Registered ports
 No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, 19 of which are driven by ``clkbuf_1``, at or below it.
 
 .. figure-from: main
-.. list-table:: Behind the pins, routed DEF of the release 1.5 run (run main, commit a97689a)
+.. list-table:: Behind the pins, routed DEF of the release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -652,7 +652,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.5 run (run main, commit a97689a)
+.. list-table:: Bus feed-through, release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 40 60
 
@@ -683,7 +683,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.5 run (run main, commit a97689a), rows that rest on its sign-off as marked
+.. list-table:: Scan, release 1.5 run (run main, commit b2e2d1e), rows that rest on its sign-off as marked
    :header-rows: 1
    :widths: 40 60
 
@@ -712,7 +712,7 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.5 run (run main, commit a97689a)
+.. list-table:: Layers and antennas, release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 40 60
 
