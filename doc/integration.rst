@@ -258,7 +258,7 @@ Insertion and skew
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
 .. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.1 run (run main, commit 10eb3d9)
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -272,91 +272,59 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - judged
    * - core_clk
      - ``clk_e1``, func_e1
-     - 21,453
-     - 3.599, 0.575 (3.779, 0.604)
-     - 2.013, 0.353 (2.114, 0.371)
-     - 1.330, 0.240 (1.397, 0.252)
+     - 22,015
+     - 3.460, 0.589 (3.633, 0.618)
+     - 1.932, 0.326 (2.029, 0.343)
+     - 1.285, 0.212 (1.349, 0.222)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
-     - 21,453
-     - 3.655, 0.575 (3.837, 0.604)
-     - 2.046, 0.353 (2.149, 0.371)
-     - 1.353, 0.240 (1.421, 0.252)
+     - 22,015
+     - 3.486, 0.589 (3.660, 0.618)
+     - 1.950, 0.326 (2.048, 0.343)
+     - 1.288, 0.212 (1.352, 0.222)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
-     - 722
-     - 2.223, 0.664 (2.334, 0.698)
-     - 1.223, 0.380 (1.285, 0.399)
-     - 0.813, 0.251 (0.853, 0.263)
+     - 755
+     - 2.263, 0.725 (2.376, 0.761)
+     - 1.245, 0.413 (1.307, 0.434)
+     - 0.830, 0.274 (0.872, 0.287)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 2.030, 0.092 (2.132, 0.097)
-     - 1.132, 0.059 (1.189, 0.062)
-     - 0.756, 0.043 (0.794, 0.045)
+     - 2.040, 0.103 (2.142, 0.108)
+     - 1.152, 0.066 (1.209, 0.070)
+     - 0.768, 0.049 (0.807, 0.052)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
-     - 22,466
-     - 4.931, 1.029 (5.178, 1.080)
-     - 2.761, 0.651 (2.899, 0.684)
-     - 1.829, 0.438 (1.921, 0.460)
+     - 23,061
+     - 4.610, 0.725 (4.841, 0.761)
+     - 2.529, 0.417 (2.656, 0.438)
+     - 1.673, 0.275 (1.757, 0.289)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. In release 1.1 the check passes at every corner. core_clk insertion is at most 3.655 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.575 ns (ss, both rate modes) against 0.6 ns. With the derate the skew at ss is 0.604 ns, but the limit applies without it. The earliest core_clk sink at every corner is the clock pin of a copy of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3). The latest is a register at ss and the clock pin ``clk1`` of ``u_store1`` at tt and ff. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's timing-check sessions and clock-tree check on release 1.5's final DEF and the sign-off command's extraction of its timing subset, run for this document because ``make signoff`` had not reached its own checks. The check passes at every corner. core_clk insertion is at most 3.486 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.589 ns (ss, both rate modes) against 0.6 ns, which leaves 11 ps. With the derate the skew at ss is 0.618 ns, but the limit applies without it. Against release 1.4 the latest core_clk sink is 0.121 ns later and the skew 0.029 ns larger at ss (3.365 and 0.560 ns); the 22,015 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and a core_clk sink is 0.026 ns later in func_t1 than in func_e1 at ss.
 
-Both rate modes reach the mux through the same number of stages, and in release 1.4 a core_clk sink is 0.023 ns later in func_t1 than in func_e1 at ss. The clock-tree check of the release 1.4 layout gives the figures below (core_clk's 21,892 sinks, clock gates' pins included, against release 1.1's 21,453, since the clock gates drive at most 0.022 pF from release 1.3 on and are copied more often). At ss the earliest core_clk sink is the clock pin of a copy of a clock gate and the latest a register, as in release 1.1; at ff both are in the host link. Release 1.3's star gave 3.626 / 3.652 ns and 0.532 ns at ss.
+The project's clock-slew check, run the same way, passes in every mode and corner. Its worst pin is the input of a buffer above the leaves of the core tree (``core_tree_1_241/A``), with 0.482 ns at ss against the constraints' 0.5 ns, which from release 1.5 on hold every clock path to the plan's limit for the trunk tree (release 1.4: 0.449 ns at ``core_tree_leaf_305/A``; release 1.1's star had 1.204 ns at the end of a root wire of 2.48 mm).
 
-.. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.4 run (run main)
-   :header-rows: 1
-   :widths: 12 22 10 18 18 18
-
-   * - tree
-     - source, mode
-     - sinks
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - core_clk
-     - ``clk_e1``, func_e1
-     - 21,892
-     - 3.342, 0.560 (3.509, 0.588)
-     - 1.850, 0.280 (1.943, 0.294)
-     - 1.237, 0.192 (1.299, 0.202)
-   * - core_clk
-     - ``clk_t1``, func_t1
-     - 21,892
-     - 3.365, 0.560 (3.533, 0.588)
-     - 1.867, 0.280 (1.960, 0.294)
-     - 1.238, 0.192 (1.300, 0.202)
-   * - clk_bp
-     - ``clk_bp``, func_e1 and func_t1
-     - 291
-     - 2.024, 0.085 (2.125, 0.089)
-     - 1.129, 0.052 (1.186, 0.055)
-     - 0.754, 0.039 (0.792, 0.041)
-
-The clk_host and scan_clk rows of the release 1.1 table were not read again. The project's clock-slew check passed in every mode and corner on release 1.4, whose worst pin was the input of a leaf buffer of the core tree (``core_tree_leaf_305/A``), with 0.449 ns at ss against the plan's 0.5 ns for the trunk tree; release 1.1's star had 1.204 ns at a top-level buffer at the end of a root wire of 2.48 mm. Release 1.5's constraints hold every clock path to that 0.5 ns, and its check had not run when these figures were read.
-
-The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. On release 1.5 it fails in every mode: 40 of 19,419 pins are over, all of them bus registers, and the worst is 161.3 ps at ``u_bp_pipe.eastward[48]`` (release 1.4: 0 of 19,277 over, worst 119.5 ps). The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves: with the new 0.5 ns it aimed at 286 ps at ss in place of the libraries' 143 ps of release 1.4. It built 9 leaf buffers of 33 to 40 registers over up to 318 um of wire, against 20 leaf buffers of 11 to 17 registers over up to 136 um in release 1.4, and clk_bp's registers see their edge 0.123 ns later at ss. The planned core_clk and clk_host trees are not made by the tree builder, and their register pins stay under the limit. Release 1.5 is not signed off while this check fails. The early arrivals that hold at the top would use are not measured.
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. On release 1.5's build of commit 9946cdf it failed in every mode: 40 of 19,419 pins were over, all of them bus registers, the worst 161.3 ps at ``u_bp_pipe.eastward[48]`` (release 1.4: 0 of 19,277 over, worst 119.5 ps). The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves: with the new 0.5 ns it aimed at 286 ps at ss in place of the libraries' 143 ps, and built 9 leaf buffers of 33 to 40 registers over up to 318 um of wire, against 20 leaf buffers of 11 to 17 registers over up to 136 um in release 1.4. From commit a97689a on the layout flow gives it 0.15 ns to aim at, and the clk_bp tree of the b2e2d1e build has 14 leaf buffers of 20 to 22 registers over up to 183 um, and one for the lock-up latch. The sign-off subset of that build had not ended when this was written. The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
 
 ``rate_sel`` is asynchronous and may change at any time, also back again within one cycle. The mux then stops ``core_clk`` for at most three periods of the old source and four of the new one, about 90 ns, and restarts it on the selected source (the plan's host chapter, Clock mux). Both ``clk_e1`` and ``clk_t1`` must run for the whole switch. If the old source stops during a switch, the second stage of its synchronizer never falls, and the switch hangs until a core reset (the design review, CR-10). No reset is needed otherwise. Contexts and queues keep their state and traffic resumes. The highway is sampled only at edges of ``core_clk``, so the framer, which runs on the same trunk clock, sends nothing while the clock is stopped.
 
-With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.095 ns at ss and 6.102 ns at tt on the release 1.5 layout, 10.0 ps and 4.4 ps less than with an ideal edge at the pin (6.096 and 6.102 ns on release 1.4's). The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
+With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.095 ns at ss and 6.102 ns at tt on the release 1.5 layout, 10.0 ps and 4.3 ps less than with an ideal edge at the pin (6.096 and 6.102 ns on release 1.4's). The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
 
-The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delays the falling edge 44.7 ps more than the rising one, and the levels below it take 316 ps from the high phase at the latest register sink (release 1.4's layout, timed the same way: 44.7 ps and 266 ps). Against release 1.4 the latest sink is 0.092 ns later, and the delay chains hold 60 ``clkbuf_1`` against 38. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.822 ns of slack at ss in func_e1 on release 1.5 (at ``u_store1.u_sram/clk0``; 4.844 ns on release 1.4):
+The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delays the falling edge 44.7 ps more than the rising one, and the levels below it take 322 ps from the high phase at the latest register sink (release 1.4's layout, timed the same way: 44.7 ps and 266 ps). Against release 1.4 the latest sink is 0.118 ns later in that timing, and the delay chains hold 46 ``clkbuf_1`` against 38. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.822 ns of slack at ss in func_e1 on release 1.5 (at ``u_store1.u_sram/clk0``; 4.844 ns on release 1.4):
 
 .. figure-from: main
 .. list-table:: Shortest core_clk phases on E1, release 1.4 layout (run main)
@@ -673,7 +641,7 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - tracks with runs over 100 um
      - 140 on met3 between y 246.50 and 457.98 um, 190 on met1 between y 261.63 and 447.95 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - release 1.4's 2.024 ns, skew 0.085 ns, until the clock-tree check of release 1.5 has run (see Insertion and skew)
+     - 2.040 ns, skew 0.103 ns (see Insertion and skew)
 
 Scan
 ----
@@ -700,9 +668,9 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - worst setup and hold slack in scan_capture, sign-off timing
      - setup +4.516 ns at ss, hold +0.447 ns at ss and +0.094 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
-     - release 1.2, until release 1.5's timing checks have run: 4.733, 4.340 and 4.610 ns (the plan, Clocks and modes)
+     - 4.318, 4.337 and 4.315 ns, clock gates' pins counted (release 1.2: 4.733, 4.340 and 4.610 ns, the plan, Clocks and modes)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - release 1.1, until release 1.5's timing checks have run: 4.931 ns and 1.029 ns (see Clocks)
+     - 4.610 ns and 0.725 ns (see Insertion and skew)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -810,7 +778,7 @@ SRAM inputs
 The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.5, as in release 1.1, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
-.. list-table:: Slew at the SRAM inputs, release 1.4 run (run main)
+.. list-table:: Slew at the SRAM inputs, release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -820,18 +788,18 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.103 ns
-     - ``u_store1.u_sram/din0[1]``
+     - 0.101 ns
+     - ``u_store1.u_sram/din0[11]``
    * - tt_025C_1v80
      - 499
-     - 0.063 ns
-     - ``u_store1.u_sram/din0[1]``
+     - 0.062 ns
+     - ``u_txc0.u_sram/din0[5]``
    * - ff_n40C_1v95
      - 499
-     - 0.046 ns
-     - ``u_store1.u_sram/din0[1]``
+     - 0.045 ns
+     - ``u_txc0.u_sram/din0[5]``
 
-No pin is over the limit, and the three modes give the same figures.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check on the pin tables of the timing-check sessions above (see Insertion and skew); release 1.4 had 0.103 ns at ss.
 
 Not measured
 ------------
