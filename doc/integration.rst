@@ -3,9 +3,9 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone of commit b2e2d1e. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone at commit b2e2d1e; its stages up to the last repair round were built at a97689a, which b2e2d1e changes only by a skew repair stage after them. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. On release 1.5's build of commit 9946cdf the sign-off command's timing, electrical and power subset passed its slack, electrical, routing and power checks, but its clocks check failed: 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps, because the tree builder made the clk_bp tree's leaves larger under the new clock-path limit (see Insertion and skew). The layout was built again with the tree builder's leaf slew aim set to 0.15 ns (a97689a) and then with a last stage that repairs the core tree's skew (b2e2d1e). The tables of power, mean arrival and port slack, the scan slacks and the static phases still carry the figures of the 9946cdf build, as their captions and sentences say, until the sign-off subset of the b2e2d1e build is read. The tables that rest on release 1.5's full sign-off run, its hand-off views and its netlist simulations still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so, because those runs had not ended when the other figures were read.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks (slack, clocks, electrical, routing, power and the rest it runs), and the project's clock-tree, clock-slew and SRAM input slew checks pass when run on that subset's extraction. The full ``make signoff`` of release 1.5, its hand-off views and its netlist simulations had not ended when these notes were written. The tables and rows that rest on them still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so.
 
 Outline and pins
 ----------------
@@ -91,7 +91,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off runs of release 1.5 (run main, commit 9946cdf, the build before a97689a), drop rows as marked
+.. list-table:: Power and static drop, sign-off runs of release 1.5 (run main, commit b2e2d1e), drop rows as marked
    :header-rows: 1
    :widths: 34 33 33
 
@@ -99,7 +99,7 @@ The sign-off command computes the static drop inside the block with every met5 p
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 147.7 mW (82.1 mA at 1.80 V)
+     - 147.4 mW (81.9 mA at 1.80 V)
      -
    * - static drop inside the block
      - release 1.4: 1.14 mV (0.063%)
@@ -111,7 +111,7 @@ The sign-off command computes the static drop inside the block with every met5 p
      - release 1.4: 52.86 mV
      - release 1.4: 52.97 mV
 
-The power was read from the sign-off command's timing, electrical and power subset of release 1.5 (147.7 mW against release 1.4's 146.7 mW, 41.2 mW of it in the clock network against 40.8 mW). That subset does not run the drop analysis, so the drop rows stay release 1.4's until the full sign-off run of release 1.5 is read. In release 1.4 both worst points lie at the SRAM ``u_store0``. In release 1.1 they lay at the north edge of the core beside the clock mux, 2.21 and 2.38 mV, among the 74 fan-out and root buffers of its star tree, which all switch with ``core_clk``; release 1.4's trunk tree has no such cluster. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
+The power was read from the sign-off command's timing, electrical and power subset of release 1.5 (147.4 mW against release 1.4's 146.7 mW, 41.1 mW of it in the clock network against 40.8 mW). That subset does not run the drop analysis, so the drop rows stay release 1.4's until the full sign-off run of release 1.5 is read. In release 1.4 both worst points lie at the SRAM ``u_store0``. In release 1.1 they lay at the north edge of the core beside the clock mux, 2.21 and 2.38 mV, among the 74 fan-out and root buffers of its star tree, which all switch with ``core_clk``; release 1.4's trunk tree has no such cluster. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -315,7 +315,7 @@ The clock-tree check judges core_clk and clk_bp in both rate modes at all three 
 
 The project's clock-slew check, run the same way, passes in every mode and corner. Its worst pin is the input of a buffer above the leaves of the core tree (``core_tree_1_241/A``), with 0.482 ns at ss against the constraints' 0.5 ns, which from release 1.5 on hold every clock path to the plan's limit for the trunk tree (release 1.4: 0.449 ns at ``core_tree_leaf_305/A``; release 1.1's star had 1.204 ns at the end of a root wire of 2.48 mm).
 
-The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. On release 1.5's build of commit 9946cdf it failed in every mode: 40 of 19,419 pins were over, all of them bus registers, the worst 161.3 ps at ``u_bp_pipe.eastward[48]`` (release 1.4: 0 of 19,277 over, worst 119.5 ps). The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves: with the new 0.5 ns it aimed at 286 ps at ss in place of the libraries' 143 ps, and built 9 leaf buffers of 33 to 40 registers over up to 318 um of wire, against 20 leaf buffers of 11 to 17 registers over up to 136 um in release 1.4. From commit a97689a on the layout flow gives it 0.15 ns to aim at, and the clk_bp tree of the b2e2d1e build has 14 leaf buffers of 20 to 22 registers over up to 183 um, and one for the lock-up latch. The sign-off subset of that build had not ended when this was written. The early arrivals that hold at the top would use are not measured.
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. On release 1.5's build of commit 9946cdf it failed in every mode: 40 of 19,419 pins were over, all of them bus registers, the worst 161.3 ps at ``u_bp_pipe.eastward[48]`` (release 1.4: 0 of 19,277 over, worst 119.5 ps). The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves: with the new 0.5 ns it aimed at 286 ps at ss in place of the libraries' 143 ps, and built 9 leaf buffers of 33 to 40 registers over up to 318 um of wire, against 20 leaf buffers of 11 to 17 registers over up to 136 um in release 1.4. From commit a97689a on the layout flow gives it 0.15 ns to aim at, and the clk_bp tree of the b2e2d1e build has 14 leaf buffers of 20 to 22 registers over up to 183 um, and one for the lock-up latch. On that build the sign-off's clock check passes in every mode with 0 of 19,419 pins over, and the worst is 117.3 ps at ``u_host_link.u_in_fifo.g_entry[0].word[17]``. The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
@@ -447,7 +447,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.5 run (run main, commit 9946cdf, the build before a97689a)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -459,36 +459,36 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.296
-     - 1.829
-     - 1.215
-     - 45, 0.133
+     - 3.303
+     - 1.833
+     - 1.217
+     - 45, 0.113
    * - ``clk_t1``
      - func_t1
-     - 3.316
-     - 1.842
-     - 1.214
-     - 45, 0.133
+     - 3.320
+     - 1.843
+     - 1.215
+     - 45, 0.113
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.045
-     - 1.102
+     - 2.047
+     - 1.103
      - 0.733
-     - 612, 0.227
+     - 612, 0.214
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 2.138
-     - 1.210
-     - 0.817
-     - 288, 0.017
+     - 2.026
+     - 1.143
+     - 0.762
+     - 288, 0.012
    * - ``scan_clk``
      - scan_shift
-     - 4.234
-     - 2.360
-     - 1.557
-     - 10,029, 0.300
+     - 4.368
+     - 2.423
+     - 1.602
+     - 10,029, 0.240
 
-The figures above come from the sign-off command's clocks check and its report's clock arrivals, in its timing subset of release 1.5. Release 1.4's were 3.217, 3.231, 2.070, 2.015 and 4.386 ns at ss in the same order. The ``clk_bp`` mean is 0.123 ns later than in release 1.4 because of its tree's larger leaves (see Insertion and skew). The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.5 every port register meets that rule at every corner. The furthest at ss are a T1 register behind ``hwy_tx_req_chan`` (``u_tx_proc.t1_chan[6]``), 0.133 ns before the mean of ``clk_e1`` or ``clk_t1``, and a host-out register (``m_axis_tdata[20]``), 0.227 ns after the mean of ``clk_host`` and 0.300 ns after that of ``scan_clk``. The ``clk_t1`` means lie 0.020 ns after the ``clk_e1`` means at ss, 0.013 ns at tt and 0.001 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals, in its timing subset of release 1.5. Release 1.4's were 3.217, 3.231, 2.070, 2.015 and 4.386 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.5 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_chan[1]``), 0.113 ns before the mean of ``clk_e1`` or ``clk_t1``, and a host-out register (``m_axis_tdata[0]``), 0.214 ns after the mean of ``clk_host`` and 0.240 ns after that of ``scan_clk``. The ``clk_t1`` means lie 0.017 ns after the ``clk_e1`` means at ss, 0.010 ns at tt and 0.002 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
@@ -569,7 +569,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.5 run (run main, commit 9946cdf, the build before a97689a)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -578,39 +578,39 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +1.283 (func_e1), +1.999 (func_t1)
-     - +0.124 (ff, func_t1)
-     - setup from ``hwy_tx_req`` to an SRAM address pin (estimate)
+     - +1.316 (func_e1), +2.041 (func_t1)
+     - +0.173 (ff, func_t1)
+     - setup from ``hwy_tx_req_chan`` to an SRAM address pin (estimate)
    * - highway outputs
-     - +4.498 (func_e1), +5.244 (func_t1)
-     - +0.256 (ff)
+     - +4.548 (func_e1), +5.294 (func_t1)
+     - +0.247 (ff)
      - setup to ``hwy_tx_valid``
    * - host inputs
-     - +3.846
-     - +0.305 (ff)
-     - setup from ``m_axis_tready`` to the host-out register
+     - +3.847
+     - +0.207 (ff)
+     - setup from ``m_axis_tready`` to the read index of the host-out FIFO
    * - host outputs
-     - +4.513
-     - +0.450 (ff)
+     - +4.269
+     - +0.456 (ff)
      - setup from the host-out register to ``m_axis_tuser[0]``
    * - bus inputs
-     - +3.209
-     - +0.351 (ff)
+     - +3.187
+     - +0.281 (ff)
      -
    * - bus outputs
-     - +3.280
-     - +0.510 (ff)
+     - +3.119
+     - +0.473 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.550
-     - +0.157 (ff)
+     - +25.520
+     - +0.163 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.742
-     - +0.429 (ff)
+     - +25.691
+     - +0.476 (ff)
      -
 
-The figures were read for this document from the sign-off command's timing tables of the release 1.5 run, each mode and corner. Release 1.4's table had +1.181 ns at the highway inputs and +3.984, +4.622, +3.337 and +2.869 ns at the host and bus ports, and its smallest hold was +0.180 ns at the highway inputs. In scan_shift the highway inputs hold by +0.094 ns at ff (``hwy_rx_data[2]``), the least hold slack of any port in any mode.
+The figures were read for this document from the sign-off command's timing tables of the release 1.5 run, each mode and corner. Release 1.4's table had +1.181 ns at the highway inputs and +3.984, +4.622, +3.337 and +2.869 ns at the host and bus ports, and its smallest hold was +0.180 ns at the highway inputs. In scan_shift the highway inputs hold by +0.137 ns at ff (``hwy_rx_data[6]``), the least hold slack of any port in the scan modes.
 
 Backplane bus
 -------------
@@ -651,7 +651,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.5 run (run main, commit b2e2d1e), rows that rest on its sign-off as marked
+.. list-table:: Scan, release 1.5 run (run main, commit b2e2d1e), the shift simulation's row as marked
    :header-rows: 1
    :widths: 40 60
 
@@ -664,9 +664,9 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - shift simulation of the routed netlist
      - release 1.1, until release 1.5's netlist checks have run: every chain's length and at least 2,199 bits of each in order, ``scan_out`` 0 for 200 cycles after ``test_mode`` falls
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.516 ns at ss (setup of ``rate_sel`` at a select synchronizer's first stage), +0.094 ns at ff (``hwy_rx_data[2]`` into its R0 register)
+     - +4.380 ns at ss (setup of ``rate_sel`` at a select synchronizer's first stage), +0.112 ns at ff (a shift path between host-in FIFO entries)
    * - worst setup and hold slack in scan_capture, sign-off timing
-     - setup +4.516 ns at ss, hold +0.447 ns at ss and +0.094 ns at ff
+     - setup +4.380 ns at ss, hold +0.403 ns at ss and +0.112 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
      - 4.318, 4.337 and 4.315 ns, clock gates' pins counted (release 1.2: 4.733, 4.340 and 4.610 ns, the plan, Clocks and modes)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
