@@ -738,10 +738,10 @@ The pin positions of the views are those of the Tulcan-SLC pin order of the same
 
 A model may ask at most 20 ps less and at most 100 ps more than flat timing of the routed block at the same mode and corner. A model that asks less would hide a miss at the top, and one that asks more only costs the top margin. For the early clock-to-output, asking more means an earlier value. Arcs count from the block's clock ports, with no clock uncertainty. Setup and hold arcs include the block's OCV derate, and clock-to-output arcs carry none, so the top applies its own 5% to them as it does to any cell.
 
-The views of release 1.4 were written from its routed layout, and their manifest names commit 7d4c5a4 and a clean tree. Their check finds no fault in the 448 pins or in the 6,784 arcs of the eight models. No arc asks more than 5.2 ps less than flat timing. The largest difference, 63.3 ps, is pessimistic, and it lies in the setup arcs of ``m_axis_tready`` at ff, which ask for the input earlier than flat timing does (the timing-side layout checks, Hand-off views); release 1.2's views had 26.2 ps there and release 1.3's 53.2 ps. The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in scan_shift, so a top that times the block flat may see slightly worse scan_shift margins at its highway ports than the models give. On release 1.5's layout, with the scan_shift constraints and the sign-off extraction, ``scripts/held_arcs_flat_timing.tcl`` times the block once with those arcs kept and once with them cut: keeping them puts 18,497 register clock pins, every one behind the core clock mux, 16 ps later at ss and 7 ps later at ff, and leaves the 934 of the clk_host and clk_bp trees as they are. Release 1.4's layout timed the same way gave 30 ps at ss (run ``bal6``: up to 29 ps). Release 1.5 drives ``test_mode`` through two ``buf_4`` at the pin in place of a ``buf_4`` and an ``inv_8``.
+``make handoff`` had not been run on release 1.5's layout when these notes were written, so the views' figures below are release 1.4's. The views of release 1.4 were written from its routed layout, and their manifest names commit 7d4c5a4 and a clean tree. Their check finds no fault in the 448 pins or in the 6,784 arcs of the eight models. No arc asks more than 5.2 ps less than flat timing. The largest difference, 63.3 ps, is pessimistic, and it lies in the setup arcs of ``m_axis_tready`` at ff, which ask for the input earlier than flat timing does (the timing-side layout checks, Hand-off views); release 1.2's views had 26.2 ps there and release 1.3's 53.2 ps. The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in scan_shift, so a top that times the block flat may see slightly worse scan_shift margins at its highway ports than the models give. On release 1.5's layout, with the scan_shift constraints and the sign-off extraction, ``scripts/held_arcs_flat_timing.tcl`` times the block once with those arcs kept and once with them cut: keeping them puts 18,497 register clock pins, every one behind the core clock mux, 16 ps later at ss and 7 ps later at ff, and leaves the 934 of the clk_host and clk_bp trees as they are. Release 1.4's layout timed the same way gave 30 ps at ss (run ``bal6``: up to 29 ps). Release 1.5 drives ``test_mode`` through two ``buf_4`` at the pin in place of a ``buf_4`` and an ``inv_8``.
 
 .. figure-from: main
-.. list-table:: Check of the hand-off views, release 1.4 run (run main; views at 7d4c5a4)
+.. list-table:: Check of the hand-off views, release 1.4 run (run main; views at 7d4c5a4), not yet repeated on release 1.5
    :header-rows: 1
    :widths: 30 20 50
 
