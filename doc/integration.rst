@@ -327,7 +327,7 @@ With the cells taken as having no delay, no high or low phase at the mux output 
 The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delays the falling edge 44.7 ps more than the rising one, and the levels below it take 322 ps from the high phase at the latest register sink (release 1.4's layout, timed the same way: 44.7 ps and 266 ps). Against release 1.4 the latest sink is 0.118 ns later in that timing, and the delay chains hold 46 ``clkbuf_1`` against 38. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.822 ns of slack at ss in func_e1 on release 1.5 (at ``u_store1.u_sram/clk0``; 4.844 ns on release 1.4):
 
 .. figure-from: main
-.. list-table:: Shortest core_clk phases on E1, release 1.4 layout (run main)
+.. list-table:: Shortest core_clk phases on E1, release 1.4 layout (run main), not yet simulated on release 1.5
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -351,7 +351,7 @@ The tree below the mux output delays the rising edge more than the falling one, 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 
 .. figure-from: main
-.. list-table:: Rate switches on the routed netlist of the release 1.1 run (run main, commit 10eb3d9)
+.. list-table:: Rate switches on the routed netlist of the release 1.1 run (run main, commit 10eb3d9), not yet simulated on release 1.5; the last row is release 1.5's
    :header-rows: 1
    :widths: 50 50
 
@@ -699,7 +699,7 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - input pins whose nets carry a diode
      - ``hwy_rx_chan[1]``, ``hwy_tx_req_chan[2]`` and ``[3]``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of release 1.5 (release 1.4: 6,570 mm in all, 1,833.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check after its last repair round. The sign-off's own routing and antenna checks passed on release 1.4's layout; release 1.5's are in its sign-off run.
+The lengths above were summed from the routed DEF of release 1.5 (release 1.4: 6,570 mm in all, 1,833.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check after its last repair round. The sign-off's own routing check passes on release 1.5's layout in its timing subset (no open, short or rule violation, no net above met4); its antenna check runs only in the full sign-off, and passed on release 1.4's layout.
 
 Views
 -----
