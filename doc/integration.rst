@@ -5,7 +5,7 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone at commit b2e2d1e; its stages up to the last repair round were built at a97689a, which b2e2d1e changes only by a skew repair stage after them. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks (slack, clocks, electrical, routing, power and the rest it runs), and the project's clock-tree, clock-slew and SRAM input slew checks pass when run on that subset's extraction. The full ``make signoff`` of release 1.5, its hand-off views and its netlist simulations had not ended when these notes were written. The tables and rows that rest on them still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks (slack, clocks, electrical, routing, power and the rest it runs), and the project's clock-tree, clock-slew and SRAM input slew checks pass when run on that subset's extraction. The hand-off views of that layout pass their check. The full ``make signoff`` of release 1.5 and its netlist simulations had not ended when these notes were written. The tables and rows that rest on them still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so.
 
 Outline and pins
 ----------------
@@ -738,10 +738,12 @@ The pin positions of the views are those of the Tulcan-SLC pin order of the same
 
 A model may ask at most 20 ps less and at most 100 ps more than flat timing of the routed block at the same mode and corner. A model that asks less would hide a miss at the top, and one that asks more only costs the top margin. For the early clock-to-output, asking more means an earlier value. Arcs count from the block's clock ports, with no clock uncertainty. Setup and hold arcs include the block's OCV derate, and clock-to-output arcs carry none, so the top applies its own 5% to them as it does to any cell.
 
-``make handoff`` had not been run on release 1.5's layout when these notes were written, so the views' figures below are release 1.4's. The views of release 1.4 were written from its routed layout, and their manifest names commit 7d4c5a4 and a clean tree. Their check finds no fault in the 448 pins or in the 6,784 arcs of the eight models. No arc asks more than 5.2 ps less than flat timing. The largest difference, 63.3 ps, is pessimistic, and it lies in the setup arcs of ``m_axis_tready`` at ff, which ask for the input earlier than flat timing does (the timing-side layout checks, Hand-off views); release 1.2's views had 26.2 ps there and release 1.3's 53.2 ps. The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in scan_shift, so a top that times the block flat may see slightly worse scan_shift margins at its highway ports than the models give. On release 1.5's layout, with the scan_shift constraints and the sign-off extraction, ``scripts/held_arcs_flat_timing.tcl`` times the block once with those arcs kept and once with them cut: keeping them puts 18,497 register clock pins, every one behind the core clock mux, 16 ps later at ss and 7 ps later at ff, and leaves the 934 of the clk_host and clk_bp trees as they are. Release 1.4's layout timed the same way gave 30 ps at ss (run ``bal6``: up to 29 ps). Release 1.5 drives ``test_mode`` through two ``buf_4`` at the pin in place of a ``buf_4`` and an ``inv_8``.
+The views of release 1.5 were written from its routed layout by ``make handoff`` in the same clone, and their manifest names commit ce5e2a5, which adds only records and the spare cells' picture to b2e2d1e, and a clean tree. Their check finds no fault in the 448 pins or in the 6,784 arcs of the eight models. No arc asks more than 4.2 ps less than flat timing. The largest difference, 32.1 ps, is pessimistic, and it lies in the setup arcs of ``m_axis_tready`` at ss, which ask for the input earlier than flat timing does (the timing-side layout checks, Hand-off views); release 1.4's views had 63.3 ps there at ff.
+
+The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``scripts/held_arcs_flat_timing.tcl`` times the routed block flat on each mode's hand-off constraints and SPEF, once with those arcs kept and once with them cut, and the check's own comparison then reads its port slacks against the models. On release 1.5's views, keeping the arcs puts the 18,497 register clock pins behind the core clock mux 17 ps later at ss and 8 ps later at ff in scan_shift and scan_capture, and leaves the 934 of the clk_host and clk_bp trees as they are. Against that flat timing the models ask at most 19.4 ps less, in the hold arcs of ``hwy_tx_req_chan`` in scan_shift and scan_capture at ss (15.5 ps in func_t1, 5.1 ps in func_e1), which is inside the 20 ps tolerance. Release 1.4's views, timed the same way in scan_shift at ss, put the core registers 28 ps later (run ``bal6``: 29 ps), and 37 hold arcs of the highway inputs then asked up to 30 ps less than flat timing.
 
 .. figure-from: main
-.. list-table:: Check of the hand-off views, release 1.4 run (run main; views at 7d4c5a4), not yet repeated on release 1.5
+.. list-table:: Check of the hand-off views, release 1.5 run (run main; views at ce5e2a5)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -750,16 +752,16 @@ A model may ask at most 20 ps less and at most 100 ps more than flat timing of t
      - largest difference from flat timing
    * - func_e1, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 5.2 ps optimistic, 63.3 ps pessimistic
+     - 4.2 ps optimistic, 32.0 ps pessimistic
    * - func_t1, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 5.2 ps optimistic, 63.3 ps pessimistic
+     - 4.2 ps optimistic, 32.0 ps pessimistic
    * - scan_shift, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 4.1 ps optimistic, 63.3 ps pessimistic
+     - 3.9 ps optimistic, 32.1 ps pessimistic
    * - scan_capture, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 4.1 ps optimistic, 63.3 ps pessimistic
+     - 3.9 ps optimistic, 32.1 ps pessimistic
 
 Estimates
 ---------
