@@ -5,7 +5,7 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone at commit b2e2d1e; its stages up to the last repair round were built at a97689a, which b2e2d1e changes only by a skew repair stage after them. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks (slack, clocks, electrical, routing, power and the rest it runs), and the project's clock-tree, clock-slew and SRAM input slew checks pass when run on that subset's extraction. The hand-off views of that layout pass their check. The full ``make signoff`` of release 1.5 and its netlist simulations had not ended when these notes were written. The tables and rows that rest on them still carry release 1.4's figures, or release 1.1's where release 1.4 did not read them again, and say so.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks (slack, clocks, electrical, routing, power and the rest it runs), and the project's clock-tree, clock-slew and SRAM input slew checks pass when run on that subset's extraction. ``make signoff`` in the same clone gives SIGNOFF PASS on that layout (30 checks pass, four are not applicable), with DRC, LVS, antenna and drop clean, and its scan-shift and four-state netlist simulations pass. Its hand-off views pass their check. The project's clock-tree, clock-slew and SRAM input slew checks were run for these notes on the sign-off subset's extraction before ``make signoff`` reached them. The rest of the project's checks in ``make signoff`` (the ten-switch simulations without and with the sign-off delays) had not ended when these notes were written, and the tables that rest on them still carry release 1.4's or release 1.1's figures, as their captions say.
 
 Outline and pins
 ----------------
@@ -91,7 +91,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off runs of release 1.5 (run main, commit b2e2d1e), drop rows as marked
+.. list-table:: Power and static drop, sign-off of the release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -102,16 +102,16 @@ The sign-off command computes the static drop inside the block with every met5 p
      - 147.4 mW (81.9 mA at 1.80 V)
      -
    * - static drop inside the block
-     - release 1.4: 1.14 mV (0.063%)
-     - release 1.4: 1.03 mV (0.057%)
+     - 1.14 mV (0.063%)
+     - 1.03 mV (0.057%)
    * - worst point
-     - release 1.4: ``u_store0``, (1,894.58, 1,332.46) um
-     - release 1.4: ``u_store0``, (1,894.58, 1,332.46) um
+     - ``u_store0``, (1,894.58, 1,332.46) um
+     - ``u_store0``, (1,894.58, 1,332.46) um
    * - left to the top of the specification's 54 mV
-     - release 1.4: 52.86 mV
-     - release 1.4: 52.97 mV
+     - 52.86 mV
+     - 52.97 mV
 
-The power was read from the sign-off command's timing, electrical and power subset of release 1.5 (147.4 mW against release 1.4's 146.7 mW, 41.1 mW of it in the clock network against 40.8 mW). That subset does not run the drop analysis, so the drop rows stay release 1.4's until the full sign-off run of release 1.5 is read. In release 1.4 both worst points lie at the SRAM ``u_store0``. In release 1.1 they lay at the north edge of the core beside the clock mux, 2.21 and 2.38 mV, among the 74 fan-out and root buffers of its star tree, which all switch with ``core_clk``; release 1.4's trunk tree has no such cluster. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
+The figures are those of the sign-off command in ``make signoff`` of release 1.5. The power is 147.4 mW against release 1.4's 146.7 mW, 41.1 mW of it in the clock network against 40.8 mW, and the drop and its worst points equal release 1.4's to the reported digit. Both worst points lie at the SRAM ``u_store0``. In release 1.1 they lay at the north edge of the core beside the clock mux, 2.21 and 2.38 mV, among the 74 fan-out and root buffers of its star tree, which all switch with ``core_clk``; release 1.4's trunk tree has no such cluster. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -651,7 +651,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.5 run (run main, commit b2e2d1e), the shift simulation's row as marked
+.. list-table:: Scan, release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 40 60
 
@@ -662,7 +662,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - release 1.1, until release 1.5's netlist checks have run: every chain's length and at least 2,199 bits of each in order, ``scan_out`` 0 for 200 cycles after ``test_mode`` falls
+     - every chain's length (2,408 or 2,409) and at least 2,199 bits of each in order, ``scan_out`` 0 outside test mode
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
      - +4.380 ns at ss (setup of ``rate_sel`` at a select synchronizer's first stage), +0.112 ns at ff (a shift path between host-in FIFO entries)
    * - worst setup and hold slack in scan_capture, sign-off timing
@@ -699,7 +699,7 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - input pins whose nets carry a diode
      - ``hwy_rx_chan[1]``, ``hwy_tx_req_chan[2]`` and ``[3]``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of release 1.5 (release 1.4: 6,570 mm in all, 1,833.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check after its last repair round. The sign-off's own routing check passes on release 1.5's layout in its timing subset (no open, short or rule violation, no net above met4); its antenna check runs only in the full sign-off, and passed on release 1.4's layout.
+The lengths above were summed from the routed DEF of release 1.5 (release 1.4: 6,570 mm in all, 1,833.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check after its last repair round. The sign-off's own routing and antenna checks pass on release 1.5's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
 
 Views
 -----
