@@ -5,7 +5,7 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone at commit b2e2d1e; its stages up to the last repair round were built at a97689a, which b2e2d1e changes only by a skew repair stage after them. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks (slack, clocks, electrical, routing, power and the rest it runs), and the project's clock-tree, clock-slew and SRAM input slew checks pass when run on that subset's extraction. ``make signoff`` in the same clone gives SIGNOFF PASS on that layout (30 checks pass, four are not applicable), with DRC, LVS, antenna and drop clean, and its scan-shift and four-state netlist simulations pass. Its hand-off views pass their check. The project's clock-tree, clock-slew and SRAM input slew checks were run for these notes on the sign-off subset's extraction before ``make signoff`` reached them. The rest of the project's checks in ``make signoff`` (the ten-switch simulations without and with the sign-off delays) had not ended when these notes were written, and the tables that rest on them still carry release 1.4's or release 1.1's figures, as their captions say.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks (slack, clocks, electrical, routing, power and the rest it runs), and the project's clock-tree, clock-slew and SRAM input slew checks pass when run on that subset's extraction. ``make signoff`` in the same clone gives SIGNOFF PASS on that layout (30 checks pass, four are not applicable), with DRC, LVS, antenna and drop clean, and its scan-shift and four-state netlist simulations of the routed netlist pass. Its hand-off views pass their check. The project's clock-tree, clock-slew and SRAM input slew checks were run for these notes on the sign-off subset's extraction before ``make signoff`` reached them. The ten-switch simulation without delays passes too. The timed ten-switch simulations with the sign-off delays had not ended when these notes were written, so the table of the shortest core_clk phases still carries release 1.4's figures, as its caption says.
 
 Outline and pins
 ----------------
@@ -351,7 +351,7 @@ The tree below the mux output delays the rising edge more than the falling one, 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 
 .. figure-from: main
-.. list-table:: Rate switches on the routed netlist of the release 1.1 run (run main, commit 10eb3d9), not yet simulated on release 1.5; the last row is release 1.5's
+.. list-table:: Rate switches on the routed netlist of the release 1.5 run (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 50 50
 
@@ -368,7 +368,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
    * - scoreboard errors
      - 0
    * - worst pulse-width slack, sign-off, ss_100C_1v60
-     - release 1.5: +4.822 ns, at an SRAM clock pin (func_e1)
+     - +4.822 ns, at ``u_store1.u_sram/clk0`` (func_e1)
 
 Resets
 ------
