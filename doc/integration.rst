@@ -5,7 +5,7 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone at commit b2e2d1e; its stages up to the last repair round were built at a97689a, which b2e2d1e changes only by a skew repair stage after them. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks (slack, clocks, electrical, routing, power and the rest it runs), and the project's clock-tree, clock-slew and SRAM input slew checks pass when run on that subset's extraction. ``make signoff`` in the same clone gives SIGNOFF PASS on that layout (30 checks pass, four are not applicable), with DRC, LVS, antenna and drop clean, and its scan-shift and four-state netlist simulations of the routed netlist pass. Its hand-off views pass their check. The project's clock-tree, clock-slew and SRAM input slew checks were run for these notes on the sign-off subset's extraction before ``make signoff`` reached them. The ten-switch simulation without delays passes too. The timed ten-switch simulations with the sign-off delays had not ended when these notes were written, so the table of the shortest core_clk phases still carries release 1.4's figures, as its caption says.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks. ``make signoff`` in the same clone gives SIGNOFF PASS on that layout (30 checks pass, four are not applicable), with DRC, LVS, antenna and drop clean, and its scan-shift and four-state netlist simulations of the routed netlist pass. Its hand-off views pass their check. The project's clock-tree, clock-slew, SRAM input slew, utilization, pin placement and pin order checks in ``make signoff`` pass, and so does its ten-switch simulation without delays. The timed ten-switch simulations with the sign-off delays had not ended when these notes were written, so the table of the shortest core_clk phases still carries release 1.4's figures, as its caption says.
 
 Outline and pins
 ----------------
@@ -311,9 +311,9 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's timing-check sessions and clock-tree check on release 1.5's final DEF and the sign-off command's extraction of its timing subset, run for this document because ``make signoff`` had not reached its own checks. The check passes at every corner. core_clk insertion is at most 3.486 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.589 ns (ss, both rate modes) against 0.6 ns, which leaves 11 ps. With the derate the skew at ss is 0.618 ns, but the limit applies without it. Against release 1.4 the latest core_clk sink is 0.121 ns later and the skew 0.029 ns larger at ss (3.365 and 0.560 ns); the 22,015 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and a core_clk sink is 0.026 ns later in func_t1 than in func_e1 at ss.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the clock-tree check in ``make signoff`` of release 1.5, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.486 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.589 ns (ss, both rate modes) against 0.6 ns, which leaves 11 ps. With the derate the skew at ss is 0.618 ns, but the limit applies without it. Against release 1.4 the latest core_clk sink is 0.121 ns later and the skew 0.029 ns larger at ss (3.365 and 0.560 ns); the 22,015 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and a core_clk sink is 0.026 ns later in func_t1 than in func_e1 at ss.
 
-The project's clock-slew check, run the same way, passes in every mode and corner. Its worst pin is the input of a buffer above the leaves of the core tree (``core_tree_1_241/A``), with 0.482 ns at ss against the constraints' 0.5 ns, which from release 1.5 on hold every clock path to the plan's limit for the trunk tree (release 1.4: 0.449 ns at ``core_tree_leaf_305/A``; release 1.1's star had 1.204 ns at the end of a root wire of 2.48 mm).
+The project's clock-slew check in ``make signoff`` passes in every mode and corner. Its worst pin is the input of a buffer above the leaves of the core tree (``core_tree_1_241/A``), with 0.482 ns at ss against the constraints' 0.5 ns, which from release 1.5 on hold every clock path to the plan's limit for the trunk tree (release 1.4: 0.449 ns at ``core_tree_leaf_305/A``; release 1.1's star had 1.204 ns at the end of a root wire of 2.48 mm).
 
 The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. On release 1.5's build of commit 9946cdf it failed in every mode: 40 of 19,419 pins were over, all of them bus registers, the worst 161.3 ps at ``u_bp_pipe.eastward[48]`` (release 1.4: 0 of 19,277 over, worst 119.5 ps). The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves: with the new 0.5 ns it aimed at 286 ps at ss in place of the libraries' 143 ps, and built 9 leaf buffers of 33 to 40 registers over up to 318 um of wire, against 20 leaf buffers of 11 to 17 registers over up to 136 um in release 1.4. From commit a97689a on the layout flow gives it 0.15 ns to aim at, and the clk_bp tree of the b2e2d1e build has 14 leaf buffers of 20 to 22 registers over up to 183 um, and one for the lock-up latch. On that build the sign-off's clock check passes in every mode with 0 of 19,419 pins over, and the worst is 117.3 ps at ``u_host_link.u_in_fifo.g_entry[0].word[17]``. The early arrivals that hold at the top would use are not measured.
 
@@ -801,7 +801,7 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - 0.045 ns
      - ``u_txc0.u_sram/din0[5]``
 
-No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check on the pin tables of the timing-check sessions above (see Insertion and skew); release 1.4 had 0.103 ns at ss.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff``; release 1.4 had 0.103 ns at ss.
 
 Not measured
 ------------
