@@ -5,7 +5,7 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone at commit b2e2d1e; its stages up to the last repair round were built at a97689a, which b2e2d1e changes only by a skew repair stage after them. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks. ``make signoff`` in the same clone gives SIGNOFF PASS on that layout (30 checks pass, four are not applicable), with DRC, LVS, antenna and drop clean, and its scan-shift and four-state netlist simulations of the routed netlist pass. Its hand-off views pass their check. The project's clock-tree, clock-slew, SRAM input slew, utilization, pin placement and pin order checks in ``make signoff`` pass, and so does its ten-switch simulation without delays. The timed ten-switch simulations with the sign-off delays had not ended when these notes were written, so the table of the shortest core_clk phases still carries release 1.4's figures, as its caption says.
+Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks. Release 1.5 is signed off on that layout by ``make signoff`` in the same clone: SIGNOFF PASS (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean), and the project's scan-shift, four-state and ten-switch simulations of the routed netlist, the timed ten-switch simulation at ss, tt and ff, and its clock-tree, clock-slew, SRAM input slew, utilization, pin placement and pin order checks pass. ``make signoff`` ended with status 0 after 74 minutes. The hand-off views of that layout pass their check. A release run of the sign-off command (``signoff run --release``) is not among the runs read for these notes.
 
 Outline and pins
 ----------------
@@ -327,7 +327,7 @@ With the cells taken as having no delay, no high or low phase at the mux output 
 The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delays the falling edge 44.7 ps more than the rising one, and the levels below it take 322 ps from the high phase at the latest register sink (release 1.4's layout, timed the same way: 44.7 ps and 266 ps). Against release 1.4 the latest sink is 0.118 ns later in that timing, and the delay chains hold 46 ``clkbuf_1`` against 38. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.822 ns of slack at ss in func_e1 on release 1.5 (at ``u_store1.u_sram/clk0``; 4.844 ns on release 1.4):
 
 .. figure-from: main
-.. list-table:: Shortest core_clk phases on E1, release 1.4 layout (run main), not yet simulated on release 1.5
+.. list-table:: Shortest core_clk phases on E1, release 1.5 layout (run main, commit b2e2d1e)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -336,17 +336,19 @@ The tree below the mux output delays the rising edge more than the falling one, 
      - tt high / low
      - ff high / low
    * - mux output
-     - 6.1055 / 6.1015
+     - 6.1053 / 6.1017
      - 6.1060 / 6.1010
-     - 6.1037 / 6.1033
+     - 6.1038 / 6.1032
    * - earliest register sink
-     - 5.9775 / 6.2295
-     - 6.0359 / 6.1711
-     - 6.0771 / 6.1299
+     - 5.9235 / 6.2835
+     - 6.0011 / 6.2059
+     - 6.0531 / 6.1539
    * - latest register sink
-     - 5.8758 / 6.3312
-     - 5.9753 / 6.2317
-     - 6.0338 / 6.1732
+     - 5.8628 / 6.3442
+     - 5.9785 / 6.2285
+     - 6.0488 / 6.1582
+
+The earliest register sink is a spare flip-flop at every corner (``spare_64_dfrtp_1_0`` at ss and tt, ``spare_82_dfrtp_1_0`` at ff), clocked through the ``clkbuf_2`` of its island. Its high phase at ss is 54 ps shorter than that of release 1.4's earliest sink (5.9775 ns), and the latest sink's is 13 ps shorter (5.8758 ns). After each switch at least 71 highway bytes and 16 host words pass, with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 
