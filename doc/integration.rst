@@ -490,7 +490,7 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - 1.602
      - 10,029, 0.240
 
-The figures above come from the sign-off command's clocks check and its report's clock arrivals, in its timing subset of release 1.5. Release 1.4's were 3.217, 3.231, 2.070, 2.015 and 4.386 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.5 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_chan[1]``), 0.113 ns before the mean of ``clk_e1`` or ``clk_t1``, and a host-out register (``m_axis_tdata[0]``), 0.214 ns after the mean of ``clk_host`` and 0.240 ns after that of ``scan_clk``. The ``clk_t1`` means lie 0.017 ns after the ``clk_e1`` means at ss, 0.010 ns at tt and 0.002 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals in ``make signoff`` of release 1.5. Release 1.4's were 3.217, 3.231, 2.070, 2.015 and 4.386 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.5 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_chan[1]``), 0.113 ns before the mean of ``clk_e1`` or ``clk_t1``, and a host-out register (``m_axis_tdata[0]``), 0.214 ns after the mean of ``clk_host`` and 0.240 ns after that of ``scan_clk``. The ``clk_t1`` means lie 0.017 ns after the ``clk_e1`` means at ss, 0.010 ns at tt and 0.002 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
