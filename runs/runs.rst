@@ -561,10 +561,22 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - n/r
      - 44.5% placed
      - n/r
+   * - main
+     - release 1.5: spare cells, clock paths at 0.5 ns, scan input buffers, builder's leaf aim 0.15 ns (a97689a), skew repair stage (b2e2d1e), clean clone
+     - GDS, whole sign-off, release bars
+     - +0.986
+     - +1.732
+     - 0
+     - +0.112 (ff)
+     - 0
+     - router 0; deck 0
+     - 2.981
+     - 46.0%
+     - 85,112
 
 Runs ct1 to ct15 and a1 to a3 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree and in that of the clock mux. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
-The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.4, built at 410f42c).
+The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.5, built at a97689a with its skew repair stage at b2e2d1e). The first three clean builds of release 1.5 (at d0fd493, 9946cdf and a97689a, each as run ``main``) are in the release record of release 1.5, with the check that each failed.
 
 Records
 -------
@@ -585,3 +597,4 @@ Records
    clock_mux
    release_1_3
    release_1_4
+   release_1_5
