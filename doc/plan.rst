@@ -372,7 +372,7 @@ The latest branch takes no delay cell. Its largest slew is 0.44 ns at the trunk'
 Spare cells
 -----------
 
-From release 1.5 on, the layout carries spare cells, so that a fault found after the base layers are fixed can be mended in metal (Metal-only changes, below). They stand in islands, each of the same 16 cells, chosen from the design's own cell mix and from what a fix usually needs. In the placed netlist of release 1.4, AND-OR and OR-AND gates make 35% of the logic cells, flip-flops 25% (half of them with a reset), inverters 12%, NAND gates 9%, buffers 8%, NOR gates 5%, and XOR gates and muxes under 1%. A fix most often inverts or adds a term to a condition, adds a register or a comparison bit, or selects between two values.
+From release 1.5 on, the layout carries spare cells, so that a fault found after the base layers are fixed can be mended in metal (Metal-only changes, below). They stand in islands of 16 cells each (14 where an island holds no flip-flops), chosen from the design's own cell mix and from what a fix usually needs. In the placed netlist of release 1.4, AND-OR and OR-AND gates make 35% of the logic cells, flip-flops 25% (half of them with a reset), inverters 12%, NAND gates 9%, buffers 8%, NOR gates 5%, and XOR gates and muxes under 1%. A fix most often inverts or adds a term to a condition, adds a register or a comparison bit, or selects between two values.
 
 .. list-table::
    :header-rows: 1
@@ -414,15 +414,15 @@ From release 1.5 on, the layout carries spare cells, so that a fault found after
 
 The gates are of size 2 where the kit has one, so that a spare drives an ECO wire of a few hundred um. An island covers 138.9 um2.
 
-*Share and places.* The islands follow the logic's area. In release 1.4's placed netlist the standard cells other than taps cover 0.959 mm2. One island for each 1% of that area gives 69 islands. They are placed by weighted k-means over the placed cells, the area of the receive loop, the transmit processor, the retransmission manager and the host link counted in full and the rest (the bus pipeline, the clock and reset unit) at half, and each island is moved to the nearest placed logic, so that none lands on a macro or a channel keep-out. Islands are then added at the farthest cell until every standard cell has an island within 250 um, Manhattan: a spare's input and output then each need at most about 250 um of met2 or met3, which a size-2 cell drives in a few tenths of a nanosecond at ss. That adds 32 islands, 101 in all. Most of the added islands stand among port buffers at the die's edges or among the SRAM drivers in the top channel, far from any register, so an island whose eight nearest flip-flops lie more than 150 um away on average carries no spare flip-flops: a register is rarely needed there, and a clock would have to come from far away. That leaves 30 islands without flip-flops, and 1,556 spare cells of 12,526 um2 in all, 1.31% of the logic's area. With the 71 leaf buffers of the spare flip-flops (below) they cover 12,881 um2, 0.19% of the core, so that release 1.5's utilization is 46.01% with them and 45.82% without (the project's utilization check; release 1.4 had 45.76%). The table of islands (``flow/spares.tsv``), with each island's place, clock and cells, is written by ``scripts/spare_cells.py`` from release 1.4's placed DEF, and the flow's spare stage places it after global placement and scan stitching. Detailed placement then legalizes the islands with the design's cells.
+*Share and places.* The islands follow the logic's area. In release 1.4's placed netlist the standard cells other than taps cover 0.959 mm2, and islands that take 1% of that area number 69. They are placed by weighted k-means over the placed cells, the area of the receive loop, the transmit processor, the retransmission manager and the host link counted in full and the rest (the bus pipeline, the clock and reset unit) at half, and each island is moved to the nearest placed logic, so that none lands on a macro or a channel keep-out. Islands are then added at the farthest cell until every standard cell has an island within 250 um, Manhattan: a spare's input and output then each need at most about 250 um of met2 or met3, which a size-2 cell drives in a few tenths of a nanosecond at ss. That adds 32 islands, 101 in all. Most of the added islands stand among port buffers at the die's edges or among the SRAM drivers in the top channel, far from any register, so an island whose eight nearest flip-flops lie more than 150 um away on average carries no spare flip-flops: a register is rarely needed there, and a clock would have to come from far away. That leaves 30 islands without flip-flops, and 1,556 spare cells of 12,526 um2 in all, 1.31% of the logic's area. With the 71 leaf buffers of the spare flip-flops (below) they cover 12,881 um2, 0.19% of the core, so that release 1.5's utilization is 46.01% with them and 45.82% without (the project's utilization check; release 1.4 had 45.76%). The table of islands (``flow/spares.tsv``), with each island's place, clock and cells, is written by ``scripts/spare_cells.py`` from release 1.4's placed DEF, and the flow's spare stage places it after global placement and scan stitching. Detailed placement then legalizes the islands with the design's cells.
 
 .. figure:: images/spare_cells.svg
 
    The spare-cell islands of release 1.5 (run ``main``), drawn by ``make flow-spare-picture`` from the routed DEF: islands with flip-flops in red, those without in blue, each with the circle that lies within 250 um of it, over the density of the logic.
 
-*Clock and scan.* A spare flip-flop whose clock pin is tied is an unclocked register to the timer, which every stage of the flow and the sign-off command refuse, and a metal-only change that later connected it would add a load to one leaf net of a tree whose skew leaves 0.04 ns of 0.6 ns at ss. The spare flip-flops are therefore clocked from the start. Each island's pair joins the clock of most of the 32 flip-flops nearest to it (69 islands on core_clk and 2 on clk_host). The planned trees are built without them. Each island's pair then takes a ``clkbuf_2`` of its own beside it as its leaf buffer, fed from the tree net of the nearest leaf buffer or clock gate copy, so that its clock comes over a short wire and the balance rounds measure the pair with every other sink. Its arrival lies between that of the clock gates' pins and that of the registers behind them. Two other ways were tried first. Taken into the plan as sinks, the spare flip-flops changed its clusters (612 leaf buffers for 550, 337 buffers above the leaves for 274), and after the first routed balance round the latest sink came out at 3.655 ns at ss and the skew at 0.649 ns, against release 1.4's 3.314 ns and 0.575 ns at the same point (run ``sp1``). Joined to the nearest leaf buffer's own net, some hung up to 957 um from it, since most registers sit behind clock gates and the plain leaf buffers are few (run ``sp2``). Their ``D`` is tied low and their ``RESET_B`` high. They are plain ``dfrtp_1`` and are added after the chains are stitched, so they sit on no scan chain: the scan stage swaps every flip-flop of the netlist into a scan cell and the floorplan check fails a scan cell on no chain, and a chain through unused cells would change the chains' equal lengths. A register that an ECO takes from a spare is therefore not scanned, and the ECO lists it. The spare flip-flops carry no dont_touch, because the tree builder stops on a dont_touch flip-flop. The other spare cells and the tie nets are dont_touch, so that no repair sizes or removes them.
+*Clock and scan.* A spare flip-flop whose clock pin is tied is an unclocked register to the timer, which every stage of the flow and the sign-off command refuse, and a metal-only change that later connected it would add a load to one leaf net of a tree whose skew left 0.04 ns of 0.6 ns at ss in release 1.4. The spare flip-flops are therefore clocked from the start. Each island's pair joins the clock of most of the 32 flip-flops nearest to it (69 islands on core_clk and 2 on clk_host). The planned trees are built without them. Each island's pair then takes a ``clkbuf_2`` of its own beside it as its leaf buffer, fed from the tree net of the nearest leaf buffer or clock gate copy, so that its clock comes over a short wire and the balance rounds measure the pair with every other sink. Its arrival lies between that of the clock gates' pins and that of the registers behind them. Two other ways were tried first. Taken into the plan as sinks, the spare flip-flops changed its clusters (612 leaf buffers for 550, 337 buffers above the leaves for 274), and after the first routed balance round the latest sink came out at 3.655 ns at ss and the skew at 0.649 ns, against release 1.4's 3.314 ns and 0.575 ns at the same point (run ``sp1``). Joined to the nearest leaf buffer's own net, some hung up to 957 um from it, since most registers sit behind clock gates and the plain leaf buffers are few (run ``sp2``). Their ``D`` is tied low and their ``RESET_B`` high. They are plain ``dfrtp_1`` and are added after the chains are stitched, so they sit on no scan chain: the scan stage swaps every flip-flop of the netlist into a scan cell and the floorplan check fails a scan cell on no chain, and a chain through unused cells would change the chains' equal lengths. A register that an ECO takes from a spare is therefore not scanned, and the ECO lists it. The spare flip-flops carry no dont_touch, because the tree builder stops on a dont_touch flip-flop. The other spare cells and the tie nets are dont_touch, so that no repair sizes or removes them.
 
-*No spare clock gate.* A metal-only clock gate would stand between a leaf buffer and registers that the tree balanced without it, and ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss (Core clock tree), against 0.04 ns of skew to spare. No spare clock gate is placed; a fix that needs one is laid out in a new base.
+*No spare clock gate.* A metal-only clock gate would stand between a leaf buffer and registers that the tree balanced without it, and ``sdlclkp_4`` takes 0.39 to 0.47 ns at ss (Core clock tree), against 0.04 ns of skew to spare in release 1.4 and 0.011 ns in release 1.5. No spare clock gate is placed; a fix that needs one is laid out in a new base.
 
 *Metal-only changes.* A metal-only change keeps every cell and its place, the power grid, the pins and the outline, and may alter mcon, met1 to met4 and the vias between them (via, via2, via3), the layers of the signal routing, with mcon because a new connection to a cell's pin lands on li1 through it. li1 and everything below it (diffusion, poly, implants, the contacts to li1) belong to the cells, and so to the base. The power grid's met5 straps and their via4 are left as well: the block's supply pins are on met5, and no signal uses them.
 
