@@ -369,6 +369,8 @@ The latest branch takes no delay cell. Its largest slew is 0.44 ns at the trunk'
 
 *Release 1.4.* Release 1.4 takes the trunk tree. Its pins stand where release 1.2 placed them (Floorplan), and with them the star's 70 root wires, which all run south from the mux through the cluster channel, no longer found met4 tracks there: the router ran two of them 0.3 to 0.45 mm down the channel on met2, whose resistance per um is several times that of the trunk rule on met3 and met4, and the latest sink came out at 3.86 ns at ss (the run record of the core clock tree, Fixed pins). The trunk tree puts one wire in the channel. With the third routed balance round of release 1.3 its skew at ss comes within the limit: the release layout has core_clk insertion 3.342 / 3.365 ns (func_e1 / func_t1) and skew 0.560 ns at ss, against the star's 3.626 / 3.652 ns and 0.532 ns in release 1.3, and it meets the aims that the attempts met: tree-pin slew 0.449 ns at ss, 74 delay cells and 40.8 mW of clock power (the release record of release 1.4). The skew leaves 0.04 ns of the 0.6 ns, less than the star did.
 
+*Release 1.5.* The spare flip-flops hang on 71 leaf buffers of their own (Spare cells), and a last stage after the repair rounds (``flow/eco_skew.tcl``) measures the core tree on the sign-off extraction and gives the buffer above clock gates that lie more than 0.57 ns before the latest sink the size that brings them into that window, where the registers behind it stay ahead of the latest sink; a buffer with no such size stays if its gates lie within 0.59 ns. Delay cells at the gates' own pins were tried first and add 0.26 ns or more at ss, more than the registers behind them could take. In release 1.5's build the third routed balance round had left ten gate pins at 2.841 ns against a latest sink of 3.446 ns (skew 0.606 ns); the stage resized one buffer, and the release has core_clk insertion 3.459 / 3.486 ns and skew 0.589 ns at ss, with 93 delay cells. The routed balance rounds move the skew by 0.02 to 0.05 ns from one build to the next, so the stage is the one that holds the limit.
+
 Spare cells
 -----------
 
