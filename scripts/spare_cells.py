@@ -46,8 +46,9 @@ def fail(message):
     sys.exit(f"spare cells FAIL: {message}")
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+def read_lef(paths):
+    """Each macro's size and pin names."""
+    sizes, pins = {}, collections.defaultdict(list)
     for path in paths:
         macro = None
         with open(path) as handle:
@@ -57,7 +58,9 @@ def read_lef_sizes(paths):
                     macro = words[1]
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pins[macro].append(words[1])
+    return sizes, pins
 
 
 def read_def(path):
@@ -132,7 +135,7 @@ def clock_roots(components, nets):
 
 
 def write(options):
-    sizes = read_lef_sizes(options.lef)
+    sizes, _ = read_lef(options.lef)
     components, nets = read_def(options.def_file)
     if any(name.startswith("spare_") for name in components):
         fail(f"{options.def_file} holds spare cells already")
@@ -245,22 +248,8 @@ def write(options):
     print(lines[2][2:])
 
 
-def read_lef_pins(paths):
-    pins = collections.defaultdict(list)
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 2 and words[0] == "PIN":
-                    pins[macro].append(words[1])
-    return pins
-
-
 def report(options):
-    lef_pins = read_lef_pins(options.lef)
+    _, lef_pins = read_lef(options.lef)
     text = open(options.netlist).read()
     kinds = collections.defaultdict(lambda: {"count": 0, "pins": collections.defaultdict(collections.Counter)})
     pattern = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\?spare_\S+)\s*\((.*?)\);", re.S | re.M)
@@ -298,7 +287,7 @@ def report(options):
 
 
 def picture(options):
-    sizes = read_lef_sizes(options.lef)
+    sizes, _ = read_lef(options.lef)
     components, _ = read_def(options.def_file)
     scale = 0.25
     width, height = 3178.36, 2125.28
