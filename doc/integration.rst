@@ -5,7 +5,7 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone at commit b2e2d1e; its stages up to the last repair round were built at a97689a, which b2e2d1e changes only by a skew repair stage after them. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.4 was signed off by ``make signoff`` (SIGNOFF PASS, every project check passing in all four modes, the hand-off views passing their check) and by ``signoff run --release``. Release 1.5's layout was built four times. The first build (commit d0fd493) left ``scan_in[1]`` without a port buffer, which the sign-off command's electrical check fails. The second (9946cdf) failed its clocks check, because 40 bus registers saw a clock-pin slew of up to 161.3 ps at tt against 150 ps (see Insertion and skew), and the third (a97689a) left core_clk skew at 0.606 ns at ss against 0.6 ns. On the fourth, at b2e2d1e, the sign-off command's timing, electrical and power subset passes all its checks. Release 1.5 is signed off on that layout by ``make signoff`` in the same clone: SIGNOFF PASS (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean), and the project's scan-shift, four-state and ten-switch simulations of the routed netlist, the timed ten-switch simulation at ss, tt and ff, and its clock-tree, clock-slew, SRAM input slew, utilization, pin placement and pin order checks pass. ``make signoff`` ended with status 0 after 74 minutes. The hand-off views of that layout pass their check. A release run of the sign-off command (``signoff run --release``) is not among the runs read for these notes.
+Release 1.5 is signed off on that layout by ``make signoff`` in the same clone: SIGNOFF PASS (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean), every project check passing in all four modes, and status 0 after 74 minutes. ``signoff run --release`` gives SIGNOFF PASS on the same layout, marked as a release run. The hand-off views of that layout pass their check. The builds of release 1.5 before it, and the check that each failed, are in the release record of release 1.5.
 
 Outline and pins
 ----------------
