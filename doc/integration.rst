@@ -742,7 +742,7 @@ A model may ask at most 20 ps less and at most 100 ps more than flat timing of t
 
 The views of release 1.5 were written from its routed layout by ``make handoff`` in the same clone, and their manifest names commit ce5e2a5, which adds only records and the spare cells' picture to b2e2d1e, and a clean tree. Their check finds no fault in the 448 pins or in the 6,784 arcs of the eight models. No arc asks more than 4.2 ps less than flat timing. The largest difference, 32.1 ps, is pessimistic, and it lies in the setup arcs of ``m_axis_tready`` at ss, which ask for the input earlier than flat timing does (the timing-side layout checks, Hand-off views); release 1.4's views had 63.3 ps there at ff.
 
-The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``scripts/held_arcs_flat_timing.tcl`` times the routed block flat on each mode's hand-off constraints and SPEF, once with those arcs kept and once with them cut, and the check's own comparison then reads its port slacks against the models. On release 1.5's views, keeping the arcs puts the 18,497 register clock pins behind the core clock mux 17 ps later at ss and 8 ps later at ff in scan_shift and scan_capture, and leaves the 934 of the clk_host and clk_bp trees as they are. Against that flat timing the models ask at most 19.4 ps less, in the hold arcs of ``hwy_tx_req_chan`` in scan_shift and scan_capture at ss (15.5 ps in func_t1, 5.1 ps in func_e1), which is inside the 20 ps tolerance. Release 1.4's views, timed the same way in scan_shift at ss, put the core registers 28 ps later (run ``bal6``: 29 ps), and 37 hold arcs of the highway inputs then asked up to 30 ps less than flat timing.
+The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``make handoff-held-arcs`` times the routed block flat on each mode's hand-off constraints and SPEF with ``scripts/held_arcs_flat_timing.tcl``, once with those arcs kept and once with them cut, and the check's own comparison then reads the kept port slacks against the models. On release 1.5's views, keeping the arcs puts the 18,497 register clock pins behind the core clock mux 17 ps later at ss and 8 ps later at ff in scan_shift and scan_capture, and leaves the 934 of the clk_host and clk_bp trees as they are. Against that flat timing the models ask at most 19.4 ps less, in the hold arcs of ``hwy_tx_req_chan`` in scan_shift and scan_capture at ss (15.5 ps in func_t1, 5.1 ps in func_e1), which is inside the 20 ps tolerance. Release 1.4's views, timed the same way in scan_shift at ss, put the core registers 28 ps later (run ``bal6``: 29 ps), and 37 hold arcs of the highway inputs then asked up to 30 ps less than flat timing.
 
 .. figure-from: main
 .. list-table:: Check of the hand-off views, release 1.5 run (run main; views at ce5e2a5)

@@ -13,7 +13,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/tulcan_slc.gds $(HANDOFF_DIR)/tulcan_slc.v $(HAND
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS)
 
-.PHONY: handoff handoff-layout handoff-check-always check-handoff check-handoff-manifest check-handoff-pins check-handoff-arcs check-pin-order
+.PHONY: handoff handoff-layout handoff-check-always check-handoff check-handoff-manifest check-handoff-pins check-handoff-arcs check-pin-order handoff-held-arcs
 
 # every view is written again on each call, from the final layout of the run
 handoff: $(HANDOFF_DIR)/MANIFEST
@@ -123,6 +123,27 @@ $(HANDOFF_CHECK_DIR)/%/flat.tsv: handoff-check-always
 		&& test -s $@.new && mv $@.new $@ || { tail -20 $(@D)/session.log; exit 1; }
 
 handoff-check-always:
+
+# outside the check: flat timing with the arcs from held pins kept, as the sign-off command keeps them, and
+# cut, for each mode and corner, and the models compared with the kept timing (the integration notes, Views)
+handoff_held_runs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode) $(corner) \
+	$(HANDOFF_DIR)/$(call handoff_library,$(mode),$(corner)).lib $(HANDOFF_CHECK_DIR)/held/$(mode)/$(corner)/kept.tsv \
+	$(HANDOFF_DIR)/tulcan_slc_$(mode).sdc))
+
+handoff-held-arcs: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/held/$(mode)/$(corner)/kept.tsv))
+	@python3 checks/handoff/arcs.py compare --report $(HANDOFF_CHECK_DIR)/held/arcs.txt --tolerance $(HANDOFF_TOLERANCE) \
+		--pessimism $(HANDOFF_PESSIMISM) $(handoff_held_runs)
+
+$(HANDOFF_CHECK_DIR)/held/%/kept.tsv: handoff-check-always
+	@mkdir -p $(@D)
+	@rm -f $@
+	@python3 checks/handoff/arcs.py prepare $(HANDOFF_DIR)/tulcan_slc_$(handoff_check_mode).sdc $(@D)/flat.sdc
+	@HELD_THREADS=$(HANDOFF_CHECK_THREADS) HELD_DEF=$(HANDOFF_CHECK_DEF) HELD_LEFS="$(HANDOFF_CHECK_LEFS)" \
+		HELD_LIBS="$(if $(filter slow,$(handoff_check_corner)),$(SLOW_LIB),$(FAST_LIB)) $(KIT_LIBS)" \
+		HELD_SDC=$(@D)/flat.sdc HELD_SPEF=$(HANDOFF_DIR)/tulcan_slc_$(handoff_check_corner).spef HELD_OUT=$(@D) \
+		openroad -no_splash -exit scripts/held_arcs_flat_timing.tcl > $(@D)/session.log 2>&1 \
+		&& test -s $@ || { tail -20 $(@D)/session.log; exit 1; }
+	@grep '^held arcs' $(@D)/session.log | sed 's|^|$(handoff_check_mode) $(handoff_check_corner): |'
 
 # the run's routed DEF against the released pin placement, box for box, and against the committed pin order page
 PIN_ORDER_DIR ?= $(BUILD)/checks/pin_order

@@ -1,6 +1,7 @@
 # flat timing of the routed block on the hand-off constraints, as checks/handoff/flat_timing.tcl times it,
 # but first with the arcs from pins that case analysis holds kept, as the sign-off command keeps them, then
 # with them cut: port slacks of both and the shift of the clock arrival at every register clock pin
+source [file join [file dirname [info script]] .. checks handoff flat_timing_procs.tcl]
 
 set_thread_count $::env(HELD_THREADS)
 foreach lef $::env(HELD_LEFS) { read_lef $lef }
@@ -11,23 +12,6 @@ set parasitics $::env(HELD_SPEF)
 sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $parasitics] 1]
 read_spef $parasitics
 set folder $::env(HELD_OUT)
-
-# the same table as the views' check writes, so that checks/handoff/arcs.py compares it with the models
-proc write_slacks {file} {
-    set channel [open $file w]
-    puts $channel "port\tdirection\tslack_max\tslack_min"
-    foreach port [concat [all_inputs] [all_outputs]] {
-        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-        set slacks {}
-        foreach delay {max min} {
-            set slack [get_property $port slack_$delay]
-            if {$slack == 0 && ![llength [find_timing_paths $side $port -path_delay $delay]]} { set slack untimed }
-            lappend slacks $slack
-        }
-        puts $channel [join [list [get_full_name $port] [get_property $port direction] {*}$slacks] \t]
-    }
-    close $channel
-}
 
 # early and late arrival of each clock's rising edge at every register clock pin, derated
 proc arrivals {} {
@@ -45,21 +29,12 @@ proc arrivals {} {
 }
 
 report_checks -path_delay max -format end -group_path_count 1 > /dev/null
-write_slacks $folder/kept.tsv
+write_port_slacks $folder/kept.tsv
 set kept [arrivals]
 
-set cut 0
-foreach edge [sta::disabled_edges_sorted] {
-    if {![$edge is_disabled_constant] || [$edge role] ne "combinational"} continue
-    set from [[$edge from] pin]
-    if {[sta::pin_sim_logic_value $from] ni {0 1}} continue
-    set to [[$edge to] pin]
-    set_disable_timing -from [get_property $from lib_pin_name] -to [get_property $to lib_pin_name] \
-        [get_cells -of_objects $from]
-    incr cut
-}
+set cut [cut_held_arcs]
 report_checks -path_delay max -format end -group_path_count 1 > /dev/null
-write_slacks $folder/cut.tsv
+write_port_slacks $folder/cut.tsv
 set cut_arrivals [arrivals]
 
 # the late shift is kept minus cut; pins whose shift rounds to the same picosecond are counted together

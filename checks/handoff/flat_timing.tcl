@@ -1,4 +1,5 @@
 # flat timing of the routed block at one corner and mode, with every port delay at zero on its clock
+source [file join [file dirname [info script]] flat_timing_procs.tcl]
 
 set_thread_count $::env(CHECK_THREADS)
 foreach lef $::env(CHECK_LEFS) { read_lef $lef }
@@ -37,35 +38,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation] || [llength $faults]
 }
 puts "flat timing: $open unannotated drivers with no load"
 
-# arcs from held pins are disabled, because OpenSTA still takes their slew and the layout tool's timer, which
-# writes the models, does not. Kept, the slow test_mode net at the core clock mux widens the scan_clk latency of
-# every core register by about 28 ps late and 15 ps early at ss
-set cut 0
-foreach edge [sta::disabled_edges_sorted] {
-    if {![$edge is_disabled_constant] || [$edge role] ne "combinational"} continue
-    set from [[$edge from] pin]
-    if {[sta::pin_sim_logic_value $from] ni {0 1}} continue
-    set to [[$edge to] pin]
-    set_disable_timing -from [get_property $from lib_pin_name] -to [get_property $to lib_pin_name] \
-        [get_cells -of_objects $from]
-    incr cut
-}
+# arcs from held pins are disabled. Kept, the slow test_mode net at the core clock mux widens the scan_clk
+# latency of every core register by about 28 ps late and 15 ps early at ss
+set cut [cut_held_arcs]
 if {$cut == 0 && ![catch {exec grep -q {^set_case_analysis} $::env(CHECK_SDC)}]} {
     error "flat timing: case analysis holds pins, but no arc from a held pin was found"
 }
 puts "flat timing: $cut arcs from pins held by case analysis cut"
 
-set channel [open $::env(CHECK_OUT) w]
-puts $channel "port\tdirection\tslack_max\tslack_min"
-# the timer gives a slack of 0 to a port without paths, so such a port is looked up and written as untimed
-foreach port [concat [all_inputs] [all_outputs]] {
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set slacks {}
-    foreach delay {max min} {
-        set slack [get_property $port slack_$delay]
-        if {$slack == 0 && ![llength [find_timing_paths $side $port -path_delay $delay]]} { set slack untimed }
-        lappend slacks $slack
-    }
-    puts $channel [join [list [get_full_name $port] [get_property $port direction] {*}$slacks] \t]
-}
-close $channel
+write_port_slacks $::env(CHECK_OUT)
