@@ -64,7 +64,7 @@ What ran
    * - ``make handoff``, ``make check-handoff``
      - 17 views and the MANIFEST (commit ce5e2a5, tree clean); manifest PASS, pins PASS (448 pins against the LEF, the netlist and 8 models), arcs PASS (6,784 arcs, 0 faults, largest difference 32.1 ps); 9 minutes, beside ``make signoff``
    * - CI, ``bash .ci/run`` in a clean clone with an empty HOME
-     - passes at d0fd493 in 19 minutes 20 seconds, at ce5e2a5 in 20 minutes 3 seconds, beside ``make signoff``, and at c9cf536 in 16 minutes 29 seconds, beside the release run; a run at 884be4d failed its lock check only, against an outdated copy of the locked files beside that clone, which was replaced before the run at ce5e2a5; later commits change only documents and records, and in d1023e5 the spare-cell script by refactoring only (its table, report and picture come out byte for byte as before)
+     - passes at d0fd493 in 19 minutes 20 seconds, at ce5e2a5 in 20 minutes 3 seconds, beside ``make signoff``, and at c9cf536 in 16 minutes 29 seconds, beside the release run; a run at 884be4d failed its lock check only, against an outdated copy of the locked files beside that clone, which was replaced before the run at ce5e2a5; later commits change only documents and records, and in d1023e5 the spare-cell script by refactoring only (its table, report and picture come out byte for byte as before); 3ba3948 puts the hand-off check's held-arc cut and port slack table into one file of procedures that its flat timing and the held-arcs measurement both source, and gives that measurement the target ``make handoff-held-arcs``: the eight flat timing tables of the views' check and the held-arcs tables of release 1.5 came out byte for byte as before
    * - the bench's seed sweep
      - seeds 1 to 64 of the twelve runs, ``+nack_long``, ``+stall_aborts`` and ``+mtp2_quarter`` on release 1.4's RTL with this release's bench (the verification plan, Failures diagnosed at commit 7013cb8): 896 of 896 for the first three groups, 10 of 64 for ``+mtp2_quarter``; on the RTL patched by ``eco/lssu_repeat.patch``, 960 of 960
    * - ``make regress`` and ``make eco-regress``

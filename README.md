@@ -69,7 +69,7 @@ Open:
 
 ## Release 1.5
 
-- Commit: ce5e2a5 (layout built at a97689a in a clean clone, its skew repair stage and the stages after it at b2e2d1e, and signed off there after the clone was brought to ce5e2a5, which adds `runs/signoff.csv` recorded from that layout; later commits change only documents and records, and in d1023e5 the spare-cell script by refactoring only).
+- Commit: ce5e2a5 (layout built at a97689a in a clean clone, its skew repair stage and the stages after it at b2e2d1e, and signed off there after the clone was brought to ce5e2a5, which adds `runs/signoff.csv` recorded from that layout; later commits change only documents and records, and in d1023e5 and 3ba3948 the spare-cell script and the hand-off checks' flat timing by refactoring only, whose outputs on release 1.5 came out byte for byte as before).
 - Contents: the RTL, constraints, flow, checks and sign-off configuration of this repository; the layout is rebuilt, not committed. The final DEF has sha256 266191fb… and the final netlist 656001c1… (the release record gives them in full), so that a rebuild of the base can be shown equal.
 - Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout takes about 20 minutes and the sign-off about an hour and a half, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks.
 - Views: GDS, LEF abstract (met5 straps as supply pins), final netlist, SPEF at the slow and fast extraction corners, the four modes' constraints, and Liberty models of func_e1, func_t1, scan_shift and scan_capture at ss and ff ([integration notes](doc/integration.rst), [pin order](doc/pin_order.rst)).
@@ -89,6 +89,7 @@ Open:
 | `make eco-rtl`, `make eco-regress` | a copy of the RTL with the patches of `eco/` applied, and every regression case on it, with no miss allowed |
 | `make flow-spare-table`, `make flow-spare-report`, `make flow-spare-picture` | the spare-cell table written again from a placed DEF (`SPARE_SOURCE`, `SPARE_RELEASE`), the spare cells of the run's final netlist by kind, and their picture |
 | `make handoff`, `make check-handoff` | the hand-off views of the run's final layout, and their check |
+| `make handoff-held-arcs` | flat timing of the block with the arcs from held pins kept and cut, and the models against the kept timing (outside the check) |
 | `make model` | the Murphi models of the retransmission protocol and the pipelines (outside CI) |
 | `bash .ci/run` | what CI runs |
 
