@@ -23,7 +23,6 @@ model:
 -include checks/timing.mk
 -include tests/tests.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 # the whole sign-off: layout to GDS, the sign-off command on every mode and corner, then the project's
 # own checks; every part runs even where an earlier one fails, and the target fails if any did

@@ -1,4 +1,4 @@
-# design fixes after the RTL freeze: each eco/*.patch applies with patch -p1 to a copy of rtl/, which the
+# design fixes after the RTL freeze, kept outside the build: each eco/*.patch applies with patch -p1 to a copy of rtl/ (run with make -f Makefile -f eco/eco.mk at the commit the README names)
 # regression and synthesis of an ECO read in place of rtl/
 ECO_DIR = build/eco
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))

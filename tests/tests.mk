@@ -9,7 +9,7 @@ REGRESS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 REGRESS_MODELS = tb/models/sram_1rw1r_model.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 REGRESS_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-# the RTL from rtl/, or from a patched copy of it (eco/eco.mk)
+# the RTL from rtl/, or from a copy of it (REGRESS_RTL_DIR)
 REGRESS_RTL_DIR ?= rtl
 REGRESS_SOURCES := $(patsubst rtl/%,$(REGRESS_RTL_DIR)/%,$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'))
 REGRESS_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
