@@ -40,6 +40,7 @@ signoff-run:
 signoff-checks:
 	@status=0; \
 	$(MAKE) check-netlist NETLIST=$(RUN_DIR)/final.v || status=1; \
+	$(MAKE) check-reset-domains NETLIST=$(RUN_DIR)/final.v || status=1; \
 	$(MAKE) check-timing TIMING_DEF=$(RUN_DIR)/final.def TIMING_SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-pin-order || status=1; \
 	$(MAKE) check-ten-switch-timed TIMED_CORNER=ss NETLIST=$(RUN_DIR)/final.v || status=1; \

@@ -10,7 +10,7 @@ NETLIST_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 NETLIST_MODELS = $(abspath tb/models/sram_1rw1r_model.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv)
 
-.PHONY: check-netlist check-scan-shift check-four-state check-ten-switch check-ten-switch-timed
+.PHONY: check-netlist check-scan-shift check-four-state check-ten-switch check-ten-switch-timed check-reset-domains
 
 # every check runs, and the target fails if any of them does
 check-netlist:
@@ -65,6 +65,21 @@ check-ten-switch:
 	@perl -0777 -pe '$$count = s/(\n  task automatic test_rate_switch\(\);\n).*?(\n  endtask\n)/$$1`include "ten_switch_sequence.svh"$$2/s; die "ten-switch FAIL: no test_rate_switch task in the testbench\n" unless $$count == 1' \
 		tb/tulcan_tb.sv > $(NETLIST_DIR)/ten_switch/tulcan_tb.sv
 	$(call netlist_run,$(NETLIST_DIR)/ten_switch,ten-switch,ten_switch_top,+test=rate_switch)
+
+# every asynchronous clear and set launches from a reset of its own domain, and no output mixes domains;
+# the synthesized netlist of the run unless NETLIST is given
+RESET_DOMAINS_NETLIST = $(if $(filter command line environment override,$(origin NETLIST)),$(NETLIST),$(RUN_DIR)/1_synth.v)
+RESET_DOMAINS_LIBS = $(SLOW_LIB) $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_TT_1p8V_25C.lib)
+RESET_DOMAINS_DIR = $(NETLIST_DIR)/reset_domains
+
+check-reset-domains: $(if $(filter $(RUN_DIR)/1_synth.v,$(RESET_DOMAINS_NETLIST)),$(RUN_DIR)/1_synth.v)
+	@mkdir -p $(RESET_DOMAINS_DIR)
+	@rm -f $(RESET_DOMAINS_DIR)/report.txt
+	@test -s $(RESET_DOMAINS_NETLIST) || { echo "reset-domains FAIL: no netlist $(RESET_DOMAINS_NETLIST)"; exit 1; }
+	@python3 checks/netlist/reset_domains.py --netlist $(RESET_DOMAINS_NETLIST) $(addprefix --liberty ,$(RESET_DOMAINS_LIBS)) \
+		--domain core=clk_e1,clk_t1 --domain host=clk_host --domain backplane=clk_bp \
+		--reset core=rst_core_n --reset host=rst_host_n --reset backplane=rst_bp_n \
+		--constant test_mode=0 --constant scan_en=0 --report $(RESET_DOMAINS_DIR)/report.txt
 
 # the ten rate switches with the sign-off delays of one corner
 TIMED_CORNER ?= ss

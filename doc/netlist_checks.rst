@@ -1,7 +1,7 @@
 Tulcan-SLC netlist simulations
 ==============================
 
-Three self-checking simulations run on the scan-inserted netlist of the layout: a shift through every scan chain, a four-state run in which no control output may stay unknown after reset, and ten rate switches each way with traffic running. ``make signoff`` runs them. Each prints one result line with its figures and exits non-zero on a miss, on a missing input and on a run that ends without its result line. A fourth target runs the ten rate switches on the routed netlist with the sign-off delays of one corner (Ten rate switches with sign-off delays), and ``make signoff`` runs it at ss, tt and ff.
+Three self-checking simulations run on the scan-inserted netlist of the layout: a shift through every scan chain, a four-state run in which no control output may stay unknown after reset, and ten rate switches each way with traffic running. ``make signoff`` runs them. Each prints one result line with its figures and exits non-zero on a miss, on a missing input and on a run that ends without its result line. A fourth target runs the ten rate switches on the routed netlist with the sign-off delays of one corner (Ten rate switches with sign-off delays), and ``make signoff`` runs it at ss, tt and ff. A static check of the netlist (Reset domains) confirms that no register is cleared from another clock's domain.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +394,73 @@ The rules of the first stages and of the sinks were each run on an input that th
 The enable latch passes a new enable at the falling edge of its source, and its output changes only when the enable has changed, which happens only in a switch. With the longer delay the T1 gate opens after ``clk_t1`` has risen, and the first T1 high phase of each opening is cut short. At the mux output that phase is 6.127 ns, which the 6.1 ns bound accepts, while at both sinks it is 0.038 ns shorter than the steady E1 high phase. A delay of a tree buffer can't serve here, because it changes the steady phases as much as those in switches. At ss the mux output also fails as in the normal run.
 
 Earlier runs of the check gave ``FAIL`` for the tt SDF with the rising delays of ``u_combine`` lengthened by 0.2 ns (shortest core_clk high 5.920 ns at the mux output), ``FAIL: no IOPATH entries in the SDF for u_clk_rst.u_core_clock_mux.u_gate_t1`` for an SDF without that entry, ``FAIL: timed out after 8 s`` for ``TIMED_TIMEOUT=8``, and ``FAIL`` with the missing SPEF named for a sign-off folder without parasitics.
+
+Reset domains
+-------------
+
+``check-reset-domains`` reads a structural netlist and the Liberty views of its cells (the slow corner of the cell library and the SRAM views) and checks that every asynchronous clear and set launches from the register's own domain. It is a static check and runs in a few seconds. The synthesized netlist of the run (``build/flow/$(FLOW_RUN)/1_synth.v``) is read unless ``NETLIST`` is given, and the target builds it when it is missing. ``make flow-ci`` runs it on the synthesized netlist, and ``make signoff`` runs it on ``final.v`` after ``check-netlist``. The full list goes to ``build/checks/netlist/reset_domains/report.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - domain
+     - clocks
+     - reset port
+   * - core
+     - ``clk_e1``, ``clk_t1``, and ``core_clk`` behind the clock mux with its gated clocks
+     - ``rst_core_n``
+   * - host
+     - ``clk_host``
+     - ``rst_host_n``
+   * - backplane
+     - ``clk_bp``
+     - ``rst_bp_n``
+
+Every cell is classified from its Liberty group as a flip-flop, latch, integrated clock gate, macro, logic or tie cell. Constants are propagated from the tie cells and from the functional case analysis (``test_mode`` and ``scan_en`` at 0), and a path is followed only through the inputs that can still change a cell's output. A register's clock pin is traced back through logic and clock gates to the clock ports, which give its domain. Register outputs met on the way are enables of a gate, such as the clock mux latches. Each clear or set pin is then traced back through buffers, inverters and reset-combining gates:
+
+- A reset port of the register's own domain is allowed.
+- A reset port of another domain, or a register of another clock, is an offence.
+- A register of the same domain is followed through its own clear and set pins, because its output changes with them between clock edges.
+
+A reset port of another domain that reaches a register's data input through buffers and inverters alone is the first stage of a synchronizer and is counted. Through other logic it is an offence. Every output port must be driven from registers and reset ports of one domain, so that ``s_axis_tready``, which is combinational from registers of ``clk_host``, can only change at ``clk_host`` edges.
+
+The check prints each offending register with its clock, the reset or register that reaches it and the same-domain register that it passes through, and exits with status 1. It also fails on a netlist or Liberty file that it cannot read, an unknown cell, an undriven net on a traced path, a clock pin that reaches no clock port or more than one domain, a clear reached by a port that is no reset, and a combinational loop.
+
+On the synthesized netlist of commit 6c36269 the check failed with 142 registers, 84 of the core and 58 of the host. The core side's were cleared by ``rst_host_n`` through ``u_clk_rst.u_core_side_host_reset.stage2`` (the parser's valid flags and state, the core halves of both FIFOs, ``u_host_live_sync``, ``core_half_live`` and the merge's reservation registers), and the host side's by ``rst_core_n`` through ``u_clk_rst.u_host_side_core_reset.stage2`` (the host halves of both FIFOs, ``u_core_live_sync`` and ``host_half_live``). The four flops of those two synchronizers were reported directly.
+
+.. code-block:: text
+
+   reset-domains: u_host_link.u_parser.state[0]$_DFFE_PN0P_ on clk_e1/clk_t1 (core) is cleared by rst_host_n (host) through u_clk_rst.u_core_side_host_reset.stage2$_DFF_PN0_
+   reset-domains: u_host_link.u_in_fifo.wr_index[0]$_DFFE_PN0P_ on clk_host (host) is cleared by rst_core_n (core) through u_clk_rst.u_host_side_core_reset.stage2$_DFF_PN0_
+   reset-domains FAIL: 142 registers or outputs reached by another domain's reset; registers (core 18356, host 638, backplane 290), 218 outputs, 0 first stages sample another domain's reset
+
+The register counts include the SRAM macros, each in the domain of its clock pins. The check was also run on copies of that netlist edited to be wrong, and failed on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - input
+     - result
+   * - netlist cut off after 200,000 lines
+     - ``FAIL: the netlist ends early``
+   * - one ``nand2_1`` renamed to ``nand2_7``
+     - ``FAIL: unknown cell sky130_fd_sc_hd__nand2_7``
+   * - ``CLK`` of ``u_host_link.u_parser.request_valid`` on an undriven net
+     - ``FAIL: clock net _undriven_ has no driver``
+   * - the same ``CLK`` on ``s_axis_tvalid``
+     - ``FAIL: clock net s_axis_tvalid is reached by port s_axis_tvalid, which is no clock``
+   * - the same ``CLK`` on ``u_clk_rst.u_core_reset.stage1``
+     - ``FAIL: cannot trace the clock of u_host_link.u_parser.request_valid$_DFF_PN0_ (sky130_fd_sc_hd__dfrtp_1) to a clock port``
+   * - ``RESET_B`` of ``u_clk_rst.u_core_reset.stage1`` on ``s_axis_tvalid``
+     - ``FAIL: reset net s_axis_tvalid is reached by port s_axis_tvalid, which is no reset``
+   * - ``SLOW_LIB`` naming a missing file
+     - ``FAIL: cannot read /nonexistent.lib``
+   * - the SRAM views left out
+     - ``FAIL: unknown cell sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - no netlist for the run
+     - ``FAIL: no netlist build/flow/main/1_synth.v``
 
 Running
 -------

@@ -70,7 +70,7 @@ flow: $(RUN_DIR)/reports/timing_func_e1.txt $(RUN_DIR)/reports/timing_func_t1.tx
 # the whole layout, to GDS
 layout: $(RUN_DIR)/final.gds
 
-flow-ci: flow flow-check flow-equivalence flow-early
+flow-ci: check-reset-domains flow flow-check flow-equivalence flow-early
 
 # the barred cells as a file, rewritten only when the list changes, so that synthesis follows the list
 $(RUN_DIR)/stamps/synth_dont_use.txt: FORCE
