@@ -10,6 +10,7 @@
     "rtl/lib/clock_test_mux.sv",
     "rtl/lib/core_clock_mux.sv",
     "rtl/lib/ctx_ram.sv",
+    "rtl/lib/foreign_reset_sync.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/store_ram.sv",
     "rtl/bp_pipe.sv",

@@ -120,7 +120,7 @@ Synchronizer first stages
 
 The first stage of every synchronizer samples a signal that is asynchronous to its clock. Its setup, hold, recovery and removal violations are the metastability that the second stage absorbs, so the target removes the TIMINGCHECK entries of these flops from the SDF. The list is derived from the design before the timer runs:
 
-* The RTL files of the design description are searched for two-flop chains, a register ``<prefix>stage2<suffix>`` loaded from ``<prefix>stage1<suffix>``. This finds ``stage2 <= stage1`` in ``bit_sync`` and ``reset_sync`` and the select pair ``*_stage2_noscan <= *_stage1_noscan`` in ``clk_rst``.
+* The RTL files of the design description are searched for two-flop chains, a register ``<prefix>stage2<suffix>`` loaded from ``<prefix>stage1<suffix>``. This finds ``stage2 <= stage1`` in ``bit_sync``, ``reset_sync`` and ``foreign_reset_sync`` and the select pair ``*_stage2_noscan <= *_stage1_noscan`` in ``clk_rst``.
 * The instance hierarchy is walked from ``tulcan_slc`` to give each first stage its path, with ``label[*]`` inside a generate loop.
 * The group of a first stage is the set of flip-flops of the netlist named by that path, a bit index and the synthesis suffix (``u_host_link.u_in_fifo.u_wr_gray_sync.stage1[0]$_DFF_PN0_``).
 * Every ``to`` name of a ``[[crossing]]`` entry in the sign-off configuration that ends in a first stage must be one of the groups.
@@ -157,12 +157,12 @@ The groups are written to ``first_stages.tsv`` and their flops to ``first_stage_
      - reset released asynchronously
    * - ``u_clk_rst.u_host_side_core_reset.stage1``
      - 1
-     - release of ``rst_core_n``, in ``host_clk``
-     - reset of the other FIFO half
+     - ``rst_core_n``, in ``host_clk``
+     - reset of the other FIFO half, sampled as data
    * - ``u_clk_rst.u_core_side_host_reset.stage1``
      - 1
-     - release of ``rst_host_n``, in ``core_clk``
-     - reset of the other FIFO half
+     - ``rst_host_n``, in ``core_clk``
+     - reset of the other FIFO half, sampled as data
    * - ``u_host_link.u_core_live_sync.stage1``
      - 1
      - ``core_half_live`` (``core_clk``), in ``host_clk``
@@ -174,7 +174,7 @@ The groups are written to ``first_stages.tsv`` and their flops to ``first_stage_
    * - ``u_host_link.u_host_reset_sync.stage1``
      - 1
      - ``core_side_host_rst_n``, in ``core_clk``
-     - asserted asynchronously by ``rst_host_n``
+     - a delay of two cycles, its input already in ``core_clk``
    * - ``u_host_link.u_in_fifo.u_wr_gray_sync.stage1``
      - 5
      - write pointer (``host_clk``), in ``core_clk``
@@ -434,6 +434,12 @@ On the synthesized netlist of commit 6c36269 the check failed with 142 registers
    reset-domains: u_host_link.u_parser.state[0]$_DFFE_PN0P_ on clk_e1/clk_t1 (core) is cleared by rst_host_n (host) through u_clk_rst.u_core_side_host_reset.stage2$_DFF_PN0_
    reset-domains: u_host_link.u_in_fifo.wr_index[0]$_DFFE_PN0P_ on clk_host (host) is cleared by rst_core_n (core) through u_clk_rst.u_host_side_core_reset.stage2$_DFF_PN0_
    reset-domains FAIL: 142 registers or outputs reached by another domain's reset; registers (core 18356, host 638, backplane 290), 218 outputs, 0 first stages sample another domain's reset
+
+On the synthesized netlist of the present RTL the check passes. Its two first stages are ``u_clk_rst.u_host_side_core_reset.stage1`` (``rst_core_n`` in ``clk_host``) and ``u_clk_rst.u_core_side_host_reset.stage1`` (``rst_host_n`` in ``core_clk``).
+
+.. code-block:: text
+
+   reset-domains PASS: registers (core 18356, host 638, backplane 290), 218 outputs, 2 first stages sample another domain's reset
 
 The register counts include the SRAM macros, each in the domain of its clock pins. The check was also run on copies of that netlist edited to be wrong, and failed on each:
 

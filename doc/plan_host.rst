@@ -240,51 +240,72 @@ A switch stops ``core_clk`` for at most three periods of the old source and four
 Resets
 ^^^^^^
 
-Each reset pin clears its registers asynchronously and is released through a two-stage synchronizer in the clock of the registers it releases. In ``test_mode`` every synchronized reset follows its pin, so scan controls it.
+Each reset pin clears the registers of its own domain asynchronously and is released through a two-stage synchronizer (``reset_sync``) in their clock. The core and host resets also reach the other half of the host link, and there they are sampled like data by a two-stage synchronizer in that half's clock (``foreign_reset_sync``). Such a reset asserts as well as releases on an edge of the half's own clock, so its clears are recovery and removal paths of that clock, and no register is cleared between two of its edges by the other domain. The flops of ``foreign_reset_sync`` are cleared by their own domain's pin. In ``test_mode`` every synchronized reset follows its pin, so scan controls it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 18 36
+   :widths: 26 14 24 36
 
    * - output of ``clk_rst``
      - pin
-     - released in
+     - asserted, released in
      - clears
    * - ``core_rst_sync_n``
      - ``rst_core_n``
-     - core_clk
+     - at once, core_clk
      - core logic, core halves of both FIFOs
    * - ``host_rst_sync_n``
      - ``rst_host_n``
-     - clk_host
+     - at once, clk_host
      - host halves of both FIFOs, host-out register, packet tracking
    * - ``bp_rst_sync_n``
      - ``rst_bp_n``
-     - clk_bp
+     - at once, clk_bp
      - ``bp_pipe``
    * - ``host_side_core_rst_n``
      - ``rst_core_n``
-     - clk_host
+     - clk_host, clk_host
      - host halves of both FIFOs
    * - ``core_side_host_rst_n``
      - ``rst_host_n``
-     - core_clk
+     - core_clk, core_clk
      - core halves of both FIFOs and the parser
+
+The other side sees a reset at the second edge of its own clock that samples the pin low. The edge before it may meet the falling pin inside its setup window, so the delay from the pin is one to two periods of that clock, with the clock-to-output delay of the second stage added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pin falls, seen by
+     - E1
+     - T1
+     - clk_host
+   * - ``rst_core_n``, host halves (``host_side_core_rst_n``)
+     -
+     -
+     - 16 to 32 ns
+   * - ``rst_host_n``, core halves and parser (``core_side_host_rst_n``)
+     - 12.2 to 24.4 ns
+     - 13.0 to 25.9 ns
+     -
+
+Until then the other half runs on, so the host-in port can accept a word or two after ``rst_core_n`` falls, and those words are flushed with the FIFO. The release through these synchronizers takes the same two edges as through ``reset_sync``. A rate switch in progress adds its stop of about 90 ns to the core_clk figures.
 
 The clock mux synchronizers are cleared by ``rst_core_n`` directly. The core reset synchronizer cannot release before ``core_clk`` runs again, so the mux always restarts first.
 
-A FIFO half is reset by its own domain's reset and by the other domain's reset released in its clock, so a reset of either side clears both halves at the same moment. Each half keeps a flop that is 1 out of reset, and the other half synchronizes it. ``s_axis_tready`` is 0 until the host half sees the core half live, and ``hout_credit`` is 0 until the core half sees the host half live and four more cycles have passed. R6 words and returns seen in those four cycles belong to reservations made before the flush and are not counted, which holds while R4 to R6 is at most three cycles.
+A FIFO half is reset by its own domain's reset and by the other domain's reset as its own clock samples it, so a reset of either side clears both halves, the other half one to two of its cycles later. Each half keeps a flop that is 1 out of reset, and the other half synchronizes it. ``s_axis_tready`` is 0 until the host half sees the core half live, and ``hout_credit`` is 0 until the core half sees the host half live and four more cycles have passed. R6 words and returns seen in those four cycles belong to reservations made before the flush and are not counted, which holds while R4 to R6 is at most three cycles.
 
 After a flush of the core side alone, the host side drops the rest of a packet that was open, that is, one whose last accepted word had no ``tlast``. The host-out register is cleared only by a host reset, so a word already presented stays until taken.
 
-After a host reset alone, ``host_link`` sees the reset through a synchronizer in ``core_clk`` and then does the following in one cycle: it raises ``unit_abort`` (also when no unit is open, so the manager must ignore an abort without an open unit), marks ``EVENT_FLUSH`` pending, cancels the response of a configuration in progress, and marks every receive unit that had a word written as cut. A configuration in progress still completes in the pipelines. A cut unit's later words are dropped through its status word, which is dropped too, so no unit reaches the host without its start. A word that R6 offers while the host-out half cannot take it also cuts its unit. This table of units cut by a flush has two bits a channel. A cut unit that is never closed, because the channel is initialized before its status word, is released when the receive answer to ``OP_INIT`` leaves R6, so that the channel's first unit after the ``CHANNEL_MODE`` write is delivered.
+After a host reset alone, ``host_link`` sees the reset two ``core_clk`` cycles after the core FIFO half (``u_host_reset_sync``) and then does the following in one cycle: it raises ``unit_abort`` (also when no unit is open, so the manager must ignore an abort without an open unit), marks ``EVENT_FLUSH`` pending, cancels the response of a configuration in progress, and marks every receive unit that had a word written as cut. A configuration in progress still completes in the pipelines. A cut unit's later words are dropped through its status word, which is dropped too, so no unit reaches the host without its start. A word that R6 offers while the host-out half cannot take it also cuts its unit. This table of units cut by a flush has two bits a channel. A cut unit that is never closed, because the channel is initialized before its status word, is released when the receive answer to ``OP_INIT`` leaves R6, so that the channel's first unit after the ``CHANNEL_MODE`` write is delivered.
 
-Registers of ``host_parser`` that a host reset clears are valid flags only, and the fields behind them have no reset. A handover in the cycle in which a host reset asserts therefore either completes intact or does not happen.
+Registers of ``host_parser`` that a host reset clears are valid flags only, and the fields behind them have no reset. The clear starts at a ``core_clk`` edge from ``core_side_host_rst_n`` and is timed to the next edge as a recovery and removal path. ``host_config``, ``retx_mgr`` and ``host_events`` therefore take a configuration request, a unit word or an event that is valid at that edge whole, in every receiving flop, and see none after it. On the host side, the host-out register and ``s_axis_tready`` change only at ``clk_host`` edges during a core reset, so a word presented on the host-out port stays whole and the host and ``packet_open`` agree on every word taken.
 
 Reset lengths
 ^^^^^^^^^^^^^
 
-Because every register is cleared asynchronously and every synchronized reset stays asserted until two edges of its own clock after the pin is released, a reset takes full effect for any pulse that reaches all of its registers. The flops' minimum reset pulse width is 0.47 ns at ss, and the reset network is not built yet. The minimum length is set at two periods of the slowest clock that the reset reaches while it is held, which covers the reset network and a synchronizer's two stages with a wide margin. ``core_clk`` is not counted for ``rst_core_n``, because the reset stops it.
+The registers of a reset's own domain are cleared asynchronously, and every synchronized reset stays asserted until two edges of its clock after the pin is released, so in its own domain a reset takes full effect for any pulse that reaches all of its registers. The flops' minimum reset pulse width is 0.47 ns at ss, and the reset network is not built yet. The other half of the host link sees the reset only if one edge of its clock samples the pin low outside the setup and hold window, and a pulse of two periods always holds such an edge. The minimum length is therefore set at two periods of the slowest clock that the reset reaches while it is held, which also covers the reset network and a synchronizer's two stages with a wide margin. ``core_clk`` is not counted for ``rst_core_n``, because the reset stops it. For ``rst_host_n``, 32 ns spans two ``core_clk`` periods at T1 (25.9 ns). A rate switch stops ``core_clk`` for up to about 90 ns, so a host reset that can meet a switch must be held for 122 ns, or the core side can miss it.
 
 Times after release count the worst case, in which the pin rises just inside an edge's recovery window and costs one more edge. T is the ``core_clk`` source period, 12.207 ns (E1) or 12.953 ns (T1).
 
@@ -301,12 +322,12 @@ Times after release count the worst case, in which the pin rises just inside an 
      - 2 x 16.0 ns
      - 32 ns
      - 32 ns
-     - clk_e1 or clk_t1 (mux synchronizers), clk_host (host FIFO halves)
+     - clk_e1 or clk_t1 (mux synchronizers), clk_host (sampled by ``u_host_side_core_reset``)
    * - ``rst_host_n``
      - 2 x 16.0 ns
      - 32 ns
      - 32 ns
-     - clk_host, core_clk (core FIFO halves, parser)
+     - clk_host, core_clk (sampled by ``u_core_side_host_reset``)
    * - ``rst_bp_n``
      - 2 x 12.86 ns
      - 26 ns

@@ -98,19 +98,21 @@ module clk_rst (
     .rst_sync_n(bp_rst_sync_n)
   );
 
-  // each reset released in the clock of the other host FIFO half
-  reset_sync u_host_side_core_reset (
-    .clk       (host_clk),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .rst_sync_n(host_side_core_rst_n)
+  // each reset asserted and released in the clock of the other host FIFO half
+  foreign_reset_sync u_host_side_core_reset (
+    .clk          (host_clk),
+    .rst_n        (rst_host_n),
+    .foreign_rst_n(rst_core_n),
+    .test_mode    (test_mode),
+    .rst_sync_n   (host_side_core_rst_n)
   );
 
-  reset_sync u_core_side_host_reset (
-    .clk       (core_clk),
-    .rst_n     (rst_host_n),
-    .test_mode (test_mode),
-    .rst_sync_n(core_side_host_rst_n)
+  foreign_reset_sync u_core_side_host_reset (
+    .clk          (core_clk),
+    .rst_n        (rst_core_n),
+    .foreign_rst_n(rst_host_n),
+    .test_mode    (test_mode),
+    .rst_sync_n   (core_side_host_rst_n)
   );
 
 endmodule

@@ -81,10 +81,17 @@ to = ["u_clk_rst.e1_stage1_noscan", "u_clk_rst.e1_stage2_noscan", "u_clk_rst.t1_
 reason = "the core reset clears both rate_sel synchronizers of the clock mux, whose first stages also hold each other off, so they are no plain reset chain; the reset runs and the ten-switch netlist simulation cover their release"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_host_n"]
+to = ["u_clk_rst.u_host_side_core_reset.stage1", "u_clk_rst.u_core_side_host_reset.stage1"]
+modes = ["func_e1", "func_t1"]
+reason = "the core reset is sampled in clk_host and the host reset in core_clk by a two-stage synchronizer, which asserts and releases the other host FIFO half's reset on that half's own edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n", "rst_bp_n"]
 modes = ["func_e1", "func_t1"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every clock that it resets"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in the clock of its own domain"
 
 [[crossing]]
 scheme = "other"
