@@ -439,7 +439,7 @@ Backplane bus
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own clock. A reset has effect only while it is held for at least its minimum length.
+Each reset is asserted asynchronously and released through a synchronizer in its own clock. The core and host resets reach the other side of the host link through a synchronizer in that side's clock, which asserts and releases them at its own edges. A reset has effect only while it is held for at least its minimum length.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +449,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
      - effect alone
      - minimum length
    * - ``rst_core_n``
-     - the core clock mux restarts on its source; every channel is disabled, queues and tables are cleared, and both host FIFOs are flushed; highway bytes and requests are ignored and ``s_axis_tready`` is 0 until release; after release ``EVENT_FLUSH`` is sent
+     - the core clock mux restarts on its source; every channel is disabled, queues and tables are cleared, and both host FIFOs are flushed; highway bytes and requests are ignored until release; ``s_axis_tready`` falls at the second or third rising edge of ``clk_host`` after the pin falls and is 0 until release, and words accepted before it fell are flushed and get no response; after release ``EVENT_FLUSH`` is sent
      - see the plan, Resets
    * - ``rst_host_n``
      - host-side logic is cleared, both host FIFOs are flushed, and the packet being parsed is aborted with its segments freed; ``m_axis_tvalid`` and ``s_axis_tready`` are 0 until both sides are out of reset; after release ``EVENT_FLUSH`` is sent
