@@ -42,6 +42,9 @@ module retx_mgr
   localparam logic [1:0] WRITER_DISCARD = 2'd2;
   localparam logic [1:0] WRITER_APPEND = 2'd3;
 
+  // segments that numbered units leave to unnumbered ones
+  localparam int RESERVE_SEGMENTS = 8;
+
   // segment link table, 128 rows
   link_entry_t link [SEGMENTS];
 
@@ -51,14 +54,21 @@ module retx_mgr
   logic [6:0] first [CHANNELS];
   logic       first_valid [CHANNELS];
 
-  // transmit acknowledgement table
+  // transmit acknowledgement table, with the channel's mode
   logic [7:0] acktx [CHANNELS];
+  logic [1:0] acktx_mode [CHANNELS];
 
   // free pool
   logic [SEGMENTS-1:0] free;
   logic [7:0]          free_count;
   logic [6:0]          free_search;
   logic [6:0]          lowest_free;
+  logic                lowest_valid;
+  logic                recent_walk;
+  logic [6:0]          recent_walk_seg;
+  logic                recent_release;
+  logic [6:0]          recent_release_seg;
+  logic [6:0]          allocate_seg;
 
   // lowest free segment, searched as a tree
   always_comb begin
@@ -75,12 +85,23 @@ module retx_mgr
     free_search = index[6:0];
   end
 
-  // allocations are at least two cycles apart, so the search has a whole cycle
+  // allocations are at least two cycles apart, so the search has a whole cycle.
+  // a search that found the pool empty is replaced by a segment released at the
+  // last edge, which the search could not see yet
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lowest_free <= 7'd0;
+      lowest_valid <= 1'b1;
     end else begin
       lowest_free <= free_search;
+      lowest_valid <= |free;
+    end
+  end
+
+  always_comb begin
+    allocate_seg = lowest_free;
+    if (!lowest_valid) begin
+      allocate_seg = recent_release ? recent_release_seg : recent_walk_seg;
     end
   end
 
@@ -124,9 +145,45 @@ module retx_mgr
 
   assign flush_detach = from_proc.flush_valid & from_proc.flush_chain;
 
+  // an unlink in the same cycle may move the tail back to its predecessor
+  logic       unlink_pending;
+  logic [7:0] unlink_chan;
+  logic [6:0] unlink_pred;
+  logic [6:0] unlink_first;
+  logic [6:0] unlink_last;
+  logic [6:0] unlink_next;
+  logic       unlink_next_valid;
+  logic       pred_pending;
+  logic [6:0] pred_seg;
+
   always_ff @(posedge clk) begin
     flush_start <= from_proc.flush_start;
-    flush_end <= queue_tail;
+    if (unlink_pending && !unlink_next_valid && unlink_chan == from_proc.queue_chan) begin
+      flush_end <= unlink_pred;
+    end else begin
+      flush_end <= queue_tail;
+    end
+  end
+
+  // unlink and predecessor writes from T5, applied in the next cycle so that
+  // no T5 decision reaches a clock-gate enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unlink_pending <= 1'b0;
+      pred_pending <= 1'b0;
+    end else begin
+      unlink_pending <= from_proc.unlink_valid;
+      pred_pending <= from_proc.pred_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unlink_chan <= from_proc.queue_chan;
+    unlink_pred <= from_proc.unlink_pred;
+    unlink_last <= from_proc.unlink_last;
+    unlink_next <= from_proc.unlink_next;
+    unlink_next_valid <= from_proc.unlink_next_valid;
+    pred_seg <= from_proc.pred_seg;
   end
 
   // accepted word
@@ -139,17 +196,25 @@ module retx_mgr
   logic [6:0] chain_start;
   logic [6:0] chain_end;
 
-  assign unit_ready = (writer_state != WRITER_APPEND) & ~abort_pending & ~from_proc.flush_valid & ~flush_pending & ~from_proc.timeout_valid;
+  // numbered units keep clear of the reserve
+  logic [1:0] unit_mode;
+  logic       unit_numbered;
+  logic [4:0] segments_kept;
+
+  assign unit_ready = (writer_state != WRITER_APPEND) & ~abort_pending & ~from_proc.flush_valid & ~flush_pending
+                    & ~unlink_pending & ~from_proc.timeout_valid;
   assign word_take = unit_valid & unit_ready & ~unit_abort;
   assign segments_needed = 4'((unit_length + 9'd31) >> 5);
-  assign pool_short = (free_count < {4'd0, segments_needed}) | (unit_length == 9'd0);
+  assign unit_numbered = (unit_mode == MODE_MTP2) | ((unit_mode == MODE_LAPD) & ~unit_data[16]);
+  assign segments_kept = {1'b0, segments_needed} + (unit_numbered ? 5'(RESERVE_SEGMENTS) : 5'd0);
+  assign pool_short = (free_count < {3'd0, segments_kept}) | (unit_length == 9'd0);
 
-  // a flush takes the walker's chain port first, so an abort may wait a cycle
+  // a flush or an unlink takes the walker's chain port first, so an abort may wait a cycle
   assign abort_now = (unit_abort | abort_pending) & (writer_state == WRITER_WRITE);
-  assign abort_chain = abort_now & ~flush_pending;
-  assign chain_valid = flush_pending | abort_chain;
-  assign chain_start = flush_pending ? flush_start : writer_first;
-  assign chain_end = flush_pending ? flush_end : writer_seg;
+  assign abort_chain = abort_now & ~flush_pending & ~unlink_pending;
+  assign chain_valid = flush_pending | unlink_pending | abort_chain;
+  assign chain_start = flush_pending ? flush_start : (unlink_pending ? unlink_first : writer_first);
+  assign chain_end = flush_pending ? flush_end : (unlink_pending ? unlink_last : writer_seg);
 
   // writer actions this cycle
   logic       store_write;
@@ -178,7 +243,7 @@ module retx_mgr
               allocate = 1'b1;
               link_init = 1'b1;
               store_write = 1'b1;
-              store_seg = lowest_free;
+              store_seg = allocate_seg;
             end
           end
         end
@@ -187,7 +252,7 @@ module retx_mgr
           if (writer_word == 3'd0) begin
             allocate = 1'b1;
             link_init = 1'b1;
-            store_seg = lowest_free;
+            store_seg = allocate_seg;
           end else begin
             link_end = unit_last;
           end
@@ -198,7 +263,8 @@ module retx_mgr
     end
   end
 
-  assign append_go = (writer_state == WRITER_APPEND) & ~from_proc.flush_valid & ~flush_pending;
+  assign append_go = (writer_state == WRITER_APPEND) & ~from_proc.flush_valid & ~flush_pending
+                   & ~unlink_pending & ~pred_pending;
 
   assign store_word = writer_state == WRITER_IDLE ? 3'd0 : writer_word;
   assign store_wr_en0 = store_write & ~store_word[0];
@@ -211,7 +277,7 @@ module retx_mgr
       writer_state <= WRITER_IDLE;
       abort_pending <= 1'b0;
     end else begin
-      abort_pending <= abort_now & flush_pending;
+      abort_pending <= abort_now & (flush_pending | unlink_pending);
       if (abort_chain) begin
         writer_state <= WRITER_IDLE;
       end else if (unit_abort && writer_state == WRITER_DISCARD) begin
@@ -247,23 +313,29 @@ module retx_mgr
   always_ff @(posedge clk) begin
     if (word_take && writer_state == WRITER_IDLE) begin
       writer_chan <= unit_chan;
-      writer_first <= lowest_free;
+      writer_first <= allocate_seg;
       writer_unnumbered <= unit_data[16];
       writer_word <= 3'd1;
     end else if (word_take) begin
       writer_word <= writer_word + 3'd1;
     end
     if (allocate) begin
-      writer_seg <= lowest_free;
+      writer_seg <= allocate_seg;
     end
   end
 
-  // free walker, one segment a cycle
-  logic walker_free;
-  logic walker_last;
+  // free walker, one segment a cycle; an unlink borrows its link read, which
+  // is idle when the walker is idle or on its last segment
+  logic       walker_free;
+  logic       walker_last;
+  logic [6:0] walker_rd_seg;
+  logic [6:0] walker_next;
 
   assign walker_free = garbage_valid;
   assign walker_last = garbage_head == garbage_tail;
+  assign walker_rd_seg = unlink_pending ? unlink_pred : garbage_head;
+  assign walker_next = link[walker_rd_seg].next;
+  assign unlink_first = walker_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,11 +349,27 @@ module retx_mgr
     if (chain_valid && (!garbage_valid || walker_last)) begin
       garbage_head <= chain_start;
     end else if (garbage_valid) begin
-      garbage_head <= link[garbage_head].next;
+      garbage_head <= walker_next;
     end
     if (chain_valid) begin
       garbage_tail <= chain_end;
     end
+  end
+
+  // segments released at the last edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_walk <= 1'b0;
+      recent_release <= 1'b0;
+    end else begin
+      recent_walk <= walker_free;
+      recent_release <= from_proc.release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_walk_seg <= garbage_head;
+    recent_release_seg <= from_proc.release_seg;
   end
 
   // free bitmap and count
@@ -291,7 +379,7 @@ module retx_mgr
       free_count <= 8'(SEGMENTS);
     end else begin
       for (int i = 0; i < SEGMENTS; i++) begin
-        if (allocate && lowest_free == 7'(i)) begin
+        if (allocate && allocate_seg == 7'(i)) begin
           free[i] <= 1'b0;
         end
         if (walker_free && garbage_head == 7'(i)) begin
@@ -309,17 +397,24 @@ module retx_mgr
   logic       next_write;
   logic [6:0] next_row;
   logic [6:0] next_value;
+  logic       next_value_valid;
 
   always_comb begin
     next_write = 1'b0;
     next_row = garbage_tail;
     next_value = chain_start;
-    if (chain_valid && garbage_valid && !walker_last) begin
+    next_value_valid = 1'b1;
+    if (unlink_pending) begin
+      next_write = 1'b1;
+      next_row = unlink_pred;
+      next_value = unlink_next;
+      next_value_valid = unlink_next_valid;
+    end else if (chain_valid && garbage_valid && !walker_last) begin
       next_write = 1'b1;
     end else if (allocate && writer_state == WRITER_WRITE) begin
       next_write = 1'b1;
       next_row = writer_seg;
-      next_value = lowest_free;
+      next_value = allocate_seg;
     end else if (append_go && queue_tail_valid) begin
       next_write = 1'b1;
       next_row = queue_tail;
@@ -342,7 +437,7 @@ module retx_mgr
     logic [8:0] row_length;
 
     assign row_next = next_write & (next_row == 7'(row));
-    assign row_init = link_init & (lowest_free == 7'(row));
+    assign row_init = link_init & (allocate_seg == 7'(row));
     assign row_end = link_end & (writer_seg == 7'(row));
 
     clock_gate u_next_gate (
@@ -362,7 +457,7 @@ module retx_mgr
     // rows are written in full when allocated, so they need no reset
     always_ff @(posedge next_clk) begin
       row_next_seg <= next_value;
-      row_next_valid <= row_next;
+      row_next_valid <= row_next & next_value_valid;
     end
 
     always_ff @(posedge init_clk) begin
@@ -384,7 +479,7 @@ module retx_mgr
   // sent marks follow the transmitter's late unit-start decision, so they are plain flops
   always_ff @(posedge clk) begin
     for (int i = 0; i < SEGMENTS; i++) begin
-      if (link_init && lowest_free == 7'(i)) begin
+      if (link_init && allocate_seg == 7'(i)) begin
         sent[i] <= 1'b0;
       end
       if (from_proc.sent_valid && from_proc.sent_seg == 7'(i)) begin
@@ -419,7 +514,22 @@ module retx_mgr
     end
   end
 
+  // the first-segment entry of a queue that is not empty holds the last segment
+  // of its newest numbered unit, the predecessor that an unlink relinks
+  logic [7:0] table_chan;
+  logic       tail_write;
+  logic [6:0] tail_value;
+  logic       first_write;
+  logic [6:0] first_value;
+
+  assign table_chan = (unlink_pending | pred_pending) ? unlink_chan : writer_chan;
+  assign tail_write = append_go | (unlink_pending & ~unlink_next_valid);
+  assign tail_value = unlink_pending ? unlink_pred : writer_seg;
+  assign first_write = (append_go & ~queue_tail_valid) | pred_pending;
+  assign first_value = pred_pending ? pred_seg : writer_first;
+
   for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_queue
+    logic       row_select;
     logic       row_append;
     logic       row_first;
     logic       tail_clk;
@@ -427,8 +537,9 @@ module retx_mgr
     logic [6:0] row_tail_seg;
     logic [6:0] row_first_seg;
 
-    assign row_append = append_go & (writer_chan == 8'(chan));
-    assign row_first = row_append & ~queue_tail_valid;
+    assign row_select = table_chan == 8'(chan);
+    assign row_append = tail_write & row_select;
+    assign row_first = first_write & row_select;
 
     clock_gate u_tail_gate (
       .clk        (clk),
@@ -445,11 +556,11 @@ module retx_mgr
     );
 
     always_ff @(posedge tail_clk) begin
-      row_tail_seg <= writer_seg;
+      row_tail_seg <= tail_value;
     end
 
     always_ff @(posedge first_clk) begin
-      row_first_seg <= writer_first;
+      row_first_seg <= first_value;
     end
 
     assign tail_valid[chan] = tail_valid_bits[chan];
@@ -473,19 +584,28 @@ module retx_mgr
     );
 
     logic [7:0] row_data;
+    logic [1:0] row_mode;
 
     always_ff @(posedge row_clk or negedge rst_n) begin
       if (!rst_n) begin
         row_data <= 8'd0;
+        row_mode <= MODE_HDLC;
       end else begin
         row_data <= from_proc.acktx_data;
+        row_mode <= from_proc.acktx_mode;
       end
     end
 
     assign acktx[chan] = row_data;
+    assign acktx_mode[chan] = row_mode;
   end
 
   assign acktx_rd_data = acktx[acktx_rd_chan];
+
+  // the parser sets unit_chan at the header, at least a cycle before the first word
+  always_ff @(posedge clk) begin
+    unit_mode <= acktx_mode[unit_chan];
+  end
 
   // timer tick
   logic [15:0] divider_count;
@@ -533,7 +653,44 @@ module retx_mgr
   assign to_proc.first_seg = first[from_proc.first_rd_chan];
   assign to_proc.append_valid = writer_state == WRITER_APPEND;
   assign to_proc.append_chan = writer_chan;
+  assign to_proc.unlink_ready = ~chain_valid & (~garbage_valid | walker_last);
   assign to_proc.tick = tick;
   assign to_proc.timeout_ticks = timeout_ticks;
+
+`ifndef SYNTHESIS
+  // simulation checks of the pool
+  logic       allocate_before;
+  logic [7:0] unit_chan_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocate_before <= 1'b0;
+    end else begin
+      allocate_before <= allocate;
+      if (allocate && allocate_before) begin
+        $error("retx_mgr: allocations in two consecutive cycles");
+      end
+      if (allocate && !free[allocate_seg]) begin
+        $error("retx_mgr: segment %0d allocated while in use", allocate_seg);
+      end
+      if (free_count != 8'($countones(free))) begin
+        $error("retx_mgr: free count %0d, bitmap %0d", free_count, $countones(free));
+      end
+      if (unlink_pending && garbage_valid && !walker_last) begin
+        $error("retx_mgr: unlink while the free walker is busy");
+      end
+      if (pred_pending && first_valid_bits[unlink_chan]) begin
+        $error("retx_mgr: predecessor written over a waiting unit of channel %0d", unlink_chan);
+      end
+      if (unit_valid && unit_first && unit_chan != unit_chan_before) begin
+        $error("retx_mgr: channel of a first word not settled");
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unit_chan_before <= unit_chan;
+  end
+`endif
 
 endmodule

@@ -82,6 +82,9 @@ module tx_proc
   logic       t7_valid;
   logic [7:0] t7_chan;
   tx_ctx_t    t7_ctx;
+  logic       t5_unlink;
+  logic       t6_unlink;
+  logic       t7_unlink;
 
   // T2: context capture, newest copy from T5, T6 and T7 (gaps 4, 5 and 6)
   logic       t2_valid;
@@ -489,8 +492,33 @@ module tx_proc
                       | (lapd & ((state.phase == PHASE_FCS) | (need_octet & (state.phase == PHASE_DATA) & (state.left == 9'd1))));
   assign nack = active & rewind_point & numbered_mode & (state.fib != ack_toggle);
   assign rewind = timeout | nack;
-  assign ahead_end_ok = t4_ahead_end & (state.seg == t4_ahead_pos);
-  assign ahead_head_ok = ~t4_ahead_end & (state.head == t4_ahead_base) & (state.head_seq == t4_ahead_head_seq);
+  logic data_end;
+  logic run_behind;
+  logic unlink_end;
+  logic unlink_parked;
+  logic unlink;
+  logic unlink_shadow;
+  logic pred_write;
+
+  // links read by the lookahead before an unlink of the channel took effect are stale
+  logic ahead_fresh;
+
+  assign ahead_fresh = ~((t4_hit5 & t5_unlink) | (t4_hit6 & t6_unlink) | (t4_hit7 & t7_unlink));
+  assign ahead_end_ok = t4_ahead_end & (state.seg == t4_ahead_pos) & ahead_fresh;
+  assign ahead_head_ok = ~t4_ahead_end & (state.head == t4_ahead_base) & (state.head_seq == t4_ahead_head_seq)
+                       & ahead_fresh & ~unlink;
+
+  // unnumbered LAPD units sent behind numbered ones are cut out of the chain at
+  // their end: the predecessor is the last segment of the newest numbered unit,
+  // kept in the first-segment entry, and valid while that unit is not released
+  assign data_end = active & need_octet & (state.phase == PHASE_DATA) & (state.left == 9'd1);
+  assign run_behind = lapd & ~seg_counted & (span != 7'd0);
+  assign unlink_end = data_end & run_behind;
+  assign unlink_parked = active & (state.queue_state == QUEUE_PARKED) & run_behind;
+  assign unlink_shadow = t4_hit5 & t5_unlink;
+  assign unlink = (unlink_end | unlink_parked) & from_retx.unlink_ready & ~unlink_shadow
+                & ~(~seg_link.next_valid & append_here);
+  assign pred_write = data_end & lapd & seg_counted & (state.last_seq == state.high_seq);
 
   // free walker step on the queue_state head
   assign parked_on_head = (state.queue_state == QUEUE_PARKED) & (state.head == state.seg);
@@ -499,11 +527,12 @@ module tx_proc
   assign append_here = from_retx.append_valid & (from_retx.append_chan == t4_chan);
   assign head_release = active & ~rewind & (state.queue_state != QUEUE_EMPTY) & release_allowed
                    & (~head_first | (head_counted ? head_acked : head_link.sent))
-                   & ~(release_last & append_here);
+                   & ~(release_last & append_here) & ~unlink & ~unlink_shadow;
 
   // queue_state position steps
   assign take = active & ~rewind & (state.queue_state == QUEUE_EMPTY) & t4_first_valid & ~t4_after_flush;
-  assign convert = active & ~rewind & (state.queue_state == QUEUE_PARKED) & ~(head_release & parked_on_head) & seg_link.next_valid;
+  assign convert = active & ~rewind & (state.queue_state == QUEUE_PARKED) & ~(head_release & parked_on_head) & seg_link.next_valid
+                 & ~unlink_parked & ~unlink_shadow;
   assign seg_skip = seg_counted ? seq_acked : seg_link.sent;
   assign lssu_due = mtp2 & (state.lssu != 3'd0);
 
@@ -534,7 +563,7 @@ module tx_proc
   assign fresh_new = (state.queue_state == QUEUE_EMPTY) | is_new;
   assign fresh_seq = state.queue_state == QUEUE_EMPTY ? state.high_seq + 7'd1 : next_seq;
   assign fresh_allowed = mtp2 ? ~lssu_due & (~fresh_new | window_open) : (~fresh_counted | ~fresh_new | window_open);
-  assign fresh_start = active & boundary & ~rewind & fresh_unit & fresh_allowed;
+  assign fresh_start = active & boundary & ~rewind & fresh_unit & fresh_allowed & ~unlink_parked & ~unlink_shadow;
 
   // an MTP2 retransmission starts at the rewinding flag when the head unit is still unacknowledged
   assign head_start = rewind & mtp2 & (state.queue_state != QUEUE_EMPTY) & ~lssu_due
@@ -693,11 +722,16 @@ module tx_proc
             if (seg_counted && state.last_seq == ack_next) begin
               updated.epoch = from_retx.tick;
             end
-            if (seg_link.next_valid) begin
+            if (unlink_end && !unlink) begin
+              updated.queue_state = QUEUE_PARKED;
+            end else if (seg_link.next_valid) begin
               updated.seg = ahead_end_ok ? ahead_target : seg_link.next;
               updated.offset = 5'd0;
             end else begin
               updated.queue_state = QUEUE_PARKED;
+              if (unlink) begin
+                updated.seg = t4_first_seg;
+              end
             end
           end else if (state.offset == 5'd31) begin
             updated.seg = seg_link.next;
@@ -760,6 +794,17 @@ module tx_proc
       updated.queue_state = QUEUE_READY;
       updated.seg = seg_link.next;
       updated.offset = 5'd0;
+    end
+
+    // a parked unlink leaves the position on the next unit or the predecessor
+    if (unlink_parked && unlink && !rewind) begin
+      if (seg_link.next_valid) begin
+        updated.queue_state = QUEUE_READY;
+        updated.seg = seg_link.next;
+        updated.offset = 5'd0;
+      end else begin
+        updated.seg = t4_first_seg;
+      end
     end
 
     if (fresh_start) begin
@@ -861,6 +906,13 @@ module tx_proc
   assign to_retx.sent_valid = sent_mark;
   assign to_retx.sent_seg = fresh_start ? t4_window_seg : state.seg;
   assign to_retx.flush_valid = op & (t4_code == OP_INIT || t4_code == OP_FLUSH);
+  assign to_retx.pred_valid = pred_write;
+  assign to_retx.pred_seg = state.seg;
+  assign to_retx.unlink_valid = unlink;
+  assign to_retx.unlink_pred = t4_first_seg;
+  assign to_retx.unlink_last = state.seg;
+  assign to_retx.unlink_next = seg_link.next;
+  assign to_retx.unlink_next_valid = seg_link.next_valid;
 
   // a disabled channel keeps its units in the first-segment entry, and its
   // context may still hold a queue from before a core reset, whose segments
@@ -883,8 +935,10 @@ module tx_proc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t5_valid <= 1'b0;
+      t5_unlink <= 1'b0;
     end else begin
       t5_valid <= t4_valid;
+      t5_unlink <= unlink;
     end
   end
 
@@ -914,8 +968,10 @@ module tx_proc
       t6_acktx <= 1'b0;
       t6_timeout <= 1'b0;
       t6_resp <= 1'b0;
+      t6_unlink <= 1'b0;
     end else begin
       t6_valid <= t5_valid;
+      t6_unlink <= t5_unlink;
       t6_acktx <= t5_valid & t5_acktx;
       t6_timeout <= t5_valid & t5_timeout;
       t6_resp <= t5_valid & t5_resp;
@@ -939,6 +995,7 @@ module tx_proc
   assign to_retx.acktx_valid = t6_acktx;
   assign to_retx.acktx_chan = t6_chan;
   assign to_retx.acktx_data = t6_acktx_data;
+  assign to_retx.acktx_mode = t6_ctx.mode;
   assign to_retx.timeout_valid = t6_timeout;
   assign to_retx.timeout_chan = t6_chan;
 
@@ -947,9 +1004,11 @@ module tx_proc
     if (!rst_n) begin
       hwy_tx_valid <= 1'b0;
       t7_valid <= 1'b0;
+      t7_unlink <= 1'b0;
     end else begin
       hwy_tx_valid <= t6_valid & t6_request;
       t7_valid <= t6_valid;
+      t7_unlink <= t6_unlink;
     end
   end
 
