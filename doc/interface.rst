@@ -277,7 +277,20 @@ Retransmission
 
 A unit counts as queued 100 cycles of ``core_clk`` after the host-in port accepted its last word, and from then on the channel sends it at its next opportunity (after the unit or fill-in unit in progress). Queued units are held in the retransmission store until acknowledged (MTP2 MSUs, LAPD I frames) or, for unnumbered units and every unit of a transparent channel, until sent. A retransmission (negative acknowledgement, REJ or time-out) begins after the unit being sent and resends every unacknowledged numbered unit from the oldest, in order, then carries on with new units. Fill-in units (MTP2, with the FSN before the first resent unit) or flags (LAPD) may come between the unit being sent and the first resent unit while the transmitter steps past units that the acknowledgement has released but the store has not yet freed. A time-out occurs when the oldest unacknowledged unit has waited ``TIMEOUT`` ticks of the timer since it was last sent; it raises ``EVENT_TIMEOUT``. ``TIMEOUT`` 0 turns time-outs off.
 
-The store holds 128 segments of 32 octets. A unit takes one segment for every 32 octets of its queued payload. A unit that finds too few free segments when its header is parsed is discarded whole and raises ``EVENT_UNIT_DISCARDED``. Segments are released as soon as their unit is acknowledged or, for unnumbered units, sent.
+The store holds 128 segments of 32 octets, which all channels share. A unit takes one segment for every 32 octets of its queued payload. A unit that finds too few free segments when its header is parsed is discarded whole and raises ``EVENT_UNIT_DISCARDED``. A numbered unit is also discarded when it would leave fewer than 8 segments free, so that numbered units never hold the last 8 segments and an acknowledgement (an S frame, one segment) always finds room unless unnumbered units that wait to be sent hold them. For a unit of k segments:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - unit
+     - discarded when the free segments are
+   * - numbered (MTP2 MSU, LAPD I frame)
+     - fewer than k + 8
+   * - unnumbered (LAPD S or U frame, every unit of a transparent channel)
+     - fewer than k
+
+Segments are released as soon as their unit is acknowledged or, for unnumbered units, sent. This holds wherever the unit stands in its channel's queue, also behind unacknowledged I frames.
 
 Host-in port
 ------------

@@ -85,7 +85,7 @@ Events
 Transmit units
 ^^^^^^^^^^^^^^
 
-The parser passes a unit's payload to the retransmission manager as words (``unit_valid``, ``unit_ready``, ``unit_chan``, ``unit_first`` with ``unit_length`` in octets, ``unit_last``, ``unit_data``, ``unit_keep``). The manager allocates segments at the first word, writes the store and appends the unit with two table writes, so it never waits for the highway. ``unit_abort`` drops the open unit and frees its segments (a malformed packet, or a host reset in mid-packet).
+The parser passes a unit's payload to the retransmission manager as words (``unit_valid``, ``unit_ready``, ``unit_chan``, ``unit_first`` with ``unit_length`` in octets, ``unit_last``, ``unit_data``, ``unit_keep``). The manager allocates segments at the first word, writes the store and appends the unit with two table writes, so it never waits for the highway. It keeps 8 segments that numbered units cannot take, so that the unnumbered S frames that carry LAPD acknowledgements always find room, and it cuts sent unnumbered units out of their channel's chain behind unacknowledged I frames (Transmit pipeline and retransmission store, Queue rules). ``unit_abort`` drops the open unit and frees its segments (a malformed packet, or a host reset in mid-packet).
 
 Acknowledgement tables
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -102,10 +102,10 @@ Acknowledgement tables
      - R5
      - R5, T3 (``ackrx_rd_*``)
      - bits 6:0 BSN to send or V(R), bit 7 BIB to send, bits 14:8 last BSN received or V(A), bit 15 last BIB received (MTP2) or REJ toggle (LAPD)
-   * - transmit side, 256 x 8, in ``retx_mgr``
+   * - transmit side, 256 x 10, in ``retx_mgr``
      - T6
-     - R5 (``acktx_rd_*``)
-     - bits 6:0 highest FSN sent or V(S)max, bit 7 FIB sent
+     - R5 (``acktx_rd_*``), unit writer
+     - bits 6:0 highest FSN sent or V(S)max, bit 7 FIB sent, bits 9:8 the channel's mode for the store's reserve
 
 The transmitter keeps its own copy of the last received BIB or REJ toggle in its context. When the table's bit differs from it, the queue is rewound and the copy is updated, so one rule serves both the MTP2 negative acknowledgement and the LAPD REJ.
 
@@ -131,8 +131,8 @@ Sizes
    * - receive acknowledgement table
      - 256 x 16 flip-flops
      - clock-gated by row
-   * - transmit acknowledgement, queue tail, first segment
-     - 3 x 256 x 8 flip-flops
+   * - transmit acknowledgement with mode, queue tail, first segment
+     - 256 x 10 and 2 x 256 x 8 flip-flops
      - clock-gated by row
    * - segment link table
      - 128 x 20 flip-flops

@@ -71,7 +71,7 @@ The context is the packed structure ``tx_ctx_t``. Bits 31:0 are in ``u_txc0``, 6
      - kind of the next octet: flag, BSN, FSN, LI, LSSU status, data, FCS, abort
    * - 36:35
      - ``queue_state``
-     - empty, parked (``seg`` is the last segment sent, no next unit yet) or ready (``seg`` and ``offset`` give the next data byte)
+     - empty, parked (``seg`` is the last segment sent, or the predecessor of an unlinked run, and has no next unit yet) or ready (``seg`` and ``offset`` give the next data byte)
    * - 43:37
      - ``seg``
      - segment of the next data byte, or the parked segment
@@ -131,10 +131,10 @@ Tables
      - last segment of the channel's newest unit, valid
    * - first segment
      - 256 x 8
-     - first segment of a unit appended to an empty queue, valid until the transmitter takes it
+     - first segment of a unit appended to an empty queue, valid until the transmitter takes it. While the queue is not empty the entry is not valid, and its segment field holds the predecessor for unlinks (Queue rules)
    * - transmit acknowledgement
-     - 256 x 8
-     - bits 6:0 highest FSN sent (MTP2) or V(S)max (LAPD), bit 7 FIB sent; written at T6, read by R5
+     - 256 x 10
+     - bits 6:0 highest FSN sent (MTP2) or V(S)max (LAPD), bit 7 FIB sent, bits 9:8 the channel's mode; written at T6, bits 7:0 read by R5 and the mode by the unit writer
    * - released chain
      - 15
      - head, tail and valid of the chain that the free walker releases
@@ -254,7 +254,9 @@ A unit can start when the queue is ready at a first segment that is not to be sk
 Queue rules
 ^^^^^^^^^^^
 
-The parser delivers a unit through the unit writer. At the first word the writer checks that the free count covers ceil(length/32) segments, else it consumes the unit's words and raises ``EVENT_UNIT_DISCARDED``. It allocates a segment at the first word and at every eighth word, so the search for the lowest free segment (a registered tree) has a whole cycle. After the last word it appends the unit in one cycle, in which ``unit_ready`` is 0: with a valid tail it links the old tail to the unit, otherwise it writes the channel's first-segment entry. It then sets the tail.
+The parser delivers a unit through the unit writer. At the first word the writer checks that the free count covers ceil(length/32) segments, and 8 more for a numbered unit, else it consumes the unit's words and raises ``EVENT_UNIT_DISCARDED``. A unit is numbered on an MTP2 channel, and on a LAPD channel when bit 0 of its octet 3 is 0. The writer takes the mode from the channel's transmit acknowledgement row through a register, which is current at the first word because the parser sets ``unit_chan`` at the header, at least one cycle earlier. After the last word it appends the unit in one cycle, in which ``unit_ready`` is 0: with a valid tail it links the old tail to the unit, otherwise it writes the channel's first-segment entry. It then sets the tail.
+
+The writer allocates a segment at the first word and at every eighth word, so allocations are at least two cycles apart and the search for the lowest free segment (a tree of 7 levels over the bitmap) is registered. The registered result is then a cycle old. It stays correct, since only allocations clear bits, but it misses segments released at the last edge. A second register therefore notes whether the searched bitmap held a free segment, and the segments that the walker and T5 freed at the last edge are registered too. When the search held none, the writer allocates the segment that T5 freed, else the walker's. The free count agrees with the bitmap, so a unit that finds neither is short. The simulation checks that no two allocations are in consecutive cycles, that no segment in use is allocated and that the count equals the bitmap.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +271,11 @@ The parser delivers a unit through the unit writer. At the first word the writer
    * - skip
      - a ready position between units steps over a segment that is not a first segment, and over a unit that is acknowledged (numbered) or sent (unnumbered); passing the end of a numbered unit increments ``last_seq``
    * - release
-     - one head segment per request, when it is not a first segment, or its numbered unit is acknowledged, or its unnumbered unit is sent; and when ``head`` differs from ``seg`` or the queue is parked. Releasing the end of a numbered unit increments ``head_seq`` and restarts the timer
+     - one head segment per request, when it is not a first segment, or its numbered unit is acknowledged, or its unnumbered unit is sent; and when ``head`` differs from ``seg`` or the queue is parked. Releasing the end of a numbered unit increments ``head_seq`` and restarts the timer. There is no release in a request that unlinks, nor in the channel's next request if it follows at gap 1
+   * - predecessor
+     - the last data octet of a LAPD numbered unit with ``last_seq`` equal to ``high_seq`` writes its segment to the channel's first-segment entry, without the valid bit
+   * - unlink
+     - the last data octet of a LAPD unnumbered unit while ``high_seq`` + 1 differs from ``head_seq``, or a parked position on such a unit, cuts the run of sent unnumbered units from the predecessor's next link to ``seg`` out of the chain (below)
    * - empty
      - releasing the parked last segment with no next link empties the queue and clears the tail's valid bit in the same edge. This is not done while the unit writer is appending to the channel, so emptying and appending never meet
    * - rewind
@@ -279,7 +285,28 @@ The parser delivers a unit through the unit writer. At the first word the writer
 
 An acknowledgement counts as in range when (ack - ``head_seq``) mod 128 is at most (``high_seq`` + 1 - ``head_seq``) mod 128, where ack is the received BSN + 1 (MTP2) or V(A) (LAPD). Outside that range nothing is released, which also covers a row read before the receive side's own initialization. Skipping acknowledged units moves the resend position past a late acknowledgement before their segments are released.
 
-Released chains are joined to the walker's chain through the tail's next link. The walker frees one segment a cycle, and T5 frees one more. A flush or an aborted unit (``unit_abort``) needs the chain port for one cycle, and the writer waits a cycle when both meet.
+Released chains are joined to the walker's chain through the tail's next link. The walker frees one segment a cycle, and T5 frees one more. A flush, an unlink or an aborted unit (``unit_abort``) needs the chain port for one cycle, and the abort waits a cycle when it meets one of the others.
+
+Unnumbered LAPD units are sent only when new, so every unit between ``head`` and the position is numbered, except a run of sent unnumbered units right behind the position. While ``high_seq`` + 1 differs from ``head_seq``, the newest numbered unit is not released and lies ahead of that run. Its last segment is the predecessor P, which the channel's first-segment entry holds, and P links to the first segment of the run. At the last data octet of an unnumbered unit, T5 hands the manager P, the unit's last segment L and L's next link. In the next cycle the manager reads P's next link (the run's first segment F) through the walker's read port, writes L's next link into P, and hands the run F to L to the walker. Doing this a cycle after T5 keeps T5 decisions off the clock-gate enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - action
+   * - run in mid-chain
+     - P links to the unit after L, and the position moves there as it would from L
+   * - run at the tail
+     - P's next link is cleared, the tail becomes P, and the position parks at P. An append to the channel in the T5 cycle defers the unlink, and an append in the following cycle waits, so it links to P
+   * - flush in the following cycle
+     - when the unlink moves the channel's tail, the flush takes P as the end of its chain
+   * - walker busy
+     - T5 unlinks only when the walker will be idle or on its last segment in the next cycle and no chain enters the port, so the run needs no join write. Otherwise the position parks at L and the unlink is tried again at the channel's next requests, and the position does not advance or take a new unit until then
+   * - rewind in the same request
+     - the position goes to ``head``, not to the lookahead's target, and the unlink goes ahead
+
+In the cycle of the unlink the writer is held (``unit_ready`` and the append wait), so the relink has the link table's write port. The channel's next request, if it follows at gap 1, reads P's link before the relink, so it neither releases nor advances a parked position. Lookahead results whose link reads came before the relink are not used. The manager's first-segment and tail rows take these writes through the same row clock gates as the writer's, with the writer's append waiting a cycle.
 
 The timer tick comes every ``TICK_DIVIDER`` + 1 cycles. The epoch restarts when the oldest unacknowledged unit starts and again at its last data octet, and when a numbered unit is released. A time-out is detected at a flag when units are unacknowledged and (tick - ``epoch``) mod 16 reaches ``TIMEOUT``.
 
@@ -296,8 +323,6 @@ Decisions left open by the interface
      - released at the channel's following requests; an MTP2 rewind waits for the next flag. A LAPD rewind is taken from the unit's last data octet on, and idle flags follow it only when the acknowledgement reaches the transmitter after that octet
    * - unit appended to an empty or parked queue
      - started at the first flag whose request formed its window after the append, which is well within the 100 cycles after which the unit counts as queued
-   * - unnumbered unit behind an unacknowledged I frame
-     - released when it reaches the head; a rewind skips it
    * - FISU after a rewind
      - sent only when more than two segments at the head are acknowledged but not yet released, or the lookahead base no longer matches, and carries the FSN before it
    * - ``LINK_CONTROL`` status set to 0 during an LSSU
