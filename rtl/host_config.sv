@@ -179,14 +179,16 @@ module host_config (
       enable_value <= request_data[2];
       rx_op_code <= write_mode ? OP_INIT : (write_link ? OP_UPDATE : OP_READ);
       tx_op_code <= write_mode ? OP_INIT : (write_link ? OP_UPDATE : (flush_queue ? OP_FLUSH : OP_READ));
-      rx_op_data <= write_mode ? {14'd0, request_data[1:0]} : (write_link ? {11'd0, request_data[4:0]} : {14'd0, request_address[1:0]});
+      rx_op_data <= write_mode ? {13'd0, chan_enable[request_chan], request_data[1:0]}
+                               : (write_link ? {11'd0, request_data[4:0]} : {14'd0, request_address[1:0]});
     end else begin
       response_data <= response_data | rx_answer | tx_answer;
     end
   end
 
-  // the receive answer to OP_INIT leaves R6 after every word of the old unit
-  assign init_done = rx_resp_valid && rx_waiting && (rx_op_code == OP_INIT);
+  // OP_INIT of an enabled channel closes its unit with a status word, now or
+  // later, so only a disabled channel's unit is released here
+  assign init_done = rx_resp_valid && rx_waiting && (rx_op_code == OP_INIT) && !rx_op_data[2];
 
   assign rx_op_chan = response_chan;
   assign tx_op_chan = response_chan;

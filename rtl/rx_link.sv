@@ -134,6 +134,8 @@ module rx_link
   logic        mtp2;
   logic        lapd;
   logic        is_byte;
+  logic        cut;
+  logic        slot;
   logic        skip;
   logic        held_status;
   logic        held_pending;
@@ -189,6 +191,9 @@ module rx_link
     mtp2 = from_hdlc.ctx.settings.mode == MODE_MTP2;
     lapd = from_hdlc.ctx.settings.mode == MODE_LAPD;
     is_byte = valid && !item.op;
+    // OP_INIT of an enabled channel ends the unit in progress as an abort does
+    cut = valid && item.op && item.code == OP_INIT && item.data[2];
+    slot = is_byte || cut;
     skip = unit_in.length == SKIP_LENGTH;
     held_pending = unit_in.held && unit_in.length == 9'd0 && unit_in.header[PENDING_MARK];
     held_status = unit_in.held && (unit_in.lost || skip || unit_in.length < 9'd4) && !held_pending;
@@ -222,9 +227,9 @@ module rx_link
 
     // unit end and its checks
     flag_close = is_byte && bits.close && !skip && !at_limit;
-    abort_close = is_byte && bits.aborted && !skip && !at_limit;
+    abort_close = ((is_byte && bits.aborted) || cut) && !skip && !at_limit;
     close = flag_close || abort_close || at_limit;
-    skip_end = is_byte && skip && (bits.close || bits.aborted);
+    skip_end = skip && ((is_byte && (bits.close || bits.aborted)) || cut);
 
     if (flag_close) begin
       has_unit = length != 9'd0;
@@ -264,10 +269,10 @@ module rx_link
     end
 
     // held word first, then a finished word or status
-    send_held = is_byte && unit_in.held && hout_credit;
-    keep_held = is_byte && unit_in.held && !hout_credit;
+    send_held = slot && unit_in.held && hout_credit;
+    keep_held = slot && unit_in.held && !hout_credit;
     keep_data = keep_held && !held_status && !held_pending;
-    status_ahead = (keep_held && held_status) || (is_byte && held_pending);
+    status_ahead = (keep_held && held_status) || (slot && held_pending);
     drop_octet = octet_in && keep_held && (held_status || held_pending);
 
     // An octet that arrives with the closing flag or abort behind a held data
@@ -304,7 +309,7 @@ module rx_link
     // the unit's status waits behind it in header and numbering, which the
     // closed unit no longer needs.
     hold_pending = close && (hold_data || (keep_data && !at_limit));
-    release_pending = is_byte && held_pending && (hout_credit || octet_in);
+    release_pending = slot && held_pending && (hout_credit || octet_in);
     keep_trailing = trailing && good;
     has_trailing = unit_in.header[STATUS_FCS] && unit_in.header[STATUS_LI];
     trailing_octet = {unit_in.header[6:4], unit_in.header[12:8]};
@@ -404,7 +409,9 @@ module rx_link
     result.ack_row = ack_read;
     result.ack_sent = acktx_rd_data;
 
-    if (item.op) begin
+    // the context of a disabled channel is not defined after a core reset, so
+    // its OP_INIT clears the unit group without reading it
+    if (item.op && !cut) begin
       reserve = 1'b0;
       unit_out = unit_in;
       result = '0;
@@ -414,6 +421,10 @@ module rx_link
         unit_out = '0;
         unit_out.fcs = FCS_INIT;
       end
+    end
+    if (cut) begin
+      unit_out.lssu_seen = 1'b0;
+      unit_out.lssu_status = '0;
     end
   end
 
@@ -686,11 +697,19 @@ module rx_link
     // configuration operations
     resp_data_next = '0;
     if (r4_item.op) begin
-      link_out = link_in;
       ack_row = row_in;
       events = '0;
+      if (r4_item.code != OP_INIT) begin
+        link_out = link_in;
+      end
+      // a cut unit keeps its held word and waiting status, and is not counted
       if (r4_item.code == OP_INIT) begin
-        link_out = '0;
+        link_out.monitor_count = '0;
+        link_out.octet_counting = 1'b0;
+        link_out.byte_count = '0;
+        if (!r4_item.data[2]) begin
+          link_out = '0;
+        end
         ack_row = link_mtp2 ? ACK_INIT_MTP2 : 16'd0;
       end
       if (r4_item.code == OP_UPDATE) begin
