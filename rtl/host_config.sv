@@ -100,6 +100,7 @@ module host_config (
   end
 
   // operation sequencing
+  logic rx_op_pending;
   logic rx_waiting;
   logic tx_waiting;
   logic enable_update;
@@ -107,12 +108,17 @@ module host_config (
   logic cancelled;
   logic operations_done;
 
-  assign operations_done = !rx_op_valid && !rx_waiting && !tx_op_valid && !tx_waiting;
+  assign operations_done = !rx_op_pending && !rx_waiting && !tx_op_valid && !tx_waiting;
+
+  // The receive operation is taken no earlier than the transmit one, so every
+  // request that sees the old transmit state also sees the old acknowledgement
+  // row. Requests behind the transmit operation are covered in tx_proc.
+  assign rx_op_valid = rx_op_pending && (!tx_op_valid || tx_op_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      rx_op_valid <= 1'b0;
+      rx_op_pending <= 1'b0;
       tx_op_valid <= 1'b0;
       rx_waiting <= 1'b0;
       tx_waiting <= 1'b0;
@@ -123,15 +129,15 @@ module host_config (
     end else begin
       if (request_valid) begin
         busy <= 1'b1;
-        rx_op_valid <= uses_rx;
+        rx_op_pending <= uses_rx;
         tx_op_valid <= uses_tx;
         rx_waiting <= uses_rx;
         tx_waiting <= uses_tx;
         enable_update <= write_mode;
         cancelled <= !host_live;
       end else begin
-        if (rx_op_ready) begin
-          rx_op_valid <= 1'b0;
+        if (rx_op_valid && rx_op_ready) begin
+          rx_op_pending <= 1'b0;
         end
         if (tx_op_ready) begin
           tx_op_valid <= 1'b0;

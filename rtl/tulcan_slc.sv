@@ -257,6 +257,7 @@ module tulcan_slc (
     .store_rd_data  (store_rd_data),
     .ackrx_rd_chan  (ackrx_rd_chan),
     .ackrx_rd_data  (ackrx_rd_data),
+    .rx_op_answered (rx_resp_valid),
     .to_retx        (tx_proc_to_retx),
     .from_retx      (tx_retx_to_proc)
   );

@@ -37,6 +37,7 @@ module tx_proc
 
   output logic [7:0]            ackrx_rd_chan,
   input  logic [15:0]           ackrx_rd_data,
+  input  logic                  rx_op_answered,
 
   output tx_pkg::proc_to_retx_t to_retx,
   input  tx_pkg::retx_to_proc_t from_retx
@@ -187,6 +188,30 @@ module tx_proc
 
   assign store_rd_en = t2_valid & t2_request;
 
+  // Between the OP_INIT of a channel and the receive side's own, which writes
+  // the acknowledgement row later, requests behind the operation read the
+  // row as OP_INIT sets it.
+  logic       init_row_wait;
+  logic [7:0] init_row_chan;
+  logic       init_row_mtp2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_row_wait <= 1'b0;
+    end else if (t1_valid && !t1_request && t1_code == OP_INIT) begin
+      init_row_wait <= 1'b1;
+    end else if (rx_op_answered) begin
+      init_row_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (t1_valid && !t1_request && t1_code == OP_INIT) begin
+      init_row_chan <= t1_chan;
+      init_row_mtp2 <= t1_data[1:0] == MODE_MTP2;
+    end
+  end
+
   // T3: store read in flight
   logic       t3_valid;
   logic       t3_request;
@@ -202,6 +227,7 @@ module tx_proc
   logic       t3_first_valid;
   logic [6:0] t3_first_seg;
   logic       t3_after_flush;
+  logic       t3_init_row;
   logic       t3_ahead_end;
   logic [6:0] t3_ahead_pos;
   logic [6:0] t3_ahead_base;
@@ -234,6 +260,7 @@ module tx_proc
     t3_ahead_base <= ahead_base;
     t3_ahead_head_seq <= t2_window_hit ? t5_ctx.head_seq : t2_ctx.head_seq;
     t3_ahead_high_seq <= t2_window_hit ? t5_ctx.high_seq : t2_ctx.high_seq;
+    t3_init_row <= init_row_wait && init_row_chan == t2_chan;
     t3_after_flush <= (t3_valid && t3_chan == t2_chan && !t3_request && (t3_code == OP_INIT || t3_code == OP_FLUSH))
                    || (t4_valid && t4_chan == t2_chan && !t4_request && (t4_code == OP_INIT || t4_code == OP_FLUSH));
   end
@@ -245,12 +272,17 @@ module tx_proc
   assign to_retx.start_link_seg = t3_window_seg;
   assign to_retx.ahead_seg = t3_ahead_base;
 
+  // acknowledgement row as read, or as OP_INIT sets it
+  logic [15:0] ack_row;
+
+  assign ack_row = t3_init_row ? {16{init_row_mtp2}} : ackrx_rd_data;
+
   // units acknowledged from the lookahead's head, 0 when out of range
   logic [6:0] ahead_ack_next;
   logic [6:0] ahead_acked;
   logic [6:0] ahead_span;
 
-  assign ahead_ack_next = t3_ctx.mode == MODE_MTP2 ? ackrx_rd_data[14:8] + 7'd1 : ackrx_rd_data[14:8];
+  assign ahead_ack_next = t3_ctx.mode == MODE_MTP2 ? ack_row[14:8] + 7'd1 : ack_row[14:8];
   assign ahead_acked = seq_distance(ahead_ack_next, t3_ahead_head_seq);
   assign ahead_span = seq_distance(t3_ahead_high_seq + 7'd1, t3_ahead_head_seq);
 
@@ -296,7 +328,7 @@ module tx_proc
     t4_enabled <= t3_enabled;
     t4_ctx <= t3_ctx;
     t4_window <= store_rd_data;
-    t4_ack <= ackrx_rd_data;
+    t4_ack <= ack_row;
     t4_first_valid <= t3_first_valid;
     t4_first_seg <= t3_first_seg;
     t4_window_seg <= t3_window_seg;
