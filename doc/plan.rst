@@ -62,7 +62,7 @@ The host link turns a configuration packet into operations on the receive and tr
    * - code
      - operation
    * - ``OP_INIT``
-     - initialize the channel; ``data[1:0]`` is the protocol mode. Receive: hunt, monitor off, acknowledgement row to its initial values. Transmit: stream restarts with a flag, queue released, acknowledgement row to its initial values
+     - initialize the channel; ``data[1:0]`` is the protocol mode and ``data[2]`` the channel's enable bit before the write. Receive: on an enabled channel the unit in progress ends as an abort, then hunt, monitor off, acknowledgement row to its initial values. Transmit: stream restarts with a flag, queue released, acknowledgement row to its initial values. The receive operation is accepted in the same cycle as the transmit one or later
    * - ``OP_UPDATE``
      - ``data[2:0]`` LSSU status to send (transmit), ``data[4:3]`` monitor (receive, counts cleared); nothing else changes
    * - ``OP_READ``
@@ -75,7 +75,7 @@ Each accepted operation returns exactly one ``resp_valid`` pulse, with ``resp_da
 Host-out words and reservations
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-R4 reserves a host-out FIFO entry (``rx_reserve``) for every word that the byte may produce: a finished data word, or the status word at the end of a unit. ``hout_credit`` is computed from registers alone and counts every reservation made up to the previous edge, so R4 can use it in the cycle it reads it. R5 may return an entry that is not needed (``rx_unreserve``); the receive pipeline as built decides every suppression in R4 and reserves only what it sends, so it holds ``rx_unreserve`` at 0. R6 writes a word (``rx_word_valid``, ``_chan``, ``_kind``, ``_data``, ``_keep``) only against a reservation, so the host link always accepts it. When R4 finds no credit, the word stays in the channel's context and R4 tries again at the channel's next byte.
+R4 reserves a host-out FIFO entry (``rx_reserve``) for every word that the byte, or the ``OP_INIT`` of an enabled channel, may produce: a finished data word, or the status word at the end of a unit. ``hout_credit`` is computed from registers alone and counts every reservation made up to the previous edge, so R4 can use it in the cycle it reads it. R5 may return an entry that is not needed (``rx_unreserve``); the receive pipeline as built decides every suppression in R4 and reserves only what it sends, so it holds ``rx_unreserve`` at 0. R6 writes a word (``rx_word_valid``, ``_chan``, ``_kind``, ``_data``, ``_keep``) only against a reservation, so the host link always accepts it. When R4 finds no credit, the word stays in the channel's context and R4 tries again at the channel's next byte.
 
 Events
 ^^^^^^

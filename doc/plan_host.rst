@@ -66,7 +66,7 @@ The parser takes one word a cycle from the host-in FIFO. A header selects one of
 
 The parser starts a configuration packet only when ``host_config`` is idle and the last unit word has been taken, so configuration operations stay in packet order with the units around them. A configuration packet therefore holds back the packets behind it until both pipelines have answered, which is at most one frame.
 
-``host_config`` issues the operations of the plan, Configuration operations. ``rx_op_*`` and ``tx_op_*`` are raised together and dropped separately as each is accepted. The answers are ORed into the response, which for a ``CHANNEL_MODE`` read also carries the enable bit. A ``CHANNEL_MODE`` write sets or clears the channel's enable bit only after both pipelines have answered ``OP_INIT``. The response word is then offered to the merge.
+``host_config`` issues the operations of the plan, Configuration operations. ``rx_op_*`` and ``tx_op_*`` are raised together and dropped separately as each is accepted, except that ``rx_op_valid`` is held at 0 while the transmit operation waits. The receive operation is therefore accepted in the same cycle as the transmit one or later, which lets both halves of ``OP_INIT`` take effect for the transmitter between the same two requests of the channel (Transmit pipeline and retransmission store, Context). For ``OP_INIT`` the operation data carries the channel's enable bit in bit 2, which tells the receive pipeline whether it may read the channel's context. The answers are ORed into the response, which for a ``CHANNEL_MODE`` read also carries the enable bit. A ``CHANNEL_MODE`` write sets or clears the channel's enable bit only after both pipelines have answered ``OP_INIT``. The response word is then offered to the merge.
 
 Registers
 ^^^^^^^^^
@@ -277,7 +277,7 @@ A FIFO half is reset by its own domain's reset and by the other domain's reset r
 
 After a flush of the core side alone, the host side drops the rest of a packet that was open, that is, one whose last accepted word had no ``tlast``. The host-out register is cleared only by a host reset, so a word already presented stays until taken.
 
-After a host reset alone, ``host_link`` sees the reset through a synchronizer in ``core_clk`` and then does the following in one cycle: it raises ``unit_abort`` (also when no unit is open, so the manager must ignore an abort without an open unit), marks ``EVENT_FLUSH`` pending, cancels the response of a configuration in progress, and marks every receive unit that had a word written as cut. A configuration in progress still completes in the pipelines. A cut unit's later words are dropped through its status word, which is dropped too, so no unit reaches the host without its start. A word that R6 offers while the host-out half cannot take it also cuts its unit. This table of units cut by a flush has two bits a channel. A cut unit that is never closed, because the channel is initialized before its status word, is released when the receive answer to ``OP_INIT`` leaves R6, so that the channel's first unit after the ``CHANNEL_MODE`` write is delivered.
+After a host reset alone, ``host_link`` sees the reset through a synchronizer in ``core_clk`` and then does the following in one cycle: it raises ``unit_abort`` (also when no unit is open, so the manager must ignore an abort without an open unit), marks ``EVENT_FLUSH`` pending, cancels the response of a configuration in progress, and marks every receive unit that had a word written as cut. A configuration in progress still completes in the pipelines. A cut unit's later words are dropped through its status word, which is dropped too, so no unit reaches the host without its start. A word that R6 offers while the host-out half cannot take it also cuts its unit. This table of units cut by a flush has two bits a channel. The ``OP_INIT`` of an enabled channel closes the unit in progress with a status word, at once or behind a held word, and that status word releases a cut unit as any other does. The ``OP_INIT`` of a disabled channel discards its receive state without a word, so a cut unit of a disabled channel is released when the receive answer to that ``OP_INIT`` leaves R6. The channel's first unit after the ``CHANNEL_MODE`` write is delivered in both cases.
 
 Registers of ``host_parser`` that a host reset clears are valid flags only, and the fields behind them have no reset. A handover in the cycle in which a host reset asserts therefore either completes intact or does not happen.
 

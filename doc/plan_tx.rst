@@ -108,6 +108,8 @@ The context is the packed structure ``tx_ctx_t``. Bits 31:0 are in ``u_txc0``, 6
 
 ``OP_INIT`` loads ``phase`` flag, ``queue_state`` empty, ``fcs`` 0xFFFF, ``last_seq`` and ``high_seq`` 127, ``fib`` 1 for MTP2 and 0 otherwise, the mode from the operation and 0 in every other field.
 
+Both halves of an initialization meet the channel's requests at the same point, the slot of the transmit ``OP_INIT``. The host link lets the receive ``OP_INIT`` enter R1 no earlier than the transmit one enters T1, and R5 writes the row four cycles later, so every request ahead of the operation has read the old acknowledgement row at T3. When the operation enters T2, ``tx_proc`` notes its channel and mode, and until the receive pipeline answers (``rx_op_answered``) every request of that channel behind it reads the row as ``OP_INIT`` sets it at T3 (0xFFFF for MTP2, 0 otherwise) in place of the table. The receive side has written the row by the time it answers. A request thus sees the old transmit state with the old row, or the new state with the new row, and the first unit after an initialization to MTP2 is a FISU with BSN 127, BIB 1, FSN 127 and FIB 1.
+
 Tables
 ^^^^^^
 
@@ -277,7 +279,7 @@ The parser delivers a unit through the unit writer. At the first word the writer
    * - flush
      - ``OP_INIT`` and ``OP_FLUSH`` empty the queue; a unit being sent is ended with an abort. The chain from ``head`` of an enabled channel (otherwise from the first-segment entry, since a disabled channel's context may hold a queue from before a core reset) to the tail is handed to the free walker in the next cycle
 
-An acknowledgement counts as in range when (ack - ``head_seq``) mod 128 is at most (``high_seq`` + 1 - ``head_seq``) mod 128, where ack is the received BSN + 1 (MTP2) or V(A) (LAPD). Outside that range nothing is released, which also covers a row read before the receive side's own initialization. Skipping acknowledged units moves the resend position past a late acknowledgement before their segments are released.
+An acknowledgement counts as in range when (ack - ``head_seq``) mod 128 is at most (``high_seq`` + 1 - ``head_seq``) mod 128, where ack is the received BSN + 1 (MTP2) or V(A) (LAPD). Outside that range nothing is released. Skipping acknowledged units moves the resend position past a late acknowledgement before their segments are released.
 
 Released chains are joined to the walker's chain through the tail's next link. The walker frees one segment a cycle, and T5 frees one more. A flush or an aborted unit (``unit_abort``) needs the chain port for one cycle, and the writer waits a cycle when both meet.
 
