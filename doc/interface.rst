@@ -444,7 +444,7 @@ Words from the receive pipeline take precedence over events, and events over res
 
 When the host-out FIFO has no free entry for a finished data word, the word is held in the channel's state and offered again at the channel's next byte. If that byte brings another octet while the word is still held, the held word and every later data word of the unit are dropped, and the unit's status word has ``STATUS_LOST``. A data word finished by the byte that closes the unit is held the same way, and the unit's status word follows it. A status word is never dropped. While one is held, the octets of the channel's next units are dropped. A unit that ends while the status word is still held is dropped whole, with no word at all, and sets ``STATUS_DROPPED`` in the held status word. Every unit that ends behind the held word counts, a FISU, an LSSU or a unit of 1 to 3 octets included, because its octets were not examined. A unit counts as open when at least one of its octets was dropped, and a unit that is still open when the held status word leaves is marked lost, its data words are dropped, and it is closed by its own status word with ``STATUS_LOST``. Two units therefore never merge, and the host learns of every unit that it did not get whole. Loss to back-pressure does not change the sequence processing of the units concerned.
 
-A ``CHANNEL_MODE`` write to an enabled channel ends its receive unit in progress as an abort does (``STATUS_ABORT``), after any word of the channel that is held, and a held status word is delivered as it was. A unit with fewer than eight data bits gives no word. Data words that were dropped behind back-pressure stay dropped, and the status word then has ``STATUS_LOST``. A word that cannot leave with the write, because the host-out FIFO is full or because a held word leaves first, is held and offered at the channel's next bytes by the rules above, so the first unit in the new mode always follows the words of the old one. The unit ended by the write is not counted by the monitors or for octet counting. A write to a disabled channel does not read its receive state, which is not defined after a core reset, so a word still held when an earlier write disabled the channel is lost.
+A ``CHANNEL_MODE`` write to an enabled channel ends its receive unit in progress with a status word with ``STATUS_ABORT``, after any word of the channel that is held, and a held status word is delivered as it was. A unit that has not yet filled its first data word gives no word. Data words that were dropped behind back-pressure stay dropped, and the status word then has ``STATUS_LOST``. A word that cannot leave with the write, because the host-out FIFO is full or because a held word leaves first, is held and offered at the channel's next bytes by the rules above, so the first unit in the new mode always follows the words of the old one. The unit ended by the write is not counted by the monitors or for octet counting. A write to a disabled channel does not read its receive state, which is not defined after a core reset, so a word still held when an earlier write disabled the channel is lost.
 
 Backplane bus
 -------------

@@ -235,9 +235,7 @@ module rx_hdlc
     if (r2_item.op) begin
       hdlc_out = hdlc_in;
       bits_out = '0;
-      // the unit cut by OP_INIT gives a status word from eight data bits on
       if (r2_item.code == OP_INIT) begin
-        bits_out.abort_octet = hdlc_in.bit_count >= 4'd8 && hdlc_in.bit_count != HUNT;
         hdlc_out = '0;
         hdlc_out.bit_count = HUNT;
       end

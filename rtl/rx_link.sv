@@ -233,6 +233,8 @@ module rx_link
 
     if (flag_close) begin
       has_unit = length != 9'd0;
+    end else if (abort_close && cut) begin
+      has_unit = length >= 9'd4;
     end else if (abort_close) begin
       has_unit = length != 9'd0 || bits.abort_octet;
     end else begin
