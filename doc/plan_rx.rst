@@ -269,7 +269,7 @@ Configuration operations
 
 Each stage applies an operation to its own group. ``OP_INIT`` sets the mode and monitor off at R2, hunting at R3, an empty unit with the FCS at 0xFFFF at R4, and cleared monitor count, octet counting and acknowledgement row at R5. The receive ``OP_INIT`` enters R1 in the cycle in which the transmit pipeline takes its own or later, so the row is written after the last request that sees the old transmit state has read it. Transmit requests between the two halves read the row as ``OP_INIT`` sets it (Transmit pipeline and retransmission store, Context).
 
-Operation data bit 2 of ``OP_INIT`` is the channel's enable bit before the write. On an enabled channel the unit in progress is ended as an abort. R4 treats the operation as a byte that brings an abort and no octet, and gives the unit a status word only when its ``length`` has reached 4, that is, when its first data word has been filled. A unit open at a flush whose first word came before it is cut, so its status word is dropped, and one that had filled no word gives none, so no unit open at a flush reaches the host through the write. It offers a held word, reserves or holds the unit's status word, and lets a waiting status go on waiting, exactly as for such a byte. R4 also clears the LSSU memory. R5 keeps ``word_top`` and ``numbering`` for the words still held, and raises no event. The operation reserves at most one entry, so a status word that follows a held word is held in turn and offered at the channel's next byte. On a disabled channel, whose context is not defined after a core reset, R4 and R5 clear their groups without reading them.
+Operation data bit 2 of ``OP_INIT`` is the channel's enable bit before the write. On an enabled channel the unit in progress is ended as an abort. R4 treats the operation as a byte that brings an abort and no octet, and gives the unit a status word only when its ``length`` has reached 4, that is, when its first data word has been filled. A unit open at a flush whose first word came before the flush is cut, so that status word is dropped. It offers a held word, reserves or holds the unit's status word, and lets a waiting status go on waiting, exactly as for such a byte. R4 also clears the LSSU memory. R5 keeps ``word_top`` and ``numbering`` for the words still held, and raises no event. The operation reserves at most one entry, so a status word that follows a held word is held in turn and offered at the channel's next byte. On a disabled channel, whose context is not defined after a core reset, R4 and R5 clear their groups without reading them.
 
 ``OP_UPDATE`` sets the monitor at R2 and clears the counts at R5. ``OP_READ`` is answered at R5 from the final context: ``CHANNEL_MODE`` bits 1:0, ``LINK_CONTROL`` bits 4:3, ``RX_STATUS`` with the monitor count, octet counting and the acknowledgement row (bit 23 is 0 for LAPD, where bits 22:16 hold V(A)). ``OP_FLUSH`` changes nothing. Every operation gives one response from R6.
 
