@@ -487,20 +487,59 @@ module retx_mgr
 
   assign acktx_rd_data = acktx[acktx_rd_chan];
 
-  // timer tick
+  // timer tick, counted at the edge that ends a cycle with tick_step
   logic [15:0] divider_count;
-  logic [3:0]  tick;
+  logic        tick_step;
+  logic        tick_stepped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divider_count <= 16'd0;
-      tick <= 4'd0;
-    end else if (divider_count >= tick_divider) begin
-      divider_count <= 16'd0;
-      tick <= tick + 4'd1;
+      tick_step <= 1'b0;
+      tick_stepped <= 1'b0;
     end else begin
-      divider_count <= divider_count + 16'd1;
+      tick_step <= divider_count >= tick_divider;
+      tick_stepped <= tick_step;
+      if (divider_count >= tick_divider) begin
+        divider_count <= 16'd0;
+      end else begin
+        divider_count <= divider_count + 16'd1;
+      end
     end
+  end
+
+  // ticks waited since the channel's last restart, saturating at 15. The
+  // restart arrives a cycle after T5 decided it, so it starts from the ticks of
+  // the two edges since
+  logic [3:0] waited [CHANNELS];
+  logic [1:0] restart_waited;
+
+  assign restart_waited = 2'(tick_stepped) + 2'(tick_step);
+
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_waited
+    logic       row_restart;
+    logic       row_clk;
+    logic [3:0] row_count;
+
+    assign row_restart = from_proc.restart_valid & (from_proc.restart_chan == 8'(chan));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (tick_step | row_restart),
+      .test_enable(scan_en),
+      .gated_clk  (row_clk)
+    );
+
+    // OP_INIT restarts the count, so it needs no reset
+    always_ff @(posedge row_clk) begin
+      if (row_restart) begin
+        row_count <= {2'd0, restart_waited};
+      end else if (row_count != 4'd15) begin
+        row_count <= row_count + 4'd1;
+      end
+    end
+
+    assign waited[chan] = row_count;
   end
 
   // events
@@ -533,7 +572,9 @@ module retx_mgr
   assign to_proc.first_seg = first[from_proc.first_rd_chan];
   assign to_proc.append_valid = writer_state == WRITER_APPEND;
   assign to_proc.append_chan = writer_chan;
-  assign to_proc.tick = tick;
+  assign to_proc.waited = waited[from_proc.waited_rd_chan];
+  assign to_proc.tick_step = tick_step;
+  assign to_proc.tick_stepped = tick_stepped;
   assign to_proc.timeout_ticks = timeout_ticks;
 
 endmodule

@@ -23,7 +23,9 @@ package tx_pkg;
   typedef struct packed {
     logic [1:0] mode;
     logic [2:0] lssu;
-    logic [3:0] epoch;
+    logic [1:0] spare;
+    logic       flushed;
+    logic       nack_pending;
     logic [6:0] head_seq;
     logic [6:0] head;
     logic [6:0] high_seq;
@@ -74,6 +76,10 @@ package tx_pkg;
     logic [7:0] acktx_data;
     logic       timeout_valid;
     logic [7:0] timeout_chan;
+
+    logic [7:0] waited_rd_chan;
+    logic       restart_valid;
+    logic [7:0] restart_chan;
   } proc_to_retx_t;
 
   typedef struct packed {
@@ -99,7 +105,9 @@ package tx_pkg;
     logic [6:0]  first_seg;
     logic        append_valid;
     logic [7:0]  append_chan;
-    logic [3:0]  tick;
+    logic [3:0]  waited;
+    logic        tick_step;
+    logic        tick_stepped;
     logic [3:0]  timeout_ticks;
   } retx_to_proc_t;
 

@@ -76,9 +76,12 @@ module tx_proc
   logic       t5_valid;
   logic [7:0] t5_chan;
   tx_ctx_t    t5_ctx;
+  logic       t5_restart;
   logic       t6_valid;
   logic [7:0] t6_chan;
   tx_ctx_t    t6_ctx;
+  logic       t6_restart;
+  logic [1:0] t6_waited;
   logic       t7_valid;
   logic [7:0] t7_chan;
   tx_ctx_t    t7_ctx;
@@ -241,6 +244,7 @@ module tx_proc
   // the first-segment entry is read at T2 for the window, so a flush one or
   // two requests ahead is not yet visible in it
   assign ackrx_rd_chan = t3_chan;
+  assign to_retx.waited_rd_chan = t3_chan;
   assign to_retx.first_rd_chan = t2_chan;
   assign to_retx.start_link_seg = t3_window_seg;
   assign to_retx.ahead_seg = t3_ahead_base;
@@ -279,6 +283,8 @@ module tx_proc
   logic [6:0]  t4_ahead_head_seq;
   logic [6:0]  t4_ahead_acked;
   link_entry_t t4_ahead_link;
+  logic [3:0]  t4_waited;
+  logic        t4_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,6 +320,8 @@ module tx_proc
     t4_ahead_head_seq <= t3_ahead_head_seq;
     t4_ahead_acked <= (ahead_acked <= ahead_span) && !t3_ahead_end ? ahead_acked : 7'd0;
     t4_ahead_link <= from_retx.ahead_link;
+    t4_waited <= (from_retx.tick_step && from_retx.waited != 4'd15) ? from_retx.waited + 4'd1 : from_retx.waited;
+    t4_close <= (t2_valid && t2_request && t2_chan == t3_chan) || (t1_valid && t1_request && t1_chan == t3_chan);
   end
 
   // T5 loop state: newest copy from T5, T6 and T7 (gaps 1, 2 and 3)
@@ -373,12 +381,12 @@ module tx_proc
   always_comb begin
     ahead_target = t4_ahead_base;
     ahead_last_seq = t4_ahead_head_seq - 7'd1;
-    ahead_start_ok = ahead_first0 & ~ahead_done0;
+    ahead_start_ok = ahead_first0 & ahead_counted0 & ~ahead_done0;
     ahead_length = t4_ahead_link.length;
     if (ahead_hop0) begin
       ahead_target = t4_ahead_link.next;
       ahead_last_seq = t4_ahead_head_seq - 7'd1 + {6'd0, ahead_passed0};
-      ahead_start_ok = ahead_first1 & ~ahead_done1;
+      ahead_start_ok = ahead_first1 & ahead_counted1 & ~ahead_done1;
       ahead_length = ahead_next_link.length;
     end
     if (ahead_hop1) begin
@@ -423,9 +431,14 @@ module tx_proc
   logic        append_here;
   logic        head_release;
   logic        parked_on_head;
+  logic [3:0]  waited;
   logic        expired;
+  logic        timeout_point;
+  logic        timeout_held;
   logic        timeout;
+  logic        nack_seen;
   logic        nack;
+  logic        restart;
   logic        rewind_point;
   logic        rewind;
   logic        ahead_end_ok;
@@ -459,7 +472,8 @@ module tx_proc
   assign acked = seq_distance(ack_next, state.head_seq);
   assign ack_in_range = acked <= span;
   assign head_acked = ack_in_range & (acked != 7'd0);
-  assign unacked = ack_in_range ? seq_distance(state.high_seq + 7'd1, ack_next) : span;
+  // numbers of flushed units stay outstanding, so the row is trusted below head_seq
+  assign unacked = (ack_in_range | state.flushed) ? seq_distance(state.high_seq + 7'd1, ack_next) : span;
   assign next_seq = state.last_seq + 7'd1;
   assign is_new = state.last_seq == state.high_seq;
   assign seq_acked = ack_in_range & (seq_distance(next_seq, state.head_seq) < acked);
@@ -480,14 +494,34 @@ module tx_proc
   // lies from head_seq to high_seq and cannot match
   assign uncounted = in_unit & seg_counted & (state.last_seq == state.high_seq + 7'd1);
 
-  // rewind on a negative acknowledgement, REJ or time-out, at a unit boundary
-  assign expired = (from_retx.timeout_ticks != 4'd0) & ((from_retx.tick - state.epoch) >= from_retx.timeout_ticks);
-  assign timeout = active & boundary & numbered_mode & (unacked != 7'd0) & expired;
+  // ticks since the last restart; a restart one or two requests ahead has not reached the table yet
+  always_comb begin
+    waited = t4_waited;
+    if (t4_hit6 && t6_restart) begin
+      waited = {2'd0, t6_waited};
+    end
+    if (t4_hit5 && t5_restart) begin
+      waited = {3'd0, from_retx.tick_stepped};
+    end
+  end
+
+  // rewind on a negative acknowledgement, REJ or time-out, at a unit boundary. LAPD
+  // also takes a time-out at the last data octet of any unit but the oldest, whose
+  // own last octet restarts the count
+  assign expired = (from_retx.timeout_ticks != 4'd0) & (waited >= from_retx.timeout_ticks);
+  assign timeout_point = boundary
+                       | (lapd & need_octet & (state.phase == PHASE_DATA) & (state.left == 9'd1)
+                          & ~(seg_counted & (state.last_seq == ack_next)));
+  assign timeout = active & timeout_point & numbered_mode & (unacked != 7'd0) & expired & ~timeout_held;
   // LAPD also rewinds from its last data octet on, so that the resent frame
   // is found and addressed before the flag that has to start it
   assign rewind_point = boundary
                       | (lapd & ((state.phase == PHASE_FCS) | (need_octet & (state.phase == PHASE_DATA) & (state.left == 9'd1))));
-  assign nack = active & rewind_point & numbered_mode & (state.fib != ack_toggle);
+  // a negative acknowledgement or REJ seen between rewind points waits in
+  // nack_pending. The row changes at most once between two requests of a
+  // channel, because a unit takes several octets on the receive highway
+  assign nack_seen = numbered_mode & (state.fib != ack_toggle);
+  assign nack = active & rewind_point & (nack_seen | state.nack_pending);
   assign rewind = timeout | nack;
   assign ahead_end_ok = t4_ahead_end & (state.seg == t4_ahead_pos);
   assign ahead_head_ok = ~t4_ahead_end & (state.head == t4_ahead_base) & (state.head_seq == t4_ahead_head_seq);
@@ -536,9 +570,29 @@ module tx_proc
   assign fresh_allowed = mtp2 ? ~lssu_due & (~fresh_new | window_open) : (~fresh_counted | ~fresh_new | window_open);
   assign fresh_start = active & boundary & ~rewind & fresh_unit & fresh_allowed;
 
-  // an MTP2 retransmission starts at the rewinding flag when the head unit is still unacknowledged
-  assign head_start = rewind & mtp2 & (state.queue_state != QUEUE_EMPTY) & ~lssu_due
-                    & (ahead_head_ok ? ahead_start_ok : head_first & ~head_acked);
+  // the resent unit starts at the rewinding flag. LAPD data follows the flag at
+  // once, and the windows of the channel's next two requests are already formed,
+  // so a LAPD frame starts only with no such request or with the window on it
+  logic [6:0] rewind_target;
+  logic [6:0] rewind_last_seq;
+  logic       rewind_in_place;
+  logic       rewind_window;
+
+  assign rewind_target = ahead_head_ok ? ahead_target : state.head;
+  assign rewind_last_seq = ahead_head_ok ? ahead_last_seq : state.head_seq - 7'd1;
+  assign rewind_in_place = (state.queue_state == QUEUE_READY) & (state.seg == rewind_target)
+                         & (t4_window_seg == rewind_target) & (t4_window_word == 3'd0);
+  assign rewind_window = ~t4_close | rewind_in_place;
+
+  // a LAPD time-out that could not start its frame at this flag waits for the
+  // last data octet of the unit that starts here instead, so no idle flag comes
+  // while that unit is queued
+  assign timeout_held = lapd & boundary & t4_close & ~rewind_in_place & (state.queue_state == QUEUE_READY)
+                      & (t4_window_seg == state.seg) & (t4_window_word == 3'd0) & (~is_new | window_open);
+  assign head_start = rewind & boundary & (state.queue_state != QUEUE_EMPTY)
+                    & (ahead_head_ok ? ahead_start_ok : head_first & head_counted & ~head_acked)
+                    & ((rewind_last_seq != state.high_seq) | window_open)
+                    & (mtp2 ? ~lssu_due : lapd & rewind_window);
   assign skip = active & ~rewind & pending & (~seg_first | seg_skip);
 
   // octet 3 and 4 of a LAPD I or S frame carry N(S) and N(R)
@@ -626,6 +680,7 @@ module tx_proc
     updated = state;
     line_octet = IDLE_OCTET;
     sent_mark = 1'b0;
+    restart = 1'b0;
 
     // bit engine
     if (active) begin
@@ -691,7 +746,7 @@ module tx_proc
             updated.left = 9'd1;
             // the time-out counts from the end of the oldest unit, not its start
             if (seg_counted && state.last_seq == ack_next) begin
-              updated.epoch = from_retx.tick;
+              restart = 1'b1;
             end
             if (seg_link.next_valid) begin
               updated.seg = ahead_end_ok ? ahead_target : seg_link.next;
@@ -719,7 +774,7 @@ module tx_proc
       if (seg_counted) begin
         updated.last_seq = next_seq;
         if (next_seq == ack_next) begin
-          updated.epoch = from_retx.tick;
+          restart = 1'b1;
         end
       end else begin
         sent_mark = 1'b1;
@@ -727,22 +782,26 @@ module tx_proc
     end
 
     // rewind to the head
+    if (active && nack_seen) begin
+      updated.nack_pending = 1'b1;
+    end
     if (rewind) begin
       updated.fib = ack_toggle;
+      updated.nack_pending = 1'b0;
       if (state.queue_state != QUEUE_EMPTY) begin
-        updated.last_seq = ahead_head_ok ? ahead_last_seq : state.head_seq - 7'd1;
+        updated.last_seq = rewind_last_seq;
         updated.queue_state = QUEUE_READY;
-        updated.seg = ahead_head_ok ? ahead_target : state.head;
+        updated.seg = rewind_target;
         updated.offset = 5'd0;
       end
       if (timeout) begin
-        updated.epoch = from_retx.tick;
+        restart = 1'b1;
       end
       if (head_start) begin
         updated.last_seq = ahead_head_ok ? ahead_last_seq + 7'd1 : state.head_seq;
         updated.left = ahead_head_ok ? ahead_length : head_link.length;
-        updated.phase = PHASE_BSN;
-        updated.epoch = from_retx.tick;
+        updated.phase = mtp2 ? PHASE_BSN : PHASE_DATA;
+        restart = 1'b1;
       end
     end
 
@@ -754,6 +813,7 @@ module tx_proc
       updated.offset = 5'd0;
       updated.head_seq = state.high_seq + 7'd1;
       updated.last_seq = state.high_seq;
+      updated.flushed = unacked != 7'd0;
     end
 
     if (convert) begin
@@ -771,7 +831,7 @@ module tx_proc
       if (fresh_counted) begin
         updated.last_seq = fresh_seq;
         if (fresh_seq == ack_next) begin
-          updated.epoch = from_retx.tick;
+          restart = 1'b1;
         end
       end else begin
         sent_mark = 1'b1;
@@ -795,7 +855,7 @@ module tx_proc
       updated.head = head_link.next;
       if (head_link.end_of_unit && head_counted) begin
         updated.head_seq = state.head_seq + 7'd1;
-        updated.epoch = from_retx.tick;
+        restart = 1'b1;
       end
       if (parked_on_head) begin
         if (head_link.next_valid) begin
@@ -813,6 +873,7 @@ module tx_proc
       case (t4_code)
         OP_INIT: begin
           updated = init;
+          restart = 1'b1;
         end
         // a status withdrawn during an LSSU turns it into a FISU before its LI
         // octet, and after it clears once the status octet is out (left 3)
@@ -896,6 +957,7 @@ module tx_proc
     t5_acktx <= active | (op & (t4_code == OP_INIT));
     t5_acktx_data <= updated.mode == MODE_MTP2 ? {updated.fib, updated.high_seq} : {1'b0, updated.high_seq + 7'd1};
     t5_timeout <= timeout;
+    t5_restart <= restart;
     t5_resp <= op;
     t5_resp_data <= t4_code == OP_READ ? read_value : 32'd0;
   end
@@ -914,11 +976,13 @@ module tx_proc
       t6_acktx <= 1'b0;
       t6_timeout <= 1'b0;
       t6_resp <= 1'b0;
+      t6_restart <= 1'b0;
     end else begin
       t6_valid <= t5_valid;
       t6_acktx <= t5_valid & t5_acktx;
       t6_timeout <= t5_valid & t5_timeout;
       t6_resp <= t5_valid & t5_resp;
+      t6_restart <= t5_valid & t5_restart;
     end
   end
 
@@ -928,6 +992,7 @@ module tx_proc
     t6_ctx <= t5_ctx;
     t6_octet <= t5_octet;
     t6_acktx_data <= t5_acktx_data;
+    t6_waited <= 2'(from_retx.tick_stepped) + 2'(from_retx.tick_step);
     resp_data <= t5_resp_data;
   end
 
@@ -941,6 +1006,10 @@ module tx_proc
   assign to_retx.acktx_data = t6_acktx_data;
   assign to_retx.timeout_valid = t6_timeout;
   assign to_retx.timeout_chan = t6_chan;
+
+  // the waited count restarts one cycle after T5, with the ticks of both edges since
+  assign to_retx.restart_valid = t5_valid & t5_restart;
+  assign to_retx.restart_chan = t5_chan;
 
   // highway output at edge n+6, and T7 holding the context written at n+6
   always_ff @(posedge clk or negedge rst_n) begin
