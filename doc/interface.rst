@@ -275,7 +275,7 @@ LAPD frames are sent as queued, except that an I frame gets N(S) (a new one V(S)
 Retransmission
 ^^^^^^^^^^^^^^
 
-A unit counts as queued 100 cycles of ``core_clk`` after the host-in port accepted its last word, and from then on the channel sends it at its next opportunity (after the unit or fill-in unit in progress). Queued units are held in the retransmission store until acknowledged (MTP2 MSUs, LAPD I frames) or, for unnumbered units and every unit of a transparent channel, until sent. A retransmission (negative acknowledgement, REJ or time-out) begins after the unit being sent and resends every unacknowledged numbered unit from the oldest, in order, then carries on with new units. Fill-in units (MTP2, with the FSN before the first resent unit) or flags (LAPD) may come between the unit being sent and the first resent unit while the transmitter steps past units that the acknowledgement has released but the store has not yet freed. A time-out occurs when the oldest unacknowledged unit has waited ``TIMEOUT`` ticks of the timer since it was last sent; it raises ``EVENT_TIMEOUT``. ``TIMEOUT`` 0 turns time-outs off.
+A unit counts as queued 100 cycles of ``core_clk`` after the host-in port accepted its last word, and from then on the channel sends it at its next opportunity (after the unit or fill-in unit in progress). Queued units are held in the retransmission store until acknowledged (MTP2 MSUs, LAPD I frames) or, for unnumbered units and every unit of a transparent channel, until sent. A retransmission (negative acknowledgement, REJ or time-out) begins after the unit being sent and resends every unacknowledged numbered unit from the oldest, in order, then carries on with new units. Requests that arrive before the retransmission begins start one retransmission. Fill-in units (MTP2, with the FSN before the first resent unit) or flags (LAPD) may come between the unit being sent and the first resent unit while the transmitter steps past units that the acknowledgement has released but the store has not yet freed. A time-out occurs when the oldest unacknowledged unit has waited ``TIMEOUT`` ticks of the timer since it was last sent; it raises ``EVENT_TIMEOUT``. ``TIMEOUT`` 0 turns time-outs off.
 
 The store holds 128 segments of 32 octets. A unit takes one segment for every 32 octets of its queued payload. A unit that finds too few free segments when its header is parsed is discarded whole and raises ``EVENT_UNIT_DISCARDED``. Segments are released as soon as their unit is acknowledged or, for unnumbered units, sent.
 
@@ -366,7 +366,7 @@ Commands
      - action
    * - 0x001
      - ``FLUSH_QUEUE``
-     - releases every queued unit of the channel, sent or not; the sequence state is kept
+     - releases every queued unit of the channel, sent or not; the sequence state is kept: the numbers of the released MSUs and I frames stay unacknowledged until the far end acknowledges them, count against the window of 127, and their time-outs go on and resend the units queued since
 
 Host-out port
 -------------

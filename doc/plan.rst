@@ -107,7 +107,7 @@ Acknowledgement tables
      - R5 (``acktx_rd_*``)
      - bits 6:0 highest FSN sent or V(S)max, bit 7 FIB sent
 
-The transmitter keeps its own copy of the last received BIB or REJ toggle in its context. When the table's bit differs from it, the queue is rewound and the copy is updated, so one rule serves both the MTP2 negative acknowledgement and the LAPD REJ.
+The transmitter keeps its own copy of the last received BIB or REJ toggle in its context and compares the table's bit with it at every request of the channel. A difference is held until the next rewind point, where the queue is rewound and the copy is updated, so one rule serves both the MTP2 negative acknowledgement and the LAPD REJ, and two of them before the rewind give one retransmission.
 
 Sizes
 -----
@@ -136,6 +136,9 @@ Sizes
      - clock-gated by row
    * - segment link table
      - 128 x 20 flip-flops
+     - clock-gated by row
+   * - waited ticks
+     - 256 x 4 flip-flops
      - clock-gated by row
    * - pending events
      - 256 x 6 flip-flops

@@ -243,6 +243,10 @@ Acknowledgement and sequence
 
 R4 reads the channel's acknowledgement row and the transmit acknowledgement row (``acktx_rd_chan`` is the R3 channel), and R5 uses both. R5 writes the row at the R5 edge on ``OP_INIT`` and on every good MTP2 or LAPD unit, and R5 of the next byte takes the row from the R5 register when the channel repeats at gap 1. The transmit pipeline reads the table on ``ackrx_rd_chan`` through a second read port.
 
+Bit 15 carries the BIB of the last good FISU or MSU with a valid BSN, or is toggled by every REJ with a valid N(R). The transmitter compares it with its own copy at every request of the channel and holds a difference until its next rewind point (Transmit pipeline and retransmission store, Queue rules), so two negative acknowledgements or REJ frames before the rewind give one retransmission. The row changes at most once between two requests of a channel, because a unit takes several bytes.
+
+The range check uses the highest number sent from the transmit row, which ``FLUSH_QUEUE`` does not change, and the transmitter sends no new number while 127 are unacknowledged. An acknowledgement of units released by a flush is therefore in range.
+
 The FSN of an MTP2 unit is classed at octet 2 against the BSN and BIB to send (next, same, other FSN, or other FIB), and the N(S) of a LAPD I frame is compared with V(R) at octet 3. Only the channel's own unit ends change these values, so the class is still valid when the unit ends. The checks at the unit's end then follow the interface, MTP2 and LAPD.
 
 .. list-table:: Acknowledgement row after ``OP_INIT``

@@ -32,7 +32,7 @@ A request sampled at rising edge n passes the stages below. Every stage register
      - one-cycle loop: octet choice, header and numbering, zero insertion, FCS, queue walk and release; the lookahead's second link read runs beside the loop; updates to the manager's tables take effect at this edge
    * - T6
      - n+5
-     - context write issued to the macros; transmit acknowledgement row, time-out event and response
+     - context write issued to the macros; transmit acknowledgement row, waited-ticks restart, time-out event and response
    * - output
      - n+6
      - ``hwy_tx_valid``, ``hwy_tx_chan`` and ``hwy_tx_data``
@@ -96,9 +96,15 @@ The context is the packed structure ``tx_ctx_t``. Bits 31:0 are in ``u_txc0``, 6
    * - 86:80
      - ``head_seq``
      - sequence number of the unit at ``head``
-   * - 90:87
-     - ``epoch``
-     - tick at which the time-out timer was last restarted
+   * - 87
+     - ``nack_pending``
+     - a negative acknowledgement or REJ seen since the last rewind and not yet taken
+   * - 88
+     - ``flushed``
+     - numbers of units released by a flush are still unacknowledged below ``head_seq``
+   * - 90:89
+     - ``spare``
+     - 0
    * - 93:91
      - ``lssu``
      - LSSU status to send (``LINK_CONTROL`` bits 2:0)
@@ -135,6 +141,9 @@ Tables
    * - transmit acknowledgement
      - 256 x 8
      - bits 6:0 highest FSN sent (MTP2) or V(S)max (LAPD), bit 7 FIB sent; written at T6, read by R5
+   * - waited ticks
+     - 256 x 4
+     - timer ticks since the channel's last restart, saturating at 15; read at T3, cleared from the T5 register
    * - released chain
      - 15
      - head, tail and valid of the chain that the free walker releases
@@ -263,7 +272,7 @@ The parser delivers a unit through the unit writer. At the first word the writer
    * - rule
      - action at T5
    * - take
-     - an empty queue with a valid first-segment entry becomes ready at that segment, ``head`` too, with ``head_seq`` = ``high_seq`` + 1; the entry's valid bit is cleared. Not taken by the two requests that follow a flush of the channel, whose clear is not yet visible to their T2 read
+     - an empty queue with a valid first-segment entry becomes ready at that segment, ``head`` too, with ``head_seq`` = ``high_seq`` + 1; the entry's valid bit is cleared, and ``flushed`` is set when numbers are still unacknowledged. Not taken by the two requests that follow a flush of the channel, whose clear is not yet visible to their T2 read
    * - advance
      - a parked queue whose segment has gained a next link becomes ready at the next segment; the last data byte of a unit does the same at once when the link is there
    * - skip
@@ -273,15 +282,23 @@ The parser delivers a unit through the unit writer. At the first word the writer
    * - empty
      - releasing the parked last segment with no next link empties the queue and clears the tail's valid bit in the same edge. This is not done while the unit writer is appending to the channel, so emptying and appending never meet
    * - rewind
-     - at a flag, when the table's BIB or REJ toggle differs from ``fib``, or on a time-out, ``fib`` takes the table's bit and a non-empty queue becomes ready at ``head`` (or the lookahead's target) with ``last_seq`` = ``head_seq`` - 1 plus the numbered units passed. On a LAPD channel a REJ toggle also rewinds at the last data octet of a unit and in its FCS octets, so that the resent frame is addressed by the window of the closing flag. On an MTP2 channel the MSU at the target starts at that flag when it is not yet acknowledged. Otherwise no unit starts at that flag
+     - at a flag, when ``nack_pending`` is set or the table's BIB or REJ toggle differs from ``fib``, or on a time-out, ``fib`` takes the table's bit, ``nack_pending`` is cleared and a non-empty queue becomes ready at ``head`` (or the lookahead's target) with ``last_seq`` = ``head_seq`` - 1 plus the numbered units passed. On a LAPD channel a REJ also rewinds at the last data octet of a unit and in its FCS octets, so that the resent frame is addressed by the window of the closing flag. The numbered unit at the target starts at that flag when it is not yet acknowledged, and when it is new the window must be open. A LAPD frame starts there only when no request of the channel follows within two cycles, or when the position was already at the target and the request's own window holds its word 0. Otherwise no unit starts at that flag, and a LAPD time-out is not taken there when a queued unit can start instead
    * - flush
      - ``OP_INIT`` and ``OP_FLUSH`` empty the queue; a unit being sent is ended with an abort. The chain from ``head`` of an enabled channel (otherwise from the first-segment entry, since a disabled channel's context may hold a queue from before a core reset) to the tail is handed to the free walker in the next cycle
 
 An acknowledgement counts as in range when (ack - ``head_seq``) mod 128 is at most (``high_seq`` + 1 - ``head_seq``) mod 128, where ack is the received BSN + 1 (MTP2) or V(A) (LAPD). Outside that range nothing is released, which also covers a row read before the receive side's own initialization. Skipping acknowledged units moves the resend position past a late acknowledgement before their segments are released.
 
+The window counts (``high_seq`` + 1 - ack) mod 128 numbers as unacknowledged when the acknowledgement is in range or ``flushed`` is set, and (``high_seq`` + 1 - ``head_seq``) mod 128 otherwise. After ``OP_FLUSH`` the numbers of the released units therefore stay outstanding below ``head_seq`` until the far end acknowledges them. A flush comes after the channel's initialization response, so the row is then the receive side's own and can be trusted below ``head_seq``. ``OP_INIT`` clears ``flushed``.
+
+The table's BIB or REJ toggle is compared with ``fib`` at every request of the channel, and a difference seen between rewind points sets ``nack_pending``. A REJ toggles the bit, and a BIB can go back to the FIB sent, so two requests before the rewind would otherwise cancel each other. The bit changes at most once between two requests of a channel, because a unit takes several octets on the receive highway.
+
 Released chains are joined to the walker's chain through the tail's next link. The walker frees one segment a cycle, and T5 frees one more. A flush or an aborted unit (``unit_abort``) needs the chain port for one cycle, and the writer waits a cycle when both meet.
 
-The timer tick comes every ``TICK_DIVIDER`` + 1 cycles. The epoch restarts when the oldest unacknowledged unit starts and again at its last data octet, and when a numbered unit is released. A time-out is detected at a flag when units are unacknowledged and (tick - ``epoch``) mod 16 reaches ``TIMEOUT``.
+The timer tick comes every ``TICK_DIVIDER`` + 1 cycles, counted at the edge after a cycle with ``tick_step``. Each channel has a saturating count of the ticks since its last restart in the waited-ticks table. The count restarts when the oldest unacknowledged unit starts and again at its last data octet, when a numbered unit is released, at a time-out and at ``OP_INIT``. A time-out is detected at a flag when numbers are unacknowledged and the count has reached ``TIMEOUT``. This is exact for every ``TICK_DIVIDER`` and every spacing of the channel's requests.
+
+A LAPD frame sends data right after its opening flag, so its resent frame can start at the rewinding flag only when the windows of the requests behind it show the target (Queue rules, rewind). A LAPD channel therefore also takes a due time-out at the last data octet of every unit except the oldest unacknowledged one, whose last data octet restarts the count. The resent frame then starts at the closing flag, three requests later, as after a REJ. When the channel's requests come one or two cycles apart and the time-out falls due after that octet, a unit that can start at the flag is sent first and the time-out is taken at its last data octet. With nothing to start, up to three flags come before the resent frame.
+
+T5 decides the restart, and the row is written from the T5 register one cycle later, with the ticks of the two edges since the decision (0 to 2). T3 reads the row, and T4 adds the tick of its own edge. A restart by the request one or two ahead has not reached the row at that read, so T5 takes the count from the T5 register (the tick of the last edge) or from the T6 register (the value written to the row). The table costs 1,024 flip-flops and 256 clock gates, which are enabled by the registered tick or by a restart of their row.
 
 Decisions left open by the interface
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -293,7 +310,7 @@ Decisions left open by the interface
    * - case
      - behaviour
    * - acknowledgement changes while a unit is sent
-     - released at the channel's following requests; an MTP2 rewind waits for the next flag. A LAPD rewind is taken from the unit's last data octet on, and idle flags follow it only when the acknowledgement reaches the transmitter after that octet
+     - released at the channel's following requests; a negative acknowledgement or REJ is held in ``nack_pending``, and an MTP2 rewind waits for the next flag. A LAPD rewind is taken from the unit's last data octet on, and idle flags follow it only when the acknowledgement reaches the transmitter after that octet
    * - unit appended to an empty or parked queue
      - started at the first flag whose request formed its window after the append, which is well within the 100 cycles after which the unit counts as queued
    * - unnumbered unit behind an unacknowledged I frame
@@ -303,7 +320,9 @@ Decisions left open by the interface
    * - ``LINK_CONTROL`` status set to 0 during an LSSU
      - before the LI octet the unit becomes a FISU; after it the status octet still carries the old status, and ``lssu`` is cleared behind it
    * - time-out accuracy
-     - checked at the channel's flags; the 4-bit epoch wraps, so the tick must be longer than the longest gap between two requests of a channel divided by 16
+     - checked at the channel's flags, and on LAPD also at last data octets, against a count that saturates at 15 ticks, so no relation between the tick and the request rate is needed
+   * - time-out due again at the next flag
+     - a new rewind from the oldest unit, which starts at that flag, so the oldest unit is resent after every unit while the far end stays silent
    * - ``OP_FLUSH`` during a unit
      - the unit is ended with 0xFF and a flag; sequence state is kept
    * - flush while a unit is appended

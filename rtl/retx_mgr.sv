@@ -508,7 +508,7 @@ module retx_mgr
     end
   end
 
-  // ticks waited since the channel's last restart, saturating at 15. The
+  // ticks waited since the channel's last restart, saturating at 15. the
   // restart arrives a cycle after T5 decided it, so it starts from the ticks of
   // the two edges since
   logic [3:0] waited [CHANNELS];

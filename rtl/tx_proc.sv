@@ -518,7 +518,7 @@ module tx_proc
   assign rewind_point = boundary
                       | (lapd & ((state.phase == PHASE_FCS) | (need_octet & (state.phase == PHASE_DATA) & (state.left == 9'd1))));
   // a negative acknowledgement or REJ seen between rewind points waits in
-  // nack_pending. The row changes at most once between two requests of a
+  // nack_pending. the row changes at most once between two requests of a
   // channel, because a unit takes several octets on the receive highway
   assign nack_seen = numbered_mode & (state.fib != ack_toggle);
   assign nack = active & rewind_point & (nack_seen | state.nack_pending);
