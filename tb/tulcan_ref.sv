@@ -1971,6 +1971,8 @@ package tulcan_ref;
 
     function void header_accepted(HostPacket packet);
       packet.header_accepted = cycle;
+      if (packet.cut)
+        return;
       if (packet.kind == PACKET_UNIT && !packet.malformed) begin
         QueuedUnit unit = new;
         int need = (packet.payload.size() + 31) / 32;

@@ -141,6 +141,7 @@ module tulcan_tb;
   bit packet_open;
   int current_word;
   bit in_ready_seen;
+  bit host_in_flushing;
   int host_gap_percent = 10;
   int host_pending[256];
   bit host_pause;
@@ -312,11 +313,30 @@ module tulcan_tb;
     end
   endtask
 
+  // rising edges of clk_host since rst_core_n last fell and last rose
+  int core_reset_edges;
+  int core_release_edges;
+
+  always @(negedge rst_core_n)
+    core_reset_edges = 0;
+
+  always @(posedge rst_core_n)
+    core_release_edges = 0;
+
+  always @(posedge clk_host) begin
+    if (core_reset_edges < 1000)
+      core_reset_edges++;
+    if (core_release_edges < 1000)
+      core_release_edges++;
+  end
+
   // host-in: a word moves at a rising edge with tvalid and tready both 1
   always @(negedge clk_host) begin
     if (s_axis_tvalid && in_ready_seen && packet_open) begin
       if (trace)
         $display("trace %0d host-in %08h keep %h last %0d", cycle, s_axis_tdata, s_axis_tkeep, s_axis_tlast);
+      if (host_in_flushing && !current_packet.cut)
+        cut_packet(current_packet, 0);
       if (current_word == 0)
         board.header_accepted(current_packet);
       current_word++;
@@ -327,8 +347,16 @@ module tulcan_tb;
         packet_open = 0;
       end
     end
-    if (checking && (!rst_core_n || !rst_host_n) && s_axis_tready !== 0)
-      fail("s_axis_tready is 1 while a reset is asserted");
+
+    // tready can still take words at the first three edges after rst_core_n
+    // falls, because the host side samples the pin through two stages and the
+    // first edge can miss it
+    if (host_in_flushing && rst_core_n && core_reset_edges >= 3)
+      host_in_flushing = 0;
+    if (checking && !rst_host_n && s_axis_tready !== 0)
+      fail("s_axis_tready is 1 while rst_host_n is asserted");
+    if (checking && core_reset_edges >= 3 && (!rst_core_n || core_release_edges <= 1) && s_axis_tready !== 0)
+      fail($sformatf("s_axis_tready is 1 after rising edge %0d of clk_host since rst_core_n fell", core_reset_edges));
     if (!(s_axis_tvalid && !in_ready_seen)) begin
       if (!packet_open && host_queue.size() > 0 && !host_pause) begin
         current_packet = host_queue.pop_front();
@@ -1840,22 +1868,16 @@ module tulcan_tb;
     board.flush_settled();
   endtask
 
-  // a word moves at the rising edge but is counted at the falling edge after it
-  function automatic bit word_taken_uncounted();
-    return packet_open && clk_host === 1 && s_axis_tvalid && in_ready_seen;
-  endfunction
-
   task automatic core_reset_pulse(real length);
     step("core reset");
     hold_traffic();
     board.flush_started();
     board.core_reset();
-    // a packet none of whose words has entered is taken whole after release
-    if (packet_open && (current_word > 0 || word_taken_uncounted()))
+    // words taken from here until s_axis_tready falls are flushed as well,
+    // and a packet none of whose words entered is taken whole after release
+    if (packet_open && current_word > 0)
       cut_packet(current_packet, 0);
-    // s_axis_tready falls with the reset, before the next rising edge can take a word
-    if (clk_host === 0)
-      in_ready_seen = 0;
+    host_in_flushing = 1;
     rst_core_n = 0;
     #(length);
     rst_core_n = 1;
