@@ -28,7 +28,7 @@ The bench plays the framer, the far end of every channel, the host and the bus o
 Checks in every run:
 
 * Every transmit request gets its byte exactly six rising edges of ``core_clk`` after the edge that sampled it, with the requested channel, and ``hwy_tx_valid`` is 0 in every other cycle (immediate assertion at each falling edge).
-* AXI4-Stream rules on both ports. A presented host-out word stays, unchanged, until it is taken, also across a core reset. ``s_axis_tready`` is 0 while either reset is asserted, and ``m_axis_tvalid`` is 0 while ``rst_host_n`` is asserted.
+* AXI4-Stream rules on both ports. A presented host-out word stays, unchanged, until it is taken, also across a core reset. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 while ``rst_host_n`` is asserted. ``s_axis_tready`` may still be 1 at the first three rising edges of ``clk_host`` after ``rst_core_n`` falls, and must be 0 at every falling edge from the third of them through the first rising edge after the pin rises. An edge at the same instant as the pin counts as before a fall and after a rise.
 * ``bp_e_out`` and ``bp_w_out`` repeat the other edge's input two rising edges of ``clk_bp`` later, and are 0 during ``rst_bp_n``. They are sampled 1 ns after each rising edge and must not have changed 1 ns after the falling edge that follows.
 * ``EVENT_TIMEOUT`` is not sent again once ``TIMEOUT`` has been 0 for 1,000 cycles, unless the bench raised it after that.
 * ``scan_out`` is 0 while ``test_mode`` is 0.
@@ -101,6 +101,8 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - 6,000
 
 The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
+
+A core reset flushes every host-in word accepted before ``s_axis_tready`` falls, including the words taken at the first three rising edges of ``clk_host`` after ``rst_core_n`` falls. A packet any of whose words was accepted by then gets no response, no unit and no event. Its remaining words, if any, are presented after release and discarded by the block through ``s_axis_tlast``. A packet none of whose words was accepted is presented whole after release and must be answered. The core side sees a host reset one to two ``core_clk`` periods after the pin falls, and units whose last word was accepted in the 64 cycles before a host reset may be lost.
 
 While the rate switches, ``core_clk`` is seen through the highway. Disabled channels 128 to 255 are requested with a channel number that changes every 0.2 ns, so ``hwy_tx_chan`` changes at every rising edge of ``core_clk``. Two rising edges closer than the ``clk_e1`` period fail the run. With the mux gates replaced by a plain select, this check failed on four of the first six switches.
 

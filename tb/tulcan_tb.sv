@@ -313,18 +313,25 @@ module tulcan_tb;
     end
   endtask
 
-  // rising edges of clk_host since rst_core_n last fell and last rose
+  // rising edges of clk_host since rst_core_n last fell and last rose. an edge
+  // at the same instant as the pin counts as before a fall and after a rise,
+  // because the design may have sampled either value there
   int core_reset_edges;
   int core_release_edges;
+  realtime core_fall_time;
+  realtime host_edge_time = -1.0;
 
-  always @(negedge rst_core_n)
+  always @(negedge rst_core_n) begin
+    core_fall_time = $realtime;
     core_reset_edges = 0;
+  end
 
   always @(posedge rst_core_n)
-    core_release_edges = 0;
+    core_release_edges = host_edge_time == $realtime ? 1 : 0;
 
   always @(posedge clk_host) begin
-    if (core_reset_edges < 1000)
+    host_edge_time = $realtime;
+    if (core_reset_edges < 1000 && $realtime > core_fall_time)
       core_reset_edges++;
     if (core_release_edges < 1000)
       core_release_edges++;
