@@ -72,7 +72,7 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - the interface, Monitors
      - 7,800
    * - ``retransmit``
-     - MTP2 negative acknowledgement and time-out retransmission, negative acknowledgements whose BSN also acknowledges the first one or two of four MSUs (with the channel's requests spread out, then in every cycle), a negative acknowledgement with nothing outstanding, a late acknowledgement just after a time-out rewind, FSNs 120 to 4 outstanding with BSN 10 in a FISU and in an MSU, a unit queued as its queue empties; LAPD unnumbered frames between I frames, REJ, 63 LAPD units of 41 to 48 octets queued into the empty store (two segments each, so that every odd segment ends a unit), then 126 LAPD units of one segment and of 4 to 31 octets queued into the empty store while the channel gets no requests (so that they take segments 0 to 125 in turn, every seventh unnumbered), then sent and acknowledged, N(R) errors at the wrap of V(S), LAPD time-out followed by 1,300 cycles with ``TIMEOUT`` at 0
+     - MTP2 negative acknowledgement and time-out retransmission, negative acknowledgements whose BSN also acknowledges the first one or two of four MSUs (with the channel's requests spread out, then in every cycle), a negative acknowledgement with nothing outstanding, a late acknowledgement just after a time-out rewind, FSNs 120 to 4 outstanding with BSN 10 in a FISU and in an MSU, a unit queued as its queue empties; LAPD unnumbered frames between I frames, REJ, 63 LAPD units of 41 to 48 octets queued into the empty store (two segments each, so that every odd segment ends a unit), then 126 LAPD units of one segment and of 4 to 31 octets queued into the empty store while the channel gets no requests (so that they take segments 0 to 125 in turn, every seventh unnumbered), then sent and acknowledged (in both, the units that go into the 8 segments of the reserve are U frames), N(R) errors at the wrap of V(S), LAPD time-out followed by 1,300 cycles with ``TIMEOUT`` at 0
      - DR-7, S-1, S-3, S-4
      - 21,100
    * - ``pool``
@@ -99,10 +99,16 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - register values after reset and after writes, reserved bits, writes to read-only registers, unknown addresses, kinds and commands, word counts that do not match the header, malformed transmit units never sent, a unit packet of its header alone, a disabled channel (0xFF, receive bytes ignored), configuration waiting 3,000 cycles for an idle highway cycle
      - the interface, Host-in port
      - 6,000
+   * - ``store``
+     - three parts, separated by a core reset. First the store is filled with 64 one-segment units of a sender channel and 64 of a holder channel, and a unit of 3 to 32 octets for one of sixteen parked channels meets the release of one of the sender's units. Its packet starts from 16 cycles ahead of the sender's requests to the point where units are taken, one cycle a trial, then five more sweeps cover ten offsets around that point, so that a unit's first word follows a release into the full store by exactly one cycle. Every channel must then send its own units, each exactly once (octets 1 to 3 carry the channel and a serial), and 128 units must fill the store again, with the 129th discarded. Second, one LAPD I frame that the far end does not acknowledge, 127 S and U frames of one segment sent behind it, and a transparent unit of two segments that must be taken. A REJ must then resend the I frame alone. Third, the reserve at its edge on parked channels (an I frame of two segments and an MSU that leave exactly 8 segments free are taken, an I frame or MSU that would leave 7 is discarded, an unnumbered unit that takes the last free segments is taken), then two LAPD channels joined back to back. 128 I frames of 24 octets are queued on one, of which 120 must be taken, and the other's host queues an RR frame about every 1,000 cycles, which must be taken and sent until every I frame is acknowledged. A discard is read from the ``EVENT_UNIT_DISCARDED`` words 400 cycles after the packet
+     - the interface, Retransmission
+     - 25,000
 
 The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
 
 While the rate switches, ``core_clk`` is seen through the highway. Disabled channels 128 to 255 are requested with a channel number that changes every 0.2 ns, so ``hwy_tx_chan`` changes at every rising edge of ``core_clk``. Two rising edges closer than the ``clk_e1`` period fail the run. With the mux gates replaced by a plain select, this check failed on four of the first six switches.
+
+The scoreboard keeps 8 segments of the store for unnumbered units (the interface, Retransmission). A unit of k segments counts as taken when at least k segments, or k + 8 for a numbered unit, are certainly free, and as discarded when fewer can be free. Between the two, either outcome is accepted. A segment is certainly held while the run keeps its unit's channel without requests or, for a numbered unit, while no acknowledgement of its channel is on its way, and it counts as free 300 cycles after its unit was released.
 
 Bench margins
 -------------
@@ -155,7 +161,7 @@ Where the interface leaves an outcome open, the bench accepts every outcome that
 Self-tests of the bench
 -----------------------
 
-The checks for back-pressure and flushes pass on a correct design, so each was also seen to fail. The plusarg ``+selftest=NAME`` alters one host-out word on its way to the scoreboard, holds words back or adds one, and the run must then end with ``BENCH FAIL``. A self-test that finds no word to alter fails the run too. These runs are not among the twelve above, and they were run once on the bench that ``make function`` builds, for example::
+The checks for back-pressure and flushes pass on a correct design, so each was also seen to fail. The plusarg ``+selftest=NAME`` alters one host-out word on its way to the scoreboard, holds words back or adds one, and the run must then end with ``BENCH FAIL``. A self-test that finds no word to alter fails the run too. These runs are not among those above, and they were run once on the bench that ``make function`` builds, for example::
 
    build/signoff/bench/bench/obj/bench +test=backpressure +period_ns=12.207 +selftest=dropped_extra
 
@@ -211,7 +217,7 @@ The check that ``EVENT_TIMEOUT`` stops once ``TIMEOUT`` is 0 was seen to fail in
 Coverage
 --------
 
-Coverage is the sign-off command's own check, which ``make test`` runs in CI: lines and branches of the RTL at 90% or more, toggles at 85% or more, over the twelve runs. Its figures for this revision of the bench stand in the README with the run that made them.
+Coverage is the sign-off command's own check, which ``make test`` runs in CI: lines and branches of the RTL at 90% or more, toggles at 85% or more, over the runs of ``design.json``. Its figures for this revision of the bench stand in the README with the run that made them.
 
 While the phases below were written, a Verilator build with line coverage of the twelve runs (seed 1, instances of a module counted once, branch points told from line points by the kind that Verilator gives each point) was used to find the arms that no run reaches. That count gave 1,446 of 1,469 lines (98.4%) and 714 of 733 branches (97.4%), with ``retx_mgr.sv`` (181 of 182 lines, 96 of 98 branches), ``rx_link.sv`` (399 of 407, 174 of 178) and ``tx_proc.sv`` (356 of 370, 196 of 209) short and every other file complete. Continuous assignments without ``?:`` and functions in packages carry no point in that count, so ``tx_pkg.sv``, ``rx_pkg.sv``, ``tulcan_pkg.sv`` and the modules made of instances alone add nothing to it; the mutants reach them. The build is not part of the project, since sign-off measures coverage itself.
 
@@ -475,6 +481,8 @@ Regression cases
      - 1
    * - ``config``
      - 1
+   * - ``store``
+     - 1 to 8
 
 ``make regress`` builds the bench once and runs every case on 4 threads (``REGRESS_THREADS``), with logs in ``build/regress/logs`` (``REGRESS_DIR``). Every run must end with ``BENCH PASS``. The target fails on a failing run, on a missing or empty log, on a run without an outcome (a crash or the time-out of ``REGRESS_TIMEOUT`` seconds) and on a line of a list that is not a seed. CI runs it after ``make test``.
 

@@ -46,6 +46,9 @@ package tulcan_ref;
   localparam int COMMAND_FLUSH_QUEUE = 'h001;
   localparam logic [31:0] RESPONSE_ERROR = 32'h8000_0000;
 
+  // segments of the retransmission store that only unnumbered units may take
+  localparam int POOL_RESERVE = 8;
+
   // timing margins of the checks, in core_clk cycles
   localparam int ACK_VISIBLE = 12;
   // a rewind taken at a flag may be followed by this much fill before the first
@@ -979,6 +982,10 @@ package tulcan_ref;
     int idle_units;
     longint matched_upto;
 
+    // every unit decoded from the stream, kept while a run asks for them
+    bit log_sent;
+    octets_t sent_units[$];
+
     function new(int chan, Scoreboard board);
       this.chan = chan;
       this.board = board;
@@ -1090,11 +1097,14 @@ package tulcan_ref;
         fill_from = earliest;
     endfunction
 
-    function void enqueue(QueuedUnit unit);
+    function bit numbered_payload(octets_t payload);
       if (mode == MODE_LAPD)
-        unit.numbered = unit.payload.size() > 2 && unit.payload[2][0] == 0;
-      else
-        unit.numbered = mode == MODE_MTP2;
+        return payload.size() > 2 && payload[2][0] == 0;
+      return mode == MODE_MTP2;
+    endfunction
+
+    function void enqueue(QueuedUnit unit);
+      unit.numbered = numbered_payload(unit.payload);
       fresh.push_back(unit);
     endfunction
 
@@ -1323,6 +1333,8 @@ package tulcan_ref;
 
     function void unit_seen(octets_t body, longint earliest, longint latest);
       string reason;
+      if (log_sent)
+        sent_units.push_back(body);
       settle(earliest);
       forever begin
         case (mode)
@@ -1743,6 +1755,7 @@ package tulcan_ref;
     // retransmission store
     QueuedUnit pool[$];
     bit parked[256];
+    int discard_words[256];
 
     // host-out loss and resets
     longint loss_until = -1;
@@ -1939,11 +1952,18 @@ package tulcan_ref;
       return count;
     endfunction
 
+    // a unit certainly holds its segments while the bench keeps its channel
+    // parked (no requests), and a numbered one while no acknowledgement of
+    // its channel is on its way
     function int pool_lower();
       int count = 0;
-      foreach (pool[i])
-        if (!pool[i].maybe && pool[i].released_at == 0 && parked[pool[i].chan])
-          count += pool[i].segments;
+      foreach (pool[i]) begin
+        QueuedUnit unit = pool[i];
+        if (unit.maybe || unit.doomed || unit.released_at != 0)
+          continue;
+        if (parked[unit.chan] || (unit.numbered && tx[unit.chan].pending.size() == 0))
+          count += unit.segments;
+      end
       return count;
     endfunction
 
@@ -1978,6 +1998,9 @@ package tulcan_ref;
         unit.chan = packet.chan;
         unit.payload = packet.payload;
         unit.segments = need;
+        unit.numbered = tx[packet.chan].numbered_payload(packet.payload);
+        if (unit.numbered)
+          need += POOL_RESERVE;
         if (128 - pool_upper() >= need) begin
           unit.maybe = 0;
         end else if (128 - pool_lower() < need) begin
@@ -2121,6 +2144,8 @@ package tulcan_ref;
         fail($sformatf("event word with no flag for channel %0d", tid));
       if (flags[EVENT_TIMEOUT])
         timeout_word_at[tid] = cycle;
+      if (flags[EVENT_UNIT_DISCARDED])
+        discard_words[tid]++;
       for (int f = 0; f < 7; f++) begin
         if (!flags[f])
           continue;

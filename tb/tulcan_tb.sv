@@ -169,6 +169,13 @@ module tulcan_tb;
   // set while the lock-step burst of the backpressure run is on the highway
   bit lockstep;
 
+  // channels joined back to back: what one sends is its peer's receive line
+  bit looped[256];
+  int loop_peer[256];
+  logic [7:0] loop_bytes[256][$];
+  int loop_receivers[$];
+  int loop_turn;
+
   // transmit unit feed
   int feed_chans[$];
   int feed_depth = 2;
@@ -247,6 +254,8 @@ module tulcan_tb;
     end
     if (hwy_tx_valid === 1 && request[8] && hwy_tx_chan === request[7:0]) begin
       board.tx[hwy_tx_chan].byte_out(hwy_tx_data, cycle - 6);
+      if (looped[hwy_tx_chan])
+        loop_bytes[loop_peer[hwy_tx_chan]].push_back(hwy_tx_data);
       if (measuring && cycle - 6 >= window_start && cycle - 6 < window_end)
         tx_window[hwy_tx_chan].push_back(cycle - 6);
     end
@@ -265,6 +274,17 @@ module tulcan_tb;
     return 0;
   endfunction
 
+  function automatic int loop_due();
+    for (int i = 0; i < loop_receivers.size(); i++) begin
+      int c = loop_receivers[(loop_turn + i) % loop_receivers.size()];
+      if (loop_bytes[c].size() > 0 && !quiet[c]) begin
+        loop_turn = loop_turn + i + 1;
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic drive_highway();
     int c;
     configuring = configuration_waiting();
@@ -277,7 +297,9 @@ module tulcan_tb;
       hwy_tx_req_chan = 8'(spare_chan);
       return;
     end
-    if (rx_pattern.size() > 0) begin
+    if (loop_receivers.size() > 0) begin
+      c = loop_due();
+    end else if (rx_pattern.size() > 0) begin
       c = rx_pattern[pattern_index % rx_pattern.size()];
       if (c >= 0 && (quiet[c] || (configuring && $urandom_range(0, 3) == 0)))
         c = -1;
@@ -287,7 +309,7 @@ module tulcan_tb;
     if (c >= 0) begin
       hwy_rx_valid = 1;
       hwy_rx_chan = 8'(c);
-      hwy_rx_data = board.far[c].next_byte();
+      hwy_rx_data = loop_receivers.size() > 0 ? loop_bytes[c].pop_front() : board.far[c].next_byte();
       note_gap(rx_last_seen, rx_gap_count, c);
     end else begin
       hwy_rx_valid = 0;
@@ -1447,7 +1469,8 @@ module tulcan_tb;
     cycles(200);
 
     // units of two segments over the empty store, so that every odd segment
-    // ends a unit; +nack_long adds a REJ that acknowledges the first half
+    // ends a unit; +nack_long adds a REJ that acknowledges the first half.
+    // the units in the reserve are unnumbered
     begin
       int numbered = 0;
       far.auto_ack = 1;
@@ -1456,7 +1479,7 @@ module tulcan_tb;
       far.auto_ack = 0;
       tx_active = '{mtp2, spare};
       for (int i = 0; i < 63; i++) begin
-        bit unnumbered = i % 7 == 3;
+        bit unnumbered = i % 7 == 3 || 128 - 2 * (i + 1) < POOL_RESERVE;
         send(unit_packet(lapd, lapd_queued(lapd, unnumbered ? 8'h03 : 8'h00, 37 + i % 8)));
         numbered += !unnumbered;
       end
@@ -1476,23 +1499,29 @@ module tulcan_tb;
       far.frame(far.lapd_s(0));
     end
 
-    // every segment of the empty store in turn, with an unnumbered frame in every seventh
+    // every segment of the empty store in turn, with an unnumbered frame in
+    // every seventh and in the reserve
     far.auto_ack = 1;
     wait_until_acked(lapd);
     cycles(RELEASE_DONE);
     far.auto_ack = 0;
     tx_active = '{mtp2, spare};
-    for (int i = 0; i < 126; i++) begin
-      if (i % 7 == 4)
-        send(unit_packet(lapd, lapd_queued(lapd, 8'h03, 1 + i % 28)));
-      else
-        send(unit_packet(lapd, lapd_queued(lapd, 8'h00, 1 + i % 27)));
+    begin
+      int numbered = 0;
+      for (int i = 0; i < 126; i++) begin
+        if (i % 7 == 4 || 128 - (i + 1) < POOL_RESERVE) begin
+          send(unit_packet(lapd, lapd_queued(lapd, 8'h03, 1 + i % 28)));
+        end else begin
+          send(unit_packet(lapd, lapd_queued(lapd, 8'h00, 1 + i % 27)));
+          numbered++;
+        end
+      end
+      settle();
+      cycles(UNIT_READY);
+      tx_active = '{lapd};
+      tx_load = 100;
+      wait_until_sent(lapd, numbered);
     end
-    settle();
-    cycles(UNIT_READY);
-    tx_active = '{lapd};
-    tx_load = 100;
-    wait_until_sent(lapd, 108);
     far.vr = board.tx[lapd].highest;
     far.auto_ack = 1;
     far.frame(far.lapd_s(0));
@@ -2375,6 +2404,446 @@ module tulcan_tb;
     test_mode = 0;
   endtask
 
+  // retransmission store
+  int store_serial;
+
+  // octets 1 to 3 carry the channel and a serial that no other unit has
+  function automatic octets_t marked(int c, int length);
+    octets_t payload = random_octets(length);
+    payload[0] = 8'(c);
+    payload[1] = 8'(store_serial);
+    payload[2] = 8'(store_serial >> 8);
+    store_serial++;
+    return payload;
+  endfunction
+
+  function automatic void check_own_units(int chans[$], int skip);
+    bit seen[int];
+    foreach (chans[i])
+      foreach (board.tx[chans[i]].sent_units[k]) begin
+        octets_t body = board.tx[chans[i]].sent_units[k];
+        int serial = {body[skip + 2], body[skip + 1]};
+        if (body[skip] != chans[i])
+          fail($sformatf("store: channel %0d sent %s, a unit queued on channel %0d", chans[i], hex_of(body),
+                         body[skip]));
+        else if (seen.exists(serial))
+          fail($sformatf("store: channel %0d sent unit %0d a second time (%s)", chans[i], serial, hex_of(body)));
+        seen[serial] = 1;
+      end
+  endfunction
+
+  task automatic wait_queue_sent(int c, int limit = 4000);
+    int waited = 0;
+    while (board.tx[c].fresh.size() > 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("store: channel %0d did not send its queued units in %0d cycles", c, limit));
+  endtask
+
+  // one channel at a time, so that a long queue is not spread over many
+  // channels' requests. a channel that idles with units queued is failed
+  // once and its units are no longer awaited, and a unit that may have
+  // been discarded is given a little longer
+  task automatic send_out(int chans[$], int limit = 4000);
+    foreach (chans[i]) begin
+      TxChannel tx = board.tx[chans[i]];
+      int idle = tx.idle_units;
+      int waited = 0;
+      tx_active = '{chans[i]};
+      while (tx_has_work(chans[i]) && waited < limit) begin
+        cycles(1);
+        waited++;
+        if (tx.idle_units > idle + 2) begin
+          fail($sformatf("store: channel %0d sends flags with %0d units queued, the first %s", chans[i],
+                         tx.fresh.size(), hex_of(tx.fresh[0].payload)));
+          foreach (tx.fresh[k])
+            tx.fresh[k].maybe = 1;
+        end
+      end
+      if (waited >= limit)
+        fail($sformatf("store: channel %0d did not send its queued units in %0d cycles", chans[i], limit));
+      waited = 0;
+      while (board.tx[chans[i]].fresh.size() > 0 && waited < 60) begin
+        int left = board.tx[chans[i]].fresh.size();
+        cycles(1);
+        waited = board.tx[chans[i]].fresh.size() == left ? waited + 1 : 0;
+      end
+    end
+    tx_active.delete();
+  endtask
+
+  int probes_missed;
+
+  task automatic discard_probe(int c, octets_t payload, bit kept, string what, int free);
+    int earlier = board.discard_words[c];
+    send(unit_packet(c, payload));
+    settle();
+    cycles(400);
+    if ((board.discard_words[c] == earlier) != kept) begin
+      string outcome = "taken";
+      if (kept)
+        outcome = "discarded";
+      fail($sformatf("store: %s of %0d octets on channel %0d with %0d segments free was %s", what, payload.size(), c,
+                     free, outcome));
+      probes_missed++;
+    end
+  endtask
+
+  // a unit for a parked channel meets the release of one of the sender's
+  // units in a full store, the packet and the sender's requests starting
+  // offset cycles apart. a top-up unit of the sender then fills the store
+  // again, whichever of the two was taken
+  task automatic reuse_trial(int sender, int arriving, int offset, int length);
+    HostPacket packet = unit_packet(arriving, marked(arriving, $urandom_range(3, 32)));
+    int sent = board.tx[sender].units_checked;
+    int waited = 0;
+    step($sformatf("reuse trial: channel %0d sends, channel %0d queues, offset %0d", sender, arriving, offset));
+    if (offset < 0) begin
+      send(packet);
+      cycles(-offset);
+      tx_active = '{sender};
+    end else begin
+      tx_active = '{sender};
+      cycles(offset);
+      send(packet);
+    end
+    while (board.tx[sender].units_checked == sent && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    tx_active.delete();
+    if (waited >= 400)
+      fail($sformatf("store: channel %0d sent no unit in 400 cycles", sender));
+    send(unit_packet(sender, marked(sender, length)));
+    settle();
+  endtask
+
+  // a segment released into a full store goes to the next unit
+  task automatic store_reuse();
+    int sender = 20;
+    int holder = 21;
+    int spare = 22;
+    int arriving[$];
+    int chans[$];
+    int length = $urandom_range(3, 32);
+    int trial_chan[$];
+    int trial_discards[$];
+    longint trial_cycle[$];
+    int trial_offset[$];
+    int crossing;
+    int turn = 0;
+    int spare_before;
+    for (int c = 100; c < 116; c++)
+      arriving.push_back(c);
+    chans = arriving;
+    chans.push_back(sender);
+    chans.push_back(holder);
+    foreach (chans[i])
+      configure(chans[i], MODE_HDLC);
+    configure(spare, MODE_HDLC);
+    settle();
+    foreach (chans[i]) begin
+      quiet[chans[i]] = 0;
+      board.tx[chans[i]].log_sent = 1;
+      board.parked[chans[i]] = chans[i] != sender;
+    end
+    quiet[spare] = 0;
+    board.tx[spare].log_sent = 1;
+    tx_load = 100;
+    burst_max = 1;
+
+    // the sender's units take the low segments, the holder's the rest
+    repeat (64)
+      send(unit_packet(sender, marked(sender, length)));
+    repeat (64)
+      send(unit_packet(holder, marked(holder, $urandom_range(3, 32))));
+    settle();
+    cycles(UNIT_READY);
+    if (board.pool_upper() != 128)
+      fail($sformatf("store: bench filled %0d segments, not 128", board.pool_upper()));
+
+    // the first sweep moves the packet one cycle at a time from ahead of the
+    // release until units are taken, and the others cover ten offsets around
+    // that crossing. an outcome is read from the event words 450 cycles on,
+    // once a discard has certainly been reported
+    for (int sweep = 0; sweep < 6; sweep++) begin
+      int discarded = 0;
+      int taken_after = 0;
+      int offset = sweep == 0 ? -16 : crossing - 5;
+      int last = sweep == 0 ? 80 : crossing + 5;
+      trial_chan.delete();
+      trial_discards.delete();
+      trial_cycle.delete();
+      trial_offset.delete();
+      while (offset < last && !(sweep == 0 && taken_after >= 3)) begin
+        int c = arriving[turn % arriving.size()];
+        turn++;
+        trial_chan.push_back(c);
+        trial_discards.push_back(board.discard_words[c]);
+        trial_cycle.push_back(cycle);
+        trial_offset.push_back(offset);
+        reuse_trial(sender, c, offset, length);
+        offset++;
+        if (offset == last)
+          cycles(450);
+        while (trial_cycle.size() > 0 && trial_cycle[0] + 450 < cycle) begin
+          bit taken = board.discard_words[trial_chan[0]] == trial_discards[0];
+          if (trace)
+            $display("trace %0d step reuse sweep %0d offset %0d: %0d", cycle, sweep, trial_offset[0], taken);
+          if (!taken) begin
+            discarded++;
+          end else if (discarded > 0) begin
+            if (sweep == 0 && taken_after == 0)
+              crossing = trial_offset[0];
+            taken_after++;
+          end
+          void'(trial_chan.pop_front());
+          void'(trial_discards.pop_front());
+          void'(trial_cycle.pop_front());
+          void'(trial_offset.pop_front());
+        end
+      end
+      if (discarded == 0 || taken_after == 0)
+        fail($sformatf("store: sweep %0d did not cross the release (%0d units discarded, %0d taken after)", sweep,
+                       discarded, taken_after));
+    end
+
+    // every unit goes out on its own channel, the holder's included
+    foreach (chans[i])
+      board.parked[chans[i]] = 0;
+    send_out(chans);
+    drain(2000);
+    check_own_units(chans, 0);
+
+    // the store counts 128 free segments again: 128 units are taken, the next is not
+    cycles(RELEASE_DONE);
+    tx_active.delete();
+    spare_before = board.discard_words[spare];
+    board.parked[spare] = 1;
+    repeat (128)
+      send(unit_packet(spare, marked(spare, $urandom_range(3, 32))));
+    settle();
+    cycles(400);
+    if (board.discard_words[spare] != spare_before)
+      fail("store: a unit of the 128 that fill the empty store was discarded");
+    discard_probe(spare, marked(spare, 3), 0, "the unit after 128", 0);
+    board.parked[spare] = 0;
+    send_out('{spare});
+    drain(2000);
+    check_own_units('{spare}, 0);
+  endtask
+
+  // unnumbered units released once sent, behind an unacknowledged I frame
+  task automatic store_unnumbered_release();
+    int lapd = 30;
+    int holder = 31;
+    logic [7:0] supervisory[$] = '{8'h01, 8'h05, 8'h09};
+    logic [7:0] unnumbered[$] = '{8'h03, 8'h13, 8'h0f, 8'h1f, 8'h43, 8'h53, 8'h63, 8'h73};
+    int earlier;
+    int resent = 0;
+    FarEnd far = board.far[lapd];
+    configure(lapd, MODE_LAPD);
+    configure(holder, MODE_HDLC);
+    settle();
+    quiet[lapd] = 0;
+    quiet[holder] = 0;
+    board.tx[lapd].log_sent = 1;
+    far.auto_ack = 0;
+    rx_active = '{lapd};
+    tx_active = '{lapd};
+    rx_load = 50;
+    tx_load = 100;
+
+    send(unit_packet(lapd, lapd_queued(lapd, 8'h00, $urandom_range(1, 28))));
+    wait_until_sent(lapd, 1);
+    for (int i = 0; i < 127; i++)
+      if ($urandom_range(0, 1))
+        send(unit_packet(lapd, lapd_queued(lapd, supervisory[$urandom_range(0, 2)], 0)));
+      else
+        send(unit_packet(lapd, lapd_queued(lapd, unnumbered[$urandom_range(0, 7)], $urandom_range(0, 29))));
+    settle();
+    wait_until_sent(lapd, 1);
+    if (board.tx[lapd].unacked_count() != 1)
+      fail($sformatf("store: %0d I frames unacknowledged, expected 1", board.tx[lapd].unacked_count()));
+
+    // only the I frame holds a segment now
+    cycles(RELEASE_DONE);
+    earlier = board.discard_words[holder];
+    send(unit_packet(holder, random_octets($urandom_range(33, 63))));
+    settle();
+    cycles(400);
+
+    // a discarded unit is failed here and no longer awaited, so that the
+    // flags sent in its place do not fail every byte
+    if (board.discard_words[holder] != earlier) begin
+      fail($sformatf("store: a unit of 2 segments on channel %0d was discarded behind 127 unnumbered frames sent",
+                     holder));
+      foreach (board.tx[holder].fresh[i])
+        board.tx[holder].fresh[i].maybe = 1;
+    end
+    read_register(holder, REG_TX_STATUS);
+    settle();
+
+    // a REJ resends the I frame alone
+    far.frame(far.lapd_s(2));
+    cycles(300);
+    wait_until_sent(lapd, 1);
+    far.vr = 1;
+    far.auto_ack = 1;
+    far.frame(far.lapd_s(0));
+    wait_until_acked(lapd);
+    foreach (board.tx[lapd].sent_units[i])
+      if (board.tx[lapd].sent_units[i][2][0] == 0)
+        resent++;
+    if (resent != 2)
+      fail($sformatf("store: channel %0d sent %0d I frames, expected the one I frame and its retransmission", lapd,
+                     resent));
+    tx_active = '{lapd, holder};
+    drain(2000);
+  endtask
+
+  // the reserve at its edge
+  task automatic store_reserve_edge();
+    int hdlc = 50;
+    int lapd = 51;
+    int mtp2 = 52;
+    int chans[$] = '{50, 51, 52};
+    configure(hdlc, MODE_HDLC);
+    configure(lapd, MODE_LAPD);
+    configure(mtp2, MODE_MTP2, 0);
+    settle();
+    foreach (chans[i]) begin
+      quiet[chans[i]] = 0;
+      board.parked[chans[i]] = 1;
+    end
+    rx_active.delete();
+    tx_active.delete();
+
+    probes_missed = 0;
+    repeat (14)
+      send(unit_packet(hdlc, random_octets(256)));
+    repeat (6)
+      send(unit_packet(hdlc, random_octets($urandom_range(3, 32))));
+    discard_probe(lapd, lapd_queued(lapd, 8'h00, $urandom_range(29, 60)), 1, "an I frame of 2 segments", 10);
+    discard_probe(mtp2, random_octets($urandom_range(3, 32)), 0, "an MSU of 1 segment", 8);
+    discard_probe(lapd, lapd_queued(lapd, 8'h00, $urandom_range(0, 28)), 0, "an I frame of 1 segment", 8);
+    discard_probe(hdlc, random_octets($urandom_range(225, 256)), 1, "a unit of 8 segments", 8);
+    discard_probe(hdlc, random_octets($urandom_range(3, 32)), 0, "a unit of 1 segment", 0);
+
+    send(command_packet(hdlc, COMMAND_FLUSH_QUEUE));
+    settle();
+    cycles(RELEASE_DONE);
+    repeat (14)
+      send(unit_packet(hdlc, random_octets(256)));
+    repeat (5)
+      send(unit_packet(hdlc, random_octets($urandom_range(3, 32))));
+    discard_probe(mtp2, random_octets($urandom_range(3, 32)), 1, "an MSU of 1 segment", 9);
+    discard_probe(lapd, lapd_queued(lapd, 8'h00, $urandom_range(0, 28)), 0, "an I frame of 1 segment", 8);
+    discard_probe(lapd, lapd_queued(lapd, 8'h03, $urandom_range(222, 253)), 1, "a U frame of 8 segments", 8);
+    discard_probe(lapd, lapd_queued(lapd, 8'h01, 0), 0, "an S frame", 0);
+
+    // the queues are checked on the highway when every probe went as
+    // expected, and flushed otherwise, because the model then holds other units
+    foreach (chans[i])
+      board.parked[chans[i]] = 0;
+    if (probes_missed > 0) begin
+      foreach (chans[i])
+        send(command_packet(chans[i], COMMAND_FLUSH_QUEUE));
+      settle();
+    end
+    rx_active = '{lapd, mtp2};
+    rx_load = 50;
+    send_out(chans);
+    drain(2000);
+  endtask
+
+  // two LAPD channels back to back, one queueing I frames into the whole
+  // store while the other's host acknowledges them with RR frames
+  task automatic store_reserve_loop();
+    int a = 40;
+    int b = 41;
+    int rr_frames = 0;
+    int iframes = 0;
+    configure(a, MODE_LAPD);
+    configure(b, MODE_LAPD);
+    settle();
+    looped[a] = 1;
+    looped[b] = 1;
+    loop_peer[a] = b;
+    loop_peer[b] = a;
+    loop_receivers = '{a, b};
+    quiet[a] = 0;
+    quiet[b] = 0;
+    board.tx[a].log_sent = 1;
+    board.tx[b].log_sent = 1;
+    rx_active.delete();
+    tx_active = '{a, a, a, b};
+    tx_load = 100;
+
+    for (int i = 0; i < 128; i++) begin
+      octets_t info = marked(a, 20);
+      octets_t frame = lapd_queued(a, 8'h00, 0);
+      foreach (info[k])
+        frame.push_back(info[k]);
+      send(unit_packet(a, frame));
+    end
+    settle();
+
+    // b's requests wait while its RR frame may still be discarded, so that a
+    // discarded frame is failed once and then no longer awaited
+    while ((board.tx[a].unacked_count() > 0 || board.tx[a].fresh.size() > 0) && rr_frames < 8) begin
+      int earlier = board.discard_words[b];
+      cycles($urandom_range(500, 700));
+      tx_active = '{a};
+      send(unit_packet(b, lapd_queued(b, 8'h01, 0)));
+      settle();
+      cycles(400);
+      if (board.discard_words[b] != earlier) begin
+        fail($sformatf("store: RR frame %0d of channel %0d discarded", rr_frames, b));
+        foreach (board.tx[b].fresh[i])
+          board.tx[b].fresh[i].maybe = 1;
+      end
+      tx_active = '{a, a, a, b};
+      rr_frames++;
+    end
+    wait_until_acked(a, 3000);
+    if (board.discard_words[a] == 0)
+      fail($sformatf("store: no I frame of channel %0d discarded with the store full", a));
+    foreach (board.tx[a].sent_units[i])
+      if (board.tx[a].sent_units[i][2][0] == 0)
+        iframes++;
+    if (iframes != 128 - POOL_RESERVE)
+      fail($sformatf("store: channel %0d sent %0d I frames, expected %0d", a, iframes, 128 - POOL_RESERVE));
+    check_own_units('{a}, 4);
+    tx_active = '{a, b};
+    drain(2000);
+    loop_receivers.delete();
+    looped[a] = 0;
+    looped[b] = 0;
+  endtask
+
+  task automatic store_core_reset();
+    core_reset_pulse(300.0);
+    wait_flush_event();
+    settle();
+    rx_active.delete();
+    tx_active.delete();
+    cycles(RELEASE_DONE);
+  endtask
+
+  task automatic test_store();
+    power_up();
+    store_reuse();
+    store_core_reset();
+    store_unnumbered_release();
+    store_core_reset();
+    store_reserve_edge();
+    store_reserve_loop();
+    board.final_check(1);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload(2000, workload_chans);
@@ -2394,6 +2863,7 @@ module tulcan_tb;
       "rate_switch": test_rate_switch();
       "config": test_config();
       "reset_length": test_reset_length();
+      "store": test_store();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
