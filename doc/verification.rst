@@ -102,9 +102,9 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
    * - ``store``
      - three parts, separated by a core reset. First the store is filled with 64 one-segment units of a sender channel and 64 of a holder channel, and a unit of 3 to 32 octets for one of sixteen parked channels meets the release of one of the sender's units. Its packet starts from 16 cycles ahead of the sender's requests to the point where units are taken, one cycle a trial, then five more sweeps cover ten offsets around that point, so that a unit's first word follows a release into the full store by exactly one cycle. Every channel must then send its own units, each exactly once (octets 1 to 3 carry the channel and a serial), and 128 units must fill the store again, with the 129th discarded. Second, one LAPD I frame that the far end does not acknowledge, 127 S and U frames of one segment sent behind it, and a transparent unit of two segments that must be taken. A REJ must then resend the I frame alone. Third, the reserve at its edge on parked channels (an I frame of two segments and an MSU that leave exactly 8 segments free are taken, an I frame or MSU that would leave 7 is discarded, an unnumbered unit that takes the last free segments is taken), then two LAPD channels joined back to back. 128 I frames of 24 octets are queued on one, of which 120 must be taken, and the other's host queues an RR frame about every 1,000 cycles, which must be taken and sent until every I frame is acknowledged. A discard is read from the ``EVENT_UNIT_DISCARDED`` words 400 cycles after the packet
      - the interface, Retransmission
-     - 25,000
+     - 34,600
 
-The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
+The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). ``store`` took 10.9 seconds of processor time with seed 1, and ``retransmit`` 7.2, when both were run alone on that machine later. A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much. The parts of ``store`` wait 2,000 cycles.
 
 While the rate switches, ``core_clk`` is seen through the highway. Disabled channels 128 to 255 are requested with a channel number that changes every 0.2 ns, so ``hwy_tx_chan`` changes at every rising edge of ``core_clk``. Two rising edges closer than the ``clk_e1`` period fail the run. With the mux gates replaced by a plain select, this check failed on four of the first six switches.
 
