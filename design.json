@@ -92,8 +92,7 @@
       "+test=resets",
       "+test=reset_length",
       "+test=rate_switch",
-      "+test=config",
-      "+test=store"
+      "+test=config"
     ],
     "timescale": "1ns/1ps"
   },

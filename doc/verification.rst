@@ -104,7 +104,7 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - the interface, Retransmission
      - 34,600
 
-The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). ``store`` took 10.9 seconds of processor time with seed 1, and ``retransmit`` 7.2, when both were run alone on that machine later. A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much. The parts of ``store`` wait 2,000 cycles.
+The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). ``store`` is a regression run and is not among the bench plusargs of ``design.json``, because the sign-off command takes at most twelve bench runs and with ``store`` the runs took 43 seconds in all. It took 10.9 seconds of processor time with seed 1, and ``retransmit`` 7.2, when both were run alone on that machine later. A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much. The parts of ``store`` wait 2,000 cycles.
 
 While the rate switches, ``core_clk`` is seen through the highway. Disabled channels 128 to 255 are requested with a channel number that changes every 0.2 ns, so ``hwy_tx_chan`` changes at every rising edge of ``core_clk``. Two rising edges closer than the ``clk_e1`` period fail the run. With the mux gates replaced by a plain select, this check failed on four of the first six switches.
 
