@@ -87,6 +87,7 @@
       "+test=errors",
       "+test=monitors",
       "+test=retransmit",
+      "+test=resend",
       "+test=pool",
       "+test=backpressure",
       "+test=resets",

@@ -56,6 +56,9 @@ package tulcan_ref;
   localparam int RELEASE_DONE = 300;
   localparam int PIPELINE_WORDS = 24;
   localparam int TIMEOUT_EVENT_LATE = 1000;
+  // the timer's tick phase is not seen at the ports, so a time-out is judged
+  // to within one tick, with this many cycles for the pipeline
+  localparam int TIMER_SLACK = 2;
   localparam longint LOSS_OPEN = 64'h7fff_ffff_ffff_ffff;
 
   longint cycle;
@@ -920,6 +923,7 @@ package tulcan_ref;
     bit numbered;
     bit started;
     bit doomed;
+    bit flushed;
     longint released_at;
   endclass
 
@@ -945,6 +949,9 @@ package tulcan_ref;
     longint byte_request;
     longint last_byte_request;
     longint flag_request;
+    longint opening_request;
+    int bit_index;
+    longint request_log[$];
     int byte_count;
     int flag_byte_count;
     int item_requests;
@@ -971,10 +978,15 @@ package tulcan_ref;
     // time-out
     int timeout_ticks;
     int tick_cycles = 65536;
-    bit timeout_known = 1;
+    int tick_before = 65536;
+    longint tick_changed_at;
+    longint ack_restart_lo = -1;
+    longint ack_restart_from = -1;
+    int ack_restart_steps;
 
     // summary
     int timeouts;
+    int resent;
     int units_checked;
     int idle_units;
     longint matched_upto;
@@ -1006,6 +1018,8 @@ package tulcan_ref;
       acked = mode == MODE_MTP2 ? 127 : 0;
       fib = 1;
       last_msu_fsn = 127;
+      ack_restart_lo = -1;
+      ack_restart_from = -1;
     endfunction
 
     function void post(int kind, int value);
@@ -1018,17 +1032,30 @@ package tulcan_ref;
 
     function void apply(tx_event_t item);
       int popped = 0;
+      int steps = 0;
       case (item.kind)
         TX_ACK: begin
           int span = span_of(acked, item.value);
           while (unacked.size() > 0 && span_of(acked, unacked[0].number) >= (mode == MODE_MTP2 ? 1 : 0)
                  && span_of(acked, unacked[0].number) < span + (mode == MODE_MTP2 ? 1 : 0)) begin
             QueuedUnit unit = unacked.pop_front();
+            popped++;
+            if (unit.flushed) begin
+              steps++;
+              continue;
+            end
             unit.released_at = cycle;
             board.release_unit(unit);
-            popped++;
+            steps += unit.segments;
             if (rewind_open)
               rewind_steps += unit.segments;
+          end
+          // the timer restarts at the first request that sees the release;
+          // the walk frees one segment a request
+          if (popped > 0) begin
+            ack_restart_lo = item.at;
+            ack_restart_from = item.at + ACK_VISIBLE;
+            ack_restart_steps = steps;
           end
           acked = item.value;
           // an acknowledgement past the last MSU sent in a retransmission
@@ -1038,8 +1065,8 @@ package tulcan_ref;
             last_msu_fsn = acked;
           if (resend >= 0) begin
             resend -= popped;
-            if (resend < 0)
-              resend = 0;
+            if (resend < flushed_count())
+              resend = flushed_count();
             if (resend >= unacked.size())
               resend = -1;
           end
@@ -1048,27 +1075,36 @@ package tulcan_ref;
         end
         TX_NACK: begin
           fib = item.value;
-          if (unacked.size() > 0)
+          if (unacked.size() > flushed_count())
             rewound(REWIND_FILL_MTP2);
         end
         TX_REJECT: begin
-          if (unacked.size() > 0)
+          if (unacked.size() > flushed_count())
             rewound(REWIND_FILL_LAPD);
         end
       endcase
     endfunction
 
+    // numbers of units released by FLUSH_QUEUE stay unacknowledged, ahead of
+    // every unit queued since; a retransmission resends only the latter
+    function int flushed_count();
+      int count = 0;
+      while (count < unacked.size() && unacked[count].flushed)
+        count++;
+      return count;
+    endfunction
+
     // the walk from the head steps over the segments of released units that
     // the store may not have freed yet, one a request, and fill goes on meanwhile
     function void rewound(int fill);
-      resend = 0;
+      resend = flushed_count();
       rewind_fill = fill;
       rewind_open = 1;
       rewind_steps = board.unfreed_segments(chan);
     endfunction
 
     function bit fill_allowed();
-      return resend == 0 && (rewind_fill > 0 || rewind_steps > 0);
+      return resend == flushed_count() && (rewind_fill > 0 || rewind_steps > 0);
     endfunction
 
     function void fill_used();
@@ -1107,6 +1143,8 @@ package tulcan_ref;
       unacked.delete();
       resend = -1;
       rewind_open = 0;
+      ack_restart_lo = -1;
+      ack_restart_from = -1;
     endfunction
 
     // a flush or initialization releases the units queued before its packet;
@@ -1120,7 +1158,8 @@ package tulcan_ref;
         unacked[i].doomed = 1;
     endfunction
 
-    function void bury();
+    // FLUSH_QUEUE keeps the numbers of the units it releases
+    function void bury(bit keep_numbers);
       for (int i = fresh.size() - 1; i >= 0; i--)
         if (fresh[i].doomed) begin
           board.release_unit(fresh[i]);
@@ -1129,10 +1168,17 @@ package tulcan_ref;
       for (int i = unacked.size() - 1; i >= 0; i--)
         if (unacked[i].doomed) begin
           board.release_unit(unacked[i]);
-          unacked.delete(i);
+          if (keep_numbers)
+            unacked[i].flushed = 1;
+          else
+            unacked.delete(i);
         end
+      if (resend >= 0 && resend < flushed_count())
+        resend = flushed_count();
       if (resend >= unacked.size())
         resend = -1;
+      if (resend < 0)
+        rewind_open = 0;
     endfunction
 
     // the write's own enable reaches the stream before its response reaches
@@ -1162,11 +1208,15 @@ package tulcan_ref;
       last_byte_request = byte_request;
       byte_request = request;
       byte_count++;
+      request_log.push_back(request);
+      if (request_log.size() > 600)
+        void'(request_log.pop_front());
       if (expect_opening) begin
         expect_opening = 0;
         if (value !== 8'h7e)
           fail($sformatf("channel %0d: stream after initialization starts with %02h, not a flag", chan, value));
         flag_request = request;
+        opening_request = request;
         in_unit = 1;
         nbits = 0;
         ones = 0;
@@ -1176,8 +1226,10 @@ package tulcan_ref;
         matched_upto = request;
         return;
       end
-      for (int b = 0; b < 8; b++)
+      for (int b = 0; b < 8; b++) begin
+        bit_index = b;
         bit_in(value[b]);
+      end
     endfunction
 
     function void bit_in(bit value);
@@ -1238,6 +1290,8 @@ package tulcan_ref;
         end
       end
       flag_request = last_byte_request;
+      // the request that sends a flag's first bit chooses what follows it
+      opening_request = bit_index >= 7 ? byte_request : last_byte_request;
       nbits = 0;
       octets.delete();
       octet_request.delete();
@@ -1261,14 +1315,45 @@ package tulcan_ref;
       return octet_taken[n - 1];
     endfunction
 
-    function bit timeout_due(longint earliest, bit certain);
-      longint waited;
+    // the n-th request of the channel at or after a cycle, or -1 if it has
+    // not come yet
+    function longint nth_request(longint from, int n);
+      foreach (request_log[i])
+        if (request_log[i] >= from) begin
+          if (i + n - 1 < request_log.size())
+            return request_log[i + n - 1];
+          return -1;
+        end
+      return -1;
+    endfunction
+
+    // a time-out is taken at the first flag after TIMEOUT ticks since the
+    // later of the oldest unit's last data octet and the first request after
+    // an acknowledgement that released a unit. decision is the request that
+    // sent the flag's first bit
+    function bit timeout_due(longint decision, bit certain);
+      longint start_lo;
+      longint start_hi;
+      int period = tick_cycles;
       if (timeout_ticks == 0 || unacked.size() == 0 || resend >= 0)
         return 0;
-      waited = earliest - unacked[0].last_sent;
-      if (certain)
-        return timeout_known && waited > longint'(timeout_ticks + 1) * tick_cycles + 64;
-      return waited >= longint'(timeout_ticks - 1) * tick_cycles - 16;
+      start_lo = unacked[0].last_sent;
+      start_hi = start_lo;
+      if (ack_restart_lo > start_lo) begin
+        longint released = nth_request(ack_restart_from, ack_restart_steps > 0 ? ack_restart_steps : 1);
+        start_lo = ack_restart_lo;
+        start_hi = released < 0 ? decision : released;
+      end
+      if (certain) begin
+        // a flushed oldest unit also restarts at every rewind, which the
+        // stream does not show when nothing else is unacknowledged
+        if (unacked[0].flushed || start_lo < tick_changed_at)
+          return 0;
+        return decision - start_hi >= longint'(timeout_ticks) * period + TIMER_SLACK;
+      end
+      if (start_lo < tick_changed_at && tick_before < period)
+        period = tick_before;
+      return decision - start_lo >= longint'(timeout_ticks - 1) * period + 1 - TIMER_SLACK;
     endfunction
 
     // a unit behind a configuration packet of its own channel is ordered
@@ -1303,10 +1388,10 @@ package tulcan_ref;
         if (resend >= 0) begin
           if (!fill_allowed())
             reason = "a retransmission waits";
-        end else if (fresh_ready(earliest))
-          reason = $sformatf("a unit (%s) queued at cycle %0d waits", hex_of(fresh[0].payload), fresh[0].accepted);
-        else if (timeout_due(earliest, 1))
+        end else if (timeout_due(opening_request, 1))
           reason = "a time-out is missing";
+        else if (fresh_ready(earliest))
+          reason = $sformatf("a unit (%s) queued at cycle %0d waits", hex_of(fresh[0].payload), fresh[0].accepted);
         if (reason == "" || !ambiguous_left(latest))
           break;
         apply(pending.pop_front());
@@ -1315,7 +1400,7 @@ package tulcan_ref;
         fail($sformatf("channel %0d: idle flag while %s", chan, reason));
       else
         matched_upto = byte_request;
-      if (reason == "" && resend == 0)
+      if (reason == "" && resend == flushed_count())
         fill_used();
       fill_seen(earliest);
       idle_units++;
@@ -1430,24 +1515,25 @@ package tulcan_ref;
         if (resend >= 0) begin
           if (!fill_allowed())
             return "FISU during a retransmission";
-          if (fsn != ((unacked[0].number - 1) & 127))
-            return $sformatf("FISU FSN %0d after a rewind, expected %0d", fsn, (unacked[0].number - 1) & 127);
+          if (fsn != ((unacked[resend].number - 1) & 127))
+            return $sformatf("FISU FSN %0d after a rewind, expected %0d", fsn, (unacked[resend].number - 1) & 127);
           if (commit)
             fill_used();
           return "";
         end
+        if (timeout_due(opening_request, 1))
+          return "FISU where a time-out was due";
         if (fresh_ready(earliest))
           return $sformatf("FISU while a queued MSU (%s) waits", hex_of(fresh[0].payload));
-        if (timeout_due(earliest, 1))
-          return "FISU where a time-out was due";
         if (fsn != last_msu_fsn)
           return $sformatf("FISU FSN %0d, expected %0d", fsn, last_msu_fsn);
         return "";
       end
-      if (resend < 0 && unacked.size() > 0 && fsn == unacked[0].number && timeout_due(latest, 0)) begin
+      if (resend < 0 && unacked.size() > flushed_count() && fsn == unacked[flushed_count()].number
+          && timeout_due(opening_request, 0)) begin
         if (!commit)
           return "";
-        resend = 0;
+        resend = flushed_count();
         timeouts++;
         board.timeout_seen(chan, fill_from >= 0 ? fill_from : earliest);
       end
@@ -1459,6 +1545,7 @@ package tulcan_ref;
           return $sformatf("retransmitted payload, expected %s", hex_of(unit.payload));
         if (commit) begin
           unit.last_sent = last_data_request(n);
+          resent++;
           resend++;
           resend_started();
           if (resend >= unacked.size())
@@ -1475,6 +1562,8 @@ package tulcan_ref;
           return expected_text("MSU");
         if (unacked.size() >= 127)
           return "new MSU with 127 unacknowledged";
+        if (timeout_due(opening_request, 1))
+          return "new MSU where a time-out was due";
         if (fsn != ((highest + 1) & 127))
           return $sformatf("new MSU FSN %0d, expected %0d", fsn, (highest + 1) & 127);
         if (commit) begin
@@ -1502,10 +1591,11 @@ package tulcan_ref;
       if ((is_i || is_s) && !rx.send_state.seen(body[3][7:1], earliest - ACK_VISIBLE, octet_request[3], ACK_VISIBLE))
         return $sformatf("N(R) %0d was never V(R) in %0d..%0d (%s)", body[3][7:1], earliest, octet_request[3],
                          rx.send_state.text());
-      if (resend < 0 && unacked.size() > 0 && is_i && body[2][7:1] == unacked[0].number && timeout_due(latest, 0)) begin
+      if (resend < 0 && unacked.size() > flushed_count() && is_i && body[2][7:1] == unacked[flushed_count()].number
+          && timeout_due(opening_request, 0)) begin
         if (!commit)
           return "";
-        resend = 0;
+        resend = flushed_count();
         timeouts++;
         board.timeout_seen(chan, fill_from >= 0 ? fill_from : earliest);
       end
@@ -1517,6 +1607,7 @@ package tulcan_ref;
           return $sformatf("retransmitted frame, expected %s", hex_of(unit.payload));
         if (commit) begin
           unit.last_sent = last_data_request(n);
+          resent++;
           resend++;
           resend_started();
           if (resend >= unacked.size())
@@ -1537,6 +1628,8 @@ package tulcan_ref;
         end
         if (index < 0)
           return expected_text("frame");
+        if (timeout_due(opening_request, 1))
+          return "new frame where a time-out was due";
         if (is_i) begin
           if (unacked.size() >= 127)
             return "new I frame with 127 unacknowledged";
@@ -1591,7 +1684,7 @@ package tulcan_ref;
     endfunction
 
     function bit queue_empty();
-      return fresh.size() == 0 && unacked.size() == 0;
+      return fresh.size() == 0 && unacked.size() == flushed_count();
     endfunction
 
     // a unit that the stream has begun may already count as sent, so the
@@ -1901,7 +1994,7 @@ package tulcan_ref;
           link_control_known[c] = 1;
           status_known[c] = 1;
           rx[c].initialize(mode, enable);
-          tx[c].bury();
+          tx[c].bury(0);
           tx[c].initialize(mode, enable);
           tx[c].timeout_ticks = timeout;
           tx[c].tick_cycles = tick_divider + 1;
@@ -1917,8 +2010,11 @@ package tulcan_ref;
         end
         REG_TICK_DIVIDER: begin
           tick_divider = packet.write_data[15:0];
-          foreach (tx[i])
+          foreach (tx[i]) begin
+            tx[i].tick_before = tx[i].tick_cycles;
+            tx[i].tick_changed_at = cycle;
             tx[i].tick_cycles = tick_divider + 1;
+          end
         end
         REG_TIMEOUT: begin
           if (timeout != 0 && packet.write_data[3:0] == 0)
@@ -2095,7 +2191,7 @@ package tulcan_ref;
             care = 32'hffffffff;
             value = item.packet.address == COMMAND_FLUSH_QUEUE ? 0 : RESPONSE_ERROR;
             if (value == 0)
-              tx[tid].bury();
+              tx[tid].bury(1);
           end
           default: begin
             value = RESPONSE_ERROR;
@@ -2548,6 +2644,8 @@ package tulcan_ref;
         link_control_known[c] = 0;
         status_known[c] = 0;
         tx[c].timeout_ticks = 0;
+        tx[c].tick_before = tx[c].tick_cycles;
+        tx[c].tick_changed_at = cycle;
         tx[c].tick_cycles = 65536;
       end
       tick_divider = 16'hffff;

@@ -2375,6 +2375,316 @@ module tulcan_tb;
     test_mode = 0;
   endtask
 
+  // retransmission requests, time-outs and flushed numbers
+  typedef int slots_t[$];
+
+  int resend_mtp2 = 90;
+  int resend_lapd = 91;
+  int resend_spare = 92;
+  int resend_rounds = 8;
+  string resend_part;
+
+  // a request or byte of one channel in every gap cycles, none in between
+  function automatic slots_t one_in(int c, int gap);
+    slots_t slots;
+    slots.push_back(c);
+    repeat (gap - 1)
+      slots.push_back(-1);
+    return slots;
+  endfunction
+
+  function automatic bit part_selected(string name);
+    return resend_part == "" || resend_part == name;
+  endfunction
+
+  task automatic wait_resent(int c, int count, int limit, string what);
+    int waited = 0;
+    while (board.tx[c].resent < count && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (board.tx[c].resent < count)
+      fail($sformatf("channel %0d: %s", c, what));
+  endtask
+
+  task automatic wait_timeouts(int c, int count, int limit, string what);
+    int waited = 0;
+    while (board.tx[c].timeouts < count && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (board.tx[c].timeouts < count)
+      fail($sformatf("channel %0d: %s (%0d time-outs)", c, what, board.tx[c].timeouts));
+  endtask
+
+  task automatic set_timer(int divider, int ticks);
+    write_register(0, REG_TICK_DIVIDER, divider);
+    write_register(0, REG_TIMEOUT, ticks);
+    settle();
+  endtask
+
+  // two negative acknowledgements (BIB 1, 0, 1) while one MSU is on the line
+  task automatic resend_nack();
+    int c = resend_mtp2;
+    FarEnd far = board.far[c];
+    tx_pattern = '{resend_mtp2, resend_lapd, resend_spare};
+    rx_pattern = '{resend_mtp2};
+    for (int round = 0; round < resend_rounds; round++) begin
+      int prior = board.tx[c].resent;
+      int between = $urandom_range(0, 11);
+      int waited = 0;
+      step($sformatf("two negative acknowledgements, round %0d, %0d flags apart", round, between));
+      far.auto_ack = 0;
+      send(unit_packet(c, random_octets(32)));
+      while (!(board.tx[c].octets.size() >= 3 && board.tx[c].octets[2][5:0] != 0) && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      repeat (2) begin
+        far.bib = !far.bib;
+        far.frame($urandom_range(0, 1) ? far.msu(random_octets(4)) : far.fisu());
+        far.flags(between);
+      end
+      wait_resent(c, prior + 1, 2000, "MSU not resent after two negative acknowledgements");
+      cycles(300);
+      if (board.tx[c].resent != prior + 1)
+        fail($sformatf("channel %0d: MSU resent %0d times after two negative acknowledgements", c,
+                       board.tx[c].resent - prior));
+      far.bsn = board.tx[c].highest;
+      far.auto_ack = 1;
+      wait_until_acked(c);
+    end
+  endtask
+
+  // the same REJ twice while the third of three I frames is on the line
+  task automatic resend_reject();
+    int c = resend_lapd;
+    FarEnd far = board.far[c];
+    tx_pattern = '{resend_lapd, resend_mtp2, resend_spare, -1, -1};
+    rx_pattern = '{resend_lapd};
+    for (int round = 0; round < resend_rounds; round++) begin
+      int base = board.tx[c].highest;
+      int skip = $urandom_range(0, 1);
+      int between = $urandom_range(0, 50);
+      int prior = board.tx[c].resent;
+      int waited = 0;
+      step($sformatf("two REJ with N(R) %0d, round %0d, %0d flags apart", (base + skip) & 127, round, between));
+      far.auto_ack = 0;
+      repeat (3)
+        send(unit_packet(c, lapd_queued(c, 8'h00, $urandom_range(20, 50))));
+      while (!(board.tx[c].unacked_count() == 2 && board.tx[c].octets.size() >= 1) && waited < 3000) begin
+        cycles(1);
+        waited++;
+      end
+      far.vr = (base + skip) & 127;
+      far.frame(far.lapd_s(2));
+      far.flags(between);
+      far.frame(far.lapd_s(2));
+      wait_resent(c, prior + 3 - skip, 3000, "I frames not resent after two REJ");
+      cycles(300);
+      if (board.tx[c].resent != prior + 3 - skip)
+        fail($sformatf("channel %0d: %0d I frames resent after two REJ, expected %0d", c,
+                       board.tx[c].resent - prior, 3 - skip));
+      far.vr = board.tx[c].highest;
+      far.auto_ack = 1;
+      far.frame(far.lapd_s(0));
+      wait_until_acked(c);
+    end
+  endtask
+
+  // a time-out shorter than the gap between requests, on a LAPD and an MTP2
+  // channel in a rotation of 40 with no idle slot
+  task automatic resend_lapd_timeout();
+    int chans[$] = '{resend_lapd, resend_mtp2};
+    slots_t rotation = '{resend_lapd, resend_mtp2};
+    int earlier[2];
+    for (int i = 0; i < 38; i++)
+      rotation.push_back(200 + i);
+    set_timer(9, 3);
+    tx_pattern = rotation;
+    rx_pattern = '{-1};
+    foreach (chans[i]) begin
+      board.far[chans[i]].auto_ack = 0;
+      earlier[i] = board.tx[chans[i]].timeouts;
+    end
+    repeat (3) begin
+      send(unit_packet(resend_lapd, lapd_queued(resend_lapd, 8'h00, $urandom_range(2, 12))));
+      send(unit_packet(resend_mtp2, random_octets($urandom_range(3, 12))));
+    end
+    cycles(6000);
+    foreach (chans[i])
+      if (board.tx[chans[i]].timeouts < earlier[i] + 4)
+        fail($sformatf("channel %0d: %0d time-outs in 6000 cycles, expected one after every unit", chans[i],
+                       board.tx[chans[i]].timeouts - earlier[i]));
+    set_timer(9, 0);
+    board.far[resend_lapd].vr = board.tx[resend_lapd].highest;
+    board.far[resend_lapd].frame(board.far[resend_lapd].lapd_s(0));
+    board.far[resend_mtp2].bsn = board.tx[resend_mtp2].highest;
+    rx_pattern = '{resend_lapd, resend_mtp2};
+    foreach (chans[i]) begin
+      board.far[chans[i]].auto_ack = 1;
+      wait_until_sent(chans[i], 0);
+      wait_until_acked(chans[i]);
+    end
+  endtask
+
+  // time-outs with many ticks between two flags of the channel
+  task automatic resend_long_msu();
+    int c = resend_mtp2;
+    FarEnd far = board.far[c];
+    int prior;
+    step("time-out over a long MSU, a tick every request");
+    tx_pattern = one_in(c, 16);
+    rx_pattern = one_in(c, 16);
+    set_timer(15, 15);
+    far.auto_ack = 0;
+    prior = board.tx[c].timeouts;
+    send(unit_packet(c, random_octets(3)));
+    send(unit_packet(c, random_octets(277)));
+    wait_timeouts(c, prior + 2, 16000, "MSU 0 not resent after the long MSU");
+    far.bsn = board.tx[c].highest;
+    far.auto_ack = 1;
+    wait_until_acked(c);
+  endtask
+
+  task automatic resend_fast_ticks();
+    int c = resend_mtp2;
+    FarEnd far = board.far[c];
+    int prior;
+    step("time-out with eight ticks a request");
+    tx_pattern = one_in(c, 48);
+    rx_pattern = one_in(c, 48);
+    set_timer(5, 12);
+    far.auto_ack = 0;
+    prior = board.tx[c].timeouts;
+    send(unit_packet(c, random_octets($urandom_range(3, 12))));
+    wait_timeouts(c, prior + 3, 6000, "MSU not resent after its time-out");
+    far.bsn = board.tx[c].highest;
+    far.auto_ack = 1;
+    wait_until_acked(c);
+  endtask
+
+  // one tick at most between two flags, so that the timer's start alone decides
+  task automatic resend_ack_restart();
+    int c = resend_mtp2;
+    FarEnd far = board.far[c];
+    int prior;
+    step("acknowledgement of the oldest MSU restarts the timer");
+    tx_pattern = one_in(c, 16);
+    rx_pattern = one_in(c, 2);
+    set_timer(127, 6);
+    far.auto_ack = 0;
+    prior = board.tx[c].timeouts;
+    repeat (2)
+      send(unit_packet(c, random_octets(3)));
+    wait_until_sent(c, 2);
+    cycles(250);
+    far.bsn = board.tx[c].unacked[0].number;
+    wait_timeouts(c, prior + 1, 2000, "second MSU not resent after its time-out");
+    far.bsn = board.tx[c].highest;
+    far.auto_ack = 1;
+    wait_until_acked(c);
+    set_timer(127, 0);
+  endtask
+
+  // FLUSH_QUEUE with 127 numbers unacknowledged, then three new units
+  task automatic flush_window(int c);
+    FarEnd far = board.far[c];
+    bit lapd = board.tx[c].mode == MODE_LAPD;
+    int highest;
+    step($sformatf("FLUSH_QUEUE with 127 unacknowledged on channel %0d", c));
+    tx_pattern = '{c};
+    rx_pattern = '{c, -1, -1, -1};
+    far.auto_ack = 0;
+    cycles(RELEASE_DONE);
+    repeat (127)
+      send(unit_packet(c, lapd ? lapd_queued(c, 8'h00, 1) : random_octets(3)));
+    wait_until_sent(c, 127);
+    send(command_packet(c, COMMAND_FLUSH_QUEUE));
+    settle();
+    cycles(RELEASE_DONE);
+    highest = board.tx[c].highest;
+    repeat (3)
+      send(unit_packet(c, lapd ? lapd_queued(c, 8'h00, 2) : random_octets(5)));
+    settle();
+    cycles(UNIT_READY + 600);
+    if (board.tx[c].highest != highest)
+      fail($sformatf("channel %0d: new units sent while the 127 flushed numbers were unacknowledged", c));
+    if (lapd) begin
+      far.vr = highest;
+      far.frame(far.lapd_s(0));
+    end else begin
+      far.bsn = highest;
+    end
+    far.auto_ack = 1;
+    wait_until_sent(c, 0);
+    wait_until_acked(c);
+    if (board.tx[c].highest != ((highest + 3) & 127))
+      fail($sformatf("channel %0d: highest number %0d after the new units, expected %0d", c,
+                     board.tx[c].highest, (highest + 3) & 127));
+  endtask
+
+  // time-outs after FLUSH_QUEUE resend the units queued since
+  task automatic flush_timeouts();
+    int c = resend_mtp2;
+    FarEnd far = board.far[c];
+    int prior;
+    step("time-outs behind flushed numbers");
+    tx_pattern = '{c, -1};
+    rx_pattern = '{c, -1, -1, -1};
+    far.auto_ack = 0;
+    repeat (3)
+      send(unit_packet(c, random_octets(4)));
+    wait_until_sent(c, 3);
+    send(command_packet(c, COMMAND_FLUSH_QUEUE));
+    settle();
+    cycles(RELEASE_DONE);
+    set_timer(49, 6);
+    prior = board.tx[c].timeouts;
+    repeat (2)
+      send(unit_packet(c, random_octets(4)));
+    wait_timeouts(c, prior + 2, 3000, "units queued after FLUSH_QUEUE not resent on time-outs");
+    set_timer(49, 0);
+    far.bsn = board.tx[c].highest;
+    far.auto_ack = 1;
+    wait_until_acked(c);
+  endtask
+
+  task automatic test_resend();
+    int chans[$] = '{resend_mtp2, resend_lapd, resend_spare};
+    void'($value$plusargs("part=%s", resend_part));
+    power_up();
+    set_timer(99, 0);
+    configure(resend_mtp2, MODE_MTP2, 0);
+    configure(resend_lapd, MODE_LAPD);
+    configure(resend_spare, MODE_HDLC);
+    settle();
+    foreach (chans[i])
+      quiet[chans[i]] = 0;
+    if (part_selected("nack"))
+      resend_nack();
+    if (part_selected("reject"))
+      resend_reject();
+    if (part_selected("lapd_timeout"))
+      resend_lapd_timeout();
+    if (part_selected("long_msu"))
+      resend_long_msu();
+    if (part_selected("fast_ticks"))
+      resend_fast_ticks();
+    if (part_selected("ack_restart"))
+      resend_ack_restart();
+    if (part_selected("flush_mtp2"))
+      flush_window(resend_mtp2);
+    if (part_selected("flush_lapd"))
+      flush_window(resend_lapd);
+    if (part_selected("flush_timeouts"))
+      flush_timeouts();
+    tx_pattern = '{resend_mtp2, resend_lapd, resend_spare};
+    rx_pattern = '{resend_mtp2, resend_lapd};
+    drain();
+    board.final_check(1);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload(2000, workload_chans);
@@ -2388,6 +2698,7 @@ module tulcan_tb;
       "errors": test_errors();
       "monitors": test_monitors();
       "retransmit": test_retransmit();
+      "resend": test_resend();
       "pool": test_pool();
       "backpressure": test_backpressure();
       "resets": test_resets();
