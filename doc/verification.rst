@@ -75,6 +75,10 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - MTP2 negative acknowledgement and time-out retransmission, negative acknowledgements whose BSN also acknowledges the first one or two of four MSUs (with the channel's requests spread out, then in every cycle), a negative acknowledgement with nothing outstanding, a late acknowledgement just after a time-out rewind, FSNs 120 to 4 outstanding with BSN 10 in a FISU and in an MSU, a unit queued as its queue empties; LAPD unnumbered frames between I frames, REJ, 63 LAPD units of 41 to 48 octets queued into the empty store (two segments each, so that every odd segment ends a unit), then 126 LAPD units of one segment and of 4 to 31 octets queued into the empty store while the channel gets no requests (so that they take segments 0 to 125 in turn, every seventh unnumbered), then sent and acknowledged, N(R) errors at the wrap of V(S), LAPD time-out followed by 1,300 cycles with ``TIMEOUT`` at 0
      - DR-7, S-1, S-3, S-4
      - 21,100
+   * - ``resend``
+     - retransmission requests that meet before the rewind, time-outs against every spacing of ticks and requests, and the numbers that ``FLUSH_QUEUE`` leaves unacknowledged, in the parts of the table below
+     - the interface, Retransmission and Commands
+     - see below
    * - ``pool``
      - the store filled to 128 segments, discarded units on channels 112 and 53 with ``EVENT_UNIT_DISCARDED`` while configuration packets pass, a unit that ends one word early on channel 50 while the pool is full, ``FLUSH_QUEUE`` freeing segments for new units, configuration in idle cycles during traffic, and a request in every cycle for a whole frame of 10,240 cycles while units stream in, which must stay at 1.0 transmit bytes per cycle with no unit waiting
      - DR-3
@@ -103,6 +107,45 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
 The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
 
 While the rate switches, ``core_clk`` is seen through the highway. Disabled channels 128 to 255 are requested with a channel number that changes every 0.2 ns, so ``hwy_tx_chan`` changes at every rising edge of ``core_clk``. Two rising edges closer than the ``clk_e1`` period fail the run. With the mux gates replaced by a plain select, this check failed on four of the first six switches.
+
+The ``resend`` run
+^^^^^^^^^^^^^^^^^^
+
+The run uses MTP2 channel 90, LAPD channel 91 and plain channel 92, and sets the request and byte rotation of each part itself. ``+part=NAME`` runs one part alone. Besides the model's checks on every unit, each part counts the units that the model saw resent or the time-outs it saw, and fails when the count is short or too high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - part
+     - input
+     - checked
+   * - ``nack``
+     - eight rounds of one MSU of 32 octets in a rotation of three channels. While it is on the line the far end sends two good FISUs or MSUs with a valid BSN whose BIB goes 1, 0, 1, with 0 to 11 flags between them
+     - exactly one retransmission after the MSU, with the FIB equal to the last BIB received
+   * - ``reject``
+     - eight rounds of three I frames of 24 to 54 octets in a rotation of five slots. While the third is on the line the far end sends REJ with N(R) of the first or second frame, 0 to 50 flags and the same REJ again
+     - exactly one retransmission from N(R), after the third frame
+   * - ``lapd_timeout``
+     - a LAPD and an MTP2 channel among 40 channels that take every cycle in turn (38 of them disabled), ``TICK_DIVIDER`` 9 and ``TIMEOUT`` 3, three units queued on each, the far ends silent for 6,000 cycles
+     - the oldest unit again after every unit, at least four time-outs on each channel
+   * - ``long_msu``
+     - a request every 16 cycles, ``TICK_DIVIDER`` 15 and ``TIMEOUT`` 15, an MSU of 3 octets and one of 277 octets, FISUs from the far end that acknowledge nothing
+     - MSU 0 straight after each send of the long MSU, two time-outs
+   * - ``fast_ticks``
+     - a request every 48 cycles, ``TICK_DIVIDER`` 5 (eight ticks a request) and ``TIMEOUT`` 12, one MSU
+     - the MSU again after every send, three time-outs
+   * - ``ack_restart``
+     - a request every 16 cycles, ``TICK_DIVIDER`` 127 and ``TIMEOUT`` 6, two MSUs of 3 octets, and an acknowledgement of the first some 250 cycles after the second was sent
+     - the time-out of the second MSU counted from the acknowledgement
+   * - ``flush_mtp2``, ``flush_lapd``
+     - 127 MSUs or I frames sent and not acknowledged, ``FLUSH_QUEUE``, three new units, then an acknowledgement of the 127 flushed numbers
+     - no new unit while the flushed numbers are unacknowledged, a valid BSN or N(R) for them, then the new units with the next three numbers
+   * - ``flush_timeouts``
+     - three MSUs sent, ``FLUSH_QUEUE``, then ``TICK_DIVIDER`` 49 and ``TIMEOUT`` 6 and two new MSUs, with nothing acknowledged
+     - two time-outs at least, each resending the two new MSUs only
+
+The model takes a time-out at the first flag of the channel once the timer has ticked ``TIMEOUT`` times since the later of two requests: the one that sent the first bit of the last data octet of the oldest unacknowledged unit's last send, and the channel's first request after an acknowledgement that released a numbered unit. The flag is judged at the request that sent its first bit. While the oldest unacknowledged number belongs to a unit released by ``FLUSH_QUEUE``, a time-out is allowed from that unit's last send on but not required, because a time-out with no unit to resend shows only as ``EVENT_TIMEOUT``. A new unit and a fill unit or flag are errors wherever a time-out was due.
 
 Bench margins
 -------------
@@ -138,8 +181,14 @@ The interface gives no cycle count for some effects. The bench then allows these
      - 8 cycles of ``clk_bp``
      - the synchronizer and the two stages
    * - time-out
-     - TIMEOUT minus 1 to TIMEOUT plus 1 ticks, plus 64 cycles
-     - a per-channel epoch against a global tick
+     - allowed from ``TIMEOUT`` minus 1 ticks and 1 cycle, required after ``TIMEOUT`` ticks, each with 2 cycles more
+     - the phase of the global tick is not seen at the ports
+   * - start of a timer by an acknowledgement
+     - from the cycle that the receiver took it to the channel's first request 12 cycles later, and one more request for every further segment released
+     - "at the channel's next request at the latest", and the walk over released segments
+   * - time-out after a ``TICK_DIVIDER`` write that came after the timer started
+     - allowed from ``TIMEOUT`` minus 1 ticks of the shorter period, never required
+     - the interface does not say where the divider restarts
 
 Where the interface leaves an outcome open, the bench accepts every outcome that the text allows:
 
@@ -211,7 +260,7 @@ The check that ``EVENT_TIMEOUT`` stops once ``TIMEOUT`` is 0 was seen to fail in
 Coverage
 --------
 
-Coverage is the sign-off command's own check, which ``make test`` runs in CI: lines and branches of the RTL at 90% or more, toggles at 85% or more, over the twelve runs. Its figures for this revision of the bench stand in the README with the run that made them.
+Coverage is the sign-off command's own check, which ``make test`` runs in CI: lines and branches of the RTL at 90% or more, toggles at 85% or more, over the sign-off runs. Its figures in the README were made with the twelve runs before ``resend`` joined them, and the mutant figures below as well.
 
 While the phases below were written, a Verilator build with line coverage of the twelve runs (seed 1, instances of a module counted once, branch points told from line points by the kind that Verilator gives each point) was used to find the arms that no run reaches. That count gave 1,446 of 1,469 lines (98.4%) and 714 of 733 branches (97.4%), with ``retx_mgr.sv`` (181 of 182 lines, 96 of 98 branches), ``rx_link.sv`` (399 of 407, 174 of 178) and ``tx_proc.sv`` (356 of 370, 196 of 209) short and every other file complete. Continuous assignments without ``?:`` and functions in packages carry no point in that count, so ``tx_pkg.sv``, ``rx_pkg.sv``, ``tulcan_pkg.sv`` and the modules made of instances alone add nothing to it; the mutants reach them. The build is not part of the project, since sign-off measures coverage itself.
 
@@ -344,7 +393,7 @@ Three plusargs extend a run with harder cases. All three are regression cases (s
      - MTP2 instead of HDLC on channels 102, 106 and every fourth channel up to 162, with FISUs as fill and 40% LSSUs, all of status 0, so that FISUs and repeated LSSUs, which give no host word, end behind held status words. These channels send flags during the lock-step burst, which therefore runs on the other 48 channels
      - 15,706 (15,563 without)
 
-``+mtp2_quarter`` is not a sign-off run, and the bench plusargs of ``design.json`` stay at the twelve runs. The RTL fails it until the fix of ``eco/lssu_repeat.patch`` lands. After that a thirteenth run would still add some 16,000 cycles to the sign-off bench, and the sign-off coverage and the draw of mutants, whose figures stand for the twelve runs, would have to be measured again with ``make test`` before it joins them.
+``+mtp2_quarter`` is not a sign-off run, and the bench plusargs of ``design.json`` hold the twelve runs and ``resend``. The RTL fails it until the fix of ``eco/lssu_repeat.patch`` lands. After that a thirteenth run would still add some 16,000 cycles to the sign-off bench, and the sign-off coverage and the draw of mutants, whose figures stand for the twelve runs, would have to be measured again with ``make test`` before it joins them.
 
 Status against the RTL
 ----------------------
@@ -459,6 +508,8 @@ Regression cases
      - 1, 37, 55
    * - ``retransmit`` ``+nack_long``
      - 1, 5, 9, 10, 11, 12, 19, 20, 22, 24, 29, 38, 45, 49, 51, 56, 57, 59
+   * - ``resend``
+     - 1 to 8
    * - ``pool``
      - 1, 6
    * - ``backpressure``
@@ -622,3 +673,38 @@ The status octet of an LSSU whose octet 4 is dropped is not in ``word``, which h
 Both sweeps ran on 6 threads beside other jobs and took 15 min 55 s and 15 min 25 s. In both, the summary lines of the 896 runs of the twelve runs and the two older variants are the same as those of the bench of commit 9b85ff7 on the unpatched RTL, so neither the new LSSU mix nor the patch changes them. With the patch the variant took 6.3 s a seed on average (5.4 s to 7.4 s, the same in processor time), against 6.6 s for plain ``backpressure`` in the same sweep, and ran 15,556 to 17,106 cycles. On the unpatched RTL its 64 seeds took 7.0 s on average.
 
 Until the patch lands, the failing seeds of ``+mtp2_quarter`` stay in its list of regression cases, and each is a listed miss in ``tests/misses.tsv`` with its cause. ``make regress`` expects a listed miss to fail, and fails on a listed miss that passes, on any other failing case and on a miss that names no case. On the released RTL it passes 67 of the 121 cases, and the 54 listed misses fail as listed. It was seen to fail on both kinds of bad input: run on the patched copy with the list of misses, it failed with 54 faults ("passes, but is listed as a miss"), and with seed 16 left out of the list it failed on ``backpressure+mtp2_quarter.16``. ``make eco-regress`` applies the patches of ``eco/`` to a copy of the RTL (``make eco-rtl``) and runs every case on it with no miss allowed, and passes 121 of 121. ``tb/pending`` takes rows for items of the sign-off command, and the variant is not one, so it has no row there.
+
+Failures diagnosed at commit 6c36269
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``resend`` run and the exact time-out of the model fail on the RTL of commit 6c36269. The first errors below are those of seed 1, each part run alone. The causes are in the design, in ``tx_proc.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - part or case
+     - first error
+     - cause
+   * - ``nack``
+     - ``ERROR cycle 278: channel 90: sent 808000: FISU FSN 0 after a rewind, expected 127``
+     - the receiver keeps the request as one bit of the acknowledgement row, which the transmitter compares with its own only at rewind points (``nack``). Two requests before that point leave the bits equal, so nothing is resent
+   * - ``reject``
+     - ``ERROR cycle 818: channel 91: idle flag while a retransmission waits``
+     - the same, with the REJ bit of the LAPD row
+   * - ``lapd_timeout``
+     - ``ERROR cycle 1008: channel 91: idle flag while a time-out is missing``
+     - a time-out due again at the next flag makes every flag a rewind, and LAPD starts no unit at a rewinding flag, so only flags follow
+   * - ``long_msu``, ``fast_ticks``
+     - ``ERROR cycle 5128: channel 90: sent ff8100: FISU where a time-out was due`` (``long_msu``)
+     - ``expired`` compares the tick and the epoch modulo 16 and only at flags, so more than 15 ticks between two flags wrap it
+   * - ``flush_mtp2``, ``flush_lapd``
+     - ``ERROR cycle 2008: channel 90: sent ffff05ff8ac539dd: new MSU with 127 unacknowledged`` (``flush_mtp2``)
+     - after the flush the next unit sets ``head_seq`` to ``high_seq`` + 1, so ``unacked`` counts the stored units only
+   * - ``retransmit`` 1, ``+nack_long`` 24, 38 and 49, ``t1`` 47 and 52
+     - ``ERROR cycle 18946: channel 41: idle flag while a time-out is missing`` (``retransmit`` 1)
+     - one flag after the rewinding flag before the resent I frame, for the reason of ``lapd_timeout``
+
+``ack_restart`` and ``flush_timeouts`` pass on this RTL. With the start of the timer by an acknowledgement taken out of a copy of the model, ``ack_restart`` failed with ``ERROR cycle 1336: channel 90: sent ff8100: FISU where a time-out was due``, so the part does judge that start.
+
+Until the design is mended, the cases of the table and ``resend`` 1 to 8 are listed misses in ``tests/misses.tsv``. ``make regress`` on this RTL passes 115 of the 129 cases, and the 14 listed misses fail as listed.
