@@ -92,7 +92,8 @@
       "+test=resets",
       "+test=reset_length",
       "+test=rate_switch",
-      "+test=config"
+      "+test=config",
+      "+test=reinit"
     ],
     "timescale": "1ns/1ps"
   },

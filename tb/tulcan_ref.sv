@@ -156,12 +156,12 @@ package tulcan_ref;
       reset(value);
     endfunction
 
-    function void reset(int value);
+    function void reset(int value, longint from = -1);
       values.delete();
       starts.delete();
       ends.delete();
       values.push_back(value);
-      starts.push_back(cycle);
+      starts.push_back(from < 0 ? cycle : from);
       ends.push_back(-1);
     endfunction
 
@@ -526,7 +526,7 @@ package tulcan_ref;
       send_state = new({1'b1, 7'd127});
     endfunction
 
-    function void initialize(int mode, bit enable);
+    function void initialize(int mode, bit enable, longint from = -1);
       this.mode = mode;
       enabled = enable;
       hunt = 1;
@@ -538,7 +538,7 @@ package tulcan_ref;
       sb = 127;
       bib_send = 1;
       fib_logical = 1;
-      send_state.reset(mode == MODE_LAPD ? 0 : {1'b1, 7'd127});
+      send_state.reset(mode == MODE_LAPD ? 0 : {1'b1, 7'd127}, from);
       va = 0;
       vr = 0;
       last_kind = -1;
@@ -552,6 +552,26 @@ package tulcan_ref;
       enabled = 0;
       monitor_known = 0;
       hunt = 1;
+    endfunction
+
+    // a CHANNEL_MODE write ends the unit in progress as an abort does, but
+    // without the monitors. the bench keeps the channel's receive line still
+    // or at flags from the write's last word until its response, so the state
+    // here is the one that the operation meets. a unit that began before the
+    // last flush was closed by it
+    function void write_accepted();
+      if (enabled && !hunt && nbits >= 8 && unit_start >= board.flush_last) begin
+        ExpectedUnit unit = new_unit();
+        unit.flags[FLAG_ABORT] = 1;
+        unit.flags_care[FLAG_FCS] = 0;
+        unit.flags_care[FLAG_LENGTH] = 0;
+        unit.flags_care[FLAG_LI] = 0;
+        board.expect_unit(unit);
+        units++;
+      end
+      hunt = 1;
+      nbits = 0;
+      octets.delete();
     endfunction
 
     function void clear_monitor();
@@ -952,6 +972,20 @@ package tulcan_ref;
     logic [7:0] early_values[$];
     longint early_requests[$];
 
+    // bytes sent while a CHANNEL_MODE write of an enabled channel waits for
+    // its response, split there into the old stream and the new one
+    bit switching;
+    longint switch_from;
+    logic [7:0] switch_values[$];
+    longint switch_requests[$];
+    int switch_cut;
+    int switch_spare;
+    int opening_spare;
+
+    // units decoded while a run asks for them
+    bit logging;
+    string unit_log[$];
+
     // queue and sequence state
     QueuedUnit fresh[$];
     QueuedUnit unacked[$];
@@ -1006,6 +1040,10 @@ package tulcan_ref;
       acked = mode == MODE_MTP2 ? 127 : 0;
       fib = 1;
       last_msu_fsn = 127;
+      opening_spare = 0;
+      // units queued behind the write take the new mode's numbering
+      foreach (fresh[i])
+        fresh[i].numbered = numbered(fresh[i].payload);
     endfunction
 
     function void post(int kind, int value);
@@ -1090,11 +1128,14 @@ package tulcan_ref;
         fill_from = earliest;
     endfunction
 
-    function void enqueue(QueuedUnit unit);
+    function bit numbered(octets_t payload);
       if (mode == MODE_LAPD)
-        unit.numbered = unit.payload.size() > 2 && unit.payload[2][0] == 0;
-      else
-        unit.numbered = mode == MODE_MTP2;
+        return payload.size() > 2 && payload[2][0] == 0;
+      return mode == MODE_MTP2;
+    endfunction
+
+    function void enqueue(QueuedUnit unit);
+      unit.numbered = numbered(unit.payload);
       fresh.push_back(unit);
     endfunction
 
@@ -1146,7 +1187,102 @@ package tulcan_ref;
         byte_out(values[i], requests[i]);
     endfunction
 
+    function void switch_begin();
+      if (switching || !enabled)
+        return;
+      switching = 1;
+      switch_from = cycle;
+      switch_values.delete();
+      switch_requests.delete();
+    endfunction
+
+    // true when the bytes after the flag at k carry only FISUs, each behind
+    // one flag, the last one perhaps cut off where the buffer ends. a FISU
+    // with its FCS is 40 data bits, and the first seven bits of the flag that
+    // closes it are taken as data as well, hence 47
+    function bit fill_follows(int k);
+      int run = 0;
+      int count = 0;
+      logic [7:0] partial;
+      octets_t body;
+      for (int i = k + 1; i < switch_values.size(); i++)
+        for (int b = 0; b < 8; b++) begin
+          if (switch_values[i][b]) begin
+            run++;
+            if (run == 7)
+              return 0;
+            partial[count % 8] = 1;
+            count++;
+          end else begin
+            if (run == 6) begin
+              if (count != 47 || fcs_of(body) != 16'hf0b8 || body[2][5:0] != 0)
+                return 0;
+              count = 0;
+              body.delete();
+            end else if (run < 5) begin
+              partial[count % 8] = 0;
+              count++;
+            end
+            run = 0;
+          end
+          if (count > 47)
+            return 0;
+          if (count > 0 && count % 8 == 0 && body.size() < count / 8)
+            body.push_back(partial);
+        end
+      return 1;
+    endfunction
+
+    // the new stream starts with a flag on a byte boundary and carries only
+    // fill until the response: under MTP2 from the first flag after which
+    // only FISUs come, otherwise from the run of flags that ends the buffer.
+    // an old flag on a byte boundary looks like the opening flag, so under
+    // MTP2 one more flag may follow a buffer that ends in one
+    function void switch_old(int new_mode, bit new_enable);
+      int n = switch_values.size();
+      int cut = n;
+      switch_spare = 0;
+      if (!switching) begin
+        switch_cut = 0;
+        return;
+      end
+      switching = 0;
+      if (new_enable && new_mode == MODE_MTP2) begin
+        for (int k = 0; k < n && cut == n; k++)
+          if (switch_values[k] === 8'h7e && fill_follows(k))
+            cut = k;
+        switch_spare = cut == n - 1;
+      end else begin
+        while (cut > 0 && (switch_values[cut - 1] === 8'h7e || (!new_enable && switch_values[cut - 1] === 8'hff)))
+          cut--;
+      end
+      if (trace) begin
+        string text = "";
+        foreach (switch_values[i])
+          text = {text, i == cut ? " |" : "", $sformatf(" %02h", switch_values[i])};
+        $display("trace %0d channel %0d stream across the CHANNEL_MODE write:%s", cycle, chan, text);
+      end
+      for (int i = 0; i < cut; i++)
+        byte_out(switch_values[i], switch_requests[i]);
+      switch_cut = cut;
+    endfunction
+
+    // a disabled channel's new stream is left unjudged
+    function void switch_new();
+      opening_spare = switch_spare;
+      if (enabled)
+        for (int i = switch_cut; i < switch_values.size(); i++)
+          byte_out(switch_values[i], switch_requests[i]);
+      switch_values.delete();
+      switch_requests.delete();
+    endfunction
+
     function void byte_out(logic [7:0] value, longint request);
+      if (switching) begin
+        switch_values.push_back(value);
+        switch_requests.push_back(request);
+        return;
+      end
       if (!enabled && value !== 8'hff && board.enable_due(chan)) begin
         early_values.push_back(value);
         early_requests.push_back(request);
@@ -1175,6 +1311,14 @@ package tulcan_ref;
         octet_taken.delete();
         matched_upto = request;
         return;
+      end
+      if (opening_spare > 0) begin
+        opening_spare = 0;
+        if (value === 8'h7e) begin
+          flag_request = request;
+          matched_upto = request;
+          return;
+        end
       end
       for (int b = 0; b < 8; b++)
         bit_in(value[b]);
@@ -1234,6 +1378,8 @@ package tulcan_ref;
           fail($sformatf("channel %0d: transmitted unit %s has a bad FCS or is too short", chan, hex_of(body)));
         end else begin
           body = body[0:n - 3];
+          if (logging)
+            unit_log.push_back(hex_of(body));
           unit_seen(body, earliest, latest);
         end
       end
@@ -1895,19 +2041,24 @@ package tulcan_ref;
         REG_CHANNEL_MODE: begin
           int mode = packet.write_data[1:0];
           bit enable = packet.write_data[2];
+          longint from = tx[c].switching ? tx[c].switch_from : cycle;
           channel_mode[c] = packet.write_data[2:0];
           channel_mode_known[c] = 1;
           link_control[c] = 0;
           link_control_known[c] = 1;
           status_known[c] = 1;
-          rx[c].initialize(mode, enable);
+          tx[c].switch_old(mode, enable);
+          rx[c].initialize(mode, enable, from);
           tx[c].bury();
           tx[c].initialize(mode, enable);
           tx[c].timeout_ticks = timeout;
           tx[c].tick_cycles = tick_divider + 1;
-          tx[c].lssu_status.reset(0);
+          tx[c].lssu_status.reset(0, from);
           far[c].restart(mode);
+          tx[c].switch_new();
           tx[c].replay_early();
+          if (mode_write_due(c))
+            tx[c].switch_begin();
         end
         REG_LINK_CONTROL: begin
           link_control[c] = packet.write_data[4:0];
@@ -2015,6 +2166,10 @@ package tulcan_ref;
       if (!packet.malformed && ((packet.kind == PACKET_WRITE && packet.address == REG_CHANNEL_MODE)
                                 || (packet.kind == PACKET_COMMAND && packet.address == COMMAND_FLUSH_QUEUE)))
         tx[packet.chan].doom();
+      if (!packet.malformed && packet.kind == PACKET_WRITE && packet.address == REG_CHANNEL_MODE) begin
+        rx[packet.chan].write_accepted();
+        tx[packet.chan].switch_begin();
+      end
       if (packet.kind == PACKET_WRITE && packet.address == REG_LINK_CONTROL && !packet.malformed)
         tx[packet.chan].lssu_status.set_between(packet.write_data[2:0], packet.header_accepted, cycle + 100000);
       if (packet.expect_response) begin
@@ -2485,6 +2640,14 @@ package tulcan_ref;
       return 0;
     endfunction
 
+    function bit mode_write_due(int c);
+      foreach (responses[i])
+        if (!responses[i].error && !responses[i].optional && responses[i].packet.chan == c
+            && responses[i].packet.kind == PACKET_WRITE && responses[i].packet.address == REG_CHANNEL_MODE)
+          return 1;
+      return 0;
+    endfunction
+
     function int responses_due();
       int count = 0;
       foreach (responses[i])
@@ -2541,6 +2704,9 @@ package tulcan_ref;
         tx[c].enabled = 0;
         tx[c].early_values.delete();
         tx[c].early_requests.delete();
+        tx[c].switching = 0;
+        tx[c].switch_values.delete();
+        tx[c].switch_requests.delete();
         tx[c].flush();
         tx[c].pending.delete();
         channel_mode[c][2] = 0;
@@ -2581,6 +2747,10 @@ package tulcan_ref;
         if (tx[c].early_values.size() > 0)
           fail($sformatf("channel %0d: %0d bytes sent ahead of an enabling write that got no response", c,
                          tx[c].early_values.size()));
+      foreach (tx[c])
+        if (tx[c].switch_values.size() > 0)
+          fail($sformatf("channel %0d: %0d bytes sent during a CHANNEL_MODE write that got no response", c,
+                         tx[c].switch_values.size()));
       foreach (responses[i])
         if (!responses[i].optional)
           fail($sformatf("no response to packet kind %0d at %03h on channel %0d", responses[i].packet.kind,

@@ -114,6 +114,7 @@ module tulcan_tb;
   int tx_pattern[$];
   int pattern_index;
   bit quiet[256];
+  bit stop_at_word[256];
   int spare_chan = 250;
   bit force_access;
   bit configuring;
@@ -156,6 +157,10 @@ module tulcan_tb;
   int out_stall_percent = 0;
   int out_stall_run;
   int host_words;
+
+  // host words of watched channels as {tuser, tkeep, tdata}
+  bit watched[256];
+  logic [37:0] watch_log[256][$];
 
   // bench self-test: one host word is altered, held back or added on its way
   // to the scoreboard, and the run must then fail
@@ -207,7 +212,13 @@ module tulcan_tb;
     cycle++;
     request_at[cycle & 15] = (hwy_tx_req && !switching) ? {1'b1, hwy_tx_req_chan} : 9'h0;
     if (hwy_rx_valid && !switching) begin
+      automatic int assembled = board.rx[hwy_rx_chan].octets.size();
       board.rx[hwy_rx_chan].byte_in(hwy_rx_data);
+      if (stop_at_word[hwy_rx_chan] && board.rx[hwy_rx_chan].octets.size() != assembled
+          && board.rx[hwy_rx_chan].octets.size() % 4 == 0) begin
+        stop_at_word[hwy_rx_chan] = 0;
+        quiet[hwy_rx_chan] = 1;
+      end
       if (measuring && cycle >= window_start && cycle < window_end)
         rx_window[hwy_rx_chan].push_back(cycle);
     end
@@ -355,6 +366,8 @@ module tulcan_tb;
     automatic bit guarded = !rst_host_n || cycle < host_quiet_until;
     if (out_valid_seen && out_ready && checking) begin
       host_words++;
+      if (watched[out_id_seen] && out_user_seen inside {WORD_DATA, WORD_STATUS})
+        watch_log[out_id_seen].push_back({out_user_seen, out_keep_seen, out_data_seen});
       if (trace)
         $display("trace %0d host-out %08h keep %h last %0d id %0d user %0d", cycle, out_data_seen, out_keep_seen,
                  out_last_seen, out_id_seen, out_user_seen);
@@ -2375,6 +2388,320 @@ module tulcan_tb;
     test_mode = 0;
   endtask
 
+  // configuration writes that meet traffic
+
+  // words that a watched channel must give after its CHANNEL_MODE write
+  logic [37:0] new_words[256][$];
+
+  function automatic string mode_name(int mode);
+    case (mode)
+      MODE_MTP2: return "MTP2";
+      MODE_LAPD: return "LAPD";
+      default: return "transparent";
+    endcase
+  endfunction
+
+  function automatic void watch(int c);
+    watched[c] = 1;
+    watch_log[c].delete();
+    new_words[c].delete();
+  endfunction
+
+  function automatic void good_unit(int c, octets_t body);
+    octets_t octets = with_fcs(body);
+    int n = octets.size();
+    logic [31:0] trail = 0;
+    logic [3:0] keep = keep_of(n % 4);
+    board.far[c].frame(body);
+    for (int i = 0; i + 4 <= n; i += 4)
+      new_words[c].push_back({2'(WORD_DATA), 4'hf, octets[i + 3], octets[i + 2], octets[i + 1], octets[i]});
+    for (int i = n - n % 4; i < n; i++)
+      trail[8 * (i % 4) +: 8] = octets[i];
+    new_words[c].push_back({2'(WORD_STATUS), 1'b1, keep[2:0], trail});
+  endfunction
+
+  function automatic bit same_word(logic [37:0] got, logic [37:0] want);
+    if (got[37:32] !== want[37:32])
+      return 0;
+    if (want[37:36] == WORD_DATA)
+      return got[31:0] === want[31:0];
+    if (got[31:24] !== want[31:24])
+      return 0;
+    for (int i = 0; i < 3; i++)
+      if (want[32 + i] && got[8 * i +: 8] !== want[8 * i +: 8])
+        return 0;
+    return 1;
+  endfunction
+
+  // since the watch began: data words of the unit that the write met, one
+  // status word that closes it, then exactly the units of the new mode
+  function automatic void check_closed(int c, bit aborted, int old_octets);
+    int start = watch_log[c].size() - new_words[c].size();
+    logic [37:0] closing;
+    watched[c] = 0;
+    if (start < 1) begin
+      fail($sformatf("channel %0d: %0d words in all, fewer than the status word of the unit met by the CHANNEL_MODE write and the %0d words of the units after it",
+                     c, watch_log[c].size(), new_words[c].size()));
+      return;
+    end
+    foreach (new_words[c][i])
+      if (!same_word(watch_log[c][start + i], new_words[c][i])) begin
+        fail($sformatf("channel %0d: word %0d of the units after the CHANNEL_MODE write is %h, expected %h", c, i,
+                       watch_log[c][start + i], new_words[c][i]));
+        return;
+      end
+    closing = watch_log[c][start - 1];
+    if (closing[37:36] != WORD_STATUS) begin
+      fail($sformatf("channel %0d: data word %08h just before the first unit after the CHANNEL_MODE write, so the unit that the write met was never closed",
+                     c, closing[31:0]));
+      return;
+    end
+    if (closing[24 + FLAG_ABORT] !== aborted)
+      fail($sformatf("channel %0d: the unit met by the CHANNEL_MODE write closed with status %08h, STATUS_ABORT expected %0d", c,
+                     closing[31:0], aborted));
+    for (int i = 0; i < start - 1; i++)
+      if (watch_log[c][i][37:36] != WORD_DATA) begin
+        fail($sformatf("channel %0d: status word %08h ahead of the one that closes the unit met by the CHANNEL_MODE write", c,
+                       watch_log[c][i][31:0]));
+        return;
+      end
+    if (start - 1 > old_octets / 4)
+      fail($sformatf("channel %0d: %0d data words for a unit of %0d octets before the CHANNEL_MODE write", c, start - 1,
+                     old_octets));
+  endfunction
+
+  task automatic wait_octets(int c, int count);
+    int waited = 0;
+    while (board.rx[c].octets.size() < count && waited < 8000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 8000)
+      fail($sformatf("channel %0d: %0d octets never received", c, count));
+  endtask
+
+  // twelve transparent channels while host-out is stalled. one channel's unit
+  // closes behind the full FIFO, so its status word is held, and another's
+  // stops at the byte that finishes a data word, which is held as well. each
+  // then gets a CHANNEL_MODE write
+  task automatic reinit_held();
+    int chans[$];
+    int closed;
+    int open;
+    int closed_octets;
+    int open_octets;
+    int units;
+    int waited;
+    int targets[$];
+    for (int c = 140; c < 152; c++) begin
+      chans.push_back(c);
+      configure(c, MODE_HDLC);
+    end
+    settle();
+    closed = chans[$urandom_range(0, 5)];
+    open = chans[$urandom_range(6, 11)];
+    foreach (chans[i]) begin
+      quiet[chans[i]] = 0;
+      if (chans[i] != closed && chans[i] != open)
+        far_traffic(chans[i], 100, 200);
+    end
+    rx_pattern = chans;
+    pattern_index = 0;
+    watch(closed);
+    watch(open);
+    cycles(200);
+
+    // the open unit pauses part-way while host-out drains
+    board.far[open].frame(random_octets($urandom_range(100, 200)));
+    wait_octets(open, $urandom_range(8, 40));
+    quiet[open] = 1;
+    cycles(100);
+
+    // host-out stalls and fills
+    step("host-out stalled");
+    out_stall_run = 1000000;
+    host_cycles($urandom_range(0, 200));
+    units = board.rx[closed].units;
+    closed_octets = $urandom_range(100, 200);
+    board.far[closed].frame(random_octets(closed_octets - 2));
+    cycles(400);
+    stop_at_word[open] = 1;
+    quiet[open] = 0;
+    waited = 0;
+    while ((!quiet[open] || board.rx[closed].units == units) && waited < 8000) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (waited >= 8000)
+      fail("held words: the scripted units did not reach their end");
+    cycles(40);
+    quiet[closed] = 1;
+    open_octets = board.rx[open].octets.size();
+    cycles(20);
+
+    step("CHANNEL_MODE writes with words held");
+    targets = '{closed, open};
+    targets.shuffle();
+    foreach (targets[i])
+      write_register(targets[i], REG_CHANNEL_MODE, MODE_HDLC | 4);
+    cycles(300);
+    out_stall_run = 0;
+    settle();
+
+    // three good units each under the new mode
+    foreach (targets[i]) begin
+      quiet[targets[i]] = 0;
+      repeat (3)
+        good_unit(targets[i], random_octets($urandom_range(6, 35)));
+    end
+    play_out(targets);
+    drain();
+    check_closed(closed, 0, closed_octets);
+    check_closed(open, 1, open_octets);
+  endtask
+
+  // an MTP2 channel without back-pressure, its unit open with its first data
+  // word already sent
+  task automatic reinit_open_mtp2();
+    int c = 152;
+    int cut_octets;
+    FarEnd far = board.far[c];
+    configure(c, MODE_MTP2, 0);
+    settle();
+    far.idle_fill = 0;
+    quiet[c] = 0;
+    rx_pattern = '{c, -1, -1};
+    pattern_index = 0;
+    cycles(100);
+    watch(c);
+    far.frame(far.msu(random_octets($urandom_range(20, 60))));
+    wait_octets(c, $urandom_range(5, 24));
+    quiet[c] = 1;
+    cycles(60);
+    cut_octets = board.rx[c].octets.size();
+    step("CHANNEL_MODE write in an open MSU");
+    write_register(c, REG_CHANNEL_MODE, MODE_MTP2 | 4);
+    settle();
+    quiet[c] = 0;
+    repeat (3)
+      good_unit(c, far.msu(random_octets($urandom_range(3, 32))));
+    play_out('{c});
+    drain();
+    check_closed(c, 1, cut_octets);
+  endtask
+
+  // one write to an enabled channel whose stream is fill, with the channel
+  // requested in bursts of one to four cycles every 1 to 25 cycles. every
+  // unit from the write until the channel's own unit must be the FISU of an
+  // initialized MTP2 channel, and under MTP2 at least one must come
+  task automatic reinit_trial(int c, int mode, int fillers[$]);
+    int from = board.tx[c].mode;
+    int burst = $urandom_range(1, 4);
+    int spacing[$] = '{0, 1, 2, 3, 5, 8, 13, 21};
+    int gap = spacing[$urandom_range(0, spacing.size() - 1)];
+    string own = "";
+    bit own_sent = 0;
+    int fisus = 0;
+    int waited = 0;
+    tx_pattern.delete();
+    rx_pattern.delete();
+    repeat (burst)
+      tx_pattern.push_back(c);
+    repeat (gap)
+      tx_pattern.push_back($urandom_range(0, 7) == 0 ? -1 : fillers[$urandom_range(0, fillers.size() - 1)]);
+    rx_pattern.push_back(c);
+    repeat ($urandom_range(0, 6))
+      rx_pattern.push_back(fillers[$urandom_range(0, fillers.size() - 1)]);
+    pattern_index = 0;
+    cycles($urandom_range(40, 120));
+    step($sformatf("channel %0d from %s to %s, %0d requests every %0d cycles", c, mode_name(from), mode_name(mode),
+                   burst, burst + gap));
+    board.tx[c].unit_log.delete();
+    board.tx[c].logging = 1;
+    write_register(c, REG_CHANNEL_MODE, mode | 4);
+    if (mode != MODE_MTP2) begin
+      octets_t payload = mode == MODE_LAPD ? lapd_queued(c, 8'h03, $urandom_range(1, 12))
+                                           : random_octets($urandom_range(3, 16));
+      send(unit_packet(c, payload));
+      own = hex_of(payload);
+    end
+    settle();
+
+    while (waited < 4000 && (mode == MODE_MTP2 ? board.tx[c].unit_log.size() < 3 : !own_sent)) begin
+      cycles(20);
+      waited += 20;
+      foreach (board.tx[c].unit_log[i])
+        if (board.tx[c].unit_log[i] == own)
+          own_sent = 1;
+    end
+    board.tx[c].logging = 0;
+    own_sent = 0;
+    foreach (board.tx[c].unit_log[i]) begin
+      string unit = board.tx[c].unit_log[i];
+      if (mode != MODE_MTP2 && unit == own) begin
+        own_sent = 1;
+        break;
+      end
+      if (unit != "ffff00" || (from != MODE_MTP2 && mode != MODE_MTP2)) begin
+        fail($sformatf("channel %0d: sent %s after a CHANNEL_MODE write from %s to %s, expected %s", c, unit,
+                       mode_name(from), mode_name(mode), mode == MODE_MTP2 ? "ffff00" : own));
+        return;
+      end
+      fisus++;
+    end
+    if (mode == MODE_MTP2 && fisus == 0)
+      fail($sformatf("channel %0d: no FISU within %0d cycles of a CHANNEL_MODE write to MTP2", c, waited));
+    if (mode != MODE_MTP2 && !own_sent)
+      fail($sformatf("channel %0d: queued unit %s not sent after a CHANNEL_MODE write from %s to %s", c, own,
+                     mode_name(from), mode_name(mode)));
+  endtask
+
+  int reinit_trials = 12;
+
+  task automatic reinit_transmit();
+    int targets[$] = '{70, 71};
+    int fillers[$] = '{80, 81, 82, 83};
+    configure(targets[0], MODE_LAPD);
+    configure(targets[1], MODE_HDLC);
+    foreach (fillers[i])
+      configure(fillers[i], MODE_HDLC);
+    settle();
+    foreach (fillers[i]) begin
+      far_traffic(fillers[i], 3, 20);
+      quiet[fillers[i]] = 0;
+    end
+    foreach (targets[i]) begin
+      board.far[targets[i]].idle_fill = 0;
+      quiet[targets[i]] = 0;
+    end
+    feed_chans = fillers;
+    feed_depth = 2;
+    feed_min = 3;
+    feed_max = 20;
+    for (int trial = 0; trial < reinit_trials; trial++) begin
+      int c = targets[trial % 2];
+      int mode = MODE_MTP2;
+      if (board.tx[c].mode == MODE_MTP2)
+        mode = $urandom_range(0, 2);
+      reinit_trial(c, mode, fillers);
+    end
+    tx_pattern = targets;
+    rx_pattern = targets;
+    foreach (fillers[i]) begin
+      tx_pattern.push_back(fillers[i]);
+      rx_pattern.push_back(fillers[i]);
+    end
+  endtask
+
+  task automatic test_reinit();
+    power_up();
+    reinit_held();
+    reinit_open_mtp2();
+    reinit_transmit();
+    drain();
+    board.final_check(1);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload(2000, workload_chans);
@@ -2394,6 +2721,7 @@ module tulcan_tb;
       "rate_switch": test_rate_switch();
       "config": test_config();
       "reset_length": test_reset_length();
+      "reinit": test_reinit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
