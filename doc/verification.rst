@@ -99,8 +99,12 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - register values after reset and after writes, reserved bits, writes to read-only registers, unknown addresses, kinds and commands, word counts that do not match the header, malformed transmit units never sent, a unit packet of its header alone, a disabled channel (0xFF, receive bytes ignored), configuration waiting 3,000 cycles for an idle highway cycle
      - the interface, Host-in port
      - 6,000
+   * - ``reinit``
+     - ``CHANNEL_MODE`` writes that meet traffic. Twelve transparent channels (140 to 151) receive units of 100 to 200 octets while ``m_axis_tready`` is 0. The unit of one channel closes behind the full host-out FIFO, so its status word is held, and another channel stops at the byte that finishes a data word, which is held too. Both get a ``CHANNEL_MODE`` write (transparent, enabled), ``m_axis_tready`` returns to 1, and each then receives three good units of 8 to 37 octets. Channel 152 gets the same write in MTP2, with no back-pressure, while an MSU is open and its first data word has been sent. Each unit that a write meets must be closed by its own status word (with ``STATUS_ABORT`` when it was open, as it was held when it had closed), and exactly the words of the three new units must follow. Last come twelve writes that switch channels 70 and 71 between MTP2 and LAPD or transparent while the line carries fill and the channel is requested in bursts of one to four cycles every 1 to 25 cycles. Every unit from the write up to the channel's first unit of its own must be the FISU ``ff ff 00``, and at least one must come under MTP2
+     - the interface, Where requests meet, MTP2, and Order and back-pressure
+     - 31,200 (seed 1, failing)
 
-The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
+The cycle counts are those of the present RTL, which fails ``reinit`` (see Regression cases), so its three drains each wait the full 8,000 cycles. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
 
 While the rate switches, ``core_clk`` is seen through the highway. Disabled channels 128 to 255 are requested with a channel number that changes every 0.2 ns, so ``hwy_tx_chan`` changes at every rising edge of ``core_clk``. Two rising edges closer than the ``clk_e1`` period fail the run. With the mux gates replaced by a plain select, this check failed on four of the first six switches.
 
@@ -150,6 +154,7 @@ Where the interface leaves an outcome open, the bench accepts every outcome that
 * which units were dropped behind a status word with ``STATUS_DROPPED``. The unit that ended next after the closed one must be missing, unless it was a unit that gives no host word (a FISU, a suppressed LSSU or a unit of 1 to 3 octets), which counts as well. Later units that had ended by the time the status word arrived, and the unit open then, may be missing too if they had a byte in the window, as long as the missing units follow one another. The first of them that arrives ends the run, and any of them may carry ``STATUS_LOST``. A status word with ``STATUS_LOST`` and no data words may belong to any of them, so it does not end the run. A candidate goes stale, and takes no more words, 24 cycles after the second byte of its channel that follows its end or, if it ended within the loss window, the window's close, because a held word leaves at the channel's next byte and the last words of a unit can wait for two;
 * a status word with ``STATUS_LOST`` for a unit that gives no host word and had a byte in the window, which was open as the held word left. Such a bare word (``STATUS_LOST`` and no data words before it) cannot be told from the bare word of a later unit, so every bare word that a unit giving no host word takes is kept as a spare. A later unit that had a byte in the window may then be missing if a spare word whose flags fit it came after it ended. Each spare word excuses one unit, in order. A unit that takes a bare word while an earlier spare word would fit it leaves the later word as the spare, and any word other than a bare ``STATUS_LOST`` word clears the spares of its channel;
 * ``CHANNEL_MODE`` bits 1:0, ``LINK_CONTROL``, ``RX_STATUS`` and ``TX_STATUS`` from power-up or a core reset until the channel's next ``CHANNEL_MODE`` write;
+* the request at which a ``CHANNEL_MODE`` write of an enabled channel takes effect, anywhere between the acceptance of the write's last word and its response. The bytes sent meanwhile are held back and split at the new stream's opening flag, which is taken as the first flag on a byte boundary after which only fill comes (FISUs under MTP2, flags otherwise). The bytes before it are judged as the old stream. An old flag on a byte boundary cannot be told from the opening flag, so under MTP2 one more flag is accepted when those bytes end in one;
 * ``EVENT_TIMEOUT`` for a time-out whose rewind may have come before the channel's last ``EVENT_TIMEOUT`` word left, since flags raised again before their word leaves are merged. The rewind is taken as no earlier than the first fill unit or flag after the channel's last unit.
 
 Self-tests of the bench
@@ -311,7 +316,7 @@ Not covered
 * ``HOST_FIFO_DEPTH`` stays at its default, because the bench must not override a parameter. DR-4 is therefore checked at one depth only.
 * Scan shift, and ``test_mode`` everywhere but on the bus. The chains are stitched after placement and have their own shift simulation.
 * The 6.1 ns floor of each phase of ``core_clk``: the ports show only rising edges, so a short high or low phase that adds no rising edge cannot be seen. The ten-switch netlist simulation judges it at the mux output.
-* The cycle in which a configuration operation meets traffic on the same channel, apart from the ``LINK_CONTROL`` writes of ``monitors``. The bench configures a channel while it carries no traffic and reads status registers of quiet channels only. ``FLUSH_QUEUE`` during a unit is not run, because the interface does not say what the stream then carries.
+* The cycle in which a configuration operation meets traffic on the same channel, apart from the ``LINK_CONTROL`` writes of ``monitors`` and the ``CHANNEL_MODE`` writes of ``reinit``. Even there, a channel's receive line carries nothing or flags from the write's last word until its response, because the model cannot tell at which byte the write met the unit. Elsewhere the bench configures a channel while it carries no traffic and reads status registers of quiet channels only. ``FLUSH_QUEUE`` during a unit is not run, because the interface does not say what the stream then carries.
 * A host reset while receive traffic goes on. Every reset step holds the highways quiet, so no receive unit is open across a flush and goes on after it.
 * Transmit streams of units that the far end does not accept. The far end never rejects a unit from the block except where a run asks it to.
 * Units that give no host word behind a held status word in the sign-off runs. ``backpressure`` has no MTP2 channel, so no FISU or LSSU ends behind a held word there. The variant ``+mtp2_quarter`` runs these cases (see Variants), but it is a regression case and not a sign-off run, and its MTP2 channels send only flags during the lock-step burst.
@@ -475,6 +480,8 @@ Regression cases
      - 1
    * - ``config``
      - 1
+   * - ``reinit``
+     - 1 to 8
 
 ``make regress`` builds the bench once and runs every case on 4 threads (``REGRESS_THREADS``), with logs in ``build/regress/logs`` (``REGRESS_DIR``). Every run must end with ``BENCH PASS``. The target fails on a failing run, on a missing or empty log, on a run without an outcome (a crash or the time-out of ``REGRESS_TIMEOUT`` seconds) and on a line of a list that is not a seed. CI runs it after ``make test``.
 
@@ -485,6 +492,8 @@ The bench is built as the sign-off command builds it, in Verilator with the kit'
 With seed 50 of ``resets`` added, the list holds 60 cases. On the RTL of commit 5325059 with the fix of that seed (see Seed sweep) ``make regress`` passed all 60 in 1 min 47 s, with the bench already built. The unchanged RTL fails ``resets`` 50 alone of the 60, as the sweep below shows.
 
 With the 43 seeds of ``+mtp2_quarter`` the list holds 103 cases. On the RTL of commit 7b23914, with the model fix of Failures diagnosed at commit 7fd4df4, ``make regress`` passed all 103 in 4 min 1 s on 6 threads, the build of the bench included. With the seeds of Failures diagnosed at commit 7013cb8 the variant's list holds 61 seeds and the regression 121 cases. On the RTL of commit 7b23914 ``make regress`` then passes 67 and fails the 54 listed misses (4 min 26 s with the build), and a copy of the tree with ``eco/lssu_repeat.patch`` applied passed all 121 in 4 min 42 s.
+
+The present RTL fails ``reinit`` on every seed. A ``CHANNEL_MODE`` write drops a held word and the open unit without a status word, so the unit merges into the next one, and the receive and transmit halves of the initialization take effect in different cycles, so a write to MTP2 can send a FISU of neither state first. Its eight cases are listed misses until the RTL is mended, and ``make regress`` passes the other 121 cases on it.
 
 The target was also seen to fail on each kind of bad input. A list with the line ``6x`` stopped it with ``pool.seeds:2: not a seed: 6x``, and an empty list folder with ``no case lists``. ``REGRESS_TIMEOUT=1`` gave ``gaps.1: FAIL, no outcome (exit status 124, ...)``, a bench that printed nothing gave ``no outcome (exit status 0, ...)``, and a bench that removed its own log gave ``gaps.1: FAIL, no log``.
 
