@@ -100,9 +100,9 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - the interface, Host-in port
      - 6,000
    * - ``reinit``
-     - ``CHANNEL_MODE`` writes that meet traffic. Twelve transparent channels (140 to 151) receive units of 100 to 200 octets while ``m_axis_tready`` is 0. The unit of one channel closes behind the full host-out FIFO, so its status word is held, and another channel stops at the byte that finishes a data word, which is held too. Both get a ``CHANNEL_MODE`` write (transparent, enabled), ``m_axis_tready`` returns to 1, and each then receives three good units of 8 to 37 octets. Channel 152 gets the same write in MTP2, with no back-pressure, while an MSU is open and its first data word has been sent. Each unit that a write meets must be closed by its own status word (with ``STATUS_ABORT`` when it was open, as it was held when it had closed), and exactly the words of the three new units must follow. Last come twelve writes that switch channels 70 and 71 between MTP2 and LAPD or transparent while the line carries fill and the channel is requested in bursts of one to four cycles every 1 to 25 cycles. Every unit from the write up to the channel's first unit of its own must be the FISU ``ff ff 00``, and at least one must come under MTP2
+     - ``CHANNEL_MODE`` writes that meet traffic. Twelve transparent channels (140 to 151) receive units of 100 to 200 octets while ``m_axis_tready`` is 0. The unit of one channel closes behind the full host-out FIFO, so its status word is held, and another channel stops at the byte that finishes a data word, which is held too. Both get a ``CHANNEL_MODE`` write (transparent, enabled), ``m_axis_tready`` returns to 1, and each then receives three good units of 8 to 37 octets. Channel 152 gets the same write in MTP2, with no back-pressure, while an MSU is open and its first data word has been sent. Each unit that a write meets must be closed by its own status word (with ``STATUS_ABORT`` when it was open, as it was held when it had closed), and exactly the words of the three new units must follow. Last come twenty writes that switch channels 70 and 71 between MTP2 and LAPD or transparent while the line carries fill and the channel is requested in bursts of one to four cycles every 1 to 25 cycles. Every unit from the write up to the channel's first unit of its own must be the FISU ``ff ff 00``, and at least one must come under MTP2
      - the interface, Where requests meet, MTP2, and Order and back-pressure
-     - 31,200 (seed 1, failing)
+     - 32,700 (seed 1, failing)
 
 The cycle counts are those of the present RTL, which fails ``reinit`` (see Regression cases), so its three drains each wait the full 8,000 cycles. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
 

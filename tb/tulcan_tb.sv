@@ -2656,7 +2656,7 @@ module tulcan_tb;
                      mode_name(from), mode_name(mode)));
   endtask
 
-  int reinit_trials = 12;
+  int reinit_trials = 20;
 
   task automatic reinit_transmit();
     int targets[$] = '{70, 71};
