@@ -102,9 +102,9 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
    * - ``reinit``
      - ``CHANNEL_MODE`` writes that meet traffic. Twelve transparent channels (140 to 151) receive units of 100 to 200 octets while ``m_axis_tready`` is 0. The unit of one channel closes behind the full host-out FIFO, so its status word is held, and another channel stops at the byte that finishes a data word, which is held too. Both get a ``CHANNEL_MODE`` write (transparent, enabled), ``m_axis_tready`` returns to 1, and each then receives three good units of 8 to 37 octets. Channel 152 gets the same write in MTP2, with no back-pressure, while an MSU is open and its first data word has been sent. Each unit that a write meets must be closed by its own status word (with ``STATUS_ABORT`` when it was open, as it was held when it had closed), and exactly the words of the three new units must follow. Last come twenty writes that switch channels 70 and 71 between MTP2 and LAPD or transparent while the line carries fill and the channel is requested in bursts of one to four cycles every 1 to 25 cycles. Every unit from the write up to the channel's first unit of its own must be the FISU ``ff ff 00``, and at least one must come under MTP2
      - the interface, Where requests meet, MTP2, and Order and back-pressure
-     - 32,700 (seed 1, failing)
+     - 10,600
 
-The cycle counts are those of the present RTL, which fails ``reinit`` (see Regression cases), so its three drains each wait the full 8,000 cycles. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
+The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much.
 
 While the rate switches, ``core_clk`` is seen through the highway. Disabled channels 128 to 255 are requested with a channel number that changes every 0.2 ns, so ``hwy_tx_chan`` changes at every rising edge of ``core_clk``. Two rising edges closer than the ``clk_e1`` period fail the run. With the mux gates replaced by a plain select, this check failed on four of the first six switches.
 
@@ -493,8 +493,6 @@ With seed 50 of ``resets`` added, the list holds 60 cases. On the RTL of commit 
 
 With the 43 seeds of ``+mtp2_quarter`` the list holds 103 cases. On the RTL of commit 7b23914, with the model fix of Failures diagnosed at commit 7fd4df4, ``make regress`` passed all 103 in 4 min 1 s on 6 threads, the build of the bench included. With the seeds of Failures diagnosed at commit 7013cb8 the variant's list holds 61 seeds and the regression 121 cases. On the RTL of commit 7b23914 ``make regress`` then passes 67 and fails the 54 listed misses (4 min 26 s with the build), and a copy of the tree with ``eco/lssu_repeat.patch`` applied passed all 121 in 4 min 42 s.
 
-The present RTL fails ``reinit`` on every seed. A ``CHANNEL_MODE`` write drops a held word and the open unit without a status word, so the unit merges into the next one, and the receive and transmit halves of the initialization take effect in different cycles, so a write to MTP2 can send a FISU of neither state first. Its eight cases are listed misses until the RTL is mended, and ``make regress`` passes the other 121 cases on it.
-
 The target was also seen to fail on each kind of bad input. A list with the line ``6x`` stopped it with ``pool.seeds:2: not a seed: 6x``, and an empty list folder with ``no case lists``. ``REGRESS_TIMEOUT=1`` gave ``gaps.1: FAIL, no outcome (exit status 124, ...)``, a bench that printed nothing gave ``no outcome (exit status 0, ...)``, and a bench that removed its own log gave ``gaps.1: FAIL, no log``.
 
 The checks that this revision changed were seen to fail too. With ``EVENT_TIMEOUT`` never raised in a copy of ``retx_mgr.sv``, ``retransmit`` with seeds 1 and 37 ended with ``ERROR cycle 29357: channel 40: event flags 40 never reported`` (seed 37) and the same for channel 41, so a merged time-out does not excuse a missing one. With the walk over released segments stepping only when ``bit_count`` is even, in a copy of ``tx_proc.sv``, ``+nack_long`` failed with ``ERROR cycle 6044: channel 40: sent ff8d00: FISU during a retransmission`` and then with idle flags on channel 41 from cycle 17,988, while plain ``retransmit`` passed.
@@ -631,3 +629,25 @@ The status octet of an LSSU whose octet 4 is dropped is not in ``word``, which h
 Both sweeps ran on 6 threads beside other jobs and took 15 min 55 s and 15 min 25 s. In both, the summary lines of the 896 runs of the twelve runs and the two older variants are the same as those of the bench of commit 9b85ff7 on the unpatched RTL, so neither the new LSSU mix nor the patch changes them. With the patch the variant took 6.3 s a seed on average (5.4 s to 7.4 s, the same in processor time), against 6.6 s for plain ``backpressure`` in the same sweep, and ran 15,556 to 17,106 cycles. On the unpatched RTL its 64 seeds took 7.0 s on average.
 
 Until the patch lands, the failing seeds of ``+mtp2_quarter`` stay in its list of regression cases, and each is a listed miss in ``tests/misses.tsv`` with its cause. ``make regress`` expects a listed miss to fail, and fails on a listed miss that passes, on any other failing case and on a miss that names no case. On the released RTL it passes 67 of the 121 cases, and the 54 listed misses fail as listed. It was seen to fail on both kinds of bad input: run on the patched copy with the list of misses, it failed with 54 faults ("passes, but is listed as a miss"), and with seed 16 left out of the list it failed on ``backpressure+mtp2_quarter.16``. ``make eco-regress`` applies the patches of ``eco/`` to a copy of the RTL (``make eco-rtl``) and runs every case on it with no miss allowed, and passes 121 of 121. ``tb/pending`` takes rows for items of the sign-off command, and the variant is not one, so it has no row there.
+
+Failures diagnosed at commit c9501bb
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit c9501bb mends two faults of ``CHANNEL_MODE`` writes that meet traffic, which ``reinit`` finds on the RTL of commit 6c36269. There a write dropped a held word and the open unit without a status word, so the unit merged into the next one, and the receive and transmit halves of the initialization took effect in different cycles, so a write to MTP2 could send a FISU of neither state first. On that RTL ``reinit`` failed every part of seeds 1 to 8, for example ``ERROR cycle 3228: channel 143: data word 6eb26ff1, expected 1d9362d9 of unit d962931d7b3d120826a73a05...`` and ``ERROR cycle 22043: channel 71: sent ff7f00: FIB 0, expected 1`` (seed 1). On the mended RTL it passes seeds 1 to 40, at up to 4.6 s of wall time a run.
+
+The mend makes 13 older regression cases fail, with the bench of commit 6c36269 as well as with this one. The cause is in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - run, seeds
+     - first error
+     - cause
+     - fix
+   * - ``resets`` 1, 50, ``reset_length`` 1, 3, 4, 16, 27, 28, 31, 37, 38, 54, 63
+     - ``ERROR cycle 2201: channel 82: status word 02781d10 with no unit expected`` (``resets`` 1)
+     - design: channel 82 had begun a unit of at least eight data bits, and no data word of it, when the host reset of cycle 2065 flushed host-out. The ``CHANNEL_MODE`` write of the reopen, after ``EVENT_FLUSH``, ends that unit with ``STATUS_ABORT``. The interface, Event flags, closes every open receive unit at a flush without a status word. Only units with a word written are marked cut, so the plan lets this one through.
+     - none in the design yet, so the cases are listed misses
+
+``make regress`` on the mended RTL passes 116 of the 129 cases, and the 13 listed misses fail as listed.
