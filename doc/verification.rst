@@ -107,6 +107,10 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - three parts, separated by a core reset. First the store is filled with 64 one-segment units of a sender channel and 64 of a holder channel, and a unit of 3 to 32 octets for one of sixteen parked channels meets the release of one of the sender's units. Its packet starts from 16 cycles ahead of the sender's requests to the point where units are taken, one cycle a trial, then five more sweeps cover ten offsets around that point, so that a unit's first word follows a release into the full store by exactly one cycle. Every channel must then send its own units, each exactly once (octets 1 to 3 carry the channel and a serial), and 128 units must fill the store again, with the 129th discarded. Second, one LAPD I frame that the far end does not acknowledge, 127 S and U frames of one segment sent behind it, and a transparent unit of two segments that must be taken. A REJ must then resend the I frame alone. Third, the reserve at its edge on parked channels (an I frame of two segments and an MSU that leave exactly 8 segments free are taken, an I frame or MSU that would leave 7 is discarded, an unnumbered unit that takes the last free segments is taken), then two LAPD channels joined back to back. 128 I frames of 24 octets are queued on one, of which 120 must be taken, and the other's host queues an RR frame about every 1,000 cycles, which must be taken and sent until every I frame is acknowledged. A discard is read from the ``EVENT_UNIT_DISCARDED`` words 400 cycles after the packet
      - the interface, Retransmission
      - 34,600
+   * - ``reinit``
+     - ``CHANNEL_MODE`` writes that meet traffic. Twelve transparent channels (140 to 151) receive units of 100 to 200 octets while ``m_axis_tready`` is 0. The unit of one channel closes behind the full host-out FIFO, so its status word is held, and another channel stops at the byte that finishes a data word, which is held too. Both get a ``CHANNEL_MODE`` write (transparent, enabled), ``m_axis_tready`` returns to 1, and each then receives three good units of 8 to 37 octets. Channel 152 gets the same write in MTP2, with no back-pressure, while an MSU is open and its first data word has been sent. Each unit that a write meets must be closed by its own status word (with ``STATUS_ABORT`` when it was open, as it was held when it had closed), and exactly the words of the three new units must follow. Last come twenty writes that switch channels 70 and 71 between MTP2 and LAPD or transparent while the line carries fill and the channel is requested in bursts of one to four cycles every 1 to 25 cycles. Every unit from the write up to the channel's first unit of its own must be the FISU ``ff ff 00``, and at least one must come under MTP2
+     - the interface, Where requests meet, MTP2, and Order and back-pressure
+     - 10,600
 
 The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). ``store`` is a regression run and is not among the bench plusargs of ``design.json``, because the sign-off command takes at most twelve bench runs and with ``store`` the runs took 43 seconds in all. It took 10.9 seconds of processor time with seed 1, and ``retransmit`` 7.2, when both were run alone on that machine later. A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much. The parts of ``store`` wait 2,000 cycles.
 
@@ -207,6 +211,7 @@ Where the interface leaves an outcome open, the bench accepts every outcome that
 * which units were dropped behind a status word with ``STATUS_DROPPED``. The unit that ended next after the closed one must be missing, unless it was a unit that gives no host word (a FISU, a suppressed LSSU or a unit of 1 to 3 octets), which counts as well. Later units that had ended by the time the status word arrived, and the unit open then, may be missing too if they had a byte in the window, as long as the missing units follow one another. The first of them that arrives ends the run, and any of them may carry ``STATUS_LOST``. A status word with ``STATUS_LOST`` and no data words may belong to any of them, so it does not end the run. A candidate goes stale, and takes no more words, 24 cycles after the second byte of its channel that follows its end or, if it ended within the loss window, the window's close, because a held word leaves at the channel's next byte and the last words of a unit can wait for two;
 * a status word with ``STATUS_LOST`` for a unit that gives no host word and had a byte in the window, which was open as the held word left. Such a bare word (``STATUS_LOST`` and no data words before it) cannot be told from the bare word of a later unit, so every bare word that a unit giving no host word takes is kept as a spare. A later unit that had a byte in the window may then be missing if a spare word whose flags fit it came after it ended. Each spare word excuses one unit, in order. A unit that takes a bare word while an earlier spare word would fit it leaves the later word as the spare, and any word other than a bare ``STATUS_LOST`` word clears the spares of its channel;
 * ``CHANNEL_MODE`` bits 1:0, ``LINK_CONTROL``, ``RX_STATUS`` and ``TX_STATUS`` from power-up or a core reset until the channel's next ``CHANNEL_MODE`` write;
+* the request at which a ``CHANNEL_MODE`` write of an enabled channel takes effect, anywhere between the acceptance of the write's last word and its response. The bytes sent meanwhile are held back and split at the new stream's opening flag, which is taken as the first flag on a byte boundary after which only fill comes (FISUs under MTP2, flags otherwise). The bytes before it are judged as the old stream. An old flag on a byte boundary cannot be told from the opening flag, so under MTP2 one more flag is accepted when those bytes end in one;
 * ``EVENT_TIMEOUT`` for a time-out whose rewind may have come before the channel's last ``EVENT_TIMEOUT`` word left, since flags raised again before their word leaves are merged. The rewind is taken as no earlier than the first fill unit or flag after the channel's last unit.
 
 Self-tests of the bench
@@ -368,7 +373,7 @@ Not covered
 * ``HOST_FIFO_DEPTH`` stays at its default, because the bench must not override a parameter. DR-4 is therefore checked at one depth only.
 * Scan shift, and ``test_mode`` everywhere but on the bus. The chains are stitched after placement and have their own shift simulation.
 * The 6.1 ns floor of each phase of ``core_clk``: the ports show only rising edges, so a short high or low phase that adds no rising edge cannot be seen. The ten-switch netlist simulation judges it at the mux output.
-* The cycle in which a configuration operation meets traffic on the same channel, apart from the ``LINK_CONTROL`` writes of ``monitors``. The bench configures a channel while it carries no traffic and reads status registers of quiet channels only. ``FLUSH_QUEUE`` during a unit is not run, because the interface does not say what the stream then carries.
+* The cycle in which a configuration operation meets traffic on the same channel, apart from the ``LINK_CONTROL`` writes of ``monitors`` and the ``CHANNEL_MODE`` writes of ``reinit``. Even there, a channel's receive line carries nothing or flags from the write's last word until its response, because the model cannot tell at which byte the write met the unit. Elsewhere the bench configures a channel while it carries no traffic and reads status registers of quiet channels only. ``FLUSH_QUEUE`` during a unit is not run, because the interface does not say what the stream then carries.
 * A host reset while receive traffic goes on. Every reset step holds the highways quiet, so no receive unit is open across a flush and goes on after it.
 * Transmit streams of units that the far end does not accept. The far end never rejects a unit from the block except where a run asks it to.
 * Units that give no host word behind a held status word in the sign-off runs. ``backpressure`` has no MTP2 channel, so no FISU or LSSU ends behind a held word there. The variant ``+mtp2_quarter`` runs these cases (see Variants), but it is a regression case and not a sign-off run, and its MTP2 channels send only flags during the lock-step burst.
@@ -535,6 +540,7 @@ Regression cases
    * - ``config``
      - 1
    * - ``store``
+   * - ``reinit``
      - 1 to 8
 
 ``make regress`` builds the bench once and runs every case on 4 threads (``REGRESS_THREADS``), with logs in ``build/regress/logs`` (``REGRESS_DIR``). Every run must end with ``BENCH PASS``. The target fails on a failing run, on a missing or empty log, on a run without an outcome (a crash or the time-out of ``REGRESS_TIMEOUT`` seconds) and on a line of a list that is not a seed. CI runs it after ``make test``.
@@ -718,3 +724,25 @@ The ``resend`` run and the exact time-out of the model fail on the RTL of commit
 ``ack_restart`` and ``flush_timeouts`` pass on this RTL. With the start of the timer by an acknowledgement taken out of a copy of the model, ``ack_restart`` failed with ``ERROR cycle 1336: channel 90: sent ff8100: FISU where a time-out was due``, so the part does judge that start.
 
 Until the design is mended, the cases of the table and ``resend`` 1 to 8 are listed misses in ``tests/misses.tsv``. ``make regress`` on this RTL passes 115 of the 129 cases, and the 14 listed misses fail as listed.
+
+Failures diagnosed at commit c9501bb
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit c9501bb mends two faults of ``CHANNEL_MODE`` writes that meet traffic, which ``reinit`` finds on the RTL of commit 6c36269. There a write dropped a held word and the open unit without a status word, so the unit merged into the next one, and the receive and transmit halves of the initialization took effect in different cycles, so a write to MTP2 could send a FISU of neither state first. On that RTL ``reinit`` failed every part of seeds 1 to 8, for example ``ERROR cycle 3228: channel 143: data word 6eb26ff1, expected 1d9362d9 of unit d962931d7b3d120826a73a05...`` and ``ERROR cycle 22043: channel 71: sent ff7f00: FIB 0, expected 1`` (seed 1). On the mended RTL it passes seeds 1 to 40, at up to 4.6 s of wall time a run.
+
+The mend makes 13 older regression cases fail, with the bench of commit 6c36269 as well as with this one. The cause is in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - run, seeds
+     - first error
+     - cause
+     - fix
+   * - ``resets`` 1, 50, ``reset_length`` 1, 3, 4, 16, 27, 28, 31, 37, 38, 54, 63
+     - ``ERROR cycle 2201: channel 82: status word 02781d10 with no unit expected`` (``resets`` 1)
+     - design: channel 82 had begun a unit of at least eight data bits, and no data word of it, when the host reset of cycle 2065 flushed host-out. The ``CHANNEL_MODE`` write of the reopen, after ``EVENT_FLUSH``, ends that unit with ``STATUS_ABORT``. The interface, Event flags, closes every open receive unit at a flush without a status word. Only units with a word written are marked cut, so the plan lets this one through.
+     - none in the design yet, so the cases are listed misses
+
+``make regress`` on the mended RTL passes 116 of the 129 cases, and the 13 listed misses fail as listed.
