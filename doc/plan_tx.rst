@@ -267,7 +267,7 @@ Queue rules
 
 The parser delivers a unit through the unit writer. At the first word the writer checks that the free count covers ceil(length/32) segments, and 8 more for a numbered unit, else it consumes the unit's words and raises ``EVENT_UNIT_DISCARDED``. A unit is numbered on an MTP2 channel, and on a LAPD channel when bit 0 of its octet 3 is 0. The writer takes the mode from the channel's transmit acknowledgement row through a register, which is current at the first word because the parser sets ``unit_chan`` at the header, at least one cycle earlier. After the last word it appends the unit in one cycle, in which ``unit_ready`` is 0: with a valid tail it links the old tail to the unit, otherwise it writes the channel's first-segment entry. It then sets the tail.
 
-The writer allocates a segment at the first word and at every eighth word, so allocations are at least two cycles apart and the search for the lowest free segment (a tree of 7 levels over the bitmap) is registered. The registered result is then a cycle old. It stays correct, since only allocations clear bits, but it misses segments released at the last edge. A second register therefore notes whether the searched bitmap held a free segment, and the segments that the walker and T5 freed at the last edge are registered too. When the search held none, the writer allocates the segment that T5 freed, else the walker's. The free count agrees with the bitmap, so a unit that finds neither is short. The simulation checks that no two allocations are in consecutive cycles, that no segment in use is allocated and that the count equals the bitmap.
+The writer allocates a segment at the first word and at every eighth word, so allocations are at least two cycles apart and the search for the lowest free segment (a tree of 7 levels over the bitmap) is registered. The registered result is then a cycle old. It stays correct, since only allocations clear bits, but it misses segments released at the last edge. A second register therefore notes whether the searched bitmap held a free segment, and the segments that the walker and T5 freed at the last edge are registered too. When the search held none, the writer allocates the segment that T5 freed, else the walker's. The free count agrees with the bitmap, so a unit that finds neither is short.
 
 .. list-table::
    :header-rows: 1

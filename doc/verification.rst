@@ -540,6 +540,7 @@ Regression cases
    * - ``config``
      - 1
    * - ``store``
+     - 1 to 8
    * - ``reinit``
      - 1 to 8
 

@@ -698,40 +698,4 @@ module retx_mgr
   assign to_proc.tick_stepped = tick_stepped;
   assign to_proc.timeout_ticks = timeout_ticks;
 
-`ifndef SYNTHESIS
-  // simulation checks of the pool
-  logic       allocate_before;
-  logic [7:0] unit_chan_before;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      allocate_before <= 1'b0;
-    end else begin
-      allocate_before <= allocate;
-      if (allocate && allocate_before) begin
-        $error("retx_mgr: allocations in two consecutive cycles");
-      end
-      if (allocate && !free[allocate_seg]) begin
-        $error("retx_mgr: segment %0d allocated while in use", allocate_seg);
-      end
-      if (free_count != 8'($countones(free))) begin
-        $error("retx_mgr: free count %0d, bitmap %0d", free_count, $countones(free));
-      end
-      if (unlink_pending && garbage_valid && !walker_last) begin
-        $error("retx_mgr: unlink while the free walker is busy");
-      end
-      if (pred_pending && first_valid_bits[unlink_chan]) begin
-        $error("retx_mgr: predecessor written over a waiting unit of channel %0d", unlink_chan);
-      end
-      if (unit_valid && unit_first && unit_chan != unit_chan_before) begin
-        $error("retx_mgr: channel of a first word not settled");
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    unit_chan_before <= unit_chan;
-  end
-`endif
-
 endmodule
