@@ -430,7 +430,7 @@ Words leave at every rising edge of ``clk_host`` with ``m_axis_tvalid`` and ``m_
      - a transmit unit was discarded (pool full or malformed)
    * - 5
      - ``EVENT_FLUSH``
-     - a reset flushed the host FIFOs; every open receive unit of every channel is closed without a status word. Sent with ``tid`` 0
+     - a reset flushed the host FIFOs; every receive unit that had a word in them is closed without a status word, and a unit that had none goes on. Sent with ``tid`` 0
    * - 6
      - ``EVENT_TIMEOUT``
      - a retransmission time-out occurred
