@@ -86,7 +86,8 @@ set count 0
 dict for {parent pins} $parents {
     set early [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals [get_full_name $pin] }]]
     set last 0.0
-    foreach sink [lindex [tree_sinks_below [get_nets -of_objects [get_pins $parent/X]]] 0] {
+    set below [lindex [tree_sinks_below [get_nets -of_objects [get_pins $parent/X]]] 0]
+    foreach sink $below {
         set last [expr {max($last, [dict get $arrivals [get_full_name $sink]])}]
     }
     # the tree is frozen, so the buffer is opened for the change and frozen again
@@ -99,7 +100,11 @@ dict for {parent pins} $parents {
         $inst swapMaster [[ord::get_db] findMaster $master]
         set delay [expr {[tcl::mathfunc::min {*}[lmap pin $pins { late_arrival $pin $clock }]] - $early}]
         set slew [get_property [get_pins $parent/X] slew_max_rise]
-        if {$early + $delay >= $limit && $last + $delay <= $latest - 0.005 && $slew <= $skew_repair_slew} {
+        # the registers behind the gates move more than the gates' own pins, since the gates see the slower
+        # slew (release 1.6's first build: +0.131 ns at the gates, about +0.19 ns at the latest register,
+        # which became the tree's latest sink and gave 0.630 ns of skew), so the latest sink is timed anew
+        set moved [tcl::mathfunc::max {*}[lmap sink $below { late_arrival $sink $clock }]]
+        if {$early + $delay >= $limit && $moved <= $latest - 0.005 && $slew <= $skew_repair_slew} {
             set chosen $master
             break
         }
@@ -118,7 +123,7 @@ dict for {parent pins} $parents {
     }
     $inst setDoNotTouch 1
     puts $report "$parent: [llength $pins] early gate pins from [format %.3f $early] ns, latest sink below it\
-        [format %.3f $last] ns; $original to $chosen, [format %+.3f $delay] ns"
+        [format %.3f $last] ns, [format %.3f $moved] ns after; $original to $chosen, [format %+.3f $delay] ns"
     incr count
 }
 

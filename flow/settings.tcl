@@ -92,12 +92,14 @@ set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.022 --
 # trunk runs one wire down the channel (3.37 ns, run pinsT). one clkbuf_16 beside the mux drives
 # the trunk, 1,250 um of wire at most, towards the centre of the buffers above the leaves; from its end eight
 # wires of matched length run to eight tap points with the top buffers, each of which drives at most 0.2 pF;
+# a tap buffer drives at most 0.32 pF, its wire and its top buffers' pins, else its group takes two taps;
 # clock gates drive 0.022 pF; wires at the 0.18 pF and 0.45 ohm per um that the tree nets had on sign-off's
 # extraction (the plan, Clocks and modes, Trunk tree)
 set core_tree_structure [expr {[info exists ::env(CORE_TREE)] ? $::env(CORE_TREE) : "trunk"}]
 if {$core_tree_structure eq "trunk"} {
     set core_tree_plan_options {--leaf-size 16 --leaf-load 0.08 --gate-load 0.022 --level-load 0.2 --level-size 16
-        --top-count 80 --fan-size 14 --trunk-segment 1250 --trunk-reach 1250 --tap-splits 8 8 --top-load 0.2 --wire-cap 0.00018
+        --top-count 80 --fan-size 14 --trunk-segment 1250 --trunk-reach 1250 --tap-splits 8 8 --top-load 0.2 --tap-load 0.32
+        --wire-cap 0.00018
         --wire-res 0.00045
         --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
         --root-cells sky130_fd_sc_hd__clkbuf_16 --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}

@@ -192,28 +192,49 @@ def trunk_and_taps(arguments, level, levels, mux, buffer_cap, master, legal):
     # the tap points below one tap lie at the same wire length from it: each group's centre is moved
     # along its direction to the median length, so that the wires of the level match, but never out of
     # the group's own outline
-    def taps(items, depth, x, y):
-        groups = split(items, arguments.tap_splits[depth])
-        if depth + 1 == len(arguments.tap_splits) and arguments.top_load:
+    def top_groups(items, x, y):
+        groups = split(items, arguments.tap_splits[-1])
+        if arguments.top_load:
             # a top buffer drives its wire from the tap point and its buffers below
             def within(group):
                 return (len(group) == 1 or wire_length(x, y, group) * WIRE_CAP + sum(item.cap for item in group)
                         <= arguments.top_load)
             while not all(within(group) for group in groups):
                 groups = [part for group in groups for part in ([group] if within(group) else halves(group))]
+        return groups
+
+    def taps(items, depth, x, y):
+        if depth + 1 == len(arguments.tap_splits):
+            tops = [node("2", x, y, group) for group in top_groups(items, x, y)]
+            by_depth[depth].extend(tops)
+            return tops
+        groups = split(items, arguments.tap_splits[depth])
         points = [centre(group) for group in groups]
         lengths = [abs(gx - x) + abs(gy - y) for gx, gy in points]
         median = sorted(lengths)[len(lengths) // 2]
+
+        def tap_point(group):
+            gx, gy = centre(group)
+            length = abs(gx - x) + abs(gy - y)
+            scale = median / length if length > 0 else 1.0
+            tap_x = min(max(x + (gx - x) * scale, min(item.x for item in group)), max(item.x for item in group))
+            tap_y = min(max(y + (gy - y) * scale, min(item.y for item in group)), max(item.y for item in group))
+            return legal(tap_x, tap_y)
+
+        # a tap buffer over the top level drives its wire and every top buffer at its tap point: where a
+        # region's groups are spread, its top buffers are many (27 on one tap at 74,494 cells, 0.63 ns of
+        # slew at their inputs at ss), so a group over the tap load is halved into two taps
+        if depth + 2 == len(arguments.tap_splits) and arguments.tap_load:
+            def tap_within(group):
+                tap_x, tap_y = tap_point(group)
+                load = ((abs(tap_x - x) + abs(tap_y - y)) * WIRE_CAP
+                        + len(top_groups(group, tap_x, tap_y)) * buffer_cap)
+                return len(group) == 1 or load <= arguments.tap_load
+            while not all(tap_within(group) for group in groups):
+                groups = [part for group in groups for part in ([group] if tap_within(group) else halves(group))]
         nodes = []
-        for group, (gx, gy), length in zip(groups, points, lengths):
-            if depth + 1 == len(arguments.tap_splits):
-                item = node("2", x, y, group)
-            else:
-                scale = median / length if length > 0 else 1.0
-                tap_x = min(max(x + (gx - x) * scale, min(item.x for item in group)), max(item.x for item in group))
-                tap_y = min(max(y + (gy - y) * scale, min(item.y for item in group)), max(item.y for item in group))
-                tap = legal(tap_x, tap_y)
-                item = node(f"tap{depth + 1}", x, y, taps(group, depth + 1, *tap))
+        for group in groups:
+            item = node(f"tap{depth + 1}", x, y, taps(group, depth + 1, *tap_point(group)))
             by_depth[depth].append(item)
             nodes.append(item)
         return nodes
@@ -285,6 +306,8 @@ def main():
                         help="groups that each tap level splits its group into, from the first tap point down")
     parser.add_argument("--top-load", type=float, default=0.0,
                         help="estimated load of a top buffer at most, pF; a group over it is halved again")
+    parser.add_argument("--tap-load", type=float, default=0.0,
+                        help="estimated load of a tap buffer over the top level at most, pF; a group over it is halved")
     parser.add_argument("--wire-cap", type=float, default=0.00025, help="clock wire capacitance, pF per um")
     parser.add_argument("--wire-res", type=float, default=0.00016, help="clock wire resistance, kohm per um")
     arguments = parser.parse_args()
