@@ -137,6 +137,8 @@ A unit ends in one of these ways:
 
    * - ending
      - outcome
+   * - closing flag, no whole octet
+     - no host word; not counted by the monitors
    * - closing flag, 1 to 3 octets
      - no host word; counted as an errored unit by the MTP2 monitors
    * - closing flag, 4 octets or more
@@ -206,7 +208,7 @@ Every unit of 4 octets or more is delivered. Nothing else is checked.
 MTP2
 ^^^^
 
-The first three octets of a signal unit are BSN and BIB (BSN in bits 6:0, BIB in bit 7), FSN and FIB, and the length indicator LI (bits 5:0). A unit of 4 octets is too short (``STATUS_LENGTH``). For an octet-aligned unit of n octets with a good FCS, LI must equal n - 5 when n - 5 is below 63, and 63 otherwise (``STATUS_LI``). LI 0 is a FISU, 1 or 2 an LSSU, and 3 or more an MSU. Bits 7:6 of the LI octet are ignored.
+The first three octets of a signal unit are BSN and BIB (BSN in bits 6:0, BIB in bit 7), FSN and FIB, and the length indicator LI (bits 5:0). A unit of 4 octets is too short (``STATUS_LENGTH``). For an octet-aligned unit of 5 octets or more (n octets) with a good FCS, LI must equal n - 5 when n - 5 is below 63, and 63 otherwise (``STATUS_LI``). LI 0 is a FISU, 1 or 2 an LSSU, and 3 or more an MSU. Bits 7:6 of the LI octet are ignored.
 
 A good FISU or MSU is checked against the channel's acknowledgement state: the last BSN received (RB), the BSN and BIB to send (SB, whose BSN is the FSN of the last accepted MSU) and the highest FSN sent (HS, which a retransmission never lowers).
 
@@ -222,7 +224,7 @@ After an initialization RB, SB and HS are 127, the BIB to send and the FIB sent 
 LAPD
 ^^^^
 
-Octets 1 and 2 are the address and octet 3 the control field. Octet 3 bit 0 = 0 is an I frame, with N(S) in bits 7:1 of octet 3 and N(R) in bits 7:1 of octet 4. Bits 1:0 = 01 is an S frame (bits 3:2: 00 RR, 01 RNR, 10 REJ), with N(R) in octet 4. Bits 1:0 = 11 is a U frame. A frame of fewer than 5 octets, or an I or S frame of fewer than 6, sets ``STATUS_LENGTH``.
+Octets 1 and 2 are the address and octet 3 the control field. Octet 3 bit 0 = 0 is an I frame, with N(S) in bits 7:1 of octet 3 and N(R) in bits 7:1 of octet 4. Bits 1:0 = 01 is an S frame (bits 3:2: 00 RR, 01 RNR, 10 REJ, and 11 is processed as RR), with N(R) in octet 4. Bits 1:0 = 11 is a U frame. A frame of fewer than 5 octets, or an I or S frame of fewer than 6, sets ``STATUS_LENGTH``.
 
 For I and S frames the N(R) is valid when (N(R) - V(A)) mod 128 is at most (V(S)max - V(A)) mod 128, where V(A) is the last N(R) received and V(S)max is one past the highest N(S) sent (a retransmission never lowers it). An invalid N(R) sets ``STATUS_ACK`` and ends the frame's processing. A valid one becomes V(A), and the transmitter releases every I frame up to N(R) - 1. A REJ also makes the transmitter retransmit from N(R). An I frame whose N(S) equals V(R) is accepted and V(R) is incremented; otherwise it sets ``STATUS_SEQUENCE``. U frames have no sequence processing. RNR is treated as RR (flow control is left to the host). Every frame is delivered.
 
@@ -231,7 +233,7 @@ After an initialization V(S), V(R) and V(A) are 0.
 Monitors
 ^^^^^^^^
 
-MTP2 channels can run one of two Q.703 monitors, selected by ``LINK_CONTROL``. An errored unit is a unit of 1 to 3 octets, or one with ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``. Aborts and lengths over 279 octets are loss of alignment: the channel enters octet counting, raises ``EVENT_OCTET_COUNTING`` on entry, and leaves octet counting at the next good unit. In octet counting every 16th highway byte of the channel after the one that caused the entry counts as one errored unit, for SUERM and AERM but not for Ds. Aborted and over-long units are not errored units and are not counted in Ds. Octet counting and its event apply to every MTP2 channel, whatever its monitor. A good unit, for octet counting and for the LSSU rule, is one without ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``.
+MTP2 channels can run one of two Q.703 monitors, selected by ``LINK_CONTROL``. An errored unit is a unit of 1 to 3 octets, or one with ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``. Aborts and lengths over 279 octets are loss of alignment: the channel enters octet counting, raises ``EVENT_OCTET_COUNTING`` on entry, and leaves octet counting at the next good unit. In octet counting every 16th highway byte of the channel after the one that caused the entry counts as one errored unit, for SUERM and AERM but not for Ds. When one byte closes an errored unit and is also such a 16th byte, the unit is counted first. Aborted and over-long units are not errored units and are not counted in Ds. Octet counting and its event apply to every MTP2 channel, whatever its monitor. A good unit, for octet counting and for the LSSU rule, is one without ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``.
 
 .. list-table::
    :header-rows: 1
@@ -268,14 +270,14 @@ What a channel sends next:
    * - LAPD
      - a retransmitted I frame; otherwise the oldest unsent frame, unless it is an I frame and 127 are unacknowledged; otherwise flags
 
-MTP2 units are built from the queued payload (SIO and SIF) behind a header of BSN and BIB (the BSN and BIB to send), FSN and FIB, and LI (the payload length, or 63 above 62). A new MSU takes the FSN after the last one assigned, and a retransmitted one keeps its FSN. A FISU carries the FSN of the last MSU sent. An LSSU has LI 1, the FSN of the last MSU sent, and in its fourth octet the Q.703 status code, which is the ``LINK_CONTROL`` status minus 1 (SIO 0 to SIB 5).
+MTP2 units are built from the queued payload (SIO and SIF) behind a header of BSN and BIB (the BSN and BIB to send), FSN and FIB, and LI (the payload length, or 63 above 62). A new MSU takes the FSN after the last one assigned, and a retransmitted one keeps its FSN. A FISU carries the FSN before that of the next MSU in turn, which is the FSN of the last MSU sent unless a retransmission is due, or the last FSN acknowledged when the next MSU in turn is already acknowledged. An LSSU has LI 1, the FSN before that of the next MSU in turn, and in its fourth octet the Q.703 status code, which is the ``LINK_CONTROL`` status minus 1 (SIO 0 to SIB 5).
 
 LAPD frames are sent as queued, except that an I frame gets N(S) (a new one V(S), which is then incremented, a retransmitted one its own) in bits 7:1 of octet 3 and V(R) in bits 7:1 of octet 4, and an S frame gets V(R) in bits 7:1 of octet 4. Bit 0 of octet 4 (P/F) and all other octets are sent as queued. U and S frames are unnumbered: they are sent once and released.
 
 Retransmission
 ^^^^^^^^^^^^^^
 
-A unit counts as queued 100 cycles of ``core_clk`` after the host-in port accepted its last word, and from then on the channel sends it at its next opportunity (after the unit or fill-in unit in progress). Queued units are held in the retransmission store until acknowledged (MTP2 MSUs, LAPD I frames) or, for unnumbered units and every unit of a transparent channel, until sent. A retransmission (negative acknowledgement, REJ or time-out) begins after the unit being sent and resends every unacknowledged numbered unit from the oldest, in order, then carries on with new units. Requests that arrive before the retransmission begins start one retransmission. Fill-in units (MTP2, with the FSN before the first resent unit) or flags (LAPD) may come between the unit being sent and the first resent unit while the transmitter steps past units that the acknowledgement has released but the store has not yet freed. A time-out occurs when the oldest unacknowledged unit has waited ``TIMEOUT`` ticks of the timer since it was last sent; it raises ``EVENT_TIMEOUT``. ``TIMEOUT`` 0 turns time-outs off.
+A unit counts as queued 100 cycles of ``core_clk`` after the host-in port accepted its last word, or after the response to a configuration packet or command ahead of it, whichever is later, and from then on the channel sends it at its next opportunity (after the unit or fill-in unit in progress). Queued units are held in the retransmission store until acknowledged (MTP2 MSUs, LAPD I frames) or, for unnumbered units and every unit of a transparent channel, until sent. A retransmission (negative acknowledgement, REJ or time-out) begins after the unit being sent and resends every unacknowledged numbered unit from the oldest, in order, then carries on with new units. Requests that arrive before the retransmission begins start one retransmission. Fill-in units (MTP2, with the FSN before the first resent unit) or flags (LAPD) may come between the unit being sent and the first resent unit while the transmitter steps past units that the acknowledgement has released but the store has not yet freed. A time-out is taken at the channel's first flag after the timer has ticked ``TIMEOUT`` times since the latest of these requests of the channel: one that took the opening flag or the last data octet of a send of the oldest unacknowledged unit, one at whose flag a retransmission begins and starts its first unit, one that released the last segment of an acknowledged numbered unit, and one that took a time-out. The ticks are counted from the request's own cycle and the timer runs freely, so the time-out falls due (``TIMEOUT`` - 1) x (``TICK_DIVIDER`` + 1) + 1 to ``TIMEOUT`` x (``TICK_DIVIDER`` + 1) cycles of ``core_clk`` after that request. A LAPD channel also takes a due time-out at the last data octet of any unit other than the oldest unacknowledged one. When its next request follows within two cycles and a queued unit can start at the flag, that unit is sent first and the time-out is taken at its last data octet. A time-out raises ``EVENT_TIMEOUT``. ``TIMEOUT`` 0 turns time-outs off.
 
 The store holds 128 segments of 32 octets, which all channels share. A unit takes one segment for every 32 octets of its queued payload. A unit that finds too few free segments when its header is parsed is discarded whole and raises ``EVENT_UNIT_DISCARDED``. A numbered unit is also discarded when it would leave fewer than 8 segments free, so that numbered units never hold the last 8 segments and an acknowledgement (an S frame, one segment) always finds room unless unnumbered units that wait to be sent hold them. For a unit of k segments:
 
@@ -327,7 +329,7 @@ The host-in port accepts a word at every rising edge of ``clk_host`` with ``s_ax
    * - command
      - header with ``tlast``
 
-Packets are processed in order, and a packet after a configuration packet or command waits for its response, so an initialization never releases a unit queued behind it. Every configuration write, configuration read and command gets exactly one response word. A transmit unit gets none. A packet whose word count does not match its header, whose length is out of range, or whose kind is unknown is discarded through its ``tlast``; a malformed unit raises ``EVENT_UNIT_DISCARDED`` and any other malformed packet gets an error response. Words after an error are discarded through the next ``tlast``.
+Packets are processed in order, and a packet after a configuration packet or command waits for its response, so an initialization never releases a unit queued behind it. Every configuration write, configuration read and command gets exactly one response word unless a reset meets it (Resets). A transmit unit gets none. A packet whose word count does not match its header, whose length is out of range, or whose kind is unknown is discarded through its ``tlast``; a malformed unit raises ``EVENT_UNIT_DISCARDED`` and any other malformed packet gets an error response. Words after an error are discarded through the next ``tlast``.
 
 Registers
 ^^^^^^^^^
@@ -355,7 +357,7 @@ Registers
    * - 0x003
      - ``TX_STATUS``
      - read
-     - bits 7:0 highest FSN and FIB sent (MTP2) or V(S)max (LAPD, bit 7 0), 0 for a transparent channel; bit 8 queue empty. A unit counts as sent from its first octet
+     - bits 7:0 highest FSN sent and the FIB in use (MTP2) or V(S)max (LAPD, bit 7 0), 0 for a transparent channel; bit 8 1 when the channel holds no unit, sent or not. A unit counts as sent from its first octet
    * - 0x100
      - ``TICK_DIVIDER``
      - read, write
@@ -442,7 +444,7 @@ Order and back-pressure
 
 Words from the receive pipeline take precedence over events, and events over responses. The block produces at most one receive word for every four highway bytes on average, far below what the host drains at 0.76 words a cycle of ``core_clk``, so with ``m_axis_tready`` held at 1 no word is ever lost, however many channels finish words in consecutive slots.
 
-When the host-out FIFO has no free entry for a finished data word, the word is held in the channel's state and offered again at the channel's next byte. If that byte brings another octet while the word is still held, the held word and every later data word of the unit are dropped, and the unit's status word has ``STATUS_LOST``. A data word finished by the byte that closes the unit is held the same way, and the unit's status word follows it. A status word is never dropped. While one is held, the octets of the channel's next units are dropped. A unit that ends while the status word is still held is dropped whole, with no word at all, and sets ``STATUS_DROPPED`` in the held status word. Every unit that ends behind the held word counts, a FISU, an LSSU or a unit of 1 to 3 octets included, because its octets were not examined. A unit counts as open when at least one of its octets was dropped, and a unit that is still open when the held status word leaves is marked lost, its data words are dropped, and it is closed by its own status word with ``STATUS_LOST``. Two units therefore never merge, and the host learns of every unit that it did not get whole. Loss to back-pressure does not change the sequence processing of the units concerned.
+When the host-out FIFO has no free entry for a finished data word, the word is held in the channel's state and offered again at the channel's next byte. If that byte brings another octet while the word is still held, the held word and every later data word of the unit are dropped, and the unit's status word has ``STATUS_LOST``. A data word finished by the byte that closes the unit is held the same way, and the unit's status word follows it. A status word is never dropped. While one is held, the octets of the channel's next units are dropped. A unit that ends while the status word is still held is dropped whole, with no word at all, and sets ``STATUS_DROPPED`` in the held status word. Every unit that ends behind the held word counts, a FISU, an LSSU or a unit of 1 to 3 octets included, but not an abort after fewer than eight data bits, which is no unit, nor a unit of no whole octet. A unit counts even when it would give no word, because its octets were not examined. A unit counts as open when at least one of its octets was dropped, and a unit that is still open when the held status word leaves is marked lost, its data words are dropped, and it is closed by its own status word with ``STATUS_LOST``. Two units therefore never merge, and the host learns of every unit that it did not get whole. Loss to back-pressure does not change the sequence processing of the units concerned.
 
 A ``CHANNEL_MODE`` write to an enabled channel ends its receive unit in progress with a status word with ``STATUS_ABORT``, after any word of the channel that is held, and a held status word is delivered as it was. A unit that has not yet filled its first data word gives no word. Data words that were dropped behind back-pressure stay dropped, and the status word then has ``STATUS_LOST``. A word that cannot leave with the write, because the host-out FIFO is full or because a held word leaves first, is held and offered at the channel's next bytes by the rules above, so the first unit in the new mode always follows the words of the old one. The unit ended by the write is not counted by the monitors or for octet counting. A write to a disabled channel does not read its receive state, which is not defined after a core reset, so a word still held when an earlier write disabled the channel is lost.
 
@@ -464,10 +466,10 @@ Each reset is asserted asynchronously and released through a synchronizer in its
      - effect alone
      - minimum length
    * - ``rst_core_n``
-     - the core clock mux restarts on its source; every channel is disabled, queues and tables are cleared, and both host FIFOs are flushed; highway bytes and requests are ignored until release; ``s_axis_tready`` falls at the second or third rising edge of ``clk_host`` after the pin falls and is 0 until release, and words accepted before it fell are flushed and get no response; after release ``EVENT_FLUSH`` is sent
+     - the core clock mux restarts on its source; every channel is disabled, queues and tables are cleared, and both host FIFOs are flushed; highway bytes and requests are ignored until release; ``s_axis_tready`` falls at the second or third rising edge of ``clk_host`` after the pin falls and is 0 until release, and words accepted before it fell are flushed and get no response; a configuration packet or command in progress gets no response unless the response is already on the host-out port when ``s_axis_tready`` falls; after release ``EVENT_FLUSH`` is sent
      - see the plan, Resets
    * - ``rst_host_n``
-     - host-side logic is cleared, both host FIFOs are flushed, and the packet being parsed is aborted with its segments freed; ``m_axis_tvalid`` and ``s_axis_tready`` are 0 until both sides are out of reset; after release ``EVENT_FLUSH`` is sent
+     - host-side logic is cleared, both host FIFOs are flushed, and the packet being parsed is aborted with its segments freed; ``m_axis_tvalid`` and ``s_axis_tready`` are 0 until both sides are out of reset; a configuration packet or command accepted before the reset whose response has not been taken may or may not take effect, and gets no response; after release ``EVENT_FLUSH`` is sent
      - see the plan, Resets
    * - ``rst_bp_n``
      - both bus pipelines are cleared to 0

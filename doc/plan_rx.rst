@@ -266,7 +266,7 @@ The FSN of an MTP2 unit is classed at octet 2 against the BSN and BIB to send (n
 Monitors
 ^^^^^^^^
 
-An errored unit ends at a flag with 1 to 3 octets or with ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``. Aborts and the 280th octet are loss of alignment. They are neither errored units nor units counted by Ds. Octet counting is kept for every MTP2 channel, whatever monitor is selected. ``byte_count`` starts at 0 on entry, and every 16th byte after it increments Cs or Ca like an errored unit but does not count in Ds. A good unit (ended by a flag without ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``) leaves octet counting, and the byte that closes it is not counted, even as the 16th byte. A byte can bring two errors (an errored unit and the 16th byte), and both are counted. ``OP_UPDATE`` clears the counts even when it selects the same monitor.
+An errored unit ends at a flag with 1 to 3 octets or with ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``. Aborts and the 280th octet are loss of alignment. They are neither errored units nor units counted by Ds. Octet counting is kept for every MTP2 channel, whatever monitor is selected. ``byte_count`` starts at 0 on entry, and every 16th byte after it increments Cs or Ca like an errored unit but does not count in Ds. A good unit (ended by a flag without ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``) leaves octet counting, and the byte that closes it is not counted, even as the 16th byte. A byte can bring two errors (an errored unit and the 16th byte), and both are counted, the unit first. ``OP_UPDATE`` clears the counts even when it selects the same monitor.
 
 Configuration operations
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -284,7 +284,7 @@ The receive pipeline settles them as follows.
 
 * The 280th octet counts the octets of the unit. Bits of the closing flag never complete an octet.
 * ``STATUS_LOST`` does not change the acknowledgement or sequence checks of the unit.
-* Every unit that ends while a status word is held sets ``STATUS_DROPPED``, also one that would give no host word (a FISU, a repeated LSSU or a unit of 1 to 3 octets), because its octet 4 was dropped and the LSSU rule can't be applied to it.
+* Every unit that ends while a status word is held sets ``STATUS_DROPPED``, also one that would give no host word (a FISU, a repeated LSSU or a unit of 1 to 3 octets), because its octet 4 was dropped and the LSSU rule can't be applied to it. A flag that comes before the unit's first octet, and an abort after fewer than eight data bits, find ``length`` at 0 without R3's data mark, so R4 ends no unit and nothing is set.
 * A unit counts as open when the held status word leaves only if one of its octets has been dropped. A unit whose first octet arrives in the byte that sends the held word loses nothing.
 * The next unit's first octet is assembled in the byte whose credit sends the data word in front of a waiting status, so that unit loses nothing. A later octet that finds no credit meets the held status word, and is dropped as for any held status word.
 * The octet that the closing byte brings behind a held data word is the trailing octet of a good unit's status word. An errored unit's status word then has no trailing octet.

@@ -248,7 +248,7 @@ A request takes a new octet when ``bit_count`` is below 8, stuffs it (flags and 
    * - BSN
      - receive acknowledgement row bits 7:0
    * - FSN
-     - ``fib`` and ``last_seq``
+     - ``fib`` and ``last_seq``, except that a FISU carries the received BSN when ``last_seq`` + 1 is already acknowledged
    * - LI
      - ``left``, or 63 above 62; then FCS, LSSU status or data
    * - LSSU status
@@ -323,7 +323,7 @@ Unnumbered LAPD units are sent only when new, so every unit between ``head`` and
 
 In the cycle of the unlink the writer is held (``unit_ready`` and the append wait), so the relink has the link table's write port. The channel's next request, if it follows at gap 1, reads P's link before the relink, so it neither releases nor advances a parked position. Lookahead results whose link reads came before the relink are not used. The manager's first-segment and tail rows take these writes through the same row clock gates as the writer's, with the writer's append waiting a cycle.
 
-The timer tick comes every ``TICK_DIVIDER`` + 1 cycles, counted at the edge after a cycle with ``tick_step``. Each channel has a saturating count of the ticks since its last restart in the waited-ticks table. The count restarts when the oldest unacknowledged unit starts and again at its last data octet, when a numbered unit is released, at a time-out and at ``OP_INIT``. A time-out is detected at a flag when numbers are unacknowledged and the count has reached ``TIMEOUT``. This is exact for every ``TICK_DIVIDER`` and every spacing of the channel's requests.
+The timer tick comes every ``TICK_DIVIDER`` + 1 cycles, counted at the edge after a cycle with ``tick_step``. Each channel has a saturating count of the ticks since its last restart in the waited-ticks table. The count restarts when the oldest unacknowledged unit starts and again at its last data octet, when a rewind starts a unit at its flag, when the last segment of a numbered unit is released, at a time-out and at ``OP_INIT``. A time-out is detected at a flag when numbers are unacknowledged and the count has reached ``TIMEOUT``. This is exact for every ``TICK_DIVIDER`` and every spacing of the channel's requests.
 
 A LAPD frame sends data right after its opening flag, so its resent frame can start at the rewinding flag only when the windows of the requests behind it show the target (Queue rules, rewind). A LAPD channel therefore also takes a due time-out at the last data octet of every unit except the oldest unacknowledged one, whose last data octet restarts the count. The resent frame then starts at the closing flag, three requests later, as after a REJ. When the channel's requests come one or two cycles apart and the time-out falls due after that octet, a unit that can start at the flag is sent first and the time-out is taken at its last data octet. With nothing to start, up to three flags come before the resent frame.
 
