@@ -199,7 +199,7 @@ When several stages hold the channel, the newest wins. The acknowledgement row i
 Window
 ^^^^^^
 
-T3 reads two adjacent words. Word w of segment s is in ``u_store{w[0]}`` at address s*4 + w[2:1], so the even word of the pair always comes from ``u_store0`` and the byte at offset o of the window is byte o[2:0] of the 64-bit read data. The base is the word of the position in the newest completed state. When that word is word 7, the second word is word 0 of the next segment from the link table. A parked position addresses word 0 of the next unit, and an empty queue addresses word 0 of the segment in the channel's first-segment entry. In these two cases the window is marked as holding a queued unit when the next link or the entry was valid at T2.
+T3 reads two adjacent words. Word w of segment s is in ``u_store{w[0]}`` at address s*4 + w[2:1], so the even word of the pair always comes from ``u_store0`` and the byte at offset o of the window is byte o[2:0] of the 64-bit read data. The base is the word of the position in the newest completed state. When that word is word 7, the second word is word 0 of the next segment from the link table. A parked position addresses word 0 of the next unit, or word 0 of ``head`` when the parked segment has no next link, and an empty queue addresses word 0 of the segment in the channel's first-segment entry. In these two cases the window is marked as holding a queued unit when the next link or the entry was valid at T2.
 
 When the window address is formed, at most two requests of the channel are between T2 and T5 and not yet completed, and each takes at most one data byte. The byte that T5 needs is therefore at most two bytes past the position, which lies in the base word, so it is inside the window. A unit's octets 3 and 4, which LAPD numbering rewrites, are always in the first segment's word 0 at that point.
 
@@ -290,7 +290,7 @@ The writer allocates a segment at the first word and at every eighth word, so al
    * - empty
      - releasing the parked last segment with no next link empties the queue and clears the tail's valid bit in the same edge. This is not done while the unit writer is appending to the channel, so emptying and appending never meet
    * - rewind
-     - at a flag, when ``nack_pending`` is set or the table's BIB or REJ toggle differs from ``fib``, or on a time-out, ``fib`` takes the table's bit, ``nack_pending`` is cleared and a non-empty queue becomes ready at ``head`` (or the lookahead's target) with ``last_seq`` = ``head_seq`` - 1 plus the numbered units passed. On a LAPD channel a REJ also rewinds at the last data octet of a unit and in its FCS octets, so that the resent frame is addressed by the window of the closing flag. The numbered unit at the target starts at that flag when it is not yet acknowledged, and when it is new the window must be open. A LAPD frame starts there only when no request of the channel follows within two cycles, or when the position was already at the target and the request's own window holds its word 0. Otherwise no unit starts at that flag, and a LAPD time-out is not taken there when a queued unit can start instead
+     - at a flag, when ``nack_pending`` is set or the table's BIB or REJ toggle differs from ``fib``, or on a time-out, ``fib`` takes the table's bit, ``nack_pending`` is cleared and a non-empty queue becomes ready at ``head`` (or the lookahead's target) with ``last_seq`` = ``head_seq`` - 1 plus the numbered units passed. On a LAPD channel a REJ also rewinds at the last data octet of a unit and in its FCS octets, so that the resent frame is addressed by the window of the closing flag. The numbered unit at the target starts at that flag when it is not yet acknowledged, and when it is new the window must be open. A LAPD frame starts there only when no request of the channel follows within two cycles, when the position was already at the target and the request's own window holds its word 0, or when the queue is parked with no next link, the target is ``head`` and the request's own window holds its word 0. Otherwise no unit starts at that flag, and a LAPD time-out is not taken there when a queued unit can start instead
    * - flush
      - ``OP_INIT`` and ``OP_FLUSH`` empty the queue; a unit being sent is ended with an abort. The chain from ``head`` of an enabled channel (otherwise from the first-segment entry, since a disabled channel's context may hold a queue from before a core reset) to the tail is handed to the free walker in the next cycle
 
@@ -325,7 +325,7 @@ In the cycle of the unlink the writer is held (``unit_ready`` and the append wai
 
 The timer tick comes every ``TICK_DIVIDER`` + 1 cycles, counted at the edge after a cycle with ``tick_step``. Each channel has a saturating count of the ticks since its last restart in the waited-ticks table. The count restarts when the oldest unacknowledged unit starts and again at its last data octet, when a numbered unit is released, at a time-out and at ``OP_INIT``. A time-out is detected at a flag when numbers are unacknowledged and the count has reached ``TIMEOUT``. This is exact for every ``TICK_DIVIDER`` and every spacing of the channel's requests.
 
-A LAPD frame sends data right after its opening flag, so its resent frame can start at the rewinding flag only when the windows of the requests behind it show the target (Queue rules, rewind). A LAPD channel therefore also takes a due time-out at the last data octet of every unit except the oldest unacknowledged one, whose last data octet restarts the count. The resent frame then starts at the closing flag, three requests later, as after a REJ. When the channel's requests come one or two cycles apart and the time-out falls due after that octet, a unit that can start at the flag is sent first and the time-out is taken at its last data octet. With nothing to start, up to three flags come before the resent frame.
+A LAPD frame sends data right after its opening flag, so its resent frame can start at the rewinding flag only when the windows of the requests behind it show the target (Queue rules, rewind). A LAPD channel therefore also takes a due time-out at the last data octet of every unit except the oldest unacknowledged one, whose last data octet restarts the count. The resent frame then starts at the closing flag, three requests later, as after a REJ. When the channel's requests come one or two cycles apart and the time-out falls due after that octet, a unit that can start at the flag is sent first and the time-out is taken at its last data octet. When nothing can start because the queue is parked with no unit behind it, the windows of those requests are formed on ``head``, and the resent frame starts at the rewinding flag. Up to three flags come before the resent frame when the lookahead steps past released units, after an unlink in the last three requests, or while new units wait for the window to open.
 
 T5 decides the restart, and the row is written from the T5 register one cycle later, with the ticks of the two edges since the decision (0 to 2). T3 reads the row, and T4 adds the tick of its own edge. A restart by the request one or two ahead has not reached the row at that read, so T5 takes the count from the T5 register (the tick of the last edge) or from the T6 register (the value written to the row). The table costs 1,024 flip-flops and 256 clock gates, which are enabled by the registered tick or by a restart of their row.
 

@@ -135,6 +135,7 @@ module tx_proc
   // T2 cycle: store window from the newest completed state (T5 holds gap 3)
   logic [1:0]  window_queue;
   logic [6:0]  window_pos_seg;
+  logic [6:0]  window_head;
   logic [2:0]  window_offset;
   window_link_t window_link;
   logic [6:0]  window_seg;
@@ -145,15 +146,17 @@ module tx_proc
 
   assign window_queue = t2_window_hit ? t5_ctx.queue_state : t2_ctx.queue_state;
   assign window_pos_seg = t2_window_hit ? t5_ctx.seg : t2_ctx.seg;
+  assign window_head = t2_window_hit ? t5_ctx.head : t2_ctx.head;
   assign window_offset = t2_window_hit ? t5_ctx.offset[4:2] : t2_ctx.offset[4:2];
   assign to_retx.window_link_seg = window_pos_seg;
   assign window_link = from_retx.window_link;
 
-  // an empty queue addresses the unit that its first-segment entry holds
+  // an empty queue addresses the unit that its first-segment entry holds, and
+  // a parked queue with nothing behind it addresses head, where a rewind goes
   always_comb begin
     window_fresh = 1'b0;
     if (window_queue == QUEUE_PARKED) begin
-      window_seg = window_link.next;
+      window_seg = window_link.next_valid ? window_link.next : window_head;
       window_word = 3'd0;
       window_first = 1'b1;
       window_fresh = window_link.next_valid;
@@ -178,7 +181,7 @@ module tx_proc
   assign window_phase = t2_window_hit ? t5_ctx.phase : t2_ctx.phase;
   assign ahead_end = (window_queue == QUEUE_READY) & window_link.end_of_unit & window_link.next_valid
                    & ((window_phase == PHASE_DATA) | (window_phase == PHASE_BSN) | (window_phase == PHASE_FSN) | (window_phase == PHASE_LI));
-  assign ahead_base = ahead_end ? window_link.next : (t2_window_hit ? t5_ctx.head : t2_ctx.head);
+  assign ahead_base = ahead_end ? window_link.next : window_head;
 
   // word w of segment s sits in u_store{w[0]} at s*4 + w[2:1]
   always_comb begin
@@ -636,14 +639,22 @@ module tx_proc
   // so a LAPD frame starts only with no such request or with the window on it
   logic [6:0] rewind_target;
   logic [6:0] rewind_last_seq;
+  logic       window_on_target;
   logic       rewind_in_place;
+  logic       rewind_parked;
   logic       rewind_window;
 
   assign rewind_target = ahead_head_ok ? ahead_target : state.head;
   assign rewind_last_seq = ahead_head_ok ? ahead_last_seq : state.head_seq - 7'd1;
-  assign rewind_in_place = (state.queue_state == QUEUE_READY) & (state.seg == rewind_target)
-                         & (t4_window_seg == rewind_target) & (t4_window_word == 3'd0);
-  assign rewind_window = ~t4_close | rewind_in_place;
+  assign window_on_target = (t4_window_seg == rewind_target) & (t4_window_word == 3'd0);
+  assign rewind_in_place = (state.queue_state == QUEUE_READY) & (state.seg == rewind_target) & window_on_target;
+
+  // a parked queue with no next link forms every window on head. the link is
+  // checked again here because the last of the two windows reads it in this
+  // cycle, and an unlink of the last three requests may not be in it yet
+  assign rewind_parked = (state.queue_state == QUEUE_PARKED) & ~seg_link.next_valid & ~t4_window_fresh
+                       & ahead_fresh & (state.head == rewind_target) & window_on_target;
+  assign rewind_window = ~t4_close | rewind_in_place | rewind_parked;
 
   // a LAPD time-out that could not start its frame at this flag waits for the
   // last data octet of the unit that starts here instead, so no idle flag comes
