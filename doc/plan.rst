@@ -312,7 +312,7 @@ Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.
 
 * The mux stays beside the rate clock pins. A ``clkbuf_16`` beside it drives the trunk down the channel, vertical first, towards the centre of the buffers above the leaves, about 1,545 um of wire.
 * The trunk is cut into segments of at most 1,250 um, each driven by one ``clkbuf_16``. The first tap point lies where the first segment ends, on the line towards the centre and about 300 um short of it, so the trunk is one stage.
-* Eight tap buffers (``clkbuf_16``) stand at the first tap point. The buffers above the leaves are split into eight groups of equal count, and each tap buffer drives one wire to its group's tap point. A group's tap point is its centre moved along the line from the first tap point to the median length of the eight, but kept inside the group's outline, so the eight wires are 800 to 1,030 um.
+* Eight tap buffers (``clkbuf_16``) stand at the first tap point. The buffers above the leaves are split into eight groups of equal count, and each tap buffer drives one wire to its group's tap point. A group's tap point is its centre moved along the line from the first tap point to the median length of the eight, but kept inside the group's outline, so the eight wires are 800 to 1,030 um. A tap buffer drives at most 0.32 pF, its wire and its top buffers' pins: a group over it is halved into two groups with a tap buffer each, so that a region whose top buffers are many does not slow its tap wire (at 74,494 synthesized cells one tap took 27 top buffers, 0.63 ns of slew at their inputs at ss, and the limit gives nine taps).
 * At each group's tap point stand the group's top buffers (``clkbuf_16``), one for each eighth of the group, halved again until each drives at most 0.2 pF (72 in all).
 * The buffers above the leaves (285) each drive up to 16 leaf drivers and 0.2 pF. The leaf level is release 1.1's, except that a clock gate (``sdlclkp_4``) drives at most 0.022 pF, so that its own delay stays near 0.45 ns.
 * Trunk, tap and top buffers keep their size. Each is sized for its wire and never made weaker to balance.
