@@ -64,6 +64,11 @@ package tulcan_ref;
   localparam int TIMER_SLACK = 2;
   localparam longint LOSS_OPEN = 64'h7fff_ffff_ffff_ffff;
 
+  // what a flush leaves of a receive unit open across it
+  localparam int FLUSH_KEEPS = 0;
+  localparam int FLUSH_CUTS = 1;
+  localparam int FLUSH_EITHER = 2;
+
   longint cycle;
   int errors;
   int printed;
@@ -241,6 +246,9 @@ package tulcan_ref;
     bit stalled;
     bit after_silent;
     bit lost_only;
+    // ended by a CHANNEL_MODE write after a flush: data words that it took
+    // go to the next unit if its status word does not come
+    bit refeed;
 
     function bit required();
       return !optional && !droppable && !cut;
@@ -500,6 +508,13 @@ package tulcan_ref;
     octets_t octets;
     longint unit_start;
 
+    // data words of the open unit, and what the last flush left of it
+    int words_done;
+    longint first_word_at;
+    int words_at_flush;
+    bit flush_met;
+    int flush_fate;
+
     // MTP2 acknowledgement state
     int rb = 127;
     bit rbib = 1;
@@ -560,18 +575,57 @@ package tulcan_ref;
       hunt = 1;
     endfunction
 
+    // a data word is finished once its fourth octet has seven data bits
+    // behind it, because until then those bits may still open a flag
+    function bit gives_words();
+      return mode != MODE_MTP2 || (octets.size() >= 3 && octets[2][5:0] >= 3);
+    endfunction
+
+    // A flush cuts a unit that had a word in the host FIFOs, and the others go
+    // on. A word finished within the pipeline's time of the flush, or while
+    // host-out could hold it back, may have been written or held.
+    function void flush_started();
+      int fate;
+      if (!enabled || hunt || nbits == 0)
+        return;
+      if (words_done == 0)
+        fate = FLUSH_KEEPS;
+      else if (first_word_at + PIPELINE_WORDS < cycle && unit_start > board.loss_byte[chan]
+               && board.loss_until < cycle)
+        fate = FLUSH_CUTS;
+      else
+        fate = FLUSH_EITHER;
+      if (!flush_met || flush_fate == FLUSH_KEEPS)
+        flush_fate = fate;
+      flush_met = 1;
+      words_at_flush = words_done;
+    endfunction
+
     // a CHANNEL_MODE write ends the unit in progress as an abort does, but
-    // without the monitors. the bench keeps the channel's receive line still
+    // without the monitors, and gives a status word once the unit has filled
+    // its first data word. the bench keeps the channel's receive line still
     // or at flags from the write's last word until its response, so the state
-    // here is the one that the operation meets. a unit that began before the
-    // last flush was closed by it
+    // here is the one that the operation meets
     function void write_accepted();
-      if (enabled && !hunt && nbits >= 8 && unit_start >= board.flush_last) begin
+      if (enabled && !hunt && nbits >= 32 && !(flush_met && flush_fate == FLUSH_CUTS)) begin
         ExpectedUnit unit = new_unit();
         unit.flags[FLAG_ABORT] = 1;
         unit.flags_care[FLAG_FCS] = 0;
         unit.flags_care[FLAG_LENGTH] = 0;
         unit.flags_care[FLAG_LI] = 0;
+        // the fourth octet is filled from 32 data bits on, but the design
+        // counts it only once seven more follow; both readings are accepted
+        unit.optional = nbits < 39;
+        if (flush_met) begin
+          unit.max_words = words_done - words_at_flush + (flush_fate == FLUSH_EITHER ? 1 : 0);
+          unit.refeed = 1;
+          // a word held at the flush is lost to the next octet, as behind a
+          // full host-out FIFO
+          if (flush_fate == FLUSH_EITHER) begin
+            unit.optional = 1;
+            unit.flags_care[FLAG_LOST] = 0;
+          end
+        end
         board.expect_unit(unit);
         units++;
       end
@@ -674,10 +728,19 @@ package tulcan_ref;
     endfunction
 
     function void data_bit(bit value);
-      if (nbits == 0)
+      if (nbits == 0) begin
         unit_start = cycle;
+        words_done = 0;
+        first_word_at = -1;
+        flush_met = 0;
+      end
       partial[nbits % 8] = value;
       nbits++;
+      if (nbits >= 39 && (nbits - 39) % 32 == 0 && gives_words()) begin
+        if (words_done == 0)
+          first_word_at = cycle;
+        words_done++;
+      end
       if (nbits % 8 == 0) begin
         octets.push_back(partial);
         if (octets.size() == 280)
@@ -2014,6 +2077,9 @@ package tulcan_ref;
     longint spare_at[256][$];
     logic [31:0] spare_data[256][$];
 
+    // data words taken by a unit that may give them back (ExpectedUnit.refeed)
+    logic [31:0] taken_words[256][$];
+
     // summary
     int words_matched;
     int units_matched;
@@ -2455,6 +2521,13 @@ package tulcan_ref;
           drop_front(c);
           continue;
         end
+        if (!fits(unit, data, keep, kind, c) && !first && unit.refeed && !unit.required()) begin
+          logic [31:0] words[$] = taken_words[c];
+          drop_front(c);
+          foreach (words[i])
+            unit_word(words[i], 4'hf, 0, WORD_DATA, c);
+          continue;
+        end
         break;
       end
 
@@ -2491,6 +2564,8 @@ package tulcan_ref;
           word_index[c]++;
         end else begin
           data_words_seen[c]++;
+          if (unit.refeed)
+            taken_words[c].push_back(data);
           if (data_words_seen[c] > unit.max_words)
             fail($sformatf("channel %0d: %0d data words in an errored unit that may carry %0d", c, data_words_seen[c],
                            unit.max_words));
@@ -2648,6 +2723,7 @@ package tulcan_ref;
       void'(expected[c].pop_front());
       word_index[c] = 0;
       data_words_seen[c] = 0;
+      taken_words[c].delete();
     endfunction
 
     function void status_word(ExpectedUnit unit, logic [31:0] data, logic [3:0] keep, bit last, int c);
@@ -2728,6 +2804,8 @@ package tulcan_ref;
       flush_last = cycle;
       flush_pending = 1;
       flush_to = cycle + 1000000;
+      foreach (rx[c])
+        rx[c].flush_started();
       foreach (expected[c])
         foreach (expected[c][i])
           expected[c][i].cut = 1;
@@ -2796,6 +2874,7 @@ package tulcan_ref;
             if (i == 0) begin
               word_index[c] = 0;
               data_words_seen[c] = 0;
+              taken_words[c].delete();
             end
           end
       end
