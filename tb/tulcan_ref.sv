@@ -1075,8 +1075,12 @@ package tulcan_ref;
     int acked;
     History lssu_status;
 
-    // time-out
+    // time-out, with the value before the last TIMEOUT write, which took
+    // effect between the write's last word and its response
     int timeout_ticks;
+    int timeout_before;
+    longint timeout_from = -1;
+    longint timeout_to = -1;
     int tick_cycles = 65536;
     int tick_before = 65536;
     longint tick_changed_at;
@@ -1547,11 +1551,28 @@ package tulcan_ref;
     // later of the oldest unit's last data octet and the first request after
     // an acknowledgement that released a unit. decision is the request that
     // sent the flag's first bit
+    // TIMEOUT as a decision saw it; inside the write's span a time-out is
+    // required only under both values and allowed under either
+    function int ticks_at(longint decision, bit certain);
+      int low;
+      int high;
+      if (decision >= timeout_to || timeout_before == timeout_ticks)
+        return timeout_ticks;
+      if (decision < timeout_from)
+        return timeout_before;
+      low = timeout_before < timeout_ticks ? timeout_before : timeout_ticks;
+      high = timeout_before < timeout_ticks ? timeout_ticks : timeout_before;
+      if (certain)
+        return low == 0 ? 0 : high;
+      return low == 0 ? high : low;
+    endfunction
+
     function bit timeout_due(longint decision, bit certain);
       longint start_lo;
       longint start_hi;
       int period = tick_cycles;
-      if (timeout_ticks == 0 || unacked.size() == 0 || resend >= 0)
+      int ticks = ticks_at(decision, certain);
+      if (ticks == 0 || unacked.size() == 0 || resend >= 0)
         return 0;
       start_lo = unacked[0].last_sent;
       start_hi = start_lo;
@@ -1565,11 +1586,11 @@ package tulcan_ref;
         // stream does not show when nothing else is unacknowledged
         if (unacked[0].flushed || start_lo < tick_changed_at)
           return 0;
-        return decision - start_hi >= longint'(timeout_ticks) * period + TIMER_SLACK;
+        return decision - start_hi >= longint'(ticks) * period + TIMER_SLACK;
       end
       if (start_lo < tick_changed_at && tick_before < period)
         period = tick_before;
-      return decision - start_lo >= longint'(timeout_ticks - 1) * period + 1 - TIMER_SLACK;
+      return decision - start_lo >= longint'(ticks - 1) * period + 1 - TIMER_SLACK;
     endfunction
 
     // a unit behind a configuration packet of its own channel is ordered
@@ -2247,8 +2268,12 @@ package tulcan_ref;
           if (timeout != 0 && packet.write_data[3:0] == 0)
             timeout_off_at = cycle;
           timeout = packet.write_data[3:0];
-          foreach (tx[i])
+          foreach (tx[i]) begin
+            tx[i].timeout_before = tx[i].timeout_ticks;
+            tx[i].timeout_from = packet.last_accepted;
+            tx[i].timeout_to = cycle;
             tx[i].timeout_ticks = timeout;
+          end
         end
       endcase
     endfunction
@@ -2913,6 +2938,7 @@ package tulcan_ref;
         link_control_known[c] = 0;
         status_known[c] = 0;
         tx[c].timeout_ticks = 0;
+        tx[c].timeout_before = 0;
         tx[c].tick_before = tx[c].tick_cycles;
         tx[c].tick_changed_at = cycle;
         tx[c].tick_cycles = 65536;

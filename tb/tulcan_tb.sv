@@ -3032,8 +3032,9 @@ module tulcan_tb;
     board.far[resend_lapd].frame(board.far[resend_lapd].lapd_s(0));
     board.far[resend_mtp2].bsn = board.tx[resend_mtp2].highest;
     rx_pattern = '{resend_lapd, resend_mtp2};
-    foreach (chans[i]) begin
+    foreach (chans[i])
       board.far[chans[i]].auto_ack = 1;
+    foreach (chans[i]) begin
       wait_until_sent(chans[i], 0);
       wait_until_acked(chans[i]);
     end
