@@ -3099,41 +3099,64 @@ module tulcan_tb;
     set_timer(127, 0);
   endtask
 
-  // FLUSH_QUEUE with 127 numbers unacknowledged, then three new units
+  // FLUSH_QUEUE with 120 numbers unacknowledged, the most that the store's
+  // reserve leaves to numbered units. seven more units fill the window of 127
+  // with the flushed numbers, and three after them wait until the far end
+  // acknowledges the flushed ones
   task automatic flush_window(int c);
     FarEnd far = board.far[c];
     bit lapd = board.tx[c].mode == MODE_LAPD;
-    int highest;
-    step($sformatf("FLUSH_QUEUE with 127 unacknowledged on channel %0d", c));
+    int flushed;
+    int full;
+    step($sformatf("FLUSH_QUEUE with 120 unacknowledged on channel %0d", c));
     tx_pattern = '{c};
     rx_pattern = '{c, -1, -1, -1};
     far.auto_ack = 0;
     cycles(RELEASE_DONE);
-    repeat (127)
+    repeat (128 - POOL_RESERVE)
       send(unit_packet(c, lapd ? lapd_queued(c, 8'h00, 1) : random_octets(3)));
-    wait_until_sent(c, 127);
+    wait_until_sent(c, 128 - POOL_RESERVE);
     send(command_packet(c, COMMAND_FLUSH_QUEUE));
     settle();
     cycles(RELEASE_DONE);
-    highest = board.tx[c].highest;
+    flushed = board.tx[c].highest;
+
+    step($sformatf("seven units fill the window of channel %0d", c));
+    repeat (127 - (128 - POOL_RESERVE))
+      send(unit_packet(c, lapd ? lapd_queued(c, 8'h00, 1) : random_octets(3)));
+    wait_until_sent(c, 127);
+    full = board.tx[c].highest;
+    if (full != ((flushed + 127 - (128 - POOL_RESERVE)) & 127))
+      fail($sformatf("channel %0d: highest number %0d with the window full, expected %0d", c, full,
+                     (flushed + 127 - (128 - POOL_RESERVE)) & 127));
+
+    step($sformatf("three units wait behind the flushed numbers of channel %0d", c));
     repeat (3)
       send(unit_packet(c, lapd ? lapd_queued(c, 8'h00, 2) : random_octets(5)));
     settle();
     cycles(UNIT_READY + 600);
-    if (board.tx[c].highest != highest)
-      fail($sformatf("channel %0d: new units sent while the 127 flushed numbers were unacknowledged", c));
+    if (board.tx[c].highest != full)
+      fail($sformatf("channel %0d: new units sent while 127 numbers, 120 of them flushed, were unacknowledged", c));
+
+    // acknowledge the flushed numbers alone; the window then takes the three
     if (lapd) begin
-      far.vr = highest;
+      far.vr = flushed;
       far.frame(far.lapd_s(0));
     end else begin
-      far.bsn = highest;
+      far.bsn = flushed;
+    end
+    wait_until_sent(c, 127 - (128 - POOL_RESERVE) + 3);
+    if (board.tx[c].highest != ((full + 3) & 127))
+      fail($sformatf("channel %0d: highest number %0d after the flushed numbers were acknowledged, expected %0d", c,
+                     board.tx[c].highest, (full + 3) & 127));
+    if (lapd) begin
+      far.vr = board.tx[c].highest;
+      far.frame(far.lapd_s(0));
+    end else begin
+      far.bsn = board.tx[c].highest;
     end
     far.auto_ack = 1;
-    wait_until_sent(c, 0);
     wait_until_acked(c);
-    if (board.tx[c].highest != ((highest + 3) & 127))
-      fail($sformatf("channel %0d: highest number %0d after the new units, expected %0d", c,
-                     board.tx[c].highest, (highest + 3) & 127));
   endtask
 
   // time-outs after FLUSH_QUEUE resend the units queued since
