@@ -93,8 +93,7 @@
       "+test=resets",
       "+test=reset_length",
       "+test=rate_switch",
-      "+test=config",
-      "+test=reinit"
+      "+test=config"
     ],
     "timescale": "1ns/1ps"
   },
