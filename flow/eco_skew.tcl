@@ -54,12 +54,14 @@ foreach pin $sinks {
     set earliest [expr {min($earliest, $arrival)}]
 }
 # a window 0.03 ns inside the limit, where a size fits, else 0.01 ns inside it; the balance's buffer sizes
-# from the fastest, under the balance's own output slew of 0.45 ns
+# and two weaker ones, from the fastest, under 0.48 ns of output slew, inside the plan's 0.5 ns for tree pins
+# at ss. most early gates of release 1.6's build hang below a clkbuf_4 already, which only buf_2 slows
 set skew_repair_window 0.57
 set skew_repair_bound 0.59
-set skew_repair_slew 0.45
+set skew_repair_slew 0.48
 set skew_repair_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__buf_2
+    sky130_fd_sc_hd__clkbuf_2}
 set limit [expr {$latest - $skew_repair_window}]
 set report [open $reports/${stage}.txt w]
 puts $report "core tree sinks [llength $sinks], [format %.3f $earliest] to [format %.3f $latest] ns at ss without derate,\
@@ -95,6 +97,7 @@ dict for {parent pins} $parents {
     $inst setDoNotTouch 0
     set original [[$inst getMaster] getName]
     set chosen ""
+    set within_bound ""
     foreach master $skew_repair_cells {
         if {$master eq $original} continue
         $inst swapMaster [[ord::get_db] findMaster $master]
@@ -104,10 +107,18 @@ dict for {parent pins} $parents {
         # slew (release 1.6's first build: +0.131 ns at the gates, about +0.19 ns at the latest register,
         # which became the tree's latest sink and gave 0.630 ns of skew), so the latest sink is timed anew
         set moved [tcl::mathfunc::max {*}[lmap sink $below { late_arrival $sink $clock }]]
-        if {$early + $delay >= $limit && $moved <= $latest - 0.005 && $slew <= $skew_repair_slew} {
+        if {$moved > $latest - 0.005 || $slew > $skew_repair_slew} continue
+        if {$early + $delay >= $limit} {
             set chosen $master
             break
         }
+        if {$within_bound eq "" && $early + $delay >= $latest - $skew_repair_bound} {
+            set within_bound [list $master $delay $moved]
+        }
+    }
+    if {$chosen eq "" && $within_bound ne "" && $early < $latest - $skew_repair_bound} {
+        lassign $within_bound chosen delay moved
+        $inst swapMaster [[ord::get_db] findMaster $chosen]
     }
     if {$chosen eq "" && $early >= $latest - $skew_repair_bound} {
         $inst swapMaster [[ord::get_db] findMaster $original]
@@ -126,6 +137,16 @@ dict for {parent pins} $parents {
         [format %.3f $last] ns, [format %.3f $moved] ns after; $original to $chosen, [format %+.3f $delay] ns"
     incr count
 }
+
+set earliest_after 1e9
+set latest_after 0.0
+foreach pin $sinks {
+    set arrival [late_arrival $pin $clock]
+    set earliest_after [expr {min($earliest_after, $arrival)}]
+    set latest_after [expr {max($latest_after, $arrival)}]
+}
+puts $report "after: sinks [format %.3f $earliest_after] to [format %.3f $latest_after] ns, skew\
+    [format %.3f [expr {$latest_after - $earliest_after}]] ns on the same extraction"
 
 # a later clock at those registers takes hold margin from the paths into them, which no repair follows
 with_output_to_variable text {report_worst_slack -min -digits 3}
