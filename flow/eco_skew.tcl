@@ -138,6 +138,53 @@ dict for {parent pins} $parents {
     incr count
 }
 
+# a top buffer whose loads the balance made buf_16, the fastest size and the heaviest input, can leave their
+# inputs over the plan's 0.5 ns at ss on the sign-off extraction (0.508 ns at three of eight loads in release
+# 1.6's build); loads of such a net take clkbuf_16, the most room below the tree's latest sink first, until
+# every input of the net is under 0.49 ns, and a swap that would make a sink the latest is undone
+set slew_limit 0.49
+proc input_slew {cell} { get_property [get_pins [get_full_name $cell]/A] slew_max_rise }
+set slow_nets [dict create]
+foreach cell [get_cells -quiet core_tree_*] {
+    if {![get_property $cell is_buffer] || [input_slew $cell] <= $slew_limit} continue
+    dict set slow_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/A]]] 1
+}
+set slew_swaps 0
+foreach net [dict keys $slow_nets] {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__buf_16"} continue
+        set below [lindex [tree_sinks_below [get_nets -of_objects [get_pins [get_full_name $cell]/X]]] 0]
+        set last [tcl::mathfunc::max {*}[lmap sink $below { late_arrival $sink $clock }]]
+        lappend loads [list [get_full_name $cell] $last $below]
+    }
+    foreach load [lsort -real -index 1 $loads] {
+        lassign $load name last below
+        set worst [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+            get_property $pin slew_max_rise }]]
+        if {$worst <= $slew_limit} break
+        set inst [[ord::get_db_block] findInst $name]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+        set moved [tcl::mathfunc::max {*}[lmap sink $below { late_arrival $sink $clock }]]
+        if {$moved > $latest - 0.005} {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+            $inst setDoNotTouch 1
+            puts $report "$name on $net: to clkbuf_16 would put its latest sink at [format %.3f $moved] ns, kept as buf_16"
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr slew_swaps
+        puts $report "$name on $net: input slew [format %.3f $worst] ns on the net, buf_16 to clkbuf_16, latest sink below it\
+            [format %.3f $last] to [format %.3f $moved] ns"
+    }
+    set worst [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        get_property $pin slew_max_rise }]]
+    puts $report "$net: worst input slew [format %.3f $worst] ns after"
+}
+puts $report "$slew_swaps loads swapped for input slew"
+
 set earliest_after 1e9
 set latest_after 0.0
 foreach pin $sinks {
