@@ -2569,7 +2569,10 @@ module tulcan_tb;
     int spare = 22;
     int arriving[$];
     int chans[$];
-    int length = $urandom_range(3, 32);
+    // the sender's requests run on for some ten cycles after its unit has
+    // been decoded, and a unit that short can be sent whole in them, which
+    // frees a second segment and leaves the store open for the next trial
+    int length = $urandom_range(12, 32);
     int trial_chan[$];
     int trial_discards[$];
     longint trial_cycle[$];
