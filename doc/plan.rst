@@ -149,7 +149,7 @@ Sizes
 
 The macros cover 1,904,073 um2 (7 x 479.78 x 397.50 um and 2 x 683.10 x 416.54 um).
 
-The plan's first budget of about 34,000 cells assumed 10,500 flip-flops. The first synthesis of the whole design (run ``d16``) gives 58,765 cells with 19,150 flip-flops at ``HOST_FIFO_DEPTH`` 16, 61,673 at 32 and 64,034 at 48. The tables alone hold 13,300 flip-flops, and their 256-way and 128-way reads add most of the logic. Depth 16 comes nearest to the planned figure and is used, and the planned size is corrected rather than met by cutting function. The fixes that followed the first testbench runs, chiefly the transmit lookahead with its extra link table read ports, bring the count to about 66,700 cells with 19,273 flip-flops (66,692 in run ``rt2``), which is the corrected planned size. The locked sign-off limit of 68,000 cells (with its 1.5 margin) covers this.
+The plan's first budget of about 34,000 cells assumed 10,500 flip-flops. The first synthesis of the whole design (run ``d16``) gives 58,765 cells with 19,150 flip-flops at ``HOST_FIFO_DEPTH`` 16, 61,673 at 32 and 64,034 at 48. The tables alone hold 13,300 flip-flops, and their 256-way and 128-way reads add most of the logic. Depth 16 comes nearest to the planned figure and is used, and the planned size is corrected rather than met by cutting function. The fixes that followed the first testbench runs, chiefly the transmit lookahead with its extra link table read ports, bring the count to about 66,700 cells with 19,273 flip-flops (66,692 in run ``rt2``), which is the corrected planned size. The mends of release 1.6 add the waited-ticks count (1,024 flip-flops behind clock gates), the store's reserve and unlink logic and the held retransmission requests, and bring the count to 74,559 cells with 20,894 flip-flops (layout run ``main`` of release 1.6). The sign-off limit is 68,000 planned cells with its 1.5 margin, 102,000 cells, and the sign-off command counts 73,910 with buffers and ties aside.
 
 Floorplan
 ---------

@@ -383,7 +383,7 @@ Not covered
 Variants
 --------
 
-Three plusargs extend a run with harder cases. All three are regression cases (see Regression cases). ``+nack_long`` and ``+stall_aborts`` pass, and ``+mtp2_quarter`` fails on the present RTL (see Failures diagnosed at commit 7013cb8). They are not made part of the twelve runs, because ``+nack_long`` adds 6,500 cycles to ``retransmit`` and the sign-off runs and their coverage and mutant figures are kept as they stand.
+Three plusargs extend a run with harder cases. All three are regression cases (see Regression cases). All three pass on the present RTL. They are not made part of the twelve runs, because ``+nack_long`` adds 6,500 cycles to ``retransmit`` and the sign-off runs and their coverage and mutant figures are kept as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ Three plusargs extend a run with harder cases. All three are regression cases (s
      - MTP2 instead of HDLC on channels 102, 106 and every fourth channel up to 162, with FISUs as fill and 40% LSSUs, all of status 0, so that FISUs and repeated LSSUs, which give no host word, end behind held status words. These channels send flags during the lock-step burst, which therefore runs on the other 48 channels
      - 15,706 (15,563 without)
 
-``+mtp2_quarter`` is not a sign-off run, and the bench plusargs of ``design.json`` hold the twelve runs and ``resend``. The RTL fails it until the fix of ``eco/lssu_repeat.patch`` lands. After that a thirteenth run would still add some 16,000 cycles to the sign-off bench, and the sign-off coverage and the draw of mutants, whose figures stand for the twelve runs, would have to be measured again with ``make test`` before it joins them.
+``+mtp2_quarter`` is not a sign-off run, and the bench plusargs of ``design.json`` hold the twelve runs alone. A thirteenth run would add some 16,000 cycles to the sign-off bench, and the sign-off coverage and the draw of mutants, whose figures stand for the twelve runs, would have to be measured again with ``make test`` before it joins them.
 
 Status against the RTL
 ----------------------
@@ -689,61 +689,4 @@ The status octet of an LSSU whose octet 4 is dropped is not in ``word``, which h
 
 Both sweeps ran on 6 threads beside other jobs and took 15 min 55 s and 15 min 25 s. In both, the summary lines of the 896 runs of the twelve runs and the two older variants are the same as those of the bench of commit 9b85ff7 on the unpatched RTL, so neither the new LSSU mix nor the patch changes them. With the patch the variant took 6.3 s a seed on average (5.4 s to 7.4 s, the same in processor time), against 6.6 s for plain ``backpressure`` in the same sweep, and ran 15,556 to 17,106 cycles. On the unpatched RTL its 64 seeds took 7.0 s on average.
 
-Until the patch lands, the failing seeds of ``+mtp2_quarter`` stay in its list of regression cases, and each is a listed miss in ``tests/misses.tsv`` with its cause. ``make regress`` expects a listed miss to fail, and fails on a listed miss that passes, on any other failing case and on a miss that names no case. On the released RTL it passes 67 of the 121 cases, and the 54 listed misses fail as listed. It was seen to fail on both kinds of bad input: run on the patched copy with the list of misses, it failed with 54 faults ("passes, but is listed as a miss"), and with seed 16 left out of the list it failed on ``backpressure+mtp2_quarter.16``. ``make eco-regress`` applies the patches of ``eco/`` to a copy of the RTL (``make eco-rtl``) and runs every case on it with no miss allowed, and passes 121 of 121. ``tb/pending`` takes rows for items of the sign-off command, and the variant is not one, so it has no row there.
-
-Failures diagnosed at commit 6c36269
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The ``resend`` run and the exact time-out of the model fail on the RTL of commit 6c36269. The first errors below are those of seed 1, each part run alone. The causes are in the design, in ``tx_proc.sv``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 40 44
-
-   * - part or case
-     - first error
-     - cause
-   * - ``nack``
-     - ``ERROR cycle 278: channel 90: sent 808000: FISU FSN 0 after a rewind, expected 127``
-     - the receiver keeps the request as one bit of the acknowledgement row, which the transmitter compares with its own only at rewind points (``nack``). Two requests before that point leave the bits equal, so nothing is resent
-   * - ``reject``
-     - ``ERROR cycle 818: channel 91: idle flag while a retransmission waits``
-     - the same, with the REJ bit of the LAPD row
-   * - ``lapd_timeout``
-     - ``ERROR cycle 1008: channel 91: idle flag while a time-out is missing``
-     - a time-out due again at the next flag makes every flag a rewind, and LAPD starts no unit at a rewinding flag, so only flags follow
-   * - ``long_msu``, ``fast_ticks``
-     - ``ERROR cycle 5128: channel 90: sent ff8100: FISU where a time-out was due`` (``long_msu``)
-     - ``expired`` compares the tick and the epoch modulo 16 and only at flags, so more than 15 ticks between two flags wrap it
-   * - ``flush_mtp2``, ``flush_lapd``
-     - ``ERROR cycle 2008: channel 90: sent ffff05ff8ac539dd: new MSU with 127 unacknowledged`` (``flush_mtp2``)
-     - after the flush the next unit sets ``head_seq`` to ``high_seq`` + 1, so ``unacked`` counts the stored units only
-   * - ``retransmit`` 1, ``+nack_long`` 24, 38 and 49, ``t1`` 47 and 52
-     - ``ERROR cycle 18946: channel 41: idle flag while a time-out is missing`` (``retransmit`` 1)
-     - one flag after the rewinding flag before the resent I frame, for the reason of ``lapd_timeout``
-
-``ack_restart`` and ``flush_timeouts`` pass on this RTL. With the start of the timer by an acknowledgement taken out of a copy of the model, ``ack_restart`` failed with ``ERROR cycle 1336: channel 90: sent ff8100: FISU where a time-out was due``, so the part does judge that start.
-
-Until the design is mended, the cases of the table and ``resend`` 1 to 8 are listed misses in ``tests/misses.tsv``. ``make regress`` on this RTL passes 115 of the 129 cases, and the 14 listed misses fail as listed.
-
-Failures diagnosed at commit c9501bb
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Commit c9501bb mends two faults of ``CHANNEL_MODE`` writes that meet traffic, which ``reinit`` finds on the RTL of commit 6c36269. There a write dropped a held word and the open unit without a status word, so the unit merged into the next one, and the receive and transmit halves of the initialization took effect in different cycles, so a write to MTP2 could send a FISU of neither state first. On that RTL ``reinit`` failed every part of seeds 1 to 8, for example ``ERROR cycle 3228: channel 143: data word 6eb26ff1, expected 1d9362d9 of unit d962931d7b3d120826a73a05...`` and ``ERROR cycle 22043: channel 71: sent ff7f00: FIB 0, expected 1`` (seed 1). On the mended RTL it passes seeds 1 to 40, at up to 4.6 s of wall time a run.
-
-The mend makes 13 older regression cases fail, with the bench of commit 6c36269 as well as with this one. The cause is in the design.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 36 20
-
-   * - run, seeds
-     - first error
-     - cause
-     - fix
-   * - ``resets`` 1, 50, ``reset_length`` 1, 3, 4, 16, 27, 28, 31, 37, 38, 54, 63
-     - ``ERROR cycle 2201: channel 82: status word 02781d10 with no unit expected`` (``resets`` 1)
-     - design: channel 82 had begun a unit of at least eight data bits, and no data word of it, when the host reset of cycle 2065 flushed host-out. The ``CHANNEL_MODE`` write of the reopen, after ``EVENT_FLUSH``, ends that unit with ``STATUS_ABORT``. The interface, Event flags, closes every open receive unit at a flush without a status word. Only units with a word written are marked cut, so the plan lets this one through.
-     - none in the design yet, so the cases are listed misses
-
-``make regress`` on the mended RTL passes 116 of the 129 cases, and the 13 listed misses fail as listed.
+The RTL carries the fix of ``eco/lssu_repeat.patch`` since commit 6c36269, and the failing seeds of ``+mtp2_quarter`` stay in its list of regression cases. ``tests/misses.tsv`` lists a case known to fail on the RTL, with its cause, and is empty. ``make regress`` expects a listed miss to fail, and fails on a listed miss that passes, on any other failing case and on a miss that names no case. It was seen to fail on both kinds of bad input: with the 54 seeds listed as misses on the fixed RTL it failed with 54 faults ("passes, but is listed as a miss"), and on the RTL of commit 7b23914 with seed 16 left out of the list it failed on ``backpressure+mtp2_quarter.16``. ``eco/eco.mk`` stays in the tree outside the build, and its rules run at commit c86cc20. ``tb/pending`` takes rows for items of the sign-off command, and the variant is not one, so it has no row there.
