@@ -72,7 +72,7 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - the interface, Monitors
      - 7,800
    * - ``retransmit``
-     - MTP2 negative acknowledgement and time-out retransmission, negative acknowledgements whose BSN also acknowledges the first one or two of four MSUs (with the channel's requests spread out, then in every cycle), a negative acknowledgement with nothing outstanding, a late acknowledgement just after a time-out rewind, FSNs 120 to 4 outstanding with BSN 10 in a FISU and in an MSU, a unit queued as its queue empties; LAPD unnumbered frames between I frames, REJ, 63 LAPD units of 41 to 48 octets queued into the empty store (two segments each, so that every odd segment ends a unit), then 126 LAPD units of one segment and of 4 to 31 octets queued into the empty store while the channel gets no requests (so that they take segments 0 to 125 in turn, every seventh unnumbered), then sent and acknowledged (in both, the units that go into the 8 segments of the reserve are U frames), N(R) errors at the wrap of V(S), LAPD time-out followed by 1,300 cycles with ``TIMEOUT`` at 0
+     - MTP2 negative acknowledgement and time-out retransmission, negative acknowledgements whose BSN also acknowledges the first one or two of four MSUs (with the channel's requests spread out, then in every cycle), a negative acknowledgement with nothing outstanding, a late acknowledgement just after a time-out rewind, FSNs 120 to 4 outstanding with BSN 10 in a FISU and in an MSU, a unit queued as its queue empties; LAPD unnumbered frames between I frames, REJ, 63 LAPD units of 41 to 48 octets queued into the empty store (two segments each, so that every odd segment ends a unit), then 126 LAPD units of one segment and of 4 to 31 octets queued into the empty store while the channel gets no requests (so that they take segments 0 to 125 in turn, every seventh unnumbered), then sent and acknowledged (in both, the units that go into the 8 segments of the reserve are U frames). An MSU queued for the MTP2 channel (97) behind the 126 units must be discarded with ``EVENT_UNIT_DISCARDED``, because it would leave fewer than 8 segments free. Last come N(R) errors at the wrap of V(S) and a LAPD time-out followed by 1,300 cycles with ``TIMEOUT`` at 0
      - DR-7, S-1, S-3, S-4
      - 21,100
    * - ``resend``

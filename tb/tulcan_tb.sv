@@ -1381,10 +1381,10 @@ module tulcan_tb;
 
   // negative acknowledgement, time-out, sequence wrap and REJ
   task automatic test_retransmit();
-    int mtp2 = 40;
+    int mtp2 = 97;
     int lapd = 41;
     int spare = 42;
-    int chans[$] = '{40, 41, 42};
+    int chans[$] = '{mtp2, lapd, spare};
     FarEnd far;
     power_up();
     write_register(0, REG_TICK_DIVIDER, 99);
@@ -1554,6 +1554,9 @@ module tulcan_tb;
     cycles(RELEASE_DONE);
     far.auto_ack = 0;
     tx_active = '{mtp2, spare};
+    // with no requests the channel certainly holds every unit, so the store's
+    // occupancy is known exactly
+    board.parked[lapd] = 1;
     begin
       int numbered = 0;
       for (int i = 0; i < 126; i++) begin
@@ -1564,8 +1567,12 @@ module tulcan_tb;
           numbered++;
         end
       end
+
+      // an MSU would take the reserve, so it is discarded
+      send(unit_packet(mtp2, random_octets(3)));
       settle();
       cycles(UNIT_READY);
+      board.parked[lapd] = 0;
       tx_active = '{lapd};
       tx_load = 100;
       wait_until_sent(lapd, numbered);
