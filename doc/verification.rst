@@ -56,7 +56,7 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - throughput; DR-1 (gap 1)
      - 4,300
    * - ``t1``
-     - traffic of the same kind as ``workload``, with ``rate_sel`` at 1 and ``clk_t1`` at 12.953 ns, with a window of 1,000 cycles, on another twelve channels (8, 69, 74, 112, 121, 152, 175, 198, 210, 231, 243 and 250), so that per-channel table rows other than those of ``workload`` carry traffic. Then one time-out on each numbered channel and on channel 185, which had no traffic before, while ``m_axis_tready`` is held at 0 for 2,400 host cycles. An abnormal BSN gives channel 243 an event word that waits for room at host-out while its own time-out is raised. Every ``EVENT_TIMEOUT`` must arrive exactly once, and none in the 1,300 cycles after ``TIMEOUT`` returns to 0
+     - traffic of the same kind as ``workload``, with ``rate_sel`` at 1 and ``clk_t1`` at 12.953 ns, with a window of 1,000 cycles, on another twelve channels (8, 69, 74, 112, 121, 141, 152, 175, 208, 231, 243 and 250), so that per-channel table rows other than those of ``workload`` carry traffic. Then one time-out on each numbered channel and on channel 185, which had no traffic before, while ``m_axis_tready`` is held at 0 for 2,400 host cycles. An abnormal BSN gives channel 243 an event word that waits for room at host-out while its own time-out is raised. Every ``EVENT_TIMEOUT`` must arrive exactly once, and none in the 1,300 cycles after ``TIMEOUT`` returns to 0
      - T1 rate; the interface, Retransmission
      - 8,900
    * - ``gaps``

@@ -858,8 +858,8 @@ module tulcan_tb;
   end
 
   // channel sets
-  int workload_chans[$] = '{3, 17, 40, 77, 100, 130, 161, 190, 203, 222, 240, 255};
-  int t1_chans[$] = '{8, 69, 74, 112, 121, 152, 175, 198, 210, 231, 243, 250};
+  int workload_chans[$] = '{3, 17, 40, 77, 100, 142, 161, 190, 203, 222, 240, 255};
+  int t1_chans[$] = '{8, 69, 74, 112, 121, 152, 175, 141, 208, 231, 243, 250};
 
   function automatic void far_traffic(int c, int min_payload, int max_payload);
     board.far[c].automatic_traffic = 1;
