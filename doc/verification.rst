@@ -56,7 +56,7 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - throughput; DR-1 (gap 1)
      - 4,300
    * - ``t1``
-     - traffic of the same kind as ``workload``, with ``rate_sel`` at 1 and ``clk_t1`` at 12.953 ns, with a window of 1,000 cycles, on another twelve channels (8, 69, 74, 112, 121, 152, 175, 198, 210, 231, 243 and 250), so that per-channel table rows other than those of ``workload`` carry traffic. Then one time-out on each numbered channel and on channel 185, which had no traffic before, while ``m_axis_tready`` is held at 0 for 2,400 host cycles. An abnormal BSN gives channel 243 an event word that waits for room at host-out while its own time-out is raised. Every ``EVENT_TIMEOUT`` must arrive exactly once, and none in the 1,300 cycles after ``TIMEOUT`` returns to 0
+     - traffic of the same kind as ``workload``, with ``rate_sel`` at 1 and ``clk_t1`` at 12.953 ns, with a window of 1,000 cycles, on another twelve channels (8, 69, 74, 112, 121, 141, 152, 175, 208, 231, 243 and 250), so that per-channel table rows other than those of ``workload`` carry traffic. Then one time-out on each numbered channel and on channel 185, which had no traffic before, while ``m_axis_tready`` is held at 0 for 2,400 host cycles. An abnormal BSN gives channel 243 an event word that waits for room at host-out while its own time-out is raised. Every ``EVENT_TIMEOUT`` must arrive exactly once, and none in the 1,300 cycles after ``TIMEOUT`` returns to 0
      - T1 rate; the interface, Retransmission
      - 8,900
    * - ``gaps``
@@ -72,7 +72,7 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - the interface, Monitors
      - 7,800
    * - ``retransmit``
-     - MTP2 negative acknowledgement and time-out retransmission, negative acknowledgements whose BSN also acknowledges the first one or two of four MSUs (with the channel's requests spread out, then in every cycle), a negative acknowledgement with nothing outstanding, a late acknowledgement just after a time-out rewind, FSNs 120 to 4 outstanding with BSN 10 in a FISU and in an MSU, a unit queued as its queue empties; LAPD unnumbered frames between I frames, REJ, 63 LAPD units of 41 to 48 octets queued into the empty store (two segments each, so that every odd segment ends a unit), then 126 LAPD units of one segment and of 4 to 31 octets queued into the empty store while the channel gets no requests (so that they take segments 0 to 125 in turn, every seventh unnumbered), then sent and acknowledged (in both, the units that go into the 8 segments of the reserve are U frames), N(R) errors at the wrap of V(S), LAPD time-out followed by 1,300 cycles with ``TIMEOUT`` at 0
+     - MTP2 negative acknowledgement and time-out retransmission, negative acknowledgements whose BSN also acknowledges the first one or two of four MSUs (with the channel's requests spread out, then in every cycle), a negative acknowledgement with nothing outstanding, a late acknowledgement just after a time-out rewind, FSNs 120 to 4 outstanding with BSN 10 in a FISU and in an MSU, a unit queued as its queue empties; LAPD unnumbered frames between I frames, REJ, 63 LAPD units of 41 to 48 octets queued into the empty store (two segments each, so that every odd segment ends a unit), then 126 LAPD units of one segment and of 4 to 31 octets queued into the empty store while the channel gets no requests (so that they take segments 0 to 125 in turn, every seventh unnumbered), then sent and acknowledged (in both, the units that go into the 8 segments of the reserve are U frames). An MSU queued for the MTP2 channel (97) behind the 126 units must be discarded with ``EVENT_UNIT_DISCARDED``, because it would leave fewer than 8 segments free. Last come N(R) errors at the wrap of V(S) and a LAPD time-out followed by 1,300 cycles with ``TIMEOUT`` at 0
      - DR-7, S-1, S-3, S-4
      - 21,100
    * - ``resend``
