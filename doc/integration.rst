@@ -3,17 +3,21 @@ Tulcan-SLC integration
 
 Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It holds nine SRAM macros and its standard cells in a frozen outline, takes five clocks and three resets, and passes a 72-bit backplane bus through in both directions between its west and east edges. Its supply pins are the met5 straps of its power grid, and its signals use met1 to met4 only. What the ports do is specified in the interface. This document gives what the top level needs to place, supply, clock, time and test the block.
 
-Release 1.5 adds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The RTL, the pins, the clock mux and the core tree's structure are release 1.4's, which keeps release 1.2's pins and builds the plan's trunk tree for core_clk. The layout is built as run ``main`` in a clean clone at commit b2e2d1e; its stages up to the last repair round were built at a97689a, which b2e2d1e changes only by a skew repair stage after them. Against d0fd493, which added the spare cells, its scan stitching also puts a port buffer beside each ``scan_in`` pin, its layout flow gives the tree builder a slew of 0.15 ns to aim at in its leaves, and a last stage repairs the core tree's skew. Tables of measured figures name their run: those of release 1.5 name ``main`` and commit b2e2d1e, and a table that still carries an earlier release's figures names that release and says why. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+The block holds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The core_clk tree is the plan's trunk tree, and the pins are release 1.2's.
 
-Release 1.5 is signed off on that layout by ``make signoff`` in the same clone: SIGNOFF PASS (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean), every project check passing in all four modes, and status 0 after 74 minutes. ``signoff run --release`` gives SIGNOFF PASS on the same layout, marked as a release run. The hand-off views of that layout pass their check. The builds of release 1.5 before it, and the check that each failed, are in the release record of release 1.5.
+Release 1.6 mends ten faults of the RTL: store allocation, the unnumbered release, the store reserve, a ``CHANNEL_MODE`` write that meets a receive unit, MTP2 initialization, held retransmission requests, the count of waited ticks of each channel (which now saturates), the LAPD resend at the rewinding flag, flushed numbers outstanding, and the reset crossings into the host link. None of them changes a port, a pin or a mode, and the outline, the clock mux, the spare cells and the constraints' clock-path limit are release 1.5's. The core and host resets now reach the other half of the host link through a synchronizer in that half's clock (``foreign_reset_sync``), so each half sees the other domain's reset one to two of its own clock periods after the pin falls (see Resets). The mended RTL has more clock gates and registers, and its core tree has 92 top buffers and 518 buffers above the leaves (75 and 269 in release 1.5). The skew repair stage after the last repair round now resizes many buffers above early clock gates and gives a buffer whose input slew is over 0.49 ns a clock buffer (see Clock mux and trees).
+
+The layout is built as run ``main`` in a clean clone at commit e25c920, and its skew repair stage and the stages after it at f9aa1e1. Tables of measured figures name their run: those of release 1.6 name ``main`` and commit f9aa1e1, and a figure that was not measured on release 1.6 is marked so, with release 1.5's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+
+Release 1.6 is checked on that layout by ``make signoff`` in the same clone at commit ab202e8, which changes no input of the layout. The sign-off command gives SIGNOFF FAIL: 29 checks pass, four are not applicable, and the mutant check fails with 24 of 30 mutants caught (bar 85%) and 12 of 20 in control logic (bar 70%). That check grades the testbench, not the layout. DRC, LVS, antenna and drop are clean, every project check passes in all four modes, and ``make signoff`` fails on the mutant check alone after 78 minutes. Release 1.6 is therefore not signed off yet, and ``signoff run --release`` has not been run on it.
 
 Outline and pins
 ----------------
 
-The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's and 1.5's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
+The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's to 1.6's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.5 run (run main, commit b2e2d1e), equal to release 1.2's
+.. list-table:: Signal pins, release 1.6 run (run main, commit f9aa1e1), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -53,9 +57,9 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.5's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's.
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.6's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's (the project's pin placement and pin order checks in ``make signoff``).
 
-The core holds 85,112 placed standard cells besides taps and fill in release 1.5 (83,439 in release 1.4). Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 46.01% of the core, and 45.82% without the spare cells and their leaf buffers (12,881 um2), against 45.76% in release 1.4.
+The core holds 93,949 placed standard cells besides taps and fill in release 1.6 (85,112 in release 1.5), from 74,559 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.52% of the core, and 47.33% without the spare cells and their leaf buffers (12,881 um2), against 46.01% and 45.82% in release 1.5.
 
 Supplies
 --------
@@ -63,7 +67,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -91,7 +95,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off of the release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Power and static drop, sign-off of the release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -99,19 +103,19 @@ The sign-off command computes the static drop inside the block with every met5 p
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 147.4 mW (81.9 mA at 1.80 V)
+     - 154.4 mW (85.8 mA at 1.80 V)
      -
    * - static drop inside the block
      - 1.14 mV (0.063%)
-     - 1.03 mV (0.057%)
+     - 1.49 mV (0.083%)
    * - worst point
      - ``u_store0``, (1,894.58, 1,332.46) um
-     - ``u_store0``, (1,894.58, 1,332.46) um
+     - ``core_tree_2_18``, (732.78, 1,180.48) um
    * - left to the top of the specification's 54 mV
      - 52.86 mV
-     - 52.97 mV
+     - 52.51 mV
 
-The figures are those of the sign-off command in ``make signoff`` of release 1.5. The power is 147.4 mW against release 1.4's 146.7 mW, 41.1 mW of it in the clock network against 40.8 mW, and the drop and its worst points equal release 1.4's to the reported digit. Both worst points lie at the SRAM ``u_store0``. In release 1.1 they lay at the north edge of the core beside the clock mux, 2.21 and 2.38 mV, among the 74 fan-out and root buffers of its star tree, which all switch with ``core_clk``; release 1.4's trunk tree has no such cluster. In run ``fp9``, before the planned tree, the drop was 1.14 mV and 1.03 mV, at ``u_store0``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
+The figures are those of the sign-off command in ``make signoff`` of release 1.6. The power is 154.4 mW against release 1.5's 147.4 mW, 46.8 mW of it in the clock network against 41.1 mW, and 67.1 mW in the SRAMs as before. The ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.5's to the reported digit. The ``vssd1`` drop is 1.49 mV against 1.03 mV, and its worst point has moved from ``u_store0`` to the top buffer ``core_tree_2_18`` of the core tree, a ``clkbuf_16`` that switches with ``core_clk``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
 
 Clocks
 ------
