@@ -166,12 +166,14 @@ The core clock mux sits beside the clock pins at the north end of the channel (t
 
 The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,302 um of routed wire in release 1.5, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 605 to 1,102 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,240 um of routed wire in release 1.6, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 875 to 1,117 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.5, 41 of the 75 top buffers have a chain (37 of one delay cell, 4 of two) and 46 of the 269 buffers above the leaves have one (44 of one delay cell, 2 of two), 93 delay cells in all (74 in release 1.4, 658 in release 1.1's star). The spare flip-flops' leaf buffers are measured with every other sink in these rounds. From release 1.5 on, a last stage after the repair rounds measures the tree on the sign-off extraction at ss and resizes a buffer above clock gates that lie more than 0.57 ns below the latest sink; in release 1.5 it found 46 such gate pins under four buffers and resized one of them (``core_tree_1_187``, ``clkbuf_16`` to ``clkbuf_8``); the skew at ss was 0.606 ns before it, against the limit of 0.6 ns. The clk_host tree is not balanced this way.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.6, 58 of the 92 top buffers have a chain (53 of one delay cell, 5 of two) and 35 of the 518 buffers above the leaves have one of one delay cell, 98 delay cells in all (93 in release 1.5). The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
+
+A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and takes 0.59 ns as the window where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.6 the sinks lay between 2.868 and 3.521 ns at ss before the stage, a skew of 0.653 ns against the limit of 0.6 ns. The stage resized 93 buffers above the leaves, left two whose early gates no size brings into 0.57 ns, and swapped three loads for input slew, after which the skew was 0.594 ns on the same extraction (release 1.5: one buffer resized, from 0.606 ns). The worst hold slack on the stage's parasitics went from 0.159 ns to 0.120 ns. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Core clock tree, release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -182,25 +184,25 @@ The buffers above the leaves balance the tree, with the top buffers: each takes 
    * - trunk buffer
      - 1
      - ``clkbuf_16``
-     - the eight tap buffers, over 1,302 um of routed wire, from the mux's ``buf_12``
+     - the eight tap buffers, over 1,240 um of routed wire, from the mux's ``buf_12``
    * - tap buffers
      - 8
      - ``clkbuf_16``
-     - 8 to 11 top buffers or their delay chains each, over 605 to 1,102 um of routed wire
+     - 8 to 19 top buffers or their delay chains each, over 875 to 1,117 um of routed wire
    * - top level
-     - 75
+     - 92
      - ``clkbuf_16``
-     - 1 to 5 buffers above the leaves or their delay chains, over 195 to 1,504 um of routed wire; 41 of the top buffers are behind a delay chain
+     - 1 to 9 buffers above the leaves or their delay chains, over 351 to 1,550 um of routed wire; 58 of the top buffers are behind a delay chain
    * - delay cells
-     - 93
-     - ``clkbuf_1`` (46), ``clkbuf_2`` (20), ``clkdlybuf4s15_1`` (14), ``clkdlybuf4s18_1`` (7), ``clkbuf_4`` (6)
+     - 98
+     - ``clkbuf_2`` (36), ``clkbuf_4`` (21), ``clkbuf_1`` (18), ``clkdlybuf4s15_1`` (13), ``clkdlybuf4s18_1`` (10)
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
-     - 269
-     - ``clkbuf_16`` (94), ``buf_16`` (81), ``buf_12`` (48), ``clkbuf_8`` (45), ``clkbuf_4`` (1)
-     - 2 to 18 leaf drivers
+     - 518
+     - ``clkbuf_16`` (125), ``buf_16`` (119), ``buf_12`` (102), ``clkbuf_8`` (86), ``clkbuf_4`` (37), ``buf_4`` (37), ``buf_2`` (11), ``clkbuf_2`` (1)
+     - 3 to 11 leaf drivers
    * - leaf buffers
-     - 549
+     - 540
      - ``clkbuf_16``
      - up to 12 ungated registers
    * - spare leaf buffers
@@ -208,18 +210,18 @@ The buffers above the leaves balance the tree, with the top buffers: each takes 
      - ``clkbuf_2``
      - the two spare flip-flops of one island
    * - clock gates
-     - 3,518
+     - 3,976
      - ``sdlclkp_4``
-     - the gated registers of up to 0.022 pF each; 1,298 are the design's gates and 2,220 are copies of them
+     - the gated registers of up to 0.022 pF each; 1,554 are the design's gates and 2,422 are copies of them
    * - SRAM clock buffers
      - 18
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts, sizes and fan-outs were read from the routed DEF of release 1.5, with the wire lengths of its routes. Against release 1.4 the tree has one top buffer, five buffers above the leaves, one leaf buffer and 15 clock gate copies fewer. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 1.7 mm of their 57.9 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 201 mm of wire (the clock gates' outputs not counted), 112 mm lie on met1 and met2 (199 mm and 106 mm in release 1.4).
+The counts, sizes and fan-outs were read from the routed DEF of release 1.6, with the wire lengths of its routes. Against release 1.5 the tree has 17 more top buffers, 249 more buffers above the leaves, 9 fewer leaf buffers, and 256 more of the design's clock gates with 202 more copies. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 3.2 mm of their 81.7 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 224 mm of wire (the clock gates' outputs not counted), 108 mm lie on met1 and met2 (201 mm and 112 mm in release 1.5).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: clk_host clock tree, release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -230,17 +232,17 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.5, wit
    * - root buffers
      - 3
      - ``clkbuf_8``, ``clkbuf_16``
-     - one top-level buffer each, over 418 to 511 um of routed wire, from the test mux
+     - one top-level buffer each, over 203 to 293 um of routed wire, from the test mux
    * - top level
      - 3
      - ``clkbuf_16``
-     - 4 to 9 second-level buffers
+     - 3 to 7 second-level buffers
    * - second level
-     - 17
+     - 13
      - ``clkbuf_16``
-     - 4 to 9 leaf drivers
+     - 6 to 13 leaf drivers
    * - leaf buffers
-     - 16
+     - 13
      - ``clkbuf_16``
      - 2 to 14 ungated registers (one of them a lock-up latch)
    * - spare leaf buffers
@@ -248,13 +250,13 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.5, wit
      - ``clkbuf_2``
      - the two spare flip-flops of one island
    * - clock gates
-     - 112
+     - 87
      - ``sdlclkp_4``
-     - 2 to 8 gated registers each. 16 are the design's gates and 96 are copies of them
+     - 4 to 9 gated registers each. 16 are the design's gates and 71 are copies of them
 
-The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.5. Its root buffers are a ``clkbuf_16``, a ``clkbuf_8`` and a ``clkbuf_16``, over 456, 418 and 511 um of routed wire. Release 1.1's tree had 12 second-level buffers, 15 leaf buffers and 83 clock gates (67 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
+The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.6. Its root buffers are a ``clkbuf_16``, a ``clkbuf_8`` and a ``clkbuf_16``, over 218, 203 and 293 um of routed wire. Release 1.5's tree had 17 second-level buffers, 16 leaf buffers and 112 clock gates (96 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.5 no delay cell sits ahead of the ``clk_host`` test mux and three ``clkbuf_2`` sit ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 4.047 ns (``clk_host``) and 3.984 ns (``clk_bp``) against the core registers' 3.999 ns (release 1.1: one delay cell ahead of each mux, 4.200 and 4.374 ns against 4.234 ns). Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.6 no delay cell sits ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sit ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.925 ns (``clk_host``) and 4.058 ns (``clk_bp``) against the core registers' 4.070 ns (release 1.5: three ``clkbuf_2`` ahead of the ``clk_bp`` mux, 4.047 and 3.984 ns against 3.999 ns). Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
@@ -262,7 +264,7 @@ Insertion and skew
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
 .. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -276,62 +278,62 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - judged
    * - core_clk
      - ``clk_e1``, func_e1
-     - 22,015
-     - 3.460, 0.589 (3.633, 0.618)
-     - 1.932, 0.326 (2.029, 0.343)
-     - 1.285, 0.212 (1.349, 0.222)
+     - 24,092
+     - 3.521, 0.595 (3.697, 0.625)
+     - 1.931, 0.315 (2.027, 0.331)
+     - 1.278, 0.205 (1.342, 0.215)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
-     - 22,015
-     - 3.486, 0.589 (3.660, 0.618)
-     - 1.950, 0.326 (2.048, 0.343)
-     - 1.288, 0.212 (1.352, 0.222)
+     - 24,092
+     - 3.534, 0.595 (3.711, 0.625)
+     - 1.941, 0.315 (2.038, 0.331)
+     - 1.275, 0.205 (1.339, 0.215)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
-     - 755
-     - 2.263, 0.725 (2.376, 0.761)
-     - 1.245, 0.413 (1.307, 0.434)
-     - 0.830, 0.274 (0.872, 0.287)
+     - 730
+     - 2.389, 0.793 (2.508, 0.832)
+     - 1.278, 0.420 (1.342, 0.441)
+     - 0.837, 0.266 (0.879, 0.280)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 2.040, 0.103 (2.142, 0.108)
-     - 1.152, 0.066 (1.209, 0.070)
-     - 0.768, 0.049 (0.807, 0.052)
+     - 2.354, 0.069 (2.472, 0.072)
+     - 1.306, 0.040 (1.371, 0.042)
+     - 0.858, 0.029 (0.901, 0.031)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
-     - 23,061
-     - 4.610, 0.725 (4.841, 0.761)
-     - 2.529, 0.417 (2.656, 0.438)
-     - 1.673, 0.275 (1.757, 0.289)
+     - 25,113
+     - 4.573, 0.793 (4.802, 0.832)
+     - 2.497, 0.465 (2.622, 0.488)
+     - 1.643, 0.308 (1.726, 0.324)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the clock-tree check in ``make signoff`` of release 1.5, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.486 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.589 ns (ss, both rate modes) against 0.6 ns, which leaves 11 ps. With the derate the skew at ss is 0.618 ns, but the limit applies without it. Against release 1.4 the latest core_clk sink is 0.121 ns later and the skew 0.029 ns larger at ss (3.365 and 0.560 ns); the 22,015 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and a core_clk sink is 0.026 ns later in func_t1 than in func_e1 at ss.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the clock-tree check in ``make signoff`` of release 1.6, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.534 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.595 ns (ss, both rate modes) against 0.6 ns, which leaves 5 ps. With the derate the skew at ss is 0.625 ns, but the limit applies without it. Against release 1.5 the latest core_clk sink is 0.048 ns later and the skew 0.006 ns larger at ss (3.486 and 0.589 ns). The 24,092 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.013 ns later in func_t1 than in func_e1 at ss.
 
-The project's clock-slew check in ``make signoff`` passes in every mode and corner. Its worst pin is the input of a buffer above the leaves of the core tree (``core_tree_1_241/A``), with 0.482 ns at ss against the constraints' 0.5 ns, which from release 1.5 on hold every clock path to the plan's limit for the trunk tree (release 1.4: 0.449 ns at ``core_tree_leaf_305/A``; release 1.1's star had 1.204 ns at the end of a root wire of 2.48 mm).
+The project's clock-slew check in ``make signoff`` passes in every mode and corner. Its worst pin is the input of a top buffer of the core tree (``core_tree_2_87/A``), with 0.492 ns at ss against the constraints' 0.5 ns, which hold every clock path to the plan's limit for the trunk tree (release 1.5: 0.482 ns at ``core_tree_1_241/A``).
 
-The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. On release 1.5's build of commit 9946cdf it failed in every mode: 40 of 19,419 pins were over, all of them bus registers, the worst 161.3 ps at ``u_bp_pipe.eastward[48]`` (release 1.4: 0 of 19,277 over, worst 119.5 ps). The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves: with the new 0.5 ns it aimed at 286 ps at ss in place of the libraries' 143 ps, and built 9 leaf buffers of 33 to 40 registers over up to 318 um of wire, against 20 leaf buffers of 11 to 17 registers over up to 136 um in release 1.4. From commit a97689a on the layout flow gives it 0.15 ns to aim at, and the clk_bp tree of the b2e2d1e build has 14 leaf buffers of 20 to 22 registers over up to 183 um, and one for the lock-up latch. On that build the sign-off's clock check passes in every mode with 0 of 19,419 pins over, and the worst is 117.3 ps at ``u_host_link.u_in_fifo.g_entry[0].word[17]``. The early arrivals that hold at the top would use are not measured.
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.6 has 18 leaf buffers of 7 to 23 registers over up to 230 um of wire, and one for the lock-up latch (release 1.5: 14 leaf buffers of 20 to 22 registers over up to 183 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 124.2 ps at ``u_host_link.u_in_fifo.g_entry[13].word[8]`` (release 1.5: 117.3 ps). The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
 
 ``rate_sel`` is asynchronous and may change at any time, also back again within one cycle. The mux then stops ``core_clk`` for at most three periods of the old source and four of the new one, about 90 ns, and restarts it on the selected source (the plan's host chapter, Clock mux). Both ``clk_e1`` and ``clk_t1`` must run for the whole switch. Outside a switch the source that is not selected may stop. If the old source stops during a switch, the second stage of its synchronizer never falls, and the switch hangs until a core reset (the design review, CR-10). No reset is needed otherwise. Contexts and queues keep their state and traffic resumes. The highway is sampled only at edges of ``core_clk``, so the framer, which runs on the same trunk clock, sends nothing while the clock is stopped.
 
-With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.095 ns at ss and 6.102 ns at tt on the release 1.5 layout, 10.0 ps and 4.3 ps less than with an ideal edge at the pin (6.096 and 6.102 ns on release 1.4's). The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
+With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.095 ns at ss and 6.101 ns at tt on the release 1.6 layout, 10.0 ps and 4.4 ps less than the timed simulation below gives there with an ideal clock at the pin (release 1.5: 6.095 and 6.102 ns). The static figures come from the timer of the timed ten-switch check in ``make signoff``. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
 
-The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delays the falling edge 44.7 ps more than the rising one, and the levels below it take 322 ps from the high phase at the latest register sink (release 1.4's layout, timed the same way: 44.7 ps and 266 ps). Against release 1.4 the latest sink is 0.118 ns later in that timing, and the delay chains hold 46 ``clkbuf_1`` against 38. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns; the registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.822 ns of slack at ss in func_e1 on release 1.5 (at ``u_store1.u_sram/clk0``; 4.844 ns on release 1.4):
+The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delayed the falling edge 44.7 ps more than the rising one, and the levels below it took 322 ps from the high phase at the latest register sink. These two figures were not measured on release 1.6. In its timed simulation at ss the latest register sink's high phase is 0.321 ns shorter than the mux output's (release 1.5: 0.2425 ns), and the delay chains hold 18 ``clkbuf_1`` against 46. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns. The registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.791 ns of slack at ss in func_e1 on release 1.6 (at ``u_store0.u_sram/clk1``; 4.822 ns on release 1.5):
 
 .. figure-from: main
-.. list-table:: Shortest core_clk phases on E1, release 1.5 layout (run main, commit b2e2d1e)
+.. list-table:: Shortest core_clk phases on E1, release 1.6 layout (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -340,24 +342,24 @@ The tree below the mux output delays the rising edge more than the falling one, 
      - tt high / low
      - ff high / low
    * - mux output
-     - 6.1053 / 6.1017
-     - 6.1060 / 6.1010
-     - 6.1038 / 6.1032
+     - 6.1052 / 6.1018
+     - 6.1056 / 6.1014
+     - 6.1036 / 6.1034
    * - earliest register sink
-     - 5.9235 / 6.2835
-     - 6.0011 / 6.2059
-     - 6.0531 / 6.1539
+     - 5.9084 / 6.2986
+     - 6.0032 / 6.2038
+     - 6.0560 / 6.1510
    * - latest register sink
-     - 5.8628 / 6.3442
-     - 5.9785 / 6.2285
-     - 6.0488 / 6.1582
+     - 5.7843 / 6.4227
+     - 5.9123 / 6.2947
+     - 5.9958 / 6.2112
 
-The earliest register sink is a spare flip-flop at every corner (``spare_64_dfrtp_1_0`` at ss and tt, ``spare_82_dfrtp_1_0`` at ff), clocked through the ``clkbuf_2`` of its island. Its high phase at ss is 54 ps shorter than that of release 1.4's earliest sink (5.9775 ns), and the latest sink's is 13 ps shorter (5.8758 ns). After each switch at least 71 highway bytes and 16 host words pass, with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
+The earliest register sink is a spare flip-flop at every corner (``spare_64_dfrtp_1_0`` at ss and ff, ``spare_08_dfrtp_1_0`` at tt), clocked through the ``clkbuf_2`` of its island, and the latest is ``u_retx_mgr.unlink_next[3]``. The earliest sink's high phase at ss is 15 ps shorter than in release 1.5 (5.9235 ns), and the latest sink's is 78.5 ps shorter (5.8628 ns). After each switch at least 70 highway bytes and 14 host words pass, with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 
 .. figure-from: main
-.. list-table:: Rate switches on the routed netlist of the release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Rate switches on the routed netlist of the release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 50 50
 
@@ -374,7 +376,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
    * - scoreboard errors
      - 0
    * - worst pulse-width slack, sign-off, ss_100C_1v60
-     - +4.822 ns, at ``u_store1.u_sram/clk0`` (func_e1)
+     - +4.791 ns, at ``u_store0.u_sram/clk1`` (func_e1)
 
 Resets
 ------
