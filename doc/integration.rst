@@ -381,7 +381,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
 Resets
 ------
 
-Each reset is active low, asserted asynchronously, and released through a two-stage synchronizer in each clock whose registers it clears. Each can be asserted alone. A pulse shorter than the minimum length is not guaranteed to reset the block. The minimum is two periods of the slowest clock that the reset reaches while it is held (``core_clk`` does not count for ``rst_core_n``, which stops it). Times after release are worst cases, in which the pin rises just inside an edge's recovery window (the plan, Reset lengths).
+Each reset is active low, clears the registers of its own domain asynchronously, and is released through a two-stage synchronizer in their clock. The core and host resets also reach the other half of the host link, where a two-stage synchronizer in that half's clock (``foreign_reset_sync``) asserts and releases them on its own edges. The host halves of the FIFOs therefore see ``rst_core_n`` one to two ``clk_host`` periods after the pin falls (16 to 32 ns), and the core halves and the parser see ``rst_host_n`` one to two ``core_clk`` periods after it (12.2 to 24.4 ns at E1, 13.0 to 25.9 ns at T1), as the plan's host chapter gives them (Resets). Until then that half runs on, so the host-in port can accept a word or two after ``rst_core_n`` falls, and those words are flushed with the FIFO. Each reset can be asserted alone. A pulse shorter than the minimum length is not guaranteed to reset the block. The minimum is two periods of the slowest clock that the reset reaches while it is held (``core_clk`` does not count for ``rst_core_n``, which stops it). Times after release are worst cases, in which the pin rises just inside an edge's recovery window (the plan, Reset lengths).
 
 .. list-table:: Resets
    :header-rows: 1
@@ -392,11 +392,11 @@ Each reset is active low, asserted asynchronously, and released through a two-st
      - minimum length
      - after release, E1 and T1
    * - ``rst_core_n``
-     - the core clock mux restarts on its source, every channel is disabled, queues and tables are cleared, ``TICK_DIVIDER`` and ``TIMEOUT`` return to their reset values, both host FIFOs are flushed, highway bytes and requests are ignored and ``s_axis_tready`` is 0 until release
+     - the core clock mux restarts on its source, every channel is disabled, queues and tables are cleared, ``TICK_DIVIDER`` and ``TIMEOUT`` return to their reset values, both host FIFOs are flushed (the host halves one to two ``clk_host`` periods later), highway bytes and requests are ignored and ``s_axis_tready`` is 0 until release
      - 32 ns
      - first ``core_clk`` edge out of reset 73 and 78 ns, ``s_axis_tready`` 121 and 126 ns
    * - ``rst_host_n``
-     - host-side logic is cleared, both host FIFOs are flushed and the packet being parsed is aborted with its segments freed, ``m_axis_tvalid`` and ``s_axis_tready`` are 0 until both FIFO halves are out of reset, no register changes
+     - host-side logic is cleared, both host FIFOs are flushed (the core halves one to two ``core_clk`` periods later) and the packet being parsed is aborted with its segments freed, ``m_axis_tvalid`` and ``s_axis_tready`` are 0 until both FIFO halves are out of reset, no register changes
      - 32 ns
      - ``s_axis_tready`` 97 and 100 ns, receive words queued for host-out again after 162 and 168 ns
    * - ``rst_bp_n``
@@ -404,9 +404,9 @@ Each reset is active low, asserted asynchronously, and released through a two-st
      - 26 ns
      - bus outputs follow the inputs after 64 ns
 
-The first highway byte or request is taken at the first ``core_clk`` edge out of reset, and the first host-in word when ``s_axis_tready`` rises. A rate switch in progress adds its stop of about 90 ns to every ``core_clk`` figure. After a core or host reset the block sends ``EVENT_FLUSH``. A word already presented on the host-out port stays until it is taken, also across a core reset. The context macros are not cleared by a reset, so after a core reset every channel must be initialized by a ``CHANNEL_MODE`` write before it is enabled (the interface, Resets).
+The first highway byte or request is taken at the first ``core_clk`` edge out of reset, and the first host-in word when ``s_axis_tready`` rises. A rate switch in progress adds its stop of about 90 ns to every ``core_clk`` figure. The core side can therefore miss a ``rst_host_n`` pulse of the minimum length that meets a rate switch, so a host reset that can meet a switch must be held for 122 ns (the plan's host chapter, Reset lengths). After a core or host reset the block sends ``EVENT_FLUSH``. A word already presented on the host-out port stays until it is taken, also across a core reset. The context macros are not cleared by a reset, so after a core reset every channel must be initialized by a ``CHANNEL_MODE`` write before it is enabled (the interface, Resets).
 
-The constraints bound each reset port to its registers with a 10 ns maximum delay and cut hold, so the top needs no timing relation between a reset and a clock. In test mode the synchronized resets follow their pins, so scan controls them, and scan_shift and scan_capture time the reset ports to ``scan_clk`` with the 10 ns budget of every port.
+The constraints bound each reset port to its registers with a 10 ns maximum delay and cut hold. The paths from ``rst_core_n`` and ``rst_host_n`` to the first stage of the synchronizer in the other half of the host link are bounded by the shorter of the core and host periods instead (12.207 ns in func_e1, 12.953 ns in func_t1), and the clears that this synchronizer drives are timed as recovery and removal paths of its own clock. The top therefore needs no timing relation between a reset and a clock. In test mode the synchronized resets follow their pins, so scan controls them, and scan_shift and scan_capture time the reset ports to ``scan_clk`` with the 10 ns budget of every port.
 
 Port timing
 -----------
@@ -455,7 +455,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -467,44 +467,44 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.303
-     - 1.833
-     - 1.217
-     - 45, 0.113
+     - 3.324
+     - 1.834
+     - 1.216
+     - 47, 0.234
    * - ``clk_t1``
      - func_t1
-     - 3.320
-     - 1.843
-     - 1.215
-     - 45, 0.113
+     - 3.327
+     - 1.836
+     - 1.208
+     - 47, 0.234
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.047
-     - 1.103
-     - 0.733
-     - 612, 0.214
+     - 2.090
+     - 1.123
+     - 0.744
+     - 612, 0.297
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 2.026
-     - 1.143
-     - 0.762
-     - 288, 0.012
+     - 2.337
+     - 1.298
+     - 0.855
+     - 288, 0.017
    * - ``scan_clk``
      - scan_shift
-     - 4.368
-     - 2.423
-     - 1.602
-     - 10,029, 0.240
+     - 4.348
+     - 2.392
+     - 1.577
+     - 10,549, 0.245
 
-The figures above come from the sign-off command's clocks check and its report's clock arrivals in ``make signoff`` of release 1.5. Release 1.4's were 3.217, 3.231, 2.070, 2.015 and 4.386 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.5 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_chan[1]``), 0.113 ns before the mean of ``clk_e1`` or ``clk_t1``, and a host-out register (``m_axis_tdata[0]``), 0.214 ns after the mean of ``clk_host`` and 0.240 ns after that of ``scan_clk``. The ``clk_t1`` means lie 0.017 ns after the ``clk_e1`` means at ss, 0.010 ns at tt and 0.002 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals in ``make signoff`` of release 1.6. Release 1.5's were 3.303, 3.320, 2.047, 2.026 and 4.368 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.6 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_valid``), 0.234 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[2].word[5]``), 0.297 ns after the mean of ``clk_host``, and the first stage of a pointer synchronizer of the host-in FIFO (``u_host_link.u_in_fifo.u_rd_gray_sync.stage1[3]``), 0.245 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.003 ns after the ``clk_e1`` means at ss, 0.002 ns at tt and 0.007 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
 
-No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep the host outputs, 19 of which are driven by ``clkbuf_1``, at or below it.
+No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep every output at or below it. ``s_axis_tready`` and one host-out bit are driven by a ``buf_2``.
 
 .. figure-from: main
-.. list-table:: Behind the pins, routed DEF of the release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Behind the pins, routed DEF of the release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -513,19 +513,19 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - ``buf_4`` on 8 bits, ``clkbuf_1`` on 6, ``buf_2`` on 3, one of them with a ``buf_1`` beside it
+     - ``buf_4`` on 10 bits, ``buf_2`` on 3, ``clkbuf_1`` on 3, a delay cell (``dlygate4sd3_1``) on 1; 5 bits pass a delay cell
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
-     - one level of logic into the read port (address and chip select) of the three transmit context macros and into the T1 register, so these paths end at an SRAM
-     - ``buf_4``, with a ``buf_1`` beside it on one
+     - ``hwy_tx_req_chan``: one level of logic into the read addresses of the three transmit context macros and into the T1 register. ``hwy_tx_req``: logic into the read ports (address and chip select) of the three transmit context macros, the chip selects of the four receive context macros, the T1 register and three flip-flops of the configuration and receive paths. Most of these paths end at an SRAM
+     - ``buf_4``
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
-     - ``buf_4``
+     - ``buf_4`` on 14 bits, ``buf_1`` on 2, ``buf_2`` on 1
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``clkbuf_1`` on 26 bits, ``buf_2`` on 4, ``clkbuf_2`` and a delay cell (``dlygate4sd3_1``) on one each
+     - ``clkbuf_1`` on 26 bits, ``buf_2`` on 3, a delay cell (``clkdlybuf4s50_1``) on 3; 4 bits pass a delay cell
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
-     - ``dlygate4sd1_1``
+     - ``buf_4``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
      - ``buf_4``
@@ -537,13 +537,13 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      -
    * - ``s_axis_tready``
      - logic from ``clk_host`` registers (the host-in FIFO's write level, the core-live synchronizer, the discard flag)
-     - ``buf_4``
+     - ``buf_2``
    * - ``m_axis_*`` outputs
      - the host-out register
-     - ``clkbuf_1`` on 19 of 48, ``buf_4`` on 29
+     - ``buf_4`` on 47 of 48, ``buf_2`` on 1
    * - ``bp_w_in``, ``bp_e_in``
      - flip-flops (see Backplane bus)
-     - ``buf_4``
+     - ``buf_4`` on 138 bits, ``clkbuf_4`` on 6
    * - ``bp_e_out``, ``bp_w_out``
      - flip-flops
      - ``buf_4``
@@ -551,8 +551,8 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - one gate for each select synchronizer (with the hold-off of the other side) into its first stage
      - ``buf_4``
    * - ``rst_core_n``, ``rst_host_n``, ``rst_bp_n``
-     - the reset synchronizers, and the asynchronous clears through the test-mode selection
-     - ``buf_12``, ``buf_12``, ``buf_6``
+     - the reset synchronizers, for ``rst_core_n`` and ``rst_host_n`` also the first stage of the synchronizer in the other half of the host link, and the asynchronous clears through the test-mode selection
+     - ``buf_8``, ``buf_6``, ``buf_6``
    * - ``scan_in``
      - the scan data input of each chain's first flip-flop
      - ``buf_4``, the port buffer that scan stitching puts beside each pin
@@ -561,7 +561,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - two ``buf_4``
+     - a ``buf_4`` and an ``inv_8``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -569,7 +569,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - the clock trees
      - ``clkbuf_16`` at ``clk_host``, ``clk_bp`` and ``scan_clk``, the mux's ``clkinv_4`` at ``clk_e1`` and ``clk_t1``
 
-The cells at the pins were read from the routed DEF of release 1.5, and the first registers from its connectivity through buffers and inverters. Release 1.1's table differed mostly in the cells that repair and hold repair chose, for example ``buf_1`` beside ``buf_4`` on one highway output and ``clkbuf_1`` on 22 host outputs.
+The cells at the pins were read from the routed DEF of release 1.6, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Release 1.5's table differed mostly in the cells that repair and hold repair chose, for example ``clkbuf_1`` on 19 host outputs and ``buf_12`` on ``rst_core_n`` and ``rst_host_n``.
 
 Port slack
 ^^^^^^^^^^
@@ -577,7 +577,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -586,39 +586,39 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +1.316 (func_e1), +2.041 (func_t1)
-     - +0.173 (ff, func_t1)
-     - setup from ``hwy_tx_req_chan`` to an SRAM address pin (estimate)
+     - +1.802 (func_e1), +2.528 (func_t1)
+     - +0.135 (ff, func_t1)
+     - setup from ``hwy_tx_req`` to ``u_host_link.u_config.rx_op_pending``; the paths into the context macros' chip selects and addresses follow within 0.08 ns (estimates)
    * - highway outputs
-     - +4.548 (func_e1), +5.294 (func_t1)
-     - +0.247 (ff)
-     - setup to ``hwy_tx_valid``
+     - +3.910 (func_e1), +4.656 (func_t1)
+     - +0.257 (ff)
+     - setup to ``hwy_tx_data[5]``
    * - host inputs
-     - +3.847
-     - +0.207 (ff)
-     - setup from ``m_axis_tready`` to the read index of the host-out FIFO
+     - +3.729
+     - +0.151 (ff)
+     - setup from ``s_axis_tvalid`` to the write level of the host-in FIFO
    * - host outputs
-     - +4.269
-     - +0.456 (ff)
-     - setup from the host-out register to ``m_axis_tuser[0]``
+     - +4.541
+     - +0.420 (ff)
+     - setup from the host-out register to ``m_axis_tdata[23]``
    * - bus inputs
-     - +3.187
-     - +0.281 (ff)
+     - +3.345
+     - +0.316 (ff)
      -
    * - bus outputs
-     - +3.119
+     - +3.255
      - +0.473 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.520
-     - +0.163 (ff)
+     - +25.380
+     - +0.220 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.691
-     - +0.476 (ff)
+     - +25.243
+     - +0.467 (ff)
      -
 
-The figures were read for this document from the sign-off command's timing tables of the release 1.5 run, each mode and corner. Release 1.4's table had +1.181 ns at the highway inputs and +3.984, +4.622, +3.337 and +2.869 ns at the host and bus ports, and its smallest hold was +0.180 ns at the highway inputs. In scan_shift the highway inputs hold by +0.137 ns at ff (``hwy_rx_data[6]``), the least hold slack of any port in the scan modes.
+The figures were read for this document from the sign-off command's timing tables of the release 1.6 run, each mode and corner. Release 1.5's table had +1.316 ns at the highway inputs and +3.847, +4.269, +3.187 and +3.119 ns at the host and bus ports, and its smallest hold was +0.173 ns at the highway inputs. In scan_shift the highway inputs hold by +0.103 ns at ff (``hwy_rx_data[7]``), the least hold slack of any port in the scan modes.
 
 Backplane bus
 -------------
@@ -776,7 +776,7 @@ Estimates
 
 The SRAM macros have a typical Liberty view only, so the sign-off derates their cells by 10% in place of 5%, and every figure that rests on them is an estimate. In this document these are the following.
 
-* Every path through an SRAM. Among them are the highway input setup slack, whose worst path ends at a transmit context macro's read address, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
+* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, within 0.08 ns of the worst highway input setup slack, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
 * The pulse-width slack, whose worst pin is an SRAM clock pin.
 * The insertion and skew of core_clk and scan_clk, because the SRAM clock pins load these trees with the typical view's capacitance.
 * The mean arrivals of ``clk_e1``, ``clk_t1`` and ``scan_clk`` at the registers, which come from the same trees.
