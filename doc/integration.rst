@@ -628,7 +628,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Bus feed-through, release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 40 60
 
@@ -639,46 +639,46 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bits leaving at the height where they entered
      - 3 of 72 eastward, 5 of 72 westward
    * - bus registers, all four stages
-     - 288, placed mid-block between x 1,225 and 1,378 um and y 261 and 441 um
+     - 288, placed mid-block between x 1,365 and 1,696 um and y 264 and 441 um
    * - wiring from each pin to its register, eastward
-     - 1.26 to 1.42 mm in (``bp_w_in``), 1.86 to 2.12 mm out (``bp_e_out``)
+     - 1.42 to 1.74 mm in (``bp_w_in``), 1.51 to 1.74 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.89 to 2.06 mm in (``bp_e_in``), 1.28 to 1.42 mm out (``bp_w_out``)
+     - 1.50 to 1.89 mm in (``bp_e_in``), 1.45 to 1.77 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 267.4 mm on met3, 184.5 mm on met1, 17.1 mm on met2, 4.4 mm on met4
+     - 284.9 mm on met3, 164.5 mm on met1, 15.1 mm on met2, 4.5 mm on met4
    * - tracks with runs over 100 um
-     - 140 on met3 between y 246.50 and 457.98 um, 190 on met1 between y 261.63 and 447.95 um
+     - 166 on met3 between y 249.41 and 458.51 um, 162 on met1 between y 263.33 and 453.73 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 2.040 ns, skew 0.103 ns (see Insertion and skew)
+     - 2.354 ns, skew 0.069 ns (see Insertion and skew)
 
 Scan
 ----
 
 ``test_mode`` is static. At 1 it puts every scan register on ``scan_clk``, makes each synchronized reset follow its pin and opens ``scan_out``. At 0 every ``scan_out`` bit is held at 0. ``scan_en`` selects the scan data of every flip-flop and enables every clock gate, and must be 0 in functional operation, where the constraints hold it. Shift runs at 25 MHz (``scan_clk``, 40 ns), with the scan ports timed to 10 ns on each side. A faster shift has not been timed, and capture is not one of the signed-off modes, so capture timing is not checked (the plan, Clocks and modes).
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1`` or ``dlxtn_2``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Scan, release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - chain lengths
-     - 2,409 in chains 0 to 4, 2,408 in chains 5 to 7, 19,269 flip-flops in all; the 142 spare flip-flops are on no chain
+     - 2,611 in each of chains 0 to 7, 20,888 flip-flops in all; the 142 spare flip-flops are on no chain
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - every chain's length (2,408 or 2,409) and at least 2,199 bits of each in order, ``scan_out`` 0 outside test mode
+     - every chain's length (2,611) and at least 1,997 bits of each in order, ``scan_out`` 0 outside test mode
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.380 ns at ss (setup of ``rate_sel`` at a select synchronizer's first stage), +0.112 ns at ff (a shift path between host-in FIFO entries)
+     - +4.577 ns at ss (setup of ``rate_sel`` at a select synchronizer's first stage), +0.067 ns at ff (from ``u_tx_proc.t3_ctx[66]`` to ``u_tx_proc.t4_ctx[66]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
-     - setup +4.380 ns at ss, hold +0.403 ns at ss and +0.112 ns at ff
+     - setup +4.577 ns at ss, hold +0.342 ns at ss and +0.067 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
-     - 4.318, 4.337 and 4.315 ns, clock gates' pins counted (release 1.2: 4.733, 4.340 and 4.610 ns, the plan, Clocks and modes)
+     - 4.304, 4.229 and 4.381 ns, clock gates' pins counted (release 1.5: 4.318, 4.337 and 4.315 ns)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.610 ns and 0.725 ns (see Insertion and skew)
+     - 4.573 ns and 0.793 ns (see Insertion and skew)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -688,26 +688,26 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Layers and antennas, release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,895.0 mm, met2 2,009.0 mm, met3 1,699.0 mm, met4 1,009.3 mm, met5 0
+     - met1 1,881.3 mm, met2 2,137.5 mm, met3 1,764.3 mm, met4 1,037.9 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
-   * - router violations after the last repair round
+   * - router violations after the skew repair stage
      - 0
-   * - nets over an antenna rule, the layout flow's check after the last repair round
-     - 0
+   * - nets over an antenna rule, the layout flow's check after the skew repair stage
+     - 0 (the stage found 10 on the nets it routed again and mended them with 14 jumpers, without a diode)
    * - diodes in the block
-     - 224: 123 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
+     - 337: 236 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
    * - input pins whose nets carry a diode
-     - ``hwy_rx_chan[1]``, ``hwy_tx_req_chan[2]`` and ``[3]``, ``scan_clk``
+     - ``bp_e_in[44]``, ``s_axis_tdata[16]`` and ``[22]``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of release 1.5 (release 1.4: 6,570 mm in all, 1,833.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check after its last repair round. The sign-off's own routing and antenna checks pass on release 1.5's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
+The lengths above were summed from the routed DEF of release 1.6, 6,821 mm in all (release 1.5: 6,612 mm, 1,895.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing and antenna checks pass on release 1.6's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
 
 Views
 -----
@@ -785,10 +785,10 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.5, as in release 1.1, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.6, as in release 1.5, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
-.. list-table:: Slew at the SRAM inputs, release 1.5 run (run main, commit b2e2d1e)
+.. list-table:: Slew at the SRAM inputs, release 1.6 run (run main, commit f9aa1e1)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -798,18 +798,18 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.101 ns
-     - ``u_store1.u_sram/din0[11]``
+     - 0.107 ns
+     - ``u_rxc3.u_sram/addr1[2]``
    * - tt_025C_1v80
      - 499
-     - 0.062 ns
-     - ``u_txc0.u_sram/din0[5]``
+     - 0.064 ns
+     - ``u_store1.u_sram/din0[20]``
    * - ff_n40C_1v95
      - 499
-     - 0.045 ns
-     - ``u_txc0.u_sram/din0[5]``
+     - 0.047 ns
+     - ``u_store1.u_sram/din0[20]``
 
-No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff``; release 1.4 had 0.103 ns at ss.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff`` of release 1.6. Release 1.5 had 0.101 ns at ss.
 
 Not measured
 ------------
@@ -822,4 +822,4 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``), and every seed of the regression lists passes, as do seeds 1 to 64 of every run. ``resets`` with seed 50 failed until ``TX_STATUS`` counted a new I frame from its first octet instead of from the flag that starts it (the verification plan, Seed sweep).
+* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation of release 1.6 passes both runs on the final netlist, with functional cell models and no delays, for each of its four seeds.
