@@ -748,7 +748,7 @@ A model may ask at most 20 ps less and at most 100 ps more than flat timing of t
 
 The views of release 1.6 were written from its routed layout by ``make handoff`` in the same clone, and their manifest names commit ab202e8, which adds only records, the layout picture and testbench changes to f9aa1e1, and a clean tree. Their check (``make check-handoff``) finds no fault in the 448 pins or in the 6,784 arcs of the eight models. The largest difference, 10.7 ps, is pessimistic, and it lies in the late clock-to-output arcs of ``bp_w_out`` at ss in scan_shift and scan_capture. The largest optimistic difference in the check's table, which keeps the largest difference of each port group, arc, mode and corner, is 2.7 ps, in the setup arcs of ``bp_w_in`` at ss (the timing-side layout checks, Hand-off views). Release 1.5's views had their largest difference, 32.1 ps, in the setup arcs of ``m_axis_tready`` at ss.
 
-The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``make handoff-held-arcs`` times the routed block flat on each mode's hand-off constraints and SPEF with ``scripts/held_arcs_flat_timing.tcl``, once with those arcs kept and once with them cut, and the check's own comparison then reads the kept port slacks against the models. On release 1.5's views, keeping the arcs puts the 18,497 register clock pins behind the core clock mux 17 ps later at ss and 8 ps later at ff in scan_shift and scan_capture, and leaves the 934 of the clk_host and clk_bp trees as they are. Against that flat timing the models ask at most 19.4 ps less, in the hold arcs of ``hwy_tx_req_chan`` in scan_shift and scan_capture at ss (15.5 ps in func_t1, 5.1 ps in func_e1), which is inside the 20 ps tolerance. Release 1.4's views, timed the same way in scan_shift at ss, put the core registers 28 ps later (run ``bal6``: 29 ps), and 37 hold arcs of the highway inputs then asked up to 30 ps less than flat timing.
+The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``make handoff-held-arcs`` times the routed block flat on each mode's hand-off constraints and SPEF with ``scripts/held_arcs_flat_timing.tcl``, once with those arcs kept and once with them cut, and the check's own comparison then reads the kept port slacks against the models. On release 1.6's views, keeping the arcs puts the 20,116 register clock pins behind the core clock mux 13 ps later at ss and 6 ps later at ff in scan_shift and scan_capture, and 12 ps and 2 ps later in func_t1. It leaves them as they are in func_e1, and the 934 of the clk_host and clk_bp trees in every mode. Against that flat timing the models ask at most 17.1 ps less, in the late clock-to-output arcs of ``scan_out`` in scan_shift and scan_capture at ss (13.6 ps in func_t1, in the hold arcs of ``hwy_rx_data``, and 4.9 ps in func_e1), which is inside the 20 ps tolerance, and the comparison finds no fault in the 6,784 arcs. Release 1.5's views, timed the same way, put the core registers 17 ps later at ss in the scan modes, and the models asked at most 19.4 ps less.
 
 .. figure-from: main
 .. list-table:: Check of the hand-off views, release 1.6 run (run main; views at ab202e8)
