@@ -5,11 +5,11 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 The block holds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The core_clk tree is the plan's trunk tree, and the pins are release 1.2's.
 
-Release 1.6 mends ten faults of the RTL: store allocation, the unnumbered release, the store reserve, a ``CHANNEL_MODE`` write that meets a receive unit, MTP2 initialization, held retransmission requests, the count of waited ticks of each channel (which now saturates), the LAPD resend at the rewinding flag, flushed numbers outstanding, and the reset crossings into the host link. None of them changes a port, a pin or a mode, and the outline, the clock mux, the spare cells and the constraints' clock-path limit are release 1.5's. The core and host resets now reach the other half of the host link through a synchronizer in that half's clock (``foreign_reset_sync``), so each half sees the other domain's reset one to two of its own clock periods after the pin falls (see Resets). The mended RTL has more clock gates and registers, and its core tree has 92 top buffers and 518 buffers above the leaves (75 and 269 in release 1.5). The skew repair stage after the last repair round now resizes many buffers above early clock gates and gives a buffer whose input slew is over 0.49 ns a clock buffer (see Clock mux and trees).
+Release 1.6 mends ten faults of the RTL: store allocation, the unnumbered release, the store reserve, a ``CHANNEL_MODE`` write that meets a receive unit, MTP2 initialization, held retransmission requests, the count of waited ticks of each channel (which now saturates), the LAPD resend at the rewinding flag, flushed numbers outstanding, and the reset crossings into the host link. None of them changes a port, a pin or a mode, and the outline, the clock mux, the spare cells and the constraints' clock-path limit are release 1.5's. The core and host resets now reach the other half of the host link through a synchronizer in that half's clock (``foreign_reset_sync``), so each half sees the other domain's reset one to two of its own clock periods after the pin falls (see Resets). The mended RTL has more clock gates and registers, and its core tree has 92 top buffers and 518 buffers above the leaves (75 and 269 in release 1.5). The skew repair stage after the last repair round now resizes many buffers above early clock gates and turns a ``buf_16`` whose input slew is over 0.49 ns into a ``clkbuf_16`` (see Clock mux and trees).
 
 The layout is built as run ``main`` in a clean clone at commit e25c920, and its skew repair stage and the stages after it at f9aa1e1. Tables of measured figures name their run: those of release 1.6 name ``main`` and commit f9aa1e1, and a figure that was not measured on release 1.6 is marked so, with release 1.5's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.6 is checked on that layout by ``make signoff`` in the same clone at commit ab202e8, which changes no input of the layout. The sign-off command gives SIGNOFF FAIL: 29 checks pass, four are not applicable, and the mutant check fails with 24 of 30 mutants caught (bar 85%) and 12 of 20 in control logic (bar 70%). That check grades the testbench, not the layout. DRC, LVS, antenna and drop are clean, every project check passes in all four modes, and ``make signoff`` fails on the mutant check alone after 78 minutes. Release 1.6 is therefore not signed off yet, and ``signoff run --release`` has not been run on it.
+Release 1.6 is checked on that layout by ``make signoff`` in the same clone at commit ab202e8, which changes no input of the layout. The sign-off command gives SIGNOFF FAIL: 29 checks pass, four are not applicable, and the mutant check fails with 24 of 30 mutants caught (bar 85%) and 12 of 20 in control logic (bar 70%). That check grades the testbench, not the layout. DRC, LVS, antenna and drop are clean, every project check passes in all four modes, and ``make signoff`` fails on the mutant check alone after 78 minutes. Release 1.6 is therefore not signed off yet, and ``signoff run --release`` has not been run on it. The hand-off views of that layout pass their check (see Views).
 
 Outline and pins
 ----------------
@@ -170,7 +170,7 @@ From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had
 
 The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.6, 58 of the 92 top buffers have a chain (53 of one delay cell, 5 of two) and 35 of the 518 buffers above the leaves have one of one delay cell, 98 delay cells in all (93 in release 1.5). The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
 
-A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and takes 0.59 ns as the window where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.6 the sinks lay between 2.868 and 3.521 ns at ss before the stage, a skew of 0.653 ns against the limit of 0.6 ns. The stage resized 93 buffers above the leaves, left two whose early gates no size brings into 0.57 ns, and swapped three loads for input slew, after which the skew was 0.594 ns on the same extraction (release 1.5: one buffer resized, from 0.606 ns). The worst hold slack on the stage's parasitics went from 0.159 ns to 0.120 ns. The clk_host tree is not balanced this way.
+A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.6 the sinks lay between 2.868 and 3.521 ns at ss before the stage, a skew of 0.653 ns against the limit of 0.6 ns. The stage resized 93 buffers above the leaves, left two whose early gates no size brings into 0.57 ns, and swapped three loads for input slew, after which the skew was 0.594 ns on the same extraction (release 1.5: one buffer resized, from 0.606 ns). The worst hold slack on the stage's parasitics went from 0.159 ns to 0.120 ns. The clk_host tree is not balanced this way.
 
 .. figure-from: main
 .. list-table:: Core clock tree, release 1.6 run (run main, commit f9aa1e1)
