@@ -573,10 +573,22 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 2.981
      - 46.0%
      - 85,112
+   * - main
+     - release 1.6: the RTL of ten mends, tap load 0.32 pF (d76807d), clean clone at e25c920, skew repair stage at f9aa1e1
+     - GDS, whole sign-off
+     - +0.985
+     - +1.731
+     - 0
+     - +0.067 (ff)
+     - 0
+     - router 0; deck 0
+     - 3.082
+     - 47.5%
+     - 93,949
 
 Runs ct1 to ct15 and a1 to a3 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree and in that of the clock mux. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
-The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.5, built at a97689a with its skew repair stage at b2e2d1e). The first three clean builds of release 1.5 (at d0fd493, 9946cdf and a97689a, each as run ``main``) are in the release record of release 1.5, with the check that each failed.
+The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.6, built at e25c920 with its skew repair stage at f9aa1e1). The first three clean builds of release 1.5 (at d0fd493, 9946cdf and a97689a, each as run ``main``) are in the release record of release 1.5, with the check that each failed. The builds of release 1.6 before the release layout (at d76807d, e25c920 and 0e3f9ad, each as run ``main``) are in the release record of release 1.6.
 
 Records
 -------
@@ -598,3 +610,4 @@ Records
    release_1_3
    release_1_4
    release_1_5
+   release_1_6
