@@ -1628,6 +1628,158 @@ module tulcan_tb;
     drain();
     board.final_check(1);
   endtask
+
+  // transparent payload whose octet 3 reads as a LAPD control field
+  function automatic octets_t stuffing_unit(int length, bit unnumbered = 1);
+    octets_t payload = random_octets(length);
+    payload[2][0] = unnumbered;
+    return payload;
+  endfunction
+
+  // a REJ that acknowledges everything while the channel's only unit, a U frame
+  // of one segment, is on the line
+  task automatic reject_during_frame(int c);
+    FarEnd far = board.far[c];
+    int waited = 0;
+    step($sformatf("REJ on channel %0d during its last U frame", c));
+    board.parked[c] = 0;
+    rx_active = '{c};
+    tx_active = '{c};
+    rx_load = 100;
+    tx_load = 50;
+    while (board.tx[c].octets.size() < 2 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("pool: channel %0d did not start its U frame", c));
+    far.vr = board.tx[c].highest;
+    far.frame(far.lapd_s(2));
+    wait_queue_sent(c);
+    cycles(100);
+    read_register(c, REG_TX_STATUS);
+    settle();
+    rx_active.delete();
+    tx_active.delete();
+  endtask
+
+  // units placed on chosen segments of the empty store, which takes the lowest
+  // free segment first. U frames that end after the first word of their one
+  // segment go to segments 72 and 121, and segment 81 holds a unit whose
+  // octet 3 reads as an I frame until a U frame of one word replaces it
+  task automatic pool_placement(int bulk, int single, int first, int second);
+    int lapds[$] = '{first, second};
+    configure(first, MODE_LAPD);
+    configure(second, MODE_LAPD);
+    settle();
+    foreach (lapds[i]) begin
+      quiet[lapds[i]] = 0;
+      board.parked[lapds[i]] = 1;
+      board.far[lapds[i]].auto_ack = 1;
+    end
+
+    // segments 0 to 121 in allocation order
+    repeat (9)
+      send(unit_packet(bulk, stuffing_unit(256)));
+    send(unit_packet(first, lapd_queued(first, 8'h03, 29)));
+    send(unit_packet(bulk, stuffing_unit(256)));
+    send(unit_packet(single, stuffing_unit(12, 0)));
+    repeat (4)
+      send(unit_packet(bulk, stuffing_unit(256)));
+    send(unit_packet(bulk, stuffing_unit(224)));
+    send(unit_packet(second, lapd_queued(second, 8'h03, 29)));
+    settle();
+    cycles(UNIT_READY);
+    if (board.pool_lower() != 122)
+      fail($sformatf("pool: bench placed %0d segments, not 122", board.pool_lower()));
+
+    reject_during_frame(second);
+
+    // segment 81 alone is freed, so the next unit takes it
+    send(command_packet(single, COMMAND_FLUSH_QUEUE));
+    settle();
+    cycles(RELEASE_DONE);
+    send(unit_packet(second, lapd_queued(second, 8'h03, 0)));
+    settle();
+    cycles(UNIT_READY);
+    tx_active = '{second};
+    tx_load = 50;
+    wait_queue_sent(second);
+    cycles(100);
+    read_register(second, REG_TX_STATUS);
+    settle();
+    tx_active.delete();
+
+    reject_during_frame(first);
+
+    // I frames on both channels once the store is free again
+    send(command_packet(bulk, COMMAND_FLUSH_QUEUE));
+    settle();
+    cycles(RELEASE_DONE);
+    foreach (lapds[i])
+      send(unit_packet(lapds[i], lapd_queued(lapds[i], 8'h00, 6)));
+    settle();
+    rx_active = lapds;
+    tx_active = lapds;
+    rx_load = 60;
+    tx_load = 60;
+    foreach (lapds[i]) begin
+      wait_until_sent(lapds[i], 0);
+      wait_until_acked(lapds[i]);
+    end
+    foreach (lapds[i])
+      read_register(lapds[i], REG_TX_STATUS);
+    settle();
+    rx_active.delete();
+    tx_active.delete();
+    cycles(RELEASE_DONE);
+  endtask
+
+  // 125 flushed numbers and two stored I frames fill the window of 127. with a
+  // tick every cycle and a request in every cycle, each time-out falls due at
+  // the flag between the two resent frames, where the second must still start
+  task automatic pool_window(int c);
+    FarEnd far = board.far[c];
+    int counts[$] = '{128 - POOL_RESERVE, 5};
+    int prior;
+    octets_t first_frame = lapd_queued(c, 8'h00, 6);
+    octets_t second_frame = lapd_queued(c, 8'h00, 1);
+    step($sformatf("window of channel %0d filled behind flushed numbers", c));
+    far.auto_ack = 0;
+    rx_active = '{c};
+    tx_active = '{c};
+    rx_load = 20;
+    tx_load = 100;
+    foreach (counts[i]) begin
+      int unacked = board.tx[c].unacked_count();
+      repeat (counts[i])
+        send(unit_packet(c, lapd_queued(c, 8'h00, 1)));
+      wait_until_sent(c, unacked + counts[i]);
+      send(command_packet(c, COMMAND_FLUSH_QUEUE));
+      settle();
+      cycles(RELEASE_DONE);
+    end
+
+    // information octets of 0 keep zero insertion out of the timing
+    for (int i = 4; i < first_frame.size(); i++)
+      first_frame[i] = 8'h00;
+    second_frame[4] = 8'h00;
+    send(unit_packet(c, first_frame));
+    send(unit_packet(c, second_frame));
+    wait_until_sent(c, 127);
+    prior = board.tx[c].timeouts;
+    set_timer(0, 15);
+    wait_timeouts(c, prior + 6, 2000, "time-outs with the window full");
+    set_timer(16'hffff, 0);
+    far.vr = board.tx[c].highest;
+    far.frame(far.lapd_s(0));
+    far.auto_ack = 1;
+    wait_until_acked(c);
+    rx_active.delete();
+    tx_active.delete();
+    cycles(RELEASE_DONE);
+  endtask
+
   // pool exhaustion, flushes and a fully busy transmit frame
   task automatic test_pool();
     int parked[$] = '{50, 51, 112, 53};
@@ -1638,6 +1790,8 @@ module tulcan_tb;
       configure(parked[i], MODE_HDLC);
       board.parked[parked[i]] = 1;
     end
+    pool_placement(parked[0], parked[1], 54, 55);
+    pool_window(54);
     bring_up(busy_chans, 3, 30);
     rx_active = busy_chans;
     tx_active = busy_chans;
