@@ -1698,7 +1698,7 @@ module tulcan_tb;
     // segment 81 alone is freed, so the next unit takes it
     send(command_packet(single, COMMAND_FLUSH_QUEUE));
     settle();
-    cycles(RELEASE_DONE);
+    cycles(50);
     send(unit_packet(second, lapd_queued(second, 8'h03, 0)));
     settle();
     cycles(UNIT_READY);
@@ -1732,7 +1732,6 @@ module tulcan_tb;
     settle();
     rx_active.delete();
     tx_active.delete();
-    cycles(RELEASE_DONE);
   endtask
 
   // 125 flushed numbers and two stored I frames fill the window of 127. with a
@@ -1753,7 +1752,7 @@ module tulcan_tb;
     foreach (counts[i]) begin
       int unacked = board.tx[c].unacked_count();
       repeat (counts[i])
-        send(unit_packet(c, lapd_queued(c, 8'h00, 1)));
+        send(unit_packet(c, lapd_queued(c, 8'h00, 0)));
       wait_until_sent(c, unacked + counts[i]);
       send(command_packet(c, COMMAND_FLUSH_QUEUE));
       settle();
@@ -1777,7 +1776,6 @@ module tulcan_tb;
     wait_until_acked(c);
     rx_active.delete();
     tx_active.delete();
-    cycles(RELEASE_DONE);
   endtask
 
   // pool exhaustion, flushes and a fully busy transmit frame
