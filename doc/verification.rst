@@ -80,9 +80,9 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - the interface, Retransmission and Commands
      - see below
    * - ``pool``
-     - first units placed on chosen segments of the empty store, which takes the lowest free segment first (the plan, Queue rules). Parked transparent channels 50 and 51 fill segments 0 to 120, and LAPD channels 54 and 55 each hold a U frame of 32 octets among them, on segments 72 and 121. Each LAPD channel then sends its U frame alone and meets a REJ that acknowledges everything while the frame is on the line, and ``TX_STATUS`` must then show no unit held. A ``FLUSH_QUEUE`` of channel 51 frees segment 81, whose unit of 12 octets read as an I frame, and a U frame of three octets of channel 55 takes it, after which ``TX_STATUS`` must show no unit held and no I frame sent, and an I frame on each LAPD channel must carry N(S) 0. Next, 120 and then 5 I frames of channel 54 are sent and flushed, and two more (10 and 5 octets) fill the window of 127. With ``TICK_DIVIDER`` 0, ``TIMEOUT`` 15 and a request in every cycle, each time-out from the second time-out on falls due at the flag between the two resent frames, where the second must start at once. Then the store filled to 128 segments, discarded units on channels 112 and 53 with ``EVENT_UNIT_DISCARDED`` while configuration packets pass, a unit that ends one word early on channel 50 while the pool is full, ``FLUSH_QUEUE`` freeing segments for new units, configuration in idle cycles during traffic, and a request in every cycle for a whole frame of 10,240 cycles while units stream in, which must stay at 1.0 transmit bytes per cycle with no unit waiting
+     - units placed on chosen segments of the empty store, which takes the lowest free segment first (the plan, Queue rules). Parked transparent channels 50 and 51 fill segments 0 to 120, and LAPD channels 54 and 55 each hold a U frame of 32 octets among them, on segments 72 and 121. Each LAPD channel then sends its U frame alone and meets a REJ that acknowledges everything while the frame is on the line, and ``TX_STATUS`` must then show no unit held. A ``FLUSH_QUEUE`` of channel 51 frees segment 81, whose unit of 12 octets read as an I frame, and a U frame of three octets of channel 55 takes it, after which ``TX_STATUS`` must show no unit held and no I frame sent. Two more units fill the store to 128 segments. Then discarded units on channels 112 and 53 with ``EVENT_UNIT_DISCARDED`` while configuration packets pass, a unit that ends one word early on channel 50 while the pool is full, and ``FLUSH_QUEUE`` freeing segments for new units. Once the store is empty, the first I frame of each LAPD channel must carry N(S) 0. Next, 120 and then 5 I frames of channel 54 are sent and flushed, and two more (10 and 5 octets) fill the window of 127. With ``TICK_DIVIDER`` 0, ``TIMEOUT`` 15 and a request in every cycle, each time-out from the second on falls due at the flag between the two resent frames, where the second must start at once. Last, configuration in idle cycles during traffic, and a request in every cycle for a whole frame of 10,240 cycles while units stream in, which must stay at 1.0 transmit bytes per cycle with no unit waiting
      - DR-3; the interface, Retransmission
-     - 21,200
+     - 19,700
    * - ``backpressure``
      - 64 channels in consecutive slots (LAPD and plain HDLC). First a lock-step burst with ``m_axis_tready`` held at 1: after 1,024 idle cycles every channel starts a unit in the same highway byte and sends eight units back to back of 8, 12, 6, 16, 7, 9, 10 and 8 octets with the FCS. Each unit has exactly one inserted zero, so the units at one place in the burst end within one round of 64 cycles on every channel and their words finish in consecutive slots. In units of 8, 12 and 16 octets the last data word ends with the last FCS octet, so it is known to be a data word only when the closing flag arrives. In this burst any ``STATUS_LOST`` or ``STATUS_DROPPED`` and any missing word is an error, and the run fails unless all 512 units arrive whole and each group of 64 ended within one round. Then random units of 14 octets finishing words and units together, first with ``m_axis_tready`` at 1, then with two stretches at 0 shorter than a unit and one longer than a unit of every channel (every unit that arrives closed by exactly one status word, lost units with ``STATUS_LOST`` and a prefix of their data words, units dropped whole behind a status word with ``STATUS_DROPPED``), then at 1 again, where only units that had a byte during the stretches may show loss. Fails if no status word had ``STATUS_LOST`` or ``STATUS_DROPPED``
      - DR-4, S-2, V-1

@@ -1711,24 +1711,23 @@ module tulcan_tb;
     tx_active.delete();
 
     reject_during_frame(first);
+  endtask
 
-    // I frames on both channels once the store is free again
-    send(command_packet(bulk, COMMAND_FLUSH_QUEUE));
+  // the first I frame of each channel, which must carry N(S) 0
+  task automatic first_i_frames(int chans[$]);
+    foreach (chans[i])
+      send(unit_packet(chans[i], lapd_queued(chans[i], 8'h00, 6)));
     settle();
-    cycles(RELEASE_DONE);
-    foreach (lapds[i])
-      send(unit_packet(lapds[i], lapd_queued(lapds[i], 8'h00, 6)));
-    settle();
-    rx_active = lapds;
-    tx_active = lapds;
+    rx_active = chans;
+    tx_active = chans;
     rx_load = 60;
     tx_load = 60;
-    foreach (lapds[i]) begin
-      wait_until_sent(lapds[i], 0);
-      wait_until_acked(lapds[i]);
+    foreach (chans[i]) begin
+      wait_until_sent(chans[i], 0);
+      wait_until_acked(chans[i]);
     end
-    foreach (lapds[i])
-      read_register(lapds[i], REG_TX_STATUS);
+    foreach (chans[i])
+      read_register(chans[i], REG_TX_STATUS);
     settle();
     rx_active.delete();
     tx_active.delete();
@@ -1789,18 +1788,11 @@ module tulcan_tb;
       board.parked[parked[i]] = 1;
     end
     pool_placement(parked[0], parked[1], 54, 55);
-    pool_window(54);
-    bring_up(busy_chans, 3, 30);
-    rx_active = busy_chans;
-    tx_active = busy_chans;
-    rx_load = 80;
-    tx_load = 80;
-    burst_max = 3;
 
-    // 128 segments in units of eight
-    foreach (parked[i])
-      repeat (4)
-        send(unit_packet(parked[i], random_octets(256)));
+    // 128 segments, with the placed units topped up
+    cycles(RELEASE_DONE);
+    send(unit_packet(parked[1], random_octets(256)));
+    send(unit_packet(parked[3], random_octets(32)));
     read_register(parked[1], REG_TX_STATUS);
     settle();
     if (board.pool_lower() != 128)
@@ -1839,6 +1831,14 @@ module tulcan_tb;
       send(command_packet(parked[i], COMMAND_FLUSH_QUEUE));
     settle();
     cycles(RELEASE_DONE);
+    first_i_frames('{54, 55});
+    pool_window(54);
+    bring_up(busy_chans, 3, 30);
+    rx_active = busy_chans;
+    tx_active = busy_chans;
+    rx_load = 80;
+    tx_load = 80;
+    burst_max = 3;
 
     // configuration in idle cycles while both highways carry traffic
     feed_chans = busy_chans;
