@@ -112,7 +112,7 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - the interface, Where requests meet, MTP2, and Order and back-pressure
      - 10,600
 
-The cycle counts are those of the present RTL. All runs must stay under 40 seconds of simulation together. They took 29.9 seconds of processor time together in Verilator on the shared build machine, with seed 1. The longest are ``retransmit`` (4.7 seconds), ``pool`` (3.9, because DR-3 asks for a whole frame), ``backpressure`` (3.3), ``t1`` (3.1) and ``rate_switch`` (3.1). ``store`` is a regression run and is not among the bench plusargs of ``design.json``, because the sign-off command takes at most twelve bench runs and with ``store`` the runs took 43 seconds in all. It took 10.9 seconds of processor time with seed 1, and ``retransmit`` 7.2, when both were run alone on that machine later. A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much. The parts of ``store`` wait 2,000 cycles.
+The cycle counts are those of the present RTL. The sign-off command asks that the twelve runs stay under 40 seconds of simulation together, and notes, without failing, a bench that takes longer, because gate simulation and mutants repeat the runs. In ``make test`` at commit 0ead241 they took 50.9 seconds of processor time together, six checks side by side on a loaded machine, so the bench is over that aim. The longest are ``retransmit`` (8.8 seconds), ``pool`` (8.2), ``config`` (5.1), ``backpressure`` (4.9) and ``t1`` (4.7). ``store`` is a regression run and is not among the bench plusargs of ``design.json``, because the sign-off command takes at most twelve bench runs and with ``store`` the runs took 43 seconds in all. It took 10.9 seconds of processor time with seed 1, and ``retransmit`` 7.2, when both were run alone on that machine later. A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much. The parts of ``store`` wait 2,000 cycles.
 
 A core reset flushes every host-in word accepted before ``s_axis_tready`` falls, including the words taken at the first three rising edges of ``clk_host`` after ``rst_core_n`` falls. A packet any of whose words was accepted by then gets no response, no unit and no event. Its remaining words, if any, are presented after release and discarded by the block through ``s_axis_tlast``. A packet none of whose words was accepted is presented whole after release and must be answered. The core side sees a host reset one to two ``core_clk`` periods after the pin falls, and units whose last word was accepted in the 64 cycles before a host reset may be lost.
 
@@ -305,9 +305,9 @@ Before those phases the same count gave 1,435 lines (97.7%) and 704 branches (96
 Mutants
 -------
 
-Sign-off draws 30 mutants over the whole RTL and 20 in control logic. With the runs above, ``make test`` catches 26 of the 30 (bar 26) and 14 of the 20 (bar 14) in the CI run of commit 3a36022, after the clock mux became two NAND levels and the transmit FSN fix; the revision before caught 27 and 15. One control mutant was set aside by sign-off's own rule and drawn again. The draw of rows in generated blocks moves with the RTL and the bench, so these figures belong to this revision. Both counts are at their bars, so one more survivor fails ``make test``.
+Sign-off draws 30 mutants over the whole RTL and 20 in control logic. With the runs above, ``make test`` at commit 0ead241 catches 26 of the 30 (bar 26) and 18 of the 20 (bar 14). One control mutant, the unnumbered bit of segment 94 written in every cycle as at allocation, was set aside by sign-off's own rule, on a proof of about 20 seconds, and drawn again; on a loaded machine that proof can be cut off, and the mutant then counts as a survivor. The draw of rows in generated blocks moves with the RTL text, so these figures belong to the RTL of release 1.6. The count over all modules is at its bar, so one more survivor there fails ``make test``.
 
-Several survivors of the previous revision of the bench now fail a run:
+These survivors of the first draw on this RTL now fail a run:
 
 .. list-table::
    :header-rows: 1
@@ -316,18 +316,27 @@ Several survivors of the previous revision of the bench now fail a run:
    * - mutant
      - run
      - phase that catches it
-   * - ``test_mode`` stuck at 0 in the bus reset synchronizer
-     - ``reset_length``
-     - the bus in test mode
-   * - ``ahead_hop0`` of the transmit lookahead stuck at 0
+   * - queue tail row of channel 142 written at every tail write
+     - ``workload``
+     - steady traffic, with channel 142 among the busy channels
+   * - mode row of channel 97 in the store read as transparent
      - ``retransmit``
-     - negative acknowledgements that also acknowledge the first units
-   * - a pending ``EVENT_TIMEOUT`` of channel 185 never cleared
+     - the MSU on channel 97 that must be discarded behind the 126 one-segment LAPD units, since it would take the reserve
+   * - waited-ticks count of channel 208 started one tick ahead
      - ``t1``
-     - time-outs, then 1,300 cycles with ``TIMEOUT`` at 0
-   * - a pending ``EVENT_TIMEOUT`` of channel 243 cleared by an earlier event word of that channel
+     - time-outs while host-out is held, with channel 208 among the run's channels
+   * - waited-ticks count of channel 141 restarted by any channel's restart
      - ``t1``
-     - time-outs behind a held event word
+     - the same, with channel 141
+   * - end mark of segment 121 not clocked, and of segment 72 not set
+     - ``pool``
+     - a REJ while a 32-octet U frame on that segment is on the line, so the rewind steps over the sent frame
+   * - unnumbered bit of segment 81 written at the end mark instead of at allocation
+     - ``pool``
+     - a flushed unit that reads as an I frame leaves segment 81 to a 3-octet U frame, which must stay unnumbered
+   * - ``~is_new`` stuck at 0 in the LAPD time-out held at a flag
+     - ``pool``
+     - two I frames resent behind 125 flushed numbers, with a time-out due at the flag between them
 
 These survivors change nothing that the interface makes observable at the ports in the conditions that it allows:
 
@@ -343,8 +352,12 @@ These survivors change nothing that the interface makes observable at the ports 
      - after a reset the write side can see the old read pointer for one cycle, which can only make the FIFO look fuller. The interface gives no cycle count for the first word after a flush.
    * - ``e1_stage2_noscan`` left out of the T1 select
      - the T1 enable can then be set one ``clk_e1`` cycle earlier. Because ``clk_t1`` is slower than ``clk_e1``, its second stage still rises after the E1 enable has fallen, so no extra rising edge of ``core_clk`` appears. A shorter phase at the mux output is judged by the netlist simulation of rate switches, not at the ports.
+   * - ``flush_pending`` of the retransmission manager without reset
+     - ``core_clk`` stops while ``rst_core_n`` is held, and the first edge after release clears the stale flag while the store manager is still held by the synchronized reset, so the walker and the free count never see it.
+   * - ``scan_clk`` inverted at the clk_host test mux
+     - test mode, in which that input carries the clock, is not simulated by the bench (see Not covered). The netlist's scan shift simulation was not run on such a mutant.
 
-These control survivors are observable, but no run reaches the condition that shows them:
+One control survivor is observable, but no run reaches the condition that shows it:
 
 .. list-table::
    :header-rows: 1
@@ -352,18 +365,8 @@ These control survivors are observable, but no run reaches the condition that sh
 
    * - mutant
      - condition that would show it
-   * - ``flush_pending`` of the retransmission manager without reset
-     - ``rst_core_n`` falling in the one cycle after a ``FLUSH_QUEUE`` detaches a queue. The stopped ``core_clk`` keeps the flag, and a stale chain is freed after release, so the store would later accept a unit that does not fit.
-   * - ``host_flush`` stuck at 0 in the unit drop of the host-out merge
-     - a host reset while receive units are open and go on after it. Their later words and status word would then reach the host after ``EVENT_FLUSH``. Every reset step holds the highways quiet (see Not covered).
-   * - end mark of segment 72 not set, and not clocked on segment 121
-     - a unit whose last segment is one of these rows and holds more than one word, stepped over or released while its number still counts. The two-segment sweep of ``retransmit`` ends units on every odd segment but acknowledges them all at once. The case that acknowledges part of them (``+nack_long``) is a regression case, which sign-off's mutants do not run.
-   * - unnumbered bit of segment 81 written at the end mark instead of at allocation
-     - segment 81 holds a unit's last segment in the two-segment sweep and then an unnumbered frame in the one-segment sweep, so the bit is stale there, yet ``retransmit`` passes. Why the stale bit does not show was not analysed.
-   * - unnumbered bit of segment 94 written at every cycle as at allocation (``row_init`` stuck at 1 in its enable)
-     - not analysed; it survives in the draw of commit 3a36022 and needs a better test.
-   * - ``scan_clk`` inverted at the clk_host test mux
-     - test mode, in which that input carries the clock, is not simulated by the bench (see Not covered). The netlist's scan shift simulation was not run on such a mutant.
+   * - no restart of the time-out at the opening flag of a new unit that becomes the oldest unacknowledged one
+     - the unit's last data octet restarts the count again, and no time-out can be taken in between, unless the send is cut before that octet. Only a ``FLUSH_QUEUE`` during the unit does that, which no run gives, because the interface does not say what the stream then carries (see Not covered).
 
 The reasons above rest on reading the RTL and the interface, not on simulation, except where a run is named.
 
@@ -411,9 +414,9 @@ Three plusargs extend a run with harder cases. All three are regression cases (s
 Status against the RTL
 ----------------------
 
-With seed 1 all twelve runs pass in Verilator, and so do ``make function`` and ``make test`` (commit 341b109: lines 98.5%, branches 98.1%, 27 of 30 mutants over all modules and 15 of 20 in control logic).
+With seed 1 all twelve runs pass in Verilator on the RTL of release 1.6, and so do ``make function`` and ``make test`` (commit 0ead241: lines 99.1%, branches 98.9%, 26 of 30 mutants over all modules and 18 of 20 in control logic). ``make regress`` passes all 179 cases at that commit with no listed miss (12 min 38 s on 4 threads beside other jobs, the build included).
 
-The same bench at that commit passes all twelve runs in the team's four-state simulator (see the tool notes), with the kit's cell models and the same SRAM models. Before, five runs failed there on transmitted units. The power-up resets had no falling edge, so the T1 half of the clock select stayed unknown, ``core_clk`` went unknown in its high phases and the clock-gate latches fired a cycle early. The bench now raises the resets at time 0 and drops them at 1 ns.
+The bench of commit 341b109 passed all twelve runs in the team's four-state simulator (see the tool notes), which was not run again on release 1.6, with the kit's cell models and the same SRAM models. Before, five runs failed there on transmitted units. The power-up resets had no falling edge, so the T1 half of the clock select stayed unknown, ``core_clk`` went unknown in its high phases and the clock-gate latches fired a cycle early. The bench now raises the resets at time 0 and drops them at 1 ns.
 
 Earlier sweeps of the bench's random stream (``+seed=N``) found these defects, each fixed then:
 
