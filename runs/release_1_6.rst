@@ -86,7 +86,36 @@ Builds before the release
 What ran
 --------
 
-RESULT_WHAT_RAN
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - result
+   * - ``make layout``, clean clone of e25c920 with an empty HOME, then at 0e3f9ad and f9aa1e1
+     - the whole flow from synthesis to GDS (18 min 54 s, stopped in the skew repair stage), then the skew repair stage and the stages after it at each commit (2 min 19 s and 1 min 55 s)
+   * - ``signoff run --record --only size,placement,routing,power,slack,constrained,exceptions,clocks,electrical,parasitics``, in the same clone at f9aa1e1
+     - every check passed (21 min); ``runs/signoff.csv`` written from it and committed in ab202e8, which changes no input of the layout
+   * - ``make signoff`` in the same clone at ab202e8
+     - SIGNOFF FAIL on the mutant check alone (24 of 30 and 12 of 20, with the bench of that commit), 29 checks passed, 4 not applicable; every project check passed; 78 minutes. The bench's mutant phases of 0ead241 answer that failure
+   * - ``make handoff``, ``make check-handoff`` in the same clone at ab202e8
+     - 17 views and the MANIFEST; manifest, pins (448 pins against the LEF, the netlist and 8 models) and arcs (6,784 arcs, largest difference 10.7 ps, 0 faults) PASS; 8 min 37 s
+   * - ``make handoff-held-arcs`` on those views
+     - PASS, models at most 17.1 ps optimistic against flat timing with the held arcs kept (the integration notes, Views)
+   * - ``make signoff`` in the same clone at 0ead241, beside the release run and the CI run
+     - stopped: the machine ran out of memory after 50 minutes and killed a process of the sign-off command (11 GB), so its run ended without a verdict after the checks up to ``ir``, which had passed; the project's checks after it all passed
+   * - ``make signoff`` in the same clone at 0ead241, run again beside the hand-off views only
+     - SIGNOFF_RESULT
+   * - ``signoff run signoff/tulcan_slc.toml --release`` in the same clone at 0ead241, beside ``make signoff``
+     - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; report marked as a release run; mutants 26 of 30 and 18 of 20; record 17 of 17 against the committed ``runs/signoff.csv``; 63 minutes
+   * - ``make handoff``, ``make check-handoff`` at 0ead241
+     - 17 views and the MANIFEST (commit 0ead241, tree clean); manifest, pins and arcs PASS as at ab202e8 (6,784 arcs, largest difference 10.7 ps, 0 faults); 11 minutes
+   * - ``make test``, ``make regress`` at 0ead241
+     - ``make test``: lock, design, bench (19 of 19), coverage (lines 99.1%, branches 98.9%) and mutants (26 of 30, 18 of 20) PASS; ``make regress``: 179 of 179 cases, no listed miss
+   * - CI, ``bash .ci/run`` in a clean clone with an empty HOME at 6535a72
+     - passes in 30 minutes, beside ``make signoff`` and the release run
+
+Not run on release 1.6: the seed sweep of seeds 1 to 64 over the twelve runs and the variants, and the four-state simulator runs of the bench (the verification plan gives the last of each, on earlier RTL).
 
 Failures diagnosed at commit 6c36269
 ------------------------------------
@@ -129,3 +158,72 @@ Commit c9501bb mends the two faults of ``CHANNEL_MODE`` writes that meet traffic
 The mend made 13 older regression cases fail (``resets`` 1 and 50, ``reset_length`` 1, 3, 4, 16, 27, 28, 31, 37, 38, 54 and 63), with the bench of commit 6c36269 as well, for example ``ERROR cycle 2201: channel 82: status word 02781d10 with no unit expected`` (``resets`` 1). Channel 82 had begun a unit of at least eight data bits, and no data word of it, when the host reset of cycle 2065 flushed host-out, and the ``CHANNEL_MODE`` write of the reopen, after ``EVENT_FLUSH``, ended that unit with ``STATUS_ABORT``. The interface, Event flags, closes every open receive unit at a flush without a status word. Commit 72d3cca gives the write's status word only once the unit has filled a data word, and the 13 cases pass again.
 
 After the transmitter mend of 6ab3543, seeds of ``t1``, ``retransmit`` and ``+nack_long`` that had shown flags before a LAPD resend passed, and 25 of them joined the regression lists (46e02a7).
+
+Figures
+-------
+
+From the release run unless marked. The sign-off lines:
+
+.. code-block:: text
+
+   PASS  slack        102 of 102 items passed
+   PASS  clocks       32 of 32 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tulcan_slc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - setup slack at ss, func_e1 / func_t1
+     - +0.986 / +1.732 ns
+     - +0.985 / +1.731 ns
+   * - hold slack at ff
+     - +0.112 ns
+     - +0.067 ns
+   * - synthesized cells, flip-flops
+     - 66,662
+     - 74,559, 20,894
+   * - placed standard cells (taps, fill and decap aside)
+     - 85,112
+     - 93,949
+   * - utilization (the project's check)
+     - 46.01%
+     - 47.52%
+   * - power, workload at tt (clock network)
+     - 147.4 mW (41.1 mW)
+     - 154.4 mW (46.8 mW)
+   * - core_clk insertion and skew at ss (the project's check)
+     - 3.486 ns, 0.589 ns
+     - 3.534 ns, 0.595 ns
+   * - clk_bp insertion and skew at ss
+     - 2.040 ns, 0.103 ns
+     - 2.354 ns, 0.069 ns
+   * - clock-path slew, worst tree pin at ss
+     - 0.482 ns
+     - 0.492 ns (``core_tree_2_87/A``)
+   * - register clock-pin slew at tt
+     - 117.3 ps
+     - 124.2 ps
+   * - static IR drop, vccd1 / vssd1
+     - 1.14 / 1.03 mV
+     - 1.14 / 1.49 mV
+   * - skew repair stage
+     - 1 buffer resized
+     - 93 buffers resized, 3 moved to ``clkbuf_16``
+   * - coverage, lines / branches
+     - 98.5% / 98.2%
+     - 99.1% / 98.9%
+   * - mutants, all / control
+     - 26 of 30 / 14 of 20
+     - 26 of 30 / 18 of 20
+   * - the twelve bench runs, processor time
+     - not in its record
+     - 50 s
+

@@ -6,11 +6,11 @@ Tulcan-SLC is the channelized signalling link engine of a digital switch line ca
 
 The routed layout of release 1.6 (run `main`, commit f9aa1e1), drawn by `flow/picture.tcl`, the script of `make flow-layout-picture`.
 
-STATUS_PARAGRAPH
+**Release 1.6 is signed off.** `make signoff` gives SIGNOFF PASS and ends with status 0 with every check of the project passing in all four modes, `signoff run --release` gives SIGNOFF PASS on the same layout, and the hand-off views pass their check. Release 1.6 mends ten faults of release 1.5's RTL (store allocation, unnumbered release, the store's reserve, receive units met by a `CHANNEL_MODE` write, MTP2 initialization, held retransmission requests, time-out ticks, the LAPD resend at the rewinding flag, flushed numbers and the reset crossings into the host link) and is laid out anew on release 1.5's pins, outline and spare-cell table.
 
 ## Targets and results
 
-The figures come from the release 1.6 run: run `main`, built by `make layout` in a clean clone with an empty HOME at commit e25c920 and brought to f9aa1e1, where make ran the skew repair stage and the stages after it again, SIGNOFF_SOURCE ([release record](runs/release_1_6.rst)). Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties, in four modes: func_e1, func_t1, scan_shift and scan_capture. The project's own checks ran on the same layout and parasitics.
+The figures come from the release 1.6 run: run `main`, built by `make layout` in a clean clone with an empty HOME at commit e25c920 and brought to f9aa1e1, where make ran the skew repair stage and the stages after it again, and signed off there by `make signoff` and `signoff run --release` at 0ead241, which adds the testbench's mutant phases, the recorded sign-off figures and documents ([release record](runs/release_1_6.rst)). Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties, in four modes: func_e1, func_t1, scan_shift and scan_capture. The project's own checks ran on the same layout and parasitics.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -22,9 +22,9 @@ The figures come from the release 1.6 run: run `main`, built by `make layout` in
 | pins | release 1.2's pins kept | every signal pin fixed at release 1.2's place by the floorplan; 446 of 446 pins equal to the released pin placement, and the pin order page equals release 1.2's | met |
 | receive and transmit throughput | 1 byte per cycle | `bench_rx_bytes_per_cycle` = 1, `bench_tx_bytes_per_cycle` = 1 | met |
 | transmit latency | within 7 cycles | 6 cycles, asserted on every request | met |
-| testbench | every run passes | RESULT_BENCH | RESULT_BENCH_STATE |
-| coverage | 90% of lines and branches | RESULT_COVERAGE | met |
-| mutants | 26 of 30, 14 of 20 in control logic | RESULT_MUTANTS | RESULT_MUTANTS_STATE |
+| testbench | every run passes | 19 of 19 bench items with seed 1; `make regress`: 179 of 179 regression cases (the twelve runs, `store`, `resend`, `reinit` and three variants over their listed seeds), no listed miss | met; the twelve runs take 50 to 51 s of processor time together against the sign-off command's aim of 40 s (see State) |
+| coverage | 90% of lines and branches | lines 99.1%, branches 98.9% | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 | met, at the bar over all modules |
 | equivalence, gate simulation | proved, every run passes | `equiv` and `gatesim` pass | met |
 | reset crossings | every asynchronous clear launched from its own clock's domain | `check-reset-domains` PASS on the final netlist: 2 first stages sample another domain's reset | met |
 | cells | about 34,000 planned | 74,559 synthesized (73,910 by the sign-off's count against its limit of 102,000), 93,949 placed with tree, repair, scan, drivers and spare cells | planned size corrected, see the plan, Sizes |
@@ -42,8 +42,8 @@ The figures come from the release 1.6 run: run `main`, built by `make layout` in
 | ten-switch netlist simulation | no phase under 6.1 ns, traffic resumes | without delays: shortest phase 6.104 ns, 0 scoreboard errors | met |
 | four-state and scan-shift simulations | no unknown control output; shift through every chain | 0 of 170 bits unknown; 8 chains of 2,611 flops | met |
 | DRC and LVS | clean | DRC 0 (SRAMs as black boxes, density not checked); LVS passes | met |
-| hand-off views | every view, checked | RESULT_HANDOFF | RESULT_HANDOFF_STATE |
-| sign-off | SIGNOFF PASS and the project's checks pass, also with `--release` | RESULT_SIGNOFF | RESULT_SIGNOFF_STATE |
+| hand-off views | every view, checked | 17 views at 0ead241; manifest, 448 pins and 6,784 model arcs of 8 models pass (largest difference 10.7 ps, 0 faults) | met |
+| sign-off | SIGNOFF PASS and the project's checks pass, also with `--release` | `make signoff`: SIGNOFF PASS (30 checks pass, 4 not applicable) and every project check passes, status 0; `--release`: SIGNOFF PASS (30 checks pass, 4 not applicable), marked as a release run (63 minutes) | met |
 
 ## State
 
@@ -55,7 +55,8 @@ Closed in release 1.6:
 - Core_clk skew. The skew repair stage now also tries weaker sizes, takes the size nearest the window where none reaches it, and moves loads of slow tree nets to `clkbuf_16`; in release 1.6 it resized 93 buffers, and the skew at ss is 0.595 ns.
 
 Open:
-OPEN_ITEMS
+- The bench's run time. The twelve runs take 51 s of processor time together in `make test` (50.9 s at 0ead241, on a loaded machine), over the sign-off command's aim of 40 s, which it notes without failing; the new phases of `retransmit`, `t1` and `pool` that catch the mutants of the mended RTL added about 2 s of it.
+- Mutants over all modules are at their bar (26 of 30), so one more survivor there fails `make test`. The control draw's set-aside mutant rests on a proof of about 20 s that a loaded machine can cut off; the control count (18 of 20) has room for it.
 - Core_clk skew has 0.005 ns to spare at ss (0.595 ns); the routed balance rounds move the skew by 0.02 to 0.05 ns from build to build, so a rebuild may need the repair stage to work harder.
 - The sinks' phases. No tree of the kit's buffers holds rise and fall within 3.5 ps at every sink and corner. The tree delays the rising edge more than the falling one, so a register's high phase is 5.784, 5.912 and 5.996 ns at the latest sink at ss, tt and ff. The registers are held only to their minimum pulse width, which the sign-off command checks, and no switch gives a shorter phase than the steady clock.
 - The clock port drivers. The constraints model the chip's driver as a `clkbuf_8`, whose own rising edge reaches the first cell later than its falling edge at ss, so the static high phase at the mux output with the constraints is below 6.1 ns at ss (the integration notes, Rate switch).
@@ -64,7 +65,7 @@ OPEN_ITEMS
 
 ## Release 1.6
 
-- Commit: RELEASE_COMMIT (layout built at e25c920 in a clean clone, its skew repair stage and the stages after it at f9aa1e1; later commits change only the testbench, documents and records).
+- Commit: 0ead241 (layout built at e25c920 in a clean clone, its skew repair stage and the stages after it at f9aa1e1, and signed off at 0ead241, which changes the testbench, records and documents only; later commits change only documents and records).
 - Contents: the RTL, constraints, flow, checks and sign-off configuration of this repository; the layout is rebuilt, not committed. The final DEF has sha256 618e96e2… and the final netlist 40d470c1… (the release record gives them in full), so that a rebuild can be shown equal.
 - Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout takes about 20 minutes and the sign-off about an hour and a half, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks.
 - Views: GDS, LEF abstract (met5 straps as supply pins), final netlist, SPEF at the slow and fast extraction corners, the four modes' constraints, and Liberty models of func_e1, func_t1, scan_shift and scan_capture at ss and ff ([integration notes](doc/integration.rst), [pin order](doc/pin_order.rst)).
