@@ -666,7 +666,7 @@ With 5% LSSUs of three statuses a repeated LSSU seldom ended behind a held statu
    * - ``backpressure +mtp2_quarter`` 1, 2, 3, 4, 5, 7, 8, 9, 10, 12, 14, 15, 16, 18, 19, 20, 21, 22, 23, 25, 26, 27, 28, 29, 30, 32, 33, 34, 35, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 51, 52, 53, 56, 57, 58, 59, 61, 64
      - ``ERROR cycle 10506: channel 110: status word 00018000 with no unit expected`` (seed 16)
      - design (``rx_link.sv``, ``lssu_seen``): an LSSU that lost octets behind a held status word clears the LSSU memory, so the next LSSU with the same status octet gives a status word
-     - ``eco/lssu_repeat.patch``, not applied
+     - ``eco/lssu_repeat.patch``, in the RTL since commit 6c36269
    * - ``backpressure +mtp2_quarter`` 6, 11, 60
      - ``ERROR cycle 12257: channel 110: status word after 0 of 4 data words`` (seed 6)
      - design, the same cause: the status word of the repeated LSSU reached the host behind a stretch, after the model had passed over the LSSU as one that gives no word, so it was taken for the MSU that followed
@@ -674,7 +674,7 @@ With 5% LSSUs of three statuses a repeated LSSU seldom ended behind a held statu
 
 On channel 110 of seed 16, MSU 0 closes at cycle 9594 with its status word held. The octets 0xFF, 0x80 and 0x01 of the next LSSU are dropped behind it, so the LSSU is lost. Its status octet 0x00 arrives at cycle 9914 in the byte whose credit sends the held word, and is stored. The LSSU closes at cycle 10042 with a good FCS and LI 1 and gets its own ``STATUS_LOST`` word, ``20342d00`` with that octet as its trailing octet. R4 then sets ``unit_out.lssu_seen`` to ``lssu && !lost``, which is 0. The next LSSU, with the same octets, closes at cycle 10490 with ``repeated_lssu`` at 0, and R6 gives ``00018000`` at cycle 10493. The interface, Host words, says: "A good LSSU gives a status word only when its status octet differs from that of the last good LSSU, or the last good unit was not an LSSU." The interface, Monitors, defines the good unit for that rule: "A good unit, for octet counting and for the LSSU rule, is one without ``STATUS_FCS``, ``STATUS_LENGTH`` or ``STATUS_LI``." The lost LSSU is such a unit, and the interface, Order and back-pressure, adds that "loss to back-pressure does not change the sequence processing of the units concerned". The second LSSU must therefore give no word. The plan (Receive pipeline, Interface points left open) takes the other reading, "A lost LSSU clears the memory, so the next LSSU is reported", which the interface's text does not leave open.
 
-The status octet of an LSSU whose octet 4 is dropped is not in ``word``, which holds the held word, and all 128 bits of the receive context are in use (the plan, Receive pipeline, Context). An LSSU has no BSN processing, so ``eco/lssu_repeat.patch`` stores octet 4 of an MTP2 unit with LI 1 or 2 in ``header[7:0]``, the BSN bits, in every byte whether or not it is dropped. It compares and keeps the LSSU memory from there and sets ``lssu_seen`` for every good LSSU, lost or not. A lost or dropped LSSU still gets its own ``STATUS_LOST`` word or counts for ``STATUS_DROPPED`` as before, because ``need`` and ``dropped`` do not look at the memory. An LSSU dropped whole behind the held word then counts as the last good LSSU as well, which the model has always expected. The patch applies with ``patch -p1`` to a copy of ``rtl/``. ``rtl/`` itself is unchanged.
+The status octet of an LSSU whose octet 4 is dropped is not in ``word``, which holds the held word, and all 128 bits of the receive context are in use (the plan, Receive pipeline, Context). An LSSU has no BSN processing, so ``eco/lssu_repeat.patch`` stores octet 4 of an MTP2 unit with LI 1 or 2 in ``header[7:0]``, the BSN bits, in every byte whether or not it is dropped. It compares and keeps the LSSU memory from there and sets ``lssu_seen`` for every good LSSU, lost or not. A lost or dropped LSSU still gets its own ``STATUS_LOST`` word or counts for ``STATUS_DROPPED`` as before, because ``need`` and ``dropped`` do not look at the memory. An LSSU dropped whole behind the held word then counts as the last good LSSU as well, which the model has always expected. The patch applies with ``patch -p1`` to a copy of the RTL of commit 7b23914, and ``rtl/`` carries it since commit 6c36269.
 
 .. list-table::
    :header-rows: 1
