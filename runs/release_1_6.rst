@@ -105,7 +105,7 @@ What ran
    * - ``make signoff`` in the same clone at 0ead241, beside the release run and the CI run
      - stopped: the machine ran out of memory after 50 minutes and killed a process of the sign-off command (11 GB), so its run ended without a verdict after the checks up to ``ir``, which had passed; the project's checks after it all passed
    * - ``make signoff`` in the same clone at 0ead241, run again beside the hand-off views only
-     - SIGNOFF_RESULT
+     - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; mutants 26 of 30 and 17 of 20 (the proof that sets aside the unnumbered-bit mutant of segment 94 did not finish, so it counted as a survivor); record 17 of 17; the DRC deck took 3,618 s. The project's checks all passed (scan shift, four-state, ten-switch, reset domains, clock tree, clock-path slew, SRAM input slew, utilization, pin placement, pin order, timed ten-switch at ss, tt and ff), and ``make signoff`` ended with status 0 after 79 minutes
    * - ``signoff run signoff/tulcan_slc.toml --release`` in the same clone at 0ead241, beside ``make signoff``
      - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; report marked as a release run; mutants 26 of 30 and 18 of 20; record 17 of 17 against the committed ``runs/signoff.csv``; 63 minutes
    * - ``make handoff``, ``make check-handoff`` at 0ead241

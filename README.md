@@ -24,7 +24,7 @@ The figures come from the release 1.6 run: run `main`, built by `make layout` in
 | transmit latency | within 7 cycles | 6 cycles, asserted on every request | met |
 | testbench | every run passes | 19 of 19 bench items with seed 1; `make regress`: 179 of 179 regression cases (the twelve runs, `store`, `resend`, `reinit` and three variants over their listed seeds), no listed miss | met; the twelve runs take 50 to 51 s of processor time together against the sign-off command's aim of 40 s (see State) |
 | coverage | 90% of lines and branches | lines 99.1%, branches 98.9% | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 | met, at the bar over all modules |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 (`make test`, the release run); 26 of 30 and 17 of 20 in `make signoff`, where the proof that sets aside one control mutant did not finish and it counted as a survivor | met, at the bar over all modules |
 | equivalence, gate simulation | proved, every run passes | `equiv` and `gatesim` pass | met |
 | reset crossings | every asynchronous clear launched from its own clock's domain | `check-reset-domains` PASS on the final netlist: 2 first stages sample another domain's reset | met |
 | cells | about 34,000 planned | 74,559 synthesized (73,910 by the sign-off's count against its limit of 102,000), 93,949 placed with tree, repair, scan, drivers and spare cells | planned size corrected, see the plan, Sizes |
