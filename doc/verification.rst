@@ -513,7 +513,7 @@ Regression cases
    * - ``workload``
      - 1
    * - ``t1``
-     - 1, 26, 30, 36, 47, 52
+     - 1, 2, 8, 10, 11, 24, 26, 30, 36, 39, 46, 47, 49, 51, 52, 58
    * - ``gaps``
      - 1
    * - ``errors``
@@ -521,9 +521,9 @@ Regression cases
    * - ``monitors``
      - 1
    * - ``retransmit``
-     - 1, 37, 55
+     - 1, 14, 15, 19, 20, 27, 36, 37, 41, 49, 54, 55, 62
    * - ``retransmit`` ``+nack_long``
-     - 1, 5, 9, 10, 11, 12, 19, 20, 22, 24, 29, 38, 45, 49, 51, 56, 57, 59
+     - 1, 5, 9 to 12, 19 to 22, 24, 29, 31, 32, 38, 45, 46, 49, 51, 56, 57, 59, 60
    * - ``resend``
      - 1 to 8
    * - ``pool``
@@ -533,17 +533,17 @@ Regression cases
    * - ``backpressure`` ``+stall_aborts``
      - 1, 17, 26, 29, 37, 40, 43, 45, 58, 60
    * - ``backpressure`` ``+mtp2_quarter``
-     - 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 25, 26, 27, 28, 29, 30, 32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 56, 57, 58, 59, 60, 61, 62, 63, 64
+     - 1 to 23, 25 to 30, 32 to 54, 56 to 64
    * - ``resets``
      - 1, 50
    * - ``reset_length``
-     - 1, 3, 4, 12, 16, 27, 28, 31, 37, 38, 54, 63
+     - 1, 3, 4, 12, 16, 20, 27, 28, 30, 31, 37, 38, 51, 54, 63, 64
    * - ``rate_switch``
      - 1
    * - ``config``
      - 1
    * - ``store``
-     - 1 to 8
+     - 1 to 8, 23, 28, 40, 43, 51
    * - ``reinit``
      - 1 to 8
 

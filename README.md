@@ -55,13 +55,14 @@ Closed in release 1.6:
 - Core_clk skew. The skew repair stage now also tries weaker sizes, takes the size nearest the window where none reaches it, and moves loads of slow tree nets to `clkbuf_16`; in release 1.6 it resized 93 buffers, and the skew at ss is 0.595 ns.
 
 Open:
-- The bench's run time. The twelve runs take 51 s of processor time together in `make test` (50.9 s at 0ead241, on a loaded machine), over the sign-off command's aim of 40 s, which it notes without failing; the new phases of `retransmit`, `t1` and `pool` that catch the mutants of the mended RTL added about 2 s of it.
-- Mutants over all modules are at their bar (26 of 30), so one more survivor there fails `make test`. The control draw's set-aside mutant rests on a proof of about 20 s that a loaded machine can cut off; the control count (18 of 20) has room for it.
+- The bench's run time. The twelve runs take 50 to 51 s of processor time together (50.9 s in `make test` and 50.1 s in the release run, both at 0ead241 on a loaded machine), over the sign-off command's aim of 40 s, which it notes without failing. The pool phases that catch the store's segment mutants added about 1 s; the channel choices of `workload`, `t1` and `retransmit` added none.
+- Mutants over all modules are at their bar (26 of 30), so one more survivor there fails `make test`. One control mutant is set aside by a proof of about 20 s, which did not finish in `make signoff` at 0ead241, so there the control count was 17 of 20 (18 of 20 in `make test` and the release run); the bar is 14.
 - Core_clk skew has 0.005 ns to spare at ss (0.595 ns); the routed balance rounds move the skew by 0.02 to 0.05 ns from build to build, so a rebuild may need the repair stage to work harder.
 - The sinks' phases. No tree of the kit's buffers holds rise and fall within 3.5 ps at every sink and corner. The tree delays the rising edge more than the falling one, so a register's high phase is 5.784, 5.912 and 5.996 ns at the latest sink at ss, tt and ff. The registers are held only to their minimum pulse width, which the sign-off command checks, and no switch gives a shorter phase than the steady clock.
 - The clock port drivers. The constraints model the chip's driver as a `clkbuf_8`, whose own rising edge reaches the first cell later than its falling edge at ss, so the static high phase at the mux output with the constraints is below 6.1 ns at ss (the integration notes, Rate switch).
 - The sign-off command reads one list of open items, `tb/pending` or `signoff/pending`, and refuses both, so the bench's row (the rate-switch task's probe, which cannot run with cell delays) stands in `tb/pending`.
 - A `FLUSH_QUEUE` that cuts a unit in the middle of its send is not run by the bench, because the interface does not say what the stream then carries; a control mutant that only such a flush shows (the time-out restart at a new oldest unit) survives (the verification plan, Mutants).
+- Not run on release 1.6: the sweep of seeds 1 to 64 over the twelve runs and the variants, and the bench in the four-state simulator; the last of each ran on earlier RTL (the verification plan). A few figures of the integration notes that no report gives were not measured on release 1.6 and carry release 1.5's value, marked so.
 
 ## Release 1.6
 
