@@ -66,6 +66,8 @@ module host_merge #(
   logic                  reserve_counted;
   logic                  unreserve_counted;
   logic                  status_word;
+  logic                  cut_report;
+  logic [31:0]           word_data;
 
   assign committed = SUM_BITS'(fifo_level) + SUM_BITS'(reserved);
   assign word_counted = rx_word_valid && live;
@@ -83,7 +85,7 @@ module host_merge #(
 
   always_comb begin
     if (rx_word_valid) begin
-      fifo_word = {rx_word_kind, rx_word_chan, status_word, rx_word_keep, rx_word_data};
+      fifo_word = {rx_word_kind, rx_word_chan, status_word, rx_word_keep, word_data};
     end else if (event_taken) begin
       fifo_word = {WORD_EVENT, event_chan, 1'b1, 4'hf, 25'd0, event_flags};
     end else begin
@@ -115,7 +117,11 @@ module host_merge #(
   logic [CHANNELS-1:0] unit_open;
   logic [CHANNELS-1:0] unit_drop;
 
-  assign word_written = word_counted && !unit_drop[rx_word_chan];
+  // a cut unit's status word that counts units dropped behind it is their only record,
+  // so it is still sent, marked lost, since the unit's words after the flush are not
+  assign cut_report = unit_drop[rx_word_chan] && status_word && rx_word_data[24 + STATUS_DROPPED];
+  assign word_data = rx_word_data | (32'(cut_report) << (24 + STATUS_LOST));
+  assign word_written = word_counted && (!unit_drop[rx_word_chan] || cut_report);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
