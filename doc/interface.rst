@@ -432,7 +432,7 @@ Words leave at every rising edge of ``clk_host`` with ``m_axis_tvalid`` and ``m_
      - a transmit unit was discarded (pool full or malformed)
    * - 5
      - ``EVENT_FLUSH``
-     - a reset flushed the host FIFOs; every receive unit that had a word in them is closed without a status word, and a unit that had none goes on. Sent with ``tid`` 0
+     - a reset flushed the host FIFOs; every receive unit that had a word in them is closed without a status word, and a unit that had none goes on. A closed unit's status word is still sent when later units of its channel were dropped behind it (``STATUS_DROPPED``), then with ``STATUS_LOST`` and without the unit's data words from after the flush, and it can come ahead of this event. Sent with ``tid`` 0
    * - 6
      - ``EVENT_TIMEOUT``
      - a retransmission time-out occurred

@@ -298,7 +298,7 @@ A FIFO half is reset by its own domain's reset and by the other domain's reset a
 
 After a flush of the core side alone, the host side drops the rest of a packet that was open, that is, one whose last accepted word had no ``tlast``. The host-out register is cleared only by a host reset, so a word already presented stays until taken.
 
-After a host reset alone, ``host_link`` sees the reset two ``core_clk`` cycles after the core FIFO half (``u_host_reset_sync``) and then does the following in one cycle: it raises ``unit_abort`` (also when no unit is open, so the manager must ignore an abort without an open unit), marks ``EVENT_FLUSH`` pending, cancels the response of a configuration in progress, and marks every receive unit that had a word written as cut. A configuration in progress still completes in the pipelines. A cut unit's later words are dropped through its status word, which is dropped too, so no unit reaches the host without its start. A word that R6 offers while the host-out half cannot take it also cuts its unit. This table of units cut by a flush has two bits a channel. The ``OP_INIT`` of an enabled channel closes the unit in progress with a status word, at once or behind a held word, and that status word releases a cut unit as any other does. The ``OP_INIT`` of a disabled channel discards its receive state without a word, so a cut unit of a disabled channel is released when the receive answer to that ``OP_INIT`` leaves R6. The channel's first unit after the ``CHANNEL_MODE`` write is delivered in both cases.
+After a host reset alone, ``host_link`` sees the reset two ``core_clk`` cycles after the core FIFO half (``u_host_reset_sync``) and then does the following in one cycle: it raises ``unit_abort`` (also when no unit is open, so the manager must ignore an abort without an open unit), marks ``EVENT_FLUSH`` pending, cancels the response of a configuration in progress, and marks every receive unit that had a word written as cut. A configuration in progress still completes in the pipelines. A cut unit's later words are dropped through its status word, which is dropped too, so no unit reaches the host without its start. A status word with ``STATUS_DROPPED`` is the only record of the units dropped behind it, so ``host_merge`` writes it with ``STATUS_LOST`` added instead. A word that R6 offers while the host-out half cannot take it also cuts its unit. This table of units cut by a flush has two bits a channel. The ``OP_INIT`` of an enabled channel closes the unit in progress with a status word, at once or behind a held word, and that status word releases a cut unit as any other does. The ``OP_INIT`` of a disabled channel discards its receive state without a word, so a cut unit of a disabled channel is released when the receive answer to that ``OP_INIT`` leaves R6. The channel's first unit after the ``CHANNEL_MODE`` write is delivered in both cases.
 
 Registers of ``host_parser`` that a host reset clears are valid flags only, and the fields behind them have no reset. The clear starts at a ``core_clk`` edge from ``core_side_host_rst_n`` and is timed to the next edge as a recovery and removal path. ``host_config``, ``retx_mgr`` and ``host_events`` therefore take a configuration request, a unit word or an event that is valid at that edge whole, in every receiving flop, and see none after it. On the host side, the host-out register and ``s_axis_tready`` change only at ``clk_host`` edges during a core reset, so a word presented on the host-out port stays whole and the host and ``packet_open`` agree on every word taken.
 
