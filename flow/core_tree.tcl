@@ -131,6 +131,32 @@ proc tree_resize {inst_name master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
+# a planned buffer replaced by two inverters at its place: FRONT drives BACK, which keeps the buffer's
+# name and output net
+proc tree_inverter_pair {name front back} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} { error "core tree: no buffer $name" }
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    lassign [$buffer getLocation] x y
+    odb::dbInst_destroy $buffer
+
+    set inner [odb::dbNet_create $block ${name}_front_clk]
+    $inner setSigType CLOCK
+    foreach {inst_name master from to} [list ${name}_front $front $input $inner $name $back $inner $output] {
+        set lib_master [[ord::get_db] findMaster $master]
+        if {$lib_master eq "NULL"} { error "core tree: no master $master" }
+        set inst [odb::dbInst_create $block $lib_master $inst_name]
+        [$inst findITerm A] connect $from
+        [$inst findITerm Y] connect $to
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        if {$inst_name ni $::planned_tree_cells} { lappend ::planned_tree_cells $inst_name }
+    }
+    lappend ::planned_tree_nets ${name}_front_clk
+}
+
 # dump, plan, apply, for the tree below a mux output; NAME prefixes its files, cells and nets
 proc build_planned_tree {driver name options} {
     set sinks $::run/${name}_sinks.tsv
