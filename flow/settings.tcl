@@ -104,11 +104,10 @@ if {$core_tree_structure eq "trunk"} {
         --buffer sky130_fd_sc_hd__clkbuf_16 --leaf-cell sky130_fd_sc_hd__clkbuf_16 --macro-cell sky130_fd_sc_hd__clkbuf_4
         --root-cells sky130_fd_sc_hd__clkbuf_16 --gate-cell sky130_fd_sc_hd__sdlclkp_4 --root-slew 0.3}
     set trunk_nets {core_tree_trunk_*_clk core_tree_tap1_*_clk core_tree_2_*_clk}
-    # the trunk's driver is a clkinv_16, whose rise and fall on the trunk are alike, behind an inv_4 that
-    # loads the mux output no more than the clkbuf_16 that drove the trunk before. the clkbuf_16 rose slower
-    # than it fell, and every level below passed that on, so the latest register's high phase was 0.32 ns
-    # shorter than the mux output's at ss
-    set core_tree_trunk_driver {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__clkinv_16}
+    # the trunk is driven by an inverter pair, inv_16 then clkinv_16. a clkbuf_16 there rose slower than it
+    # fell, and every level below passed that on, so the latest register's high phase was 0.32 ns shorter
+    # than the mux output's at ss. the pair's slower falling edge at the trunk gives about as much back
+    set core_tree_trunk_driver {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16}
 } elseif {$core_tree_structure ne "star"} {
     error "settings: CORE_TREE is star or trunk, not $core_tree_structure"
 }
