@@ -249,6 +249,11 @@ package tulcan_ref;
     // ended by a CHANNEL_MODE write after a flush: data words that it took
     // go to the next unit if its status word does not come
     bit refeed;
+    // open across a flush, which decided its fate. a closed one had a word in
+    // the host FIFOs and may give only its status word, with STATUS_DROPPED
+    // and STATUS_LOST, when units of its channel were dropped behind it
+    bit flush_open;
+    bit closed;
 
     function bit required();
       return !optional && !droppable && !cut;
@@ -581,15 +586,18 @@ package tulcan_ref;
       return mode != MODE_MTP2 || (octets.size() >= 3 && octets[2][5:0] >= 3);
     endfunction
 
-    // A flush cuts a unit that had a word in the host FIFOs, and the others go
-    // on. A word finished within the pipeline's time of the flush, or while
-    // host-out could hold it back, may have been written or held.
+    // A flush cuts a unit that had a word in the host FIFOs, as one whose
+    // words the host has taken did, and the others go on. A word finished
+    // within the pipeline's time of the flush, or while host-out could hold
+    // it back, may have been written or held.
     function void flush_started();
       int fate;
       if (!enabled || hunt || nbits == 0)
         return;
       if (words_done == 0)
         fate = FLUSH_KEEPS;
+      else if (board.early[chan].size() > 0)
+        fate = FLUSH_CUTS;
       else if (first_word_at + PIPELINE_WORDS < cycle && unit_start > board.loss_byte[chan]
                && board.loss_until < cycle)
         fate = FLUSH_CUTS;
@@ -599,6 +607,37 @@ package tulcan_ref;
         flush_fate = fate;
       flush_met = 1;
       words_at_flush = words_done;
+    endfunction
+
+    // a word finished from the start of a flush until the host side takes
+    // words again may have been written and then flushed, or held
+    function void word_in_flush();
+      if (!board.flush_pending || cycle < board.flush_last || cycle > board.flush_to)
+        return;
+      if (!flush_met) begin
+        words_at_flush = words_done - 1;
+        flush_fate = FLUSH_EITHER;
+      end else if (flush_fate == FLUSH_KEEPS) begin
+        flush_fate = FLUSH_EITHER;
+      end
+      flush_met = 1;
+    endfunction
+
+    // a unit that ends after a flush met it: it goes on whole, may have been
+    // closed, or was closed
+    function void flush_fate_of(ExpectedUnit unit);
+      unit.flush_open = 1;
+      if (flush_fate == FLUSH_EITHER)
+        unit.cut = 1;
+      if (flush_fate != FLUSH_CUTS)
+        return;
+      unit.closed = 1;
+      unit.optional = 1;
+      unit.flags[FLAG_LOST] = 1;
+      unit.flags[FLAG_DROPPED] = 1;
+      unit.data_defined = 0;
+      unit.words.delete();
+      unit.max_words = 0;
     endfunction
 
     // a CHANNEL_MODE write ends the unit in progress as an abort does, but
@@ -740,6 +779,7 @@ package tulcan_ref;
         if (words_done == 0)
           first_word_at = cycle;
         words_done++;
+        word_in_flush();
       end
       if (nbits % 8 == 0) begin
         octets.push_back(partial);
@@ -2060,6 +2100,7 @@ package tulcan_ref;
     logic [6:0] allowed[256];
     logic [6:0] early_event[256];
     logic [31:0] early[256][$];
+    longint early_at[256][$];
     longint timeout_word_at[256];
 
     // channel registers as written
@@ -2088,6 +2129,8 @@ package tulcan_ref;
     longint flush_from;
     longint flush_to;
     longint flush_last;
+    longint flush_release;
+    bit flush_core;
     longint silent_end[256];
     longint drop_mark[256];
     int drop_groups;
@@ -2101,6 +2144,10 @@ package tulcan_ref;
     // data words taken by a unit that may give them back (ExpectedUnit.refeed)
     logic [31:0] taken_words[256][$];
 
+    // a unit closed by a flush whose words did not come, so units that ended
+    // behind it are missing unless its status word reported them
+    ExpectedUnit report_passed[256];
+
     // summary
     int words_matched;
     int units_matched;
@@ -2110,6 +2157,8 @@ package tulcan_ref;
     int lost_units;
     int dropped_units;
     int dropped_statuses;
+    int flush_reports;
+    int reports_ahead;
     longint rx_matched_upto[256];
 
     // end cycles of receive units, kept while a run asks for them
@@ -2207,7 +2256,11 @@ package tulcan_ref;
         unit.droppable = 1;
         unit.drop_group = open_group[c];
       end
-      if (flush_pending && unit.start_cycle < flush_last && unit.end_cycle >= flush_last)
+      if (rx[c].flush_met && !unit.refeed && !unit.lost_only)
+        rx[c].flush_fate_of(unit);
+      if (unit.closed)
+        closed_words(c, unit);
+      if (flush_pending && unit.start_cycle < flush_last && unit.end_cycle >= flush_last && !unit.flush_open)
         unit.cut = 1;
       if (trace) begin
         string text = $sformatf("trace %0d channel %0d unit %s from %0d", cycle, c,
@@ -2220,8 +2273,21 @@ package tulcan_ref;
       end
       expected[c].push_back(unit);
       if (expected[c].size() == 1)
-        while (early[c].size() > 0)
-          unit_word(early[c].pop_front(), 4'hf, 0, WORD_DATA, c);
+        while (early[c].size() > 0 && expected[c].size() > 0)
+          unit_word(early[c].pop_front(), 4'hf, 0, WORD_DATA, c, early_at[c].pop_front());
+    endfunction
+
+    // the data words that a closed unit gave before the flush are its own, and
+    // it gives none from after the release. the host can still take a word at
+    // the edge where the reset falls, so a unit that ends in the reset has none
+    // from after it
+    function void closed_words(int c, ExpectedUnit unit);
+      foreach (early[c][i])
+        if (early_at[c][i] > flush_release && flush_release > flush_last && !flush_core)
+          fail($sformatf("channel %0d: data word %08h after the flush of unit %s, which the flush closed", c, early[c][i],
+                         hex_of(unit.octets)));
+      early[c].delete();
+      early_at[c].delete();
     endfunction
 
     // configuration as applied once its response has arrived
@@ -2518,12 +2584,13 @@ package tulcan_ref;
     endfunction
 
     // a word of a receive unit
-    function void unit_word(logic [31:0] data, logic [3:0] keep, bit last, int kind, int c);
+    function void unit_word(logic [31:0] data, logic [3:0] keep, bit last, int kind, int c, longint at = -1);
       ExpectedUnit unit;
       bit first;
       forever begin
         if (expected[c].size() == 0 && kind == WORD_DATA && keep == 4'hf && !last) begin
           early[c].push_back(data);
+          early_at[c].push_back(at < 0 ? cycle : at);
           return;
         end
         if (expected[c].size() == 0) begin
@@ -2539,10 +2606,20 @@ package tulcan_ref;
         if (!fits(unit, data, keep, kind, c)
             && (unit.cut || (first && (unit.optional || unit.droppable))
                 || (first && flush_pending && unit.start_cycle >= flush_from && unit.start_cycle <= flush_to))) begin
+          if (unit.flush_open && (unit.closed || unit.cut))
+            report_passed[c] = unit;
           drop_front(c);
           continue;
         end
         if (!fits(unit, data, keep, kind, c) && first && take_spare(c, unit)) begin
+          drop_front(c);
+          continue;
+        end
+        // a unit that ended behind a closed one while host-out was stalled
+        // and whose own words can no longer come was dropped behind its status
+        if (first && report_passed[c] != null && unit.stalled && unit.required()
+            && (stale(unit) || !fits(unit, data, keep, kind, c))) begin
+          missing_behind(c, unit, report_passed[c]);
           drop_front(c);
           continue;
         end
@@ -2560,6 +2637,7 @@ package tulcan_ref;
       if (!(kind == WORD_STATUS && data[24 + FLAG_LOST] === 1)) begin
         spare_at[c].delete();
         spare_data[c].delete();
+        report_passed[c] = null;
       end
 
       // units behind a held status are dropped in a row, so the first one
@@ -2611,7 +2689,10 @@ package tulcan_ref;
           spare_data[c].push_back(data);
         end
       end
-      if (unit.lost_only) begin
+      // a unit that a flush may have closed can take the bare STATUS_LOST word
+      // of the unit after it in the same way
+      if (unit.lost_only || (unit.flush_open && unit.cut && first && data[24 + FLAG_LOST] === 1
+                             && data[24 + FLAG_DROPPED] !== 1)) begin
         spare_at[c].push_back(cycle);
         spare_data[c].push_back(data);
       end
@@ -2729,6 +2810,8 @@ package tulcan_ref;
     function bit fits(ExpectedUnit unit, logic [31:0] data, logic [3:0] keep, int kind, int c);
       if (unit.lost_only)
         return kind == WORD_STATUS && data[24 + FLAG_LOST] === 1;
+      if (unit.closed && !(kind == WORD_STATUS && data[24 + FLAG_DROPPED] === 1))
+        return 0;
       if (kind == WORD_DATA)
         return unit.data_defined ? unit.words.size() > word_index[c] && unit.words[word_index[c]] === data
                                  : data_words_seen[c] < unit.max_words;
@@ -2742,6 +2825,22 @@ package tulcan_ref;
         if (data[8 * i +: 8] !== unit.trail[i])
           return 0;
       return 1;
+    endfunction
+
+    // the status word that a unit closed by a flush gives when units of its
+    // channel were dropped behind it; its trailing octets are not judged
+    function string report_text(ExpectedUnit unit);
+      logic [31:0] word = 0;
+      int n = unit.octets.size();
+      word[31:24] = unit.flags | (8'h1 << FLAG_LOST) | (8'h1 << FLAG_DROPPED);
+      for (int i = n - n % 4; i < n; i++)
+        word[8 * (i % 4) +: 8] = unit.octets[i];
+      return $sformatf("%08h", word);
+    endfunction
+
+    function void missing_behind(int c, ExpectedUnit unit, ExpectedUnit closed);
+      fail($sformatf("channel %0d: no status word %s (STATUS_DROPPED, STATUS_LOST) for unit %s, which the flush closed, though unit %s, which ended behind it, is missing",
+                     c, report_text(closed), hex_of(closed.octets), hex_of(unit.octets)));
     endfunction
 
     function void drop_front(int c);
@@ -2769,6 +2868,19 @@ package tulcan_ref;
       if (short && !lost && !unit.cut) begin
         fail($sformatf("channel %0d: status word after %0d of %0d data words", c, word_index[c], unit.words.size()));
         bad = 1;
+      end
+      if (unit.closed && !lost) begin
+        fail($sformatf("channel %0d: status word %08h of unit %s, which the flush closed, without STATUS_LOST", c, data,
+                       hex_of(unit.octets)));
+        bad = 1;
+      end
+      if (unit.flush_open && (unit.closed || unit.cut) && flags[FLAG_DROPPED]) begin
+        flush_reports++;
+        if (required[0][EVENT_FLUSH])
+          reports_ahead++;
+        if (trace)
+          $display("trace %0d channel %0d unit %s reported after the flush with %08h%s", cycle, c, hex_of(unit.octets), data,
+                   required[0][EVENT_FLUSH] ? ", ahead of EVENT_FLUSH" : "");
       end
       if (!keep[3] || !last) begin
         fail($sformatf("channel %0d: status word with tkeep %h tlast %0d", c, keep, last));
@@ -2824,8 +2936,10 @@ package tulcan_ref;
     // a reset that flushes the host FIFOs: every unit open or waiting may
     // lose its remaining words
     function void flush_started();
-      if (!flush_pending)
+      if (!flush_pending) begin
         flush_from = cycle;
+        flush_core = 0;
+      end
       flush_last = cycle;
       flush_pending = 1;
       flush_to = cycle + 1000000;
@@ -2852,6 +2966,7 @@ package tulcan_ref;
 
     function void flush_ended(longint margin);
       flush_to = cycle + margin;
+      flush_release = cycle;
       raise(0, EVENT_FLUSH, 1);
     endfunction
 
@@ -2890,7 +3005,13 @@ package tulcan_ref;
       if (!flush_pending)
         return;
       for (int c = 0; c < 256; c++) begin
-        early[c].delete();
+        // after a host reset the host FIFOs start empty, so words taken since
+        // its release are new
+        for (int i = early[c].size() - 1; i >= 0; i--)
+          if (flush_core || early_at[c][i] <= flush_release) begin
+            early[c].delete(i);
+            early_at[c].delete(i);
+          end
         spare_at[c].delete();
         spare_data[c].delete();
         for (int i = expected[c].size() - 1; i >= 0; i--)
@@ -2912,7 +3033,7 @@ package tulcan_ref;
       flush_pending = 0;
       foreach (expected[c])
         for (int i = expected[c].size() - 1; i >= 0; i--)
-          if (expected[c][i].start_cycle < flush_last) begin
+          if (expected[c][i].start_cycle < flush_last && !expected[c][i].flush_open) begin
             if (i == 0 && (word_index[c] > 0 || data_words_seen[c] > 0)) begin
               expected[c][i].cut = 1;
               expected[c][i].optional = 1;
@@ -2923,6 +3044,7 @@ package tulcan_ref;
     endfunction
 
     function void core_reset();
+      flush_core = 1;
       for (int c = 0; c < 256; c++) begin
         rx[c].disable_all();
         tx[c].enabled = 0;
@@ -2962,8 +3084,16 @@ package tulcan_ref;
     function void final_check(bit quiet_tx);
       foreach (expected[c])
         foreach (expected[c][i])
-          if (unit_required(c, i))
-            fail($sformatf("channel %0d: unit %s never closed by a status word", c, hex_of(expected[c][i].octets)));
+          if (unit_required(c, i)) begin
+            ExpectedUnit closed = null;
+            for (int k = 0; k < i; k++)
+              if (expected[c][k].flush_open && (expected[c][k].closed || expected[c][k].cut))
+                closed = expected[c][k];
+            if (closed != null && expected[c][i].stalled)
+              missing_behind(c, expected[c][i], closed);
+            else
+              fail($sformatf("channel %0d: unit %s never closed by a status word", c, hex_of(expected[c][i].octets)));
+          end
       foreach (required[c])
         if (required[c] != 0)
           fail($sformatf("channel %0d: event flags %02h never reported", c, required[c]));

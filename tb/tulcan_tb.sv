@@ -2094,10 +2094,16 @@ module tulcan_tb;
     board.flush_ended(16);
   endtask
 
-  task automatic host_reset_pulse(real length);
+  // with in_traffic the receive highway goes on, and a word finished while the
+  // host FIFOs are in reset may be held as behind a full FIFO, so the flush
+  // also counts as a stretch in which host-out loses words
+  task automatic host_reset_pulse(real length, bit in_traffic = 0);
     step("host reset");
-    hold_traffic();
+    if (!in_traffic)
+      hold_traffic();
     board.flush_started();
+    if (in_traffic)
+      board.host_stalled();
     board.recent_units_maybe(64);
     if (packet_open) begin
       cut_packet(current_packet, 1);
@@ -2109,6 +2115,8 @@ module tulcan_tb;
     rst_host_n = 1;
     host_quiet_until = cycle + 16;
     board.flush_ended(16);
+    if (in_traffic)
+      board.host_stalled();
   endtask
 
   task automatic cut_packet(HostPacket packet, bit dropped);
@@ -2212,6 +2220,93 @@ module tulcan_tb;
     cycles(300);
     drain();
     board.final_check(1);
+  endtask
+
+  // host resets in mid-traffic
+  int flush_chans[$] = '{30, 58, 91, 123, 147, 166, 188, 205, 222};
+  int flush_rounds = 3;
+
+  // a host reset with every channel receiving, then host-out held from shortly
+  // after the release
+  task automatic flush_round(real length, int delay, int stall);
+    host_reset_pulse(length, 1);
+    cycles(delay);
+    out_stall_run = stall;
+    wait_flush_event();
+    while (out_stall_run > 0)
+      host_cycles(1);
+  endtask
+
+  // the unit of 67 octets is cut by the host reset once the host has its
+  // first two data words, and three units end behind its status word while
+  // host-out is held for 30 us
+  task automatic flush_cut_report(int c);
+    FarEnd far = board.far[c];
+    int units;
+    int waited = 0;
+    far.automatic_traffic = 0;
+    while ((far.bits.size() > 16 || board.rx[c].nbits > 0 || board.expected[c].size() > 0 || board.early[c].size() > 0)
+           && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    units = board.rx[c].units;
+    watch(c);
+    far.frame(random_octets(65));
+    repeat (3)
+      far.frame(random_octets($urandom_range(18, 28)));
+    while (watch_log[c].size() < 2 && waited < 8000) begin
+      cycles(1);
+      waited++;
+    end
+    watched[c] = 0;
+    if (waited >= 8000) begin
+      fail($sformatf("flush: channel %0d gave no two data words of its unit of 67 octets", c));
+      return;
+    end
+
+    host_reset_pulse(40.0, 1);
+    cycles(100);
+    if (!board.rx[c].flush_met || board.rx[c].flush_fate != FLUSH_CUTS || board.rx[c].units != units)
+      fail($sformatf("flush: the unit of channel %0d was not open with a word in the host FIFOs at the host reset", c));
+    out_stall_run = 1875;
+    wait_flush_event();
+    while (out_stall_run > 0)
+      host_cycles(1);
+    if (board.rx[c].units != units + 4)
+      fail($sformatf("flush: %0d units of channel %0d ended while host-out was held, expected 4", board.rx[c].units - units,
+                     c));
+    far.automatic_traffic = 1;
+  endtask
+
+  task automatic test_flush();
+    power_up();
+    foreach (flush_chans[i])
+      configure(flush_chans[i], MODE_HDLC);
+    settle();
+    foreach (flush_chans[i]) begin
+      far_traffic(flush_chans[i], 18, 78);
+      quiet[flush_chans[i]] = 0;
+    end
+    rx_active = flush_chans;
+    rx_load = 100;
+    burst_max = 3;
+    cycles(600);
+
+    flush_cut_report(222);
+    cycles(1500);
+
+    repeat (flush_rounds) begin
+      cycles($urandom_range(600, 2000));
+      flush_round(32.0 + $urandom_range(0, 168), $urandom_range(0, 300), $urandom_range(600, 2500));
+      cycles(1500);
+    end
+    drain();
+    board.final_check(1);
+    if (board.flush_reports == 0)
+      fail("flush: no unit closed by a host reset was reported with STATUS_DROPPED");
+    $display("flush %s: %0d units closed by host resets reported with STATUS_DROPPED, %0d of them ahead of EVENT_FLUSH, %0d units dropped",
+             test_name, board.flush_reports, board.reports_ahead, board.dropped_units);
   endtask
 
   // rate switches, with change-backs, over a sweep of phase offsets
@@ -3718,6 +3813,7 @@ module tulcan_tb;
       "reset_length": test_reset_length();
       "store": test_store();
       "reinit": test_reinit();
+      "flush": test_flush();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
