@@ -310,7 +310,7 @@ Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.
 
 *Structure.* The trunk, tap and top wires are routed on met3 and met4 at the minimum width with twice the minimum spacing, the rule of release 1.1's root wires. Twice the width (run ``tr1``) gave no lower resistance on the sign-off extraction.
 
-* The mux stays beside the rate clock pins. A ``clkbuf_16`` beside it drives the trunk down the channel, vertical first, towards the centre of the buffers above the leaves, about 1,545 um of wire.
+* The mux stays beside the rate clock pins. An inverter pair beside it, an ``inv_16`` driving a ``clkinv_16``, drives the trunk down the channel, vertical first, towards the centre of the buffers above the leaves, about 1,545 um of wire. The levels below delay the rising edge more than the falling one, and a buffer there would add to it. The ``inv_16`` sees the mux's rising edge as a falling one and drives the ``clkinv_16`` with a slower rise than fall, so the pair delays the falling edge more and gives back most of what the levels below take from the high phase (the netlist checks, Duty cycle).
 * The trunk is cut into segments of at most 1,250 um, each driven by one ``clkbuf_16``. The first tap point lies where the first segment ends, on the line towards the centre and about 300 um short of it, so the trunk is one stage.
 * Eight tap buffers (``clkbuf_16``) stand at the first tap point. The buffers above the leaves are split into eight groups of equal count, and each tap buffer drives one wire to its group's tap point. A group's tap point is its centre moved along the line from the first tap point to the median length of the eight, but kept inside the group's outline, so the eight wires are 800 to 1,030 um. A tap buffer drives at most 0.32 pF, its wire and its top buffers' pins: a group over it is halved into two groups with a tap buffer each, so that a region whose top buffers are many does not slow its tap wire (at 74,494 synthesized cells one tap took 27 top buffers, 0.63 ns of slew at their inputs at ss, and the limit gives nine taps).
 * At each group's tap point stand the group's top buffers (``clkbuf_16``), one for each eighth of the group, halved again until each drives at most 0.2 pF (72 in all).
@@ -335,10 +335,10 @@ Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.
      - 0.61
      - 0.25
      - release 1.1's, measured
-   * - trunk buffer and its wire
-     - ``clkbuf_16``
-     - 0.63
-     - 0.44
+   * - trunk inverters and their wire
+     - ``inv_16``, ``clkinv_16``
+     - 0.52
+     - 0.31
      - 1,250 um, eight tap buffers, 0.29 pF
    * - tap buffer and its wire
      - ``clkbuf_16``
@@ -362,11 +362,11 @@ Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.
      - 0.022 pF
    * - total
      -
-     - 3.50
+     - 3.39
      -
      -
 
-The latest branch takes no delay cell. Its largest slew is 0.44 ns at the trunk's end. The tree has five buffer levels below the mux, as release 1.1's, and about 1.25 mm of trunk, 7 mm of taps and 43 mm of top wires against release 1.1's 119 mm of root wires.
+The latest branch takes no delay cell. Its largest slew is 0.35 ns, at the tap wires' ends. The trunk inverters' delay is that of the falling edge at the trunk, the later one (0.42 ns for the rising edge). The tree has five buffer levels below the mux, as release 1.1's, and about 1.25 mm of trunk, 7 mm of taps and 43 mm of top wires against release 1.1's 119 mm of root wires.
 
 *Outcome.* The three attempts met insertion with room (3.445 to 3.718 ns at ss), and the third met the tree-pin slew (0.484 ns), the delay cells (94 against 658) and the clock power (40.5 mW against 49.4 mW). Skew at ss came out at 0.577 to 0.61 ns, with the window of about 0.1 ns for every gate-driving buffer as the limiting case, and routing moved the first routed figure by 0.14 to 0.2 ns from the placement's forecast. Release 1.1's tree stays, with 0.575 ns of skew and 3.655 ns of insertion at ss.
 
