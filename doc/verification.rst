@@ -111,8 +111,12 @@ Each run is one plusargs entry (``+test=NAME``), with ``+period_ns`` added by th
      - ``CHANNEL_MODE`` writes that meet traffic. Twelve transparent channels (140 to 151) receive units of 100 to 200 octets while ``m_axis_tready`` is 0. The unit of one channel closes behind the full host-out FIFO, so its status word is held, and another channel stops at the byte that finishes a data word, which is held too. Both get a ``CHANNEL_MODE`` write (transparent, enabled), ``m_axis_tready`` returns to 1, and each then receives three good units of 8 to 37 octets. Channel 152 gets the same write in MTP2, with no back-pressure, while an MSU is open and its first data word has been sent. Each unit that a write meets must be closed by its own status word (with ``STATUS_ABORT`` when it was open, as it was held when it had closed), and exactly the words of the three new units must follow. Last come twenty writes that switch channels 70 and 71 between MTP2 and LAPD or transparent while the line carries fill and the channel is requested in bursts of one to four cycles every 1 to 25 cycles. Every unit from the write up to the channel's first unit of its own must be the FISU ``ff ff 00``, and at least one must come under MTP2
      - the interface, Where requests meet, MTP2, and Order and back-pressure
      - 10,600
+   * - ``flush``
+     - host resets in mid-traffic. Nine transparent channels receive units of 18 to 78 octets. Channel 222 receives a unit of 67 octets, and once the host has taken its first two data words, ``rst_host_n`` is low for 40 ns. From 100 cycles after the release ``m_axis_tready`` is 0 for 30 us, so the unit's status word is held while three more units of 18 to 28 octets end behind it. Then three host resets of 32 to 200 ns follow, each 0 to 300 cycles before a stall of host-out of 600 to 2,500 cycles. A unit that a flush closed must give no data word from after the flush, and when units of its channel were dropped behind its held status word, that word must come with ``STATUS_DROPPED`` and ``STATUS_LOST``; a unit that ended behind it is otherwise reported missing. The run fails when no such word came at all
+     - the interface, Events (``EVENT_FLUSH``), and Order and back-pressure
+     - 26,100
 
-The cycle counts are those of the present RTL. The sign-off command asks that the twelve runs stay under 40 seconds of simulation together, and notes, without failing, a bench that takes longer, because gate simulation and mutants repeat the runs. In ``make test`` at commit 0ead241 they took 50.9 seconds of processor time together, six checks side by side on a loaded machine, so the bench is over that aim. The longest are ``retransmit`` (8.8 seconds), ``pool`` (8.2), ``config`` (5.1), ``backpressure`` (4.9) and ``t1`` (4.7). ``store`` is a regression run and is not among the bench plusargs of ``design.json``, because the sign-off command takes at most twelve bench runs and with ``store`` the runs took 43 seconds in all. It took 10.9 seconds of processor time with seed 1, and ``retransmit`` 7.2, when both were run alone on that machine later. A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much. The parts of ``store`` wait 2,000 cycles.
+The cycle counts are those of the present RTL. The sign-off command asks that the twelve runs stay under 40 seconds of simulation together, and notes, without failing, a bench that takes longer, because gate simulation and mutants repeat the runs. In ``make test`` at commit 0ead241 they took 50.9 seconds of processor time together, six checks side by side on a loaded machine, so the bench is over that aim. The longest are ``retransmit`` (8.8 seconds), ``pool`` (8.2), ``config`` (5.1), ``backpressure`` (4.9) and ``t1`` (4.7). ``store``, ``resend``, ``reinit`` and ``flush`` are regression runs and are not among the bench plusargs of ``design.json``, because the sign-off command takes at most twelve bench runs and with ``store`` the runs took 43 seconds in all. It took 10.9 seconds of processor time with seed 1, and ``retransmit`` 7.2, when both were run alone on that machine later. A run that waits for traffic to drain gives up after 8,000 cycles, so a failing design does not lengthen the runs by much. The parts of ``store`` wait 2,000 cycles.
 
 A core reset flushes every host-in word accepted before ``s_axis_tready`` falls, including the words taken at the first three rising edges of ``clk_host`` after ``rst_core_n`` falls. A packet any of whose words was accepted by then gets no response, no unit and no event. Its remaining words, if any, are presented after release and discarded by the block through ``s_axis_tlast``. A packet none of whose words was accepted is presented whole after release and must be answered. The core side sees a host reset one to two ``core_clk`` periods after the pin falls, and units whose last word was accepted in the 64 cycles before a host reset may be lost.
 
@@ -379,6 +383,7 @@ Not covered
 * The cycle in which a configuration operation meets traffic on the same channel, apart from the ``LINK_CONTROL`` writes of ``monitors`` and the ``CHANNEL_MODE`` writes of ``reinit``. Even there, a channel's receive line carries nothing or flags from the write's last word until its response, because the model cannot tell at which byte the write met the unit. Elsewhere the bench configures a channel while it carries no traffic and reads status registers of quiet channels only. ``FLUSH_QUEUE`` during a unit is not run, because the interface does not say what the stream then carries.
 * A host reset while receive traffic goes on. Every reset step holds the highways quiet, so no receive unit is open across a flush and goes on after it.
 * Transmit streams of units that the far end does not accept. The far end never rejects a unit from the block except where a run asks it to.
+* Host resets in mid-traffic in the sign-off runs. Only ``flush`` runs them, a regression run. Its model takes a unit whose word was finished between the start of a flush and the host side's restart as either cut or kept, because the bench cannot see whether that word reached the host FIFOs before the flush, and it judges only that such a unit gives no data word from after the flush.
 * Units that give no host word behind a held status word in the sign-off runs. ``backpressure`` has no MTP2 channel, so no FISU or LSSU ends behind a held word there. The variant ``+mtp2_quarter`` runs these cases (see Variants), but it is a regression case and not a sign-off run, and its MTP2 channels send only flags during the lock-step burst.
 * A missing ``STATUS_DROPPED`` for a unit that gives no host word. The bench cannot tell whether such a unit ended before or after the held word left.
 * Lock-step bursts of more than 64 channels. The burst uses the 64 channels of ``backpressure``, one byte each in every round of 64 cycles.
@@ -414,7 +419,11 @@ Three plusargs extend a run with harder cases. All three are regression cases (s
 Status against the RTL
 ----------------------
 
-With seed 1 all twelve runs pass in Verilator on the RTL of release 1.6, and so do ``make function`` and ``make test`` (commit 0ead241: lines 99.1%, branches 98.9%, 26 of 30 mutants over all modules and 18 of 20 in control logic). ``make regress`` passes all 179 cases at that commit with no listed miss (12 min 38 s on 4 threads beside other jobs, the build included).
+With seed 1 all twelve runs pass in Verilator on the RTL of release 1.6, and so do ``make function`` and ``make test`` (commit 0ead241: lines 99.1%, branches 98.9%, 26 of 30 mutants over all modules and 18 of 20 in control logic). ``make regress`` passes all 187 cases at commit dc1cf5f, the bench with ``flush`` on the RTL of release 1.7, with no listed miss. ``flush`` fails every one of seeds 1 to 40 on the RTL of release 1.6 (commit 1c77feb), whose host link dropped the held status word of a unit cut by a flush, for example with seed 1::
+
+   ERROR cycle 7505: channel 147: no status word a000f8c6 (STATUS_DROPPED, STATUS_LOST) for unit 61890f814a7aad74e300e0f6..., which the flush closed, though unit d180d1d21e9e9758a817a36b..., which ended behind it, is missing
+
+On the RTL of release 1.7 it passes seeds 1 to 40, in about 11.5 s of processor time each.
 
 The bench of commit 341b109 passed all twelve runs in the team's four-state simulator (see the tool notes), which was not run again on release 1.6, with the kit's cell models and the same SRAM models. Before, five runs failed there on transmitted units. The power-up resets had no falling edge, so the T1 half of the clock select stayed unknown, ``core_clk`` went unknown in its high phases and the clock-gate latches fired a cycle early. The bench now raises the resets at time 0 and drops them at 1 ns.
 
@@ -545,6 +554,8 @@ Regression cases
    * - ``store``
      - 1 to 8, 23, 28, 40, 43, 51
    * - ``reinit``
+     - 1 to 8
+   * - ``flush``
      - 1 to 8
 
 ``make regress`` builds the bench once and runs every case on 4 threads (``REGRESS_THREADS``), with logs in ``build/regress/logs`` (``REGRESS_DIR``). Every run must end with ``BENCH PASS``. The target fails on a failing run, on a missing or empty log, on a run without an outcome (a crash or the time-out of ``REGRESS_TIMEOUT`` seconds) and on a line of a list that is not a seed. CI runs it after ``make test``.
