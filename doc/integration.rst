@@ -166,14 +166,14 @@ The core clock mux sits beside the clock pins at the north end of the channel (t
 
 The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,240 um of routed wire in release 1.6, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 875 to 1,117 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,281 um of routed wire in release 1.7, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 781 to 1,078 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.6, 58 of the 92 top buffers have a chain (53 of one delay cell, 5 of two) and 35 of the 518 buffers above the leaves have one of one delay cell, 98 delay cells in all (93 in release 1.5). The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.7, 61 of the 82 top buffers have a chain (53 of one delay cell, 8 of two) and 22 of the 517 buffers above the leaves have one of one delay cell, 91 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
 
-A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.6 the sinks lay between 2.868 and 3.521 ns at ss before the stage, a skew of 0.653 ns against the limit of 0.6 ns. The stage resized 93 buffers above the leaves, left two whose early gates no size brings into 0.57 ns, and swapped three loads for input slew, after which the skew was 0.594 ns on the same extraction (release 1.5: one buffer resized, from 0.606 ns). The worst hold slack on the stage's parasitics went from 0.159 ns to 0.120 ns. The clk_host tree is not balanced this way.
+A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.7 the sinks lay between 2.777 and 3.326 ns at ss before the stage, a skew of 0.549 ns, so the stage resized nothing and swapped no load. Its measure of the input slew of the top buffers gave 0.510 ns at the loads of ``core_tree_tap1_7_clk`` without derate, which no swap lowers, because those loads are ``clkbuf_16`` already. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Core clock tree, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -181,28 +181,28 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
      - cells
      - cell
      - drives
-   * - trunk buffer
-     - 1
-     - ``clkbuf_16``
-     - the eight tap buffers, over 1,240 um of routed wire, from the mux's ``buf_12``
+   * - trunk inverters
+     - 2
+     - ``inv_16``, ``clkinv_16``
+     - the ``inv_16``, from the mux's ``buf_12``, drives the ``clkinv_16`` over 3 um; the ``clkinv_16`` drives the eight tap buffers over 1,281 um of routed wire
    * - tap buffers
      - 8
      - ``clkbuf_16``
-     - 8 to 19 top buffers or their delay chains each, over 875 to 1,117 um of routed wire
+     - 8 to 13 top buffers or their delay chains each, over 781 to 1,078 um of routed wire
    * - top level
-     - 92
+     - 82
      - ``clkbuf_16``
-     - 1 to 9 buffers above the leaves or their delay chains, over 351 to 1,550 um of routed wire; 58 of the top buffers are behind a delay chain
+     - 1 to 9 buffers above the leaves or their delay chains, over 375 to 1,432 um of routed wire; 61 of the top buffers are behind a delay chain
    * - delay cells
-     - 98
-     - ``clkbuf_2`` (36), ``clkbuf_4`` (21), ``clkbuf_1`` (18), ``clkdlybuf4s15_1`` (13), ``clkdlybuf4s18_1`` (10)
+     - 91
+     - ``clkbuf_2`` (28), ``clkdlybuf4s15_1`` (24), ``clkdlybuf4s18_1`` (20), ``clkbuf_1`` (12), ``clkbuf_4`` (5), ``clkdlybuf4s25_1`` (2)
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
-     - 518
-     - ``clkbuf_16`` (125), ``buf_16`` (119), ``buf_12`` (102), ``clkbuf_8`` (86), ``clkbuf_4`` (37), ``buf_4`` (37), ``buf_2`` (11), ``clkbuf_2`` (1)
-     - 3 to 11 leaf drivers
+     - 517
+     - ``clkbuf_16`` (144), ``buf_16`` (112), ``buf_12`` (112), ``clkbuf_8`` (99), ``clkbuf_4`` (50)
+     - 4 to 11 leaf drivers
    * - leaf buffers
-     - 540
+     - 546
      - ``clkbuf_16``
      - up to 12 ungated registers
    * - spare leaf buffers
@@ -210,15 +210,15 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
      - ``clkbuf_2``
      - the two spare flip-flops of one island
    * - clock gates
-     - 3,976
+     - 4,037
      - ``sdlclkp_4``
-     - the gated registers of up to 0.022 pF each; 1,554 are the design's gates and 2,422 are copies of them
+     - the gated registers of up to 0.022 pF each; 1,554 are the design's gates and 2,483 are copies of them
    * - SRAM clock buffers
      - 18
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts, sizes and fan-outs were read from the routed DEF of release 1.6, with the wire lengths of its routes. Against release 1.5 the tree has 17 more top buffers, 249 more buffers above the leaves, 9 fewer leaf buffers, and 256 more of the design's clock gates with 202 more copies. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 3.2 mm of their 81.7 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 224 mm of wire (the clock gates' outputs not counted), 108 mm lie on met1 and met2 (201 mm and 112 mm in release 1.5).
+The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. Against release 1.6 the tree has 10 fewer top buffers, one fewer buffer above the leaves, 6 more leaf buffers and 61 more copies of the design's clock gates. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 3.1 mm of their 68.6 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 206 mm of wire (the clock gates' outputs not counted), 107 mm lie on met1 and met2 (224 mm and 108 mm in release 1.6).
 
 .. figure-from: main
 .. list-table:: clk_host clock tree, release 1.6 run (run main, commit f9aa1e1)
