@@ -14,10 +14,10 @@ Release 1.6 is signed off on that layout by ``make signoff`` in the same clone a
 Outline and pins
 ----------------
 
-The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's to 1.6's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
+The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's to 1.7's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.6 run (run main, commit f9aa1e1), equal to release 1.2's
+.. list-table:: Signal pins, release 1.7 run (run main, commit 8f6b833), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -57,9 +57,9 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.6's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's (the project's pin placement and pin order checks in ``make signoff``).
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.7's routed DEF have the counts, layers, shapes, extents and pitches of the table above. That they equal the released pin placement box for box, and that the pin order page equals release 1.2's, was checked on release 1.6 (the project's pin placement and pin order checks in ``make signoff``) and has not been checked on release 1.7.
 
-The core holds 93,949 placed standard cells besides taps and fill in release 1.6 (85,112 in release 1.5), from 74,559 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.52% of the core, and 47.33% without the spare cells and their leaf buffers (12,881 um2), against 46.01% and 45.82% in release 1.5.
+The core holds 93,916 placed standard cells besides taps and fill in release 1.7 (93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.47% of the core, and 47.28% without the spare cells and their leaf buffers (12,881 um2), against 47.52% and 47.33% in release 1.6.
 
 Supplies
 --------
@@ -67,7 +67,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -95,7 +95,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Power and static drop, sign-off of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -103,19 +103,19 @@ The sign-off command computes the static drop inside the block with every met5 p
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 154.4 mW (85.8 mA at 1.80 V)
+     - 153.8 mW (85.5 mA at 1.80 V)
      -
-   * - static drop inside the block
+   * - static drop inside the block (release 1.6; not measured on release 1.7)
      - 1.14 mV (0.063%)
      - 1.49 mV (0.083%)
-   * - worst point
+   * - worst point (release 1.6; not measured on release 1.7)
      - ``u_store0``, (1,894.58, 1,332.46) um
      - ``core_tree_2_18``, (732.78, 1,180.48) um
-   * - left to the top of the specification's 54 mV
+   * - left to the top of the specification's 54 mV (release 1.6; not measured on release 1.7)
      - 52.86 mV
      - 52.51 mV
 
-The figures are those of the sign-off command in ``make signoff`` of release 1.6. The power is 154.4 mW against release 1.5's 147.4 mW, 46.8 mW of it in the clock network against 41.1 mW, and 67.1 mW in the SRAMs as before. The ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.5's to the reported digit. The ``vssd1`` drop is 1.49 mV against 1.03 mV, and its worst point has moved from ``u_store0`` to the top buffer ``core_tree_2_18`` of the core tree, a ``clkbuf_16`` that switches with ``core_clk``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
+The power is that of the sign-off command run on the release 1.7 layout with ``--record``, which leaves out the drop analysis. It is 153.8 mW against release 1.6's 154.4 mW, 46.6 mW of it in the clock network against 46.8 mW, and 67.1 mW in the SRAMs as before. The drop figures and worst points are those of ``make signoff`` of release 1.6, where the ``vssd1`` worst point was the top buffer ``core_tree_2_18`` of the core tree, a ``clkbuf_16`` that switches with ``core_clk``. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -264,7 +264,7 @@ Insertion and skew
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
 .. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -278,50 +278,50 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - judged
    * - core_clk
      - ``clk_e1``, func_e1
-     - 24,092
-     - 3.521, 0.595 (3.697, 0.625)
-     - 1.931, 0.315 (2.027, 0.331)
-     - 1.278, 0.205 (1.342, 0.215)
+     - 24,153
+     - 3.327, 0.550 (3.493, 0.577)
+     - 1.865, 0.312 (1.958, 0.328)
+     - 1.237, 0.200 (1.299, 0.210)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
-     - 24,092
-     - 3.534, 0.595 (3.711, 0.625)
-     - 1.941, 0.315 (2.038, 0.331)
-     - 1.275, 0.205 (1.339, 0.215)
+     - 24,153
+     - 3.342, 0.550 (3.509, 0.577)
+     - 1.876, 0.312 (1.970, 0.328)
+     - 1.235, 0.200 (1.296, 0.210)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
-     - 730
-     - 2.389, 0.793 (2.508, 0.832)
-     - 1.278, 0.420 (1.342, 0.441)
-     - 0.837, 0.266 (0.879, 0.280)
+     - 758
+     - 2.296, 0.807 (2.411, 0.847)
+     - 1.260, 0.434 (1.323, 0.456)
+     - 0.845, 0.291 (0.887, 0.305)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 2.354, 0.069 (2.472, 0.072)
-     - 1.306, 0.040 (1.371, 0.042)
-     - 0.858, 0.029 (0.901, 0.031)
+     - 1.973, 0.086 (2.072, 0.090)
+     - 1.103, 0.055 (1.158, 0.058)
+     - 0.739, 0.040 (0.776, 0.042)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
-     - 25,113
-     - 4.573, 0.793 (4.802, 0.832)
-     - 2.497, 0.465 (2.622, 0.488)
-     - 1.643, 0.308 (1.726, 0.324)
+     - 25,202
+     - 4.420, 1.049 (4.641, 1.102)
+     - 2.467, 0.633 (2.590, 0.664)
+     - 1.627, 0.416 (1.708, 0.437)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the clock-tree check in ``make signoff`` of release 1.6, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.534 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.595 ns (ss, both rate modes) against 0.6 ns, which leaves 5 ps. With the derate the skew at ss is 0.625 ns, but the limit applies without it. Against release 1.5 the latest core_clk sink is 0.048 ns later and the skew 0.006 ns larger at ss (3.486 and 0.589 ns). The 24,092 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.013 ns later in func_t1 than in func_e1 at ss.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check (``make check-timing``) on release 1.7's routed DEF and the extraction of the sign-off command's ``--record`` run, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.342 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.550 ns (ss, both rate modes) against 0.6 ns, which leaves 50 ps. With the derate the skew at ss is 0.577 ns, but the limit applies without it. Against release 1.6 the latest core_clk sink is 0.192 ns earlier and the skew 0.045 ns smaller at ss (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.015 ns later in func_t1 than in func_e1 at ss.
 
 The project's clock-slew check in ``make signoff`` passes in every mode and corner. Its worst pin is the input of a top buffer of the core tree (``core_tree_2_87/A``), with 0.492 ns at ss against the constraints' 0.5 ns, which hold every clock path to the plan's limit for the trunk tree (release 1.5: 0.482 ns at ``core_tree_1_241/A``).
 
-The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.6 has 18 leaf buffers of 7 to 23 registers over up to 230 um of wire, and one for the lock-up latch (release 1.5: 14 leaf buffers of 20 to 22 registers over up to 183 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 124.2 ps at ``u_host_link.u_in_fifo.g_entry[13].word[8]`` (release 1.5: 117.3 ps). The early arrivals that hold at the top would use are not measured.
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.7 has 16 leaf buffers of 13 to 20 registers over up to 161 um of wire, and one for the lock-up latch (release 1.6: 18 leaf buffers of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 129.0 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
@@ -455,7 +455,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -467,44 +467,44 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.324
-     - 1.834
-     - 1.216
-     - 47, 0.234
+     - 3.186
+     - 1.764
+     - 1.177
+     - 47, 0.193
    * - ``clk_t1``
      - func_t1
-     - 3.327
-     - 1.836
-     - 1.208
-     - 47, 0.234
+     - 3.191
+     - 1.767
+     - 1.170
+     - 47, 0.193
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.090
-     - 1.123
-     - 0.744
-     - 612, 0.297
+     - 2.042
+     - 1.119
+     - 0.745
+     - 612, 0.253
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 2.337
-     - 1.298
-     - 0.855
-     - 288, 0.017
+     - 1.963
+     - 1.096
+     - 0.735
+     - 288, 0.009
    * - ``scan_clk``
      - scan_shift
-     - 4.348
-     - 2.392
-     - 1.577
-     - 10,549, 0.245
+     - 4.256
+     - 2.350
+     - 1.556
+     - 10,551, 0.577
 
-The figures above come from the sign-off command's clocks check and its report's clock arrivals in ``make signoff`` of release 1.6. Release 1.5's were 3.303, 3.320, 2.047, 2.026 and 4.368 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.6 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_valid``), 0.234 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[2].word[5]``), 0.297 ns after the mean of ``clk_host``, and the first stage of a pointer synchronizer of the host-in FIFO (``u_host_link.u_in_fifo.u_rd_gray_sync.stage1[3]``), 0.245 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.003 ns after the ``clk_e1`` means at ss, 0.002 ns at tt and 0.007 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals, run on the release 1.7 layout with ``--record``. Release 1.6's were 3.324, 3.327, 2.090, 2.337 and 4.348 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.7 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_data[4]``), 0.193 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[5].word[5]``), 0.253 ns after the mean of ``clk_host``, and another host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[9].word[14]``), 0.577 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.005 ns after the ``clk_e1`` means at ss, 0.003 ns at tt and 0.007 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
 
-No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep every output at or below it. ``s_axis_tready`` and one host-out bit are driven by a ``buf_2``.
+No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep every output at or below it. Every output is driven by a ``buf_4``.
 
 .. figure-from: main
-.. list-table:: Behind the pins, routed DEF of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Behind the pins, routed DEF of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -513,19 +513,19 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - ``buf_4`` on 10 bits, ``buf_2`` on 3, ``clkbuf_1`` on 3, a delay cell (``dlygate4sd3_1``) on 1; 5 bits pass a delay cell
+     - ``buf_4`` on 13 bits, a delay cell (``dlygate4sd3_1``) on 3, ``buf_2`` on 1; 5 bits pass a delay cell
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - ``hwy_tx_req_chan``: one level of logic into the read addresses of the three transmit context macros and into the T1 register. ``hwy_tx_req``: logic into the read ports (address and chip select) of the three transmit context macros, the chip selects of the four receive context macros, the T1 register and three flip-flops of the configuration and receive paths. Most of these paths end at an SRAM
-     - ``buf_4``
+     - ``buf_4``, and on ``hwy_tx_req_chan[2]`` to ``[5]`` also an antenna repair gate with an open output (``buf_1``, ``inv_1`` or ``clkinv_1``)
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
-     - ``buf_4`` on 14 bits, ``buf_1`` on 2, ``buf_2`` on 1
+     - ``buf_4``
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``clkbuf_1`` on 26 bits, ``buf_2`` on 3, a delay cell (``clkdlybuf4s50_1``) on 3; 4 bits pass a delay cell
+     - ``buf_4`` on 14 bits, ``clkbuf_1`` on 4, ``buf_2`` on 3, ``clkbuf_4`` on 1, a delay cell on 10 (``dlygate4sd3_1`` on 5, ``clkdlybuf4s50_1`` on 3, ``dlygate4sd1_1`` on 2); 17 bits pass a delay cell
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
-     - ``buf_4``
+     - ``clkbuf_1``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
      - ``buf_4``
@@ -537,13 +537,13 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      -
    * - ``s_axis_tready``
      - logic from ``clk_host`` registers (the host-in FIFO's write level, the core-live synchronizer, the discard flag)
-     - ``buf_2``
+     - ``buf_4``
    * - ``m_axis_*`` outputs
      - the host-out register
-     - ``buf_4`` on 47 of 48, ``buf_2`` on 1
+     - ``buf_4``
    * - ``bp_w_in``, ``bp_e_in``
      - flip-flops (see Backplane bus)
-     - ``buf_4`` on 138 bits, ``clkbuf_4`` on 6
+     - ``buf_4`` on 142 bits, ``clkbuf_1`` on 2
    * - ``bp_e_out``, ``bp_w_out``
      - flip-flops
      - ``buf_4``
@@ -552,7 +552,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``rst_core_n``, ``rst_host_n``, ``rst_bp_n``
      - the reset synchronizers, for ``rst_core_n`` and ``rst_host_n`` also the first stage of the synchronizer in the other half of the host link, and the asynchronous clears through the test-mode selection
-     - ``buf_8``, ``buf_6``, ``buf_6``
+     - ``buf_6``, ``buf_2``, ``buf_6``
    * - ``scan_in``
      - the scan data input of each chain's first flip-flop
      - ``buf_4``, the port buffer that scan stitching puts beside each pin
@@ -561,7 +561,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - a ``buf_4`` and an ``inv_8``
+     - a ``buf_4`` and an ``inv_6``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -569,7 +569,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - the clock trees
      - ``clkbuf_16`` at ``clk_host``, ``clk_bp`` and ``scan_clk``, the mux's ``clkinv_4`` at ``clk_e1`` and ``clk_t1``
 
-The cells at the pins were read from the routed DEF of release 1.6, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Release 1.5's table differed mostly in the cells that repair and hold repair chose, for example ``clkbuf_1`` on 19 host outputs and ``buf_12`` on ``rst_core_n`` and ``rst_host_n``.
+The cells at the pins were read from the routed DEF of release 1.7, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Release 1.6's table differed mostly in the cells that repair and hold repair chose, for example ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
 
 Port slack
 ^^^^^^^^^^
@@ -577,7 +577,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -586,39 +586,39 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +1.802 (func_e1), +2.528 (func_t1)
-     - +0.135 (ff, func_t1)
-     - setup from ``hwy_tx_req`` to ``u_host_link.u_config.rx_op_pending``; the paths into the context macros' chip selects and addresses follow within 0.08 ns (estimates)
+     - +0.603 (func_e1), +1.326 (func_t1)
+     - +0.202 (ff, func_t1)
+     - setup from ``hwy_tx_req_chan[7]`` to the read address of a transmit context macro (``u_txc2.u_sram/addr1[7]``), an estimate; the worst path to a register ends at ``u_tx_proc.t1_chan[6]`` with +2.181 (func_e1)
    * - highway outputs
-     - +3.910 (func_e1), +4.656 (func_t1)
-     - +0.257 (ff)
-     - setup to ``hwy_tx_data[5]``
+     - +4.060 (func_e1), +4.806 (func_t1)
+     - +0.236 (ff)
+     - setup to ``hwy_tx_valid``
    * - host inputs
-     - +3.729
-     - +0.151 (ff)
+     - +4.108
+     - +0.123 (ff)
      - setup from ``s_axis_tvalid`` to the write level of the host-in FIFO
    * - host outputs
-     - +4.541
-     - +0.420 (ff)
-     - setup from the host-out register to ``m_axis_tdata[23]``
+     - +4.634
+     - +0.521 (ff)
+     - setup from the write level of the host-in FIFO to ``s_axis_tready``
    * - bus inputs
-     - +3.345
-     - +0.316 (ff)
+     - +3.369
+     - +0.301 (ff)
      -
    * - bus outputs
-     - +3.255
-     - +0.473 (ff)
+     - +3.352
+     - +0.459 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.380
-     - +0.220 (ff)
+     - +25.311
+     - +0.190 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.243
-     - +0.467 (ff)
+     - +25.149
+     - +0.480 (ff)
      -
 
-The figures were read for this document from the sign-off command's timing tables of the release 1.6 run, each mode and corner. Release 1.5's table had +1.316 ns at the highway inputs and +3.847, +4.269, +3.187 and +3.119 ns at the host and bus ports, and its smallest hold was +0.173 ns at the highway inputs. In scan_shift the highway inputs hold by +0.103 ns at ff (``hwy_rx_data[7]``), the least hold slack of any port in the scan modes.
+The figures were read for this document from the timing tables of the sign-off command run on the release 1.7 layout with ``--record``, each mode and corner. Release 1.6's table had +1.802 ns at the highway inputs and +3.729, +4.541, +3.345 and +3.255 ns at the host and bus ports, and its smallest hold was +0.135 ns at the highway inputs. The highway input setup slack at ss in func_e1 is 1.199 ns less than in release 1.6, and its worst path now ends at an SRAM. In scan_shift the highway inputs hold by +0.156 ns at ff (``hwy_rx_data[4]``), the least hold slack of any port in the scan modes.
 
 Backplane bus
 -------------
@@ -628,7 +628,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Bus feed-through, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 40 60
 
@@ -639,17 +639,17 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bits leaving at the height where they entered
      - 3 of 72 eastward, 5 of 72 westward
    * - bus registers, all four stages
-     - 288, placed mid-block between x 1,365 and 1,696 um and y 264 and 441 um
+     - 288, placed between x 1,092 and 1,320 um and y 283 and 422 um
    * - wiring from each pin to its register, eastward
-     - 1.42 to 1.74 mm in (``bp_w_in``), 1.51 to 1.74 mm out (``bp_e_out``)
+     - 1.11 to 1.32 mm in (``bp_w_in``), 1.89 to 2.16 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.50 to 1.89 mm in (``bp_e_in``), 1.45 to 1.77 mm out (``bp_w_out``)
+     - 1.90 to 2.12 mm in (``bp_e_in``), 1.13 to 1.41 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 284.9 mm on met3, 164.5 mm on met1, 15.1 mm on met2, 4.5 mm on met4
+     - 262.8 mm on met3, 180.9 mm on met1, 12.2 mm on met2, 2.7 mm on met4
    * - tracks with runs over 100 um
-     - 166 on met3 between y 249.41 and 458.51 um, 162 on met1 between y 263.33 and 453.73 um
+     - 147 on met3 between y 256.80 and 452.98 um, 155 on met1 between y 267.07 and 450.67 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 2.354 ns, skew 0.069 ns (see Insertion and skew)
+     - 1.973 ns, skew 0.086 ns (see Insertion and skew)
 
 Scan
 ----
@@ -659,7 +659,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1`` or ``dlxtn_2``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Scan, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 40 60
 
@@ -670,15 +670,15 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - every chain's length (2,611) and at least 1,997 bits of each in order, ``scan_out`` 0 outside test mode
+     - every chain's length (2,611) and at least 1,997 bits of each in order, ``scan_out`` 0 outside test mode (release 1.6; not measured on release 1.7)
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.577 ns at ss (setup of ``rate_sel`` at a select synchronizer's first stage), +0.067 ns at ff (from ``u_tx_proc.t3_ctx[66]`` to ``u_tx_proc.t4_ctx[66]``, the worst hold path of the functional modes as well)
+     - +4.231 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's first stage), +0.109 ns at ff (from ``u_tx_proc.t3_ctx[19]`` to the scan input of ``u_tx_proc.t2_ctx[16]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
-     - setup +4.577 ns at ss, hold +0.342 ns at ss and +0.067 ns at ff
+     - setup +4.231 ns at ss, hold +0.514 ns at ss and +0.109 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
-     - 4.304, 4.229 and 4.381 ns, clock gates' pins counted (release 1.5: 4.318, 4.337 and 4.315 ns)
+     - 4.227, 3.864 and 4.216 ns, clock gates' pins counted (release 1.6: 4.304, 4.229 and 4.381 ns)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.573 ns and 0.793 ns (see Insertion and skew)
+     - 4.420 ns and 1.049 ns (see Insertion and skew)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -688,26 +688,26 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Layers and antennas, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,881.3 mm, met2 2,137.5 mm, met3 1,764.3 mm, met4 1,037.9 mm, met5 0
+     - met1 1,941.6 mm, met2 2,167.3 mm, met3 1,767.2 mm, met4 1,059.3 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the skew repair stage
      - 0
    * - nets over an antenna rule, the layout flow's check after the skew repair stage
-     - 0 (the stage found 10 on the nets it routed again and mended them with 14 jumpers, without a diode)
+     - 0 (the stage resized nothing, and its router found none)
    * - diodes in the block
-     - 337: 236 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
+     - 285: 184 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
    * - input pins whose nets carry a diode
-     - ``bp_e_in[44]``, ``s_axis_tdata[16]`` and ``[22]``, ``scan_clk``
+     - ``hwy_tx_req_chan[0]`` and ``[2]`` to ``[5]``, ``s_axis_tdata[4]``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of release 1.6, 6,821 mm in all (release 1.5: 6,612 mm, 1,895.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing and antenna checks pass on release 1.6's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
+The lengths above were summed from the routed DEF of release 1.7, 6,935 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on release 1.7's layout (no open, short or rule violation, no net above met4). Its antenna check passed on release 1.6's layout and has not been run on release 1.7.
 
 Views
 -----
@@ -776,7 +776,7 @@ Estimates
 
 The SRAM macros have a typical Liberty view only, so the sign-off derates their cells by 10% in place of 5%, and every figure that rests on them is an estimate. In this document these are the following.
 
-* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, within 0.08 ns of the worst highway input setup slack, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
+* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, which hold the worst highway input setup slack in release 1.7, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
 * The pulse-width slack, whose worst pin is an SRAM clock pin.
 * The insertion and skew of core_clk and scan_clk, because the SRAM clock pins load these trees with the typical view's capacitance.
 * The mean arrivals of ``clk_e1``, ``clk_t1`` and ``scan_clk`` at the registers, which come from the same trees.
