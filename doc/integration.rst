@@ -319,7 +319,7 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
 
 The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check (``make check-timing``) on release 1.7's routed DEF and the extraction of the sign-off command's ``--record`` run, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.342 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.550 ns (ss, both rate modes) against 0.6 ns, which leaves 50 ps. With the derate the skew at ss is 0.577 ns, but the limit applies without it. Against release 1.6 the latest core_clk sink is 0.192 ns earlier and the skew 0.045 ns smaller at ss (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.015 ns later in func_t1 than in func_e1 at ss.
 
-The project's clock-slew check in ``make signoff`` passes in every mode and corner. Its worst pin is the input of a top buffer of the core tree (``core_tree_2_87/A``), with 0.492 ns at ss against the constraints' 0.5 ns, which hold every clock path to the plan's limit for the trunk tree (release 1.5: 0.482 ns at ``core_tree_1_241/A``).
+The project's clock-slew check fails on release 1.7 at ss, in every mode. The constraints hold every clock path to 0.5 ns, the plan's limit for the trunk tree, and the 13 loads of the tap buffer ``core_tree_tap1_7`` see 0.510 to 0.511 ns at their inputs. They are the top buffers ``core_tree_2_69`` to ``core_tree_2_81``, except ``core_tree_2_77``, whose delay chain's first cell (``core_tree_2_77_pad0``) is the 13th load, and the worst pin is ``core_tree_2_75/A`` with 0.511 ns. The check passes at tt and ff, with 0.320 and 0.233 ns at the same pin. In release 1.6 it passed everywhere, with 0.492 ns at ``core_tree_2_87/A`` at ss. The skew repair stage measured the same 0.510 ns at these loads and could not lower it (see Clock mux and trees).
 
 The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.7 has 16 leaf buffers of 13 to 20 registers over up to 161 um of wire, and one for the lock-up latch (release 1.6: 18 leaf buffers of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 129.0 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
 
@@ -785,10 +785,10 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.6, as in release 1.5, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.7, as in release 1.6, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
-.. list-table:: Slew at the SRAM inputs, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Slew at the SRAM inputs, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -798,18 +798,18 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.107 ns
-     - ``u_rxc3.u_sram/addr1[2]``
+     - 0.115 ns
+     - ``u_store1.u_sram/addr0[7]``
    * - tt_025C_1v80
      - 499
-     - 0.064 ns
-     - ``u_store1.u_sram/din0[20]``
+     - 0.069 ns
+     - ``u_store1.u_sram/addr0[7]``
    * - ff_n40C_1v95
      - 499
-     - 0.047 ns
-     - ``u_store1.u_sram/din0[20]``
+     - 0.050 ns
+     - ``u_store1.u_sram/addr0[7]``
 
-No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff`` of release 1.6. Release 1.5 had 0.101 ns at ss.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check (``make check-timing``) on release 1.7's layout and the extraction of the sign-off command's ``--record`` run. Release 1.6 had 0.107 ns at ss.
 
 Not measured
 ------------
@@ -822,4 +822,4 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation of release 1.6 passes both runs on the final netlist, with functional cell models and no delays, for each of its four seeds.
+* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation of release 1.6 passes both runs on the final netlist, with functional cell models and no delays, for each of its four seeds (release 1.6; not measured on release 1.7).
