@@ -105,17 +105,17 @@ The sign-off command computes the static drop inside the block with every met5 p
    * - block power, workload run, func_e1, tt_025C_1v80
      - 153.8 mW (85.5 mA at 1.80 V)
      -
-   * - static drop inside the block (release 1.6; not measured on release 1.7)
+   * - static drop inside the block
      - 1.14 mV (0.063%)
-     - 1.49 mV (0.083%)
-   * - worst point (release 1.6; not measured on release 1.7)
+     - 1.49 mV (0.083%) (release 1.6; not measured on release 1.7)
+   * - worst point
      - ``u_store0``, (1,894.58, 1,332.46) um
-     - ``core_tree_2_18``, (732.78, 1,180.48) um
-   * - left to the top of the specification's 54 mV (release 1.6; not measured on release 1.7)
+     - ``core_tree_2_18``, (732.78, 1,180.48) um (release 1.6; not measured on release 1.7)
+   * - left to the top of the specification's 54 mV
      - 52.86 mV
-     - 52.51 mV
+     - 52.51 mV (release 1.6; not measured on release 1.7)
 
-The power is that of the sign-off command run on the release 1.7 layout with ``--record``, which leaves out the drop analysis. It is 153.8 mW against release 1.6's 154.4 mW, 46.6 mW of it in the clock network against 46.8 mW, and 67.1 mW in the SRAMs as before. The drop figures and worst points are those of ``make signoff`` of release 1.6, where the ``vssd1`` worst point was the top buffer ``core_tree_2_18`` of the core tree, a ``clkbuf_16`` that switches with ``core_clk``. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
+The power is that of the sign-off command run on the release 1.7 layout with ``--record``. It is 153.8 mW against release 1.6's 154.4 mW, 46.6 mW of it in the clock network against 46.8 mW, and 67.1 mW in the SRAMs as before. The ``vccd1`` drop comes from the drop analysis of ``make signoff`` on the same layout, which was stopped before it reached ``vssd1``. It and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit. The ``vssd1`` figures are those of release 1.6, whose worst point was the top buffer ``core_tree_2_18`` of the core tree, a ``clkbuf_16`` that switches with ``core_clk``. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -670,7 +670,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - every chain's length (2,611) and at least 1,997 bits of each in order, ``scan_out`` 0 outside test mode (release 1.6; not measured on release 1.7)
+     - every chain's length (2,611) and at least 1,997 bits of each in order, ``scan_out`` 0 outside test mode
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
      - +4.231 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's first stage), +0.109 ns at ff (from ``u_tx_proc.t3_ctx[19]`` to the scan input of ``u_tx_proc.t2_ctx[16]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
@@ -707,7 +707,7 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - input pins whose nets carry a diode
      - ``hwy_tx_req_chan[0]`` and ``[2]`` to ``[5]``, ``s_axis_tdata[4]``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of release 1.7, 6,935 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on release 1.7's layout (no open, short or rule violation, no net above met4). Its antenna check passed on release 1.6's layout and has not been run on release 1.7.
+The lengths above were summed from the routed DEF of release 1.7, 6,935 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing and antenna checks pass on release 1.7's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
 
 Views
 -----
