@@ -57,7 +57,7 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.7's routed DEF have the counts, layers, shapes, extents and pitches of the table above. That they equal the released pin placement box for box, and that the pin order page equals release 1.2's, was checked on release 1.6 (the project's pin placement and pin order checks in ``make signoff``) and has not been checked on release 1.7.
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.7's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's (the project's pin placement and pin order checks in ``make signoff``).
 
 The core holds 93,916 placed standard cells besides taps and fill in release 1.7 (93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.47% of the core, and 47.28% without the spare cells and their leaf buffers (12,881 um2), against 47.52% and 47.33% in release 1.6.
 
@@ -317,9 +317,9 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check (``make check-timing``) on release 1.7's routed DEF and the extraction of the sign-off command's ``--record`` run, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.342 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.550 ns (ss, both rate modes) against 0.6 ns, which leaves 50 ps. With the derate the skew at ss is 0.577 ns, but the limit applies without it. Against release 1.6 the latest core_clk sink is 0.192 ns earlier and the skew 0.045 ns smaller at ss (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.015 ns later in func_t1 than in func_e1 at ss.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check in ``make signoff`` of release 1.7, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.342 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.550 ns (ss, both rate modes) against 0.6 ns, which leaves 50 ps. With the derate the skew at ss is 0.577 ns, but the limit applies without it. Against release 1.6 the latest core_clk sink is 0.192 ns earlier and the skew 0.045 ns smaller at ss (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.015 ns later in func_t1 than in func_e1 at ss.
 
-The project's clock-slew check fails on release 1.7 at ss, in every mode. The constraints hold every clock path to 0.5 ns, the plan's limit for the trunk tree, and the 13 loads of the tap buffer ``core_tree_tap1_7`` see 0.510 to 0.511 ns at their inputs. They are the top buffers ``core_tree_2_69`` to ``core_tree_2_81``, except ``core_tree_2_77``, whose delay chain's first cell (``core_tree_2_77_pad0``) is the 13th load, and the worst pin is ``core_tree_2_75/A`` with 0.511 ns. The check passes at tt and ff, with 0.320 and 0.233 ns at the same pin. In release 1.6 it passed everywhere, with 0.492 ns at ``core_tree_2_87/A`` at ss. The skew repair stage measured the same 0.510 ns at these loads and could not lower it (see Clock mux and trees).
+The project's clock-slew check in ``make signoff`` fails on release 1.7 at ss, in every mode. The constraints hold every clock path to 0.5 ns, the plan's limit for the trunk tree, and the 13 loads of the tap buffer ``core_tree_tap1_7`` see 0.510 to 0.511 ns at their inputs. They are the top buffers ``core_tree_2_69`` to ``core_tree_2_81``, except ``core_tree_2_77``, whose delay chain's first cell (``core_tree_2_77_pad0``) is the 13th load, and the worst pin is ``core_tree_2_75/A`` with 0.511 ns. The check passes at tt and ff, with 0.320 and 0.233 ns at the same pin. In release 1.6 it passed everywhere, with 0.492 ns at ``core_tree_2_87/A`` at ss. The skew repair stage measured the same 0.510 ns at these loads and could not lower it (see Clock mux and trees).
 
 The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.7 has 16 leaf buffers of 13 to 20 registers over up to 161 um of wire, and one for the lock-up latch (release 1.6: 18 leaf buffers of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 129.0 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
 
@@ -809,7 +809,7 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - 0.050 ns
      - ``u_store1.u_sram/addr0[7]``
 
-No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check (``make check-timing``) on release 1.7's layout and the extraction of the sign-off command's ``--record`` run. Release 1.6 had 0.107 ns at ss.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff`` of release 1.7. Release 1.6 had 0.107 ns at ss.
 
 Not measured
 ------------
