@@ -5,11 +5,11 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 The block holds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The core_clk tree is the plan's trunk tree, and the pins are release 1.2's.
 
-Release 1.6 mends ten faults of the RTL: store allocation, the unnumbered release, the store reserve, a ``CHANNEL_MODE`` write that meets a receive unit, MTP2 initialization, held retransmission requests, the count of waited ticks of each channel (which now saturates), the LAPD resend at the rewinding flag, flushed numbers outstanding, and the reset crossings into the host link. None of them changes a port, a pin or a mode, and the outline, the clock mux, the spare cells and the constraints' clock-path limit are release 1.5's. The core and host resets now reach the other half of the host link through a synchronizer in that half's clock (``foreign_reset_sync``), so each half sees the other domain's reset one to two of its own clock periods after the pin falls (see Resets). The mended RTL has more clock gates and registers, and its core tree has 92 top buffers and 518 buffers above the leaves (75 and 269 in release 1.5). The skew repair stage after the last repair round now resizes many buffers above early clock gates and turns a ``buf_16`` whose input slew is over 0.49 ns into a ``clkbuf_16`` (see Clock mux and trees).
+Release 1.7 mends one fault of the host link's RTL: the status word of a receive unit cut by a host reset is now sent, with ``STATUS_LOST``, when it records units dropped behind it (the interface, Events). It changes no port, pin or mode. The outline, the clock mux, the spare cells and the constraints are release 1.6's. The core tree's trunk is now driven by an inverter pair, an ``inv_16`` and a ``clkinv_16``, in place of a ``clkbuf_16``, which brings the register sinks' high phases nearer the mux output's (see Rate switch).
 
-The layout is built as run ``main`` in a clean clone at commit e25c920, and its skew repair stage and the stages after it at f9aa1e1. Tables of measured figures name their run: those of release 1.6 name ``main`` and commit f9aa1e1, and a figure that was not measured on release 1.6 is marked so, with release 1.5's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+The layout is built as run ``main`` by ``make layout`` in a clean clone at commit 8f6b833 with an empty HOME. Tables of measured figures name their run: those of release 1.7 name ``main`` and commit 8f6b833, and a figure that was not measured on release 1.7 is marked so, with release 1.6's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.6 is signed off on that layout by ``make signoff`` in the same clone at commit 0ead241, which changes no input of the layout: SIGNOFF PASS (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean), every project check passing in all four modes, and status 0. ``signoff run --release`` gives SIGNOFF PASS on the same layout at the same commit, marked as a release run. The hand-off views of that layout pass their check (see Views). The builds of release 1.6 before it, and the check that each failed, are in the release record of release 1.6.
+Release 1.7 is not signed off. Two of the project's checks fail on its layout: the clock-path slew check (0.511 ns against 0.5 ns at the 13 loads of the tap buffer ``core_tree_tap1_7`` at ss) and the timed ten-switch simulation at ss (the mux output's low phase is 6.0997 ns, see Rate switch). VERDICT The hand-off views of the layout pass their check (see Views). Release 1.6 (commit 0ead241) is the last signed-off layout.
 
 Outline and pins
 ----------------
@@ -221,7 +221,7 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
 The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. Against release 1.6 the tree has 10 fewer top buffers, one fewer buffer above the leaves, 6 more leaf buffers and 61 more copies of the design's clock gates. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 3.1 mm of their 68.6 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 206 mm of wire (the clock gates' outputs not counted), 107 mm lie on met1 and met2 (224 mm and 108 mm in release 1.6).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: clk_host clock tree, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -230,17 +230,17 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with
      - cell
      - drives
    * - root buffers
-     - 3
-     - ``clkbuf_8``, ``clkbuf_16``
-     - one top-level buffer each, over 203 to 293 um of routed wire, from the test mux
+     - 4
+     - ``clkbuf_8`` (3), ``clkbuf_16`` (1)
+     - one top-level buffer each, over 321 to 579 um of routed wire, from the test mux
    * - top level
-     - 3
+     - 4
      - ``clkbuf_16``
-     - 3 to 7 second-level buffers
+     - 2 to 8 second-level buffers
    * - second level
-     - 13
+     - 16
      - ``clkbuf_16``
-     - 6 to 13 leaf drivers
+     - 8 to 9 leaf drivers
    * - leaf buffers
      - 13
      - ``clkbuf_16``
@@ -250,13 +250,13 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with
      - ``clkbuf_2``
      - the two spare flip-flops of one island
    * - clock gates
-     - 87
+     - 115
      - ``sdlclkp_4``
-     - 4 to 9 gated registers each. 16 are the design's gates and 71 are copies of them
+     - 2 to 8 gated registers each. 16 are the design's gates and 99 are copies of them
 
-The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.6. Its root buffers are a ``clkbuf_16``, a ``clkbuf_8`` and a ``clkbuf_16``, over 218, 203 and 293 um of routed wire. Release 1.5's tree had 17 second-level buffers, 16 leaf buffers and 112 clock gates (96 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
+The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.7. Release 1.6's tree had three root buffers over 203 to 293 um, 13 second-level buffers and 87 clock gates (71 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.6 no delay cell sits ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sit ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.925 ns (``clk_host``) and 4.058 ns (``clk_bp``) against the core registers' 4.070 ns (release 1.5: three ``clkbuf_2`` ahead of the ``clk_bp`` mux, 4.047 and 3.984 ns against 3.999 ns). Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.6 (not measured on release 1.7) no delay cell sat ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sat ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.925 ns (``clk_host``) and 4.058 ns (``clk_bp``) against the core registers' 4.070 ns (release 1.5: three ``clkbuf_2`` ahead of the ``clk_bp`` mux, 4.047 and 3.984 ns against 3.999 ns). Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
@@ -328,12 +328,12 @@ Rate switch
 
 ``rate_sel`` is asynchronous and may change at any time, also back again within one cycle. The mux then stops ``core_clk`` for at most three periods of the old source and four of the new one, about 90 ns, and restarts it on the selected source (the plan's host chapter, Clock mux). Both ``clk_e1`` and ``clk_t1`` must run for the whole switch. Outside a switch the source that is not selected may stop. If the old source stops during a switch, the second stage of its synchronizer never falls, and the switch hangs until a core reset (the design review, CR-10). No reset is needed otherwise. Contexts and queues keep their state and traffic resumes. The highway is sampled only at edges of ``core_clk``, so the framer, which runs on the same trunk clock, sends nothing while the clock is stopped.
 
-With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.095 ns at ss and 6.101 ns at tt on the release 1.6 layout, 10.0 ps and 4.4 ps less than the timed simulation below gives there with an ideal clock at the pin (release 1.5: 6.095 and 6.102 ns). The static figures come from the timer of the timed ten-switch check in ``make signoff``. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
+With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.097 ns at ss and 6.102 ns at tt on the release 1.7 layout, 10.2 ps and 4.1 ps less than the timed simulation below gives there with an ideal clock at the pin (release 1.6: 6.095 and 6.101 ns). The static figures come from the timer of the timed ten-switch check in ``make signoff``. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
 
-The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delayed the falling edge 44.7 ps more than the rising one, and the levels below it took 322 ps from the high phase at the latest register sink. These two figures were not measured on release 1.6. In its timed simulation at ss the latest register sink's high phase is 0.321 ns shorter than the mux output's (release 1.5: 0.2425 ns), and the delay chains hold 18 ``clkbuf_1`` against 46. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns. The registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.791 ns of slack at ss in func_e1 on release 1.6 (at ``u_store0.u_sram/clk1``; 4.822 ns on release 1.5):
+The levels of the tree below the trunk delay the rising edge more than the falling one, so a register would see a shorter high phase than the mux output. The trunk's inverter pair delays the falling edge more and gives most of it back (the plan, Trunk tree). In the timed simulation of release 1.7 at ss the latest register sink's high phase is 0.130 ns shorter than the mux output's, against 0.321 ns in release 1.6, and its low phase is 0.130 ns longer. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns. The registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.977 ns of slack at ss in func_e1 on release 1.7 (at ``u_store1.u_sram/clk0``; 4.791 ns on release 1.6):
 
 .. figure-from: main
-.. list-table:: Shortest core_clk phases on E1, release 1.6 layout (run main, commit f9aa1e1)
+.. list-table:: Shortest core_clk phases on E1, release 1.7 layout (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -342,24 +342,24 @@ The tree below the mux output delays the rising edge more than the falling one, 
      - tt high / low
      - ff high / low
    * - mux output
-     - 6.1052 / 6.1018
-     - 6.1056 / 6.1014
+     - 6.1073 / 6.0997
+     - 6.1059 / 6.1011
      - 6.1036 / 6.1034
    * - earliest register sink
-     - 5.9084 / 6.2986
-     - 6.0032 / 6.2038
-     - 6.0560 / 6.1510
+     - 6.0660 / 6.1410
+     - 6.0749 / 6.1321
+     - 6.0986 / 6.1084
    * - latest register sink
-     - 5.7843 / 6.4227
-     - 5.9123 / 6.2947
-     - 5.9958 / 6.2112
+     - 5.9775 / 6.2295
+     - 6.0391 / 6.1679
+     - 6.0955 / 6.1115
 
-The earliest register sink is a spare flip-flop at every corner (``spare_64_dfrtp_1_0`` at ss and ff, ``spare_08_dfrtp_1_0`` at tt), clocked through the ``clkbuf_2`` of its island, and the latest is ``u_retx_mgr.unlink_next[3]``. The earliest sink's high phase at ss is 15 ps shorter than in release 1.5 (5.9235 ns), and the latest sink's is 78.5 ps shorter (5.8628 ns). After each switch at least 70 highway bytes and 14 host words pass, with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
+The mux output's low phase at ss, 6.0997 ns, is 0.3 ps under the specification's 6.1 ns, so the timed check fails at ss (3,950 phases) and this is open in release 1.7. In the mux's static figures with an ideal edge at ss, the falling edge reaches the mux output 3.7 ps later than the rising one (1.5 ps in release 1.6), because the router gave the output of the source inverter ``u_source_e1`` 4.34 fF of wire (1.16 fF in release 1.6) and the combining gate's output 3.21 fF (2.29 fF). The earliest register sink is a spare flip-flop (``spare_84_dfrtp_1_0`` at ss, ``spare_08_dfrtp_1_0`` at tt and ff), clocked through the ``clkbuf_2`` of its island, and the latest is ``u_rx_link.r5_ctx[120]``. At both sinks the high phase is under 6.1 ns and the low phase over it at every corner. Static timing of all 20,116 register sinks of the core tree, on the flow's extraction without derate, gives high phases from 5.984 to 6.181 ns at ss, so some sinks have a low phase under 6.1 ns too (the release record of release 1.7). After each switch at least 70 highway bytes and 16 host words pass, with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 
 .. figure-from: main
-.. list-table:: Rate switches on the routed netlist of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Rate switches on the routed netlist of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 50 50
 
@@ -376,7 +376,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
    * - scoreboard errors
      - 0
    * - worst pulse-width slack, sign-off, ss_100C_1v60
-     - +4.791 ns, at ``u_store0.u_sram/clk1`` (func_e1)
+     - +4.977 ns, at ``u_store1.u_sram/clk0`` (func_e1)
 
 Resets
 ------

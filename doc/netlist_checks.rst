@@ -365,7 +365,7 @@ The sign-off command's pulse-width check does not see these phases. It holds eac
 Duty cycle
 ~~~~~~~~~~
 
-On a steady E1 clock each edge passes the mux's two ``clkinv_4`` and two ``nand2_4`` once rising and once falling (the plan's host chapter, Clock mux), so the mux output's phases stay within 3.5 ps of the half period: with an ideal edge at the pin the falling edge reaches the mux output 2.0 ps later than the rising one at ss, 2.4 ps at tt and 0.2 ps at ff on the release 1.4 layout (0.0 ps, 0.4 ps and 1.2 ps earlier on release 1.3's). At the sinks the rising edge is the slower one. The tree's first buffer (``buf_12``) makes the falling edge the later one, by 56.4 ps at its output at ss, and the trunk, tap, top and leaf levels below it make the rising edge 284 ps later, so the latest sink's high phase is 5.88 ns at ss, 5.98 ns at tt and 6.03 ns at ff (release 1.3's star: 5.87, 5.97 and 6.02 ns). Up to release 1.3 this page said that the first buffer made the rising edge 37 ps later; the static figures of release 1.3 show its falling edge 37 ps later, so the direction was stated the wrong way round. Release 1.2's mux lost 60 ps at ss in the simulation, mostly in its port buffer and combining NAND3, and its earliest sink had 5.97 ns.
+On a steady E1 clock each edge passes the mux's two ``clkinv_4`` and two ``nand2_4`` once rising and once falling (the plan's host chapter, Clock mux), so the mux output's phases are meant to stay within 3.5 ps of the half period. On the release 1.7 layout, with an ideal edge at the pin, the falling edge reaches the mux output 3.7 ps later than the rising one at ss by static timing, and the timed simulation gives high phases 3.8, 2.4 and 0.1 ps longer than the half period at ss, tt and ff, so the low phase at ss is 0.3 ps under 6.1 ns. The router gave the source inverter's output more wire than on release 1.6 (4.34 fF against 1.16 fF), where the difference at ss was 1.5 ps. At the sinks the levels of the tree below the trunk make the rising edge the slower one, and the trunk's inverter pair (``inv_16``, ``clkinv_16``) makes the falling edge slower by about as much (the plan, Trunk tree). On release 1.7 the timed simulation gives the latest sink a high phase of 5.978 ns at ss, 6.039 ns at tt and 6.096 ns at ff, 0.130, 0.067 and 0.008 ns shorter than the mux output's (release 1.6, with a ``clkbuf_16`` driving the trunk: 5.784, 5.912 and 5.996 ns). Release 1.2's mux lost 60 ps at ss in the simulation, mostly in its port buffer and combining NAND3, and its earliest sink had 5.97 ns.
 
 Failure on a bad input
 ~~~~~~~~~~~~~~~~~~~~~~
