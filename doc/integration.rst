@@ -9,7 +9,7 @@ Release 1.7 mends one fault of the host link's RTL: the status word of a receive
 
 The layout is built as run ``main`` by ``make layout`` in a clean clone at commit 8f6b833 with an empty HOME. Tables of measured figures name their run: those of release 1.7 name ``main`` and commit 8f6b833, and a figure that was not measured on release 1.7 is marked so, with release 1.6's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.7 is not signed off. Two of the project's checks fail on its layout: the clock-path slew check (0.511 ns against 0.5 ns at the 13 loads of the tap buffer ``core_tree_tap1_7`` at ss) and the timed ten-switch simulation at ss (the mux output's low phase is 6.0997 ns, see Rate switch). VERDICT The hand-off views of the layout pass their check (see Views). Release 1.6 (commit 0ead241) is the last signed-off layout.
+Release 1.7 is not signed off. Two of the project's checks fail on its layout: the clock-path slew check (0.511 ns against 0.5 ns at the 13 loads of the tap buffer ``core_tree_tap1_7`` at ss) and the timed ten-switch simulation at ss (the mux output's low phase is 6.0997 ns, see Rate switch). The sign-off command gives SIGNOFF PASS on the layout with ``--release`` at commit dc1cf5f (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean). The hand-off views of the layout pass their check (see Views). Release 1.6 (commit 0ead241) is the last signed-off layout.
 
 Outline and pins
 ----------------
@@ -107,15 +107,15 @@ The sign-off command computes the static drop inside the block with every met5 p
      -
    * - static drop inside the block
      - 1.14 mV (0.063%)
-     - 1.49 mV (0.083%) (release 1.6; not measured on release 1.7)
+     - 1.03 mV (0.057%)
    * - worst point
      - ``u_store0``, (1,894.58, 1,332.46) um
-     - ``core_tree_2_18``, (732.78, 1,180.48) um (release 1.6; not measured on release 1.7)
+     - ``u_store0``, (1,894.58, 1,332.46) um
    * - left to the top of the specification's 54 mV
      - 52.86 mV
-     - 52.51 mV (release 1.6; not measured on release 1.7)
+     - 52.97 mV
 
-The power is that of the sign-off command run on the release 1.7 layout with ``--record``. It is 153.8 mW against release 1.6's 154.4 mW, 46.6 mW of it in the clock network against 46.8 mW, and 67.1 mW in the SRAMs as before. The ``vccd1`` drop comes from the drop analysis of ``make signoff`` on the same layout, which was stopped before it reached ``vssd1``. It and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit. The ``vssd1`` figures are those of release 1.6, whose worst point was the top buffer ``core_tree_2_18`` of the core tree, a ``clkbuf_16`` that switches with ``core_clk``. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
+The power is that of the sign-off command run on the release 1.7 layout with ``--record``. It is 153.8 mW against release 1.6's 154.4 mW, 46.6 mW of it in the clock network against 46.8 mW, and 67.1 mW in the SRAMs as before. The drops come from the release run of the sign-off command (``--release`` at dc1cf5f) on the same layout. The ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit. The ``vssd1`` drop is 1.03 mV at the same SRAM, against release 1.6's 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -822,4 +822,4 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation of release 1.6 passes both runs on the final netlist, with functional cell models and no delays, for each of its four seeds (release 1.6; not measured on release 1.7).
+* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation passes both runs on release 1.7's final netlist, with functional cell models and no delays, in the release run (24 of 24 items).
