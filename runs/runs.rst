@@ -585,10 +585,22 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 3.082
      - 47.5%
      - 93,949
+   * - main
+     - release 1.7: the host link's cut-unit mend (72b9bd8), trunk inverter pair, clean clone at 8f6b833
+     - GDS, whole sign-off
+     - +0.281
+     - +1.027
+     - 0
+     - +0.109 (ff)
+     - 0
+     - router 0; deck 0
+     - 3.078
+     - 47.5%
+     - 93,916
 
 Runs ct1 to ct15 and a1 to a3 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree and in that of the clock mux. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
-The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.6, built at e25c920 with its skew repair stage at f9aa1e1). The first three clean builds of release 1.5 (at d0fd493, 9946cdf and a97689a, each as run ``main``) are in the release record of release 1.5, with the check that each failed. The builds of release 1.6 before the release layout (at d76807d, e25c920 and 0e3f9ad, each as run ``main``) are in the release record of release 1.6.
+The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.7, built at 8f6b833). The first three clean builds of release 1.5 (at d0fd493, 9946cdf and a97689a, each as run ``main``) are in the release record of release 1.5, with the check that each failed. The builds of release 1.6 before the release layout (at d76807d, e25c920 and 0e3f9ad, each as run ``main``) are in the release record of release 1.6. The trials of the trunk's front inverter for release 1.7 (``inv_4``, ``inv_6`` and ``inv_8``, each a whole ``make layout`` as run ``main`` in a clone of its own, and release 1.6's layout rebuilt at 1c77feb for comparison) reached the GDS without a sign-off run, and their phases at the sinks are in the release record of release 1.7.
 
 Records
 -------
@@ -611,3 +623,4 @@ Records
    release_1_4
    release_1_5
    release_1_6
+   release_1_7
