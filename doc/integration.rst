@@ -5,19 +5,19 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 The block holds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The core_clk tree is the plan's trunk tree, and the pins are release 1.2's.
 
-Release 1.6 mends ten faults of the RTL: store allocation, the unnumbered release, the store reserve, a ``CHANNEL_MODE`` write that meets a receive unit, MTP2 initialization, held retransmission requests, the count of waited ticks of each channel (which now saturates), the LAPD resend at the rewinding flag, flushed numbers outstanding, and the reset crossings into the host link. None of them changes a port, a pin or a mode, and the outline, the clock mux, the spare cells and the constraints' clock-path limit are release 1.5's. The core and host resets now reach the other half of the host link through a synchronizer in that half's clock (``foreign_reset_sync``), so each half sees the other domain's reset one to two of its own clock periods after the pin falls (see Resets). The mended RTL has more clock gates and registers, and its core tree has 92 top buffers and 518 buffers above the leaves (75 and 269 in release 1.5). The skew repair stage after the last repair round now resizes many buffers above early clock gates and turns a ``buf_16`` whose input slew is over 0.49 ns into a ``clkbuf_16`` (see Clock mux and trees).
+Release 1.7 mends one fault of the host link's RTL: the status word of a receive unit cut by a host reset is now sent, with ``STATUS_LOST``, when it records units dropped behind it (the interface, Events). It changes no port, pin or mode. The outline, the clock mux, the spare cells and the constraints are release 1.6's. The core tree's trunk is now driven by an inverter pair, an ``inv_16`` and a ``clkinv_16``, in place of a ``clkbuf_16``, which brings the register sinks' high phases nearer the mux output's (see Rate switch).
 
-The layout is built as run ``main`` in a clean clone at commit e25c920, and its skew repair stage and the stages after it at f9aa1e1. Tables of measured figures name their run: those of release 1.6 name ``main`` and commit f9aa1e1, and a figure that was not measured on release 1.6 is marked so, with release 1.5's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+The layout is built as run ``main`` by ``make layout`` in a clean clone at commit 8f6b833 with an empty HOME. Tables of measured figures name their run: those of release 1.7 name ``main`` and commit 8f6b833, and a figure that was not measured on release 1.7 is marked so, with release 1.6's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.6 is signed off on that layout by ``make signoff`` in the same clone at commit 0ead241, which changes no input of the layout: SIGNOFF PASS (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean), every project check passing in all four modes, and status 0. ``signoff run --release`` gives SIGNOFF PASS on the same layout at the same commit, marked as a release run. The hand-off views of that layout pass their check (see Views). The builds of release 1.6 before it, and the check that each failed, are in the release record of release 1.6.
+Release 1.7 is not signed off. Two of the project's checks fail on its layout: the clock-path slew check (0.511 ns against 0.5 ns at the 13 loads of the tap buffer ``core_tree_tap1_7`` at ss) and the timed ten-switch simulation at ss (the mux output's low phase is 6.0997 ns, see Rate switch). The sign-off command gives SIGNOFF PASS on the layout with ``--release`` at commit dc1cf5f (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean). The hand-off views of the layout pass their check (see Views). Release 1.6 (commit 0ead241) is the last signed-off layout.
 
 Outline and pins
 ----------------
 
-The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's to 1.6's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
+The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's to 1.7's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.6 run (run main, commit f9aa1e1), equal to release 1.2's
+.. list-table:: Signal pins, release 1.7 run (run main, commit 8f6b833), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -57,9 +57,9 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.6's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's (the project's pin placement and pin order checks in ``make signoff``).
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.7's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's (the project's pin placement and pin order checks in ``make signoff``).
 
-The core holds 93,949 placed standard cells besides taps and fill in release 1.6 (85,112 in release 1.5), from 74,559 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.52% of the core, and 47.33% without the spare cells and their leaf buffers (12,881 um2), against 46.01% and 45.82% in release 1.5.
+The core holds 93,916 placed standard cells besides taps and fill in release 1.7 (93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.47% of the core, and 47.28% without the spare cells and their leaf buffers (12,881 um2), against 47.52% and 47.33% in release 1.6.
 
 Supplies
 --------
@@ -67,7 +67,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -95,7 +95,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Power and static drop, sign-off of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -103,19 +103,19 @@ The sign-off command computes the static drop inside the block with every met5 p
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 154.4 mW (85.8 mA at 1.80 V)
+     - 153.8 mW (85.5 mA at 1.80 V)
      -
    * - static drop inside the block
      - 1.14 mV (0.063%)
-     - 1.49 mV (0.083%)
+     - 1.03 mV (0.057%)
    * - worst point
      - ``u_store0``, (1,894.58, 1,332.46) um
-     - ``core_tree_2_18``, (732.78, 1,180.48) um
+     - ``u_store0``, (1,894.58, 1,332.46) um
    * - left to the top of the specification's 54 mV
      - 52.86 mV
-     - 52.51 mV
+     - 52.97 mV
 
-The figures are those of the sign-off command in ``make signoff`` of release 1.6. The power is 154.4 mW against release 1.5's 147.4 mW, 46.8 mW of it in the clock network against 41.1 mW, and 67.1 mW in the SRAMs as before. The ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.5's to the reported digit. The ``vssd1`` drop is 1.49 mV against 1.03 mV, and its worst point has moved from ``u_store0`` to the top buffer ``core_tree_2_18`` of the core tree, a ``clkbuf_16`` that switches with ``core_clk``. The SRAMs' power, and with it both figures, is an estimate (see Estimates).
+The power is that of the sign-off command run on the release 1.7 layout with ``--record``. It is 153.8 mW against release 1.6's 154.4 mW, 46.6 mW of it in the clock network against 46.8 mW, and 67.1 mW in the SRAMs as before. The drops come from the release run of the sign-off command (``--release`` at dc1cf5f) on the same layout. The ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit. The ``vssd1`` drop is 1.03 mV at the same SRAM, against release 1.6's 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -166,14 +166,14 @@ The core clock mux sits beside the clock pins at the north end of the channel (t
 
 The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives one ``clkbuf_16``, which drives the trunk, 1,240 um of routed wire in release 1.6, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 875 to 1,117 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,281 um of routed wire in release 1.7, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 781 to 1,078 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.6, 58 of the 92 top buffers have a chain (53 of one delay cell, 5 of two) and 35 of the 518 buffers above the leaves have one of one delay cell, 98 delay cells in all (93 in release 1.5). The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.7, 61 of the 82 top buffers have a chain (53 of one delay cell, 8 of two) and 22 of the 517 buffers above the leaves have one of one delay cell, 91 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
 
-A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.6 the sinks lay between 2.868 and 3.521 ns at ss before the stage, a skew of 0.653 ns against the limit of 0.6 ns. The stage resized 93 buffers above the leaves, left two whose early gates no size brings into 0.57 ns, and swapped three loads for input slew, after which the skew was 0.594 ns on the same extraction (release 1.5: one buffer resized, from 0.606 ns). The worst hold slack on the stage's parasitics went from 0.159 ns to 0.120 ns. The clk_host tree is not balanced this way.
+A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.7 the sinks lay between 2.777 and 3.326 ns at ss before the stage, a skew of 0.549 ns, so the stage resized nothing and swapped no load. Its measure of the input slew of the top buffers gave 0.510 ns at the loads of ``core_tree_tap1_7_clk`` without derate, which no swap lowers, because those loads are ``clkbuf_16`` already. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Core clock tree, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -181,28 +181,28 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
      - cells
      - cell
      - drives
-   * - trunk buffer
-     - 1
-     - ``clkbuf_16``
-     - the eight tap buffers, over 1,240 um of routed wire, from the mux's ``buf_12``
+   * - trunk inverters
+     - 2
+     - ``inv_16``, ``clkinv_16``
+     - the ``inv_16``, from the mux's ``buf_12``, drives the ``clkinv_16`` over 3 um; the ``clkinv_16`` drives the eight tap buffers over 1,281 um of routed wire
    * - tap buffers
      - 8
      - ``clkbuf_16``
-     - 8 to 19 top buffers or their delay chains each, over 875 to 1,117 um of routed wire
+     - 8 to 13 top buffers or their delay chains each, over 781 to 1,078 um of routed wire
    * - top level
-     - 92
+     - 82
      - ``clkbuf_16``
-     - 1 to 9 buffers above the leaves or their delay chains, over 351 to 1,550 um of routed wire; 58 of the top buffers are behind a delay chain
+     - 1 to 9 buffers above the leaves or their delay chains, over 375 to 1,432 um of routed wire; 61 of the top buffers are behind a delay chain
    * - delay cells
-     - 98
-     - ``clkbuf_2`` (36), ``clkbuf_4`` (21), ``clkbuf_1`` (18), ``clkdlybuf4s15_1`` (13), ``clkdlybuf4s18_1`` (10)
+     - 91
+     - ``clkbuf_2`` (28), ``clkdlybuf4s15_1`` (24), ``clkdlybuf4s18_1`` (20), ``clkbuf_1`` (12), ``clkbuf_4`` (5), ``clkdlybuf4s25_1`` (2)
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
-     - 518
-     - ``clkbuf_16`` (125), ``buf_16`` (119), ``buf_12`` (102), ``clkbuf_8`` (86), ``clkbuf_4`` (37), ``buf_4`` (37), ``buf_2`` (11), ``clkbuf_2`` (1)
-     - 3 to 11 leaf drivers
+     - 517
+     - ``clkbuf_16`` (144), ``buf_16`` (112), ``buf_12`` (112), ``clkbuf_8`` (99), ``clkbuf_4`` (50)
+     - 4 to 11 leaf drivers
    * - leaf buffers
-     - 540
+     - 546
      - ``clkbuf_16``
      - up to 12 ungated registers
    * - spare leaf buffers
@@ -210,18 +210,18 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
      - ``clkbuf_2``
      - the two spare flip-flops of one island
    * - clock gates
-     - 3,976
+     - 4,037
      - ``sdlclkp_4``
-     - the gated registers of up to 0.022 pF each; 1,554 are the design's gates and 2,422 are copies of them
+     - the gated registers of up to 0.022 pF each; 1,554 are the design's gates and 2,483 are copies of them
    * - SRAM clock buffers
      - 18
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts, sizes and fan-outs were read from the routed DEF of release 1.6, with the wire lengths of its routes. Against release 1.5 the tree has 17 more top buffers, 249 more buffers above the leaves, 9 fewer leaf buffers, and 256 more of the design's clock gates with 202 more copies. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 3.2 mm of their 81.7 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 224 mm of wire (the clock gates' outputs not counted), 108 mm lie on met1 and met2 (201 mm and 112 mm in release 1.5).
+The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. Against release 1.6 the tree has 10 fewer top buffers, one fewer buffer above the leaves, 6 more leaf buffers and 61 more copies of the design's clock gates. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 3.1 mm of their 68.6 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 206 mm of wire (the clock gates' outputs not counted), 107 mm lie on met1 and met2 (224 mm and 108 mm in release 1.6).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: clk_host clock tree, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -230,17 +230,17 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.6, wit
      - cell
      - drives
    * - root buffers
-     - 3
-     - ``clkbuf_8``, ``clkbuf_16``
-     - one top-level buffer each, over 203 to 293 um of routed wire, from the test mux
+     - 4
+     - ``clkbuf_8`` (3), ``clkbuf_16`` (1)
+     - one top-level buffer each, over 321 to 579 um of routed wire, from the test mux
    * - top level
-     - 3
+     - 4
      - ``clkbuf_16``
-     - 3 to 7 second-level buffers
+     - 2 to 8 second-level buffers
    * - second level
-     - 13
+     - 16
      - ``clkbuf_16``
-     - 6 to 13 leaf drivers
+     - 8 to 9 leaf drivers
    * - leaf buffers
      - 13
      - ``clkbuf_16``
@@ -250,13 +250,13 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.6, wit
      - ``clkbuf_2``
      - the two spare flip-flops of one island
    * - clock gates
-     - 87
+     - 115
      - ``sdlclkp_4``
-     - 4 to 9 gated registers each. 16 are the design's gates and 71 are copies of them
+     - 2 to 8 gated registers each. 16 are the design's gates and 99 are copies of them
 
-The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.6. Its root buffers are a ``clkbuf_16``, a ``clkbuf_8`` and a ``clkbuf_16``, over 218, 203 and 293 um of routed wire. Release 1.5's tree had 17 second-level buffers, 16 leaf buffers and 112 clock gates (96 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
+The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.7. Release 1.6's tree had three root buffers over 203 to 293 um, 13 second-level buffers and 87 clock gates (71 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.6 no delay cell sits ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sit ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.925 ns (``clk_host``) and 4.058 ns (``clk_bp``) against the core registers' 4.070 ns (release 1.5: three ``clkbuf_2`` ahead of the ``clk_bp`` mux, 4.047 and 3.984 ns against 3.999 ns). Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.6 (not measured on release 1.7) no delay cell sat ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sat ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.925 ns (``clk_host``) and 4.058 ns (``clk_bp``) against the core registers' 4.070 ns (release 1.5: three ``clkbuf_2`` ahead of the ``clk_bp`` mux, 4.047 and 3.984 ns against 3.999 ns). Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
@@ -264,7 +264,7 @@ Insertion and skew
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
 .. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -278,62 +278,62 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - judged
    * - core_clk
      - ``clk_e1``, func_e1
-     - 24,092
-     - 3.521, 0.595 (3.697, 0.625)
-     - 1.931, 0.315 (2.027, 0.331)
-     - 1.278, 0.205 (1.342, 0.215)
+     - 24,153
+     - 3.327, 0.550 (3.493, 0.577)
+     - 1.865, 0.312 (1.958, 0.328)
+     - 1.237, 0.200 (1.299, 0.210)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
-     - 24,092
-     - 3.534, 0.595 (3.711, 0.625)
-     - 1.941, 0.315 (2.038, 0.331)
-     - 1.275, 0.205 (1.339, 0.215)
+     - 24,153
+     - 3.342, 0.550 (3.509, 0.577)
+     - 1.876, 0.312 (1.970, 0.328)
+     - 1.235, 0.200 (1.296, 0.210)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
-     - 730
-     - 2.389, 0.793 (2.508, 0.832)
-     - 1.278, 0.420 (1.342, 0.441)
-     - 0.837, 0.266 (0.879, 0.280)
+     - 758
+     - 2.296, 0.807 (2.411, 0.847)
+     - 1.260, 0.434 (1.323, 0.456)
+     - 0.845, 0.291 (0.887, 0.305)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 2.354, 0.069 (2.472, 0.072)
-     - 1.306, 0.040 (1.371, 0.042)
-     - 0.858, 0.029 (0.901, 0.031)
+     - 1.973, 0.086 (2.072, 0.090)
+     - 1.103, 0.055 (1.158, 0.058)
+     - 0.739, 0.040 (0.776, 0.042)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
-     - 25,113
-     - 4.573, 0.793 (4.802, 0.832)
-     - 2.497, 0.465 (2.622, 0.488)
-     - 1.643, 0.308 (1.726, 0.324)
+     - 25,202
+     - 4.420, 1.049 (4.641, 1.102)
+     - 2.467, 0.633 (2.590, 0.664)
+     - 1.627, 0.416 (1.708, 0.437)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the clock-tree check in ``make signoff`` of release 1.6, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.534 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.595 ns (ss, both rate modes) against 0.6 ns, which leaves 5 ps. With the derate the skew at ss is 0.625 ns, but the limit applies without it. Against release 1.5 the latest core_clk sink is 0.048 ns later and the skew 0.006 ns larger at ss (3.486 and 0.589 ns). The 24,092 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.013 ns later in func_t1 than in func_e1 at ss.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check in ``make signoff`` of release 1.7, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.342 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.550 ns (ss, both rate modes) against 0.6 ns, which leaves 50 ps. With the derate the skew at ss is 0.577 ns, but the limit applies without it. Against release 1.6 the latest core_clk sink is 0.192 ns earlier and the skew 0.045 ns smaller at ss (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.015 ns later in func_t1 than in func_e1 at ss.
 
-The project's clock-slew check in ``make signoff`` passes in every mode and corner. Its worst pin is the input of a top buffer of the core tree (``core_tree_2_87/A``), with 0.492 ns at ss against the constraints' 0.5 ns, which hold every clock path to the plan's limit for the trunk tree (release 1.5: 0.482 ns at ``core_tree_1_241/A``).
+The project's clock-slew check in ``make signoff`` fails on release 1.7 at ss, in every mode. The constraints hold every clock path to 0.5 ns, the plan's limit for the trunk tree, and the 13 loads of the tap buffer ``core_tree_tap1_7`` see 0.510 to 0.511 ns at their inputs. They are the top buffers ``core_tree_2_69`` to ``core_tree_2_81``, except ``core_tree_2_77``, whose delay chain's first cell (``core_tree_2_77_pad0``) is the 13th load, and the worst pin is ``core_tree_2_75/A`` with 0.511 ns. The check passes at tt and ff, with 0.320 and 0.233 ns at the same pin. In release 1.6 it passed everywhere, with 0.492 ns at ``core_tree_2_87/A`` at ss. The skew repair stage measured the same 0.510 ns at these loads and could not lower it (see Clock mux and trees).
 
-The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.6 has 18 leaf buffers of 7 to 23 registers over up to 230 um of wire, and one for the lock-up latch (release 1.5: 14 leaf buffers of 20 to 22 registers over up to 183 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 124.2 ps at ``u_host_link.u_in_fifo.g_entry[13].word[8]`` (release 1.5: 117.3 ps). The early arrivals that hold at the top would use are not measured.
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.7 has 16 leaf buffers of 13 to 20 registers over up to 161 um of wire, and one for the lock-up latch (release 1.6: 18 leaf buffers of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 129.0 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
 
 ``rate_sel`` is asynchronous and may change at any time, also back again within one cycle. The mux then stops ``core_clk`` for at most three periods of the old source and four of the new one, about 90 ns, and restarts it on the selected source (the plan's host chapter, Clock mux). Both ``clk_e1`` and ``clk_t1`` must run for the whole switch. Outside a switch the source that is not selected may stop. If the old source stops during a switch, the second stage of its synchronizer never falls, and the switch hangs until a core reset (the design review, CR-10). No reset is needed otherwise. Contexts and queues keep their state and traffic resumes. The highway is sampled only at edges of ``core_clk``, so the framer, which runs on the same trunk clock, sends nothing while the clock is stopped.
 
-With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.095 ns at ss and 6.101 ns at tt on the release 1.6 layout, 10.0 ps and 4.4 ps less than the timed simulation below gives there with an ideal clock at the pin (release 1.5: 6.095 and 6.102 ns). The static figures come from the timer of the timed ten-switch check in ``make signoff``. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
+With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.097 ns at ss and 6.102 ns at tt on the release 1.7 layout, 10.2 ps and 4.1 ps less than the timed simulation below gives there with an ideal clock at the pin (release 1.6: 6.095 and 6.101 ns). The static figures come from the timer of the timed ten-switch check in ``make signoff``. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
 
-The tree below the mux output delays the rising edge more than the falling one, so a register sees a shorter high phase than the mux output, as every tree of the kit's buffers does. The tree's first buffer (``buf_12``) is the exception. In static timing of release 1.5 at ss, on the sign-off extraction with an ideal edge at the pin, it delayed the falling edge 44.7 ps more than the rising one, and the levels below it took 322 ps from the high phase at the latest register sink. These two figures were not measured on release 1.6. In its timed simulation at ss the latest register sink's high phase is 0.321 ns shorter than the mux output's (release 1.5: 0.2425 ns), and the delay chains hold 18 ``clkbuf_1`` against 46. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns. The registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.791 ns of slack at ss in func_e1 on release 1.6 (at ``u_store0.u_sram/clk1``; 4.822 ns on release 1.5):
+The levels of the tree below the trunk delay the rising edge more than the falling one, so a register would see a shorter high phase than the mux output. The trunk's inverter pair delays the falling edge more and gives most of it back (the plan, Trunk tree). In the timed simulation of release 1.7 at ss the latest register sink's high phase is 0.130 ns shorter than the mux output's, against 0.321 ns in release 1.6, and its low phase is 0.130 ns longer. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns. The registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.977 ns of slack at ss in func_e1 on release 1.7 (at ``u_store1.u_sram/clk0``; 4.791 ns on release 1.6):
 
 .. figure-from: main
-.. list-table:: Shortest core_clk phases on E1, release 1.6 layout (run main, commit f9aa1e1)
+.. list-table:: Shortest core_clk phases on E1, release 1.7 layout (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -342,24 +342,24 @@ The tree below the mux output delays the rising edge more than the falling one, 
      - tt high / low
      - ff high / low
    * - mux output
-     - 6.1052 / 6.1018
-     - 6.1056 / 6.1014
+     - 6.1073 / 6.0997
+     - 6.1059 / 6.1011
      - 6.1036 / 6.1034
    * - earliest register sink
-     - 5.9084 / 6.2986
-     - 6.0032 / 6.2038
-     - 6.0560 / 6.1510
+     - 6.0660 / 6.1410
+     - 6.0749 / 6.1321
+     - 6.0986 / 6.1084
    * - latest register sink
-     - 5.7843 / 6.4227
-     - 5.9123 / 6.2947
-     - 5.9958 / 6.2112
+     - 5.9775 / 6.2295
+     - 6.0391 / 6.1679
+     - 6.0955 / 6.1115
 
-The earliest register sink is a spare flip-flop at every corner (``spare_64_dfrtp_1_0`` at ss and ff, ``spare_08_dfrtp_1_0`` at tt), clocked through the ``clkbuf_2`` of its island, and the latest is ``u_retx_mgr.unlink_next[3]``. The earliest sink's high phase at ss is 15 ps shorter than in release 1.5 (5.9235 ns), and the latest sink's is 78.5 ps shorter (5.8628 ns). After each switch at least 70 highway bytes and 14 host words pass, with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
+The mux output's low phase at ss, 6.0997 ns, is 0.3 ps under the specification's 6.1 ns, so the timed check fails at ss (3,950 phases) and this is open in release 1.7. In the mux's static figures with an ideal edge at ss, the falling edge reaches the mux output 3.7 ps later than the rising one (1.5 ps in release 1.6), because the router gave the output of the source inverter ``u_source_e1`` 4.34 fF of wire (1.16 fF in release 1.6) and the combining gate's output 3.21 fF (2.29 fF). The earliest register sink is a spare flip-flop (``spare_84_dfrtp_1_0`` at ss, ``spare_08_dfrtp_1_0`` at tt and ff), clocked through the ``clkbuf_2`` of its island, and the latest is ``u_rx_link.r5_ctx[120]``. At both sinks the high phase is under 6.1 ns and the low phase over it at every corner. Static timing of all 20,116 register sinks of the core tree, on the flow's extraction without derate, gives high phases from 5.984 to 6.181 ns at ss, so some sinks have a low phase under 6.1 ns too (the release record of release 1.7). After each switch at least 70 highway bytes and 16 host words pass, with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
 
 The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
 
 .. figure-from: main
-.. list-table:: Rate switches on the routed netlist of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Rate switches on the routed netlist of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 50 50
 
@@ -376,7 +376,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
    * - scoreboard errors
      - 0
    * - worst pulse-width slack, sign-off, ss_100C_1v60
-     - +4.791 ns, at ``u_store0.u_sram/clk1`` (func_e1)
+     - +4.977 ns, at ``u_store1.u_sram/clk0`` (func_e1)
 
 Resets
 ------
@@ -455,7 +455,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -467,44 +467,44 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.324
-     - 1.834
-     - 1.216
-     - 47, 0.234
+     - 3.186
+     - 1.764
+     - 1.177
+     - 47, 0.193
    * - ``clk_t1``
      - func_t1
-     - 3.327
-     - 1.836
-     - 1.208
-     - 47, 0.234
+     - 3.191
+     - 1.767
+     - 1.170
+     - 47, 0.193
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.090
-     - 1.123
-     - 0.744
-     - 612, 0.297
+     - 2.042
+     - 1.119
+     - 0.745
+     - 612, 0.253
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 2.337
-     - 1.298
-     - 0.855
-     - 288, 0.017
+     - 1.963
+     - 1.096
+     - 0.735
+     - 288, 0.009
    * - ``scan_clk``
      - scan_shift
-     - 4.348
-     - 2.392
-     - 1.577
-     - 10,549, 0.245
+     - 4.256
+     - 2.350
+     - 1.556
+     - 10,551, 0.577
 
-The figures above come from the sign-off command's clocks check and its report's clock arrivals in ``make signoff`` of release 1.6. Release 1.5's were 3.303, 3.320, 2.047, 2.026 and 4.368 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.6 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_valid``), 0.234 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[2].word[5]``), 0.297 ns after the mean of ``clk_host``, and the first stage of a pointer synchronizer of the host-in FIFO (``u_host_link.u_in_fifo.u_rd_gray_sync.stage1[3]``), 0.245 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.003 ns after the ``clk_e1`` means at ss, 0.002 ns at tt and 0.007 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals, run on the release 1.7 layout with ``--record``. Release 1.6's were 3.324, 3.327, 2.090, 2.337 and 4.348 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.7 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_data[4]``), 0.193 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[5].word[5]``), 0.253 ns after the mean of ``clk_host``, and another host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[9].word[14]``), 0.577 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.005 ns after the ``clk_e1`` means at ss, 0.003 ns at tt and 0.007 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
 
-No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep every output at or below it. ``s_axis_tready`` and one host-out bit are driven by a ``buf_2``.
+No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep every output at or below it. Every output is driven by a ``buf_4``.
 
 .. figure-from: main
-.. list-table:: Behind the pins, routed DEF of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Behind the pins, routed DEF of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -513,19 +513,19 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - ``buf_4`` on 10 bits, ``buf_2`` on 3, ``clkbuf_1`` on 3, a delay cell (``dlygate4sd3_1``) on 1; 5 bits pass a delay cell
+     - ``buf_4`` on 13 bits, a delay cell (``dlygate4sd3_1``) on 3, ``buf_2`` on 1; 5 bits pass a delay cell
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - ``hwy_tx_req_chan``: one level of logic into the read addresses of the three transmit context macros and into the T1 register. ``hwy_tx_req``: logic into the read ports (address and chip select) of the three transmit context macros, the chip selects of the four receive context macros, the T1 register and three flip-flops of the configuration and receive paths. Most of these paths end at an SRAM
-     - ``buf_4``
+     - ``buf_4``, and on ``hwy_tx_req_chan[2]`` to ``[5]`` also an antenna repair gate with an open output (``buf_1``, ``inv_1`` or ``clkinv_1``)
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
-     - ``buf_4`` on 14 bits, ``buf_1`` on 2, ``buf_2`` on 1
+     - ``buf_4``
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``clkbuf_1`` on 26 bits, ``buf_2`` on 3, a delay cell (``clkdlybuf4s50_1``) on 3; 4 bits pass a delay cell
+     - ``buf_4`` on 14 bits, ``clkbuf_1`` on 4, ``buf_2`` on 3, ``clkbuf_4`` on 1, a delay cell on 10 (``dlygate4sd3_1`` on 5, ``clkdlybuf4s50_1`` on 3, ``dlygate4sd1_1`` on 2); 17 bits pass a delay cell
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
-     - ``buf_4``
+     - ``clkbuf_1``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
      - ``buf_4``
@@ -537,13 +537,13 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      -
    * - ``s_axis_tready``
      - logic from ``clk_host`` registers (the host-in FIFO's write level, the core-live synchronizer, the discard flag)
-     - ``buf_2``
+     - ``buf_4``
    * - ``m_axis_*`` outputs
      - the host-out register
-     - ``buf_4`` on 47 of 48, ``buf_2`` on 1
+     - ``buf_4``
    * - ``bp_w_in``, ``bp_e_in``
      - flip-flops (see Backplane bus)
-     - ``buf_4`` on 138 bits, ``clkbuf_4`` on 6
+     - ``buf_4`` on 142 bits, ``clkbuf_1`` on 2
    * - ``bp_e_out``, ``bp_w_out``
      - flip-flops
      - ``buf_4``
@@ -552,7 +552,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``rst_core_n``, ``rst_host_n``, ``rst_bp_n``
      - the reset synchronizers, for ``rst_core_n`` and ``rst_host_n`` also the first stage of the synchronizer in the other half of the host link, and the asynchronous clears through the test-mode selection
-     - ``buf_8``, ``buf_6``, ``buf_6``
+     - ``buf_6``, ``buf_2``, ``buf_6``
    * - ``scan_in``
      - the scan data input of each chain's first flip-flop
      - ``buf_4``, the port buffer that scan stitching puts beside each pin
@@ -561,7 +561,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - a ``buf_4`` and an ``inv_8``
+     - a ``buf_4`` and an ``inv_6``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -569,7 +569,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - the clock trees
      - ``clkbuf_16`` at ``clk_host``, ``clk_bp`` and ``scan_clk``, the mux's ``clkinv_4`` at ``clk_e1`` and ``clk_t1``
 
-The cells at the pins were read from the routed DEF of release 1.6, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Release 1.5's table differed mostly in the cells that repair and hold repair chose, for example ``clkbuf_1`` on 19 host outputs and ``buf_12`` on ``rst_core_n`` and ``rst_host_n``.
+The cells at the pins were read from the routed DEF of release 1.7, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Release 1.6's table differed mostly in the cells that repair and hold repair chose, for example ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
 
 Port slack
 ^^^^^^^^^^
@@ -577,7 +577,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -586,39 +586,39 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +1.802 (func_e1), +2.528 (func_t1)
-     - +0.135 (ff, func_t1)
-     - setup from ``hwy_tx_req`` to ``u_host_link.u_config.rx_op_pending``; the paths into the context macros' chip selects and addresses follow within 0.08 ns (estimates)
+     - +0.603 (func_e1), +1.326 (func_t1)
+     - +0.202 (ff, func_t1)
+     - setup from ``hwy_tx_req_chan[7]`` to the read address of a transmit context macro (``u_txc2.u_sram/addr1[7]``), an estimate; the worst path to a register ends at ``u_tx_proc.t1_chan[6]`` with +2.181 (func_e1)
    * - highway outputs
-     - +3.910 (func_e1), +4.656 (func_t1)
-     - +0.257 (ff)
-     - setup to ``hwy_tx_data[5]``
+     - +4.060 (func_e1), +4.806 (func_t1)
+     - +0.236 (ff)
+     - setup to ``hwy_tx_valid``
    * - host inputs
-     - +3.729
-     - +0.151 (ff)
+     - +4.108
+     - +0.123 (ff)
      - setup from ``s_axis_tvalid`` to the write level of the host-in FIFO
    * - host outputs
-     - +4.541
-     - +0.420 (ff)
-     - setup from the host-out register to ``m_axis_tdata[23]``
+     - +4.634
+     - +0.521 (ff)
+     - setup from the write level of the host-in FIFO to ``s_axis_tready``
    * - bus inputs
-     - +3.345
-     - +0.316 (ff)
+     - +3.369
+     - +0.301 (ff)
      -
    * - bus outputs
-     - +3.255
-     - +0.473 (ff)
+     - +3.352
+     - +0.459 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.380
-     - +0.220 (ff)
+     - +25.311
+     - +0.190 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.243
-     - +0.467 (ff)
+     - +25.149
+     - +0.480 (ff)
      -
 
-The figures were read for this document from the sign-off command's timing tables of the release 1.6 run, each mode and corner. Release 1.5's table had +1.316 ns at the highway inputs and +3.847, +4.269, +3.187 and +3.119 ns at the host and bus ports, and its smallest hold was +0.173 ns at the highway inputs. In scan_shift the highway inputs hold by +0.103 ns at ff (``hwy_rx_data[7]``), the least hold slack of any port in the scan modes.
+The figures were read for this document from the timing tables of the sign-off command run on the release 1.7 layout with ``--record``, each mode and corner. Release 1.6's table had +1.802 ns at the highway inputs and +3.729, +4.541, +3.345 and +3.255 ns at the host and bus ports, and its smallest hold was +0.135 ns at the highway inputs. The highway input setup slack at ss in func_e1 is 1.199 ns less than in release 1.6, and its worst path now ends at an SRAM. In scan_shift the highway inputs hold by +0.156 ns at ff (``hwy_rx_data[4]``), the least hold slack of any port in the scan modes.
 
 Backplane bus
 -------------
@@ -628,7 +628,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Bus feed-through, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 40 60
 
@@ -639,17 +639,17 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bits leaving at the height where they entered
      - 3 of 72 eastward, 5 of 72 westward
    * - bus registers, all four stages
-     - 288, placed mid-block between x 1,365 and 1,696 um and y 264 and 441 um
+     - 288, placed between x 1,092 and 1,320 um and y 283 and 422 um
    * - wiring from each pin to its register, eastward
-     - 1.42 to 1.74 mm in (``bp_w_in``), 1.51 to 1.74 mm out (``bp_e_out``)
+     - 1.11 to 1.32 mm in (``bp_w_in``), 1.89 to 2.16 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.50 to 1.89 mm in (``bp_e_in``), 1.45 to 1.77 mm out (``bp_w_out``)
+     - 1.90 to 2.12 mm in (``bp_e_in``), 1.13 to 1.41 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 284.9 mm on met3, 164.5 mm on met1, 15.1 mm on met2, 4.5 mm on met4
+     - 262.8 mm on met3, 180.9 mm on met1, 12.2 mm on met2, 2.7 mm on met4
    * - tracks with runs over 100 um
-     - 166 on met3 between y 249.41 and 458.51 um, 162 on met1 between y 263.33 and 453.73 um
+     - 147 on met3 between y 256.80 and 452.98 um, 155 on met1 between y 267.07 and 450.67 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 2.354 ns, skew 0.069 ns (see Insertion and skew)
+     - 1.973 ns, skew 0.086 ns (see Insertion and skew)
 
 Scan
 ----
@@ -659,7 +659,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1`` or ``dlxtn_2``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Scan, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 40 60
 
@@ -672,13 +672,13 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - shift simulation of the routed netlist
      - every chain's length (2,611) and at least 1,997 bits of each in order, ``scan_out`` 0 outside test mode
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.577 ns at ss (setup of ``rate_sel`` at a select synchronizer's first stage), +0.067 ns at ff (from ``u_tx_proc.t3_ctx[66]`` to ``u_tx_proc.t4_ctx[66]``, the worst hold path of the functional modes as well)
+     - +4.231 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's first stage), +0.109 ns at ff (from ``u_tx_proc.t3_ctx[19]`` to the scan input of ``u_tx_proc.t2_ctx[16]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
-     - setup +4.577 ns at ss, hold +0.342 ns at ss and +0.067 ns at ff
+     - setup +4.231 ns at ss, hold +0.514 ns at ss and +0.109 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
-     - 4.304, 4.229 and 4.381 ns, clock gates' pins counted (release 1.5: 4.318, 4.337 and 4.315 ns)
+     - 4.227, 3.864 and 4.216 ns, clock gates' pins counted (release 1.6: 4.304, 4.229 and 4.381 ns)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.573 ns and 0.793 ns (see Insertion and skew)
+     - 4.420 ns and 1.049 ns (see Insertion and skew)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -688,26 +688,26 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Layers and antennas, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,881.3 mm, met2 2,137.5 mm, met3 1,764.3 mm, met4 1,037.9 mm, met5 0
+     - met1 1,941.6 mm, met2 2,167.3 mm, met3 1,767.2 mm, met4 1,059.3 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the skew repair stage
      - 0
    * - nets over an antenna rule, the layout flow's check after the skew repair stage
-     - 0 (the stage found 10 on the nets it routed again and mended them with 14 jumpers, without a diode)
+     - 0 (the stage resized nothing, and its router found none)
    * - diodes in the block
-     - 337: 236 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
+     - 285: 184 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
    * - input pins whose nets carry a diode
-     - ``bp_e_in[44]``, ``s_axis_tdata[16]`` and ``[22]``, ``scan_clk``
+     - ``hwy_tx_req_chan[0]`` and ``[2]`` to ``[5]``, ``s_axis_tdata[4]``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of release 1.6, 6,821 mm in all (release 1.5: 6,612 mm, 1,895.0 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing and antenna checks pass on release 1.6's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
+The lengths above were summed from the routed DEF of release 1.7, 6,935 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing and antenna checks pass on release 1.7's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
 
 Views
 -----
@@ -746,12 +746,12 @@ The pin positions of the views are those of the Tulcan-SLC pin order of the same
 
 A model may ask at most 20 ps less and at most 100 ps more than flat timing of the routed block at the same mode and corner. A model that asks less would hide a miss at the top, and one that asks more only costs the top margin. For the early clock-to-output, asking more means an earlier value. Arcs count from the block's clock ports, with no clock uncertainty. Setup and hold arcs include the block's OCV derate, and clock-to-output arcs carry none, so the top applies its own 5% to them as it does to any cell.
 
-The views of release 1.6 were written from its routed layout by ``make handoff`` in the same clone, and their manifest names commit 0ead241, which adds only records, documents, the layout picture and testbench changes to f9aa1e1, and a clean tree. Their check (``make check-handoff``) finds no fault in the 448 pins or in the 6,784 arcs of the eight models. The largest difference, 10.7 ps, is pessimistic, and it lies in the late clock-to-output arcs of ``bp_w_out`` at ss in scan_shift and scan_capture. The largest optimistic difference in the check's table, which keeps the largest difference of each port group, arc, mode and corner, is 2.7 ps, in the setup arcs of ``bp_w_in`` at ss (the timing-side layout checks, Hand-off views). Release 1.5's views had their largest difference, 32.1 ps, in the setup arcs of ``m_axis_tready`` at ss.
+The views of release 1.7 were written from its routed layout by ``make handoff`` in the same clone, and their manifest names commit dc1cf5f and a clean tree. Their check (``make check-handoff``) finds no fault in the 448 pins or in the 6,784 arcs of the eight models. The largest difference, 12.0 ps, is pessimistic, and it lies in the late clock-to-output arcs of ``bp_e_out`` at ss in scan_shift and scan_capture. The largest optimistic difference is 2.6 ps, in the setup arcs of ``bp_e_in`` at ss (the timing-side layout checks, Hand-off views). Release 1.6's views had their largest difference, 10.7 ps, in the late clock-to-output arcs of ``bp_w_out`` at ss in the scan modes.
 
-The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``make handoff-held-arcs`` times the routed block flat on each mode's hand-off constraints and SPEF with ``scripts/held_arcs_flat_timing.tcl``, once with those arcs kept and once with them cut, and the check's own comparison then reads the kept port slacks against the models. On release 1.6's views, keeping the arcs puts the 20,116 register clock pins behind the core clock mux 13 ps later at ss and 6 ps later at ff in scan_shift and scan_capture, and 12 ps and 2 ps later in func_t1. It leaves them as they are in func_e1, and the 934 of the clk_host and clk_bp trees in every mode. Against that flat timing the models ask at most 17.1 ps less, in the late clock-to-output arcs of ``scan_out`` in scan_shift and scan_capture at ss (13.6 ps in func_t1, in the hold arcs of ``hwy_rx_data``, and 4.9 ps in func_e1), which is inside the 20 ps tolerance, and the comparison finds no fault in the 6,784 arcs. Release 1.5's views, timed the same way, put the core registers 17 ps later at ss in the scan modes, and the models asked at most 19.4 ps less.
+The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``make handoff-held-arcs`` times the routed block flat on each mode's hand-off constraints and SPEF with ``scripts/held_arcs_flat_timing.tcl``, once with those arcs kept and once with them cut, and the check's own comparison then reads the kept port slacks against the models. ``make handoff-held-arcs`` was not run on release 1.7. On release 1.6's views, keeping the arcs put the 20,116 register clock pins behind the core clock mux 13 ps later at ss and 6 ps later at ff in scan_shift and scan_capture, and 12 ps and 2 ps later in func_t1. It leaves them as they are in func_e1, and the 934 of the clk_host and clk_bp trees in every mode. Against that flat timing the models ask at most 17.1 ps less, in the late clock-to-output arcs of ``scan_out`` in scan_shift and scan_capture at ss (13.6 ps in func_t1, in the hold arcs of ``hwy_rx_data``, and 4.9 ps in func_e1), which is inside the 20 ps tolerance, and the comparison finds no fault in the 6,784 arcs. Release 1.5's views, timed the same way, put the core registers 17 ps later at ss in the scan modes, and the models asked at most 19.4 ps less.
 
 .. figure-from: main
-.. list-table:: Check of the hand-off views, release 1.6 run (run main; views at 0ead241)
+.. list-table:: Check of the hand-off views, release 1.7 run (run main; views at dc1cf5f)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -760,23 +760,23 @@ The check's flat timing cuts the arcs from pins that case analysis holds, as the
      - largest difference from flat timing
    * - func_e1, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 2.7 ps optimistic, 6.6 ps pessimistic
+     - 2.6 ps optimistic, 6.0 ps pessimistic
    * - func_t1, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 2.7 ps optimistic, 6.6 ps pessimistic
+     - 2.6 ps optimistic, 6.0 ps pessimistic
    * - scan_shift, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 2.7 ps optimistic, 10.7 ps pessimistic
+     - 2.6 ps optimistic, 12.0 ps pessimistic
    * - scan_capture, ss_100C_1v60 and ff_n40C_1v95
      - 0
-     - 2.7 ps optimistic, 10.7 ps pessimistic
+     - 2.6 ps optimistic, 12.0 ps pessimistic
 
 Estimates
 ---------
 
 The SRAM macros have a typical Liberty view only, so the sign-off derates their cells by 10% in place of 5%, and every figure that rests on them is an estimate. In this document these are the following.
 
-* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, within 0.08 ns of the worst highway input setup slack, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
+* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, which hold the worst highway input setup slack in release 1.7, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
 * The pulse-width slack, whose worst pin is an SRAM clock pin.
 * The insertion and skew of core_clk and scan_clk, because the SRAM clock pins load these trees with the typical view's capacitance.
 * The mean arrivals of ``clk_e1``, ``clk_t1`` and ``scan_clk`` at the registers, which come from the same trees.
@@ -785,10 +785,10 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.6, as in release 1.5, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.7, as in release 1.6, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
-.. list-table:: Slew at the SRAM inputs, release 1.6 run (run main, commit f9aa1e1)
+.. list-table:: Slew at the SRAM inputs, release 1.7 run (run main, commit 8f6b833)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -798,18 +798,18 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.107 ns
-     - ``u_rxc3.u_sram/addr1[2]``
+     - 0.115 ns
+     - ``u_store1.u_sram/addr0[7]``
    * - tt_025C_1v80
      - 499
-     - 0.064 ns
-     - ``u_store1.u_sram/din0[20]``
+     - 0.069 ns
+     - ``u_store1.u_sram/addr0[7]``
    * - ff_n40C_1v95
      - 499
-     - 0.047 ns
-     - ``u_store1.u_sram/din0[20]``
+     - 0.050 ns
+     - ``u_store1.u_sram/addr0[7]``
 
-No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff`` of release 1.6. Release 1.5 had 0.101 ns at ss.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff`` of release 1.7. Release 1.6 had 0.107 ns at ss.
 
 Not measured
 ------------
@@ -822,4 +822,4 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation of release 1.6 passes both runs on the final netlist, with functional cell models and no delays, for each of its four seeds.
+* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation passes both runs on release 1.7's final netlist, with functional cell models and no delays, in the release run (24 of 24 items).
