@@ -9,7 +9,7 @@ Release 1.7 mends one fault of the host link's RTL: the status word of a receive
 
 The layout is built as run ``main`` by ``make layout`` in a clean clone at commit 8f6b833 with an empty HOME. Tables of measured figures name their run: those of release 1.7 name ``main`` and commit 8f6b833, and a figure that was not measured on release 1.7 is marked so, with release 1.6's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.7 is not signed off. Two of the project's checks fail on its layout: the clock-path slew check (0.511 ns against 0.5 ns at the 13 loads of the tap buffer ``core_tree_tap1_7`` at ss) and the timed ten-switch simulation at ss (the mux output's low phase is 6.0997 ns, see Rate switch). The sign-off command gives SIGNOFF PASS on the layout with ``--release`` at commit dc1cf5f (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean). The hand-off views of the layout pass their check (see Views). Release 1.6 (commit 0ead241) is the last signed-off layout.
+Release 1.7 is not signed off. Two of the project's checks fail on its layout: the clock-path slew check (0.511 ns against 0.5 ns at the 13 loads of the tap buffer ``core_tree_tap1_7`` at ss) and the timed ten-switch simulation at ss (the mux output's low phase is 6.0997 ns, see Rate switch). The sign-off command gives SIGNOFF PASS on the layout with ``--release`` at commit dc1cf5f and in ``make signoff`` at 8febf76 (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean). The hand-off views of the layout pass their check (see Views). Release 1.6 (commit 0ead241) is the last signed-off layout.
 
 Outline and pins
 ----------------

@@ -96,15 +96,17 @@ What ran
    * - ``make signoff`` in the same clone at 78c544b
      - stopped by hand after about 25 minutes, when the checkout moved to dc1cf5f under it (the bench's ``flush`` run), so that its checks would not mix two commits
    * - ``make signoff`` and ``signoff run --release`` side by side in the same clone at dc1cf5f
-     - the kernel's out-of-memory killer stopped both runs of the sign-off command (about 11 GB each) after 18 checks of ``make signoff`` and 20 of the release run had passed. ``make signoff`` then ran the project's checks, which all passed but two: clock-path slew (``clock slew FAIL: worst 0.511 ns against 0.500 ns at core_tree_2_75/A (func_e1 ss_100C_1v60)``) and the timed ten-switch check at ss (``ten-switch-timed FAIL, 3950 phases under 6.1 ns at the mux output``); status 1
+     - the kernel's out-of-memory killer stopped both runs of the sign-off command (about 11 GB each) after 18 checks of ``make signoff`` and 20 of the release run had passed. ``make signoff`` then ran the project's checks, which all passed but two: clock-path slew (``clock slew FAIL: worst 0.511 ns against 0.500 ns at core_tree_2_75/A (func_e1 ss_100C_1v60)``) and the timed ten-switch check at ss (``ten-switch-timed FAIL, 3950 phases under 6.1 ns at the mux output``); make ended with an error
    * - ``signoff run --release`` alone in the same clone at dc1cf5f
      - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; report marked as a release run; mutants 26 of 30 and 18 of 20; record 17 of 17 against the committed ``runs/signoff.csv``; the DRC deck took 2,717 s; 46 minutes
    * - ``make handoff``, ``make check-handoff`` in the same clone at dc1cf5f
      - 17 views and the MANIFEST (commit dc1cf5f, tree clean); manifest, pins (448 pins against the LEF, the netlist and 8 models) and arcs (6,784 arcs, largest difference 12.0 ps, 0 faults) PASS; 8 min 25 s, beside the release run
+   * - ``make signoff`` alone in the same clone at 8febf76, which adds documents and records only
+     - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; mutants 26 of 30 and 18 of 20; the DRC deck took 2589 s. The project's checks gave the same results as at dc1cf5f: all pass but the clock-path slew and the timed ten-switch check at ss; status 2 after 60 minutes
    * - CI, ``bash .ci/run`` in a clean clone with an empty HOME at 31ddf8f
      - ``make test`` (19 of 19 bench items, coverage and mutants), ``make regress`` (187 of 187 cases) and ``make flow-ci`` pass in 25 minutes, beside the release run
 
-Not run on release 1.7: a second ``make signoff`` alone, ``make handoff-held-arcs``, the seed sweep of seeds 1 to 64 over the twelve runs and the variants, and the four-state simulator runs of the bench. The lower tap load of the tree plan that would halve the tap group of ``core_tree_tap1_7``, and a new route of the clock mux's nets, were not tried.
+Not run on release 1.7: ``make handoff-held-arcs``, the seed sweep of seeds 1 to 64 over the twelve runs and the variants, and the four-state simulator runs of the bench. The lower tap load of the tree plan that would halve the tap group of ``core_tree_tap1_7``, and a new route of the clock mux's nets, were not tried.
 
 Figures
 -------

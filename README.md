@@ -10,7 +10,7 @@ The routed layout of release 1.7 (run `main`, commit 8f6b833), drawn by `flow/pi
 
 ## Targets and results
 
-The figures come from the release 1.7 run: run `main`, built by `make layout` in a clean clone with an empty HOME at commit 8f6b833, with the sign-off command's figures from `signoff run --release` at dc1cf5f and the project's checks from `make signoff` at dc1cf5f, whose own run of the sign-off command was stopped by the machine running out of memory ([release record](runs/release_1_7.rst)). Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties, in four modes: func_e1, func_t1, scan_shift and scan_capture. The project's own checks ran on the same layout and parasitics.
+The figures come from the release 1.7 run: run `main`, built by `make layout` in a clean clone with an empty HOME at commit 8f6b833, with the sign-off command's figures from `signoff run --release` at dc1cf5f and the project's checks from `make signoff` at 8febf76, which adds only documents and records ([release record](runs/release_1_7.rst)). Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties, in four modes: func_e1, func_t1, scan_shift and scan_capture. The project's own checks ran on the same layout and parasitics.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -43,7 +43,7 @@ The figures come from the release 1.7 run: run `main`, built by `make layout` in
 | four-state and scan-shift simulations | no unknown control output; shift through every chain | 0 of 170 bits unknown; 8 chains of 2,611 flops | met |
 | DRC and LVS | clean | DRC 0 (SRAMs as black boxes, density not checked); LVS passes | met |
 | hand-off views | every view, checked | 17 views at dc1cf5f; manifest, 448 pins and 6,784 model arcs of 8 models pass (largest difference 12.0 ps, 0 faults) | met |
-| sign-off | SIGNOFF PASS and the project's checks pass, also with `--release` | `--release`: SIGNOFF PASS (30 checks pass, 4 not applicable), marked as a release run (46 minutes); `make signoff`: its sign-off command run was stopped by the kernel's out-of-memory killer after 18 checks had passed, and two project checks fail (clock-path slew, timed ten-switch at ss), status 1 | not met |
+| sign-off | SIGNOFF PASS and the project's checks pass, also with `--release` | `--release`: SIGNOFF PASS (30 checks pass, 4 not applicable), marked as a release run (46 minutes); `make signoff` at 8febf76: SIGNOFF PASS (30 checks pass, 4 not applicable), and two project checks fail (clock-path slew, timed ten-switch at ss), status 2 after 60 minutes | not met |
 
 ## State
 
@@ -63,11 +63,11 @@ Open:
 - Mutants over all modules are at their bar (26 of 30), so one more survivor there fails `make test`.
 - The clock port drivers. The constraints model the chip's driver as a `clkbuf_8`, whose own rising edge reaches the first cell later than its falling edge at ss, so the static high phase at the mux output with the constraints is below 6.1 ns at ss (the integration notes, Rate switch).
 - A `FLUSH_QUEUE` that cuts a unit in the middle of its send is not run by the bench, because the interface does not say what the stream then carries; a control mutant that only such a flush shows (the time-out restart at a new oldest unit) survives (the verification plan, Mutants).
-- Not run on release 1.7: the seed sweep of seeds 1 to 64 over the twelve runs and the variants, the bench in the four-state simulator, `make handoff-held-arcs`, and a second `make signoff` alone; the last of each of the first two ran on earlier RTL (the verification plan). A few figures of the integration notes that no report gives were not measured on release 1.7 and carry release 1.6's value, marked so.
+- Not run on release 1.7: the seed sweep of seeds 1 to 64 over the twelve runs and the variants, the bench in the four-state simulator, and `make handoff-held-arcs`; the last of each of the first two ran on earlier RTL (the verification plan). A few figures of the integration notes that no report gives were not measured on release 1.7 and carry release 1.6's value, marked so.
 
 ## Release 1.7
 
-- Commit: dc1cf5f (layout built at 8f6b833 in a clean clone with an empty HOME; the sign-off record at 78c544b and the bench's `flush` run at dc1cf5f change no input of the layout; later commits change only documents and records). Release 1.7 is not signed off; release 1.6 (commit 0ead241) is the last signed-off release.
+- Commit: dc1cf5f (layout built at 8f6b833 in a clean clone with an empty HOME; the sign-off record at 78c544b and the bench's `flush` run at dc1cf5f change no input of the layout; `make signoff` ran at 8febf76; later commits change only documents and records). Release 1.7 is not signed off; release 1.6 (commit 0ead241) is the last signed-off release.
 - Contents: the RTL, constraints, flow, checks and sign-off configuration of this repository; the layout is rebuilt, not committed. The final DEF has sha256 8785765c… and the final netlist 73b5c39d… (the release record gives them in full), so that a rebuild can be shown equal.
 - Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout took 43 minutes on four threads, and the release run of the sign-off command 46 minutes alone, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks. The two sign-off runs need more memory than this machine's 47 GB when they run side by side.
 - Views: GDS, LEF abstract (met5 straps as supply pins), final netlist, SPEF at the slow and fast extraction corners, the four modes' constraints, and Liberty models of func_e1, func_t1, scan_shift and scan_capture at ss and ff ([integration notes](doc/integration.rst), [pin order](doc/pin_order.rst)).
