@@ -869,10 +869,10 @@ module tulcan_tb;
     board.far[c].lssu_percent = 5;
   endfunction
 
-  // every channel in a protocol mode of its own, traffic both ways
-  task automatic bring_up(int chans[$], int min_payload = 3, int max_payload = 40);
+  // every channel in a protocol mode of its own, or all transparent, traffic both ways
+  task automatic bring_up(int chans[$], int min_payload = 3, int max_payload = 40, bit transparent = 0);
     foreach (chans[i])
-      configure(chans[i], i % 3, 0);
+      configure(chans[i], transparent ? MODE_HDLC : i % 3, 0);
     settle();
     foreach (chans[i]) begin
       far_traffic(chans[i], min_payload, max_payload);
@@ -2281,13 +2281,7 @@ module tulcan_tb;
 
   task automatic test_flush();
     power_up();
-    foreach (flush_chans[i])
-      configure(flush_chans[i], MODE_HDLC);
-    settle();
-    foreach (flush_chans[i]) begin
-      far_traffic(flush_chans[i], 18, 78);
-      quiet[flush_chans[i]] = 0;
-    end
+    bring_up(flush_chans, 18, 78, 1);
     rx_active = flush_chans;
     rx_load = 100;
     burst_max = 3;
