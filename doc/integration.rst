@@ -7,7 +7,7 @@ The block holds 101 islands of spare cells for metal-only changes (the plan, Spa
 
 Release 1.7 mends one fault of the host link's RTL: the status word of a receive unit cut by a host reset is now sent, with ``STATUS_LOST``, when it records units dropped behind it (the interface, Events). It changes no port, pin or mode. The outline, the clock mux, the spare cells and the constraints are release 1.6's. The core tree's trunk is now driven by an inverter pair, an ``inv_16`` and a ``clkinv_16``, in place of a ``clkbuf_16``, which brings the register sinks' high phases nearer the mux output's (see Rate switch).
 
-The layout is built as run ``main`` by ``make layout`` in a clean clone at commit 8f6b833 with an empty HOME. Tables of measured figures name their run: those of release 1.7 name ``main`` and commit 8f6b833, and a figure that was not measured on release 1.7 is marked so, with release 1.6's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+The layout is built as run ``main`` by ``make layout`` at commit 8f6b833 with an empty HOME, in the clean clone of a trial of the same tree whose synthesis make kept, since its inputs did not change. Tables of measured figures name their run: those of release 1.7 name ``main`` and commit 8f6b833, and a figure that was not measured on release 1.7 is marked so, with release 1.6's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
 Release 1.7 is not signed off. Two of the project's checks fail on its layout: the clock-path slew check (0.511 ns against 0.5 ns at the 13 loads of the tap buffer ``core_tree_tap1_7`` at ss) and the timed ten-switch simulation at ss (the mux output's low phase is 6.0997 ns, see Rate switch). The sign-off command gives SIGNOFF PASS on the layout with ``--release`` at commit dc1cf5f and in ``make signoff`` at 8febf76 (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean). The hand-off views of the layout pass their check (see Views). Release 1.6 (commit 0ead241) is the last signed-off layout.
 

@@ -1,7 +1,7 @@
 Release 1.7: the release run
 ============================
 
-Release 1.7 mends one fault of release 1.6's RTL in the host link and changes the driver of the core clock trunk. Both go into one new layout, run ``main``, built by ``make layout`` in a clean clone of commit 8f6b833 with an empty HOME and four threads, because the RTL change moves synthesis and placement. Later commits change the testbench, documents and records only. The pins, the outline, the spare-cell table and the modes are release 1.6's.
+Release 1.7 mends one fault of release 1.6's RTL in the host link and changes the driver of the core clock trunk. Both go into one new layout, run ``main``, built by ``make layout`` at commit 8f6b833 with an empty HOME and four threads, because the RTL change moves synthesis and placement. It was built in the clean clone of the ``inv_16`` trial, where make kept the trial's synthesis, whose inputs 8f6b833 does not change, and ran every stage from the floorplan again. Later commits change the testbench, documents and records only; be111a4 changes the bench after the sign-off runs, with equal logs (What ran). The pins, the outline, the spare-cell table and the modes are release 1.6's.
 
 .. list-table:: Hashes of the release layout (sha256)
    :header-rows: 1
@@ -87,10 +87,10 @@ What ran
 
    * - step
      - result
-   * - ``make layout`` with ``inv_4``, ``inv_6``, ``inv_8`` and ``inv_16`` as the trunk's front inverter, each in a clean clone of 05a3541 or 49bc87b with the setting edited, an empty HOME and 4 or 7 threads; and at 1c77feb (release 1.6's layout)
-     - all reached the GDS; the release 1.6 rebuild gave the final DEF of release 1.6 (sha256 618e96e2…) again
-   * - ``make layout``, clean clone of 8f6b833 with an empty HOME, 4 threads
-     - the whole flow to GDS in 43 minutes; its final DEF equals that of the ``inv_16`` trial bit for bit
+   * - ``make layout`` with ``inv_4``, ``inv_6``, ``inv_8`` and ``inv_16`` as the trunk's front inverter, each in a clean clone of 49bc87b (``inv_4`` as committed there, the others with the setting edited), an empty HOME and 4 or 7 threads; and at 1c77feb (release 1.6's layout)
+     - all reached the GDS, the ``inv_16`` trial in 24 minutes with synthesis; the release 1.6 rebuild gave the final DEF of release 1.6 (sha256 618e96e2…) again
+   * - ``make layout`` at 8f6b833 in the clone of the ``inv_16`` trial, an empty HOME, 4 threads
+     - synthesis kept (its inputs unchanged), the floorplan to GDS in 19 minutes; the final DEF equals that of the ``inv_16`` trial bit for bit
    * - ``signoff run --record --only size,placement,routing,power,slack,constrained,exceptions,clocks,electrical,parasitics`` in the same clone at 8f6b833
      - every check passed (about 21 minutes); ``runs/signoff.csv`` written from it and committed in 78c544b, which changes no input of the layout
    * - ``make signoff`` in the same clone at 78c544b
@@ -103,6 +103,8 @@ What ran
      - 17 views and the MANIFEST (commit dc1cf5f, tree clean); manifest, pins (448 pins against the LEF, the netlist and 8 models) and arcs (6,784 arcs, largest difference 12.0 ps, 0 faults) PASS; 8 min 25 s, beside the release run
    * - ``make signoff`` alone in the same clone at 8febf76, which adds documents and records only
      - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; mutants 26 of 30 and 18 of 20; the DRC deck took 2589 s. The project's checks gave the same results as at dc1cf5f: all pass but the clock-path slew and the timed ten-switch check at ss; status 2 after 60 minutes
+   * - ``make regress`` on the cases ``flush`` 1 to 8, ``workload`` 1 and ``resets`` 1 at be111a4, which moves the flush run's channel set-up into ``bring_up``
+     - 10 of 10 pass; every log equals that of CI at 31ddf8f, apart from the simulator's time and speed lines. The sign-off runs were not repeated on this bench
    * - CI, ``bash .ci/run`` in a clean clone with an empty HOME at 31ddf8f
      - ``make test`` (19 of 19 bench items, coverage and mutants), ``make regress`` (187 of 187 cases) and ``make flow-ci`` pass in 25 minutes, beside the release run
 

@@ -586,7 +586,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 47.5%
      - 93,949
    * - main
-     - release 1.7: the host link's cut-unit mend (72b9bd8), trunk inverter pair, clean clone at 8f6b833
+     - release 1.7: the host link's cut-unit mend (72b9bd8), trunk inverter pair, at 8f6b833 (synthesis of the clean ``inv_16`` trial kept)
      - GDS, whole sign-off
      - +0.281
      - +1.027

@@ -10,7 +10,7 @@ The routed layout of release 1.7 (run `main`, commit 8f6b833), drawn by `flow/pi
 
 ## Targets and results
 
-The figures come from the release 1.7 run: run `main`, built by `make layout` in a clean clone with an empty HOME at commit 8f6b833, with the sign-off command's figures from `signoff run --release` at dc1cf5f and the project's checks from `make signoff` at 8febf76, which adds only documents and records ([release record](runs/release_1_7.rst)). Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties, in four modes: func_e1, func_t1, scan_shift and scan_capture. The project's own checks ran on the same layout and parasitics.
+The figures come from the release 1.7 run: run `main`, built by `make layout` with an empty HOME at commit 8f6b833 in the clean clone of a trial of the same tree, whose synthesis make kept since its inputs did not change, with the sign-off command's figures from `signoff run --release` at dc1cf5f and the project's checks from `make signoff` at 8febf76, which adds only documents and records ([release record](runs/release_1_7.rst)). Timing is the sign-off command's: its own extraction, propagated clocks, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, 5% OCV (10% on the SRAMs, whose typical-only view makes every path through them an estimate) and the specification's uncertainties, in four modes: func_e1, func_t1, scan_shift and scan_capture. The project's own checks ran on the same layout and parasitics.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -22,15 +22,15 @@ The figures come from the release 1.7 run: run `main`, built by `make layout` in
 | pins | release 1.2's pins kept | every signal pin fixed at release 1.2's place by the floorplan; 446 of 446 pins equal to the released pin placement, and the pin order page equals release 1.2's | met |
 | receive and transmit throughput | 1 byte per cycle | `bench_rx_bytes_per_cycle` = 1, `bench_tx_bytes_per_cycle` = 1 | met |
 | transmit latency | within 7 cycles | 6 cycles, asserted on every request | met |
-| testbench | every run passes | 19 of 19 bench items with seed 1; `make regress`: 187 of 187 regression cases (the twelve runs, `store`, `resend`, `reinit`, `flush` and three variants over their listed seeds), no listed miss | met; the twelve runs take 41 s together in the release run against the sign-off command's aim of 40 s (see State) |
-| coverage | 90% of lines and branches | lines 99.1%, branches 98.9% | met |
+| testbench | every run passes | 19 of 19 bench items with seed 1 (release run); `make regress` in CI at 31ddf8f: 187 of 187 regression cases (the twelve runs, `store`, `resend`, `reinit`, `flush` and three variants over their listed seeds), no listed miss | met; the twelve runs take 41 s together in the release run against the sign-off command's aim of 40 s (see State) |
+| coverage | 90% of lines and branches | lines 99.1%, branches 98.9% (release run) | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 (the release run) | met, at the bar over all modules |
 | equivalence, gate simulation | proved, every run passes | `equiv` and `gatesim` pass (release run) | met |
 | reset crossings | every asynchronous clear launched from its own clock's domain | `check-reset-domains` PASS on the final netlist: 2 first stages sample another domain's reset | met |
 | cells | about 34,000 planned | 73,947 synthesized (the sign-off's count, against its limit of 102,000), 93,916 placed with tree, repair, scan, drivers and spare cells | planned size corrected, see the plan, Sizes |
 | outline | 3:2, 45% utilization, die at most 6,754,905 um2 | die 3,178.36 x 2,125.28 um (6,754,905 um2); 47.47% by the project's check | met; the outline is release 1.5's |
 | core_clk at the mux output, steady E1 | 6.1 ns high and low at ss, tt and ff | timed simulation with sign-off delays: 6.1073 / 6.0997 ns (ss), 6.1059 / 6.1011 ns (tt), 6.1036 / 6.1034 ns (ff); 3,950 phases under 6.1 ns at ss | not met at ss (low phase 0.3 ps short), see State |
-| core_clk at the sinks | 6.1 ns high and low; the latest register sink's high phase at least release 1.5's 5.863, 5.979 and 6.049 ns (ss, tt, ff) | timed simulation, steady E1, high / low: latest sink 5.978 / 6.230 (ss), 6.039 / 6.168 (tt), 6.096 / 6.112 ns (ff); earliest sink 6.066 / 6.141, 6.075 / 6.132, 6.099 / 6.108 ns; no switch gives a sink a phase shorter than its steady one; static timing of all sinks gives low phases down to 6.026 ns at ss | 6.1 ns not met (high phases under 6.1 ns at both sinks at every corner); the latest sink's high phase is above release 1.5's at every corner |
+| core_clk at the sinks | 6.1 ns high and low; the latest register sink's high phase at least release 1.5's 5.863, 5.979 and 6.049 ns (ss, tt, ff) | timed simulation, steady E1, high / low: latest sink 5.978 / 6.230 (ss), 6.039 / 6.168 (tt), 6.096 / 6.112 ns (ff); earliest sink 6.066 / 6.141, 6.075 / 6.132, 6.099 / 6.108 ns; no switch gives a sink a phase shorter than its steady one; static timing of all 20,116 sinks of the same DEF (18_finish, the flow's extraction, no derate) gives low phases down to 6.026 ns at ss | 6.1 ns not met (high phases under 6.1 ns at both sinks at every corner); the latest sink's high phase is above release 1.5's at every corner |
 | timing checks in the timed simulation | 0 violations outside the synchronizers' first stages | 0 at ss, tt and ff after power-up (30 first-stage flops of 14 synchronizers unchecked) | met |
 | core_clk insertion | 3.8 ns, every corner and rate mode | ss 3.342 ns (func_t1; release 1.6: 3.534 ns) | met |
 | core_clk skew | 0.6 ns | ss 0.550 ns (func_t1; release 1.6: 0.595 ns), clock gates' pins included | met |
@@ -67,9 +67,9 @@ Open:
 
 ## Release 1.7
 
-- Commit: dc1cf5f (layout built at 8f6b833 in a clean clone with an empty HOME; the sign-off record at 78c544b and the bench's `flush` run at dc1cf5f change no input of the layout; `make signoff` ran at 8febf76; later commits change only documents and records). Release 1.7 is not signed off; release 1.6 (commit 0ead241) is the last signed-off release.
+- Commit: dc1cf5f (layout built at 8f6b833 with an empty HOME, in the clean clone of the `inv_16` trial, whose synthesis make kept; the sign-off record at 78c544b and the bench's `flush` run at dc1cf5f change no input of the layout; `make signoff` ran at 8febf76; be111a4 moves the `flush` run's channel set-up into the bench's `bring_up` task, with logs equal to CI's at 31ddf8f, and the other later commits change only documents and records). Release 1.7 is not signed off; release 1.6 (commit 0ead241) is the last signed-off release.
 - Contents: the RTL, constraints, flow, checks and sign-off configuration of this repository; the layout is rebuilt, not committed. The final DEF has sha256 8785765c… and the final netlist 73b5c39d… (the release record gives them in full), so that a rebuild can be shown equal.
-- Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout took 43 minutes on four threads, and the release run of the sign-off command 46 minutes alone, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks. The two sign-off runs need more memory than this machine's 47 GB when they run side by side.
+- Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout took 24 minutes on four threads from an empty build folder in the trial, and the release run of the sign-off command 46 minutes alone, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks. The two sign-off runs need more memory than this machine's 47 GB when they run side by side.
 - Views: GDS, LEF abstract (met5 straps as supply pins), final netlist, SPEF at the slow and fast extraction corners, the four modes' constraints, and Liberty models of func_e1, func_t1, scan_shift and scan_capture at ss and ff ([integration notes](doc/integration.rst), [pin order](doc/pin_order.rst)).
 - Releases 1.6 (commit 0ead241), 1.5 (commit ce5e2a5), 1.4 (commit 7d4c5a4), 1.3 (commit a3b606d), 1.2 (commit d7c2448), 1.1 (commit 10eb3d9) and 1.0 (commit 2ffc113) are in their records ([1.6](runs/release_1_6.rst), [1.5](runs/release_1_5.rst), [1.4](runs/release_1_4.rst), [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst), [1.0](runs/release_1_0.rst)). `make layout CORE_TREE=star` builds the star tree of releases 1.0 to 1.3 in place of the trunk.
 
