@@ -131,6 +131,16 @@ proc tree_resize {inst_name master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
+# the names of the planned cells PREFIX followed by a number, in order
+proc tree_level_names {prefix} {
+    set names [lmap inst [[ord::get_db_block] getInsts] {
+        if {![regexp "^${prefix}\\d+\$" [$inst getName]]} continue
+        $inst getName
+    }]
+    if {![llength $names]} { error "core tree: no cell named ${prefix}N" }
+    lsort -dictionary $names
+}
+
 # a planned buffer replaced by two inverters at its place: FRONT drives BACK, which keeps the buffer's
 # name and output net
 proc tree_inverter_pair {name front back} {

@@ -9,7 +9,10 @@ lock_sram_drivers
 # the spare flip-flops then take leaf buffers of their own
 set spare_flops [detach_spare_flops [list $core_tree_mux core_tree $host_tree_mux host_tree]]
 build_planned_tree $core_tree_mux core_tree $core_tree_plan_options
-if {$core_tree_structure eq "trunk"} { tree_inverter_pair core_tree_trunk_0 {*}$core_tree_trunk_driver }
+if {$core_tree_structure eq "trunk"} {
+    tree_inverter_pair core_tree_trunk_0 {*}$core_tree_trunk_driver
+    foreach tap [tree_level_names core_tree_tap1_] { tree_inverter_pair $tap {*}$core_tree_tap_driver }
+}
 build_planned_tree $host_tree_mux host_tree $host_tree_plan_options
 puts "cts: [attach_spare_flops $spare_flops $spare_leaf_cell] leaf buffers for spare flip-flops"
 set_placement_padding -masters $padded_cells -left 1 -right 1

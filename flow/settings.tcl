@@ -108,6 +108,12 @@ if {$core_tree_structure eq "trunk"} {
     # fell, and every level below passed that on, so the latest register's high phase was 0.32 ns shorter
     # than the mux output's at ss. the pair's slower falling edge at the trunk gives about as much back
     set core_tree_trunk_driver {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16}
+    # each tap buffer is an inverter pair as well, clkinv_4 then clkinv_16. a tap's wire runs up to 1,100 um
+    # to as many as 13 top buffers, about 0.33 pF with their pins on sign-off's extraction, which a clkbuf_16
+    # drives with 0.50 ns of slew at ss, at the clock paths' limit of 0.5 ns; the clkinv_16 drives it with
+    # about 0.35 ns. of the pairs whose slew fits, this one changes the sinks' high phase least against a
+    # clkbuf_16 (0.06 ns longer at ss)
+    set core_tree_tap_driver {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
 } elseif {$core_tree_structure ne "star"} {
     error "settings: CORE_TREE is star or trunk, not $core_tree_structure"
 }
