@@ -21,6 +21,11 @@ proc report_slack {title} {
     report_check_types -max_slew -max_capacitance -violators >> $report
 }
 
+# repair keeps slew and capacitance 5% inside their limits: on long data nets the layout tool's extraction
+# reads 2 to 3% less slew and load than the sign-off extraction, and a net that the repair left at its
+# limit here is over it at sign-off
+set limit_margins {-slew_margin 5 -cap_margin 5}
+
 file delete $reports/$stage.txt
 read_corners $::env(ECO_FROM)
 report_slack "before, $mode"
@@ -29,7 +34,7 @@ report_slack "before, $mode"
 # every path meets, so it runs only on a miss
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design {*}$limit_margins
 if {$mode ni {scan_shift scan_capture} && [sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
@@ -39,10 +44,10 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # 220 fF and 4 ns of slew behind the bus input buffers), so limits are repaired again after each
 # hold repair, and the round ends on limits, with the hold margin to absorb what sizing takes back
 for {set round 0} {$round < 2} {incr round} {
-    repair_design
+    repair_design {*}$limit_margins
     repair_timing -hold -hold_margin $eco_hold_margin
 }
-repair_design
+repair_design {*}$limit_margins
 route_changes $reports/${stage}_drc.rpt
 
 for {set round 0} {$round < $antenna_rounds} {incr round} {
