@@ -306,13 +306,13 @@ Trunk tree
 
 Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.4 pF on the sign-off extraction) run from the mux to top buffers spread over the core. The short ones are slowed by weaker root buffers, with up to 1.2 ns of slew, and 658 delay cells bring the rest into the window. The trunk tree (make's ``CORE_TREE=trunk``) spends its wire on one trunk and matched taps instead, so that the levels arrive together by construction and the balance corrects only a residue. It was built three times (the run record of the core clock tree). Release 1.2 keeps the star, because no attempt met the skew with the margin asked for, and the best one is not better than the star on the specification's figures. Release 1.4 takes the trunk tree (Outcome, below).
 
-*Clock-path slew.* The trunk tree is planned for 0.5 ns at ss at every clock pin. A ``clkbuf_16`` gives 0.5 ns at ss into 0.325 pF, the load of 1,250 um of clock wire and the eight buffers at its end, which is the largest that the plan gives one driver. Below the limit a stage's delay follows its input slew by about 0.4 ns per ns (``clkbuf_16`` at 0.1 pF, 0.33 ns at 0.1 ns and 0.50 ns at 0.5 ns), a scan flip-flop's clock-to-output by the same (0.67 to 0.84 ns), and a clock gate's by 0.35 ns per ns (``sdlclkp_4`` at 0.03 pF, 0.44 to 0.52 ns from 0.2 to 0.45 ns). The balance holds the outputs of the buffers above the leaves, which drive the clock gates, to 0.45 ns. Release 1.2's constraints keep 1.5 ns, because the star's root buffers reach 1.2 ns. From release 1.5 on, the constraints hold the clock paths of every clock to 0.5 ns in every mode.
+*Clock-path slew.* The trunk tree is planned for 0.5 ns at ss at every clock pin. The largest loads that the plan gives one driver are the trunk, 1,250 um of clock wire and the eight tap inverters at its end, and a tap wire with its top buffers, up to 0.33 pF on the sign-off extraction. A ``clkbuf_16``, the kit's largest clock buffer, gives 0.5 ns at ss into 0.325 pF, so both are driven by a ``clkinv_16``, which gives about 0.35 ns into 0.33 pF. Below the limit a stage's delay follows its input slew by about 0.4 ns per ns (``clkbuf_16`` at 0.1 pF, 0.33 ns at 0.1 ns and 0.50 ns at 0.5 ns), a scan flip-flop's clock-to-output by the same (0.67 to 0.84 ns), and a clock gate's by 0.35 ns per ns (``sdlclkp_4`` at 0.03 pF, 0.44 to 0.52 ns from 0.2 to 0.45 ns). The balance holds the outputs of the buffers above the leaves, which drive the clock gates, to 0.45 ns. Release 1.2's constraints keep 1.5 ns, because the star's root buffers reach 1.2 ns. From release 1.5 on, the constraints hold the clock paths of every clock to 0.5 ns in every mode.
 
 *Structure.* The trunk, tap and top wires are routed on met3 and met4 at the minimum width with twice the minimum spacing, the rule of release 1.1's root wires. Twice the width (run ``tr1``) gave no lower resistance on the sign-off extraction.
 
 * The mux stays beside the rate clock pins. An inverter pair beside it, an ``inv_16`` driving a ``clkinv_16``, drives the trunk down the channel, vertical first, towards the centre of the buffers above the leaves, about 1,545 um of wire. The levels below delay the rising edge more than the falling one, and a buffer there would add to it. The ``inv_16`` sees the mux's rising edge as a falling one and drives the ``clkinv_16`` with a slower rise than fall, so the pair delays the falling edge more and gives back most of what the levels below take from the high phase (the netlist checks, Duty cycle).
 * The trunk is cut into segments of at most 1,250 um, each driven by one ``clkbuf_16``. The first tap point lies where the first segment ends, on the line towards the centre and about 300 um short of it, so the trunk is one stage.
-* Eight tap buffers (``clkbuf_16``) stand at the first tap point. The buffers above the leaves are split into eight groups of equal count, and each tap buffer drives one wire to its group's tap point. A group's tap point is its centre moved along the line from the first tap point to the median length of the eight, but kept inside the group's outline, so the eight wires are 800 to 1,030 um. A tap buffer drives at most 0.32 pF, its wire and its top buffers' pins: a group over it is halved into two groups with a tap buffer each, so that a region whose top buffers are many does not slow its tap wire (at 74,494 synthesized cells one tap took 27 top buffers, 0.63 ns of slew at their inputs at ss, and the limit gives nine taps).
+* Eight tap buffers stand at the first tap point, each an inverter pair: a ``clkinv_4`` drives a ``clkinv_16`` beside it, which drives the tap wire. Of the pairs whose slew fits, this one moves the sinks' phases least against a ``clkbuf_16``: at ss it makes the high phase about 0.06 ns longer, where an ``inv_16`` in front would make it 0.16 ns longer. The buffers above the leaves are split into eight groups of equal count, and each tap buffer drives one wire to its group's tap point. A group's tap point is its centre moved along the line from the first tap point to the median length of the eight, but kept inside the group's outline, so the eight wires are 800 to 1,030 um. A tap buffer drives at most 0.32 pF, its wire and its top buffers' pins: a group over it is halved into two groups with a tap buffer each, so that a region whose top buffers are many does not slow its tap wire (at 74,494 synthesized cells one tap took 27 top buffers, 0.63 ns of slew at their inputs at ss, and the limit gives nine taps).
 * At each group's tap point stand the group's top buffers (``clkbuf_16``), one for each eighth of the group, halved again until each drives at most 0.2 pF (72 in all).
 * The buffers above the leaves (285) each drive up to 16 leaf drivers and 0.2 pF. The leaf level is release 1.1's, except that a clock gate (``sdlclkp_4``) drives at most 0.022 pF, so that its own delay stays near 0.45 ns.
 * Trunk, tap and top buffers keep their size. Each is sized for its wire and never made weaker to balance.
@@ -340,10 +340,10 @@ Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.
      - 0.52
      - 0.31
      - 1,250 um, eight tap buffers, 0.29 pF
-   * - tap buffer and its wire
-     - ``clkbuf_16``
-     - 0.62
-     - 0.35
+   * - tap inverters and their wire
+     - ``clkinv_4``, ``clkinv_16``
+     - 0.59
+     - 0.27
      - 880 um, nine top buffers, 0.22 pF
    * - top buffer and its wire
      - ``clkbuf_16``
@@ -362,11 +362,11 @@ Release 1.1's tree is a star: 69 root wires of 0.3 to 3.1 mm (119 mm in all, 21.
      - 0.022 pF
    * - total
      -
-     - 3.39
+     - 3.36
      -
      -
 
-The latest branch takes no delay cell. Its largest slew is 0.35 ns, at the tap wires' ends. The trunk inverters' delay is that of the falling edge at the trunk, the later one (0.42 ns for the rising edge). The tree has five buffer levels below the mux, as release 1.1's, and about 1.25 mm of trunk, 7 mm of taps and 43 mm of top wires against release 1.1's 119 mm of root wires.
+The latest branch takes no delay cell. Its largest slew is 0.32 ns, at the top buffers' wires' ends. The trunk inverters' delay is that of the falling edge at the trunk, the later one (0.42 ns for the rising edge). The tree has five buffer levels below the mux, as release 1.1's, and about 1.25 mm of trunk, 7 mm of taps and 43 mm of top wires against release 1.1's 119 mm of root wires.
 
 *Outcome.* The three attempts met insertion with room (3.445 to 3.718 ns at ss), and the third met the tree-pin slew (0.484 ns), the delay cells (94 against 658) and the clock power (40.5 mW against 49.4 mW). Skew at ss came out at 0.577 to 0.61 ns, with the window of about 0.1 ns for every gate-driving buffer as the limiting case, and routing moved the first routed figure by 0.14 to 0.2 ns from the placement's forecast. Release 1.1's tree stays, with 0.575 ns of skew and 3.655 ns of insertion at ss.
 
