@@ -17,7 +17,7 @@ Outline and pins
 The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's to 1.7's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.7 run (run main, commit 8f6b833), equal to release 1.2's
+.. list-table:: Signal pins, release 1.7 run (run main, commit eda1785), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -57,9 +57,9 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.7's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's (the project's pin placement and pin order checks in ``make signoff``).
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of this layout's routed DEF have the edges, layers, shapes, ranges and pitches of the table. The project's pin placement and pin order checks in ``make signoff``, which compare the pins box for box with the released pin placement and release 1.2's pin order, were not run on this layout. They pass on the earlier release 1.7 layout (commit 8f6b833).
 
-The core holds 93,916 placed standard cells besides taps and fill in release 1.7 (93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.47% of the core, and 47.28% without the spare cells and their leaf buffers (12,881 um2), against 47.52% and 47.33% in release 1.6.
+The core holds 93,215 placed standard cells besides taps and fill (93,916 on the earlier release 1.7 layout, 93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.52% of the core, and 47.32% without the spare cells and their leaf buffers (12,881 um2), against 47.47% and 47.28% on the earlier release 1.7 layout and 47.52% and 47.33% in release 1.6.
 
 Supplies
 --------
@@ -67,7 +67,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -95,7 +95,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Power and static drop, sign-off of the release 1.7 run (run main, commit eda1785), drop of the earlier release 1.7 layout (commit 8f6b833)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -105,17 +105,17 @@ The sign-off command computes the static drop inside the block with every met5 p
    * - block power, workload run, func_e1, tt_025C_1v80
      - 153.8 mW (85.5 mA at 1.80 V)
      -
-   * - static drop inside the block
+   * - static drop inside the block, earlier release 1.7 layout
      - 1.14 mV (0.063%)
      - 1.03 mV (0.057%)
-   * - worst point
+   * - worst point, earlier release 1.7 layout
      - ``u_store0``, (1,894.58, 1,332.46) um
      - ``u_store0``, (1,894.58, 1,332.46) um
-   * - left to the top of the specification's 54 mV
+   * - left to the top of the specification's 54 mV, earlier release 1.7 layout
      - 52.86 mV
      - 52.97 mV
 
-The power is that of the sign-off command run on the release 1.7 layout with ``--record``. It is 153.8 mW against release 1.6's 154.4 mW, 46.6 mW of it in the clock network against 46.8 mW, and 67.1 mW in the SRAMs as before. The drops come from the release run of the sign-off command (``--release`` at dc1cf5f) on the same layout. The ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit. The ``vssd1`` drop is 1.03 mV at the same SRAM, against release 1.6's 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
+The power is that of the sign-off command run on this layout with ``--record``. It is 153.9 mW, against 153.8 mW on the earlier release 1.7 layout and 154.4 mW in release 1.6, with 46.5 mW in the clock network (46.6 mW and 46.8 mW) and 67.1 mW in the SRAMs as before. The static drop was not measured on this layout, because the record run does not analyse it. The drops in the table are those of the release run of the sign-off command (``--release`` at dc1cf5f) on the earlier release 1.7 layout (commit 8f6b833). There the ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit, and the ``vssd1`` drop is 1.03 mV at the same SRAM, against release 1.6's 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -166,14 +166,14 @@ The core clock mux sits beside the clock pins at the north end of the channel (t
 
 The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,281 um of routed wire in release 1.7, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 781 to 1,078 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,295 um of routed wire, down the channel towards the centre of the buffers above the leaves. Eight tap pairs stand at the trunk's end. In each pair a ``clkinv_4`` (``core_tree_tap1_N_front``) takes the trunk and drives a ``clkinv_16`` (``core_tree_tap1_N``) beside it, and the ``clkinv_16`` drives one wire of 775 to 1,086 um to a tap point, where the top buffers of its group stand. Each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.7, 61 of the 82 top buffers have a chain (53 of one delay cell, 8 of two) and 22 of the 517 buffers above the leaves have one of one delay cell, 91 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. On this layout 59 of the 82 top buffers have a chain (51 of one delay cell, 8 of two) and 26 of the 517 buffers above the leaves have one of one delay cell, 93 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
 
-A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.7 the sinks lay between 2.777 and 3.326 ns at ss before the stage, a skew of 0.549 ns, so the stage resized nothing and swapped no load. Its measure of the input slew of the top buffers gave 0.510 ns at the loads of ``core_tree_tap1_7_clk`` without derate, which no swap lowers, because those loads are ``clkbuf_16`` already. The clk_host tree is not balanced this way.
+A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. On this layout the sinks lay between 2.620 and 3.225 ns at ss before the stage, a skew of 0.605 ns. The stage resized 23 buffers above clock gates one size or two down (14 ``clkbuf_4`` to ``buf_2``, 6 ``clkbuf_8`` to ``buf_4``, 2 ``clkbuf_16`` to ``clkbuf_8`` and one ``clkbuf_8`` to ``clkbuf_4``), which put the sinks between 2.641 and 3.225 ns, a skew of 0.584 ns, and it swapped no load. On the finished layout the loads of the tap pairs see at most 0.365 ns of input slew at ss without derate, at ``core_tree_2_75/A`` (0.224 ns at tt, 0.164 ns at ff), in the timing sessions of the project's timing checks. On the earlier release 1.7 layout, where the taps were ``clkbuf_16``, the loads of ``core_tree_tap1_7`` saw 0.510 ns. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Core clock tree, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -184,22 +184,22 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
    * - trunk inverters
      - 2
      - ``inv_16``, ``clkinv_16``
-     - the ``inv_16``, from the mux's ``buf_12``, drives the ``clkinv_16`` over 3 um; the ``clkinv_16`` drives the eight tap buffers over 1,281 um of routed wire
-   * - tap buffers
-     - 8
-     - ``clkbuf_16``
-     - 8 to 13 top buffers or their delay chains each, over 781 to 1,078 um of routed wire
+     - the ``inv_16``, from the mux's ``buf_12``, drives the ``clkinv_16`` over 4 um; the ``clkinv_16`` drives the first inverters of the eight tap pairs over 1,295 um of routed wire
+   * - tap pairs
+     - 16
+     - ``clkinv_4`` (8), ``clkinv_16`` (8)
+     - each ``clkinv_4`` drives its ``clkinv_16`` over 1 to 24 um; each ``clkinv_16`` drives 8 to 13 top buffers or their delay chains over 775 to 1,086 um of routed wire
    * - top level
      - 82
      - ``clkbuf_16``
-     - 1 to 9 buffers above the leaves or their delay chains, over 375 to 1,432 um of routed wire; 61 of the top buffers are behind a delay chain
+     - 1 to 9 buffers above the leaves or their delay chains, over 375 to 1,445 um of routed wire; 59 of the top buffers are behind a delay chain
    * - delay cells
-     - 91
-     - ``clkbuf_2`` (28), ``clkdlybuf4s15_1`` (24), ``clkdlybuf4s18_1`` (20), ``clkbuf_1`` (12), ``clkbuf_4`` (5), ``clkdlybuf4s25_1`` (2)
+     - 93
+     - ``clkbuf_2`` (33), ``clkbuf_1`` (29), ``clkbuf_4`` (15), ``clkdlybuf4s15_1`` (13), ``clkdlybuf4s18_1`` (3)
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
      - 517
-     - ``clkbuf_16`` (144), ``buf_16`` (112), ``buf_12`` (112), ``clkbuf_8`` (99), ``clkbuf_4`` (50)
+     - ``buf_16`` (138), ``clkbuf_16`` (112), ``clkbuf_8`` (111), ``buf_12`` (94), ``clkbuf_4`` (42), ``buf_2`` (14), ``buf_4`` (6)
      - 4 to 11 leaf drivers
    * - leaf buffers
      - 546
@@ -218,10 +218,10 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. Against release 1.6 the tree has 10 fewer top buffers, one fewer buffer above the leaves, 6 more leaf buffers and 61 more copies of the design's clock gates. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 3.1 mm of their 68.6 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 206 mm of wire (the clock gates' outputs not counted), 107 mm lie on met1 and met2 (224 mm and 108 mm in release 1.6).
+The counts, sizes and fan-outs were read from the routed DEF of this layout with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. The earlier release 1.7 layout had the same numbers of top buffers, buffers above the leaves, leaf buffers and clock gate copies, one ``clkbuf_16`` at each tap and two fewer delay cells. Against release 1.6 the tree has 10 fewer top buffers, one fewer buffer above the leaves, 6 more leaf buffers and 61 more copies of the design's clock gates. The wires that the trunk, tap and top cells drive run on met3 and met4 (all but 2.8 mm of their 69.0 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks. Of the core tree's 207 mm of wire (the clock gates' outputs not counted), 107 mm lie on met1 and met2 (206 mm and 107 mm on the earlier release 1.7 layout, 224 mm and 108 mm in release 1.6).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: clk_host clock tree, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -232,7 +232,7 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with
    * - root buffers
      - 4
      - ``clkbuf_8`` (3), ``clkbuf_16`` (1)
-     - one top-level buffer each, over 321 to 579 um of routed wire, from the test mux
+     - one top-level buffer each, over 329 to 555 um of routed wire, from the test mux
    * - top level
      - 4
      - ``clkbuf_16``
@@ -254,9 +254,9 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with
      - ``sdlclkp_4``
      - 2 to 8 gated registers each. 16 are the design's gates and 99 are copies of them
 
-The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.7. Release 1.6's tree had three root buffers over 203 to 293 um, 13 second-level buffers and 87 clock gates (71 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
+The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of this layout. They equal the earlier release 1.7 layout's but for the root wires, which were 321 to 579 um there. Release 1.6's tree had three root buffers over 203 to 293 um, 13 second-level buffers and 87 clock gates (71 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.6 (not measured on release 1.7) no delay cell sat ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sat ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.925 ns (``clk_host``) and 4.058 ns (``clk_bp``) against the core registers' 4.070 ns (release 1.5: three ``clkbuf_2`` ahead of the ``clk_bp`` mux, 4.047 and 3.984 ns against 3.999 ns). Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. On this layout one delay cell sits ahead of each test mux, and the tree stage, on placement parasitics, put the registers' mean arrival at ss at 3.867 ns (``clk_host``) and 3.955 ns (``clk_bp``) against the core registers' 3.888 ns. In release 1.6 no delay cell sat ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sat ahead of the ``clk_bp`` test mux, with 3.925 and 4.058 ns against 4.070 ns. The earlier release 1.7 layout's cells were not measured. Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
