@@ -264,7 +264,7 @@ Insertion and skew
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
 .. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -279,49 +279,49 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
    * - core_clk
      - ``clk_e1``, func_e1
      - 24,153
-     - 3.327, 0.550 (3.493, 0.577)
-     - 1.865, 0.312 (1.958, 0.328)
-     - 1.237, 0.200 (1.299, 0.210)
+     - 3.224, 0.584 (3.386, 0.613)
+     - 1.797, 0.316 (1.887, 0.332)
+     - 1.199, 0.204 (1.259, 0.214)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
      - 24,153
-     - 3.342, 0.550 (3.509, 0.577)
-     - 1.876, 0.312 (1.970, 0.328)
-     - 1.235, 0.200 (1.296, 0.210)
+     - 3.249, 0.584 (3.412, 0.613)
+     - 1.814, 0.316 (1.905, 0.332)
+     - 1.200, 0.204 (1.260, 0.214)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
      - 758
-     - 2.296, 0.807 (2.411, 0.847)
-     - 1.260, 0.434 (1.323, 0.456)
-     - 0.845, 0.291 (0.887, 0.305)
+     - 2.328, 0.820 (2.444, 0.861)
+     - 1.277, 0.444 (1.341, 0.466)
+     - 0.854, 0.296 (0.896, 0.310)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 1.973, 0.086 (2.072, 0.090)
-     - 1.103, 0.055 (1.158, 0.058)
-     - 0.739, 0.040 (0.776, 0.042)
+     - 1.965, 0.088 (2.063, 0.092)
+     - 1.095, 0.054 (1.149, 0.056)
+     - 0.733, 0.039 (0.769, 0.041)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
      - 25,202
-     - 4.420, 1.049 (4.641, 1.102)
-     - 2.467, 0.633 (2.590, 0.664)
-     - 1.627, 0.416 (1.708, 0.437)
+     - 4.366, 0.957 (4.584, 1.005)
+     - 2.423, 0.566 (2.544, 0.594)
+     - 1.602, 0.374 (1.682, 0.393)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check in ``make signoff`` of release 1.7, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.342 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.550 ns (ss, both rate modes) against 0.6 ns, which leaves 50 ps. With the derate the skew at ss is 0.577 ns, but the limit applies without it. Against release 1.6 the latest core_clk sink is 0.192 ns earlier and the skew 0.045 ns smaller at ss (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.015 ns later in func_t1 than in func_e1 at ss.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.249 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.584 ns (ss, both rate modes) against 0.6 ns, which leaves 16 ps. With the derate the skew at ss is 0.613 ns, but the limit applies without it. Against the earlier release 1.7 layout the latest core_clk sink is 0.093 ns earlier and the skew 0.034 ns larger at ss (3.342 and 0.550 ns), and against release 1.6 the latest sink is 0.285 ns earlier and the skew 0.011 ns smaller (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.025 ns later in func_t1 than in func_e1 at ss.
 
 The project's clock-slew check in ``make signoff`` fails on release 1.7 at ss, in every mode. The constraints hold every clock path to 0.5 ns, the plan's limit for the trunk tree, and the 13 loads of the tap buffer ``core_tree_tap1_7`` see 0.510 to 0.511 ns at their inputs. They are the top buffers ``core_tree_2_69`` to ``core_tree_2_81``, except ``core_tree_2_77``, whose delay chain's first cell (``core_tree_2_77_pad0``) is the 13th load, and the worst pin is ``core_tree_2_75/A`` with 0.511 ns. The check passes at tt and ff, with 0.320 and 0.233 ns at the same pin. In release 1.6 it passed everywhere, with 0.492 ns at ``core_tree_2_87/A`` at ss. The skew repair stage measured the same 0.510 ns at these loads and could not lower it (see Clock mux and trees).
 
-The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.7 has 16 leaf buffers of 13 to 20 registers over up to 161 um of wire, and one for the lock-up latch (release 1.6: 18 leaf buffers of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 129.0 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of this layout has 24 leaf buffers of 10 to 19 registers over up to 133 um of wire, and one for the lock-up latch (earlier release 1.7 layout: 16 leaf buffers of 13 to 20 registers over up to 161 um, release 1.6: 18 of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 130.3 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (earlier release 1.7 layout: 129.0 ps, release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
@@ -455,7 +455,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -467,36 +467,36 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.186
-     - 1.764
-     - 1.177
-     - 47, 0.193
+     - 3.071
+     - 1.706
+     - 1.139
+     - 47, 0.172
    * - ``clk_t1``
      - func_t1
-     - 3.191
-     - 1.767
-     - 1.170
-     - 47, 0.193
+     - 3.084
+     - 1.714
+     - 1.136
+     - 47, 0.172
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.042
-     - 1.119
-     - 0.745
-     - 612, 0.253
+     - 2.071
+     - 1.133
+     - 0.752
+     - 612, 0.256
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 1.963
-     - 1.096
-     - 0.735
-     - 288, 0.009
+     - 1.958
+     - 1.089
+     - 0.727
+     - 288, 0.006
    * - ``scan_clk``
      - scan_shift
-     - 4.256
-     - 2.350
-     - 1.556
-     - 10,551, 0.577
+     - 4.192
+     - 2.317
+     - 1.533
+     - 10,551, 0.474
 
-The figures above come from the sign-off command's clocks check and its report's clock arrivals, run on the release 1.7 layout with ``--record``. Release 1.6's were 3.324, 3.327, 2.090, 2.337 and 4.348 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.7 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_data[4]``), 0.193 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[5].word[5]``), 0.253 ns after the mean of ``clk_host``, and another host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[9].word[14]``), 0.577 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.005 ns after the ``clk_e1`` means at ss, 0.003 ns at tt and 0.007 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals, run on this layout with ``--record``. The earlier release 1.7 layout's were 3.186, 3.191, 2.042, 1.963 and 4.256 ns at ss in the same order, and release 1.6's 3.324, 3.327, 2.090, 2.337 and 4.348 ns. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and on this layout every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_data[4]``), 0.172 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[5].word[5]``), 0.256 ns after the mean of ``clk_host``, and another host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[9].word[14]``), 0.474 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.014 ns after the ``clk_e1`` means at ss, 0.008 ns after them at tt and 0.004 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
