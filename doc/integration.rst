@@ -504,7 +504,7 @@ Registered ports
 No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep every output at or below it. Every output is driven by a ``buf_4``.
 
 .. figure-from: main
-.. list-table:: Behind the pins, routed DEF of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Behind the pins, routed DEF of the release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -513,19 +513,19 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - ``buf_4`` on 13 bits, a delay cell (``dlygate4sd3_1``) on 3, ``buf_2`` on 1; 5 bits pass a delay cell
+     - ``buf_4`` on 15 bits, ``clkbuf_1`` on 1, ``buf_2`` on 1; no bit passes a delay cell
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - ``hwy_tx_req_chan``: one level of logic into the read addresses of the three transmit context macros and into the T1 register. ``hwy_tx_req``: logic into the read ports (address and chip select) of the three transmit context macros, the chip selects of the four receive context macros, the T1 register and three flip-flops of the configuration and receive paths. Most of these paths end at an SRAM
-     - ``buf_4``, and on ``hwy_tx_req_chan[2]`` to ``[5]`` also an antenna repair gate with an open output (``buf_1``, ``inv_1`` or ``clkinv_1``)
+     - ``buf_4``, and on ``hwy_tx_req_chan[0]``, ``[3]``, ``[4]`` and ``[5]`` also an antenna repair gate with an open output (``buf_1``, on ``[5]`` ``inv_1``)
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
      - ``buf_4``
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``buf_4`` on 14 bits, ``clkbuf_1`` on 4, ``buf_2`` on 3, ``clkbuf_4`` on 1, a delay cell on 10 (``dlygate4sd3_1`` on 5, ``clkdlybuf4s50_1`` on 3, ``dlygate4sd1_1`` on 2); 17 bits pass a delay cell
+     - ``buf_4`` on 9 bits, ``clkbuf_1`` on 6, ``buf_2`` on 6, ``clkbuf_4`` on 1, a delay cell on 10 (``dlygate4sd1_1`` on 5, ``clkdlybuf4s50_1`` on 4, ``dlygate4sd3_1`` on 1); 16 bits pass a delay cell
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
-     - ``clkbuf_1``
+     - ``buf_2``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
      - ``buf_4``
@@ -543,7 +543,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``bp_w_in``, ``bp_e_in``
      - flip-flops (see Backplane bus)
-     - ``buf_4`` on 142 bits, ``clkbuf_1`` on 2
+     - ``buf_4``
    * - ``bp_e_out``, ``bp_w_out``
      - flip-flops
      - ``buf_4``
@@ -561,7 +561,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - a ``buf_4`` and an ``inv_6``
+     - a ``buf_4`` and an ``inv_4``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -569,7 +569,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - the clock trees
      - ``clkbuf_16`` at ``clk_host``, ``clk_bp`` and ``scan_clk``, the mux's ``clkinv_4`` at ``clk_e1`` and ``clk_t1``
 
-The cells at the pins were read from the routed DEF of release 1.7, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Release 1.6's table differed mostly in the cells that repair and hold repair chose, for example ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
+The cells at the pins were read from the routed DEF of this layout, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. The earlier release 1.7 layout's table differed only in the cells that repair and hold repair chose, for example a ``dlygate4sd3_1`` on 3 highway input bits, ``clkbuf_1`` on ``s_axis_tlast`` and on 2 bus inputs, and an ``inv_6`` on ``test_mode``. Release 1.6's had ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
 
 Port slack
 ^^^^^^^^^^
@@ -577,7 +577,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -586,39 +586,39 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +0.603 (func_e1), +1.326 (func_t1)
-     - +0.202 (ff, func_t1)
-     - setup from ``hwy_tx_req_chan[7]`` to the read address of a transmit context macro (``u_txc2.u_sram/addr1[7]``), an estimate; the worst path to a register ends at ``u_tx_proc.t1_chan[6]`` with +2.181 (func_e1)
+     - +0.994 (func_e1), +1.716 (func_t1)
+     - +0.169 (ff, func_t1)
+     - setup from ``hwy_tx_req`` to the read chip select of a receive context macro (``u_rxc0.u_sram/csb1``), an estimate; the worst path to a register ends at ``u_rx_hdlc.r1_valid`` with +1.953 (func_e1)
    * - highway outputs
-     - +4.060 (func_e1), +4.806 (func_t1)
-     - +0.236 (ff)
+     - +4.106 (func_e1), +4.852 (func_t1)
+     - +0.240 (ff)
      - setup to ``hwy_tx_valid``
    * - host inputs
-     - +4.108
-     - +0.123 (ff)
-     - setup from ``s_axis_tvalid`` to the write level of the host-in FIFO
+     - +4.044
+     - +0.124 (ff)
+     - setup from ``s_axis_tlast`` to the discard flag of the host link (``u_host_link.discard``)
    * - host outputs
-     - +4.634
-     - +0.521 (ff)
+     - +4.652
+     - +0.493 (ff)
      - setup from the write level of the host-in FIFO to ``s_axis_tready``
    * - bus inputs
-     - +3.369
-     - +0.301 (ff)
+     - +3.505
+     - +0.244 (ff)
      -
    * - bus outputs
-     - +3.352
-     - +0.459 (ff)
+     - +3.274
+     - +0.465 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.311
-     - +0.190 (ff)
+     - +25.505
+     - +0.141 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.149
-     - +0.480 (ff)
+     - +25.251
+     - +0.464 (ff)
      -
 
-The figures were read for this document from the timing tables of the sign-off command run on the release 1.7 layout with ``--record``, each mode and corner. Release 1.6's table had +1.802 ns at the highway inputs and +3.729, +4.541, +3.345 and +3.255 ns at the host and bus ports, and its smallest hold was +0.135 ns at the highway inputs. The highway input setup slack at ss in func_e1 is 1.199 ns less than in release 1.6, and its worst path now ends at an SRAM. In scan_shift the highway inputs hold by +0.156 ns at ff (``hwy_rx_data[4]``), the least hold slack of any port in the scan modes.
+The figures were read for this document from the timing tables of the sign-off command run on this layout with ``--record``, each mode and corner. The earlier release 1.7 layout's table had +0.603 ns at the highway inputs and +4.108, +4.634, +3.369 and +3.352 ns at the host and bus ports, and its smallest hold was +0.123 ns at the host inputs. Release 1.6's had +1.802 ns at the highway inputs, and its smallest hold was +0.135 ns at the highway inputs. The highway input setup slack at ss in func_e1 is 0.391 ns more than on the earlier release 1.7 layout and 0.808 ns less than in release 1.6, and its worst path ends at an SRAM on both release 1.7 layouts. In scan_shift the highway inputs hold by +0.124 ns at ff (``hwy_rx_data[0]``), the least hold slack of any port in that mode.
 
 Backplane bus
 -------------
@@ -628,7 +628,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Bus feed-through, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 40 60
 
@@ -639,17 +639,17 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bits leaving at the height where they entered
      - 3 of 72 eastward, 5 of 72 westward
    * - bus registers, all four stages
-     - 288, placed between x 1,092 and 1,320 um and y 283 and 422 um
+     - 288, placed between x 1,090 and 1,320 um and y 283 and 422 um
    * - wiring from each pin to its register, eastward
-     - 1.11 to 1.32 mm in (``bp_w_in``), 1.89 to 2.16 mm out (``bp_e_out``)
+     - 1.11 to 1.32 mm in (``bp_w_in``), 1.89 to 2.12 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.90 to 2.12 mm in (``bp_e_in``), 1.13 to 1.41 mm out (``bp_w_out``)
+     - 1.91 to 2.12 mm in (``bp_e_in``), 1.13 to 1.36 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 262.8 mm on met3, 180.9 mm on met1, 12.2 mm on met2, 2.7 mm on met4
+     - 268.0 mm on met3, 175.9 mm on met1, 12.3 mm on met2, 2.7 mm on met4
    * - tracks with runs over 100 um
-     - 147 on met3 between y 256.80 and 452.98 um, 155 on met1 between y 267.07 and 450.67 um
+     - 156 on met3 between y 256.80 and 456.06 um, 163 on met1 between y 264.35 and 450.67 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 1.973 ns, skew 0.086 ns (see Insertion and skew)
+     - 1.965 ns, skew 0.088 ns (see Insertion and skew)
 
 Scan
 ----
