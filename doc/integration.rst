@@ -516,7 +516,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4`` on 15 bits, ``clkbuf_1`` on 1, ``buf_2`` on 1; no bit passes a delay cell
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - ``hwy_tx_req_chan``: one level of logic into the read addresses of the three transmit context macros and into the T1 register. ``hwy_tx_req``: logic into the read ports (address and chip select) of the three transmit context macros, the chip selects of the four receive context macros, the T1 register and three flip-flops of the configuration and receive paths. Most of these paths end at an SRAM
-     - ``buf_4``, and on ``hwy_tx_req_chan[0]``, ``[3]``, ``[4]`` and ``[5]`` also an antenna repair gate with an open output (``buf_1``, on ``[5]`` ``inv_1``)
+     - ``buf_4``, and on ``hwy_tx_req_chan[0]``, ``[3]``, ``[4]`` and ``[5]`` also an antenna repair gate with an open output (``inv_1`` on ``[5]``, ``buf_1`` on the others)
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
      - ``buf_4``
@@ -659,7 +659,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1`` or ``dlxtn_2``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Scan, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 40 60
 
@@ -670,15 +670,15 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - every chain's length (2,611) and at least 1,997 bits of each in order, ``scan_out`` 0 outside test mode
+     - not run on this layout. On the earlier release 1.7 layout (commit 8f6b833) it found every chain's length (2,611) and at least 1,997 bits of each in order, and ``scan_out`` 0 outside test mode
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.231 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's first stage), +0.109 ns at ff (from ``u_tx_proc.t3_ctx[19]`` to the scan input of ``u_tx_proc.t2_ctx[16]``, the worst hold path of the functional modes as well)
+     - +4.287 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's second stage, ``u_clk_rst.e1_stage2_noscan``), +0.102 ns at ff (from ``u_retx_mgr.g_queue[166].row_tail_seg[0]`` to the scan input of ``u_retx_mgr.g_queue[167].row_tail_seg[0]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
-     - setup +4.231 ns at ss, hold +0.514 ns at ss and +0.109 ns at ff
+     - setup +4.287 ns at ss, hold +0.453 ns at ss and +0.102 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
-     - 4.227, 3.864 and 4.216 ns, clock gates' pins counted (release 1.6: 4.304, 4.229 and 4.381 ns)
+     - 4.157, 3.912 and 4.071 ns, clock gates' pins counted (earlier release 1.7 layout: 4.227, 3.864 and 4.216 ns, release 1.6: 4.304, 4.229 and 4.381 ns)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.420 ns and 1.049 ns (see Insertion and skew)
+     - 4.366 ns and 0.957 ns (see Insertion and skew)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -688,26 +688,26 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Layers and antennas, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,941.6 mm, met2 2,167.3 mm, met3 1,767.2 mm, met4 1,059.3 mm, met5 0
+     - met1 1,936.4 mm, met2 2,166.7 mm, met3 1,792.9 mm, met4 1,065.6 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the skew repair stage
      - 0
    * - nets over an antenna rule, the layout flow's check after the skew repair stage
-     - 0 (the stage resized nothing, and its router found none)
+     - not counted after the stage. Its global router found one net over a rule among the rerouted nets and gave it two jumpers, and the check of the limits repair stage before it found 0
    * - diodes in the block
-     - 285: 184 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
+     - 328: 227 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
    * - input pins whose nets carry a diode
-     - ``hwy_tx_req_chan[0]`` and ``[2]`` to ``[5]``, ``s_axis_tdata[4]``, ``scan_clk``
+     - ``hwy_tx_req_chan[0]`` and ``[2]`` to ``[5]``, ``s_axis_tdata[10]``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of release 1.7, 6,935 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing and antenna checks pass on release 1.7's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
+The lengths above were summed from the routed DEF of this layout, 6,961.6 mm in all (earlier release 1.7 layout: 6,935 mm, release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on this layout (no open, short or rule violation, no net above met4). Its antenna check was not run on this layout. It passes on the earlier release 1.7 layout (no net over an antenna rule).
 
 Views
 -----
@@ -776,7 +776,7 @@ Estimates
 
 The SRAM macros have a typical Liberty view only, so the sign-off derates their cells by 10% in place of 5%, and every figure that rests on them is an estimate. In this document these are the following.
 
-* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, which hold the worst highway input setup slack in release 1.7, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
+* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, which hold the worst highway input setup slack on this layout, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
 * The pulse-width slack, whose worst pin is an SRAM clock pin.
 * The insertion and skew of core_clk and scan_clk, because the SRAM clock pins load these trees with the typical view's capacitance.
 * The mean arrivals of ``clk_e1``, ``clk_t1`` and ``scan_clk`` at the registers, which come from the same trees.
@@ -785,10 +785,10 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.7, as in release 1.6, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of this layout, as on the earlier release 1.7 layout and in release 1.6, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
-.. list-table:: Slew at the SRAM inputs, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Slew at the SRAM inputs, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -798,18 +798,18 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.115 ns
+     - 0.114 ns
      - ``u_store1.u_sram/addr0[7]``
    * - tt_025C_1v80
      - 499
-     - 0.069 ns
+     - 0.068 ns
      - ``u_store1.u_sram/addr0[7]``
    * - ff_n40C_1v95
      - 499
      - 0.050 ns
      - ``u_store1.u_sram/addr0[7]``
 
-No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff`` of release 1.7. Release 1.6 had 0.107 ns at ss.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run. The earlier release 1.7 layout had 0.115 ns at ss, and release 1.6 had 0.107 ns.
 
 Not measured
 ------------
@@ -822,4 +822,5 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation passes both runs on release 1.7's final netlist, with functional cell models and no delays, in the release run (24 of 24 items).
+* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation passes both runs on the final netlist of the earlier release 1.7 layout (commit 8f6b833), with functional cell models and no delays, in the release run (24 of 24 items). It was not run on this layout's netlist.
+* On this layout, the static drop, the shift simulation, the gate-level simulation and the sign-off's antenna, DRC and LVS checks. Where this document gives their figures, they are the earlier release 1.7 layout's (commit 8f6b833).
