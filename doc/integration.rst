@@ -103,7 +103,7 @@ The sign-off command computes the static drop inside the block with every met5 p
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 153.8 mW (85.5 mA at 1.80 V)
+     - 153.9 mW (85.5 mA at 1.80 V)
      -
    * - static drop inside the block, earlier release 1.7 layout
      - 1.14 mV (0.063%)
@@ -166,7 +166,7 @@ The core clock mux sits beside the clock pins at the north end of the channel (t
 
 The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,295 um of routed wire, down the channel towards the centre of the buffers above the leaves. Eight tap pairs stand at the trunk's end. In each pair a ``clkinv_4`` (``core_tree_tap1_N_front``) takes the trunk and drives a ``clkinv_16`` (``core_tree_tap1_N``) beside it, and the ``clkinv_16`` drives one wire of 775 to 1,086 um to a tap point, where the top buffers of its group stand. Each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,295 um of routed wire, down the channel towards the centre of the buffers above the leaves. Eight tap pairs stand at the trunk's end. In each pair a ``clkinv_4`` (``core_tree_tap1_N_front``) takes the trunk and drives a ``clkinv_16`` (``core_tree_tap1_N``) beside it, and the ``clkinv_16`` drives one wire of 775 to 1,086 um to a tap point, where the top buffers of its group stand. Each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives four root buffers directly.
 
 The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. On this layout 59 of the 82 top buffers have a chain (51 of one delay cell, 8 of two) and 26 of the 517 buffers above the leaves have one of one delay cell, 93 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
 
