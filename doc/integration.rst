@@ -17,7 +17,7 @@ Outline and pins
 The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's to 1.7's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.7 run (run main, commit 8f6b833), equal to release 1.2's
+.. list-table:: Signal pins, release 1.7 run (run main, commit eda1785), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -57,9 +57,9 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of release 1.7's routed DEF equal the released pin placement box for box, and its pin order page equals release 1.2's (the project's pin placement and pin order checks in ``make signoff``).
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of this layout's routed DEF have the edges, layers, shapes, ranges and pitches of the table. The project's pin placement and pin order checks in ``make signoff``, which compare the pins box for box with the released pin placement and release 1.2's pin order, were not run on this layout. They pass on the earlier release 1.7 layout (commit 8f6b833).
 
-The core holds 93,916 placed standard cells besides taps and fill in release 1.7 (93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.47% of the core, and 47.28% without the spare cells and their leaf buffers (12,881 um2), against 47.52% and 47.33% in release 1.6.
+The core holds 93,215 placed standard cells besides taps and fill (93,916 on the earlier release 1.7 layout, 93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.52% of the core, and 47.32% without the spare cells and their leaf buffers (12,881 um2), against 47.47% and 47.28% on the earlier release 1.7 layout and 47.52% and 47.33% in release 1.6.
 
 Supplies
 --------
@@ -67,7 +67,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Supply pins on met5, 1.6 um wide, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -95,7 +95,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Power and static drop, sign-off of the release 1.7 run (run main, commit eda1785), drop of the earlier release 1.7 layout (commit 8f6b833)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -103,19 +103,19 @@ The sign-off command computes the static drop inside the block with every met5 p
      - ``vccd1``
      - ``vssd1``
    * - block power, workload run, func_e1, tt_025C_1v80
-     - 153.8 mW (85.5 mA at 1.80 V)
+     - 153.9 mW (85.5 mA at 1.80 V)
      -
-   * - static drop inside the block
+   * - static drop inside the block, earlier release 1.7 layout
      - 1.14 mV (0.063%)
      - 1.03 mV (0.057%)
-   * - worst point
+   * - worst point, earlier release 1.7 layout
      - ``u_store0``, (1,894.58, 1,332.46) um
      - ``u_store0``, (1,894.58, 1,332.46) um
-   * - left to the top of the specification's 54 mV
+   * - left to the top of the specification's 54 mV, earlier release 1.7 layout
      - 52.86 mV
      - 52.97 mV
 
-The power is that of the sign-off command run on the release 1.7 layout with ``--record``. It is 153.8 mW against release 1.6's 154.4 mW, 46.6 mW of it in the clock network against 46.8 mW, and 67.1 mW in the SRAMs as before. The drops come from the release run of the sign-off command (``--release`` at dc1cf5f) on the same layout. The ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit. The ``vssd1`` drop is 1.03 mV at the same SRAM, against release 1.6's 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
+The power is that of the sign-off command run on this layout with ``--record``. It is 153.9 mW, against 153.8 mW on the earlier release 1.7 layout and 154.4 mW in release 1.6, with 46.5 mW in the clock network (46.6 mW and 46.8 mW) and 67.1 mW in the SRAMs as before. The static drop was not measured on this layout, because the record run does not analyse it. The drops in the table are those of the release run of the sign-off command (``--release`` at dc1cf5f) on the earlier release 1.7 layout (commit 8f6b833). There the ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit, and the ``vssd1`` drop is 1.03 mV at the same SRAM, against release 1.6's 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -166,14 +166,14 @@ The core clock mux sits beside the clock pins at the north end of the channel (t
 
 The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,281 um of routed wire in release 1.7, down the channel towards the centre of the buffers above the leaves. Eight tap buffers at the trunk's end each drive one wire of 781 to 1,078 um to a tap point, where the top buffers of their group stand; each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives three root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,295 um of routed wire, down the channel towards the centre of the buffers above the leaves. Eight tap pairs stand at the trunk's end. In each pair a ``clkinv_4`` (``core_tree_tap1_N_front``) takes the trunk and drives a ``clkinv_16`` (``core_tree_tap1_N``) beside it, and the ``clkinv_16`` drives one wire of 775 to 1,086 um to a tap point, where the top buffers of its group stand. Each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives four root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. In release 1.7, 61 of the 82 top buffers have a chain (53 of one delay cell, 8 of two) and 22 of the 517 buffers above the leaves have one of one delay cell, 91 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. On this layout 59 of the 82 top buffers have a chain (51 of one delay cell, 8 of two) and 26 of the 517 buffers above the leaves have one of one delay cell, 93 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
 
-A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. In release 1.7 the sinks lay between 2.777 and 3.326 ns at ss before the stage, a skew of 0.549 ns, so the stage resized nothing and swapped no load. Its measure of the input slew of the top buffers gave 0.510 ns at the loads of ``core_tree_tap1_7_clk`` without derate, which no swap lowers, because those loads are ``clkbuf_16`` already. The clk_host tree is not balanced this way.
+A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. On this layout the sinks lay between 2.620 and 3.225 ns at ss before the stage, a skew of 0.605 ns. The stage resized 23 buffers above clock gates one size or two down (14 ``clkbuf_4`` to ``buf_2``, 6 ``clkbuf_8`` to ``buf_4``, 2 ``clkbuf_16`` to ``clkbuf_8`` and one ``clkbuf_8`` to ``clkbuf_4``), which put the sinks between 2.641 and 3.225 ns, a skew of 0.584 ns, and it swapped no load. On the finished layout the loads of the tap pairs see at most 0.365 ns of input slew at ss without derate, at ``core_tree_2_75/A`` (0.224 ns at tt, 0.164 ns at ff), in the timing sessions of the project's timing checks. On the earlier release 1.7 layout, where the taps were ``clkbuf_16``, the loads of ``core_tree_tap1_7`` saw 0.510 ns. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Core clock tree, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -184,22 +184,22 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
    * - trunk inverters
      - 2
      - ``inv_16``, ``clkinv_16``
-     - the ``inv_16``, from the mux's ``buf_12``, drives the ``clkinv_16`` over 3 um; the ``clkinv_16`` drives the eight tap buffers over 1,281 um of routed wire
-   * - tap buffers
-     - 8
-     - ``clkbuf_16``
-     - 8 to 13 top buffers or their delay chains each, over 781 to 1,078 um of routed wire
+     - the ``inv_16``, from the mux's ``buf_12``, drives the ``clkinv_16`` over 4 um; the ``clkinv_16`` drives the first inverters of the eight tap pairs over 1,295 um of routed wire
+   * - tap pairs
+     - 16
+     - ``clkinv_4`` (8), ``clkinv_16`` (8)
+     - each ``clkinv_4`` drives its ``clkinv_16`` over 1 to 24 um; each ``clkinv_16`` drives 8 to 13 top buffers or their delay chains over 775 to 1,086 um of routed wire
    * - top level
      - 82
      - ``clkbuf_16``
-     - 1 to 9 buffers above the leaves or their delay chains, over 375 to 1,432 um of routed wire; 61 of the top buffers are behind a delay chain
+     - 1 to 9 buffers above the leaves or their delay chains, over 375 to 1,445 um of routed wire; 59 of the top buffers are behind a delay chain
    * - delay cells
-     - 91
-     - ``clkbuf_2`` (28), ``clkdlybuf4s15_1`` (24), ``clkdlybuf4s18_1`` (20), ``clkbuf_1`` (12), ``clkbuf_4`` (5), ``clkdlybuf4s25_1`` (2)
+     - 93
+     - ``clkbuf_2`` (33), ``clkbuf_1`` (29), ``clkbuf_4`` (15), ``clkdlybuf4s15_1`` (13), ``clkdlybuf4s18_1`` (3)
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
      - 517
-     - ``clkbuf_16`` (144), ``buf_16`` (112), ``buf_12`` (112), ``clkbuf_8`` (99), ``clkbuf_4`` (50)
+     - ``buf_16`` (138), ``clkbuf_16`` (112), ``clkbuf_8`` (111), ``buf_12`` (94), ``clkbuf_4`` (42), ``buf_2`` (14), ``buf_4`` (6)
      - 4 to 11 leaf drivers
    * - leaf buffers
      - 546
@@ -218,10 +218,10 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. Against release 1.6 the tree has 10 fewer top buffers, one fewer buffer above the leaves, 6 more leaf buffers and 61 more copies of the design's clock gates. The wires that the trunk, tap and top buffers drive run on met3 and met4 (all but 3.1 mm of their 68.6 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks: of the core tree's 206 mm of wire (the clock gates' outputs not counted), 107 mm lie on met1 and met2 (224 mm and 108 mm in release 1.6).
+The counts, sizes and fan-outs were read from the routed DEF of this layout with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. The earlier release 1.7 layout had the same numbers of top buffers, buffers above the leaves, leaf buffers and clock gate copies, one ``clkbuf_16`` at each tap and two fewer delay cells. Against release 1.6 the tree has 10 fewer top buffers, one fewer buffer above the leaves, 6 more leaf buffers and 61 more copies of the design's clock gates. The wires that the trunk, tap and top cells drive run on met3 and met4 (all but 2.8 mm of their 69.0 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks. Of the core tree's 207 mm of wire (the clock gates' outputs not counted), 107 mm lie on met1 and met2 (206 mm and 107 mm on the earlier release 1.7 layout, 224 mm and 108 mm in release 1.6).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: clk_host clock tree, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -232,7 +232,7 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with
    * - root buffers
      - 4
      - ``clkbuf_8`` (3), ``clkbuf_16`` (1)
-     - one top-level buffer each, over 321 to 579 um of routed wire, from the test mux
+     - one top-level buffer each, over 329 to 555 um of routed wire, from the test mux
    * - top level
      - 4
      - ``clkbuf_16``
@@ -254,9 +254,9 @@ The counts, sizes and fan-outs were read from the routed DEF of release 1.7 with
      - ``sdlclkp_4``
      - 2 to 8 gated registers each. 16 are the design's gates and 99 are copies of them
 
-The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of release 1.7. Release 1.6's tree had three root buffers over 203 to 293 um, 13 second-level buffers and 87 clock gates (71 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
+The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of this layout. They equal the earlier release 1.7 layout's but for the root wires, which were 321 to 579 um there. Release 1.6's tree had three root buffers over 203 to 293 um, 13 second-level buffers and 87 clock gates (71 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. In release 1.6 (not measured on release 1.7) no delay cell sat ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sat ahead of the ``clk_bp`` test mux. The tree stage, on placement parasitics, then put the registers' mean arrival at ss at 3.925 ns (``clk_host``) and 4.058 ns (``clk_bp``) against the core registers' 4.070 ns (release 1.5: three ``clkbuf_2`` ahead of the ``clk_bp`` mux, 4.047 and 3.984 ns against 3.999 ns). Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. On this layout one delay cell sits ahead of each test mux, and the tree stage, on placement parasitics, put the registers' mean arrival at ss at 3.867 ns (``clk_host``) and 3.955 ns (``clk_bp``) against the core registers' 3.888 ns. In release 1.6 no delay cell sat ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sat ahead of the ``clk_bp`` test mux, with 3.925 and 4.058 ns against 4.070 ns. The earlier release 1.7 layout's cells were not measured. Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
@@ -264,7 +264,7 @@ Insertion and skew
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
 .. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -279,49 +279,49 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
    * - core_clk
      - ``clk_e1``, func_e1
      - 24,153
-     - 3.327, 0.550 (3.493, 0.577)
-     - 1.865, 0.312 (1.958, 0.328)
-     - 1.237, 0.200 (1.299, 0.210)
+     - 3.224, 0.584 (3.386, 0.613)
+     - 1.797, 0.316 (1.887, 0.332)
+     - 1.199, 0.204 (1.259, 0.214)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
      - 24,153
-     - 3.342, 0.550 (3.509, 0.577)
-     - 1.876, 0.312 (1.970, 0.328)
-     - 1.235, 0.200 (1.296, 0.210)
+     - 3.249, 0.584 (3.412, 0.613)
+     - 1.814, 0.316 (1.905, 0.332)
+     - 1.200, 0.204 (1.260, 0.214)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
      - 758
-     - 2.296, 0.807 (2.411, 0.847)
-     - 1.260, 0.434 (1.323, 0.456)
-     - 0.845, 0.291 (0.887, 0.305)
+     - 2.328, 0.820 (2.444, 0.861)
+     - 1.277, 0.444 (1.341, 0.466)
+     - 0.854, 0.296 (0.896, 0.310)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 1.973, 0.086 (2.072, 0.090)
-     - 1.103, 0.055 (1.158, 0.058)
-     - 0.739, 0.040 (0.776, 0.042)
+     - 1.965, 0.088 (2.063, 0.092)
+     - 1.095, 0.054 (1.149, 0.056)
+     - 0.733, 0.039 (0.769, 0.041)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
      - 25,202
-     - 4.420, 1.049 (4.641, 1.102)
-     - 2.467, 0.633 (2.590, 0.664)
-     - 1.627, 0.416 (1.708, 0.437)
+     - 4.366, 0.957 (4.584, 1.005)
+     - 2.423, 0.566 (2.544, 0.594)
+     - 1.602, 0.374 (1.682, 0.393)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check in ``make signoff`` of release 1.7, on the sign-off command's extraction, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.342 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.550 ns (ss, both rate modes) against 0.6 ns, which leaves 50 ps. With the derate the skew at ss is 0.577 ns, but the limit applies without it. Against release 1.6 the latest core_clk sink is 0.192 ns earlier and the skew 0.045 ns smaller at ss (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.015 ns later in func_t1 than in func_e1 at ss.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.249 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.584 ns (ss, both rate modes) against 0.6 ns, which leaves 16 ps. With the derate the skew at ss is 0.613 ns, but the limit applies without it. Against the earlier release 1.7 layout the latest core_clk sink is 0.093 ns earlier and the skew 0.034 ns larger at ss (3.342 and 0.550 ns), and against release 1.6 the latest sink is 0.285 ns earlier and the skew 0.011 ns smaller (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.025 ns later in func_t1 than in func_e1 at ss.
 
 The project's clock-slew check in ``make signoff`` fails on release 1.7 at ss, in every mode. The constraints hold every clock path to 0.5 ns, the plan's limit for the trunk tree, and the 13 loads of the tap buffer ``core_tree_tap1_7`` see 0.510 to 0.511 ns at their inputs. They are the top buffers ``core_tree_2_69`` to ``core_tree_2_81``, except ``core_tree_2_77``, whose delay chain's first cell (``core_tree_2_77_pad0``) is the 13th load, and the worst pin is ``core_tree_2_75/A`` with 0.511 ns. The check passes at tt and ff, with 0.320 and 0.233 ns at the same pin. In release 1.6 it passed everywhere, with 0.492 ns at ``core_tree_2_87/A`` at ss. The skew repair stage measured the same 0.510 ns at these loads and could not lower it (see Clock mux and trees).
 
-The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of release 1.7 has 16 leaf buffers of 13 to 20 registers over up to 161 um of wire, and one for the lock-up latch (release 1.6: 18 leaf buffers of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 129.0 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of this layout has 24 leaf buffers of 10 to 19 registers over up to 133 um of wire, and one for the lock-up latch (earlier release 1.7 layout: 16 leaf buffers of 13 to 20 registers over up to 161 um, release 1.6: 18 of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 130.3 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (earlier release 1.7 layout: 129.0 ps, release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
@@ -455,7 +455,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -467,36 +467,36 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.186
-     - 1.764
-     - 1.177
-     - 47, 0.193
+     - 3.071
+     - 1.706
+     - 1.139
+     - 47, 0.172
    * - ``clk_t1``
      - func_t1
-     - 3.191
-     - 1.767
-     - 1.170
-     - 47, 0.193
+     - 3.084
+     - 1.714
+     - 1.136
+     - 47, 0.172
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.042
-     - 1.119
-     - 0.745
-     - 612, 0.253
+     - 2.071
+     - 1.133
+     - 0.752
+     - 612, 0.256
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 1.963
-     - 1.096
-     - 0.735
-     - 288, 0.009
+     - 1.958
+     - 1.089
+     - 0.727
+     - 288, 0.006
    * - ``scan_clk``
      - scan_shift
-     - 4.256
-     - 2.350
-     - 1.556
-     - 10,551, 0.577
+     - 4.192
+     - 2.317
+     - 1.533
+     - 10,551, 0.474
 
-The figures above come from the sign-off command's clocks check and its report's clock arrivals, run on the release 1.7 layout with ``--record``. Release 1.6's were 3.324, 3.327, 2.090, 2.337 and 4.348 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and in release 1.7 every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_data[4]``), 0.193 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[5].word[5]``), 0.253 ns after the mean of ``clk_host``, and another host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[9].word[14]``), 0.577 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.005 ns after the ``clk_e1`` means at ss, 0.003 ns at tt and 0.007 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals, run on this layout with ``--record``. The earlier release 1.7 layout's were 3.186, 3.191, 2.042, 1.963 and 4.256 ns at ss in the same order, and release 1.6's 3.324, 3.327, 2.090, 2.337 and 4.348 ns. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and on this layout every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_data[4]``), 0.172 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[5].word[5]``), 0.256 ns after the mean of ``clk_host``, and another host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[9].word[14]``), 0.474 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.014 ns after the ``clk_e1`` means at ss, 0.008 ns after them at tt and 0.004 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
@@ -504,7 +504,7 @@ Registered ports
 No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep every output at or below it. Every output is driven by a ``buf_4``.
 
 .. figure-from: main
-.. list-table:: Behind the pins, routed DEF of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Behind the pins, routed DEF of the release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -513,19 +513,19 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - ``buf_4`` on 13 bits, a delay cell (``dlygate4sd3_1``) on 3, ``buf_2`` on 1; 5 bits pass a delay cell
+     - ``buf_4`` on 15 bits, ``clkbuf_1`` on 1, ``buf_2`` on 1; no bit passes a delay cell
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - ``hwy_tx_req_chan``: one level of logic into the read addresses of the three transmit context macros and into the T1 register. ``hwy_tx_req``: logic into the read ports (address and chip select) of the three transmit context macros, the chip selects of the four receive context macros, the T1 register and three flip-flops of the configuration and receive paths. Most of these paths end at an SRAM
-     - ``buf_4``, and on ``hwy_tx_req_chan[2]`` to ``[5]`` also an antenna repair gate with an open output (``buf_1``, ``inv_1`` or ``clkinv_1``)
+     - ``buf_4``, and on ``hwy_tx_req_chan[0]``, ``[3]``, ``[4]`` and ``[5]`` also an antenna repair gate with an open output (``inv_1`` on ``[5]``, ``buf_1`` on the others)
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
      - ``buf_4``
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``buf_4`` on 14 bits, ``clkbuf_1`` on 4, ``buf_2`` on 3, ``clkbuf_4`` on 1, a delay cell on 10 (``dlygate4sd3_1`` on 5, ``clkdlybuf4s50_1`` on 3, ``dlygate4sd1_1`` on 2); 17 bits pass a delay cell
+     - ``buf_4`` on 9 bits, ``clkbuf_1`` on 6, ``buf_2`` on 6, ``clkbuf_4`` on 1, a delay cell on 10 (``dlygate4sd1_1`` on 5, ``clkdlybuf4s50_1`` on 4, ``dlygate4sd3_1`` on 1); 16 bits pass a delay cell
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
-     - ``clkbuf_1``
+     - ``buf_2``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
      - ``buf_4``
@@ -543,7 +543,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``bp_w_in``, ``bp_e_in``
      - flip-flops (see Backplane bus)
-     - ``buf_4`` on 142 bits, ``clkbuf_1`` on 2
+     - ``buf_4``
    * - ``bp_e_out``, ``bp_w_out``
      - flip-flops
      - ``buf_4``
@@ -561,7 +561,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - a ``buf_4`` and an ``inv_6``
+     - a ``buf_4`` and an ``inv_4``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -569,7 +569,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - the clock trees
      - ``clkbuf_16`` at ``clk_host``, ``clk_bp`` and ``scan_clk``, the mux's ``clkinv_4`` at ``clk_e1`` and ``clk_t1``
 
-The cells at the pins were read from the routed DEF of release 1.7, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Release 1.6's table differed mostly in the cells that repair and hold repair chose, for example ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
+The cells at the pins were read from the routed DEF of this layout, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. The earlier release 1.7 layout's table differed only in the cells that repair and hold repair chose, for example a ``dlygate4sd3_1`` on 3 highway input bits, ``clkbuf_1`` on ``s_axis_tlast`` and on 2 bus inputs, and an ``inv_6`` on ``test_mode``. Release 1.6's had ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
 
 Port slack
 ^^^^^^^^^^
@@ -577,7 +577,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Worst port slack in ns, sign-off timing of the release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -586,39 +586,39 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +0.603 (func_e1), +1.326 (func_t1)
-     - +0.202 (ff, func_t1)
-     - setup from ``hwy_tx_req_chan[7]`` to the read address of a transmit context macro (``u_txc2.u_sram/addr1[7]``), an estimate; the worst path to a register ends at ``u_tx_proc.t1_chan[6]`` with +2.181 (func_e1)
+     - +0.994 (func_e1), +1.716 (func_t1)
+     - +0.169 (ff, func_t1)
+     - setup from ``hwy_tx_req`` to the read chip select of a receive context macro (``u_rxc0.u_sram/csb1``), an estimate; the worst path to a register ends at ``u_rx_hdlc.r1_valid`` with +1.953 (func_e1)
    * - highway outputs
-     - +4.060 (func_e1), +4.806 (func_t1)
-     - +0.236 (ff)
+     - +4.106 (func_e1), +4.852 (func_t1)
+     - +0.240 (ff)
      - setup to ``hwy_tx_valid``
    * - host inputs
-     - +4.108
-     - +0.123 (ff)
-     - setup from ``s_axis_tvalid`` to the write level of the host-in FIFO
+     - +4.044
+     - +0.124 (ff)
+     - setup from ``s_axis_tlast`` to the discard flag of the host link (``u_host_link.discard``)
    * - host outputs
-     - +4.634
-     - +0.521 (ff)
+     - +4.652
+     - +0.493 (ff)
      - setup from the write level of the host-in FIFO to ``s_axis_tready``
    * - bus inputs
-     - +3.369
-     - +0.301 (ff)
+     - +3.505
+     - +0.244 (ff)
      -
    * - bus outputs
-     - +3.352
-     - +0.459 (ff)
+     - +3.274
+     - +0.465 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.311
-     - +0.190 (ff)
+     - +25.505
+     - +0.141 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.149
-     - +0.480 (ff)
+     - +25.251
+     - +0.464 (ff)
      -
 
-The figures were read for this document from the timing tables of the sign-off command run on the release 1.7 layout with ``--record``, each mode and corner. Release 1.6's table had +1.802 ns at the highway inputs and +3.729, +4.541, +3.345 and +3.255 ns at the host and bus ports, and its smallest hold was +0.135 ns at the highway inputs. The highway input setup slack at ss in func_e1 is 1.199 ns less than in release 1.6, and its worst path now ends at an SRAM. In scan_shift the highway inputs hold by +0.156 ns at ff (``hwy_rx_data[4]``), the least hold slack of any port in the scan modes.
+The figures were read for this document from the timing tables of the sign-off command run on this layout with ``--record``, each mode and corner. The earlier release 1.7 layout's table had +0.603 ns at the highway inputs and +4.108, +4.634, +3.369 and +3.352 ns at the host and bus ports, and its smallest hold was +0.123 ns at the host inputs. Release 1.6's had +1.802 ns at the highway inputs, and its smallest hold was +0.135 ns at the highway inputs. The highway input setup slack at ss in func_e1 is 0.391 ns more than on the earlier release 1.7 layout and 0.808 ns less than in release 1.6, and its worst path ends at an SRAM on both release 1.7 layouts. In scan_shift the highway inputs hold by +0.124 ns at ff (``hwy_rx_data[0]``), the least hold slack of any port in that mode.
 
 Backplane bus
 -------------
@@ -628,7 +628,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Bus feed-through, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 40 60
 
@@ -639,17 +639,17 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bits leaving at the height where they entered
      - 3 of 72 eastward, 5 of 72 westward
    * - bus registers, all four stages
-     - 288, placed between x 1,092 and 1,320 um and y 283 and 422 um
+     - 288, placed between x 1,090 and 1,320 um and y 283 and 422 um
    * - wiring from each pin to its register, eastward
-     - 1.11 to 1.32 mm in (``bp_w_in``), 1.89 to 2.16 mm out (``bp_e_out``)
+     - 1.11 to 1.32 mm in (``bp_w_in``), 1.89 to 2.12 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.90 to 2.12 mm in (``bp_e_in``), 1.13 to 1.41 mm out (``bp_w_out``)
+     - 1.91 to 2.12 mm in (``bp_e_in``), 1.13 to 1.36 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 262.8 mm on met3, 180.9 mm on met1, 12.2 mm on met2, 2.7 mm on met4
+     - 268.0 mm on met3, 175.9 mm on met1, 12.3 mm on met2, 2.7 mm on met4
    * - tracks with runs over 100 um
-     - 147 on met3 between y 256.80 and 452.98 um, 155 on met1 between y 267.07 and 450.67 um
+     - 156 on met3 between y 256.80 and 456.06 um, 163 on met1 between y 264.35 and 450.67 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 1.973 ns, skew 0.086 ns (see Insertion and skew)
+     - 1.965 ns, skew 0.088 ns (see Insertion and skew)
 
 Scan
 ----
@@ -659,7 +659,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1`` or ``dlxtn_2``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Scan, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 40 60
 
@@ -670,15 +670,15 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - every chain's length (2,611) and at least 1,997 bits of each in order, ``scan_out`` 0 outside test mode
+     - not run on this layout. On the earlier release 1.7 layout (commit 8f6b833) it found every chain's length (2,611) and at least 1,997 bits of each in order, and ``scan_out`` 0 outside test mode
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.231 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's first stage), +0.109 ns at ff (from ``u_tx_proc.t3_ctx[19]`` to the scan input of ``u_tx_proc.t2_ctx[16]``, the worst hold path of the functional modes as well)
+     - +4.287 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's second stage, ``u_clk_rst.e1_stage2_noscan``), +0.102 ns at ff (from ``u_retx_mgr.g_queue[166].row_tail_seg[0]`` to the scan input of ``u_retx_mgr.g_queue[167].row_tail_seg[0]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
-     - setup +4.231 ns at ss, hold +0.514 ns at ss and +0.109 ns at ff
+     - setup +4.287 ns at ss, hold +0.453 ns at ss and +0.102 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
-     - 4.227, 3.864 and 4.216 ns, clock gates' pins counted (release 1.6: 4.304, 4.229 and 4.381 ns)
+     - 4.157, 3.912 and 4.071 ns, clock gates' pins counted (earlier release 1.7 layout: 4.227, 3.864 and 4.216 ns, release 1.6: 4.304, 4.229 and 4.381 ns)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.420 ns and 1.049 ns (see Insertion and skew)
+     - 4.366 ns and 0.957 ns (see Insertion and skew)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -688,26 +688,26 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Layers and antennas, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,941.6 mm, met2 2,167.3 mm, met3 1,767.2 mm, met4 1,059.3 mm, met5 0
+     - met1 1,936.4 mm, met2 2,166.7 mm, met3 1,792.9 mm, met4 1,065.6 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the skew repair stage
      - 0
    * - nets over an antenna rule, the layout flow's check after the skew repair stage
-     - 0 (the stage resized nothing, and its router found none)
+     - not counted after the stage. Its global router found one net over a rule among the rerouted nets and gave it two jumpers, and the check of the limits repair stage before it found 0
    * - diodes in the block
-     - 285: 184 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
+     - 328: 227 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
    * - input pins whose nets carry a diode
-     - ``hwy_tx_req_chan[0]`` and ``[2]`` to ``[5]``, ``s_axis_tdata[4]``, ``scan_clk``
+     - ``hwy_tx_req_chan[0]`` and ``[2]`` to ``[5]``, ``s_axis_tdata[10]``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of release 1.7, 6,935 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing and antenna checks pass on release 1.7's layout (no open, short or rule violation, no net above met4, no net over an antenna rule).
+The lengths above were summed from the routed DEF of this layout, 6,961.6 mm in all (earlier release 1.7 layout: 6,935 mm, release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on this layout (no open, short or rule violation, no net above met4). Its antenna check was not run on this layout. It passes on the earlier release 1.7 layout (no net over an antenna rule).
 
 Views
 -----
@@ -776,7 +776,7 @@ Estimates
 
 The SRAM macros have a typical Liberty view only, so the sign-off derates their cells by 10% in place of 5%, and every figure that rests on them is an estimate. In this document these are the following.
 
-* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, which hold the worst highway input setup slack in release 1.7, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
+* Every path through an SRAM. Among them are the highway input paths into the context macros' read ports, which hold the worst highway input setup slack on this layout, and the arcs of ``hwy_tx_req`` and ``hwy_tx_req_chan`` in the Liberty models.
 * The pulse-width slack, whose worst pin is an SRAM clock pin.
 * The insertion and skew of core_clk and scan_clk, because the SRAM clock pins load these trees with the typical view's capacitance.
 * The mean arrivals of ``clk_e1``, ``clk_t1`` and ``scan_clk`` at the registers, which come from the same trees.
@@ -785,10 +785,10 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of release 1.7, as in release 1.6, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of this layout, as on the earlier release 1.7 layout and in release 1.6, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
-.. list-table:: Slew at the SRAM inputs, release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Slew at the SRAM inputs, release 1.7 run (run main, commit eda1785)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -798,18 +798,18 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.115 ns
+     - 0.114 ns
      - ``u_store1.u_sram/addr0[7]``
    * - tt_025C_1v80
      - 499
-     - 0.069 ns
+     - 0.068 ns
      - ``u_store1.u_sram/addr0[7]``
    * - ff_n40C_1v95
      - 499
      - 0.050 ns
      - ``u_store1.u_sram/addr0[7]``
 
-No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check in ``make signoff`` of release 1.7. Release 1.6 had 0.107 ns at ss.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run. The earlier release 1.7 layout had 0.115 ns at ss, and release 1.6 had 0.107 ns.
 
 Not measured
 ------------
@@ -822,4 +822,5 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation passes both runs on release 1.7's final netlist, with functional cell models and no delays, in the release run (24 of 24 items).
+* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation passes both runs on the final netlist of the earlier release 1.7 layout (commit 8f6b833), with functional cell models and no delays, in the release run (24 of 24 items). It was not run on this layout's netlist.
+* On this layout, the static drop, the shift simulation, the gate-level simulation and the sign-off's antenna, DRC and LVS checks. Where this document gives their figures, they are the earlier release 1.7 layout's (commit 8f6b833).
