@@ -9,7 +9,7 @@ Release 1.7 mends one fault of the host link's RTL: the status word of a receive
 
 The layout is built as run ``main`` by ``make layout`` at commit 8f6b833 with an empty HOME, in the clean clone of a trial of the same tree whose synthesis make kept, since its inputs did not change. Tables of measured figures name their run: those of release 1.7 name ``main`` and commit 8f6b833, and a figure that was not measured on release 1.7 is marked so, with release 1.6's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.7 is not signed off. Two of the project's checks fail on its layout: the clock-path slew check (0.511 ns against 0.5 ns at the 13 loads of the tap buffer ``core_tree_tap1_7`` at ss) and the timed ten-switch simulation at ss (the mux output's low phase is 6.0997 ns, see Rate switch). The sign-off command gives SIGNOFF PASS on the layout with ``--release`` at commit dc1cf5f and in ``make signoff`` at 8febf76 (30 checks pass, four are not applicable, with DRC, LVS, antenna and drop clean). The hand-off views of the layout pass their check (see Views). Release 1.6 (commit 0ead241) is the last signed-off layout.
+Release 1.7 is not signed off. On the layout of commit eda1785 the sign-off command gives SIGNOFF PASS with ``--release`` and in ``make signoff`` (30 checks pass, four are not applicable), and every project check passes except the timed ten-switch simulation at ss: the mux output's phases are within 6.1 ns (6.1058 and 6.1012 ns), but the simulation reports 332 setup violations at ``u_tx_proc.t2_ctx[73]$_DFF_P_``, short by 6.4 ps, on a path from the SRAM ``u_txc2.u_sram`` whose testbench model returns read data 3 ns after the clock edge, where the Liberty view gives 0.41 ns (see Rate switch). The hand-off views of this layout were not written. Release 1.6 (commit 0ead241) is the last signed-off layout.
 
 Outline and pins
 ----------------
@@ -319,7 +319,7 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
 
 The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.249 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.584 ns (ss, both rate modes) against 0.6 ns, which leaves 16 ps. With the derate the skew at ss is 0.613 ns, but the limit applies without it. Against the earlier release 1.7 layout the latest core_clk sink is 0.093 ns earlier and the skew 0.034 ns larger at ss (3.342 and 0.550 ns), and against release 1.6 the latest sink is 0.285 ns earlier and the skew 0.011 ns smaller (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.025 ns later in func_t1 than in func_e1 at ss.
 
-The project's clock-slew check in ``make signoff`` fails on release 1.7 at ss, in every mode. The constraints hold every clock path to 0.5 ns, the plan's limit for the trunk tree, and the 13 loads of the tap buffer ``core_tree_tap1_7`` see 0.510 to 0.511 ns at their inputs. They are the top buffers ``core_tree_2_69`` to ``core_tree_2_81``, except ``core_tree_2_77``, whose delay chain's first cell (``core_tree_2_77_pad0``) is the 13th load, and the worst pin is ``core_tree_2_75/A`` with 0.511 ns. The check passes at tt and ff, with 0.320 and 0.233 ns at the same pin. In release 1.6 it passed everywhere, with 0.492 ns at ``core_tree_2_87/A`` at ss. The skew repair stage measured the same 0.510 ns at these loads and could not lower it (see Clock mux and trees).
+The project's clock-slew check in ``make signoff`` passes on the layout of commit eda1785: the worst clock pin is ``core_tree_clone_1853/CLK`` with 0.468 ns at ss in ``func_e1``, against the 0.5 ns that the constraints give every clock path. Each tap of the core tree is an inverter pair whose ``clkinv_16`` drives the tap wire, and the loads of ``core_tree_tap1_7``, the largest tap load, see 0.365 ns at ss.
 
 The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of this layout has 24 leaf buffers of 10 to 19 registers over up to 133 um of wire, and one for the lock-up latch (earlier release 1.7 layout: 16 leaf buffers of 13 to 20 registers over up to 161 um, release 1.6: 18 of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 130.3 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (earlier release 1.7 layout: 129.0 ps, release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
 
