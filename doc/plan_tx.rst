@@ -292,7 +292,7 @@ The writer allocates a segment at the first word and at every eighth word, so al
    * - rewind
      - at a flag, when ``nack_pending`` is set or the table's BIB or REJ toggle differs from ``fib``, or on a time-out, ``fib`` takes the table's bit, ``nack_pending`` is cleared and a non-empty queue becomes ready at ``head`` (or the lookahead's target) with ``last_seq`` = ``head_seq`` - 1 plus the numbered units passed. On a LAPD channel a REJ also rewinds at the last data octet of a unit and in its FCS octets, so that the resent frame is addressed by the window of the closing flag. The numbered unit at the target starts at that flag when it is not yet acknowledged, and when it is new the window must be open. A LAPD frame starts there only when no request of the channel follows within two cycles, when the position was already at the target and the request's own window holds its word 0, or when the queue is parked with no next link, the target is ``head`` and the request's own window holds its word 0. Otherwise no unit starts at that flag, and a LAPD time-out is not taken there when a queued unit can start instead
    * - flush
-     - ``OP_INIT`` and ``OP_FLUSH`` empty the queue; a unit being sent is ended with an abort. The chain from ``head`` of an enabled channel (otherwise from the first-segment entry, since a disabled channel's context may hold a queue from before a core reset) to the tail is handed to the free walker in the next cycle
+     - ``OP_INIT`` and ``OP_FLUSH`` empty the queue; ``OP_FLUSH`` ends a unit being sent with an abort, ``OP_INIT`` with a flag. The chain from ``head`` of an enabled channel (otherwise from the first-segment entry, since a disabled channel's context may hold a queue from before a core reset) to the tail is handed to the free walker in the next cycle
 
 An acknowledgement counts as in range when (ack - ``head_seq``) mod 128 is at most (``high_seq`` + 1 - ``head_seq``) mod 128, where ack is the received BSN + 1 (MTP2) or V(A) (LAPD). Outside that range nothing is released. Skipping acknowledged units moves the resend position past a late acknowledgement before their segments are released.
 
