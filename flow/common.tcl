@@ -7,9 +7,11 @@ file mkdir $reports
 proc read_libraries {corners} {
     if {$corners eq "slow"} {
         foreach lib $::slow_libs { read_liberty $lib }
+        set ::timing_corners {}
         return
     }
     define_corners {*}$corners
+    set ::timing_corners $corners
     foreach corner $corners {
         foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
     }
@@ -65,6 +67,33 @@ proc lock_sram_drivers {} {
                 }
             }
         }
+    }
+}
+
+# the stages that repair setup time each SRAM read at the later of its view's delay and the simulation
+# model's (flow/settings.tcl, sram_read_delay): the arcs from clk0 and clk1 to dout0 and dout1 get that delay
+# in late timing at every loaded corner, under the constraints' derates; early timing keeps the view's delay
+proc time_sram_reads {} {
+    set count 0
+    foreach inst [get_cells -filter "ref_name =~ sky130_sram_*" *] {
+        set name [get_full_name $inst]
+        foreach port {0 1} {
+            set clock [get_pins $name/clk$port]
+            set data [get_pins $name/dout$port*]
+            if {[llength $clock] != 1 || [llength $data] != 32} {
+                error "time_sram_reads: $name has [llength $clock] clk$port pins and [llength $data] dout$port pins"
+            }
+            if {$::timing_corners eq {}} {
+                set_assigned_delay -cell -max -from $clock -to $data $::sram_read_delay
+            }
+            foreach corner $::timing_corners {
+                set_assigned_delay -cell -max -corner $corner -from $clock -to $data $::sram_read_delay
+            }
+            incr count
+        }
+    }
+    if {$count != 2 * $::sram_count} {
+        error "time_sram_reads: $count read ports, not [expr {2 * $::sram_count}]"
     }
 }
 

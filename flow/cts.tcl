@@ -61,6 +61,7 @@ detailed_placement
 # port budgets count from the mean arrival at the registers, so the constraints are read again on the tree
 set ::clock_tree_built 1
 read_constraints
+time_sram_reads
 estimate_parasitics -placement
 report_clock_skew -digits 3 > $reports/cts_skew_before_repair.txt
 report_core_tree $reports/cts_core_tree.txt

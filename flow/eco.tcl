@@ -8,6 +8,7 @@ read_stage $::env(ECO_FROM) {slow fast}
 set ::clock_tree_built 1
 set ::env(FLOW_SDC) constraints/$mode.sdc
 read_constraints
+time_sram_reads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc report_slack {title} {

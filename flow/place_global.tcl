@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_stage 4_pdn
 read_constraints
+time_sram_reads
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 8_cts {slow fast}
 set ::clock_tree_built 1
 read_constraints
+time_sram_reads
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # the core_clk tree's long upper nets keep twice the spacing, for less coupling capacitance
