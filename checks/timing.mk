@@ -27,11 +27,11 @@ timing_spef = $(if $(filter placement,$(TIMING_PARASITICS)),placement,$(TIMING_S
 timing_runs = $(foreach mode,$(1),$(foreach corner,$(2),$(mode):$(corner):$(TIMING_DIR)/$(mode)/$(corner)))
 timing_pins = $(foreach mode,$(1),$(foreach corner,$(2),$(TIMING_DIR)/$(mode)/$(corner)/pins.tsv))
 
-.PHONY: check-timing check-clock-tree check-clock-slew check-sram-slew check-utilization timing-always
+.PHONY: check-timing check-clock-tree check-clock-slew check-sram-slew check-sram-read check-utilization timing-always
 
 # every check runs, and the target fails if any of them does
 check-timing:
-	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clock-tree check-clock-slew check-sram-slew check-utilization
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clock-tree check-clock-slew check-sram-slew check-sram-read check-utilization
 
 check-clock-tree: $(call timing_pins,$(TIMING_TREE_MODES),$(TIMING_TREE_CORNERS))
 	@python3 checks/timing/clock_tree.py --report $(TIMING_DIR)/clock_tree.txt --parasitics "$(TIMING_PARASITICS) on $(TIMING_DEF)" \
@@ -45,6 +45,13 @@ check-clock-slew: $(call timing_pins,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
 check-sram-slew: $(call timing_pins,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
 	@python3 checks/timing/sram_slew.py --report $(TIMING_DIR)/sram_slew.txt --parasitics "$(TIMING_PARASITICS) on $(TIMING_DEF)" \
 		--limit $(SRAM_INPUT_SLEW) $(call timing_runs,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
+
+# the paths from the SRAM outputs meet setup with the read delay of the SRAMs' simulation model, at which
+# the flow's repairs time them
+SRAM_READ_DELAY = $(shell sed -n 's/^set sram_read_delay \([0-9.]*\)$$/\1/p' flow/settings.tcl)
+check-sram-read: $(call timing_pins,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
+	@python3 checks/timing/sram_read.py --report $(TIMING_DIR)/sram_read.txt --parasitics "$(TIMING_PARASITICS) on $(TIMING_DEF)" \
+		--read-delay $(SRAM_READ_DELAY) $(call timing_runs,$(TIMING_MODES),$(TIMING_SLEW_CORNERS))
 
 check-utilization:
 	@mkdir -p $(TIMING_DIR)
@@ -61,7 +68,8 @@ $(TIMING_DIR)/%/pins.tsv: timing-always
 	@test "$(timing_spef)" = placement || cmp -s $(TIMING_DEF) $(TIMING_SIGNOFF_DIR)/layout/final.def \
 		|| { echo "timing check: $(TIMING_SIGNOFF_DIR) holds the parasitics of another layout"; exit 1; }
 	@echo "timing check: $(timing_mode) at $(timing_corner)"
-	@CHECK_MODE=$(timing_mode) CHECK_PARASITICS=$(timing_spef) CHECK_FOLDER=$(@D) CHECK_THREADS=$(TIMING_THREADS) \
+	@test -n "$(SRAM_READ_DELAY)" || { echo "timing check: no sram_read_delay in flow/settings.tcl"; exit 1; }
+	@CHECK_MODE=$(timing_mode) CHECK_SRAM_READ_DELAY=$(SRAM_READ_DELAY) CHECK_PARASITICS=$(timing_spef) CHECK_FOLDER=$(@D) CHECK_THREADS=$(TIMING_THREADS) \
 		CHECK_DEF=$(TIMING_DEF) CHECK_LEFS="$(TIMING_LEFS)" CHECK_LIBS="$(call TIMING_CELL_LIB,$(timing_corner)) $(TIMING_SRAM_LIBS)" \
 		PLATFORM_DIR=$(TIMING_PLATFORM) openroad -no_splash -exit checks/timing/clock_pins.tcl > $(@D)/session.log 2>&1 \
 		&& test -f $@ || { tail -20 $(@D)/session.log; exit 1; }

@@ -1,7 +1,7 @@
 Tulcan-SLC timing-side layout checks
 ====================================
 
-Four scripts in ``checks/timing`` measure targets that the sign-off command does not: the insertion delay and skew of the core_clk and clk_bp trees, the slew on every clock path against the constraints' limit, the slew at the SRAM inputs against the plan's limit, and the utilization of the final layout. ``make signoff`` runs them after the sign-off command, on the same routed layout and with the parasitics that the command extracted. Each script prints one result line with its figures, writes a report and exits non-zero on a miss.
+Five scripts in ``checks/timing`` measure targets that the sign-off command does not: the insertion delay and skew of the core_clk and clk_bp trees, the slew on every clock path against the constraints' limit, the slew at the SRAM inputs against the plan's limit, the setup slack of the paths from the SRAM outputs with the SRAM simulation model's read delay, and the utilization of the final layout. ``make signoff`` runs them after the sign-off command, on the same routed layout and with the parasitics that the command extracted. Each script prints one result line with its figures, writes a report and exits non-zero on a miss.
 
 .. list-table::
    :header-rows: 1
@@ -27,12 +27,16 @@ Four scripts in ``checks/timing`` measure targets that the sign-off command does
      - slew at every SRAM input but the clocks
      - 0.15 ns, the plan's (Floorplan)
      - all four modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``check-sram-read``
+     - setup slack of every path from an SRAM output, with the simulation model's read delay
+     - 0 ns
+     - all four modes, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``check-utilization``
      - utilization of the routed layout
      - 40% to 50%
      - the final DEF
 
-``check-timing`` runs all four and fails if any of them fails.
+``check-timing`` runs all five and fails if any of them fails.
 
 Clock trees
 -----------
@@ -52,6 +56,11 @@ SRAM inputs
 -----------
 
 The kit's views limit the address and mask inputs of the SRAMs to 0.04 ns of slew, which no cell meets, and the sign-off command holds the listed pins to the constraints' 1.5 ns instead (``[[timing.macro_pin]]``). The plan puts a ``buf_4`` beside each SRAM input and holds the inputs to 0.15 ns, the limit that the flow's copy of the views carries. The clock-tree session of each mode and corner also writes every SRAM input but the clocks with its rising and falling slew (``sram_pins.tsv``), and the check fails on any pin over the limit, on a missing or unread file, or on a folder with no pin. It was seen to fail on run ``ct10``, whose SRAM inputs had no drivers beside them: 454 of 499 pins over the limit at ss, the worst 1.102 ns (``u_store1.u_sram/din0[3]``); and on a session whose macro filter matched no instance, which wrote a file with no pin.
+
+SRAM reads
+----------
+
+The testbench's SRAM models, like the kit's own Verilog model of the macros, give read data 3 ns after the falling clock edge, and the simulations of the netlist use them. The macros' Liberty view gives 0.339 to 0.484 ns, and the sign-off command times the reads with it. The flow's repairs on extracted wires time every read at the model's delay (``sram_read_delay`` in the flow settings) under the constraints' derates, so that each path from an SRAM output keeps its setup margin in the timed simulation as well. The clock-tree session of each mode and corner sets that delay on the late arcs from ``clk0`` and ``clk1`` to ``dout0`` and ``dout1`` of every SRAM (``set_assigned_delay -max``; early timing keeps the view's delay), and writes the worst setup path to each endpoint that the SRAM outputs reach, with its slack (``sram_reads.tsv``). The check fails on a negative slack, on a missing or unread file and on a file with no path. The sessions carry the constraints' 5% OCV, the SRAMs' 10% and the setup uncertainty, which the timed simulation does not, so the check is stricter than that simulation.
 
 Utilization
 -----------
@@ -84,7 +93,7 @@ Running
      - threads of each session
      - 4
 
-Each session writes ``MODE/CORNER/pins.tsv`` (every tree pin with its kind, trees, clocks, slews and sink insertion), ``constraints.sdc`` and ``session.log``. The reports are ``clock_tree.txt``, ``clock_slew.txt`` and ``utilization.txt``. Sessions are run again on every call, so that a report never rests on an older layout. On the routed layout the nine sessions take about three minutes with ``make -j 4 TIMING_THREADS=1``, and the utilization check takes two seconds.
+Each session writes ``MODE/CORNER/pins.tsv`` (every tree pin with its kind, trees, clocks, slews and sink insertion), ``sram_pins.tsv``, ``sram_reads.tsv``, ``constraints.sdc`` and ``session.log``. The reports are ``clock_tree.txt``, ``clock_slew.txt``, ``sram_slew.txt``, ``sram_read.txt`` and ``utilization.txt``. Sessions are run again on every call, so that a report never rests on an older layout. On the routed layout the nine sessions take about three minutes with ``make -j 4 TIMING_THREADS=1``, and the utilization check takes two seconds.
 
 Placement estimates serve only while the tree is being built and never sign off.
 
@@ -118,6 +127,12 @@ Each check was run on inputs that it must reject:
      - FAIL, 15.91%
    * - ``check-utilization``
      - the placed DEF cut off in its nets
+     - FAIL, cannot measure
+   * - ``check-sram-read``
+     - the layout of commit eda1785, whose repairs timed the reads with the view's delay, with its sign-off extraction, func_e1 at ss_100C_1v60
+     - FAIL, 31 of 288 endpoints with negative slack, the worst -0.926 ns at ``u_tx_proc.t2_ctx[73]$_DFF_P_/D`` from ``u_txc2.u_sram/dout1[9]``
+   * - ``check-sram-read``
+     - a ``sram_reads.tsv`` with an unread slack, one with no path, none
      - FAIL, cannot measure
    * - ``check-clock-tree`` and ``check-clock-slew``
      - a session file with an unread line or without pins, an unknown form of ``set_max_transition``, a SPEF missing one clock net, no SPEF, the SPEF of an older layout

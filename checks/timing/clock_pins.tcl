@@ -39,6 +39,34 @@ if {$parasitics ne "placement"} {
 # timing update
 report_checks -path_delay max -format end -group_path_count 1 > /dev/null
 
+# the paths from the SRAM outputs with the simulation model's read delay in late timing, under the
+# constraints' derates, as the flow's repairs time them: the worst path to each endpoint that they reach
+puts "check: sram reads"
+set sram_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {0 1} {
+        set clock [get_pins [$inst getName]/clk$port]
+        set data [get_pins [$inst getName]/dout$port*]
+        if {[llength $clock] != 1 || [llength $data] != 32} {
+            puts stderr "[$inst getName] has [llength $clock] clk$port pins and [llength $data] dout$port pins"
+            exit 1
+        }
+        set_assigned_delay -cell -max -from $clock -to $data $::env(CHECK_SRAM_READ_DELAY)
+        lappend sram_outputs {*}$data
+    }
+}
+set file [open $folder/sram_reads.tsv.part w]
+puts $file [join {endpoint startpoint slack} "\t"]
+if {[llength $sram_outputs]} {
+    foreach path [find_timing_paths -from $sram_outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        puts $file [join [list [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]] \
+            [get_property $path slack]] "\t"]
+    }
+}
+close $file
+file rename -force $folder/sram_reads.tsv.part $folder/sram_reads.tsv
+
 puts "check: trees"
 # the tree of each clock source port, walked through every cell but registers and macros; a clock
 # gate's clock pin is a sink as well, and the walk goes on through the gate to its registers
