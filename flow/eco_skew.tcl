@@ -150,6 +150,7 @@ foreach cell [get_cells -quiet core_tree_*] {
     dict set slow_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/A]]] 1
 }
 set slew_swaps 0
+set long_nets {}
 foreach net [dict keys $slow_nets] {
     set loads {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -182,8 +183,55 @@ foreach net [dict keys $slow_nets] {
     set worst [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
         get_property $pin slew_max_rise }]]
     puts $report "$net: worst input slew [format %.3f $worst] ns after"
+    if {$worst > $slew_limit} { lappend long_nets $net }
 }
 puts $report "$slew_swaps loads swapped for input slew"
+
+# a net that stays over the limit is a long wire, whose far end its driver and loads do not decide: a
+# clkbuf_16 halfway between the driver and the loads takes the far half. its delay, about 0.15 ns at ss, comes on top of the sinks below it, so it
+# goes in only where these lie at least 0.25 ns ahead of the tree's latest sink; the new wires have no
+# extraction in this stage, and the timing checks measure them on sign-off's
+set repeater_cell sky130_fd_sc_hd__clkbuf_16
+set repeater_room 0.25
+set repeaters 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net $long_nets {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set below {}
+    foreach load $loads {
+        lappend below {*}[lindex [tree_sinks_below [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $load]]/X]]] 0]
+    }
+    set last [tcl::mathfunc::max {*}[lmap sink $below { late_arrival $sink $clock }]]
+    if {$last > $latest - $repeater_room} {
+        error "eco skew: $net stays over $slew_limit ns, and its latest sink ([format %.3f $last] ns) leaves no room for a repeater"
+    }
+    set points [lmap pin [concat $driver $loads] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        list $x $y
+    }]
+    lassign [lindex $points 0] x0 y0
+    set xs [lmap point [lrange $points 1 end] { lindex $point 0 }]
+    set ys [lmap point [lrange $points 1 end] { lindex $point 1 }]
+    set x [expr {($x0 + [tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0) / 2.0 / $dbu}]
+    set y [expr {($y0 + [tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0) / 2.0 / $dbu}]
+    # the tree is frozen, so its cells and the net are opened for the change and frozen again
+    set frozen [lmap pin [concat $driver $loads] { [ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]] }]
+    set db_net [[ord::get_db_block] findNet $net]
+    set net_frozen [$db_net isDoNotTouch]
+    foreach inst $frozen { $inst setDoNotTouch 0 }
+    $db_net setDoNotTouch 0
+    set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name core_tree_repeater -net_name core_tree_repeater]
+    foreach inst $frozen { $inst setDoNotTouch 1 }
+    $db_net setDoNotTouch $net_frozen
+    [[ord::get_db_block] findInst [get_full_name $repeater]] setDoNotTouch 1
+    incr repeaters
+    puts $report "$net: [get_full_name $repeater] ($repeater_cell) at [format %.1f $x] [format %.1f $y] um before\
+        [llength $loads] loads, whose latest sink below is at [format %.3f $last] ns"
+}
+puts $report "$repeaters repeaters on long tree nets"
 
 set earliest_after 1e9
 set latest_after 0.0
