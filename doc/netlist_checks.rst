@@ -111,7 +111,7 @@ The layout tool reads the layout's DEF, the technology and cell LEFs, the SRAM v
 
 The target then checks that the SDF has IOPATH entries for the clock mux cells listed in ``TIMED_REQUIRED`` in ``checks/netlist.mk``: the enable latches (``u_hold_e1``, ``u_hold_t1``), the source gates (``u_gate_e1``, ``u_gate_t1``) and the combining gate (``u_combine``). The timer reads the same list and takes the latches among them by their ``GATE_N`` pin. The mux output is ``u_clk_rst.u_core_clock_mux.u_combine/Y`` in every script of the check.
 
-Every check of the SDF applies except those of the synchronizers' first stages (Synchronizer first stages). The cell models are the kit's timing models, with their specify blocks, so neither ``FUNCTIONAL`` nor the unit delay is defined. The late delays of the SDF are used and negative limits act. Every module runs at a precision of 1 fs in place of the cells' 1 ps, because the SDF gives delays to 0.1 ps and E1's half period is 6.1035 ns; at 1 ps the rounding of the clock mux's eight delays and of the half period moved the mux output's low phase by up to 1.5 ps. A violation is written to a report and counted, but it does not turn the register unknown, so the run reaches its result line and every violation is listed. The target counts the violations by instance and check, compares the total with the simulator's own count, and writes ``violations_by_instance.tsv``.
+Every check of the SDF applies except those of the synchronizers' first stages (Synchronizer first stages). The SRAM models of the testbench, like the kit's own Verilog model of the macros, give read data 3 ns after the falling clock edge and have no timing checks, so the paths from the SRAM outputs are checked at the registers that they reach. The layout times these reads at 3 ns (the plan, Clocks and modes). The cell models are the kit's timing models, with their specify blocks, so neither ``FUNCTIONAL`` nor the unit delay is defined. The late delays of the SDF are used and negative limits act. Every module runs at a precision of 1 fs in place of the cells' 1 ps, because the SDF gives delays to 0.1 ps and E1's half period is 6.1035 ns; at 1 ps the rounding of the clock mux's eight delays and of the half period moved the mux output's low phase by up to 1.5 ps. A violation is written to a report and counted, but it does not turn the register unknown, so the run reaches its result line and every violation is listed. The target counts the violations by instance and check, compares the total with the simulator's own count, and writes ``violations_by_instance.tsv``.
 
 Violations before the end of power-up are counted apart and not judged. Power-up ends when the three resets are released after the testbench's first reset (198 ns). Until then the netlist leaves its unknown start state, and the X-to-level changes of the reset and clock nets give pulses that the width checks report, while every register is held in reset. On run a1 at ff, 65 width violations at the reset synchronizers and host-side flops fell between 0.9 and 1.9 ns (3 on the release 1.3 layout at each corner), on pulses such as ``RESET_B`` of ``u_clk_rst.u_host_reset.stage1`` going from X to 0 at 0.58 ns and to 1 at 0.91 ns, before the testbench's reset falls at 1 ns.
 
@@ -365,7 +365,7 @@ The sign-off command's pulse-width check does not see these phases. It holds eac
 Duty cycle
 ~~~~~~~~~~
 
-On a steady E1 clock each edge passes the mux's two ``clkinv_4`` and two ``nand2_4`` once rising and once falling (the plan's host chapter, Clock mux), so the mux output's phases are meant to stay within 3.5 ps of the half period. On the release 1.7 layout, with an ideal edge at the pin, the falling edge reaches the mux output 3.7 ps later than the rising one at ss by static timing, and the timed simulation gives high phases 3.8, 2.4 and 0.1 ps longer than the half period at ss, tt and ff, so the low phase at ss is 0.3 ps under 6.1 ns. The router gave the source inverter's output more wire than on release 1.6 (4.34 fF against 1.16 fF), where the difference at ss was 1.5 ps. At the sinks the levels of the tree below the trunk make the rising edge the slower one, and the trunk's inverter pair (``inv_16``, ``clkinv_16``) makes the falling edge slower by about as much (the plan, Trunk tree). On release 1.7 the timed simulation gives the latest sink a high phase of 5.978 ns at ss, 6.039 ns at tt and 6.096 ns at ff, 0.130, 0.067 and 0.008 ns shorter than the mux output's (release 1.6, with a ``clkbuf_16`` driving the trunk: 5.784, 5.912 and 5.996 ns). Release 1.2's mux lost 60 ps at ss in the simulation, mostly in its port buffer and combining NAND3, and its earliest sink had 5.97 ns.
+On a steady E1 clock each edge passes the mux's two ``clkinv_4`` and two ``nand2_4`` once rising and once falling (the plan's host chapter, Clock mux), so the mux output's phases are meant to stay within 3.5 ps of the half period. On the release 1.7 layout (run ``main``, commit 8368ae5) the timed simulation gives high phases of 6.1061, 6.1056 and 6.1030 ns at ss, tt and ff, within 2.6 ps of the half period, and low phases of 6.1009, 6.1014 and 6.1040 ns. The wire that the router gives the source inverters' and the combining gate's outputs sets the sign of that difference, so it changes from layout to layout. At the sinks the levels of the tree below the trunk make the rising edge the slower one, and the trunk's inverter pair (``inv_16``, ``clkinv_16``) makes the falling edge slower by about as much (the plan, Trunk tree). On the release 1.7 layout the latest sink's high phase is 6.1174, 6.0925 and 6.1273 ns at ss, tt and ff (release 1.6, with a ``clkbuf_16`` driving the trunk: 5.784, 5.912 and 5.996 ns), and the earliest sink's low phase at ss is 6.0493 ns. Release 1.2's mux lost 60 ps at ss in the simulation, mostly in its port buffer and combining NAND3, and its earliest sink had 5.97 ns.
 
 Failure on a bad input
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -388,6 +388,8 @@ The rules of the first stages and of the sinks were each run on an input that th
      - ``FAIL: crossing target u_host_link.u_spare_sync.stage1 in <copy> is no first stage of a synchronizer in the RTL``
    * - ff SDF of run a1 with the same setup limits at 20 ns, with the power-up rule
      - ``FAIL, 708 timing-check violations outside the first stages (u_host_link.u_in_fifo.wr_gray[0]$_DFFE_PN0P_ setup)``, and 65 before power-up at 198 ns, not judged
+   * - the layout of commit eda1785, whose placement and repairs timed the SRAM reads with the view's 0.34 to 0.48 ns, at ss
+     - ``FAIL, 332 timing-check violations outside the first stages (u_tx_proc.t2_ctx[73]$_DFF_P_ setup)``, each 6.4 ps short, on the read path from ``u_txc2.u_sram`` (``dout1[9]``); 0 at tt and ff
    * - ss SDF with the rising ``GATE_N`` to ``Q`` delay of ``u_hold_t1`` set to 6.77 ns (0.921 ns as written)
      - ``FAIL, 3953 phases under 6.1 ns at the mux output, 16 phases at the early sink shorter in a switch than steady, 16 phases at the late sink shorter in a switch than steady``, mux output shortest high 6.127 ns, earliest sink high 5.966 ns steady and 5.928 ns in switches, latest sink 5.981 ns and 5.943 ns
 
