@@ -388,7 +388,7 @@ The rules of the first stages and of the sinks were each run on an input that th
      - ``FAIL: crossing target u_host_link.u_spare_sync.stage1 in <copy> is no first stage of a synchronizer in the RTL``
    * - ff SDF of run a1 with the same setup limits at 20 ns, with the power-up rule
      - ``FAIL, 708 timing-check violations outside the first stages (u_host_link.u_in_fifo.wr_gray[0]$_DFFE_PN0P_ setup)``, and 65 before power-up at 198 ns, not judged
-   * - the layout of commit eda1785, whose placement and repairs timed the SRAM reads with the view's 0.34 to 0.48 ns, at ss
+   * - the layout of commit eda1785, whose placement and repairs timed the SRAM reads with the views' 0.34 to 0.53 ns, at ss
      - ``FAIL, 332 timing-check violations outside the first stages (u_tx_proc.t2_ctx[73]$_DFF_P_ setup)``, each 6.4 ps short, on the read path from ``u_txc2.u_sram`` (``dout1[9]``); 0 at tt and ff
    * - ss SDF with the rising ``GATE_N`` to ``Q`` delay of ``u_hold_t1`` set to 6.77 ns (0.921 ns as written)
      - ``FAIL, 3953 phases under 6.1 ns at the mux output, 16 phases at the early sink shorter in a switch than steady, 16 phases at the late sink shorter in a switch than steady``, mux output shortest high 6.127 ns, earliest sink high 5.966 ns steady and 5.928 ns in switches, latest sink 5.981 ns and 5.943 ns

@@ -208,7 +208,7 @@ Clocks and modes
      - 40.0 ns
      - every register in ``scan_shift`` and ``scan_capture``, through the three test muxes
 
-``func_e1`` holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, ``func_t1`` holds ``rate_sel`` at 1, ``scan_shift`` holds ``test_mode`` and ``scan_en`` at 1, and ``scan_capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0. In capture every tree runs on scan_clk at 25 MHz, so the paths between the core, host and bus trees, which the functional modes bound as crossings, are paths of one clock with a setup and a hold check, and the mode has no exception between them. Only the select synchronizers keep their source clocks, as in shift. Capture is timed at the scan clock only, because the specification asks for no at-speed capture. Setup is signed off at ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95, with 5% OCV, and 10% on the SRAMs, whose typical view makes every figure that rests on them an estimate. The view gives SRAM read data 0.339 to 0.484 ns after the falling clock edge, and the SRAM simulation model 3 ns after it, so placement and every setup repair of the layout time the reads at 3 ns in late timing, and the timing checks hold every path from an SRAM output to setup at that delay in every mode and corner. Sign-off and the hand-off views read the view. Port budgets count from the mean clock arrival at the registers.
+``func_e1`` holds ``rate_sel``, ``test_mode`` and ``scan_en`` at 0, ``func_t1`` holds ``rate_sel`` at 1, ``scan_shift`` holds ``test_mode`` and ``scan_en`` at 1, and ``scan_capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0. In capture every tree runs on scan_clk at 25 MHz, so the paths between the core, host and bus trees, which the functional modes bound as crossings, are paths of one clock with a setup and a hold check, and the mode has no exception between them. Only the select synchronizers keep their source clocks, as in shift. Capture is timed at the scan clock only, because the specification asks for no at-speed capture. Setup is signed off at ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95, with 5% OCV, and 10% on the SRAMs, whose typical view makes every figure that rests on them an estimate. The views give SRAM read data 0.339 to 0.484 ns (context macros) and 0.383 to 0.529 ns (store macros) after the falling clock edge, and the SRAM simulation model 3 ns after it, so placement and every setup repair of the layout time the reads at 3 ns in late timing, and the timing checks hold every path from an SRAM output to setup at that delay in every mode and corner. Sign-off and the hand-off views read the view. Port budgets count from the mean clock arrival at the registers.
 
 In capture the three trees reach their registers on scan_clk as in shift, because the delay cells on scan_clk ahead of the clk_host and clk_bp test muxes set them to the core registers' mean arrival (Core clock tree). Insertion on scan_clk in scan_capture, from the scan_clk port, on the sign-off extraction of release 1.2's layout without derate, clock gates' clock pins counted:
 

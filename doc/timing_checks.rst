@@ -60,7 +60,7 @@ The kit's views limit the address and mask inputs of the SRAMs to 0.04 ns of sle
 SRAM reads
 ----------
 
-The testbench's SRAM models, like the kit's own Verilog model of the macros, give read data 3 ns after the falling clock edge, and the simulations of the netlist use them. The macros' Liberty view gives 0.339 to 0.484 ns, and the sign-off command times the reads with it. The flow's repairs on extracted wires time every read at the model's delay (``sram_read_delay`` in the flow settings) under the constraints' derates, so that each path from an SRAM output keeps its setup margin in the timed simulation as well. The clock-tree session of each mode and corner sets that delay on the late arcs from ``clk0`` and ``clk1`` to ``dout0`` and ``dout1`` of every SRAM (``set_assigned_delay -max``; early timing keeps the view's delay), and writes the worst setup path to each endpoint that the SRAM outputs reach, with its slack (``sram_reads.tsv``). The check fails on a negative slack, on a missing or unread file and on a file with no path. The sessions carry the constraints' 5% OCV, the SRAMs' 10% and the setup uncertainty, which the timed simulation does not, so the check is stricter than that simulation.
+The testbench's SRAM models, like the kit's own Verilog model of the macros, give read data 3 ns after the falling clock edge, and the simulations of the netlist use them. The macros' Liberty views give 0.339 to 0.484 ns (context macros) and 0.383 to 0.529 ns (store macros), and the sign-off command times the reads with it. The flow's repairs on extracted wires time every read at the model's delay (``sram_read_delay`` in the flow settings) under the constraints' derates, so that each path from an SRAM output keeps its setup margin in the timed simulation as well. The clock-tree session of each mode and corner sets that delay on the late arcs from ``clk0`` and ``clk1`` to ``dout0`` and ``dout1`` of every SRAM (``set_assigned_delay -max``; early timing keeps the view's delay), and writes the worst setup path to each endpoint that the SRAM outputs reach, with its slack (``sram_reads.tsv``). The check fails on a negative slack, on a missing or unread file and on a file with no path. The sessions carry the constraints' 5% OCV, the SRAMs' 10% and the setup uncertainty, which the timed simulation does not, so the check is stricter than that simulation.
 
 Utilization
 -----------

@@ -63,7 +63,7 @@ set lockup_cell sky130_fd_sc_hd__dlxtn_1
 set scan_out_gate sky130_fd_sc_hd__and2_2
 
 # the testbench's SRAM models, like the kit's own Verilog model of the macros, give read data 3 ns after
-# the falling clock edge, where the Liberty view gives 0.339 to 0.484 ns; the repairs time the reads at the
+# the falling clock edge, where the Liberty views give 0.339 to 0.529 ns; the repairs time the reads at the
 # model's delay (common.tcl, time_sram_reads), so that every path from an SRAM output keeps the timed
 # simulation's margin as well as the view's
 set sram_read_delay 3.0
