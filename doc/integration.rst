@@ -7,9 +7,9 @@ The block holds 101 islands of spare cells for metal-only changes (the plan, Spa
 
 Release 1.7 mends one fault of the host link's RTL: the status word of a receive unit cut by a host reset is now sent, with ``STATUS_LOST``, when it records units dropped behind it (the interface, Events). It changes no port, pin or mode. The outline, the clock mux, the spare cells and the constraints are release 1.6's. The core tree's trunk is now driven by an inverter pair, an ``inv_16`` and a ``clkinv_16``, in place of a ``clkbuf_16``, which brings the register sinks' high phases nearer the mux output's (see Rate switch).
 
-The layout is built as run ``main`` by ``make layout`` at commit 8f6b833 with an empty HOME, in the clean clone of a trial of the same tree whose synthesis make kept, since its inputs did not change. Tables of measured figures name their run: those of release 1.7 name ``main`` and commit 8f6b833, and a figure that was not measured on release 1.7 is marked so, with release 1.6's. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
+The layout is built as run ``main`` by ``make layout`` at commit 0f3bf54 with an empty HOME, and a build from an empty build folder gives the same layout bit for bit. Its placement and every setup repair time SRAM read data at 3 ns after the falling clock edge in late timing (see SRAM inputs), and the clock-tree skew stage puts one repeater on a long core-tree net (see Clock mux and trees). Commit 8368ae5 adds the sign-off record of this layout, and tables of measured figures name run ``main`` and that commit. A figure that was not measured on this layout is marked so. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.7 is not signed off. On the layout of commit eda1785 the sign-off command gives SIGNOFF PASS with ``--release`` and in ``make signoff`` (30 checks pass, four are not applicable), and every project check passes except the timed ten-switch simulation at ss: the mux output's phases are within 6.1 ns (6.1058 and 6.1012 ns), but the simulation reports 332 setup violations at ``u_tx_proc.t2_ctx[73]$_DFF_P_``, short by 6.4 ps, on a path from the SRAM ``u_txc2.u_sram`` whose testbench model returns read data 3 ns after the clock edge, where the Liberty view gives 0.41 ns (see Rate switch). The hand-off views of this layout were not written. Release 1.6 (commit 0ead241) is the last signed-off layout.
+Release 1.7 sign-off: see the README. The hand-off views of this layout have not been written. Release 1.6 (commit 0ead241) is the last signed-off layout.
 
 Outline and pins
 ----------------
@@ -17,7 +17,7 @@ Outline and pins
 The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and the core of 3,158.36 x 2,105.28 um lies inside a 10 um margin (the plan, Floorplan). Standard cells and macros stay in the core, so the margin holds only pins and the wires to them. Signal pins sit on the die edge and keep 50 um from the corners. The Tulcan-SLC pin order lists every pin in order along its edge, with its position and layer. From release 1.4 on, the floorplan places every signal pin from the released pin placement, which holds release 1.2's pins, and fixes it, and the pin order check fails a layout whose pins differ from it by any amount (the timing-side layout checks, Pin order). Release 1.4's to 1.7's pins are therefore release 1.2's, and a later layout change moves none of them. Before that the pins were placed afresh in every run: 428 of the 446 signal pins of release 1.1 lay elsewhere than in release 1.0, and release 1.3 moved 428 against release 1.2 (``clk_e1`` 30 um and ``clk_bp`` 408 um among them). A top built on release 1.3's pin order must move back to release 1.2's.
 
 .. figure-from: main
-.. list-table:: Signal pins, release 1.7 run (run main, commit eda1785), equal to release 1.2's
+.. list-table:: Signal pins (run main, commit 8368ae5), equal to release 1.2's
    :header-rows: 1
    :widths: 10 8 10 14 26 10 22
 
@@ -57,9 +57,9 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of this layout's routed DEF have the edges, layers, shapes, ranges and pitches of the table. The project's pin placement and pin order checks in ``make signoff``, which compare the pins box for box with the released pin placement and release 1.2's pin order, were not run on this layout. They pass on the earlier release 1.7 layout (commit 8f6b833).
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of this layout's routed DEF have the edges, layers, shapes, ranges and pitches of the table. The project's pin placement and pin order checks in ``make signoff``, which compare the pins box for box with the released pin placement and release 1.2's pin order, were not run on this layout.
 
-The core holds 93,215 placed standard cells besides taps and fill (93,916 on the earlier release 1.7 layout, 93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.52% of the core, and 47.32% without the spare cells and their leaf buffers (12,881 um2), against 47.47% and 47.28% on the earlier release 1.7 layout and 47.52% and 47.33% in release 1.6.
+The core holds 95,851 placed standard cells besides taps and fill (93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.48% of the core, and 47.29% without the spare cells and their leaf buffers (12,881 um2), against 47.52% and 47.33% in release 1.6.
 
 Supplies
 --------
@@ -67,7 +67,7 @@ Supplies
 The power grid has met1 rails of 0.48 um along the rows, vertical met4 straps of 1.6 um at a 54.4 um pitch, and horizontal met5 straps of 1.6 um at a 54.4 um pitch, joined by vias from met1 to met4 and from met4 to met5. The SRAMs' rings on met4 are joined by the met5 straps that cross them. The met5 straps are the block's supply pins, ``vccd1`` (power) and ``vssd1`` (ground). Within one net the straps repeat every 54.4 um, and the two nets alternate 27.2 um apart, centre to centre.
 
 .. figure-from: main
-.. list-table:: Supply pins on met5, 1.6 um wide, release 1.7 run (run main, commit eda1785)
+.. list-table:: Supply pins on met5, 1.6 um wide (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 12 12 44 32
 
@@ -95,7 +95,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off of the release 1.7 run (run main, commit eda1785), drop of the earlier release 1.7 layout (commit 8f6b833)
+.. list-table:: Power and static drop, sign-off record (run main, commit 8368ae5), drop not measured on this layout
    :header-rows: 1
    :widths: 34 33 33
 
@@ -105,17 +105,17 @@ The sign-off command computes the static drop inside the block with every met5 p
    * - block power, workload run, func_e1, tt_025C_1v80
      - 153.9 mW (85.5 mA at 1.80 V)
      -
-   * - static drop inside the block, earlier release 1.7 layout
-     - 1.14 mV (0.063%)
-     - 1.03 mV (0.057%)
-   * - worst point, earlier release 1.7 layout
-     - ``u_store0``, (1,894.58, 1,332.46) um
-     - ``u_store0``, (1,894.58, 1,332.46) um
-   * - left to the top of the specification's 54 mV, earlier release 1.7 layout
-     - 52.86 mV
-     - 52.97 mV
+   * - static drop inside the block
+     - not measured on this layout (1.14 mV, 0.063%, on the layout of commit 8f6b833)
+     - not measured on this layout (1.03 mV, 0.057%, on the layout of commit 8f6b833)
+   * - worst point
+     - not measured on this layout (``u_store0``, (1,894.58, 1,332.46) um, on the layout of commit 8f6b833)
+     - not measured on this layout (``u_store0``, (1,894.58, 1,332.46) um, on the layout of commit 8f6b833)
+   * - left to the top of the specification's 54 mV
+     - not measured on this layout (52.86 mV on the layout of commit 8f6b833)
+     - not measured on this layout (52.97 mV on the layout of commit 8f6b833)
 
-The power is that of the sign-off command run on this layout with ``--record``. It is 153.9 mW, against 153.8 mW on the earlier release 1.7 layout and 154.4 mW in release 1.6, with 46.5 mW in the clock network (46.6 mW and 46.8 mW) and 67.1 mW in the SRAMs as before. The static drop was not measured on this layout, because the record run does not analyse it. The drops in the table are those of the release run of the sign-off command (``--release`` at dc1cf5f) on the earlier release 1.7 layout (commit 8f6b833). There the ``vccd1`` drop and its worst point at the SRAM ``u_store0`` equal release 1.6's to the reported digit, and the ``vssd1`` drop is 1.03 mV at the same SRAM, against release 1.6's 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
+The power is that of the sign-off command run on this layout with ``--record``. It is 153.9 mW, against 154.4 mW in release 1.6, with 46.5 mW in the clock network (46.8 mW in release 1.6) and 67.1 mW in the SRAMs as before. The static drop was not measured on this layout, because the record run does not analyse it. The drops that the table names are those of the release run of the sign-off command (``--release`` at dc1cf5f) on the layout of commit 8f6b833, the last layout on which the drop was analysed. There the ``vccd1`` drop and its worst point equal release 1.6's to the reported digit, and release 1.6's ``vssd1`` drop was 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
