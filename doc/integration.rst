@@ -166,14 +166,14 @@ The core clock mux sits beside the clock pins at the north end of the channel (t
 
 The core_clk and clk_host trees are planned from the places of their sinks and built by the layout flow (the plan, Clocks and modes, Core clock tree and Trunk tree). The tree builder makes only the clk_bp and scan_clk trees and the buffers at the ``clk_host``, ``clk_bp`` and ``scan_clk`` ports. The ``clk_e1`` and ``clk_t1`` ports each drive only the first ``clkinv_4`` of their pair, about 10 fF with its wire, so both rate modes reach the mux through the same kind of cells. The leaf drivers are buffers over ungated registers, the clock gates themselves, in the core tree a buffer beside each SRAM clock pin, and from release 1.5 on the ``clkbuf_2`` beside each island's pair of spare flip-flops, which takes its clock from the net that feeds the nearest leaf buffer or clock gate copy. A clock gate is thus a leaf driver, and gating adds no level.
 
-From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,295 um of routed wire, down the channel towards the centre of the buffers above the leaves. Eight tap pairs stand at the trunk's end. In each pair a ``clkinv_4`` (``core_tree_tap1_N_front``) takes the trunk and drives a ``clkinv_16`` (``core_tree_tap1_N``) beside it, and the ``clkinv_16`` drives one wire of 775 to 1,086 um to a tap point, where the top buffers of its group stand. Each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives four root buffers directly.
+From release 1.4 the core tree is the plan's trunk tree; releases 1.0 to 1.3 had a star, whose 69 or 70 root wires ran from root buffers beside the mux to top buffers spread over the core. The mux's ``buf_12`` drives an ``inv_16``, which drives a ``clkinv_16`` beside it. The ``clkinv_16`` drives the trunk, 1,281 um of routed wire, down the channel towards the centre of the buffers above the leaves. Eight tap pairs stand at the trunk's end. In each pair a ``clkinv_4`` (``core_tree_tap1_N_front``) takes the trunk and drives a ``clkinv_16`` (``core_tree_tap1_N``) beside it, and the ``clkinv_16`` drives one wire of 718 to 1,094 um to a tap point, where the top buffers of its group stand. Each top buffer drives the buffers above the leaves of its share of the core. The clk_host tree keeps the star form: its test mux drives four root buffers directly.
 
-The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. On this layout 59 of the 82 top buffers have a chain (51 of one delay cell, 8 of two) and 26 of the 517 buffers above the leaves have one of one delay cell, 93 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
+The buffers above the leaves balance the tree, with the top buffers: each takes a size and a chain of up to two delay cells at its input, chosen so that every sink falls in a window of 0.55 ns below the latest sink at ss. The choice is made twice at placement and three times on the routed wires of the slow corner, extracted as the sign-off command extracts them. On this layout 56 of the 86 top buffers have a chain (47 of one delay cell, 9 of two) and 54 of the 518 buffers above the leaves have one of one delay cell, 119 delay cells in all. The spare flip-flops' leaf buffers are measured with every other sink in these rounds.
 
-A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. Nothing is added or moved, and only the changed nets are routed again. On this layout the sinks lay between 2.620 and 3.225 ns at ss before the stage, a skew of 0.605 ns. The stage resized 23 buffers above clock gates one size or two down (14 ``clkbuf_4`` to ``buf_2``, 6 ``clkbuf_8`` to ``buf_4``, 2 ``clkbuf_16`` to ``clkbuf_8`` and one ``clkbuf_8`` to ``clkbuf_4``), which put the sinks between 2.641 and 3.225 ns, a skew of 0.584 ns, and it swapped no load. On the finished layout the loads of the tap pairs see at most 0.365 ns of input slew at ss without derate, at ``core_tree_2_75/A`` (0.224 ns at tt, 0.164 ns at ff), in the timing sessions of the project's timing checks. On the earlier release 1.7 layout, where the taps were ``clkbuf_16``, the loads of ``core_tree_tap1_7`` saw 0.510 ns. The clk_host tree is not balanced this way.
+A last stage after the repair rounds measures the tree on the sign-off extraction at ss. It resizes each buffer above clock gates that lie more than 0.57 ns below the latest sink, choosing among the balance's sizes and two weaker ones (``buf_4``, ``buf_2``, ``clkbuf_2``) whose output slew stays under 0.48 ns, and accepts 0.59 ns where no size reaches 0.57 ns. It then gives the loads of a top buffer whose inputs see more than 0.49 ns of slew a ``clkbuf_16`` in place of a ``buf_16``. A core-tree net whose loads still see more than 0.49 ns after that gets a ``clkbuf_16`` halfway between its driver and its loads. The repeater adds about 0.15 ns to the sinks below it, so the stage stops the flow where those sinks lie less than 0.25 ns ahead of the tree's latest sink. Nothing else is added or moved, and only the changed nets are routed again. On this layout the sinks lay between 2.625 and 3.245 ns at ss before the stage, a skew of 0.620 ns. The stage resized 39 buffers above clock gates (14 ``clkbuf_4`` to ``buf_2``, 14 ``clkbuf_8`` to ``buf_4``, 6 ``clkbuf_8`` to ``clkbuf_4``, 4 ``clkbuf_16`` to ``clkbuf_8`` and one ``buf_16`` to ``clkbuf_4``) and left 4 others as they were, within 0.59 ns, which put the sinks between 2.656 and 3.245 ns, a skew of 0.589 ns. It swapped no load. The one load of the top buffer ``core_tree_2_83``, the buffer ``core_tree_1_516``, still saw 0.516 ns, so the stage put the repeater ``core_tree_repeater47039`` (``clkbuf_16``) on the net ``core_tree_2_83_clk``, whose sinks lay no later than 2.921 ns. The stage does not extract the repeater's wires, and the timing checks measure them on the sign-off extraction (see Insertion and skew). On the finished layout the loads of the tap pairs see at most 0.361 ns of input slew at ss without derate, at ``core_tree_2_81/A`` (0.220 ns at tt, 0.161 ns at ff), in the timing sessions of the project's timing checks. The clk_host tree is not balanced this way.
 
 .. figure-from: main
-.. list-table:: Core clock tree, release 1.7 run (run main, commit eda1785)
+.. list-table:: Core clock tree (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -184,23 +184,27 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
    * - trunk inverters
      - 2
      - ``inv_16``, ``clkinv_16``
-     - the ``inv_16``, from the mux's ``buf_12``, drives the ``clkinv_16`` over 4 um; the ``clkinv_16`` drives the first inverters of the eight tap pairs over 1,295 um of routed wire
+     - the ``inv_16``, from the mux's ``buf_12``, drives the ``clkinv_16`` over 4 um; the ``clkinv_16`` drives the first inverters of the eight tap pairs over 1,281 um of routed wire
    * - tap pairs
      - 16
      - ``clkinv_4`` (8), ``clkinv_16`` (8)
-     - each ``clkinv_4`` drives its ``clkinv_16`` over 1 to 24 um; each ``clkinv_16`` drives 8 to 13 top buffers or their delay chains over 775 to 1,086 um of routed wire
+     - each ``clkinv_4`` drives its ``clkinv_16`` over 1 to 20 um; each ``clkinv_16`` drives 8 to 15 top buffers or their delay chains over 718 to 1,094 um of routed wire
    * - top level
-     - 82
+     - 86
      - ``clkbuf_16``
-     - 1 to 9 buffers above the leaves or their delay chains, over 375 to 1,445 um of routed wire; 59 of the top buffers are behind a delay chain
+     - 1 to 9 buffers above the leaves or their delay chains, over 390 to 1,500 um of routed wire; 56 of the top buffers are behind a delay chain
+   * - repeater
+     - 1
+     - ``clkbuf_16``
+     - ``core_tree_repeater47039``, on the net of the top buffer ``core_tree_2_83`` 474 um from it, drives the buffer ``core_tree_1_516`` over 538 um of routed wire
    * - delay cells
-     - 93
-     - ``clkbuf_2`` (33), ``clkbuf_1`` (29), ``clkbuf_4`` (15), ``clkdlybuf4s15_1`` (13), ``clkdlybuf4s18_1`` (3)
+     - 119
+     - ``clkbuf_1`` (43), ``clkbuf_2`` (33), ``clkdlybuf4s15_1`` (26), ``clkbuf_4`` (15), ``clkdlybuf4s18_1`` (2)
      - a top buffer, a buffer above the leaves or the second cell of a chain
    * - above the leaves
-     - 517
-     - ``buf_16`` (138), ``clkbuf_16`` (112), ``clkbuf_8`` (111), ``buf_12`` (94), ``clkbuf_4`` (42), ``buf_2`` (14), ``buf_4`` (6)
-     - 4 to 11 leaf drivers
+     - 518
+     - ``clkbuf_16`` (153), ``buf_12`` (94), ``buf_16`` (88), ``clkbuf_8`` (88), ``clkbuf_4`` (67), ``buf_2`` (14), ``buf_4`` (14)
+     - 2 to 11 leaf drivers
    * - leaf buffers
      - 546
      - ``clkbuf_16``
@@ -210,18 +214,18 @@ A last stage after the repair rounds measures the tree on the sign-off extractio
      - ``clkbuf_2``
      - the two spare flip-flops of one island
    * - clock gates
-     - 4,037
+     - 4,008
      - ``sdlclkp_4``
-     - the gated registers of up to 0.022 pF each; 1,554 are the design's gates and 2,483 are copies of them
+     - the gated registers of up to 0.022 pF each; 1,554 are the design's gates and 2,454 are copies of them
    * - SRAM clock buffers
      - 18
      - ``clkbuf_4``
      - one SRAM clock pin each
 
-The counts, sizes and fan-outs were read from the routed DEF of this layout with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. The earlier release 1.7 layout had the same numbers of top buffers, buffers above the leaves, leaf buffers and clock gate copies, one ``clkbuf_16`` at each tap and two fewer delay cells. Against release 1.6 the tree has 10 fewer top buffers, one fewer buffer above the leaves, 6 more leaf buffers and 61 more copies of the design's clock gates. The wires that the trunk, tap and top cells drive run on met3 and met4 (all but 2.8 mm of their 69.0 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks. Of the core tree's 207 mm of wire (the clock gates' outputs not counted), 107 mm lie on met1 and met2 (206 mm and 107 mm on the earlier release 1.7 layout, 224 mm and 108 mm in release 1.6).
+The counts, sizes and fan-outs were read from the routed DEF of this layout with ``scripts/routed_def_figures.py``, with the wire lengths of its routes. Against release 1.6 the tree has 6 fewer top buffers, the same number of buffers above the leaves, 6 more leaf buffers and 32 more copies of the design's clock gates. The wires that the trunk, tap and top cells drive run on met3 and met4 (all but 2.4 mm of their 73.3 mm) with twice the minimum spacing, and the levels below also use met1 and met2 near their sinks. Of the core tree's 215 mm of wire (the clock gates' outputs not counted), 106.5 mm lie on met1 and met2 (224 mm and 108 mm in release 1.6).
 
 .. figure-from: main
-.. list-table:: clk_host clock tree, release 1.7 run (run main, commit eda1785)
+.. list-table:: clk_host clock tree (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 28 12 20 40
 
@@ -232,7 +236,7 @@ The counts, sizes and fan-outs were read from the routed DEF of this layout with
    * - root buffers
      - 4
      - ``clkbuf_8`` (3), ``clkbuf_16`` (1)
-     - one top-level buffer each, over 329 to 555 um of routed wire, from the test mux
+     - one top-level buffer each, over 288 to 656 um of routed wire, from the test mux
    * - top level
      - 4
      - ``clkbuf_16``
@@ -240,7 +244,7 @@ The counts, sizes and fan-outs were read from the routed DEF of this layout with
    * - second level
      - 16
      - ``clkbuf_16``
-     - 8 to 9 leaf drivers
+     - 7 to 9 leaf drivers
    * - leaf buffers
      - 13
      - ``clkbuf_16``
@@ -250,13 +254,13 @@ The counts, sizes and fan-outs were read from the routed DEF of this layout with
      - ``clkbuf_2``
      - the two spare flip-flops of one island
    * - clock gates
-     - 115
+     - 112
      - ``sdlclkp_4``
-     - 2 to 8 gated registers each. 16 are the design's gates and 99 are copies of them
+     - 2 to 9 gated registers each. 16 are the design's gates and 96 are copies of them
 
-The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of this layout. They equal the earlier release 1.7 layout's but for the root wires, which were 321 to 579 um there. Release 1.6's tree had three root buffers over 203 to 293 um, 13 second-level buffers and 87 clock gates (71 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
+The clk_host tree's counts, fan-outs and wire lengths were read from the routed DEF of this layout. Release 1.6's tree had three root buffers over 203 to 293 um, 13 second-level buffers and 87 clock gates (71 of them copies). Its planning and options did not change after release 1.1. Its wires keep the default spacing.
 
-In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. On this layout one delay cell sits ahead of each test mux, and the tree stage, on placement parasitics, put the registers' mean arrival at ss at 3.867 ns (``clk_host``) and 3.955 ns (``clk_bp``) against the core registers' 3.888 ns. In release 1.6 no delay cell sat ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sat ahead of the ``clk_bp`` test mux, with 3.925 and 4.058 ns against 4.070 ns. The earlier release 1.7 layout's cells were not measured. Functional clocks do not pass these cells.
+In shift, ``scan_clk`` reaches the ``clk_host`` and ``clk_bp`` trees through their test muxes, and the core registers through the core clock mux and the whole core tree. The flow therefore puts delay cells on ``scan_clk`` ahead of each test mux, as many as bring that tree's registers to within 0.15 ns of the core registers' mean arrival, so that hold repair need not pad the shift paths between the trees. On this layout no delay cell sits ahead of the ``clk_host`` test mux and one ``clkdlybuf4s50_1`` sits ahead of the ``clk_bp`` test mux, and the tree stage, on placement parasitics, put the registers' mean arrival at ss at 3.654 ns (``clk_host``) and 3.918 ns (``clk_bp``) against the core registers' 3.787 ns. In release 1.6 no delay cell sat ahead of the ``clk_host`` test mux and two ``clkbuf_2`` sat ahead of the ``clk_bp`` test mux, with 3.925 and 4.058 ns against 4.070 ns. Functional clocks do not pass these cells.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^
