@@ -268,7 +268,7 @@ Insertion and skew
 Insertion is the late arrival of the rising edge of the source at a sink, counted from the clock edge at the block's pin, on the sign-off's extraction and without the constraints' OCV derate (the plan, Clocks and modes, Core clock tree). The sinks are the clock pins of flip-flops, latches (lock-up latches included), SRAMs and clock gates, and the registers behind a clock gate are sinks as well. Skew is the latest minus the earliest insertion in one tree, mode and corner. The core_clk tree is what ``clk_e1`` and ``clk_t1`` both reach, from the mux output on. The figures with the 5% late derate are given in parentheses beside them.
 
 .. figure-from: main
-.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses, release 1.7 run (run main, commit eda1785)
+.. list-table:: Latest insertion and skew in ns without derate, derated in parentheses (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 10 15 8 17 17 17 8 8
 
@@ -282,50 +282,50 @@ Insertion is the late arrival of the rising edge of the source at a sink, counte
      - judged
    * - core_clk
      - ``clk_e1``, func_e1
-     - 24,153
-     - 3.224, 0.584 (3.386, 0.613)
-     - 1.797, 0.316 (1.887, 0.332)
-     - 1.199, 0.204 (1.259, 0.214)
+     - 24,124
+     - 3.243, 0.588 (3.405, 0.617)
+     - 1.820, 0.331 (1.911, 0.348)
+     - 1.204, 0.204 (1.264, 0.214)
      - 3.8, 0.6
      - ss, tt, ff
    * - core_clk
      - ``clk_t1``, func_t1
-     - 24,153
-     - 3.249, 0.584 (3.412, 0.613)
-     - 1.814, 0.316 (1.905, 0.332)
-     - 1.200, 0.204 (1.260, 0.214)
+     - 24,124
+     - 3.267, 0.588 (3.430, 0.617)
+     - 1.837, 0.331 (1.929, 0.348)
+     - 1.205, 0.204 (1.265, 0.214)
      - 3.8, 0.6
      - ss, tt, ff
    * - clk_host
      - ``clk_host``, func_e1 and func_t1
-     - 758
-     - 2.328, 0.820 (2.444, 0.861)
-     - 1.277, 0.444 (1.341, 0.466)
-     - 0.854, 0.296 (0.896, 0.310)
+     - 755
+     - 2.315, 0.841 (2.431, 0.883)
+     - 1.266, 0.450 (1.329, 0.472)
+     - 0.847, 0.298 (0.889, 0.313)
      - none
      - no
    * - clk_bp
      - ``clk_bp``, func_e1 and func_t1
      - 291
-     - 1.965, 0.088 (2.063, 0.092)
-     - 1.095, 0.054 (1.149, 0.056)
-     - 0.733, 0.039 (0.769, 0.041)
+     - 1.972, 0.081 (2.070, 0.085)
+     - 1.102, 0.050 (1.157, 0.053)
+     - 0.739, 0.037 (0.775, 0.039)
      - 3.0, 0.5
      - ss, tt, ff
    * - scan_clk
      - ``scan_clk``, scan_shift
-     - 25,202
-     - 4.366, 0.957 (4.584, 1.005)
-     - 2.423, 0.566 (2.544, 0.594)
-     - 1.602, 0.374 (1.682, 0.393)
+     - 25,170
+     - 4.245, 0.965 (4.457, 1.013)
+     - 2.372, 0.564 (2.490, 0.592)
+     - 1.562, 0.355 (1.640, 0.373)
      - none
      - no
 
-The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.249 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.584 ns (ss, both rate modes) against 0.6 ns, which leaves 16 ps. With the derate the skew at ss is 0.613 ns, but the limit applies without it. Against the earlier release 1.7 layout the latest core_clk sink is 0.093 ns earlier and the skew 0.034 ns larger at ss (3.342 and 0.550 ns), and against release 1.6 the latest sink is 0.285 ns earlier and the skew 0.011 ns smaller (3.534 and 0.595 ns). The 24,153 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.025 ns later in func_t1 than in func_e1 at ss.
+The clock-tree check judges core_clk and clk_bp in both rate modes at all three corners (the timing-side layout checks, Clock trees). The clk_host and scan_clk rows were read from the pin tables of the same timing sessions by the check's own rule, and no limit is applied to them. The figures above are those of the project's clock-tree check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run, and of the pin tables of its timing sessions. The check passes at every corner. core_clk insertion is at most 3.267 ns (func_t1 at ss) against the specification's 3.8 ns, and its skew at most 0.588 ns (ss, both rate modes) against 0.6 ns, which leaves 12 ps. With the derate the skew at ss is 0.617 ns, but the limit applies without it. Against release 1.6 the latest core_clk sink is 0.267 ns earlier and the skew 0.007 ns smaller (3.534 and 0.595 ns). The 24,124 sinks include the 138 spare flip-flops of the core tree. The earliest core_clk sink at every corner is the clock pin of a clock gate, whose registers are sinks one gate delay later (the design review, CR-3), and the latest is a register. The earliest clk_host sink is also a clock gate's clock pin. In scan_shift the earliest scan_clk sink is a clock gate of the clk_host tree, which ``scan_clk`` reaches through its test mux, so the scan_clk skew is larger than that of core_clk. Both rate modes reach the mux through the same number of stages, and the latest core_clk sink is 0.024 ns later in func_t1 than in func_e1 at ss.
 
-The project's clock-slew check in ``make signoff`` passes on the layout of commit eda1785: the worst clock pin is ``core_tree_clone_1853/CLK`` with 0.468 ns at ss in ``func_e1``, against the 0.5 ns that the constraints give every clock path. Each tap of the core tree is an inverter pair whose ``clkinv_16`` drives the tap wire, and the loads of ``core_tree_tap1_7``, the largest tap load, see 0.365 ns at ss.
+The project's clock-slew check passes on this layout, timed on the extraction of the sign-off command's record run. The worst clock pin is the input of the leaf buffer ``core_tree_leaf_454`` with 0.488 ns at ss, in every mode, against the 0.5 ns that the constraints give every clock path. Each tap of the core tree is an inverter pair whose ``clkinv_16`` drives the tap wire, and the tap loads see at most 0.361 ns at ss (``core_tree_2_81``, a load of ``core_tree_tap1_7``).
 
-The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of this layout has 24 leaf buffers of 10 to 19 registers over up to 133 um of wire, and one for the lock-up latch (earlier release 1.7 layout: 16 leaf buffers of 13 to 20 registers over up to 161 um, release 1.6: 18 of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 130.3 ps at ``u_host_link.u_in_fifo.g_entry[6].word[8]`` (earlier release 1.7 layout: 129.0 ps, release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
+The sign-off's clock check holds the slew at every register clock pin to 150 ps at tt. The clk_bp tree is made by the tree builder, which takes a ``-clock_path`` transition limit as the slew to aim at in its leaves. With the constraints' 0.5 ns it aims at 286 ps at ss and puts about 40 registers on a leaf, which fails that check (the release record of release 1.5), so the layout flow gives it 0.15 ns to aim at. The clk_bp tree of this layout has 19 leaf buffers of 12 to 18 registers over up to 162 um of wire, and one for the lock-up latch (release 1.6: 18 of 7 to 23 registers over up to 230 um). The sign-off's clock check passes in every mode with 0 of 21,038 pins over, and the worst is 108.9 ps at ``u_host_link.u_in_fifo.g_entry[6].word[9]`` (release 1.6: 124.2 ps). The early arrivals that hold at the top would use are not measured.
 
 Rate switch
 ^^^^^^^^^^^
