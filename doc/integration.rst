@@ -332,12 +332,12 @@ Rate switch
 
 ``rate_sel`` is asynchronous and may change at any time, also back again within one cycle. The mux then stops ``core_clk`` for at most three periods of the old source and four of the new one, about 90 ns, and restarts it on the selected source (the plan's host chapter, Clock mux). Both ``clk_e1`` and ``clk_t1`` must run for the whole switch. Outside a switch the source that is not selected may stop. If the old source stops during a switch, the second stage of its synchronizer never falls, and the switch hangs until a core reset (the design review, CR-10). No reset is needed otherwise. Contexts and queues keep their state and traffic resumes. The highway is sampled only at edges of ``core_clk``, so the framer, which runs on the same trunk clock, sends nothing while the clock is stopped.
 
-With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.097 ns at ss and 6.102 ns at tt on the release 1.7 layout, 10.2 ps and 4.1 ps less than the timed simulation below gives there with an ideal clock at the pin (release 1.6: 6.095 and 6.101 ns). The static figures come from the timer of the timed ten-switch check in ``make signoff``. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
+With the cells taken as having no delay, no high or low phase at the mux output is shorter than half an E1 period (6.1035 ns). With cell delays the mux is built so that the path from each rate clock pin to the mux output makes its rising and falling edges differ by at most 3.5 ps, which keeps both phases of ``core_clk`` within the specification's 6.1 ns at the mux output. This holds for a clock that arrives at the pin with its 50% crossings half a period apart and equal rising and falling ramps. A driver whose rising and falling ramps or delays differ passes its own difference on: the constraints' ``clkbuf_8`` driver model delays the rising edge more than the falling one, and with it the static high phase at the mux output is 6.096 ns at ss and 6.101 ns at tt on this layout, 10.0 ps and 4.5 ps less than the timed simulation below gives there with an ideal clock at the pin (release 1.6: 6.095 and 6.101 ns). The static figures come from the timer of the project's timed ten-switch check, on the extraction of the sign-off command's record run. The top should drive ``clk_e1`` and ``clk_t1`` from a cell whose rise and fall match as closely as its own budget for the E1 duty cycle allows.
 
-The levels of the tree below the trunk delay the rising edge more than the falling one, so a register would see a shorter high phase than the mux output. The trunk's inverter pair delays the falling edge more and gives most of it back (the plan, Trunk tree). In the timed simulation of release 1.7 at ss the latest register sink's high phase is 0.130 ns shorter than the mux output's, against 0.321 ns in release 1.6, and its low phase is 0.130 ns longer. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of the release layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns. The registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 4.977 ns of slack at ss in func_e1 on release 1.7 (at ``u_store1.u_sram/clk0``; 4.791 ns on release 1.6):
+The levels of the tree below the trunk delay the rising edge more than the falling one, so a register would see a shorter high phase than the mux output. The trunk's inverter pair delays the falling edge more and gives it back (the plan, Trunk tree). In the timed simulation of this layout at ss the latest register sink's high phase is 0.011 ns longer than the mux output's and its low phase 0.011 ns shorter, where in release 1.6 its high phase was 0.321 ns shorter. No switch gives a register a phase shorter than its steady one. The timed netlist simulation of this layout, with the sign-off delays and an ideal clock at the pins (the netlist checks, Ten rate switches with sign-off delays), gives these shortest phases on a steady E1 clock, in ns. The registers are held only to their own minimum pulse width (0.54 ns), which the sign-off command checks with 5.026 ns of slack at ss in func_e1 on this layout (at ``u_store0.u_sram/clk1``; 4.791 ns on release 1.6):
 
 .. figure-from: main
-.. list-table:: Shortest core_clk phases on E1, release 1.7 layout (run main, commit 8f6b833)
+.. list-table:: Shortest core_clk phases on E1, timed simulation (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -346,41 +346,43 @@ The levels of the tree below the trunk delay the rising edge more than the falli
      - tt high / low
      - ff high / low
    * - mux output
-     - 6.1073 / 6.0997
-     - 6.1059 / 6.1011
-     - 6.1036 / 6.1034
+     - 6.1061 / 6.1009
+     - 6.1056 / 6.1014
+     - 6.1030 / 6.1040
    * - earliest register sink
-     - 6.0660 / 6.1410
-     - 6.0749 / 6.1321
-     - 6.0986 / 6.1084
+     - 6.1577 / 6.0493
+     - 6.1167 / 6.0903
+     - 6.1239 / 6.0831
    * - latest register sink
-     - 5.9775 / 6.2295
-     - 6.0391 / 6.1679
-     - 6.0955 / 6.1115
+     - 6.1174 / 6.0896
+     - 6.0925 / 6.1145
+     - 6.1273 / 6.0797
 
-The mux output's low phase at ss, 6.0997 ns, is 0.3 ps under the specification's 6.1 ns, so the timed check fails at ss (3,950 phases) and this is open in release 1.7. In the mux's static figures with an ideal edge at ss, the falling edge reaches the mux output 3.7 ps later than the rising one (1.5 ps in release 1.6), because the router gave the output of the source inverter ``u_source_e1`` 4.34 fF of wire (1.16 fF in release 1.6) and the combining gate's output 3.21 fF (2.29 fF). The earliest register sink is a spare flip-flop (``spare_84_dfrtp_1_0`` at ss, ``spare_08_dfrtp_1_0`` at tt and ff), clocked through the ``clkbuf_2`` of its island, and the latest is ``u_rx_link.r5_ctx[120]``. At both sinks the high phase is under 6.1 ns and the low phase over it at every corner. Static timing of all 20,116 register sinks of the core tree, on the flow's extraction without derate, gives high phases from 5.984 to 6.181 ns at ss, so some sinks have a low phase under 6.1 ns too (the release record of release 1.7). After each switch at least 70 highway bytes and 16 host words pass, with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
+Both phases at the mux output are within the specification's 6.1 ns at every corner, and the timed check passes at ss, tt and ff. The shortest is the low phase at ss, 6.1009 ns. The earliest register sink is a spare flip-flop (``spare_59_dfrtp_1_0`` at ss, ``spare_08_dfrtp_1_0`` at tt and ff), clocked through the ``clkbuf_2`` of its island, and the latest is ``u_retx_mgr.sent[9]`` at ss and ``u_tx_proc.t5_ctx[56]`` at tt and ff. At ss and ff both sinks have a low phase under 6.1 ns, and at tt the earliest sink's low phase and the latest sink's high phase are under it. Static timing of all 20,116 register sinks of the core tree (the 18 SRAM clock pins among them), on the flow's extraction without derate and with an ideal edge at ``clk_e1``, gives high phases from 6.053 to 6.304 ns at ss, so 17,452 sinks have a low phase under 6.1 ns and 1,656 a high phase under it. After each switch at least 70 highway bytes and 14 host words pass (16 at ss and tt), with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
 
-The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches).
+The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches). The table gives the timed simulation's figures, which are the same at ss, tt and ff unless a corner is named.
 
 .. figure-from: main
-.. list-table:: Rate switches on the routed netlist of the release 1.7 run (run main, commit 8f6b833)
+.. list-table:: Rate switches on the routed netlist, timed simulation (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - result
    * - completed switches
-     - 10 from E1 to T1, 10 from T1 to E1, 36 clock stops
+     - 10 from E1 to T1, 10 from T1 to E1, 39 clock stops
    * - change-backs
      - 10 from E1, 10 from T1
+   * - shortest ``core_clk`` phase at the mux output, with the sign-off delays
+     - 6.1030 ns high (ff), 6.1009 ns low (ss)
    * - shortest ``core_clk`` phase at the mux output, without cell delays
-     - 6.104 ns high, 6.104 ns low
+     - not measured on this layout (the simulation without delays was not run on it)
    * - traffic after every switch
-     - at least 70 highway bytes and 15 host words
+     - at least 70 highway bytes and 14 host words (16 at ss and tt)
    * - scoreboard errors
      - 0
    * - worst pulse-width slack, sign-off, ss_100C_1v60
-     - +4.977 ns, at ``u_store1.u_sram/clk0`` (func_e1)
+     - +5.026 ns, at ``u_store0.u_sram/clk1`` (func_e1)
 
 Resets
 ------
