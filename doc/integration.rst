@@ -461,7 +461,7 @@ The constraints assume ``sky130_fd_sc_hd__buf_4`` driving every input other than
 To use the budgets, the top balances its clocks so that the registers across each interface see the edge when the block's registers do, which is the arrival at the pin plus the mean insertion below. The mean is taken over all registers of the clock. The last column gives the number of port registers and the largest distance of one of them from the mean, both as the sign-off command reads them.
 
 .. figure-from: main
-.. list-table:: Mean clock arrival at the registers in ns, sign-off timing of the release 1.7 run (run main, commit eda1785)
+.. list-table:: Mean clock arrival at the registers in ns, sign-off timing (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 14 22 14 14 14 22
 
@@ -473,36 +473,36 @@ To use the budgets, the top balances its clocks so that the registers across eac
      - port registers, largest distance at ss
    * - ``clk_e1``
      - func_e1
-     - 3.071
-     - 1.706
-     - 1.139
-     - 47, 0.172
+     - 3.073
+     - 1.705
+     - 1.140
+     - 47, 0.193
    * - ``clk_t1``
      - func_t1
-     - 3.084
-     - 1.714
-     - 1.136
-     - 47, 0.172
+     - 3.085
+     - 1.712
+     - 1.135
+     - 47, 0.193
    * - ``clk_host``
      - func_e1 and func_t1
-     - 2.071
-     - 1.133
-     - 0.752
-     - 612, 0.256
+     - 2.037
+     - 1.114
+     - 0.741
+     - 612, 0.277
    * - ``clk_bp``
      - func_e1 and func_t1
-     - 1.958
-     - 1.089
-     - 0.727
+     - 1.965
+     - 1.097
+     - 0.735
      - 288, 0.006
    * - ``scan_clk``
      - scan_shift
-     - 4.192
-     - 2.317
-     - 1.533
-     - 10,551, 0.474
+     - 4.061
+     - 2.247
+     - 1.492
+     - 10,553, 0.480
 
-The figures above come from the sign-off command's clocks check and its report's clock arrivals, run on this layout with ``--record``. The earlier release 1.7 layout's were 3.186, 3.191, 2.042, 1.963 and 4.256 ns at ss in the same order, and release 1.6's 3.324, 3.327, 2.090, 2.337 and 4.348 ns. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and on this layout every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_data[4]``), 0.172 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[5].word[5]``), 0.256 ns after the mean of ``clk_host``, and another host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[9].word[14]``), 0.474 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.014 ns after the ``clk_e1`` means at ss, 0.008 ns after them at tt and 0.004 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
+The figures above come from the sign-off command's clocks check and its report's clock arrivals, run on this layout with ``--record``. Release 1.6's were 3.324, 3.327, 2.090, 2.337 and 4.348 ns at ss in the same order. The sign-off command holds every port register within 0.5 ns of its clock's mean (1.2 ns for ``scan_clk``), and on this layout every port register meets that rule at every corner. The furthest at ss are a highway input register (``u_rx_hdlc.r0_data[5]``), 0.193 ns before the mean of ``clk_e1`` or ``clk_t1``, a host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[4].word[5]``), 0.277 ns after the mean of ``clk_host``, and another host-in FIFO entry (``u_host_link.u_in_fifo.g_entry[11].word[5]``), 0.480 ns before the mean of ``scan_clk``. The ``clk_t1`` means lie 0.012 ns after the ``clk_e1`` means at ss, 0.007 ns after them at tt and 0.004 ns before them at ff (see Insertion and skew). The port slack below is timed with each register's own arrival against budgets counted from the mean, and it passes.
 
 Registered ports
 ^^^^^^^^^^^^^^^^
@@ -510,7 +510,7 @@ Registered ports
 No input reaches an output through logic alone, except ``test_mode``, which gates ``scan_out``. The table gives what lies behind each pin in the final netlist. Every port that switches was given a buffer by its pin in placement, but repair and hold repair have since resized or replaced many of them, so the cell at the pin varies. The sign-off held every output to the 20 fF load, and the top must keep every output at or below it. Every output is driven by a ``buf_4``.
 
 .. figure-from: main
-.. list-table:: Behind the pins, routed DEF of the release 1.7 run (run main, commit eda1785)
+.. list-table:: Behind the pins, routed DEF (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 26 46 28
 
@@ -519,22 +519,22 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - cell at the pin
    * - ``hwy_rx_valid``, ``hwy_rx_chan``, ``hwy_rx_data``
      - a flip-flop (R0)
-     - ``buf_4`` on 15 bits, ``clkbuf_1`` on 1, ``buf_2`` on 1; no bit passes a delay cell
+     - ``buf_4`` on 10 bits, ``clkbuf_1`` on 5, ``buf_2`` on 2; one bit (``hwy_rx_valid``) passes a delay cell
    * - ``hwy_tx_req``, ``hwy_tx_req_chan``
      - ``hwy_tx_req_chan``: one level of logic into the read addresses of the three transmit context macros and into the T1 register. ``hwy_tx_req``: logic into the read ports (address and chip select) of the three transmit context macros, the chip selects of the four receive context macros, the T1 register and three flip-flops of the configuration and receive paths. Most of these paths end at an SRAM
-     - ``buf_4``, and on ``hwy_tx_req_chan[0]``, ``[3]``, ``[4]`` and ``[5]`` also an antenna repair gate with an open output (``inv_1`` on ``[5]``, ``buf_1`` on the others)
+     - ``buf_4``, and on ``hwy_tx_req_chan[0]``, ``[1]``, ``[3]`` and ``[5]`` also an antenna repair gate with an open output (``inv_2`` on ``[0]`` and ``[5]``, ``buf_1`` on ``[1]``, ``clkinv_1`` on ``[3]``)
    * - ``hwy_tx_valid``, ``hwy_tx_chan``, ``hwy_tx_data``
      - flip-flops
      - ``buf_4``
    * - ``s_axis_tdata``
      - the host-in FIFO entries
-     - ``buf_4`` on 9 bits, ``clkbuf_1`` on 6, ``buf_2`` on 6, ``clkbuf_4`` on 1, a delay cell on 10 (``dlygate4sd1_1`` on 5, ``clkdlybuf4s50_1`` on 4, ``dlygate4sd3_1`` on 1); 16 bits pass a delay cell
+     - ``buf_4`` on 11 bits, ``clkbuf_1`` on 10, ``buf_2`` on 1, a delay cell on 10 (``dlygate4sd3_1`` on 6, ``dlygate4sd2_1`` on 2, ``dlygate4sd1_1`` on 2); 12 bits pass a delay cell
    * - ``s_axis_tlast``
      - the FIFO entries, and two gates into the packet tracking
      - ``buf_2``
    * - ``s_axis_tvalid``
      - logic into the write pointer, level and entry clock gates of the host-in FIFO and into the packet tracking
-     - ``buf_4``
+     - ``dlygate4sd1_1``
    * - ``m_axis_tready``
      - logic into the read pointer of the host-out FIFO and the enables of the host-out register
      - ``buf_4``
@@ -558,7 +558,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``rst_core_n``, ``rst_host_n``, ``rst_bp_n``
      - the reset synchronizers, for ``rst_core_n`` and ``rst_host_n`` also the first stage of the synchronizer in the other half of the host link, and the asynchronous clears through the test-mode selection
-     - ``buf_6``, ``buf_2``, ``buf_6``
+     - ``buf_12``, ``buf_1``, ``buf_6``; ``rst_host_n`` then passes two delay cells
    * - ``scan_in``
      - the scan data input of each chain's first flip-flop
      - ``buf_4``, the port buffer that scan stitching puts beside each pin
@@ -567,7 +567,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - ``buf_4``
    * - ``test_mode``
      - the three gates of the core clock mux, the ``clk_host`` and ``clk_bp`` test muxes, the test reset selection, the ``scan_out`` gates
-     - a ``buf_4`` and an ``inv_4``
+     - a ``buf_4`` and a ``buf_2``
    * - ``scan_out``
      - an AND of the chain's last flip-flop and ``test_mode``
      - ``buf_4``
@@ -575,7 +575,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - the clock trees
      - ``clkbuf_16`` at ``clk_host``, ``clk_bp`` and ``scan_clk``, the mux's ``clkinv_4`` at ``clk_e1`` and ``clk_t1``
 
-The cells at the pins were read from the routed DEF of this layout, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. The earlier release 1.7 layout's table differed only in the cells that repair and hold repair chose, for example a ``dlygate4sd3_1`` on 3 highway input bits, ``clkbuf_1`` on ``s_axis_tlast`` and on 2 bus inputs, and an ``inv_6`` on ``test_mode``. Release 1.6's had ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
+The cells at the pins were read from the routed DEF of this layout, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Against release 1.6 only the cells that repair and hold repair chose differ. Release 1.6's had ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
 
 Port slack
 ^^^^^^^^^^
