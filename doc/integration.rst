@@ -575,7 +575,7 @@ No input reaches an output through logic alone, except ``test_mode``, which gate
      - the clock trees
      - ``clkbuf_16`` at ``clk_host``, ``clk_bp`` and ``scan_clk``, the mux's ``clkinv_4`` at ``clk_e1`` and ``clk_t1``
 
-The cells at the pins were read from the routed DEF of this layout, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Against release 1.6 only the cells that repair and hold repair chose differ. Release 1.6's had ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
+The cells at the pins were read from the routed DEF of this layout, and the first registers from its connectivity through buffers and inverters, and for ``hwy_tx_req`` and ``hwy_tx_req_chan`` through the logic up to the registers and macros. Release 1.6's table had ``clkbuf_1`` on 26 bits of ``s_axis_tdata`` and ``buf_8`` and ``buf_6`` on ``rst_core_n`` and ``rst_host_n``.
 
 Port slack
 ^^^^^^^^^^
@@ -583,7 +583,7 @@ Port slack
 The sign-off's timing tables keep the worst path of each endpoint. The table gives the worst of those that start or end at a port of each group, setup at the slow corner and hold at the corner where it is least. The functional interfaces are taken in func_e1 and func_t1, and the scan ports in scan_shift.
 
 .. figure-from: main
-.. list-table:: Worst port slack in ns, sign-off timing of the release 1.7 run (run main, commit eda1785)
+.. list-table:: Worst port slack in ns, sign-off timing (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -592,39 +592,39 @@ The sign-off's timing tables keep the worst path of each endpoint. The table giv
      - hold, worst corner and mode
      - worst path
    * - highway inputs
-     - +0.994 (func_e1), +1.716 (func_t1)
-     - +0.169 (ff, func_t1)
-     - setup from ``hwy_tx_req`` to the read chip select of a receive context macro (``u_rxc0.u_sram/csb1``), an estimate; the worst path to a register ends at ``u_rx_hdlc.r1_valid`` with +1.953 (func_e1)
+     - +1.512 (func_e1), +2.232 (func_t1)
+     - +0.201 (ff, func_t1)
+     - setup from ``hwy_tx_req_chan[3]`` to the read address of a transmit context macro (``u_txc2.u_sram/addr1[3]``), an estimate; the worst path to a register starts at ``hwy_tx_req`` and ends at ``u_tx_proc.t1_chan[2]`` with +2.273 (func_e1)
    * - highway outputs
-     - +4.106 (func_e1), +4.852 (func_t1)
-     - +0.240 (ff)
+     - +4.157 (func_e1), +4.903 (func_t1)
+     - +0.259 (ff)
      - setup to ``hwy_tx_valid``
    * - host inputs
-     - +4.044
-     - +0.124 (ff)
-     - setup from ``s_axis_tlast`` to the discard flag of the host link (``u_host_link.discard``)
+     - +2.605
+     - +0.156 (ff)
+     - setup from ``s_axis_tvalid`` to the write level of the host-in FIFO (``u_host_link.u_in_fifo.wr_level[4]``)
    * - host outputs
-     - +4.652
-     - +0.493 (ff)
-     - setup from the write level of the host-in FIFO to ``s_axis_tready``
+     - +4.541
+     - +0.556 (ff)
+     - setup from the host-out register to ``m_axis_tkeep[0]``
    * - bus inputs
-     - +3.505
-     - +0.244 (ff)
+     - +3.582
+     - +0.384 (ff)
      -
    * - bus outputs
-     - +3.274
-     - +0.465 (ff)
+     - +3.401
+     - +0.455 (ff)
      -
    * - scan inputs, scan_shift
-     - +25.505
-     - +0.141 (ff)
+     - +25.608
+     - +0.192 (ff)
      -
    * - scan outputs, scan_shift
-     - +25.251
-     - +0.464 (ff)
+     - +25.080
+     - +0.469 (ff)
      -
 
-The figures were read for this document from the timing tables of the sign-off command run on this layout with ``--record``, each mode and corner. The earlier release 1.7 layout's table had +0.603 ns at the highway inputs and +4.108, +4.634, +3.369 and +3.352 ns at the host and bus ports, and its smallest hold was +0.123 ns at the host inputs. Release 1.6's had +1.802 ns at the highway inputs, and its smallest hold was +0.135 ns at the highway inputs. The highway input setup slack at ss in func_e1 is 0.391 ns more than on the earlier release 1.7 layout and 0.808 ns less than in release 1.6, and its worst path ends at an SRAM on both release 1.7 layouts. In scan_shift the highway inputs hold by +0.124 ns at ff (``hwy_rx_data[0]``), the least hold slack of any port in that mode.
+The figures were read for this document from the timing tables of the sign-off command run on this layout with ``--record``, each mode and corner. Release 1.6's had +1.802 ns at the highway inputs, and its smallest hold was +0.135 ns at the highway inputs. The highway input setup slack at ss in func_e1 is 0.290 ns less than in release 1.6, and its worst path ends at an SRAM. In scan_shift the highway inputs hold by +0.166 ns at ff (``hwy_rx_data[3]``), the least hold slack of any port in that mode.
 
 Backplane bus
 -------------
