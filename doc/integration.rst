@@ -634,7 +634,7 @@ Backplane bus
 The bits are not in index order along the edges, and a bit does not leave at the height at which it entered. A neighbour must therefore follow the Tulcan-SLC pin order, or the top must route the difference.
 
 .. figure-from: main
-.. list-table:: Bus feed-through, release 1.7 run (run main, commit eda1785)
+.. list-table:: Bus feed-through (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 40 60
 
@@ -645,17 +645,17 @@ The bits are not in index order along the edges, and a bit does not leave at the
    * - bits leaving at the height where they entered
      - 3 of 72 eastward, 5 of 72 westward
    * - bus registers, all four stages
-     - 288, placed between x 1,090 and 1,320 um and y 283 and 422 um
+     - 288, placed between x 1,077 and 1,322 um and y 277 and 422 um
    * - wiring from each pin to its register, eastward
-     - 1.11 to 1.32 mm in (``bp_w_in``), 1.89 to 2.12 mm out (``bp_e_out``)
+     - 1.10 to 1.33 mm in (``bp_w_in``), 1.88 to 2.11 mm out (``bp_e_out``)
    * - wiring from each pin to its register, westward
-     - 1.91 to 2.12 mm in (``bp_e_in``), 1.13 to 1.36 mm out (``bp_w_out``)
+     - 1.89 to 2.14 mm in (``bp_e_in``), 1.12 to 1.39 mm out (``bp_w_out``)
    * - routed length of the bus wiring
-     - 268.0 mm on met3, 175.9 mm on met1, 12.3 mm on met2, 2.7 mm on met4
+     - 271.7 mm on met3, 170.9 mm on met1, 12.5 mm on met2, 3.1 mm on met4
    * - tracks with runs over 100 um
-     - 156 on met3 between y 256.80 and 456.06 um, 163 on met1 between y 264.35 and 450.67 um
+     - 162 on met3 between y 253.72 and 455.44 um, 156 on met1 between y 260.27 and 453.05 um
    * - clk_bp insertion and skew at ss_100C_1v60, without derate
-     - 1.965 ns, skew 0.088 ns (see Insertion and skew)
+     - 1.972 ns, skew 0.081 ns (see Insertion and skew)
 
 Scan
 ----
