@@ -665,7 +665,7 @@ Scan
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops only, and the SRAM macros lie outside them. The four flip-flops of the clock mux's select synchronizers are the only ones left out, because they keep their source clocks in test mode. Within a chain the flip-flops are grouped by clock tree. Where a chain passes from one tree to the next, a lock-up latch (``sky130_fd_sc_hd__dlxtn_1`` or ``dlxtn_2``) on the clock of the flip-flop before it, open while that clock is low, passes the bit on. A synchronizer's second stage follows its first, and no chain ends on a first stage. The resets must stay released during shift, because in test mode they reach the registers' clears directly.
 
 .. figure-from: main
-.. list-table:: Scan, release 1.7 run (run main, commit eda1785)
+.. list-table:: Scan (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 40 60
 
@@ -676,15 +676,15 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - not run on this layout. On the earlier release 1.7 layout (commit 8f6b833) it found every chain's length (2,611) and at least 1,997 bits of each in order, and ``scan_out`` 0 outside test mode
+     - not run on this layout (on the layout of commit 8f6b833 it found every chain's length, 2,611, and at least 1,997 bits of each in order, and ``scan_out`` 0 outside test mode)
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
-     - +4.287 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's second stage, ``u_clk_rst.e1_stage2_noscan``), +0.102 ns at ff (from ``u_retx_mgr.g_queue[166].row_tail_seg[0]`` to the scan input of ``u_retx_mgr.g_queue[167].row_tail_seg[0]``, the worst hold path of the functional modes as well)
+     - +4.713 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's second stage, ``u_clk_rst.e1_stage2_noscan``), +0.106 ns at ff (from ``u_tx_proc.t4_window_word[1]`` to the scan input of ``u_tx_proc.t4_window[32]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
-     - setup +4.287 ns at ss, hold +0.453 ns at ss and +0.102 ns at ff
+     - setup or recovery +4.713 ns at ss, hold +0.513 ns at ss and +0.106 ns at ff
    * - mean insertion of ``scan_clk`` at the core, host and bus registers in capture, ss_100C_1v60
-     - 4.157, 3.912 and 4.071 ns, clock gates' pins counted (earlier release 1.7 layout: 4.227, 3.864 and 4.216 ns, release 1.6: 4.304, 4.229 and 4.381 ns)
+     - 4.020, 3.787 and 4.099 ns, clock gates' pins counted (release 1.6: 4.304, 4.229 and 4.381 ns)
    * - ``scan_clk`` insertion and skew at ss_100C_1v60, without derate
-     - 4.366 ns and 0.957 ns (see Insertion and skew)
+     - 4.245 ns and 0.965 ns (see Insertion and skew)
 
 Keep-outs, layers and antennas
 ------------------------------
@@ -694,26 +694,26 @@ Signals and clocks inside the block use met1 to met4, the upper levels of the cl
 The block's antenna check sees only the block's own wires. Antenna repair puts ``sky130_fd_sc_hd__diode_2`` cells on the nets over the ratio, with a 30% margin, once after global routing and in up to three rounds after detailed routing and after each post-route repair round. The top's wire to an input pin adds metal to the gates behind that pin, so the top's antenna check must count those gates. It needs the pins' gate and diffusion areas from the LEF abstract, and the view check does not compare them.
 
 .. figure-from: main
-.. list-table:: Layers and antennas, release 1.7 run (run main, commit eda1785)
+.. list-table:: Layers and antennas (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - routed length by layer
-     - met1 1,936.4 mm, met2 2,166.7 mm, met3 1,792.9 mm, met4 1,065.6 mm, met5 0
+     - met1 1,908.0 mm, met2 2,159.9 mm, met3 1,800.7 mm, met4 1,073.7 mm, met5 0
    * - nets above met4, nets above met5
      - 0, 0
    * - router violations after the skew repair stage
      - 0
    * - nets over an antenna rule, the layout flow's check after the skew repair stage
-     - not counted after the stage. Its global router found one net over a rule among the rerouted nets and gave it two jumpers, and the check of the limits repair stage before it found 0
+     - not counted after the stage. Its global router found two nets over a rule among the rerouted nets and gave each a jumper, and the check of the limits repair stage before it found 0
    * - diodes in the block
-     - 328: 227 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
+     - 303: 202 placed by antenna repair and the 101 ``diode_2`` of the spare-cell islands, which are connected to no net
    * - input pins whose nets carry a diode
-     - ``hwy_tx_req_chan[0]`` and ``[2]`` to ``[5]``, ``s_axis_tdata[10]``, ``scan_clk``
+     - ``hwy_tx_req_chan[0]`` to ``[3]`` and ``[5]``, ``rst_host_n``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of this layout, 6,961.6 mm in all (earlier release 1.7 layout: 6,935 mm, release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on this layout (no open, short or rule violation, no net above met4). Its antenna check was not run on this layout. It passes on the earlier release 1.7 layout (no net over an antenna rule).
+The lengths above were summed from the routed DEF of this layout, 6,942.3 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on this layout (no open, short or rule violation, no net above met4). Its antenna check, run by ``make signoff`` on this layout, finds no net and no pin over an antenna rule.
 
 Views
 -----
