@@ -791,10 +791,10 @@ The SRAM macros have a typical Liberty view only, so the sign-off derates their 
 SRAM inputs
 ^^^^^^^^^^^
 
-The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of this layout, as on the earlier release 1.7 layout and in release 1.6, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
+The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, which no cell meets. Each SRAM address, mask, data and control input that logic drives therefore has a ``buf_4`` beside its pin, placed 4 um outside the macro edge before repair, and the inputs are held to the plan's 0.15 ns (the plan, Floorplan). In the routed DEF of this layout, as in release 1.6, 454 of the 499 inputs are driven by a ``buf_4`` and the other 45 are tied off. The net from each driver to its pin is kept from repair, so no other cell is placed on it. The flow's copy of the SRAM views carries that limit, and a timing-side check measures the slew at every SRAM input but the clocks in every mode and corner. The sign-off command itself holds the listed pins to the constraints' 1.5 ns.
 
 .. figure-from: main
-.. list-table:: Slew at the SRAM inputs, release 1.7 run (run main, commit eda1785)
+.. list-table:: Slew at the SRAM inputs (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -804,18 +804,20 @@ The kit's views limit the slew at the SRAM address and mask inputs to 0.04 ns, w
      - worst pin
    * - ss_100C_1v60
      - 499
-     - 0.114 ns
-     - ``u_store1.u_sram/addr0[7]``
+     - 0.124 ns
+     - ``u_store1.u_sram/addr0[5]``
    * - tt_025C_1v80
      - 499
-     - 0.068 ns
-     - ``u_store1.u_sram/addr0[7]``
+     - 0.074 ns
+     - ``u_store1.u_sram/addr0[5]``
    * - ff_n40C_1v95
      - 499
-     - 0.050 ns
-     - ``u_store1.u_sram/addr0[7]``
+     - 0.053 ns
+     - ``u_store1.u_sram/addr0[5]``
 
-No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run. The earlier release 1.7 layout had 0.115 ns at ss, and release 1.6 had 0.107 ns.
+No pin is over the limit, and the four modes give the same figures. They come from the project's SRAM input slew check (``make check-timing``) on this layout, timed on the extraction of the sign-off command's record run. Release 1.6 had 0.107 ns at ss.
+
+The layout times SRAM read data at 3 ns after the falling clock edge, the delay of the SRAM simulation model, while the Liberty views give 0.339 to 0.484 ns (the 1-kbyte context macros) and 0.383 to 0.529 ns (the 2-kbyte store macros). Every path from an SRAM output meets setup at that delay in every mode and corner on the sign-off extraction, with a worst slack of +0.120 ns in func_e1 at ss (``u_txc1.u_sram/dout1[10]`` to ``u_tx_proc.t2_ctx[42]``, the project's ``make check-sram-read``), and the sign-off timing and the hand-off views use the Liberty views.
 
 Not measured
 ------------
