@@ -9,7 +9,7 @@ Release 1.7 mends one fault of the host link's RTL: the status word of a receive
 
 The layout is built as run ``main`` by ``make layout`` at commit 0f3bf54 with an empty HOME, and a build from an empty build folder gives the same layout bit for bit. Its placement and every setup repair time SRAM read data at 3 ns after the falling clock edge in late timing (see SRAM inputs), and the clock-tree skew stage puts one repeater on a long core-tree net (see Clock mux and trees). Commit 8368ae5 adds the sign-off record of this layout, and tables of measured figures name run ``main`` and that commit. A figure that was not measured on this layout is marked so. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.7 sign-off: see the README. The hand-off views of this layout have not been written. Release 1.6 (commit 0ead241) is the last signed-off layout.
+Release 1.7 sign-off: see the README.
 
 Outline and pins
 ----------------
@@ -830,5 +830,5 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation passes both runs on the final netlist of the earlier release 1.7 layout (commit 8f6b833), with functional cell models and no delays, in the release run (24 of 24 items). It was not run on this layout's netlist.
-* On this layout, the static drop, the shift simulation, the gate-level simulation and the sign-off's antenna, DRC and LVS checks. Where this document gives their figures, they are the earlier release 1.7 layout's (commit 8f6b833).
+* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation, with functional cell models and no delays, passes both runs on the final netlist of the layout of commit 8f6b833 in the release run (24 of 24 items). It was not run on this layout's netlist.
+* On this layout, the static drop, the shift simulation, the simulation of the rate switches without delays, the gate-level simulation and the sign-off's DRC and LVS checks. Where this document gives a figure of them, it is that of the layout of commit 8f6b833.
