@@ -95,7 +95,7 @@ Because met5 is the top metal of the process, the top level connects to the bloc
 The sign-off command computes the static drop inside the block with every met5 pin shape held at the ideal supply, from the power of the workload testbench run. The specification allows 3% per rail, which is 54 mV of the 1.80 V typical supply, and the top may spend what the block leaves between its supply and the straps. The block's figure assumes that every strap is held at the supply along its whole length. Where the top feeds the straps only at their ends, the drop along the straps is part of the top's share.
 
 .. figure-from: main
-.. list-table:: Power and static drop, sign-off record (run main, commit 8368ae5), drop not measured on this layout
+.. list-table:: Power and static drop, sign-off record and ``make signoff`` (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -106,16 +106,16 @@ The sign-off command computes the static drop inside the block with every met5 p
      - 153.9 mW (85.5 mA at 1.80 V)
      -
    * - static drop inside the block
-     - not measured on this layout (1.14 mV, 0.063%, on the layout of commit 8f6b833)
-     - not measured on this layout (1.03 mV, 0.057%, on the layout of commit 8f6b833)
+     - 1.40 mV (0.078%)
+     - 1.03 mV (0.057%)
    * - worst point
-     - not measured on this layout (``u_store0``, (1,894.58, 1,332.46) um, on the layout of commit 8f6b833)
-     - not measured on this layout (``u_store0``, (1,894.58, 1,332.46) um, on the layout of commit 8f6b833)
+     - the top buffer ``core_tree_2_21``, (1,226.36, 1,422.56) um
+     - ``u_store0``, (1,894.58, 1,332.46) um
    * - left to the top of the specification's 54 mV
-     - not measured on this layout (52.86 mV on the layout of commit 8f6b833)
-     - not measured on this layout (52.97 mV on the layout of commit 8f6b833)
+     - 52.60 mV
+     - 52.97 mV
 
-The power is that of the sign-off command run on this layout with ``--record``. It is 153.9 mW, against 154.4 mW in release 1.6, with 46.5 mW in the clock network (46.8 mW in release 1.6) and 67.1 mW in the SRAMs as before. The static drop was not measured on this layout, because the record run does not analyse it. The drops that the table names are those of the release run of the sign-off command (``--release`` at dc1cf5f) on the layout of commit 8f6b833, the last layout on which the drop was analysed. There the ``vccd1`` drop and its worst point equal release 1.6's to the reported digit, and release 1.6's ``vssd1`` drop was 1.49 mV at the top buffer ``core_tree_2_18`` of the core tree. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
+The power is that of the sign-off command run on this layout with ``--record``. It is 153.9 mW, against 154.4 mW in release 1.6, with 46.5 mW in the clock network (46.8 mW in release 1.6) and 67.1 mW in the SRAMs as before. The record run does not analyse the drop, so the drops are those of the sign-off command's static drop analysis in ``make signoff`` on this layout. The worst ``vccd1`` point lies among the top buffers of the core tree, and a filler cell beside ``core_tree_2_21`` has the same voltage. Release 1.6 had 1.14 mV for ``vccd1`` at the SRAM ``u_store0`` and 1.49 mV for ``vssd1`` at the top buffer ``core_tree_2_18``. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -831,4 +831,4 @@ Not measured
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
 * Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation, with functional cell models and no delays, passes both runs on the final netlist of the layout of commit 8f6b833 in the release run (24 of 24 items). It was not run on this layout's netlist.
-* On this layout, the static drop, the shift simulation, the simulation of the rate switches without delays, the gate-level simulation and the sign-off's DRC and LVS checks. Where this document gives a figure of them, it is that of the layout of commit 8f6b833.
+* On this layout, the shift simulation, the simulation of the rate switches without delays, the gate-level simulation and the sign-off's DRC and LVS checks. Where this document gives a figure of them, it is that of the layout of commit 8f6b833.
