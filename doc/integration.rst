@@ -754,7 +754,7 @@ A model may ask at most 20 ps less and at most 100 ps more than flat timing of t
 
 The views of this layout were written from the routed layout of run ``main`` by ``make handoff``, and their manifest names commit 8368ae5 and a clean tree. Their check (``make check-handoff``) finds no fault in the 448 pins or in the 6,784 arcs of the eight models. The largest difference, 47.3 ps, is pessimistic, and it lies in the setup arcs of ``s_axis_tvalid`` at ss in func_e1 and func_t1 (47.0 ps in scan_shift and scan_capture). The largest optimistic difference is 2.5 ps, in the setup arcs of ``bp_e_in`` at ss in the scan modes, and 2.2 ps in the functional modes (the timing-side layout checks, Hand-off views). Release 1.6's views had their largest difference, 10.7 ps, in the late clock-to-output arcs of ``bp_w_out`` at ss in the scan modes.
 
-The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``make handoff-held-arcs`` times the routed block flat on each mode's hand-off constraints and SPEF with ``scripts/held_arcs_flat_timing.tcl``, once with those arcs kept and once with them cut, and the check's own comparison then reads the kept port slacks against the models. ``make handoff-held-arcs`` was not run on release 1.7. On release 1.6's views, keeping the arcs put the 20,116 register clock pins behind the core clock mux 13 ps later at ss and 6 ps later at ff in scan_shift and scan_capture, and 12 ps and 2 ps later in func_t1. It leaves them as they are in func_e1, and the 934 of the clk_host and clk_bp trees in every mode. Against that flat timing the models ask at most 17.1 ps less, in the late clock-to-output arcs of ``scan_out`` in scan_shift and scan_capture at ss (13.6 ps in func_t1, in the hold arcs of ``hwy_rx_data``, and 4.9 ps in func_e1), which is inside the 20 ps tolerance, and the comparison finds no fault in the 6,784 arcs. Release 1.5's views, timed the same way, put the core registers 17 ps later at ss in the scan modes, and the models asked at most 19.4 ps less.
+The check's flat timing cuts the arcs from pins that case analysis holds, as the models' timer does. Flat timing that keeps them, as the sign-off command's own timing does, sees the slew of the ``test_mode`` net at the core clock mux and puts the core registers later on scan_clk in the scan modes, so a top that times the block flat sees slightly worse margins there than the models give. ``make handoff-held-arcs`` times the routed block flat on each mode's hand-off constraints and SPEF with ``scripts/held_arcs_flat_timing.tcl``, once with those arcs kept and once with them cut, and the check's own comparison then reads the kept port slacks against the models. On this layout's views, keeping the arcs puts the 20,116 register clock pins behind the core clock mux 23 ps later at ss and 10 ps later at ff in scan_shift and scan_capture, and 13 ps and 3 ps later in func_t1. It leaves them as they are in func_e1, and the 934 of the clk_host and clk_bp trees in every mode. Against that flat timing the models ask at most 25.2 ps less, in the hold arcs of ``hwy_rx_chan`` at ss in scan_shift and scan_capture (15.4 ps in func_t1, in the same arcs, and 5.1 ps in func_e1). That is over the 20 ps tolerance, and the comparison reports 102 of the 6,784 arcs, all at ss in the two scan modes: 66 hold arcs of the highway inputs and ``scan_in``, and 36 late clock-to-output arcs of ``hwy_tx_chan``, ``hwy_tx_data`` and ``scan_out``. A top that times the scan modes with the models therefore sees up to 25.2 ps more margin on those arcs at ss than flat timing with the held arcs kept gives. On release 1.6's views the core registers moved 13 ps at ss in the scan modes, and the models asked at most 17.1 ps less. Release 1.5's views, timed the same way, put the core registers 17 ps later at ss in the scan modes, and the models asked at most 19.4 ps less.
 
 .. figure-from: main
 .. list-table:: Check of the hand-off views (run main, commit 8368ae5)
