@@ -830,5 +830,5 @@ Not measured
 * The top's antenna ratio at the block's inputs.
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
-* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation, with functional cell models and no delays, passes both runs on the final netlist of the layout of commit 8f6b833 in the release run (24 of 24 items). It was not run on this layout's netlist.
-* On this layout, the shift simulation, the simulation of the rate switches without delays, the gate-level simulation and the sign-off's DRC and LVS checks. Where this document gives a figure of them, it is that of the layout of commit 8f6b833.
+* Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation in ``make signoff``, with functional cell models and no delays, passes both runs with every seed on the final netlist of this layout.
+* On this layout, the shift simulation, the simulation of the rate switches without delays and the sign-off's DRC and LVS checks. Where this document gives a figure of them, it is that of the layout of commit 8f6b833.
