@@ -9,7 +9,7 @@ Release 1.7 mends one fault of the host link's RTL: the status word of a receive
 
 The layout is built as run ``main`` by ``make layout`` at commit 0f3bf54 with an empty HOME, and a build from an empty build folder gives the same layout bit for bit. Its placement and every setup repair time SRAM read data at 3 ns after the falling clock edge in late timing (see SRAM inputs), and the clock-tree skew stage puts one repeater on a long core-tree net (see Clock mux and trees). Commit 8368ae5 adds the sign-off record of this layout, and tables of measured figures name run ``main`` and that commit. A figure that was not measured on this layout is marked so. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.7 sign-off: see the README.
+Release 1.7 sign-off: see the README. In ``make signoff`` the sign-off command gives PASS on this layout (30 checks pass, four are not applicable).
 
 Outline and pins
 ----------------
@@ -115,7 +115,7 @@ The sign-off command computes the static drop inside the block with every met5 p
      - 52.60 mV
      - 52.97 mV
 
-The power is that of the sign-off command run on this layout with ``--record``. It is 153.9 mW, against 154.4 mW in release 1.6, with 46.5 mW in the clock network (46.8 mW in release 1.6) and 67.1 mW in the SRAMs as before. The record run does not analyse the drop, so the drops are those of the sign-off command's static drop analysis in ``make signoff`` on this layout. The worst ``vccd1`` point lies among the top buffers of the core tree, and a filler cell beside ``core_tree_2_21`` has the same voltage. Release 1.6 had 1.14 mV for ``vccd1`` at the SRAM ``u_store0`` and 1.49 mV for ``vssd1`` at the top buffer ``core_tree_2_18``. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
+The power is that of the sign-off command run on this layout with ``--record``. It is 153.9 mW, against 154.4 mW in release 1.6, with 46.5 mW in the clock network (46.8 mW in release 1.6) and 67.1 mW in the SRAMs as before. The record run does not analyse the drop, so the drops are those of the sign-off command's static drop analysis in ``make signoff`` on this layout. Release 1.6 had 1.14 mV for ``vccd1`` at the SRAM ``u_store0`` and 1.49 mV for ``vssd1`` at the top buffer ``core_tree_2_18``. The SRAMs' power, and with it every figure of the table, is an estimate (see Estimates).
 
 Clocks
 ------
@@ -360,10 +360,10 @@ The levels of the tree below the trunk delay the rising edge more than the falli
 
 Both phases at the mux output are within the specification's 6.1 ns at every corner, and the timed check passes at ss, tt and ff. The shortest is the low phase at ss, 6.1009 ns. The earliest register sink is a spare flip-flop (``spare_59_dfrtp_1_0`` at ss, ``spare_08_dfrtp_1_0`` at tt and ff), clocked through the ``clkbuf_2`` of its island, and the latest is ``u_retx_mgr.sent[9]`` at ss and ``u_tx_proc.t5_ctx[56]`` at tt and ff. At ss and ff both sinks have a low phase under 6.1 ns, and at tt the earliest sink's low phase and the latest sink's high phase are under it. Static timing of all 20,116 register sinks of the core tree (the 18 SRAM clock pins among them), on the flow's extraction without derate and with an ideal edge at ``clk_e1``, gives high phases from 6.053 to 6.304 ns at ss, so 17,452 sinks have a low phase under 6.1 ns and 1,656 a high phase under it. After each switch at least 70 highway bytes and 14 host words pass (16 at ss and tt), with 0 scoreboard errors and 0 timing-check violations outside the 30 first-stage flip-flops of the synchronizers.
 
-The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches). The table gives the timed simulation's figures, which are the same at ss, tt and ff unless a corner is named.
+The ten-switch simulation runs the routed netlist with six channels at 90% load in both directions, through ten rounds of four switches, with change-backs within one source period and after the synchronizers have started (the netlist simulations, Ten rate switches). The table gives the figures of the timed simulation, which are the same at ss, tt and ff unless a corner is named, and the mux output's phases in the simulation without cell delays.
 
 .. figure-from: main
-.. list-table:: Rate switches on the routed netlist, timed simulation (run main, commit 8368ae5)
+.. list-table:: Rate switches on the routed netlist (run main, commit 8368ae5)
    :header-rows: 1
    :widths: 50 50
 
@@ -376,7 +376,7 @@ The ten-switch simulation runs the routed netlist with six channels at 90% load 
    * - shortest ``core_clk`` phase at the mux output, with the sign-off delays
      - 6.1030 ns high (ff), 6.1009 ns low (ss)
    * - shortest ``core_clk`` phase at the mux output, without cell delays
-     - not measured on this layout (the simulation without delays was not run on it)
+     - 6.104 ns high, 6.104 ns low
    * - traffic after every switch
      - at least 70 highway bytes and 14 host words (16 at ss and tt)
    * - scoreboard errors
@@ -676,7 +676,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - not run on this layout (on the layout of commit 8f6b833 it found every chain's length, 2,611, and at least 1,997 bits of each in order, and ``scan_out`` 0 outside test mode)
+     - every chain's length (2,611) and at least 1,997 bits of each in order, and ``scan_out`` 0 outside test mode
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
      - +4.713 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's second stage, ``u_clk_rst.e1_stage2_noscan``), +0.106 ns at ff (from ``u_tx_proc.t4_window_word[1]`` to the scan input of ``u_tx_proc.t4_window[32]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
@@ -713,7 +713,7 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - input pins whose nets carry a diode
      - ``hwy_tx_req_chan[0]`` to ``[3]`` and ``[5]``, ``rst_host_n``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of this layout, 6,942.3 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on this layout (no open, short or rule violation, no net above met4). Its antenna check, run by ``make signoff`` on this layout, finds no net and no pin over an antenna rule.
+The lengths above were summed from the routed DEF of this layout, 6,942.3 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on this layout (no open, short or rule violation, no net above met4). In ``make signoff`` on this layout its antenna check finds no net over an antenna rule, its DRC passes the 236 rules of the KLayout deck, and its LVS compares 489,312 instances, 96,631 nets and 448 ports without an open, a short or a port fault.
 
 Views
 -----
@@ -831,4 +831,4 @@ Not measured
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
 * Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation in ``make signoff``, with functional cell models and no delays, passes both runs with every seed on the final netlist of this layout.
-* On this layout, the shift simulation, the simulation of the rate switches without delays and the sign-off's DRC and LVS checks. Where this document gives a figure of them, it is that of the layout of commit 8f6b833.
+* On this layout, the project's pin placement and pin order checks.
