@@ -676,7 +676,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold flip-flops 
    * - lock-up latches
      - 2
    * - shift simulation of the routed netlist
-     - every chain's length (2,611) and at least 1,997 bits of each in order, and ``scan_out`` 0 outside test mode
+     - passes: it finds every chain's length (2,611) and at least 1,997 bits of each in order, and ``scan_out`` 0 outside test mode
    * - worst setup or recovery slack, and worst hold slack, in scan_shift, sign-off timing
      - +4.713 ns at ss (recovery of ``rst_core_n`` at a select synchronizer's second stage, ``u_clk_rst.e1_stage2_noscan``), +0.106 ns at ff (from ``u_tx_proc.t4_window_word[1]`` to the scan input of ``u_tx_proc.t4_window[32]``, the worst hold path of the functional modes as well)
    * - worst setup and hold slack in scan_capture, sign-off timing
@@ -713,7 +713,7 @@ The block's antenna check sees only the block's own wires. Antenna repair puts `
    * - input pins whose nets carry a diode
      - ``hwy_tx_req_chan[0]`` to ``[3]`` and ``[5]``, ``rst_host_n``, ``scan_clk``
 
-The lengths above were summed from the routed DEF of this layout, 6,942.3 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on this layout (no open, short or rule violation, no net above met4). In ``make signoff`` on this layout its antenna check finds no net over an antenna rule, its DRC passes the 236 rules of the KLayout deck, and its LVS compares 489,312 instances, 96,631 nets and 448 ports without an open, a short or a port fault.
+The lengths above were summed from the routed DEF of this layout, 6,942.3 mm in all (release 1.6: 6,821 mm, 1,881.3 mm on met1), and the violation counts are those of the layout flow's router and antenna check in its last routing stage, the skew repair stage. The sign-off's own routing check passes on this layout (no open, short or rule violation, no net above met4). In ``make signoff`` on this layout its antenna check finds no net over an antenna rule, its DRC passes with the 236 rules of the KLayout deck, and its LVS compares 489,312 instances, 96,631 nets and 448 ports without an open, a short or a port fault.
 
 Views
 -----
