@@ -5,11 +5,11 @@ Tulcan-SLC goes into the chip as one hard block, ``tulcan_slc``, in sky130hd. It
 
 The block holds 101 islands of spare cells for metal-only changes (the plan, Spare cells), and its constraints hold the clock paths of every clock to 0.5 ns. Each island with spare flip-flops clocks them through a ``clkbuf_2`` of its own, fed from the tree beside it (``core_tree_spare_NN`` on core_clk, ``host_tree_spare_NN`` on clk_host). The core_clk tree is the plan's trunk tree, and the pins are release 1.2's.
 
-Release 1.7 mends one fault of the host link's RTL: the status word of a receive unit cut by a host reset is now sent, with ``STATUS_LOST``, when it records units dropped behind it (the interface, Events). It changes no port, pin or mode. The outline, the clock mux, the spare cells and the constraints are release 1.6's. The core tree's trunk is now driven by an inverter pair, an ``inv_16`` and a ``clkinv_16``, in place of a ``clkbuf_16``, which brings the register sinks' high phases nearer the mux output's (see Rate switch).
+Release 1.7 mends one fault of the host link's RTL: the status word of a receive unit cut by a host reset is now sent, with ``STATUS_LOST``, when it records units dropped behind it (the interface, Events). It changes no port, pin or mode. The outline, the clock mux, the spare cells and the constraints are release 1.6's. The core tree's trunk is now driven by an inverter pair, an ``inv_16`` and a ``clkinv_16``, in place of a ``clkbuf_16``, which brings the register sinks' high phases nearer the mux output's (see Rate switch). Each tap of the trunk is driven by a ``clkinv_4`` and a ``clkinv_16``, which keeps its long wire within the clock paths' 0.5 ns of slew at ss.
 
 The layout is built as run ``main`` by ``make layout`` at commit 0f3bf54 with an empty HOME, and a build from an empty build folder gives the same layout bit for bit. Its placement and every setup repair time SRAM read data at 3 ns after the falling clock edge in late timing (see SRAM inputs), and the clock-tree skew stage puts one repeater on a long core-tree net (see Clock mux and trees). Commit 8368ae5 adds the sign-off record of this layout, and tables of measured figures name run ``main`` and that commit. A figure that was not measured on this layout is marked so. Figures that no check prints were read from the run's routed DEF with ``scripts/routed_def_figures.py``, from the sign-off timing tables and from the pin tables of the timing checks' sessions.
 
-Release 1.7 sign-off: see the README. In ``make signoff`` the sign-off command gives PASS on this layout (30 checks pass, four are not applicable).
+Release 1.7 is signed off on this layout: the sign-off command gives SIGNOFF PASS in ``make signoff`` and with ``--release`` (30 checks pass, four are not applicable), and every project check passes.
 
 Outline and pins
 ----------------
@@ -57,7 +57,7 @@ The die is 3,178.36 x 2,125.28 um, with its origin at the lower left corner, and
      - 1.36
      - ``bp_e_in``, ``bp_e_out``
 
-The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of this layout's routed DEF have the edges, layers, shapes, ranges and pitches of the table. The project's pin placement and pin order checks in ``make signoff``, which compare the pins box for box with the released pin placement and release 1.2's pin order, were not run on this layout.
+The north pins face the framer at the north end of the channel between the two SRAM clusters. The south pins face the host and the tester, and the bus pins sit in the band below the macros. The 446 signal pins of this layout's routed DEF have the edges, layers, shapes, ranges and pitches of the table. The project's pin placement and pin order checks in ``make signoff``, which compare the pins box for box with the released pin placement and release 1.2's pin order, pass on this layout.
 
 The core holds 95,851 placed standard cells besides taps and fill (93,949 in release 1.6), from 73,947 cells after synthesis. Among them are the 101 spare-cell islands, 1,556 cells of 12,526 um2 with 142 spare flip-flops, and the 71 ``clkbuf_2`` that clock those flip-flops (69 on core_clk, 2 on clk_host). A metal-only change uses them by rewiring met1 to met4 inside the outline and keeps the pins and the met5 straps (the plan, Spare cells), so the top needs no change for it. By the project's utilization check, standard cells, taps and macros cover 47.48% of the core, and 47.29% without the spare cells and their leaf buffers (12,881 um2), against 47.52% and 47.33% in release 1.6.
 
@@ -831,4 +831,3 @@ Not measured
 * Dynamic voltage drop. Only the static drop is analysed.
 * Metal density, which the sign-off's DRC does not check, and the inside of the SRAM macros, which DRC and LVS take as black boxes.
 * Each reset alone on the netlist with delays. The four-state simulation asserts the three resets together and only in E1 mode (the netlist simulations, Not covered). The testbench covers each reset alone (run ``resets``) and the minimum lengths (run ``reset_length``) on the RTL (the verification plan, Seed sweep), and the sign-off's gate-level simulation in ``make signoff``, with functional cell models and no delays, passes both runs with every seed on the final netlist of this layout.
-* On this layout, the project's pin placement and pin order checks.

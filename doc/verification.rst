@@ -419,7 +419,7 @@ Three plusargs extend a run with harder cases. All three are regression cases (s
 Status against the RTL
 ----------------------
 
-With seed 1 all twelve runs pass in Verilator on the RTL of release 1.7, and so do ``make test`` in CI at commit 31ddf8f and the release run of the sign-off command at dc1cf5f (lines 99.1%, branches 98.9%, 26 of 30 mutants over all modules and 18 of 20 in control logic, the same survivors as on release 1.6). The twelve runs took 41 s together in the release run. ``make regress`` passes all 187 cases at commit dc1cf5f, the bench with ``flush`` on the RTL of release 1.7, with no listed miss. ``flush`` fails every one of seeds 1 to 40 on the RTL of release 1.6 (commit 1c77feb), whose host link dropped the held status word of a unit cut by a flush, for example with seed 1::
+With seed 1 all twelve runs pass in Verilator on the RTL of release 1.7, and so do ``make test`` in CI at commit 2a7cda3 and the release run of the sign-off command at 8368ae5 (lines 99.1%, branches 98.9%, 26 of 30 mutants over all modules and 18 of 20 in control logic, the same survivors as on release 1.6). The twelve runs took 52 s together in the release run. ``make regress`` passes all 187 cases in CI at commit 2a7cda3, the bench with ``flush`` on the RTL of release 1.7, with no listed miss. ``flush`` fails every one of seeds 1 to 40 on the RTL of release 1.6 (commit 1c77feb), whose host link dropped the held status word of a unit cut by a flush, for example with seed 1::
 
    ERROR cycle 7505: channel 147: no status word a000f8c6 (STATUS_DROPPED, STATUS_LOST) for unit 61890f814a7aad74e300e0f6..., which the flush closed, though unit d180d1d21e9e9758a817a36b..., which ended behind it, is missing
 

@@ -1,7 +1,7 @@
 Release 1.7: the release run
 ============================
 
-Release 1.7 mends one fault of release 1.6's RTL in the host link and changes the driver of the core clock trunk. Both go into one new layout, run ``main``, built by ``make layout`` at commit 8f6b833 with an empty HOME and four threads, because the RTL change moves synthesis and placement. It was built in the clean clone of the ``inv_16`` trial, where make kept the trial's synthesis, whose inputs 8f6b833 does not change, and ran every stage from the floorplan again. Later commits change the testbench, documents and records only; be111a4 changes the bench after the sign-off runs, with equal logs (What ran). The pins, the outline, the spare-cell table and the modes are release 1.6's.
+Release 1.7 mends one fault of release 1.6's RTL in the host link, drives the core clock trunk and each tap of the core tree with an inverter pair, and times the SRAM reads at the delay of the SRAM simulation model. The release layout is run ``main``, built by ``make layout`` at commit 0f3bf54 with an empty HOME and four threads, and built again from an empty build folder at the same commit with the same final DEF. Commit 8368ae5 adds its sign-off record, and the later commits change documents and records only. The pins, the outline, the spare-cell table and the modes are release 1.6's.
 
 .. list-table:: Hashes of the release layout (sha256)
    :header-rows: 1
@@ -10,11 +10,11 @@ Release 1.7 mends one fault of release 1.6's RTL in the host link and changes th
    * - file
      - sha256
    * - ``final.def``
-     - ``8785765c9c28fe0073bdbd9dcc98fcb654d3990e87407b25d082df71cc0d62c2``
+     - ``4c711fedf460bafec87802dff76b0522a14bdc4fe726d993b6b83af2f41efba0``
    * - ``final.v``
-     - ``73b5c39d3725978244171fecf632e4c059cd11e4ba4ece87de3eae6fe80ebb55``
+     - ``9bd85602803c8e663922139b26fd460fceabc45c50d3faa69017b3cf0608f568``
 
-The GDS is not hashed, since its structures carry the date of the merge. Release 1.7 is not signed off: two of the project's checks fail on this layout (Figures, below), and release 1.6 stays the last signed-off layout.
+The GDS is not hashed, since its structures carry the date of the merge. Release 1.7 is signed off: ``make signoff`` and ``signoff run --release`` give SIGNOFF PASS on this layout, and every project check passes.
 
 Mend
 ----
@@ -67,7 +67,25 @@ Four front inverters were laid out from the same commit, each as a whole ``make 
      - 6.026 / 6.047 / 6.042
      - 6.1072
 
-The smaller fronts drive the ``clkinv_16``'s 0.038 pF with a slow ramp and overshoot, so the low phase becomes the short one. ``inv_16`` gives the longest shortest phase at every corner and is taken. The phases still spread over about 0.12 ns at ss from sink to sink, so some sinks' high or low phase stays under 6.1 ns (State, below). The latest sink's rising arrival at ss fell from 3.436 ns to 3.240 ns. The front loads only the mux's ``buf_12``, behind the mux output. The mux output's high phase still differs by up to 2.2 ps between these layouts, with the routes of the mux's own nets, and in the release layout its low phase at ss falls 0.3 ps under 6.1 ns (Figures).
+The smaller fronts drive the ``clkinv_16``'s 0.038 pF with a slow ramp and overshoot, so the low phase becomes the short one. ``inv_16`` gives the longest shortest phase at every corner and is taken. The phases still spread over about 0.12 ns at ss from sink to sink, so some sinks' high or low phase stays under 6.1 ns (State, below). The latest sink's rising arrival at ss fell from 3.436 ns to 3.240 ns. The front loads only the mux's ``buf_12``, behind the mux output. The mux output's high phase still differs by up to 2.2 ps between these layouts, with the routes of the mux's own nets. The first layout with this trunk (commit 8f6b833) gave the mux output a low phase of 6.0997 ns at ss in the timed simulation, 0.3 ps under 6.1 ns, and its tap buffer ``core_tree_tap1_7`` drove 13 loads with 0.511 ns of slew at ss, over the clock paths' 0.5 ns.
+
+Core tree taps
+--------------
+
+Each tap of the trunk drives up to 1,100 um of wire to as many as 13 top buffers, about 0.33 pF on the sign-off extraction, which a ``clkbuf_16`` drives with 0.50 ns of slew at ss. Each tap buffer is now an inverter pair, a ``clkinv_4`` then a ``clkinv_16`` (5f2011f), which drives it with about 0.35 ns. On the layout of commit eda1785 the former worst loads, those of ``core_tree_tap1_7``, saw 0.365 ns, and the worst clock pin 0.468 ns. The ECO rounds' repair keeps slew and capacitance 5% inside their limits (cb55868), because the sign-off extraction reads long data nets 2 to 3% heavier than the flow's.
+
+SRAM reads
+----------
+
+The layout of commit eda1785 gave SIGNOFF PASS, also with ``--release``, but the timed ten-switch simulation failed at ss::
+
+   ten-switch-timed FAIL, 332 timing-check violations outside the first stages (u_tx_proc.t2_ctx[73]$_DFF_P_ setup): ss_100C_1v60, ...
+
+Each violation was 6.4 ps short, on the read path from ``u_txc2.u_sram`` (``dout1[9]``, two ``inv_2`` repair buffers, then a ``buf_4`` driving 0.32 pF with 1.37 ns of slew). The testbench's SRAM models, like the kit's Verilog model of the macros, give read data 3 ns after the falling clock edge, and the Liberty views 0.339 to 0.484 ns (context macros) and 0.383 to 0.529 ns (store macros). The layout was timed with the view, so placement and repair saw about 2 ns of setup slack on this path and kept none of it for the model. With the model's delay in late timing, under the constraints' derates, that layout has 31 endpoints reached from SRAM outputs with negative setup slack in func_e1 at ss on its sign-off extraction, the worst -0.926 ns (``check-sram-read``).
+
+The flow now assigns 3 ns to the late read arcs of every SRAM port at every loaded corner (``time_sram_reads``), ahead of timing-driven global placement and of the repairs of the clock tree stage, global routing and the ECO rounds. Early timing keeps the view's delay, and sign-off and the views still read the view. The project's timing checks add ``check-sram-read``, which holds every path from an SRAM output to setup at that delay in every mode and corner on the sign-off extraction.
+
+Two trials started from eda1785's inputs, each as a whole ``make layout``. With the assigned delay in the ECO rounds alone, their repair only resized cells and left 12 endpoints short at ss in func_e1 on the flow's extraction. With it from placement on, none was short (worst +0.014 ns on the flow's extraction), and that flow was committed (edd506e). Its layout (final.def 14302e0e…) passed the sign-off record and every project check but one: the clock-path slew was 0.516 ns at ss at ``core_tree_1_516/A``, the one ``buf_12`` load of ``core_tree_2_83``, 900 um away with its vertical run on met2 (0.2026 pF of wire). The skew ECO stage had found that net over its 0.49 ns but could only swap ``buf_16`` loads. It now puts a ``clkbuf_16`` halfway between the driver and the loads of such a net, where the sinks below lie at least 0.25 ns ahead of the tree's latest sink (0f3bf54). Here they lay at 2.921 ns against 3.245 ns, and the flow's extraction gives the ``buf_12`` 0.182 ns and the repeater 0.217 ns. That layout is the release layout.
 
 Test
 ----
@@ -81,120 +99,144 @@ With the mend seeds 1 to 40 pass, and ``make regress`` passes 187 of 187 cases. 
 What ran
 --------
 
+The first two layouts of release 1.7 are summarized here; their full runs are in the history of this record (commits 939c19f and 2717f2f).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - step
      - result
-   * - ``make layout`` with ``inv_4``, ``inv_6``, ``inv_8`` and ``inv_16`` as the trunk's front inverter, each in a clean clone of 49bc87b (``inv_4`` as committed there, the others with the setting edited), an empty HOME and 4 or 7 threads; and at 1c77feb (release 1.6's layout)
-     - all reached the GDS, the ``inv_16`` trial in 24 minutes with synthesis; the release 1.6 rebuild gave the final DEF of release 1.6 (sha256 618e96e2…) again
-   * - ``make layout`` at 8f6b833 in the clone of the ``inv_16`` trial, an empty HOME, 4 threads
-     - synthesis kept (its inputs unchanged), the floorplan to GDS in 19 minutes; the final DEF equals that of the ``inv_16`` trial bit for bit
-   * - ``signoff run --record --only size,placement,routing,power,slack,constrained,exceptions,clocks,electrical,parasitics`` in the same clone at 8f6b833
-     - every check passed (about 21 minutes); ``runs/signoff.csv`` written from it and committed in 78c544b, which changes no input of the layout
-   * - ``make signoff`` in the same clone at 78c544b
-     - stopped by hand after about 25 minutes, when the checkout moved to dc1cf5f under it (the bench's ``flush`` run), so that its checks would not mix two commits
-   * - ``make signoff`` and ``signoff run --release`` side by side in the same clone at dc1cf5f
-     - the kernel's out-of-memory killer stopped both runs of the sign-off command (about 11 GB each) after 18 checks of ``make signoff`` and 20 of the release run had passed. ``make signoff`` then ran the project's checks, which all passed but two: clock-path slew (``clock slew FAIL: worst 0.511 ns against 0.500 ns at core_tree_2_75/A (func_e1 ss_100C_1v60)``) and the timed ten-switch check at ss (``ten-switch-timed FAIL, 3950 phases under 6.1 ns at the mux output``); make ended with an error
-   * - ``signoff run --release`` alone in the same clone at dc1cf5f
-     - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; report marked as a release run; mutants 26 of 30 and 18 of 20; record 17 of 17 against the committed ``runs/signoff.csv``; the DRC deck took 2,717 s; 46 minutes
-   * - ``make handoff``, ``make check-handoff`` in the same clone at dc1cf5f
-     - 17 views and the MANIFEST (commit dc1cf5f, tree clean); manifest, pins (448 pins against the LEF, the netlist and 8 models) and arcs (6,784 arcs, largest difference 12.0 ps, 0 faults) PASS; 8 min 25 s, beside the release run
-   * - ``make signoff`` alone in the same clone at 8febf76, which adds documents and records only
-     - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; mutants 26 of 30 and 18 of 20; the DRC deck took 2589 s. The project's checks gave the same results as at dc1cf5f: all pass but the clock-path slew and the timed ten-switch check at ss; status 2 after 60 minutes
-   * - ``make regress`` on the cases ``flush`` 1 to 8, ``workload`` 1 and ``resets`` 1 at be111a4, which moves the flush run's channel set-up into ``bring_up``
-     - 10 of 10 pass; every log equals that of CI at 31ddf8f, apart from the simulator's time and speed lines. The sign-off runs were not repeated on this bench
-   * - CI, ``bash .ci/run`` in a clean clone with an empty HOME at 31ddf8f
-     - ``make test`` (19 of 19 bench items, coverage and mutants), ``make regress`` (187 of 187 cases) and ``make flow-ci`` pass in 25 minutes, beside the release run
+   * - layout at 8f6b833 (trunk inverter pair), sign-off at dc1cf5f and 8febf76
+     - SIGNOFF PASS from the sign-off command, with ``--release`` too; the project's clock-path slew check failed (0.511 ns at ``core_tree_2_75/A``) and the timed ten-switch check failed at ss (mux output low phase 6.0997 ns)
+   * - layout at eda1785 (tap inverter pairs, 5% limit margins in the ECO rounds), ``make signoff`` and ``--release`` there
+     - SIGNOFF PASS from both; every project check passed but the timed ten-switch check at ss (332 setup violations at ``u_tx_proc.t2_ctx[73]``); views and picture not made
+   * - ``check-sram-read`` at 4c2101f on the layout of eda1785 with its sign-off extraction, func_e1 at ss
+     - FAIL, 31 of 288 endpoints short, the worst -0.926 ns
+   * - two trials from eda1785's inputs, each a whole ``make layout``: the SRAM read delay in the ECO rounds alone, and from placement on
+     - 12 endpoints short at ss in func_e1 on the flow's extraction, and none (worst +0.014 ns)
+   * - ``make layout`` with the flow of edd506e, and again at 4c2101f from an empty build folder with an empty HOME
+     - final.def 14302e0e…, both builds equal; ``signoff run --record`` (5be7e89): every check passed; ``check-timing`` on its extraction failed on clock-path slew (0.516 ns at ``core_tree_1_516/A``), the timed ten-switch check passed at ss
+   * - the skew stage with the repeater (0f3bf54), from that build's ``17_eco_limits``
+     - the stage put ``core_tree_repeater47039`` on ``core_tree_2_83_clk``; final.def 4c711fed…
+   * - ``make layout`` at 0f3bf54 from an empty build folder with an empty HOME, four threads
+     - the same final DEF and netlist, 22 minutes
+   * - ``signoff run --record --only size,placement,routing,power,slack,constrained,exceptions,clocks,electrical,parasitics`` at 0f3bf54
+     - every check passed (about 20 minutes); ``runs/signoff.csv`` committed in 8368ae5, which changes no input of the layout
+   * - ``check-timing`` and ``check-ten-switch-timed`` at ss, tt and ff on the record's extraction
+     - all pass
+   * - ``make signoff`` at 8368ae5, beside CI and the hand-off runs
+     - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; every project check passed; 82 minutes
+   * - CI, ``bash .ci/run`` in a clean clone with an empty HOME at 2a7cda3 (flow and checks of 0f3bf54)
+     - ``make test`` (19 of 19 bench items, coverage and mutants), ``make regress`` (187 of 187 cases) and ``make flow-ci`` pass in 25 minutes
+   * - ``make handoff``, ``make check-handoff`` and ``make handoff-held-arcs`` at 8368ae5
+     - 17 views and the MANIFEST (commit 8368ae5, tree clean); manifest, pins (448) and arcs (6,784 arcs, largest difference 47.3 ps pessimistic, 0 faults) PASS; ``handoff-held-arcs`` FAIL, 102 faults (below)
+   * - ``make flow-layout-picture`` at 8368ae5
+     - the README's picture
+   * - ``signoff run --release`` alone at 8368ae5
+     - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; report marked as a release run; mutants 26 of 30 and 18 of 20; record 17 of 17 against the committed ``runs/signoff.csv``; the twelve bench runs took 52 s; the DRC deck took 3,453 s; 58 minutes, beside the rebuild below
+   * - ``make layout`` at 9b1b552, which changes a comment of the flow settings, from an empty build folder with an empty HOME
+     - the same final DEF and netlist as at 0f3bf54, 26 minutes beside the release run
 
-Not run on release 1.7: ``make handoff-held-arcs``, the seed sweep of seeds 1 to 64 over the twelve runs and the variants, and the four-state simulator runs of the bench. The lower tap load of the tree plan that would halve the tap group of ``core_tree_tap1_7``, and a new route of the clock mux's nets, were not tried.
+Not run on release 1.7: the seed sweep of seeds 1 to 64 over the twelve runs and the variants, and the four-state simulator runs of the bench.
 
 Figures
 -------
 
-From the release run and ``make signoff``'s project checks, both at dc1cf5f, unless marked.
+From ``make signoff`` at 8368ae5 and its project checks, unless marked.
 
 .. code-block:: text
 
-   PASS  slack        102 of 102 items passed, 686 s
-   PASS  clocks       32 of 32 items passed, 1392 s
-   PASS  lvs          11 of 11 items passed, 1330 s
-   PASS  mutants      2 of 2 items passed, 1779 s
-   PASS  drc          3 of 3 items passed, 2717 s
+   PASS  slack        102 of 102 items passed, 653 s
+   PASS  lvs          11 of 11 items passed, 1454 s
+   PASS  clocks       32 of 32 items passed, 1476 s
+   PASS  mutants      2 of 2 items passed, 1877 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS tulcan_slc: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-.. code-block:: text
-
-   clock slew FAIL: worst 0.511 ns against 0.500 ns at core_tree_2_75/A (func_e1 ss_100C_1v60), 12 mode-corner runs; 13 pins over their limit in 4 mode-corner runs
-   clock tree PASS: core_clk insertion 3.342 ns (func_t1 ss_100C_1v60, limit 3.8) skew 0.550 ns (func_t1 ss_100C_1v60, limit 0.6); clk_bp insertion 1.973 ns (func_e1 ss_100C_1v60, limit 3.0) skew 0.086 ns (func_e1 ss_100C_1v60, limit 0.5)
-   ten-switch-timed FAIL, 3950 phases under 6.1 ns at the mux output: ss_100C_1v60, ... shortest core_clk high 6.1073 ns and low 6.0997 ns at the mux output, high 6.0660 ns and low 6.1410 ns at the early sink when steady ..., high 5.9775 ns and low 6.2295 ns at the late sink when steady ...
-   ten-switch-timed PASS: tt_025C_1v80, ... shortest core_clk high 6.1059 ns and low 6.1011 ns at the mux output, ... high 6.0391 ns and low 6.1679 ns at the late sink when steady ...
-   ten-switch-timed PASS: ff_n40C_1v95, ... shortest core_clk high 6.1036 ns and low 6.1034 ns at the mux output, ... high 6.0955 ns and low 6.1115 ns at the late sink when steady ...
+   clock slew PASS: worst 0.488 ns against 0.500 ns at core_tree_leaf_454/A (func_e1 ss_100C_1v60), 12 mode-corner runs
+   sram read PASS: worst slack +0.120 ns (func_e1 ss_100C_1v60, u_tx_proc.t2_ctx[42]$_DFF_P_/D) with 3.0 ns reads
+   ten-switch-timed PASS: ss_100C_1v60, ... shortest core_clk high 6.1061 ns and low 6.1009 ns at the mux output, ... 0 timing-check violations outside the first stages ...
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 40 20 20 20
 
    * - figure
      - release 1.6
+     - eda1785
      - release 1.7
    * - setup slack at ss, func_e1 / func_t1
      - +0.985 / +1.731 ns
-     - +0.281 / +1.027 ns
+     - +0.227 / +0.973 ns
+     - +0.290 / +1.036 ns
+   * - worst SRAM-read slack with 3 ns reads, ss
+     - not measured
+     - -0.926 ns (func_e1)
+     - +0.120 ns (func_e1)
+   * - timed ten-switch check at ss, violations outside the first stages
+     - 0
+     - 332
+     - 0
    * - hold slack at ff
      - +0.067 ns
-     - +0.109 ns
-   * - synthesized cells (the sign-off's count)
-     - 73,910
-     - 73,947
+     - +0.102 ns
+     - +0.106 ns
    * - placed standard cells (taps, fill and decap aside)
      - 93,949
-     - 93,916
+     - 93,215
+     - 95,851
    * - utilization (the project's check)
      - 47.52%
-     - 47.47%
+     - 47.52%
+     - 47.48%
    * - power, workload at tt (clock network)
      - 154.4 mW (46.8 mW)
-     - 153.8 mW (46.6 mW)
-   * - core_clk insertion and skew at ss (the project's check)
+     - 153.9 mW (46.5 mW)
+     - 153.9 mW (46.5 mW)
+   * - core_clk insertion and skew at ss
      - 3.534 ns, 0.595 ns
-     - 3.342 ns, 0.550 ns
+     - 3.249 ns, 0.584 ns
+     - 3.267 ns, 0.588 ns
    * - clk_bp insertion and skew at ss
      - 2.354 ns, 0.069 ns
-     - 1.973 ns, 0.086 ns
+     - 1.965 ns, 0.088 ns
+     - 1.972 ns, 0.081 ns
    * - clock-path slew, worst tree pin at ss
-     - 0.492 ns (``core_tree_2_87/A``)
-     - 0.511 ns (``core_tree_2_75/A``), over 0.5 ns
+     - 0.492 ns
+     - 0.468 ns
+     - 0.488 ns
    * - register clock-pin slew at tt
      - 124.2 ps
-     - 129.0 ps
+     - 130.3 ps
+     - 108.9 ps
    * - mux output high / low at ss, timed simulation
      - 6.1052 / 6.1018 ns
-     - 6.1073 / 6.0997 ns
+     - 6.1058 / 6.1012 ns
+     - 6.1061 / 6.1009 ns
    * - latest register sink high at ss / tt / ff, timed simulation
      - 5.784 / 5.912 / 5.996 ns
-     - 5.978 / 6.039 / 6.096 ns
+     - 6.075 / 6.095 / 6.126 ns
+     - 6.117 / 6.093 / 6.127 ns
    * - static IR drop, vccd1 / vssd1
      - 1.14 / 1.49 mV
      - 1.14 / 1.03 mV
-   * - skew repair stage
-     - 93 buffers resized, 3 moved to ``clkbuf_16``
-     - nothing resized (skew 0.549 ns before the stage)
+     - 1.40 / 1.03 mV
    * - coverage, lines / branches
      - 99.1% / 98.9%
      - 99.1% / 98.9%
+     - 99.1% / 98.9%
    * - mutants, all / control
+     - 26 of 30 / 18 of 20
      - 26 of 30 / 18 of 20
      - 26 of 30 / 18 of 20
 
 Open after release 1.7
 ----------------------
 
-Two of the project's checks fail on this layout, so release 1.7 is not signed off.
+* The sinks' phases are not 6.1 ns high and low at every sink. In the timed simulation the earliest sink's low phase is 6.049 ns at ss and the latest sink's high phase 6.093 ns at tt, and static timing over all 20,116 register sinks at ss gives 6.053 to 6.304 ns. Each is longer than release 1.5's 5.863, 5.979 and 6.049 ns at ss, tt and ff.
+* ``make handoff-held-arcs`` fails. With the held arcs kept, the core registers come 23 ps later at ss in the scan modes (13 ps in release 1.6), and 102 arcs of the scan-mode models at ss are up to 25 ps optimistic against that flat timing, over the 20 ps tolerance. The check of the views itself passes.
 
-* Clock-path slew. The tap buffer ``core_tree_tap1_7`` drives its 13 loads with 0.510 to 0.511 ns of slew at ss, over the 0.5 ns that the constraints give every clock path. The mended RTL moved placement, and with it the tree plan gave this tap group a load that the plan's limit of 0.32 pF a tap still allows. The same group reached 0.529 ns in the ``inv_4`` trial, so the front inverter is not its cause. A lower tap load limit, which halves the group, was not run.
-* The mux output's low phase at ss. The timed simulation gives 6.0997 ns, 0.3 ps under 6.1 ns, because the router gave the source inverter ``u_source_e1`` 4.34 fF of output wire (1.16 fF in release 1.6) and the combining gate 3.21 fF (2.29 fF). The static figures with an ideal edge at ss: the falling edge at the mux output 3.7 ps later than the rising one, against 1.5 ps on release 1.6's layout rebuilt at 1c77feb. The mux's nets were not routed again.
+.. code-block:: text
 
-The sinks' phases are 6.1 ns neither high nor low at every sink. At the two simulated sinks the high phase is under 6.1 ns at every corner, and static timing gives some sinks a low phase under 6.1 ns at ss (6.026 ns at worst). Setup slack at ss in func_e1 fell from +0.985 to +0.281 ns, at ``u_tx_proc.t4_hit5`` to ``u_tx_proc.t5_ctx[47]``, and was not analysed further.
+   handoff arcs FAIL: 6784 arcs of 8 models against flat timing, largest difference 45.0 ps, tolerance 20 ps optimistic and 100 ps pessimistic, 102 faults
+   scan_shift slow hwy_rx_chan[0] hold: model 1.938 ns, flat 1.961 ns, -24 ps

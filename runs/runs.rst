@@ -586,7 +586,7 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 47.5%
      - 93,949
    * - main
-     - release 1.7: the host link's cut-unit mend (72b9bd8), trunk inverter pair, at 8f6b833 (synthesis of the clean ``inv_16`` trial kept)
+     - the host link's cut-unit mend (72b9bd8), trunk inverter pair, at 8f6b833 (synthesis of the clean ``inv_16`` trial kept)
      - GDS, whole sign-off
      - +0.281
      - +1.027
@@ -597,10 +597,46 @@ Each row is one run of the flow, named as in ``build/flow/NAME``. Up to run ``bl
      - 3.078
      - 47.5%
      - 93,916
+   * - main
+     - core tree taps as inverter pairs (5f2011f), ECO repair with 5% limit margins (cb55868), clean clone at eda1785
+     - GDS, whole sign-off, release bars
+     - +0.227
+     - +0.973
+     - 0
+     - +0.102 (ff)
+     - 0
+     - router 0; deck 0
+     - 3.081
+     - 47.5%
+     - 93,215
+   * - main
+     - SRAM reads timed at 3 ns from placement on (edd506e), clean clone
+     - GDS, sign-off record
+     - +0.289
+     - n/r
+     - 0
+     - +0.105 (ff)
+     - 0
+     - router 0; deck not run
+     - 3.079
+     - 47.5%
+     - n/r
+   * - main
+     - release 1.7: the same with a repeater on the long core-tree net (0f3bf54), clean clone and an empty build folder
+     - GDS, whole sign-off, release bars
+     - +0.290
+     - +1.036
+     - 0
+     - +0.106 (ff)
+     - 0
+     - router 0; deck 0
+     - 3.079
+     - 47.5%
+     - 95,851
 
 Runs ct1 to ct15 and a1 to a3 ran the sign-off command's parasitics, electrical, slack and clocks checks only (the timing subset); their clock-tree figures are in the record of the core clock tree and in that of the clock mux. Their overflow is 0: global routing wrote no congestion report and detailed routing ended without violations.
 
-The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.7, built at 8f6b833). The first three clean builds of release 1.5 (at d0fd493, 9946cdf and a97689a, each as run ``main``) are in the release record of release 1.5, with the check that each failed. The builds of release 1.6 before the release layout (at d76807d, e25c920 and 0e3f9ad, each as run ``main``) are in the release record of release 1.6. The trials of the trunk's front inverter for release 1.7 (``inv_4``, ``inv_6`` and ``inv_8``, each a whole ``make layout`` as run ``main`` in a clone of its own, and release 1.6's layout rebuilt at 1c77feb for comparison) reached the GDS without a sign-off run, and their phases at the sinks are in the release record of release 1.7.
+The figures of the release layout are also in ``runs/signoff.csv``, which the sign-off command writes with ``--record`` (run ``main`` of release 1.7, built at 0f3bf54, recorded in 8368ae5). The first three layouts of release 1.7 (at 8f6b833, eda1785 and edd506e) each failed one of the project's checks, and the release record of release 1.7 gives the check and its figure. The trials of the SRAM read delay (in the ECO rounds alone, and from placement on, each a whole ``make layout`` from eda1785's inputs) are in the same record. The first three clean builds of release 1.5 (at d0fd493, 9946cdf and a97689a, each as run ``main``) are in the release record of release 1.5, with the check that each failed. The builds of release 1.6 before the release layout (at d76807d, e25c920 and 0e3f9ad, each as run ``main``) are in the release record of release 1.6. The trials of the trunk's front inverter for release 1.7 (``inv_4``, ``inv_6`` and ``inv_8``, each a whole ``make layout`` as run ``main`` in a clone of its own, and release 1.6's layout rebuilt at 1c77feb for comparison) reached the GDS without a sign-off run, and their phases at the sinks are in the release record of release 1.7.
 
 Records
 -------
