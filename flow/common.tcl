@@ -70,9 +70,9 @@ proc lock_sram_drivers {} {
     }
 }
 
-# the stages that repair setup time each SRAM read at the later of its view's delay and the simulation
-# model's (flow/settings.tcl, sram_read_delay): the arcs from clk0 and clk1 to dout0 and dout1 get that delay
-# in late timing at every loaded corner, under the constraints' derates; early timing keeps the view's delay
+# placement and the setup repairs time each SRAM read at the simulation model's delay (sram_read_delay):
+# the arcs from clk0 and clk1 to dout0 and dout1 get it in late timing at every loaded corner, under the
+# constraints' derates; early timing keeps the view's delay
 proc time_sram_reads {} {
     set count 0
     foreach inst [get_cells -filter "ref_name =~ sky130_sram_*" *] {

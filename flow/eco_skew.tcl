@@ -188,9 +188,10 @@ foreach net [dict keys $slow_nets] {
 puts $report "$slew_swaps loads swapped for input slew"
 
 # a net that stays over the limit is a long wire, whose far end its driver and loads do not decide: a
-# clkbuf_16 halfway between the driver and the loads takes the far half. its delay, about 0.15 ns at ss, comes on top of the sinks below it, so it
-# goes in only where these lie at least 0.25 ns ahead of the tree's latest sink; the new wires have no
-# extraction in this stage, and the timing checks measure them on sign-off's
+# clkbuf_16 halfway between the driver and the loads takes the far half. its delay, about 0.15 ns at ss,
+# comes on top of the sinks below it, so it goes in only where these lie at least 0.25 ns ahead of the
+# tree's latest sink; the new wires have no extraction in this stage, and the timing checks measure them
+# on sign-off's
 set repeater_cell sky130_fd_sc_hd__clkbuf_16
 set repeater_room 0.25
 set repeaters 0
