@@ -137,6 +137,8 @@ The first two layouts of release 1.7 are summarized here; their full runs are in
      - SIGNOFF PASS, 30 checks passed, not applicable: frozen, rebuilt, levels, faults; report marked as a release run; mutants 26 of 30 and 18 of 20; record 17 of 17 against the committed ``runs/signoff.csv``; the twelve bench runs took 52 s; the DRC deck took 3,453 s; 58 minutes, beside the rebuild below
    * - ``make layout`` at 9b1b552, which changes a comment of the flow settings, from an empty build folder with an empty HOME
      - the same final DEF and netlist as at 0f3bf54, 26 minutes beside the release run
+   * - ``make layout`` at d089a2f, which changes two comments of the flow, from an empty build folder with an empty HOME
+     - the same final DEF and netlist as at 0f3bf54
 
 Not run on release 1.7: the seed sweep of seeds 1 to 64 over the twelve runs and the variants, and the four-state simulator runs of the bench.
 
@@ -234,6 +236,9 @@ Open after release 1.7
 ----------------------
 
 * The sinks' phases are not 6.1 ns high and low at every sink. In the timed simulation the earliest sink's low phase is 6.049 ns at ss and the latest sink's high phase 6.093 ns at tt, and static timing over all 20,116 register sinks at ss gives 6.053 to 6.304 ns. Each is longer than release 1.5's 5.863, 5.979 and 6.049 ns at ss, tt and ff.
+* The router ran the vertical part of ``core_tree_2_83_clk`` on met2, although the clock layers are met3 and met4 and the net's global-route guides lie on them. The repeater mends the slew that followed, but the cause in the router was not analysed.
+* Setup slack at ss in func_e1 is +0.290 ns (``u_tx_proc.t4_hit5`` to ``u_tx_proc.t5_ctx[47]``), against +0.985 ns in release 1.6. It is met and was not analysed further.
+* The twelve bench runs take 52 s, over the sign-off command's aim of 40 s, and mutants over all modules are at their bar (26 of 30).
 * ``make handoff-held-arcs`` fails. With the held arcs kept, the core registers come 23 ps later at ss in the scan modes (13 ps in release 1.6), and 102 arcs of the scan-mode models at ss are up to 25 ps optimistic against that flat timing, over the 20 ps tolerance. The check of the views itself passes.
 
 .. code-block:: text

@@ -43,7 +43,7 @@ The figures come from run `main`, built by `make layout` with an empty HOME at c
 | ten-switch netlist simulation | no phase under 6.1 ns, traffic resumes | without delays: shortest phase 6.1040 ns, 0 scoreboard errors | met |
 | four-state and scan-shift simulations | no unknown control output; shift through every chain | 0 of 170 bits unknown; 8 chains of 2,611 flops | met |
 | DRC and LVS | clean | DRC 0 (SRAMs as black boxes, density not checked); LVS passes | met |
-| hand-off views | every view, checked | `check-handoff`: 17 views, 448 pins, 6,784 arcs, largest difference 47.3 ps (pessimistic, `s_axis_tvalid` setup at ss), 0 faults | met; `make handoff-held-arcs`, outside the check, fails (see Known issues) |
+| hand-off views | every view, checked | `make handoff` and `check-handoff` at 8368ae5: 17 views, 448 pins, 6,784 arcs, largest difference 47.3 ps (pessimistic, `s_axis_tvalid` setup at ss), 0 faults | met; `make handoff-held-arcs`, outside the check, fails (see Known issues) |
 | sign-off | SIGNOFF PASS and the project's checks pass, also with `--release` | `make signoff` at 8368ae5: SIGNOFF PASS (30 checks pass, 4 not applicable) and every project check passes; `--release` at 8368ae5: SIGNOFF PASS (30 checks pass, 4 not applicable) | met |
 
 ## State
@@ -60,6 +60,8 @@ Closed in release 1.7:
 
 - The sinks' phases. They are not 6.1 ns high and low at every sink: in the timed simulation the earliest sink's low phase is 6.049 ns at ss and the latest sink's high phase 6.093 ns at tt, and static timing of all 20,116 register sinks at ss gives phases from 6.053 to 6.304 ns (the integration notes, Rate switch). The registers are held only to their minimum pulse width, which the sign-off command checks.
 - Hand-off views against flat timing with the held arcs kept. `make handoff-held-arcs`, outside the views' check, fails: with the arcs from pins held by case analysis kept, as the sign-off command times them, the 20,116 core registers come 23 ps later at ss in scan_shift and scan_capture, and 102 arcs of the scan-mode models at ss are more than the 20 ps tolerance optimistic against that flat timing, at most 25 ps, in the hold arcs of the highway inputs and `scan_in` and the late clock-to-output arcs of `hwy_tx_chan`, `hwy_tx_data` and `scan_out` (release 1.6: 13 ps and 17.1 ps). The functional modes' models are within it. A top that times the block in test mode should add 25 ps of margin there.
+- Setup slack at ss in func_e1 is +0.290 ns (`u_tx_proc.t4_hit5` to `u_tx_proc.t5_ctx[47]`; release 1.6: +0.985 ns). It is met, and was not analysed further.
+- One core-tree net (`core_tree_2_83_clk`) was routed with its 750 um vertical run on met2, although the tree's layers are met3 and met4 and its global-route guides lie there. The skew stage's repeater mends its slew (0.516 ns before, at the pin it drives), but why the router took met2 was not analysed, and another layout may meet it on other nets.
 - The pending list `tb/pending` may take any item, since its locked row is `*`. It holds the bench's row (the rate-switch task's probe, which cannot run with cell delays). No project check fails on the release layout, so it holds no other row.
 - The bench's run time. The twelve runs took 45 s together in `make signoff` and 52 s in the release run, over the sign-off command's aim of 40 s, which it notes without failing.
 - Mutants over all modules are at their bar (26 of 30), so one more survivor there fails `make test`.
@@ -69,7 +71,7 @@ Closed in release 1.7:
 
 ## Release 1.7
 
-- Commit: 8368ae5. The layout is built by `make layout` at 0f3bf54 with an empty HOME and four threads, and again from an empty build folder at 0f3bf54 and at 9b1b552, which changes a comment of the flow settings, with the same final DEF each time. 8368ae5 adds the sign-off record; `make signoff` and `signoff run --release` ran at 8368ae5, and the later commits change only documents and that comment. Release 1.7 is signed off; release 1.6 (commit 0ead241) is the previous signed-off release.
+- Commit: 8368ae5. The layout is built by `make layout` at 0f3bf54 with an empty HOME and four threads, and again from an empty build folder at 0f3bf54 and at 9b1b552, which changes a comment of the flow settings, with the same final DEF each time. 8368ae5 adds the sign-off record; `make signoff` and `signoff run --release` ran at 8368ae5, and the later commits change only documents and comments (d089a2f changes two comments of the flow, and a build from an empty build folder there gives the same final DEF and netlist). Release 1.7 is signed off; release 1.6 (commit 0ead241) is the previous signed-off release.
 - Contents: the RTL, constraints, flow, checks and sign-off configuration of this repository; the layout is rebuilt, not committed. The final DEF has sha256 4c711fedf460bafe… and the final netlist 9bd85602803c8e66…, so that a rebuild can be shown equal.
 - Rebuild: the build needs only a clean checkout and the installed tools (see Tools). `make signoff` builds the layout as `build/flow/main` and signs it off (the layout took about 22 minutes on four threads from an empty build folder, and `make signoff` about 80 minutes, most of it the DRC deck), `signoff run signoff/tulcan_slc.toml --release` applies the release bars to the same layout, and `make handoff` writes the views into `build/handoff`, which `make check-handoff` checks. The two sign-off runs need more memory than this machine's 47 GB when they run side by side.
 - Views: GDS, LEF abstract (met5 straps as supply pins), final netlist, SPEF at the slow and fast extraction corners, the four modes' constraints, and Liberty models of func_e1, func_t1, scan_shift and scan_capture at ss and ff ([integration notes](doc/integration.rst), [pin order](doc/pin_order.rst)).
